@@ -1,0 +1,178 @@
+RCC integration
+===============
+
+The RCC is a hard block of about 410 x 275 um in ASAP7 that keeps the
+send-side retransmission contexts of one transport pipeline. A NIC carries
+two, one per pipeline, and each one also carries that pipeline's 512-bit
+receive bus from its west edge to its east edge through two register stages.
+This document tells you, as the chip integrator, what you receive, how to
+place and feed the block, and how to bring it up in each mode. Port formats
+and registers are in the Interface document, and sizes and budgets are in the
+RCC specification.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - layout of ``rcc`` with the four slices and all 23 macros merged
+   * - LEF
+     - abstract with pins, M9 supply pins at the bump sites, and blockages
+       on all layers up to M9
+   * - Liberty
+     - timing model of ``rcc`` for each corner (SS 0.63 V 100 C, TT, FF)
+   * - Netlist
+     - routed Verilog netlist of ``rcc`` and ``rcc_slice``, with scan
+   * - SPEF
+     - parasitics of both levels for each corner
+   * - SDC
+     - constraints for each mode (``func``, ``shift``, ``mbist``)
+   * - Scan chain definitions
+     - for each chain, its scan-in and scan-out ports, its length and its
+       cells in shift order, for both levels
+   * - Test access description
+     - TAP instructions, segment-select network and MBIST sequence, given in
+       the Interface document
+
+Timing figures that rest on the SRAM macros are estimates, because the
+macros have only a typical timing view.
+
+Status
+~~~~~~
+
+Update this table as views are produced. A view marked as not produced yet
+must not be taken from an earlier build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Status
+   * - GDS
+     - not produced yet
+   * - LEF
+     - not produced yet
+   * - Liberty (SS, TT, FF)
+     - not produced yet
+   * - Netlist
+     - not produced yet
+   * - SPEF
+     - not produced yet
+   * - SDC (``func``, ``shift``, ``mbist``)
+     - not produced yet
+   * - Scan chain definitions
+     - not produced yet
+   * - Sign-off verdict
+     - not signed off
+
+Placement and pins
+------------------
+
+The block is placed R0 or MX only, so that its west edge faces the transport
+pipeline and its east edge faces DMA. MX swaps the north and south sides. It uses all routing layers up to M9
+over its whole area (signals up to M7, power on M8 and M9), so chip routing
+must go around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+   * - west, within the central 80 um of the edge
+     - ``ack_*``, ``tx_*``, ``rtx_*``, ``rxbus_in_*``, ``clk``, ``rst_n``
+   * - east, within the central 80 um of the edge
+     - ``rxbus_out_*``, ``cm_*``
+   * - north
+     - ``pclk``, ``presetn``, ``apb_*``
+   * - south
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+
+Each budgeted port is registered at its pin inside the block. Your logic must
+meet the external delays given under Top port budgets in the RCC
+specification, and drive each input with the strength of a
+``BUFx2_ASAP7_75t_R`` or more. Each output is timed into a 10 fF load.
+
+Supply and bumps
+----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and is fed only from the
+bumps above it. Bumps of each rail sit at a 50 um pitch, which gives 8 x 5
+bumps per rail over the die. Each bump has a 16 um pad on M9 and lands on the
+M9 straps under it. The block's static IR drop is signed off at 1.9% of the
+supply for the top and 0.5% for each slice, at 1.0 times the larger of the
+functional load and all MBIST running. The chip's own drop up to the bumps
+comes on top of that, within the specification's 3% at 1.25 times that load.
+
+The bump sites are given as supply pins in the LEF. You must place a bump of
+the right rail on each site.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - What to provide
+   * - ``clk``
+     - 800 MHz core clock with no more than 40 ps of setup and 10 ps of hold
+       uncertainty at the pin, 100 MHz in scan shift
+   * - ``pclk``
+     - APB clock of up to 100 MHz, asynchronous to ``clk``
+   * - ``tck``
+     - test clock of up to 25 MHz, asynchronous to ``clk``, may be parked
+   * - ``rst_n``
+     - active low, asserted asynchronously, released at any time while
+       ``clk`` runs
+   * - ``presetn``
+     - active low, asserted asynchronously, released at any time while
+       ``pclk`` runs
+   * - ``trst_n``
+     - active low, asynchronous, low at power-up. Tie it low in
+       functional use when test access is not needed
+
+The block synchronizes the release of ``rst_n`` and ``presetn`` itself. Each
+reset may be used alone, with the outcome given under Resets in the Interface
+document.
+
+Modes
+-----
+
+Functional
+~~~~~~~~~~
+
+Hold ``test_mode`` and ``scan_en`` at 0. To bring the block up:
+
+#. Assert ``rst_n``, ``presetn`` and ``trst_n`` and start the clocks.
+#. Release the three resets.
+#. Answer ``cm_restart_req`` from DMA with the restart handshake.
+#. Wait until STATUS.init_done reads 1 over APB, or until ``ack_ready`` and
+   ``tx_ready`` rise.
+#. Write each QP's context line to context memory before its first event,
+   then start traffic.
+
+Scan
+~~~~
+
+Set ``test_mode`` to 1 and hold ``trst_n`` low. With ``scan_en`` at 1, drive
+``clk`` and ``pclk`` in phase from the tester at 100 MHz and shift
+``scan_in[7:0]`` and ``scan_out[19:0]``. ``scan_in[3:0]`` loads the same data
+into all four slices, and each slice returns its own four outputs, so a
+failing slice can be told apart. Set ``scan_en`` to 0 for capture. The reset
+synchronizers are bypassed while ``test_mode`` is 1, so ``rst_n`` and
+``presetn`` act directly.
+
+MBIST
+~~~~~
+
+Hold ``test_mode`` at 0, run ``clk`` at 800 MHz and drive the TAP at up to
+25 MHz with the sequence given under Running MBIST in the Interface document.
+Traffic stops while any controller runs, and cached contexts are lost, so
+software must set the QPs up again afterwards. The two RCCs of a NIC can be
+chained from ``tdo`` to ``tdi``, each adding 4 bits to the instruction path.

@@ -1,0 +1,718 @@
+RCC interface
+=============
+
+The RCC takes ACK/NAK events and transmit events at its west edge, returns
+retransmit requests at the same edge, and keeps uncached contexts in context
+memory through a credit-based port at its east edge. Software configures it
+over APB, and test reaches its MBIST controllers through an IEEE 1149.1 TAP.
+This document gives what you see at each port and register, and the outcome
+wherever two requests meet on one address or resource. Structure, sizes and
+timing are in the RCC specification.
+
+Conventions
+-----------
+
+Ports are in the ``clk`` domain unless their table says otherwise. A
+valid/ready transfer happens in a cycle in which both are 1, and each ready
+output of the RCC comes from a register. PSNs are 24 bits and compared modulo
+2\ :sup:`24`, time stamps are 16 bits and compared modulo 2\ :sup:`16`.
+Reserved fields are driven as 0 and ignored on input.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, reset (active low, asserted asynchronously)
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - in, out, in
+     - 1, 1, 64
+     - ACK/NAK events
+   * - ``tx_valid``, ``tx_ready``, ``tx_data``
+     - in, out, in
+     - 1, 1, 64
+     - transmit events
+   * - ``rtx_valid``, ``rtx_ready``, ``rtx_data``
+     - out, in, out
+     - 1, 1, 96
+     - retransmit requests
+   * - ``rxbus_in_valid``, ``rxbus_in_sop``, ``rxbus_in_eop``,
+       ``rxbus_in_mty``, ``rxbus_in_data``
+     - in
+     - 1, 1, 1, 6, 512
+     - receive bus in (valid only)
+   * - ``rxbus_out_valid``, ``rxbus_out_sop``, ``rxbus_out_eop``,
+       ``rxbus_out_mty``, ``rxbus_out_data``
+     - out
+     - 1, 1, 1, 6, 512
+     - receive bus out
+   * - ``cm_req_valid``, ``cm_req_write``, ``cm_req_addr``,
+       ``cm_req_tag``, ``cm_req_mask``, ``cm_req_data``
+     - out
+     - 1, 1, 32, 5, 4, 128
+     - context memory requests
+   * - ``cm_req_credit``
+     - in
+     - 1
+     - request credit returned by DMA, one per pulse
+   * - ``cm_rsp_valid``, ``cm_rsp_tag``, ``cm_rsp_data``
+     - in
+     - 1, 5, 128
+     - context memory read responses
+   * - ``cm_rsp_credit``
+     - out
+     - 1
+     - response credit returned by the RCC, one per pulse
+   * - ``cm_restart_req``, ``cm_restart_ack``
+     - out, in
+     - 1, 1
+     - context memory restart handshake
+   * - ``pclk``, ``presetn``
+     - in
+     - 1, 1
+     - APB clock (asynchronous to ``clk``) and reset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - APB3 requests (``pclk``)
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - APB3 completion (``pclk``)
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 1 each
+     - IEEE 1149.1 test access (``tck``, asynchronous)
+   * - ``tdo``
+     - out
+     - 1
+     - changes on the falling edge of ``tck``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test mode and scan enable, held at 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - ``[3:0]`` broadcast to the slice chains, ``[7:4]`` top chains
+   * - ``scan_out``
+     - out
+     - 20
+     - ``[4k+3:4k]`` slice k, ``[19:16]`` top
+
+Events
+------
+
+ACK/NAK events
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``ack_data``
+     - Field
+   * - 63:62
+     - kind: ``00`` ACK, ``01`` NAK, ``1x`` reserved
+   * - 61:48
+     - reserved
+   * - 47:24
+     - QPN
+   * - 23:0
+     - PSN
+
+An ACK is cumulative: every PSN before it is acknowledged. A NAK is
+go-back-N: every PSN before it is acknowledged and the QP must resend from
+it. An event of a reserved kind is accepted and dropped, and sets
+STATUS.bad_event.
+
+Transmit events
+~~~~~~~~~~~~~~~
+
+A transmit event reports one whole message as sent. The messages of a QP must
+arrive in PSN order, the first one starting at the QP's ``snd_nxt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``tx_data``
+     - Field
+   * - 63:56
+     - reserved
+   * - 55:48
+     - WQE index of the message
+   * - 47:24
+     - QPN
+   * - 23:0
+     - last PSN of the message
+
+Retransmit requests
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``rtx_data``
+     - Field
+   * - 95:94
+     - kind: ``00`` NAK, ``01`` timeout, ``10`` error, ``11`` reserved
+   * - 93:90
+     - retry count after this request
+   * - 89:88
+     - reserved
+   * - 87:64
+     - QPN
+   * - 63:40
+     - PSN to resend from (NAK PSN, or ``snd_una`` for a timeout)
+   * - 39:32
+     - WQE index of the message holding that PSN
+   * - 31:24
+     - reserved
+   * - 23:8
+     - offset of the PSN from the first PSN of that message
+   * - 7:0
+     - reserved
+
+An error request reports that the retry count exceeded RETRY_MAX. Its WQE
+index and offset fields are 0, and the QP issues nothing more until its
+context is set up again. The rules that decide each field are given under
+Context updates in the RCC specification. Requests are issued at most one per
+cycle, and while ``rtx_ready`` is low none is lost.
+
+Receive bus
+~~~~~~~~~~~
+
+The receive bus cannot be stalled. A beat presented with
+``rxbus_in_valid`` = 1 appears on the ``rxbus_out_*`` ports two cycles later.
+``sop``, ``eop``, ``mty`` and ``data`` are loaded only when ``valid`` is 1
+and hold their last value otherwise. The bus has no tie to the cache logic.
+
+Context memory port
+-------------------
+
+Address map
+~~~~~~~~~~~
+
+Addresses are in 128-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cm_req_addr``
+     - Content
+   * - ``{4'b0000, qpn, 4'b0000}``
+     - context line of the QP
+   * - ``{4'b0000, qpn, 4'b0001}``
+     - boundary line of the QP
+   * - ``{4'b0000, qpn, 1'b1, w[2:0]}``
+     - spill ring word ``w`` of the QP
+   * - ``{4'b0001, 16'h0000, n[11:0]}``
+     - overflow ring entry ``n`` of the evicted-armed table
+   * - any other
+     - never used
+
+Software writes a QP's context line before the QP's first event. An all-zero
+context is an idle QP starting at PSN 0. For a QP starting at PSN ``s``, write
+``snd_una`` = ``snd_nxt`` = ``msg_start`` = ``s`` and the other fields 0.
+The boundary line and spill ring need no initial value.
+
+Context line
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127
+     - ``armed``
+     - retransmit timer running
+   * - 126
+     - ``refill_pending``
+     - a refill or rewind of the QP is in flight
+   * - 125
+     - ``error``
+     - retry count exhausted
+   * - 124
+     - reserved
+     -
+   * - 123:120
+     - ``retry``
+     - retries since the last progress
+   * - 119:96
+     - ``snd_una``
+     - oldest unacknowledged PSN
+   * - 95:72
+     - ``snd_nxt``
+     - next PSN to be sent
+   * - 71:48
+     - ``msg_start``
+     - first PSN of the oldest outstanding message
+   * - 47:32
+     - ``deadline``
+     - timer deadline in time-base ticks
+   * - 31:29
+     - reserved
+     -
+   * - 28:24
+     - ``spill_head``
+     - ring index of the oldest spilled boundary
+   * - 23:16
+     - ``spill_count``
+     - boundaries in the spill ring
+   * - 15:13
+     - ``bnd_count``
+     - boundaries cached in the boundary line (0 to 4)
+   * - 12:8
+     - reserved
+     -
+   * - 7:0
+     - ``last_wqe``
+     - WQE index of the last message sent
+
+Boundary line and spill ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A boundary is 32 bits: the WQE index in bits 31:24 and the message's last
+PSN in bits 23:0. The boundary line holds slot ``i`` in bits
+``32i+31:32i``, slot 0 being the oldest outstanding message. The spill ring of
+a QP has 32 entries in 8 words. Ring index ``r`` is lane ``r[1:0]`` (bits
+``32*r[1:0]+31 : 32*r[1:0]``) of word ``r[4:2]``. An overflow ring entry holds
+the QPN in bits 23:0 and the deadline in bits 39:24.
+
+Requests
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - ``cm_req_write``
+     - ``cm_req_mask``
+     - ``cm_req_tag``
+     - Response
+   * - line or ring read
+     - 0
+     - ignored
+     - tag of the read
+     - one ``cm_rsp`` beat with that tag
+   * - line write, overflow ring write
+     - 1
+     - ``1111``
+     - 0
+     - none
+   * - spill ring write
+     - 1
+     - lanes written (bit ``i`` enables bits ``32i+31:32i``)
+     - 0
+     - none
+
+Reads outstanding at one time have distinct tags. Responses may come
+back in any order.
+
+Credits
+~~~~~~~
+
+The RCC sends a request only while it holds a request credit, at most one per
+cycle. It holds ``CM_REQ_CREDITS`` = 8 after a restart, spends one per
+request and gains one per cycle in which ``cm_req_credit`` is 1. DMA sends a
+response only while it holds a response credit. It holds ``CM_RSP_CREDITS``
+= 8 after a restart, and the RCC returns one by a one-cycle pulse on
+``cm_rsp_credit`` when it has taken a response out of its buffer. Neither
+side may return more credits than it has received.
+
+Ordering
+~~~~~~~~
+
+DMA must serve requests to one address in order, so a read after a write to
+the same address returns the written data. Requests to different addresses
+may complete in any order. The RCC sends a fill read of a QP's lines only
+after all writes of that QP's lines that it has already decided on.
+
+Restart handshake
+~~~~~~~~~~~~~~~~~
+
+``cm_restart_req`` is 1 from the assertion of ``rst_n`` and whenever an
+MBIST run holds the functional logic in reset. It stays 1 until the handshake
+completes:
+
+#. The RCC waits until ``cm_restart_ack`` is 0, because DMA may not yet have
+   dropped the acknowledge of an earlier restart.
+#. DMA discards all requests and responses of the old session, sets its
+   response credits to 8 and raises ``cm_restart_ack``.
+#. The RCC drops ``cm_restart_req`` and starts with 8 request credits.
+#. DMA drops ``cm_restart_ack`` after it sees ``cm_restart_req`` at 0.
+
+While ``cm_restart_req`` is 1 the RCC sends no request and returns no credit,
+and it ignores ``cm_rsp_valid`` and ``cm_req_credit``.
+
+APB registers
+-------------
+
+The slave follows APB3 without wait states: ``apb_pready`` is 1 except while
+the ``pclk`` domain is in reset, when it is 0. Addresses are byte addresses of
+32-bit registers. An address not listed, including one with ``paddr[1:0]``
+not zero, reads 0 and completes with ``apb_pslverr`` = 1. Writes to
+read-only registers are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5243_4301
+     - identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x1
+     - [0] sweep_enable: timer sweeps in the slices and the evicted-armed
+       table run
+   * - 0x008
+     - TIMEOUT
+     - RW
+     - 64
+     - [15:0] retransmit timeout in time-base ticks, below 32,768
+   * - 0x00C
+     - RETRY_MAX
+     - RW
+     - 7
+     - [3:0] retries allowed before an error request
+   * - 0x010
+     - TICK_DIV
+     - RW
+     - 15
+     - [15:0] core cycles per time-base tick, minus one
+   * - 0x014
+     - STATUS
+     - RO
+     - 0
+     - [0] init_done, [1] mbist_active, [2] bad_event (sticky), [3]
+       spill_overflow (sticky)
+   * - 0x018
+     - STATUS_CLR
+     - WO
+     - reads 0
+     - write 1 to bit 2 or 3 to clear that sticky bit
+
+The configuration registers reach the ``clk`` domain as one set within a few
+cycles of a write. Each operation uses one consistent set. STATUS bits are
+``clk``-domain levels read through synchronizers, so a read can lag an event
+by a few cycles.
+
+Test access
+-----------
+
+TAP instructions
+~~~~~~~~~~~~~~~~
+
+The instruction register is 4 bits long and captures ``0001``. After reset,
+and in Test-Logic-Reset, it holds IDCODE. The TAP has no boundary-scan
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0001``
+     - IDCODE
+     - 32-bit identification, value 0x1ACC_0001
+   * - ``0010``
+     - SEGSEL
+     - segment-select network
+   * - any other
+     - BYPASS
+     - 1-bit bypass, captures 0
+
+The IDCODE value has version 1, part number 0xACC0, a manufacturer field of
+zero and bit 0 at 1. Chip integration that needs a JEDEC manufacturer code
+must change the value in the TAP.
+
+Segment-select network
+~~~~~~~~~~~~~~~~~~~~~~
+
+Under SEGSEL the data register is a chain of five segment-insertion bits
+(SIBs). SIB 0 belongs to the top and SIBs 1 to 4 to slices 0 to 3. Each SIB
+is followed, when open, by its segment's test data register. The chain runs
+from ``tdi`` through SIB 0, segment 0, SIB 1, segment 1 and so on to segment
+4 and ``tdo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Controller
+     - Register, from ``tdi`` side to ``tdo`` side
+     - Length
+   * - 0
+     - top
+     - fail[2:0], done, start
+     - 5
+   * - 1 to 4
+     - ``u_slice0`` to ``u_slice3``
+     - fail[4:0], done, start
+     - 7
+
+A SIB captures its current state and takes the shifted value at Update-DR.
+A test data register is shifted only while its SIB is open, and its start bit
+is written at Update-DR only if the SIB was already open during that scan.
+Done and fail are captured from synchronized controller levels and ignore
+writes. With all SIBs closed the chain is 5 bits, with all open 38.
+
+Fail bits are sticky for the run and cleared when the controller starts.
+Slice fail bits are 0 tag, 1 context bank 0, 2 context bank 1, 3 boundary
+bank 0 and 4 boundary bank 1. Top fail bits are 0 miss queue, 1 segment
+buffer 0 and 2 segment buffer 1.
+
+Running MBIST
+~~~~~~~~~~~~~
+
+To test all macros, you load SEGSEL, open all five SIBs, set all start
+bits, wait in Run-Test/Idle and then scan out done and fail, writing the start
+bits back to 0. A controller starts when its start bit is 1, runs March C-
+once, and raises done, which stays until the start bit returns to 0. Clearing
+a start bit during a run aborts that run. A pass is done at 1 with all fail
+bits at 0. The expected sequence length is derived in the RCC specification.
+Functional traffic stops for the whole time that any controller runs, as
+described under Collisions.
+
+Slice partition ports
+---------------------
+
+These are the ports of ``rcc_slice``, all in ``clk``. Each is driven
+from or captured by a register on both sides of the partition boundary, with
+the input and output delays derived in the RCC specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Ports
+     - Dir
+     - Use
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - clock, raw reset (synchronized in the slice), test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - slice chains
+   * - ``cfg_timeout[15:0]``, ``cfg_retry_max[3:0]``,
+       ``cfg_sweep_enable``, ``time_now[15:0]``
+     - in
+     - configuration and time base, from top registers
+   * - ``ack_in_valid``, ``ack_in_ready``, ``ack_in_data[63:0]``
+     - in, out, in
+     - ACK, NAK and timeout events (``event_t``)
+   * - ``tx_in_valid``, ``tx_in_ready``, ``tx_in_data[63:0]``
+     - in, out, in
+     - transmit events (``event_t``)
+   * - ``fill_valid``, ``fill_ready``, ``fill_kind[1:0]``,
+       ``fill_mshr[2:0]``, ``fill_qpn[23:0]``, ``fill_data[127:0]``
+     - in, out, in
+     - install, refill and replay beats
+   * - ``req_valid``, ``req_data[95:0]``, ``req_credit``
+     - out, out, in
+     - requests, in the ``rtx_data`` format
+   * - ``miss_valid``, ``miss_first``, ``miss_mshr[2:0]``,
+       ``miss_data[63:0]``, ``miss_credit``
+     - out, out, out, out, in
+     - miss records
+   * - ``mem_valid``, ``mem_kind[2:0]``, ``mem_qpn[23:0]``,
+       ``mem_index[7:0]``, ``mem_data[127:0]``, ``mem_credit``
+     - out, out, out, out, out, in
+     - memory records
+   * - ``held_events[5:0]``
+     - out
+     - events inside the slice that can still become miss records
+   * - ``init_done``
+     - out
+     - tag clear finished and no MBIST run
+   * - ``mbist_start``
+     - in
+     - start level from the TAP, synchronized in the slice
+   * - ``mbist_done``, ``mbist_fail[4:0]``
+     - out
+     - controller levels, synchronized in the top
+
+Internal event format
+~~~~~~~~~~~~~~~~~~~~~
+
+``event_t`` holds the operation in bits 63:61 (0 ACK, 1 NAK, 2 transmit, 3
+timeout), reserved bits 60:56, the WQE index in 55:48, the QPN in 47:24 and
+the PSN in 23:0. A timeout event carries only its QPN.
+
+Record credits
+~~~~~~~~~~~~~~
+
+Each record output is valid-only. The slice starts with 2 request credits, 4
+miss credits and 4 memory credits, spends one per record and gains one per
+cycle in which the matching credit input is 1. The top returns a credit when
+it takes a record out of its input buffer.
+
+Memory records
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - ``mem_kind``
+     - Content
+   * - 0 evict context
+     - victim's context line in ``mem_data``, victim QPN in ``mem_qpn``.
+       Always followed in the next record slot by the boundary line
+   * - 1 evict boundary
+     - victim's boundary line
+   * - 2 spill
+     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary.
+       ``mem_index[5]`` = 1 marks a boundary beyond the ring, which the top
+       does not write and reports in STATUS.spill_overflow
+   * - 3 refill
+     - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[7:0]`` =
+       ``spill_count``, ``mem_data[10:8]`` = free slots
+   * - 4 rewind
+     - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[23:0]`` PSN,
+       ``[27:24]`` retry count for the request, ``[29:28]`` request kind,
+       ``[55:32]`` ``msg_start``, ``[63:56]`` ``spill_count``
+
+Fill beats
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``fill_kind``
+     - Content
+   * - 0 install context
+     - context line, ``fill_mshr`` = the MSHR of the first miss record.
+       Always followed by the install boundary beat of the same fill
+   * - 1 install boundary
+     - boundary line
+   * - 2 refill
+     - up to the requested number of boundaries from slot 0 in the boundary
+       line layout, ``fill_mshr`` = count returned
+   * - 3 replay
+     - parked event in ``fill_data[63:0]``, beats of a QP in the order
+       parked
+
+Collisions
+----------
+
+The table gives the outcome wherever two requests can meet on one QP,
+address or resource. Where it says the order is free, a testbench must accept
+either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Events of one QP on one port
+     - Applied in arrival order. ACKs waiting in the window merge, and the
+       later cumulative PSN wins.
+   * - ACK and transmit event of one QP close together
+     - The transmit event is applied first and the waiting ACK right after
+       it. An ACK that covers PSNs of a transmit event not yet applied is
+       dropped, so the transmitter must present a transmit event before the
+       peer can acknowledge it.
+   * - NAK while an ACK of its QP waits in the window
+     - The ACK is applied first. A NAK whose PSN is then before ``snd_una``
+       is dropped without a request.
+   * - Operations on the same cached line in flight, at any spacing
+     - Applied in issue order without a stall. Each sees all earlier updates
+       of the line through forwarding, changed or not.
+   * - Events of a QP behind a miss of that QP
+     - Parked in order and applied in that order after the install, before
+       any later event of the QP.
+   * - Event of the victim QP right behind a fill
+     - Misses through the tag bypass and is parked. The victim's lines are
+       written back with all earlier updates, fetched again, and the event
+       is applied in order.
+   * - Fill read against an outstanding evict write of one QP
+     - The read is sent after the write. DMA's same-address order returns
+       the written line.
+   * - Refill or rewind against later events of their QP
+     - Later events are applied in arrival order around the refill beat. New
+       boundaries spill while ``spill_count`` is not zero, and the refill
+       skips the boundaries acknowledged meanwhile.
+   * - Spill write against a refill or rewind read of the same ring word
+     - Lanes still in the spill collector override the memory data.
+   * - Timer expiry against an ACK or NAK of the same QP
+     - Applied in pipeline order. A timeout request is issued only if the
+       line is still armed and its deadline reached when the sweep or
+       timeout event is applied.
+   * - Requests from several slices and the rewind engine
+     - Round robin. The order between requests of different QPs is free, and
+       so is the order of a rewind request against later requests of the
+       same QP.
+   * - APB write against configuration in use
+     - The new set takes effect within a few cycles. Which operations near
+       the write see the old or new value is free, but each sees one
+       complete set.
+   * - STATUS_CLR against a sticky bit set in the same window
+     - Order free.
+   * - Context memory credits or responses during a restart
+     - Ignored. The restart sets both credit counts to 8.
+   * - MBIST against traffic
+     - While any controller runs, ``ack_ready`` and ``tx_ready`` are 0,
+       ``rtx_valid`` and ``rxbus_out_valid`` are 0, and the events inside
+       the RCC is lost. Cached contexts are lost, including updates not yet
+       written back, and the restart handshake runs afterwards. Software must
+       set the QPs up again in context memory before it resumes traffic.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing. The first transfer after a reset is accepted in the cycle in
+which the ready output has returned to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset alone
+     - Outcome
+   * - ``rst_n``
+     - The ``clk``-domain registers of the top and the slices are reset and
+       the events inside the RCC are lost. ``rtx_valid`` and
+       ``rxbus_out_valid`` fall. ``cm_restart_req`` rises and the restart
+       handshake runs. After release, the tag clear runs and
+       ``ack_ready`` and ``tx_ready`` stay 0 until it completes. Cached
+       contexts are lost, so software must set the QPs up again. The
+       configuration returns to the ``pclk`` register values. STATUS sticky
+       bits are cleared. APB and the TAP are not affected, and an MBIST
+       run in progress is aborted and starts again after release if its
+       start bit is still 1.
+   * - ``presetn``
+     - The configuration registers return to their reset values and the
+       ``clk`` copy follows within a few cycles, so traffic continues with
+       the reset configuration. ``apb_pready`` is 0 until the ``pclk``
+       domain leaves reset, so a transfer offered meanwhile waits.
+       Functional traffic and STATUS sticky bits are not affected.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE, and
+       all SIBs and start bits are cleared. Without an MBIST run, traffic is
+       not affected. A run in progress is aborted and the outcome is that of
+       the end of an MBIST run above.
