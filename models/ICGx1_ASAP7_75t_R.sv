@@ -1,0 +1,21 @@
+// Behavioral model of ICGx1_ASAP7_75t_R
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // hold enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule

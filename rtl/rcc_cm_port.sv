@@ -1,0 +1,156 @@
+// Context memory port
+
+module rcc_cm_port import rcc_pkg::*; #(
+  parameter int CLIENTS = 7
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [CLIENTS-1:0] client_valid,
+  input  logic [CLIENTS-1:0] client_write,
+  input  logic [CM_ADDR_W-1:0] client_addr [CLIENTS],
+  input  logic [CM_TAG_W-1:0] client_tag [CLIENTS],
+  input  logic [3:0] client_mask [CLIENTS],
+  input  logic [127:0] client_data [CLIENTS],
+  output logic [CLIENTS-1:0] client_ready,
+  output logic rsp_valid,
+  output logic [CM_TAG_W-1:0] rsp_tag,
+  output logic [127:0] rsp_data,
+  output logic restarting,
+  output logic cm_req_valid,
+  output logic cm_req_write,
+  output logic [CM_ADDR_W-1:0] cm_req_addr,
+  output logic [CM_TAG_W-1:0] cm_req_tag,
+  output logic [3:0] cm_req_mask,
+  output logic [127:0] cm_req_data,
+  input  logic cm_req_credit,
+  input  logic cm_rsp_valid,
+  input  logic [CM_TAG_W-1:0] cm_rsp_tag,
+  input  logic [127:0] cm_rsp_data,
+  output logic cm_rsp_credit,
+  output logic cm_restart_req,
+  input  logic cm_restart_ack
+);
+
+  typedef enum logic [1:0] {
+    WAIT_LOW = 2'd0,
+    WAIT_HIGH = 2'd1,
+    RUNNING = 2'd2
+  } restart_t;
+
+  restart_t state;
+  logic ack_pin;
+  logic credit_pin;
+  logic [3:0] credits;
+  logic can_issue;
+  logic issue;
+  logic [$clog2(CLIENTS)-1:0] chosen;
+  logic rsp_pin_valid;
+  logic [CM_TAG_W-1:0] rsp_pin_tag;
+  logic [127:0] rsp_pin_data;
+
+  // register pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_pin <= 1'b0;
+      credit_pin <= 1'b0;
+      rsp_pin_valid <= 1'b0;
+    end else begin
+      ack_pin <= cm_restart_ack;
+      credit_pin <= cm_req_credit;
+      rsp_pin_valid <= cm_rsp_valid;
+    end
+    rsp_pin_tag <= cm_rsp_tag;
+    rsp_pin_data <= cm_rsp_data;
+  end
+
+  // restart handshake
+  // Wait for the acknowledge to be low first, because a reset can arrive before DMA has dropped the previous one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAIT_LOW;
+      cm_restart_req <= 1'b1;
+    end else begin
+      case (state)
+        WAIT_LOW: begin
+          if (!ack_pin) begin
+            state <= WAIT_HIGH;
+          end
+        end
+        WAIT_HIGH: begin
+          if (ack_pin) begin
+            state <= RUNNING;
+            cm_restart_req <= 1'b0;
+          end
+        end
+        default: begin
+          state <= RUNNING;
+        end
+      endcase
+    end
+  end
+
+  assign restarting = state != RUNNING;
+
+  // choose request by priority
+  assign can_issue = !restarting && (credits != 4'd0);
+
+  for (genvar i = 0; i < CLIENTS; i++) begin : g_ready
+    if (i == 0) begin : g_first
+      assign client_ready[i] = can_issue;
+    end else begin : g_later
+      assign client_ready[i] = can_issue && (client_valid[i-1:0] == '0);
+    end
+  end
+
+  always_comb begin
+    chosen = '0;
+    for (int i = CLIENTS - 1; i >= 0; i--) begin
+      if (client_valid[i]) begin
+        chosen = $clog2(CLIENTS)'(i);
+      end
+    end
+  end
+
+  assign issue = can_issue && (client_valid != '0);
+
+  // count request credits
+  always_ff @(posedge clk) begin
+    if (!rst_n || restarting) begin
+      credits <= 4'(CM_REQ_CREDITS);
+    end else begin
+      credits <= credits - 4'(issue) + 4'(credit_pin);
+    end
+  end
+
+  // register request pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_req_valid <= 1'b0;
+    end else begin
+      cm_req_valid <= issue;
+    end
+    if (issue) begin
+      cm_req_write <= client_write[chosen];
+      cm_req_addr <= client_addr[chosen];
+      cm_req_tag <= client_write[chosen] ? '0 : client_tag[chosen];
+      cm_req_mask <= client_write[chosen] ? client_mask[chosen] : 4'd0;
+      cm_req_data <= client_write[chosen] ? client_data[chosen] : '0;
+    end
+  end
+
+  // deliver responses
+  // Deliver straight from the pin register and return the credit in the next cycle. Every read client reserved room
+  // for its data when it issued the read.
+  assign rsp_valid = rsp_pin_valid && !restarting;
+  assign rsp_tag = rsp_pin_tag;
+  assign rsp_data = rsp_pin_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_rsp_credit <= 1'b0;
+    end else begin
+      cm_rsp_credit <= rsp_valid;
+    end
+  end
+
+endmodule

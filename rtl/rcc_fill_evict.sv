@@ -1,0 +1,221 @@
+// Fill and evict engine
+
+module rcc_fill_evict import rcc_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic start_valid,
+  input  logic [4:0] start_list,
+  input  logic [QPN_W-1:0] start_qpn,
+  output logic start_room,
+  output logic [1:0] check_slice,
+  output logic [QPN_W-1:0] check_qpn,
+  input  logic check_hazard,
+  output logic read_valid,
+  output logic [CM_ADDR_W-1:0] read_addr,
+  output logic [CM_TAG_W-1:0] read_tag,
+  input  logic read_ready,
+  input  logic rsp_valid,
+  input  logic [CM_TAG_W-1:0] rsp_tag,
+  input  logic [127:0] rsp_data,
+  input  logic stall_install,
+  output logic [NUM_SLICES-1:0] install_valid,
+  input  logic [NUM_SLICES-1:0] install_grant,
+  output logic [2:0] install_mshr,
+  output logic [QPN_W-1:0] install_qpn,
+  output logic [127:0] install_ctx,
+  output logic [127:0] install_bnd,
+  output logic installed_valid,
+  output logic [4:0] installed_list,
+  input  logic evict_take,
+  input  mem_kind_t evict_kind,
+  input  logic [QPN_W-1:0] evict_qpn,
+  input  logic [127:0] evict_data,
+  output logic evict_ready,
+  output logic write_valid,
+  output logic [CM_ADDR_W-1:0] write_addr,
+  output logic [127:0] write_data,
+  input  logic write_ready,
+  output logic armed_valid,
+  output logic [QPN_W-1:0] armed_qpn,
+  output logic [TIME_W-1:0] armed_deadline,
+  input  logic armed_ready
+);
+
+  localparam int STARTS = 8;
+  localparam int SLOTS = 8;
+
+  logic [4:0] start_fifo_list [STARTS];
+  logic [QPN_W-1:0] start_fifo_qpn [STARTS];
+  logic [2:0] start_read;
+  logic [2:0] start_write;
+  logic [3:0] start_count;
+  logic start_pop;
+  logic clear_checked;
+
+  logic [SLOTS-1:0] slot_busy;
+  logic [SLOTS-1:0] slot_ctx_sent;
+  logic [SLOTS-1:0] slot_bnd_sent;
+  logic [SLOTS-1:0] slot_ctx_back;
+  logic [SLOTS-1:0] slot_bnd_back;
+  logic [4:0] slot_list [SLOTS];
+  logic [QPN_W-1:0] slot_qpn [SLOTS];
+  logic [127:0] slot_ctx [SLOTS];
+  logic [127:0] slot_bnd [SLOTS];
+  logic free_found;
+  logic [2:0] free_slot;
+  logic send_found;
+  logic [2:0] send_slot;
+  logic send_bnd;
+  logic ready_found;
+  logic [2:0] ready_slot;
+  logic install_done;
+  ctx_line_t victim_ctx;
+
+  // queue fill starts
+  // Room is registered and leaves three entries for starts already in the miss queue's two list stages.
+  assign check_slice = start_fifo_list[start_read][4:3];
+  assign check_qpn = start_fifo_qpn[start_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_read <= 3'd0;
+      start_write <= 3'd0;
+      start_count <= 4'd0;
+      start_room <= 1'b0;
+    end else begin
+      if (start_valid) begin
+        start_write <= start_write + 3'd1;
+      end
+      if (start_pop) begin
+        start_read <= start_read + 3'd1;
+      end
+      start_count <= start_count + 4'(start_valid) - 4'(start_pop);
+      start_room <= start_count < 4'(STARTS - 3);
+    end
+    if (start_valid) begin
+      start_fifo_list[start_write] <= start_list;
+      start_fifo_qpn[start_write] <= start_qpn;
+    end
+  end
+
+  // find free, unsent and complete slots
+  always_comb begin
+    free_found = 1'b0;
+    free_slot = 3'd0;
+    send_found = 1'b0;
+    send_slot = 3'd0;
+    send_bnd = 1'b0;
+    ready_found = 1'b0;
+    ready_slot = 3'd0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_busy[i]) begin
+        free_found = 1'b1;
+        free_slot = 3'(i);
+      end
+      if (slot_busy[i] && !(slot_ctx_sent[i] && slot_bnd_sent[i])) begin
+        send_found = 1'b1;
+        send_slot = 3'(i);
+        send_bnd = slot_ctx_sent[i];
+      end
+      if (slot_busy[i] && slot_ctx_back[i] && slot_bnd_back[i]) begin
+        ready_found = 1'b1;
+        ready_slot = 3'(i);
+      end
+    end
+  end
+
+  // check victim writes before claiming a slot
+  // The hazard is looked up one cycle ahead, so a start is taken only when the head did not change meanwhile.
+  assign start_pop = clear_checked && free_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_checked <= 1'b0;
+    end else begin
+      clear_checked <= (start_count != 4'd0) && !check_hazard && !start_pop;
+    end
+  end
+
+  // issue line reads
+  assign read_valid = send_found;
+  assign read_addr = send_bnd ? cm_bnd_addr(slot_qpn[send_slot]) : cm_ctx_addr(slot_qpn[send_slot]);
+  assign read_tag = {1'b0, send_slot, send_bnd};
+
+  // hand complete fills to the slice
+  always_comb begin
+    install_valid = '0;
+    if (ready_found && !stall_install) begin
+      install_valid[slot_list[ready_slot][4:3]] = 1'b1;
+    end
+  end
+
+  assign install_mshr = slot_list[ready_slot][2:0];
+  assign install_qpn = slot_qpn[ready_slot];
+  assign install_ctx = slot_ctx[ready_slot];
+  assign install_bnd = slot_bnd[ready_slot];
+  assign install_done = |(install_valid & install_grant);
+
+  // track slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      slot_ctx_sent <= '0;
+      slot_bnd_sent <= '0;
+      slot_ctx_back <= '0;
+      slot_bnd_back <= '0;
+      installed_valid <= 1'b0;
+    end else begin
+      installed_valid <= install_done;
+      if (start_pop) begin
+        slot_busy[free_slot] <= 1'b1;
+        slot_ctx_sent[free_slot] <= 1'b0;
+        slot_bnd_sent[free_slot] <= 1'b0;
+        slot_ctx_back[free_slot] <= 1'b0;
+        slot_bnd_back[free_slot] <= 1'b0;
+      end
+      if (read_valid && read_ready) begin
+        if (send_bnd) begin
+          slot_bnd_sent[send_slot] <= 1'b1;
+        end else begin
+          slot_ctx_sent[send_slot] <= 1'b1;
+        end
+      end
+      if (rsp_valid && !rsp_tag[4]) begin
+        if (rsp_tag[0]) begin
+          slot_bnd_back[rsp_tag[3:1]] <= 1'b1;
+        end else begin
+          slot_ctx_back[rsp_tag[3:1]] <= 1'b1;
+        end
+      end
+      if (install_done) begin
+        slot_busy[ready_slot] <= 1'b0;
+      end
+    end
+    installed_list <= slot_list[ready_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_pop) begin
+      slot_list[free_slot] <= start_fifo_list[start_read];
+      slot_qpn[free_slot] <= start_fifo_qpn[start_read];
+    end
+    if (rsp_valid && !rsp_tag[4]) begin
+      if (rsp_tag[0]) begin
+        slot_bnd[rsp_tag[3:1]] <= rsp_data;
+      end else begin
+        slot_ctx[rsp_tag[3:1]] <= rsp_data;
+      end
+    end
+  end
+
+  // write victims back
+  assign victim_ctx = ctx_line_t'(evict_data);
+  assign evict_ready = write_ready && armed_ready;
+  assign write_valid = evict_take;
+  assign write_addr = (evict_kind == MR_EVICT_BND) ? cm_bnd_addr(evict_qpn) : cm_ctx_addr(evict_qpn);
+  assign write_data = evict_data;
+  assign armed_valid = evict_take && (evict_kind == MR_EVICT_CTX) && victim_ctx.armed;
+  assign armed_qpn = evict_qpn;
+  assign armed_deadline = victim_ctx.deadline;
+
+endmodule

@@ -1,0 +1,122 @@
+// Fill beat queue toward one slice
+
+module rcc_fill_queue import rcc_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic replay_reserve,
+  input  logic replay_cancel,
+  output logic replay_room,
+  input  logic replay_valid,
+  input  logic [2:0] replay_mshr,
+  input  logic [63:0] replay_event,
+  input  logic install_valid,
+  output logic install_grant,
+  input  logic [2:0] install_mshr,
+  input  logic [QPN_W-1:0] install_qpn,
+  input  logic [127:0] install_ctx,
+  input  logic [127:0] install_bnd,
+  input  logic refill_valid,
+  output logic refill_grant,
+  input  logic [2:0] refill_count,
+  input  logic [QPN_W-1:0] refill_qpn,
+  input  logic [127:0] refill_data,
+  input  logic rewind_valid,
+  output logic rewind_grant,
+  input  logic [2:0] rewind_count,
+  input  logic [QPN_W-1:0] rewind_qpn,
+  input  logic [127:0] rewind_data,
+  output logic fill_valid,
+  input  logic fill_ready,
+  output logic [1:0] fill_kind,
+  output logic [2:0] fill_mshr,
+  output logic [QPN_W-1:0] fill_qpn,
+  output logic [127:0] fill_data
+);
+
+  localparam int DEPTH = 2;
+
+  typedef struct packed {
+    fill_kind_t kind;
+    logic [2:0] mshr;
+    logic [QPN_W-1:0] qpn;
+    logic [127:0] data;
+  } beat_t;
+
+  beat_t entry [DEPTH];
+  beat_t replay_beat;
+  beat_t first_beat;
+  beat_t second_beat;
+  logic [2:0] count;
+  logic [2:0] reserved;
+  logic [2:0] space;
+  logic pop;
+  logic [2:0] base;
+  logic [2:0] main_base;
+  logic [2:0] main_beats;
+
+  // Keep replay slots out of the space offered to the other sources, since replay data arrives two cycles later.
+  // Replays yield to a waiting install, which needs both slots at once.
+  assign space = 3'(DEPTH) - count - reserved - 3'(replay_reserve);
+  assign replay_room = ((count + reserved) < 3'(DEPTH)) && !install_valid;
+
+  // grant one other source
+  assign install_grant = install_valid && (space >= 3'd2);
+  assign refill_grant = refill_valid && !install_valid && (space >= 3'd1);
+  assign rewind_grant = rewind_valid && !install_valid && !refill_valid && (space >= 3'd1);
+
+  // form beats
+  always_comb begin
+    replay_beat = '{kind: FB_REPLAY, mshr: replay_mshr, qpn: replay_event[47:24], data: {64'd0, replay_event}};
+    first_beat = '{kind: FB_INSTALL_CTX, mshr: install_mshr, qpn: install_qpn, data: install_ctx};
+    second_beat = '{kind: FB_INSTALL_BND, mshr: install_mshr, qpn: install_qpn, data: install_bnd};
+    main_beats = 3'd0;
+    if (install_grant) begin
+      main_beats = 3'd2;
+    end else if (refill_grant) begin
+      first_beat = '{kind: FB_REFILL, mshr: refill_count, qpn: refill_qpn, data: refill_data};
+      main_beats = 3'd1;
+    end else if (rewind_grant) begin
+      first_beat = '{kind: FB_REFILL, mshr: rewind_count, qpn: rewind_qpn, data: rewind_data};
+      main_beats = 3'd1;
+    end
+  end
+
+  assign pop = fill_valid && fill_ready;
+  assign base = count - 3'(pop);
+  assign main_base = base + 3'(replay_valid);
+
+  // shift and append
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pop && (3'(i) < base)) begin
+        entry[i] <= entry[i + 1 < DEPTH ? i + 1 : i];
+      end
+      if (replay_valid && (3'(i) == base)) begin
+        entry[i] <= replay_beat;
+      end
+      if ((main_beats != 3'd0) && (3'(i) == main_base)) begin
+        entry[i] <= first_beat;
+      end
+      if ((main_beats == 3'd2) && (3'(i) == main_base + 3'd1)) begin
+        entry[i] <= second_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+      reserved <= 3'd0;
+    end else begin
+      count <= base + 3'(replay_valid) + main_beats;
+      reserved <= reserved + 3'(replay_reserve) - 3'(replay_valid) - 3'(replay_cancel);
+    end
+  end
+
+  assign fill_valid = count != 3'd0;
+  assign fill_kind = entry[0].kind;
+  assign fill_mshr = entry[0].mshr;
+  assign fill_qpn = entry[0].qpn;
+  assign fill_data = entry[0].data;
+
+endmodule

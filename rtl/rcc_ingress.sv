@@ -1,0 +1,236 @@
+// Event ingress and steering
+
+module rcc_ingress import rcc_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic allow,
+  input  logic ack_valid,
+  output logic ack_ready,
+  input  logic [63:0] ack_data,
+  input  logic tx_valid,
+  output logic tx_ready,
+  input  logic [63:0] tx_data,
+  input  logic timeout_valid,
+  output logic timeout_ready,
+  input  logic [QPN_W-1:0] timeout_qpn,
+  input  logic [5:0] held_events [NUM_SLICES],
+  input  logic [7:0] missq_free,
+  output logic [NUM_SLICES-1:0] slice_ack_valid,
+  input  logic [NUM_SLICES-1:0] slice_ack_ready,
+  output logic [63:0] slice_ack_data [NUM_SLICES],
+  output logic [NUM_SLICES-1:0] slice_tx_valid,
+  input  logic [NUM_SLICES-1:0] slice_tx_ready,
+  output logic [63:0] slice_tx_data [NUM_SLICES],
+  output logic bad_event
+);
+
+  // Cover the events admitted while the space check catches up, which is two per cycle over four flop stages and
+  // one timeout.
+  localparam int LAG_MARGIN = 12;
+  localparam int SKID_DEPTH = 2;
+
+  logic space_ok;
+  logic port_allow;
+  event_t ack_event;
+  event_t tx_event;
+  event_t timeout_event;
+  logic [1:0] ack_slice;
+  logic [1:0] tx_slice;
+  logic [1:0] timeout_slice;
+  logic [NUM_SLICES-1:0] ack_skid_ready;
+  logic [NUM_SLICES-1:0] tx_skid_ready;
+  logic [NUM_SLICES-1:0] ack_head_valid;
+  logic [NUM_SLICES-1:0] ack_head_ready;
+  logic [63:0] ack_head [NUM_SLICES];
+  logic [1:0] ack_count [NUM_SLICES];
+  logic [NUM_SLICES-1:0] tx_head_valid;
+  logic [NUM_SLICES-1:0] tx_head_ready;
+  logic [63:0] tx_head [NUM_SLICES];
+  logic [1:0] tx_count [NUM_SLICES];
+  logic [NUM_SLICES-1:0] contention;
+  logic [NUM_SLICES-1:0] timeout_wins;
+  logic timeout_first;
+  logic [NUM_SLICES-1:0] ack_out_valid;
+  logic [63:0] ack_out_data [NUM_SLICES];
+  logic [NUM_SLICES-1:0] east_ack_valid;
+  logic [NUM_SLICES-1:0] east_tx_valid;
+  logic [63:0] east_ack_data [NUM_SLICES];
+  logic [63:0] east_tx_data [NUM_SLICES];
+  logic [NUM_SLICES-1:0] ack_drain;
+  logic [NUM_SLICES-1:0] tx_drain;
+  logic [7:0] held_sum;
+  logic [5:0] in_flight;
+  logic [5:0] in_flight_next;
+  logic [9:0] space_need;
+
+  assign port_allow = allow && space_ok;
+
+  // convert port formats
+  always_comb begin
+    ack_event = '0;
+    ack_event.op = ack_data[62] ? EV_NAK : EV_ACK;
+    ack_event.qpn = ack_data[47:24];
+    ack_event.psn = ack_data[23:0];
+    tx_event = '0;
+    tx_event.op = EV_TX;
+    tx_event.wqe = tx_data[55:48];
+    tx_event.qpn = tx_data[47:24];
+    tx_event.psn = tx_data[23:0];
+    timeout_event = '0;
+    timeout_event.op = EV_TIMEOUT;
+    timeout_event.qpn = timeout_qpn;
+  end
+
+  assign ack_slice = qpn_slice(ack_event.qpn);
+  assign tx_slice = qpn_slice(tx_event.qpn);
+  assign timeout_slice = qpn_slice(timeout_qpn);
+
+  // A port is ready only when every slice skid has room, because the slice of the next beat is not known yet.
+  assign ack_ready = &ack_skid_ready;
+  assign tx_ready = &tx_skid_ready;
+
+  // flag reserved kinds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bad_event <= 1'b0;
+    end else begin
+      bad_event <= ack_valid && ack_ready && ack_data[63];
+    end
+  end
+
+  // steer into slice skids at the pins
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_skid
+    rcc_skid #(.WIDTH(64), .DEPTH(SKID_DEPTH)) u_ack_skid (
+      .clk(clk),
+      .rst_n(rst_n),
+      .allow(port_allow),
+      .in_valid(ack_valid && ack_ready && !ack_data[63] && (ack_slice == 2'(s))),
+      .in_ready(ack_skid_ready[s]),
+      .in_data(ack_event),
+      .out_valid(ack_head_valid[s]),
+      .out_ready(ack_head_ready[s]),
+      .out_data(ack_head[s]),
+      .count(ack_count[s])
+    );
+
+    rcc_skid #(.WIDTH(64), .DEPTH(SKID_DEPTH)) u_tx_skid (
+      .clk(clk),
+      .rst_n(rst_n),
+      .allow(port_allow),
+      .in_valid(tx_valid && tx_ready && (tx_slice == 2'(s))),
+      .in_ready(tx_skid_ready[s]),
+      .in_data(tx_event),
+      .out_valid(tx_head_valid[s]),
+      .out_ready(tx_head_ready[s]),
+      .out_data(tx_head[s]),
+      .count(tx_count[s])
+    );
+  end
+
+  // find where each slice path drains
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (s % 2 == 1) begin
+        ack_drain[s] = !east_ack_valid[s] || slice_ack_ready[s];
+        tx_drain[s] = !east_tx_valid[s] || slice_tx_ready[s];
+      end else begin
+        ack_drain[s] = slice_ack_ready[s];
+        tx_drain[s] = slice_tx_ready[s];
+      end
+    end
+  end
+
+  // share ack path with timeouts
+  // Alternate the two sources when both want one slice, to avoid starving timeouts under a steady ACK stream.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      contention[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_head_valid[s];
+      timeout_wins[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_drain[s];
+      timeout_wins[s] = timeout_wins[s] && (!ack_head_valid[s] || timeout_first);
+      ack_head_ready[s] = ack_drain[s] && !timeout_wins[s];
+      ack_out_valid[s] = ack_head_valid[s] || timeout_wins[s];
+      ack_out_data[s] = timeout_wins[s] ? timeout_event : ack_head[s];
+      tx_head_ready[s] = tx_drain[s];
+    end
+  end
+
+  assign timeout_ready = |timeout_wins;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_first <= 1'b0;
+    end else if (|(contention & ack_drain)) begin
+      timeout_first <= !timeout_first;
+    end
+  end
+
+  // add east stage
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if ((s % 2 == 0) || !rst_n) begin
+        east_ack_valid[s] <= 1'b0;
+        east_tx_valid[s] <= 1'b0;
+      end else begin
+        if (ack_out_valid[s] && ack_drain[s]) begin
+          east_ack_valid[s] <= 1'b1;
+        end else if (slice_ack_ready[s]) begin
+          east_ack_valid[s] <= 1'b0;
+        end
+        if (tx_head_valid[s] && tx_drain[s]) begin
+          east_tx_valid[s] <= 1'b1;
+        end else if (slice_tx_ready[s]) begin
+          east_tx_valid[s] <= 1'b0;
+        end
+      end
+      if (ack_out_valid[s] && ack_drain[s]) begin
+        east_ack_data[s] <= ack_out_data[s];
+      end
+      if (tx_head_valid[s] && tx_drain[s]) begin
+        east_tx_data[s] <= tx_head[s];
+      end
+    end
+  end
+
+  // drive slice inputs
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (s % 2 == 1) begin
+        slice_ack_valid[s] = east_ack_valid[s];
+        slice_ack_data[s] = east_ack_data[s];
+        slice_tx_valid[s] = east_tx_valid[s];
+        slice_tx_data[s] = east_tx_data[s];
+      end else begin
+        slice_ack_valid[s] = ack_out_valid[s];
+        slice_ack_data[s] = ack_out_data[s];
+        slice_tx_valid[s] = tx_head_valid[s];
+        slice_tx_data[s] = tx_head[s];
+      end
+    end
+  end
+
+  // count events on their way in
+  always_comb begin
+    in_flight_next = 6'(timeout_valid);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      in_flight_next = in_flight_next + 6'(ack_count[s]) + 6'(tx_count[s]);
+      in_flight_next = in_flight_next + 6'(east_ack_valid[s]) + 6'(east_tx_valid[s]);
+    end
+  end
+
+  // compare parked space with demand
+  // Sum and compare in separate cycles to keep the adder tree off the ready flops, and let the margin cover the lag.
+  assign space_need = 10'(held_sum) + 10'(in_flight) + 10'(LAG_MARGIN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_sum <= 8'd0;
+      in_flight <= 6'd0;
+      space_ok <= 1'b0;
+    end else begin
+      held_sum <= 8'(held_events[0]) + 8'(held_events[1]) + 8'(held_events[2]) + 8'(held_events[3]);
+      in_flight <= in_flight_next;
+      space_ok <= 10'(missq_free) >= space_need;
+    end
+  end
+
+endmodule

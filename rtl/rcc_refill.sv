@@ -1,0 +1,172 @@
+// Boundary refill from the spill ring
+
+module rcc_refill import rcc_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic take,
+  input  logic [1:0] take_slice,
+  input  logic [QPN_W-1:0] take_qpn,
+  input  logic [7:0] take_index,
+  input  logic [127:0] take_data,
+  output logic [NUM_SLICES-1:0] ready,
+  input  logic collector_busy,
+  output logic [QPN_W-1:0] lookup_qpn,
+  output logic [2:0] lookup_word,
+  input  logic [3:0] lookup_mask,
+  input  logic [127:0] lookup_data,
+  output logic read_valid,
+  output logic [CM_ADDR_W-1:0] read_addr,
+  output logic [CM_TAG_W-1:0] read_tag,
+  input  logic read_ready,
+  input  logic rsp_valid,
+  input  logic [CM_TAG_W-1:0] rsp_tag,
+  input  logic [127:0] rsp_data,
+  output logic [NUM_SLICES-1:0] beat_valid,
+  input  logic [NUM_SLICES-1:0] beat_grant,
+  output logic [2:0] beat_count [NUM_SLICES],
+  output logic [QPN_W-1:0] beat_qpn [NUM_SLICES],
+  output logic [127:0] beat_data [NUM_SLICES]
+);
+
+  // Tags 16 to 23 carry {slice, word} of the refill reads.
+  localparam logic [1:0] TAG_BASE = 2'b10;
+
+  typedef enum logic [1:0] {
+    IDLE = 2'd0,
+    READ = 2'd1,
+    WAIT = 2'd2,
+    SEND = 2'd3
+  } state_t;
+
+  state_t state [NUM_SLICES];
+  logic [SPILL_IDX_W-1:0] head [NUM_SLICES];
+  logic [2:0] count [NUM_SLICES];
+  logic [NUM_SLICES-1:0] two_words;
+  logic [NUM_SLICES-1:0] second;
+  logic [1:0] back [NUM_SLICES];
+  logic [3:0] filled [NUM_SLICES];
+  logic [7:0] spilled;
+  logic [2:0] free_slots;
+  logic [2:0] wanted;
+  logic [2:0] lane_end;
+  logic [NUM_SLICES-1:0] want_read;
+  logic read_found;
+  logic [1:0] read_slice;
+  logic accept;
+  logic [2:0] read_word;
+
+  // size the refill
+  assign spilled = take_data[7:0];
+  assign free_slots = take_data[10:8];
+
+  always_comb begin
+    wanted = (free_slots > 3'd4) ? 3'd4 : free_slots;
+    if (spilled < 8'(wanted)) begin
+      wanted = spilled[2:0];
+    end
+    lane_end = 3'(take_index[1:0]) + wanted;
+  end
+
+  // pick one word read at a time
+  // Read only while no spill waits in the collector, because the snapshot taken with the read must hold every
+  // earlier spill.
+  always_comb begin
+    read_found = 1'b0;
+    read_slice = 2'd0;
+    for (int s = NUM_SLICES - 1; s >= 0; s--) begin
+      want_read[s] = state[s] == READ;
+      if (want_read[s]) begin
+        read_found = 1'b1;
+        read_slice = 2'(s);
+      end
+    end
+  end
+
+  assign read_word = head[read_slice][4:2] + 3'(second[read_slice]);
+  assign lookup_qpn = beat_qpn[read_slice];
+  assign lookup_word = read_word;
+  assign read_valid = read_found && !collector_busy;
+  assign read_addr = cm_spill_addr(beat_qpn[read_slice], read_word);
+  assign read_tag = {TAG_BASE, read_slice, second[read_slice]};
+  assign accept = read_valid && read_ready;
+
+  // run one context per slice
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_context
+    logic mine;
+    logic [2:0] position [4];
+
+    assign mine = take && (take_slice == 2'(s));
+    assign ready[s] = state[s] == IDLE;
+    assign beat_valid[s] = state[s] == SEND;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        position[i] = 3'(head[s][1:0]) + 3'(i);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[s] <= IDLE;
+      end else begin
+        case (state[s])
+          IDLE: begin
+            if (mine) begin
+              state[s] <= (wanted == 3'd0) ? SEND : READ;
+            end
+          end
+          READ: begin
+            if (accept && (read_slice == 2'(s)) && (second[s] || !two_words[s])) begin
+              state[s] <= WAIT;
+            end
+          end
+          WAIT: begin
+            if (back[s] == {two_words[s], 1'b1}) begin
+              state[s] <= SEND;
+            end
+          end
+          default: begin
+            if (beat_grant[s]) begin
+              state[s] <= IDLE;
+            end
+          end
+        endcase
+      end
+    end
+
+    // place lanes into the beat
+    // Lanes found in the collector are taken when the read is accepted, and the response fills only the others.
+    always_ff @(posedge clk) begin
+      if ((state[s] == IDLE) && mine) begin
+        beat_qpn[s] <= take_qpn;
+        head[s] <= take_index[SPILL_IDX_W-1:0];
+        count[s] <= wanted;
+        two_words[s] <= lane_end > 3'd4;
+        second[s] <= 1'b0;
+        back[s] <= 2'b00;
+        filled[s] <= 4'd0;
+        beat_data[s] <= '0;
+      end
+      if (accept && (read_slice == 2'(s))) begin
+        second[s] <= 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          if ((3'(i) < count[s]) && (position[i][2] == second[s]) && lookup_mask[position[i][1:0]]) begin
+            beat_data[s][i * 32 +: 32] <= lookup_data[position[i][1:0] * 32 +: 32];
+            filled[s][i] <= 1'b1;
+          end
+        end
+      end
+      if (rsp_valid && (rsp_tag[4:3] == TAG_BASE) && (rsp_tag[2:1] == 2'(s))) begin
+        back[s][rsp_tag[0]] <= 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          if ((3'(i) < count[s]) && (position[i][2] == rsp_tag[0]) && !filled[s][i]) begin
+            beat_data[s][i * 32 +: 32] <= rsp_data[position[i][1:0] * 32 +: 32];
+          end
+        end
+      end
+    end
+
+    assign beat_count[s] = count[s];
+  end
+
+endmodule

@@ -1,0 +1,58 @@
+// Skid buffer with registered ready
+
+module rcc_skid #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic allow,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic take;
+  logic give;
+  logic [COUNT_W-1:0] base;
+  logic [COUNT_W-1:0] count_next;
+
+  assign take = in_valid && in_ready;
+  assign give = out_valid && out_ready;
+  assign out_valid = count != '0;
+  assign out_data = entry[0];
+  assign base = count - COUNT_W'(give);
+  assign count_next = base + COUNT_W'(take);
+
+  // track occupancy and ready
+  // Keep ready registered and offer a beat only when a slot is already free in the cycle that it arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      in_ready <= allow && (count_next < COUNT_W'(DEPTH));
+    end
+  end
+
+  // shift toward head and append
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (give && (i + 1 < DEPTH)) begin
+        entry[i] <= entry[i + 1 < DEPTH ? i + 1 : i];
+      end
+      if (take && (COUNT_W'(i) == base)) begin
+        entry[i] <= in_data;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1496 @@
+// RCC slice partition
+
+module rcc_slice
+  import rcc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic [3:0] scan_in,
+  output logic [3:0] scan_out,
+  input  logic [1:0] slice_index,
+
+  input  logic [15:0] cfg_timeout,
+  input  logic [3:0] cfg_retry_max,
+  input  logic cfg_sweep_enable,
+  input  logic [15:0] time_now,
+
+  input  logic ack_in_valid,
+  output logic ack_in_ready,
+  input  logic [63:0] ack_in_data,
+  input  logic tx_in_valid,
+  output logic tx_in_ready,
+  input  logic [63:0] tx_in_data,
+
+  input  logic fill_valid,
+  output logic fill_ready,
+  input  logic [1:0] fill_kind,
+  input  logic [2:0] fill_mshr,
+  input  logic [23:0] fill_qpn,
+  input  logic [127:0] fill_data,
+
+  output logic req_valid,
+  output logic [95:0] req_data,
+  input  logic req_credit,
+
+  output logic miss_valid,
+  output logic miss_first,
+  output logic [2:0] miss_mshr,
+  output logic [63:0] miss_data,
+  input  logic miss_credit,
+
+  output logic mem_valid,
+  output logic [2:0] mem_kind,
+  output logic [23:0] mem_qpn,
+  output logic [7:0] mem_index,
+  output logic [127:0] mem_data,
+  input  logic mem_credit,
+
+  output logic [5:0] held_events,
+  output logic init_done,
+  output logic spill_overflow,
+
+  input  logic mbist_start,
+  output logic mbist_done,
+  output logic [4:0] mbist_fail
+);
+
+  localparam int WIN_W = $clog2(COALESCE_DEPTH);
+  localparam int MSHR_W = $clog2(MSHR_DEPTH);
+  localparam int FILL_W = 2 + 3 + QPN_W + 128;
+  localparam int MEM_W = 3 + QPN_W + 8 + 128;
+
+  typedef enum logic [2:0] {
+    OP_EVENT = 3'd0,
+    OP_REPLAY = 3'd1,
+    OP_FILL_READ = 3'd2,
+    OP_FILL_WRITE = 3'd3,
+    OP_REFILL = 3'd4,
+    OP_SWEEP = 3'd5
+  } op_kind_t;
+
+  typedef struct packed {
+    logic valid;
+    op_kind_t kind;
+    ev_op_t event_op;
+    logic [QPN_W-1:0] qpn;
+    logic [PSN_W-1:0] psn;
+    logic [WQE_W-1:0] wqe;
+    logic [SET_W-1:0] set;
+    logic [TAG_W-1:0] tag;
+    logic keyed;
+    logic [1:0] way;
+    logic has_ack;
+    logic [PSN_W-1:0] ack_psn;
+    logic [WIN_W-1:0] ack_index;
+    logic req_reserved;
+    logic miss_reserved;
+    logic [1:0] mem_reserved;
+    logic [4:1] same_key;
+    logic line_valid;
+    logic mshr_found;
+    logic mshr_alloc;
+    logic [2:0] mshr_index;
+    logic parked;
+  } op_t;
+
+  typedef struct packed {
+    logic result4;
+    logic result5;
+    logic result6;
+    logic [3:0] buffer0;
+    logic [3:0] buffer1;
+    logic [1:0] drained0;
+    logic [1:0] drained1;
+    logic bank;
+  } forward_t;
+
+  typedef enum logic [2:0] {
+    FS_IDLE = 3'd0,
+    FS_CONTEXT = 3'd1,
+    FS_READ = 3'd2,
+    FS_READ_WAIT = 3'd3,
+    FS_WRITE = 3'd4,
+    FS_REFILL = 3'd5,
+    FS_BUSY = 3'd6
+  } fill_state_t;
+
+  // reset, MBIST and tag clear
+  logic reset_n;
+  logic run_n;
+  logic mbist_start_sync;
+  logic mbist_running;
+  logic mbist_en;
+  logic mbist_ce;
+  logic mbist_we;
+  logic [7:0] mbist_addr;
+  logic mbist_wbit;
+  logic mbist_cmp;
+  logic mbist_ebit;
+  logic [4:0] macro_fail;
+  logic clearing;
+  logic [SET_W-1:0] clear_count;
+  logic ready;
+
+  // macro pins
+  logic tag_ce;
+  logic tag_we;
+  logic [SET_W-1:0] tag_addr;
+  logic [63:0] tag_wdata;
+  logic [63:0] tag_rdata;
+  logic [1:0] bank_ce_ctx;
+  logic [1:0] bank_ce_bnd;
+  logic [1:0] bank_we_ctx;
+  logic [1:0] bank_we_bnd;
+  logic [7:0] bank_addr [2];
+  logic [127:0] ctx_rdata [2];
+  logic [127:0] bnd_rdata [2];
+
+  // inputs
+  logic ack_head_valid;
+  logic [63:0] ack_head_data;
+  event_t ack_head;
+  logic ack_pop;
+  logic [1:0] ack_count;
+  logic tx_head_valid;
+  logic [63:0] tx_head_data;
+  event_t tx_head;
+  logic tx_pop;
+  logic [3:0] tx_count;
+  logic fill_head_valid;
+  logic [FILL_W-1:0] fill_head_data;
+  logic [1:0] head_kind;
+  logic [2:0] head_mshr;
+  logic [QPN_W-1:0] head_qpn;
+  logic [127:0] head_data;
+  event_t head_event;
+  logic fill_pop;
+
+  // window
+  logic window_insert;
+  logic window_accept;
+  logic window_tx_found;
+  logic [WIN_W-1:0] window_tx_index;
+  logic [PSN_W-1:0] window_tx_psn;
+  logic window_nak_found;
+  logic [WIN_W-1:0] window_nak_index;
+  logic [PSN_W-1:0] window_nak_psn;
+  logic window_nak_held;
+  logic window_remove;
+  logic ack_ahead;
+  logic window_take;
+  logic [WIN_W-1:0] window_take_index;
+  logic window_cand;
+  logic [QPN_W-1:0] window_cand_qpn;
+  logic [PSN_W-1:0] window_cand_psn;
+  logic window_grant;
+  logic window_done;
+  logic window_consume;
+  logic [WIN_W:0] window_count;
+
+  // fill holder
+  fill_state_t fill_state;
+  logic fill_blocked;
+  logic [QPN_W-1:0] hold_qpn;
+  logic [2:0] hold_mshr;
+  ctx_line_t hold_ctx;
+  bnd_line_t hold_bnd;
+  logic [1:0] victim_way;
+  logic victim_valid;
+  logic [QPN_W-1:0] victim_qpn;
+  logic [63:0] hold_tag_word;
+  logic hold_ctx_load;
+  logic hold_bnd_load;
+  logic gclk_hold_ctx;
+  logic gclk_hold_bnd;
+  logic take_context;
+  logic take_boundary;
+  logic take_refill;
+  logic drop_beat;
+  logic replay_ready;
+
+  // sweep and starvation
+  logic [8:0] sweep_pointer;
+  logic sweep_armed;
+  logic [2:0] window_wait;
+  logic [2:0] sweep_wait;
+  logic force_window;
+  logic force_sweep;
+
+  // credits and MSHRs
+  logic [3:0] req_count;
+  logic [3:0] miss_count;
+  logic [3:0] mem_count;
+  logic [MSHR_W:0] mshr_free;
+  logic lookup_found;
+  logic [MSHR_W-1:0] lookup_index;
+  logic [MSHR_DEPTH-1:0] mshr_busy;
+  logic [MSHR_DEPTH-1:0] mshr_single;
+  logic mshr_released;
+  logic [3:0] locked_ways;
+  logic [1:0] req_back;
+  logic [1:0] req_late_back;
+  logic [1:0] miss_back;
+  logic [1:0] mem_back;
+  logic mem_extra;
+  logic [1:0] mem_late_back;
+  logic mem_late_extra;
+  logic [1:0] mem_unused;
+  logic may_use3;
+  logic [3:0] mem_ready;
+  logic [3:0] mem_free;
+  logic refill_owed;
+
+  // pipeline
+  op_t op0;
+  op_t op1;
+  op_t op2;
+  op_t op3;
+  op_t op4;
+  op_t grant_op;
+  forward_t forward3;
+  forward_t forward2;
+  logic [127:0] bank_ctx3;
+  logic [127:0] bank_bnd3;
+  logic result_armed3;
+
+  // results of S3 and the two post stages
+  ctx_line_t result_ctx4;
+  bnd_line_t result_bnd4;
+  logic result_line4;
+  logic [SET_W-1:0] result_set4;
+  logic [1:0] result_way4;
+  logic result_ctx_changed4;
+  logic result_bnd_changed4;
+  logic [127:0] result_ctx5;
+  logic [127:0] result_bnd5;
+  logic result_line5;
+  logic [SET_W-1:0] result_set5;
+  logic [1:0] result_way5;
+  logic [127:0] result_ctx6;
+  logic [127:0] result_bnd6;
+
+  // write buffers
+  logic [1:0] buffer_write;
+  logic [1:0] drain_allowed;
+  logic [1:0] drain_valid;
+  logic [1:0] drain_index [2];
+  logic [7:0] drain_line [2];
+  logic [127:0] drain_ctx [2];
+  logic [127:0] drain_bnd [2];
+  logic [1:0] drain_ctx_we;
+  logic [1:0] drain_bnd_we;
+  logic [3:0] entry_valid [2];
+  logic [7:0] entry_line [2][4];
+  logic [127:0] entry_ctx [2][4];
+  logic [127:0] entry_bnd [2][4];
+  logic [1:0] drained_valid [2];
+  logic [7:0] drained_line [2][2];
+  logic [127:0] drained_ctx [2][2];
+  logic [127:0] drained_bnd [2][2];
+  logic [2:0] buffer_count [2];
+
+  assign scan_out = '0;
+
+  // reset and MBIST control
+  rcc_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(reset_n)
+  );
+
+  rcc_sync_2ff u_mbist_start_sync (
+    .clk(clk),
+    .rst_n(reset_n),
+    .d(mbist_start),
+    .q(mbist_start_sync)
+  );
+
+  rcc_mbist_ctrl #(
+    .MACROS(5)
+  ) u_mbist (
+    .clk(clk),
+    .rst_n(reset_n),
+    .start(mbist_start_sync),
+    .running(mbist_running),
+    .done(mbist_done),
+    .fail(mbist_fail),
+    .mbist_en(mbist_en),
+    .mbist_ce(mbist_ce),
+    .mbist_we(mbist_we),
+    .mbist_addr(mbist_addr),
+    .mbist_wbit(mbist_wbit),
+    .mbist_cmp(mbist_cmp),
+    .mbist_ebit(mbist_ebit),
+    .macro_fail(macro_fail)
+  );
+
+  // hold functional state in reset while MBIST runs
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      run_n <= 1'b0;
+    end else begin
+      run_n <= !mbist_running;
+    end
+  end
+
+  // clear every tag word after reset and after MBIST
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      clearing <= 1'b1;
+      clear_count <= '0;
+      ready <= 1'b0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      if (clear_count == '1) begin
+        clearing <= 1'b0;
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  assign init_done = ready;
+
+  // input FIFOs
+  rcc_slice_fifo #(
+    .WIDTH(64),
+    .DEPTH(2)
+  ) u_ack_fifo (
+    .clk(clk),
+    .rst_n(run_n),
+    .enable(ready),
+    .in_valid(ack_in_valid),
+    .in_ready(ack_in_ready),
+    .in_data(ack_in_data),
+    .out_valid(ack_head_valid),
+    .out_data(ack_head_data),
+    .out_pop(ack_pop),
+    .count(ack_count)
+  );
+
+  rcc_slice_fifo #(
+    .WIDTH(64),
+    .DEPTH(TX_FIFO_DEPTH)
+  ) u_tx_fifo (
+    .clk(clk),
+    .rst_n(run_n),
+    .enable(ready),
+    .in_valid(tx_in_valid),
+    .in_ready(tx_in_ready),
+    .in_data(tx_in_data),
+    .out_valid(tx_head_valid),
+    .out_data(tx_head_data),
+    .out_pop(tx_pop),
+    .count(tx_count)
+  );
+
+  rcc_slice_fifo #(
+    .WIDTH(FILL_W),
+    .DEPTH(2)
+  ) u_fill_fifo (
+    .clk(clk),
+    .rst_n(run_n),
+    .enable(ready),
+    .in_valid(fill_valid),
+    .in_ready(fill_ready),
+    .in_data({fill_kind, fill_mshr, fill_qpn, fill_data}),
+    .out_valid(fill_head_valid),
+    .out_data(fill_head_data),
+    .out_pop(fill_pop),
+    .count()
+  );
+
+  assign ack_head = ack_head_data;
+  assign tx_head = tx_head_data;
+  assign {head_kind, head_mshr, head_qpn, head_data} = fill_head_data;
+  assign head_event = head_data[63:0];
+
+  // coalesce ACKs
+  assign window_insert = ack_head_valid && (ack_head.op == EV_ACK);
+
+  rcc_slice_window u_window (
+    .clk(clk),
+    .rst_n(run_n),
+    .insert_valid(window_insert),
+    .insert_qpn(ack_head.qpn),
+    .insert_psn(ack_head.psn),
+    .insert_accept(window_accept),
+    .tx_qpn(tx_head.qpn),
+    .tx_found(window_tx_found),
+    .tx_index(window_tx_index),
+    .tx_psn(window_tx_psn),
+    .nak_qpn(ack_head.qpn),
+    .nak_found(window_nak_found),
+    .nak_index(window_nak_index),
+    .nak_psn(window_nak_psn),
+    .nak_held(window_nak_held),
+    .take_valid(window_take),
+    .take_index(window_take_index),
+    .cand_valid(window_cand),
+    .cand_index(),
+    .cand_qpn(window_cand_qpn),
+    .cand_psn(window_cand_psn),
+    .grant(window_grant),
+    .remove_valid(window_remove),
+    .remove_index(window_nak_index),
+    .done_valid(window_done),
+    .done_index(op3.ack_index),
+    .done_consume(window_consume),
+    .count(window_count)
+  );
+
+  // S0 choice
+
+  logic nak_valid;
+  logic replay_valid;
+  logic fill_op_valid;
+  logic sweep_valid;
+  logic [2:0] group_total [2];
+  logic [1:0] room;
+  logic [2:0] events_in_flight;
+  logic mshr_room;
+  logic [5:0] eligible;
+  logic [5:0] grant;
+  op_t cand [6];
+
+  localparam int C_REPLAY = 0;
+  localparam int C_FILL = 1;
+  localparam int C_NAK = 2;
+  localparam int C_TX = 3;
+  localparam int C_WINDOW = 4;
+  localparam int C_SWEEP = 5;
+
+  // count distinct lines still heading for each write buffer
+  always_comb begin
+    op_t stage [5];
+    logic joined;
+    stage[0] = op0;
+    stage[1] = op1;
+    stage[2] = op2;
+    stage[3] = op3;
+    stage[4] = op4;
+    group_total[0] = '0;
+    group_total[1] = '0;
+    for (int k = 0; k < 5; k++) begin
+      joined = 1'b0;
+      for (int d = 1; d <= 4; d++) begin
+        if (k + d <= 4) begin
+          if (stage[k].same_key[d] && stage[(k+d)%5].valid) begin
+            joined = 1'b1;
+          end
+        end
+      end
+      if (stage[k].valid && stage[k].kind != OP_FILL_READ && !joined) begin
+        group_total[stage[k].set[SET_W-1]] = group_total[stage[k].set[SET_W-1]] + 1'b1;
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      room[h] = ({1'b0, buffer_count[h]} + {1'b0, group_total[h]}) <= 4'd3;
+    end
+    events_in_flight = 3'(op0.valid && op0.kind == OP_EVENT) + 3'(op1.valid && op1.kind == OP_EVENT) + 3'(op2.valid && op2.kind == OP_EVENT) + 3'(op3.valid && op3.kind == OP_EVENT);
+    mshr_room = ({1'b0, mshr_free} > {2'b00, events_in_flight});
+  end
+
+  // Count the credits that S3 returns in this cycle as free. A hot QP needs them to issue every cycle.
+  always_comb begin
+    mem_free = mem_count - {3'b000, mem_late_extra};
+    mem_ready[0] = 1'b1;
+    mem_ready[1] = (mem_free != '0) || (mem_unused != 2'd0);
+    mem_ready[2] = (mem_free >= 4'd2) || (mem_free == 4'd1 && mem_unused != 2'd0) || (mem_unused == 2'd2);
+    mem_ready[3] = 1'b0;
+  end
+
+  // form the candidates
+  always_comb begin
+    nak_valid = ack_head_valid && (ack_head.op == EV_NAK || ack_head.op == EV_TIMEOUT)
+             && !(ack_head.op == EV_NAK && window_nak_held);
+    ack_ahead = (ack_head.op == EV_NAK) && window_nak_found;
+    replay_ready = (fill_state == FS_IDLE) || (fill_state == FS_REFILL) || (fill_state == FS_BUSY);
+    replay_valid = fill_head_valid && (head_kind == FB_REPLAY) && replay_ready;
+    fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || (fill_state == FS_WRITE) || (fill_state == FS_REFILL);
+    sweep_valid = cfg_sweep_enable && sweep_armed;
+
+    for (int c = 0; c < 6; c++) begin
+      cand[c] = '0;
+    end
+
+    cand[C_REPLAY].valid = replay_valid;
+    cand[C_REPLAY].kind = OP_REPLAY;
+    cand[C_REPLAY].event_op = head_event.op;
+    cand[C_REPLAY].qpn = head_event.qpn;
+    cand[C_REPLAY].psn = head_event.psn;
+    cand[C_REPLAY].wqe = head_event.wqe;
+    cand[C_REPLAY].keyed = 1'b1;
+    cand[C_REPLAY].req_reserved = (head_event.op == EV_NAK) || (head_event.op == EV_TIMEOUT);
+    cand[C_REPLAY].mem_reserved = (head_event.op == EV_TIMEOUT) ? 2'd0 : 2'd1;
+
+    cand[C_FILL].valid = fill_op_valid;
+    cand[C_FILL].qpn = hold_qpn;
+    cand[C_FILL].way = victim_way;
+    if (fill_state == FS_READ) begin
+      cand[C_FILL].kind = OP_FILL_READ;
+    end else if (fill_state == FS_WRITE) begin
+      cand[C_FILL].kind = OP_FILL_WRITE;
+      cand[C_FILL].keyed = 1'b1;
+      cand[C_FILL].mem_reserved = victim_valid ? 2'd2 : 2'd0;
+    end else begin
+      cand[C_FILL].kind = OP_REFILL;
+      cand[C_FILL].keyed = 1'b1;
+      cand[C_FILL].mem_reserved = 2'd1;
+    end
+
+    // a waiting ACK of the NAK's QP issues on its own just ahead of the NAK
+    cand[C_NAK].valid = nak_valid;
+    cand[C_NAK].kind = OP_EVENT;
+    cand[C_NAK].event_op = ack_ahead ? EV_ACK : ack_head.op;
+    cand[C_NAK].qpn = ack_head.qpn;
+    cand[C_NAK].psn = ack_ahead ? window_nak_psn : ack_head.psn;
+    cand[C_NAK].keyed = 1'b1;
+    cand[C_NAK].req_reserved = !ack_ahead;
+    cand[C_NAK].miss_reserved = 1'b1;
+    cand[C_NAK].mem_reserved = (ack_head.op == EV_NAK) ? 2'd1 : 2'd0;
+
+    cand[C_TX].valid = tx_head_valid;
+    cand[C_TX].kind = OP_EVENT;
+    cand[C_TX].event_op = EV_TX;
+    cand[C_TX].qpn = tx_head.qpn;
+    cand[C_TX].psn = tx_head.psn;
+    cand[C_TX].wqe = tx_head.wqe;
+    cand[C_TX].keyed = 1'b1;
+    cand[C_TX].has_ack = window_tx_found;
+    cand[C_TX].ack_psn = window_tx_psn;
+    cand[C_TX].ack_index = window_tx_index;
+    cand[C_TX].miss_reserved = 1'b1;
+    cand[C_TX].mem_reserved = 2'd1;
+
+    cand[C_WINDOW].valid = window_cand;
+    cand[C_WINDOW].kind = OP_EVENT;
+    cand[C_WINDOW].event_op = EV_ACK;
+    cand[C_WINDOW].qpn = window_cand_qpn;
+    cand[C_WINDOW].psn = window_cand_psn;
+    cand[C_WINDOW].keyed = 1'b1;
+    cand[C_WINDOW].miss_reserved = 1'b1;
+    cand[C_WINDOW].mem_reserved = 2'd1;
+
+    cand[C_SWEEP].valid = sweep_valid;
+    cand[C_SWEEP].kind = OP_SWEEP;
+    cand[C_SWEEP].event_op = EV_TIMEOUT;
+    cand[C_SWEEP].way = sweep_pointer[1:0];
+    cand[C_SWEEP].req_reserved = 1'b1;
+
+    // a deferred refill makes the next operations reserve a second record
+    for (int c = 0; c < 6; c++) begin
+      if (refill_owed && cand[c].mem_reserved == 2'd1) begin
+        cand[c].mem_reserved = 2'd2;
+      end
+    end
+
+    for (int c = 0; c < 6; c++) begin
+      if (c == C_SWEEP) begin
+        cand[c].set = sweep_pointer[8:2];
+      end else begin
+        cand[c].set = qpn_set(cand[c].qpn);
+        cand[c].tag = qpn_tag(cand[c].qpn);
+      end
+      cand[c].valid = cand[c].valid && ready;
+      eligible[c] = cand[c].valid
+                 && ({3'b000, cand[c].req_reserved} <= req_count)
+                 && ({3'b000, cand[c].miss_reserved} <= miss_count)
+                 && mem_ready[cand[c].mem_reserved]
+                 && (cand[c].kind != OP_EVENT || mshr_room)
+                 && (cand[c].kind == OP_FILL_READ || room[cand[c].set[SET_W-1]]);
+    end
+  end
+
+  // grant by fixed priority, a starved window or sweep first
+  always_comb begin
+    grant = '0;
+    if (force_window && eligible[C_WINDOW]) begin
+      grant[C_WINDOW] = 1'b1;
+    end else if (force_sweep && eligible[C_SWEEP]) begin
+      grant[C_SWEEP] = 1'b1;
+    end else begin
+      for (int c = 5; c >= 0; c--) begin
+        if (eligible[c]) begin
+          grant = '0;
+          grant[c] = 1'b1;
+        end
+      end
+    end
+    grant_op = '0;
+    for (int c = 0; c < 6; c++) begin
+      if (grant[c]) begin
+        grant_op = cand[c];
+      end
+    end
+    for (int d = 1; d <= 4; d++) begin
+      op_t ahead;
+      case (d)
+        1: ahead = op0;
+        2: ahead = op1;
+        3: ahead = op2;
+        default: ahead = op3;
+      endcase
+      grant_op.same_key[d] = grant_op.keyed && grant_op.kind != OP_FILL_WRITE && ahead.valid && ahead.keyed
+                          && ahead.set == grant_op.set && ahead.tag == grant_op.tag;
+    end
+  end
+
+  assign window_grant = grant[C_WINDOW];
+  assign window_take = grant[C_TX] && window_tx_found;
+  assign window_take_index = window_tx_index;
+  assign window_remove = grant[C_NAK] && ack_ahead;
+  assign tx_pop = grant[C_TX];
+  assign ack_pop = ack_head_valid && ((grant[C_NAK] && !ack_ahead) || (window_insert && window_accept)
+                || (ack_head.op != EV_ACK && ack_head.op != EV_NAK && ack_head.op != EV_TIMEOUT));
+
+  // count the cycles that the window and the sweep wait
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      window_wait <= '0;
+      sweep_wait <= '0;
+    end else begin
+      if (window_cand && !grant[C_WINDOW] && !window_take) begin
+        window_wait <= (window_wait == 3'd7) ? 3'd7 : window_wait + 1'b1;
+      end else begin
+        window_wait <= '0;
+      end
+      if (cand[C_SWEEP].valid && !grant[C_SWEEP]) begin
+        sweep_wait <= (sweep_wait == 3'd7) ? 3'd7 : sweep_wait + 1'b1;
+      end else begin
+        sweep_wait <= '0;
+      end
+    end
+  end
+
+  assign force_window = (window_wait >= 3'd6);
+  assign force_sweep = (sweep_wait >= 3'd6);
+
+  // step the sweep, skipping lines without an armed timer
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      sweep_pointer <= '0;
+    end else if (ready && cfg_sweep_enable && (!sweep_armed || grant[C_SWEEP])) begin
+      sweep_pointer <= sweep_pointer + 1'b1;
+    end
+  end
+
+  // track record credits
+  rcc_slice_credit #(
+    .INIT(REQ_CREDITS)
+  ) u_req_credit (
+    .clk(clk),
+    .rst_n(run_n),
+    .take({1'b0, grant_op.req_reserved}),
+    .give_back(2'd0),
+    .late_give_back(req_late_back),
+    .late_take(1'b0),
+    .credit_in(req_credit),
+    .count(req_count)
+  );
+
+  rcc_slice_credit #(
+    .INIT(MISS_CREDITS)
+  ) u_miss_credit (
+    .clk(clk),
+    .rst_n(run_n),
+    .take({1'b0, grant_op.miss_reserved}),
+    .give_back(miss_back),
+    .late_give_back(2'd0),
+    .late_take(1'b0),
+    .credit_in(miss_credit),
+    .count(miss_count)
+  );
+
+  rcc_slice_credit #(
+    .INIT(MEM_CREDITS)
+  ) u_mem_credit (
+    .clk(clk),
+    .rst_n(run_n),
+    .take(grant_op.mem_reserved),
+    .give_back(mem_unused),
+    .late_give_back(mem_late_back),
+    .late_take(mem_late_extra),
+    .credit_in(mem_credit),
+    .count(mem_count)
+  );
+
+  // take fill beats into the holder
+
+  always_comb begin
+    take_context = fill_head_valid && head_kind == FB_INSTALL_CTX && fill_state == FS_IDLE;
+    take_boundary = fill_head_valid && head_kind == FB_INSTALL_BND && fill_state == FS_CONTEXT;
+    take_refill = fill_head_valid && head_kind == FB_REFILL && fill_state == FS_IDLE;
+    drop_beat = fill_head_valid && head_kind == FB_INSTALL_BND && fill_state == FS_IDLE;
+    fill_pop = take_context || take_boundary || take_refill || drop_beat || grant[C_REPLAY];
+    hold_ctx_load = take_context;
+    hold_bnd_load = take_boundary || take_refill;
+  end
+
+  // follow the fill through its two S0 slots
+  logic [3:0] tag_valid;
+  logic [TAG_W-1:0] tag_value [4];
+  logic victim_found;
+  logic [1:0] victim_choice;
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      fill_state <= FS_IDLE;
+      fill_blocked <= 1'b0;
+    end else begin
+      if (mshr_released) begin
+        fill_blocked <= 1'b0;
+      end
+      case (fill_state)
+        FS_IDLE: begin
+          if (take_context) begin
+            fill_state <= FS_CONTEXT;
+          end else if (take_refill) begin
+            fill_state <= FS_REFILL;
+          end
+        end
+        FS_CONTEXT: begin
+          if (take_boundary) begin
+            fill_state <= FS_READ;
+          end
+        end
+        FS_READ: begin
+          if (grant[C_FILL]) begin
+            fill_state <= FS_READ_WAIT;
+          end
+        end
+        FS_READ_WAIT: begin
+          if (op1.valid && op1.kind == OP_FILL_READ) begin
+            if (victim_found) begin
+              fill_state <= FS_WRITE;
+            end else begin
+              fill_state <= FS_READ;
+              fill_blocked <= 1'b1;
+            end
+          end
+        end
+        FS_WRITE: begin
+          if (grant[C_FILL]) begin
+            fill_state <= FS_BUSY;
+          end
+        end
+        FS_REFILL: begin
+          if (grant[C_FILL]) begin
+            fill_state <= FS_BUSY;
+          end
+        end
+        FS_BUSY: begin
+          if (op3.valid && (op3.kind == OP_FILL_WRITE || op3.kind == OP_REFILL)) begin
+            fill_state <= FS_IDLE;
+          end
+        end
+        default: begin
+          fill_state <= FS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // choose the victim when the tag read reaches S1
+  always_ff @(posedge clk) begin
+    if (take_context || take_refill) begin
+      hold_qpn <= head_qpn;
+      hold_mshr <= head_mshr;
+    end
+    if (op1.valid && op1.kind == OP_FILL_READ && fill_state == FS_READ_WAIT) begin
+      victim_way <= victim_choice;
+      victim_valid <= tag_valid[victim_choice];
+      victim_qpn <= qpn_join(slice_index, op1.set, tag_value[victim_choice]);
+      hold_tag_word <= tag_rdata;
+      hold_tag_word[16*victim_choice +: 16] <= {1'b1, op1.tag};
+    end
+  end
+
+  rcc_clock_gate u_hold_ctx_gate (
+    .clk(clk),
+    .enable(hold_ctx_load),
+    .test_enable(scan_en),
+    .gclk(gclk_hold_ctx)
+  );
+
+  rcc_clock_gate u_hold_bnd_gate (
+    .clk(clk),
+    .enable(hold_bnd_load),
+    .test_enable(scan_en),
+    .gclk(gclk_hold_bnd)
+  );
+
+  always_ff @(posedge gclk_hold_ctx) begin
+    hold_ctx <= head_data;
+  end
+
+  always_ff @(posedge gclk_hold_bnd) begin
+    hold_bnd <= head_data;
+  end
+
+  // S0 register and tag macro
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      op0 <= '0;
+      op1 <= '0;
+    end else begin
+      op0 <= grant_op;
+      op1 <= op0;
+    end
+  end
+
+  always_comb begin
+    tag_we = clearing || (op0.valid && op0.kind == OP_FILL_WRITE);
+    tag_ce = clearing || op0.valid;
+    tag_addr = clearing ? clear_count : op0.set;
+    tag_wdata = clearing ? '0 : hold_tag_word;
+  end
+
+  rcc_sram_128x64 u_tag_ram (
+    .clk(clk),
+    .ce(tag_ce),
+    .we(tag_we),
+    .addr(tag_addr),
+    .wdata(tag_wdata),
+    .rdata(tag_rdata),
+    .mbist_en(mbist_en),
+    .mbist_ce(mbist_ce),
+    .mbist_we(mbist_we),
+    .mbist_addr(mbist_addr),
+    .mbist_wbit(mbist_wbit),
+    .mbist_cmp(mbist_cmp),
+    .mbist_ebit(mbist_ebit),
+    .mbist_fail(macro_fail[0])
+  );
+
+  // S1 compare and bank read
+
+  logic [3:0] hit;
+  logic [3:0] way_select;
+  logic [1:0] way1;
+  logic line1;
+  logic [3:0] in_flight;
+  logic early_skip;
+  logic late_skip;
+  logic reads_lines;
+  logic [1:0] may_read;
+  logic read1;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      tag_valid[w] = tag_rdata[16*w+15];
+      tag_value[w] = tag_rdata[16*w +: TAG_W];
+      hit[w] = tag_valid[w] && (tag_value[w] == op1.tag);
+    end
+
+    case (op1.kind)
+      OP_EVENT, OP_REPLAY, OP_REFILL: way_select = hit;
+      OP_FILL_WRITE: way_select = 4'b0001 << op1.way;
+      OP_SWEEP: way_select = (4'b0001 << op1.way) & tag_valid;
+      default: way_select = 4'b0000;
+    endcase
+    line1 = op1.valid && (way_select != 4'b0000);
+    way1 = {way_select[3] | way_select[2], way_select[3] | way_select[1]};
+
+    // lines of S2 to S4 and of the buffer, per way, from registers only
+    for (int w = 0; w < 4; w++) begin
+      in_flight[w] = (op2.line_valid && op2.set == op1.set && op2.way == 2'(w))
+                  || (op3.line_valid && op3.set == op1.set && op3.way == 2'(w))
+                  || (op4.line_valid && op4.set == op1.set && op4.way == 2'(w));
+      for (int e = 0; e < 4; e++) begin
+        if (entry_valid[op1.set[SET_W-1]][e] && entry_line[op1.set[SET_W-1]][e] == {op1.set[SET_W-2:0], 2'(w)}) begin
+          in_flight[w] = 1'b1;
+        end
+      end
+    end
+    early_skip = (op1.same_key[1] && op2.line_valid) || (op1.same_key[2] && op3.line_valid) || (op1.same_key[3] && op4.line_valid);
+    late_skip = ((way_select & in_flight) != 4'b0000);
+    reads_lines = op1.valid && op1.kind != OP_FILL_READ;
+    for (int h = 0; h < 2; h++) begin
+      may_read[h] = reads_lines && (op1.set[SET_W-1] == 1'(h)) && !early_skip;
+    end
+    read1 = line1 && !late_skip;
+  end
+
+  // replacement state and victim choice
+  rcc_slice_replace u_replace (
+    .clk(clk),
+    .rst_n(run_n),
+    .touch_valid(op2.valid && op2.line_valid && op2.kind != OP_SWEEP),
+    .touch_set(op2.set),
+    .touch_way(op2.way),
+    .armed_write(op3.valid && op3.line_valid),
+    .armed_set(op3.set),
+    .armed_way(op3.way),
+    .armed_value(result_armed3),
+    .sweep_line(sweep_pointer),
+    .sweep_armed(sweep_armed),
+    .victim_set(op1.set),
+    .valid_ways(tag_valid),
+    .locked_ways(locked_ways),
+    .victim_found(victim_found),
+    .victim_way(victim_choice)
+  );
+
+  // drive the bank pins, a read wins over a drain
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      drain_allowed[h] = !may_read[h];
+      if (may_read[h]) begin
+        bank_addr[h] = {op1.set[SET_W-2:0], way1};
+        bank_ce_ctx[h] = read1;
+        bank_ce_bnd[h] = read1;
+        bank_we_ctx[h] = 1'b0;
+        bank_we_bnd[h] = 1'b0;
+      end else begin
+        bank_addr[h] = drain_line[h];
+        bank_ce_ctx[h] = drain_ctx_we[h];
+        bank_ce_bnd[h] = drain_bnd_we[h];
+        bank_we_ctx[h] = drain_ctx_we[h];
+        bank_we_bnd[h] = drain_bnd_we[h];
+      end
+    end
+  end
+
+  rcc_sram_256x128 u_ctx_bank0 (
+    .clk(clk),
+    .ce(bank_ce_ctx[0]),
+    .we(bank_we_ctx[0]),
+    .addr(bank_addr[0]),
+    .wdata(drain_ctx[0]),
+    .rdata(ctx_rdata[0]),
+    .mbist_en(mbist_en),
+    .mbist_ce(mbist_ce),
+    .mbist_we(mbist_we),
+    .mbist_addr(mbist_addr),
+    .mbist_wbit(mbist_wbit),
+    .mbist_cmp(mbist_cmp),
+    .mbist_ebit(mbist_ebit),
+    .mbist_fail(macro_fail[1])
+  );
+
+  rcc_sram_256x128 u_ctx_bank1 (
+    .clk(clk),
+    .ce(bank_ce_ctx[1]),
+    .we(bank_we_ctx[1]),
+    .addr(bank_addr[1]),
+    .wdata(drain_ctx[1]),
+    .rdata(ctx_rdata[1]),
+    .mbist_en(mbist_en),
+    .mbist_ce(mbist_ce),
+    .mbist_we(mbist_we),
+    .mbist_addr(mbist_addr),
+    .mbist_wbit(mbist_wbit),
+    .mbist_cmp(mbist_cmp),
+    .mbist_ebit(mbist_ebit),
+    .mbist_fail(macro_fail[2])
+  );
+
+  rcc_sram_256x128 u_bnd_bank0 (
+    .clk(clk),
+    .ce(bank_ce_bnd[0]),
+    .we(bank_we_bnd[0]),
+    .addr(bank_addr[0]),
+    .wdata(drain_bnd[0]),
+    .rdata(bnd_rdata[0]),
+    .mbist_en(mbist_en),
+    .mbist_ce(mbist_ce),
+    .mbist_we(mbist_we),
+    .mbist_addr(mbist_addr),
+    .mbist_wbit(mbist_wbit),
+    .mbist_cmp(mbist_cmp),
+    .mbist_ebit(mbist_ebit),
+    .mbist_fail(macro_fail[3])
+  );
+
+  rcc_sram_256x128 u_bnd_bank1 (
+    .clk(clk),
+    .ce(bank_ce_bnd[1]),
+    .we(bank_we_bnd[1]),
+    .addr(bank_addr[1]),
+    .wdata(drain_bnd[1]),
+    .rdata(bnd_rdata[1]),
+    .mbist_en(mbist_en),
+    .mbist_ce(mbist_ce),
+    .mbist_we(mbist_we),
+    .mbist_addr(mbist_addr),
+    .mbist_wbit(mbist_wbit),
+    .mbist_cmp(mbist_cmp),
+    .mbist_ebit(mbist_ebit),
+    .mbist_fail(macro_fail[4])
+  );
+
+  // S1 to S2
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      op2 <= '0;
+    end else begin
+      op2 <= op1;
+      op2.line_valid <= line1;
+      if (op1.kind == OP_EVENT || op1.kind == OP_REPLAY || op1.kind == OP_REFILL) begin
+        op2.way <= way1;
+      end
+      if (op1.kind == OP_SWEEP) begin
+        op2.qpn <= qpn_join(slice_index, op1.set, tag_value[op1.way]);
+      end
+    end
+  end
+
+  // S2 bank data and forwarding choice
+
+  logic [SET_W+1:0] line2;
+  logic [1:0] half_drain_line_hit;
+  logic [1:0] half_drained0_hit;
+  logic [1:0] half_drained1_hit;
+
+  always_comb begin
+    logic taken;
+    logic h;
+    line2 = {op2.set, op2.way};
+    h = op2.set[SET_W-1];
+    forward2 = '0;
+    taken = 1'b0;
+    if (op3.line_valid && {op3.set, op3.way} == line2) begin
+      forward2.result4 = 1'b1;
+      taken = 1'b1;
+    end
+    if (!taken && result_line4 && {result_set4, result_way4} == line2) begin
+      forward2.result5 = 1'b1;
+      taken = 1'b1;
+    end
+    if (!taken && result_line5 && {result_set5, result_way5} == line2) begin
+      forward2.result6 = 1'b1;
+      taken = 1'b1;
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (!taken && entry_valid[h][e] && !(drain_valid[h] && drain_index[h] == 2'(e))
+          && entry_line[h][e] == line2[SET_W:0]) begin
+        if (h) begin
+          forward2.buffer1[e] = 1'b1;
+        end else begin
+          forward2.buffer0[e] = 1'b1;
+        end
+      end
+    end
+    if (forward2.buffer0 != '0 || forward2.buffer1 != '0) begin
+      taken = 1'b1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      half_drain_line_hit[k] = drain_valid[k] && drain_line[k] == line2[SET_W:0];
+      half_drained0_hit[k] = drained_valid[k][0] && drained_line[k][0] == line2[SET_W:0];
+      half_drained1_hit[k] = drained_valid[k][1] && drained_line[k][1] == line2[SET_W:0];
+    end
+    // a write draining now is the first drained entry next cycle
+    if (!taken) begin
+      if (drain_valid[h] ? half_drain_line_hit[h] : half_drained0_hit[h]) begin
+        if (h) begin
+          forward2.drained1[0] = 1'b1;
+        end else begin
+          forward2.drained0[0] = 1'b1;
+        end
+        taken = 1'b1;
+      end else if (drain_valid[h] ? half_drained0_hit[h] : half_drained1_hit[h]) begin
+        if (h) begin
+          forward2.drained1[1] = 1'b1;
+        end else begin
+          forward2.drained0[1] = 1'b1;
+        end
+        taken = 1'b1;
+      end
+    end
+    forward2.bank = !taken;
+  end
+
+  always_ff @(posedge clk) begin
+    bank_ctx3 <= ctx_rdata[op2.set[SET_W-1]];
+    bank_bnd3 <= bnd_rdata[op2.set[SET_W-1]];
+    forward3 <= forward2;
+  end
+
+  // MSHR decision of S2, corrected for the action of the operation in S3
+  logic op3_allocates;
+  logic op3_frees;
+  logic found2;
+  logic [MSHR_W-1:0] index2;
+  logic [MSHR_W-1:0] alloc2;
+  logic parked2;
+
+  always_comb begin
+    op3_allocates = op3.valid && op3.kind == OP_EVENT && op3.mshr_alloc;
+    op3_frees = op3.valid && op3.kind == OP_REPLAY && op3.mshr_found && mshr_single[op3.mshr_index];
+    found2 = lookup_found;
+    index2 = lookup_index;
+    if (op3_allocates && op3.qpn == op2.qpn) begin
+      found2 = 1'b1;
+      index2 = op3.mshr_index;
+    end else if (op3_frees && lookup_index == op3.mshr_index) begin
+      found2 = 1'b0;
+    end
+    alloc2 = '0;
+    for (int i = MSHR_DEPTH - 1; i >= 0; i--) begin
+      if (!mshr_busy[i] && !(op3_allocates && op3.mshr_index == MSHR_W'(i))) begin
+        alloc2 = MSHR_W'(i);
+      end
+    end
+    parked2 = op2.valid && op2.kind == OP_EVENT && (!op2.line_valid || found2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      op3 <= '0;
+    end else begin
+      op3 <= op2;
+      op3.mshr_found <= found2;
+      op3.mshr_alloc <= op2.kind == OP_EVENT && !op2.line_valid && !found2;
+      op3.mshr_index <= found2 ? index2 : alloc2;
+      op3.parked <= parked2;
+    end
+  end
+
+  // S3 forwarding, update and records
+
+  logic [127:0] line_ctx3;
+  logic [127:0] line_bnd3;
+  ctx_line_t forward_ctx3;
+  bnd_line_t forward_bnd3;
+  ctx_line_t victim_ctx3;
+  logic event3;
+  logic parked3;
+  logic apply3;
+  logic is_ack3;
+  logic is_nak3;
+  logic is_tx3;
+  logic is_timeout3;
+
+  ctx_line_t update_ctx;
+  bnd_line_t update_bnd;
+  logic update_ctx_changed;
+  logic update_bnd_changed;
+  logic update_req;
+  rq_kind_t update_req_kind;
+  logic [RETRY_W-1:0] update_req_retry;
+  logic [PSN_W-1:0] update_req_psn;
+  logic [WQE_W-1:0] update_req_wqe;
+  logic [15:0] update_req_offset;
+  logic update_spill;
+  logic [SPILL_IDX_W-1:0] update_spill_index;
+  boundary_t update_spill_boundary;
+  logic update_spill_dropped;
+  logic update_refill;
+  logic update_refill_deferred;
+  logic update_rewind;
+  logic update_rewind_refill;
+  logic [1:0] update_mem_used;
+  logic update_spare_used;
+
+  // select the newest copy, one-hot over registered sources
+  always_comb begin
+    line_ctx3 = {128{forward3.bank}} & bank_ctx3;
+    line_bnd3 = {128{forward3.bank}} & bank_bnd3;
+    line_ctx3 = line_ctx3 | ({128{forward3.result4}} & result_ctx4);
+    line_bnd3 = line_bnd3 | ({128{forward3.result4}} & result_bnd4);
+    line_ctx3 = line_ctx3 | ({128{forward3.result5}} & result_ctx5);
+    line_bnd3 = line_bnd3 | ({128{forward3.result5}} & result_bnd5);
+    line_ctx3 = line_ctx3 | ({128{forward3.result6}} & result_ctx6);
+    line_bnd3 = line_bnd3 | ({128{forward3.result6}} & result_bnd6);
+    for (int e = 0; e < 4; e++) begin
+      line_ctx3 = line_ctx3 | ({128{forward3.buffer0[e]}} & entry_ctx[0][e]) | ({128{forward3.buffer1[e]}} & entry_ctx[1][e]);
+      line_bnd3 = line_bnd3 | ({128{forward3.buffer0[e]}} & entry_bnd[0][e]) | ({128{forward3.buffer1[e]}} & entry_bnd[1][e]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      line_ctx3 = line_ctx3 | ({128{forward3.drained0[k]}} & drained_ctx[0][k]) | ({128{forward3.drained1[k]}} & drained_ctx[1][k]);
+      line_bnd3 = line_bnd3 | ({128{forward3.drained0[k]}} & drained_bnd[0][k]) | ({128{forward3.drained1[k]}} & drained_bnd[1][k]);
+    end
+    forward_ctx3 = line_ctx3;
+    forward_bnd3 = line_bnd3;
+    may_use3 = (forward_ctx3.spill_count != '0) || (forward_ctx3.bnd_count == 3'd4);
+  end
+
+  rcc_slice_mshr u_mshr (
+    .clk(clk),
+    .rst_n(run_n),
+    .lookup_qpn(op2.qpn),
+    .lookup_found(lookup_found),
+    .lookup_index(lookup_index),
+    .busy(mshr_busy),
+    .single(mshr_single),
+    .park(op3.valid && event3 && op3.mshr_found),
+    .allocate(op3.valid && event3 && op3.mshr_alloc),
+    .replay(op3.valid && op3.kind == OP_REPLAY && op3.mshr_found),
+    .action_index(op3.mshr_index),
+    .action_qpn(op3.qpn),
+    .lock_valid(op0.valid && op0.kind == OP_FILL_WRITE),
+    .lock_index(hold_mshr),
+    .lock_set(op0.set),
+    .lock_way(op0.way),
+    .query_set(op1.set),
+    .locked_ways(locked_ways),
+    .free_count(mshr_free),
+    .released(mshr_released)
+  );
+
+  // park an event whose QP misses or still has parked events
+  always_comb begin
+    event3 = (op3.kind == OP_EVENT);
+    parked3 = op3.valid && op3.parked;
+    apply3 = op3.valid && op3.line_valid && (op3.kind == OP_REPLAY || op3.kind == OP_REFILL || op3.kind == OP_FILL_WRITE
+          || ((op3.kind == OP_EVENT || op3.kind == OP_SWEEP) && !op3.mshr_found));
+    is_ack3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_ACK;
+    is_nak3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_NAK;
+    is_tx3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TX;
+    is_timeout3 = ((op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TIMEOUT) || op3.kind == OP_SWEEP;
+  end
+
+  rcc_slice_update u_update (
+    .apply(apply3),
+    .is_ack(is_ack3),
+    .is_nak(is_nak3),
+    .is_tx(is_tx3),
+    .is_timeout(is_timeout3),
+    .is_refill(op3.kind == OP_REFILL),
+    .is_install(op3.kind == OP_FILL_WRITE),
+    .psn(op3.psn),
+    .wqe(op3.wqe),
+    .has_ack(op3.has_ack),
+    .ack_psn(op3.ack_psn),
+    .refill_count(hold_mshr),
+    .fill_bnd(hold_bnd),
+    .fill_ctx(hold_ctx),
+    .ctx_in(forward_ctx3),
+    .bnd_in(forward_bnd3),
+    .time_now(time_now),
+    .cfg_timeout(cfg_timeout),
+    .cfg_retry_max(cfg_retry_max),
+    .mem_reserved((op3.kind == OP_FILL_WRITE) ? 2'd0 : op3.mem_reserved),
+    .mem_spare(mem_free >= 4'd3),
+    .ctx_out(update_ctx),
+    .bnd_out(update_bnd),
+    .ctx_changed(update_ctx_changed),
+    .bnd_changed(update_bnd_changed),
+    .req_valid(update_req),
+    .req_kind(update_req_kind),
+    .req_retry(update_req_retry),
+    .req_psn(update_req_psn),
+    .req_wqe(update_req_wqe),
+    .req_offset(update_req_offset),
+    .spill_valid(update_spill),
+    .spill_index(update_spill_index),
+    .spill_boundary(update_spill_boundary),
+    .spill_dropped(update_spill_dropped),
+    .refill_valid(update_refill),
+    .refill_deferred(update_refill_deferred),
+    .rewind_valid(update_rewind),
+    .rewind_refill(update_rewind_refill),
+    .mem_used(update_mem_used),
+    .spare_used(update_spare_used)
+  );
+
+  assign result_armed3 = update_ctx.armed;
+
+  // form the memory records
+  logic push_first;
+  logic push_second;
+  logic [MEM_W-1:0] first_record;
+  logic [MEM_W-1:0] second_record;
+  logic [MEM_W-1:0] spill_record;
+  logic [MEM_W-1:0] refill_record;
+  logic [MEM_W-1:0] rewind_record;
+  logic [127:0] rewind_data;
+  logic evict3;
+
+  always_comb begin
+    evict3 = op3.valid && op3.kind == OP_FILL_WRITE && op3.mem_reserved == 2'd2;
+    victim_ctx3 = forward_ctx3;
+    // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
+    victim_ctx3.refill_pending = 1'b0;
+    spill_record = {MR_SPILL, op3.qpn, 3'b000, update_spill_index, 96'd0, update_spill_boundary};
+    refill_record = {MR_REFILL, op3.qpn, 3'b000, update_ctx.spill_head, 117'd0, 3'(3'd4 - update_ctx.bnd_count), update_ctx.spill_count};
+    rewind_data = '0;
+    rewind_data[23:0] = op3.psn;
+    rewind_data[27:24] = update_ctx.retry;
+    rewind_data[28] = update_rewind_refill;
+    rewind_data[31:29] = 3'(3'd4 - update_ctx.bnd_count);
+    rewind_data[39:32] = update_ctx.spill_count;
+    rewind_data[63:40] = update_ctx.msg_start;
+    rewind_data[87:64] = update_ctx.snd_nxt;
+    rewind_record = {MR_REWIND, op3.qpn, 3'b000, update_ctx.spill_head, rewind_data};
+    push_first = 1'b0;
+    push_second = 1'b0;
+    first_record = spill_record;
+    second_record = refill_record;
+    if (evict3) begin
+      push_first = 1'b1;
+      push_second = 1'b1;
+      first_record = {MR_EVICT_CTX, victim_qpn, 8'd0, victim_ctx3};
+      second_record = {MR_EVICT_BND, victim_qpn, 8'd0, forward_bnd3};
+    end else if (update_spill) begin
+      push_first = 1'b1;
+      push_second = update_refill;
+    end else if (update_refill) begin
+      push_first = 1'b1;
+      first_record = refill_record;
+    end else if (update_rewind) begin
+      push_first = 1'b1;
+      first_record = rewind_record;
+    end
+  end
+
+  rcc_slice_memq u_memq (
+    .clk(clk),
+    .rst_n(run_n),
+    .push_first(push_first),
+    .first_record(first_record),
+    .push_second(push_second),
+    .second_record(second_record),
+    .out_valid(mem_valid),
+    .out_record({mem_kind, mem_qpn, mem_index, mem_data})
+  );
+
+  // return unused reservations
+  always_comb begin
+    req_back = 2'(op3.valid && op3.req_reserved && !update_req);
+    miss_back = 2'(op2.valid && op2.miss_reserved && !parked2);
+    mem_back = '0;
+    mem_extra = 1'b0;
+    mem_unused = (op3.valid && op3.kind != OP_FILL_WRITE && (!apply3 || !may_use3)) ? op3.mem_reserved : 2'd0;
+    if (op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0) begin
+      if (update_spare_used) begin
+        mem_extra = 1'b1;
+      end else begin
+        mem_back = op3.mem_reserved - update_mem_used;
+      end
+    end
+  end
+
+  // Return the late part of the credits one cycle later to keep the update logic off the counter path.
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      req_late_back <= '0;
+      mem_late_back <= '0;
+      mem_late_extra <= 1'b0;
+    end else begin
+      req_late_back <= req_back;
+      mem_late_back <= mem_back;
+      mem_late_extra <= mem_extra;
+    end
+  end
+
+  // remember a refill that found no record credit
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      refill_owed <= 1'b0;
+    end else if (update_refill) begin
+      refill_owed <= 1'b0;
+    end else if (update_refill_deferred) begin
+      refill_owed <= 1'b1;
+    end
+  end
+
+  assign window_done = op3.valid && op3.has_ack;
+  assign window_consume = apply3;
+
+  // S3 to S4
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      op4 <= '0;
+      result_line4 <= 1'b0;
+      result_ctx_changed4 <= 1'b0;
+      result_bnd_changed4 <= 1'b0;
+      req_valid <= 1'b0;
+      miss_valid <= 1'b0;
+      spill_overflow <= 1'b0;
+    end else begin
+      op4 <= op3;
+      result_line4 <= op3.valid && op3.line_valid;
+      result_ctx_changed4 <= update_ctx_changed;
+      result_bnd_changed4 <= update_bnd_changed;
+      req_valid <= update_req;
+      miss_valid <= parked3;
+      if (update_spill_dropped) begin
+        spill_overflow <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_ctx4 <= update_ctx;
+    result_bnd4 <= update_bnd;
+    result_set4 <= op3.set;
+    result_way4 <= op3.way;
+    req_data <= {update_req_kind, update_req_retry, 2'b00, op3.qpn, update_req_psn, update_req_wqe, 8'd0, update_req_offset, 8'd0};
+    miss_first <= op3.mshr_alloc;
+    miss_mshr <= op3.mshr_index;
+    miss_data <= {op3.event_op, 5'd0, op3.wqe, op3.qpn, op3.psn};
+  end
+
+  // S4 write back and post stages
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      buffer_write[h] = result_line4 && (result_ctx_changed4 || result_bnd_changed4) && (result_set4[SET_W-1] == 1'(h));
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    rcc_slice_wbuf u_wbuf (
+      .clk(clk),
+      .rst_n(run_n),
+      .scan_en(scan_en),
+      .write_valid(buffer_write[h]),
+      .write_line({result_set4[SET_W-2:0], result_way4}),
+      .write_ctx(result_ctx4),
+      .write_bnd(result_bnd4),
+      .write_ctx_dirty(result_ctx_changed4),
+      .write_bnd_dirty(result_bnd_changed4),
+      .drain_allowed(drain_allowed[h]),
+      .drain_valid(drain_valid[h]),
+      .drain_index(drain_index[h]),
+      .drain_line(drain_line[h]),
+      .drain_ctx(drain_ctx[h]),
+      .drain_bnd(drain_bnd[h]),
+      .drain_ctx_we(drain_ctx_we[h]),
+      .drain_bnd_we(drain_bnd_we[h]),
+      .entry_valid(entry_valid[h]),
+      .entry_line(entry_line[h]),
+      .entry_ctx(entry_ctx[h]),
+      .entry_bnd(entry_bnd[h]),
+      .drained_valid(drained_valid[h]),
+      .drained_line(drained_line[h]),
+      .drained_ctx(drained_ctx[h]),
+      .drained_bnd(drained_bnd[h]),
+      .count(buffer_count[h])
+    );
+  end
+
+  // keep every result as a forwarding source for two more cycles
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      result_line5 <= 1'b0;
+    end else begin
+      result_line5 <= result_line4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_ctx5 <= result_ctx4;
+    result_bnd5 <= result_bnd4;
+    result_set5 <= result_set4;
+    result_way5 <= result_way4;
+    result_ctx6 <= result_ctx5;
+    result_bnd6 <= result_bnd5;
+  end
+
+  // count events that can still become miss records
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      held_events <= '0;
+    end else begin
+      held_events <= 6'(ack_count) + 6'(tx_count) + 6'(window_count) + 6'(events_in_flight)
+                   + 6'(ack_in_valid && ack_in_ready) + 6'(tx_in_valid && tx_in_ready);
+    end
+  end
+
+endmodule

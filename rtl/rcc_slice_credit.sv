@@ -1,0 +1,24 @@
+// Record credit counter
+
+module rcc_slice_credit #(
+  parameter int INIT = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [1:0] take,
+  input  logic [1:0] give_back,
+  input  logic [1:0] late_give_back,
+  input  logic late_take,
+  input  logic credit_in,
+  output logic [3:0] count
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 4'(INIT);
+    end else begin
+      count <= count - {2'b00, take} + {2'b00, give_back} + {2'b00, late_give_back} - {3'b000, late_take} + {3'b000, credit_in};
+    end
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+// Replacement state and victim choice
+
+module rcc_slice_replace
+  import rcc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // line touched by a hit or an install
+  input  logic touch_valid,
+  input  logic [SET_W-1:0] touch_set,
+  input  logic [1:0] touch_way,
+
+  // armed copy of every cached context
+  input  logic armed_write,
+  input  logic [SET_W-1:0] armed_set,
+  input  logic [1:0] armed_way,
+  input  logic armed_value,
+  input  logic [8:0] sweep_line,
+  output logic sweep_armed,
+
+  // victim of a fill
+  input  logic [SET_W-1:0] victim_set,
+  input  logic [3:0] valid_ways,
+  input  logic [3:0] locked_ways,
+  output logic victim_found,
+  output logic [1:0] victim_way
+);
+
+  logic [2:0] tree [1 << SET_W];
+  logic [3:0] armed [1 << SET_W];
+  logic [2:0] tree_now;
+  logic [3:0] armed_now;
+  logic [3:0] candidates;
+  logic [3:0] free_ways;
+  logic [3:0] quiet_ways;
+  logic [3:0] open_ways;
+  logic pick_right;
+  logic pick_upper;
+
+  assign sweep_armed = armed[sweep_line[8:2]][sweep_line[1:0]];
+  assign tree_now = tree[victim_set];
+  assign armed_now = armed[victim_set];
+
+  // invalid ways first, then ways without an armed timer, then any unlocked way
+  always_comb begin
+    free_ways = ~valid_ways;
+    open_ways = ~locked_ways;
+    quiet_ways = open_ways & ~armed_now;
+    if (free_ways != '0) begin
+      candidates = free_ways;
+    end else if (quiet_ways != '0) begin
+      candidates = quiet_ways;
+    end else begin
+      candidates = open_ways;
+    end
+    victim_found = (candidates != '0);
+  end
+
+  // pseudo-LRU walk restricted to the candidates
+  always_comb begin
+    pick_right = (tree_now[0] && (candidates[3:2] != '0)) || (candidates[1:0] == '0);
+    if (pick_right) begin
+      pick_upper = (tree_now[2] && candidates[3]) || !candidates[2];
+      victim_way = {1'b1, pick_upper};
+    end else begin
+      pick_upper = (tree_now[1] && candidates[1]) || !candidates[0];
+      victim_way = {1'b0, pick_upper};
+    end
+  end
+
+  // point the tree away from the touched way
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < (1 << SET_W); s++) begin
+        tree[s] <= '0;
+        armed[s] <= '0;
+      end
+    end else begin
+      if (touch_valid) begin
+        tree[touch_set][0] <= !touch_way[1];
+        if (touch_way[1]) begin
+          tree[touch_set][2] <= !touch_way[0];
+        end else begin
+          tree[touch_set][1] <= !touch_way[0];
+        end
+      end
+      if (armed_write) begin
+        armed[armed_set][armed_way] <= armed_value;
+      end
+    end
+  end
+
+endmodule

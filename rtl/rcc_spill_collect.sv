@@ -1,0 +1,166 @@
+// Spill collector
+
+module rcc_spill_collect import rcc_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic spill_valid,
+  output logic spill_ready,
+  input  logic [QPN_W-1:0] spill_qpn,
+  input  logic [SPILL_IDX_W-1:0] spill_index,
+  input  logic [31:0] spill_data,
+  output logic busy,
+  output logic write_valid,
+  output logic [CM_ADDR_W-1:0] write_addr,
+  output logic [3:0] write_mask,
+  output logic [127:0] write_data,
+  input  logic write_ready,
+  input  logic [QPN_W-1:0] lookup_qpn,
+  input  logic [2:0] lookup_word,
+  output logic [3:0] lookup_mask,
+  output logic [127:0] lookup_data
+);
+
+  localparam int ENTRIES = 4;
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_flush;
+  logic [QPN_W-1:0] entry_qpn [ENTRIES];
+  logic [2:0] entry_word [ENTRIES];
+  logic [3:0] entry_mask [ENTRIES];
+  logic [127:0] entry_data [ENTRIES];
+  logic [1:0] entry_age [ENTRIES];
+  logic pending;
+  logic [QPN_W-1:0] pending_qpn;
+  logic [SPILL_IDX_W-1:0] pending_index;
+  logic [31:0] pending_data;
+  logic [ENTRIES-1:0] match;
+  logic match_found;
+  logic [1:0] match_index;
+  logic free_found;
+  logic [1:0] free_index;
+  logic [1:0] oldest;
+  logic write_found;
+  logic [1:0] write_index;
+  logic written;
+  logic merge;
+  logic allocate;
+  logic used;
+  logic [1:0] used_index;
+  logic [3:0] lane;
+
+  // hold one spill
+  assign spill_ready = !pending || used;
+  assign busy = pending;
+
+  // look up pending spill
+  assign written = write_valid && write_ready;
+
+  always_comb begin
+    match_found = 1'b0;
+    match_index = 2'd0;
+    free_found = 1'b0;
+    free_index = 2'd0;
+    oldest = 2'd0;
+    write_found = 1'b0;
+    write_index = 2'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      match[i] = entry_valid[i] && (entry_qpn[i] == pending_qpn) && (entry_word[i] == pending_index[4:2]);
+      if (match[i]) begin
+        match_found = 1'b1;
+        match_index = 2'(i);
+      end
+      if (!entry_valid[i]) begin
+        free_found = 1'b1;
+        free_index = 2'(i);
+      end
+      if (entry_age[i] == 2'(ENTRIES - 1)) begin
+        oldest = 2'(i);
+      end
+      if (entry_valid[i] && entry_flush[i]) begin
+        write_found = 1'b1;
+        write_index = 2'(i);
+      end
+    end
+  end
+
+  // Leave an entry alone once it is queued for writing, because its write can be accepted in the same cycle.
+  assign merge = pending && match_found && !entry_flush[match_index];
+  assign allocate = pending && !match_found && free_found;
+  assign used = merge || allocate;
+  assign used_index = merge ? match_index : free_index;
+  assign lane = 4'b0001 << pending_index[1:0];
+
+  // update entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      entry_valid <= '0;
+      entry_flush <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_age[i] <= 2'(i);
+      end
+    end else begin
+      if (spill_valid && spill_ready) begin
+        pending <= 1'b1;
+      end else if (used) begin
+        pending <= 1'b0;
+      end
+      if (written) begin
+        entry_valid[write_index] <= 1'b0;
+        entry_flush[write_index] <= 1'b0;
+      end
+      if (pending && !match_found && !free_found) begin
+        entry_flush[oldest] <= 1'b1;
+      end
+      if (used) begin
+        entry_valid[used_index] <= 1'b1;
+        entry_flush[used_index] <= ((merge ? entry_mask[used_index] : 4'd0) | lane) == 4'b1111;
+        for (int i = 0; i < ENTRIES; i++) begin
+          if (entry_age[i] < entry_age[used_index]) begin
+            entry_age[i] <= entry_age[i] + 2'd1;
+          end
+        end
+        entry_age[used_index] <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_valid && spill_ready) begin
+      pending_qpn <= spill_qpn;
+      pending_index <= spill_index;
+      pending_data <= spill_data;
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (used && (used_index == 2'(i))) begin
+        entry_qpn[i] <= pending_qpn;
+        entry_word[i] <= pending_index[4:2];
+        entry_mask[i] <= (merge ? entry_mask[i] : 4'd0) | lane;
+        for (int l = 0; l < 4; l++) begin
+          if (lane[l]) begin
+            entry_data[i][l * 32 +: 32] <= pending_data;
+          end
+        end
+      end
+    end
+  end
+
+  // write one flushed word
+  assign write_valid = write_found;
+  assign write_addr = cm_spill_addr(entry_qpn[write_index], entry_word[write_index]);
+  assign write_mask = entry_mask[write_index];
+  assign write_data = entry_data[write_index];
+
+  // serve lookup
+  always_comb begin
+    lookup_mask = 4'd0;
+    lookup_data = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_valid[i] && (entry_qpn[i] == lookup_qpn) && (entry_word[i] == lookup_word)) begin
+        lookup_mask = lookup_mask | entry_mask[i];
+        lookup_data = lookup_data | entry_data[i];
+      end
+    end
+  end
+
+endmodule

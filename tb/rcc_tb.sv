@@ -1,0 +1,1487 @@
+// RCC top-level testbench
+
+module rcc_tb;
+
+  import rcc_pkg::*;
+  import rcc_tb_pkg::*;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic ack_valid;
+  logic ack_ready;
+  logic [63:0] ack_data;
+  logic tx_valid;
+  logic tx_ready;
+  logic [63:0] tx_data;
+  logic rtx_valid;
+  logic rtx_ready;
+  logic [95:0] rtx_data;
+  logic rxbus_in_valid;
+  logic rxbus_in_sop;
+  logic rxbus_in_eop;
+  logic [5:0] rxbus_in_mty;
+  logic [511:0] rxbus_in_data;
+  logic rxbus_out_valid;
+  logic rxbus_out_sop;
+  logic rxbus_out_eop;
+  logic [5:0] rxbus_out_mty;
+  logic [511:0] rxbus_out_data;
+  logic cm_req_valid;
+  logic cm_req_write;
+  logic [31:0] cm_req_addr;
+  logic [4:0] cm_req_tag;
+  logic [3:0] cm_req_mask;
+  logic [127:0] cm_req_data;
+  logic cm_req_credit;
+  logic cm_rsp_valid;
+  logic [4:0] cm_rsp_tag;
+  logic [127:0] cm_rsp_data;
+  logic cm_rsp_credit;
+  logic cm_restart_req;
+  logic cm_restart_ack;
+  logic pclk;
+  logic presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic trst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [19:0] scan_out;
+
+  rcc dut (.*);
+
+  rcc_tb_dma dma (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cm_req_valid(cm_req_valid),
+    .cm_req_write(cm_req_write),
+    .cm_req_addr(cm_req_addr),
+    .cm_req_tag(cm_req_tag),
+    .cm_req_mask(cm_req_mask),
+    .cm_req_data(cm_req_data),
+    .cm_req_credit(cm_req_credit),
+    .cm_rsp_valid(cm_rsp_valid),
+    .cm_rsp_tag(cm_rsp_tag),
+    .cm_rsp_data(cm_rsp_data),
+    .cm_rsp_credit(cm_rsp_credit),
+    .cm_restart_req(cm_restart_req),
+    .cm_restart_ack(cm_restart_ack)
+  );
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_TIMEOUT = 12'h008;
+  localparam logic [11:0] REG_RETRY_MAX = 12'h00C;
+  localparam logic [11:0] REG_TICK_DIV = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_STATUS_CLR = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h5243_4301;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1ACC_0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SEGSEL = 4'b0010;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  typedef struct {
+    qpn_t qpn;
+    longint cycle;
+  } candidate_t;
+
+  typedef struct {
+    bit transmit;
+    qpn_t qpn;
+    int length;
+    logic [63:0] data;
+  } directed_t;
+
+  reference_model model;
+  qpn_t traced = '1;
+  int lag_override;
+  string test_name;
+  real period_ns;
+  longint cycle;
+  int errors;
+  bit finished;
+  int tick_div;
+  int tick_phase;
+
+  // reset tracking
+  bit judged;
+  int reset_low_cycles;
+  int reset_age;
+  longint quiet_until;
+  bit mbist_quiet;
+  bit bus_paused;
+  bit ignore_requests;
+
+  // traffic profile
+  int ack_offer_pct;
+  int tx_offer_pct;
+  bit filler_acks;
+  int nak_pct;
+  int partial_pct;
+  int lost_pct;
+  int max_outstanding = 4;
+  int max_length = 4;
+  int lag_cycles = 300;
+  int guard_cycles = 320;
+  int cold_pct;
+  qpn_t cold_base;
+  int cold_span = 1;
+  qpn_t pool[$];
+  candidate_t candidates[$];
+  directed_t directed_ack[$];
+  directed_t directed_tx[$];
+  logic [WQE_W-1:0] next_wqe [qpn_t];
+
+  // sink and receive bus settings
+  int rtx_ready_pct = 100;
+  bit rtx_hold_low;
+  int rx_valid_pct = 90;
+  int request_limit_cycles = 4000;
+
+  // measurements
+  longint ack_accepted;
+  longint tx_accepted;
+  longint ack_stall_cycles;
+  longint tx_stall_cycles;
+  longint bad_events_sent;
+  int max_nak_latency;
+  int sweep_quiet;
+
+  // receive bus history
+  logic [520:0] rx_history [3];
+  bit rx_history_live [3];
+
+  // rtx stability
+  bit rtx_was_waiting;
+  logic [95:0] rtx_previous;
+
+  function void fail(string text);
+    if (finished) return;
+    errors++;
+    if (errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  // clocks
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 0;
+    #3.1;
+    forever #5 pclk = ~pclk;
+  end
+
+  initial begin
+    tck = 0;
+    #7.3;
+    forever #20 tck = ~tck;
+  end
+
+  // time base and timers
+  function void advance_time();
+    model.cycle = cycle;
+    if (tick_phase >= tick_div) begin
+      tick_phase = 0;
+      model.tick++;
+    end else begin
+      tick_phase++;
+    end
+    if (rtx_ready) model.open_cycles++;
+    if (cycle % 128 == 0 && !ignore_requests) model.scan_late(request_limit_cycles);
+  endfunction
+
+  // QP choice
+  function qpn_t pick_qpn();
+    if (cold_pct > 0 && $urandom_range(99) < cold_pct) return cold_base + qpn_t'($urandom_range(cold_span - 1));
+    return pool[$urandom_range(pool.size() - 1)];
+  endfunction
+
+  function logic [WQE_W-1:0] take_wqe(qpn_t qpn);
+    if (!next_wqe.exists(qpn)) next_wqe[qpn] = WQE_W'(qpn * 7);
+    next_wqe[qpn] = next_wqe[qpn] + 1'b1;
+    return next_wqe[qpn];
+  endfunction
+
+  function logic [63:0] tx_event(qpn_t qpn, int length);
+    psn_t end_psn;
+    end_psn = model.get(qpn).snd_nxt + psn_t'(length - 1);
+    return {8'h00, take_wqe(qpn), qpn, end_psn};
+  endfunction
+
+  function logic [63:0] ack_event(bit negative, qpn_t qpn, psn_t psn);
+    return {1'b0, negative, 14'h0000, qpn, psn};
+  endfunction
+
+  // next transmit event of the random profile
+  function bit make_tx(output logic [63:0] data);
+    qpn_t qpn;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      qpn = pick_qpn();
+      if (!model.eligible(qpn)) continue;
+      if (model.outstanding(qpn) >= max_outstanding) continue;
+      data = tx_event(qpn, 1 + $urandom_range(max_length - 1));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // next ACK or NAK of the random profile
+  // An ACK or NAK only names messages sent at least lag_cycles earlier. The core does not order its two
+  // input ports against each other, so an ACK that overtakes its own transmit event would be ignored.
+  function bit make_ack(output logic [63:0] data);
+    candidate_t candidate;
+    qp_state qp;
+    psn_t visible;
+    psn_t psn;
+    int span;
+    if (lag_override > 0) lag_cycles = lag_override;
+    for (int attempt = 0; attempt < 8 && candidates.size() > 0; attempt++) begin
+      if (candidates[0].cycle + lag_cycles > cycle) break;
+      candidate = candidates.pop_front();
+      qp = model.get(candidate.qpn);
+      if (qp.failed) continue;
+      visible = model.visible_next(candidate.qpn, lag_cycles);
+      if (visible == qp.snd_una) continue;
+      if (!model.eligible(candidate.qpn)) begin
+        candidate.cycle = cycle;
+        candidates.push_back(candidate);
+        continue;
+      end
+      span = int'(psn_t'(visible - qp.snd_una));
+      if ($urandom_range(99) < nak_pct) begin
+        psn = qp.snd_una + psn_t'($urandom_range(span - 1));
+        data = ack_event(1, candidate.qpn, psn);
+        candidates.push_back(candidate);
+        return 1;
+      end
+      psn = visible;
+      if (span > 1 && $urandom_range(99) < partial_pct) begin
+        psn = qp.snd_una + psn_t'(1 + $urandom_range(span - 2));
+        candidates.push_back(candidate);
+      end
+      data = ack_event(0, candidate.qpn, psn);
+      return 1;
+    end
+
+    // repeat an old ACK so the port stays busy
+    if (filler_acks && pool.size() > 0) begin
+      qp = model.get(pick_qpn());
+      if (model.eligible(qp.qpn)) begin
+        data = ack_event(0, qp.qpn, qp.snd_una);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // present directed or random events
+  function void drive_ack(bit accepted);
+    logic [63:0] data;
+    if (ack_valid && !accepted) return;
+    if (directed_ack.size() > 0) begin
+      ack_data <= directed_ack.pop_front().data;
+      ack_valid <= 1;
+    end else if (ack_offer_pct > 0 && $urandom_range(99) < ack_offer_pct && make_ack(data)) begin
+      ack_data <= data;
+      ack_valid <= 1;
+    end else begin
+      ack_valid <= 0;
+    end
+  endfunction
+
+  function void drive_tx(bit accepted);
+    logic [63:0] data;
+    directed_t item;
+    if (tx_valid && !accepted) return;
+    if (directed_tx.size() > 0) begin
+      item = directed_tx.pop_front();
+      tx_data <= tx_event(item.qpn, item.length);
+      tx_valid <= 1;
+    end else if (tx_offer_pct > 0 && $urandom_range(99) < tx_offer_pct && make_tx(data)) begin
+      tx_data <= data;
+      tx_valid <= 1;
+    end else begin
+      tx_valid <= 0;
+    end
+  endfunction
+
+  // accepted events go into the reference model
+  function void take_ack(logic [63:0] data);
+    qpn_t qpn;
+    psn_t psn;
+    qpn = data[47:24];
+    psn = data[23:0];
+    if (qpn == traced) $display("[%0d] trace: %s %0d", cycle, data[62] ? "NAK" : "ACK", psn);
+    ack_accepted++;
+    case (data[63:62])
+      2'b00: model.ack(qpn, psn);
+      2'b01: model.nak(qpn, psn);
+      default: bad_events_sent++;
+    endcase
+  endfunction
+
+  function void take_tx(logic [63:0] data);
+    qpn_t qpn;
+    candidate_t candidate;
+    qpn = data[47:24];
+    tx_accepted++;
+    if (qpn == traced) $display("[%0d] trace: TX to %0d wqe %0d", cycle, data[23:0], data[55:48]);
+    model.transmit(qpn, data[23:0], data[55:48]);
+    if (lost_pct > 0 && $urandom_range(99) < lost_pct) return;
+    candidate.qpn = qpn;
+    candidate.cycle = cycle;
+    candidates.push_back(candidate);
+  endfunction
+
+  function void take_request(logic [95:0] data);
+    request_t request;
+    candidate_t candidate;
+    int timeouts_before;
+    request = request_t'(data);
+    timeouts_before = model.timeout_count;
+    if (request.qpn == traced) $display("[%0d] trace: request %s", cycle, model.show(request));
+    if (request.kind == RQ_NAK && model.qps.exists(request.qpn) && model.qps[request.qpn].expected.size() > 0) begin
+      int latency;
+      latency = int'(cycle - model.qps[request.qpn].expected_cycle[0]);
+      if (latency > max_nak_latency) max_nak_latency = latency;
+    end
+    if (sweep_quiet > 0 && request.kind != RQ_NAK && model.qps.exists(request.qpn) &&
+        model.qps[request.qpn].expected.size() == 0) begin
+      fail($sformatf("timeout request for QP %0d while the sweep is disabled", request.qpn));
+    end
+    model.check_request(request);
+
+    // a timed-out QP gets its ACK later
+    if (model.timeout_count != timeouts_before) begin
+      candidate.qpn = request.qpn;
+      candidate.cycle = cycle;
+      candidates.push_back(candidate);
+    end
+  endfunction
+
+  // receive bus source and checker
+  function void receive_bus(bit live);
+    logic [520:0] sample;
+    logic [511:0] data;
+    bit checked;
+    sample = {rxbus_in_valid, rxbus_in_sop, rxbus_in_eop, rxbus_in_mty, rxbus_in_data};
+    checked = live && rx_history_live[1] && rx_history_live[0];
+    if (checked) begin
+      if (rxbus_out_valid !== rx_history[1][520]) begin
+        fail($sformatf("rxbus_out_valid %b, input two cycles earlier %b", rxbus_out_valid, rx_history[1][520]));
+      end else if (rxbus_out_valid && {rxbus_out_valid, rxbus_out_sop, rxbus_out_eop, rxbus_out_mty, rxbus_out_data} !==
+                   rx_history[1]) begin
+        fail("receive bus output differs from its input two cycles earlier");
+      end
+    end
+    rx_history[1] = rx_history[0];
+    rx_history_live[1] = rx_history_live[0];
+    rx_history[0] = sample;
+    rx_history_live[0] = live;
+
+    for (int word = 0; word < 16; word++) data[word*32 +: 32] = $urandom;
+    rxbus_in_valid <= $urandom_range(99) < rx_valid_pct;
+    rxbus_in_sop <= $urandom_range(7) == 0;
+    rxbus_in_eop <= $urandom_range(7) == 0;
+    rxbus_in_mty <= 6'($urandom_range(63));
+    rxbus_in_data <= data;
+  endfunction
+
+  // one core clock cycle
+  always @(posedge clk) begin
+    bit live;
+    bit ack_fire;
+    bit tx_fire;
+    bit rtx_fire;
+    cycle++;
+    advance_time();
+
+    // reset bookkeeping
+    if (!rst_n) begin
+      reset_low_cycles++;
+      if (reset_low_cycles >= 3) judged = 1;
+      quiet_until = cycle + 130;
+      reset_age = 0;
+    end else begin
+      reset_low_cycles = 0;
+      reset_age++;
+    end
+    live = judged && rst_n;
+
+    // no transfer during reset, initialization or MBIST
+    if (judged && (!rst_n ? reset_low_cycles >= 3 : (cycle < quiet_until || mbist_quiet))) begin
+      if (ack_ready) fail("ack_ready high during reset, initialization or MBIST");
+      if (tx_ready) fail("tx_ready high during reset, initialization or MBIST");
+    end
+
+    // handshakes of this edge
+    ack_fire = live && ack_valid && ack_ready;
+    tx_fire = live && tx_valid && tx_ready;
+    rtx_fire = live && rtx_valid && rtx_ready;
+    if (live && ack_valid && !ack_ready) ack_stall_cycles++;
+    if (live && tx_valid && !tx_ready) tx_stall_cycles++;
+
+    // requests hold until taken
+    if (live && rtx_was_waiting && !mbist_quiet && !ignore_requests) begin
+      if (!rtx_valid) fail("rtx_valid dropped before rtx_ready");
+      else if (rtx_data != rtx_previous) fail("rtx_data changed while waiting for rtx_ready");
+    end
+    rtx_was_waiting = live && rtx_valid && !rtx_ready;
+    rtx_previous = rtx_data;
+
+    if (rtx_fire && !ignore_requests) take_request(rtx_data);
+    if (ack_fire) take_ack(ack_data);
+    if (tx_fire) take_tx(tx_data);
+
+    // next stimulus, offered through reset as well
+    drive_ack(ack_fire);
+    drive_tx(tx_fire);
+    rtx_ready <= !rtx_hold_low && $urandom_range(99) < rtx_ready_pct;
+    receive_bus(live && reset_age > 4 && !bus_paused);
+  end
+
+  // APB master
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    int waits;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+    end while (!apb_pready && waits < 100);
+    if (!apb_pready) fail($sformatf("APB access to %h got no pready", addr));
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(1, addr, wdata, rdata, error);
+    if (error) fail($sformatf("APB write to %h answered pslverr", addr));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] want, input logic want_error);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(0, addr, 32'h0, rdata, error);
+    if (rdata !== want || error !== want_error) begin
+      fail($sformatf("APB read %h gave %h pslverr %b, expected %h pslverr %b", addr, rdata, error, want, want_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
+    logic error;
+    apb_access(0, addr, 32'h0, rdata, error);
+    if (error) fail($sformatf("APB read of %h answered pslverr", addr));
+  endtask
+
+  // configuration, with the model told before and after
+  task automatic set_timeout(int ticks);
+    model.timeout_ticks_previous = ticks;
+    model.timeout_changed_cycle = cycle;
+    repeat (400) @(posedge clk);
+    apb_write(REG_TIMEOUT, ticks);
+    model.timeout_ticks_previous = model.timeout_ticks;
+    model.timeout_ticks = ticks;
+    model.timeout_changed_cycle = cycle;
+    repeat (40) @(posedge clk);
+  endtask
+
+  task automatic set_tick_div(int divider);
+    apb_write(REG_TICK_DIV, divider);
+    repeat (12) @(posedge clk);
+    tick_div = divider;
+    model.guard_ticks = guard_cycles / (divider + 1) + 2;
+    repeat (40) @(posedge clk);
+  endtask
+
+  task automatic set_retry_max(int limit);
+    apb_write(REG_RETRY_MAX, limit);
+    repeat (40) @(posedge clk);
+    model.retry_max = limit;
+  endtask
+
+  // JTAG master, TDI and TMS change on the falling edge
+  task automatic jtag_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic jtag_reset();
+    bit out;
+    repeat (5) jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+  endtask
+
+  task automatic jtag_scan(input bit instruction, input int length, input logic [63:0] value,
+                           output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    jtag_step(1, 0, out);
+    if (instruction) jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+    jtag_step(0, 0, out);
+    for (int position = 0; position < length; position++) begin
+      jtag_step(position == length - 1, value[position], out);
+      captured[position] = out;
+    end
+    jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+  endtask
+
+  // segment chain from TDI: insertion bit, then its register with fail bits first and start last
+  task automatic segment_scan(input bit [4:0] open, input bit [4:0] insert, input bit [4:0] start,
+                              output bit [4:0] done, output bit [22:0] fails);
+    bit bits [$];
+    int owner [$];
+    int field [$];
+    logic [63:0] value;
+    logic [63:0] captured;
+    int length;
+    int width;
+    for (int segment = 0; segment < 5; segment++) begin
+      bits.push_back(insert[segment]);
+      owner.push_back(-1);
+      field.push_back(0);
+      if (open[segment]) begin
+        width = segment == 0 ? 5 : 7;
+        for (int index = width - 1; index >= 0; index--) begin
+          bits.push_back(index == 0 ? start[segment] : 1'b0);
+          owner.push_back(segment);
+          field.push_back(index);
+        end
+      end
+    end
+    length = bits.size();
+    value = '0;
+    foreach (bits[position]) value[length - 1 - position] = bits[position];
+    jtag_scan(0, length, value, captured);
+    done = '0;
+    fails = '0;
+    foreach (bits[position]) begin
+      if (owner[position] < 0 || field[position] == 0) continue;
+      if (field[position] == 1) done[owner[position]] = captured[length - 1 - position];
+      else if (owner[position] == 0) fails[field[position] - 2] = captured[length - 1 - position];
+      else fails[3 + 5 * (owner[position] - 1) + field[position] - 2] = captured[length - 1 - position];
+    end
+  endtask
+
+  // run every MBIST controller through the TAP
+  task automatic run_mbist(output bit [22:0] fails, output longint cycles, input bit check_status);
+    logic [63:0] captured;
+    bit [4:0] done;
+    bit [22:0] ignored;
+    logic [31:0] status;
+    longint start_cycle;
+    int polls;
+    start_cycle = cycle;
+    $display("[%0d] MBIST through the TAP", cycle);
+
+    // identify the device
+    jtag_reset();
+    jtag_scan(0, 32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read %h", captured[31:0]));
+    jtag_scan(1, 4, {60'h0, IR_SEGSEL}, captured);
+    if (captured[1:0] !== 2'b01) fail($sformatf("instruction register captured %b", captured[3:0]));
+
+    // open every segment, then start every controller
+    segment_scan(5'b00000, 5'b11111, 5'b00000, done, ignored);
+    bus_paused = 1;
+    ignore_requests = 1;
+    segment_scan(5'b11111, 5'b11111, 5'b11111, done, ignored);
+    mbist_quiet = 1;
+    model.clear();
+    candidates.delete();
+    directed_ack.delete();
+    directed_tx.delete();
+    dma.clear_memory();
+
+    // the core must report MBIST through STATUS
+    if (check_status) begin
+      apb_read(REG_STATUS, status);
+      if (status[1] !== 1'b1 || status[0] !== 1'b0) fail($sformatf("STATUS %h while MBIST runs", status));
+    end
+
+    // poll until every controller is done
+    polls = 0;
+    do begin
+      segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+      polls++;
+    end while (done != 5'b11111 && polls < 60);
+    cycles = cycle - start_cycle;
+    mbist_quiet = 0;
+    if (done != 5'b11111) fail($sformatf("MBIST done bits %b after %0d polls", done, polls));
+    $display("[%0d] MBIST done after %0d polls, fail bits %b", cycle, polls, fails);
+
+    // release the controllers and close the segments
+    segment_scan(5'b11111, 5'b11111, 5'b00000, done, ignored);
+    segment_scan(5'b11111, 5'b00000, 5'b00000, done, ignored);
+    wait_ready(3000);
+    ignore_requests = 0;
+    run_cycles(4);
+    bus_paused = 0;
+  endtask
+
+  // waits
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!(rst_n && ack_ready && tx_ready) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(ack_ready && tx_ready)) fail($sformatf("ack_ready and tx_ready still low after %0d cycles", limit));
+  endtask
+
+  task automatic wait_directed(int limit);
+    int waited;
+    waited = 0;
+    while ((directed_ack.size() > 0 || directed_tx.size() > 0 || ack_valid || tx_valid) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail("directed events not accepted in time");
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic stop_traffic();
+    ack_offer_pct = 0;
+    tx_offer_pct = 0;
+    filler_acks = 0;
+    cold_pct = 0;
+  endtask
+
+  task automatic push_tx(qpn_t qpn, int length);
+    directed_t item;
+    item.transmit = 1;
+    item.qpn = qpn;
+    item.length = length;
+    directed_tx.push_back(item);
+  endtask
+
+  task automatic push_ack(bit negative, qpn_t qpn, psn_t psn);
+    directed_t item;
+    item.transmit = 0;
+    item.qpn = qpn;
+    item.data = ack_event(negative, qpn, psn);
+    directed_ack.push_back(item);
+  endtask
+
+  task automatic push_raw(logic [63:0] data);
+    directed_t item;
+    item.transmit = 0;
+    item.qpn = data[47:24];
+    item.data = data;
+    directed_ack.push_back(item);
+  endtask
+
+  // acknowledge everything and wait for the last request
+  task automatic drain(int limit);
+    longint start_cycle;
+    qp_state qp;
+    qpn_t armed [$];
+    stop_traffic();
+    start_cycle = cycle;
+    $display("[%0d] draining %0d armed QPs, %0d requests expected", cycle, model.armed_set.size(),
+             model.expected_count);
+    wait_directed(limit);
+    while (model.busy_count() > 0 && cycle - start_cycle < limit) begin
+      armed.delete();
+      foreach (model.armed_set[qpn]) armed.push_back(qpn);
+      foreach (armed[index]) begin
+        qp = model.qps[armed[index]];
+        if (!model.eligible(qp.qpn)) continue;
+        if (model.visible_next(qp.qpn, lag_cycles) != qp.snd_nxt) continue;
+        push_ack(0, qp.qpn, qp.snd_nxt);
+      end
+      wait_directed(limit);
+      run_cycles(64);
+    end
+    if (model.busy_count() > 0) begin
+      fail($sformatf("drain left %0d armed QPs and %0d expected requests", model.armed_set.size(),
+                     model.expected_count));
+    end
+    run_cycles(300);
+    $display("[%0d] drained: %0d requests checked (%0d NAK, %0d timeout, %0d error)", cycle, model.request_count,
+             model.nak_request_count, model.timeout_count, model.error_request_count);
+  endtask
+
+  // start from reset on every domain
+  task automatic start_up();
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    tms = 1;
+    tdi = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    ack_valid = 0;
+    tx_valid = 0;
+    ack_data = '0;
+    tx_data = '0;
+    rtx_ready = 0;
+    rxbus_in_valid = 0;
+    rxbus_in_sop = 0;
+    rxbus_in_eop = 0;
+    rxbus_in_mty = '0;
+    rxbus_in_data = '0;
+    #60.2;
+    trst_n = 1;
+    #11.7;
+    presetn = 1;
+    #5.3;
+    rst_n = 1;
+    $display("[%0d] resets released", cycle);
+    wait_ready(1000);
+    apb_expect(REG_ID, ID_VALUE, 0);
+    apb_expect(REG_STATUS, 32'h1, 0);
+    $display("[%0d] core ready", cycle);
+  endtask
+
+  // QPNs that share one slice and set
+  function qpn_t same_set(int slice, int set, int way);
+    return qpn_join(2'(slice), 7'(set), 15'(way + 8));
+  endfunction
+
+  function qpn_t in_slice(int slice, int index);
+    return qpn_join(2'(slice), 7'(index % 128), 15'(index / 128 + 40));
+  endfunction
+
+  // random traffic over a pool
+  task automatic random_profile(int pool_size, qpn_t base);
+    pool.delete();
+    for (int index = 0; index < pool_size; index++) pool.push_back(base + qpn_t'(index));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint ack_start;
+    longint tx_start;
+    longint reads_start;
+    longint window;
+    longint events;
+    int hit_pct;
+    dma.latency = 24;
+    dma.jitter = 0;
+    rx_valid_pct = 95;
+    random_profile(1024, 24'h01_0000);
+    cold_base = 24'h40_0000;
+    cold_span = 1 << 20;
+    cold_pct = 12;
+    nak_pct = 2;
+    partial_pct = 10;
+    lost_pct = 1;
+    max_outstanding = 6;
+    lag_cycles = 300;
+    filler_acks = 1;
+    foreach (pool[index]) push_ack(0, pool[index], 0);
+    wait_directed(8000);
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    run_cycles(1500);
+
+    // measured window
+    start_cycle = cycle;
+    ack_start = ack_accepted;
+    tx_start = tx_accepted;
+    reads_start = dma.context_reads;
+    for (int block = 0; block < 9; block++) begin
+      run_cycles(2000);
+      $display("[%0d] workload: %0d ACK, %0d TX, %0d context reads, %0d requests", cycle, ack_accepted - ack_start,
+               tx_accepted - tx_start, dma.context_reads - reads_start, model.request_count);
+    end
+    window = cycle - start_cycle;
+    events = (ack_accepted - ack_start) + (tx_accepted - tx_start);
+    hit_pct = int'(100 - (100 * (dma.context_reads - reads_start) + events / 2) / events);
+    $display("FIGURE ack_per_kcycle %0d", (ack_accepted - ack_start) * 1000 / window);
+    $display("FIGURE tx_per_kcycle %0d", (tx_accepted - tx_start) * 1000 / window);
+    $display("FIGURE hit_pct %0d", hit_pct);
+    drain(20000);
+  endtask
+
+  task automatic test_nak_latency();
+    qpn_t qpn;
+    qp_state qp;
+    psn_t base;
+    dma.latency = 24;
+    rtx_ready_pct = 100;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < 3; index++) begin
+        qpn = in_slice(slice, 10 + 17 * index);
+        for (int message = 0; message < 4; message++) push_tx(qpn, 3);
+        wait_directed(500);
+        run_cycles(200);
+        qp = model.get(qpn);
+        base = qp.snd_una;
+
+        // NAK into each cached message in turn
+        for (int message = 0; message < 4; message++) begin
+          push_ack(1, qpn, base + psn_t'(3 * message + index));
+          wait_directed(200);
+          run_cycles(40);
+          if (model.expected_count != 0) fail($sformatf("NAK request for QP %0d missing", qpn));
+        end
+        push_ack(0, qpn, qp.snd_nxt);
+        wait_directed(200);
+        run_cycles(40);
+      end
+      $display("[%0d] slice %0d NAKs done, worst latency so far %0d cycles", cycle, slice, max_nak_latency);
+    end
+    $display("FIGURE nak_latency_cycles %0d", max_nak_latency);
+    drain(5000);
+  endtask
+
+  task automatic test_mbist(bit faulty);
+    bit [22:0] fails;
+    bit [22:0] want;
+    longint cycles;
+    string stuck;
+    int slice;
+    int index;
+
+    // expected fail bits
+    want = '0;
+    if (faulty) begin
+      if (!$value$plusargs("stuck_macro=%s", stuck)) fail("+stuck_macro missing");
+      slice = stuck.substr(7, 7).atoi();
+      index = -1;
+      if (stuck.len() > 9) begin
+        string macro;
+        macro = stuck.substr(9, stuck.len() - 1);
+        if (macro == "u_tag") index = 0;
+        if (macro == "u_ctx_bank0") index = 1;
+        if (macro == "u_ctx_bank1") index = 2;
+        if (macro == "u_bnd_bank0") index = 3;
+        if (macro == "u_bnd_bank1") index = 4;
+      end
+      if (index < 0 || stuck.substr(0, 6) != "u_slice") fail($sformatf("unknown macro %s", stuck));
+      else want[3 + 5 * slice + index] = 1;
+    end
+
+    // some traffic first, so MBIST starts from a used state
+    random_profile(64, 24'h00_2000);
+    ack_offer_pct = 50;
+    tx_offer_pct = 50;
+    max_outstanding = 4;
+    run_cycles(1500);
+    drain(5000);
+
+    run_mbist(fails, cycles, 1);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (fails != want) fail($sformatf("MBIST fail bits %b, expected %b", fails, want));
+    if (faulty) return;
+
+    // traffic after MBIST
+    random_profile(256, 24'h00_3000);
+    ack_offer_pct = 80;
+    tx_offer_pct = 80;
+    nak_pct = 5;
+    run_cycles(2000);
+    drain(6000);
+  endtask
+
+  task automatic test_order();
+    qpn_t qpn;
+    qpn_t victims [4];
+    qpn_t newcomer;
+    qp_state qp;
+    dma.jitter = 8;
+    lag_cycles = 300;
+
+    // ACK that arrives while its QP's fill is still pending
+    $display("[%0d] ACK behind a slow fill", cycle);
+    dma.latency = 200;
+    qpn = in_slice(1, 250);
+    push_tx(qpn, 4);
+    wait_directed(200);
+    run_cycles(70);
+    push_ack(0, qpn, 4);
+    wait_directed(500);
+    run_cycles(2000);
+    dma.latency = 24;
+    drain(3000);
+
+    // back-to-back events to QPs that are not cached
+    $display("[%0d] back-to-back events to uncached QPs", cycle);
+    for (int round = 0; round < 4; round++) begin
+      for (int message = 0; message < 6; message++) begin
+        push_tx(in_slice(round, 300 + round), 1 + message % 3);
+        push_tx(in_slice((round + 1) % 4, 400 + round), 2);
+      end
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) push_ack(0, in_slice(round, 300 + round), 0);
+    end
+    wait_directed(2000);
+    run_cycles(200);
+    for (int round = 0; round < 4; round++) begin
+      qpn = in_slice(round, 300 + round);
+      qp = model.get(qpn);
+      for (int message = 0; message < 6; message++) begin
+        push_ack(1, qpn, qp.messages[message].start_psn + psn_t'(message % 2));
+      end
+    end
+    wait_directed(2000);
+    run_cycles(400);
+    drain(5000);
+
+    // victim QP right behind a fill
+    $display("[%0d] victim QP behind a fill", cycle);
+    for (int set = 0; set < 4; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        victims[way] = same_set(set, 20 + set, way);
+        push_tx(victims[way], 2);
+      end
+      wait_directed(500);
+      run_cycles(100);
+      for (int way = 0; way < 4; way++) push_ack(0, victims[way], model.get(victims[way]).snd_nxt);
+      wait_directed(500);
+      run_cycles(50);
+      newcomer = same_set(set, 20 + set, 4);
+      push_tx(newcomer, 3);
+      for (int step = 0; step < 60; step++) begin
+        if (step % 6 == 0) push_tx(victims[0], 1);
+        push_ack(0, victims[0], 0);
+      end
+      wait_directed(1000);
+      run_cycles(100);
+      push_ack(1, victims[0], model.get(victims[0]).snd_una);
+      push_ack(1, newcomer, model.get(newcomer).snd_una + 1);
+      wait_directed(500);
+      run_cycles(200);
+    end
+    drain(5000);
+
+    // same line again after 2 to 5 cycles, with idle bank cycles between
+    $display("[%0d] same-line operations 2 to 5 cycles apart", cycle);
+    for (int gap = 2; gap <= 5; gap++) begin
+      qpn = in_slice(gap % 4, 500 + gap);
+      push_tx(qpn, 2);
+      wait_directed(500);
+      run_cycles(150);
+      for (int step = 0; step < 24; step++) begin
+        qp = model.get(qpn);
+        case (step % 4)
+          0: push_tx(qpn, 1 + step % 3);
+          1: push_ack(0, qpn, qp.snd_una);
+          2: push_ack(0, qpn, model.visible_next(qpn, 20));
+          default: push_ack(model.visible_next(qpn, 20) != qp.snd_una, qpn, qp.snd_una);
+        endcase
+        wait_directed(200);
+        run_cycles(gap - 1);
+      end
+      run_cycles(200);
+      qp = model.get(qpn);
+      if (qp.snd_una != qp.snd_nxt) push_ack(1, qpn, qp.snd_una);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    drain(5000);
+
+    // PSN wrap from a context written by software
+    $display("[%0d] PSN wrap", cycle);
+    for (int index = 0; index < 4; index++) begin
+      ctx_line_t line;
+      qpn = in_slice(index, 700);
+      line = '0;
+      line.snd_una = 24'hFF_FFF8;
+      line.snd_nxt = 24'hFF_FFF8;
+      line.msg_start = 24'hFF_FFF8;
+      dma.write_word(cm_ctx_addr(qpn), line, 4'hF);
+      qp = model.get(qpn);
+      qp.snd_una = line.snd_una;
+      qp.snd_nxt = line.snd_nxt;
+      for (int message = 0; message < 5; message++) push_tx(qpn, 3);
+    end
+    wait_directed(1000);
+    run_cycles(200);
+    for (int index = 0; index < 4; index++) begin
+      qpn = in_slice(index, 700);
+      qp = model.get(qpn);
+      push_ack(0, qpn, qp.messages[1].start_psn + 1);
+      push_ack(1, qpn, qp.messages[2].end_psn);
+    end
+    wait_directed(1000);
+    run_cycles(200);
+    drain(5000);
+
+    // random traffic over five QPs per set
+    $display("[%0d] random traffic over full sets", cycle);
+    pool.delete();
+    for (int set = 0; set < 6; set++) begin
+      for (int way = 0; way < 5; way++) pool.push_back(same_set(set % 4, 40 + set, way));
+    end
+    ack_offer_pct = 70;
+    tx_offer_pct = 70;
+    nak_pct = 15;
+    partial_pct = 30;
+    max_outstanding = 6;
+    run_cycles(4000);
+    drain(8000);
+  endtask
+
+  task automatic test_hot_qp();
+    qpn_t hot;
+    qpn_t others [8];
+    qpn_t idle [4];
+    longint stalls;
+    longint tx_stalls;
+    hot = in_slice(2, 33);
+    lag_cycles = 12;
+    guard_cycles = 320;
+
+    // one ACK and one transmit event every cycle
+    $display("[%0d] hot QP %0d at one ACK and one TX per cycle", cycle, hot);
+    push_tx(hot, 1);
+    wait_directed(500);
+    run_cycles(200);
+    pool.delete();
+    pool.push_back(hot);
+    max_outstanding = 30;
+    max_length = 1;
+    tx_offer_pct = 100;
+    ack_offer_pct = 100;
+    filler_acks = 1;
+    run_cycles(200);
+    stalls = ack_stall_cycles;
+    tx_stalls = tx_stall_cycles;
+    run_cycles(2000);
+    stalls = ack_stall_cycles - stalls;
+    tx_stalls = tx_stall_cycles - tx_stalls;
+    if (stalls + tx_stalls != 0) fail($sformatf("hot QP stalled ack for %0d and tx for %0d cycles", stalls, tx_stalls));
+    $display("[%0d] hot QP: %0d outstanding", cycle, model.outstanding(hot));
+    drain(5000);
+
+    // transmit every cycle while other QPs of the slice need the window and the sweep
+    $display("[%0d] window and sweep under one TX per cycle", cycle);
+    for (int index = 0; index < 8; index++) others[index] = in_slice(2, 50 + index);
+    for (int index = 0; index < 4; index++) begin
+      idle[index] = in_slice(2, 90 + index);
+      push_tx(idle[index], 2);
+    end
+    foreach (others[index]) push_tx(others[index], 4);
+    wait_directed(500);
+    run_cycles(100);
+    pool.delete();
+    pool.push_back(hot);
+    for (int index = 0; index < 8; index++) pool.push_back(others[index]);
+    max_outstanding = 12;
+    max_length = 2;
+    lag_cycles = 64;
+    nak_pct = 5;
+    filler_acks = 1;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    model.late_window_cycles = 4800;
+    run_cycles(7000);
+    drain(8000);
+  endtask
+
+  task automatic test_spill();
+    qpn_t qpn;
+    qp_state qp;
+    psn_t starts [$];
+    psn_t ends [$];
+
+    // one QP with many messages outstanding
+    $display("[%0d] twenty outstanding messages", cycle);
+    for (int index = 0; index < 4; index++) begin
+      qpn = in_slice(index, 900 + index);
+      for (int message = 0; message < 20; message++) push_tx(qpn, 1 + message % 4);
+    end
+    wait_directed(1000);
+    run_cycles(300);
+    for (int index = 0; index < 4; index++) begin
+      qpn = in_slice(index, 900 + index);
+      qp = model.get(qpn);
+      starts.delete();
+      ends.delete();
+      foreach (qp.messages[message]) begin
+        starts.push_back(qp.messages[message].start_psn);
+        ends.push_back(qp.messages[message].end_psn);
+      end
+
+      // partial ACK, NAKs into cached messages, an ACK past the cached four, NAKs into spilled ones
+      push_ack(0, qpn, starts[1] + 1);
+      push_ack(1, qpn, starts[3]);
+      push_ack(1, qpn, ends[3]);
+      push_ack(0, qpn, ends[7] + 1);
+      push_ack(1, qpn, starts[9]);
+      push_ack(1, qpn, ends[15]);
+      wait_directed(500);
+      run_cycles(300);
+      for (int message = 0; message < 6; message++) push_tx(qpn, 2);
+      wait_directed(500);
+      run_cycles(100);
+      push_ack(1, qpn, starts[18] + 1);
+      push_ack(0, qpn, ends[19]);
+      push_ack(1, qpn, model.get(qpn).snd_nxt - 3);
+      wait_directed(500);
+      run_cycles(300);
+    end
+    drain(5000);
+
+    // spill traffic over many QPs
+    $display("[%0d] random spill traffic", cycle);
+    random_profile(48, 24'h00_5000);
+    max_outstanding = 24;
+    max_length = 6;
+    ack_offer_pct = 60;
+    tx_offer_pct = 70;
+    nak_pct = 20;
+    partial_pct = 30;
+    lag_cycles = 300;
+    run_cycles(6000);
+    drain(10000);
+    apb_expect(REG_STATUS, 32'h1, 0);
+  endtask
+
+  task automatic test_backpressure();
+    qpn_t qpn;
+    qpn_t missing;
+    qp_state qp;
+    longint stalls;
+    set_tick_div(3);
+    set_timeout(16);
+    set_retry_max(3);
+
+    // timers expire in every slice while rtx_ready is low
+    $display("[%0d] rtx_ready low while timers expire", cycle);
+    rtx_hold_low = 1;
+    for (int index = 0; index < 64; index++) push_tx(in_slice(index % 4, 200 + index), 2);
+    wait_directed(1000);
+    run_cycles(3000);
+    rtx_hold_low = 0;
+    rtx_ready_pct = 60;
+    run_cycles(2000);
+    rtx_ready_pct = 100;
+    drain(6000);
+
+    // a missing QP floods the miss queue while memory is slow
+    $display("[%0d] missing hot QP against slow memory", cycle);
+    set_tick_div(15);
+    set_timeout(200);
+    missing = in_slice(1, 444);
+    for (int index = 0; index < 12; index++) push_tx(in_slice(index % 4, 600 + index), 2);
+    wait_directed(1000);
+    run_cycles(300);
+    for (int index = 0; index < 12; index++) begin
+      qpn = in_slice(index % 4, 600 + index);
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+    end
+    wait_directed(1000);
+    run_cycles(100);
+    dma.latency = 400;
+    run_cycles(30);
+    for (int message = 0; message < 4; message++) push_tx(missing, 2);
+    wait_directed(200);
+    run_cycles(lag_cycles);
+    stalls = ack_stall_cycles;
+    qp = model.get(missing);
+    for (int step = 0; step < 600; step++) push_ack(1, missing, qp.snd_nxt);
+    wait_directed(5000);
+    stalls = ack_stall_cycles - stalls;
+    $display("[%0d] ack_ready was low for %0d cycles", cycle, stalls);
+    dma.latency = 24;
+    run_cycles(lag_cycles);
+    push_tx(missing, 3);
+    wait_directed(1000);
+    run_cycles(200);
+    push_ack(1, missing, model.get(missing).snd_una + 1);
+    wait_directed(500);
+    run_cycles(500);
+
+    // random traffic with a random sink
+    random_profile(128, 24'h00_7000);
+    rtx_ready_pct = 30;
+    ack_offer_pct = 80;
+    tx_offer_pct = 80;
+    nak_pct = 30;
+    run_cycles(3000);
+    rtx_ready_pct = 100;
+    drain(8000);
+  endtask
+
+  task automatic test_evict_armed();
+    qpn_t newcomer;
+    set_retry_max(1);
+
+    // an armed QP is evicted and its last packet is lost
+    $display("[%0d] evicted armed QPs", cycle);
+    for (int way = 0; way < 4; way++) push_tx(same_set(1, 9, way), 2);
+    wait_directed(200);
+    run_cycles(100);
+    newcomer = same_set(1, 9, 4);
+    push_tx(newcomer, 1);
+    wait_directed(200);
+    run_cycles(2000);
+
+    // more evicted armed QPs than the table holds
+    $display("[%0d] table overflow", cycle);
+    for (int set = 0; set < 40; set++) begin
+      for (int way = 0; way < 6; way++) push_tx(same_set(set % 4, 60 + set, way), 1);
+    end
+    wait_directed(3000);
+    model.late_window_cycles = 8000;
+    run_cycles(4000);
+    drain(20000);
+  endtask
+
+  task automatic test_resets();
+    bit out;
+    bit [22:0] fails;
+    longint cycles;
+    logic [63:0] captured;
+    set_timeout(48);
+    random_profile(256, 24'h00_8000);
+    ack_offer_pct = 80;
+    tx_offer_pct = 80;
+    nak_pct = 5;
+    partial_pct = 10;
+    run_cycles(1500);
+
+    // core reset alone, with both ports offering when it ends
+    $display("[%0d] rst_n alone in mid-traffic", cycle);
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    filler_acks = 1;
+    @(negedge clk);
+    #0.3;
+    rst_n = 0;
+    ignore_requests = 1;
+    model.clear();
+    candidates.delete();
+    dma.clear_memory();
+    run_cycles(20);
+    if (!(ack_valid && tx_valid)) fail("no event offered when rst_n is released");
+    #0.4;
+    rst_n = 1;
+    @(posedge clk);
+    ignore_requests = 0;
+    ack_offer_pct = 80;
+    tx_offer_pct = 80;
+    wait_ready(1000);
+    $display("[%0d] core ready again", cycle);
+    run_cycles(1500);
+
+    // APB reset alone, TIMEOUT falls back to 64
+    $display("[%0d] presetn alone in mid-traffic", cycle);
+    model.timeout_ticks_previous = 64;
+    model.timeout_changed_cycle = cycle;
+    run_cycles(400);
+    @(negedge pclk);
+    presetn = 0;
+    repeat (3) @(posedge pclk);
+    if (apb_pready !== 1'b0) fail("apb_pready high while presetn is low");
+    @(negedge pclk);
+    presetn = 1;
+    model.timeout_ticks_previous = 48;
+    model.timeout_ticks = 64;
+    model.timeout_changed_cycle = cycle;
+    apb_expect(REG_ID, ID_VALUE, 0);
+    apb_expect(REG_TIMEOUT, 32'd64, 0);
+    run_cycles(1500);
+
+    // TAP reset alone
+    $display("[%0d] trst_n alone in mid-traffic", cycle);
+    @(negedge tck);
+    #3;
+    trst_n = 0;
+    repeat (2) @(posedge tck);
+    #5;
+    trst_n = 1;
+    jtag_step(0, 0, out);
+    jtag_scan(0, 32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n read %h", captured[31:0]));
+    jtag_scan(1, 4, {60'h0, IR_BYPASS}, captured);
+    jtag_scan(0, 9, 64'h0AB, captured);
+    if (captured[8:1] !== 8'hAB) fail($sformatf("BYPASS returned %h", captured[8:0]));
+    run_cycles(1000);
+
+    // MBIST in mid-traffic
+    $display("[%0d] MBIST in mid-traffic", cycle);
+    run_mbist(fails, cycles, 0);
+    if (fails != '0) fail($sformatf("MBIST fail bits %b", fails));
+    run_cycles(1500);
+    drain(8000);
+  endtask
+
+  task automatic test_apb_credits();
+    logic [31:0] rdata;
+    logic error;
+
+    // registers and their reset values
+    $display("[%0d] APB registers", cycle);
+    apb_expect(REG_ID, ID_VALUE, 0);
+    apb_expect(REG_CTRL, 32'h1, 0);
+    apb_expect(REG_TIMEOUT, 32'd64, 0);
+    apb_expect(REG_RETRY_MAX, 32'd7, 0);
+    apb_expect(REG_TICK_DIV, 32'd15, 0);
+    apb_expect(REG_STATUS, 32'h1, 0);
+    apb_expect(12'h01C, 32'h0, 1);
+    apb_expect(12'h020, 32'h0, 1);
+    apb_expect(12'h7FC, 32'h0, 1);
+    apb_expect(12'hFFC, 32'h0, 1);
+    apb_access(1, 12'h040, 32'hFFFF_FFFF, rdata, error);
+    if (error !== 1'b1) fail("write to an unmapped address gave no pslverr");
+    apb_write(REG_TIMEOUT, 32'hABCD_0050);
+    apb_expect(REG_TIMEOUT, 32'h0000_0050, 0);
+    apb_write(REG_RETRY_MAX, 32'hFFFF_FFF5);
+    apb_expect(REG_RETRY_MAX, 32'h5, 0);
+    apb_write(REG_TICK_DIV, 32'h0001_000F);
+    apb_expect(REG_TICK_DIV, 32'hF, 0);
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h1, 0);
+    apb_write(REG_TIMEOUT, 64);
+    apb_write(REG_RETRY_MAX, 7);
+    repeat (40) @(posedge clk);
+
+    // sticky bad event
+    push_raw({2'b10, 14'h0000, 24'h00_0100, 24'h00_0000});
+    wait_directed(500);
+    run_cycles(40);
+    apb_expect(REG_STATUS, 32'h5, 0);
+    apb_write(REG_STATUS_CLR, 32'h0);
+    apb_expect(REG_STATUS, 32'h5, 0);
+    apb_write(REG_STATUS_CLR, 32'h4);
+    run_cycles(20);
+    apb_expect(REG_STATUS, 32'h1, 0);
+
+    // configuration changed under traffic
+    $display("[%0d] configuration changes under traffic", cycle);
+    random_profile(96, 24'h00_9000);
+    ack_offer_pct = 60;
+    tx_offer_pct = 60;
+    nak_pct = 5;
+    lost_pct = 10;
+    run_cycles(1000);
+    set_timeout(40);
+    run_cycles(1500);
+    model.early_slack_ticks = 4;
+    set_tick_div(7);
+    run_cycles(1500);
+    set_tick_div(15);
+    model.early_slack_ticks = 2;
+    set_timeout(64);
+    drain(8000);
+
+    // sweep switched off holds every timer
+    $display("[%0d] sweep disabled", cycle);
+    for (int index = 0; index < 8; index++) push_tx(24'h00_9100 + qpn_t'(index), 2);
+    wait_directed(200);
+    apb_write(REG_CTRL, 32'h0);
+    run_cycles(20);
+    sweep_quiet = 1;
+    foreach (model.armed_set[qpn]) model.qps[qpn].arm_tick = model.tick + 60;
+    run_cycles(1800);
+    sweep_quiet = 0;
+    apb_write(REG_CTRL, 32'h1);
+    foreach (model.armed_set[qpn]) model.qps[qpn].arm_tick = model.tick - 70;
+    drain(8000);
+
+    // slow request credits and reordered responses
+    $display("[%0d] slow credits", cycle);
+    dma.credit_delay = 40;
+    dma.credit_spread = 60;
+    dma.jitter = 30;
+    lost_pct = 0;
+    random_profile(64, 24'h00_A000);
+    cold_base = 24'h20_0000;
+    cold_span = 1 << 16;
+    cold_pct = 30;
+    ack_offer_pct = 70;
+    tx_offer_pct = 70;
+    run_cycles(3000);
+    drain(10000);
+    dma.credit_delay = 1;
+    dma.credit_spread = 0;
+  endtask
+
+  // watchdog
+  initial begin
+    int limit_us;
+    limit_us = 200;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog after %0d us", limit_us);
+    $finish;
+  end
+
+  // main sequence
+  initial begin
+    model = new();
+    tick_div = 15;
+    model.guard_ticks = guard_cycles / 16 + 2;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("trace_qpn=%d", traced));
+    $display("[0] test %s", test_name);
+    start_up();
+    void'($value$plusargs("lag_cycles=%d", lag_override));
+    case (test_name)
+      "workload": test_workload();
+      "nak_latency": test_nak_latency();
+      "mbist": test_mbist(0);
+      "mbist_fault": test_mbist(1);
+      "order": test_order();
+      "hot_qp": test_hot_qp();
+      "spill": test_spill();
+      "backpressure": test_backpressure();
+      "evict_armed": test_evict_armed();
+      "resets": test_resets();
+      "apb_credits": test_apb_credits();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    errors += model.errors + dma.errors;
+    finished = 1;
+    model.errors = -1000000;
+    dma.errors = -1000000;
+    $display("[%0d] %s finished: %0d ACK, %0d TX, %0d requests, %0d errors", cycle, test_name, ack_accepted,
+             tx_accepted, model.request_count, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule

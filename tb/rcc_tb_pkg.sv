@@ -1,0 +1,338 @@
+// RCC reference model
+
+package rcc_tb_pkg;
+
+  import rcc_pkg::*;
+
+  typedef logic [PSN_W-1:0] psn_t;
+  typedef logic [QPN_W-1:0] qpn_t;
+
+  typedef struct {
+    psn_t start_psn;
+    psn_t end_psn;
+    logic [WQE_W-1:0] wqe;
+    longint tx_cycle;
+  } message_t;
+
+  // visible state of one queue pair
+  class qp_state;
+    qpn_t qpn;
+    psn_t snd_una;
+    psn_t snd_nxt;
+    message_t messages[$];
+    int retry;
+    bit armed;
+    bit armed_by_timeout;
+    longint arm_tick;
+    int timeout_min;
+    int timeout_max;
+    bit late_started;
+    longint late_open_cycles;
+    bit failed;
+    request_t expected[$];
+    longint expected_cycle[$];
+
+    function new(qpn_t number);
+      qpn = number;
+    endfunction
+  endclass
+
+  class reference_model;
+    qp_state qps[qpn_t];
+    bit armed_set[qpn_t];
+    int expected_count;
+    int errors;
+    int timeout_count;
+    int nak_request_count;
+    int error_request_count;
+    longint request_count;
+
+    // configuration as the core sees it
+    int timeout_ticks = 64;
+    int timeout_ticks_previous = 64;
+    longint timeout_changed_cycle = -1000000;
+    int retry_max = 7;
+
+    // time base kept by the testbench
+    longint tick;
+    longint cycle;
+    longint open_cycles;
+
+    // Timeout requests are accepted from two ticks before the deadline until late_window_cycles after it,
+    // counted only while rtx_ready is high, because a loaded slice sweeps its 512 lines in up to about 4,100
+    // cycles. Events stay away from a QP from guard_ticks before its deadline until its timeout is seen, so
+    // the order of timer and event inside the core never matters.
+    int guard_ticks = 32;
+    int late_window_cycles = 5000;
+    int early_slack_ticks = 2;
+
+    function qp_state get(qpn_t qpn);
+      if (!qps.exists(qpn)) begin
+        qps[qpn] = new(qpn);
+      end
+      return qps[qpn];
+    endfunction
+
+    function void clear();
+      qps.delete();
+      armed_set.delete();
+      expected_count = 0;
+    endfunction
+
+    function void fail(string text);
+      if (errors < 0) return;
+      errors++;
+      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    endfunction
+
+    // arm and disarm
+    function void arm(qp_state qp, bit by_timeout);
+      qp.armed = 1;
+      qp.armed_by_timeout = by_timeout;
+      qp.arm_tick = tick;
+      qp.timeout_min = timeout_ticks;
+      qp.timeout_max = timeout_ticks;
+      if (cycle - timeout_changed_cycle < 400) begin
+        if (timeout_ticks_previous < qp.timeout_min) qp.timeout_min = timeout_ticks_previous;
+        if (timeout_ticks_previous > qp.timeout_max) qp.timeout_max = timeout_ticks_previous;
+      end
+      qp.late_started = 0;
+      armed_set[qp.qpn] = 1;
+    endfunction
+
+    function void disarm(qp_state qp);
+      qp.armed = 0;
+      qp.late_started = 0;
+      if (armed_set.exists(qp.qpn)) armed_set.delete(qp.qpn);
+    endfunction
+
+    function longint early_tick(qp_state qp);
+      return qp.arm_tick + qp.timeout_min - early_slack_ticks;
+    endfunction
+
+    // events may go to a QP only well before its timer can fire
+    function bit eligible(qpn_t qpn);
+      qp_state qp;
+      if (!qps.exists(qpn)) return 1;
+      qp = qps[qpn];
+      if (qp.failed) return 0;
+      if (!qp.armed) return 1;
+      return tick + guard_ticks < early_tick(qp);
+    endfunction
+
+    function int outstanding(qpn_t qpn);
+      if (!qps.exists(qpn)) return 0;
+      return qps[qpn].messages.size();
+    endfunction
+
+    // first PSN whose message was sent at least lag cycles ago
+    function psn_t visible_next(qpn_t qpn, longint lag);
+      qp_state qp;
+      psn_t result;
+      qp = get(qpn);
+      result = qp.snd_una;
+      foreach (qp.messages[i]) begin
+        if (qp.messages[i].tx_cycle + lag > cycle) break;
+        result = qp.messages[i].end_psn + 1'b1;
+      end
+      return result;
+    endfunction
+
+    function void expect_request(qp_state qp, request_t request);
+      qp.expected.push_back(request);
+      qp.expected_cycle.push_back(cycle);
+      expected_count++;
+    endfunction
+
+    function request_t make_request(rq_kind_t kind, qp_state qp, psn_t psn);
+      request_t request;
+      request = '0;
+      request.kind = kind;
+      request.retry = qp.retry[RETRY_W-1:0];
+      request.qpn = qp.qpn;
+      request.psn = psn;
+      if (kind != RQ_ERROR) begin
+        foreach (qp.messages[i]) begin
+          if (!psn_before(qp.messages[i].end_psn, psn)) begin
+            request.wqe = qp.messages[i].wqe;
+            request.offset = 16'(psn - qp.messages[i].start_psn);
+            break;
+          end
+        end
+      end
+      return request;
+    endfunction
+
+    // transmit event
+    function void transmit(qpn_t qpn, psn_t end_psn, logic [WQE_W-1:0] wqe);
+      qp_state qp;
+      message_t message;
+      qp = get(qpn);
+      message.start_psn = qp.snd_nxt;
+      message.end_psn = end_psn;
+      message.wqe = wqe;
+      message.tx_cycle = cycle;
+      qp.messages.push_back(message);
+      qp.snd_nxt = end_psn + 1'b1;
+      if (!qp.armed) arm(qp, 0);
+    endfunction
+
+    // cumulative acknowledge, returns whether it moved snd_una
+    function bit acknowledge(qp_state qp, psn_t psn);
+      if (!psn_before(qp.snd_una, psn)) return 0;
+      if (psn_before(qp.snd_nxt, psn)) return 0;
+      while (qp.messages.size() > 0 && psn_before(qp.messages[0].end_psn, psn)) begin
+        void'(qp.messages.pop_front());
+      end
+      qp.snd_una = psn;
+      qp.retry = 0;
+      if (qp.messages.size() == 0) disarm(qp);
+      else arm(qp, 0);
+      return 1;
+    endfunction
+
+    function void ack(qpn_t qpn, psn_t psn);
+      void'(acknowledge(get(qpn), psn));
+    endfunction
+
+    function void nak(qpn_t qpn, psn_t psn);
+      qp_state qp;
+      qp = get(qpn);
+      void'(acknowledge(qp, psn));
+      if (!psn_before(psn, qp.snd_nxt)) return;
+      qp.retry++;
+      if (qp.retry > retry_max) begin
+        expect_request(qp, make_request(RQ_ERROR, qp, psn));
+        disarm(qp);
+        qp.failed = 1;
+      end else begin
+        expect_request(qp, make_request(RQ_NAK, qp, psn));
+        arm(qp, 0);
+      end
+    endfunction
+
+    // compare one request from rtx_data
+    function void check_request(request_t got);
+      qp_state qp;
+      request_t want;
+      request_count++;
+      if (!qps.exists(got.qpn)) begin
+        fail($sformatf("request for unknown QP %0d: %s", got.qpn, show(got)));
+        explain(got);
+        return;
+      end
+      qp = qps[got.qpn];
+
+      // requests caused by a NAK come out in order
+      if (qp.expected.size() > 0) begin
+        want = qp.expected.pop_front();
+        void'(qp.expected_cycle.pop_front());
+        expected_count--;
+        if (got.kind == RQ_NAK) nak_request_count++;
+        if (got.kind == RQ_ERROR) error_request_count++;
+        if (!same_request(got, want)) begin
+          for (int index = 0; index < qp.expected.size(); index++) begin
+            if (same_request(got, qp.expected[index])) begin
+              fail($sformatf("QP %0d request %s came ahead of %s", got.qpn, show(got), show(want)));
+              qp.expected.delete(index);
+              qp.expected_cycle.delete(index);
+              qp.expected.push_front(want);
+              qp.expected_cycle.push_front(cycle);
+              return;
+            end
+          end
+          fail($sformatf("QP %0d request %s, expected %s", got.qpn, show(got), show(want)));
+        end
+        return;
+      end
+
+      // otherwise it must be the timer of an armed QP
+      if (!qp.armed) begin
+        fail($sformatf("QP %0d request %s while its timer is off", got.qpn, show(got)));
+        explain(got);
+        return;
+      end
+      if (!qp.armed_by_timeout && tick < early_tick(qp)) begin
+        fail($sformatf("QP %0d timeout at tick %0d, armed at tick %0d for %0d ticks",
+                       got.qpn, tick, qp.arm_tick, qp.timeout_min));
+      end
+      timeout_count++;
+      qp.retry++;
+      if (qp.retry > retry_max) begin
+        want = make_request(RQ_ERROR, qp, qp.snd_una);
+        disarm(qp);
+        qp.failed = 1;
+        error_request_count++;
+      end else begin
+        want = make_request(RQ_TIMEOUT, qp, qp.snd_una);
+        arm(qp, 1);
+      end
+      if (!same_request(got, want)) begin
+        fail($sformatf("QP %0d request %s, expected %s", got.qpn, show(got), show(want)));
+      end
+    endfunction
+
+    // name armed QPs whose oldest message fits a stray request
+    function void explain(request_t got);
+      foreach (armed_set[qpn]) begin
+        qp_state qp;
+        qp = qps[qpn];
+        if (qp.snd_una == got.psn && qp.messages.size() > 0 && qp.messages[0].wqe == got.wqe) begin
+          $display("  fits QP %0d (%h, slice %0d set %0d tag %h), got %h (slice %0d set %0d tag %h)", qpn, qpn,
+                   qpn_slice(qpn), qpn_set(qpn), qpn_tag(qpn), got.qpn, qpn_slice(got.qpn), qpn_set(got.qpn),
+                   qpn_tag(got.qpn));
+        end
+      end
+    endfunction
+
+    function bit same_request(request_t got, request_t want);
+      if (got.kind != want.kind) return 0;
+      if (got.qpn != want.qpn) return 0;
+      if (got.psn != want.psn) return 0;
+      if (got.retry != want.retry) return 0;
+      if (want.kind == RQ_ERROR) return 1;
+      return got.wqe == want.wqe && got.offset == want.offset;
+    endfunction
+
+    function string show(request_t request);
+      string kinds[4] = '{"NAK", "TIMEOUT", "ERROR", "RESERVED"};
+      return $sformatf("%s{retry %0d qpn %0d psn %0d wqe %0d offset %0d}", kinds[request.kind],
+                       request.retry, request.qpn, request.psn, request.wqe, request.offset);
+    endfunction
+
+    // find timers that fired too late, or NAK requests that never came
+    function void scan_late(int request_limit_cycles);
+      qp_state qp;
+      foreach (armed_set[qpn]) begin
+        qp = qps[qpn];
+        if (tick < qp.arm_tick + qp.timeout_max + 1) continue;
+        if (!qp.late_started) begin
+          qp.late_started = 1;
+          qp.late_open_cycles = open_cycles;
+        end else if (open_cycles - qp.late_open_cycles > late_window_cycles) begin
+          fail($sformatf("QP %0d armed at tick %0d for %0d ticks gave no timeout by tick %0d",
+                         qpn, qp.arm_tick, qp.timeout_max, tick));
+          disarm(qp);
+          qp.failed = 1;
+        end
+      end
+      if (expected_count == 0) return;
+      foreach (qps[qpn]) begin
+        qp = qps[qpn];
+        if (qp.expected.size() > 0 && cycle - qp.expected_cycle[0] > request_limit_cycles) begin
+          fail($sformatf("QP %0d request %s missing after %0d cycles", qpn, show(qp.expected[0]),
+                         cycle - qp.expected_cycle[0]));
+          void'(qp.expected.pop_front());
+          void'(qp.expected_cycle.pop_front());
+          expected_count--;
+        end
+      end
+    endfunction
+
+    // queue pairs still waiting on the core
+    function int busy_count();
+      return expected_count + armed_set.size();
+    endfunction
+  endclass
+
+endpackage
