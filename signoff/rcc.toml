@@ -40,3 +40,112 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Outside shift the scan ports carry no test data; they keep 20% of the 1.25 ns period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.25]
+
+# TAP: 20% of the 40 ns tck period; tdo leaves on the falling edge and is judged at the next rising one.
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 8.0]
+
+# Shift: the functional ports keep their functional budgets (the locked entries name only func and mbist).
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Drive and load of every port, clocks and resets too.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "raw core and APB resets, asserted asynchronously and released through rcc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives every reset from its pin and holds it inactive during shift"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously; trst_n is released while tck is parked or tms is high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_access.mbist_start"]
+reason = "MBIST start levels from the TAP, held for the whole run and taken into clk by two-flop synchronizers (the slices synchronize their own)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.*", "u_slice*.mbist_done", "u_slice*.mbist_fail"]
+reason = "MBIST done and sticky fail levels, taken into tck by two-flop synchronizers and read only after done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge"]
+reason = "toggle request and acknowledge of the configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.snapshot"]
+reason = "configuration snapshot, held in pclk from one request toggle to the next and loaded in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.events_sent"]
+reason = "returned sticky events, held in clk between transfers and taken in pclk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["init_done", "mbist_active"]
+reason = "status levels read through APB STATUS, taken into pclk by two-flop synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after the floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latches where a top chain changes clock, and at the end of each slice chain"
+
+# related_clocks: none. clk, pclk and tck are asynchronous in func and mbist; in shift they are timed together,
+# and the synchronizer entries above hold in every mode.

@@ -26,3 +26,61 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+
+# Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the
+# top's broadcast wiring; a chain ends on a lockup latch, which launches scan_out on the falling edge.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.25]
+
+# Every other slice port is registered on both sides: 450 ps of the 1.25 ns period outside, in every mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "a held level from a tck register of the top, taken by a two-flop rcc_sync_2ff synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "raw core reset from the top, asserted asynchronously and released through rcc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses rcc_reset_sync, so the tester drives the reset of every flop from the pin and holds it inactive during shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after the floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "DLLx1 lockup latch at the end of each scan chain, holding the last bit for half a shift cycle toward the top"

@@ -1,0 +1,281 @@
+Protocol models
+===============
+
+The miss, fill, replay and spill protocol of the RCC and the slice pipeline that reads and writes its state were
+checked with two Murphi models before their RTL was written. The models are in ``model/`` and run with Rumur.
+You run them with ``make model``, which needs the ``rumur`` package and a C compiler. The target builds every
+verifier under ``build/model/``, runs it with 4 threads and fails when a model reports an error or gives no result
+within 300 s.
+
+``make model-variants`` runs the same models with one design rule removed at a time. Every variant must fail with its
+own counterexample, and the trace is kept in ``build/model/<variant>.log``. The variants show that each rule below
+is needed, and each trace is the source of a testbench case.
+
+Results
+-------
+
+The run times were measured in one ``make model`` run on the shared project machine with 4 threads. They include
+the liveness pass but not the compilation of the verifier, which takes about 30 s per model, so the whole target
+takes about 6 minutes.
+
+=========================  ==========  ============  ======
+Configuration              States      Rules fired   Time
+=========================  ==========  ============  ======
+messages                   4,271,643   17,691,011    146 s
+messages with ``rst_n``    385,717     1,621,342     12 s
+pipeline                   687,452     6,593,568     94 s
+=========================  ==========  ============  ======
+
+No error was found in any of the three configurations.
+
+Message model
+-------------
+
+``model/rcc_messages.m`` follows every message between a slice, the top and context memory. Each unit is a state
+machine that takes one message per step, and a message that its state does not expect stops the check.
+
+What it covers
+~~~~~~~~~~~~~~
+
+* Slice lookup with hit, miss, MSHR allocation, the parked-event count and the replay lock.
+* The miss queue with a list per pending fill, replayed in order.
+* The fill and evict engine: the context read, the install with its two S0 slots seen as one step, the victim
+  write and the refill and rewind reads.
+* The table of evicted armed QPs with its overflow ring in context memory and the injected ``EV_TIMEOUT``.
+* The spill collector with merging of ring lanes, masked writes, and refill and rewind reads that take the
+  collector's lanes over the memory data.
+* Context memory with per-address order, any order between addresses, request and response credits, and the
+  ``cm_restart_req``/``cm_restart_ack`` handshake after ``rst_n``.
+
+A context is reduced to a version count (the number of events applied), the acknowledged and sent message counts,
+one cached boundary, the spill count and head, the armed bit and the refill-pending bit. Boundaries are message
+numbers, so every ring lane can be checked against the message that it must hold.
+
+Sizes
+~~~~~
+
+=====================  =====  =====================================================
+Item                   Size   Reason
+=====================  =====  =====================================================
+QPs                    2      both hash to one set, so every fill evicts the other
+Ways                   1      one line, the smallest set in which fills collide
+MSHRs                  2      one pending fill per QP
+Events in all          4      at most 4 per QP and 3 transmit events per QP
+Cached boundaries      1      stands for the four of a line
+Spill ring             2      one ring word of two lanes, so lanes merge
+Collector entries      1
+Input queue            1      events from steering into the slice
+Record path            3      an install needs room for the evict record and a refill
+Fill port              2      beats in flight from the top
+cm requests            2      credits, and two tags for reads
+cm responses           2      credits
+Armed table            1
+Overflow ring          1
+``rst_n`` pulses       0, 1   the restart configuration allows 3 events and 1 reset
+=====================  =====  =====================================================
+
+Properties
+~~~~~~~~~~
+
+* A QP is cached in at most one line.
+* The newest context of a QP is held exactly once: in its line, in an evict record, or in context memory behind
+  any victim write still queued. It always carries every event applied so far.
+* An event is applied exactly once, in the order of its QP, to the newest context (its sequence number must be
+  the context's version plus one).
+* A cached boundary is never already acknowledged, and every ring lane that a refill or rewind reads holds the
+  message that the line expects.
+* An evicted QP whose context is armed is always in the armed table, in the overflow ring, in a write or read of
+  the ring, in an event on its way, or in a pending fill.
+* No credit count ever exceeds its start value.
+* Every event eventually retires (liveness), and no state is stuck.
+
+Decisions
+~~~~~~~~~
+
+The model needed these rules, which the specification must state.
+
+#. A fill read must be checked against the evict records that are still waiting in the top's memory-record
+   input, not only against victim writes already taken. With two independent input buffers, a miss record of QP A
+   can be taken before the evict record of A that was emitted earlier, the fill read of A is then issued before
+   A's victim write, and A is installed without its last update. The model takes a slice's records in the order
+   that they were emitted, which is equivalent to holding a fill read while an evict record of its QP waits in the
+   input.
+#. S0 holds an event that would allocate a new MSHR while the MSHRs already allocated to its set (pending or
+   installed) equal the number of ways. Without this hold an install beat can find every way of its set locked.
+   It then waits at the head of the fill port, and the replay beats that would unlock a way are queued behind it,
+   so the slice deadlocks. Events of a QP that already owns an MSHR are never held.
+#. A fill reserves three memory-record credits at S0: two for the evict pair and one for the refill record that
+   the install can emit when the installed context has free slots and a spill count.
+#. An evicted line is written with its refill-pending bit cleared, and a refill beat for a QP that is not cached,
+   or whose line has no refill pending, is dropped. Otherwise the beat of a refill that was outstanding when its
+   line was evicted arrives for a QP that is no longer cached, and the memory copy keeps the pending bit set, so
+   that QP never asks for a refill again.
+#. Refill and rewind take a snapshot of the collector's lanes when the ring read is issued. A lane that is written
+   out after the snapshot goes to context memory ahead of the read, so the read returns it.
+#. A refill beat whose boundary is already acknowledged only lowers the spill count and advances the head.
+#. The rewind engine returns no refill beat while the line has a refill pending. The pending refill loads the
+   free slot.
+#. An entry of the armed table is kept free for every read-back of the overflow ring in flight. Without it an
+   evicted armed QP takes the entry while the read is outstanding, and the read-back finds the table full.
+#. Stale entries of the armed table (a QP that was fetched again before its entry expired) are not removed. They
+   expire into an ``EV_TIMEOUT`` that the slice ignores when the line is not armed or its deadline is not reached.
+#. The DMA raises ``cm_restart_ack`` only after every credit pulse sent before ``cm_restart_req`` rose has
+   arrived, and each side ignores credit pulses while ``cm_restart_req`` is high. A pulse that arrives after the
+   counts were reset raises a count above its start value.
+
+The MBIST reset takes the same path as ``rst_n`` from the point of view of these messages (functional state
+cleared, tag clear, then the restart handshake), so it is covered by the restart configuration.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The context and boundary lines of a QP are read and written as one access, and the install's two beats are one
+  step. Both lines use the same ordering rule.
+* Deadlines are not modelled. Any entry of the armed table can expire at any time, and a full table can place the
+  new entry or the old one in the overflow ring.
+* The request arbiter, the coalescing window and ingress priorities are not modelled. Events enter the slice in
+  any interleaving of the QPs.
+* The spill ring overflow (``spill_overflow``) is not reached, because at most three transmit events are sent
+  per QP.
+* Counts of the real design (8 MSHRs, 4 ways, 16 table entries, 4096 ring entries, 8 credits) are far larger.
+  The model shows the order of messages, not the sizing.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each variant below removes one decision. Its trace is kept in ``build/model/``.
+
+=============================  ==========================================  ========================================
+Variant                        Failure                                     Design answer
+=============================  ==========================================  ========================================
+``messages_two_paths``         fill installs a stale context               fill read held while an evict record of
+                                                                           its QP waits in the input
+``messages_no_install_room``   deadlock                                    hold new misses at S0 when the set is
+                                                                           fully reserved
+``messages_refill_kept``       refill beat for a QP that is not cached     clear refill-pending on evict, drop
+                                                                           stale refill beats
+``messages_no_collector``      ring read misses a spilled boundary         collector lanes override memory data
+``messages_no_skip``           cached boundary already acknowledged        refill skips acknowledged boundaries
+``messages_no_readback_slot``  read-back finds the table full              table entry kept for the read-back
+``messages_no_drain``          credit overflow after restart               acknowledge after the credit wires drain
+=============================  ==========================================  ========================================
+
+Pipeline model
+--------------
+
+``model/rcc_pipeline.m`` advances one slice pipeline by one clock cycle per step. Each step chooses what S0
+issues, the victim of a fill at S1 and whether a record credit returns.
+
+What it covers
+~~~~~~~~~~~~~~
+
+* S0 to S4, the post stages S5 and S6, one tag word with its bypass, and one bank with its write buffer and its
+  last two drained writes.
+* Operations that change their line (an ACK or transmit event), operations that read it and leave it unchanged
+  (a duplicate ACK, or a sweep check before the deadline), and fills.
+* A fill takes its first S0 slot to read the tag word and chooses the victim at S1. Its second slot writes the tag
+  word in the cycle when the fill is in S2, so one operation can issue between the two slots. The tag bypass
+  holds the newest word from the fill's S1 to the end of the tag-write cycle.
+* S1 skips the bank read when the line is in S2, S3 or S4 or in the write buffer.
+* S3 takes the newest copy of the line from, in this order: S4 (the S3 result register), S5, S6, the write buffer,
+  the last two drained writes, the bank data read at S1.
+* S4 writes changed lines into the write buffer, merging with an entry of the same line. The buffer drains its
+  oldest entry in any cycle without a bank read.
+* S0 issues only while the free entries of the write buffer cover every operation in S1 to S4, and a fill only
+  while it can reserve two record credits.
+
+Line data is the QP number and a version. Every update increments the version of its QP.
+
+Sizes
+~~~~~
+
+==============  =====  ==================================================
+Item            Size   Reason
+==============  =====  ==================================================
+QPs             2      one set, so a fill can evict the other QP
+Ways (lines)    2      two lines of one bank collide in the write buffer
+Write buffer    2
+Drained writes  2
+Versions        4      counted modulo 4
+Record credits  2      one evict pair
+==============  =====  ==================================================
+
+Properties
+~~~~~~~~~~
+
+* Every S1 compare uses the newest tag word of the set.
+* Every operation at S3 sees the newest copy of its line, and a fill's evict record carries every earlier update
+  of the victim.
+* No write is lost: a cached line's newest value is in the write buffer or in the bank once no operation on it is
+  in S2 to S4.
+* The write buffer never overflows and every evict record holds its credit.
+* The pipeline can always drain (liveness).
+
+Decisions
+~~~~~~~~~
+
+#. The second S0 slot of a fill is the cycle in which the fill is in S2. The tag word then comes from a register,
+   which keeps the S1 compare path to one macro, one compare and one mux level.
+#. S1 skips the bank read only for a line in S2 to S4 or in the write buffer. S5 and S6 are forwarding sources
+   but do not cause a skip, because a line there that was unchanged is still correct in the bank.
+#. S0 counts every operation in S1 to S4 as a possible write, because whether an operation changes its line is
+   known only at S3.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* One bank half only. The other bank and the boundary banks behave in the same way.
+* The replay lock and parking are in the message model. Here an operation that misses simply leaves the pipeline.
+* With two lines and merging the write buffer can hold at most two entries, so its overflow cannot be reached at
+  this size, and the S0 room rule is not exercised. A size with three QPs and three lines did not finish within
+  the time limit.
+* Versions modulo 4 cannot tell a copy from one exactly four updates older.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+``pipeline_no_post_stages`` drops S5 and S6. It
+fails in 15 cycles: QP B is installed in way 0, QP A is installed in way 1 and updated, so the write buffer and the
+drained writes hold only way 1 and the fill data of way 0 has left them. An unchanged operation on B issues in
+cycle 8, and an update of B issues in cycle 11. At its S1 (cycle 12) the update sees B's line in S4 and skips the
+bank read. At its S3 (cycle 14) the unchanged operation has left S4 without a write, and no source holds the line.
+With S5 and S6 the operation's result is still in S6 in cycle 14.
+
+``pipeline_no_tag_bypass`` compares against the tag word read at S0. A fill of QP B issues in cycle 0 and an
+update of B in cycle 1. The update reads the tag word before the fill's tag write and misses B, or, for the
+victim QP, hits a way that now belongs to B.
+
+Testbench cases
+---------------
+
+Each counterexample is reproduced at the top-level ports by the cases below. QPs are chosen so that they hash to
+one slice and one set (``qpn_slice`` and ``qpn_set`` equal). With four ways, a set is filled by four QPs before a
+fifth one evicts. Context memory is served by the testbench's DMA model.
+
+==  ==================================================================  ================================================
+#   Sequence                                                            Expected outcome
+==  ==================================================================  ================================================
+1   Fill a set with QPs A to D, each with one transmit event. Send      The ``cm_req`` write of A's context precedes the
+    a transmit event of E (its fill evicts A) and, in the next cycle,   read of A's context, and a later NAK of A
+    a transmit event of A.                                              reports both transmit events of A.
+2   With the DMA holding responses, send two transmit events to each    Every event is applied in order, ``tx_ready``
+    of five uncached QPs of one set, so that five fills are pending     returns high and no event is lost.
+    while each QP has a parked event.
+3   Send five messages of one QP with no gap (the fifth spills into     The refill installs the fifth boundary, and the
+    the collector), then ACK the first and NAK the fifth at once.       NAK's request names the fifth message.
+4   Send five messages of one QP, ACK the first, and within a few       No boundary older than the ACK is reloaded and
+    cycles send a cumulative ACK past the fifth.                        the line's spill count returns to zero.
+5   Send five messages of QP A, ACK the first, and evict A with         No refill is lost, and a later ACK of A reloads
+    events of four other QPs of the set while the refill read is held.  its spilled boundaries.
+6   Evict more armed QPs than the armed table holds, and let entries    Every evicted armed QP gets its timeout request.
+    expire while others are being evicted.
+7   Assert ``rst_n`` while ``cm_req_credit`` and ``cm_rsp_credit``      Neither credit count exceeds 8 after the
+    pulses are in flight, and let the DMA model acknowledge the         restart, and every request and response after
+    restart as soon as it may.                                          it matches its tag.
+8   Send a duplicate ACK of a cached QP X (its line unchanged), and     Both updates of X are in its context, checked by
+    three cycles later a transmit event of X. Keep two other lines of   a NAK or by the evict write.
+    the same bank half written in the cycles before.
+9   Send the install of a fill and, in the next cycle, an event of the  The event of the victim is parked and replayed
+    victim QP and one of the installed QP.                              after its next fill, and the event of the
+                                                                        installed QP updates the new line.
+==  ==================================================================  ================================================

@@ -1,0 +1,4 @@
+# RCC slice constraints, place and route
+
+set rcc_sdc_mode flow
+source [file join [file dirname [info script]] rcc_slice_constraints.tcl]

@@ -1,0 +1,4 @@
+# RCC slice constraints, functional mode
+
+set rcc_sdc_mode func
+source [file join [file dirname [info script]] rcc_slice_constraints.tcl]

@@ -1,0 +1,4 @@
+# RCC slice constraints, MBIST mode
+
+set rcc_sdc_mode mbist
+source [file join [file dirname [info script]] rcc_slice_constraints.tcl]
