@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 OUT := build
 
-.PHONY: all ci bench bench-slice bench-top mutants early check lock help
+.PHONY: all ci bench bench-slice bench-top mutants
 
 all: ci
 
@@ -25,10 +25,6 @@ mutants:
 	$(SIGNOFF) run signoff/rcc_slice.toml --only mutants -j $(JOBS) --out $(OUT)/signoff/mutants-rcc_slice
 	$(SIGNOFF) run signoff/rcc.toml --only mutants -j $(JOBS) --out $(OUT)/signoff/mutants-rcc
 
-# constraints on the placed slice and the synthesized top
-early: slice-gpl top-synth
-	$(SIGNOFF) run signoff/rcc_slice.toml --early $(SLICE_GPL_ODB) -j $(JOBS) --out $(OUT)/signoff/early-rcc_slice
-	$(SIGNOFF) run signoff/rcc.toml --early $(TOP_SYNTH_V) -j $(JOBS) --out $(OUT)/signoff/early-rcc
-
-# what CI runs
-ci: bench early check-floorplan check-floorplan-bad
+# what CI runs: function checks at both levels, the slice through global
+# placement with its gate and floorplan check, and the early constraint checks
+ci: bench ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early

@@ -21,6 +21,7 @@
     "rtl/rcc_rxbus_stage.sv",
     "rtl/rcc_skid.sv",
     "rtl/rcc_slice.sv",
+    "rtl/rcc_slice_ack_fifo.sv",
     "rtl/rcc_slice_credit.sv",
     "rtl/rcc_slice_fifo.sv",
     "rtl/rcc_slice_memq.sv",

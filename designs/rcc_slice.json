@@ -3,6 +3,7 @@
   "files": [
     "rtl/rcc_pkg.sv",
     "rtl/rcc_slice.sv",
+    "rtl/rcc_slice_ack_fifo.sv",
     "rtl/rcc_slice_credit.sv",
     "rtl/rcc_slice_fifo.sv",
     "rtl/rcc_slice_memq.sv",
@@ -11,12 +12,12 @@
     "rtl/rcc_slice_update.sv",
     "rtl/rcc_slice_wbuf.sv",
     "rtl/rcc_slice_window.sv",
-    "rtl/rcc_sram_256x128.sv",
-    "rtl/rcc_sram_128x64.sv",
+    "rtl/rcc_clock_gate.sv",
     "rtl/rcc_mbist_ctrl.sv",
-    "rtl/rcc_sync_2ff.sv",
     "rtl/rcc_reset_sync.sv",
-    "rtl/rcc_clock_gate.sv"
+    "rtl/rcc_sram_128x64.sv",
+    "rtl/rcc_sram_256x128.sv",
+    "rtl/rcc_sync_2ff.sv"
   ],
   "inc": [],
   "clocks": [

@@ -149,6 +149,8 @@ module rcc import rcc_pkg::*; (
   logic [1:0] replay_slice;
   logic [2:0] replay_mshr;
   logic [63:0] replay_event;
+  logic [NUM_SLICES-1:0] replay_accept;
+  logic [NUM_SLICES*MSHR_DEPTH-1:0] list_lock;
 
   logic [NUM_SLICES-1:0] fill_valid;
   logic [NUM_SLICES-1:0] fill_ready;
@@ -182,6 +184,14 @@ module rcc import rcc_pkg::*; (
   logic take;
   logic [1:0] take_slice;
   mem_kind_t take_kind;
+  logic take_stale;
+  logic evict_ctx_take;
+  logic [QPN_W-1:0] head_qpn [NUM_SLICES];
+  logic [NUM_SLICES-1:0] head_fenced;
+  logic [NUM_SLICES-1:0] inbox_fence;
+  logic rewind_pending;
+  logic [1:0] rewind_pending_slice;
+  logic [QPN_W-1:0] rewind_pending_qpn;
   logic [QPN_W-1:0] take_qpn;
   logic [7:0] take_index;
   logic [127:0] take_data;
@@ -418,6 +428,7 @@ module rcc import rcc_pkg::*; (
   rcc_ingress u_ingress (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .allow(port_allow),
     .ack_valid(ack_valid),
     .ack_ready(ingress_ack_ready),
@@ -630,9 +641,12 @@ module rcc import rcc_pkg::*; (
   rcc_rtx_arb u_rtx_arb (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .req_valid(req_valid),
     .req_data(req_data),
     .req_credit(req_credit),
+    .head_qpn(head_qpn),
+    .head_fenced(head_fenced),
     .rewind_valid(rewind_request_valid),
     .rewind_ready(rewind_request_ready),
     .rewind_data(rewind_request_data),
@@ -645,6 +659,7 @@ module rcc import rcc_pkg::*; (
   rcc_missq u_missq (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .miss_valid(miss_valid),
     .miss_first(miss_first),
     .miss_mshr(miss_mshr),
@@ -664,6 +679,9 @@ module rcc import rcc_pkg::*; (
     .replay_mshr(replay_mshr),
     .replay_event(replay_event),
     .free_entries(missq_free),
+    .replay_accept(replay_accept),
+    .replay_accept_mshr(fill_mshr),
+    .list_lock(list_lock),
     .mbist_en(mbist_en),
     .mbist_ce(mbist_ce),
     .mbist_we(mbist_we),
@@ -676,9 +694,12 @@ module rcc import rcc_pkg::*; (
 
   // queue fill beats
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fill
+    assign replay_accept[k] = fill_valid[k] && fill_ready[k] && (fill_kind[k] == FB_REPLAY);
+
     rcc_fill_queue u_queue (
       .clk(clk),
       .rst_n(func_rst_n),
+      .scan_en(scan_en),
       .replay_reserve(replay_reserve[k]),
       .replay_cancel(replay_cancel[k]),
       .replay_room(replay_room[k]),
@@ -714,6 +735,7 @@ module rcc import rcc_pkg::*; (
   rcc_mem_inbox u_mem_inbox (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .mem_valid(mem_valid),
     .mem_kind(mem_kind),
     .mem_qpn(mem_qpn),
@@ -727,18 +749,29 @@ module rcc import rcc_pkg::*; (
     .take(take),
     .take_slice(take_slice),
     .take_kind(take_kind),
+    .take_stale(take_stale),
     .take_qpn(take_qpn),
     .take_index(take_index),
     .take_data(take_data),
     .check_slice(check_slice),
     .check_qpn(check_qpn),
-    .check_hazard(check_hazard)
+    .check_hazard(check_hazard),
+    .fence_qpn(head_qpn),
+    .fence(inbox_fence)
   );
+
+  // fence requests behind rewinds of their QP
+  assign evict_ctx_take = take && (take_kind == MR_EVICT_CTX);
+
+  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fence
+    assign head_fenced[k] = inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k)) && (rewind_pending_qpn == head_qpn[k]));
+  end
 
   // fetch fills and write victims
   rcc_fill_evict u_fill_evict (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .start_valid(start_valid),
     .start_list(start_list),
     .start_qpn(start_qpn),
@@ -762,6 +795,7 @@ module rcc import rcc_pkg::*; (
     .install_bnd(install_bnd),
     .installed_valid(installed_valid),
     .installed_list(installed_list),
+    .list_lock(list_lock),
     .evict_take(take && ((take_kind == MR_EVICT_CTX) || (take_kind == MR_EVICT_BND))),
     .evict_kind(take_kind),
     .evict_qpn(take_qpn),
@@ -781,6 +815,7 @@ module rcc import rcc_pkg::*; (
   rcc_armed_table u_armed_table (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .time_now(time_now),
     .sweep_enable(cfg_sweep_enable && init_done),
     .insert_valid(armed_valid),
@@ -811,6 +846,7 @@ module rcc import rcc_pkg::*; (
   rcc_spill_collect u_spill_collect (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .spill_valid(take && (take_kind == MR_SPILL)),
     .spill_ready(spill_ready),
     .spill_qpn(take_qpn),
@@ -832,7 +868,8 @@ module rcc import rcc_pkg::*; (
   rcc_refill u_refill (
     .clk(clk),
     .rst_n(func_rst_n),
-    .take(take && (take_kind == MR_REFILL)),
+    .scan_en(scan_en),
+    .take(take && (take_kind == MR_REFILL) && !take_stale),
     .take_slice(take_slice),
     .take_qpn(take_qpn),
     .take_index(take_index),
@@ -850,6 +887,9 @@ module rcc import rcc_pkg::*; (
     .rsp_valid(rsp_valid),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
+    .evict_take(evict_ctx_take),
+    .evict_slice(take_slice),
+    .evict_qpn(take_qpn),
     .beat_valid(refill_beat_valid),
     .beat_grant(refill_beat_grant),
     .beat_count(refill_beat_count),
@@ -861,12 +901,20 @@ module rcc import rcc_pkg::*; (
   rcc_rewind u_rewind (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .take(take && (take_kind == MR_REWIND)),
     .take_slice(take_slice),
     .take_qpn(take_qpn),
     .take_index(take_index),
     .take_data(take_data),
+    .take_stale(take_stale),
     .ready(rewind_ready),
+    .evict_take(evict_ctx_take),
+    .evict_slice(take_slice),
+    .evict_qpn(take_qpn),
+    .pending_valid(rewind_pending),
+    .pending_slice(rewind_pending_slice),
+    .pending_qpn(rewind_pending_qpn),
     .collector_busy(collector_busy),
     .lookup_qpn(rewind_lookup_qpn),
     .lookup_word(rewind_lookup_word),
@@ -918,6 +966,7 @@ module rcc import rcc_pkg::*; (
   rcc_cm_port #(.CLIENTS(CM_CLIENTS)) u_cm_port (
     .clk(clk),
     .rst_n(func_rst_n),
+    .scan_en(scan_en),
     .client_valid(client_valid),
     .client_write(client_write),
     .client_addr(client_addr),

@@ -32,7 +32,7 @@ module rcc_apb_cfg (
   localparam logic [11:0] ADDR_STATUS_CLR = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h5243_4301;
 
-  logic setup;
+  logic ready;
   logic write_access;
   logic mapped;
   logic [31:0] read_data;
@@ -45,11 +45,11 @@ module rcc_apb_cfg (
     .rst_n_out(presetn_sync)
   );
 
-  assign apb_pready = presetn_sync;
+  // Drop pready with the asynchronous reset assertion as well, because the ready flop clears only at the next edge.
+  assign apb_pready = ready && presetn_sync;
 
   // decode address
-  assign setup = apb_psel && !apb_penable;
-  assign write_access = apb_psel && apb_penable && apb_pwrite && presetn_sync;
+  assign write_access = apb_psel && apb_penable && apb_pwrite && apb_pready;
 
   always_comb begin
     mapped = 1'b1;
@@ -66,14 +66,17 @@ module rcc_apb_cfg (
     endcase
   end
 
-  // Register read data and error in the setup phase so that both leave a flop in the access phase.
+  // Register read data and error in every cycle of a transfer, and raise ready one edge after the reset
+  // synchronizer releases. A transfer whose setup phase fell in reset then still returns registered data.
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
+      ready <= 1'b0;
       apb_prdata <= 32'd0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_prdata <= (setup && !apb_pwrite) ? read_data : 32'd0;
-      apb_pslverr <= setup && !mapped;
+      ready <= 1'b1;
+      apb_prdata <= (apb_psel && !apb_pwrite) ? read_data : 32'd0;
+      apb_pslverr <= apb_psel && !mapped;
     end
   end
 

@@ -3,6 +3,7 @@
 module rcc_armed_table import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [TIME_W-1:0] time_now,
   input  logic sweep_enable,
   input  logic insert_valid,
@@ -142,16 +143,31 @@ module rcc_armed_table import rcc_pkg::*; (
     if (rsp_valid) begin
       back <= '{qpn: rsp_data[QPN_W-1:0], deadline: rsp_data[QPN_W +: TIME_W]};
     end
-    if (candidate_done && free_found) begin
-      entry[free_index] <= candidate;
-    end
     if (displace) begin
-      entry[latest_index] <= candidate;
       ring_entry <= entry[latest_index];
     end
     if (spill) begin
       ring_entry <= candidate;
     end
+  end
+
+  // hold entries behind clock gates
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic gclk;
+    armed_t value;
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable((candidate_done && free_found && (free_index == 4'(i))) || (displace && (latest_index == 4'(i)))),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= candidate;
+    end
+
+    assign entry[i] = value;
   end
 
   // sweep and track latest deadline

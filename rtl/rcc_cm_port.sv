@@ -5,6 +5,7 @@ module rcc_cm_port import rcc_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [CLIENTS-1:0] client_valid,
   input  logic [CLIENTS-1:0] client_write,
   input  logic [CM_ADDR_W-1:0] client_addr [CLIENTS],
@@ -129,13 +130,24 @@ module rcc_cm_port import rcc_pkg::*; #(
     end else begin
       cm_req_valid <= issue;
     end
-    if (issue) begin
-      cm_req_write <= client_write[chosen];
-      cm_req_addr <= client_addr[chosen];
-      cm_req_tag <= client_write[chosen] ? '0 : client_tag[chosen];
-      cm_req_mask <= client_write[chosen] ? client_mask[chosen] : 4'd0;
-      cm_req_data <= client_write[chosen] ? client_data[chosen] : '0;
-    end
+  end
+
+  // hold request fields behind a clock gate
+  logic request_clk;
+
+  rcc_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    cm_req_write <= client_write[chosen];
+    cm_req_addr <= client_addr[chosen];
+    cm_req_tag <= client_write[chosen] ? '0 : client_tag[chosen];
+    cm_req_mask <= client_write[chosen] ? client_mask[chosen] : 4'd0;
+    cm_req_data <= client_write[chosen] ? client_data[chosen] : '0;
   end
 
   // deliver responses

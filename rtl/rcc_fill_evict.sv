@@ -3,6 +3,7 @@
 module rcc_fill_evict import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic start_valid,
   input  logic [4:0] start_list,
   input  logic [QPN_W-1:0] start_qpn,
@@ -26,6 +27,7 @@ module rcc_fill_evict import rcc_pkg::*; (
   output logic [127:0] install_bnd,
   output logic installed_valid,
   output logic [4:0] installed_list,
+  input  logic [NUM_SLICES*MSHR_DEPTH-1:0] list_lock,
   input  logic evict_take,
   input  mem_kind_t evict_kind,
   input  logic [QPN_W-1:0] evict_qpn,
@@ -69,6 +71,15 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic ready_found;
   logic [2:0] ready_slot;
   logic install_done;
+  logic [SET_W-1:0] list_set [NUM_SLICES*MSHR_DEPTH];
+  logic [SET_W-1:0] slot_set [SLOTS];
+  logic [MSHR_DEPTH-1:0] slot_peers [SLOTS];
+  logic [SLOTS-1:0] slot_blocked;
+  logic [4:0] new_list;
+  logic [SET_W-1:0] new_set;
+  logic [1:0] install_slice;
+  logic [NUM_SLICES-1:0] holdoff;
+  logic [NUM_SLICES-1:0] holdoff_late;
   ctx_line_t victim_ctx;
 
   // queue fill starts
@@ -92,10 +103,28 @@ module rcc_fill_evict import rcc_pkg::*; (
       start_count <= start_count + 4'(start_valid) - 4'(start_pop);
       start_room <= start_count < 4'(STARTS - 3);
     end
-    if (start_valid) begin
-      start_fifo_list[start_write] <= start_list;
-      start_fifo_qpn[start_write] <= start_qpn;
+  end
+
+  for (genvar i = 0; i < STARTS; i++) begin : g_start
+    logic gclk;
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(start_valid && (start_write == 3'(i))),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    logic [4:0] list_entry;
+    logic [QPN_W-1:0] qpn_entry;
+
+    always_ff @(posedge gclk) begin
+      list_entry <= start_list;
+      qpn_entry <= start_qpn;
     end
+
+    assign start_fifo_list[i] = list_entry;
+    assign start_fifo_qpn[i] = qpn_entry;
   end
 
   // find free, unsent and complete slots
@@ -117,7 +146,7 @@ module rcc_fill_evict import rcc_pkg::*; (
         send_slot = 3'(i);
         send_bnd = slot_ctx_sent[i];
       end
-      if (slot_busy[i] && slot_ctx_back[i] && slot_bnd_back[i]) begin
+      if (slot_busy[i] && slot_ctx_back[i] && slot_bnd_back[i] && !slot_blocked[i] && !holdoff[slot_list[i][4:3]]) begin
         ready_found = 1'b1;
         ready_slot = 3'(i);
       end
@@ -133,6 +162,56 @@ module rcc_fill_evict import rcc_pkg::*; (
       clear_checked <= 1'b0;
     end else begin
       clear_checked <= (start_count != 4'd0) && !check_hazard && !start_pop;
+    end
+  end
+
+  // hold installs into sets whose ways are all locked
+  // The slice takes both beats of an install before it finds that all four ways are locked, and then holds every
+  // later beat, including the replays that would unlock a way. An install therefore waits while four lists of its
+  // slice and set hold their lock. The lock view lags an install by two cycles, so the next install to that slice
+  // waits as long.
+  // Keep for every slot a mask of the lists of its slice that share its set, updated as lists start.
+  assign new_list = start_fifo_list[start_read];
+  assign new_set = qpn_set(start_fifo_qpn[start_read]);
+
+  always_ff @(posedge clk) begin
+    if (start_pop) begin
+      list_set[new_list] <= new_set;
+      slot_set[free_slot] <= new_set;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (start_pop && (3'(i) == free_slot)) begin
+        for (int m = 0; m < MSHR_DEPTH; m++) begin
+          slot_peers[i][m] <= (list_set[{new_list[4:3], 3'(m)}] == new_set) || (3'(m) == new_list[2:0]);
+        end
+      end else if (start_pop && (slot_list[i][4:3] == new_list[4:3])) begin
+        slot_peers[i][new_list[2:0]] <= slot_set[i] == new_set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [2:0] locked;
+      locked = 3'd0;
+      for (int m = 0; m < MSHR_DEPTH; m++) begin
+        locked = locked + 3'(slot_peers[i][m] && list_lock[{slot_list[i][4:3], 3'(m)}]);
+      end
+      slot_blocked[i] <= locked >= 3'd4;
+    end
+  end
+
+  assign install_slice = slot_list[ready_slot][4:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+      holdoff_late <= '0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        holdoff_late[k] <= install_done && (install_slice == 2'(k));
+        holdoff[k] <= (install_done && (install_slice == 2'(k))) || holdoff_late[k];
+      end
     end
   end
 
@@ -199,13 +278,40 @@ module rcc_fill_evict import rcc_pkg::*; (
       slot_list[free_slot] <= start_fifo_list[start_read];
       slot_qpn[free_slot] <= start_fifo_qpn[start_read];
     end
-    if (rsp_valid && !rsp_tag[4]) begin
-      if (rsp_tag[0]) begin
-        slot_bnd[rsp_tag[3:1]] <= rsp_data;
-      end else begin
-        slot_ctx[rsp_tag[3:1]] <= rsp_data;
-      end
+  end
+
+  // capture lines behind clock gates
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic ctx_clk;
+    logic bnd_clk;
+
+    rcc_clock_gate u_ctx_gate (
+      .clk(clk),
+      .enable(rsp_valid && !rsp_tag[4] && (rsp_tag[3:1] == 3'(i)) && !rsp_tag[0]),
+      .test_enable(scan_en),
+      .gclk(ctx_clk)
+    );
+
+    rcc_clock_gate u_bnd_gate (
+      .clk(clk),
+      .enable(rsp_valid && !rsp_tag[4] && (rsp_tag[3:1] == 3'(i)) && rsp_tag[0]),
+      .test_enable(scan_en),
+      .gclk(bnd_clk)
+    );
+
+    logic [127:0] ctx_line;
+    logic [127:0] bnd_line;
+
+    always_ff @(posedge ctx_clk) begin
+      ctx_line <= rsp_data;
     end
+
+    always_ff @(posedge bnd_clk) begin
+      bnd_line <= rsp_data;
+    end
+
+    assign slot_ctx[i] = ctx_line;
+    assign slot_bnd[i] = bnd_line;
   end
 
   // write victims back

@@ -3,6 +3,7 @@
 module rcc_fill_queue import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic replay_reserve,
   input  logic replay_cancel,
   output logic replay_room,
@@ -85,22 +86,40 @@ module rcc_fill_queue import rcc_pkg::*; (
   assign base = count - 3'(pop);
   assign main_base = base + 3'(replay_valid);
 
-  // shift and append
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop && (3'(i) < base)) begin
-        entry[i] <= entry[i + 1 < DEPTH ? i + 1 : i];
-      end
-      if (replay_valid && (3'(i) == base)) begin
-        entry[i] <= replay_beat;
-      end
-      if ((main_beats != 3'd0) && (3'(i) == main_base)) begin
-        entry[i] <= first_beat;
-      end
-      if ((main_beats == 3'd2) && (3'(i) == main_base + 3'd1)) begin
-        entry[i] <= second_beat;
+  // shift and append behind clock gates
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic shift;
+    logic take_replay;
+    logic take_first;
+    logic take_second;
+    logic gclk;
+    beat_t beat;
+
+    assign shift = pop && (3'(i) < base);
+    assign take_replay = replay_valid && (3'(i) == base);
+    assign take_first = (main_beats != 3'd0) && (3'(i) == main_base);
+    assign take_second = (main_beats == 3'd2) && (3'(i) == main_base + 3'd1);
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(shift || take_replay || take_first || take_second),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (take_second) begin
+        beat <= second_beat;
+      end else if (take_first) begin
+        beat <= first_beat;
+      end else if (take_replay) begin
+        beat <= replay_beat;
+      end else begin
+        beat <= entry[i + 1 < DEPTH ? i + 1 : i];
       end
     end
+
+    assign entry[i] = beat;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module rcc_ingress import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic allow,
   input  logic ack_valid,
   output logic ack_ready,
@@ -103,6 +104,7 @@ module rcc_ingress import rcc_pkg::*; (
     rcc_skid #(.WIDTH(64), .DEPTH(SKID_DEPTH)) u_ack_skid (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .allow(port_allow),
       .in_valid(ack_valid && ack_ready && !ack_data[63] && (ack_slice == 2'(s))),
       .in_ready(ack_skid_ready[s]),
@@ -116,6 +118,7 @@ module rcc_ingress import rcc_pkg::*; (
     rcc_skid #(.WIDTH(64), .DEPTH(SKID_DEPTH)) u_tx_skid (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .allow(port_allow),
       .in_valid(tx_valid && tx_ready && (tx_slice == 2'(s))),
       .in_ready(tx_skid_ready[s]),

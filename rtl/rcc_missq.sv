@@ -3,6 +3,7 @@
 module rcc_missq import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [NUM_SLICES-1:0] miss_valid,
   input  logic [NUM_SLICES-1:0] miss_first,
   input  logic [2:0] miss_mshr [NUM_SLICES],
@@ -22,6 +23,9 @@ module rcc_missq import rcc_pkg::*; (
   output logic [2:0] replay_mshr,
   output logic [63:0] replay_event,
   output logic [7:0] free_entries,
+  input  logic [NUM_SLICES-1:0] replay_accept,
+  input  logic [2:0] replay_accept_mshr [NUM_SLICES],
+  output logic [NUM_SLICES*MSHR_DEPTH-1:0] list_lock,
   input  logic mbist_en,
   input  logic mbist_ce,
   input  logic mbist_we,
@@ -33,10 +37,10 @@ module rcc_missq import rcc_pkg::*; (
 );
 
   localparam int ENTRIES = 128;
-  localparam int LISTS = 32;
+  localparam int LISTS = NUM_SLICES * MSHR_DEPTH;
+  localparam int LINGER = 31;
 
   typedef struct packed {
-    logic [1:0] slice;
     logic first;
     logic [2:0] mshr;
     logic [63:0] event_data;
@@ -52,25 +56,32 @@ module rcc_missq import rcc_pkg::*; (
   logic pop_found;
   logic pop;
   record_t head_record;
+  logic [4:0] pop_list;
 
   logic [6:0] next_entry [ENTRIES];
+  logic link_write;
+  logic [6:0] link_address;
+  logic [6:0] link_data;
+  logic [6:0] link_read_address;
+  logic [6:0] link_read;
   logic [7:0] fresh;
-  logic [6:0] free_head;
-  logic [6:0] free_tail;
-  logic [7:0] free_linked;
+  logic fresh_left;
+  logic [6:0] free_top;
+  logic [7:0] free_count;
   logic [6:0] alloc_entry;
-  logic alloc_fresh;
+  logic pop_busy;
 
   logic append_valid;
-  record_t append_record;
-  logic [6:0] append_entry;
+  logic append_first;
   logic [4:0] append_list;
+  logic [QPN_W-1:0] append_qpn;
 
   logic [6:0] list_head [LISTS];
   logic [6:0] list_tail [LISTS];
   logic [LISTS-1:0] list_busy;
   logic [LISTS-1:0] list_installed;
   logic [LISTS-1:0] eligible;
+  logic [4:0] linger [LISTS];
 
   logic [1:0] slice_turn;
   logic [2:0] mshr_turn [NUM_SLICES];
@@ -102,9 +113,14 @@ module rcc_missq import rcc_pkg::*; (
   end
 
   assign head_record = inbox[pop_slice][inbox_read[pop_slice]];
-  assign alloc_fresh = !fresh[7];
-  assign alloc_entry = alloc_fresh ? fresh[6:0] : free_head;
-  assign pop = pop_found && start_room && (alloc_fresh || (free_linked != 8'd0));
+  assign pop_list = {pop_slice, head_record.mshr};
+
+  // allocate an entry
+  // Reuse the entry that a replay frees in the same cycle, then fresh entries, then the free stack. At most one
+  // pointer write and one pointer read happen in a cycle, so the pointer array needs a single port of each.
+  assign fresh_left = !fresh[7];
+  assign alloc_entry = replay_pop ? replay_entry : (fresh_left ? fresh[6:0] : free_top);
+  assign pop = pop_found && start_room && (replay_pop || fresh_left || (free_count != 8'd0));
 
   // queue records per slice
   always_ff @(posedge clk) begin
@@ -124,9 +140,26 @@ module rcc_missq import rcc_pkg::*; (
         inbox_held[s] <= inbox_held[s] + 3'(miss_valid[s]) - 3'(pop && (pop_slice == 2'(s)));
         miss_credit[s] <= pop && (pop_slice == 2'(s));
       end
-      if (miss_valid[s]) begin
-        inbox[s][inbox_write[s]] <= '{slice: 2'(s), first: miss_first[s], mshr: miss_mshr[s], event_data: miss_data[s]};
+    end
+  end
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_inbox
+    for (genvar e = 0; e < MISS_CREDITS; e++) begin : g_entry
+      logic gclk;
+      record_t entry;
+
+      rcc_clock_gate u_gate (
+        .clk(clk),
+        .enable(miss_valid[s] && (inbox_write[s] == 2'(e))),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        entry <= '{first: miss_first[s], mshr: miss_mshr[s], event_data: miss_data[s]};
       end
+
+      assign inbox[s][e] = entry;
     end
   end
 
@@ -145,29 +178,22 @@ module rcc_missq import rcc_pkg::*; (
     end
   end
 
-  // allocate entry, first list stage
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      append_valid <= 1'b0;
-    end else begin
-      append_valid <= pop;
-    end
-    if (pop) begin
-      append_record <= head_record;
-      append_entry <= alloc_entry;
-      append_list <= {head_record.slice, head_record.mshr};
-    end
-  end
-
   // start fills on first records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      append_valid <= 1'b0;
       start_valid <= 1'b0;
     end else begin
-      start_valid <= append_valid && append_record.first;
+      append_valid <= pop;
+      start_valid <= append_valid && append_first;
+    end
+    if (pop) begin
+      append_first <= head_record.first;
+      append_list <= pop_list;
+      append_qpn <= head_record.event_data[47:24];
     end
     start_list <= append_list;
-    start_qpn <= append_record.event_data[47:24];
+    start_qpn <= append_qpn;
   end
 
   // choose list to replay
@@ -240,20 +266,21 @@ module rcc_missq import rcc_pkg::*; (
   end
 
   // update lists
+  // A list that the replay empties in this cycle takes the new record as a fresh head.
+  assign pop_busy = list_busy[pop_list] && !(replay_pop && single && (select_list == pop_list));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_busy <= '0;
       list_installed <= '0;
     end else begin
-      if (replay_pop) begin
-        if (single && !(append_valid && (append_list == select_list))) begin
-          list_busy[select_list] <= 1'b0;
-        end
+      if (replay_pop && single) begin
+        list_busy[select_list] <= 1'b0;
       end
-      if (append_valid) begin
-        list_busy[append_list] <= 1'b1;
-        if (append_record.first) begin
-          list_installed[append_list] <= 1'b0;
+      if (pop) begin
+        list_busy[pop_list] <= 1'b1;
+        if (head_record.first) begin
+          list_installed[pop_list] <= 1'b0;
         end
       end
       if (installed_valid) begin
@@ -262,45 +289,87 @@ module rcc_missq import rcc_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replay_pop) begin
-      if (single && append_valid && (append_list == select_list)) begin
-        list_head[select_list] <= append_entry;
-      end else begin
-        list_head[select_list] <= next_entry[replay_entry];
-      end
+  for (genvar l = 0; l < LISTS; l++) begin : g_list
+    logic head_clk;
+    logic tail_clk;
+    logic head_load;
+    logic head_new;
+    logic [6:0] head;
+    logic [6:0] tail;
+
+    assign head_new = pop && !pop_busy && (pop_list == 5'(l));
+    assign head_load = head_new || (replay_pop && !single && (select_list == 5'(l)));
+
+    rcc_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load),
+      .test_enable(scan_en),
+      .gclk(head_clk)
+    );
+
+    rcc_clock_gate u_tail_gate (
+      .clk(clk),
+      .enable(pop && (pop_list == 5'(l))),
+      .test_enable(scan_en),
+      .gclk(tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= head_new ? alloc_entry : link_read;
     end
-    if (append_valid) begin
-      list_tail[append_list] <= append_entry;
-      if (!list_busy[append_list] || (replay_pop && single && (append_list == select_list))) begin
-        list_head[append_list] <= append_entry;
-      end else begin
-        next_entry[list_tail[append_list]] <= append_entry;
-      end
+
+    always_ff @(posedge tail_clk) begin
+      tail <= alloc_entry;
     end
-    if (replay_pop && (free_linked != 8'd0)) begin
-      next_entry[free_tail] <= replay_entry;
-    end
+
+    assign list_head[l] = head;
+    assign list_tail[l] = tail;
   end
 
-  // recycle entries
+  // link entries and keep the free stack
+  // Read and write the pointer array through one port each, with an address chosen first.
+  assign link_write = (pop && pop_busy) || (!pop && replay_pop);
+  assign link_address = pop ? list_tail[pop_list] : replay_entry;
+  assign link_data = pop ? alloc_entry : free_top;
+  assign link_read_address = replay_pop ? replay_entry : free_top;
+  assign link_read = next_entry[link_read_address];
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_link
+    logic gclk;
+    logic [6:0] link;
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(link_write && (link_address == 7'(i))),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      link <= link_data;
+    end
+
+    assign next_entry[i] = link;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh <= 8'd0;
-      free_linked <= 8'd0;
+      free_count <= 8'd0;
     end else begin
-      if (pop && alloc_fresh) begin
+      if (pop && !replay_pop && fresh_left) begin
         fresh <= fresh + 8'd1;
       end
-      free_linked <= free_linked + 8'(replay_pop) - 8'(pop && !alloc_fresh);
-      if (replay_pop && ((free_linked == 8'd0) || ((free_linked == 8'd1) && pop && !alloc_fresh))) begin
-        free_head <= replay_entry;
-      end else if (pop && !alloc_fresh) begin
-        free_head <= next_entry[free_head];
+      if (pop && !replay_pop && !fresh_left) begin
+        free_count <= free_count - 8'd1;
+      end else if (!pop && replay_pop) begin
+        free_count <= free_count + 8'd1;
       end
-      if (replay_pop) begin
-        free_tail <= replay_entry;
-      end
+    end
+    if (pop && !replay_pop && !fresh_left) begin
+      free_top <= link_read;
+    end else if (!pop && replay_pop) begin
+      free_top <= replay_entry;
     end
   end
 
@@ -309,7 +378,7 @@ module rcc_missq import rcc_pkg::*; (
     if (!rst_n) begin
       free_entries <= 8'd0;
     end else begin
-      free_entries <= 8'(ENTRIES) - fresh + free_linked - 8'(inbox_total) - 8'(append_valid);
+      free_entries <= 8'(ENTRIES) - fresh + free_count - 8'(inbox_total);
     end
   end
 
@@ -319,9 +388,9 @@ module rcc_missq import rcc_pkg::*; (
     .ren(replay_pop),
     .raddr(replay_entry),
     .rdata(ram_data),
-    .wen(append_valid),
-    .waddr(append_entry),
-    .wdata(append_record.event_data),
+    .wen(pop),
+    .waddr(alloc_entry),
+    .wdata(head_record.event_data),
     .mbist_en(mbist_en),
     .mbist_ce(mbist_ce),
     .mbist_we(mbist_we),
@@ -346,5 +415,26 @@ module rcc_missq import rcc_pkg::*; (
   assign replay_slice = read_list[4:3];
   assign replay_mshr = read_list[2:0];
   assign replay_event = ram_data;
+
+  // hold the replay lock view
+  // Count a list as holding its line lock until its last replay beat has been in the slice for LINGER cycles, and
+  // while a miss record of its slice waits here. An event parked behind that beat then reaches the list first.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LISTS; l++) begin
+      if (!rst_n) begin
+        linger[l] <= 5'd0;
+      end else if (list_busy[l] || (replay_accept[l / 8] && (replay_accept_mshr[l / 8] == 3'(l % 8)))) begin
+        linger[l] <= 5'(LINGER);
+      end else if ((linger[l] != 5'd0) && (inbox_held[l / 8] == 3'd0)) begin
+        linger[l] <= linger[l] - 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LISTS; l++) begin
+      list_lock[l] = list_installed[l] && (list_busy[l] || (linger[l] != 5'd0));
+    end
+  end
 
 endmodule

@@ -3,6 +3,7 @@
 module rcc_refill import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic take,
   input  logic [1:0] take_slice,
   input  logic [QPN_W-1:0] take_qpn,
@@ -21,6 +22,9 @@ module rcc_refill import rcc_pkg::*; (
   input  logic rsp_valid,
   input  logic [CM_TAG_W-1:0] rsp_tag,
   input  logic [127:0] rsp_data,
+  input  logic evict_take,
+  input  logic [1:0] evict_slice,
+  input  logic [QPN_W-1:0] evict_qpn,
   output logic [NUM_SLICES-1:0] beat_valid,
   input  logic [NUM_SLICES-1:0] beat_grant,
   output logic [2:0] beat_count [NUM_SLICES],
@@ -45,6 +49,7 @@ module rcc_refill import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] second;
   logic [1:0] back [NUM_SLICES];
   logic [3:0] filled [NUM_SLICES];
+  logic [NUM_SLICES-1:0] stale;
   logic [7:0] spilled;
   logic [2:0] free_slots;
   logic [2:0] wanted;
@@ -54,6 +59,12 @@ module rcc_refill import rcc_pkg::*; (
   logic [1:0] read_slice;
   logic accept;
   logic [2:0] read_word;
+  logic [1:0] rsp_slice;
+  logic rsp_mine;
+  logic [127:0] accept_lanes;
+  logic [3:0] accept_mask;
+  logic [127:0] rsp_lanes;
+  logic [3:0] rsp_mask;
 
   // size the refill
   assign spilled = take_data[7:0];
@@ -90,20 +101,35 @@ module rcc_refill import rcc_pkg::*; (
   assign read_tag = {TAG_BASE, read_slice, second[read_slice]};
   assign accept = read_valid && read_ready;
 
+  // rotate lanes into beat order once
+  // Only one context takes a read or a response in a cycle, so the lane placement is shared. Lanes found in the
+  // collector are taken when the read is accepted, and the response fills only the others.
+  assign rsp_slice = rsp_tag[2:1];
+  assign rsp_mine = rsp_valid && (rsp_tag[4:3] == TAG_BASE);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] position;
+      position = 3'(head[read_slice][1:0]) + 3'(i);
+      accept_lanes[i * 32 +: 32] = lookup_data[position[1:0] * 32 +: 32];
+      accept_mask[i] = accept && (3'(i) < count[read_slice]) && (position[2] == second[read_slice]) && lookup_mask[position[1:0]];
+      position = 3'(head[rsp_slice][1:0]) + 3'(i);
+      rsp_lanes[i * 32 +: 32] = rsp_data[position[1:0] * 32 +: 32];
+      rsp_mask[i] = rsp_mine && (3'(i) < count[rsp_slice]) && (position[2] == rsp_tag[0]) && !filled[rsp_slice][i];
+    end
+  end
+
   // run one context per slice
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_context
     logic mine;
-    logic [2:0] position [4];
+    logic [3:0] from_accept;
+    logic [3:0] from_rsp;
 
     assign mine = take && (take_slice == 2'(s));
     assign ready[s] = state[s] == IDLE;
-    assign beat_valid[s] = state[s] == SEND;
-
-    always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        position[i] = 3'(head[s][1:0]) + 3'(i);
-      end
-    end
+    assign beat_valid[s] = (state[s] == SEND) && !stale[s];
+    assign from_accept = (read_slice == 2'(s)) ? accept_mask : 4'd0;
+    assign from_rsp = (rsp_slice == 2'(s)) ? rsp_mask : 4'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -126,7 +152,7 @@ module rcc_refill import rcc_pkg::*; (
             end
           end
           default: begin
-            if (beat_grant[s]) begin
+            if (beat_grant[s] || stale[s]) begin
               state[s] <= IDLE;
             end
           end
@@ -134,8 +160,17 @@ module rcc_refill import rcc_pkg::*; (
       end
     end
 
-    // place lanes into the beat
-    // Lanes found in the collector are taken when the read is accepted, and the response fills only the others.
+    // drop the beat once the QP is evicted
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale[s] <= 1'b0;
+      end else if ((state[s] == IDLE) && mine) begin
+        stale[s] <= 1'b0;
+      end else if (evict_take && (evict_slice == 2'(s)) && (evict_qpn == beat_qpn[s]) && (state[s] != IDLE)) begin
+        stale[s] <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if ((state[s] == IDLE) && mine) begin
         beat_qpn[s] <= take_qpn;
@@ -145,25 +180,44 @@ module rcc_refill import rcc_pkg::*; (
         second[s] <= 1'b0;
         back[s] <= 2'b00;
         filled[s] <= 4'd0;
-        beat_data[s] <= '0;
       end
       if (accept && (read_slice == 2'(s))) begin
         second[s] <= 1'b1;
-        for (int i = 0; i < 4; i++) begin
-          if ((3'(i) < count[s]) && (position[i][2] == second[s]) && lookup_mask[position[i][1:0]]) begin
-            beat_data[s][i * 32 +: 32] <= lookup_data[position[i][1:0] * 32 +: 32];
-            filled[s][i] <= 1'b1;
-          end
-        end
+        filled[s] <= filled[s] | from_accept;
       end
-      if (rsp_valid && (rsp_tag[4:3] == TAG_BASE) && (rsp_tag[2:1] == 2'(s))) begin
+      if (rsp_mine && (rsp_slice == 2'(s))) begin
         back[s][rsp_tag[0]] <= 1'b1;
-        for (int i = 0; i < 4; i++) begin
-          if ((3'(i) < count[s]) && (position[i][2] == rsp_tag[0]) && !filled[s][i]) begin
-            beat_data[s][i * 32 +: 32] <= rsp_data[position[i][1:0] * 32 +: 32];
-          end
+      end
+    end
+
+    // place lanes behind clock gates
+    // Clear every lane when the context starts, since lanes beyond the count are sent as zero.
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      logic gclk;
+      logic start;
+
+      assign start = (state[s] == IDLE) && mine;
+
+      rcc_clock_gate u_gate (
+        .clk(clk),
+        .enable(start || from_accept[i] || from_rsp[i]),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      logic [31:0] lane_data;
+
+      always_ff @(posedge gclk) begin
+        if (start) begin
+          lane_data <= 32'd0;
+        end else if (from_accept[i]) begin
+          lane_data <= accept_lanes[i * 32 +: 32];
+        end else begin
+          lane_data <= rsp_lanes[i * 32 +: 32];
         end
       end
+
+      assign beat_data[s][i * 32 +: 32] = lane_data;
     end
 
     assign beat_count[s] = count[s];

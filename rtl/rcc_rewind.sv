@@ -3,12 +3,20 @@
 module rcc_rewind import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic take,
   input  logic [1:0] take_slice,
   input  logic [QPN_W-1:0] take_qpn,
   input  logic [7:0] take_index,
   input  logic [127:0] take_data,
+  input  logic take_stale,
   output logic ready,
+  input  logic evict_take,
+  input  logic [1:0] evict_slice,
+  input  logic [QPN_W-1:0] evict_qpn,
+  output logic pending_valid,
+  output logic [1:0] pending_slice,
+  output logic [QPN_W-1:0] pending_qpn,
   input  logic collector_busy,
   output logic [QPN_W-1:0] lookup_qpn,
   output logic [2:0] lookup_word,
@@ -39,19 +47,18 @@ module rcc_rewind import rcc_pkg::*; (
   output logic [1:0] mbist_fail
 );
 
-  localparam logic [CM_TAG_W-1:0] TAG = 5'd24;
+  // Even ring words use tag 24 and odd ones tag 26, so two reads are in flight.
+  localparam logic [CM_TAG_W-1:0] TAG_EVEN = 5'd24;
+  localparam logic [CM_TAG_W-1:0] TAG_ODD = 5'd26;
 
-  typedef enum logic [3:0] {
-    IDLE = 4'd0,
-    LOAD_READ = 4'd1,
-    LOAD_WAIT = 4'd2,
-    LOAD_WRITE = 4'd3,
-    SCAN_READ = 4'd4,
-    SCAN_CHECK = 4'd5,
-    REQUEST = 4'd6,
-    FILL_READ = 4'd7,
-    FILL_CHECK = 4'd8,
-    SEND = 4'd9
+  typedef enum logic [2:0] {
+    IDLE = 3'd0,
+    LOAD = 3'd1,
+    LOAD_WRITE = 3'd2,
+    REQUEST = 3'd3,
+    FILL_READ = 3'd4,
+    FILL_CHECK = 3'd5,
+    SEND = 3'd6
   } state_t;
 
   state_t state;
@@ -63,34 +70,64 @@ module rcc_rewind import rcc_pkg::*; (
   logic [PSN_W-1:0] psn;
   logic [RETRY_W-1:0] retry;
   logic refill_wanted;
+  logic stale;
   logic [PSN_W-1:0] previous_end;
   logic [3:0] words;
+  logic [3:0] fill_words;
+  logic [3:0] issued;
   logic [3:0] word_step;
   logic [1:0] lane;
   logic [5:0] step;
-  logic [3:0] snap_mask;
-  logic [127:0] snap_data;
-  logic [127:0] loaded;
+  logic [127:0] loaded [2];
+  logic [1:0] loaded_valid;
+  logic [127:0] current;
   logic found;
   logic [WQE_W-1:0] found_wqe;
   logic [15:0] found_offset;
+  logic word_found;
+  logic [WQE_W-1:0] word_wqe;
+  logic [15:0] word_offset;
+  logic [PSN_W-1:0] word_end;
+  logic may_issue;
+  logic issue;
+  logic done;
   logic [2:0] fill_count;
   logic [127:0] fill_line;
+  logic parked_valid;
+  logic parked_stale;
+  logic [1:0] parked_slice;
+  logic [QPN_W-1:0] parked_qpn;
+  logic [2:0] parked_count;
+  logic [127:0] parked_line;
+  logic park;
   logic buffer_ce;
   logic buffer_we;
   logic [7:0] buffer_addr;
   logic [63:0] buffer_wdata;
   logic [63:0] buffer_rdata [2];
   logic [63:0] scan_word;
-  boundary_t scanned;
   logic [5:0] take_count;
   logic [6:0] take_span;
   logic [2:0] take_fill;
-  logic [PSN_W-1:0] message_start;
-  logic [PSN_W-1:0] offset_full;
   request_t request;
 
   assign ready = state == IDLE;
+
+  // report the rewind until its request is out
+  assign pending_valid = (state == LOAD) || (state == LOAD_WRITE) || (state == REQUEST);
+  assign pending_slice = slice;
+  assign pending_qpn = qpn;
+
+  // drop the refill beat once the QP is evicted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else if ((state == IDLE) && take) begin
+      stale <= take_stale;
+    end else if (evict_take && (evict_slice == slice) && (evict_qpn == qpn) && (state != IDLE)) begin
+      stale <= 1'b1;
+    end
+  end
 
   // size the work from the record
   always_comb begin
@@ -103,29 +140,109 @@ module rcc_rewind import rcc_pkg::*; (
   end
 
   // read ring words with collector snapshot
+  // Stop issuing once the PSN is found and the words of the refill are read, and never run more than one word
+  // ahead of the word being scanned.
+  assign may_issue = (issued != words) && ((issued - word_step) < 4'd2) && (!found || (issued < fill_words));
   assign lookup_qpn = qpn;
-  assign lookup_word = head[4:2] + word_step[2:0];
-  assign read_valid = (state == LOAD_READ) && !collector_busy;
-  assign read_addr = cm_spill_addr(qpn, head[4:2] + word_step[2:0]);
-  assign read_tag = TAG;
+  assign lookup_word = head[4:2] + issued[2:0];
+  assign read_valid = ((state == LOAD) || (state == LOAD_WRITE)) && may_issue && !collector_busy;
+  assign read_addr = cm_spill_addr(qpn, head[4:2] + issued[2:0]);
+  assign read_tag = issued[0] ? TAG_ODD : TAG_EVEN;
+  assign issue = read_valid && read_ready;
+
+  // merge each word with its snapshot on arrival
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded_valid <= 2'b00;
+    end else begin
+      if (rsp_valid && (rsp_tag == TAG_EVEN)) begin
+        loaded_valid[0] <= 1'b1;
+      end
+      if (rsp_valid && (rsp_tag == TAG_ODD)) begin
+        loaded_valid[1] <= 1'b1;
+      end
+      if ((state == LOAD_WRITE) && (lane == 2'd3)) begin
+        loaded_valid[word_step[0]] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_word
+    logic snap_clk;
+    logic load_clk;
+    logic [3:0] mask_value;
+    logic [127:0] snap_value;
+    logic [127:0] load_value;
+
+    rcc_clock_gate u_snap_gate (
+      .clk(clk),
+      .enable(issue && (issued[0] == 1'(p))),
+      .test_enable(scan_en),
+      .gclk(snap_clk)
+    );
+
+    rcc_clock_gate u_load_gate (
+      .clk(clk),
+      .enable(rsp_valid && (rsp_tag == ((p == 1) ? TAG_ODD : TAG_EVEN))),
+      .test_enable(scan_en),
+      .gclk(load_clk)
+    );
+
+    always_ff @(posedge snap_clk) begin
+      mask_value <= lookup_mask;
+      snap_value <= lookup_data;
+    end
+
+    always_ff @(posedge load_clk) begin
+      for (int i = 0; i < 4; i++) begin
+        load_value[i * 32 +: 32] <= mask_value[i] ? snap_value[i * 32 +: 32] : rsp_data[i * 32 +: 32];
+      end
+    end
+
+    assign loaded[p] = load_value;
+  end
+
+  // scan the boundaries of the next word in ring order
+  assign current = loaded[word_step[0]];
+
+  always_comb begin
+    logic [6:0] entry;
+    boundary_t candidate;
+    word_found = 1'b0;
+    word_wqe = '0;
+    word_offset = 16'd0;
+    word_end = previous_end;
+    for (int i = 0; i < 4; i++) begin
+      entry = {1'b0, word_step, 2'(i)} - 7'(head[1:0]);
+      candidate = boundary_t'(current[i * 32 +: 32]);
+      if (!entry[6] && (entry[5:0] < count) && !word_found) begin
+        if (!psn_before(candidate.end_psn, psn)) begin
+          word_found = 1'b1;
+          word_wqe = candidate.wqe;
+          word_offset = 16'(psn - word_end - 1'b1);
+        end else begin
+          word_end = candidate.end_psn;
+        end
+      end
+    end
+  end
 
   // drive segment buffer
   // Store one boundary per word at its ring position, which keeps a wrapped ring in order.
   assign scan_word = buffer_rdata[bank];
-  assign scanned = boundary_t'(scan_word[31:0]);
 
   always_comb begin
     buffer_ce = 1'b0;
     buffer_we = 1'b0;
     buffer_addr = 8'd0;
-    buffer_wdata = {32'd0, loaded[lane * 32 +: 32]};
+    buffer_wdata = {32'd0, current[lane * 32 +: 32]};
     case (state)
       LOAD_WRITE: begin
         buffer_ce = 1'b1;
         buffer_we = 1'b1;
         buffer_addr = {3'd0, head[4:2] + word_step[2:0], lane};
       end
-      SCAN_READ, FILL_READ: begin
+      FILL_READ: begin
         buffer_ce = 1'b1;
         buffer_addr = {3'd0, head + step[4:0]};
       end
@@ -169,10 +286,8 @@ module rcc_rewind import rcc_pkg::*; (
     .mbist_fail(mbist_fail[1])
   );
 
-  // find message holding the PSN
-  // Start the scan from the end before the first spilled message, because the record carries that message's start.
-  assign message_start = previous_end + 1'b1;
-  assign offset_full = psn - message_start;
+  // finish once every issued word is scanned
+  assign done = (word_step == issued) && (found ? (word_step >= fill_words) : (word_step == words));
 
   // step through load, scan and refill
   always_ff @(posedge clk) begin
@@ -183,36 +298,23 @@ module rcc_rewind import rcc_pkg::*; (
       case (state)
         IDLE: begin
           if (take) begin
-            state <= (take_count == 6'd0) ? REQUEST : LOAD_READ;
+            state <= (take_count == 6'd0) ? REQUEST : LOAD;
           end
         end
-        LOAD_READ: begin
-          if (read_valid && read_ready) begin
-            state <= LOAD_WAIT;
-          end
-        end
-        LOAD_WAIT: begin
-          if (rsp_valid && (rsp_tag == TAG)) begin
+        LOAD: begin
+          if (done) begin
+            state <= REQUEST;
+          end else if (loaded_valid[word_step[0]] && (word_step != issued)) begin
             state <= LOAD_WRITE;
           end
         end
         LOAD_WRITE: begin
           if (lane == 2'd3) begin
-            state <= (word_step + 4'd1 == words) ? SCAN_READ : LOAD_READ;
-          end
-        end
-        SCAN_READ: begin
-          state <= SCAN_CHECK;
-        end
-        SCAN_CHECK: begin
-          if (!psn_before(scanned.end_psn, psn) || (step + 6'd1 == count)) begin
-            state <= REQUEST;
-          end else begin
-            state <= SCAN_READ;
+            state <= LOAD;
           end
         end
         REQUEST: begin
-          if (request_ready && !refill_wanted) begin
+          if (request_ready && (!refill_wanted || stale)) begin
             state <= IDLE;
             bank <= !bank;
           end else if (request_ready) begin
@@ -226,7 +328,7 @@ module rcc_rewind import rcc_pkg::*; (
           state <= (step + 6'd1 == 6'(fill_count)) ? SEND : FILL_READ;
         end
         default: begin
-          if (|(beat_valid & beat_grant)) begin
+          if (park || stale) begin
             state <= IDLE;
             bank <= !bank;
           end
@@ -236,6 +338,9 @@ module rcc_rewind import rcc_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
+    if (issue) begin
+      issued <= issued + 4'd1;
+    end
     case (state)
       IDLE: begin
         if (take) begin
@@ -244,11 +349,13 @@ module rcc_rewind import rcc_pkg::*; (
           head <= take_index[SPILL_IDX_W-1:0];
           count <= take_count;
           words <= (take_span[6:2] > 5'd8) ? 4'd8 : take_span[5:2];
+          fill_words <= (take_fill == 3'd0) ? 4'd0 : 4'((5'(take_index[1:0]) + 5'(take_fill) + 5'd3) >> 2);
           psn <= take_data[23:0];
           retry <= take_data[27:24];
           refill_wanted <= take_data[28];
           fill_count <= take_fill;
           previous_end <= take_data[63:40] - 1'b1;
+          issued <= 4'd0;
           word_step <= 4'd0;
           lane <= 2'd0;
           step <= 6'd0;
@@ -258,39 +365,19 @@ module rcc_rewind import rcc_pkg::*; (
           fill_line <= '0;
         end
       end
-      LOAD_READ: begin
-        if (read_valid && read_ready) begin
-          snap_mask <= lookup_mask;
-          snap_data <= lookup_data;
+      LOAD: begin
+        if (!done && loaded_valid[word_step[0]] && (word_step != issued) && !found) begin
+          found <= word_found;
+          found_wqe <= word_wqe;
+          found_offset <= word_offset;
+          previous_end <= word_end;
         end
-      end
-      LOAD_WAIT: begin
-        if (rsp_valid && (rsp_tag == TAG)) begin
-          for (int i = 0; i < 4; i++) begin
-            loaded[i * 32 +: 32] <= snap_mask[i] ? snap_data[i * 32 +: 32] : rsp_data[i * 32 +: 32];
-          end
-          lane <= 2'd0;
-        end
+        lane <= 2'd0;
       end
       LOAD_WRITE: begin
         lane <= lane + 2'd1;
         if (lane == 2'd3) begin
           word_step <= word_step + 4'd1;
-        end
-      end
-      SCAN_CHECK: begin
-        if (!psn_before(scanned.end_psn, psn)) begin
-          found <= 1'b1;
-          found_wqe <= scanned.wqe;
-          found_offset <= offset_full[15:0];
-        end else if (step + 6'd1 == count) begin
-          step <= 6'd0;
-        end else begin
-          previous_end <= scanned.end_psn;
-          step <= step + 6'd1;
-        end
-        if (!psn_before(scanned.end_psn, psn)) begin
-          step <= 6'd0;
         end
       end
       FILL_CHECK: begin
@@ -316,14 +403,39 @@ module rcc_rewind import rcc_pkg::*; (
   assign request_valid = state == REQUEST;
   assign request_data = request;
 
-  // return freed slots
-  always_comb begin
-    beat_valid = '0;
-    beat_valid[slice] = state == SEND;
+  // park the refill beat for its slice
+  // Hand the beat to a holding register so that the engine can take the next rewind while the slice is busy. The
+  // next rewind's request may be what lets the slice drain its fill channel, since requests of its QP wait for it.
+  assign park = (state == SEND) && !stale && (!parked_valid || (|(beat_valid & beat_grant)) || parked_stale);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_valid <= 1'b0;
+      parked_stale <= 1'b0;
+    end else if (park) begin
+      parked_valid <= 1'b1;
+      parked_stale <= 1'b0;
+    end else if ((|(beat_valid & beat_grant)) || parked_stale) begin
+      parked_valid <= 1'b0;
+      parked_stale <= 1'b0;
+    end else if (evict_take && (evict_slice == parked_slice) && (evict_qpn == parked_qpn) && parked_valid) begin
+      parked_stale <= 1'b1;
+    end
+    if (park) begin
+      parked_slice <= slice;
+      parked_qpn <= qpn;
+      parked_count <= fill_count;
+      parked_line <= fill_line;
+    end
   end
 
-  assign beat_count = fill_count;
-  assign beat_qpn = qpn;
-  assign beat_data = fill_line;
+  always_comb begin
+    beat_valid = '0;
+    beat_valid[parked_slice] = parked_valid && !parked_stale;
+  end
+
+  assign beat_count = parked_count;
+  assign beat_qpn = parked_qpn;
+  assign beat_data = parked_line;
 
 endmodule

@@ -3,9 +3,12 @@
 module rcc_rtx_arb import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [NUM_SLICES-1:0] req_valid,
   input  logic [95:0] req_data [NUM_SLICES],
   output logic [NUM_SLICES-1:0] req_credit,
+  output logic [QPN_W-1:0] head_qpn [NUM_SLICES],
+  input  logic [NUM_SLICES-1:0] head_fenced,
   input  logic rewind_valid,
   output logic rewind_ready,
   input  logic [95:0] rewind_data,
@@ -16,39 +19,63 @@ module rcc_rtx_arb import rcc_pkg::*; (
 
   localparam int SOURCES = NUM_SLICES + 1;
 
+  // Keep only the defined fields of a request, since the reserved ones are always driven as 0.
+  typedef struct packed {
+    rq_kind_t kind;
+    logic [RETRY_W-1:0] retry;
+    logic [QPN_W-1:0] qpn;
+    logic [PSN_W-1:0] psn;
+    logic [WQE_W-1:0] wqe;
+    logic [15:0] offset;
+  } short_t;
+
+  short_t arriving [NUM_SLICES];
+  short_t store [NUM_SLICES][REQ_CREDITS];
   logic [1:0] held [NUM_SLICES];
-  logic [95:0] store [NUM_SLICES][REQ_CREDITS];
+  logic [NUM_SLICES-1:0] read_pointer;
+  logic [NUM_SLICES-1:0] write_pointer;
   logic [SOURCES-1:0] candidate_valid;
-  logic [95:0] candidate_data [SOURCES];
+  short_t candidate [SOURCES];
   logic [SOURCES-1:0] grant;
   logic [2:0] last_grant;
-  logic arb_valid;
-  logic [95:0] arb_data;
-  logic arb_open;
   logic out_ready;
+  short_t granted;
+  short_t out_data;
+  request_t out_request;
+
+  function automatic short_t shorten(input logic [95:0] data);
+    request_t request;
+    request = request_t'(data);
+    return '{kind: request.kind, retry: request.retry, qpn: request.qpn, psn: request.psn, wqe: request.wqe,
+             offset: request.offset};
+  endfunction
 
   // offer buffer head or bypass
+  // Hold a slice's request while a rewind of its QP is still ahead of it in the top, to keep the QP's requests in
+  // the order of its events.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      candidate_valid[s] = (held[s] != 2'd0) || req_valid[s];
-      candidate_data[s] = (held[s] != 2'd0) ? store[s][0] : req_data[s];
+      arriving[s] = shorten(req_data[s]);
+      candidate[s] = (held[s] != 2'd0) ? store[s][read_pointer[s]] : arriving[s];
+      head_qpn[s] = candidate[s].qpn;
+      candidate_valid[s] = ((held[s] != 2'd0) || req_valid[s]) && !head_fenced[s];
     end
+    candidate[NUM_SLICES] = shorten(rewind_data);
     candidate_valid[NUM_SLICES] = rewind_valid;
-    candidate_data[NUM_SLICES] = rewind_data;
   end
 
-  assign arb_open = !arb_valid || out_ready;
-
-  // pick round robin
+  // pick round robin into the output buffer
   always_comb begin
     logic found;
     int index;
     grant = '0;
     found = 1'b0;
+    granted = candidate[0];
     for (int i = 1; i <= SOURCES; i++) begin
       index = (int'(last_grant) + i) % SOURCES;
-      if (!found && arb_open && candidate_valid[index]) begin
+      if (!found && out_ready && candidate_valid[index]) begin
         grant[index] = 1'b1;
+        granted = candidate[index];
         found = 1'b1;
       end
     end
@@ -56,38 +83,10 @@ module rcc_rtx_arb import rcc_pkg::*; (
 
   assign rewind_ready = grant[NUM_SLICES];
 
-  // keep per-slice records
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (!rst_n) begin
-        held[s] <= 2'd0;
-        req_credit[s] <= 1'b0;
-      end else begin
-        req_credit[s] <= grant[s];
-        if (grant[s] && (held[s] != 2'd0)) begin
-          held[s] <= held[s] - 2'd1 + 2'(req_valid[s]);
-        end else if (req_valid[s] && !grant[s]) begin
-          held[s] <= held[s] + 2'd1;
-        end
-      end
-      if (grant[s] && (held[s] != 2'd0)) begin
-        store[s][0] <= store[s][1];
-        if (req_valid[s]) begin
-          store[s][held[s][1]] <= req_data[s];
-        end
-      end else if (req_valid[s] && !grant[s]) begin
-        store[s][held[s][0]] <= req_data[s];
-      end
-    end
-  end
-
-  // register arbiter output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arb_valid <= 1'b0;
       last_grant <= 3'd0;
-    end else if (arb_open) begin
-      arb_valid <= |grant;
+    end else begin
       for (int i = 0; i < SOURCES; i++) begin
         if (grant[i]) begin
           last_grant <= 3'(i);
@@ -96,26 +95,76 @@ module rcc_rtx_arb import rcc_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SOURCES; i++) begin
-      if (grant[i]) begin
-        arb_data <= candidate_data[i];
+  // keep per-slice requests that lost arbitration
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+    logic bypass;
+    logic keep;
+
+    assign bypass = grant[s] && (held[s] == 2'd0);
+    assign keep = req_valid[s] && !bypass;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[s] <= 2'd0;
+        read_pointer[s] <= 1'b0;
+        write_pointer[s] <= 1'b0;
+        req_credit[s] <= 1'b0;
+      end else begin
+        req_credit[s] <= grant[s];
+        held[s] <= held[s] + 2'(keep) - 2'(grant[s] && !bypass);
+        if (keep) begin
+          write_pointer[s] <= !write_pointer[s];
+        end
+        if (grant[s] && !bypass) begin
+          read_pointer[s] <= !read_pointer[s];
+        end
       end
+    end
+
+    for (genvar e = 0; e < REQ_CREDITS; e++) begin : g_entry
+      logic gclk;
+      short_t entry;
+
+      rcc_clock_gate u_gate (
+        .clk(clk),
+        .enable(keep && (write_pointer[s] == 1'(e))),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        entry <= arriving[s];
+      end
+
+      assign store[s][e] = entry;
     end
   end
 
   // register rtx output
-  rcc_skid #(.WIDTH(96)) u_rtx_skid (
+  rcc_skid #(.WIDTH($bits(short_t))) u_rtx_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .allow(1'b1),
-    .in_valid(arb_valid),
+    .in_valid(|grant),
     .in_ready(out_ready),
-    .in_data(arb_data),
+    .in_data(granted),
     .out_valid(rtx_valid),
     .out_ready(rtx_ready),
-    .out_data(rtx_data),
+    .out_data(out_data),
     .count()
   );
+
+  always_comb begin
+    out_request = '0;
+    out_request.kind = out_data.kind;
+    out_request.retry = out_data.retry;
+    out_request.qpn = out_data.qpn;
+    out_request.psn = out_data.psn;
+    out_request.wqe = out_data.wqe;
+    out_request.offset = out_data.offset;
+  end
+
+  assign rtx_data = out_request;
 
 endmodule

@@ -6,6 +6,7 @@ module rcc_skid #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic allow,
   input  logic in_valid,
   output logic in_ready,
@@ -43,16 +44,28 @@ module rcc_skid #(
     end
   end
 
-  // shift toward head and append
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (give && (i + 1 < DEPTH)) begin
-        entry[i] <= entry[i + 1 < DEPTH ? i + 1 : i];
-      end
-      if (take && (COUNT_W'(i) == base)) begin
-        entry[i] <= in_data;
-      end
+  // shift toward head and append behind clock gates
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic append;
+    logic shift;
+    logic gclk;
+    logic [WIDTH-1:0] value;
+
+    assign append = take && (COUNT_W'(i) == base);
+    assign shift = give && (i + 1 < DEPTH);
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(append || shift),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= append ? in_data : entry[i + 1 < DEPTH ? i + 1 : i];
     end
+
+    assign entry[i] = value;
   end
 
 endmodule

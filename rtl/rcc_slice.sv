@@ -57,6 +57,9 @@ module rcc_slice
 );
 
   localparam int WIN_W = $clog2(COALESCE_DEPTH);
+  // Let the top owe one refill beat at a time. A rewind record that returns no beat can hold a second credit, and
+  // an eviction in the fill channel needs the other two.
+  localparam int REFILLS_OPEN = 1;
   localparam int MSHR_W = $clog2(MSHR_DEPTH);
   localparam int FILL_W = 2 + 3 + QPN_W + 128;
   localparam int MEM_W = 3 + QPN_W + 8 + 128;
@@ -153,6 +156,8 @@ module rcc_slice
   event_t ack_head;
   logic ack_pop;
   logic [1:0] ack_count;
+  logic [3:0] ack_head_ahead;
+  logic tx_issued;
   logic tx_head_valid;
   logic [63:0] tx_head_data;
   event_t tx_head;
@@ -212,6 +217,11 @@ module rcc_slice
 
   // sweep and starvation
   logic [8:0] sweep_pointer;
+  logic [8:0] sweep_line;
+  logic [8:0] kick_line [4];
+  logic [2:0] kick_count;
+  logic kick_ready;
+  logic kick_push;
   logic sweep_armed;
   logic [2:0] window_wait;
   logic [2:0] sweep_wait;
@@ -232,15 +242,17 @@ module rcc_slice
   logic [1:0] req_back;
   logic [1:0] req_late_back;
   logic [1:0] miss_back;
-  logic [1:0] mem_back;
-  logic mem_extra;
   logic [1:0] mem_late_back;
   logic mem_late_extra;
   logic [1:0] mem_unused;
+  logic [1:0] mem_unused_late;
   logic may_use3;
   logic [3:0] mem_ready;
   logic [3:0] mem_free;
   logic refill_owed;
+  logic [2:0] refills_waiting;
+  logic [2:0] refills_owed;
+  logic refill_room;
 
   // pipeline
   op_t op0;
@@ -270,6 +282,24 @@ module rcc_slice
   logic [1:0] result_way5;
   logic [127:0] result_ctx6;
   logic [127:0] result_bnd6;
+
+  // record decisions of S4
+  logic evict3;
+  logic evict4;
+  logic evict_refill4;
+  logic spill4;
+  logic refill4;
+  logic refill_blocked4;
+  logic refill_deferred4;
+  logic rewind4;
+  logic rewind_refill4;
+  logic [SPILL_IDX_W-1:0] spill_index4;
+  boundary_t spill_boundary4;
+  logic [1:0] mem_used4;
+  logic spare_used4;
+  logic mem_counted4;
+  logic [127:0] victim_ctx4;
+  logic [127:0] victim_bnd4;
 
   // write buffers
   logic [1:0] buffer_write;
@@ -354,8 +384,9 @@ module rcc_slice
   assign init_done = ready;
 
   // input FIFOs
-  rcc_slice_fifo #(
-    .WIDTH(64),
+  // Tag every ACK-class event with the number of transmit events still in the TX FIFO, so that it never
+  // overtakes a transmit event that the slice accepted in an earlier cycle.
+  rcc_slice_ack_fifo #(
     .DEPTH(2)
   ) u_ack_fifo (
     .clk(clk),
@@ -364,8 +395,11 @@ module rcc_slice
     .in_valid(ack_in_valid),
     .in_ready(ack_in_ready),
     .in_data(ack_in_data),
+    .in_ahead(tx_count),
+    .tx_issued(tx_issued),
     .out_valid(ack_head_valid),
     .out_data(ack_head_data),
+    .out_ahead(ack_head_ahead),
     .out_pop(ack_pop),
     .count(ack_count)
   );
@@ -416,7 +450,10 @@ module rcc_slice
     .insert_valid(window_insert),
     .insert_qpn(ack_head.qpn),
     .insert_psn(ack_head.psn),
+    .insert_ahead(ack_head_ahead),
     .insert_accept(window_accept),
+    .tx_leaving(tx_pop),
+    .tx_issued(tx_issued),
     .tx_qpn(tx_head.qpn),
     .tx_found(window_tx_found),
     .tx_index(window_tx_index),
@@ -451,6 +488,7 @@ module rcc_slice
   logic [1:0] room;
   logic [2:0] events_in_flight;
   logic mshr_room;
+  logic fill_starved;
   logic [5:0] eligible;
   logic [5:0] grant;
   op_t cand [6];
@@ -495,7 +533,7 @@ module rcc_slice
 
   // Count the credits that S3 returns in this cycle as free. A hot QP needs them to issue every cycle.
   always_comb begin
-    mem_free = mem_count - {3'b000, mem_late_extra};
+    mem_free = mem_count + {2'b00, mem_unused_late} - {3'b000, mem_late_extra};
     mem_ready[0] = 1'b1;
     mem_ready[1] = (mem_free != '0) || (mem_unused != 2'd0);
     mem_ready[2] = (mem_free >= 4'd2) || (mem_free == 4'd1 && mem_unused != 2'd0) || (mem_unused == 2'd2);
@@ -504,13 +542,15 @@ module rcc_slice
 
   // form the candidates
   always_comb begin
-    nak_valid = ack_head_valid && (ack_head.op == EV_NAK || ack_head.op == EV_TIMEOUT)
+    nak_valid = ack_head_valid && (ack_head.op == EV_NAK || ack_head.op == EV_TIMEOUT) && (ack_head_ahead == '0)
              && !(ack_head.op == EV_NAK && window_nak_held);
     ack_ahead = (ack_head.op == EV_NAK) && window_nak_found;
     replay_ready = (fill_state == FS_IDLE) || (fill_state == FS_REFILL) || (fill_state == FS_BUSY);
     replay_valid = fill_head_valid && (head_kind == FB_REPLAY) && replay_ready;
     fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || (fill_state == FS_WRITE) || (fill_state == FS_REFILL);
-    sweep_valid = cfg_sweep_enable && sweep_armed;
+    kick_ready = cfg_sweep_enable && (kick_count != '0) && refill_room;
+    sweep_line = kick_ready ? kick_line[0] : sweep_pointer;
+    sweep_valid = kick_ready || (cfg_sweep_enable && sweep_armed);
 
     for (int c = 0; c < 6; c++) begin
       cand[c] = '0;
@@ -577,7 +617,7 @@ module rcc_slice
     cand[C_SWEEP].valid = sweep_valid;
     cand[C_SWEEP].kind = OP_SWEEP;
     cand[C_SWEEP].event_op = EV_TIMEOUT;
-    cand[C_SWEEP].way = sweep_pointer[1:0];
+    cand[C_SWEEP].way = sweep_line[1:0];
     cand[C_SWEEP].req_reserved = 1'b1;
 
     // a deferred refill makes the next operations reserve a second record
@@ -587,9 +627,19 @@ module rcc_slice
       end
     end
 
+    // A refill beat and the sweep take a record credit only when one is free. The top holds refill records until
+    // this slice takes its refill beat, so a refill that waited for a credit could wait for ever.
+    if (cand[C_FILL].kind == OP_REFILL && !mem_ready[cand[C_FILL].mem_reserved]) begin
+      cand[C_FILL].mem_reserved = mem_ready[1] ? 2'd1 : 2'd0;
+    end
+    cand[C_SWEEP].mem_reserved = mem_ready[1] ? 2'd1 : 2'd0;
+
+    // keep returned credits for a fill that waits for its eviction records
+    fill_starved = cand[C_FILL].valid && cand[C_FILL].mem_reserved != 2'd0 && !mem_ready[cand[C_FILL].mem_reserved];
+
     for (int c = 0; c < 6; c++) begin
       if (c == C_SWEEP) begin
-        cand[c].set = sweep_pointer[8:2];
+        cand[c].set = sweep_line[8:2];
       end else begin
         cand[c].set = qpn_set(cand[c].qpn);
         cand[c].tag = qpn_tag(cand[c].qpn);
@@ -599,6 +649,7 @@ module rcc_slice
                  && ({3'b000, cand[c].req_reserved} <= req_count)
                  && ({3'b000, cand[c].miss_reserved} <= miss_count)
                  && mem_ready[cand[c].mem_reserved]
+                 && !(fill_starved && c > C_FILL && cand[c].mem_reserved != 2'd0)
                  && (cand[c].kind != OP_EVENT || mshr_room)
                  && (cand[c].kind == OP_FILL_READ || room[cand[c].set[SET_W-1]]);
     end
@@ -643,6 +694,15 @@ module rcc_slice
   assign window_take_index = window_tx_index;
   assign window_remove = grant[C_NAK] && ack_ahead;
   assign tx_pop = grant[C_TX];
+
+  // note a transmit event leaving the FIFO for the ACK order counts
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      tx_issued <= 1'b0;
+    end else begin
+      tx_issued <= grant[C_TX];
+    end
+  end
   assign ack_pop = ack_head_valid && ((grant[C_NAK] && !ack_ahead) || (window_insert && window_accept)
                 || (ack_head.op != EV_ACK && ack_head.op != EV_NAK && ack_head.op != EV_TIMEOUT));
 
@@ -672,8 +732,40 @@ module rcc_slice
   always_ff @(posedge clk) begin
     if (!run_n) begin
       sweep_pointer <= '0;
-    end else if (ready && cfg_sweep_enable && (!sweep_armed || grant[C_SWEEP])) begin
+    end else if (ready && cfg_sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready))) begin
       sweep_pointer <= sweep_pointer + 1'b1;
+    end
+  end
+
+  // Remember lines whose refill had to wait because the slice already has its open refills, and send a sweep
+  // operation to each of them once one has come back. A full list drops the line, and the sweep finds it later.
+  always_comb begin
+    kick_push = refill_blocked4 && (kick_count != 3'd4);
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < kick_count && kick_line[k] == {op4.set, op4.way}) begin
+        kick_push = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      kick_count <= '0;
+    end else begin
+      kick_count <= kick_count + 3'(kick_push) - 3'(grant[C_SWEEP] && kick_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (grant[C_SWEEP] && kick_ready) begin
+        kick_line[k] <= (k < 3) ? kick_line[(k+1)%4] : kick_line[k];
+        if (kick_push && 3'(k) == kick_count - 3'd1) begin
+          kick_line[k] <= {op4.set, op4.way};
+        end
+      end else if (kick_push && 3'(k) == kick_count) begin
+        kick_line[k] <= {op4.set, op4.way};
+      end
     end
   end
 
@@ -710,7 +802,7 @@ module rcc_slice
     .clk(clk),
     .rst_n(run_n),
     .take(grant_op.mem_reserved),
-    .give_back(mem_unused),
+    .give_back(mem_unused_late),
     .late_give_back(mem_late_back),
     .late_take(mem_late_extra),
     .credit_in(mem_credit),
@@ -1143,6 +1235,7 @@ module rcc_slice
       op3 <= '0;
     end else begin
       op3 <= op2;
+      op3.ack_psn <= op2.has_ack ? op2.ack_psn : op2.psn;
       op3.mshr_found <= found2;
       op3.mshr_alloc <= op2.kind == OP_EVENT && !op2.line_valid && !found2;
       op3.mshr_index <= found2 ? index2 : alloc2;
@@ -1181,10 +1274,9 @@ module rcc_slice
   logic update_spill_dropped;
   logic update_refill;
   logic update_refill_deferred;
+  logic update_refill_blocked;
   logic update_rewind;
   logic update_rewind_refill;
-  logic [1:0] update_mem_used;
-  logic update_spare_used;
 
   // select the newest copy, one-hot over registered sources
   always_comb begin
@@ -1253,9 +1345,10 @@ module rcc_slice
     .is_refill(op3.kind == OP_REFILL),
     .is_install(op3.kind == OP_FILL_WRITE),
     .psn(op3.psn),
+    .psn_next(op3.psn + 1'b1),
     .wqe(op3.wqe),
     .has_ack(op3.has_ack),
-    .ack_psn(op3.ack_psn),
+    .ack_point(op3.ack_psn),
     .refill_count(hold_mshr),
     .fill_bnd(hold_bnd),
     .fill_ctx(hold_ctx),
@@ -1266,6 +1359,7 @@ module rcc_slice
     .cfg_retry_max(cfg_retry_max),
     .mem_reserved((op3.kind == OP_FILL_WRITE) ? 2'd0 : op3.mem_reserved),
     .mem_spare(mem_free >= 4'd3),
+    .refill_room(refill_room),
     .ctx_out(update_ctx),
     .bnd_out(update_bnd),
     .ctx_changed(update_ctx_changed),
@@ -1282,15 +1376,55 @@ module rcc_slice
     .spill_dropped(update_spill_dropped),
     .refill_valid(update_refill),
     .refill_deferred(update_refill_deferred),
+    .refill_blocked(update_refill_blocked),
     .rewind_valid(update_rewind),
-    .rewind_refill(update_rewind_refill),
-    .mem_used(update_mem_used),
-    .spare_used(update_spare_used)
+    .rewind_refill(update_rewind_refill)
   );
 
   assign result_armed3 = update_ctx.armed;
 
-  // form the memory records
+  // hold the record decisions of S3 for S4
+
+  always_comb begin
+    evict3 = op3.valid && op3.kind == OP_FILL_WRITE && op3.mem_reserved == 2'd2;
+    victim_ctx3 = forward_ctx3;
+    // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
+    victim_ctx3.refill_pending = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      evict4 <= 1'b0;
+      evict_refill4 <= 1'b0;
+      spill4 <= 1'b0;
+      refill4 <= 1'b0;
+      refill_blocked4 <= 1'b0;
+      refill_deferred4 <= 1'b0;
+      rewind4 <= 1'b0;
+      mem_counted4 <= 1'b0;
+    end else begin
+      evict4 <= evict3;
+      evict_refill4 <= evict3 && forward_ctx3.refill_pending;
+      spill4 <= update_spill;
+      refill4 <= update_refill;
+      refill_blocked4 <= op3.valid && update_refill_blocked;
+      refill_deferred4 <= update_refill_deferred;
+      rewind4 <= update_rewind;
+      mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rewind_refill4 <= update_rewind_refill;
+    spill_index4 <= update_spill_index;
+    spill_boundary4 <= update_spill_boundary;
+    if (evict3) begin
+      victim_ctx4 <= victim_ctx3;
+      victim_bnd4 <= forward_bnd3;
+    end
+  end
+
+  // form the memory records at S4
   logic push_first;
   logic push_second;
   logic [MEM_W-1:0] first_record;
@@ -1299,40 +1433,35 @@ module rcc_slice
   logic [MEM_W-1:0] refill_record;
   logic [MEM_W-1:0] rewind_record;
   logic [127:0] rewind_data;
-  logic evict3;
 
   always_comb begin
-    evict3 = op3.valid && op3.kind == OP_FILL_WRITE && op3.mem_reserved == 2'd2;
-    victim_ctx3 = forward_ctx3;
-    // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
-    victim_ctx3.refill_pending = 1'b0;
-    spill_record = {MR_SPILL, op3.qpn, 3'b000, update_spill_index, 96'd0, update_spill_boundary};
-    refill_record = {MR_REFILL, op3.qpn, 3'b000, update_ctx.spill_head, 117'd0, 3'(3'd4 - update_ctx.bnd_count), update_ctx.spill_count};
+    spill_record = {MR_SPILL, op4.qpn, 3'b000, spill_index4, 96'd0, spill_boundary4};
+    refill_record = {MR_REFILL, op4.qpn, 3'b000, result_ctx4.spill_head, 117'd0, 3'(3'd4 - result_ctx4.bnd_count), result_ctx4.spill_count};
     rewind_data = '0;
-    rewind_data[23:0] = op3.psn;
-    rewind_data[27:24] = update_ctx.retry;
-    rewind_data[28] = update_rewind_refill;
-    rewind_data[31:29] = 3'(3'd4 - update_ctx.bnd_count);
-    rewind_data[39:32] = update_ctx.spill_count;
-    rewind_data[63:40] = update_ctx.msg_start;
-    rewind_data[87:64] = update_ctx.snd_nxt;
-    rewind_record = {MR_REWIND, op3.qpn, 3'b000, update_ctx.spill_head, rewind_data};
+    rewind_data[23:0] = op4.psn;
+    rewind_data[27:24] = result_ctx4.retry;
+    rewind_data[28] = rewind_refill4;
+    rewind_data[31:29] = 3'(3'd4 - result_ctx4.bnd_count);
+    rewind_data[39:32] = result_ctx4.spill_count;
+    rewind_data[63:40] = result_ctx4.msg_start;
+    rewind_data[87:64] = result_ctx4.snd_nxt;
+    rewind_record = {MR_REWIND, op4.qpn, 3'b000, result_ctx4.spill_head, rewind_data};
     push_first = 1'b0;
     push_second = 1'b0;
     first_record = spill_record;
     second_record = refill_record;
-    if (evict3) begin
+    if (evict4) begin
       push_first = 1'b1;
       push_second = 1'b1;
-      first_record = {MR_EVICT_CTX, victim_qpn, 8'd0, victim_ctx3};
-      second_record = {MR_EVICT_BND, victim_qpn, 8'd0, forward_bnd3};
-    end else if (update_spill) begin
+      first_record = {MR_EVICT_CTX, victim_qpn, 8'd0, victim_ctx4};
+      second_record = {MR_EVICT_BND, victim_qpn, 8'd0, victim_bnd4};
+    end else if (spill4) begin
       push_first = 1'b1;
-      push_second = update_refill;
-    end else if (update_refill) begin
+      push_second = refill4;
+    end else if (refill4) begin
       push_first = 1'b1;
       first_record = refill_record;
-    end else if (update_rewind) begin
+    end else if (rewind4) begin
       push_first = 1'b1;
       first_record = rewind_record;
     end
@@ -1353,38 +1482,60 @@ module rcc_slice
   always_comb begin
     req_back = 2'(op3.valid && op3.req_reserved && !update_req);
     miss_back = 2'(op2.valid && op2.miss_reserved && !parked2);
-    mem_back = '0;
-    mem_extra = 1'b0;
     mem_unused = (op3.valid && op3.kind != OP_FILL_WRITE && (!apply3 || !may_use3)) ? op3.mem_reserved : 2'd0;
-    if (op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0) begin
-      if (update_spare_used) begin
-        mem_extra = 1'b1;
-      end else begin
-        mem_back = op3.mem_reserved - update_mem_used;
-      end
-    end
   end
 
-  // Return the late part of the credits one cycle later to keep the update logic off the counter path.
+  // Return the rest of the credits at S4, from registered decisions, to keep the update logic off the counter path.
+  always_comb begin
+    mem_used4 = 2'(spill4) + 2'(refill4) + 2'(rewind4);
+    spare_used4 = mem_used4 > op4.mem_reserved;
+    mem_late_back = (mem_counted4 && !spare_used4) ? op4.mem_reserved - mem_used4 : 2'd0;
+    mem_late_extra = mem_counted4 && spare_used4;
+  end
+
+  // Count unused credits of S3 as free at once, but add them to the counter a cycle later, to keep the forwarded
+  // line off the counter's adder.
   always_ff @(posedge clk) begin
     if (!run_n) begin
       req_late_back <= '0;
-      mem_late_back <= '0;
-      mem_late_extra <= 1'b0;
+      mem_unused_late <= '0;
     end else begin
       req_late_back <= req_back;
-      mem_late_back <= mem_back;
-      mem_late_extra <= mem_extra;
+      mem_unused_late <= mem_unused;
     end
   end
+
+  // Count refill beats still owed by the top. The top keeps a refill record, and its credit, until this slice has
+  // taken the beat, so more open refills could hold the credits that an eviction in the fill channel waits for.
+  // The top drops the beat of a QP once it has the QP's eviction, so an evicted line with a refill pending
+  // counts as returned, and the count stops at zero in case that beat was already on its way.
+  always_comb begin
+    logic [3:0] owed_sum;
+    owed_sum = {1'b0, refills_waiting} + 4'(refill4 || (rewind4 && rewind_refill4));
+    owed_sum = owed_sum - 4'(take_refill);
+    if (owed_sum != '0 && evict_refill4) begin
+      owed_sum = owed_sum - 1'b1;
+    end
+    refills_owed = (owed_sum[3]) ? 3'd0 : owed_sum[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      refills_waiting <= '0;
+    end else begin
+      refills_waiting <= refills_owed;
+    end
+  end
+
+  assign refill_room = (refills_waiting + 3'(refill4 || (rewind4 && rewind_refill4))) < 3'(REFILLS_OPEN);
 
   // remember a refill that found no record credit
   always_ff @(posedge clk) begin
     if (!run_n) begin
       refill_owed <= 1'b0;
-    end else if (update_refill) begin
+    end else if (refill4) begin
       refill_owed <= 1'b0;
-    end else if (update_refill_deferred) begin
+    end else if (refill_deferred4) begin
       refill_owed <= 1'b1;
     end
   end

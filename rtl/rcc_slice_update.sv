@@ -11,9 +11,10 @@ module rcc_slice_update
   input  logic is_refill,
   input  logic is_install,
   input  logic [PSN_W-1:0] psn,
+  input  logic [PSN_W-1:0] psn_next,
   input  logic [WQE_W-1:0] wqe,
   input  logic has_ack,
-  input  logic [PSN_W-1:0] ack_psn,
+  input  logic [PSN_W-1:0] ack_point,
   input  logic [2:0] refill_count,
   input  bnd_line_t fill_bnd,
   input  ctx_line_t fill_ctx,
@@ -24,6 +25,7 @@ module rcc_slice_update
   input  logic [RETRY_W-1:0] cfg_retry_max,
   input  logic [1:0] mem_reserved,
   input  logic mem_spare,
+  input  logic refill_room,
 
   output ctx_line_t ctx_out,
   output bnd_line_t bnd_out,
@@ -41,55 +43,108 @@ module rcc_slice_update
   output logic spill_dropped,
   output logic refill_valid,
   output logic refill_deferred,
+  output logic refill_blocked,
   output logic rewind_valid,
-  output logic rewind_refill,
-  output logic [1:0] mem_used,
-  output logic spare_used
+  output logic rewind_refill
 );
 
   localparam logic [RETRY_W-1:0] RETRY_TOP = '1;
 
-  ctx_line_t ctx_mid;
+  // PSN order as psn_before of the package, built as a comparison tree because a subtractor carry chain is too
+  // deep for S3
+  function automatic logic psn_older(input logic [PSN_W-1:0] a, input logic [PSN_W-1:0] b);
+    logic [31:0] less;
+    logic [31:0] same;
+    less = '0;
+    same = '1;
+    for (int i = 0; i < PSN_W - 1; i++) begin
+      less[i] = !a[i] && b[i];
+      same[i] = (a[i] == b[i]);
+    end
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * width) begin
+        less[i] = less[i+width] || (same[i+width] && less[i]);
+        same[i] = same[i+width] && same[i];
+      end
+    end
+    return a[PSN_W-1] ^ b[PSN_W-1] ^ less[0];
+  endfunction
+
   boundary_t slot_in [4];
-  boundary_t slot_acked [4];
-  boundary_t slot_new [4];
   boundary_t returned [4];
-  logic [PSN_W-1:0] returned_after [4];
   logic [TIME_W-1:0] new_deadline;
 
+  // compares against the line, all side by side
+  logic una_before_ack;
+  logic nxt_before_ack;
+  logic [3:0] end_before_ack;
+  logic psn_before_una;
+  logic psn_before_nxt;
+  logic ack_at_nxt;
+  logic una_at_nxt;
+  logic [3:0] returned_before_una;
+  logic [PSN_W-1:0] returned_after [4];
+  logic timer_reached;
+  logic [4:0] count_is;
+  logic [3:0] in_count;
+  logic spill_empty;
+  logic spill_full;
+
+  // acknowledgement
   logic ack_enable;
   logic ack_valid;
-  logic [PSN_W-1:0] ack_point;
+  logic all_acked;
+  logic ring_cleared;
   logic [3:0] retire;
-  logic [2:0] retired;
-  logic [2:0] count_acked;
-  logic [PSN_W-1:0] start_acked;
+  logic [4:0] retired_is;
+  logic [3:0] kept;
+  logic any_kept;
+  logic slots_full;
+  logic [3:0] free_at;
+  boundary_t slot_acked [4];
   logic [PSN_W-1:0] start_after [4];
+  logic [PSN_W-1:0] start_acked;
   logic [15:0] offset_after [4];
   logic [15:0] offset_kept;
   logic [15:0] offset_acked;
-  logic all_acked;
+  logic [2:0] count_acked;
+  logic [2:0] count_after_tx;
 
+  // transmit, NAK and timer
   logic slot_free;
-  logic stale;
-  logic outstanding;
-  logic [RETRY_W-1:0] retry_base;
+  logic tx_slot;
+  logic tx_spill;
+  logic nak_active;
+  logic nak_hit;
+  logic nak_rewind;
+  logic [RETRY_W-1:0] retry_kept;
   logic [RETRY_W-1:0] retry_next;
   logic retry_over;
   logic timer_due;
   logic timer_fired;
+  logic error_now;
 
+  // refill beat
   logic [2:0] returned_count;
   logic [3:0] returned_acked;
   logic [2:0] skipped;
   logic [2:0] installed;
-  logic [2:0] source;
+  logic [4:0] skipped_is;
+  logic [3:0] refill_placed;
+  boundary_t refill_slot [4];
+  logic [3:0] returned_in;
   logic refill_applied;
+  logic refill_done;
+  logic [3:0] bnd_sum;
+  logic [3:0] bnd_choice [5];
+  logic [PSN_W-1:0] start_refill;
+  logic [7:0] spill_left;
   logic want_refill;
   logic refill_credit;
 
   assign new_deadline = time_now + cfg_timeout;
 
+  // unpack slots
   always_comb begin
     slot_in[0] = bnd_in.slot0;
     slot_in[1] = bnd_in.slot1;
@@ -99,59 +154,125 @@ module rcc_slice_update
     returned[1] = fill_bnd.slot1;
     returned[2] = fill_bnd.slot2;
     returned[3] = fill_bnd.slot3;
-    // offsets against every possible message start, chosen after the retire count
+  end
+
+  // compare the line with the operation
+  always_comb begin
+    una_before_ack = psn_older(ctx_in.snd_una, ack_point);
+    nxt_before_ack = psn_older(ctx_in.snd_nxt, ack_point);
+    psn_before_una = psn_older(psn, ctx_in.snd_una);
+    psn_before_nxt = psn_older(psn, ctx_in.snd_nxt);
+    ack_at_nxt = (ack_point == ctx_in.snd_nxt);
+    una_at_nxt = (ctx_in.snd_una == ctx_in.snd_nxt);
+    timer_reached = time_reached(time_now, ctx_in.deadline);
     for (int i = 0; i < 4; i++) begin
+      end_before_ack[i] = psn_older(slot_in[i].end_psn, ack_point);
+      returned_before_una[i] = psn_older(returned[i].end_psn, ctx_in.snd_una);
       returned_after[i] = returned[i].end_psn + 1'b1;
       start_after[i] = slot_in[i].end_psn + 1'b1;
       offset_after[i] = psn[15:0] + ~slot_in[i].end_psn[15:0];
     end
     offset_kept = psn[15:0] - ctx_in.msg_start[15:0];
+    for (int k = 0; k <= 4; k++) begin
+      count_is[k] = (ctx_in.bnd_count == 3'(k));
+    end
+    for (int i = 0; i < 4; i++) begin
+      in_count[i] = (3'(i) < ctx_in.bnd_count);
+    end
+    spill_empty = (ctx_in.spill_count == '0);
+    spill_full = (ctx_in.spill_count >= 8'(SPILL_RING));
   end
 
-  // acknowledgement part: an ACK, the implicit ACK of a NAK, or the ACK that a TX took along
+  // Retire cached boundaries below the acknowledged PSN. Slots hold increasing end PSNs, so the retired slots are
+  // always the lowest ones and every count below is kept one-hot.
   always_comb begin
     ack_enable = is_ack | is_nak | has_ack;
-    ack_point = has_ack ? ack_psn : psn;
-    ack_valid = ack_enable && psn_before(ctx_in.snd_una, ack_point) && !psn_before(ctx_in.snd_nxt, ack_point);
+    ack_valid = ack_enable && una_before_ack && !nxt_before_ack;
+    all_acked = ack_valid && ack_at_nxt;
+    ring_cleared = all_acked && !ctx_in.refill_pending;
+    // Retire as if the ACK were valid, and let ack_valid choose the result afterwards, to keep it off the shift.
     for (int i = 0; i < 4; i++) begin
-      retire[i] = ack_valid && (3'(i) < ctx_in.bnd_count) && psn_before(slot_in[i].end_psn, ack_point);
+      retire[i] = ack_enable && in_count[i] && end_before_ack[i];
+      kept[i] = in_count[i] && !(ack_valid && retire[i]);
     end
-    if (retire[3]) begin
-      retired = 3'd4;
-    end else if (retire[2]) begin
-      retired = 3'd3;
-    end else if (retire[1]) begin
-      retired = 3'd2;
-    end else if (retire[0]) begin
-      retired = 3'd1;
-    end else begin
-      retired = 3'd0;
-    end
-    count_acked = ctx_in.bnd_count - retired;
-    start_acked = (retired == 3'd0) ? ctx_in.msg_start : start_after[retired-1];
-    offset_acked = (retired == 3'd0) ? offset_kept : offset_after[retired-1];
+    retired_is[0] = !retire[0];
+    retired_is[1] = retire[0] && !retire[1];
+    retired_is[2] = retire[1] && !retire[2];
+    retired_is[3] = retire[2] && !retire[3];
+    retired_is[4] = retire[3];
+    any_kept = |kept;
+    slots_full = in_count[3] && !(ack_valid && retire[0]);
+
+    // shift the kept slots down
     for (int j = 0; j < 4; j++) begin
-      slot_acked[j] = (j + int'(retired) < 4) ? slot_in[(j+int'(retired))%4] : '0;
+      slot_acked[j] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (j + k < 4 && retired_is[k]) begin
+          slot_acked[j] = slot_acked[j] | slot_in[(j+k)%4];
+        end
+      end
     end
-    all_acked = ack_valid && (ack_point == ctx_in.snd_nxt);
+
+    // first free slot after the shift
+    for (int j = 0; j < 4; j++) begin
+      free_at[j] = 1'b0;
+      for (int k = 0; k <= 4; k++) begin
+        if (j + k <= 4 && count_is[(j+k)%5] && retired_is[k]) begin
+          free_at[j] = 1'b1;
+        end
+      end
+    end
+    count_acked = 3'd0;
+    for (int j = 1; j < 4; j++) begin
+      if (free_at[j]) begin
+        count_acked = 3'(j);
+      end
+    end
+    if (!free_at[0] && !free_at[1] && !free_at[2] && !free_at[3]) begin
+      count_acked = 3'd4;
+    end
+    count_after_tx = 3'd4;
+    for (int j = 0; j < 3; j++) begin
+      if (ack_valid ? free_at[j] : count_is[j]) begin
+        count_after_tx = 3'(j + 1);
+      end
+    end
+
+    start_acked = retired_is[0] ? ctx_in.msg_start : '0;
+    offset_acked = retired_is[0] ? offset_kept : '0;
+    for (int k = 1; k <= 4; k++) begin
+      if (retired_is[k]) begin
+        start_acked = start_acked | start_after[k-1];
+        offset_acked = offset_acked | offset_after[k-1];
+      end
+    end
   end
 
-  // retry count and timer state
+  // transmit, NAK and timer decisions
   always_comb begin
-    retry_base = ack_valid ? '0 : ctx_in.retry;
-    retry_next = (retry_base == RETRY_TOP) ? RETRY_TOP : retry_base + 1'b1;
-    retry_over = (retry_next > cfg_retry_max);
-    timer_due = ctx_in.armed && time_reached(time_now, ctx_in.deadline);
-    stale = psn_before(psn, ctx_in.snd_una);
-    outstanding = psn_before(psn, ctx_in.snd_nxt);
-    slot_free = !(ctx_in.bnd_count == 3'd4 && retired == 3'd0) && (ctx_in.spill_count == '0);
+    slot_free = !slots_full && (spill_empty || ring_cleared);
+    tx_slot = is_tx && slot_free;
+    tx_spill = is_tx && !slot_free && !spill_full;
+    spill_dropped = apply && is_tx && !slot_free && spill_full;
+    retry_kept = (ctx_in.retry == RETRY_TOP) ? RETRY_TOP : ctx_in.retry + 1'b1;
+    retry_next = ack_valid ? RETRY_W'(1) : retry_kept;
+    retry_over = ack_valid ? (RETRY_W'(1) > cfg_retry_max) : (retry_kept > cfg_retry_max);
+    nak_active = is_nak && psn_before_nxt;
+    nak_hit = nak_active && !retry_over && !psn_before_una && any_kept;
+    nak_rewind = nak_active && !retry_over && !psn_before_una && !any_kept && !spill_empty;
+
+    // Hold the timeout of a line whose oldest boundary is still spilled until a refill brings it back, because the
+    // request needs its WQE index. The refill rule below asks for it, and a later sweep fires.
+    timer_due = ctx_in.armed && timer_reached && !(count_is[0] && !spill_empty);
+    timer_fired = is_timeout && timer_due;
+    error_now = (nak_active || timer_fired) && retry_over;
   end
 
   // refill beat: skip the acknowledged boundaries, install the rest in order
   always_comb begin
     returned_count = (refill_count > 3'd4) ? 3'd4 : refill_count;
     for (int j = 0; j < 4; j++) begin
-      returned_acked[j] = (3'(j) < returned_count) && psn_before(returned[j].end_psn, ctx_in.snd_una);
+      returned_acked[j] = (3'(j) < returned_count) && returned_before_una[j];
     end
     if (returned_acked[3]) begin
       skipped = 3'd4;
@@ -165,157 +286,189 @@ module rcc_slice_update
       skipped = 3'd0;
     end
     installed = returned_count - skipped;
+    skipped_is[0] = !returned_acked[0];
+    for (int k = 1; k < 4; k++) begin
+      skipped_is[k] = returned_acked[k-1] && !returned_acked[k];
+    end
+    skipped_is[4] = returned_acked[3];
+    for (int j = 0; j < 4; j++) begin
+      returned_in[j] = (3'(j) < returned_count);
+    end
+
+    // Form the count for every possible skip and choose it afterwards, to keep the adder off the compare path.
+    bnd_sum = '0;
+    start_refill = '0;
+    for (int k = 0; k <= 4; k++) begin
+      bnd_choice[k] = {1'b0, ctx_in.bnd_count} + {1'b0, returned_count} - 4'(k);
+      if (skipped_is[k]) begin
+        bnd_sum = bnd_sum | bnd_choice[k];
+      end
+      if (k > 0 && skipped_is[k]) begin
+        start_refill = start_refill | returned_after[(k+3)%4];
+      end
+    end
+    spill_left = (ctx_in.spill_count > 8'(returned_count)) ? ctx_in.spill_count - 8'(returned_count) : 8'd0;
     refill_applied = is_refill && ctx_in.refill_pending;
+    refill_done = refill_applied && una_at_nxt;
   end
 
-  // event and beat
+  // Ask for a refill when slots are free and boundaries are spilled. Each case is decided from the compares
+  // directly, not from the updated line, to keep the record decision short.
   always_comb begin
-    ctx_mid = ctx_in;
-    slot_new = slot_in;
-    req_valid = 1'b0;
-    req_kind = RQ_NAK;
-    req_retry = '0;
-    req_psn = '0;
-    req_wqe = '0;
-    req_offset = '0;
-    spill_valid = 1'b0;
+    if (refill_applied) begin
+      want_refill = apply && !refill_done && (bnd_sum < 4'd4) && (spill_left != '0);
+    end else begin
+      want_refill = apply && !is_install && !nak_rewind && !tx_slot && !slots_full && !spill_empty && !ring_cleared
+                 && !ctx_in.refill_pending;
+    end
+    // A transmit event that wants a refill has spilled, unless the ring is full, so count its spill record here
+    // from the operation alone.
+    refill_credit = mem_spare || (mem_reserved == 2'd2) || (mem_reserved == 2'd1 && !(is_tx && !spill_full));
+    refill_valid = want_refill && refill_credit && refill_room;
+    refill_deferred = want_refill && !refill_credit && refill_room;
+    refill_blocked = want_refill && !refill_room;
+    spill_valid = apply && tx_spill;
     spill_index = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
     spill_boundary = '{wqe: wqe, end_psn: psn};
-    spill_dropped = 1'b0;
-    rewind_valid = 1'b0;
-    rewind_refill = 1'b0;
-    timer_fired = 1'b0;
-    source = '0;
+    rewind_valid = apply && nak_rewind;
+    rewind_refill = !ctx_in.refill_pending;
+  end
 
-    if (ack_valid) begin
-      slot_new = slot_acked;
-      ctx_mid.bnd_count = count_acked;
-      ctx_mid.msg_start = start_acked;
-      ctx_mid.snd_una = ack_point;
-      ctx_mid.retry = '0;
-      if (all_acked) begin
-        ctx_mid.armed = 1'b0;
+  // requests
+  always_comb begin
+    req_valid = apply && (nak_hit || timer_fired || error_now);
+    req_kind = error_now ? RQ_ERROR : (timer_fired ? RQ_TIMEOUT : RQ_NAK);
+    req_retry = retry_next;
+    req_psn = timer_fired ? ctx_in.snd_una : psn;
+    req_wqe = '0;
+    req_offset = '0;
+    if (!error_now) begin
+      if (timer_fired) begin
+        req_wqe = slot_in[0].wqe;
+        req_offset = 16'(ctx_in.snd_una - ctx_in.msg_start);
       end else begin
-        ctx_mid.deadline = new_deadline;
+        req_wqe = slot_acked[0].wqe;
+        req_offset = offset_acked;
       end
+    end
+  end
+
+  // new context line
+  // Start from the install or the unchanged line, whose choice is known early, and apply the late changes on top.
+  always_comb begin
+    logic live;
+    live = apply && !is_install;
+    ctx_out = (apply && is_install) ? fill_ctx : ctx_in;
+
+    // acknowledgement part
+    if (live && ack_valid) begin
+      ctx_out.snd_una = ack_point;
+      ctx_out.bnd_count = count_acked;
+      ctx_out.msg_start = ring_cleared ? ack_point : start_acked;
+    end
+    if (live && ring_cleared) begin
+      ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
+      ctx_out.spill_count = '0;
     end
 
     // transmit
-    if (is_tx) begin
-      if (slot_free) begin
-        slot_new[count_acked[1:0]] = '{wqe: wqe, end_psn: psn};
-        ctx_mid.bnd_count = count_acked + 1'b1;
-      end else if (ctx_in.spill_count < 8'(SPILL_RING)) begin
-        spill_valid = 1'b1;
-        ctx_mid.spill_count = ctx_in.spill_count + 1'b1;
-      end else begin
-        spill_dropped = 1'b1;
+    if (live && is_tx) begin
+      ctx_out.snd_nxt = psn_next;
+      ctx_out.last_wqe = wqe;
+      if (tx_slot) begin
+        ctx_out.bnd_count = count_after_tx;
       end
-      ctx_mid.snd_nxt = psn + 1'b1;
-      ctx_mid.last_wqe = wqe;
-      if (!ctx_mid.armed) begin
-        ctx_mid.armed = 1'b1;
-        ctx_mid.deadline = new_deadline;
+      if (tx_spill) begin
+        ctx_out.spill_count = ctx_in.spill_count + 1'b1;
       end
     end
 
-    // go-back-N NAK after its implicit acknowledgement
-    if (is_nak && outstanding) begin
-      ctx_mid.retry = retry_next;
-      req_retry = retry_next;
-      req_psn = psn;
-      if (retry_over) begin
-        req_valid = 1'b1;
-        req_kind = RQ_ERROR;
-        ctx_mid.armed = 1'b0;
-        ctx_mid.error = 1'b1;
-      end else if (!stale && count_acked != 3'd0) begin
-        req_valid = 1'b1;
-        req_kind = RQ_NAK;
-        req_wqe = slot_acked[0].wqe;
-        req_offset = offset_acked;
-        ctx_mid.armed = 1'b1;
-        ctx_mid.deadline = new_deadline;
-      end else if (!stale && ctx_in.spill_count != '0) begin
-        rewind_valid = 1'b1;
-        rewind_refill = !ctx_in.refill_pending;
-        ctx_mid.refill_pending = 1'b1;
-        ctx_mid.armed = 1'b1;
-        ctx_mid.deadline = new_deadline;
-      end
+    // timer, retry and error
+    if (live && ((ack_valid && !all_acked) || (is_tx && !(ctx_in.armed && !all_acked)) || nak_hit || nak_rewind
+        || timer_fired)) begin
+      ctx_out.deadline = new_deadline;
+    end
+    if (live && (all_acked || error_now)) begin
+      ctx_out.armed = 1'b0;
+    end
+    if (live && (is_tx || nak_hit || nak_rewind)) begin
+      ctx_out.armed = 1'b1;
+    end
+    if (live && error_now) begin
+      ctx_out.armed = 1'b0;
+      ctx_out.error = 1'b1;
+    end
+    if (live && (nak_active || timer_fired)) begin
+      ctx_out.retry = retry_next;
+    end else if (live && ack_valid) begin
+      ctx_out.retry = '0;
     end
 
-    // timer expiry from the sweep or an injected event
-    if (is_timeout && timer_due) begin
-      timer_fired = 1'b1;
-      ctx_mid.retry = retry_next;
-      ctx_mid.deadline = new_deadline;
-      req_valid = 1'b1;
-      req_retry = retry_next;
-      req_psn = ctx_in.snd_una;
-      if (retry_over) begin
-        req_kind = RQ_ERROR;
-        ctx_mid.armed = 1'b0;
-        ctx_mid.error = 1'b1;
-      end else begin
-        req_kind = RQ_TIMEOUT;
-        req_wqe = slot_in[0].wqe;
-        req_offset = 16'(ctx_in.snd_una - ctx_in.msg_start);
-      end
+    // pending refill
+    if (live && (nak_rewind || refill_valid)) begin
+      ctx_out.refill_pending = 1'b1;
     end
 
     // boundaries returned from the spill ring
-    if (refill_applied) begin
-      for (int d = 0; d < 4; d++) begin
-        source = 3'(d) - ctx_in.bnd_count + skipped;
-        if (3'(d) >= ctx_in.bnd_count && source < returned_count) begin
-          slot_new[d] = returned[source[1:0]];
+    if (live && refill_applied) begin
+      ctx_out.bnd_count = (bnd_sum > 4'd4) ? 3'd4 : bnd_sum[2:0];
+      if (!skipped_is[0] && count_is[0]) begin
+        ctx_out.msg_start = start_refill;
+      end
+      ctx_out.spill_head = ctx_in.spill_head + SPILL_IDX_W'(returned_count);
+      ctx_out.spill_count = spill_left;
+      ctx_out.refill_pending = refill_valid;
+      if (refill_done) begin
+        ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
+        ctx_out.spill_count = '0;
+        ctx_out.bnd_count = '0;
+        ctx_out.msg_start = ctx_in.snd_nxt;
+      end
+    end
+  end
+
+  // place returned boundary d - count + skipped in free slot d, one-hot over both counts
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      refill_placed[d] = 1'b0;
+      refill_slot[d] = '0;
+      for (int b = 0; b <= d; b++) begin
+        for (int k = 0; k <= 4; k++) begin
+          if (d - b + k < 4) begin
+            if (count_is[b] && skipped_is[k] && returned_in[d-b+k]) begin
+              refill_slot[d] = refill_slot[d] | returned[(d-b+k)%4];
+              refill_placed[d] = 1'b1;
+            end
+          end
         end
       end
-      ctx_mid.bnd_count = ((ctx_in.bnd_count + installed) > 3'd4) ? 3'd4 : ctx_in.bnd_count + installed;
-      if (skipped != 3'd0 && ctx_in.bnd_count == 3'd0) begin
-        ctx_mid.msg_start = returned_after[skipped-1];
-      end
-      ctx_mid.spill_head = ctx_in.spill_head + SPILL_IDX_W'(returned_count);
-      ctx_mid.spill_count = (ctx_in.spill_count > 8'(returned_count)) ? ctx_in.spill_count - 8'(returned_count) : 8'd0;
-      ctx_mid.refill_pending = 1'b0;
     end
+  end
 
-    // install from context memory
-    if (is_install) begin
-      ctx_mid = fill_ctx;
+  // new boundary line
+  always_comb begin
+    boundary_t slot_new [4];
+    for (int j = 0; j < 4; j++) begin
+      slot_new[j] = ack_valid ? slot_acked[j] : slot_in[j];
+      if (tx_slot && (ack_valid ? free_at[j] : count_is[j])) begin
+        slot_new[j] = '{wqe: wqe, end_psn: psn};
+      end
+    end
+    if (refill_applied) begin
+      for (int d = 0; d < 4; d++) begin
+        slot_new[d] = refill_placed[d] ? refill_slot[d] : slot_in[d];
+      end
+    end
+    if (!apply) begin
+      for (int j = 0; j < 4; j++) begin
+        slot_new[j] = slot_in[j];
+      end
+    end else if (is_install) begin
       slot_new[0] = fill_bnd.slot0;
       slot_new[1] = fill_bnd.slot1;
       slot_new[2] = fill_bnd.slot2;
       slot_new[3] = fill_bnd.slot3;
     end
-
-    if (!apply) begin
-      ctx_mid = ctx_in;
-      slot_new = slot_in;
-      req_valid = 1'b0;
-      spill_valid = 1'b0;
-      spill_dropped = 1'b0;
-      rewind_valid = 1'b0;
-      timer_fired = 1'b0;
-    end
-  end
-
-  // refill rule after every operation
-  always_comb begin
-    want_refill = apply && !is_install && !rewind_valid && (ctx_mid.bnd_count < 3'd4) && (ctx_mid.spill_count != '0) && !ctx_mid.refill_pending;
-    refill_credit = (mem_reserved > {1'b0, spill_valid}) || mem_spare;
-    refill_valid = want_refill && refill_credit;
-    refill_deferred = want_refill && !refill_credit;
-    mem_used = 2'(spill_valid) + 2'(refill_valid) + 2'(rewind_valid);
-    spare_used = (mem_used > mem_reserved);
-    ctx_out = ctx_mid;
-    if (refill_valid) begin
-      ctx_out.refill_pending = 1'b1;
-    end
-  end
-
-  always_comb begin
     bnd_out.slot0 = slot_new[0];
     bnd_out.slot1 = slot_new[1];
     bnd_out.slot2 = slot_new[2];
@@ -324,8 +477,8 @@ module rcc_slice_update
 
   // changed lines go to the write buffer
   always_comb begin
-    ctx_changed = apply && (is_install || ack_valid || is_tx || (is_nak && outstanding) || timer_fired || refill_applied || refill_valid);
-    bnd_changed = apply && (is_install || retired != 3'd0 || (is_tx && slot_free) || (refill_applied && installed != 3'd0));
+    ctx_changed = apply && (is_install || ack_valid || is_tx || nak_active || timer_fired || refill_applied || want_refill);
+    bnd_changed = apply && (is_install || (ack_valid && !retired_is[0]) || tx_slot || (refill_applied && installed != 3'd0));
   end
 
 endmodule

@@ -13,7 +13,12 @@ module rcc_slice_window
   input  logic insert_valid,
   input  logic [QPN_W-1:0] insert_qpn,
   input  logic [PSN_W-1:0] insert_psn,
+  input  logic [3:0] insert_ahead,
   output logic insert_accept,
+
+  // a transmit event leaves the TX FIFO in this cycle, and did so in the previous one
+  input  logic tx_leaving,
+  input  logic tx_issued,
 
   // lookups for a TX head and a NAK head
   input  logic [QPN_W-1:0] tx_qpn,
@@ -55,6 +60,10 @@ module rcc_slice_window
   logic [QPN_W-1:0] qpn [DEPTH];
   logic [PSN_W-1:0] psn [DEPTH];
   logic [INDEX_W-1:0] rr_pointer;
+  logic [3:0] ahead [DEPTH];
+  logic [3:0] ahead_next [DEPTH];
+  logic [3:0] ahead_write [DEPTH];
+  logic [DEPTH-1:0] clear;
 
   logic [DEPTH-1:0] busy_now;
   logic [DEPTH-1:0] merge_hit;
@@ -65,6 +74,18 @@ module rcc_slice_window
   logic free_found;
   logic [INDEX_W-1:0] free_index;
 
+  // An entry holds an ACK that must wait while a transmit event accepted before it is still in the TX FIFO.
+  // Count those events down as they issue, and let the entry go only at zero. The zero flag is kept in a flop, to
+  // keep the count off the issue path, and looks ahead at the transmit event that leaves in this cycle.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ahead_next[i] = ahead[i];
+      if (tx_issued && ahead[i] != '0) begin
+        ahead_next[i] = ahead[i] - 1'b1;
+      end
+    end
+  end
+
   // lookups
   always_comb begin
     tx_found = 1'b0;
@@ -73,7 +94,7 @@ module rcc_slice_window
     nak_index = '0;
     nak_held = 1'b0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (valid[i] && !held[i] && newest[i] && qpn[i] == tx_qpn) begin
+      if (valid[i] && !held[i] && newest[i] && clear[i] && qpn[i] == tx_qpn) begin
         tx_found = 1'b1;
         tx_index = INDEX_W'(i);
       end
@@ -91,7 +112,7 @@ module rcc_slice_window
 
   // round-robin issue candidate
   always_comb begin
-    issuable = valid & ~held;
+    issuable = valid & ~held & clear;
     for (int i = 0; i < DEPTH; i++) begin
       issuable_upper[i] = issuable[i] && (INDEX_W'(i) >= rr_pointer);
     end
@@ -179,7 +200,20 @@ module rcc_slice_window
   end
 
   // entry contents, the cumulative PSN wins on a merge
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ahead_write[i] = ahead_next[i];
+      if (insert_accept && INDEX_W'(i) == (merge_found ? merge_index : free_index)) begin
+        ahead_write[i] = insert_ahead;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ahead[i] <= ahead_write[i];
+      clear[i] <= (ahead_write[i] == '0) || (ahead_write[i] == 4'd1 && tx_leaving);
+    end
     if (insert_accept) begin
       if (merge_found) begin
         if (psn_before(psn[merge_index], insert_psn)) begin

@@ -3,6 +3,7 @@
 module rcc_spill_collect import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic spill_valid,
   output logic spill_ready,
   input  logic [QPN_W-1:0] spill_qpn,
@@ -39,6 +40,9 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic free_found;
   logic [1:0] free_index;
   logic [1:0] oldest;
+  logic [1:0] second_oldest;
+  logic blocked_match;
+  logic new_word;
   logic write_found;
   logic [1:0] write_index;
   logic written;
@@ -61,6 +65,7 @@ module rcc_spill_collect import rcc_pkg::*; (
     free_found = 1'b0;
     free_index = 2'd0;
     oldest = 2'd0;
+    second_oldest = 2'd0;
     write_found = 1'b0;
     write_index = 2'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
@@ -76,6 +81,9 @@ module rcc_spill_collect import rcc_pkg::*; (
       if (entry_age[i] == 2'(ENTRIES - 1)) begin
         oldest = 2'(i);
       end
+      if (entry_age[i] == 2'(ENTRIES - 2)) begin
+        second_oldest = 2'(i);
+      end
       if (entry_valid[i] && entry_flush[i]) begin
         write_found = 1'b1;
         write_index = 2'(i);
@@ -83,11 +91,14 @@ module rcc_spill_collect import rcc_pkg::*; (
     end
   end
 
-  // Leave an entry alone once it is queued for writing, because its write can be accepted in the same cycle.
+  // Leave an entry alone once it is queued for writing, because its write can be accepted in the same cycle. A new
+  // word may take the entry whose write is accepted in this cycle, since the port register samples its old data.
   assign merge = pending && match_found && !entry_flush[match_index];
-  assign allocate = pending && !match_found && free_found;
+  assign blocked_match = match_found && !(written && (match_index == write_index));
+  assign new_word = pending && !merge && !blocked_match;
+  assign allocate = new_word && (free_found || written);
   assign used = merge || allocate;
-  assign used_index = merge ? match_index : free_index;
+  assign used_index = merge ? match_index : (free_found ? free_index : write_index);
   assign lane = 4'b0001 << pending_index[1:0];
 
   // update entries
@@ -109,7 +120,13 @@ module rcc_spill_collect import rcc_pkg::*; (
         entry_valid[write_index] <= 1'b0;
         entry_flush[write_index] <= 1'b0;
       end
-      if (pending && !match_found && !free_found) begin
+      // Flush the least recently used entry as soon as every entry holds a word, so that a spill of a new word
+      // finds a free entry and spills of many QPs can arrive one per cycle.
+      if ((&entry_valid) && !(|entry_flush)) begin
+        entry_flush[oldest] <= 1'b1;
+      end else if ((&entry_valid) && written && allocate && (entry_flush == (4'b0001 << write_index))) begin
+        entry_flush[second_oldest] <= 1'b1;
+      end else if (pending && !match_found && !free_found) begin
         entry_flush[oldest] <= 1'b1;
       end
       if (used) begin
@@ -136,12 +153,28 @@ module rcc_spill_collect import rcc_pkg::*; (
         entry_qpn[i] <= pending_qpn;
         entry_word[i] <= pending_index[4:2];
         entry_mask[i] <= (merge ? entry_mask[i] : 4'd0) | lane;
-        for (int l = 0; l < 4; l++) begin
-          if (lane[l]) begin
-            entry_data[i][l * 32 +: 32] <= pending_data;
-          end
-        end
       end
+    end
+  end
+
+  // write lanes behind clock gates
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      logic gclk;
+      logic [31:0] value;
+
+      rcc_clock_gate u_gate (
+        .clk(clk),
+        .enable(used && (used_index == 2'(i)) && lane[l]),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        value <= pending_data;
+      end
+
+      assign entry_data[i][l * 32 +: 32] = value;
     end
   end
 

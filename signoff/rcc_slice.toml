@@ -27,6 +27,15 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# the top's macros, which the bench builds around the slice
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the
 # top's broadcast wiring; a chain ends on a lockup latch, which launches scan_out on the falling edge.
 [[timing.port]]

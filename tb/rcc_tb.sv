@@ -600,7 +600,8 @@ module rcc_tb;
   endtask
 
   // run every MBIST controller through the TAP
-  task automatic run_mbist(output bit [22:0] fails, output longint cycles, input bit check_status);
+  task automatic run_mbist(output bit [22:0] fails, output longint cycles, input bit check_status,
+                           input psn_t start_psn);
     logic [63:0] captured;
     bit [4:0] done;
     bit [22:0] ignored;
@@ -623,11 +624,7 @@ module rcc_tb;
     ignore_requests = 1;
     segment_scan(5'b11111, 5'b11111, 5'b11111, done, ignored);
     mbist_quiet = 1;
-    model.clear();
-    candidates.delete();
-    directed_ack.delete();
-    directed_tx.delete();
-    dma.clear_memory();
+    software_restart(start_psn);
 
     // the core must report MBIST through STATUS
     if (check_status) begin
@@ -654,6 +651,78 @@ module rcc_tb;
     run_cycles(4);
     bus_paused = 0;
   endtask
+
+  // set every pool QP up again and form waiting offers anew
+  function void software_restart(psn_t start_psn);
+    qpn_t qpn;
+    model.clear();
+    candidates.delete();
+    directed_ack.delete();
+    directed_tx.delete();
+    dma.clear_memory();
+    foreach (pool[index]) set_up_qp(pool[index], start_psn + psn_t'(index * 64));
+    if (tx_valid) begin
+      qpn = tx_data[47:24];
+      tx_data <= tx_event(qpn, 1);
+    end
+    if (ack_valid) begin
+      qpn = ack_data[47:24];
+      ack_data <= ack_event(0, qpn, model.get(qpn).snd_una);
+    end
+  endfunction
+
+  function void set_up_qp(qpn_t qpn, psn_t start_psn);
+    ctx_line_t line;
+    line = '0;
+    line.snd_una = start_psn;
+    line.snd_nxt = start_psn;
+    line.msg_start = start_psn;
+    dma.write_word(cm_ctx_addr(qpn), line, 4'hF);
+    model.start(qpn, start_psn);
+  endfunction
+
+  // search the context memory log
+  function longint first_access(logic [31:0] addr, int kind, longint since);
+    foreach (dma.accesses[index]) begin
+      if (dma.accesses[index].cycle >= since && dma.accesses[index].addr == addr &&
+          dma.accesses[index].kind == kind) begin
+        return dma.accesses[index].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // check that a line cached at the mark is written back before it is read
+  function void check_write_first(qpn_t qpn, longint since);
+    longint read_cycle;
+    longint write_cycle;
+    read_cycle = first_access(cm_ctx_addr(qpn), ACCESS_READ, since);
+    write_cycle = first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since);
+    if (read_cycle >= 0 && (write_cycle < 0 || read_cycle < write_cycle)) begin
+      fail($sformatf("context of QP %0d read at cycle %0d ahead of its write-back (cycle %0d)", qpn, read_cycle,
+                     write_cycle));
+    end
+  endfunction
+
+  function ctx_line_t memory_context(qpn_t qpn);
+    return ctx_line_t'(dma.read_word(cm_ctx_addr(qpn)));
+  endfunction
+
+  // check the written-back context of an idle QP
+  function void check_idle_context(qpn_t qpn, longint since);
+    ctx_line_t line;
+    qp_state qp;
+    qp = model.get(qpn);
+    line = memory_context(qpn);
+    if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
+      fail($sformatf("context of QP %0d was not written back", qpn));
+    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.refill_pending || line.armed ||
+                 line.snd_una != qp.snd_nxt || line.snd_nxt != qp.snd_nxt) begin
+      fail($sformatf({"context of QP %0d written back with spill_count %0d bnd_count %0d refill_pending %b ",
+                      "armed %b snd_una %0d snd_nxt %0d, expected idle at %0d"}, qpn, line.spill_count,
+                     line.bnd_count, line.refill_pending, line.armed, line.snd_una, line.snd_nxt, qp.snd_nxt));
+    end
+  endfunction
 
   // waits
   task automatic wait_ready(int limit);
@@ -910,7 +979,7 @@ module rcc_tb;
     run_cycles(1500);
     drain(5000);
 
-    run_mbist(fails, cycles, 1);
+    run_mbist(fails, cycles, 1, 0);
     $display("FIGURE mbist_cycles %0d", cycles);
     if (fails != want) fail($sformatf("MBIST fail bits %b, expected %b", fails, want));
     if (faulty) return;
@@ -924,13 +993,148 @@ module rcc_tb;
     drain(6000);
   endtask
 
+  // events of the victim QP and of the installed QP right after a fill
+  task automatic case_victim_race();
+    qpn_t ways [5];
+    qp_state qp;
+    longint mark;
+    int evicted;
+    $display("[%0d] victim QP and installed QP right after a fill", cycle);
+    dma.jitter = 0;
+    dma.logging = 1;
+    evicted = 0;
+    for (int round = 0; round < 12; round++) begin
+
+      // fill one set with four armed QPs
+      for (int way = 0; way < 5; way++) ways[way] = same_set(round % 4, 64 + round, way);
+      for (int way = 0; way < 4; way++) push_tx(ways[way], 2);
+      wait_directed(500);
+      run_cycles(150);
+      mark = cycle;
+
+      // The first round sends E and then A on the next cycle. Later rounds hold E's fill, release it and send
+      // the events round - 1 cycles later, so that some round meets the install.
+      if (round == 0) begin
+        push_tx(ways[4], 3);
+        push_tx(ways[0], 1);
+      end else begin
+        dma.hold(cm_ctx_addr(ways[4]));
+        dma.hold(cm_bnd_addr(ways[4]));
+        push_tx(ways[4], 3);
+        wait_directed(500);
+        run_cycles(80);
+        dma.release_all();
+        run_cycles(round - 1);
+        push_tx(ways[0], 1);
+        push_ack(1, ways[4], model.get(ways[4]).snd_una + 1);
+      end
+      wait_directed(500);
+      run_cycles(200);
+
+      // check both messages of A through NAKs
+      qp = model.get(ways[0]);
+      push_ack(1, ways[0], qp.messages[0].start_psn + 1);
+      push_ack(1, ways[0], qp.messages[1].start_psn);
+      wait_directed(500);
+      run_cycles(100);
+      for (int way = 0; way < 4; way++) check_write_first(ways[way], mark);
+      if (first_access(cm_ctx_addr(ways[0]), ACCESS_WRITE, mark) >= 0) evicted++;
+
+      // acknowledge the set
+      foreach (ways[way]) push_ack(0, ways[way], model.get(ways[way]).snd_nxt);
+      wait_directed(500);
+      run_cycles(50);
+    end
+    $display("[%0d] victim race: QP A written back in %0d of 12 rounds", cycle, evicted);
+    dma.logging = 0;
+    dma.accesses.delete();
+    drain(5000);
+  endtask
+
+  // five fills of one set pending, each QP with a parked event
+  task automatic case_parked_fills();
+    qpn_t qpns [5];
+    qp_state qp;
+    longint released;
+    $display("[%0d] five pending fills of one set with parked events", cycle);
+    for (int way = 0; way < 5; way++) qpns[way] = same_set(2, 96, way);
+    dma.hold_all = 1;
+    for (int round = 0; round < 2; round++) begin
+      foreach (qpns[way]) push_tx(qpns[way], 1 + round);
+    end
+    run_cycles(400);
+    dma.release_all();
+    released = cycle;
+    wait_directed(2000);
+    wait_ready(1000);
+    $display("[%0d] parked fills: all events taken %0d cycles after the release", cycle, cycle - released);
+    run_cycles(200);
+
+    // send a NAK into both messages of every QP
+    foreach (qpns[way]) begin
+      qp = model.get(qpns[way]);
+      push_ack(1, qpns[way], qp.messages[0].start_psn);
+      push_ack(1, qpns[way], qp.messages[1].start_psn + 1);
+    end
+    wait_directed(1000);
+    run_cycles(200);
+    drain(5000);
+  endtask
+
+  // a line left unchanged in flight, then updated a few cycles later
+  task automatic case_unchanged_line();
+    qpn_t target;
+    qpn_t others [2];
+    qp_state qp;
+    $display("[%0d] unchanged line in flight, then an update of it", cycle);
+    target = same_set(3, 70, 0);
+    others[0] = same_set(3, 71, 0);
+    others[1] = same_set(3, 72, 0);
+    push_tx(target, 2);
+    push_tx(others[0], 1);
+    push_tx(others[1], 1);
+    wait_directed(500);
+    run_cycles(150);
+    for (int gap = 1; gap <= 6; gap++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+
+        // write two other lines of the bank half, then leave the target unchanged
+        qp = model.get(target);
+        push_tx(others[0], 1);
+        push_tx(others[1], 1);
+        if (kind == 0 || qp.snd_una == 0) push_ack(0, target, qp.snd_una);
+        else push_ack(1, target, qp.snd_una - 1'b1);
+        run_cycles(gap);
+        push_tx(target, 1);
+        wait_directed(200);
+        run_cycles(60);
+
+        // check the target and retire what was sent
+        qp = model.get(target);
+        push_ack(1, target, qp.messages[qp.messages.size() - 1].start_psn);
+        push_ack(0, others[0], model.get(others[0]).snd_nxt);
+        push_ack(0, others[1], model.get(others[1]).snd_nxt);
+        wait_directed(200);
+        run_cycles(60);
+      end
+    end
+    drain(5000);
+  endtask
+
   task automatic test_order();
     qpn_t qpn;
     qpn_t victims [4];
     qpn_t newcomer;
     qp_state qp;
-    dma.jitter = 8;
     lag_cycles = 300;
+
+    // run the directed cases with timers far away
+    set_timeout(400);
+    case_victim_race();
+    case_parked_fills();
+    case_unchanged_line();
+    set_timeout(64);
+    dma.jitter = 8;
 
     // ACK that arrives while its QP's fill is still pending
     $display("[%0d] ACK behind a slow fill", cycle);
@@ -1119,11 +1323,182 @@ module rcc_tb;
     drain(8000);
   endtask
 
+  // ACK of the first message and NAK of the fifth while the fifth sits in the spill collector
+  task automatic case_collector_nak();
+    qpn_t qpn;
+    qp_state qp;
+    $display("[%0d] ACK the first and NAK the fifth of five messages", cycle);
+    for (int slice = 0; slice < 4; slice++) begin
+      qpn = same_set(slice, 80, 0);
+      for (int message = 0; message < 5; message++) push_tx(qpn, 2);
+      wait_directed(500);
+      run_cycles(100);
+      qp = model.get(qpn);
+      push_ack(0, qpn, qp.messages[1].start_psn);
+      run_cycles(2 * slice);
+      push_ack(1, qpn, qp.messages[4].start_psn + 1);
+      wait_directed(500);
+      run_cycles(300);
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+      wait_directed(500);
+    end
+    run_cycles(200);
+  endtask
+
+  // cumulative ACK past the cached four while a refill is on its way
+  task automatic case_ack_past_cached();
+    qpn_t qpn;
+    qp_state qp;
+    longint mark;
+    $display("[%0d] cumulative ACK past the cached four", cycle);
+    dma.logging = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      qpn = same_set(slice, 84, 0);
+      for (int message = 0; message < 5; message++) push_tx(qpn, 2);
+      wait_directed(500);
+      run_cycles(100);
+      qp = model.get(qpn);
+      push_ack(0, qpn, qp.messages[1].start_psn);
+      run_cycles(2 + 4 * slice);
+      push_ack(0, qpn, qp.snd_nxt);
+      wait_directed(500);
+      run_cycles(300);
+
+      // send new messages, which must not find an old boundary
+      push_tx(qpn, 2);
+      push_tx(qpn, 3);
+      wait_directed(500);
+      run_cycles(100);
+      qp = model.get(qpn);
+      push_ack(1, qpn, qp.messages[1].start_psn + 1);
+      wait_directed(500);
+      run_cycles(100);
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+      wait_directed(500);
+      run_cycles(200);
+
+      // evict the QP and read back its context
+      mark = cycle;
+      for (int way = 1; way <= 4; way++) push_tx(same_set(slice, 84, way), 1);
+      wait_directed(500);
+      run_cycles(300);
+      check_idle_context(qpn, mark);
+    end
+    dma.logging = 0;
+    dma.accesses.delete();
+  endtask
+
+  // eviction attempted while a refill read is held
+  task automatic case_refill_evict();
+    qpn_t qpn;
+    qp_state qp;
+    longint mark;
+    int remaining;
+    $display("[%0d] evictions while a refill read is held", cycle);
+    dma.logging = 1;
+    qpn = same_set(1, 88, 0);
+    for (int message = 0; message < 9; message++) push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(150);
+
+    // hold the refill read of the ACK while four QPs of the set arrive
+    dma.hold(cm_spill_addr(qpn, 0));
+    dma.hold(cm_spill_addr(qpn, 1));
+    qp = model.get(qpn);
+    push_ack(0, qpn, qp.messages[1].start_psn);
+    wait_directed(500);
+    run_cycles(50);
+    for (int way = 1; way <= 4; way++) push_tx(same_set(1, 88, way), 1);
+    wait_directed(500);
+    run_cycles(300);
+    dma.release_all();
+    run_cycles(300);
+
+    // reload the spilled boundaries through later ACKs, each checked by a NAK
+    qp = model.get(qpn);
+    push_ack(0, qpn, qp.messages[2].start_psn);
+    wait_directed(500);
+    run_cycles(200);
+    remaining = model.outstanding(qpn);
+    for (int message = 0; message < remaining; message++) begin
+      push_ack(1, qpn, model.get(qpn).messages[0].start_psn);
+      wait_directed(200);
+      run_cycles(150);
+      push_ack(0, qpn, model.get(qpn).messages[0].end_psn + 1'b1);
+      wait_directed(200);
+      run_cycles(150);
+    end
+    wait_directed(500);
+    run_cycles(200);
+
+    // evict it and read back the context
+    mark = cycle;
+    for (int way = 5; way <= 8; way++) push_tx(same_set(1, 88, way), 1);
+    wait_directed(500);
+    run_cycles(300);
+    check_idle_context(qpn, mark);
+    dma.logging = 0;
+    dma.accesses.delete();
+  endtask
+
+  // many QPs spilling at one transmit event per cycle
+  task automatic case_spill_traffic();
+    qpn_t qpns [100];
+    qp_state qp;
+    longint start_cycle;
+    longint start_count;
+    longint start_stalls;
+    longint start_writes;
+    longint start_reads;
+    longint rate;
+    $display("[%0d] 100 QPs with 16 messages each at one TX per cycle", cycle);
+    foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1100 + index);
+    for (int message = 0; message < 16; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 1);
+    end
+
+    // measure after the first round, whose QPs miss
+    start_count = tx_accepted + 100;
+    start_cycle = cycle;
+    while (tx_accepted < start_count && cycle - start_cycle < 4000) @(posedge clk);
+    start_cycle = cycle;
+    start_count = tx_accepted;
+    start_stalls = tx_stall_cycles;
+    start_writes = dma.writes;
+    start_reads = dma.reads;
+    wait_directed(8000);
+    rate = (tx_accepted - start_count) * 1000 / (cycle - start_cycle);
+    $display("[%0d] spill traffic: %0d TX in %0d cycles, %0d per 1000 cycles, tx_ready low for %0d cycles",
+             cycle, tx_accepted - start_count, cycle - start_cycle, rate, tx_stall_cycles - start_stalls);
+    $display("[%0d] spill traffic: %0d context memory writes and %0d reads", cycle, dma.writes - start_writes,
+             dma.reads - start_reads);
+    if (rate < 950) fail($sformatf("spill traffic ran at %0d TX per 1000 cycles", rate));
+    run_cycles(300);
+
+    // send NAKs into cached and spilled messages
+    for (int index = 0; index < 8; index++) begin
+      qp = model.get(qpns[index]);
+      push_ack(1, qpns[index], qp.messages[index % 2 == 0 ? 2 : 11].start_psn);
+    end
+    wait_directed(500);
+    run_cycles(500);
+    drain(10000);
+  endtask
+
   task automatic test_spill();
     qpn_t qpn;
     qp_state qp;
     psn_t starts [$];
     psn_t ends [$];
+
+    // run the directed cases with timers far away
+    set_timeout(400);
+    case_collector_nak();
+    case_ack_past_cached();
+    case_refill_evict();
+    drain(5000);
+    case_spill_traffic();
+    set_timeout(64);
 
     // one QP with many messages outstanding
     $display("[%0d] twenty outstanding messages", cycle);
@@ -1246,7 +1621,13 @@ module rcc_tb;
 
   task automatic test_evict_armed();
     qpn_t newcomer;
+    longint mark;
+    longint response_cycle;
+    longint write_cycle;
+    longint worst_gap;
+    int overflow_writes;
     set_retry_max(1);
+    dma.logging = 1;
 
     // an armed QP is evicted and its last packet is lost
     $display("[%0d] evicted armed QPs", cycle);
@@ -1260,40 +1641,54 @@ module rcc_tb;
 
     // more evicted armed QPs than the table holds
     $display("[%0d] table overflow", cycle);
+    mark = cycle;
     for (int set = 0; set < 40; set++) begin
       for (int way = 0; way < 6; way++) push_tx(same_set(set % 4, 60 + set, way), 1);
     end
     wait_directed(3000);
     model.late_window_cycles = 8000;
-    run_cycles(4000);
+
+    // keep evicting armed QPs while the first entries expire
+    $display("[%0d] evictions while table entries expire", cycle);
+    for (int set = 0; set < 24; set++) begin
+      for (int way = 0; way < 6; way++) push_tx(same_set(set % 4, 100 + set, way), 1);
+      run_cycles(60);
+    end
+    wait_directed(3000);
+    run_cycles(3000);
+
+    // check that fills never waited for the table
+    worst_gap = 0;
+    for (int set = 0; set < 24; set++) begin
+      response_cycle = first_access(cm_ctx_addr(same_set(set % 4, 100 + set, 4)), ACCESS_RESPONSE, mark);
+      write_cycle = first_access(cm_ctx_addr(same_set(set % 4, 100 + set, 0)), ACCESS_WRITE, mark);
+      if (response_cycle < 0 || write_cycle < 0) begin
+        fail($sformatf("set %0d of slice %0d: fill response at %0d, victim write-back at %0d", 100 + set, set % 4,
+                       response_cycle, write_cycle));
+      end else if (write_cycle - response_cycle > worst_gap) begin
+        worst_gap = write_cycle - response_cycle;
+      end
+    end
+    overflow_writes = 0;
+    foreach (dma.accesses[index]) begin
+      if (dma.accesses[index].kind == ACCESS_WRITE && dma.accesses[index].addr[31:28] == 4'b0001) overflow_writes++;
+    end
+    $display("[%0d] overflow ring: %0d entries written, victim written back at most %0d cycles after its fill response",
+             cycle, overflow_writes, worst_gap);
+    if (overflow_writes == 0) fail("no evicted armed QP reached the overflow ring");
+    if (worst_gap > 200) fail($sformatf("a fill waited %0d cycles to evict its armed victim", worst_gap));
+    dma.logging = 0;
+    dma.accesses.delete();
     drain(20000);
   endtask
 
-  task automatic test_resets();
-    bit out;
-    bit [22:0] fails;
-    longint cycles;
-    logic [63:0] captured;
-    set_timeout(48);
-    random_profile(256, 24'h00_8000);
-    ack_offer_pct = 80;
-    tx_offer_pct = 80;
-    nak_pct = 5;
-    partial_pct = 10;
-    run_cycles(1500);
-
-    // core reset alone, with both ports offering when it ends
-    $display("[%0d] rst_n alone in mid-traffic", cycle);
+  // core reset alone, with both ports offering when it ends
+  task automatic core_reset(psn_t start_psn);
     ack_offer_pct = 100;
     tx_offer_pct = 100;
-    filler_acks = 1;
-    @(negedge clk);
-    #0.3;
     rst_n = 0;
     ignore_requests = 1;
-    model.clear();
-    candidates.delete();
-    dma.clear_memory();
+    software_restart(start_psn);
     run_cycles(20);
     if (!(ack_valid && tx_valid)) fail("no event offered when rst_n is released");
     #0.4;
@@ -1302,6 +1697,61 @@ module rcc_tb;
     ignore_requests = 0;
     ack_offer_pct = 80;
     tx_offer_pct = 80;
+  endtask
+
+  task automatic test_resets();
+    bit out;
+    bit [22:0] fails;
+    longint cycles;
+    logic [63:0] captured;
+    qpn_t qpn;
+    qp_state qp;
+    set_timeout(48);
+    random_profile(256, 24'h00_8000);
+    ack_offer_pct = 80;
+    tx_offer_pct = 80;
+    nak_pct = 5;
+    partial_pct = 10;
+    run_cycles(1500);
+
+    // reset with reads outstanding and credit pulses in flight
+    $display("[%0d] rst_n alone with reads outstanding and credits in flight", cycle);
+    dma.wire_delay = 4;
+    dma.credit_delay = 6;
+    dma.restart_delay = 0;
+    dma.stale_cycles = 8;
+    dma.latency = 120;
+    cold_base = 24'h30_0000;
+    cold_span = 4096;
+    cold_pct = 30;
+    run_cycles(200);
+    for (int waited = 0; waited < 200 && dma.credit_wire.size() == 0; waited++) @(posedge clk);
+    $display("[%0d] %0d reads outstanding, %0d credits in the wire", cycle, dma.pending.size(),
+             dma.credit_wire.size());
+    if (dma.pending.size() == 0) fail("no read outstanding when rst_n is asserted");
+    dma.latency = 24;
+    dma.credit_delay = 300;
+    @(negedge clk);
+    #0.3;
+    core_reset(24'h00_1000);
+    wait_ready(1000);
+    $display("[%0d] core ready again, %0d stale responses sent, %0d credits ignored", cycle, dma.stale_sent,
+             dma.ignored_credits);
+    run_cycles(400);
+    dma.credit_delay = 6;
+    run_cycles(1000);
+
+    // reset again in the cycle the handshake ends, with no stale responses
+    $display("[%0d] rst_n again as the restart handshake ends", cycle);
+    dma.stale_cycles = 0;
+    for (int waited = 0; waited < 200 && dma.credit_wire.size() == 0; waited++) @(posedge clk);
+    cold_pct = 0;
+    @(negedge clk);
+    #0.3;
+    core_reset(24'h00_2000);
+    @(negedge cm_restart_req);
+    #0.1;
+    core_reset(24'h00_3000);
     wait_ready(1000);
     $display("[%0d] core ready again", cycle);
     run_cycles(1500);
@@ -1340,10 +1790,36 @@ module rcc_tb;
     if (captured[8:1] !== 8'hAB) fail($sformatf("BYPASS returned %h", captured[8:0]));
     run_cycles(1000);
 
-    // MBIST in mid-traffic
-    $display("[%0d] MBIST in mid-traffic", cycle);
-    run_mbist(fails, cycles, 0);
+    // start MBIST while fills are pending and events parked
+    $display("[%0d] MBIST in mid-traffic with fills pending", cycle);
+    dma.latency = 300;
+    cold_pct = 30;
+    run_cycles(300);
+    $display("[%0d] %0d reads outstanding when MBIST starts", cycle, dma.pending.size());
+    dma.latency = 24;
+    run_mbist(fails, cycles, 0, 24'h00_4000);
     if (fails != '0) fail($sformatf("MBIST fail bits %b", fails));
+    cold_pct = 0;
+
+    // check that every QP starts from the context software set up
+    $display("[%0d] QPs set up again after MBIST", cycle);
+    ack_offer_pct = 0;
+    tx_offer_pct = 0;
+    wait_directed(500);
+    run_cycles(lag_cycles);
+    for (int index = 0; index < 16; index++) push_tx(pool[index * 16], 3);
+    wait_directed(500);
+    run_cycles(200);
+    for (int index = 0; index < 16; index++) begin
+      qpn = pool[index * 16];
+      qp = model.get(qpn);
+      push_ack(1, qpn, qp.messages[qp.messages.size() - 1].start_psn + 1);
+    end
+    wait_directed(500);
+    run_cycles(200);
+    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after MBIST", model.expected_count));
+    ack_offer_pct = 80;
+    tx_offer_pct = 80;
     run_cycles(1500);
     drain(8000);
   endtask

@@ -18,8 +18,15 @@ module rcc_tb_dma (
   output logic         cm_restart_ack
 );
 
+  import rcc_tb_pkg::*;
+
   localparam int CM_REQ_CREDITS_TB = rcc_pkg::CM_REQ_CREDITS;
   localparam int CM_RSP_CREDITS_TB = rcc_pkg::CM_RSP_CREDITS;
+
+  // handshake states
+  localparam int SESSION = 0;
+  localparam int RESTART = 1;
+  localparam int ACKED = 2;
 
   typedef struct {
     logic [4:0] tag;
@@ -28,12 +35,24 @@ module rcc_tb_dma (
     longint due;
   } read_t;
 
+  typedef struct {
+    longint cycle;
+    int kind;
+    logic [31:0] addr;
+    logic [127:0] data;
+  } access_t;
+
   // settings the test may change
   int latency = 24;
   int jitter = 0;
   int credit_delay = 1;
   int credit_spread = 0;
+  int wire_delay = 0;
   int restart_delay = 3;
+  int stale_cycles = 0;
+  bit hold_all;
+  bit held [logic [31:0]];
+  bit logging;
 
   // contents and counters
   logic [127:0] memory [logic [31:0]];
@@ -45,12 +64,20 @@ module rcc_tb_dma (
   int rcc_credits;
   int rsp_credits;
   int restarts;
+  int state = RESTART;
+  bit judged;
   int reset_cycles;
-  bit restarting;
   int restart_wait;
+  int stale_left;
+  longint restart_cycle;
+  longint ack_cycle;
+  int ignored_credits;
+  int stale_sent;
   read_t pending[$];
   longint credit_due[$];
+  longint credit_wire[$];
   bit tag_busy [32];
+  access_t accesses[$];
 
   function void fail(string text);
     if (errors < 0) return;
@@ -81,10 +108,45 @@ module rcc_tb_dma (
     return addr[31:28] == 4'b0000 && addr[3:1] == 3'b000;
   endfunction
 
-  function void discard();
+  function void note(int kind, logic [31:0] addr, logic [127:0] data);
+    access_t access;
+    if (!logging) return;
+    access.cycle = cycle;
+    access.kind = kind;
+    access.addr = addr;
+    access.data = data;
+    accesses.push_back(access);
+  endfunction
+
+  // hold reads until release
+  function void hold(logic [31:0] addr);
+    held[addr] = 1;
+  endfunction
+
+  function void release_all();
+    hold_all = 0;
+    held.delete();
+  endfunction
+
+  function bit is_held(logic [31:0] addr);
+    return hold_all || held.exists(addr);
+  endfunction
+
+  function void discard_reads();
     pending.delete();
-    credit_due.delete();
     foreach (tag_busy[i]) tag_busy[i] = 0;
+  endfunction
+
+  // A response of the old session carries a context that no QP has, so installing it shows up as a request.
+  function logic [127:0] stale_data();
+    rcc_pkg::ctx_line_t line;
+    line = '0;
+    line.armed = 1;
+    line.snd_una = 24'h5A_5A00;
+    line.snd_nxt = 24'h5A_5A40;
+    line.msg_start = 24'h5A_5A00;
+    line.bnd_count = 3'd1;
+    return line;
   endfunction
 
   initial begin
@@ -93,7 +155,6 @@ module rcc_tb_dma (
     cm_rsp_tag = '0;
     cm_rsp_data = '0;
     cm_restart_ack = 0;
-    restarting = 1;
   end
 
   always @(posedge clk) begin
@@ -101,96 +162,132 @@ module rcc_tb_dma (
     cm_req_credit <= 0;
     cm_rsp_valid <= 0;
 
-    // outputs are not judged until reset has acted
+    // judge outputs once the first reset has acted
     if (!rst_n) reset_cycles++;
     else reset_cycles = 0;
+    if (reset_cycles >= 3) judged = 1;
+    if (reset_cycles >= 3 && !cm_restart_req) fail("cm_restart_req low while rst_n is asserted");
 
-    if (!rst_n && reset_cycles < 3) begin
-      discard();
-      restarting = 1;
-      restart_wait = restart_delay;
-    end else if (cm_restart_req) begin
+    // send due credits into the wire
+    if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      credit_wire.push_back(cycle + wire_delay);
+    end
 
-      // restart handshake
-      if (cm_req_valid && rst_n) fail("request while cm_restart_req is high");
-      if (cm_rsp_credit && rst_n) fail("response credit while cm_restart_req is high");
-      discard();
-      if (!restarting) begin
-        restarting = 1;
+    // deliver credits from the wire whatever the handshake does
+    if (credit_wire.size() > 0 && credit_wire[0] <= cycle) begin
+      void'(credit_wire.pop_front());
+      cm_req_credit <= 1;
+      if (state == SESSION) rcc_credits++;
+    end
+
+    if (judged && (state != SESSION || cm_restart_req)) begin
+
+      // enter the restart
+      if (state == SESSION) begin
+        state = RESTART;
+        restart_cycle = cycle;
         restart_wait = restart_delay;
+        stale_left = stale_cycles;
+        credit_due.delete();
+        if (stale_left == 0) discard_reads();
+        $display("[%0d] context memory: restart requested, %0d reads and %0d credits in flight", cycle,
+                 pending.size(), credit_wire.size());
       end
-      if (restart_wait > 0) restart_wait--;
-      else cm_restart_ack <= 1;
-    end else begin
-      if (!rst_n) fail("cm_restart_req low while rst_n is asserted");
+      if (cm_req_valid && rst_n && cm_restart_req) fail("request while cm_restart_req is high");
+      if (cm_rsp_credit && cm_restart_req) begin
+        ignored_credits++;
+        if (rst_n) fail("response credit while cm_restart_req is high");
+      end
 
-      // finish the handshake, credits are full from here on
-      if (restarting && cm_restart_ack) begin
+      // send old responses, which the RCC must ignore
+      if (state == RESTART && stale_left > 0) begin
+        stale_left--;
+        if (pending.size() > 0) begin
+          cm_rsp_valid <= 1;
+          cm_rsp_tag <= pending[0].tag;
+          cm_rsp_data <= stale_data();
+          void'(pending.pop_front());
+          stale_sent++;
+        end
+        if (stale_left == 0) discard_reads();
+      end
+
+      // acknowledge at the earliest cycle the rule allows
+      if (state == RESTART) begin
+        if (restart_wait > 0) restart_wait--;
+        if (restart_wait == 0 && stale_left == 0 && credit_wire.size() == 0 && !cm_restart_ack) begin
+          cm_restart_ack <= 1;
+          ack_cycle = cycle;
+          state = ACKED;
+        end
+      end else if (state == ACKED && !cm_restart_req) begin
         cm_restart_ack <= 0;
         rcc_credits = CM_REQ_CREDITS_TB;
         rsp_credits = CM_RSP_CREDITS_TB;
-        restarting = 0;
+        state = SESSION;
         restarts++;
+        $display("[%0d] context memory: restart done, acknowledged %0d cycles after the request", cycle,
+                 ack_cycle - restart_cycle);
       end
-      if (restarting) begin
-        if (cm_req_valid) fail("request before the restart handshake finished");
-      end else begin
+    end
 
-        // take one request
-        if (cm_req_valid) begin
-          if (rcc_credits == 0) fail($sformatf("request to %h without a credit", cm_req_addr));
-          else rcc_credits--;
-          credit_due.push_back(cycle + credit_delay + (credit_spread > 0 ? $urandom_range(credit_spread) : 0));
-          if (cm_req_write) begin
-            writes++;
-            foreach (pending[i]) begin
-              if (pending[i].addr == cm_req_addr && is_line(cm_req_addr)) begin
-                fail($sformatf("write to line %h while a read of it is outstanding", cm_req_addr));
-              end
-            end
-            write_word(cm_req_addr, cm_req_data, cm_req_mask);
-          end else begin
-            read_t read;
-            reads++;
-            if (cm_req_addr[31:28] == 4'b0000 && cm_req_addr[3:0] == 4'b0000) context_reads++;
-            if (tag_busy[cm_req_tag]) fail($sformatf("read tag %0d reused while outstanding", cm_req_tag));
-            tag_busy[cm_req_tag] = 1;
-            read.tag = cm_req_tag;
-            read.addr = cm_req_addr;
-            read.data = read_word(cm_req_addr);
-            read.due = cycle + latency + (jitter > 0 ? $urandom_range(jitter) : 0);
-            pending.push_back(read);
-          end
-        end
+    if (judged && state == SESSION) begin
 
-        // return request credits in order
-        if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
-          void'(credit_due.pop_front());
-          cm_req_credit <= 1;
-          rcc_credits++;
-        end
-
-        // take response credits back
-        if (cm_rsp_credit) begin
-          rsp_credits++;
-          if (rsp_credits > CM_RSP_CREDITS_TB) fail("more response credits returned than responses sent");
-        end
-
-        // send one due response, any tag first
-        if (rsp_credits > 0) begin
-          int chosen;
-          chosen = -1;
+      // take one request
+      if (cm_req_valid) begin
+        if (rcc_credits == 0) fail($sformatf("request to %h without a credit", cm_req_addr));
+        else rcc_credits--;
+        credit_due.push_back(cycle + credit_delay + (credit_spread > 0 ? $urandom_range(credit_spread) : 0));
+        if (cm_req_write) begin
+          writes++;
           foreach (pending[i]) begin
-            if (pending[i].due <= cycle && (chosen < 0 || $urandom_range(1) == 1)) chosen = i;
+            if (pending[i].addr == cm_req_addr && is_line(cm_req_addr)) begin
+              fail($sformatf("write to line %h while a read of it is outstanding", cm_req_addr));
+            end
           end
-          if (chosen >= 0) begin
-            cm_rsp_valid <= 1;
-            cm_rsp_tag <= pending[chosen].tag;
-            cm_rsp_data <= pending[chosen].data;
-            tag_busy[pending[chosen].tag] = 0;
-            pending.delete(chosen);
-            rsp_credits--;
+          write_word(cm_req_addr, cm_req_data, cm_req_mask);
+          note(ACCESS_WRITE, cm_req_addr, cm_req_data);
+        end else begin
+          read_t read;
+          reads++;
+          if (cm_req_addr[31:28] == 4'b0000 && cm_req_addr[3:0] == 4'b0000) context_reads++;
+          if (tag_busy[cm_req_tag]) fail($sformatf("read tag %0d reused while outstanding", cm_req_tag));
+          tag_busy[cm_req_tag] = 1;
+          read.tag = cm_req_tag;
+          read.addr = cm_req_addr;
+          read.data = read_word(cm_req_addr);
+          read.due = cycle + latency + (jitter > 0 ? $urandom_range(jitter) : 0);
+          pending.push_back(read);
+          note(ACCESS_READ, cm_req_addr, '0);
+        end
+      end
+
+      // take response credits back
+      if (cm_rsp_credit) begin
+        rsp_credits++;
+        if (rsp_credits > CM_RSP_CREDITS_TB) begin
+          fail($sformatf("response credits at %0d, above %0d", rsp_credits, CM_RSP_CREDITS_TB));
+        end
+      end
+
+      // send one due response, any tag first
+      if (rsp_credits > 0) begin
+        int chosen;
+        chosen = -1;
+        foreach (pending[i]) begin
+          if (pending[i].due <= cycle && !is_held(pending[i].addr) && (chosen < 0 || $urandom_range(1) == 1)) begin
+            chosen = i;
           end
+        end
+        if (chosen >= 0) begin
+          cm_rsp_valid <= 1;
+          cm_rsp_tag <= pending[chosen].tag;
+          cm_rsp_data <= pending[chosen].data;
+          note(ACCESS_RESPONSE, pending[chosen].addr, pending[chosen].data);
+          tag_busy[pending[chosen].tag] = 0;
+          pending.delete(chosen);
+          rsp_credits--;
         end
       end
     end

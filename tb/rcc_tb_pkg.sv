@@ -4,6 +4,11 @@ package rcc_tb_pkg;
 
   import rcc_pkg::*;
 
+  // kinds of context memory access in the testbench log
+  localparam int ACCESS_READ = 0;
+  localparam int ACCESS_WRITE = 1;
+  localparam int ACCESS_RESPONSE = 2;
+
   typedef logic [PSN_W-1:0] psn_t;
   typedef logic [QPN_W-1:0] qpn_t;
 
@@ -71,6 +76,19 @@ package rcc_tb_pkg;
         qps[qpn] = new(qpn);
       end
       return qps[qpn];
+    endfunction
+
+    // QP set up by software at a start PSN
+    function void start(qpn_t qpn, psn_t psn);
+      qp_state qp;
+      if (qps.exists(qpn)) begin
+        disarm(qps[qpn]);
+        expected_count -= qps[qpn].expected.size();
+        qps.delete(qpn);
+      end
+      qp = get(qpn);
+      qp.snd_una = psn;
+      qp.snd_nxt = psn;
     endfunction
 
     function void clear();
@@ -198,6 +216,7 @@ package rcc_tb_pkg;
     function void nak(qpn_t qpn, psn_t psn);
       qp_state qp;
       qp = get(qpn);
+      if (psn_before(psn, qp.snd_una) || psn_before(qp.snd_nxt, psn)) return;
       void'(acknowledge(qp, psn));
       if (!psn_before(psn, qp.snd_nxt)) return;
       qp.retry++;

@@ -1,0 +1,150 @@
+# Physical flow on ORFS
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+RCC_ROOT := $(abspath $(FLOW_ROOT)/..)
+FLOW_BUILD := $(RCC_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+SIGNOFF ?= signoff
+
+# The platform sets DONT_USE_CELLS after the design configuration is read,
+# so the list is given on the command line. DFFHQx4 has no scan twin, and
+# flops stay on RVT, so sizing may not move them to another threshold.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*_L DFFHQN*_SL SDFH*_L SDFH*_SL
+
+# Work folder and extra settings, both changed by the CI targets
+FLOW_WORK = $(FLOW_BUILD)
+FLOW_SETTINGS =
+
+# Run ORFS targets for one level
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(FLOW_ROOT)/$(1)/config.mk \
+	WORK_HOME=$(FLOW_WORK)/$(1) \
+	NUM_CORES=$(FLOW_CORES) \
+	RCC_ROOT=$(RCC_ROOT) \
+	RCC_SLICE_VIEWS=$(FLOW_WORK)/rcc_slice/views \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(FLOW_SETTINGS) \
+	$(2)
+
+results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+settings = $(FLOW_WORK)/$(1)/objects/asap7/$(1)/base/vars.tcl
+
+# Run one of the project's scripts in the flow's settings
+flow_script = $(call orfs,$(1),vars) >/dev/null && \
+	FLOW_HOME=$(FLOW_HOME) RCC_LEVEL=$(1) RCC_SETTINGS='$(call settings,$(1)) $(4)' RCC_ODB=$(call results,$(1))/$(2) \
+	RCC_SYNTH_ODB=$(call results,$(1))/1_synth.odb RCC_REPORT=$(FLOW_WORK)/$(1)/$(basename $(2)).txt \
+	openroad -no_init -threads $(FLOW_CORES) -exit $(RCC_ROOT)/scripts/$(3)
+
+# Check a placed slice against settings that miss the layer and utilization
+# targets. The check must fail on exactly those, not on a missing input.
+floorplan_bad = log=$(FLOW_WORK)/rcc_slice/floorplan_bad.log; \
+	$(call flow_script,rcc_slice,$(1),check_floorplan.tcl,$(RCC_ROOT)/tests/cases/floorplan_bad_settings.tcl) >$$log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)  |Floorplan check' $$log; \
+	if [ $$status -eq 0 ]; then echo "$@: a bad input passed"; exit 1; fi; \
+	if ! grep -q '^FAIL  routing_layers' $$log || ! grep -q '^FAIL  start_utilization' $$log; then \
+	  tail -20 $$log; echo "$@: the check failed for another reason"; exit 1; \
+	fi; \
+	echo "$@: rejected as expected"
+
+# Write the slice abstract, one corner a session, because a session with
+# both corners gives the fast view the slow clock-to-output
+slice_views = $(foreach corner,$(2),$(call orfs,rcc_slice,ABSTRACT_SOURCE=$(1) CORNERS=$(corner) do-generate_abstract) &&) \
+	mkdir -p $(FLOW_WORK)/rcc_slice/views && \
+	cp $(call results,rcc_slice)/rcc_slice.lef $(foreach corner,$(2),$(call results,rcc_slice)/rcc_slice_$(corner).lib) \
+	  $(FLOW_WORK)/rcc_slice/views/
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-image
+.PHONY: top-synth top-floorplan top-place top-image
+.PHONY: check-floorplan check-floorplan-bad
+.PHONY: ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
+
+# Slice partition
+slice-synth:
+	$(call orfs,rcc_slice,synth)
+
+slice-floorplan: slice-synth
+	$(call orfs,rcc_slice,floorplan)
+
+# Place, then repair setup on the legal placement
+slice-place: slice-floorplan
+	$(call orfs,rcc_slice,place)
+	$(call orfs,rcc_slice,place_repair_timing)
+	$(call flow_script,rcc_slice,3_6_place_repair_timing.odb,report_stage.tcl)
+
+slice-cts: slice-place
+	$(call orfs,rcc_slice,cts)
+
+# Slice views for the top, from the repaired placement until the slice is routed
+SLICE_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
+SLICE_VIEW_CORNERS ?= slow typical fast
+
+slice-abstract: slice-place
+	$(call slice_views,$(SLICE_ABSTRACT_SOURCE),$(SLICE_VIEW_CORNERS))
+
+# Layout picture of a placed level, shrunk to a small palette image
+LEVEL_IMAGE_STAGE ?= 3_place
+
+level_image = QT_QPA_PLATFORM=offscreen RCC_ODB=$(call results,$(1))/$(LEVEL_IMAGE_STAGE).odb \
+	RCC_IMAGE=$(FLOW_WORK)/$(1)/$(LEVEL_IMAGE_STAGE).png \
+	openroad -no_init -exit $(RCC_ROOT)/scripts/layout_image.tcl && \
+	convert $(FLOW_WORK)/$(1)/$(LEVEL_IMAGE_STAGE).png -resize 800x -colors 32 \
+	  PNG8:$(FLOW_WORK)/$(1)/$(LEVEL_IMAGE_STAGE)_small.png
+
+slice-image:
+	$(call level_image,rcc_slice)
+
+# Top level
+top-synth: slice-abstract
+	$(call orfs,rcc,synth)
+
+top-floorplan: top-synth
+	$(call orfs,rcc,floorplan)
+
+top-place: top-floorplan
+	$(call orfs,rcc,place)
+	$(call flow_script,rcc,3_place.odb,report_stage.tcl)
+
+top-image:
+	$(call level_image,rcc)
+
+# Floorplan and scan targets on the placed slice
+check-floorplan:
+	$(call flow_script,rcc_slice,3_place.odb,check_floorplan.tcl)
+
+check-floorplan-bad:
+	@$(call floorplan_bad,3_place.odb)
+
+# Continuous integration runs in its own folder. Its gate checks constraints,
+# macros and supplies rather than slack, so the slice is placed without the
+# timing and routability passes to stay near the CI budget.
+CI_TARGETS := ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
+$(CI_TARGETS): FLOW_WORK = $(FLOW_BUILD)/ci
+$(CI_TARGETS): FLOW_SETTINGS = REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+# Slice through global placement and its gate
+ci-slice-gpl:
+	$(call orfs,rcc_slice,synth)
+	$(call orfs,rcc_slice,floorplan)
+	$(call orfs,rcc_slice,$(call results,rcc_slice)/3_3_place_gp.odb)
+	$(call flow_script,rcc_slice,3_3_place_gp.odb,check_gpl.tcl)
+
+# Floorplan and scan targets on the same database
+ci-floorplan: ci-slice-gpl
+	$(call flow_script,rcc_slice,3_3_place_gp.odb,check_floorplan.tcl)
+
+ci-floorplan-bad: ci-slice-gpl
+	@$(call floorplan_bad,3_3_place_gp.odb)
+
+# Top synthesis against views of the globally placed slice. Only the slow
+# view is read by synthesis, and the fast one serves the early check.
+ci-top-synth: ci-slice-gpl
+	$(call slice_views,3_3_place_gp,slow fast)
+	$(call orfs,rcc,synth)
+
+# Early constraint checks on both levels
+ci-early: ci-slice-gpl ci-top-synth
+	cd $(RCC_ROOT) && $(SIGNOFF) run signoff/rcc_slice.toml --early $(call results,rcc_slice)/3_3_place_gp.odb \
+	  -j $(FLOW_CORES) --out build/signoff/early-rcc_slice
+	cd $(RCC_ROOT) && $(SIGNOFF) run signoff/rcc.toml --early $(call results,rcc)/1_2_yosys.v \
+	  -j $(FLOW_CORES) --out build/signoff/early-rcc

@@ -1,0 +1,85 @@
+# Top level setup
+
+ifeq ($(RCC_ROOT),)
+RCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export RCC_ROOT
+RCC_FLOW = $(RCC_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = rcc
+export DESIGN_NICKNAME = rcc
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+
+# The slice's own sources stay out, since the slice enters as its Liberty view.
+export VERILOG_FILES = $(RCC_ROOT)/rtl/rcc_pkg.sv \
+  $(filter-out %/rcc_pkg.sv %/rcc_slice.sv %/rcc_slice_%.sv,$(sort $(wildcard $(RCC_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(RCC_FLOW)/rcc/constraints.sdc
+export RCC_FLOW_SDC = $(RCC_FLOW)/sdc/rcc_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Macros and the slice abstract
+RCC_MACROS = fakeregfile_128x64 fakeram_256x64
+RCC_SLICE = $(RCC_ROOT)/build/flow/rcc_slice/results/asap7/rcc_slice/base
+export ADDITIONAL_LEFS = $(foreach macro,$(RCC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(RCC_SLICE)/rcc_slice.lef
+# The slice's own macros are listed too, because the front end checks every
+# module of the sources, the slice's wrappers included. The slice enters
+# synthesis as its Liberty view, so that its instances carry no parameters.
+RCC_SLICE_MACROS = fakeram_256x128 fakeram7_128x64
+RCC_MACRO_LIBS = $(foreach macro,$(RCC_MACROS) $(RCC_SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LIBS = $(RCC_MACRO_LIBS) $(RCC_SLICE)/rcc_slice_slow.lib
+
+# The register file ships without a layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RCC_MACRO_LIBS) $(RCC_SLICE)/rcc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RCC_MACRO_LIBS) $(RCC_SLICE)/rcc_slice_fast.lib
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan from the slice outline, a 4.32 um slice channel and an 80 um spine
+export DIE_AREA = 0 0 460.944 295.11
+export CORE_AREA = 1.08 1.08 459.864 294.03
+export FOOTPRINT_TCL = $(RCC_FLOW)/rcc/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M7
+export POST_FLOORPLAN_TCL = $(RCC_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RCC_FLOW)/rcc/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 0.3
+export MACRO_ROWS_HALO_Y = 0.54
+export RCC_ROW_MIN_WIDTH = 14
+export RCC_SLICE_CHANNEL = 4.32
+export TAPCELL_TCL = $(RCC_FLOW)/common/tapcell.tcl
+export PDN_TCL = $(RCC_FLOW)/rcc/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.6
+export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
+export RCC_SCAN_CHAINS = 4
+export RCC_SCAN_FIRST = 4
+export RCC_SCAN_OUT_FIRST = 16
+export RCC_SCAN_EXCLUDE_CLOCKS = tck
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RCC_FLOW)/common/post_cts.tcl
+# Leave 10 ps of hold margin, since the kit's times are in ps and flat timing reads worse.
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export OR_SEED = 7

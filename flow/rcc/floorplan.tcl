@@ -1,0 +1,66 @@
+# Top macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Find one instance by master and instance path
+proc find_macro {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 912 "Expected one $master_name matching $pattern, found [llength $found]."
+  }
+  return [lindex $found 0]
+}
+
+# Place and fix one macro
+proc place_fixed {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set box [$inst getBBox]
+  puts [format "Placed %-28s %-3s at %.3f %.3f" [$inst getName] $orientation \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  $inst setPlacementStatus FIRM
+}
+
+# Slices in the corners, every pin edge facing the spine
+set slice_master [[ord::get_db] findMaster rcc_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set east_x [expr {$core_right - $slice_width}]
+set north_y [expr {$core_top - $slice_height}]
+set channel [expr {$east_x - $core_left - $slice_width}]
+if {$channel > $::env(RCC_SLICE_CHANNEL) + 0.5} {
+  utl::error FLW 913 [format "Slice channel %.2f um is wider than %.2f um." $channel $::env(RCC_SLICE_CHANNEL)]
+}
+place_fixed [find_macro rcc_slice u_slice0] $core_left $north_y R0
+place_fixed [find_macro rcc_slice u_slice1] $east_x $north_y R0
+place_fixed [find_macro rcc_slice u_slice2] $core_left $core_bottom MX
+place_fixed [find_macro rcc_slice u_slice3] $east_x $core_bottom MX
+
+# Spine macros between the miss queue and rewind logic, centred in the spine
+set spine_bottom [expr {$core_bottom + $slice_height}]
+set spine_middle [expr {($spine_bottom + $north_y) / 2.0}]
+set width [expr {$core_right - $core_left}]
+set missq [find_macro fakeregfile_128x64 *u_missq_ram/*]
+set missq_height [expr {[[$missq getMaster] getHeight] / double($dbu)}]
+place_fixed $missq [expr {$core_left + 0.40 * $width}] [expr {$spine_middle - $missq_height / 2.0}] MY
+
+# Segment buffers back to back, pins outward
+set segment0 [find_macro fakeram_256x64 *u_seg_buf0/*]
+set segment1 [find_macro fakeram_256x64 *u_seg_buf1/*]
+set segment_width [expr {[[$segment0 getMaster] getWidth] / double($dbu)}]
+set segment_height [expr {[[$segment0 getMaster] getHeight] / double($dbu)}]
+set segment_x [expr {$core_left + 0.58 * $width}]
+set segment_y [expr {$spine_middle - $segment_height / 2.0}]
+place_fixed $segment0 $segment_x $segment_y R0
+place_fixed $segment1 [expr {$segment_x + $segment_width}] $segment_y MY

@@ -1,0 +1,72 @@
+# Slice partition setup
+
+ifeq ($(RCC_ROOT),)
+RCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export RCC_ROOT
+RCC_FLOW = $(RCC_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = rcc_slice
+export DESIGN_NICKNAME = rcc_slice
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RCC_ROOT)/rtl/rcc_pkg.sv $(filter-out %/rcc_pkg.sv,$(sort $(wildcard $(RCC_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(RCC_FLOW)/rcc_slice/constraints.sdc
+export RCC_FLOW_SDC = $(RCC_FLOW)/sdc/rcc_slice_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Macros
+RCC_MACROS = fakeram_256x128 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(RCC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(RCC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan at 53% of the first synthesis, macro columns at both ends
+export DIE_AREA = 0 0 227.232 106.38
+export CORE_AREA = 1.08 1.08 226.152 105.30
+export FOOTPRINT_TCL = $(RCC_FLOW)/rcc_slice/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+export POST_FLOORPLAN_TCL = $(RCC_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RCC_FLOW)/rcc_slice/floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 0.3
+export MACRO_ROWS_HALO_Y = 0.54
+export RCC_ROW_MIN_WIDTH = 14
+
+# Guide each collar to its macro's pins during global placement
+export RCC_COLLAR_GUIDES = 1
+export TAPCELL_TCL = $(RCC_FLOW)/common/tapcell.tcl
+export PDN_TCL = $(RCC_FLOW)/rcc_slice/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
+export RCC_SCAN_CHAINS = 4
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RCC_FLOW)/common/post_cts.tcl
+# Leave 10 ps of hold margin, since the kit's times are in ps and flat timing reads worse.
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export OR_SEED = 7

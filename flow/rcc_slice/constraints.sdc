@@ -1,0 +1,4 @@
+# Slice flow constraints
+
+# Source the mode file from the checkout, since the flow reads this file from a copy in its results folder.
+source $::env(RCC_ROOT)/flow/sdc/rcc_slice_flow.sdc
