@@ -11,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include model/model.mk
+include tests/xcheck/xcheck.mk
 
 # function checks at both levels
 bench: bench-slice bench-top
@@ -27,4 +28,4 @@ mutants:
 
 # what CI runs: function checks at both levels, the slice through global
 # placement with its gate and floorplan check, and the early constraint checks
-ci: bench ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
+ci: bench xcheck xcheck-bad ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early

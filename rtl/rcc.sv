@@ -185,7 +185,23 @@ module rcc import rcc_pkg::*; (
   logic [1:0] take_slice;
   mem_kind_t take_kind;
   logic take_stale;
-  logic evict_ctx_take;
+  logic [NUM_SLICES-1:0] evict_arrive;
+  logic [NUM_SLICES-1:0] refill_take;
+  logic [QPN_W-1:0] refill_job_qpn [NUM_SLICES];
+  logic [SPILL_IDX_W-1:0] refill_job_head [NUM_SLICES];
+  logic [7:0] refill_job_spilled [NUM_SLICES];
+  logic [2:0] refill_job_free [NUM_SLICES];
+  logic [NUM_SLICES-1:0] refill_job_stale;
+  logic [MEM_CREDITS-1:0] refill_job_wait [NUM_SLICES];
+  logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES];
+  logic handoff_valid;
+  logic handoff_ready;
+  logic [1:0] handoff_slice;
+  logic [QPN_W-1:0] handoff_qpn;
+  logic [SPILL_IDX_W-1:0] handoff_head;
+  logic [7:0] handoff_spilled;
+  logic [2:0] handoff_free;
+  logic handoff_stale;
   logic [QPN_W-1:0] head_qpn [NUM_SLICES];
   logic [NUM_SLICES-1:0] head_fenced;
   logic [NUM_SLICES-1:0] inbox_fence;
@@ -745,6 +761,22 @@ module rcc import rcc_pkg::*; (
     .evict_ready(evict_ready),
     .spill_ready(spill_ready),
     .refill_ready(refill_ready),
+    .refill_take(refill_take),
+    .refill_qpn(refill_job_qpn),
+    .refill_head(refill_job_head),
+    .refill_spilled(refill_job_spilled),
+    .refill_free(refill_job_free),
+    .refill_stale(refill_job_stale),
+    .refill_wait(refill_job_wait),
+    .main_taken(main_taken),
+    .handoff_valid(handoff_valid),
+    .handoff_ready(handoff_ready),
+    .handoff_slice(handoff_slice),
+    .handoff_qpn(handoff_qpn),
+    .handoff_head(handoff_head),
+    .handoff_spilled(handoff_spilled),
+    .handoff_free(handoff_free),
+    .handoff_stale(handoff_stale),
     .rewind_ready(rewind_ready),
     .take(take),
     .take_slice(take_slice),
@@ -760,8 +792,14 @@ module rcc import rcc_pkg::*; (
     .fence(inbox_fence)
   );
 
+  // note evictions as they arrive
+  always_comb begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      evict_arrive[k] = mem_valid[k] && (mem_kind[k] == MR_EVICT_CTX);
+    end
+  end
+
   // fence requests behind rewinds of their QP
-  assign evict_ctx_take = take && (take_kind == MR_EVICT_CTX);
 
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fence
     assign head_fenced[k] = inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k)) && (rewind_pending_qpn == head_qpn[k]));
@@ -869,11 +907,14 @@ module rcc import rcc_pkg::*; (
     .clk(clk),
     .rst_n(func_rst_n),
     .scan_en(scan_en),
-    .take(take && (take_kind == MR_REFILL) && !take_stale),
-    .take_slice(take_slice),
-    .take_qpn(take_qpn),
-    .take_index(take_index),
-    .take_data(take_data),
+    .take(refill_take),
+    .take_qpn(refill_job_qpn),
+    .take_head(refill_job_head),
+    .take_spilled(refill_job_spilled),
+    .take_free(refill_job_free),
+    .take_stale(refill_job_stale),
+    .take_wait(refill_job_wait),
+    .main_taken(main_taken),
     .ready(refill_ready),
     .collector_busy(collector_busy),
     .lookup_qpn(refill_lookup_qpn),
@@ -887,9 +928,8 @@ module rcc import rcc_pkg::*; (
     .rsp_valid(rsp_valid),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
-    .evict_take(evict_ctx_take),
-    .evict_slice(take_slice),
-    .evict_qpn(take_qpn),
+    .evict_arrive(evict_arrive),
+    .evict_qpn(mem_qpn),
     .beat_valid(refill_beat_valid),
     .beat_grant(refill_beat_grant),
     .beat_count(refill_beat_count),
@@ -909,9 +949,8 @@ module rcc import rcc_pkg::*; (
     .take_data(take_data),
     .take_stale(take_stale),
     .ready(rewind_ready),
-    .evict_take(evict_ctx_take),
-    .evict_slice(take_slice),
-    .evict_qpn(take_qpn),
+    .evict_arrive(evict_arrive),
+    .evict_qpn(mem_qpn),
     .pending_valid(rewind_pending),
     .pending_slice(rewind_pending_slice),
     .pending_qpn(rewind_pending_qpn),
@@ -930,6 +969,14 @@ module rcc import rcc_pkg::*; (
     .request_valid(rewind_request_valid),
     .request_ready(rewind_request_ready),
     .request_data(rewind_request_data),
+    .handoff_valid(handoff_valid),
+    .handoff_ready(handoff_ready),
+    .handoff_slice(handoff_slice),
+    .handoff_qpn(handoff_qpn),
+    .handoff_head(handoff_head),
+    .handoff_spilled(handoff_spilled),
+    .handoff_free(handoff_free),
+    .handoff_stale(handoff_stale),
     .beat_valid(rewind_beat_valid),
     .beat_grant(rewind_beat_grant),
     .beat_count(rewind_beat_count),

@@ -30,11 +30,19 @@ module rcc_ingress import rcc_pkg::*; (
   localparam int LAG_MARGIN = 12;
   localparam int SKID_DEPTH = 2;
 
+  // Carry only the defined event fields between the pins and the slices: the op's low two bits, QPN and PSN of
+  // ACK-port events, and WQE index, QPN and PSN of transmit events.
+  localparam int ACK_W = 50;
+  localparam int TX_W = 56;
+
   logic space_ok;
   logic port_allow;
   event_t ack_event;
   event_t tx_event;
   event_t timeout_event;
+  logic [ACK_W-1:0] ack_short;
+  logic [ACK_W-1:0] timeout_short;
+  logic [TX_W-1:0] tx_short;
   logic [1:0] ack_slice;
   logic [1:0] tx_slice;
   logic [1:0] timeout_slice;
@@ -42,27 +50,50 @@ module rcc_ingress import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] tx_skid_ready;
   logic [NUM_SLICES-1:0] ack_head_valid;
   logic [NUM_SLICES-1:0] ack_head_ready;
-  logic [63:0] ack_head [NUM_SLICES];
+  logic [ACK_W-1:0] ack_head [NUM_SLICES];
   logic [1:0] ack_count [NUM_SLICES];
   logic [NUM_SLICES-1:0] tx_head_valid;
   logic [NUM_SLICES-1:0] tx_head_ready;
-  logic [63:0] tx_head [NUM_SLICES];
+  logic [TX_W-1:0] tx_head [NUM_SLICES];
   logic [1:0] tx_count [NUM_SLICES];
   logic [NUM_SLICES-1:0] contention;
   logic [NUM_SLICES-1:0] timeout_wins;
   logic timeout_first;
   logic [NUM_SLICES-1:0] ack_out_valid;
-  logic [63:0] ack_out_data [NUM_SLICES];
+  logic [ACK_W-1:0] ack_out_data [NUM_SLICES];
   logic [NUM_SLICES-1:0] east_ack_valid;
   logic [NUM_SLICES-1:0] east_tx_valid;
-  logic [63:0] east_ack_data [NUM_SLICES];
-  logic [63:0] east_tx_data [NUM_SLICES];
+  logic [ACK_W-1:0] east_ack_data [NUM_SLICES];
+  logic [TX_W-1:0] east_tx_data [NUM_SLICES];
   logic [NUM_SLICES-1:0] ack_drain;
   logic [NUM_SLICES-1:0] tx_drain;
   logic [7:0] held_sum;
   logic [5:0] in_flight;
   logic [5:0] in_flight_next;
   logic [9:0] space_need;
+  logic [NUM_SLICES-1:0] tx_leave;
+  logic [TX_W-1:0] tx_held [NUM_SLICES][SKID_DEPTH];
+  logic [NUM_SLICES-1:0] same_qp_ahead;
+  logic [1:0] tx_path [NUM_SLICES];
+  logic [1:0] ack_ahead [NUM_SLICES][SKID_DEPTH];
+  logic [NUM_SLICES-1:0] ack_order_ok;
+  logic [NUM_SLICES-1:0] ack_head_go;
+  logic [ACK_W-1:0] ack_held [NUM_SLICES][SKID_DEPTH];
+  logic [NUM_SLICES-1:0] ack_leave;
+  logic [NUM_SLICES-1:0] ack_in_east;
+  logic [1:0] ack_path [NUM_SLICES];
+  logic [NUM_SLICES-1:0] same_qp_behind;
+  logic [NUM_SLICES-1:0] tx_order_ok;
+  logic [NUM_SLICES-1:0] tx_head_go;
+  logic [NUM_SLICES-1:0] tx_give;
+  logic [NUM_SLICES-1:0] tx_take;
+  logic [1:0] tx_kept [NUM_SLICES][SKID_DEPTH];
+  logic [1:0] tx_ahead [NUM_SLICES][SKID_DEPTH];
+  logic [1:0] tx_ahead_next [NUM_SLICES][SKID_DEPTH];
+  logic [NUM_SLICES-1:0] ack_give;
+  logic [NUM_SLICES-1:0] ack_take;
+  logic [1:0] ack_kept [NUM_SLICES][SKID_DEPTH];
+  logic [1:0] ack_ahead_next [NUM_SLICES][SKID_DEPTH];
 
   assign port_allow = allow && space_ok;
 
@@ -80,6 +111,9 @@ module rcc_ingress import rcc_pkg::*; (
     timeout_event = '0;
     timeout_event.op = EV_TIMEOUT;
     timeout_event.qpn = timeout_qpn;
+    ack_short = {ack_event.op[1:0], ack_event.qpn, ack_event.psn};
+    timeout_short = {timeout_event.op[1:0], timeout_event.qpn, timeout_event.psn};
+    tx_short = {tx_event.wqe, tx_event.qpn, tx_event.psn};
   end
 
   assign ack_slice = qpn_slice(ack_event.qpn);
@@ -101,31 +135,33 @@ module rcc_ingress import rcc_pkg::*; (
 
   // steer into slice skids at the pins
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_skid
-    rcc_skid #(.WIDTH(64), .DEPTH(SKID_DEPTH)) u_ack_skid (
+    rcc_skid #(.WIDTH(ACK_W), .DEPTH(SKID_DEPTH)) u_ack_skid (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .allow(port_allow),
       .in_valid(ack_valid && ack_ready && !ack_data[63] && (ack_slice == 2'(s))),
       .in_ready(ack_skid_ready[s]),
-      .in_data(ack_event),
+      .in_data(ack_short),
       .out_valid(ack_head_valid[s]),
       .out_ready(ack_head_ready[s]),
       .out_data(ack_head[s]),
+      .held(ack_held[s]),
       .count(ack_count[s])
     );
 
-    rcc_skid #(.WIDTH(64), .DEPTH(SKID_DEPTH)) u_tx_skid (
+    rcc_skid #(.WIDTH(TX_W), .DEPTH(SKID_DEPTH)) u_tx_skid (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .allow(port_allow),
       .in_valid(tx_valid && tx_ready && (tx_slice == 2'(s))),
       .in_ready(tx_skid_ready[s]),
-      .in_data(tx_event),
+      .in_data(tx_short),
       .out_valid(tx_head_valid[s]),
       .out_ready(tx_head_ready[s]),
       .out_data(tx_head[s]),
+      .held(tx_held[s]),
       .count(tx_count[s])
     );
   end
@@ -143,17 +179,110 @@ module rcc_ingress import rcc_pkg::*; (
     end
   end
 
+  // hold ACKs behind older transmit events of their QP
+  // An ACK-port beat that finds a transmit event of its QP between the pins and the slice records how many
+  // transmit events of the slice are still on that path, and leaves its skid only after they have all been handed
+  // over in earlier cycles. The slice keeps that order from there on. Only QPN bits 9:2 are compared, to keep the
+  // pin path short, so a beat can also wait behind another QP's events, which only delays it.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      tx_leave[s] = slice_tx_valid[s] && slice_tx_ready[s];
+      tx_path[s] = 2'(tx_count[s]) + 2'(east_tx_valid[s]) - 2'(tx_leave[s]);
+      same_qp_ahead[s] = east_tx_valid[s] && (east_tx_data[s][33:26] == ack_event.qpn[9:2]);
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if ((2'(i) < 2'(tx_count[s])) && (tx_held[s][i][33:26] == ack_event.qpn[9:2])) begin
+          same_qp_ahead[s] = 1'b1;
+        end
+      end
+      ack_order_ok[s] = ack_ahead[s][0] == 2'd0;
+      ack_head_go[s] = ack_head_valid[s] && ack_order_ok[s];
+    end
+  end
+
+  // track each skid entry's older events
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ack_give[s] = ack_head_valid[s] && ack_head_ready[s];
+      ack_take[s] = ack_valid && ack_ready && !ack_data[63] && (ack_slice == 2'(s)) && ack_skid_ready[s];
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        ack_kept[s][i] = ack_ahead[s][i];
+        if (ack_give[s] && (i + 1 < SKID_DEPTH)) begin
+          ack_kept[s][i] = ack_ahead[s][i + 1 < SKID_DEPTH ? i + 1 : i];
+        end
+        ack_ahead_next[s][i] = ack_kept[s][i] - 2'((ack_kept[s][i] != 2'd0) && tx_leave[s]);
+        if (ack_take[s] && (2'(ack_count[s]) - 2'(ack_give[s]) == 2'(i))) begin
+          ack_ahead_next[s][i] = same_qp_ahead[s] ? tx_path[s] : 2'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (!rst_n) begin
+          ack_ahead[s][i] <= 2'd0;
+        end else begin
+          ack_ahead[s][i] <= ack_ahead_next[s][i];
+        end
+      end
+    end
+  end
+
+  // hold transmit events behind older ACK-port events of their QP
+  // The same rule in the other direction, so that a NAK that reached the pins before a transmit event of its QP
+  // is not applied after it.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ack_in_east[s] = east_ack_valid[s] && (east_ack_data[s][49:48] != EV_TIMEOUT[1:0]);
+      ack_leave[s] = (s % 2 == 1) ? (ack_in_east[s] && slice_ack_ready[s]) : ack_give[s];
+      ack_path[s] = 2'(ack_count[s]) + 2'(ack_in_east[s]) - 2'(ack_leave[s]);
+      same_qp_behind[s] = ack_in_east[s] && (east_ack_data[s][33:26] == tx_event.qpn[9:2]);
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if ((2'(i) < 2'(ack_count[s])) && (ack_held[s][i][33:26] == tx_event.qpn[9:2])) begin
+          same_qp_behind[s] = 1'b1;
+        end
+      end
+      tx_order_ok[s] = tx_ahead[s][0] == 2'd0;
+      tx_head_go[s] = tx_head_valid[s] && tx_order_ok[s];
+      tx_give[s] = tx_head_valid[s] && tx_head_ready[s];
+      tx_take[s] = tx_valid && tx_ready && (tx_slice == 2'(s)) && tx_skid_ready[s];
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        tx_kept[s][i] = tx_ahead[s][i];
+        if (tx_give[s] && (i + 1 < SKID_DEPTH)) begin
+          tx_kept[s][i] = tx_ahead[s][i + 1 < SKID_DEPTH ? i + 1 : i];
+        end
+        tx_ahead_next[s][i] = tx_kept[s][i] - 2'((tx_kept[s][i] != 2'd0) && ack_leave[s]);
+        if (tx_take[s] && (2'(tx_count[s]) - 2'(tx_give[s]) == 2'(i))) begin
+          tx_ahead_next[s][i] = same_qp_behind[s] ? ack_path[s] : 2'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (!rst_n) begin
+          tx_ahead[s][i] <= 2'd0;
+        end else begin
+          tx_ahead[s][i] <= tx_ahead_next[s][i];
+        end
+      end
+    end
+  end
+
   // share ack path with timeouts
   // Alternate the two sources when both want one slice, to avoid starving timeouts under a steady ACK stream.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      contention[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_head_valid[s];
+      contention[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_head_go[s];
       timeout_wins[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_drain[s];
-      timeout_wins[s] = timeout_wins[s] && (!ack_head_valid[s] || timeout_first);
-      ack_head_ready[s] = ack_drain[s] && !timeout_wins[s];
-      ack_out_valid[s] = ack_head_valid[s] || timeout_wins[s];
-      ack_out_data[s] = timeout_wins[s] ? timeout_event : ack_head[s];
-      tx_head_ready[s] = tx_drain[s];
+      timeout_wins[s] = timeout_wins[s] && (!ack_head_go[s] || timeout_first);
+      ack_head_ready[s] = ack_drain[s] && !timeout_wins[s] && ack_order_ok[s];
+      ack_out_valid[s] = ack_head_go[s] || timeout_wins[s];
+      ack_out_data[s] = timeout_wins[s] ? timeout_short : ack_head[s];
+      tx_head_ready[s] = tx_drain[s] && tx_order_ok[s];
     end
   end
 
@@ -179,7 +308,7 @@ module rcc_ingress import rcc_pkg::*; (
         end else if (slice_ack_ready[s]) begin
           east_ack_valid[s] <= 1'b0;
         end
-        if (tx_head_valid[s] && tx_drain[s]) begin
+        if (tx_head_go[s] && tx_drain[s]) begin
           east_tx_valid[s] <= 1'b1;
         end else if (slice_tx_ready[s]) begin
           east_tx_valid[s] <= 1'b0;
@@ -188,7 +317,7 @@ module rcc_ingress import rcc_pkg::*; (
       if (ack_out_valid[s] && ack_drain[s]) begin
         east_ack_data[s] <= ack_out_data[s];
       end
-      if (tx_head_valid[s] && tx_drain[s]) begin
+      if (tx_head_go[s] && tx_drain[s]) begin
         east_tx_data[s] <= tx_head[s];
       end
     end
@@ -199,14 +328,14 @@ module rcc_ingress import rcc_pkg::*; (
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (s % 2 == 1) begin
         slice_ack_valid[s] = east_ack_valid[s];
-        slice_ack_data[s] = east_ack_data[s];
+        slice_ack_data[s] = {1'b0, east_ack_data[s][49:48], 13'd0, east_ack_data[s][47:0]};
         slice_tx_valid[s] = east_tx_valid[s];
-        slice_tx_data[s] = east_tx_data[s];
+        slice_tx_data[s] = {EV_TX, 5'd0, east_tx_data[s]};
       end else begin
         slice_ack_valid[s] = ack_out_valid[s];
-        slice_ack_data[s] = ack_out_data[s];
-        slice_tx_valid[s] = tx_head_valid[s];
-        slice_tx_data[s] = tx_head[s];
+        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 13'd0, ack_out_data[s][47:0]};
+        slice_tx_valid[s] = tx_head_go[s];
+        slice_tx_data[s] = {EV_TX, 5'd0, tx_head[s]};
       end
     end
   end

@@ -13,6 +13,22 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic evict_ready,
   input  logic spill_ready,
   input  logic [NUM_SLICES-1:0] refill_ready,
+  output logic [NUM_SLICES-1:0] refill_take,
+  output logic [QPN_W-1:0] refill_qpn [NUM_SLICES],
+  output logic [SPILL_IDX_W-1:0] refill_head [NUM_SLICES],
+  output logic [7:0] refill_spilled [NUM_SLICES],
+  output logic [2:0] refill_free [NUM_SLICES],
+  output logic [NUM_SLICES-1:0] refill_stale,
+  output logic [MEM_CREDITS-1:0] refill_wait [NUM_SLICES],
+  output logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
+  input  logic handoff_valid,
+  output logic handoff_ready,
+  input  logic [1:0] handoff_slice,
+  input  logic [QPN_W-1:0] handoff_qpn,
+  input  logic [SPILL_IDX_W-1:0] handoff_head,
+  input  logic [7:0] handoff_spilled,
+  input  logic [2:0] handoff_free,
+  input  logic handoff_stale,
   input  logic rewind_ready,
   output logic take,
   output logic [1:0] take_slice,
@@ -29,6 +45,15 @@ module rcc_mem_inbox import rcc_pkg::*; (
 );
 
   localparam int ENTRIES = MEM_CREDITS;
+  localparam int QUEUE = REFILLS_OPEN - 1;
+  localparam int QUEUE_W = $clog2(QUEUE + 1);
+
+  typedef struct packed {
+    logic [QPN_W-1:0] qpn;
+    logic [SPILL_IDX_W-1:0] head;
+    logic [7:0] spilled;
+    logic [2:0] free;
+  } job_t;
 
   typedef struct packed {
     mem_kind_t kind;
@@ -43,6 +68,16 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic [ENTRIES-1:0] older [NUM_SLICES][ENTRIES];
   logic [ENTRIES-1:0] refill_class [NUM_SLICES];
   logic [ENTRIES-1:0] evict_class [NUM_SLICES];
+  logic [NUM_SLICES-1:0] evict_arrives;
+  logic [NUM_SLICES-1:0] refill_arrives;
+  logic [NUM_SLICES-1:0] handoff_push;
+  logic [2:0] credit_due [NUM_SLICES];
+  logic [2:0] credit_sum [NUM_SLICES];
+  job_t job [NUM_SLICES][QUEUE];
+  job_t job_in [NUM_SLICES];
+  logic [QUEUE-1:0] job_stale [NUM_SLICES];
+  logic [ENTRIES-1:0] job_wait [NUM_SLICES][QUEUE];
+  logic [QUEUE_W-1:0] job_count [NUM_SLICES];
   logic [ENTRIES-1:0] entry_ready [NUM_SLICES];
   logic [ENTRIES-1:0] write_entry [NUM_SLICES];
   logic [NUM_SLICES-1:0] found;
@@ -59,13 +94,12 @@ module rcc_mem_inbox import rcc_pkg::*; (
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        refill_class[s][e] = (store[s][e].kind == MR_REFILL) || (store[s][e].kind == MR_REWIND);
+        refill_class[s][e] = store[s][e].kind == MR_REWIND;
         evict_class[s][e] = (store[s][e].kind == MR_EVICT_CTX) || (store[s][e].kind == MR_EVICT_BND);
         case (store[s][e].kind)
           MR_EVICT_CTX: entry_ready[s][e] = evict_ready;
           MR_EVICT_BND: entry_ready[s][e] = evict_ready;
           MR_SPILL: entry_ready[s][e] = spill_ready;
-          MR_REFILL: entry_ready[s][e] = refill_ready[s] || stale[s][e];
           MR_REWIND: entry_ready[s][e] = rewind_ready;
           default: entry_ready[s][e] = 1'b1;
         endcase
@@ -74,10 +108,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
   end
 
   // find the record each slice offers
-  // Evictions and spills pass any number of waiting refill and rewind records, which keep their own order. The
-  // refill and rewind engines wait for the slice's fill channel, and the slice can wait for credits that those
-  // records hold, so the records that free credits without the slice's help must never queue behind them. A
-  // refill or rewind record never passes an eviction, because the eviction marks older ones of its QP stale.
+  // Evictions and spills pass any number of waiting rewind records, which keep their own order. A rewind never
+  // passes an older eviction or spill, so that its ring read sees every boundary spilled before it.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       found[s] = 1'b0;
@@ -91,7 +123,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
           if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e])) begin
             oldest = 1'b0;
           end
-          if (valid[s][f] && older[s][e][f] && evict_class[s][f]) begin
+          if (valid[s][f] && older[s][e][f] && !refill_class[s][f]) begin
             clear = 1'b0;
           end
         end
@@ -137,23 +169,46 @@ module rcc_mem_inbox import rcc_pkg::*; (
     take_data = chosen.data;
   end
 
+  // note arriving evictions and refill records
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      evict_arrives[s] = mem_valid[s] && (mem_kind[s] == MR_EVICT_CTX);
+      refill_arrives[s] = mem_valid[s] && (mem_kind[s] == MR_REFILL);
+      credit_sum[s] = credit_due[s] + 3'(grant[s]) + 3'(refill_arrives[s]);
+    end
+  end
+
+  // return credits
+  // A refill record gives its credit back on arrival and waits in its slice's job queue. The slice keeps at most
+  // REFILLS_OPEN refills and refilling rewinds open, so the queue never overflows, and a record that waits for
+  // the slice's fill channel never holds a credit that the slice may need for an eviction.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!rst_n) begin
+        credit_due[s] <= 3'd0;
+        mem_credit[s] <= 1'b0;
+      end else begin
+        credit_due[s] <= credit_sum[s] - 3'(credit_sum[s] != 3'd0);
+        mem_credit[s] <= credit_sum[s] != 3'd0;
+      end
+    end
+  end
+
   // track entries per slice
-  // Older is kept as a matrix: older[s][e][f] says that entry f arrived before entry e. An eviction that passes a
-  // refill or rewind record of its own QP marks that record stale, because the slice cleared the QP's
-  // refill_pending in the evicted context and must not get its boundaries.
+  // Older is kept as a matrix: older[s][e][f] says that entry f arrived before entry e. An arriving eviction marks
+  // the waiting rewinds of its QP stale, because the slice cleared the QP's refill_pending in the evicted context
+  // and must not get its boundaries.
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (!rst_n) begin
         valid[s] <= '0;
         stale[s] <= '0;
-        mem_credit[s] <= 1'b0;
       end else begin
-        mem_credit[s] <= grant[s];
         for (int e = 0; e < ENTRIES; e++) begin
           if (grant[s] && (pick[s] == 2'(e))) begin
             valid[s][e] <= 1'b0;
           end
-          if (grant[s] && (take_kind == MR_EVICT_CTX) && valid[s][e] && older[s][pick[s]][e] && (store[s][e].qpn == take_qpn)) begin
+          if (evict_arrives[s] && valid[s][e] && (store[s][e].qpn == mem_qpn[s])) begin
             stale[s][e] <= 1'b1;
           end
           if (write_entry[s][e]) begin
@@ -183,7 +238,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
       placed = 1'b0;
       write_entry[s] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (mem_valid[s] && !valid[s][e] && !placed) begin
+        if (mem_valid[s] && !refill_arrives[s] && !valid[s][e] && !placed) begin
           write_entry[s][e] = 1'b1;
           placed = 1'b1;
         end
@@ -206,6 +261,88 @@ module rcc_mem_inbox import rcc_pkg::*; (
       end
 
       assign store[s][e] = entry;
+    end
+  end
+
+  // queue refill jobs per slice
+  // The refill engine takes a job as soon as its slice's context is free, so the queue holds one job less than the
+  // slice may keep open. A job carries the evictions and spills that arrived before it, and the engine reads the
+  // ring only after they are taken. A rewind hands over its refill when its own beat register is taken, and that
+  // job has nothing to wait for.
+  assign handoff_ready = !refill_arrives[handoff_slice];
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      handoff_push[s] = handoff_valid && handoff_ready && (handoff_slice == 2'(s));
+      if (refill_arrives[s]) begin
+        job_in[s] = '{qpn: mem_qpn[s], head: mem_index[s][SPILL_IDX_W-1:0], spilled: mem_data[s][7:0], free: mem_data[s][10:8]};
+      end else begin
+        job_in[s] = '{qpn: handoff_qpn, head: handoff_head, spilled: handoff_spilled, free: handoff_free};
+      end
+      refill_take[s] = (job_count[s] != '0) && refill_ready[s];
+      main_taken[s] = '0;
+      main_taken[s][pick[s]] = grant[s];
+      refill_wait[s] = job_wait[s][0] & ~main_taken[s];
+      refill_qpn[s] = job[s][0].qpn;
+      refill_head[s] = job[s][0].head;
+      refill_spilled[s] = job[s][0].spilled;
+      refill_free[s] = job[s][0].free;
+      refill_stale[s] = job_stale[s][0] || (evict_arrives[s] && (mem_qpn[s] == job[s][0].qpn));
+    end
+  end
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_job
+    logic push;
+    logic [QUEUE_W-1:0] base;
+
+    assign push = refill_arrives[s] || handoff_push[s];
+    assign base = job_count[s] - QUEUE_W'(refill_take[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        job_count[s] <= '0;
+      end else begin
+        job_count[s] <= base + QUEUE_W'(push);
+      end
+    end
+
+    for (genvar j = 0; j < QUEUE; j++) begin : g_slot
+      logic [ENTRIES-1:0] wait_kept;
+      logic stale_kept;
+
+      // drop waits on entries taken in this cycle and mark jobs of an arriving eviction
+      always_comb begin
+        if (refill_take[s] && (j + 1 < QUEUE)) begin
+          wait_kept = job_wait[s][j + 1 < QUEUE ? j + 1 : j];
+          stale_kept = job_stale[s][j + 1 < QUEUE ? j + 1 : j];
+        end else begin
+          wait_kept = job_wait[s][j];
+          stale_kept = job_stale[s][j];
+        end
+        if (grant[s]) begin
+          wait_kept[pick[s]] = 1'b0;
+        end
+        if (evict_arrives[s] && (mem_qpn[s] == job[s][(refill_take[s] && (j + 1 < QUEUE)) ? j + 1 : j].qpn)) begin
+          stale_kept = 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (push && (QUEUE_W'(j) == base)) begin
+          job[s][j] <= job_in[s];
+          job_wait[s][j] <= refill_arrives[s] ? (valid[s] & ~refill_class[s]) : '0;
+          job_stale[s][j] <= !refill_arrives[s] && (handoff_stale || (evict_arrives[s] && (mem_qpn[s] == handoff_qpn)));
+          if (grant[s] && refill_arrives[s]) begin
+            job_wait[s][j][pick[s]] <= 1'b0;
+          end
+        end else begin
+          if (refill_take[s] && (j + 1 < QUEUE)) begin
+            job[s][j] <= job[s][j + 1 < QUEUE ? j + 1 : j];
+          end
+          job_wait[s][j] <= wait_kept;
+          job_stale[s][j] <= stale_kept;
+        end
+      end
     end
   end
 

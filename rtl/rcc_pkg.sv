@@ -26,6 +26,10 @@ package rcc_pkg;
   localparam int MISS_CREDITS = 4;
   localparam int MEM_CREDITS = 4;
 
+  // refills and refilling rewinds a slice keeps open, and the beat count that returns none of their boundaries
+  localparam int REFILLS_OPEN = 2;
+  localparam logic [2:0] EMPTY_BEAT = 3'd7;
+
   // context memory port
   localparam int CM_ADDR_W = 32;
   localparam int CM_TAG_W = 5;

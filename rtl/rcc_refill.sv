@@ -4,11 +4,14 @@ module rcc_refill import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic take,
-  input  logic [1:0] take_slice,
-  input  logic [QPN_W-1:0] take_qpn,
-  input  logic [7:0] take_index,
-  input  logic [127:0] take_data,
+  input  logic [NUM_SLICES-1:0] take,
+  input  logic [QPN_W-1:0] take_qpn [NUM_SLICES],
+  input  logic [SPILL_IDX_W-1:0] take_head [NUM_SLICES],
+  input  logic [7:0] take_spilled [NUM_SLICES],
+  input  logic [2:0] take_free [NUM_SLICES],
+  input  logic [NUM_SLICES-1:0] take_stale,
+  input  logic [MEM_CREDITS-1:0] take_wait [NUM_SLICES],
+  input  logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
   output logic [NUM_SLICES-1:0] ready,
   input  logic collector_busy,
   output logic [QPN_W-1:0] lookup_qpn,
@@ -22,9 +25,8 @@ module rcc_refill import rcc_pkg::*; (
   input  logic rsp_valid,
   input  logic [CM_TAG_W-1:0] rsp_tag,
   input  logic [127:0] rsp_data,
-  input  logic evict_take,
-  input  logic [1:0] evict_slice,
-  input  logic [QPN_W-1:0] evict_qpn,
+  input  logic [NUM_SLICES-1:0] evict_arrive,
+  input  logic [QPN_W-1:0] evict_qpn [NUM_SLICES],
   output logic [NUM_SLICES-1:0] beat_valid,
   input  logic [NUM_SLICES-1:0] beat_grant,
   output logic [2:0] beat_count [NUM_SLICES],
@@ -50,10 +52,9 @@ module rcc_refill import rcc_pkg::*; (
   logic [1:0] back [NUM_SLICES];
   logic [3:0] filled [NUM_SLICES];
   logic [NUM_SLICES-1:0] stale;
-  logic [7:0] spilled;
-  logic [2:0] free_slots;
-  logic [2:0] wanted;
-  logic [2:0] lane_end;
+  logic [MEM_CREDITS-1:0] waiting [NUM_SLICES];
+  logic [2:0] wanted [NUM_SLICES];
+  logic [2:0] lane_end [NUM_SLICES];
   logic [NUM_SLICES-1:0] want_read;
   logic read_found;
   logic [1:0] read_slice;
@@ -66,16 +67,15 @@ module rcc_refill import rcc_pkg::*; (
   logic [127:0] rsp_lanes;
   logic [3:0] rsp_mask;
 
-  // size the refill
-  assign spilled = take_data[7:0];
-  assign free_slots = take_data[10:8];
-
+  // size each refill
   always_comb begin
-    wanted = (free_slots > 3'd4) ? 3'd4 : free_slots;
-    if (spilled < 8'(wanted)) begin
-      wanted = spilled[2:0];
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      wanted[s] = (take_free[s] > 3'd4) ? 3'd4 : take_free[s];
+      if (take_spilled[s] < 8'(wanted[s])) begin
+        wanted[s] = take_spilled[s][2:0];
+      end
+      lane_end[s] = 3'(take_head[s][1:0]) + wanted[s];
     end
-    lane_end = 3'(take_index[1:0]) + wanted;
   end
 
   // pick one word read at a time
@@ -85,7 +85,7 @@ module rcc_refill import rcc_pkg::*; (
     read_found = 1'b0;
     read_slice = 2'd0;
     for (int s = NUM_SLICES - 1; s >= 0; s--) begin
-      want_read[s] = state[s] == READ;
+      want_read[s] = (state[s] == READ) && (waiting[s] == '0);
       if (want_read[s]) begin
         read_found = 1'b1;
         read_slice = 2'(s);
@@ -125,9 +125,9 @@ module rcc_refill import rcc_pkg::*; (
     logic [3:0] from_accept;
     logic [3:0] from_rsp;
 
-    assign mine = take && (take_slice == 2'(s));
+    assign mine = take[s];
     assign ready[s] = state[s] == IDLE;
-    assign beat_valid[s] = (state[s] == SEND) && !stale[s];
+    assign beat_valid[s] = state[s] == SEND;
     assign from_accept = (read_slice == 2'(s)) ? accept_mask : 4'd0;
     assign from_rsp = (rsp_slice == 2'(s)) ? rsp_mask : 4'd0;
 
@@ -138,7 +138,7 @@ module rcc_refill import rcc_pkg::*; (
         case (state[s])
           IDLE: begin
             if (mine) begin
-              state[s] <= (wanted == 3'd0) ? SEND : READ;
+              state[s] <= (take_stale[s] || (wanted[s] == 3'd0)) ? SEND : READ;
             end
           end
           READ: begin
@@ -152,7 +152,7 @@ module rcc_refill import rcc_pkg::*; (
             end
           end
           default: begin
-            if (beat_grant[s] || stale[s]) begin
+            if (beat_grant[s]) begin
               state[s] <= IDLE;
             end
           end
@@ -160,23 +160,34 @@ module rcc_refill import rcc_pkg::*; (
       end
     end
 
-    // drop the beat once the QP is evicted
+    // wait for records that arrived before the job
+    always_ff @(posedge clk) begin
+      if ((state[s] == IDLE) && mine) begin
+        waiting[s] <= take_wait[s];
+      end else begin
+        waiting[s] <= waiting[s] & ~main_taken[s];
+      end
+    end
+
+    // empty the beat once the QP's eviction has arrived
+    // The beat still goes out with no boundaries, because the slice counts every refill it has open until a
+    // beat comes back.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stale[s] <= 1'b0;
       end else if ((state[s] == IDLE) && mine) begin
-        stale[s] <= 1'b0;
-      end else if (evict_take && (evict_slice == 2'(s)) && (evict_qpn == beat_qpn[s]) && (state[s] != IDLE)) begin
+        stale[s] <= take_stale[s];
+      end else if (evict_arrive[s] && (evict_qpn[s] == beat_qpn[s]) && (state[s] != IDLE)) begin
         stale[s] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
       if ((state[s] == IDLE) && mine) begin
-        beat_qpn[s] <= take_qpn;
-        head[s] <= take_index[SPILL_IDX_W-1:0];
-        count[s] <= wanted;
-        two_words[s] <= lane_end > 3'd4;
+        beat_qpn[s] <= take_qpn[s];
+        head[s] <= take_head[s];
+        count[s] <= wanted[s];
+        two_words[s] <= lane_end[s] > 3'd4;
         second[s] <= 1'b0;
         back[s] <= 2'b00;
         filled[s] <= 4'd0;
@@ -220,7 +231,7 @@ module rcc_refill import rcc_pkg::*; (
       assign beat_data[s][i * 32 +: 32] = lane_data;
     end
 
-    assign beat_count[s] = count[s];
+    assign beat_count[s] = stale[s] ? EMPTY_BEAT : count[s];
   end
 
 endmodule

@@ -11,9 +11,8 @@ module rcc_rewind import rcc_pkg::*; (
   input  logic [127:0] take_data,
   input  logic take_stale,
   output logic ready,
-  input  logic evict_take,
-  input  logic [1:0] evict_slice,
-  input  logic [QPN_W-1:0] evict_qpn,
+  input  logic [NUM_SLICES-1:0] evict_arrive,
+  input  logic [QPN_W-1:0] evict_qpn [NUM_SLICES],
   output logic pending_valid,
   output logic [1:0] pending_slice,
   output logic [QPN_W-1:0] pending_qpn,
@@ -32,6 +31,14 @@ module rcc_rewind import rcc_pkg::*; (
   output logic request_valid,
   input  logic request_ready,
   output logic [95:0] request_data,
+  output logic handoff_valid,
+  input  logic handoff_ready,
+  output logic [1:0] handoff_slice,
+  output logic [QPN_W-1:0] handoff_qpn,
+  output logic [SPILL_IDX_W-1:0] handoff_head,
+  output logic [7:0] handoff_spilled,
+  output logic [2:0] handoff_free,
+  output logic handoff_stale,
   output logic [NUM_SLICES-1:0] beat_valid,
   input  logic [NUM_SLICES-1:0] beat_grant,
   output logic [2:0] beat_count,
@@ -58,7 +65,8 @@ module rcc_rewind import rcc_pkg::*; (
     REQUEST = 3'd3,
     FILL_READ = 3'd4,
     FILL_CHECK = 3'd5,
-    SEND = 3'd6
+    SEND = 3'd6,
+    HANDOFF = 3'd7
   } state_t;
 
   state_t state;
@@ -94,7 +102,7 @@ module rcc_rewind import rcc_pkg::*; (
   logic [2:0] fill_count;
   logic [127:0] fill_line;
   logic parked_valid;
-  logic parked_stale;
+  logic parked_free;
   logic [1:0] parked_slice;
   logic [QPN_W-1:0] parked_qpn;
   logic [2:0] parked_count;
@@ -118,13 +126,13 @@ module rcc_rewind import rcc_pkg::*; (
   assign pending_slice = slice;
   assign pending_qpn = qpn;
 
-  // drop the refill beat once the QP is evicted
+  // empty the refill beat once the QP's eviction has arrived
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale <= 1'b0;
     end else if ((state == IDLE) && take) begin
       stale <= take_stale;
-    end else if (evict_take && (evict_slice == slice) && (evict_qpn == qpn) && (state != IDLE)) begin
+    end else if (evict_arrive[slice] && (evict_qpn[slice] == qpn) && (state != IDLE)) begin
       stale <= 1'b1;
     end
   end
@@ -314,11 +322,19 @@ module rcc_rewind import rcc_pkg::*; (
           end
         end
         REQUEST: begin
-          if (request_ready && (!refill_wanted || stale)) begin
+          if (request_ready && !refill_wanted) begin
             state <= IDLE;
             bank <= !bank;
+          end else if (request_ready && !parked_free) begin
+            state <= HANDOFF;
           end else if (request_ready) begin
-            state <= (fill_count == 3'd0) ? SEND : FILL_READ;
+            state <= (stale || (fill_count == 3'd0)) ? SEND : FILL_READ;
+          end
+        end
+        HANDOFF: begin
+          if (handoff_ready) begin
+            state <= IDLE;
+            bank <= !bank;
           end
         end
         FILL_READ: begin
@@ -328,7 +344,7 @@ module rcc_rewind import rcc_pkg::*; (
           state <= (step + 6'd1 == 6'(fill_count)) ? SEND : FILL_READ;
         end
         default: begin
-          if (park || stale) begin
+          if (park) begin
             state <= IDLE;
             bank <= !bank;
           end
@@ -404,35 +420,46 @@ module rcc_rewind import rcc_pkg::*; (
   assign request_data = request;
 
   // park the refill beat for its slice
-  // Hand the beat to a holding register so that the engine can take the next rewind while the slice is busy. The
-  // next rewind's request may be what lets the slice drain its fill channel, since requests of its QP wait for it.
-  assign park = (state == SEND) && !stale && (!parked_valid || (|(beat_valid & beat_grant)) || parked_stale);
+  // Hand the beat to a holding register so that the engine can take the next rewind while the slice is busy. A
+  // rewind that finds the register taken hands its refill to the slice's refill queue instead, so the engine never
+  // waits for a fill channel. The next rewind's request may be what lets the slice drain its fill channel, since
+  // requests of its QP wait for it.
+  assign parked_free = !parked_valid || (|(beat_valid & beat_grant));
+  assign park = (state == SEND) && parked_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parked_valid <= 1'b0;
-      parked_stale <= 1'b0;
     end else if (park) begin
       parked_valid <= 1'b1;
-      parked_stale <= 1'b0;
-    end else if ((|(beat_valid & beat_grant)) || parked_stale) begin
+    end else if (|(beat_valid & beat_grant)) begin
       parked_valid <= 1'b0;
-      parked_stale <= 1'b0;
-    end else if (evict_take && (evict_slice == parked_slice) && (evict_qpn == parked_qpn) && parked_valid) begin
-      parked_stale <= 1'b1;
     end
     if (park) begin
       parked_slice <= slice;
       parked_qpn <= qpn;
-      parked_count <= fill_count;
       parked_line <= fill_line;
+    end
+    if (park) begin
+      parked_count <= (stale || (evict_arrive[slice] && (evict_qpn[slice] == qpn))) ? EMPTY_BEAT : fill_count;
+    end else if (parked_valid && evict_arrive[parked_slice] && (evict_qpn[parked_slice] == parked_qpn)) begin
+      parked_count <= EMPTY_BEAT;
     end
   end
 
   always_comb begin
     beat_valid = '0;
-    beat_valid[parked_slice] = parked_valid && !parked_stale;
+    beat_valid[parked_slice] = parked_valid;
   end
+
+  // hand the refill over
+  assign handoff_valid = state == HANDOFF;
+  assign handoff_slice = slice;
+  assign handoff_qpn = qpn;
+  assign handoff_head = head;
+  assign handoff_spilled = 8'(count);
+  assign handoff_free = fill_count;
+  assign handoff_stale = stale;
 
   assign beat_count = parked_count;
   assign beat_qpn = parked_qpn;

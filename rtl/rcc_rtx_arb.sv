@@ -152,6 +152,7 @@ module rcc_rtx_arb import rcc_pkg::*; (
     .out_valid(rtx_valid),
     .out_ready(rtx_ready),
     .out_data(out_data),
+    .held(),
     .count()
   );
 

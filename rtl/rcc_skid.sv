@@ -14,6 +14,7 @@ module rcc_skid #(
   output logic out_valid,
   input  logic out_ready,
   output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] held [DEPTH],
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
@@ -66,6 +67,7 @@ module rcc_skid #(
     end
 
     assign entry[i] = value;
+    assign held[i] = value;
   end
 
 endmodule

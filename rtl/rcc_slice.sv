@@ -57,9 +57,6 @@ module rcc_slice
 );
 
   localparam int WIN_W = $clog2(COALESCE_DEPTH);
-  // Let the top owe one refill beat at a time. A rewind record that returns no beat can hold a second credit, and
-  // an eviction in the fill channel needs the other two.
-  localparam int REFILLS_OPEN = 1;
   localparam int MSHR_W = $clog2(MSHR_DEPTH);
   localparam int FILL_W = 2 + 3 + QPN_W + 128;
   localparam int MEM_W = 3 + QPN_W + 8 + 128;
@@ -156,6 +153,12 @@ module rcc_slice
   event_t ack_head;
   logic ack_pop;
   logic [1:0] ack_count;
+  logic [63:0] ack_held [2];
+  logic [3:0] ack_held_ahead [2];
+  logic tx_behind_ack;
+  logic window_timer_waiting;
+  logic timer_hold2;
+  logic timer_hold3;
   logic [3:0] ack_head_ahead;
   logic tx_issued;
   logic tx_head_valid;
@@ -252,6 +255,7 @@ module rcc_slice
   logic refill_owed;
   logic [2:0] refills_waiting;
   logic [2:0] refills_owed;
+  logic refill_beat_done;
   logic refill_room;
 
   // pipeline
@@ -286,7 +290,6 @@ module rcc_slice
   // record decisions of S4
   logic evict3;
   logic evict4;
-  logic evict_refill4;
   logic spill4;
   logic refill4;
   logic refill_blocked4;
@@ -400,6 +403,8 @@ module rcc_slice
     .out_valid(ack_head_valid),
     .out_data(ack_head_data),
     .out_ahead(ack_head_ahead),
+    .held(ack_held),
+    .held_ahead(ack_held_ahead),
     .out_pop(ack_pop),
     .count(ack_count)
   );
@@ -463,6 +468,8 @@ module rcc_slice
     .nak_index(window_nak_index),
     .nak_psn(window_nak_psn),
     .nak_held(window_nak_held),
+    .timer_qpn(op2.qpn),
+    .timer_waiting(window_timer_waiting),
     .take_valid(window_take),
     .take_index(window_take_index),
     .cand_valid(window_cand),
@@ -592,7 +599,7 @@ module rcc_slice
     cand[C_NAK].miss_reserved = 1'b1;
     cand[C_NAK].mem_reserved = (ack_head.op == EV_NAK) ? 2'd1 : 2'd0;
 
-    cand[C_TX].valid = tx_head_valid;
+    cand[C_TX].valid = tx_head_valid && !tx_behind_ack;
     cand[C_TX].kind = OP_EVENT;
     cand[C_TX].event_op = EV_TX;
     cand[C_TX].qpn = tx_head.qpn;
@@ -809,14 +816,28 @@ module rcc_slice
     .count(mem_count)
   );
 
+  // hold a transmit event behind older ACK-port events of its QP
+  // An ACK-port event that no longer waits for any transmit event arrived before the transmit event at the
+  // head, so the head waits while it is still in the ACK FIFO.
+  always_comb begin
+    tx_behind_ack = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      if ((2'(i) < ack_count) && (ack_held_ahead[i] == '0) && (ack_held[i][47:24] == tx_head.qpn)) begin
+        tx_behind_ack = 1'b1;
+      end
+    end
+  end
+
   // take fill beats into the holder
 
   always_comb begin
     take_context = fill_head_valid && head_kind == FB_INSTALL_CTX && fill_state == FS_IDLE;
     take_boundary = fill_head_valid && head_kind == FB_INSTALL_BND && fill_state == FS_CONTEXT;
-    take_refill = fill_head_valid && head_kind == FB_REFILL && fill_state == FS_IDLE;
-    drop_beat = fill_head_valid && head_kind == FB_INSTALL_BND && fill_state == FS_IDLE;
+    take_refill = fill_head_valid && head_kind == FB_REFILL && head_mshr != EMPTY_BEAT && fill_state == FS_IDLE;
+    drop_beat = fill_head_valid && ((head_kind == FB_INSTALL_BND && fill_state == FS_IDLE)
+             || (head_kind == FB_REFILL && head_mshr == EMPTY_BEAT));
     fill_pop = take_context || take_boundary || take_refill || drop_beat || grant[C_REPLAY];
+    refill_beat_done = fill_head_valid && head_kind == FB_REFILL && (take_refill || drop_beat);
     hold_ctx_load = take_context;
     hold_bnd_load = take_boundary || take_refill;
   end
@@ -1230,6 +1251,33 @@ module rcc_slice
     parked2 = op2.valid && op2.kind == OP_EVENT && (!op2.line_valid || found2);
   end
 
+  // hold a timeout while an ACK-port event of its QP waits
+  // A timeout that fires while an accepted ACK or NAK of its QP is still in the ACK FIFO, the window or the first
+  // stages would be issued after that event was accepted. Skip it, because the event either re-arms the timer or
+  // leaves the line for a later sweep.
+  always_comb begin
+    timer_hold2 = window_timer_waiting;
+    for (int i = 0; i < 2; i++) begin
+      if ((2'(i) < ack_count) && ack_held[i][47:24] == op2.qpn) begin
+        timer_hold2 = 1'b1;
+      end
+    end
+    if (op1.valid && (op1.kind == OP_EVENT || op1.kind == OP_REPLAY) && (op1.event_op == EV_ACK || op1.event_op == EV_NAK || op1.has_ack) && op1.qpn == op2.qpn) begin
+      timer_hold2 = 1'b1;
+    end
+    if (op0.valid && (op0.kind == OP_EVENT || op0.kind == OP_REPLAY) && (op0.event_op == EV_ACK || op0.event_op == EV_NAK || op0.has_ack) && op0.qpn == op2.qpn) begin
+      timer_hold2 = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      timer_hold3 <= 1'b0;
+    end else begin
+      timer_hold3 <= timer_hold2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!run_n) begin
       op3 <= '0;
@@ -1333,7 +1381,8 @@ module rcc_slice
     is_ack3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_ACK;
     is_nak3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_NAK;
     is_tx3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TX;
-    is_timeout3 = ((op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TIMEOUT) || op3.kind == OP_SWEEP;
+    is_timeout3 = (((op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TIMEOUT) || op3.kind == OP_SWEEP)
+               && !timer_hold3;
   end
 
   rcc_slice_update u_update (
@@ -1395,7 +1444,6 @@ module rcc_slice
   always_ff @(posedge clk) begin
     if (!run_n) begin
       evict4 <= 1'b0;
-      evict_refill4 <= 1'b0;
       spill4 <= 1'b0;
       refill4 <= 1'b0;
       refill_blocked4 <= 1'b0;
@@ -1404,7 +1452,6 @@ module rcc_slice
       mem_counted4 <= 1'b0;
     end else begin
       evict4 <= evict3;
-      evict_refill4 <= evict3 && forward_ctx3.refill_pending;
       spill4 <= update_spill;
       refill4 <= update_refill;
       refill_blocked4 <= op3.valid && update_refill_blocked;
@@ -1505,18 +1552,11 @@ module rcc_slice
     end
   end
 
-  // Count refill beats still owed by the top. The top keeps a refill record, and its credit, until this slice has
-  // taken the beat, so more open refills could hold the credits that an eviction in the fill channel waits for.
-  // The top drops the beat of a QP once it has the QP's eviction, so an evicted line with a refill pending
-  // counts as returned, and the count stops at zero in case that beat was already on its way.
+  // count refill beats still owed by the top
+  // Every refill and refilling rewind gets exactly one beat back, empty once the QP's eviction has reached the
+  // top, and the top's refill queue holds REFILLS_OPEN jobs per slice.
   always_comb begin
-    logic [3:0] owed_sum;
-    owed_sum = {1'b0, refills_waiting} + 4'(refill4 || (rewind4 && rewind_refill4));
-    owed_sum = owed_sum - 4'(take_refill);
-    if (owed_sum != '0 && evict_refill4) begin
-      owed_sum = owed_sum - 1'b1;
-    end
-    refills_owed = (owed_sum[3]) ? 3'd0 : owed_sum[2:0];
+    refills_owed = refills_waiting + 3'(refill4 || (rewind4 && rewind_refill4)) - 3'(refill_beat_done);
   end
 
   always_ff @(posedge clk) begin

@@ -16,6 +16,8 @@ module rcc_slice_ack_fifo #(
   output logic out_valid,
   output logic [63:0] out_data,
   output logic [AHEAD_W-1:0] out_ahead,
+  output logic [63:0] held [DEPTH],
+  output logic [AHEAD_W-1:0] held_ahead [DEPTH],
   input  logic out_pop,
   output logic [COUNT_W-1:0] count
 );
@@ -32,6 +34,8 @@ module rcc_slice_ack_fifo #(
   assign out_valid = (count != '0);
   assign out_data = entry[0];
   assign out_ahead = ahead_next[0];
+  assign held = entry;
+  assign held_ahead = ahead_next;
 
   always_comb begin
     count_next = count;

@@ -30,6 +30,8 @@ module rcc_slice_window
   output logic [INDEX_W-1:0] nak_index,
   output logic [PSN_W-1:0] nak_psn,
   output logic nak_held,
+  input  logic [QPN_W-1:0] timer_qpn,
+  output logic timer_waiting,
 
   // entry taken along by an issued TX
   input  logic take_valid,
@@ -108,6 +110,16 @@ module rcc_slice_window
     end
     tx_psn = psn[tx_index];
     nak_psn = psn[nak_index];
+  end
+
+  // find waiting ACKs of a timeout's QP
+  always_comb begin
+    timer_waiting = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (valid[i] && qpn[i] == timer_qpn) begin
+        timer_waiting = 1'b1;
+      end
+    end
   end
 
   // round-robin issue candidate

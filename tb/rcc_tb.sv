@@ -99,74 +99,88 @@ module rcc_tb;
     longint cycle;
   } candidate_t;
 
+  // ACK-port event sent right behind a directed transmit event
+  localparam int FOLLOW_NONE = 0;
+  localparam int FOLLOW_ACK = 1;
+  localparam int FOLLOW_NAK = 2;
+
   typedef struct {
     bit transmit;
     qpn_t qpn;
     int length;
+    int follow;
     logic [63:0] data;
   } directed_t;
 
   reference_model model;
   qpn_t traced = '1;
-  int lag_override;
+  int lag_override = 0;
   string test_name;
   real period_ns;
-  longint cycle;
-  int errors;
-  bit finished;
-  int tick_div;
-  int tick_phase;
+  longint cycle = 0;
+  int errors = 0;
+  bit finished = 0;
+  int tick_div = 0;
+  int tick_phase = 0;
 
   // reset tracking
-  bit judged;
-  int reset_low_cycles;
-  int reset_age;
-  longint quiet_until;
-  bit mbist_quiet;
-  bit bus_paused;
-  bit ignore_requests;
+  bit judged = 0;
+  int reset_low_cycles = 0;
+  int reset_age = 0;
+  longint quiet_until = 0;
+  bit mbist_quiet = 0;
+  bit bus_paused = 0;
+  bit core_stopping = 0;
+  bit stop_on_update = 0;
+  bit release_on_update = 0;
+  longint update_cycle = 0;
 
   // traffic profile
-  int ack_offer_pct;
-  int tx_offer_pct;
-  bit filler_acks;
-  int nak_pct;
-  int partial_pct;
-  int lost_pct;
+  int ack_offer_pct = 0;
+  int tx_offer_pct = 0;
+  bit filler_acks = 0;
+  int nak_pct = 0;
+  int partial_pct = 0;
+  int lost_pct = 0;
   int max_outstanding = 4;
   int max_length = 4;
-  int lag_cycles = 300;
+  int lag_cycles = 1;
   int guard_cycles = 320;
-  int cold_pct;
-  qpn_t cold_base;
+  int cold_pct = 0;
+  qpn_t cold_base = '0;
   int cold_span = 1;
   qpn_t pool[$];
   candidate_t candidates[$];
   directed_t directed_ack[$];
   directed_t directed_tx[$];
   logic [WQE_W-1:0] next_wqe [qpn_t];
+  int tx_follow = 0;
+  logic [63:0] follow_data [$];
+  longint follow_due [$];
+  int follow_total = 0;
+  int follow_on_time = 0;
 
   // sink and receive bus settings
   int rtx_ready_pct = 100;
-  bit rtx_hold_low;
+  bit rtx_hold_low = 0;
   int rx_valid_pct = 90;
   int request_limit_cycles = 4000;
 
   // measurements
-  longint ack_accepted;
-  longint tx_accepted;
-  longint ack_stall_cycles;
-  longint tx_stall_cycles;
-  longint bad_events_sent;
-  int max_nak_latency;
-  int sweep_quiet;
+  longint ack_accepted = 0;
+  longint tx_accepted = 0;
+  longint ack_stall_cycles = 0;
+  longint tx_stall_cycles = 0;
+  longint bad_events_sent = 0;
+  int max_nak_latency = 0;
+  int sweep_quiet = 0;
 
   // receive bus history
   logic [520:0] rx_history [3];
   bit rx_history_live [3];
 
   // rtx stability
-  bit rtx_was_waiting;
+  bit rtx_was_waiting = 0;
   logic [95:0] rtx_previous;
 
   function void fail(string text);
@@ -205,7 +219,7 @@ module rcc_tb;
       tick_phase++;
     end
     if (rtx_ready) model.open_cycles++;
-    if (cycle % 128 == 0 && !ignore_requests) model.scan_late(request_limit_cycles);
+    if (cycle % 128 == 0 && !core_stopping) model.scan_late(request_limit_cycles);
   endfunction
 
   // QP choice
@@ -244,8 +258,7 @@ module rcc_tb;
   endfunction
 
   // next ACK or NAK of the random profile
-  // An ACK or NAK only names messages sent at least lag_cycles earlier. The core does not order its two
-  // input ports against each other, so an ACK that overtakes its own transmit event would be ignored.
+  // An ACK or NAK names only messages whose transmit event was taken at least lag_cycles before it.
   function bit make_ack(output logic [63:0] data);
     candidate_t candidate;
     qp_state qp;
@@ -254,7 +267,7 @@ module rcc_tb;
     int span;
     if (lag_override > 0) lag_cycles = lag_override;
     for (int attempt = 0; attempt < 8 && candidates.size() > 0; attempt++) begin
-      if (candidates[0].cycle + lag_cycles > cycle) break;
+      if (candidates[0].cycle + lag_cycles > cycle + 1) break;
       candidate = candidates.pop_front();
       qp = model.get(candidate.qpn);
       if (qp.failed) continue;
@@ -311,10 +324,12 @@ module rcc_tb;
     logic [63:0] data;
     directed_t item;
     if (tx_valid && !accepted) return;
+    tx_follow = FOLLOW_NONE;
     if (directed_tx.size() > 0) begin
       item = directed_tx.pop_front();
       tx_data <= tx_event(item.qpn, item.length);
       tx_valid <= 1;
+      tx_follow = item.follow;
     end else if (tx_offer_pct > 0 && $urandom_range(99) < tx_offer_pct && make_tx(data)) begin
       tx_data <= data;
       tx_valid <= 1;
@@ -331,6 +346,13 @@ module rcc_tb;
     psn = data[23:0];
     if (qpn == traced) $display("[%0d] trace: %s %0d", cycle, data[62] ? "NAK" : "ACK", psn);
     ack_accepted++;
+    foreach (follow_data[index]) begin
+      if (follow_data[index] != data) continue;
+      if (cycle == follow_due[index]) follow_on_time++;
+      follow_data.delete(index);
+      follow_due.delete(index);
+      break;
+    end
     case (data[63:62])
       2'b00: model.ack(qpn, psn);
       2'b01: model.nak(qpn, psn);
@@ -345,10 +367,29 @@ module rcc_tb;
     tx_accepted++;
     if (qpn == traced) $display("[%0d] trace: TX to %0d wqe %0d", cycle, data[23:0], data[55:48]);
     model.transmit(qpn, data[23:0], data[55:48]);
+    if (tx_follow != FOLLOW_NONE) follow_tx(qpn);
     if (lost_pct > 0 && $urandom_range(99) < lost_pct) return;
     candidate.qpn = qpn;
     candidate.cycle = cycle;
     candidates.push_back(candidate);
+  endfunction
+
+  // queue the ACK or NAK of a message just accepted, for the next cycle
+  function void follow_tx(qpn_t qpn);
+    qp_state qp;
+    message_t message;
+    directed_t item;
+    qp = model.get(qpn);
+    message = qp.messages[qp.messages.size() - 1];
+    item.transmit = 0;
+    item.qpn = qpn;
+    item.follow = FOLLOW_NONE;
+    if (tx_follow == FOLLOW_NAK) item.data = ack_event(1, qpn, message.end_psn);
+    else item.data = ack_event(0, qpn, qp.snd_nxt);
+    directed_ack.push_front(item);
+    follow_data.push_back(item.data);
+    follow_due.push_back(cycle + 1);
+    follow_total++;
   endfunction
 
   function void take_request(logic [95:0] data);
@@ -426,10 +467,21 @@ module rcc_tb;
     end
     live = judged && rst_n;
 
-    // no transfer during reset, initialization or MBIST
-    if (judged && (!rst_n ? reset_low_cycles >= 3 : (cycle < quiet_until || mbist_quiet))) begin
+    // no transfer during reset, initialization, MBIST or the restart handshake
+    // Ready is gated by the reset itself and is judged from the first edge. The valid outputs are cleared
+    // through the synchronized reset and are judged from the third.
+    if (judged && (!rst_n || cycle < quiet_until || mbist_quiet)) begin
       if (ack_ready) fail("ack_ready high during reset, initialization or MBIST");
       if (tx_ready) fail("tx_ready high during reset, initialization or MBIST");
+    end
+    if (judged && (!rst_n ? reset_low_cycles >= 3 : (cycle < quiet_until || mbist_quiet))) begin
+      if (rtx_valid) fail("rtx_valid high during reset, initialization or MBIST");
+    end
+    if (judged && (!rst_n ? reset_low_cycles >= 3 : mbist_quiet) && rxbus_out_valid) begin
+      fail("rxbus_out_valid high during rst_n or MBIST");
+    end
+    if (judged && cm_restart_req && (ack_ready || tx_ready)) begin
+      fail("ack_ready or tx_ready high while cm_restart_req is 1");
     end
 
     // handshakes of this edge
@@ -439,15 +491,15 @@ module rcc_tb;
     if (live && ack_valid && !ack_ready) ack_stall_cycles++;
     if (live && tx_valid && !tx_ready) tx_stall_cycles++;
 
-    // requests hold until taken
-    if (live && rtx_was_waiting && !mbist_quiet && !ignore_requests) begin
+    // requests hold until taken, unless MBIST has just stopped the core
+    if (live && rtx_was_waiting && !mbist_quiet && !core_stopping) begin
       if (!rtx_valid) fail("rtx_valid dropped before rtx_ready");
       else if (rtx_data != rtx_previous) fail("rtx_data changed while waiting for rtx_ready");
     end
     rtx_was_waiting = live && rtx_valid && !rtx_ready;
     rtx_previous = rtx_data;
 
-    if (rtx_fire && !ignore_requests) take_request(rtx_data);
+    if (rtx_fire && !mbist_quiet) take_request(rtx_data);
     if (ack_fire) take_ack(ack_data);
     if (tx_fire) take_tx(tx_data);
 
@@ -559,6 +611,17 @@ module rcc_tb;
       captured[position] = out;
     end
     jtag_step(1, 0, out);
+
+    // The register updates on the falling edge that follows, so the core may stop or restart from here on.
+    update_cycle = cycle;
+    if (stop_on_update) begin
+      core_stopping = 1;
+      bus_paused = 1;
+    end
+    if (release_on_update) begin
+      mbist_quiet = 0;
+      quiet_until = update_cycle + 128;
+    end
     jtag_step(0, 0, out);
   endtask
 
@@ -620,11 +683,16 @@ module rcc_tb;
 
     // open every segment, then start every controller
     segment_scan(5'b00000, 5'b11111, 5'b00000, done, ignored);
-    bus_paused = 1;
-    ignore_requests = 1;
+    stop_on_update = 1;
     segment_scan(5'b11111, 5'b11111, 5'b11111, done, ignored);
+    stop_on_update = 0;
+
+    // Requests out before this point were judged against the old state. Events and contexts inside the
+    // core are lost, so the QPs are set up again as software would.
     mbist_quiet = 1;
     software_restart(start_psn);
+    core_stopping = 0;
+    $display("[%0d] MBIST running, %0d QPs set up again", cycle, pool.size());
 
     // the core must report MBIST through STATUS
     if (check_status) begin
@@ -639,17 +707,20 @@ module rcc_tb;
       polls++;
     end while (done != 5'b11111 && polls < 60);
     cycles = cycle - start_cycle;
-    mbist_quiet = 0;
     if (done != 5'b11111) fail($sformatf("MBIST done bits %b after %0d polls", done, polls));
     $display("[%0d] MBIST done after %0d polls, fail bits %b", cycle, polls, fails);
 
-    // release the controllers and close the segments
+    // release the controllers, after which the tag clear keeps the ports closed for 128 cycles
+    release_on_update = 1;
     segment_scan(5'b11111, 5'b11111, 5'b00000, done, ignored);
-    segment_scan(5'b11111, 5'b00000, 5'b00000, done, ignored);
+    release_on_update = 0;
     wait_ready(3000);
-    ignore_requests = 0;
-    run_cycles(4);
     bus_paused = 0;
+    $display("[%0d] ports open again %0d cycles after the start bits fell, %0d requests checked so far", cycle,
+             cycle - update_cycle, model.request_count);
+
+    // close the segments under traffic
+    segment_scan(5'b11111, 5'b00000, 5'b00000, done, ignored);
   endtask
 
   // set every pool QP up again and form waiting offers anew
@@ -742,7 +813,10 @@ module rcc_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= limit) fail("directed events not accepted in time");
+    if (waited >= limit) begin
+      fail($sformatf("directed events not accepted in %0d cycles (ack_valid %b ack_ready %b tx_valid %b tx_ready %b)",
+                     limit, ack_valid, ack_ready, tx_valid, tx_ready));
+    end
   endtask
 
   task automatic run_cycles(int count);
@@ -756,11 +830,12 @@ module rcc_tb;
     cold_pct = 0;
   endtask
 
-  task automatic push_tx(qpn_t qpn, int length);
+  task automatic push_tx(qpn_t qpn, int length, int follow = FOLLOW_NONE);
     directed_t item;
     item.transmit = 1;
     item.qpn = qpn;
     item.length = length;
+    item.follow = follow;
     directed_tx.push_back(item);
   endtask
 
@@ -768,6 +843,7 @@ module rcc_tb;
     directed_t item;
     item.transmit = 0;
     item.qpn = qpn;
+    item.follow = FOLLOW_NONE;
     item.data = ack_event(negative, qpn, psn);
     directed_ack.push_back(item);
   endtask
@@ -776,6 +852,7 @@ module rcc_tb;
     directed_t item;
     item.transmit = 0;
     item.qpn = data[47:24];
+    item.follow = FOLLOW_NONE;
     item.data = data;
     directed_ack.push_back(item);
   endtask
@@ -885,7 +962,6 @@ module rcc_tb;
     partial_pct = 10;
     lost_pct = 1;
     max_outstanding = 6;
-    lag_cycles = 300;
     filler_acks = 1;
     foreach (pool[index]) push_ack(0, pool[index], 0);
     wait_directed(8000);
@@ -1102,8 +1178,8 @@ module rcc_tb;
         qp = model.get(target);
         push_tx(others[0], 1);
         push_tx(others[1], 1);
-        if (kind == 0 || qp.snd_una == 0) push_ack(0, target, qp.snd_una);
-        else push_ack(1, target, qp.snd_una - 1'b1);
+        if (kind == 0) push_ack(0, target, qp.snd_una);
+        else push_ack(1, target, qp.snd_nxt + psn_t'(4096));
         run_cycles(gap);
         push_tx(target, 1);
         wait_directed(200);
@@ -1121,15 +1197,74 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // stale NAKs count retries until an error request
+  task automatic case_stale_nak();
+    qpn_t qpn;
+    psn_t psn;
+    $display("[%0d] stale NAKs up to an error request", cycle);
+    for (int slice = 0; slice < 4; slice++) begin
+      qpn = in_slice(slice, 1500 + slice);
+      push_tx(qpn, 4);
+      wait_directed(500);
+      run_cycles(100);
+      psn = model.get(qpn).snd_una + psn_t'(2);
+      push_ack(1, qpn, psn);
+      for (int step = 0; step < model.retry_max; step++) push_ack(1, qpn, psn - psn_t'(1 + step % 2));
+      wait_directed(500);
+      run_cycles(100);
+      if (!model.get(qpn).failed) fail($sformatf("stale NAKs of QP %0d left it without an error", qpn));
+      if (model.expected_count != 0) fail($sformatf("%0d requests missing after stale NAKs", model.expected_count));
+    end
+  endtask
+
+  // ACK or NAK of a message in the cycle after its transmit event
+  task automatic case_ack_behind_tx();
+    qpn_t qpns [64];
+    qp_state qp;
+    int exact_before;
+    int total_before;
+    for (int phase = 0; phase < 2; phase++) begin
+
+      // spread over every slice first, then crowd one slice so that its transmit FIFO backs up
+      if (phase == 0) $display("[%0d] ACK or NAK one cycle behind its TX, 64 QPs over all slices", cycle);
+      else $display("[%0d] ACK or NAK one cycle behind its TX, 64 QPs of slice 2", cycle);
+      foreach (qpns[index]) qpns[index] = phase == 0 ? in_slice(index % 4, 1300 + index) : in_slice(2, 1400 + index);
+      exact_before = follow_on_time;
+      total_before = follow_total;
+      for (int round = 0; round < 6; round++) begin
+        foreach (qpns[index]) begin
+          push_tx(qpns[index], 1 + (index + round) % 3, (index + round) % 4 == 3 ? FOLLOW_NAK : FOLLOW_ACK);
+        end
+        wait_directed(4000);
+        run_cycles(50);
+      end
+
+      // retire what the NAKs left and collect their requests
+      foreach (qpns[index]) begin
+        qp = model.get(qpns[index]);
+        if (qp.snd_una != qp.snd_nxt) push_ack(0, qpns[index], qp.snd_nxt);
+      end
+      wait_directed(2000);
+      run_cycles(200);
+      if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing", model.expected_count));
+      $display("[%0d] %0d of %0d ACK-port events taken in the cycle after their TX", cycle,
+               follow_on_time - exact_before, follow_total - total_before);
+      if (follow_on_time == exact_before) fail("no ACK-port event was taken in the cycle after its TX");
+    end
+
+    drain(5000);
+  endtask
+
   task automatic test_order();
     qpn_t qpn;
     qpn_t victims [4];
     qpn_t newcomer;
     qp_state qp;
-    lag_cycles = 300;
 
     // run the directed cases with timers far away
     set_timeout(400);
+    case_ack_behind_tx();
+    case_stale_nak();
     case_victim_race();
     case_parked_fills();
     case_unchanged_line();
@@ -1547,6 +1682,8 @@ module rcc_tb;
     tx_offer_pct = 70;
     nak_pct = 20;
     partial_pct = 30;
+
+    // Hold ACKs back so that each QP builds up enough messages to spill.
     lag_cycles = 300;
     run_cycles(6000);
     drain(10000);
@@ -1600,7 +1737,9 @@ module rcc_tb;
     stalls = ack_stall_cycles - stalls;
     $display("[%0d] ack_ready was low for %0d cycles", cycle, stalls);
     dma.latency = 24;
-    run_cycles(lag_cycles);
+
+    // A transmit event may overtake ACK-port events taken before it, so let the parked NAKs apply first.
+    run_cycles(500);
     push_tx(missing, 3);
     wait_directed(1000);
     run_cycles(200);
@@ -1687,14 +1826,16 @@ module rcc_tb;
     ack_offer_pct = 100;
     tx_offer_pct = 100;
     rst_n = 0;
-    ignore_requests = 1;
     software_restart(start_psn);
+
+    // The restart leaves nothing to acknowledge, so offer repeated ACKs to keep both ports busy.
+    filler_acks = 1;
     run_cycles(20);
     if (!(ack_valid && tx_valid)) fail("no event offered when rst_n is released");
     #0.4;
     rst_n = 1;
     @(posedge clk);
-    ignore_requests = 0;
+    filler_acks = 0;
     ack_offer_pct = 80;
     tx_offer_pct = 80;
   endtask
@@ -1713,6 +1854,12 @@ module rcc_tb;
     nak_pct = 5;
     partial_pct = 10;
     run_cycles(1500);
+
+    // set a sticky bit, which rst_n keeps and presetn clears
+    push_raw({2'b10, 14'h0000, 24'h00_0100, 24'h00_0000});
+    wait_directed(500);
+    run_cycles(40);
+    apb_expect(REG_STATUS, 32'h5, 0);
 
     // reset with reads outstanding and credit pulses in flight
     $display("[%0d] rst_n alone with reads outstanding and credits in flight", cycle);
@@ -1738,6 +1885,7 @@ module rcc_tb;
     $display("[%0d] core ready again, %0d stale responses sent, %0d credits ignored", cycle, dma.stale_sent,
              dma.ignored_credits);
     run_cycles(400);
+    apb_expect(REG_STATUS, 32'h5, 0);
     dma.credit_delay = 6;
     run_cycles(1000);
 
@@ -1767,11 +1915,21 @@ module rcc_tb;
     if (apb_pready !== 1'b0) fail("apb_pready high while presetn is low");
     @(negedge pclk);
     presetn = 1;
+
+    // check that apb_pready rises at the third pclk edge
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      @(posedge pclk);
+      #0.1;
+      if (apb_pready !== (edge_index == 3)) begin
+        fail($sformatf("apb_pready %b after pclk edge %0d of the presetn release", apb_pready, edge_index));
+      end
+    end
     model.timeout_ticks_previous = 48;
     model.timeout_ticks = 64;
     model.timeout_changed_cycle = cycle;
     apb_expect(REG_ID, ID_VALUE, 0);
     apb_expect(REG_TIMEOUT, 32'd64, 0);
+    apb_expect(REG_STATUS, 32'h1, 0);
     run_cycles(1500);
 
     // TAP reset alone
@@ -1795,14 +1953,14 @@ module rcc_tb;
     dma.latency = 300;
     cold_pct = 30;
     run_cycles(300);
-    $display("[%0d] %0d reads outstanding when MBIST starts", cycle, dma.pending.size());
+    $display("[%0d] %0d reads outstanding as the MBIST sequence begins", cycle, dma.pending.size());
     dma.latency = 24;
     run_mbist(fails, cycles, 0, 24'h00_4000);
     if (fails != '0) fail($sformatf("MBIST fail bits %b", fails));
     cold_pct = 0;
 
     // check that every QP starts from the context software set up
-    $display("[%0d] QPs set up again after MBIST", cycle);
+    $display("[%0d] QPs set up again after MBIST, %0d requests checked so far", cycle, model.request_count);
     ack_offer_pct = 0;
     tx_offer_pct = 0;
     wait_directed(500);
@@ -1827,6 +1985,8 @@ module rcc_tb;
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
+    qpn_t qpn;
+    psn_t psn;
 
     // registers and their reset values
     $display("[%0d] APB registers", cycle);
@@ -1840,6 +2000,7 @@ module rcc_tb;
     apb_expect(12'h020, 32'h0, 1);
     apb_expect(12'h7FC, 32'h0, 1);
     apb_expect(12'hFFC, 32'h0, 1);
+    apb_expect(12'h006, 32'h0, 1);
     apb_access(1, 12'h040, 32'hFFFF_FFFF, rdata, error);
     if (error !== 1'b1) fail("write to an unmapped address gave no pslverr");
     apb_write(REG_TIMEOUT, 32'hABCD_0050);
@@ -1864,6 +2025,25 @@ module rcc_tb;
     apb_write(REG_STATUS_CLR, 32'h4);
     run_cycles(20);
     apb_expect(REG_STATUS, 32'h1, 0);
+
+    // retry count held at 15 with RETRY_MAX at 15, so no error request
+    $display("[%0d] retry count saturates under RETRY_MAX 15", cycle);
+    set_retry_max(15);
+    qpn = 24'h00_9200;
+    push_tx(qpn, 4);
+    wait_directed(500);
+    run_cycles(100);
+    psn = model.get(qpn).snd_una + psn_t'(1);
+    push_ack(1, qpn, psn);
+    for (int step = 0; step < 20; step++) push_ack(1, qpn, psn - psn_t'(1));
+    push_ack(1, qpn, psn);
+    wait_directed(500);
+    run_cycles(100);
+    if (model.expected_count != 0) fail($sformatf("%0d requests missing with the retry count saturated",
+                                                  model.expected_count));
+    push_ack(0, qpn, model.get(qpn).snd_nxt);
+    wait_directed(500);
+    set_retry_max(7);
 
     // configuration changed under traffic
     $display("[%0d] configuration changes under traffic", cycle);

@@ -50,34 +50,35 @@ module rcc_tb_dma (
   int wire_delay = 0;
   int restart_delay = 3;
   int stale_cycles = 0;
-  bit hold_all;
+  bit hold_all = 0;
   bit held [logic [31:0]];
-  bit logging;
+  bit logging = 0;
 
   // contents and counters
   logic [127:0] memory [logic [31:0]];
-  longint cycle;
-  longint context_reads;
-  longint reads;
-  longint writes;
-  int errors;
-  int rcc_credits;
-  int rsp_credits;
-  int restarts;
+  longint cycle = 0;
+  longint context_reads = 0;
+  longint reads = 0;
+  longint writes = 0;
+  int errors = 0;
+  int rcc_credits = 0;
+  int rsp_credits = 0;
+  int restarts = 0;
   int state = RESTART;
-  bit judged;
-  int reset_cycles;
-  int restart_wait;
-  int stale_left;
-  longint restart_cycle;
-  longint ack_cycle;
-  int ignored_credits;
-  int stale_sent;
+  bit judged = 0;
+  int reset_cycles = 0;
+  int restart_wait = 0;
+  int stale_left = 0;
+  longint restart_cycle = 0;
+  longint ack_cycle = 0;
+  int ignored_credits = 0;
+  int stale_sent = 0;
   read_t pending[$];
   longint credit_due[$];
   longint credit_wire[$];
   bit tag_busy [32];
   access_t accesses[$];
+  longint credit_owed[$];
 
   function void fail(string text);
     if (errors < 0) return;
@@ -190,9 +191,10 @@ module rcc_tb_dma (
         restart_wait = restart_delay;
         stale_left = stale_cycles;
         credit_due.delete();
-        if (stale_left == 0) discard_reads();
+        credit_owed.delete();
         $display("[%0d] context memory: restart requested, %0d reads and %0d credits in flight", cycle,
                  pending.size(), credit_wire.size());
+        if (stale_left == 0) discard_reads();
       end
       if (cm_req_valid && rst_n && cm_restart_req) fail("request while cm_restart_req is high");
       if (cm_rsp_credit && cm_restart_req) begin
@@ -263,6 +265,17 @@ module rcc_tb_dma (
         end
       end
 
+      // A response driven at this edge is on the pins in the next cycle, and its credit pulse two cycles
+      // later is seen here three edges after it was driven.
+      if (credit_owed.size() > 0 && credit_owed[0] < cycle) begin
+        fail("no response credit two cycles after a response");
+        void'(credit_owed.pop_front());
+      end
+      if (cm_rsp_credit) begin
+        if (credit_owed.size() > 0 && credit_owed[0] == cycle) void'(credit_owed.pop_front());
+        else fail("response credit without a response two cycles earlier");
+      end
+
       // take response credits back
       if (cm_rsp_credit) begin
         rsp_credits++;
@@ -284,6 +297,7 @@ module rcc_tb_dma (
           cm_rsp_valid <= 1;
           cm_rsp_tag <= pending[chosen].tag;
           cm_rsp_data <= pending[chosen].data;
+          credit_owed.push_back(cycle + 3);
           note(ACCESS_RESPONSE, pending[chosen].addr, pending[chosen].data);
           tag_busy[pending[chosen].tag] = 0;
           pending.delete(chosen);

@@ -9,6 +9,8 @@ package rcc_tb_pkg;
   localparam int ACCESS_WRITE = 1;
   localparam int ACCESS_RESPONSE = 2;
 
+  localparam int RETRY_LIMIT = (1 << RETRY_W) - 1;
+
   typedef logic [PSN_W-1:0] psn_t;
   typedef logic [QPN_W-1:0] qpn_t;
 
@@ -143,14 +145,14 @@ package rcc_tb_pkg;
       return qps[qpn].messages.size();
     endfunction
 
-    // first PSN whose message was sent at least lag cycles ago
+    // first PSN after the messages taken at least lag cycles before an event offered now
     function psn_t visible_next(qpn_t qpn, longint lag);
       qp_state qp;
       psn_t result;
       qp = get(qpn);
       result = qp.snd_una;
       foreach (qp.messages[i]) begin
-        if (qp.messages[i].tx_cycle + lag > cycle) break;
+        if (qp.messages[i].tx_cycle + lag > cycle + 1) break;
         result = qp.messages[i].end_psn + 1'b1;
       end
       return result;
@@ -213,21 +215,25 @@ package rcc_tb_pkg;
       void'(acknowledge(get(qpn), psn));
     endfunction
 
+    // A stale NAK, before snd_una, still counts a retry and can end in an error request.
     function void nak(qpn_t qpn, psn_t psn);
       qp_state qp;
       qp = get(qpn);
-      if (psn_before(psn, qp.snd_una) || psn_before(qp.snd_nxt, psn)) return;
       void'(acknowledge(qp, psn));
       if (!psn_before(psn, qp.snd_nxt)) return;
-      qp.retry++;
+      count_retry(qp);
       if (qp.retry > retry_max) begin
         expect_request(qp, make_request(RQ_ERROR, qp, psn));
         disarm(qp);
         qp.failed = 1;
-      end else begin
+      end else if (!psn_before(psn, qp.snd_una)) begin
         expect_request(qp, make_request(RQ_NAK, qp, psn));
         arm(qp, 0);
       end
+    endfunction
+
+    function void count_retry(qp_state qp);
+      if (qp.retry < RETRY_LIMIT) qp.retry++;
     endfunction
 
     // compare one request from rtx_data
@@ -276,7 +282,7 @@ package rcc_tb_pkg;
                        got.qpn, tick, qp.arm_tick, qp.timeout_min));
       end
       timeout_count++;
-      qp.retry++;
+      count_retry(qp);
       if (qp.retry > retry_max) begin
         want = make_request(RQ_ERROR, qp, qp.snd_una);
         disarm(qp);
