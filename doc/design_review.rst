@@ -5,14 +5,23 @@ The architecture plan was reviewed against the requirements before design
 work started. Each fault below was shown with a concrete failing case, and
 its fix is part of the RCC specification. The last column names the
 testbench run (``+test=...``), Murphi model (``make model``) or flow check
-that covers it.
+that covers it, and says which of them does not pass yet. A check marked as
+not written or not run does not exist yet and covers nothing.
+
+The testbench runs that pass are ``workload``, ``nak_latency``, ``mbist``,
+``mbist_fault``, ``order``, ``backpressure``, ``evict_armed``, ``resets`` and
+``apb_credits``. The runs ``hot_qp`` and ``spill`` still fail. The
+four-state reset check (``make xcheck``, Icarus) passes and fails as it must
+on a copy whose tag clear is not reset. The three model configurations of
+``make model`` pass, and every variant of ``make model-variants`` fails with
+its expected counterexample.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 9 35 30 20
+   :widths: 6 9 33 28 24
 
    * - Case
      - Severity
@@ -26,38 +35,44 @@ First review
        later, so events that the top parks directly overtake events still
        inside the slice and the QP's boundaries are appended out of order.
      - Only the slice parks. An event becomes a miss record when its QP
-       misses or its line is locked for replay, and records enter the miss
-       queue through one flop FIFO.
-     - message model (``make model``), ``+test=order``
+       misses or already holds an MSHR, and records enter the miss queue
+       through one FIFO per slice.
+     - message model, ``+test=order``
    * - R2
      - high
      - A fill learns its victim only in S1 and had no slot to write the tag
        word back. An event of the victim QP right behind it hits the stale
        way, so its update lands in the new QP's line or is missing from the
        evict record.
-     - The fill takes two S0 slots (tag read and tag write), a tag bypass
-       gives later operations the newest tag word of the set, and the fill
-       reads its victim through line forwarding.
-     - pipeline model (``make model``), ``+test=order``
+     - The fill takes two S0 slots (tag read and tag write). Operations
+       chosen after the tag write read the new word, operations between the
+       slots are ordered before the fill, and the fill reads its victim
+       through line forwarding.
+     - pipeline model and its variant without the tag bypass,
+       ``+test=order``
    * - R3
      - high
      - An ACK's write drains from the write buffer between a later ACK's
        bank read and its S3, so the later ACK finds the update nowhere and
        loses it. Separately, operations already past S0 could overflow a
        full write buffer.
-     - Each bank's last two drained writes stay forwarding sources, and S0
-       issues only when the buffer has room for all writes in S1 to S4.
-     - pipeline model, ``+test=order``
+     - The write draining in the current cycle and the last two drained
+       writes stay forwarding sources, and an operation is chosen only when
+       the buffer has room for all writes in S0 to S4 and its own.
+     - pipeline model, ``+test=order``. The model cannot reach a full
+       buffer at its size.
    * - R4
      - high
      - A single hot QP needs a bank read and a bank write per operation on a
        single port. Reads win, writes do not drain, and the slice falls to
        0.5 operations per cycle, which lowers ``tx_ready`` for all QPs.
      - S1 skips the read for a line in flight or buffered, the buffer merges
-       writes to one line, only changed lines are written, and a NAK or
-       transmit event takes its QP's waiting ACK. The 0.5 per cycle rate for
-       distinct lines of one bank half is stated.
-     - ``+test=hot_qp``
+       writes to one line, only changed lines are written, and a transmit
+       event takes its QP's waiting ACK. The 0.5 per cycle rate for distinct
+       lines of one bank half is stated.
+     - ``+test=hot_qp``, open: ``tx_ready`` is low for 1,000 of 2,000 cycles.
+       With ACKs 12 cycles behind, every transmit event spills, and the
+       spills are limited by the four memory credits.
    * - R5
      - high
      - A QP has eight single-packet messages outstanding and the last four
@@ -67,7 +82,9 @@ First review
      - The context line counts spilled boundaries, new boundaries spill while
        the count is not zero, freed slots are refilled from the ring, and the
        11-cycle bound applies to NAKs whose boundary is cached.
-     - ``+test=spill``
+     - ``+test=spill``, open: spill traffic stays below the 950 transmit
+       events per 1,000 cycles that the run expects, and requests after
+       spills and rewinds have named a stale WQE or offset
    * - R6
      - high
      - Nothing cleared the tag valid bits. At power-up the first sweep reads
@@ -77,7 +94,8 @@ First review
      - Each slice clears its tag words after each ``rst_n`` release and
        each MBIST end or abort, and the top holds ``ack_ready``,
        ``tx_ready`` and the sweeps off until all are done.
-     - four-state Icarus run, ``+test=resets``, ``+test=mbist``
+     - four-state Icarus check (``make xcheck``), ``+test=resets``,
+       ``+test=mbist``
    * - R7
      - high
      - After a link outage each slice expires a line per cycle into an
@@ -85,9 +103,9 @@ First review
        skid buffer are dropped after their retry was counted. A missing QP
        at two events per cycle also fills the miss queue in 64 cycles.
      - All record paths from a slice to the top are credit-based with the
-       credit reserved at S0, and ingress lowers ``ack_ready`` and
-       ``tx_ready`` while the miss queue's free entries do not cover the
-       events inside.
+       credit reserved when the operation is chosen, and ingress lowers
+       ``ack_ready`` and ``tx_ready`` while the miss queue's free entries do
+       not cover the events inside.
      - ``+test=backpressure``
    * - R8
      - high
@@ -97,7 +115,8 @@ First review
      - The TAP controller, instruction register, SIBs and start bits are
        reset asynchronously by ``trst_n`` and kept out of scan, and a start
        bit is written only under SEGSEL through an open SIB.
-     - four-state Icarus run with ``tck`` parked, ``+test=resets``
+     - four-state Icarus check with ``tck`` parked (``make xcheck``),
+       ``+test=resets`` (``trst_n`` alone)
    * - R9
      - high
      - The four ways of a set are armed and a fifth QP misses into it. The
@@ -105,19 +124,22 @@ First review
        Under fixed priority a steady transmit stream also starves the window
        and the sweep.
      - The top keeps and sweeps a table of evicted armed QPs (extended with
-       an overflow ring by case S2), and the window and the sweep each get a
-       slot at least once in 8 cycles.
-     - ``+test=evict_armed``, ``+test=hot_qp``
+       an overflow ring by case S2), and the window and the sweep each take
+       the next slot after waiting six cycles.
+     - ``+test=evict_armed``. ``+test=hot_qp``, which also runs the window
+       and sweep case, is open for R4.
    * - R10
      - medium
      - A bank macro has all its signal pins on one long edge. The planned 6
        um channel in front of the outer macro fell under the rule that rows
        narrower than 14 um beside a macro are blocked, so the collars and
        hold buffers of half the bank macros had no place at their pins.
-     - The channel is 15 um with rows, each column 48.4 um, and the logic
-       between the columns about 99 um in the same slice width.
-     - floorplan check in CI (keep-outs, channel widths, collar placement),
-       layout picture in the README
+     - The channel is 15 um with rows and each column 48.44 um wide. Each
+       wrapper's cells are guided to its macro's pins during global
+       placement.
+     - floorplan check in CI: channels, rows and chains pass on the slice
+       (run ``rcc_slice-place``), and collar distance passes with the
+       guides
    * - R11
      - medium
      - A top chain passes a lockup latch from a ``clk`` flop to a ``pclk``
@@ -127,7 +149,8 @@ First review
      - Crossing exceptions apply only in ``func`` and ``mbist``, and
        ``shift`` times the scanned clocks as one synchronous group.
      - sign-off timing in ``shift`` at the FF corner at both levels and
-       flat, scan shift simulation through all chains
+       flat, not run yet (no routed layout). The scan shift simulation
+       through all chains is not written yet.
    * - R12
      - medium
      - ``COALESCE_DEPTH`` was to be set at synthesis, but cells are counted
@@ -135,9 +158,11 @@ First review
        so a design that synthesizes at 112,000 places well above it.
      - The parameter is set against the placed and repaired count with the
        hold repair share stated, and macro hold is met with delay cells on
-       macro clocks hung on the register tree.
-     - cell counts at synthesis and placement in the run table, hold-buffer
-       share check
+       macro clocks hung on the register tree. The synthesized counts came
+       out far above the plan, so the planned size was corrected.
+     - cell counts at synthesis and placement (runs ``rcc_slice-place`` and
+       ``rcc-floorplan``). The hold repair share is not measured yet (no
+       clock tree).
    * - R13
      - medium
      - With each bump fed as a single point, the M9 drop at a 50 um pitch
@@ -145,8 +170,7 @@ First review
        share fails on modelling alone.
      - Sign-off feeds each bump as points on the M9 straps under its 16 um
        pad.
-     - sign-off IR drop at the top, with the bump plan in the RCC
-       specification
+     - sign-off IR drop at the top, not run yet (no routed layout)
 
 Two cases were left open by the first review. After ``rst_n`` alone the
 ``clk`` copy of the configuration must again equal the ``pclk`` registers,
@@ -163,7 +187,7 @@ faults.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 9 35 30 20
+   :widths: 6 9 33 28 24
 
    * - Case
      - Severity
@@ -178,7 +202,7 @@ faults.
        updates garbage.
      - The S3 result of each operation, changed or not, stays a forwarding
        source in S5 and S6, ranked ahead of the write buffer.
-     - pipeline model, ``+test=order``
+     - pipeline model, ``+test=order`` (unchanged line in flight)
    * - S2
      - high
      - The evicted-armed table is full and each pending fill must evict an
@@ -187,7 +211,7 @@ faults.
      - The table keeps the 16 earliest deadlines and moves the others to an
        overflow ring in context memory, read back as the table frees. Fills
        do not wait for the table. A full ring of 4,096 entries still stalls
-       such fills, and this residual limit is stated.
+       installs, and this residual limit is stated.
      - ``+test=evict_armed``
    * - S3
      - medium
@@ -195,9 +219,10 @@ faults.
        separate write of a 128-bit word, and the spill writes crowd fills off
        the context memory port.
      - A spill collector of four entries merges spills to one ring word and
-       writes it once with a lane mask, and refill and rewind read through
-       it.
-     - ``+test=spill``
+       writes it once with a lane mask, flushing its oldest entry as soon as
+       all four hold words, and refill and rewind read through it.
+     - ``+test=spill``, open: spill traffic stays below 950 transmit events
+       per 1,000 cycles
    * - S4
      - high
      - A cumulative ACK passes all four cached boundaries into the spilled
@@ -205,7 +230,8 @@ faults.
        acknowledged, and a later NAK or timeout uses a retired message.
      - The refill skips acknowledged boundaries, reduces the spill count for
        them and asks again while slots are free and the count is not zero.
-     - ``+test=spill``
+       An ACK of everything empties the ring.
+     - ``+test=spill`` (cumulative ACK past the cached four), open
    * - S5
      - high
      - ``rst_n`` alone arrives while reads are outstanding. Their responses
@@ -213,7 +239,7 @@ faults.
        the same tag, and the credit counts on the two sides disagree.
      - A restart handshake (``cm_restart_req``, ``cm_restart_ack``) makes DMA
        discard the old session and both sides start with full credits.
-     - ``+test=resets``
+     - message model with ``rst_n``, ``+test=resets``
    * - S6
      - high
      - MBIST started in mid-traffic overwrites the macros. Afterwards the top
@@ -222,10 +248,170 @@ faults.
      - All functional ``clk`` state is held in reset while any controller
        runs, and the tag clear and the restart handshake follow. Cached
        contexts are lost and software must set the QPs up again.
-     - ``+test=resets``, ``+test=mbist``
+     - ``+test=mbist``, ``+test=resets`` (MBIST started in mid-traffic)
 
 Model findings
 --------------
 
-The findings of the Murphi models, each with the testbench case made from its
-counterexample, are listed in the document on the Murphi models.
+Each variant of ``make model-variants`` removes one rule from a Murphi model
+and must fail. Eight of them found faults that became rules of the design.
+The ninth, ``pipeline_no_tag_bypass``, reproduces R2. Where the RTL meets the
+rule in another way than the model, the fix column says how.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 28 20
+
+   * - Variant
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - ``messages_two_paths``
+     - The miss record of QP A is taken before the evict record of A that
+       the slice emitted earlier, so the fill read of A goes out before A's
+       victim write and installs a stale context.
+     - A fill read waits while an evict record of its QP is in the memory
+       record inbox. Victim writes leave at the highest priority of the
+       context memory port.
+     - ``+test=order`` (victim QP and installed QP right after a fill), and
+       the DMA model's check in every run that no line is written while a
+       read of it is outstanding
+   * - ``messages_no_install_room``
+     - Every way of a set is locked. An install beat blocks the fill port
+       and the replays that would unlock a way wait behind it (at full size,
+       five uncached QPs of one set, each with a parked event).
+     - The top holds an install while four replay lists of its slice and
+       set hold their lock, and the slice's fill waits for a lock to be
+       released. The model's hold at S0 is not built.
+     - ``+test=order`` (five pending fills of one set with parked events)
+   * - ``messages_refill_kept``
+     - A line is evicted while its refill is outstanding. The memory copy
+       keeps ``refill_pending`` set, so the QP never asks for a refill
+       again.
+     - The evicted context is written with ``refill_pending`` cleared. The
+       top returns an empty beat for a refill whose QP's evict record has
+       arrived, and the slice drops a beat for a QP that is not cached or has
+       no refill pending.
+     - ``+test=spill`` (evictions while a refill read is held), open
+   * - ``messages_no_collector``
+     - A refill reads a ring word while the boundary it needs is still in
+       the spill collector.
+     - Refill and rewind read only after the spill records that reached the
+       top before them have been taken and while no spill waits in the
+       collector, and take a snapshot of the collector's lanes when the read
+       is accepted.
+     - ``+test=spill`` (fifth message spilled into the collector, NAK into
+       it), open
+   * - ``messages_no_skip``
+     - A refill installs a boundary that is already acknowledged.
+     - The refill skips acknowledged boundaries and only lowers the spill
+       count and advances the head for them.
+     - ``+test=spill`` (cumulative ACK past the cached four), open
+   * - ``messages_no_readback_slot``
+     - While an overflow read-back is in flight, a new evicted armed QP
+       takes the free table entry and the read-back finds the table full.
+     - The top reads the ring back only while at least two table entries
+       are free, one read at a time.
+     - ``+test=evict_armed``
+   * - ``messages_no_drain``
+     - Credit pulses in flight when ``cm_restart_ack`` rises raise a credit
+       count above 8.
+     - DMA raises ``cm_restart_ack`` only after its earlier credit pulses
+       have arrived, and each side ignores credit pulses while
+       ``cm_restart_req`` is 1.
+     - ``+test=resets`` (``rst_n`` with reads outstanding and credits in
+       flight)
+   * - ``pipeline_no_post_stages``
+     - An unchanged operation leaves S4 without a write, and the next
+       operation on its line, whose read was skipped, finds no source (case
+       S1, 15 cycles).
+     - Every S3 result stays a forwarding source in S5 and S6.
+     - ``+test=order`` (unchanged line in flight)
+
+Later changes
+-------------
+
+The RTL changed the design in the ways below after the reviews. Each change
+was worked through in the same way, with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - L1
+     - high
+     - A QP's ACK arrives 64 cycles after its transmit event. The transmit
+       event still waits in its slice's transmit FIFO or in the top when the
+       ACK is applied, so the ACK finds its PSN beyond ``snd_nxt`` and is
+       dropped. The QP later times out from PSN 0.
+     - Every ACK-port event in a slice carries the number of transmit events
+       ahead of it in the transmit FIFO and issues only when that count is
+       zero. The ingress holds an ACK-port event behind transmit events of
+       its QP still in the top, and a transmit event behind ACK-port events
+       of its QP, and the slice holds a transmit event behind an earlier
+       ACK-port event of its QP in its ACK FIFO. A timeout is skipped while
+       an accepted ACK or NAK of its QP is still inside the slice ahead of
+       S2.
+     - every testbench run, which lets an ACK name a message whose transmit
+       event was taken one cycle earlier
+   * - L2
+     - high
+     - The inbox entries of a slice all hold refill or rewind records. Their
+       engines wait for the slice's fill channel, while the slice waits with
+       a fill for the memory credits that those records hold, so both stop.
+       A refill operation that waited for a memory credit could also wait
+       for ever, because the top keeps refill records, and their credits,
+       until the slice takes the beat.
+     - A refill record returns its credit on arrival and waits in a refill
+       queue of its own, and every refill gets exactly one beat back, empty
+       if its QP was evicted. Evict and spill records pass waiting rewind
+       records, and a rewind that cannot park its beat hands it to the
+       refill queue. A slice keeps at most two refills open, and refills
+       found blocked are listed and retried by the sweep. Refill operations
+       and sweeps take a memory credit only when one is free, and a fill
+       waiting for its evict credits keeps lower operations from taking
+       them.
+     - ``+test=order`` (random traffic over full sets),
+       ``+test=evict_armed``, ``+test=spill`` (open)
+   * - L3
+     - high
+     - Five uncached QPs of one set each have a parked event. Four installs
+       lock all four ways, and the slice takes the fifth install, finds no
+       unlocked way and holds the fill channel, while the replays that would
+       unlock a way wait behind it.
+     - The top holds an install while four replay lists of its slice and
+       set hold their lock, counting a lock for 31 cycles after its last
+       replay beat, and keeps sending replays. The slice's fill waits and
+       retries after a lock is released.
+     - ``+test=order`` (five pending fills of one set with parked events)
+   * - L4
+     - medium
+     - A NAK into a spilled message goes to the rewind engine, and a later
+       NAK of the same QP hits in the slice. Its request leaves first, so
+       the QP's requests are out of order.
+     - The arbiter holds a slice's requests for a QP while a rewind record
+       of that QP and slice is arriving, in the inbox or in the rewind
+       engine before its request is granted.
+     - ``+test=spill``, open
+   * - L5
+     - medium
+     - A timer expires while the QP's oldest outstanding boundary is
+       spilled. The request has no WQE index for that message and names a
+       stale WQE or offset.
+     - The timeout is held while the oldest boundary is spilled. The sweep
+       asks for a refill instead, and a later sweep fires.
+     - ``+test=spill``, open
+   * - L6
+     - high
+     - A refill record is taken ahead of an older spill record of its QP
+       while the collector is busy. Its ring read misses the spilled
+       boundary, which is then installed with stale contents.
+     - A refill job waits until the evict and spill records that arrived
+       before it have been taken, and a rewind record never passes an older
+       evict or spill record.
+     - ``+test=spill`` (open)

@@ -15,7 +15,8 @@ with four hardened slices.
    * - `RCC interface <interface.html>`_
      - ports, formats, registers, test access and collision outcomes
    * - `Design review <design_review.html>`_
-     - faults found in the plan, their fixes and covering runs
+     - faults found in the plan and in later changes, model findings, their
+       fixes and covering runs
    * - `Murphi models <models.html>`_
      - protocol and pipeline models and their findings
    * - `RCC integration <integration.html>`_

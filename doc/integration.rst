@@ -1,14 +1,12 @@
 RCC integration
 ===============
 
-The RCC is a hard block of about 410 x 275 um in ASAP7 that keeps the
+The RCC is a hard block of 460.944 x 295.11 um in ASAP7 that keeps the
 send-side retransmission contexts of one transport pipeline. A NIC carries
 two, one per pipeline, and each one also carries that pipeline's 512-bit
 receive bus from its west edge to its east edge through two register stages.
-This document tells you, as the chip integrator, what you receive, how to
-place and feed the block, and how to bring it up in each mode. Port formats
-and registers are in the Interface document, and sizes and budgets are in the
-RCC specification.
+Port formats and registers are in the RCC interface document, and sizes and
+budgets are in the RCC specification.
 
 Deliverables
 ------------
@@ -37,7 +35,7 @@ Deliverables
        cells in shift order, for both levels
    * - Test access description
      - TAP instructions, segment-select network and MBIST sequence, given in
-       the Interface document
+       the RCC interface document
 
 Timing figures that rest on the SRAM macros are estimates, because the
 macros have only a typical timing view.
@@ -45,28 +43,41 @@ macros have only a typical timing view.
 Status
 ~~~~~~
 
-Update this table as views are produced. A view marked as not produced yet
-must not be taken from an earlier build.
+Update this table as views are produced. A view marked as not produced must
+not be taken from an earlier build. The block is not signed off.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
-   * - View
+   * - Item
      - Status
-   * - GDS
-     - not produced yet
-   * - LEF
-     - not produced yet
-   * - Liberty (SS, TT, FF)
-     - not produced yet
-   * - Netlist
-     - not produced yet
-   * - SPEF
-     - not produced yet
+   * - RTL
+     - complete for both levels
+   * - Testbench
+     - eleven runs, of which ``hot_qp`` and ``spill`` still fail, as listed
+       in the design review. The four-state reset check passes
    * - SDC (``func``, ``shift``, ``mbist``)
-     - not produced yet
+     - written for both levels, not yet checked on a routed layout
+   * - Physical flow
+     - the slice is synthesized, floorplanned and placed with its scan
+       chains stitched. The top is synthesized and floorplanned against the
+       slice's placed abstract, and its placement has not finished
+   * - Clock tree, routing, ECO
+     - not run
+   * - GDS
+     - not produced
+   * - LEF
+     - not produced
+   * - Liberty (SS, TT, FF)
+     - not produced
+   * - Netlist
+     - only synthesized and placed netlists exist, no routed one
+   * - SPEF
+     - not produced
    * - Scan chain definitions
-     - not produced yet
+     - not produced. The placed slice has four chains of 2,135 and 2,136
+       flops
    * - Sign-off verdict
      - not signed off
 
@@ -74,18 +85,18 @@ Placement and pins
 ------------------
 
 The block is placed R0 or MX only, so that its west edge faces the transport
-pipeline and its east edge faces DMA. MX swaps the north and south sides. It uses all routing layers up to M9
-over its whole area (signals up to M7, power on M8 and M9), so chip routing
-must go around it.
+pipeline and its east edge faces DMA. MX swaps the north and south sides. It
+uses all routing layers up to M9 over its whole area (signals up to M7, power
+on M8 and M9), so chip routing must go around it.
 
 .. list-table::
    :header-rows: 1
 
    * - Side
      - Ports
-   * - west, within the central 80 um of the edge
+   * - west, within the central 80.19 um of the edge
      - ``ack_*``, ``tx_*``, ``rtx_*``, ``rxbus_in_*``, ``clk``, ``rst_n``
-   * - east, within the central 80 um of the edge
+   * - east, within the central 80.19 um of the edge
      - ``rxbus_out_*``, ``cm_*``
    * - north
      - ``pclk``, ``presetn``, ``apb_*``
@@ -102,7 +113,7 @@ Supply and bumps
 ----------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and is fed only from the
-bumps above it. Bumps of each rail sit at a 50 um pitch, which gives 8 x 5
+bumps above it. Bumps of each rail sit at a 50 um pitch, which gives about 9 x 5
 bumps per rail over the die. Each bump has a 16 um pad on M9 and lands on the
 M9 straps under it. The block's static IR drop is signed off at 1.9% of the
 supply for the top and 0.5% for each slice, at 1.0 times the larger of the
@@ -138,7 +149,7 @@ Clocks and resets
        functional use when test access is not needed
 
 The block synchronizes the release of ``rst_n`` and ``presetn`` itself. Each
-reset may be used alone, with the outcome given under Resets in the Interface
+reset may be used alone, with the outcome given under Resets in the RCC interface
 document.
 
 Modes
@@ -151,7 +162,9 @@ Hold ``test_mode`` and ``scan_en`` at 0. To bring the block up:
 
 #. Assert ``rst_n``, ``presetn`` and ``trst_n`` and start the clocks.
 #. Release the three resets.
-#. Answer ``cm_restart_req`` from DMA with the restart handshake.
+#. Answer ``cm_restart_req`` from DMA with the restart handshake given in the
+   RCC interface document. DMA must raise ``cm_restart_ack`` only after its
+   earlier credit pulses have reached the block.
 #. Wait until STATUS.init_done reads 1 over APB, or until ``ack_ready`` and
    ``tx_ready`` rise.
 #. Write each QP's context line to context memory before its first event,
@@ -172,7 +185,7 @@ MBIST
 ~~~~~
 
 Hold ``test_mode`` at 0, run ``clk`` at 800 MHz and drive the TAP at up to
-25 MHz with the sequence given under Running MBIST in the Interface document.
+25 MHz with the sequence given under Running MBIST in the RCC interface document.
 Traffic stops while any controller runs, and cached contexts are lost, so
 software must set the QPs up again afterwards. The two RCCs of a NIC can be
 chained from ``tdo`` to ``tdi``, each adding 4 bits to the instruction path.

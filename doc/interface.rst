@@ -5,18 +5,17 @@ The RCC takes ACK/NAK events and transmit events at its west edge, returns
 retransmit requests at the same edge, and keeps uncached contexts in context
 memory through a credit-based port at its east edge. Software configures it
 over APB, and test reaches its MBIST controllers through an IEEE 1149.1 TAP.
-This document gives what you see at each port and register, and the outcome
-wherever two requests meet on one address or resource. Structure, sizes and
-timing are in the RCC specification.
+Structure, sizes and timing are in the RCC specification.
 
 Conventions
 -----------
 
 Ports are in the ``clk`` domain unless their table says otherwise. A
 valid/ready transfer happens in a cycle in which both are 1, and each ready
-output of the RCC comes from a register. PSNs are 24 bits and compared modulo
-2\ :sup:`24`, time stamps are 16 bits and compared modulo 2\ :sup:`16`.
-Reserved fields are driven as 0 and ignored on input.
+output of the RCC comes from registers, gated only by the reset state. PSNs
+are 24 bits and compared modulo 2\ :sup:`24`, time stamps are 16 bits and
+compared modulo 2\ :sup:`16`. Reserved fields are driven as 0 and ignored on
+input.
 
 Top-level ports
 ---------------
@@ -135,6 +134,13 @@ go-back-N: every PSN before it is acknowledged and the QP must resend from
 it. An event of a reserved kind is accepted and dropped, and sets
 STATUS.bad_event.
 
+An event accepted on the ACK port takes effect after every transmit event
+of its QP accepted in an earlier cycle, and a transmit event takes effect
+after every NAK of its QP accepted in an earlier cycle. The order of events
+accepted in the same cycle is free. An ACK accepted before a transmit event
+of its QP can be applied after it, which leaves the same ``snd_una``. Events
+of different QPs touch different contexts, so their order cannot be seen.
+
 Transmit events
 ~~~~~~~~~~~~~~~
 
@@ -182,11 +188,13 @@ Retransmit requests
    * - 7:0
      - reserved
 
-An error request reports that the retry count exceeded RETRY_MAX. Its WQE
-index and offset fields are 0, and the QP issues nothing more until its
-context is set up again. The rules that decide each field are given under
-Context updates in the RCC specification. Requests are issued at most one per
-cycle, and while ``rtx_ready`` is low none is lost.
+The retry count saturates at 15. An error request reports that the retry
+count exceeded RETRY_MAX, and its WQE index and offset fields are 0. The RCC
+does not block a QP after its error request, so software must stop the QP
+and set its context up again before it sends further events. The rules that
+decide each field are given under Context updates in the RCC specification.
+Requests are issued at most one per cycle, and while ``rtx_ready`` is low
+none is lost. The requests of one QP leave in the order of its events.
 
 Receive bus
 ~~~~~~~~~~~
@@ -194,7 +202,9 @@ Receive bus
 The receive bus cannot be stalled. A beat presented with
 ``rxbus_in_valid`` = 1 appears on the ``rxbus_out_*`` ports two cycles later.
 ``sop``, ``eop``, ``mty`` and ``data`` are loaded only when ``valid`` is 1
-and hold their last value otherwise. The bus has no tie to the cache logic.
+and hold their last value otherwise. The valid flops share the functional
+reset, so ``rxbus_out_valid`` is 0 during ``rst_n`` and while any MBIST
+controller runs. The bus has no other tie to the cache logic.
 
 Context memory port
 -------------------
@@ -317,8 +327,33 @@ Requests
      - 0
      - none
 
-Reads outstanding at one time have distinct tags. Responses may come
-back in any order.
+Every read owns a fixed tag, so reads outstanding at one time have distinct
+tags. Responses may come back in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Tag
+     - Value
+     - Read
+   * - 0 to 15
+     - ``{1'b0, slot[2:0], line}``
+     - fill slot ``slot`` of the fill and evict engine, context line
+       (``line`` = 0) or boundary line (``line`` = 1)
+   * - 16 to 23
+     - ``{2'b10, slice[1:0], word}``
+     - refill for slice ``slice``, first (``word`` = 0) or second ring
+       word
+   * - 24, 26
+     - fixed
+     - rewind, even and odd ring words, so two reads can be in flight
+   * - 25
+     - fixed
+     - overflow ring entry of the evicted-armed table
+   * - 27 to 31
+     - none
+     - never used
 
 Credits
 ~~~~~~~
@@ -327,9 +362,11 @@ The RCC sends a request only while it holds a request credit, at most one per
 cycle. It holds ``CM_REQ_CREDITS`` = 8 after a restart, spends one per
 request and gains one per cycle in which ``cm_req_credit`` is 1. DMA sends a
 response only while it holds a response credit. It holds ``CM_RSP_CREDITS``
-= 8 after a restart, and the RCC returns one by a one-cycle pulse on
-``cm_rsp_credit`` when it has taken a response out of its buffer. Neither
-side may return more credits than it has received.
+= 8 after a restart. The RCC has no response buffer, because every read
+owns the storage for its answer, so it returns each response credit by a
+one-cycle pulse on ``cm_rsp_credit`` two cycles after the response, once the
+response has passed its pin register. Neither side may return more credits
+than it has received.
 
 Ordering
 ~~~~~~~~
@@ -342,28 +379,37 @@ after all writes of that QP's lines that it has already decided on.
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
-``cm_restart_req`` is 1 from the assertion of ``rst_n`` and whenever an
-MBIST run holds the functional logic in reset. It stays 1 until the handshake
-completes:
+``cm_restart_req`` rises at the first ``clk`` edge after ``rst_n`` is
+asserted, and at the start of an MBIST run, which holds the functional logic
+in reset. It stays 1 through the run and until the handshake completes:
 
 #. The RCC waits until ``cm_restart_ack`` is 0, because DMA may not yet have
    dropped the acknowledge of an earlier restart.
-#. DMA discards all requests and responses of the old session, sets its
-   response credits to 8 and raises ``cm_restart_ack``.
+#. DMA discards all requests and responses of the old session and sets its
+   response credits to 8. It waits until every credit pulse that it sent
+   before ``cm_restart_req`` rose has reached the RCC, and then raises
+   ``cm_restart_ack``.
 #. The RCC drops ``cm_restart_req`` and starts with 8 request credits.
 #. DMA drops ``cm_restart_ack`` after it sees ``cm_restart_req`` at 0.
 
 While ``cm_restart_req`` is 1 the RCC sends no request and returns no credit,
-and it ignores ``cm_rsp_valid`` and ``cm_req_credit``.
+and it ignores ``cm_rsp_valid`` and ``cm_req_credit``. DMA must likewise
+ignore ``cm_rsp_credit`` while ``cm_restart_req`` is 1. A credit pulse that
+arrived after the counts were reset would raise a count above 8, which is
+why step 2 waits. ``ack_ready`` and ``tx_ready`` stay 0 until the handshake
+has completed.
 
 APB registers
 -------------
 
-The slave follows APB3 without wait states: ``apb_pready`` is 1 except while
-the ``pclk`` domain is in reset, when it is 0. Addresses are byte addresses of
-32-bit registers. An address not listed, including one with ``paddr[1:0]``
-not zero, reads 0 and completes with ``apb_pslverr`` = 1. Writes to
-read-only registers are ignored without an error.
+The slave follows APB3 without wait states. ``apb_pready`` is 0 while
+``presetn`` is low and rises at the third rising edge of ``pclk`` after
+``presetn`` rises, one edge after the reset synchronizer releases. From then
+on it is 1, and read data and ``apb_pslverr`` are registered from the setup
+phase. Addresses are byte addresses of 32-bit registers. An address not
+listed, including one with ``paddr[1:0]`` not zero, reads 0 and completes
+with ``apb_pslverr`` = 1. Writes to read-only registers are ignored without
+an error.
 
 .. list-table::
    :header-rows: 1
@@ -413,9 +459,13 @@ read-only registers are ignored without an error.
      - write 1 to bit 2 or 3 to clear that sticky bit
 
 The configuration registers reach the ``clk`` domain as one set within a few
-cycles of a write. Each operation uses one consistent set. STATUS bits are
-``clk``-domain levels read through synchronizers, so a read can lag an event
-by a few cycles.
+cycles of a write. Each operation uses one consistent set. STATUS.init_done
+and STATUS.mbist_active are ``clk``-domain levels read through
+synchronizers, so a read can lag an event by a few cycles. The sticky bits
+are kept in ``pclk`` and are set by events carried back on the configuration
+handshake. A slice keeps its own ``spill_overflow`` flag until ``rst_n``,
+so STATUS.spill_overflow is set again within a few cycles of a clear until
+the next ``rst_n``.
 
 Test access
 -----------
@@ -512,6 +562,10 @@ the input and output delays derived in the RCC specification.
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
      - in
      - clock, raw reset (synchronized in the slice), test controls
+   * - ``slice_index[1:0]``
+     - in
+     - number of the slice, tied in the top, used to rebuild a QPN from set
+       and tag
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - slice chains
@@ -546,6 +600,10 @@ the input and output delays derived in the RCC specification.
    * - ``init_done``
      - out
      - tag clear finished and no MBIST run
+   * - ``spill_overflow``
+     - out
+     - sticky until ``rst_n``: a boundary was dropped because its QP's ring
+       held 32
    * - ``mbist_start``
      - in
      - start level from the TAP, synchronized in the slice
@@ -564,9 +622,13 @@ Record credits
 ~~~~~~~~~~~~~~
 
 Each record output is valid-only. The slice starts with 2 request credits, 4
-miss credits and 4 memory credits, spends one per record and gains one per
-cycle in which the matching credit input is 1. The top returns a credit when
-it takes a record out of its input buffer.
+miss credits and 4 memory credits, reserves them when it chooses an
+operation and gains one per cycle in which the matching credit input is 1.
+The top returns a request credit when the arbiter grants the request, a miss
+credit when the record leaves the slice's miss FIFO, and a memory credit
+when an evict, spill or rewind record leaves the memory record inbox. A
+refill record returns its memory credit on arrival, because it waits in a
+refill queue of its own.
 
 Memory records
 ~~~~~~~~~~~~~~
@@ -578,21 +640,43 @@ Memory records
    * - ``mem_kind``
      - Content
    * - 0 evict context
-     - victim's context line in ``mem_data``, victim QPN in ``mem_qpn``.
-       Always followed in the next record slot by the boundary line
+     - victim's context line in ``mem_data`` with ``refill_pending``
+       cleared, victim QPN in ``mem_qpn``. Always followed in the next record
+       slot by the boundary line
    * - 1 evict boundary
      - victim's boundary line
    * - 2 spill
-     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary.
-       ``mem_index[5]`` = 1 marks a boundary beyond the ring, which the top
-       does not write and reports in STATUS.spill_overflow
+     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary. A
+       boundary beyond a full ring emits no record and sets the slice's
+       ``spill_overflow``
    * - 3 refill
      - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[7:0]`` =
        ``spill_count``, ``mem_data[10:8]`` = free slots
    * - 4 rewind
-     - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[23:0]`` PSN,
-       ``[27:24]`` retry count for the request, ``[29:28]`` request kind,
-       ``[55:32]`` ``msg_start``, ``[63:56]`` ``spill_count``
+     - ``mem_index[4:0]`` = ``spill_head``. ``mem_data`` holds the fields in
+       the table below
+
+The ``mem_data`` bits of a rewind record not listed here are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``mem_data``
+     - Field
+   * - 23:0
+     - PSN of the NAK
+   * - 27:24
+     - retry count for the request
+   * - 28
+     - refill wanted (no refill was pending)
+   * - 31:29
+     - free slots
+   * - 39:32
+     - ``spill_count``
+   * - 63:40
+     - ``msg_start``, the first PSN of the first spilled message
+   * - 87:64
+     - ``snd_nxt``
 
 Fill beats
 ~~~~~~~~~~
@@ -609,11 +693,16 @@ Fill beats
    * - 1 install boundary
      - boundary line
    * - 2 refill
-     - up to the requested number of boundaries from slot 0 in the boundary
-       line layout, ``fill_mshr`` = count returned
+     - n = min(free slots, ``spill_count``, 4) boundaries in the boundary
+       line layout, slot ``i`` holding ring entry ``spill_head + i`` (modulo
+       32) and slots beyond n at 0, ``fill_mshr`` = n. Every refill record,
+       and every rewind record that asks for a refill, gets exactly one
+       beat, n = 0 included. The beat is empty, with ``fill_mshr`` = 7, when
+       an evict record of its QP reached the top first
    * - 3 replay
      - parked event in ``fill_data[63:0]``, beats of a QP in the order
-       parked
+       parked. ``fill_mshr`` carries the list's MSHR, which the slice does
+       not use
 
 Collisions
 ----------
@@ -631,14 +720,23 @@ either order.
    * - Events of one QP on one port
      - Applied in arrival order. ACKs waiting in the window merge, and the
        later cumulative PSN wins.
-   * - ACK and transmit event of one QP close together
-     - The transmit event is applied first and the waiting ACK right after
-       it. An ACK that covers PSNs of a transmit event not yet applied is
-       dropped, so the transmitter must present a transmit event before the
-       peer can acknowledge it.
+   * - ACK or NAK after a transmit event of its QP accepted in an earlier
+       cycle
+     - The transmit event is applied first. The ACK-port event waits in the
+       top and in the slice until the transmit event has issued.
+   * - Transmit event after a NAK of its QP accepted in an earlier cycle
+     - The NAK is applied first. The transmit event waits in the top and in
+       the slice until the NAK has left the slice's ACK FIFO.
+   * - ACK-port event and transmit event of one QP accepted in the same cycle
+     - Order free. An ACK that covers PSNs beyond ``snd_nxt`` when it is
+       applied changes nothing.
    * - NAK while an ACK of its QP waits in the window
-     - The ACK is applied first. A NAK whose PSN is then before ``snd_una``
-       is dropped without a request.
+     - The ACK issues as an operation of its own just ahead of the NAK. A
+       NAK whose PSN is then before ``snd_una`` increments the retry count
+       and issues no request.
+   * - NAK while a transmit event in flight holds its QP's waiting ACK
+     - The NAK waits until the transmit event and that ACK have been applied
+       or the ACK has returned to the window.
    * - Operations on the same cached line in flight, at any spacing
      - Applied in issue order without a stall. Each sees all earlier updates
        of the line through forwarding, changed or not.
@@ -646,26 +744,45 @@ either order.
      - Parked in order and applied in that order after the install, before
        any later event of the QP.
    * - Event of the victim QP right behind a fill
-     - Misses through the tag bypass and is parked. The victim's lines are
-       written back with all earlier updates, fetched again, and the event
-       is applied in order.
-   * - Fill read against an outstanding evict write of one QP
+     - Chosen before the fill's tag write, it is applied to the victim's line
+       and carried in the evict record. Chosen after it, it misses and is
+       parked. In both cases it is applied once, in order.
+   * - Fill read against an evict write of one QP
      - The read is sent after the write. DMA's same-address order returns
        the written line.
+   * - Install into a set whose four ways are all locked
+     - The install waits until a lock is released. Replays of the set
+       continue meanwhile.
    * - Refill or rewind against later events of their QP
      - Later events are applied in arrival order around the refill beat. New
        boundaries spill while ``spill_count`` is not zero, and the refill
        skips the boundaries acknowledged meanwhile.
+   * - Refill beat for a QP evicted since the refill was asked for
+     - Returned empty when the evict record reached the top first, else
+       dropped by the slice because the QP is not cached or has no refill
+       pending. The QP asks again after its next install.
    * - Spill write against a refill or rewind read of the same ring word
-     - Lanes still in the spill collector override the memory data.
+     - A refill or rewind reads only after the spill records that reached the
+       top before it have been taken. Lanes still in the spill collector when
+       the read is accepted override the memory data.
    * - Timer expiry against an ACK or NAK of the same QP
      - Applied in pipeline order. A timeout request is issued only if the
        line is still armed and its deadline reached when the sweep or
        timeout event is applied.
+   * - Timer expiry while an accepted ACK or NAK of the QP is still in the
+       slice's ACK FIFO, window, S0 or S1
+     - The timeout is skipped. The event re-arms the timer or leaves the line
+       for a later sweep.
+   * - Timer expiry while the QP's oldest outstanding boundary is spilled
+     - No request yet. A refill is asked for, and the timeout is issued by a
+       later sweep once the boundary is cached.
    * - Requests from several slices and the rewind engine
-     - Round robin. The order between requests of different QPs is free, and
-       so is the order of a rewind request against later requests of the
-       same QP.
+     - Round robin. The order between requests of different QPs is free.
+       Requests of one QP leave in the order of its events, because a
+       slice's request waits while a rewind of the same QP is ahead of it.
+   * - Evicted armed QPs beyond the 16 table entries
+     - Kept in the overflow ring and read back as entries free. A full ring
+       of 4,096 entries stalls every install until it drains.
    * - APB write against configuration in use
      - The new set takes effect within a few cycles. Which operations near
        the write see the old or new value is free, but each sees one
@@ -677,7 +794,7 @@ either order.
    * - MBIST against traffic
      - While any controller runs, ``ack_ready`` and ``tx_ready`` are 0,
        ``rtx_valid`` and ``rxbus_out_valid`` are 0, and the events inside
-       the RCC is lost. Cached contexts are lost, including updates not yet
+       the RCC are lost. Cached contexts are lost, including updates not yet
        written back, and the restart handshake runs afterwards. Software must
        set the QPs up again in context memory before it resumes traffic.
 
@@ -698,19 +815,23 @@ which the ready output has returned to 1.
      - The ``clk``-domain registers of the top and the slices are reset and
        the events inside the RCC are lost. ``rtx_valid`` and
        ``rxbus_out_valid`` fall. ``cm_restart_req`` rises and the restart
-       handshake runs. After release, the tag clear runs and
-       ``ack_ready`` and ``tx_ready`` stay 0 until it completes. Cached
-       contexts are lost, so software must set the QPs up again. The
-       configuration returns to the ``pclk`` register values. STATUS sticky
-       bits are cleared. APB and the TAP are not affected, and an MBIST
-       run in progress is aborted and starts again after release if its
-       start bit is still 1.
+       handshake runs. ``ack_ready`` and ``tx_ready`` fall in the cycle in
+       which ``rst_n`` is asserted. After release, the tag clear runs and
+       ``ack_ready`` and ``tx_ready`` stay 0 until it and the handshake
+       complete. Cached contexts are lost, so software must set the QPs up
+       again. The configuration returns to the ``pclk`` register values.
+       The slices' ``spill_overflow`` flags are cleared, and STATUS sticky
+       bits that are already set stay set. APB and the TAP are not
+       affected, and an MBIST run in progress is aborted and starts again
+       after release if its start bit is still 1.
    * - ``presetn``
      - The configuration registers return to their reset values and the
        ``clk`` copy follows within a few cycles, so traffic continues with
-       the reset configuration. ``apb_pready`` is 0 until the ``pclk``
-       domain leaves reset, so a transfer offered meanwhile waits.
-       Functional traffic and STATUS sticky bits are not affected.
+       the reset configuration. ``apb_pready`` is 0 until the third rising
+       ``pclk`` edge after ``presetn`` rises, so a transfer offered meanwhile
+       waits. The STATUS sticky bits are cleared, and events from before
+       the reset do not set them again. Functional traffic is not
+       affected.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE, and
        all SIBs and start bits are cleared. Without an MBIST run, traffic is

@@ -123,6 +123,11 @@ The model needed these rules, which the specification must state.
    arrived, and each side ignores credit pulses while ``cm_restart_req`` is high. A pulse that arrives after the
    counts were reset raises a count above its start value.
 
+The RTL meets two of these rules in another way, as the RCC specification describes. Instead of the hold at S0 of
+decision 2, the top holds an install while four replay lists of its slice and set hold their lock, and the slice's fill
+waits for a lock to be released. Instead of the third credit of decision 3, a fill reserves two credits for its evict
+records, and the refill that its install can ask for takes a spare credit or is deferred.
+
 The MBIST reset takes the same path as ``rst_n`` from the point of view of these messages (functional state
 cleared, tag clear, then the restart handshake), so it is covered by the restart configuration.
 
@@ -220,6 +225,10 @@ Decisions
    but do not cause a skip, because a line there that was unchanged is still correct in the bank.
 #. S0 counts every operation in S1 to S4 as a possible write, because whether an operation changes its line is
    known only at S3.
+
+The RTL has no separate tag bypass register. The second slot of a fill comes at the earliest when the fill is in S2,
+operations chosen between the two slots are ordered before the fill, and operations chosen after the tag write read
+the new word from the macro, which gives every compare the newest tag word as the model requires.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~

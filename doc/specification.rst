@@ -26,9 +26,9 @@ memory and brought back by refill, or by the rewind engine when a NAK points
 into them. A 512-bit receive bus of the other direction passes through the
 spine from west to east and has no logical tie to the cache.
 
-The port formats, the register map and the outcome of colliding requests are
-given in the Interface document. This document gives the structure, the sizes
-and the rules that the RTL and the testbench must both follow.
+Port formats, the register map and the outcome of colliding requests are in
+the RCC interface document. The rules below bind the RTL and the testbench
+alike.
 
 Levels and size
 ---------------
@@ -45,53 +45,67 @@ Levels and size
    * - slice
      - ``rcc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 24,000 each
+     - 48,000 each
      - tag (``fakeram7_128x64``), context banks 0 and 1 and boundary banks
        0 and 1 (``fakeram_256x128``)
    * - top
      - ``rcc``
      - one
-     - 16,000 own
+     - 32,000 own
      - miss queue (``fakeregfile_128x64``), segment buffers 0 and 1
        (``fakeram_256x64``)
 
-The design therefore has 112,000 cells and 23 macros, counted as placed.
+The design has 23 macros and is planned at 224,000 cells, counted as placed.
+These planned counts are the specification's cell counts.
 
-The sizing parameter is ``COALESCE_DEPTH``, the number of ACK coalescing
-window entries in a slice. It is planned at 8 and accepted from 4 to 16. It is
-a package constant because a hardened partition is instantiated without
-parameter overrides. Cells are counted after the first synthesis and again on
-the placed and repaired netlist, and the parameter is set against the placed
-count. If the count is still off with the parameter at either end of its
-range, the planned size in this section is corrected. No logic is added or
-removed to reach a count.
-
-Hold repair adds cells after placement, mostly at the about 2,800 data,
-address and control inputs of the 23 macros (each needs 50 ps of hold) and on
-scan paths between slices. Because macro hold is met with delay cells rather
-than strings of buffers, about one cell per macro input is expected. The
-measured share is entered in the table below once the first placed and
-repaired netlist exists.
+The first plan set 24,000 cells per slice and 16,000 for the top, 112,000 in
+all. The first syntheses came out at about twice that. The sizing parameter
+``COALESCE_DEPTH``, the number of ACK coalescing window entries in a slice,
+cannot close a gap of that size. A window entry holds about 56 flops (QPN,
+PSN, order count and flags) with its compare logic, so taking the window from
+8 to 4 entries saves a few thousand cells in the whole design against a gap of
+more than 100,000. The planned size was therefore corrected here, as the
+requirements provide, and ``COALESCE_DEPTH`` stays at 8 (accepted from 4 to
+16). It is a package constant because a hardened partition is instantiated
+without parameter overrides. No logic is added or removed to reach a count.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 26 30 22
 
    * - Count
      - Slice
      - Top (own)
      - Total
+   * - Planned
+     - 48,000
+     - 32,000
+     - 224,000
    * - Synthesis
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - Placed and repaired
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 49,872 (run ``rcc_slice-place``)
+     - 109,327 (run ``rcc-floorplan``, before the size reduction), about
+       56,000 mapped cells in a stand-alone synthesis after it
+     - about 256,000
+   * - Placed, before timing repair
+     - 51,530, an estimate (run ``rcc_slice-place``)
+     - not placed yet
+     - not known yet
    * - Hold repair share
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - not run (no clock tree yet)
+     - not run
+     - not run
+
+The slice is 4% above its planned count and places 1,658 cells above its
+synthesis, among them 637 port buffers and the scan lockup latches. The
+placed figure is an estimate because the sizing that produced it timed the
+macros through their typical-only views. The top's own logic is still about
+1.75 times its planned count, above the 1.5 times that the size check of
+sign-off accepts, and must shrink further.
+
+Hold repair adds cells after the clock tree, mostly at the about 2,800 data,
+address and control inputs of the 23 macros (each needs 50 ps of hold) and on
+scan paths between slices. Because macro hold is met with delay cells rather
+than strings of buffers, about one cell per macro input is expected.
 
 Each macro sits behind a wrapper (``rcc_sram_*``) that contains its MBIST
 collar, each clock gate is an ``rcc_clock_gate`` (``ICGx1_ASAP7_75t_R`` with
@@ -124,9 +138,9 @@ Each clock has an active-low reset: ``rst_n`` for ``clk``, ``presetn`` for
 asynchronously and released through a reset synchronizer. All other flops of
 those domains have a synchronous reset or none, because ASAP7 scan flops have
 no reset pin and this keeps all flops but the synchronizers scannable. A
-slice receives the raw ``rst_n`` from the top and synchronizes it locally.
-With ``test_mode`` at 1 the synchronizers are bypassed and the domain reset
-comes from the pin.
+slice receives ``rst_n`` from the top and synchronizes it locally. With
+``test_mode`` at 1 the synchronizers are bypassed and the domain reset comes
+from the pin.
 
 IEEE 1149.1 requires ``trst_n`` to reset the TAP asynchronously, so the TAP
 controller, its instruction register, the segment-insertion bits and the
@@ -139,19 +153,36 @@ chains are being loaded. The reset synchronizers are left out because their
 first stage samples an asynchronous reset, and a scanned synchronizer would
 let shift data reset its domain in the middle of a load.
 
+Clock gates
+~~~~~~~~~~~
+
+Wide registers that load rarely are clocked through ``rcc_clock_gate``, whose
+enable is the register's load condition and whose test enable is
+``scan_en``. In shift every gate is therefore open. A slice has 12 gates: the
+two fill holding registers and, in each bank half, the four write buffer
+entries and the pair of drained writes. In the top the gates cover the skid
+and queue entries, the miss queue pointers, the fill slots, the memory
+record inbox, the refill lanes, the spill collector lanes, the armed table,
+the request store of the arbiter, the request register of the context
+memory port, the rewind buffers and the two receive bus stages, 337 gates in
+the stand-alone synthesis. The receive bus stages are gated by ``valid``.
+
 Initialization
 ~~~~~~~~~~~~~~
 
 The SRAM contents are not reset. After each release of ``rst_n``, and after
 each MBIST run ends or is aborted, each slice writes zero to its 128 tag
-words, one per cycle, and then raises ``init_done``. While any slice or the
-top is not done, and while any MBIST controller runs, the top keeps
-``ack_ready`` and ``tx_ready`` low and the timer sweeps off. The context
-memory port runs its restart handshake after the same events. No port
-accepts a transfer while the logic behind it is in reset or initializing.
+words, one per cycle, and then raises ``init_done``. The top opens
+``ack_ready`` and ``tx_ready`` only when every slice is done, the context
+memory restart handshake has completed, the configuration has reached ``clk``
+and no MBIST controller runs. A slice starts its sweep after its own tag
+clear, when none of its lines is armed yet. No port accepts a transfer while
+the logic behind it is in reset or initializing. ``ack_ready`` and
+``tx_ready`` fall in the same cycle in which ``rst_n`` is asserted, because
+the ready flops would only clear at the next edge.
 
-What each reset alone does, seen from the ports, is given in the Interface
-document under Resets.
+What each reset alone does, seen from the ports, is given under Resets in the
+RCC interface document.
 
 Modes
 ~~~~~
@@ -185,9 +216,16 @@ exceptions, and the lockup latches are checked for setup and hold.
 Configuration moves from ``pclk`` to ``clk`` as one set through a
 free-running request and acknowledge handshake (``rcc_cfg_sync``). Each
 completed transfer starts the next, so the ``clk`` copy follows the ``pclk``
-registers within a few cycles after any write and after either reset. MBIST
-start levels cross from ``tck`` to ``clk``, and MBIST status and the sticky
-status bits cross back, as held levels through two-flop synchronizers.
+registers within a few cycles after any write and after either reset. The
+same handshake carries the ``bad_event`` and ``spill_overflow`` events back
+to the sticky STATUS bits in ``pclk``, because a two-flop synchronizer would
+lose a one-cycle pulse. MBIST start levels cross from ``tck`` to ``clk``, and
+MBIST status, ``init_done`` and ``mbist_active`` cross back, as held levels
+through two-flop synchronizers.
+
+The APB slave drives ``apb_pready`` low while ``presetn`` is low and raises
+it one ``pclk`` edge after its reset synchronizer releases, which is the
+third rising edge of ``pclk`` after ``presetn`` rises.
 
 Slice
 -----
@@ -215,48 +253,90 @@ A tag word holds the four ways' tags and valid bits (4 x 16 = 64 bits). Set
 bit 6 chooses bank half 0 or 1, and a line's bank address is
 ``{set[5:0], way}``. An operation reads and writes the context line and
 the boundary line at the same address in the two banks of its half.
-Replacement state (LRU) is held in flops.
+Replacement state (pseudo-LRU) and a copy of every line's armed bit are held
+in flops. Each slice learns its own number from its ``slice_index`` port,
+which it needs to rebuild a QPN from a set and a tag.
 
-Inputs and scheduling
-~~~~~~~~~~~~~~~~~~~~~
+Inputs
+~~~~~~
 
-Transmit events enter an 8-entry transmit FIFO. ACK events enter the
-coalescing window of ``COALESCE_DEPTH`` entries, where an ACK merges into a
-waiting ACK of the same QP and the later cumulative PSN wins. This lets one
-ACK and one transmit event enter a slice in the same cycle. A NAK bypasses
-the window. A NAK or a transmit event takes the window's entry for its QP
-with it. The combined operation applies the window's ACK after a transmit
-event and ahead of a NAK.
+A slice takes ACK, NAK and timeout events into a 2-entry ACK FIFO and
+transmit events into an 8-entry transmit FIFO. From the ACK FIFO, ACKs move
+into the coalescing window of ``COALESCE_DEPTH`` entries, while NAKs and
+timeouts issue from the FIFO head.
+
+Every event taken on the ACK input carries the number of transmit events
+still in the transmit FIFO at that moment, and the count falls as each of
+them issues. A window entry, a NAK or a timeout issues only when its count is
+zero. Within a slice, an event accepted on the ACK input therefore takes
+effect after every transmit event that the slice accepted in an earlier
+cycle, for all QPs of the slice. The order of events accepted in the same
+cycle is free.
+
+The window merges ACKs of one QP. An ACK merges only into the newest waiting
+entry of its QP, and only when that entry is not being taken in the same
+cycle. Otherwise it takes a free entry, which becomes the QP's newest, and
+older waiting entries of the QP whose PSN is not after the new one are
+dropped. On a merge the later cumulative PSN wins.
+
+A transmit event takes the newest waiting entry of its QP with it when that
+entry's count is zero. That ACK was accepted after every transmit event ahead
+of this one, so the operation applies the ACK first and then the transmit
+event. The entry stays reserved until the operation reaches S3. It is removed
+when the transmit event is applied, and released back to the window when the
+transmit event is parked. A parked transmit event is therefore replayed before
+that ACK, which issues later from the window.
+
+A NAK does not take the window entry of its QP. If its QP has a waiting ACK,
+that ACK issues first as an operation of its own at NAK priority, and the NAK
+follows in a later cycle. A NAK also waits while a transmit event in flight
+holds its QP's window entry.
+
+A transmit event at the head of the transmit FIFO waits while the ACK FIFO
+holds an event of its QP whose count is zero, because that event arrived
+before it. An ACK that has already moved into the window can be applied after
+a later transmit event of its QP, which leaves the same ``snd_una``.
+
+Scheduling
+~~~~~~~~~~
 
 The pipeline takes one operation per cycle. Sources are chosen in this
-priority order: replay, fill, NAK, transmit FIFO, window, timer sweep. The
-window and the sweep are each granted a slot at least once in 8 cycles,
-so neither is starved by a steady transmit stream.
+priority order: replay, fill, NAK or timeout, transmit FIFO, window, timer
+sweep. The window and the sweep each count the cycles in which they wait. A
+source that has waited six cycles takes the next slot for which it is
+eligible, ahead of the fixed order, so neither is starved by a steady
+transmit stream.
+
+An operation is eligible only when its credits, its MSHR and its write buffer
+room are available, as the sections below describe.
 
 Pipeline
 ~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 12 88
 
    * - Stage
      - Work
+   * - choice
+     - while the source holds it (input FIFO head, window, fill holder or
+       sweep), choose the operation and reserve the credits for the records
+       that it can emit
    * - S0
-     - choose the operation, reserve the credits for the records that it can
-       emit, form set and tag, present the tag address
+     - present the tag address, write the tag word for a fill's second slot
    * - S1
-     - take the tag word from the macro or the tag bypass, compare four
-       ways, choose the hit way or the victim, present both bank addresses
-       through the MBIST collar unless the read is skipped
+     - compare the four ways, choose the hit way or the victim, present both
+       bank addresses through the MBIST collar unless the read is skipped
    * - S2
-     - register the bank macro outputs
+     - register the bank macro outputs, choose the forwarding source, look up
+       the MSHRs by QPN
    * - S3
-     - forward the newest copy of both lines, apply the update, form the
-       request, miss, spill, refill, rewind or evict record
+     - forward the newest copy of both lines, apply the update, decide the
+       request, miss and memory records, act on the MSHR
    * - S4
-     - hold the result, write changed lines into the bank's write buffer,
-       push records to the top
+     - register the result, the request and the miss record, form the memory
+       records, write changed lines into the write buffer of the half
    * - S5, S6
      - hold the result for forwarding only
 
@@ -270,8 +350,9 @@ Forwarding
 Forwarding takes one cycle. The S4 register feeds the input mux of S3
 directly, so an operation on the same line as the one ahead of it does not
 stall. Each operation's S3 result for both of its lines stays a forwarding
-source through S4, S5 and S6, whether the line changed or not. When several
-sources hold the line, S3 takes the first in this order:
+source through S4, S5 and S6, whether the line changed or not. The source is
+chosen at S2 from registered state and applied at S3 as a one-hot select. When
+several sources hold the line, the first in this order is taken:
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +361,7 @@ sources hold the line, S3 takes the first in this order:
      - Source
      - Holds
    * - 1
-     - S3 feedback (S4 register)
+     - S4
      - the operation one cycle ahead
    * - 2
      - S5
@@ -289,13 +370,13 @@ sources hold the line, S3 takes the first in this order:
      - S6
      - the operation three cycles ahead
    * - 4
-     - write buffer
+     - write buffer entry
      - merged writes not yet drained, one entry per line
    * - 5
-     - last two drained writes
-     - writes that reached the bank after this operation's read
+     - drained writes, newest first
+     - the write draining in this cycle and the last two drained writes
    * - 6
-     - S2
+     - bank
      - the bank read
 
 Bank access and write buffers
@@ -303,19 +384,26 @@ Bank access and write buffers
 
 The banks are single-ported, so a read-modify-write of a distinct line needs
 two accesses. S1 therefore skips the bank read when the line is in S2, S3 or
-S4 or in the write buffer. An operation whose read is skipped reaches S3 at
-most three cycles behind the operation that holds its line, which is within
-reach of S4, S5 and S6.
+S4, found either by QPN or by set and way, or when it is in the write buffer
+of its half. S5 and S6 are forwarding sources but never cause a skip,
+because an unchanged line there is still correct in the bank. An operation
+whose read is skipped reaches S3 at most three cycles behind the operation
+that holds its line, which is within reach of S4, S5 and S6.
 
-Each bank has a write buffer of four entries with these rules:
+Each bank half has one write buffer of four entries. An entry holds both
+lines of one set and way, with a dirty bit for each line, and these rules
+apply:
 
 * A write to a line that already has an entry merges into that entry.
-* Only changed lines are written.
-* Reads win the bank port, and writes drain in cycles without a read.
-* S0 issues an operation only when the buffer of its bank has room for all
-  writes that the operations in S1 to S4 and the new one can still add.
+* Only changed lines are written, and only dirty lines reach the bank.
+* A read wins the bank port. The buffer drains its lowest entry into both
+  banks of the half in any cycle in which S1 does not claim that half.
+* An operation is chosen only while the entries of its half's buffer plus
+  the distinct lines among the operations in S0 to S4 are at most 3, so the
+  new operation can add the fourth.
 
-A hot QP therefore runs at one operation per cycle. Distinct lines of one
+As far as the banks are concerned, a hot QP therefore runs at one operation
+per cycle. Distinct lines of one
 bank half need a read and a write each, so they run at up to 0.5 operations
 per cycle. Traffic hashed over many QPs brings about 0.5 events per cycle to a
 slice and about 0.25 to 0.3 operations per cycle to each bank half, which the
@@ -327,8 +415,8 @@ Context updates
 PSNs are compared modulo 2\ :sup:`24` and times modulo 2\ :sup:`16`. "Before"
 means earlier in that order. A QP has messages outstanding while ``snd_una``
 differs from ``snd_nxt``. The oldest outstanding message is cached boundary
-slot 0, or the first spilled boundary when no boundary is cached. An error QP
-(``error`` = 1) is left unchanged by later events.
+slot 0, or the first spilled boundary when no boundary is cached. ``retry``
+saturates at 15.
 
 .. list-table::
    :header-rows: 1
@@ -337,77 +425,109 @@ slot 0, or the first spilled boundary when no boundary is cached. An error QP
    * - Event
      - Update
    * - transmit (WQE ``w``, last PSN ``e``)
-     - The message starts at ``snd_nxt``. If fewer than four boundaries are
-       cached and ``spill_count`` is 0, ``{w, e}`` is appended as the next
-       slot (and ``msg_start`` is set to the message start when the line held
-       none). Otherwise the boundary is spilled at ring index
-       ``spill_head + spill_count`` (modulo 32) and ``spill_count`` is
-       incremented. Then ``snd_nxt`` becomes ``e + 1``, ``last_wqe`` becomes
-       ``w``, and an unarmed timer is armed with ``deadline`` = now +
+     - The message starts at ``snd_nxt``. If a slot is free and
+       ``spill_count`` is 0 (or the same operation empties the ring),
+       ``{w, e}`` is appended as the next slot. Otherwise the boundary is
+       spilled at ring index ``spill_head + spill_count`` (modulo 32) and
+       ``spill_count`` is incremented. With 32 boundaries already spilled
+       the boundary is dropped and the slice's ``spill_overflow`` flag is
+       set. Then ``snd_nxt`` becomes ``e + 1``, ``last_wqe`` becomes ``w``,
+       the timer is armed, and an unarmed timer gets ``deadline`` = now +
        TIMEOUT.
    * - ACK (PSN ``p``)
-     - An ACK with ``p`` before or equal to ``snd_una`` is stale and changes
-       nothing. An ACK with ``p`` beyond ``snd_nxt`` is dropped. Otherwise
-       ``snd_una`` becomes ``p``, ``retry`` becomes 0, and the cached
-       boundaries whose end PSN is before ``p`` are retired (the rest move
-       down to slot 0). When any is retired, ``msg_start`` becomes the last
-       retired end PSN plus 1. If nothing is left outstanding the timer is
-       disarmed, else ``deadline`` = now + TIMEOUT.
+     - An ACK with ``p`` not after ``snd_una``, or after ``snd_nxt``,
+       changes nothing. Otherwise ``snd_una`` becomes ``p``, ``retry``
+       becomes 0, and the cached boundaries whose end PSN is before ``p`` are
+       retired (the rest move down to slot 0). When any is retired,
+       ``msg_start`` becomes the last retired end PSN plus 1. If ``p`` equals
+       ``snd_nxt`` the timer is disarmed, else ``deadline`` = now + TIMEOUT.
    * - NAK (PSN ``p``)
-     - A NAK with ``p`` before ``snd_una`` or beyond ``snd_nxt`` is dropped.
-       Otherwise the ACK part for ``p`` is applied first. If messages are
-       still outstanding, ``retry`` is incremented and ``deadline`` = now +
-       TIMEOUT. If ``retry`` now exceeds RETRY_MAX, an ``RQ_ERROR`` request
-       is issued, ``error`` is set and the timer is disarmed. Else, if a
-       boundary is cached, an ``RQ_NAK`` request is issued for ``p``, with
-       slot 0's WQE index and ``offset`` = ``p - msg_start``. Else a rewind
-       record is emitted and the rewind engine issues the request.
+     - The ACK part for ``p`` is applied first, as above. A NAK with ``p``
+       at ``snd_nxt`` or after it changes nothing more. Otherwise ``retry`` is
+       incremented (to 1 when the ACK part moved ``snd_una``). If ``retry``
+       now exceeds RETRY_MAX, an ``RQ_ERROR`` request is issued, ``error`` is
+       set and the timer is disarmed. A stale NAK (``p`` before
+       ``snd_una``) stops here and sends nothing. Else, if a boundary is
+       cached, an ``RQ_NAK`` request is issued for ``p`` with slot 0's WQE
+       index and its offset from the first PSN of that message. Else a
+       rewind record is emitted, ``refill_pending`` is set, and the rewind
+       engine issues the request. In both cases the timer is armed with
+       ``deadline`` = now + TIMEOUT.
    * - timeout (sweep or ``EV_TIMEOUT``)
-     - Only an armed line whose deadline is reached is changed. ``retry`` is
-       incremented and ``deadline`` = now + TIMEOUT. If ``retry`` exceeds
-       RETRY_MAX, an ``RQ_ERROR`` request is issued, ``error`` is set and
-       the timer is disarmed. Else an ``RQ_TIMEOUT`` request is issued for
-       ``snd_una`` in the same way as a NAK, through the rewind engine when
-       no boundary is cached.
+     - Only an armed line whose deadline is reached, and whose oldest
+       boundary is cached, is changed. ``retry`` is incremented and
+       ``deadline`` = now + TIMEOUT. If ``retry`` exceeds RETRY_MAX, an
+       ``RQ_ERROR`` request is issued, ``error`` is set and the timer is
+       disarmed. Else an ``RQ_TIMEOUT`` request is issued for ``snd_una``
+       with slot 0's WQE index and offset ``snd_una - msg_start``.
 
-After an update, a line with fewer than four cached boundaries, a nonzero
-``spill_count`` and no refill pending emits a refill record and sets
-``refill_pending``, whichever operation made it so.
+A timeout is held while the oldest outstanding boundary is spilled
+(``bnd_count`` = 0 with ``spill_count`` not 0), because the request needs
+that message's WQE index. The sweep operation asks for a refill instead, and
+a later sweep of the line fires once the boundary is cached again.
+
+A timeout is also skipped while an accepted ACK or NAK of its QP is still in
+the ACK FIFO, the window, S0 or S1. Issued then, it would follow an event
+that was accepted before it fired. That event either re-arms the timer or
+leaves the line for a later sweep.
+
+An ACK, or the ACK part of a NAK, that acknowledges everything (``p`` =
+``snd_nxt``) while no refill is pending empties the ring. ``spill_head``
+advances by ``spill_count``, ``spill_count`` becomes 0 and ``msg_start``
+becomes ``snd_nxt``. No refill is then needed for the acknowledged spills.
+
+An error request and the ``error`` bit are reports only. The RCC does not
+check ``error`` on later events, so software must stop the QP and set its
+context up again before it sends further events for it.
 
 Misses, MSHRs and the replay lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Misses are parked only by the slice, so the parked events of a QP are in the
-slice's own order. A slice has 8 MSHRs (``MSHR_DEPTH``). At S3 an event whose
-QP misses becomes a miss record. If an MSHR already holds the QP, its count
-is incremented and the record carries ``miss_first`` = 0 and that MSHR's
-index. Otherwise an MSHR is allocated and the record carries ``miss_first`` =
-1. S0 issues an event operation only while the free MSHRs outnumber the event
-operations in S1 to S3, so allocation never fails.
+slice's own order. A slice has 8 MSHRs (``MSHR_DEPTH``). At S2 the MSHRs are
+looked up by QPN, corrected for the action of the operation in S3, and the
+decision is applied at S3. An event whose QP misses, or whose QP already
+holds an MSHR, becomes a miss record. If an MSHR holds the QP, its count is
+incremented and the record carries ``miss_first`` = 0 and that MSHR's index.
+Otherwise an MSHR is allocated and the record carries ``miss_first`` = 1. An
+event operation is chosen only while the free MSHRs outnumber the event
+operations in S0 to S3, so allocation never fails.
 
-When the fill has installed the line, the MSHR records its set and way and
-becomes the line's replay lock. An event that hits a locked line is parked
-too, and the count is incremented. Each replayed event decrements the count.
-At zero the MSHR is freed and the line unlocks. The top replays the QP's list
-in order until it is empty, so the parked events of a QP are applied, in
-order, before any later event of that QP.
+When a fill writes the tag word, its MSHR records the set and way and becomes
+the line's replay lock. Each replayed event decrements the count. At zero the
+MSHR is freed and the line unlocks. The slice finds the MSHR of a replay beat
+by its QPN, so the beat's ``fill_mshr`` is not used. The top replays the QP's
+list in order until it is empty, so the parked events of a QP are applied, in
+order, before any later event of that QP. The sweep leaves alone a line whose
+QP holds an MSHR.
 
-Fill and tag bypass
-~~~~~~~~~~~~~~~~~~~
+Fill and tag write
+~~~~~~~~~~~~~~~~~~
 
 The tag word holds all four ways of a set, so a fill is a read-modify-write
-of it. A fill takes two S0 slots, one to read the tag word and one to write
-it. Each operation behind it compares against the newest tag word of its
-set through the tag bypass. An event of the victim QP right behind the fill
-therefore misses and is parked.
+of it. The slice takes both install beats into a holding register and then
+gives the fill two S0 slots. The first reads the tag word and the victim is
+chosen when it reaches S1. The second writes the new tag word, at the earliest
+when the first is in S2. Operations chosen between the two slots compare
+against the old tag word and are ordered before the fill. Operations after
+the second slot read the new word from the macro. An event of the victim QP
+behind the fill therefore misses and is parked.
 
-The victim is chosen among ways that are neither locked nor waiting for a
-refill, first among those without an armed timer and then among the rest, by
-LRU within the candidates. When no way qualifies, the slice keeps the fill and
-issues it again after a locked line unlocks. The fill reads its victim's
-lines through the same forwarding as any operation, so the evict records
-carry all earlier updates. Because a line waiting for a refill is not
-evicted, a refill or rewind answer always finds its QP still cached.
+The victim is chosen among invalid ways first, then among unlocked ways
+without an armed timer, then among any unlocked ways, by pseudo-LRU within
+the candidates. When every way is locked, the fill waits and tries again
+after a lock is released. The fill reads its victim's lines through the same
+forwarding as any operation, so the evict records carry all earlier updates.
+The evicted context is written with ``refill_pending`` cleared.
+
+A fill that finds all four ways locked would hold the fill port, and the
+replay beats that unlock a way would wait behind it. The top therefore holds
+an install while four replay lists of the same slice and set hold their lock,
+and keeps sending replays meanwhile. A list counts as holding its lock while
+it has entries, and for 31 cycles after its last replay beat entered the
+slice, a count that stops while a miss record of that slice waits in the miss
+queue's input FIFO. The top's view lags an install by two cycles, so the next
+install to that slice waits as long.
 
 Boundaries, spills and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,37 +537,83 @@ a go-back-N NAK points. ``spill_count`` in the context line counts the
 boundaries spilled to the QP's ring in context memory (32 entries, from
 ``spill_head``). While it is not zero each new boundary spills too, so the
 cached four stay the oldest. A QP may have at most 36 messages outstanding.
-A transmit event beyond that sets STATUS.spill_overflow and its boundary is
-not kept.
 
-A refill record asks the top for as many boundaries as there are free slots,
-starting at ``spill_head``. The answer arrives as an ``FB_REFILL`` beat. The
-slice installs the boundaries that are not yet acknowledged, skips the
-acknowledged ones, reduces ``spill_count`` and advances ``spill_head`` for
-each boundary it takes or skips, moves ``msg_start`` past each skipped one,
-and clears ``refill_pending``. A cumulative
-ACK that passes the cached four therefore costs one or more refills that skip
-what it acknowledged, and never installs a retired message.
+After an update, a line with a free slot, a nonzero ``spill_count`` and no
+refill pending emits a refill record and sets ``refill_pending``, whichever
+operation made it so. The record asks for as many boundaries as there are free
+slots, starting at ``spill_head``. The answer is an ``FB_REFILL`` beat with n
+= min(free slots, ``spill_count``, 4) boundaries. The slice applies it only
+when the QP is cached and its ``refill_pending`` is set, and drops it
+otherwise. It installs the boundaries that are not yet acknowledged and skips
+the acknowledged ones. For every boundary returned it reduces ``spill_count``
+and advances ``spill_head``. When it skips into a line that held no boundary,
+``msg_start`` becomes the last skipped end PSN plus 1. If slots are still free
+and the count is not zero, the same operation emits the next refill record. A
+beat that finds everything acknowledged empties the ring as a full ACK does.
+
+Every refill record, and every rewind record that asks for a refill, gets
+exactly one ``FB_REFILL`` beat back. The beat is empty (``fill_mshr`` = 7)
+when an evict record of its QP reached the top first, and the slice drops it.
+A slice keeps at most two refills open (``REFILLS_OPEN``), counted from the
+record to its beat. A refill that cannot be sent because two are open is
+remembered in a list of four lines, and once a beat has come back a sweep
+operation visits each listed line to emit the record. A full list drops the
+line, and the regular sweep finds it later.
 
 Timers
 ~~~~~~
 
 The time base counts ``clk`` cycles divided by TICK_DIV + 1 and is broadcast
-to the slices as ``time_now``. Each slice sweeps its 512 lines, one line per
-sweep slot, while CTRL.sweep_enable is 1. A sweep operation on an armed line
-whose deadline is reached applies the timeout update above. A pass takes 512
-cycles when the slice is otherwise idle and at most 4,096 cycles under full
-load. Because deadlines are compared modulo 2\ :sup:`16`, TIMEOUT plus the
-pass time in ticks must stay below 32,768 ticks.
+to the slices as ``time_now``. Each slice sweeps its 512 lines while
+CTRL.sweep_enable is 1. The sweep pointer steps past lines whose armed copy is
+0 without using a slot, so a sweep slot is spent only on an armed line. A
+sweep operation on an armed line whose deadline is reached applies the
+timeout update above. A pass takes at most 512 cycles when the slice is
+otherwise idle and at most 4,096 cycles under full load. Because deadlines
+are compared modulo 2\ :sup:`16`, TIMEOUT plus the pass time in ticks must
+stay below 32,768 ticks.
 
 Record credits
 ~~~~~~~~~~~~~~
 
 The record paths from a slice to the top (requests, miss records and memory
-records) are credit-based. An operation reserves at S0 a credit for each
-record that it can emit, so a slice neither drops a record nor waits at
-S4. An evict needs two memory credits, reserved together. The start credits
-are given with the slice ports in the Interface document.
+records) are credit-based. An operation reserves at choice a credit for each
+record that it can emit, so a slice neither drops a record nor waits at S4.
+A reservation that turns out unused is given back at the point in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 40
+
+   * - Record
+     - Credits
+     - Reserved by
+     - Unused reservation returned
+   * - request
+     - 2
+     - NAK, timeout and sweep operations, and replays of NAKs and timeouts
+     - in the cycle after S3
+   * - miss
+     - 4
+     - every event operation from an input
+     - at S2, when the operation will not park
+   * - memory
+     - 4
+     - 1 for an ACK, NAK, transmit or refill operation and for a replay
+       other than a timeout, 1 for a sweep when one is free, 2 for a fill
+       with a valid victim
+     - at S3, usable by the choice in the same cycle, and the rest at S4
+
+Memory credits carry three further rules. A refill operation and a sweep take
+a memory credit only when one is free, and otherwise go without, so that a
+refill beat never waits in the slice for a credit. While a fill waits for the
+two credits of its evict records, operations of lower priority that need a
+memory credit are not chosen, so returned credits collect for the fill. A
+refill that finds no spare credit is deferred, and until a refill record goes
+out every operation that reserves one memory credit reserves two.
+
+Memory records leave through a 4-entry queue. The two evict records of a
+fill take consecutive slots.
 
 Top
 ---
@@ -461,28 +627,35 @@ The spine holds these units, from west to east.
    * - Unit
      - Work
    * - Ingress and steering
-     - skid registers for ACK and transmit events, slice choice, timeout
-       injection, a second register stage toward the east slices, throttle
+     - a 2-entry skid buffer per slice and port at the pins, a second
+       register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
-     - round robin over the four slices and the rewind engine, ``rtx`` skid
+     - round robin over the four slices and the rewind engine, with two
+       stored requests per slice, the rewind fence, and the ``rtx`` skid
        register
    * - Receive bus stage 1
      - 521 flops near the west pins, loaded when ``valid`` is 1
    * - Miss queue
-     - flop FIFO taking up to four miss records per cycle into the 128x64
-       1R1W macro, with a linked list per pending fill in flops
+     - a 4-entry FIFO per slice into the 128x64 1R1W macro, replay lists
+       per slice and MSHR in flops, the replay lock view
    * - Fill and evict engine
-     - pending-fill table keyed by slice and MSHR, context and boundary line
-       reads, install and replay beats, victim write-back, evicted-armed
-       table with its overflow ring
+     - an 8-entry start queue, 8 fill slots, context and boundary line
+       reads, install beats, victim write-back, the install hold
+   * - Evicted-armed table
+     - 16 entries swept against the time base, overflow ring in context
+       memory
+   * - Memory record inbox
+     - 4 entries per slice, in the order rules below
    * - Spill collector
      - four entries that gather spilled boundaries into masked ring writes
+   * - Refill engine
+     - one refill context and a one-job queue per slice
    * - Rewind engine
-     - loads a spill ring into a segment buffer, finds the message holding
-       the PSN, issues the request, returns the freed slots
+     - loads spilled ring words into a segment buffer, finds the message
+       holding the PSN, issues the request, returns a refill beat
    * - Context memory port
-     - request and response registers at the east pins, credit counters,
+     - request and response registers at the east pins, request credits,
        restart handshake
    * - Receive bus stage 2
      - 521 flops near the east pins, loaded when ``valid`` is 1
@@ -491,6 +664,33 @@ The spine holds these units, from west to east.
    * - Test
      - TAP, segment-select network, top MBIST controller
 
+Ingress
+~~~~~~~
+
+Each port feeds one 2-entry skid buffer per slice, chosen by the QPN of the
+beat. Because the slice of the next beat is not known, ``ack_ready`` and
+``tx_ready`` are each the AND of the ready flops of their four skids. Beats
+to ``u_slice1`` and ``u_slice3`` pass a second register stage on their way
+east. A timeout from the evicted-armed table shares its slice's ACK
+path, and when both want it in one cycle they take turns.
+
+An event accepted on the ACK port takes effect after every transmit event
+accepted in an earlier cycle. Events of different QPs touch different
+contexts, so only the order within a QP can be seen at the ports. The slice
+keeps the order for all its QPs from its own inputs onward, as described
+under Inputs. The ingress keeps it between the pins and the slice. An
+ACK-port beat that finds a transmit event of its QP in its slice's transmit
+skid or east register records how many transmit events of that slice are on
+the path, and leaves its skid only after all of them have been handed to the
+slice in earlier cycles.
+
+The ingress applies the same hold in the other direction. A transmit event
+that finds an ACK or NAK of its QP in its slice's ACK skid or east register
+leaves its skid only after those have been handed to the slice, so a NAK
+that reached the pins before a transmit event of its QP is applied before
+it. Both holds compare QPN bits 9:2 only, to keep the pin path short, so an
+event can also wait behind another QP's events, which only delays it.
+
 Ingress throttle
 ~~~~~~~~~~~~~~~~
 
@@ -498,65 +698,135 @@ No slice ever waits for the miss queue, so the miss queue must have room for
 all events that could still become a miss record. Ingress keeps
 ``ack_ready`` and ``tx_ready`` low while the free entries of the miss queue
 are fewer than the sum of three terms: the events held in the slices (each
-slice reports ``held_events``), the events in the top's skid, steering and
-east registers, and a margin of 12 for events admitted while the registered
-sum catches up (two per cycle over four register stages, plus one timeout).
+slice reports ``held_events``), the events in the top's skids, east registers
+and timeout injection, and a margin of 12 for events admitted while the
+registered sum catches up (two per cycle over four register stages, plus one
+timeout).
 
-With ``COALESCE_DEPTH`` at 8 a slice holds at most 8 transmit FIFO entries, 8
-window entries and about 6 events in its input registers and S0 to S3, which
-is 22. Four slices hold 88, the top's stages at most 17, and with the margin
-the demand is at most 117 of the 128 entries. An empty miss queue therefore
-never throttles a full load. At ``COALESCE_DEPTH`` 16 the worst case is 149,
-so the ports can be throttled with a nearly empty queue while all four
-slices are full, which costs throughput but not correctness.
+With ``COALESCE_DEPTH`` at 8 a slice holds at most 2 ACK FIFO entries, 8
+transmit FIFO entries, 8 window entries and 4 event operations in S0 to S3,
+which is 22. Four slices hold 88, the top's stages at most 21, and with the
+margin the demand is at most 121 of the 128 entries. An empty miss queue
+therefore never throttles a full load. At ``COALESCE_DEPTH`` 16 the worst
+case is 153, so the ports can be throttled with a nearly empty queue while
+all four slices are full, which costs throughput but not correctness.
 
 Fill, evict and the evicted-armed table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On a miss record with ``miss_first`` = 1 the engine reads the context and
-boundary lines of the QP, after any write of that QP's lines still waiting
-to be sent. The install sends the two
-lines as ``FB_INSTALL_CTX`` and ``FB_INSTALL_BND`` beats, and the parked
-events follow as ``FB_REPLAY`` beats in the order parked.
+A miss record with ``miss_first`` = 1 starts a fill through an 8-entry start
+queue, which pushes back on the miss queue when full. The engine holds 8 fill
+slots. It reads the context and boundary lines of the QP only when no evict
+record of that QP waits in the memory record inbox. Victim writes have the
+highest priority at the context memory port and are sent in the cycle in
+which the inbox passes their records on, so the fill read always follows
+them. The install sends the two lines as ``FB_INSTALL_CTX`` and
+``FB_INSTALL_BND`` beats, subject to the install hold described under Fill
+and tag write, and the parked events follow as ``FB_REPLAY`` beats in the
+order parked. Replays keep flowing while an install is held.
 
 Evict records are written to context memory. When the evicted context is
 armed, its QPN and deadline go into the evicted-armed table of 16 entries,
 which keeps the earliest deadlines. An entry that does not fit, because the
 table is full and its deadline is later than all entries or because an
 earlier deadline displaced it, is appended to an overflow ring of 4,096
-entries in context memory. The top reads entries back from the ring as the
-table frees. Evicted armed QPs therefore never block a fill. Only a full
-overflow ring stalls the fills that would evict an armed line. This residual
-limit needs more than 4,112 evicted armed QPs at once.
+entries in context memory. The top reads one entry at a time back from the
+ring, and only while at least two table entries are free, so the entry read
+back always finds a free one. Evicted armed QPs therefore never block a fill.
+Only a full overflow ring stalls installs, and then every install. This
+residual limit needs more than 4,111 evicted armed QPs at once.
 
 The table is swept against the time base. An expired entry is removed and the
 top injects an ``EV_TIMEOUT`` event for its QP through ingress steering. The
 slice handles it like a sweep expiry, so a request is issued only if the
 context, fetched again if needed, is still armed and its deadline is
-reached.
+reached. A stale entry, for a QP fetched again before its entry expired, is
+not removed early and expires into an ``EV_TIMEOUT`` that the slice ignores.
 
-Spill collector
-~~~~~~~~~~~~~~~
+Memory record inbox
+~~~~~~~~~~~~~~~~~~~
+
+The inbox keeps 4 entries per slice with their order of arrival for evict,
+spill and rewind records, and takes one record per cycle, round robin over
+the slices. Within a slice these rules hold:
+
+* Evict and spill records keep their order among themselves, and the two
+  evict records of a fill are taken together.
+* Rewind records keep their order among themselves and are never taken
+  while an older evict or spill record of their slice waits, so that the
+  ring read of a rewind sees every boundary spilled before it.
+* Evict and spill records can pass any number of waiting rewind records.
+
+A refill record does not enter the inbox. It returns its memory credit on
+arrival and becomes a job in its slice's refill queue, which holds one job
+while the refill engine works on another, the two refills that a slice keeps
+open. A job notes the evict and spill records that arrived before it, and
+the engine reads the ring only after those have been taken. A rewind whose
+beat register is still taken hands its refill to the same queue, so the
+rewind engine never waits for a slice's fill channel.
+
+An evict record that arrives for a QP marks the waiting rewind records and
+refill jobs of that QP stale, and so does an evict record that arrives while
+the refill or rewind engine works on the QP. A stale refill returns an empty
+beat. A stale rewind still sends its request and
+returns an empty beat if it was to return one.
+
+The top returns a memory credit to the slice when it takes an evict, spill or
+rewind record out of the inbox, and for a refill record when it arrives.
+
+Spill collector and refill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spill records go to a collector of four entries, each holding a QPN, a ring
 word and up to four boundaries with a valid mask. Spills to the same word
-merge. A full word, or the least recently used entry when a new word needs
-room, is written as one masked write. Refill and rewind check the collector
-before reading memory and take its lanes over the memory data. A streaming
-QP then costs one context memory write per four spilled boundaries rather
-than one per boundary.
+merge. A full word is written as one masked write, and as soon as every
+entry holds a word the least recently used one is written out, so that
+spills of many QPs can arrive one per cycle. A streaming QP then costs one
+context memory write per four spilled boundaries rather than one per
+boundary.
+
+The refill engine has one context per slice. It reads the one or two ring
+words that hold the n requested boundaries, one read at a time and only while
+no spill waits in the collector. When a read is accepted, the engine takes
+a snapshot of the collector's lanes for that word, and those lanes override
+the memory data. Slot i of the beat holds ring entry ``spill_head + i``
+(modulo 32), and slots beyond n are zero. Every job gets one beat, with
+n = 0 included, and a stale job gets an empty one.
 
 Rewind
 ~~~~~~
 
-A rewind record carries the QPN, the ring position, the PSN, the retry count,
-the request kind and ``msg_start``. The engine loads the ring words into one
-of the two segment buffers, walks the boundaries from ``spill_head`` to find
-the message that holds the PSN, and issues the request through the request
-arbiter with that message's WQE index and offset. It then returns an
-``FB_REFILL`` beat with the boundaries from that message on, which the slice
-installs by the refill rules. Two segment buffers let one rewind load while
-the other is searched.
+A rewind record carries the NAK's PSN and the context fields that the search
+needs. The engine reads ring words from ``spill_head`` with two reads in
+flight, merges each word with its collector snapshot, stores the boundaries
+in one of the two segment buffers and scans them in ring order for the
+message that holds the PSN. It stops reading once that message and the words
+of its refill are in. The request goes to the request arbiter with that
+message's WQE index and offset. When the record asks for a refill, the engine
+then returns an ``FB_REFILL`` beat from ``spill_head``, which the slice
+applies by the refill rules. The beat waits in a holding register, so the
+engine can take the next rewind while the slice is busy. When the register is
+still taken, the refill goes to the slice's refill queue instead. The record
+does not
+ask for a refill when one was already pending, and the pending refill loads
+the free slots.
+
+The arbiter holds a slice's requests for a QP while a rewind record of that
+QP and slice is arriving, waits in the inbox, or is in the rewind engine
+before its request is granted. The requests of a QP therefore leave in the
+order of its events.
+
+Context memory port
+~~~~~~~~~~~~~~~~~~~
+
+The port sends one request per cycle while it holds a request credit, chosen
+by fixed priority in this order: victim writes, fill reads, spill writes,
+overflow ring writes, overflow ring reads, refill reads, rewind reads. Every
+read owns a fixed tag and the storage for its answer, as given in the RCC
+interface document, so a response goes straight from the pin register to its
+client and its credit is returned in the next cycle. There is no response
+buffer. After ``rst_n`` and after each MBIST run the port runs the restart
+handshake before it sends any request.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -566,71 +836,71 @@ These rules hold at all times:
 * The parked events of a QP are replayed, in order, before any later event of
   that QP updates its line.
 * No slice ever waits for the miss queue.
-* A fill read for a QP is never issued ahead of that QP's outstanding victim
-  write.
+* A fill read for a QP is never issued ahead of that QP's victim write.
 * Evicted armed QPs never block a fill, except when the overflow ring is
   full.
 * A refill or rewind never installs an acknowledged boundary, and events of
   the QP that arrive meanwhile are applied in order around it.
+* A refill beat for a QP whose evict record reached the top first comes back
+  empty.
+* The requests of a QP leave ``rtx_data`` in the order of its events.
+* An event accepted on the ACK port takes effect after every transmit event
+  of its QP accepted in an earlier cycle.
 
-These rules, together with the slice pipeline, its tag bypass, line
-forwarding and write buffers, are checked by the Murphi models before the
-RTL of those units is written. Their findings and what each model leaves out
-are given in the document on the Murphi models.
+The first five rules, together with the slice pipeline, line forwarding and
+write buffers, were checked by the Murphi models before the RTL of those
+units was written. Their findings and what each model leaves out are given
+in the document on the Murphi models.
 
 NAK latency
 -----------
 
 A NAK that hits a cached boundary must reach ``rtx_data`` within 11 cycles
-when nothing contends. Latency is counted from the clock edge that takes the
-NAK from ``ack_data`` to the edge that launches its request on ``rtx_data``.
-The path has ten registers for a west slice, so nine edges separate the first
-from the last.
+when nothing contends. Latency is counted from the cycle in which the NAK is
+taken on ``ack_data`` to the cycle in which its request is presented on
+``rtx_data``. The table gives the cycle in which each register on the path
+holds the NAK.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - West slice edge
-     - East slice edge
+     - West slice
+     - East slice
    * - ingress skid
-     - 0
-     - 0
-   * - steering
      - 1
      - 1
    * - east stage
      - none
      - 2
-   * - slice input
+   * - slice ACK FIFO
      - 2
      - 3
-   * - S0 (tag macro address)
+   * - S0
      - 3
      - 4
-   * - S1 (bank macro address)
+   * - S1
      - 4
      - 5
    * - S2
      - 5
      - 6
-   * - S3 result (S4)
+   * - S3
      - 6
      - 7
-   * - request record (S4 out)
+   * - S4 (request register)
      - 7
      - 8
-   * - arbiter
+   * - ``rtx`` output
      - 8
      - 9
-   * - ``rtx`` output
-     - 9
-     - 10
 
-The worst case is 10 cycles for ``u_slice1`` and ``u_slice3`` against the
-limit of 11. No stage may be added on this path. A NAK into a spilled message
-goes through the rewind engine and is bounded by a context memory round trip
-instead.
+The worst case is 9 cycles for ``u_slice1`` and ``u_slice3`` against the
+limit of 11, and the ``nak_latency`` run of the testbench measures 9. No
+stage may be added on this path. A NAK whose QP has a waiting ACK takes one
+cycle more, because that ACK issues just ahead of it. A NAK into a spilled
+message goes through the rewind engine and is bounded by a context memory
+round trip instead.
 
 Test
 ----
@@ -679,9 +949,11 @@ operations per address, one per cycle, so a run takes 2,560 cycles plus a
 3-cycle flush.
 
 A controller starts on its synchronized start level and stops when the level
-falls. While any controller runs, all functional ``clk`` state of the top and
-the slices is held in reset. After the last controller stops, the tag clear
-runs and the context memory port restarts.
+falls. While any controller runs, all functional ``clk`` state of the top is
+held in reset, and every slice whose own controller is not running is held in
+reset too. A slice running its own test clears its functional state itself.
+After the last controller stops, the tag clear runs and the context memory
+port restarts once.
 
 TAP and segment-select network
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,8 +964,8 @@ segment-insertion bits, one each for the top and slices 0 to 3. Opening a bit
 inserts its controller's test data register (start, done and fail bits) into
 the chain, which follows the segment-insertion bit (SIB) scheme of
 *Tessent DFT硬件架构和物理实现要点*, sections 1.3 and 4.1. Instruction
-codes, bit order and the test data register layout are given in the Interface
-document.
+codes, bit order and the test data register layout are given in the RCC
+interface document.
 
 MBIST sequence length
 ~~~~~~~~~~~~~~~~~~~~~
@@ -726,40 +998,35 @@ the chain is 5 + 5 + 4 x 7 = 38 bits.
 The expected length is 195 x 32 = 6,240 core cycles, and about 6,400 with
 the tag clear that follows. Each extra poll of the done bits costs 43 TCK
 (1,376 core cycles), so even ten extra polls give about 20,200 core cycles,
-well inside the limit.
+well inside the limit. The ``mbist`` run of the testbench, which polls the
+done bits until they are set, reads pass for all 23 macros in about 7,550
+core cycles.
 
 Floorplan
 ---------
 
-Die and slice outline
-~~~~~~~~~~~~~~~~~~~~~
+Slice outline
+~~~~~~~~~~~~~
 
-A slice holds four bank macros of 16.72 x 84 um and a tag macro of 16.72 x
-21.6 um, which together cover 4 x 1,404.5 + 361.2 = 5,979 um\ :sup:`2`. At
-an average of about 0.15 um\ :sup:`2` per cell, 24,000 cells cover
-3,600 um\ :sup:`2`. At 53% utilization (cells and macros over the core) the
-slice needs (5,979 + 3,600) / 0.53 = 18,070 um\ :sup:`2`. The width is set by
-the macro columns (below) at 196 um, which gives a height of 92 um and a
-core of 18,032 um\ :sup:`2`. The average cell area is replaced by the first
-synthesis' figure, and the outline is recomputed from it.
-
-Two slices and a channel of at most 10 um make a row 2 x 196 + 10 = 402 um
-wide. Two rows and the spine make 2 x 92 + 80 = 264 um. With a core margin
-of 4 um at the sides and 5.5 um at the top and bottom, the die is 410 x 275
-um (112,750 um\ :sup:`2`), a ratio of 1.49, close to 3:2.
-
-``u_slice0`` (north-west) and ``u_slice1`` (north-east) are placed R0, and
-``u_slice2`` (south-west) and ``u_slice3`` (south-east) are placed MX, so that
-the pin edge of each slice faces the spine.
+The slice outline is derived from its first synthesis (run
+``rcc_slice-place``). The 49,872 cells cover 6,416 um\ :sup:`2`, and the five
+macros cover 4 x 16.72 x 84 + 16.72 x 21.6 = 5,979 um\ :sup:`2` by their LEF
+outlines. At 53% utilization (cells and macros over the core) the core must
+hold (6,416 + 5,979) / 0.53 = 23,390 um\ :sup:`2`. The macro columns (below)
+and the 84 um height of a bank macro set the shape, and the core is
+225.072 x 104.220 um (23,457 um\ :sup:`2`, 52.8%). With a core margin of
+1.08 um on each side the slice is 227.232 x 106.38 um, in place of the
+196 x 92 um of the first plan.
 
 Macro columns
 ~~~~~~~~~~~~~
 
 The four bank macros of a slice stand in two columns, bank half 0 at the west
 end and half 1 at the east end, flush with the slice's north edge (before
-mirroring) and with their pins toward the logic between the columns. A
-bank macro has all 267 signal pins on one long edge. The outer macro of each
-column faces the back of the inner one across a 15 um channel, which holds
+mirroring) and with their pins toward the logic between the columns. The
+boundary bank is the outer macro of each column and the context bank the
+inner one. A bank macro has all its signal pins on one long edge. The outer
+macro faces the back of the inner one across a 15 um channel, which holds
 rows for its collar and hold buffers. Rows in a gap of less than 14 um beside
 a macro are blocked, so the channel must be wider than that.
 
@@ -775,30 +1042,46 @@ a macro are blocked, so the channel must be wider than that.
    * - inner macro
      - 16.72
    * - column
-     - 48.44, taken as 48.4
-   * - logic between the columns: 196 - 2 x 48.4
-     - 99.2
+     - 48.44
+   * - logic between the columns: 225.072 - 2 x 48.44
+     - 128.19
 
 The tag macro is flush with the north edge in the middle, above the lookup
-logic. The remaining area for cells, between the columns, in the two
-channels and below the macros, leaves the cells at about a third of the
-placeable area, which gives room for collars and hold repair.
+logic. Below the bank macros a strip of about 20 um runs the full width. In
+global placement each wrapper's cells are guided into a region in front of
+its macro's pins, the channel for an outer bank and a 5 um strip for the
+others, and the regions are released before detailed placement.
 
-The top's macros are placed in the spine: the miss queue (8.36 x 33.6 um)
-near the ingress units and the two segment buffers (16.72 x 42 um each) near
-the rewind engine. Together they cover 1,685 um\ :sup:`2`.
+The top's macros are placed in the middle of the spine: the miss queue
+(8.36 x 33.6 um) at 40% of the core width and the two segment buffers
+(16.72 x 42 um each) back to back at 58%, beside the rewind engine. Together
+they cover 1,685 um\ :sup:`2`.
+
+Die
+~~~
+
+Two slices and a channel of 4.32 um make a row 2 x 227.232 + 4.32 =
+458.784 um wide, within the 10 um limit for the channel. Two rows and the
+spine make 2 x 106.38 + 80.19 = 292.95 um. With a core margin of 1.08 um the
+die is 460.944 x 295.11 um (136,030 um\ :sup:`2`), a ratio of 1.56, close to
+3:2 (run ``rcc-floorplan``).
+
+``u_slice0`` (north-west) and ``u_slice1`` (north-east) are placed R0, and
+``u_slice2`` (south-west) and ``u_slice3`` (south-east) are placed MX, so that
+the pin edge of each slice faces the spine.
 
 Spine
 ~~~~~
 
-The spine is about 80 um high, set by the wires that run along it rather than
-by area. Across its middle run the receive bus between its two stages (521
+The spine is 80.19 um high, set by the wires that run along it rather than by
+area. Across its middle run the receive bus between its two stages (521
 wires), the steered events to the two east slices (2 x 132), the requests
 from the east slices (2 x 98), the fill beats and memory records of the two
 west slices (2 x 324) and the configuration broadcast (37), about 1,670 wires
 in all. The horizontal layers M4 and M6 offer 1 / 0.048 + 1 / 0.064 = 36.5
 tracks per um. With 60% of them usable after power straps and vias, 1,670
-wires need about 76 um.
+wires need about 76 um. At its first synthesis the top's logic filled about
+39% of the spine's free area, so the spine is not what sets the outline.
 
 Pins
 ~~~~
@@ -823,12 +1106,13 @@ Pins
        ``scan_en``, ``scan_in``, ``scan_out``
      - 35
 
-The west and east pins fit in 80 um at 0.106 um and 0.096 um per pin, which
+The west and east pins fit in 80 um at 0.106 um and 0.097 um per pin, which
 is two M4 tracks per pin with M6 to spare. APB crosses the north slices and
 the test pins cross the south slices on M7.
 
-A slice has 687 signal pins on its south edge (before mirroring), between the
-macro columns. In 99 um that is 0.144 um per pin, three M5 tracks.
+A slice has 690 signal pins on its south edge (before mirroring), between the
+macro columns with 2 um kept clear at each end. In 124 um that is 0.18 um per
+pin, nearly four M5 tracks.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -836,7 +1120,7 @@ Routing and power
 Slices route on M1 to M6 and have their supply pins on M6. The top routes on
 M1 to M7. M8 and M9 carry only power. Bumps sit at a 50 um pitch on each
 rail, and sign-off feeds each bump as points on the M9 straps under its 16 um
-pad. Over the 410 x 275 um die that is 8 x 5 bumps per rail.
+pad. Over the 460.944 x 295.11 um die that is about 9 x 5 bumps per rail.
 
 Budgets
 -------
@@ -877,8 +1161,12 @@ register adds to an input's share and comes out of an output's share.
 
 Port drivers are ``BUFx2_ASAP7_75t_R`` and port loads are 10 fF. Scan, TAP,
 reset and clock ports carry no functional budget. The receive bus hop from
-stage 1 to stage 2 is about 350 um, which at about 1.5 ps/um is 525 ps and
-leaves more than 0.6 ns of the period.
+stage 1 to stage 2 is about 450 um, which at about 1.5 ps/um is 675 ps and
+leaves more than 0.5 ns of the period.
+
+Note that ``ack_ready`` and ``tx_ready`` are the AND of four skid ready flops
+and the reset state, so each has one gate level between its flops and its
+pin.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -905,9 +1193,10 @@ slice's own.
      - 0.76 ns, at least 0.75 ns
 
 Requests from the east slices run farther, to the request arbiter, about
-240 um. At 1.5 ps/um that is 360 ps plus about 30 ps of setup, which still
-fits the 450 ps outside the slice but leaves little for skew. Those arbiter
-input registers are therefore placed toward the middle of the spine.
+280 um. At 1.5 ps/um that is 420 ps plus about 30 ps of setup, which takes
+the whole 450 ps outside the slice and leaves nothing for skew. The
+arbiter's input registers for the east slices must therefore be placed
+toward the middle of the spine.
 
 IR drop
 ~~~~~~~
