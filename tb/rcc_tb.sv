@@ -99,7 +99,7 @@ module rcc_tb;
     longint cycle;
   } candidate_t;
 
-  // ACK-port event sent right behind a directed transmit event
+  // follow-up of a directed transmit event
   localparam int FOLLOW_NONE = 0;
   localparam int FOLLOW_ACK = 1;
   localparam int FOLLOW_NAK = 2;
@@ -710,7 +710,7 @@ module rcc_tb;
     if (done != 5'b11111) fail($sformatf("MBIST done bits %b after %0d polls", done, polls));
     $display("[%0d] MBIST done after %0d polls, fail bits %b", cycle, polls, fails);
 
-    // release the controllers, after which the tag clear keeps the ports closed for 128 cycles
+    // release the controllers, then wait out the 128-cycle tag clear
     release_on_update = 1;
     segment_scan(5'b11111, 5'b11111, 5'b00000, done, ignored);
     release_on_update = 0;
@@ -1738,8 +1738,7 @@ module rcc_tb;
     $display("[%0d] ack_ready was low for %0d cycles", cycle, stalls);
     dma.latency = 24;
 
-    // A transmit event may overtake ACK-port events taken before it, so let the parked NAKs apply first.
-    run_cycles(500);
+    // send a transmit event right behind the NAKs, which must take effect first
     push_tx(missing, 3);
     wait_directed(1000);
     run_cycles(200);
