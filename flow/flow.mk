@@ -33,7 +33,7 @@ settings = $(FLOW_WORK)/$(1)/objects/asap7/$(1)/base/vars.tcl
 # Run one of the project's scripts in the flow's settings
 flow_script = $(call orfs,$(1),vars) >/dev/null && \
 	FLOW_HOME=$(FLOW_HOME) RCC_LEVEL=$(1) RCC_SETTINGS='$(call settings,$(1)) $(4)' RCC_ODB=$(call results,$(1))/$(2) \
-	RCC_SYNTH_ODB=$(call results,$(1))/1_synth.odb RCC_REPORT=$(FLOW_WORK)/$(1)/$(basename $(2)).txt \
+	RCC_SYNTH_ODB=$(call results,$(1))/1_synth.odb RCC_REPORT=$(FLOW_WORK)/$(1)/$(basename $(2)).txt $(5) \
 	openroad -no_init -threads $(FLOW_CORES) -exit $(RCC_ROOT)/scripts/$(3)
 
 # Check a placed slice against settings that miss the layer and utilization
@@ -47,12 +47,11 @@ floorplan_bad = log=$(FLOW_WORK)/rcc_slice/floorplan_bad.log; \
 	fi; \
 	echo "$@: rejected as expected"
 
-# Write the slice abstract, one corner a session, because a session with
-# both corners gives the fast view the slow clock-to-output
-slice_views = $(foreach corner,$(2),$(call orfs,rcc_slice,ABSTRACT_SOURCE=$(1) CORNERS=$(corner) do-generate_abstract) &&) \
-	mkdir -p $(FLOW_WORK)/rcc_slice/views && \
-	cp $(call results,rcc_slice)/rcc_slice.lef $(foreach corner,$(2),$(call results,rcc_slice)/rcc_slice_$(corner).lib) \
-	  $(FLOW_WORK)/rcc_slice/views/
+# Write the slice views, one corner a session, because a session with both
+# corners gives the fast view the slow clock-to-output
+slice_views = $(foreach corner,$(2),$(call flow_script,rcc_slice,$(1).odb,write_views.tcl,,\
+	RCC_CORNER=$(corner) RCC_VIEWS=$(FLOW_WORK)/rcc_slice/views) && ) \
+	echo "Slice views from $(1) in $(FLOW_WORK)/rcc_slice/views"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-image
 .PHONY: top-synth top-floorplan top-place top-image
@@ -82,11 +81,13 @@ SLICE_VIEW_CORNERS ?= slow typical fast
 slice-abstract: slice-place
 	$(call slice_views,$(SLICE_ABSTRACT_SOURCE),$(SLICE_VIEW_CORNERS))
 
-# Layout picture of a placed level, shrunk to a small palette image
+# Layout picture of a placed level, shrunk to a small palette image, with a
+# heat map such as "Estimated Congestion (RUDY)" when LEVEL_HEATMAP names one
 LEVEL_IMAGE_STAGE ?= 3_place
+LEVEL_HEATMAP ?=
 
 level_image = QT_QPA_PLATFORM=offscreen RCC_ODB=$(call results,$(1))/$(LEVEL_IMAGE_STAGE).odb \
-	RCC_IMAGE=$(FLOW_WORK)/$(1)/$(LEVEL_IMAGE_STAGE).png \
+	RCC_IMAGE=$(FLOW_WORK)/$(1)/$(LEVEL_IMAGE_STAGE).png $(if $(LEVEL_HEATMAP),RCC_HEATMAP='$(LEVEL_HEATMAP)') \
 	openroad -no_init -exit $(RCC_ROOT)/scripts/layout_image.tcl && \
 	convert $(FLOW_WORK)/$(1)/$(LEVEL_IMAGE_STAGE).png -resize 800x -colors 32 \
 	  PNG8:$(FLOW_WORK)/$(1)/$(LEVEL_IMAGE_STAGE)_small.png
@@ -136,15 +137,17 @@ ci-floorplan: ci-slice-gpl
 ci-floorplan-bad: ci-slice-gpl
 	@$(call floorplan_bad,3_3_place_gp.odb)
 
-# Top synthesis against views of the globally placed slice. Only the slow
-# view is read by synthesis, and the fast one serves the early check.
+# Top synthesis against views of the globally placed slice
 ci-top-synth: ci-slice-gpl
-	$(call slice_views,3_3_place_gp,slow fast)
+	$(call slice_views,3_3_place_gp,$(SLICE_VIEW_CORNERS))
 	$(call orfs,rcc,synth)
 
-# Early constraint checks on both levels
+# Early constraint checks on both levels. The top judges paths through the
+# slices only where its configuration lets the view folder be given.
+CI_TOP_VIEWS = $(if $(shell grep -s '^slice_views *=' $(RCC_ROOT)/signoff/rcc.toml),-D slice_views=build/flow/ci/rcc_slice/views)
+
 ci-early: ci-slice-gpl ci-top-synth
 	cd $(RCC_ROOT) && $(SIGNOFF) run signoff/rcc_slice.toml --early $(call results,rcc_slice)/3_3_place_gp.odb \
 	  -j $(FLOW_CORES) --out build/signoff/early-rcc_slice
-	cd $(RCC_ROOT) && $(SIGNOFF) run signoff/rcc.toml --early $(call results,rcc)/1_2_yosys.v \
+	cd $(RCC_ROOT) && $(SIGNOFF) run signoff/rcc.toml --early $(call results,rcc)/1_2_yosys.v $(CI_TOP_VIEWS) \
 	  -j $(FLOW_CORES) --out build/signoff/early-rcc

@@ -34,6 +34,12 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic [QPN_W-1:0] pending_qpn;
   logic [SPILL_IDX_W-1:0] pending_index;
   logic [31:0] pending_data;
+  logic skid_valid;
+  logic [QPN_W-1:0] skid_qpn;
+  logic [SPILL_IDX_W-1:0] skid_index;
+  logic [31:0] skid_data;
+  logic accept;
+  logic advance;
   logic [ENTRIES-1:0] match;
   logic match_found;
   logic [1:0] match_index;
@@ -52,8 +58,11 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic [1:0] used_index;
   logic [3:0] lane;
 
-  // hold one spill
-  assign spill_ready = !pending || used;
+  // Hold one spill and keep a skid entry behind it, so that ready comes from a flop. A ready that depended on
+  // this cycle's use would close a combinational loop through the inbox take and the port's grant.
+  assign spill_ready = !skid_valid;
+  assign accept = spill_valid && spill_ready;
+  assign advance = !pending || used;
   assign busy = pending;
 
   // look up pending spill
@@ -105,16 +114,18 @@ module rcc_spill_collect import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      skid_valid <= 1'b0;
       entry_valid <= '0;
       entry_flush <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
         entry_age[i] <= 2'(i);
       end
     end else begin
-      if (spill_valid && spill_ready) begin
-        pending <= 1'b1;
-      end else if (used) begin
-        pending <= 1'b0;
+      if (advance) begin
+        pending <= skid_valid || accept;
+        skid_valid <= 1'b0;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
       end
       if (written) begin
         entry_valid[write_index] <= 1'b0;
@@ -143,10 +154,19 @@ module rcc_spill_collect import rcc_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (spill_valid && spill_ready) begin
+    if (advance && skid_valid) begin
+      pending_qpn <= skid_qpn;
+      pending_index <= skid_index;
+      pending_data <= skid_data;
+    end else if (advance && accept) begin
       pending_qpn <= spill_qpn;
       pending_index <= spill_index;
       pending_data <= spill_data;
+    end
+    if (!advance && accept) begin
+      skid_qpn <= spill_qpn;
+      skid_index <= spill_index;
+      skid_data <= spill_data;
     end
     for (int i = 0; i < ENTRIES; i++) begin
       if (used && (used_index == 2'(i))) begin

@@ -4,6 +4,13 @@ foreach settings $::env(RCC_SETTINGS) {
   source $settings
 }
 read_db $::env(RCC_ODB)
+
+# Legalize a globally placed database in memory, because the keep-outs are
+# targets of the legal placement and global placement may overlap a halo
+if {[catch {check_placement} message]} {
+  puts "Placement is not legal yet, legalizing in memory"
+  detailed_placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level $::env(RCC_LEVEL)

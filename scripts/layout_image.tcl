@@ -14,5 +14,10 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
+
+# Overlay a heat map when one is named
+if {[info exists ::env(RCC_HEATMAP)]} {
+  lappend options -display_option [list "Heat Maps/$::env(RCC_HEATMAP)" true]
+}
 puts "Writing $::env(RCC_IMAGE)"
 save_image -width 1100 {*}$options $::env(RCC_IMAGE)

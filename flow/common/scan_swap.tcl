@@ -51,3 +51,8 @@ foreach inst $flops {
   incr swapped
 }
 puts "Scan swap: $swapped flops now scan flops, $kept left in excluded domains, enable on [$enable_net getName]"
+
+# Build the enable tree where the level asks for one
+if {[info exists ::env(RCC_SCAN_ENABLE_FANOUT)]} {
+  source $::env(RCC_ROOT)/flow/common/scan_enable.tcl
+}

@@ -20,16 +20,16 @@ export SDC_FILE = $(RCC_FLOW)/rcc/constraints.sdc
 export RCC_FLOW_SDC = $(RCC_FLOW)/sdc/rcc_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
-# Macros and the slice abstract
+# Macros and the slice views, which CI takes from a folder of its own
 RCC_MACROS = fakeregfile_128x64 fakeram_256x64
-RCC_SLICE = $(RCC_ROOT)/build/flow/rcc_slice/results/asap7/rcc_slice/base
-export ADDITIONAL_LEFS = $(foreach macro,$(RCC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(RCC_SLICE)/rcc_slice.lef
+RCC_SLICE_VIEWS ?= $(RCC_ROOT)/build/flow/rcc_slice/views
+export ADDITIONAL_LEFS = $(foreach macro,$(RCC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(RCC_SLICE_VIEWS)/rcc_slice.lef
 # The slice's own macros are listed too, because the front end checks every
 # module of the sources, the slice's wrappers included. The slice enters
 # synthesis as its Liberty view, so that its instances carry no parameters.
 RCC_SLICE_MACROS = fakeram_256x128 fakeram7_128x64
 RCC_MACRO_LIBS = $(foreach macro,$(RCC_MACROS) $(RCC_SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export ADDITIONAL_LIBS = $(RCC_MACRO_LIBS) $(RCC_SLICE)/rcc_slice_slow.lib
+export ADDITIONAL_LIBS = $(RCC_MACRO_LIBS) $(RCC_SLICE_VIEWS)/rcc_slice_slow.lib
 
 # The register file ships without a layout.
 export GDS_ALLOW_EMPTY = fake.*
@@ -38,8 +38,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RCC_MACRO_LIBS) $(RCC_SLICE)/rcc_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RCC_MACRO_LIBS) $(RCC_SLICE)/rcc_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RCC_MACRO_LIBS) $(RCC_SLICE_VIEWS)/rcc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RCC_MACRO_LIBS) $(RCC_SLICE_VIEWS)/rcc_slice_fast.lib
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
@@ -49,8 +49,8 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan from the slice outline, a 4.32 um slice channel and an 80 um spine
-export DIE_AREA = 0 0 460.944 295.11
-export CORE_AREA = 1.08 1.08 459.864 294.03
+export DIE_AREA = 0 0 469.584 295.11
+export CORE_AREA = 1.08 1.08 468.504 294.03
 export FOOTPRINT_TCL = $(RCC_FLOW)/rcc/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
@@ -67,10 +67,15 @@ export PDN_TCL = $(RCC_FLOW)/rcc/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/common/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4
 export RCC_SCAN_FIRST = 4
 export RCC_SCAN_OUT_FIRST = 16
 export RCC_SCAN_EXCLUDE_CLOCKS = tck
+
+# Drive the scan enable through buffers of 48 loads each. A single net to
+# every scan flop stalled the timing-driven repair in global placement.
+export RCC_SCAN_ENABLE_FANOUT = 48
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -28,6 +28,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
@@ -36,9 +37,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Floorplan at 53% of the first synthesis, macro columns at both ends
-export DIE_AREA = 0 0 227.232 106.38
-export CORE_AREA = 1.08 1.08 226.152 105.30
+# Floorplan at 53% of the synthesized cells and macros, macro columns at both ends
+export DIE_AREA = 0 0 231.552 106.38
+export CORE_AREA = 1.08 1.08 230.472 105.30
 export FOOTPRINT_TCL = $(RCC_FLOW)/rcc_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
@@ -57,6 +58,7 @@ export PDN_TCL = $(RCC_FLOW)/rcc_slice/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/common/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4
 
 # Clock tree and repair
