@@ -54,7 +54,6 @@ slice_views = $(foreach corner,$(2),$(call flow_script,rcc_slice,$(1).odb,write_
 	echo "Slice views from $(1) in $(FLOW_WORK)/rcc_slice/views"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-image
-.PHONY: top-synth top-floorplan top-place top-image
 .PHONY: check-floorplan check-floorplan-bad
 .PHONY: ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
 
@@ -94,20 +93,6 @@ level_image = QT_QPA_PLATFORM=offscreen RCC_ODB=$(call results,$(1))/$(LEVEL_IMA
 
 slice-image:
 	$(call level_image,rcc_slice)
-
-# Top level
-top-synth: slice-abstract
-	$(call orfs,rcc,synth)
-
-top-floorplan: top-synth
-	$(call orfs,rcc,floorplan)
-
-top-place: top-floorplan
-	$(call orfs,rcc,place)
-	$(call flow_script,rcc,3_place.odb,report_stage.tcl)
-
-top-image:
-	$(call level_image,rcc)
 
 # Floorplan and scan targets on the placed slice
 check-floorplan:
@@ -151,3 +136,5 @@ ci-early: ci-slice-gpl ci-top-synth
 	  -j $(FLOW_CORES) --out build/signoff/early-rcc_slice
 	cd $(RCC_ROOT) && $(SIGNOFF) run signoff/rcc.toml --early $(call results,rcc)/1_2_yosys.v $(CI_TOP_VIEWS) \
 	  -j $(FLOW_CORES) --out build/signoff/early-rcc
+
+include $(FLOW_ROOT)/top.mk
