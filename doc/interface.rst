@@ -384,7 +384,9 @@ asserted, and at the start of an MBIST run, which holds the functional logic
 in reset. It stays 1 through the run and until the handshake completes:
 
 #. The RCC waits until ``cm_restart_ack`` is 0, because DMA may not yet have
-   dropped the acknowledge of an earlier restart.
+   dropped the acknowledge of an earlier restart. The wait runs during reset
+   too, so an acknowledge that DMA drops and raises again before ``rst_n`` is
+   released completes the handshake at the release.
 #. DMA discards all requests and responses of the old session and sets its
    response credits to 8. It waits until every credit pulse that it sent
    before ``cm_restart_req`` rose has reached the RCC, and then raises

@@ -50,26 +50,32 @@ module rcc_cm_port import rcc_pkg::*; #(
   logic [127:0] rsp_pin_data;
 
   // register pins
+  // The acknowledge is sampled through reset too, so that the handshake sees an acknowledge that DMA still holds
+  // from the previous restart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_pin <= 1'b0;
       credit_pin <= 1'b0;
       rsp_pin_valid <= 1'b0;
     end else begin
-      ack_pin <= cm_restart_ack;
       credit_pin <= cm_req_credit;
       rsp_pin_valid <= cm_rsp_valid;
     end
+    ack_pin <= cm_restart_ack;
     rsp_pin_tag <= cm_rsp_tag;
     rsp_pin_data <= cm_rsp_data;
   end
 
   // restart handshake
   // Wait for the acknowledge to be low first, because a reset can arrive before DMA has dropped the previous one.
+  // The wait runs during reset too, since DMA may drop the old acknowledge and raise the new one before release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= WAIT_LOW;
       cm_restart_req <= 1'b1;
+      if (!ack_pin) begin
+        state <= WAIT_HIGH;
+      end else if (state != WAIT_HIGH) begin
+        state <= WAIT_LOW;
+      end
     end else begin
       case (state)
         WAIT_LOW: begin

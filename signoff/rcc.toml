@@ -149,3 +149,8 @@ reason = "DLLx1 lockup latches where a top chain changes clock, and at the end o
 
 # related_clocks: none. clk, pclk and tck are asynchronous in func and mbist; in shift they are timed together,
 # and the synchronizer entries above hold in every mode.
+
+[[coverage.exclude]]
+module = "rcc_slice"
+text = ["default: begin"]
+reason = "fill_state is reset to FS_IDLE and only ever assigned the seven named states, so the arm for the unused eighth code is never taken"

@@ -93,3 +93,8 @@ reason = "scan flops and chains are added by the flow after the floorplan; the R
 what = "latch"
 names = ["scan_lockup*"]
 reason = "DLLx1 lockup latch at the end of each scan chain, holding the last bit for half a shift cycle toward the top"
+
+[[coverage.exclude]]
+module = "rcc_slice"
+text = ["default: begin"]
+reason = "fill_state is reset to FS_IDLE and only ever assigned the seven named states, so the arm for the unused eighth code is never taken"

@@ -173,11 +173,15 @@ module rcc_tb;
   longint tx_stall_cycles = 0;
   longint bad_events_sent = 0;
   int max_nak_latency = 0;
+  qpn_t watched_qpn = '1;
+  longint watched_timeouts [$];
   int sweep_quiet = 0;
 
   // receive bus history
   logic [520:0] rx_history [3];
   bit rx_history_live [3];
+  logic [519:0] rx_out_last;
+  bit rx_out_last_live = 0;
 
   // rtx stability
   bit rtx_was_waiting = 0;
@@ -237,11 +241,13 @@ module rcc_tb;
   function logic [63:0] tx_event(qpn_t qpn, int length);
     psn_t end_psn;
     end_psn = model.get(qpn).snd_nxt + psn_t'(length - 1);
-    return {8'h00, take_wqe(qpn), qpn, end_psn};
+    return {8'(qpn ^ end_psn ^ (end_psn >> 8)), take_wqe(qpn), qpn, end_psn};
   endfunction
 
+  // Reserved input bits carry a pattern drawn from QPN and PSN, which the RCC must ignore. It takes nothing from
+  // the random stream, so the random traffic of each run stays as it was.
   function logic [63:0] ack_event(bit negative, qpn_t qpn, psn_t psn);
-    return {1'b0, negative, 14'h0000, qpn, psn};
+    return {1'b0, negative, 14'((qpn * 24'h9E37) ^ psn ^ (psn >> 11)), qpn, psn};
   endfunction
 
   // next transmit event of the random profile
@@ -398,6 +404,9 @@ module rcc_tb;
     int timeouts_before;
     request = request_t'(data);
     timeouts_before = model.timeout_count;
+    if (request.kind == 2'b11 || request.reserved0 != '0 || request.reserved1 != '0 || request.reserved2 != '0) begin
+      fail($sformatf("request %h has a reserved kind or a reserved field not 0", data));
+    end
     if (request.qpn == traced) $display("[%0d] trace: request %s", cycle, model.show(request));
     if (request.kind == RQ_NAK && model.qps.exists(request.qpn) && model.qps[request.qpn].expected.size() > 0) begin
       int latency;
@@ -409,6 +418,7 @@ module rcc_tb;
       fail($sformatf("timeout request for QP %0d while the sweep is disabled", request.qpn));
     end
     model.check_request(request);
+    if (request.qpn == watched_qpn && request.kind == RQ_TIMEOUT) watched_timeouts.push_back(cycle);
 
     // a timed-out QP gets its ACK later
     if (model.timeout_count != timeouts_before) begin
@@ -431,8 +441,16 @@ module rcc_tb;
       end else if (rxbus_out_valid && {rxbus_out_valid, rxbus_out_sop, rxbus_out_eop, rxbus_out_mty, rxbus_out_data} !==
                    rx_history[1]) begin
         fail("receive bus output differs from its input two cycles earlier");
+      end else if (!rxbus_out_valid && rx_out_last_live &&
+                   {rxbus_out_sop, rxbus_out_eop, rxbus_out_mty, rxbus_out_data} !== rx_out_last) begin
+        fail("receive bus output fields changed while rxbus_out_valid is 0");
       end
     end
+
+    // remember the last beat out, whose fields must hold while valid is 0
+    if (!checked) rx_out_last_live = 0;
+    else if (rxbus_out_valid) rx_out_last_live = 1;
+    if (checked && rxbus_out_valid) rx_out_last = {rxbus_out_sop, rxbus_out_eop, rxbus_out_mty, rxbus_out_data};
     rx_history[1] = rx_history[0];
     rx_history_live[1] = rx_history_live[0];
     rx_history[0] = sample;
@@ -477,7 +495,9 @@ module rcc_tb;
     if (judged && (!rst_n ? reset_low_cycles >= 3 : (cycle < quiet_until || mbist_quiet))) begin
       if (rtx_valid) fail("rtx_valid high during reset, initialization or MBIST");
     end
-    if (judged && (!rst_n ? reset_low_cycles >= 3 : mbist_quiet) && rxbus_out_valid) begin
+    // After rst_n in mid-run the run restarts once its start level has passed the synchronizers again, and no
+    // controller runs before that, so the bus is judged from the eighth cycle after the release.
+    if (judged && (!rst_n ? reset_low_cycles >= 3 : (mbist_quiet && reset_age > 8)) && rxbus_out_valid) begin
       fail("rxbus_out_valid high during rst_n or MBIST");
     end
     if (judged && cm_restart_req && (ack_ready || tx_ready)) begin
@@ -511,6 +531,7 @@ module rcc_tb;
   end
 
   // APB master
+  // The slave has no wait states once out of reset, so every access must end at its first access edge.
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
     int waits;
@@ -528,6 +549,7 @@ module rcc_tb;
       waits++;
     end while (!apb_pready && waits < 100);
     if (!apb_pready) fail($sformatf("APB access to %h got no pready", addr));
+    else if (waits != 1) fail($sformatf("APB access to %h took %0d wait states", addr, waits - 1));
     rdata = apb_prdata;
     error = apb_pslverr;
     @(negedge pclk);
@@ -592,6 +614,20 @@ module rcc_tb;
     tdo_value = tdo;
   endtask
 
+  // tdo changes only on a falling tck edge, or at a trst_n edge
+  realtime tck_fall_time = -1.0;
+  realtime trst_time = -1.0;
+
+  always @(negedge tck) tck_fall_time = $realtime;
+
+  always @(trst_n) trst_time = $realtime;
+
+  always @(tdo) begin
+    if (judged && trst_n && $realtime != tck_fall_time && $realtime != trst_time) begin
+      fail($sformatf("tdo changed at %.3f ns, away from a falling tck edge", $realtime));
+    end
+  end
+
   task automatic jtag_reset();
     bit out;
     repeat (5) jtag_step(1, 0, out);
@@ -625,7 +661,42 @@ module rcc_tb;
     jtag_step(0, 0, out);
   endtask
 
+  // Scan with a pass through Pause after pause_after bits, ending through Pause and Exit2 when end_in_pause is set.
+  // A length of 0 goes from Capture straight to Exit1 and updates the captured value.
+  task automatic jtag_scan_paused(input bit instruction, input int length, input logic [63:0] value,
+                                  input int pause_after, input bit end_in_pause, output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    jtag_step(1, 0, out);
+    if (instruction) jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+    jtag_step(length == 0, 0, out);
+    for (int position = 0; position < length; position++) begin
+      jtag_step(position == length - 1 || position == pause_after - 1, value[position], out);
+      captured[position] = out;
+
+      // pause for two cycles, then go back to shifting
+      if (position == pause_after - 1 && position != length - 1) begin
+        jtag_step(0, 0, out);
+        jtag_step(0, 0, out);
+        jtag_step(1, 0, out);
+        jtag_step(0, 0, out);
+      end
+    end
+
+    // leave through Pause and Exit2, or straight from Exit1
+    if (end_in_pause && length > 0) begin
+      jtag_step(0, 0, out);
+      jtag_step(0, 0, out);
+      jtag_step(1, 0, out);
+    end
+    jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+  endtask
+
   // segment chain from TDI: insertion bit, then its register with fail bits first and start last
+  bit [4:0] sib_captured;
+
   task automatic segment_scan(input bit [4:0] open, input bit [4:0] insert, input bit [4:0] start,
                               output bit [4:0] done, output bit [22:0] fails);
     bit bits [$];
@@ -638,7 +709,7 @@ module rcc_tb;
     for (int segment = 0; segment < 5; segment++) begin
       bits.push_back(insert[segment]);
       owner.push_back(-1);
-      field.push_back(0);
+      field.push_back(segment);
       if (open[segment]) begin
         width = segment == 0 ? 5 : 7;
         for (int index = width - 1; index >= 0; index--) begin
@@ -654,7 +725,9 @@ module rcc_tb;
     jtag_scan(0, length, value, captured);
     done = '0;
     fails = '0;
+    sib_captured = '0;
     foreach (bits[position]) begin
+      if (owner[position] < 0) sib_captured[field[position]] = captured[length - 1 - position];
       if (owner[position] < 0 || field[position] == 0) continue;
       if (field[position] == 1) done[owner[position]] = captured[length - 1 - position];
       else if (owner[position] == 0) fails[field[position] - 2] = captured[length - 1 - position];
@@ -662,29 +735,24 @@ module rcc_tb;
     end
   endtask
 
-  // run every MBIST controller through the TAP
-  task automatic run_mbist(output bit [22:0] fails, output longint cycles, input bit check_status,
-                           input psn_t start_psn);
+  // open the chosen segments and start the chosen controllers
+  task automatic mbist_start(input bit [4:0] open, input bit [4:0] start, input psn_t start_psn);
     logic [63:0] captured;
     bit [4:0] done;
     bit [22:0] ignored;
-    logic [31:0] status;
-    longint start_cycle;
-    int polls;
-    start_cycle = cycle;
-    $display("[%0d] MBIST through the TAP", cycle);
+    $display("[%0d] MBIST through the TAP, segments %b open, controllers %b started", cycle, open, start);
 
     // identify the device
     jtag_reset();
     jtag_scan(0, 32, 64'h0, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read %h", captured[31:0]));
     jtag_scan(1, 4, {60'h0, IR_SEGSEL}, captured);
-    if (captured[1:0] !== 2'b01) fail($sformatf("instruction register captured %b", captured[3:0]));
+    if (captured[3:0] !== 4'b0001) fail($sformatf("instruction register captured %b", captured[3:0]));
 
-    // open every segment, then start every controller
-    segment_scan(5'b00000, 5'b11111, 5'b00000, done, ignored);
+    // open the segments, then start the controllers
+    segment_scan(5'b00000, open, 5'b00000, done, ignored);
     stop_on_update = 1;
-    segment_scan(5'b11111, 5'b11111, 5'b11111, done, ignored);
+    segment_scan(open, open, start, done, ignored);
     stop_on_update = 0;
 
     // Requests out before this point were judged against the old state. Events and contexts inside the
@@ -693,6 +761,30 @@ module rcc_tb;
     software_restart(start_psn);
     core_stopping = 0;
     $display("[%0d] MBIST running, %0d QPs set up again", cycle, pool.size());
+  endtask
+
+  // clear the start bits, then wait out the 128-cycle tag clear
+  task automatic mbist_release(input bit [4:0] open, output bit [4:0] done);
+    bit [22:0] ignored;
+    release_on_update = 1;
+    segment_scan(open, open, 5'b00000, done, ignored);
+    release_on_update = 0;
+    wait_ready(3000);
+    bus_paused = 0;
+    $display("[%0d] ports open again %0d cycles after the start bits fell, %0d requests checked so far", cycle,
+             cycle - update_cycle, model.request_count);
+  endtask
+
+  // run the chosen MBIST controllers through the TAP
+  task automatic run_mbist(output bit [22:0] fails, output longint cycles, input bit check_status,
+                           input psn_t start_psn, input bit [4:0] open = 5'b11111, input bit [4:0] start = 5'b11111);
+    bit [4:0] done;
+    bit [22:0] ignored;
+    logic [31:0] status;
+    longint start_cycle;
+    int polls;
+    start_cycle = cycle;
+    mbist_start(open, start, start_psn);
 
     // the core must report MBIST through STATUS
     if (check_status) begin
@@ -700,27 +792,30 @@ module rcc_tb;
       if (status[1] !== 1'b1 || status[0] !== 1'b0) fail($sformatf("STATUS %h while MBIST runs", status));
     end
 
-    // poll until every controller is done
+    // poll until every started controller is done
     polls = 0;
     do begin
-      segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+      segment_scan(open, open, start, done, fails);
       polls++;
-    end while (done != 5'b11111 && polls < 60);
+      if ((done & ~start) != '0) fail($sformatf("MBIST done bits %b with only %b started", done, start));
+    end while ((done & start) != start && polls < 60);
     cycles = cycle - start_cycle;
-    if (done != 5'b11111) fail($sformatf("MBIST done bits %b after %0d polls", done, polls));
+    if ((done & start) != start) fail($sformatf("MBIST done bits %b after %0d polls", done, polls));
     $display("[%0d] MBIST done after %0d polls, fail bits %b", cycle, polls, fails);
 
-    // release the controllers, then wait out the 128-cycle tag clear
-    release_on_update = 1;
-    segment_scan(5'b11111, 5'b11111, 5'b00000, done, ignored);
-    release_on_update = 0;
-    wait_ready(3000);
-    bus_paused = 0;
-    $display("[%0d] ports open again %0d cycles after the start bits fell, %0d requests checked so far", cycle,
-             cycle - update_cycle, model.request_count);
+    // done holds until the start bit falls
+    mbist_release(open, done);
+    if (done != start) fail($sformatf("MBIST done bits %b as the start bits fell, expected %b", done, start));
+
+    // STATUS reads its levels through synchronizers, so give them a few pclk cycles
+    if (check_status) begin
+      run_cycles(40);
+      apb_read(REG_STATUS, status);
+      if (status[1:0] !== 2'b01) fail($sformatf("STATUS %h after MBIST", status));
+    end
 
     // close the segments under traffic
-    segment_scan(5'b11111, 5'b00000, 5'b00000, done, ignored);
+    segment_scan(open, 5'b00000, 5'b00000, done, ignored);
   endtask
 
   // set every pool QP up again and form waiting offers anew
@@ -1017,6 +1112,7 @@ module rcc_tb;
       $display("[%0d] slice %0d NAKs done, worst latency so far %0d cycles", cycle, slice, max_nak_latency);
     end
     $display("FIGURE nak_latency_cycles %0d", max_nak_latency);
+    if (max_nak_latency > 11) fail($sformatf("NAK to a cached boundary took %0d cycles, more than 11", max_nak_latency));
     drain(5000);
   endtask
 
@@ -1067,6 +1163,118 @@ module rcc_tb;
     nak_pct = 5;
     run_cycles(2000);
     drain(6000);
+
+    // TAP states and instructions under traffic
+    ack_offer_pct = 50;
+    tx_offer_pct = 50;
+    case_tap_states();
+    drain(6000);
+
+    // top and slice 2 tested alone, with slice 0's segment open but idle
+    run_mbist(fails, cycles, 1, 24'h00_1000, 5'b01011, 5'b01001);
+    if (fails != '0) fail($sformatf("MBIST fail bits %b with two controllers", fails));
+    ack_offer_pct = 80;
+    tx_offer_pct = 80;
+    run_cycles(1000);
+
+    case_mbist_abort();
+    case_mbist_core_reset();
+    run_cycles(1000);
+    drain(6000);
+  endtask
+
+  // pauses, shifts of no bits and instruction codes that select BYPASS
+  task automatic case_tap_states();
+    logic [63:0] captured;
+    bit [4:0] done;
+    bit [22:0] fails;
+    $display("[%0d] TAP pauses, empty scans and BYPASS codes", cycle);
+    jtag_reset();
+
+    // IDCODE with a pause in the middle
+    jtag_scan_paused(0, 32, 64'h0, 13, 0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read through Pause-DR %h", captured[31:0]));
+
+    // BYPASS code 0101 with a pause, updated from Exit2-IR
+    jtag_scan_paused(1, 4, 64'h5, 2, 1, captured);
+    if (captured[3:0] !== 4'b0001) fail($sformatf("instruction register captured %b through Pause-IR", captured[3:0]));
+    jtag_scan_paused(0, 9, 64'h0AB, 4, 1, captured);
+    if (captured[8:0] !== 9'h156) fail($sformatf("BYPASS under code 0101 returned %h", captured[8:0]));
+
+    // an instruction scan of no bits updates the captured 0001, which is IDCODE
+    jtag_scan_paused(1, 0, 64'h0, -1, 0, captured);
+    jtag_scan(0, 32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after an empty instruction scan read %h", captured[31:0]));
+
+    // BYPASS code 0000
+    jtag_scan(1, 4, 64'h0, captured);
+    jtag_scan(0, 9, 64'h0AB, captured);
+    if (captured[8:0] !== 9'h156) fail($sformatf("BYPASS under code 0000 returned %h", captured[8:0]));
+
+    // open slice 1's segment, scan no bits, and find it still open
+    jtag_scan(1, 4, {60'h0, IR_SEGSEL}, captured);
+    segment_scan(5'b00000, 5'b00100, 5'b00000, done, fails);
+    if (sib_captured != 5'b00000) fail($sformatf("segment-insertion bits captured %b, expected all closed", sib_captured));
+    jtag_scan_paused(0, 0, 64'h0, -1, 0, captured);
+    segment_scan(5'b00100, 5'b00000, 5'b00000, done, fails);
+    if (sib_captured != 5'b00100 || done != '0 || fails != '0) begin
+      fail($sformatf("after an empty data scan the segment bits read %b, done %b, fail %b", sib_captured, done, fails));
+    end
+    segment_scan(5'b00000, 5'b00000, 5'b00000, done, fails);
+    if (sib_captured != 5'b00000) fail($sformatf("segment-insertion bits captured %b after closing", sib_captured));
+    jtag_reset();
+  endtask
+
+  // clearing the start bits in mid-run aborts it
+  task automatic case_mbist_abort();
+    bit [4:0] done;
+    logic [31:0] status;
+    $display("[%0d] MBIST aborted by its start bits", cycle);
+    mbist_start(5'b11111, 5'b11111, 24'h00_2000);
+
+    // The clearing scan takes 43 TCK, so the start bits fall about 1,400 cycles into the 2,563-cycle run.
+    mbist_release(5'b11111, done);
+    if (cycle - update_cycle > 600) begin
+      fail($sformatf("ports opened %0d cycles after the start bits fell in mid-run", cycle - update_cycle));
+    end
+    run_cycles(40);
+    apb_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b01) fail($sformatf("STATUS %h after an aborted MBIST run", status));
+    run_cycles(1000);
+  endtask
+
+  // rst_n in mid-run restarts the run from its beginning
+  task automatic case_mbist_core_reset();
+    bit [4:0] done;
+    bit [22:0] fails;
+    longint release_cycle;
+    int polls;
+    $display("[%0d] rst_n in mid-run of MBIST", cycle);
+    mbist_start(5'b11111, 5'b11111, 24'h00_3000);
+    while (cycle < update_cycle + 800) @(posedge clk);
+    @(negedge clk);
+    #0.3;
+    rst_n = 0;
+    run_cycles(20);
+    #0.4;
+    rst_n = 1;
+    release_cycle = cycle;
+
+    // A run that went on would be done about 1,750 cycles after the release, a restarted one after 2,570.
+    // The poll below captures about 3 TCK after it begins.
+    while (cycle < release_cycle + 2100) @(posedge clk);
+    segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+    if (done != '0) fail($sformatf("MBIST done bits %b %0d cycles after rst_n, run not restarted", done,
+                                   cycle - release_cycle));
+    polls = 0;
+    do begin
+      segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+      polls++;
+    end while (done != 5'b11111 && polls < 20);
+    if (done != 5'b11111 || fails != '0) fail($sformatf("MBIST after rst_n: done %b, fail %b", done, fails));
+    $display("[%0d] MBIST restarted by rst_n is done %0d cycles after the release", cycle, cycle - release_cycle);
+    mbist_release(5'b11111, done);
+    segment_scan(5'b11111, 5'b00000, 5'b00000, done, fails);
   endtask
 
   // events of the victim QP and of the installed QP right after a fill
@@ -1839,8 +2047,68 @@ module rcc_tb;
     tx_offer_pct = 80;
   endtask
 
+  // One message past the 4 cached and 32 spilled boundaries is dropped and sets STATUS.spill_overflow.
+  task automatic case_spill_overflow(qpn_t qpn, logic [31:0] status_before);
+    int ack_pct;
+    $display("[%0d] QP %0d with 37 messages outstanding", cycle, qpn);
+
+    // keep random ACKs away, because they would name this QP's messages too
+    ack_pct = ack_offer_pct;
+    ack_offer_pct = 0;
+    wait_directed(500);
+    for (int message = 0; message < 36; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(100);
+    apb_expect(REG_STATUS, status_before, 0);
+    push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(100);
+    apb_expect(REG_STATUS, status_before | 32'h8, 0);
+    push_ack(0, qpn, model.get(qpn).snd_nxt);
+    wait_directed(500);
+    run_cycles(100);
+    ack_offer_pct = ack_pct;
+  endtask
+
+  // trst_n in mid-run aborts MBIST and clears every segment-insertion bit
+  task automatic case_mbist_trst();
+    logic [63:0] captured;
+    logic [31:0] status;
+    bit [4:0] done;
+    bit [22:0] fails;
+    bit out;
+    $display("[%0d] trst_n in mid-run of MBIST", cycle);
+    mbist_start(5'b11111, 5'b11111, 24'h00_5000);
+    while (cycle < update_cycle + 400) @(posedge clk);
+    @(negedge tck);
+    #3;
+    trst_n = 0;
+    update_cycle = cycle;
+    mbist_quiet = 0;
+    quiet_until = cycle + 128;
+    repeat (2) @(posedge tck);
+    #5;
+    trst_n = 1;
+    wait_ready(3000);
+    bus_paused = 0;
+    if (cycle - update_cycle > 600) fail($sformatf("ports opened %0d cycles after trst_n in mid-run", cycle - update_cycle));
+    run_cycles(40);
+    apb_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b01) fail($sformatf("STATUS %h after trst_n aborted MBIST", status));
+
+    // the TAP holds IDCODE and every segment is closed
+    jtag_step(0, 0, out);
+    jtag_scan(0, 32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n in mid-run read %h", captured[31:0]));
+    jtag_scan(1, 4, {60'h0, IR_SEGSEL}, captured);
+    segment_scan(5'b00000, 5'b00000, 5'b00000, done, fails);
+    if (sib_captured != '0) fail($sformatf("segment-insertion bits %b after trst_n", sib_captured));
+    jtag_reset();
+  endtask
+
   task automatic test_resets();
     bit out;
+    int completed;
     bit [22:0] fails;
     longint cycles;
     logic [63:0] captured;
@@ -1854,11 +2122,12 @@ module rcc_tb;
     partial_pct = 10;
     run_cycles(1500);
 
-    // set a sticky bit, which rst_n keeps and presetn clears
+    // set both sticky bits, which rst_n keeps and presetn clears
     push_raw({2'b10, 14'h0000, 24'h00_0100, 24'h00_0000});
     wait_directed(500);
     run_cycles(40);
     apb_expect(REG_STATUS, 32'h5, 0);
+    case_spill_overflow(24'h00_B000, 32'h5);
 
     // reset with reads outstanding and credit pulses in flight
     $display("[%0d] rst_n alone with reads outstanding and credits in flight", cycle);
@@ -1884,6 +2153,11 @@ module rcc_tb;
     $display("[%0d] core ready again, %0d stale responses sent, %0d credits ignored", cycle, dma.stale_sent,
              dma.ignored_credits);
     run_cycles(400);
+    apb_expect(REG_STATUS, 32'hD, 0);
+
+    // rst_n cleared the slice's own flag, so spill_overflow stays clear
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(100);
     apb_expect(REG_STATUS, 32'h5, 0);
     dma.credit_delay = 6;
     run_cycles(1000);
@@ -1903,6 +2177,30 @@ module rcc_tb;
     $display("[%0d] core ready again", cycle);
     run_cycles(1500);
 
+    // DMA acknowledges the restart long after rst_n ends
+    $display("[%0d] rst_n with the restart acknowledged late", cycle);
+    dma.restart_delay = 200;
+    @(negedge clk);
+    #0.3;
+    core_reset(24'h00_5000);
+    wait_ready(1000);
+    dma.restart_delay = 0;
+    run_cycles(1000);
+
+    // rst_n while DMA still holds the acknowledge of the restart that just ended
+    $display("[%0d] rst_n while the last acknowledge is still high", cycle);
+    dma.ack_drop_delay = 60;
+    @(negedge clk);
+    #0.3;
+    core_reset(24'h00_6000);
+    @(negedge cm_restart_req);
+    #0.1;
+    core_reset(24'h00_7000);
+    wait_ready(1000);
+    dma.ack_drop_delay = 0;
+    $display("[%0d] core ready again", cycle);
+    run_cycles(1000);
+
     // APB reset alone, TIMEOUT falls back to 64
     $display("[%0d] presetn alone in mid-traffic", cycle);
     model.timeout_ticks_previous = 64;
@@ -1915,14 +2213,34 @@ module rcc_tb;
     @(negedge pclk);
     presetn = 1;
 
-    // check that apb_pready rises at the third pclk edge
-    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+    // offer a read of ID from the release on, and check that apb_pready rises at the third pclk edge
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = REG_ID;
+    completed = 0;
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
       @(posedge pclk);
+      if (apb_penable && apb_pready && completed == 0) begin
+        completed = edge_index;
+        if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0) begin
+          fail($sformatf("APB read offered during the presetn release gave %h pslverr %b", apb_prdata, apb_pslverr));
+        end
+      end
       #0.1;
-      if (apb_pready !== (edge_index == 3)) begin
+      if (edge_index <= 3 && apb_pready !== (edge_index == 3)) begin
         fail($sformatf("apb_pready %b after pclk edge %0d of the presetn release", apb_pready, edge_index));
       end
+      if (edge_index == 1) begin
+        @(negedge pclk);
+        apb_penable = 1;
+      end
     end
+    if (completed != 4) fail($sformatf("APB read offered during the presetn release ended at pclk edge %0d, not 4",
+                                       completed));
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
     model.timeout_ticks_previous = 48;
     model.timeout_ticks = 64;
     model.timeout_changed_cycle = cycle;
@@ -1930,6 +2248,29 @@ module rcc_tb;
     apb_expect(REG_TIMEOUT, 32'd64, 0);
     apb_expect(REG_STATUS, 32'h1, 0);
     run_cycles(1500);
+
+    // Test mode bypasses the reset synchronizers, so apb_pready rises at the first pclk edge after presetn.
+    $display("[%0d] presetn and rst_n with test_mode at 1", cycle);
+    ack_offer_pct = 0;
+    tx_offer_pct = 0;
+    wait_directed(500);
+    test_mode = 1;
+    @(negedge pclk);
+    presetn = 0;
+    repeat (2) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1;
+    @(posedge pclk);
+    #0.1;
+    if (apb_pready !== 1'b1) fail("apb_pready low after the first pclk edge of a presetn release in test mode");
+    @(negedge clk);
+    #0.3;
+    core_reset(24'h00_7800);
+    run_cycles(10);
+    test_mode = 0;
+    wait_ready(1000);
+    apb_expect(REG_TIMEOUT, 32'd64, 0);
+    run_cycles(1000);
 
     // TAP reset alone
     $display("[%0d] trst_n alone in mid-traffic", cycle);
@@ -1944,7 +2285,7 @@ module rcc_tb;
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n read %h", captured[31:0]));
     jtag_scan(1, 4, {60'h0, IR_BYPASS}, captured);
     jtag_scan(0, 9, 64'h0AB, captured);
-    if (captured[8:1] !== 8'hAB) fail($sformatf("BYPASS returned %h", captured[8:0]));
+    if (captured[8:0] !== 9'h156) fail($sformatf("BYPASS returned %h, expected 0 and then the bits shifted in", captured[8:0]));
     run_cycles(1000);
 
     // start MBIST while fills are pending and events parked
@@ -1978,6 +2319,8 @@ module rcc_tb;
     ack_offer_pct = 80;
     tx_offer_pct = 80;
     run_cycles(1500);
+    case_mbist_trst();
+    run_cycles(1500);
     drain(8000);
   endtask
 
@@ -1986,6 +2329,8 @@ module rcc_tb;
     logic error;
     qpn_t qpn;
     psn_t psn;
+    qp_state qp;
+    longint sent_cycle;
 
     // registers and their reset values
     $display("[%0d] APB registers", cycle);
@@ -2014,6 +2359,19 @@ module rcc_tb;
     apb_write(REG_RETRY_MAX, 7);
     repeat (40) @(posedge clk);
 
+    // read-only registers ignore writes, STATUS_CLR reads 0, misaligned writes fail and change nothing
+    apb_write(REG_ID, 32'hFFFF_FFFF);
+    apb_expect(REG_ID, ID_VALUE, 0);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'h1, 0);
+    apb_expect(REG_STATUS_CLR, 32'h0, 0);
+    apb_access(1, REG_TIMEOUT + 12'h1, 32'h0000_0011, rdata, error);
+    if (error !== 1'b1) fail("misaligned write to 009 gave no pslverr");
+    apb_access(1, REG_CTRL + 12'h1, 32'h0, rdata, error);
+    if (error !== 1'b1) fail("misaligned write to 005 gave no pslverr");
+    apb_expect(REG_TIMEOUT, 32'd64, 0);
+    apb_expect(REG_CTRL, 32'h1, 0);
+
     // sticky bad event
     push_raw({2'b10, 14'h0000, 24'h00_0100, 24'h00_0000});
     wait_directed(500);
@@ -2024,6 +2382,33 @@ module rcc_tb;
     apb_write(REG_STATUS_CLR, 32'h4);
     run_cycles(20);
     apb_expect(REG_STATUS, 32'h1, 0);
+
+    // events of both reserved kinds are dropped, so the NAK that follows still finds its message
+    $display("[%0d] reserved event kinds on a QP with messages outstanding", cycle);
+    qpn = 24'h00_9300;
+    push_tx(qpn, 3);
+    push_tx(qpn, 3);
+    wait_directed(500);
+    run_cycles(100);
+    qp = model.get(qpn);
+    push_raw({2'b11, 14'h3FFF, qpn, qp.messages[1].start_psn});
+    push_raw({2'b10, 14'h0000, qpn, qp.messages[1].start_psn});
+    push_ack(1, qpn, qp.messages[0].start_psn + 1);
+    wait_directed(500);
+    run_cycles(100);
+    if (model.expected_count != 0) fail("NAK request missing after events of reserved kinds");
+    apb_expect(REG_STATUS, 32'h5, 0);
+    apb_write(REG_STATUS_CLR, 32'h4);
+    push_ack(0, qpn, model.get(qpn).snd_nxt);
+    wait_directed(500);
+    run_cycles(40);
+    apb_expect(REG_STATUS, 32'h1, 0);
+
+    // the slice keeps its spill_overflow flag until rst_n, so the sticky bit comes back after a clear
+    case_spill_overflow(24'h00_9400, 32'h1);
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(100);
+    apb_expect(REG_STATUS, 32'h9, 0);
 
     // retry count held at 15 with RETRY_MAX at 15, so no error request
     $display("[%0d] retry count saturates under RETRY_MAX 15", cycle);
@@ -2075,6 +2460,26 @@ module rcc_tb;
     apb_write(REG_CTRL, 32'h1);
     foreach (model.armed_set[qpn]) model.qps[qpn].arm_tick = model.tick - 70;
     drain(8000);
+
+    // An idle slice sweeps its lines in at most 512 cycles, so a timeout comes that soon after its deadline.
+    $display("[%0d] timeouts of a QP in an idle slice", cycle);
+    watched_qpn = 24'h00_9500;
+    watched_timeouts.delete();
+    push_tx(watched_qpn, 2);
+    wait_directed(200);
+    sent_cycle = model.get(watched_qpn).messages[0].tx_cycle;
+    while (watched_timeouts.size() < 2 && cycle - sent_cycle < 5000) @(posedge clk);
+    if (watched_timeouts.size() < 2) begin
+      fail($sformatf("%0d timeouts of QP %0d in 5000 cycles", watched_timeouts.size(), watched_qpn));
+    end else begin
+      $display("[%0d] timeouts %0d and %0d cycles after the transmit event", cycle, watched_timeouts[0] - sent_cycle,
+               watched_timeouts[1] - sent_cycle);
+      if (watched_timeouts[0] - sent_cycle > 65 * 16 + 512 + 40) fail("first timeout of an idle slice late");
+      if (watched_timeouts[1] - watched_timeouts[0] > 65 * 16 + 512 + 40) fail("second timeout of an idle slice late");
+      if (watched_timeouts[1] - watched_timeouts[0] < 62 * 16) fail("second timeout of an idle slice early");
+    end
+    watched_qpn = '1;
+    drain(4000);
 
     // slow request credits and reordered responses
     $display("[%0d] slow credits", cycle);

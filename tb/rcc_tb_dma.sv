@@ -49,6 +49,7 @@ module rcc_tb_dma (
   int credit_spread = 0;
   int wire_delay = 0;
   int restart_delay = 3;
+  int ack_drop_delay = 0;
   int stale_cycles = 0;
   bit hold_all = 0;
   bit held [logic [31:0]];
@@ -70,6 +71,10 @@ module rcc_tb_dma (
   int restart_wait = 0;
   int stale_left = 0;
   longint restart_cycle = 0;
+  int ack_drop_left = -1;
+  bit req_previous = 0;
+  bit ack_low_seen = 0;
+  bit ack_high_seen = 0;
   longint ack_cycle = 0;
   int ignored_credits = 0;
   int stale_sent = 0;
@@ -107,6 +112,37 @@ module rcc_tb_dma (
   // context and boundary lines of region 0
   function bit is_line(logic [31:0] addr);
     return addr[31:28] == 4'b0000 && addr[3:1] == 3'b000;
+  endfunction
+
+  function bit is_ring_word(logic [31:0] addr);
+    return addr[31:28] == 4'b0000 && addr[3] == 1'b1;
+  endfunction
+
+  function bit is_overflow_entry(logic [31:0] addr);
+    return addr[31:28] == 4'b0001 && addr[27:12] == 16'h0000;
+  endfunction
+
+  // check a request against the address map, the mask rules and the fixed read tags
+  function void check_format(logic write, logic [31:0] addr, logic [4:0] tag, logic [3:0] mask);
+    if (!is_line(addr) && !is_ring_word(addr) && !is_overflow_entry(addr)) begin
+      fail($sformatf("request to unused address %h", addr));
+    end else if (write) begin
+      if (tag != 5'd0) fail($sformatf("write to %h with tag %0d", addr, tag));
+      if (!is_ring_word(addr) && mask != 4'b1111) fail($sformatf("write to %h with mask %b", addr, mask));
+      if (is_ring_word(addr) && mask == 4'b0000) fail($sformatf("spill ring write to %h with no lane", addr));
+    end else if (is_line(addr)) begin
+      if (tag[4] || tag[0] != addr[0]) fail($sformatf("line read of %h with tag %0d", addr, tag));
+    end else if (is_ring_word(addr)) begin
+      if (tag[4:3] == 2'b10) begin
+        if (tag[2:1] != rcc_pkg::qpn_slice(addr[27:4])) begin
+          fail($sformatf("refill read of %h with tag %0d of another slice", addr, tag));
+        end
+      end else if (tag != 5'd24 && tag != 5'd26) begin
+        fail($sformatf("ring read of %h with tag %0d", addr, tag));
+      end
+    end else if (tag != 5'd25) begin
+      fail($sformatf("overflow ring read of %h with tag %0d", addr, tag));
+    end
   endfunction
 
   function void note(int kind, logic [31:0] addr, logic [127:0] data);
@@ -169,6 +205,20 @@ module rcc_tb_dma (
     if (reset_cycles >= 3) judged = 1;
     if (reset_cycles >= 3 && !cm_restart_req) fail("cm_restart_req low while rst_n is asserted");
 
+    // The RCC may drop cm_restart_req only after the acknowledge has been low and then high in this restart.
+    if (judged) begin
+      if (cm_restart_req && !req_previous) begin
+        ack_low_seen = 0;
+        ack_high_seen = 0;
+      end
+      if (cm_restart_req && !cm_restart_ack) ack_low_seen = 1;
+      if (cm_restart_req && cm_restart_ack && ack_low_seen) ack_high_seen = 1;
+      if (!cm_restart_req && req_previous && !ack_high_seen) begin
+        fail("cm_restart_req fell before cm_restart_ack went low and then high in this restart");
+      end
+      req_previous = cm_restart_req;
+    end
+
     // send due credits into the wire
     if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
@@ -224,14 +274,22 @@ module rcc_tb_dma (
           state = ACKED;
         end
       end else if (state == ACKED && !cm_restart_req) begin
-        cm_restart_ack <= 0;
         rcc_credits = CM_REQ_CREDITS_TB;
         rsp_credits = CM_RSP_CREDITS_TB;
         state = SESSION;
         restarts++;
+        ack_drop_left = ack_drop_delay;
         $display("[%0d] context memory: restart done, acknowledged %0d cycles after the request", cycle,
                  ack_cycle - restart_cycle);
       end
+    end
+
+    // drop the acknowledge after the chosen delay, even if a new restart has begun meanwhile
+    if (ack_drop_left == 0) begin
+      cm_restart_ack <= 0;
+      ack_drop_left = -1;
+    end else if (ack_drop_left > 0) begin
+      ack_drop_left--;
     end
 
     if (judged && state == SESSION) begin
@@ -241,6 +299,7 @@ module rcc_tb_dma (
         if (rcc_credits == 0) fail($sformatf("request to %h without a credit", cm_req_addr));
         else rcc_credits--;
         credit_due.push_back(cycle + credit_delay + (credit_spread > 0 ? $urandom_range(credit_spread) : 0));
+        check_format(cm_req_write, cm_req_addr, cm_req_tag, cm_req_mask);
         if (cm_req_write) begin
           writes++;
           foreach (pending[i]) begin

@@ -315,7 +315,6 @@ package rcc_tb_pkg;
       if (got.qpn != want.qpn) return 0;
       if (got.psn != want.psn) return 0;
       if (got.retry != want.retry) return 0;
-      if (want.kind == RQ_ERROR) return 1;
       return got.wqe == want.wqe && got.offset == want.offset;
     endfunction
 
