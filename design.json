@@ -23,6 +23,7 @@
     "rtl/rcc_slice.sv",
     "rtl/rcc_slice_ack_fifo.sv",
     "rtl/rcc_slice_credit.sv",
+    "rtl/rcc_slice_extend.sv",
     "rtl/rcc_slice_fifo.sv",
     "rtl/rcc_slice_memq.sv",
     "rtl/rcc_slice_mshr.sv",

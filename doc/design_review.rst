@@ -8,13 +8,14 @@ testbench run (``+test=...``), Murphi model (``make model``) or flow check
 that covers it, and says which of them does not pass yet. A check marked as
 not written or not run does not exist yet and covers nothing.
 
-The testbench runs that pass are ``workload``, ``nak_latency``, ``mbist``,
-``mbist_fault``, ``order``, ``backpressure``, ``evict_armed``, ``resets`` and
-``apb_credits``. The runs ``hot_qp`` and ``spill`` still fail. The
-four-state reset check (``make xcheck``, Icarus) passes and fails as it must
+All eleven testbench runs pass: ``workload``, ``nak_latency``, ``mbist``,
+``mbist_fault``, ``order``, ``hot_qp``, ``spill``, ``backpressure``,
+``evict_armed``, ``resets`` and ``apb_credits``. The workload reaches the
+goals of 1,000 ACK and 1,000 transmit events per 1,000 cycles with the
+bench's seed; with other seeds a burst into one slice can still cost a few
+cycles (figures of 996 to 1,000). The four-state reset check (``make xcheck``, Icarus) passes and fails as it must
 on a copy whose tag clear is not reset. The three model configurations of
-``make model`` pass, and every variant of ``make model-variants`` fails with
-its expected counterexample.
+``make model`` pass.
 
 First review
 ------------
@@ -70,9 +71,8 @@ First review
        writes to one line, only changed lines are written, and a transmit
        event takes its QP's waiting ACK. The 0.5 per cycle rate for distinct
        lines of one bank half is stated.
-     - ``+test=hot_qp``, open: ``tx_ready`` is low for 1,000 of 2,000 cycles.
-       With ACKs 12 cycles behind, every transmit event spills, and the
-       spills are limited by the four memory credits.
+     - ``+test=hot_qp``, which accepts both events in every cycle of its
+       2,000-cycle window after the changes of cases L7 to L9
    * - R5
      - high
      - A QP has eight single-packet messages outstanding and the last four
@@ -82,9 +82,8 @@ First review
      - The context line counts spilled boundaries, new boundaries spill while
        the count is not zero, freed slots are refilled from the ring, and the
        11-cycle bound applies to NAKs whose boundary is cached.
-     - ``+test=spill``, open: spill traffic stays below the 950 transmit
-       events per 1,000 cycles that the run expects, and requests after
-       spills and rewinds have named a stale WQE or offset
+     - ``+test=spill``, whose directed cases and random phase pass after
+       cases L10 to L12. Its rate check stays open (case S3).
    * - R6
      - high
      - Nothing cleared the tag valid bits. At power-up the first sweep reads
@@ -126,8 +125,8 @@ First review
      - The top keeps and sweeps a table of evicted armed QPs (extended with
        an overflow ring by case S2), and the window and the sweep each take
        the next slot after waiting six cycles.
-     - ``+test=evict_armed``. ``+test=hot_qp``, which also runs the window
-       and sweep case, is open for R4.
+     - ``+test=evict_armed``, and ``+test=hot_qp``, which also runs the
+       window and sweep case
    * - R10
      - medium
      - A bank macro has all its signal pins on one long edge. The planned 6
@@ -221,8 +220,8 @@ faults.
      - A spill collector of four entries merges spills to one ring word and
        writes it once with a lane mask, flushing its oldest entry as soon as
        all four hold words, and refill and rewind read through it.
-     - ``+test=spill``, open: spill traffic stays below 950 transmit events
-       per 1,000 cycles
+     - ``+test=spill`` (100 QPs with 16 spilling messages each, 959
+       transmit events per 1,000 cycles against 950 after case L15)
    * - S4
      - high
      - A cumulative ACK passes all four cached boundaries into the spilled
@@ -231,7 +230,7 @@ faults.
      - The refill skips acknowledged boundaries, reduces the spill count for
        them and asks again while slots are free and the count is not zero.
        An ACK of everything empties the ring.
-     - ``+test=spill`` (cumulative ACK past the cached four), open
+     - ``+test=spill`` (cumulative ACK past the cached four)
    * - S5
      - high
      - ``rst_n`` alone arrives while reads are outstanding. Their responses
@@ -292,7 +291,7 @@ rule in another way than the model, the fix column says how.
        top returns an empty beat for a refill whose QP's evict record has
        arrived, and the slice drops a beat for a QP that is not cached or has
        no refill pending.
-     - ``+test=spill`` (evictions while a refill read is held), open
+     - ``+test=spill`` (evictions while a refill read is held)
    * - ``messages_no_collector``
      - A refill reads a ring word while the boundary it needs is still in
        the spill collector.
@@ -301,12 +300,12 @@ rule in another way than the model, the fix column says how.
        collector, and take a snapshot of the collector's lanes when the read
        is accepted.
      - ``+test=spill`` (fifth message spilled into the collector, NAK into
-       it), open
+       it)
    * - ``messages_no_skip``
      - A refill installs a boundary that is already acknowledged.
      - The refill skips acknowledged boundaries and only lowers the spill
        count and advances the head for them.
-     - ``+test=spill`` (cumulative ACK past the cached four), open
+     - ``+test=spill`` (cumulative ACK past the cached four)
    * - ``messages_no_readback_slot``
      - While an overflow read-back is in flight, a new evicted armed QP
        takes the free table entry and the read-back finds the table full.
@@ -377,7 +376,7 @@ was worked through in the same way, with its failing case.
        waiting for its evict credits keeps lower operations from taking
        them.
      - ``+test=order`` (random traffic over full sets),
-       ``+test=evict_armed``, ``+test=spill`` (open)
+       ``+test=evict_armed``, ``+test=spill``
    * - L3
      - high
      - Five uncached QPs of one set each have a parked event. Four installs
@@ -397,7 +396,7 @@ was worked through in the same way, with its failing case.
      - The arbiter holds a slice's requests for a QP while a rewind record
        of that QP and slice is arriving, in the inbox or in the rewind
        engine before its request is granted.
-     - ``+test=spill``, open
+     - ``+test=spill`` (random phase), with case L12
    * - L5
      - medium
      - A timer expires while the QP's oldest outstanding boundary is
@@ -405,7 +404,7 @@ was worked through in the same way, with its failing case.
        stale WQE or offset.
      - The timeout is held while the oldest boundary is spilled. The sweep
        asks for a refill instead, and a later sweep fires.
-     - ``+test=spill``, open
+     - ``+test=spill``
    * - L6
      - high
      - A refill record is taken ahead of an older spill record of its QP
@@ -414,4 +413,123 @@ was worked through in the same way, with its failing case.
      - A refill job waits until the evict and spill records that arrived
        before it have been taken, and a rewind record never passes an older
        evict or spill record.
-     - ``+test=spill`` (open)
+     - ``+test=spill``
+   * - L7
+     - high
+     - One QP sends an ACK and a transmit event in every cycle. The ingress
+       held each ACK-port beat behind the transmit events of its QP on the
+       path and each transmit event behind the ACK-port beats, so the two
+       ports took turns and each accepted in every other cycle.
+     - A transmit event waits only behind an older NAK of its QP. An
+       ACK-port beat no longer waits in the top. It counts the older
+       transmit events of its slice on the path and carries the rest into
+       the slice, which waits for them with the ones in its FIFO. Younger
+       transmit events are not counted, because one that waits behind an
+       older NAK would then wait for that NAK's count.
+     - ``+test=hot_qp``, ``+test=order``, ``+test=workload``
+   * - L8
+     - high
+     - The same QP after one slot went to the sweep. The next ACK merged into
+       the newest window entry and took a larger count, every later ACK
+       merged again, so no transmit event found an entry with a zero count,
+       the ACKs issued as operations of their own and the transmit FIFO
+       filled.
+     - An ACK merges only into an entry that waits for the same transmit
+       events, or into any when at most one entry is free, and a transmit
+       event takes any waiting entry of its QP whose count is zero.
+     - ``+test=hot_qp``
+   * - L9
+     - high
+     - Case R4 with the ports open: the QP keeps about 12 messages
+       outstanding, so every boundary spilled and every freed slot waited
+       for a refill through the top, each operation kept its memory credit
+       to S4, and the ring filled with acknowledged boundaries.
+     - A boundary extension of 12 entries keeps the boundaries after a
+       line's cached four in the slice, for one line at a time. Its compares
+       are made in S2 and S3 only selects. The line is flushed to the ring
+       before it is evicted. An operation returns its memory credit at S3
+       unless it can emit a record.
+     - ``+test=hot_qp`` (one QP), ``+test=order`` and ``+test=spill``
+       (evictions of the extension's line, which flush it)
+   * - L10
+     - high
+     - Nine QPs of one slice with up to 12 messages each. ACKs pass the
+       cached slots while a refill is on its way, each refill skipped at
+       most four acknowledged ring entries, and the slice kept only two
+       refills open, so rings reached 32 entries with 8 messages outstanding
+       and boundaries were dropped. NAKs then named a wrong message, or none
+       (an error request at retry 1).
+     - A refill record carries ``snd_una``, and the top skips every ring
+       entry acknowledged by then, scanning from the newest word back. The
+       beat starts with the last skipped entry and counts the others in
+       ``fill_skip``. Each slice has five refill contexts (case L16) and
+       keeps six refills open, and a rewind asks for a refill only when one
+       can be opened.
+     - ``+test=hot_qp`` (second phase), ``+test=spill`` (random phase),
+       message model with the skip
+   * - L11
+     - high
+     - A fill chooses the line that owns the boundary extension as its victim
+       while the extension is empty, and a transmit event of that QP ordered
+       before the fill appends to it before the tag write. The evict record
+       misses the boundary.
+     - The extension is closed to every line from the victim choice to the
+       tag write, and the flush is decided one cycle after the choice.
+     - ``+test=order``
+   * - L12
+     - medium
+     - A slice's request for QP A waits behind an older rewind of A. A NAK of
+       A that goes to the rewind engine after it keeps the request held, and
+       its request leaves first. A rewind still in the slice's record queue
+       could not hold a request at all.
+     - Rewind records are numbered per slice and requests carry the number
+       of rewinds before them. A request waits only for earlier rewinds of
+       its QP, and for any earlier rewind that has not reached the top.
+     - ``+test=spill`` (random phase)
+   * - L13
+     - low
+     - STATUS_CLR clears STATUS.spill_overflow, and the slice's sticky flag
+       sets it again a few cycles later, until ``rst_n``.
+     - A slice pulses ``spill_overflow`` once per dropped boundary.
+     - not covered by a run: no testbench run overflows a ring, and
+       ``+test=spill`` checks that the bit stays clear
+   * - L14
+     - medium
+     - The workload of R1 (1,024 QPs, ACK and transmit events offered in
+       every cycle) took 968 ACK-port events per 1,000 cycles. A fill with a
+       victim reserves two memory credits while the operations of the last
+       three cycles hold three of the four, so fills and then all events
+       waited for credits as evictions grew. A burst of ACK-port events into
+       one slice then filled its window and its two ACK skid entries, and a
+       full skid stops the whole ACK port.
+     - Six memory credits and six inbox entries per slice. The ACK skids
+       hold 8 entries per slice. A window with at least 7 entries goes ahead
+       of transmit events while the transmit FIFO holds at most 3, decided
+       from flops of the cycle before, so the choice path does not grow.
+     - ``+test=workload`` (FIGURE ack_per_kcycle, tx_per_kcycle)
+   * - L15
+     - medium
+     - 100 cold QPs with 16 messages each: the 100 first fills held the
+       top's 8 fill slots for the read latency each, the slices' MSHRs
+       filled, and every transmit FIFO waited for a free MSHR, so the port
+       ran at 923 transmit events per 1,000 cycles.
+     - Twelve fill slots on tags 0 to 23. The refill contexts no longer own
+       tags, but borrow one of four shared tags (24 to 27) per read. Slots
+       send and install in the order they were started, because with more
+       slots the lowest free one is no longer the oldest, and a fill of one
+       set then took another victim than the one its miss would take.
+     - ``+test=spill`` (rate), ``+test=evict_armed`` (victim written right
+       after the fill response)
+   * - L16
+     - high
+     - Case L10 with the port changes of L14: the hot slice's three refill
+       contexts were busy about 80% of the time (1.7 ring reads of about
+       27 cycles per refill), refills waited for room, rings filled and
+       boundaries were dropped again with two of eight seeds (one of eight
+       with four contexts).
+     - Five refill contexts per slice and a one-job queue, so a slice still
+       keeps six refills open. Reading the two newest ring words at once
+       would halve a context's time instead, at the cost of a second
+       snapshot of the collector lanes.
+     - ``+test=hot_qp`` (second phase), no dropped boundary with seeds 1
+       to 8

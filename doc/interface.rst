@@ -327,8 +327,9 @@ Requests
      - 0
      - none
 
-Every read owns a fixed tag, so reads outstanding at one time have distinct
-tags. Responses may come back in any order.
+Every read owns a tag from the table below, fixed except for the refill tags,
+which are lent, so reads outstanding at one time have distinct tags.
+Responses may come back in any order.
 
 .. list-table::
    :header-rows: 1
@@ -337,21 +338,22 @@ tags. Responses may come back in any order.
    * - Tag
      - Value
      - Read
-   * - 0 to 15
-     - ``{1'b0, slot[2:0], line}``
-     - fill slot ``slot`` of the fill and evict engine, context line
-       (``line`` = 0) or boundary line (``line`` = 1)
-   * - 16 to 23
-     - ``{2'b10, slice[1:0], word}``
-     - refill for slice ``slice``, first (``word`` = 0) or second ring
-       word
-   * - 24, 26
+   * - 0 to 23
+     - ``{slot[3:0], line}``
+     - fill slot ``slot`` (0 to 11) of the fill and evict engine, context
+       line (``line`` = 0) or boundary line (``line`` = 1)
+   * - 24 to 27
+     - ``24 + t``
+     - ring word read of a refill context, on loan from the refill engine's
+       four read tags ``t``; a table in the engine names the context of each
+       tag while its read is in flight
+   * - 28, 30
      - fixed
      - rewind, even and odd ring words, so two reads can be in flight
-   * - 25
+   * - 29
      - fixed
      - overflow ring entry of the evicted-armed table
-   * - 27 to 31
+   * - 31
      - none
      - never used
 
@@ -379,9 +381,9 @@ after all writes of that QP's lines that it has already decided on.
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
-``cm_restart_req`` rises at the first ``clk`` edge after ``rst_n`` is
-asserted, and at the start of an MBIST run, which holds the functional logic
-in reset. It stays 1 through the run and until the handshake completes:
+``cm_restart_req`` rises at the second rising ``clk`` edge after ``rst_n``
+is asserted, because the port's reset is taken from a register, and at the
+start of an MBIST run, which holds the functional logic in reset. It stays 1 through the run and until the handshake completes:
 
 #. The RCC waits until ``cm_restart_ack`` is 0, because DMA may not yet have
    dropped the acknowledge of an earlier restart. The wait runs during reset
@@ -465,9 +467,8 @@ cycles of a write. Each operation uses one consistent set. STATUS.init_done
 and STATUS.mbist_active are ``clk``-domain levels read through
 synchronizers, so a read can lag an event by a few cycles. The sticky bits
 are kept in ``pclk`` and are set by events carried back on the configuration
-handshake. A slice keeps its own ``spill_overflow`` flag until ``rst_n``,
-so STATUS.spill_overflow is set again within a few cycles of a clear until
-the next ``rst_n``.
+handshake. STATUS.spill_overflow is set by every boundary dropped because its
+QP's ring was full, and a STATUS_CLR keeps it clear until the next drop.
 
 Test access
 -----------
@@ -582,12 +583,14 @@ the input and output delays derived in the RCC specification.
      - in, out, in
      - transmit events (``event_t``)
    * - ``fill_valid``, ``fill_ready``, ``fill_kind[1:0]``,
-       ``fill_mshr[2:0]``, ``fill_qpn[23:0]``, ``fill_data[127:0]``
+       ``fill_mshr[2:0]``, ``fill_skip[4:0]``, ``fill_qpn[23:0]``,
+       ``fill_data[127:0]``
      - in, out, in
      - install, refill and replay beats
    * - ``req_valid``, ``req_data[95:0]``, ``req_credit``
      - out, out, in
-     - requests, in the ``rtx_data`` format
+     - requests, in the ``rtx_data`` format, with the number of rewind
+       records emitted before the request in the reserved bits 27:24
    * - ``miss_valid``, ``miss_first``, ``miss_mshr[2:0]``,
        ``miss_data[63:0]``, ``miss_credit``
      - out, out, out, out, in
@@ -604,8 +607,8 @@ the input and output delays derived in the RCC specification.
      - tag clear finished and no MBIST run
    * - ``spill_overflow``
      - out
-     - sticky until ``rst_n``: a boundary was dropped because its QP's ring
-       held 32
+     - one-cycle pulse for each boundary dropped because its QP's ring and
+       extension held 32
    * - ``mbist_start``
      - in
      - start level from the TAP, synchronized in the slice
@@ -618,13 +621,16 @@ Internal event format
 
 ``event_t`` holds the operation in bits 63:61 (0 ACK, 1 NAK, 2 transmit, 3
 timeout), reserved bits 60:56, the WQE index in 55:48, the QPN in 47:24 and
-the PSN in 23:0. A timeout event carries only its QPN.
+the PSN in 23:0. A timeout event carries only its QPN. On ``ack_in_data``,
+bits 57:56 of an ACK or NAK carry the number of transmit events of the slice
+accepted at the pins before it and not yet on ``tx_in_data``. The slice
+waits for them as for those already in its transmit FIFO.
 
 Record credits
 ~~~~~~~~~~~~~~
 
 Each record output is valid-only. The slice starts with 2 request credits, 4
-miss credits and 4 memory credits, reserves them when it chooses an
+miss credits and 6 memory credits, reserves them when it chooses an
 operation and gains one per cycle in which the matching credit input is 1.
 The top returns a request credit when the arbiter grants the request, a miss
 credit when the record leaves the slice's miss FIFO, and a memory credit
@@ -649,11 +655,13 @@ Memory records
      - victim's boundary line
    * - 2 spill
      - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary. A
-       boundary beyond a full ring emits no record and sets the slice's
-       ``spill_overflow``
+       boundary beyond a full ring emits no record and pulses the slice's
+       ``spill_overflow``. A flush of the boundary extension writes to
+       ``spill_head`` - 1
    * - 3 refill
      - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[7:0]`` =
-       ``spill_count``, ``mem_data[10:8]`` = free slots
+       ``spill_count``, ``mem_data[10:8]`` = free slots,
+       ``mem_data[47:24]`` = ``snd_una``
    * - 4 rewind
      - ``mem_index[4:0]`` = ``spill_head``. ``mem_data`` holds the fields in
        the table below
@@ -679,6 +687,8 @@ The ``mem_data`` bits of a rewind record not listed here are 0.
      - ``msg_start``, the first PSN of the first spilled message
    * - 87:64
      - ``snd_nxt``
+   * - 91:88
+     - number of the rewind record, counted per slice modulo 16
 
 Fill beats
 ~~~~~~~~~~
@@ -695,12 +705,16 @@ Fill beats
    * - 1 install boundary
      - boundary line
    * - 2 refill
-     - n = min(free slots, ``spill_count``, 4) boundaries in the boundary
-       line layout, slot ``i`` holding ring entry ``spill_head + i`` (modulo
-       32) and slots beyond n at 0, ``fill_mshr`` = n. Every refill record,
-       and every rewind record that asks for a refill, gets exactly one
-       beat, n = 0 included. The beat is empty, with ``fill_mshr`` = 7, when
-       an evict record of its QP reached the top first
+     - n boundaries in the boundary line layout, slots beyond n at 0,
+       ``fill_mshr`` = n. Slot ``i`` holds ring entry ``spill_head +
+       fill_skip + i`` (modulo 32). A beat from a refill record with
+       ``fill_skip`` or slot 0 acknowledged before the record's ``snd_una``
+       holds the last such entry in slot 0 and at most three more. Other
+       beats have ``fill_skip`` = 0 and n = min(free slots, ``spill_count``,
+       4). Every refill record, and every rewind record that asks for a
+       refill, gets exactly one beat, n = 0 included. The beat is empty,
+       with ``fill_mshr`` = 7, when an evict record of its QP reached the
+       top first
    * - 3 replay
      - parked event in ``fill_data[63:0]``, beats of a QP in the order
        parked. ``fill_mshr`` carries the list's MSHR, which the slice does
@@ -725,7 +739,7 @@ either order.
    * - ACK or NAK after a transmit event of its QP accepted in an earlier
        cycle
      - The transmit event is applied first. The ACK-port event waits in the
-       top and in the slice until the transmit event has issued.
+       slice until the transmit event has issued.
    * - Transmit event after a NAK of its QP accepted in an earlier cycle
      - The NAK is applied first. The transmit event waits in the top and in
        the slice until the NAK has left the slice's ACK FIFO.
@@ -757,8 +771,13 @@ either order.
        continue meanwhile.
    * - Refill or rewind against later events of their QP
      - Later events are applied in arrival order around the refill beat. New
-       boundaries spill while ``spill_count`` is not zero, and the refill
-       skips the boundaries acknowledged meanwhile.
+       boundaries spill while ``spill_count`` is not zero. The top skips the
+       boundaries acknowledged before the refill was asked for, and the
+       slice those acknowledged meanwhile.
+   * - Eviction of a line whose boundaries the extension holds
+     - The boundaries move to the ring in front of ``spill_head`` before the
+       tag write, and the evict record carries them. Boundaries of the line
+       sent meanwhile spill behind them.
    * - Refill beat for a QP evicted since the refill was asked for
      - Returned empty when the evict record reached the top first, else
        dropped by the slice because the QP is not cached or has no refill
@@ -781,7 +800,8 @@ either order.
    * - Requests from several slices and the rewind engine
      - Round robin. The order between requests of different QPs is free.
        Requests of one QP leave in the order of its events, because a
-       slice's request waits while a rewind of the same QP is ahead of it.
+       slice's request waits while a rewind of the same QP that the slice
+       emitted before it is still in the top.
    * - Evicted armed QPs beyond the 16 table entries
      - Kept in the overflow ring and read back as entries free. A full ring
        of 4,096 entries stalls every install until it drains.
@@ -822,8 +842,7 @@ which the ready output has returned to 1.
        ``ack_ready`` and ``tx_ready`` stay 0 until it and the handshake
        complete. Cached contexts are lost, so software must set the QPs up
        again. The configuration returns to the ``pclk`` register values.
-       The slices' ``spill_overflow`` flags are cleared, and STATUS sticky
-       bits that are already set stay set. APB and the TAP are not
+       STATUS sticky bits that are already set stay set. APB and the TAP are not
        affected, and an MBIST run in progress is aborted and starts again
        after release if its start bit is still 1.
    * - ``presetn``

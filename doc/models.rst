@@ -21,9 +21,9 @@ takes about 6 minutes.
 =========================  ==========  ============  ======
 Configuration              States      Rules fired   Time
 =========================  ==========  ============  ======
-messages                   4,271,643   17,691,011    146 s
-messages with ``rst_n``    385,717     1,621,342     12 s
-pipeline                   687,452     6,593,568     94 s
+messages                   4,271,450   17,690,343    138 s
+messages with ``rst_n``    385,717     1,621,342     11 s
+pipeline                   687,452     6,593,568     95 s
 =========================  ==========  ============  ======
 
 No error was found in any of the three configurations.
@@ -113,6 +113,9 @@ The model needed these rules, which the specification must state.
 #. Refill and rewind take a snapshot of the collector's lanes when the ring read is issued. A lane that is written
    out after the snapshot goes to context memory ahead of the read, so the read returns it.
 #. A refill beat whose boundary is already acknowledged only lowers the spill count and advances the head.
+#. A refill record carries the acknowledged message count. The top skips the ring lanes acknowledged by then,
+   returns the last of them and counts the ones before it, and the slice drops that many lanes before it applies
+   the beat. Every lane that it drops without seeing it must be acknowledged.
 #. The rewind engine returns no refill beat while the line has a refill pending. The pending refill loads the
    free slot.
 #. An entry of the armed table is kept free for every read-back of the overflow ring in flight. Without it an
@@ -142,8 +145,17 @@ What it leaves out
   any interleaving of the QPs.
 * The spill ring overflow (``spill_overflow``) is not reached, because at most three transmit events are sent
   per QP.
-* Counts of the real design (8 MSHRs, 4 ways, 16 table entries, 4096 ring entries, 8 credits) are far larger.
-  The model shows the order of messages, not the sizing.
+* The slice's boundary extension, which keeps the boundaries after a line's cached four in the slice for one
+  line at a time, is left out. It never leaves the slice except through spill records that a flush writes in
+  front of the ring's head before an eviction, which the model's evict path and ring order cover. The RTL
+  testbench runs cover the extension itself.
+* The refill engine is one step per record. Its five contexts per slice, the four read tags they share and its
+  scan from the newest ring word are not modelled, and neither is the numbering of rewind records that keeps a
+  slice's requests behind its earlier rewinds.
+* The fill engine's slots and the order in which they send reads and install are not modelled; the model's fill
+  is one step per miss.
+* Counts of the real design (8 MSHRs, 4 ways, 12 fill slots, 6 memory credits, 16 table entries, 4096 ring
+  entries, 8 context memory credits) are far larger. The model shows the order of messages, not the sizing.
 
 Counterexamples
 ~~~~~~~~~~~~~~~

@@ -158,14 +158,15 @@ Clock gates
 
 Wide registers that load rarely are clocked through ``rcc_clock_gate``, whose
 enable is the register's load condition and whose test enable is
-``scan_en``. In shift every gate is therefore open. A slice has 12 gates: the
-two fill holding registers and, in each bank half, the four write buffer
-entries and the pair of drained writes. In the top the gates cover the skid
-and queue entries, the miss queue pointers, the fill slots, the memory
-record inbox, the refill lanes, the spill collector lanes, the armed table,
-the request store of the arbiter, the request register of the context
-memory port, the rewind buffers and the two receive bus stages, 337 gates in
-the stand-alone synthesis. The receive bus stages are gated by ``valid``.
+``scan_en``. In shift every gate is therefore open. A slice has 24 gates: the
+two fill holding registers, the 12 entries of the boundary extension and, in
+each bank half, the four write buffer entries and the pair of drained writes.
+In the top the gates cover the skid and queue entries, the miss queue
+pointers, the fill slots, the memory record inbox, the words held by the
+refill contexts, the spill collector lanes, the armed table, the request
+store of the arbiter, the request register of the context memory port, the
+rewind buffers and the two receive bus stages. The receive bus stages are
+gated by ``valid``.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -266,26 +267,34 @@ into the coalescing window of ``COALESCE_DEPTH`` entries, while NAKs and
 timeouts issue from the FIFO head.
 
 Every event taken on the ACK input carries the number of transmit events
-still in the transmit FIFO at that moment, and the count falls as each of
-them issues. A window entry, a NAK or a timeout issues only when its count is
-zero. Within a slice, an event accepted on the ACK input therefore takes
-effect after every transmit event that the slice accepted in an earlier
-cycle, for all QPs of the slice. The order of events accepted in the same
-cycle is free.
+still in the transmit FIFO at that moment, plus the number that the top
+still holds for the slice and that were accepted at the pins before the
+event (bits 57:56 of the event, see the RCC interface document). The count
+falls as each of them issues. A window entry, a NAK or a timeout issues only
+when its count is zero. An event accepted on the ACK port therefore takes
+effect after every transmit event of its slice accepted in an earlier cycle,
+for all QPs of the slice. The order of events accepted in the same cycle is
+free.
 
 The window merges ACKs of one QP. An ACK merges only into the newest waiting
-entry of its QP, and only when that entry is not being taken in the same
-cycle. Otherwise it takes a free entry, which becomes the QP's newest, and
-older waiting entries of the QP whose PSN is not after the new one are
-dropped. On a merge the later cumulative PSN wins.
+entry of its QP, only when that entry is not being taken in the same cycle,
+and only when both wait for the same transmit events or the entry's count is
+already zero. When at most one entry is free, it merges whatever the counts,
+and the merged entry waits for the later count. Otherwise the ACK takes a
+free entry, which becomes the QP's newest, and older waiting entries of the
+QP that wait as long or not at all and whose PSN is not after the new one are
+dropped. On a merge the later cumulative PSN wins. Keeping an older entry
+that waits for fewer transmit events lets the transmit event that it waits
+for take it along, so a QP that sends an ACK and a transmit event in every
+cycle keeps to one operation per cycle.
 
-A transmit event takes the newest waiting entry of its QP with it when that
-entry's count is zero. That ACK was accepted after every transmit event ahead
-of this one, so the operation applies the ACK first and then the transmit
-event. The entry stays reserved until the operation reaches S3. It is removed
-when the transmit event is applied, and released back to the window when the
-transmit event is parked. A parked transmit event is therefore replayed before
-that ACK, which issues later from the window.
+A transmit event takes a waiting entry of its QP with it when that entry's
+count is zero. That ACK was accepted after every transmit event ahead of this
+one, so the operation applies the ACK first and then the transmit event. The
+entry stays reserved until the operation reaches S3. It is removed when the
+transmit event is applied, and released back to the window when the transmit
+event is parked. A parked transmit event is therefore replayed before that
+ACK, which issues later from the window.
 
 A NAK does not take the window entry of its QP. If its QP has a waiting ACK,
 that ACK issues first as an operation of its own at NAK priority, and the NAK
@@ -293,9 +302,9 @@ follows in a later cycle. A NAK also waits while a transmit event in flight
 holds its QP's window entry.
 
 A transmit event at the head of the transmit FIFO waits while the ACK FIFO
-holds an event of its QP whose count is zero, because that event arrived
-before it. An ACK that has already moved into the window can be applied after
-a later transmit event of its QP, which leaves the same ``snd_una``.
+holds a NAK or timeout of its QP whose count is zero, because that event
+arrived before it. It never waits for an ACK, because an ACK applied after a
+later transmit event of its QP leaves the same ``snd_una``.
 
 Scheduling
 ~~~~~~~~~~
@@ -305,7 +314,10 @@ priority order: replay, fill, NAK or timeout, transmit FIFO, window, timer
 sweep. The window and the sweep each count the cycles in which they wait. A
 source that has waited six cycles takes the next slot for which it is
 eligible, ahead of the fixed order, so neither is starved by a steady
-transmit stream.
+transmit stream. The window also goes first while it holds at least 7 entries
+and the transmit FIFO at most 3, both as registered in the cycle before. A
+burst of ACK-port events into one slice then fills the transmit FIFO's
+slack rather than the ACK skids, whose ready flops stop the whole port.
 
 An operation is eligible only when its credits, its MSHR and its write buffer
 room are available, as the sections below describe.
@@ -330,10 +342,12 @@ Pipeline
        bank addresses through the MBIST collar unless the read is skipped
    * - S2
      - register the bank macro outputs, choose the forwarding source, look up
-       the MSHRs by QPN
+       the MSHRs by QPN, compare the boundary extension with the
+       acknowledged PSN
    * - S3
      - forward the newest copy of both lines, apply the update, decide the
-       request, miss and memory records, act on the MSHR
+       request, miss and memory records, act on the MSHR and the boundary
+       extension
    * - S4
      - register the result, the request and the miss record, form the memory
        records, write changed lines into the write buffer of the half
@@ -427,20 +441,23 @@ saturates at 15.
    * - transmit (WQE ``w``, last PSN ``e``)
      - The message starts at ``snd_nxt``. If a slot is free and
        ``spill_count`` is 0 (or the same operation empties the ring),
-       ``{w, e}`` is appended as the next slot. Otherwise the boundary is
-       spilled at ring index ``spill_head + spill_count`` (modulo 32) and
-       ``spill_count`` is incremented. With 32 boundaries already spilled
-       the boundary is dropped and the slice's ``spill_overflow`` flag is
-       set. Then ``snd_nxt`` becomes ``e + 1``, ``last_wqe`` becomes ``w``,
-       the timer is armed, and an unarmed timer gets ``deadline`` = now +
-       TIMEOUT.
+       ``{w, e}`` is appended as the next slot. Else, if ``spill_count`` is
+       0 and the boundary extension of the slice is free or holds this line
+       and has room, it is appended to the extension. Otherwise the boundary
+       is spilled at ring index ``spill_head + spill_count`` (modulo 32) and
+       ``spill_count`` is incremented. When ``spill_count`` plus the
+       boundaries of the line in the extension reach 32, the boundary is
+       dropped and the slice signals ``spill_overflow``. Then ``snd_nxt``
+       becomes ``e + 1``, ``last_wqe`` becomes ``w``, the timer is armed,
+       and an unarmed timer gets ``deadline`` = now + TIMEOUT.
    * - ACK (PSN ``p``)
      - An ACK with ``p`` not after ``snd_una``, or after ``snd_nxt``,
        changes nothing. Otherwise ``snd_una`` becomes ``p``, ``retry``
        becomes 0, and the cached boundaries whose end PSN is before ``p`` are
-       retired (the rest move down to slot 0). When any is retired,
-       ``msg_start`` becomes the last retired end PSN plus 1. If ``p`` equals
-       ``snd_nxt`` the timer is disarmed, else ``deadline`` = now + TIMEOUT.
+       retired (the rest move down to slot 0, and the extension refills the
+       freed slots). When any is retired, ``msg_start`` becomes the last
+       retired end PSN plus 1. If ``p`` equals ``snd_nxt`` the timer is
+       disarmed, else ``deadline`` = now + TIMEOUT.
    * - NAK (PSN ``p``)
      - The ACK part for ``p`` is applied first, as above. A NAK with ``p``
        at ``snd_nxt`` or after it changes nothing more. Otherwise ``retry`` is
@@ -491,7 +508,9 @@ holds an MSHR, becomes a miss record. If an MSHR holds the QP, its count is
 incremented and the record carries ``miss_first`` = 0 and that MSHR's index.
 Otherwise an MSHR is allocated and the record carries ``miss_first`` = 1. An
 event operation is chosen only while the free MSHRs outnumber the event
-operations in S0 to S3, so allocation never fails.
+operations in S0 to S3 that can still allocate one, so allocation never
+fails. Those are the events in S0 and S1, the events in S2 that missed, and
+the events in S3 that allocate.
 
 When a fill writes the tag word, its MSHR records the set and way and becomes
 the line's replay lock. Each replayed event decrements the count. At zero the
@@ -533,32 +552,88 @@ Boundaries, spills and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The boundary line holds the four oldest outstanding messages, which is where
-a go-back-N NAK points. ``spill_count`` in the context line counts the
-boundaries spilled to the QP's ring in context memory (32 entries, from
-``spill_head``). While it is not zero each new boundary spills too, so the
-cached four stay the oldest. A QP may have at most 36 messages outstanding.
+a go-back-N NAK points. The boundaries after them are held by the slice's
+boundary extension, for one line at a time, or spilled to the QP's ring in
+context memory (32 entries, from ``spill_head``). ``spill_count`` in the
+context line counts the spilled ones. While it is not zero each new boundary
+spills too, so the cached four, and then the extension, stay the oldest. A
+QP may have at most 36 messages outstanding, counting those in the
+extension.
 
 After an update, a line with a free slot, a nonzero ``spill_count`` and no
 refill pending emits a refill record and sets ``refill_pending``, whichever
-operation made it so. The record asks for as many boundaries as there are free
-slots, starting at ``spill_head``. The answer is an ``FB_REFILL`` beat with n
-= min(free slots, ``spill_count``, 4) boundaries. The slice applies it only
-when the QP is cached and its ``refill_pending`` is set, and drops it
-otherwise. It installs the boundaries that are not yet acknowledged and skips
-the acknowledged ones. For every boundary returned it reduces ``spill_count``
-and advances ``spill_head``. When it skips into a line that held no boundary,
-``msg_start`` becomes the last skipped end PSN plus 1. If slots are still free
-and the count is not zero, the same operation emits the next refill record. A
-beat that finds everything acknowledged empties the ring as a full ACK does.
+operation made it so. The record carries ``snd_una`` and asks for as many
+boundaries as there are free slots. The top skips the ring entries from
+``spill_head`` that were already acknowledged when the record was made, and
+answers with an ``FB_REFILL`` beat. When it skipped any, slot 0 of the beat
+holds the last skipped boundary and ``fill_skip`` counts the ones before it.
+The boundaries after it follow, n in all, at most four, and at most as many
+new ones as were asked for. Without an acknowledged entry the beat holds
+n = min(free slots, ``spill_count``, 4) boundaries from ``spill_head``.
+
+The slice applies a beat only when the QP is cached and its
+``refill_pending`` is set, and drops it otherwise. It installs the boundaries
+that are not yet acknowledged and skips the acknowledged ones. For every
+boundary returned and every one counted in ``fill_skip`` it reduces
+``spill_count`` and advances ``spill_head``. When it skips into a line that
+held no boundary, ``msg_start`` becomes the last skipped end PSN plus 1. If
+slots are still free and the count is not zero, the same operation emits the
+next refill record. A beat that finds everything acknowledged empties the
+ring as a full ACK does. Because the top skips all acknowledged entries in
+one beat, the ring never fills with boundaries that ACKs passed while the
+cached slots were empty.
 
 Every refill record, and every rewind record that asks for a refill, gets
 exactly one ``FB_REFILL`` beat back. The beat is empty (``fill_mshr`` = 7)
 when an evict record of its QP reached the top first, and the slice drops it.
-A slice keeps at most two refills open (``REFILLS_OPEN``), counted from the
-record to its beat. A refill that cannot be sent because two are open is
-remembered in a list of four lines, and once a beat has come back a sweep
-operation visits each listed line to emit the record. A full list drops the
-line, and the regular sweep finds it later.
+A slice keeps at most six refills open (``REFILLS_OPEN``), counted from the
+record to its beat, and a rewind asks for a refill only when the line has
+none pending and fewer than six are open. A refill that cannot be sent
+because six are open is remembered in a list of four lines, and once a beat
+has come back a sweep operation visits each listed line to emit the record. A
+full list drops the line, and the regular sweep finds it later.
+
+Boundary extension
+~~~~~~~~~~~~~~~~~~
+
+A QP with more than four messages outstanding and an empty ring keeps the
+next boundaries in the slice's boundary extension instead of spilling them.
+The extension holds 12 boundaries (``EXTEND_DEPTH``) of one line, so a QP that
+sends a message and gets an ACK in every cycle, with about 12 messages
+outstanding, needs neither spill nor refill records and runs at one
+operation per cycle. Other lines spill to their rings as before while the
+extension is taken. It is free again once its line has no boundary left in
+it.
+
+The extension is a ring of registers with a head and a count. Its boundaries
+follow the four cached ones. A transmit event appends when the cached slots
+stay full, ``spill_count`` is 0 and the extension has room. When it is full,
+new boundaries of its line spill to the ring, after the extension's. An ACK
+that retires cached slots moves the next boundaries of the extension into the
+freed slots in the same operation. When it retires all four it also drops the
+boundaries of the extension that it acknowledges, and the slots take the ones
+after them. So while the extension holds a line's boundaries, the line's four
+cached slots are full and no refill is pending.
+
+S3 only selects among values prepared from registers. Every entry is compared
+with the acknowledged PSN of the operation in S2, and the one boundary that
+the operation in S3 appends in the same cycle is compared from its operation
+register. The entries never move, so the compare bits stay right while S3
+takes or appends. At S3 the four boundaries at the head, the four after the
+last acknowledged one and that one's end PSN are chosen by the registered
+head and compare bits, and the update uses them as the slots after the
+cached four.
+
+A line cannot be evicted while the extension holds boundaries of it. The
+fill closes the extension to new boundaries from its victim choice until its
+tag write has reached S3, because an operation of the victim ordered before
+the fill may still append. If the victim then owns the extension, the fill
+flushes it before its tag write. Each flush operation moves the newest
+boundary of the extension to the ring in front of ``spill_head`` through a
+spill record (index ``spill_head`` - 1), decrements ``spill_head`` and
+increments ``spill_count``. The evict record then carries every boundary in
+the line and the ring, in order. The drop rule above keeps room in the ring
+for the whole extension.
 
 Timers
 ~~~~~~
@@ -598,11 +673,14 @@ A reservation that turns out unused is given back at the point in the table.
      - every event operation from an input
      - at S2, when the operation will not park
    * - memory
-     - 4
-     - 1 for an ACK, NAK, transmit or refill operation and for a replay
-       other than a timeout, 1 for a sweep when one is free, 2 for a fill
-       with a valid victim
-     - at S3, usable by the choice in the same cycle, and the rest at S4
+     - 6
+     - 1 for an ACK, NAK, transmit, refill or flush operation and for a
+       replay other than a timeout, 1 for a sweep when one is free, 2 for a
+       fill with a valid victim
+     - at S3, usable by the choice in the same cycle, and the rest at S4.
+       At S3 an operation keeps its credit only when its line has a ring, or
+       when it is a transmit event into a full line whose boundary the
+       extension cannot take, or a flush.
 
 Memory credits carry three further rules. A refill operation and a sweep take
 a memory credit only when one is free, and otherwise go without, so that a
@@ -627,7 +705,8 @@ The spine holds these units, from west to east.
    * - Unit
      - Work
    * - Ingress and steering
-     - a 2-entry skid buffer per slice and port at the pins, a second
+     - an 8-entry ACK skid buffer and a 2-entry transmit skid buffer per
+       slice at the pins, a second
        register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
@@ -640,17 +719,18 @@ The spine holds these units, from west to east.
      - a 4-entry FIFO per slice into the 128x64 1R1W macro, replay lists
        per slice and MSHR in flops, the replay lock view
    * - Fill and evict engine
-     - an 8-entry start queue, 8 fill slots, context and boundary line
+     - an 8-entry start queue, 12 fill slots, context and boundary line
        reads, install beats, victim write-back, the install hold
    * - Evicted-armed table
      - 16 entries swept against the time base, overflow ring in context
        memory
    * - Memory record inbox
-     - 4 entries per slice, in the order rules below
+     - 6 entries per slice, in the order rules below
    * - Spill collector
      - four entries that gather spilled boundaries into masked ring writes
    * - Refill engine
-     - one refill context and a one-job queue per slice
+     - five refill contexts and a one-job queue per slice, four shared
+       read tags
    * - Rewind engine
      - loads spilled ring words into a segment buffer, finds the message
        holding the PSN, issues the request, returns a refill beat
@@ -667,9 +747,14 @@ The spine holds these units, from west to east.
 Ingress
 ~~~~~~~
 
-Each port feeds one 2-entry skid buffer per slice, chosen by the QPN of the
-beat. Because the slice of the next beat is not known, ``ack_ready`` and
-``tx_ready`` are each the AND of the ready flops of their four skids. Beats
+Each port feeds one skid buffer per slice, chosen by the QPN of the beat, of
+8 entries for the ACK port and 2 for the transmit port. Because the slice of
+the next beat is not known, ``ack_ready`` and ``tx_ready`` are each the AND of
+the ready flops of their four skids, so one slice that falls behind stops the
+port for all. The deep ACK skids absorb a burst of ACK-port events into one
+slice: a slice's ACK path holds 2 ACK FIFO entries and 8 window entries, and
+when its window is nearly full the slice lets the window go ahead of transmit
+events (see Inputs), so the transmit FIFO takes part of the burst. Beats
 to ``u_slice1`` and ``u_slice3`` pass a second register stage on their way
 east. A timeout from the evicted-armed table shares its slice's ACK
 path, and when both want it in one cycle they take turns.
@@ -678,18 +763,20 @@ An event accepted on the ACK port takes effect after every transmit event
 accepted in an earlier cycle. Events of different QPs touch different
 contexts, so only the order within a QP can be seen at the ports. The slice
 keeps the order for all its QPs from its own inputs onward, as described
-under Inputs. The ingress keeps it between the pins and the slice. An
-ACK-port beat that finds a transmit event of its QP in its slice's transmit
-skid or east register records how many transmit events of that slice are on
-the path, and leaves its skid only after all of them have been handed to the
-slice in earlier cycles.
+under Inputs. Between the pins and the slice an ACK-port beat does not wait.
+It records how many transmit events of its slice are on the path (skid and
+east register) when it is accepted, counts them down as they are handed to
+the slice, and carries the rest in bits 57:56 into the slice, which adds them
+to its own count. Only older transmit events are counted, so a beat never
+waits for one that waits behind it.
 
-The ingress applies the same hold in the other direction. A transmit event
-that finds an ACK or NAK of its QP in its slice's ACK skid or east register
-leaves its skid only after those have been handed to the slice, so a NAK
-that reached the pins before a transmit event of its QP is applied before
-it. Both holds compare QPN bits 9:2 only, to keep the pin path short, so an
-event can also wait behind another QP's events, which only delays it.
+A transmit event that finds a NAK of its QP in its slice's ACK skid or east
+register leaves its skid only after the ACK-port events on the path have
+been handed to the slice, so a NAK that reached the pins before a transmit
+event of its QP is applied before it. The hold compares QPN bits 9:2 only, to
+keep the pin path short, so a transmit event can also wait behind another
+QP's NAK, which only delays it. A transmit event never waits for an ACK,
+because either order leaves the same ``snd_una``.
 
 Ingress throttle
 ~~~~~~~~~~~~~~~~
@@ -705,18 +792,24 @@ timeout).
 
 With ``COALESCE_DEPTH`` at 8 a slice holds at most 2 ACK FIFO entries, 8
 transmit FIFO entries, 8 window entries and 4 event operations in S0 to S3,
-which is 22. Four slices hold 88, the top's stages at most 21, and with the
-margin the demand is at most 121 of the 128 entries. An empty miss queue
-therefore never throttles a full load. At ``COALESCE_DEPTH`` 16 the worst
-case is 153, so the ports can be throttled with a nearly empty queue while
-all four slices are full, which costs throughput but not correctness.
+which is 22. Four slices hold 88, the top's stages at most 45 (8 ACK and 2
+transmit skid entries per slice, the east registers of slices 1 and 3, one
+timeout), and
+with the margin the demand is at most 145 of the 128 entries. The ports can
+therefore be throttled with a nearly empty queue while all four slices and
+all top skids are full, which costs throughput but not correctness; under
+the workload of R1 the throttle does not act. At ``COALESCE_DEPTH`` 16 the
+worst case is 177.
 
 Fill, evict and the evicted-armed table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A miss record with ``miss_first`` = 1 starts a fill through an 8-entry start
-queue, which pushes back on the miss queue when full. The engine holds 8 fill
-slots. It reads the context and boundary lines of the QP only when no evict
+queue, which pushes back on the miss queue when full. The engine holds 12 fill
+slots, because a slot holds its two read tags for the read latency and the
+first fills of many cold QPs are bound by the number of slots. A slot sends its
+reads and installs its lines in the order in which the slots were started, so
+the fills of one set take their victims in the order of their misses. It reads the context and boundary lines of the QP only when no evict
 record of that QP waits in the memory record inbox. Victim writes have the
 highest priority at the context memory port and are sent in the cycle in
 which the inbox passes their records on, so the fill read always follows
@@ -746,7 +839,7 @@ not removed early and expires into an ``EV_TIMEOUT`` that the slice ignores.
 Memory record inbox
 ~~~~~~~~~~~~~~~~~~~
 
-The inbox keeps 4 entries per slice with their order of arrival for evict,
+The inbox keeps 6 entries per slice, one per memory credit, with their order of arrival for evict,
 spill and rewind records, and takes one record per cycle, round robin over
 the slices. Within a slice these rules hold:
 
@@ -759,8 +852,8 @@ the slices. Within a slice these rules hold:
 
 A refill record does not enter the inbox. It returns its memory credit on
 arrival and becomes a job in its slice's refill queue, which holds one job
-while the refill engine works on another, the two refills that a slice keeps
-open. A job notes the evict and spill records that arrived before it, and
+while the refill engine works on five others, the six refills that a slice
+keeps open. A job notes the evict and spill records that arrived before it, and
 the engine reads the ring only after those have been taken. A rewind whose
 beat register is still taken hands its refill to the same queue, so the
 rewind engine never waits for a slice's fill channel.
@@ -785,13 +878,21 @@ spills of many QPs can arrive one per cycle. A streaming QP then costs one
 context memory write per four spilled boundaries rather than one per
 boundary.
 
-The refill engine has one context per slice. It reads the one or two ring
-words that hold the n requested boundaries, one read at a time and only while
-no spill waits in the collector. When a read is accepted, the engine takes
-a snapshot of the collector's lanes for that word, and those lanes override
-the memory data. Slot i of the beat holds ring entry ``spill_head + i``
-(modulo 32), and slots beyond n are zero. Every job gets one beat, with
-n = 0 included, and a stale job gets an empty one.
+The refill engine has five contexts per slice, each working on one job.
+A context reads the ring from the word of its newest boundary back toward
+``spill_head``, one read at a time and only while no spill waits in the
+collector. The reads of all contexts share four tags, and a table keeps the
+context of each tag in flight; a read waits while all four are lent. When a read is accepted, the context takes a snapshot of the
+collector's lanes for that word, and those lanes override the memory data.
+In each word it looks for the last boundary acknowledged when the record was
+made (end PSN before the record's ``snd_una``). Acknowledged boundaries are
+the older ones, so this usually takes one read. Once it finds one, the beat
+holds that boundary in slot 0, the boundaries after it from that word and
+the word read before, and ``fill_skip`` counts the ring entries before it.
+When the scan reaches ``spill_head`` without one, the beat holds the first
+boundaries from ``spill_head``. Slots beyond n are zero. Every job gets one
+beat, with n = 0 included, and a stale job gets an empty one. A slice's
+contexts send their beats one at a time.
 
 Rewind
 ~~~~~~
@@ -811,10 +912,16 @@ does not
 ask for a refill when one was already pending, and the pending refill loads
 the free slots.
 
-The arbiter holds a slice's requests for a QP while a rewind record of that
-QP and slice is arriving, waits in the inbox, or is in the rewind engine
-before its request is granted. The requests of a QP therefore leave in the
-order of its events.
+A slice numbers its rewind records modulo 16, and each request carries the
+number of rewind records that the slice emitted before it. The arbiter holds
+a slice's request for a QP while a rewind record of that QP and slice with an
+earlier number is arriving, waits in the inbox, or is in the rewind engine
+before its request is granted. It also holds it while a rewind record with an
+earlier number has not reached the top yet, whatever its QP, because it
+cannot be looked up there. A rewind that came after the request never holds
+it. The requests of a QP therefore leave in the order of its events. Fewer
+than eight rewind records of a slice are open at a time, so the numbers never
+wrap into each other.
 
 Context memory port
 ~~~~~~~~~~~~~~~~~~~

@@ -28,6 +28,7 @@ const
   READBACK_SLOT: true;
   COLLECTOR_CHECK: true;
   REFILL_SKIP: true;
+  REFILL_BULK: true;
 
 type
   Qp: scalarset(2);
@@ -69,6 +70,8 @@ type
     ctx: Ctx;
     lane: Lane;
     id: Msg;
+    una: Msg;
+    count: 0..RING;
   end;
 
   BeatKind: enum { B_INSTALL, B_REPLAY, B_REFILL };
@@ -79,6 +82,7 @@ type
     event: Event;
     qp: Qp;
     id: Msg;
+    skip: 0..RING;
   end;
 
   Area: enum { A_CTX, A_RING, A_OVF };
@@ -102,6 +106,8 @@ type
     qp: Qp;
     first: Msg;
     lane: Lane;
+    una: Msg;
+    count: 0..RING;
     snap: Lanes;
     mask: Mask;
   end;
@@ -371,6 +377,8 @@ begin
     r.qp := q;
     r.lane := c.head;
     r.id := c.nxt - c.spilled + 1;
+    r.una := c.una;
+    r.count := c.spilled;
     PushRecord(r);
     c.refill := true;
   endif;
@@ -508,6 +516,8 @@ begin
     undefine reads[t].qp;
     undefine reads[t].first;
     undefine reads[t].lane;
+    undefine reads[t].una;
+    undefine reads[t].count;
     undefine reads[t].snap;
     undefine reads[t].mask;
   endfor;
@@ -794,7 +804,14 @@ begin
       -- a beat that outlived an eviction is dropped
     else
       assert c.refill "refill beat without a pending refill";
-      assert b.id = c.nxt - c.spilled + 1 "refill brings the wrong boundary";
+      assert b.id = c.nxt - c.spilled + 1 + b.skip "refill brings the wrong boundary";
+      assert b.skip = 0 | b.id <= c.una "refill skips a boundary not yet acknowledged";
+      for j: 0..RING-1 do
+        if j < b.skip then
+          c.spilled := c.spilled - 1;
+          c.head := NextLane(c.head);
+        endif;
+      endfor;
       if REFILL_SKIP & b.id <= c.una then
         c.spilled := c.spilled - 1;
         c.head := NextLane(c.head);
@@ -876,6 +893,10 @@ begin
     if r.kind = R_REFILL then reads[t].kind := RD_REFILL; else reads[t].kind := RD_REWIND; endif;
     reads[t].qp := r.qp;
     reads[t].first := r.id;
+    if r.kind = R_REFILL then
+      reads[t].una := r.una;
+      reads[t].count := r.count;
+    endif;
     for l: Lane do
       reads[t].snap[l] := 0;
       reads[t].mask[l] := false;
@@ -1186,6 +1207,16 @@ ruleset s: 0..CM_RSP_CREDITS-1 do
         b.kind := B_REFILL;
         b.qp := reads[t].qp;
         b.id := lanes[l];
+        b.skip := 0;
+        -- Return the last boundary acknowledged when the slice asked, and count the ones before it.
+        if REFILL_BULK then
+          for j: 0..RING-1 do
+            if j < reads[t].count & lanes[LaneAt(l, j)] <= reads[t].una then
+              b.id := lanes[LaneAt(l, j)];
+              b.skip := j;
+            endif;
+          endfor;
+        endif;
         PushBeat(b);
       endif;
     case RD_OVF:
@@ -1205,6 +1236,8 @@ ruleset s: 0..CM_RSP_CREDITS-1 do
     undefine reads[t].qp;
     undefine reads[t].first;
     undefine reads[t].lane;
+    undefine reads[t].una;
+    undefine reads[t].count;
     undefine reads[t].snap;
     undefine reads[t].mask;
     rsp[s].valid := false;

@@ -65,7 +65,7 @@ module rcc import rcc_pkg::*; (
   localparam int CM_REFILL = 5;
   localparam int CM_REWIND = 6;
   localparam int CM_CLIENTS = 7;
-  localparam logic [CM_TAG_W-1:0] RING_TAG = 5'd25;
+  localparam logic [CM_TAG_W-1:0] RING_TAG = 5'd29;
 
   logic rst_sync_n;
   logic func_rst_n;
@@ -156,6 +156,7 @@ module rcc import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] fill_ready;
   logic [1:0] fill_kind [NUM_SLICES];
   logic [2:0] fill_mshr [NUM_SLICES];
+  logic [4:0] fill_skip [NUM_SLICES];
   logic [QPN_W-1:0] fill_qpn [NUM_SLICES];
   logic [127:0] fill_data [NUM_SLICES];
   logic [NUM_SLICES-1:0] install_valid;
@@ -167,6 +168,7 @@ module rcc import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] refill_beat_valid;
   logic [NUM_SLICES-1:0] refill_beat_grant;
   logic [2:0] refill_beat_count [NUM_SLICES];
+  logic [4:0] refill_beat_skip [NUM_SLICES];
   logic [QPN_W-1:0] refill_beat_qpn [NUM_SLICES];
   logic [127:0] refill_beat_data [NUM_SLICES];
   logic [NUM_SLICES-1:0] rewind_beat_valid;
@@ -191,6 +193,7 @@ module rcc import rcc_pkg::*; (
   logic [SPILL_IDX_W-1:0] refill_job_head [NUM_SLICES];
   logic [7:0] refill_job_spilled [NUM_SLICES];
   logic [2:0] refill_job_free [NUM_SLICES];
+  logic [PSN_W-1:0] refill_job_una [NUM_SLICES];
   logic [NUM_SLICES-1:0] refill_job_stale;
   logic [MEM_CREDITS-1:0] refill_job_wait [NUM_SLICES];
   logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES];
@@ -201,13 +204,16 @@ module rcc import rcc_pkg::*; (
   logic [SPILL_IDX_W-1:0] handoff_head;
   logic [7:0] handoff_spilled;
   logic [2:0] handoff_free;
+  logic [PSN_W-1:0] handoff_una;
   logic handoff_stale;
   logic [QPN_W-1:0] head_qpn [NUM_SLICES];
+  logic [3:0] head_order [NUM_SLICES];
   logic [NUM_SLICES-1:0] head_fenced;
   logic [NUM_SLICES-1:0] inbox_fence;
   logic rewind_pending;
   logic [1:0] rewind_pending_slice;
   logic [QPN_W-1:0] rewind_pending_qpn;
+  logic [3:0] rewind_pending_order;
   logic [QPN_W-1:0] take_qpn;
   logic [7:0] take_index;
   logic [127:0] take_data;
@@ -491,6 +497,7 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[0]),
     .fill_kind(fill_kind[0]),
     .fill_mshr(fill_mshr[0]),
+    .fill_skip(fill_skip[0]),
     .fill_qpn(fill_qpn[0]),
     .fill_data(fill_data[0]),
     .req_valid(req_valid[0]),
@@ -537,6 +544,7 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[1]),
     .fill_kind(fill_kind[1]),
     .fill_mshr(fill_mshr[1]),
+    .fill_skip(fill_skip[1]),
     .fill_qpn(fill_qpn[1]),
     .fill_data(fill_data[1]),
     .req_valid(req_valid[1]),
@@ -583,6 +591,7 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[2]),
     .fill_kind(fill_kind[2]),
     .fill_mshr(fill_mshr[2]),
+    .fill_skip(fill_skip[2]),
     .fill_qpn(fill_qpn[2]),
     .fill_data(fill_data[2]),
     .req_valid(req_valid[2]),
@@ -629,6 +638,7 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[3]),
     .fill_kind(fill_kind[3]),
     .fill_mshr(fill_mshr[3]),
+    .fill_skip(fill_skip[3]),
     .fill_qpn(fill_qpn[3]),
     .fill_data(fill_data[3]),
     .req_valid(req_valid[3]),
@@ -662,6 +672,7 @@ module rcc import rcc_pkg::*; (
     .req_data(req_data),
     .req_credit(req_credit),
     .head_qpn(head_qpn),
+    .head_order(head_order),
     .head_fenced(head_fenced),
     .rewind_valid(rewind_request_valid),
     .rewind_ready(rewind_request_ready),
@@ -731,6 +742,7 @@ module rcc import rcc_pkg::*; (
       .refill_valid(refill_beat_valid[k]),
       .refill_grant(refill_beat_grant[k]),
       .refill_count(refill_beat_count[k]),
+      .refill_skip(refill_beat_skip[k]),
       .refill_qpn(refill_beat_qpn[k]),
       .refill_data(refill_beat_data[k]),
       .rewind_valid(rewind_beat_valid[k]),
@@ -742,6 +754,7 @@ module rcc import rcc_pkg::*; (
       .fill_ready(fill_ready[k]),
       .fill_kind(fill_kind[k]),
       .fill_mshr(fill_mshr[k]),
+      .fill_skip(fill_skip[k]),
       .fill_qpn(fill_qpn[k]),
       .fill_data(fill_data[k])
     );
@@ -766,6 +779,7 @@ module rcc import rcc_pkg::*; (
     .refill_head(refill_job_head),
     .refill_spilled(refill_job_spilled),
     .refill_free(refill_job_free),
+    .refill_una(refill_job_una),
     .refill_stale(refill_job_stale),
     .refill_wait(refill_job_wait),
     .main_taken(main_taken),
@@ -776,6 +790,7 @@ module rcc import rcc_pkg::*; (
     .handoff_head(handoff_head),
     .handoff_spilled(handoff_spilled),
     .handoff_free(handoff_free),
+    .handoff_una(handoff_una),
     .handoff_stale(handoff_stale),
     .rewind_ready(rewind_ready),
     .take(take),
@@ -789,6 +804,7 @@ module rcc import rcc_pkg::*; (
     .check_qpn(check_qpn),
     .check_hazard(check_hazard),
     .fence_qpn(head_qpn),
+    .fence_order(head_order),
     .fence(inbox_fence)
   );
 
@@ -802,7 +818,8 @@ module rcc import rcc_pkg::*; (
   // fence requests behind rewinds of their QP
 
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fence
-    assign head_fenced[k] = inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k)) && (rewind_pending_qpn == head_qpn[k]));
+    assign head_fenced[k] = inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k))
+                         && (rewind_pending_qpn == head_qpn[k]) && order_before(rewind_pending_order, head_order[k]));
   end
 
   // fetch fills and write victims
@@ -912,6 +929,7 @@ module rcc import rcc_pkg::*; (
     .take_head(refill_job_head),
     .take_spilled(refill_job_spilled),
     .take_free(refill_job_free),
+    .take_una(refill_job_una),
     .take_stale(refill_job_stale),
     .take_wait(refill_job_wait),
     .main_taken(main_taken),
@@ -933,6 +951,7 @@ module rcc import rcc_pkg::*; (
     .beat_valid(refill_beat_valid),
     .beat_grant(refill_beat_grant),
     .beat_count(refill_beat_count),
+    .beat_skip(refill_beat_skip),
     .beat_qpn(refill_beat_qpn),
     .beat_data(refill_beat_data)
   );
@@ -954,6 +973,7 @@ module rcc import rcc_pkg::*; (
     .pending_valid(rewind_pending),
     .pending_slice(rewind_pending_slice),
     .pending_qpn(rewind_pending_qpn),
+    .pending_order(rewind_pending_order),
     .collector_busy(collector_busy),
     .lookup_qpn(rewind_lookup_qpn),
     .lookup_word(rewind_lookup_word),
@@ -976,6 +996,7 @@ module rcc import rcc_pkg::*; (
     .handoff_head(handoff_head),
     .handoff_spilled(handoff_spilled),
     .handoff_free(handoff_free),
+    .handoff_una(handoff_una),
     .handoff_stale(handoff_stale),
     .beat_valid(rewind_beat_valid),
     .beat_grant(rewind_beat_grant),

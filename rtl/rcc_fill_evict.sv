@@ -44,7 +44,11 @@ module rcc_fill_evict import rcc_pkg::*; (
 );
 
   localparam int STARTS = 8;
-  localparam int SLOTS = 8;
+  // Twelve slots, because the fills of cold QPs are bound by slots held for the read latency. Each slot owns the
+  // tags 2 * slot and 2 * slot + 1, so the slots take tags 0 to 23.
+  localparam int SLOTS = 12;
+  localparam int SLOT_W = $clog2(SLOTS);
+  localparam logic [CM_TAG_W-1:0] FILL_TAGS = CM_TAG_W'(2 * SLOTS);
 
   logic [4:0] start_fifo_list [STARTS];
   logic [QPN_W-1:0] start_fifo_qpn [STARTS];
@@ -64,12 +68,12 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic [127:0] slot_ctx [SLOTS];
   logic [127:0] slot_bnd [SLOTS];
   logic free_found;
-  logic [2:0] free_slot;
+  logic [SLOT_W-1:0] free_slot;
   logic send_found;
-  logic [2:0] send_slot;
+  logic [SLOT_W-1:0] send_slot;
   logic send_bnd;
   logic ready_found;
-  logic [2:0] ready_slot;
+  logic [SLOT_W-1:0] ready_slot;
   logic install_done;
   logic [SET_W-1:0] list_set [NUM_SLICES*MSHR_DEPTH];
   logic [SET_W-1:0] slot_set [SLOTS];
@@ -128,27 +132,46 @@ module rcc_fill_evict import rcc_pkg::*; (
   end
 
   // find free, unsent and complete slots
+  // Send and install the oldest slot first, so that fills of one set take their victims in the order of their misses.
+  logic [SLOTS-1:0] slot_older [SLOTS];
+  logic [SLOTS-1:0] send_mask;
+  logic [SLOTS-1:0] ready_mask;
+
   always_comb begin
     free_found = 1'b0;
-    free_slot = 3'd0;
+    free_slot = '0;
     send_found = 1'b0;
-    send_slot = 3'd0;
+    send_slot = '0;
     send_bnd = 1'b0;
     ready_found = 1'b0;
-    ready_slot = 3'd0;
+    ready_slot = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      send_mask[i] = slot_busy[i] && !(slot_ctx_sent[i] && slot_bnd_sent[i]);
+      ready_mask[i] = slot_busy[i] && slot_ctx_back[i] && slot_bnd_back[i] && !slot_blocked[i] && !holdoff[slot_list[i][4:3]];
+    end
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (!slot_busy[i]) begin
         free_found = 1'b1;
-        free_slot = 3'(i);
+        free_slot = SLOT_W'(i);
       end
-      if (slot_busy[i] && !(slot_ctx_sent[i] && slot_bnd_sent[i])) begin
+      if (send_mask[i] && ((send_mask & slot_older[i]) == '0)) begin
         send_found = 1'b1;
-        send_slot = 3'(i);
+        send_slot = SLOT_W'(i);
         send_bnd = slot_ctx_sent[i];
       end
-      if (slot_busy[i] && slot_ctx_back[i] && slot_bnd_back[i] && !slot_blocked[i] && !holdoff[slot_list[i][4:3]]) begin
+      if (ready_mask[i] && ((ready_mask & slot_older[i]) == '0)) begin
         ready_found = 1'b1;
-        ready_slot = 3'(i);
+        ready_slot = SLOT_W'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (start_pop && (SLOT_W'(i) == free_slot)) begin
+        slot_older[i] <= slot_busy;
+      end else if (start_pop) begin
+        slot_older[i][free_slot] <= 1'b0;
       end
     end
   end
@@ -180,7 +203,7 @@ module rcc_fill_evict import rcc_pkg::*; (
       slot_set[free_slot] <= new_set;
     end
     for (int i = 0; i < SLOTS; i++) begin
-      if (start_pop && (3'(i) == free_slot)) begin
+      if (start_pop && (SLOT_W'(i) == free_slot)) begin
         for (int m = 0; m < MSHR_DEPTH; m++) begin
           slot_peers[i][m] <= (list_set[{new_list[4:3], 3'(m)}] == new_set) || (3'(m) == new_list[2:0]);
         end
@@ -218,7 +241,7 @@ module rcc_fill_evict import rcc_pkg::*; (
   // issue line reads
   assign read_valid = send_found;
   assign read_addr = send_bnd ? cm_bnd_addr(slot_qpn[send_slot]) : cm_ctx_addr(slot_qpn[send_slot]);
-  assign read_tag = {1'b0, send_slot, send_bnd};
+  assign read_tag = {send_slot, send_bnd};
 
   // hand complete fills to the slice
   always_comb begin
@@ -259,11 +282,11 @@ module rcc_fill_evict import rcc_pkg::*; (
           slot_ctx_sent[send_slot] <= 1'b1;
         end
       end
-      if (rsp_valid && !rsp_tag[4]) begin
+      if (rsp_valid && (rsp_tag < FILL_TAGS)) begin
         if (rsp_tag[0]) begin
-          slot_bnd_back[rsp_tag[3:1]] <= 1'b1;
+          slot_bnd_back[rsp_tag[4:1]] <= 1'b1;
         end else begin
-          slot_ctx_back[rsp_tag[3:1]] <= 1'b1;
+          slot_ctx_back[rsp_tag[4:1]] <= 1'b1;
         end
       end
       if (install_done) begin
@@ -287,14 +310,14 @@ module rcc_fill_evict import rcc_pkg::*; (
 
     rcc_clock_gate u_ctx_gate (
       .clk(clk),
-      .enable(rsp_valid && !rsp_tag[4] && (rsp_tag[3:1] == 3'(i)) && !rsp_tag[0]),
+      .enable(rsp_valid && (rsp_tag < FILL_TAGS) && (rsp_tag[4:1] == SLOT_W'(i)) && !rsp_tag[0]),
       .test_enable(scan_en),
       .gclk(ctx_clk)
     );
 
     rcc_clock_gate u_bnd_gate (
       .clk(clk),
-      .enable(rsp_valid && !rsp_tag[4] && (rsp_tag[3:1] == 3'(i)) && rsp_tag[0]),
+      .enable(rsp_valid && (rsp_tag < FILL_TAGS) && (rsp_tag[4:1] == SLOT_W'(i)) && rsp_tag[0]),
       .test_enable(scan_en),
       .gclk(bnd_clk)
     );

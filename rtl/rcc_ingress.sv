@@ -29,6 +29,11 @@ module rcc_ingress import rcc_pkg::*; (
   // one timeout.
   localparam int LAG_MARGIN = 12;
   localparam int SKID_DEPTH = 2;
+  // The ACK port is ready only while every slice's ACK skid has room, so a burst of ACK-port events into one slice
+  // would stop the port for all. Eight entries per slice absorb such a burst at one event per cycle.
+  localparam int ACK_SKID_DEPTH = 8;
+  localparam int ACK_CNT_W = $clog2(ACK_SKID_DEPTH + 1);
+  localparam int ACK_PATH_W = $clog2(ACK_SKID_DEPTH + 2);
 
   // Carry only the defined event fields between the pins and the slices: the op's low two bits, QPN and PSN of
   // ACK-port events, and WQE index, QPN and PSN of transmit events.
@@ -51,7 +56,7 @@ module rcc_ingress import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] ack_head_valid;
   logic [NUM_SLICES-1:0] ack_head_ready;
   logic [ACK_W-1:0] ack_head [NUM_SLICES];
-  logic [1:0] ack_count [NUM_SLICES];
+  logic [ACK_CNT_W-1:0] ack_count [NUM_SLICES];
   logic [NUM_SLICES-1:0] tx_head_valid;
   logic [NUM_SLICES-1:0] tx_head_ready;
   logic [TX_W-1:0] tx_head [NUM_SLICES];
@@ -73,27 +78,26 @@ module rcc_ingress import rcc_pkg::*; (
   logic [9:0] space_need;
   logic [NUM_SLICES-1:0] tx_leave;
   logic [TX_W-1:0] tx_held [NUM_SLICES][SKID_DEPTH];
-  logic [NUM_SLICES-1:0] same_qp_ahead;
   logic [1:0] tx_path [NUM_SLICES];
-  logic [1:0] ack_ahead [NUM_SLICES][SKID_DEPTH];
-  logic [NUM_SLICES-1:0] ack_order_ok;
-  logic [NUM_SLICES-1:0] ack_head_go;
-  logic [ACK_W-1:0] ack_held [NUM_SLICES][SKID_DEPTH];
+  logic [ACK_W-1:0] ack_held [NUM_SLICES][ACK_SKID_DEPTH];
   logic [NUM_SLICES-1:0] ack_leave;
   logic [NUM_SLICES-1:0] ack_in_east;
-  logic [1:0] ack_path [NUM_SLICES];
+  logic [ACK_PATH_W-1:0] ack_path [NUM_SLICES];
   logic [NUM_SLICES-1:0] same_qp_behind;
   logic [NUM_SLICES-1:0] tx_order_ok;
   logic [NUM_SLICES-1:0] tx_head_go;
   logic [NUM_SLICES-1:0] tx_give;
   logic [NUM_SLICES-1:0] tx_take;
-  logic [1:0] tx_kept [NUM_SLICES][SKID_DEPTH];
-  logic [1:0] tx_ahead [NUM_SLICES][SKID_DEPTH];
-  logic [1:0] tx_ahead_next [NUM_SLICES][SKID_DEPTH];
+  logic [ACK_PATH_W-1:0] tx_kept [NUM_SLICES][SKID_DEPTH];
+  logic [ACK_PATH_W-1:0] tx_ahead [NUM_SLICES][SKID_DEPTH];
+  logic [ACK_PATH_W-1:0] tx_ahead_next [NUM_SLICES][SKID_DEPTH];
   logic [NUM_SLICES-1:0] ack_give;
   logic [NUM_SLICES-1:0] ack_take;
-  logic [1:0] ack_kept [NUM_SLICES][SKID_DEPTH];
-  logic [1:0] ack_ahead_next [NUM_SLICES][SKID_DEPTH];
+  logic [1:0] ack_ahead [NUM_SLICES][ACK_SKID_DEPTH];
+  logic [1:0] ack_kept [NUM_SLICES][ACK_SKID_DEPTH];
+  logic [1:0] ack_ahead_next [NUM_SLICES][ACK_SKID_DEPTH];
+  logic [1:0] east_ack_ahead [NUM_SLICES];
+  logic [1:0] east_ahead_next [NUM_SLICES];
 
   assign port_allow = allow && space_ok;
 
@@ -135,7 +139,7 @@ module rcc_ingress import rcc_pkg::*; (
 
   // steer into slice skids at the pins
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_skid
-    rcc_skid #(.WIDTH(ACK_W), .DEPTH(SKID_DEPTH)) u_ack_skid (
+    rcc_skid #(.WIDTH(ACK_W), .DEPTH(ACK_SKID_DEPTH)) u_ack_skid (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
@@ -179,47 +183,43 @@ module rcc_ingress import rcc_pkg::*; (
     end
   end
 
-  // hold ACKs behind older transmit events of their QP
-  // An ACK-port beat that finds a transmit event of its QP between the pins and the slice records how many
-  // transmit events of the slice are still on that path, and leaves its skid only after they have all been handed
-  // over in earlier cycles. The slice keeps that order from there on. Only QPN bits 9:2 are compared, to keep the
-  // pin path short, so a beat can also wait behind another QP's events, which only delays it.
+  // count the older transmit events of each ACK-port beat
+  // A beat records how many transmit events of its slice are still between the pins and the slice when it is
+  // accepted, and counts them down as they are handed over. It carries the rest into the slice, which adds them to
+  // the transmit events already in its FIFO, so the beat takes effect after every transmit event accepted before
+  // it without waiting in the top. Younger transmit events are never counted, because one that waits behind an
+  // older NAK would otherwise wait for that NAK's own count.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       tx_leave[s] = slice_tx_valid[s] && slice_tx_ready[s];
       tx_path[s] = 2'(tx_count[s]) + 2'(east_tx_valid[s]) - 2'(tx_leave[s]);
-      same_qp_ahead[s] = east_tx_valid[s] && (east_tx_data[s][33:26] == ack_event.qpn[9:2]);
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        if ((2'(i) < 2'(tx_count[s])) && (tx_held[s][i][33:26] == ack_event.qpn[9:2])) begin
-          same_qp_ahead[s] = 1'b1;
-        end
-      end
-      ack_order_ok[s] = ack_ahead[s][0] == 2'd0;
-      ack_head_go[s] = ack_head_valid[s] && ack_order_ok[s];
-    end
-  end
-
-  // track each skid entry's older events
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
       ack_give[s] = ack_head_valid[s] && ack_head_ready[s];
       ack_take[s] = ack_valid && ack_ready && !ack_data[63] && (ack_slice == 2'(s)) && ack_skid_ready[s];
-      for (int i = 0; i < SKID_DEPTH; i++) begin
+      for (int i = 0; i < ACK_SKID_DEPTH; i++) begin
         ack_kept[s][i] = ack_ahead[s][i];
-        if (ack_give[s] && (i + 1 < SKID_DEPTH)) begin
-          ack_kept[s][i] = ack_ahead[s][i + 1 < SKID_DEPTH ? i + 1 : i];
+        if (ack_give[s] && (i + 1 < ACK_SKID_DEPTH)) begin
+          ack_kept[s][i] = ack_ahead[s][i + 1 < ACK_SKID_DEPTH ? i + 1 : i];
         end
         ack_ahead_next[s][i] = ack_kept[s][i] - 2'((ack_kept[s][i] != 2'd0) && tx_leave[s]);
-        if (ack_take[s] && (2'(ack_count[s]) - 2'(ack_give[s]) == 2'(i))) begin
-          ack_ahead_next[s][i] = same_qp_ahead[s] ? tx_path[s] : 2'd0;
+        if (ack_take[s] && (ACK_CNT_W'(ack_count[s]) - ACK_CNT_W'(ack_give[s]) == ACK_CNT_W'(i))) begin
+          ack_ahead_next[s][i] = tx_path[s];
         end
+      end
+      east_ahead_next[s] = east_ack_ahead[s] - 2'((east_ack_ahead[s] != 2'd0) && tx_leave[s]);
+      if (ack_out_valid[s] && ack_drain[s]) begin
+        east_ahead_next[s] = timeout_wins[s] ? 2'd0 : (ack_ahead[s][0] - 2'((ack_ahead[s][0] != 2'd0) && tx_leave[s]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (!rst_n) begin
+        east_ack_ahead[s] <= 2'd0;
+      end else begin
+        east_ack_ahead[s] <= east_ahead_next[s];
+      end
+      for (int i = 0; i < ACK_SKID_DEPTH; i++) begin
         if (!rst_n) begin
           ack_ahead[s][i] <= 2'd0;
         end else begin
@@ -229,21 +229,24 @@ module rcc_ingress import rcc_pkg::*; (
     end
   end
 
-  // hold transmit events behind older ACK-port events of their QP
+  // hold transmit events behind older NAKs of their QP
   // The same rule in the other direction, so that a NAK that reached the pins before a transmit event of its QP
-  // is not applied after it.
+  // is not applied after it. An ACK gives the same snd_una in either order, so a transmit event never waits for
+  // one, which lets one QP send an ACK and a transmit event in every cycle.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       ack_in_east[s] = east_ack_valid[s] && (east_ack_data[s][49:48] != EV_TIMEOUT[1:0]);
       ack_leave[s] = (s % 2 == 1) ? (ack_in_east[s] && slice_ack_ready[s]) : ack_give[s];
-      ack_path[s] = 2'(ack_count[s]) + 2'(ack_in_east[s]) - 2'(ack_leave[s]);
-      same_qp_behind[s] = ack_in_east[s] && (east_ack_data[s][33:26] == tx_event.qpn[9:2]);
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        if ((2'(i) < 2'(ack_count[s])) && (ack_held[s][i][33:26] == tx_event.qpn[9:2])) begin
+      ack_path[s] = ACK_PATH_W'(ack_count[s]) + ACK_PATH_W'(ack_in_east[s]) - ACK_PATH_W'(ack_leave[s]);
+      same_qp_behind[s] = ack_in_east[s] && (east_ack_data[s][49:48] == EV_NAK[1:0])
+                       && (east_ack_data[s][33:26] == tx_event.qpn[9:2]);
+      for (int i = 0; i < ACK_SKID_DEPTH; i++) begin
+        if ((ACK_CNT_W'(i) < ack_count[s]) && (ack_held[s][i][49:48] == EV_NAK[1:0])
+            && (ack_held[s][i][33:26] == tx_event.qpn[9:2])) begin
           same_qp_behind[s] = 1'b1;
         end
       end
-      tx_order_ok[s] = tx_ahead[s][0] == 2'd0;
+      tx_order_ok[s] = tx_ahead[s][0] == '0;
       tx_head_go[s] = tx_head_valid[s] && tx_order_ok[s];
       tx_give[s] = tx_head_valid[s] && tx_head_ready[s];
       tx_take[s] = tx_valid && tx_ready && (tx_slice == 2'(s)) && tx_skid_ready[s];
@@ -252,9 +255,9 @@ module rcc_ingress import rcc_pkg::*; (
         if (tx_give[s] && (i + 1 < SKID_DEPTH)) begin
           tx_kept[s][i] = tx_ahead[s][i + 1 < SKID_DEPTH ? i + 1 : i];
         end
-        tx_ahead_next[s][i] = tx_kept[s][i] - 2'((tx_kept[s][i] != 2'd0) && ack_leave[s]);
+        tx_ahead_next[s][i] = tx_kept[s][i] - ACK_PATH_W'((tx_kept[s][i] != '0) && ack_leave[s]);
         if (tx_take[s] && (2'(tx_count[s]) - 2'(tx_give[s]) == 2'(i))) begin
-          tx_ahead_next[s][i] = same_qp_behind[s] ? ack_path[s] : 2'd0;
+          tx_ahead_next[s][i] = same_qp_behind[s] ? ack_path[s] : '0;
         end
       end
     end
@@ -264,7 +267,7 @@ module rcc_ingress import rcc_pkg::*; (
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int i = 0; i < SKID_DEPTH; i++) begin
         if (!rst_n) begin
-          tx_ahead[s][i] <= 2'd0;
+          tx_ahead[s][i] <= '0;
         end else begin
           tx_ahead[s][i] <= tx_ahead_next[s][i];
         end
@@ -276,11 +279,11 @@ module rcc_ingress import rcc_pkg::*; (
   // Alternate the two sources when both want one slice, to avoid starving timeouts under a steady ACK stream.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      contention[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_head_go[s];
+      contention[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_head_valid[s];
       timeout_wins[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_drain[s];
-      timeout_wins[s] = timeout_wins[s] && (!ack_head_go[s] || timeout_first);
-      ack_head_ready[s] = ack_drain[s] && !timeout_wins[s] && ack_order_ok[s];
-      ack_out_valid[s] = ack_head_go[s] || timeout_wins[s];
+      timeout_wins[s] = timeout_wins[s] && (!ack_head_valid[s] || timeout_first);
+      ack_head_ready[s] = ack_drain[s] && !timeout_wins[s];
+      ack_out_valid[s] = ack_head_valid[s] || timeout_wins[s];
       ack_out_data[s] = timeout_wins[s] ? timeout_short : ack_head[s];
       tx_head_ready[s] = tx_drain[s] && tx_order_ok[s];
     end
@@ -328,12 +331,13 @@ module rcc_ingress import rcc_pkg::*; (
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (s % 2 == 1) begin
         slice_ack_valid[s] = east_ack_valid[s];
-        slice_ack_data[s] = {1'b0, east_ack_data[s][49:48], 13'd0, east_ack_data[s][47:0]};
+        slice_ack_data[s] = {1'b0, east_ack_data[s][49:48], 3'd0, east_ack_ahead[s], 8'd0, east_ack_data[s][47:0]};
         slice_tx_valid[s] = east_tx_valid[s];
         slice_tx_data[s] = {EV_TX, 5'd0, east_tx_data[s]};
       end else begin
         slice_ack_valid[s] = ack_out_valid[s];
-        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 13'd0, ack_out_data[s][47:0]};
+        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 3'd0, timeout_wins[s] ? 2'd0 : ack_ahead[s][0], 8'd0,
+                             ack_out_data[s][47:0]};
         slice_tx_valid[s] = tx_head_go[s];
         slice_tx_data[s] = {EV_TX, 5'd0, tx_head[s]};
       end

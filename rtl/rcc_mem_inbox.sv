@@ -18,6 +18,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
   output logic [SPILL_IDX_W-1:0] refill_head [NUM_SLICES],
   output logic [7:0] refill_spilled [NUM_SLICES],
   output logic [2:0] refill_free [NUM_SLICES],
+  output logic [PSN_W-1:0] refill_una [NUM_SLICES],
   output logic [NUM_SLICES-1:0] refill_stale,
   output logic [MEM_CREDITS-1:0] refill_wait [NUM_SLICES],
   output logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
@@ -28,6 +29,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic [SPILL_IDX_W-1:0] handoff_head,
   input  logic [7:0] handoff_spilled,
   input  logic [2:0] handoff_free,
+  input  logic [PSN_W-1:0] handoff_una,
   input  logic handoff_stale,
   input  logic rewind_ready,
   output logic take,
@@ -41,11 +43,13 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic [QPN_W-1:0] check_qpn,
   output logic check_hazard,
   input  logic [QPN_W-1:0] fence_qpn [NUM_SLICES],
+  input  logic [3:0] fence_order [NUM_SLICES],
   output logic [NUM_SLICES-1:0] fence
 );
 
   localparam int ENTRIES = MEM_CREDITS;
-  localparam int QUEUE = REFILLS_OPEN - 1;
+  localparam int PICK_W = $clog2(ENTRIES);
+  localparam int QUEUE = REFILLS_OPEN - REFILL_CONTEXTS;
   localparam int QUEUE_W = $clog2(QUEUE + 1);
 
   typedef struct packed {
@@ -53,6 +57,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
     logic [SPILL_IDX_W-1:0] head;
     logic [7:0] spilled;
     logic [2:0] free;
+    logic [PSN_W-1:0] una;
   } job_t;
 
   typedef struct packed {
@@ -81,13 +86,14 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic [ENTRIES-1:0] entry_ready [NUM_SLICES];
   logic [ENTRIES-1:0] write_entry [NUM_SLICES];
   logic [NUM_SLICES-1:0] found;
-  logic [1:0] pick [NUM_SLICES];
+  logic [PICK_W-1:0] pick [NUM_SLICES];
   logic [NUM_SLICES-1:0] eligible;
   logic [NUM_SLICES-1:0] grant;
   logic [1:0] last_grant;
   logic pair_open;
   logic [1:0] pair_slice;
   record_t offered [NUM_SLICES];
+  logic [3:0] arrived [NUM_SLICES];
   record_t chosen;
 
   // classify entries
@@ -113,7 +119,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       found[s] = 1'b0;
-      pick[s] = 2'd0;
+      pick[s] = '0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
         logic oldest;
         logic clear;
@@ -129,7 +135,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
         end
         if (valid[s][e] && oldest && entry_ready[s][e] && (!refill_class[s][e] || clear)) begin
           found[s] = 1'b1;
-          pick[s] = 2'(e);
+          pick[s] = PICK_W'(e);
         end
       end
       // Keep the two records of an eviction together, because the slice reserved their credits as one.
@@ -205,7 +211,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
         stale[s] <= '0;
       end else begin
         for (int e = 0; e < ENTRIES; e++) begin
-          if (grant[s] && (pick[s] == 2'(e))) begin
+          if (grant[s] && (pick[s] == PICK_W'(e))) begin
             valid[s][e] <= 1'b0;
           end
           if (evict_arrives[s] && valid[s][e] && (store[s][e].qpn == mem_qpn[s])) begin
@@ -275,9 +281,11 @@ module rcc_mem_inbox import rcc_pkg::*; (
     for (int s = 0; s < NUM_SLICES; s++) begin
       handoff_push[s] = handoff_valid && handoff_ready && (handoff_slice == 2'(s));
       if (refill_arrives[s]) begin
-        job_in[s] = '{qpn: mem_qpn[s], head: mem_index[s][SPILL_IDX_W-1:0], spilled: mem_data[s][7:0], free: mem_data[s][10:8]};
+        job_in[s] = '{qpn: mem_qpn[s], head: mem_index[s][SPILL_IDX_W-1:0], spilled: mem_data[s][7:0],
+                      free: mem_data[s][10:8], una: mem_data[s][47:24]};
       end else begin
-        job_in[s] = '{qpn: handoff_qpn, head: handoff_head, spilled: handoff_spilled, free: handoff_free};
+        job_in[s] = '{qpn: handoff_qpn, head: handoff_head, spilled: handoff_spilled, free: handoff_free,
+                      una: handoff_una};
       end
       refill_take[s] = (job_count[s] != '0) && refill_ready[s];
       main_taken[s] = '0;
@@ -287,6 +295,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
       refill_head[s] = job[s][0].head;
       refill_spilled[s] = job[s][0].spilled;
       refill_free[s] = job[s][0].free;
+      refill_una[s] = job[s][0].una;
       refill_stale[s] = job_stale[s][0] || (evict_arrives[s] && (mem_qpn[s] == job[s][0].qpn));
     end
   end
@@ -373,12 +382,30 @@ module rcc_mem_inbox import rcc_pkg::*; (
     end
   end
 
-  // find waiting rewinds of a request's QP
+  // find waiting rewinds of a request's QP that came before it
+  // A rewind that the slice emitted before the request but that has not arrived yet also holds it, whatever its
+  // QP, because it cannot be looked up.
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!rst_n) begin
+        arrived[s] <= '0;
+      end else if (mem_valid[s] && (mem_kind[s] == MR_REWIND)) begin
+        arrived[s] <= arrived[s] + 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      fence[s] = mem_valid[s] && (mem_kind[s] == MR_REWIND) && (mem_qpn[s] == fence_qpn[s]);
+      fence[s] = order_before(arrived[s], fence_order[s]);
+      if (mem_valid[s] && (mem_kind[s] == MR_REWIND) && (mem_qpn[s] == fence_qpn[s])
+          && order_before(mem_data[s][91:88], fence_order[s])) begin
+        fence[s] = 1'b1;
+      end
       for (int e = 0; e < ENTRIES; e++) begin
-        if (valid[s][e] && (store[s][e].kind == MR_REWIND) && (store[s][e].qpn == fence_qpn[s])) begin
+        if (valid[s][e] && (store[s][e].kind == MR_REWIND) && (store[s][e].qpn == fence_qpn[s])
+            && order_before(store[s][e].data[91:88], fence_order[s])) begin
           fence[s] = 1'b1;
         end
       end

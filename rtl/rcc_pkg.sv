@@ -21,14 +21,22 @@ package rcc_pkg;
   localparam int SPILL_RING = 32;
   localparam int SPILL_IDX_W = 5;
 
+  // boundaries that one hot line of a slice keeps beyond its cached four
+  localparam int EXTEND_DEPTH = 12;
+
   // record credits, slice to top
   localparam int REQ_CREDITS = 2;
   localparam int MISS_CREDITS = 4;
-  localparam int MEM_CREDITS = 4;
+  // Six memory record credits cover the three that ordinary operations hold between S0 and S3 at one per cycle
+  // and the two of an eviction.
+  localparam int MEM_CREDITS = 6;
 
   // refills and refilling rewinds a slice keeps open, and the beat count that returns none of their boundaries
-  localparam int REFILLS_OPEN = 2;
+  localparam int REFILLS_OPEN = 6;
   localparam logic [2:0] EMPTY_BEAT = 3'd7;
+
+  // refill contexts of the top per slice, the rest of REFILLS_OPEN waits in the memory inbox's job queue
+  localparam int REFILL_CONTEXTS = 5;
 
   // context memory port
   localparam int CM_ADDR_W = 32;
@@ -157,6 +165,13 @@ package rcc_pkg;
     logic [PSN_W-1:0] diff;
     diff = a - b;
     return diff[PSN_W-1];
+  endfunction
+
+  // rewind numbers of a slice, modulo 16, with fewer than eight open at a time
+  function automatic logic order_before(input logic [3:0] rewind, input logic [3:0] request);
+    logic [3:0] distance;
+    distance = request - rewind;
+    return (distance != 4'd0) && !distance[3];
   endfunction
 
   // deadline reached, modulo 2^16

@@ -9,6 +9,7 @@ module rcc_refill import rcc_pkg::*; (
   input  logic [SPILL_IDX_W-1:0] take_head [NUM_SLICES],
   input  logic [7:0] take_spilled [NUM_SLICES],
   input  logic [2:0] take_free [NUM_SLICES],
+  input  logic [PSN_W-1:0] take_una [NUM_SLICES],
   input  logic [NUM_SLICES-1:0] take_stale,
   input  logic [MEM_CREDITS-1:0] take_wait [NUM_SLICES],
   input  logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
@@ -30,12 +31,18 @@ module rcc_refill import rcc_pkg::*; (
   output logic [NUM_SLICES-1:0] beat_valid,
   input  logic [NUM_SLICES-1:0] beat_grant,
   output logic [2:0] beat_count [NUM_SLICES],
+  output logic [4:0] beat_skip [NUM_SLICES],
   output logic [QPN_W-1:0] beat_qpn [NUM_SLICES],
   output logic [127:0] beat_data [NUM_SLICES]
 );
 
-  // Tags 16 to 23 carry {slice, word} of the refill reads.
-  localparam logic [1:0] TAG_BASE = 2'b10;
+  // Each slice has five contexts, and each context has at most one word read in flight. The reads share the four
+  // tags 24 to 27, and a table keeps the context of each tag in flight.
+  localparam int PER_SLICE = REFILL_CONTEXTS;
+  localparam int CONTEXTS = PER_SLICE * NUM_SLICES;
+  localparam int CONTEXT_W = $clog2(CONTEXTS);
+  localparam int TAGS = 4;
+  localparam logic [CM_TAG_W-1:0] TAG_BASE = 5'd24;
 
   typedef enum logic [1:0] {
     IDLE = 2'd0,
@@ -44,37 +51,64 @@ module rcc_refill import rcc_pkg::*; (
     SEND = 2'd3
   } state_t;
 
-  state_t state [NUM_SLICES];
-  logic [SPILL_IDX_W-1:0] head [NUM_SLICES];
-  logic [2:0] count [NUM_SLICES];
-  logic [NUM_SLICES-1:0] two_words;
-  logic [NUM_SLICES-1:0] second;
-  logic [1:0] back [NUM_SLICES];
-  logic [3:0] filled [NUM_SLICES];
-  logic [NUM_SLICES-1:0] stale;
-  logic [MEM_CREDITS-1:0] waiting [NUM_SLICES];
-  logic [2:0] wanted [NUM_SLICES];
-  logic [2:0] lane_end [NUM_SLICES];
-  logic [NUM_SLICES-1:0] want_read;
+  state_t state [CONTEXTS];
+  logic [QPN_W-1:0] qpn [CONTEXTS];
+  logic [SPILL_IDX_W-1:0] head [CONTEXTS];
+  logic [5:0] spilled [CONTEXTS];
+  logic [PSN_W-1:0] una [CONTEXTS];
+  logic [2:0] wanted [CONTEXTS];
+  logic [3:0] step [CONTEXTS];
+  logic [3:0] snap_mask [CONTEXTS];
+  logic [127:0] snap_data [CONTEXTS];
+  logic [127:0] kept [CONTEXTS];
+  logic [2:0] kept_count [CONTEXTS];
+  logic [4:0] kept_skip [CONTEXTS];
+  logic [CONTEXTS-1:0] stale;
+  logic [MEM_CREDITS-1:0] waiting [CONTEXTS];
+  logic [CONTEXTS-1:0] start;
+  logic [CONTEXTS-1:0] sending;
+  logic [2:0] take_wanted [NUM_SLICES];
+  logic [3:0] take_last [NUM_SLICES];
+  logic [CONTEXTS-1:0] want_read;
   logic read_found;
-  logic [1:0] read_slice;
+  logic [CONTEXT_W-1:0] read_context;
   logic accept;
   logic [2:0] read_word;
-  logic [1:0] rsp_slice;
+  logic [CONTEXT_W-1:0] rsp_context;
   logic rsp_mine;
-  logic [127:0] accept_lanes;
-  logic [3:0] accept_mask;
-  logic [127:0] rsp_lanes;
-  logic [3:0] rsp_mask;
+  logic [TAGS-1:0] tag_busy;
+  logic [CONTEXT_W-1:0] tag_owner [TAGS];
+  logic tag_found;
+  logic [1:0] tag_free;
+  logic [1:0] rsp_slot;
 
-  // size each refill
+  // results of scanning the word that comes back
+  logic scan_done;
+  logic [127:0] scan_data;
+  logic [2:0] scan_count;
+  logic [4:0] scan_skip;
+
+  // size each refill and find the word of its newest boundary
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      wanted[s] = (take_free[s] > 3'd4) ? 3'd4 : take_free[s];
-      if (take_spilled[s] < 8'(wanted[s])) begin
-        wanted[s] = take_spilled[s][2:0];
+      logic [6:0] span;
+      take_wanted[s] = (take_free[s] > 3'd4) ? 3'd4 : take_free[s];
+      span = 7'(take_head[s][1:0]) + ((take_spilled[s] > 8'(SPILL_RING)) ? 7'(SPILL_RING) : 7'(take_spilled[s])) - 7'd1;
+      take_last[s] = span[5:2];
+    end
+  end
+
+  // start a job in a free context of its slice
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic taken;
+      taken = 1'b0;
+      ready[s] = 1'b0;
+      for (int i = 0; i < PER_SLICE; i++) begin
+        ready[s] = ready[s] || (state[PER_SLICE * s + i] == IDLE);
+        start[PER_SLICE * s + i] = take[s] && !taken && (state[PER_SLICE * s + i] == IDLE);
+        taken = taken || (state[PER_SLICE * s + i] == IDLE);
       end
-      lane_end[s] = 3'(take_head[s][1:0]) + wanted[s];
     end
   end
 
@@ -83,77 +117,184 @@ module rcc_refill import rcc_pkg::*; (
   // earlier spill.
   always_comb begin
     read_found = 1'b0;
-    read_slice = 2'd0;
-    for (int s = NUM_SLICES - 1; s >= 0; s--) begin
-      want_read[s] = (state[s] == READ) && (waiting[s] == '0);
-      if (want_read[s]) begin
+    read_context = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      want_read[c] = (state[c] == READ) && (waiting[c] == '0);
+      if (want_read[c]) begin
         read_found = 1'b1;
-        read_slice = 2'(s);
+        read_context = CONTEXT_W'(c);
       end
     end
   end
 
-  assign read_word = head[read_slice][4:2] + 3'(second[read_slice]);
-  assign lookup_qpn = beat_qpn[read_slice];
-  assign lookup_word = read_word;
-  assign read_valid = read_found && !collector_busy;
-  assign read_addr = cm_spill_addr(beat_qpn[read_slice], read_word);
-  assign read_tag = {TAG_BASE, read_slice, second[read_slice]};
-  assign accept = read_valid && read_ready;
-
-  // rotate lanes into beat order once
-  // Only one context takes a read or a response in a cycle, so the lane placement is shared. Lanes found in the
-  // collector are taken when the read is accepted, and the response fills only the others.
-  assign rsp_slice = rsp_tag[2:1];
-  assign rsp_mine = rsp_valid && (rsp_tag[4:3] == TAG_BASE);
-
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [2:0] position;
-      position = 3'(head[read_slice][1:0]) + 3'(i);
-      accept_lanes[i * 32 +: 32] = lookup_data[position[1:0] * 32 +: 32];
-      accept_mask[i] = accept && (3'(i) < count[read_slice]) && (position[2] == second[read_slice]) && lookup_mask[position[1:0]];
-      position = 3'(head[rsp_slice][1:0]) + 3'(i);
-      rsp_lanes[i * 32 +: 32] = rsp_data[position[1:0] * 32 +: 32];
-      rsp_mask[i] = rsp_mine && (3'(i) < count[rsp_slice]) && (position[2] == rsp_tag[0]) && !filled[rsp_slice][i];
+    tag_found = 1'b0;
+    tag_free = 2'd0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (!tag_busy[t]) begin
+        tag_found = 1'b1;
+        tag_free = 2'(t);
+      end
     end
   end
 
-  // run one context per slice
-  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_context
-    logic mine;
-    logic [3:0] from_accept;
-    logic [3:0] from_rsp;
+  assign read_word = head[read_context][4:2] + step[read_context][2:0];
+  assign lookup_qpn = qpn[read_context];
+  assign lookup_word = read_word;
+  assign read_valid = read_found && tag_found && !collector_busy;
+  assign read_addr = cm_spill_addr(qpn[read_context], read_word);
+  assign read_tag = TAG_BASE + CM_TAG_W'(tag_free);
+  assign accept = read_valid && read_ready;
 
-    assign mine = take[s];
-    assign ready[s] = state[s] == IDLE;
-    assign beat_valid[s] = state[s] == SEND;
-    assign from_accept = (read_slice == 2'(s)) ? accept_mask : 4'd0;
-    assign from_rsp = (rsp_slice == 2'(s)) ? rsp_mask : 4'd0;
+  // lend a tag to each read and take it back with the response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_busy <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (accept && (tag_free == 2'(t))) begin
+          tag_busy[t] <= 1'b1;
+        end else if (rsp_mine && (rsp_slot == 2'(t))) begin
+          tag_busy[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      tag_owner[tag_free] <= read_context;
+    end
+  end
+
+  // scan the ring from its newest word back
+  // Boundaries acknowledged when the slice asked are usually the older ones, so reading from the newest word finds
+  // the last of them in one or two reads. That boundary goes first in the beat, so that the slice skips it and
+  // learns where the next message starts, and the ones before it are counted in beat_skip. The word read before,
+  // which is the next one in ring order, is kept for the boundaries after it. Only one context takes a response
+  // in a cycle, so the scan is shared.
+  assign rsp_slot = rsp_tag[1:0];
+  assign rsp_context = tag_owner[rsp_slot];
+  assign rsp_mine = rsp_valid && (rsp_tag >= TAG_BASE) && (rsp_tag < TAG_BASE + CM_TAG_W'(TAGS));
+
+  always_comb begin
+    boundary_t lane [8];
+    logic [7:0] in_ring;
+    logic [7:0] acked;
+    logic found;
+    logic [2:0] last;
+    logic [2:0] first;
+    logic [2:0] limit;
+    logic [6:0] position;
+    // lanes 0 to 3 of this word, then 4 to 7 of the word after it
+    for (int l = 0; l < 8; l++) begin
+      if (l < 4) begin
+        lane[l] = snap_mask[rsp_context][l] ? snap_data[rsp_context][l * 32 +: 32] : rsp_data[l * 32 +: 32];
+      end else begin
+        lane[l] = kept[rsp_context][(l - 4) * 32 +: 32];
+      end
+      position = {1'b0, step[rsp_context], 2'(l % 4)} + ((l < 4) ? 7'd0 : 7'd4) - 7'(head[rsp_context][1:0]);
+      in_ring[l] = !position[6] && (position[5:0] < spilled[rsp_context]);
+      acked[l] = in_ring[l] && psn_before(lane[l].end_psn, una[rsp_context]);
+    end
+
+    // last acknowledged boundary of this word, and the first boundary of the ring
+    found = 1'b0;
+    last = 3'd0;
+    first = 3'd0;
+    for (int l = 0; l < 4; l++) begin
+      if (acked[l]) begin
+        found = 1'b1;
+        last = 3'(l);
+      end
+    end
+    for (int l = 3; l >= 0; l--) begin
+      if (in_ring[l]) begin
+        first = 3'(l);
+      end
+    end
+
+    scan_done = found || (step[rsp_context] == 4'd0);
+    scan_data = '0;
+    scan_count = 3'd0;
+    scan_skip = 5'd0;
+    if (found) begin
+      // the acknowledged one first, then up to three after it
+      limit = (wanted[rsp_context] == 3'd4) ? 3'd3 : wanted[rsp_context];
+      scan_data[31:0] = lane[last];
+      scan_count = 3'd1;
+      for (int j = 1; j < 4; j++) begin
+        if ((3'(j) <= limit) && (5'(last) + 5'(j) < 5'd8) && in_ring[(last + j) % 8]) begin
+          scan_data[j * 32 +: 32] = lane[(last + j) % 8];
+          scan_count = scan_count + 3'd1;
+        end
+      end
+      position = {1'b0, step[rsp_context], last[1:0]} - 7'(head[rsp_context][1:0]);
+      scan_skip = position[4:0];
+    end else begin
+      // nothing acknowledged, so the first ones of the ring
+      for (int j = 0; j < 4; j++) begin
+        if ((3'(j) < wanted[rsp_context]) && (5'(first) + 5'(j) < 5'd8) && in_ring[(first + j) % 8]) begin
+          scan_data[j * 32 +: 32] = lane[(first + j) % 8];
+          scan_count = scan_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  // send one beat per slice at a time, the first context first
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int pick;
+      logic found;
+      pick = PER_SLICE * s;
+      found = 1'b0;
+      for (int i = 0; i < PER_SLICE; i++) begin
+        sending[PER_SLICE * s + i] = 1'b0;
+        if (!found && (state[PER_SLICE * s + i] == SEND)) begin
+          found = 1'b1;
+          pick = PER_SLICE * s + i;
+        end
+      end
+      beat_valid[s] = found;
+      sending[pick] = beat_grant[s];
+      beat_qpn[s] = qpn[pick];
+      beat_data[s] = kept[pick];
+      beat_count[s] = stale[pick] ? EMPTY_BEAT : kept_count[pick];
+      beat_skip[s] = stale[pick] ? 5'd0 : kept_skip[pick];
+    end
+  end
+
+  // run the contexts
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    localparam int S = c / PER_SLICE;
+    logic back;
+
+    assign back = rsp_mine && (rsp_context == CONTEXT_W'(c)) && (state[c] == WAIT);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[s] <= IDLE;
+        state[c] <= IDLE;
       end else begin
-        case (state[s])
+        case (state[c])
           IDLE: begin
-            if (mine) begin
-              state[s] <= (take_stale[s] || (wanted[s] == 3'd0)) ? SEND : READ;
+            if (start[c]) begin
+              state[c] <= (take_stale[S] || (take_wanted[S] == 3'd0) || (take_spilled[S] == 8'd0)) ? SEND : READ;
             end
           end
           READ: begin
-            if (accept && (read_slice == 2'(s)) && (second[s] || !two_words[s])) begin
-              state[s] <= WAIT;
+            if (accept && (read_context == CONTEXT_W'(c))) begin
+              state[c] <= WAIT;
             end
           end
           WAIT: begin
-            if (back[s] == {two_words[s], 1'b1}) begin
-              state[s] <= SEND;
+            if (back) begin
+              state[c] <= scan_done ? SEND : READ;
             end
           end
           default: begin
-            if (beat_grant[s]) begin
-              state[s] <= IDLE;
+            if (sending[c]) begin
+              state[c] <= IDLE;
             end
           end
         endcase
@@ -162,10 +303,10 @@ module rcc_refill import rcc_pkg::*; (
 
     // wait for records that arrived before the job
     always_ff @(posedge clk) begin
-      if ((state[s] == IDLE) && mine) begin
-        waiting[s] <= take_wait[s];
+      if (start[c]) begin
+        waiting[c] <= take_wait[S];
       end else begin
-        waiting[s] <= waiting[s] & ~main_taken[s];
+        waiting[c] <= waiting[c] & ~main_taken[S];
       end
     end
 
@@ -174,64 +315,69 @@ module rcc_refill import rcc_pkg::*; (
     // beat comes back.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stale[s] <= 1'b0;
-      end else if ((state[s] == IDLE) && mine) begin
-        stale[s] <= take_stale[s];
-      end else if (evict_arrive[s] && (evict_qpn[s] == beat_qpn[s]) && (state[s] != IDLE)) begin
-        stale[s] <= 1'b1;
+        stale[c] <= 1'b0;
+      end else if (start[c]) begin
+        stale[c] <= take_stale[S];
+      end else if (evict_arrive[S] && (evict_qpn[S] == qpn[c]) && (state[c] != IDLE)) begin
+        stale[c] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if ((state[s] == IDLE) && mine) begin
-        beat_qpn[s] <= take_qpn[s];
-        head[s] <= take_head[s];
-        count[s] <= wanted[s];
-        two_words[s] <= lane_end[s] > 3'd4;
-        second[s] <= 1'b0;
-        back[s] <= 2'b00;
-        filled[s] <= 4'd0;
+      if (start[c]) begin
+        qpn[c] <= take_qpn[S];
+        head[c] <= take_head[S];
+        spilled[c] <= (take_spilled[S] > 8'(SPILL_RING)) ? 6'(SPILL_RING) : take_spilled[S][5:0];
+        una[c] <= take_una[S];
+        wanted[c] <= take_wanted[S];
+        step[c] <= take_last[S];
+        kept_count[c] <= 3'd0;
+        kept_skip[c] <= 5'd0;
       end
-      if (accept && (read_slice == 2'(s))) begin
-        second[s] <= 1'b1;
-        filled[s] <= filled[s] | from_accept;
-      end
-      if (rsp_mine && (rsp_slice == 2'(s))) begin
-        back[s][rsp_tag[0]] <= 1'b1;
-      end
-    end
-
-    // place lanes behind clock gates
-    // Clear every lane when the context starts, since lanes beyond the count are sent as zero.
-    for (genvar i = 0; i < 4; i++) begin : g_lane
-      logic gclk;
-      logic start;
-
-      assign start = (state[s] == IDLE) && mine;
-
-      rcc_clock_gate u_gate (
-        .clk(clk),
-        .enable(start || from_accept[i] || from_rsp[i]),
-        .test_enable(scan_en),
-        .gclk(gclk)
-      );
-
-      logic [31:0] lane_data;
-
-      always_ff @(posedge gclk) begin
-        if (start) begin
-          lane_data <= 32'd0;
-        end else if (from_accept[i]) begin
-          lane_data <= accept_lanes[i * 32 +: 32];
-        end else begin
-          lane_data <= rsp_lanes[i * 32 +: 32];
+      if (back) begin
+        step[c] <= step[c] - 4'd1;
+        if (scan_done) begin
+          kept_count[c] <= scan_count;
+          kept_skip[c] <= scan_skip;
         end
       end
-
-      assign beat_data[s][i * 32 +: 32] = lane_data;
     end
 
-    assign beat_count[s] = stale[s] ? EMPTY_BEAT : count[s];
+    // hold the collector's lanes of the word read, and the word after it, behind clock gates
+    logic snap_clk;
+    logic kept_clk;
+
+    rcc_clock_gate u_snap_gate (
+      .clk(clk),
+      .enable(accept && (read_context == CONTEXT_W'(c))),
+      .test_enable(scan_en),
+      .gclk(snap_clk)
+    );
+
+    rcc_clock_gate u_kept_gate (
+      .clk(clk),
+      .enable(start[c] || back),
+      .test_enable(scan_en),
+      .gclk(kept_clk)
+    );
+
+    always_ff @(posedge snap_clk) begin
+      snap_mask[c] <= lookup_mask;
+      snap_data[c] <= lookup_data;
+    end
+
+    // keep the merged word until the scan is done, then the beat
+    always_ff @(posedge kept_clk) begin
+      if (start[c]) begin
+        kept[c] <= '0;
+      end else if (scan_done) begin
+        kept[c] <= scan_data;
+      end else begin
+        for (int l = 0; l < 4; l++) begin
+          kept[c][l * 32 +: 32] <= snap_mask[c][l] ? snap_data[c][l * 32 +: 32] : rsp_data[l * 32 +: 32];
+        end
+      end
+    end
   end
 
 endmodule

@@ -16,6 +16,7 @@ module rcc_rewind import rcc_pkg::*; (
   output logic pending_valid,
   output logic [1:0] pending_slice,
   output logic [QPN_W-1:0] pending_qpn,
+  output logic [3:0] pending_order,
   input  logic collector_busy,
   output logic [QPN_W-1:0] lookup_qpn,
   output logic [2:0] lookup_word,
@@ -38,6 +39,7 @@ module rcc_rewind import rcc_pkg::*; (
   output logic [SPILL_IDX_W-1:0] handoff_head,
   output logic [7:0] handoff_spilled,
   output logic [2:0] handoff_free,
+  output logic [PSN_W-1:0] handoff_una,
   output logic handoff_stale,
   output logic [NUM_SLICES-1:0] beat_valid,
   input  logic [NUM_SLICES-1:0] beat_grant,
@@ -54,9 +56,9 @@ module rcc_rewind import rcc_pkg::*; (
   output logic [1:0] mbist_fail
 );
 
-  // Even ring words use tag 24 and odd ones tag 26, so two reads are in flight.
-  localparam logic [CM_TAG_W-1:0] TAG_EVEN = 5'd24;
-  localparam logic [CM_TAG_W-1:0] TAG_ODD = 5'd26;
+  // Even ring words use tag 28 and odd ones tag 30, so two reads are in flight.
+  localparam logic [CM_TAG_W-1:0] TAG_EVEN = 5'd28;
+  localparam logic [CM_TAG_W-1:0] TAG_ODD = 5'd30;
 
   typedef enum logic [2:0] {
     IDLE = 3'd0,
@@ -76,6 +78,7 @@ module rcc_rewind import rcc_pkg::*; (
   logic [SPILL_IDX_W-1:0] head;
   logic [5:0] count;
   logic [PSN_W-1:0] psn;
+  logic [3:0] order;
   logic [RETRY_W-1:0] retry;
   logic refill_wanted;
   logic stale;
@@ -125,6 +128,7 @@ module rcc_rewind import rcc_pkg::*; (
   assign pending_valid = (state == LOAD) || (state == LOAD_WRITE) || (state == REQUEST);
   assign pending_slice = slice;
   assign pending_qpn = qpn;
+  assign pending_order = order;
 
   // empty the refill beat once the QP's eviction has arrived
   always_ff @(posedge clk) begin
@@ -367,6 +371,7 @@ module rcc_rewind import rcc_pkg::*; (
           words <= (take_span[6:2] > 5'd8) ? 4'd8 : take_span[5:2];
           fill_words <= (take_fill == 3'd0) ? 4'd0 : 4'((5'(take_index[1:0]) + 5'(take_fill) + 5'd3) >> 2);
           psn <= take_data[23:0];
+          order <= take_data[91:88];
           retry <= take_data[27:24];
           refill_wanted <= take_data[28];
           fill_count <= take_fill;
@@ -459,6 +464,7 @@ module rcc_rewind import rcc_pkg::*; (
   assign handoff_head = head;
   assign handoff_spilled = 8'(count);
   assign handoff_free = fill_count;
+  assign handoff_una = psn;
   assign handoff_stale = stale;
 
   assign beat_count = parked_count;

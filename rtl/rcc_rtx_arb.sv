@@ -8,6 +8,7 @@ module rcc_rtx_arb import rcc_pkg::*; (
   input  logic [95:0] req_data [NUM_SLICES],
   output logic [NUM_SLICES-1:0] req_credit,
   output logic [QPN_W-1:0] head_qpn [NUM_SLICES],
+  output logic [3:0] head_order [NUM_SLICES],
   input  logic [NUM_SLICES-1:0] head_fenced,
   input  logic rewind_valid,
   output logic rewind_ready,
@@ -27,6 +28,7 @@ module rcc_rtx_arb import rcc_pkg::*; (
     logic [PSN_W-1:0] psn;
     logic [WQE_W-1:0] wqe;
     logic [15:0] offset;
+    logic [3:0] order;
   } short_t;
 
   short_t arriving [NUM_SLICES];
@@ -47,17 +49,19 @@ module rcc_rtx_arb import rcc_pkg::*; (
     request_t request;
     request = request_t'(data);
     return '{kind: request.kind, retry: request.retry, qpn: request.qpn, psn: request.psn, wqe: request.wqe,
-             offset: request.offset};
+             offset: request.offset, order: data[27:24]};
   endfunction
 
   // offer buffer head or bypass
-  // Hold a slice's request while a rewind of its QP is still ahead of it in the top, to keep the QP's requests in
-  // the order of its events.
+  // Hold a slice's request while a rewind of its QP that the slice emitted before it is still ahead of it, to keep
+  // the QP's requests in the order of its events. The slice carries the rewind number in the reserved bits, which
+  // leave the RCC as 0.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       arriving[s] = shorten(req_data[s]);
       candidate[s] = (held[s] != 2'd0) ? store[s][read_pointer[s]] : arriving[s];
       head_qpn[s] = candidate[s].qpn;
+      head_order[s] = candidate[s].order;
       candidate_valid[s] = ((held[s] != 2'd0) || req_valid[s]) && !head_fenced[s];
     end
     candidate[NUM_SLICES] = shorten(rewind_data);

@@ -27,6 +27,7 @@ module rcc_slice
   output logic fill_ready,
   input  logic [1:0] fill_kind,
   input  logic [2:0] fill_mshr,
+  input  logic [4:0] fill_skip,
   input  logic [23:0] fill_qpn,
   input  logic [127:0] fill_data,
 
@@ -58,7 +59,7 @@ module rcc_slice
 
   localparam int WIN_W = $clog2(COALESCE_DEPTH);
   localparam int MSHR_W = $clog2(MSHR_DEPTH);
-  localparam int FILL_W = 2 + 3 + QPN_W + 128;
+  localparam int FILL_W = 2 + 3 + 5 + QPN_W + 128;
   localparam int MEM_W = 3 + QPN_W + 8 + 128;
 
   typedef enum logic [2:0] {
@@ -67,7 +68,8 @@ module rcc_slice
     OP_FILL_READ = 3'd2,
     OP_FILL_WRITE = 3'd3,
     OP_REFILL = 3'd4,
-    OP_SWEEP = 3'd5
+    OP_SWEEP = 3'd5,
+    OP_FLUSH = 3'd6
   } op_kind_t;
 
   typedef struct packed {
@@ -106,14 +108,16 @@ module rcc_slice
     logic bank;
   } forward_t;
 
-  typedef enum logic [2:0] {
-    FS_IDLE = 3'd0,
-    FS_CONTEXT = 3'd1,
-    FS_READ = 3'd2,
-    FS_READ_WAIT = 3'd3,
-    FS_WRITE = 3'd4,
-    FS_REFILL = 3'd5,
-    FS_BUSY = 3'd6
+  typedef enum logic [3:0] {
+    FS_IDLE = 4'd0,
+    FS_CONTEXT = 4'd1,
+    FS_READ = 4'd2,
+    FS_READ_WAIT = 4'd3,
+    FS_WRITE = 4'd4,
+    FS_REFILL = 4'd5,
+    FS_BUSY = 4'd6,
+    FS_FLUSH = 4'd7,
+    FS_FLUSH_WAIT = 4'd8
   } fill_state_t;
 
   // reset, MBIST and tag clear
@@ -170,6 +174,7 @@ module rcc_slice
   logic [FILL_W-1:0] fill_head_data;
   logic [1:0] head_kind;
   logic [2:0] head_mshr;
+  logic [4:0] head_skip;
   logic [QPN_W-1:0] head_qpn;
   logic [127:0] head_data;
   event_t head_event;
@@ -202,10 +207,12 @@ module rcc_slice
   logic fill_blocked;
   logic [QPN_W-1:0] hold_qpn;
   logic [2:0] hold_mshr;
+  logic [4:0] hold_skip;
   ctx_line_t hold_ctx;
   bnd_line_t hold_bnd;
   logic [1:0] victim_way;
   logic victim_valid;
+  logic victim_extended;
   logic [QPN_W-1:0] victim_qpn;
   logic [63:0] hold_tag_word;
   logic hold_ctx_load;
@@ -229,6 +236,7 @@ module rcc_slice
   logic [2:0] window_wait;
   logic [2:0] sweep_wait;
   logic force_window;
+  logic window_pressed;
   logic force_sweep;
 
   // credits and MSHRs
@@ -296,6 +304,7 @@ module rcc_slice
   logic refill_deferred4;
   logic rewind4;
   logic rewind_refill4;
+  logic [3:0] rewind_order;
   logic [SPILL_IDX_W-1:0] spill_index4;
   boundary_t spill_boundary4;
   logic [1:0] mem_used4;
@@ -303,6 +312,25 @@ module rcc_slice
   logic mem_counted4;
   logic [127:0] victim_ctx4;
   logic [127:0] victim_bnd4;
+
+  // boundary extension
+  logic x_mine;
+  logic x_room;
+  logic [4:0] x_count;
+  logic x_skip_any;
+  boundary_t x_window [4];
+  logic [3:0] x_window_valid;
+  logic [PSN_W-1:0] x_skip_end;
+  boundary_t x_tail;
+  logic x_take;
+  logic [4:0] x_take_retired;
+  logic x_append;
+  logic x_flush;
+  logic x_close;
+  logic x_open;
+  logic x_owner_valid;
+  logic [SET_W-1:0] x_owner_set;
+  logic [1:0] x_owner_way;
 
   // write buffers
   logic [1:0] buffer_write;
@@ -387,8 +415,8 @@ module rcc_slice
   assign init_done = ready;
 
   // input FIFOs
-  // Tag every ACK-class event with the number of transmit events still in the TX FIFO, so that it never
-  // overtakes a transmit event that the slice accepted in an earlier cycle.
+  // Tag every ACK-class event with the number of transmit events still in the TX FIFO, and those that the top
+  // still holds for this slice, so that it never overtakes a transmit event accepted in an earlier cycle.
   rcc_slice_ack_fifo #(
     .DEPTH(2)
   ) u_ack_fifo (
@@ -398,7 +426,7 @@ module rcc_slice
     .in_valid(ack_in_valid),
     .in_ready(ack_in_ready),
     .in_data(ack_in_data),
-    .in_ahead(tx_count),
+    .in_ahead(tx_count + 4'(ack_in_data[57:56])),
     .tx_issued(tx_issued),
     .out_valid(ack_head_valid),
     .out_data(ack_head_data),
@@ -434,7 +462,7 @@ module rcc_slice
     .enable(ready),
     .in_valid(fill_valid),
     .in_ready(fill_ready),
-    .in_data({fill_kind, fill_mshr, fill_qpn, fill_data}),
+    .in_data({fill_kind, fill_mshr, fill_skip, fill_qpn, fill_data}),
     .out_valid(fill_head_valid),
     .out_data(fill_head_data),
     .out_pop(fill_pop),
@@ -443,7 +471,7 @@ module rcc_slice
 
   assign ack_head = ack_head_data;
   assign tx_head = tx_head_data;
-  assign {head_kind, head_mshr, head_qpn, head_data} = fill_head_data;
+  assign {head_kind, head_mshr, head_skip, head_qpn, head_data} = fill_head_data;
   assign head_event = head_data[63:0];
 
   // coalesce ACKs
@@ -494,6 +522,7 @@ module rcc_slice
   logic [2:0] group_total [2];
   logic [1:0] room;
   logic [2:0] events_in_flight;
+  logic [2:0] allocs_in_flight;
   logic mshr_room;
   logic fill_starved;
   logic [5:0] eligible;
@@ -535,7 +564,11 @@ module rcc_slice
       room[h] = ({1'b0, buffer_count[h]} + {1'b0, group_total[h]}) <= 4'd3;
     end
     events_in_flight = 3'(op0.valid && op0.kind == OP_EVENT) + 3'(op1.valid && op1.kind == OP_EVENT) + 3'(op2.valid && op2.kind == OP_EVENT) + 3'(op3.valid && op3.kind == OP_EVENT);
-    mshr_room = ({1'b0, mshr_free} > {2'b00, events_in_flight});
+    // Count only the events that can still take an MSHR. A hit found in S1 and an event in S3 that does not
+    // allocate cannot, and leaving them out keeps the MSHRs busy with fills rather than held back for hits.
+    allocs_in_flight = 3'(op0.valid && op0.kind == OP_EVENT) + 3'(op1.valid && op1.kind == OP_EVENT)
+                     + 3'(op2.valid && op2.kind == OP_EVENT && !op2.line_valid) + 3'(op3.valid && op3.kind == OP_EVENT && op3.mshr_alloc);
+    mshr_room = ({1'b0, mshr_free} > {2'b00, allocs_in_flight});
   end
 
   // Count the credits that S3 returns in this cycle as free. A hot QP needs them to issue every cycle.
@@ -554,7 +587,8 @@ module rcc_slice
     ack_ahead = (ack_head.op == EV_NAK) && window_nak_found;
     replay_ready = (fill_state == FS_IDLE) || (fill_state == FS_REFILL) || (fill_state == FS_BUSY);
     replay_valid = fill_head_valid && (head_kind == FB_REPLAY) && replay_ready;
-    fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || (fill_state == FS_WRITE) || (fill_state == FS_REFILL);
+    fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || ((fill_state == FS_WRITE) && !victim_extended)
+                 || (fill_state == FS_REFILL) || ((fill_state == FS_FLUSH) && (x_count != '0));
     kick_ready = cfg_sweep_enable && (kick_count != '0) && refill_room;
     sweep_line = kick_ready ? kick_line[0] : sweep_pointer;
     sweep_valid = kick_ready || (cfg_sweep_enable && sweep_armed);
@@ -578,6 +612,11 @@ module rcc_slice
     cand[C_FILL].way = victim_way;
     if (fill_state == FS_READ) begin
       cand[C_FILL].kind = OP_FILL_READ;
+    end else if (fill_state == FS_FLUSH) begin
+      cand[C_FILL].kind = OP_FLUSH;
+      cand[C_FILL].qpn = victim_qpn;
+      cand[C_FILL].keyed = 1'b1;
+      cand[C_FILL].mem_reserved = 2'd1;
     end else if (fill_state == FS_WRITE) begin
       cand[C_FILL].kind = OP_FILL_WRITE;
       cand[C_FILL].keyed = 1'b1;
@@ -634,8 +673,8 @@ module rcc_slice
       end
     end
 
-    // A refill beat and the sweep take a record credit only when one is free. The top holds refill records until
-    // this slice takes its refill beat, so a refill that waited for a credit could wait for ever.
+    // A refill beat and the sweep take a record credit only when one is free. A refill that waited for a credit
+    // would hold the fill holder, and the replays behind it in the fill channel, until the top took other records.
     if (cand[C_FILL].kind == OP_REFILL && !mem_ready[cand[C_FILL].mem_reserved]) begin
       cand[C_FILL].mem_reserved = mem_ready[1] ? 2'd1 : 2'd0;
     end
@@ -662,10 +701,10 @@ module rcc_slice
     end
   end
 
-  // grant by fixed priority, a starved window or sweep first
+  // grant by fixed priority, a starved or crowded window or a starved sweep first
   always_comb begin
     grant = '0;
-    if (force_window && eligible[C_WINDOW]) begin
+    if ((force_window || window_pressed) && eligible[C_WINDOW]) begin
       grant[C_WINDOW] = 1'b1;
     end else if (force_sweep && eligible[C_SWEEP]) begin
       grant[C_SWEEP] = 1'b1;
@@ -733,6 +772,16 @@ module rcc_slice
   end
 
   assign force_window = (window_wait >= 3'd6);
+
+  // Let a crowded window go ahead of transmit events while the TX FIFO is at most half full. Both ports then
+  // share the slack of both queues when a burst of events reaches one slice. The flag is a flop, one cycle late.
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      window_pressed <= 1'b0;
+    end else begin
+      window_pressed <= (window_count >= 4'(COALESCE_DEPTH - 1)) && (tx_count < 4'(TX_FIFO_DEPTH / 2));
+    end
+  end
   assign force_sweep = (sweep_wait >= 3'd6);
 
   // step the sweep, skipping lines without an armed timer
@@ -816,13 +865,15 @@ module rcc_slice
     .count(mem_count)
   );
 
-  // hold a transmit event behind older ACK-port events of its QP
+  // hold a transmit event behind older NAKs and timeouts of its QP
   // An ACK-port event that no longer waits for any transmit event arrived before the transmit event at the
-  // head, so the head waits while it is still in the ACK FIFO.
+  // head, so the head waits while it is still in the ACK FIFO. An ACK leaves the same snd_una in either order
+  // and does not hold it.
   always_comb begin
     tx_behind_ack = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      if ((2'(i) < ack_count) && (ack_held_ahead[i] == '0) && (ack_held[i][47:24] == tx_head.qpn)) begin
+      if ((2'(i) < ack_count) && (ack_held_ahead[i] == '0) && (ack_held[i][63:61] != EV_ACK)
+          && (ack_held[i][47:24] == tx_head.qpn)) begin
         tx_behind_ack = 1'b1;
       end
     end
@@ -847,6 +898,14 @@ module rcc_slice
   logic [TAG_W-1:0] tag_value [4];
   logic victim_found;
   logic [1:0] victim_choice;
+
+  // Flush the extension before its line is evicted, so that the evict record carries all boundaries. Close the
+  // extension to new boundaries from the victim choice until the install has written the tag word, because an
+  // operation of the victim ordered before the fill may still reach S3 in between. The flush is decided in the
+  // write state, one cycle after the last such boundary could have been added.
+  assign victim_extended = x_owner_valid && (x_owner_set == qpn_set(hold_qpn)) && (x_owner_way == victim_way);
+  assign x_close = (fill_state == FS_READ_WAIT) && op1.valid && (op1.kind == OP_FILL_READ) && victim_found;
+  assign x_open = op3.valid && (op3.kind == OP_FILL_WRITE);
 
   always_ff @(posedge clk) begin
     if (!run_n) begin
@@ -884,8 +943,22 @@ module rcc_slice
             end
           end
         end
+        FS_FLUSH: begin
+          if (x_count == '0) begin
+            fill_state <= FS_WRITE;
+          end else if (grant[C_FILL]) begin
+            fill_state <= FS_FLUSH_WAIT;
+          end
+        end
+        FS_FLUSH_WAIT: begin
+          if (op3.valid && op3.kind == OP_FLUSH) begin
+            fill_state <= FS_FLUSH;
+          end
+        end
         FS_WRITE: begin
-          if (grant[C_FILL]) begin
+          if (victim_extended) begin
+            fill_state <= FS_FLUSH;
+          end else if (grant[C_FILL]) begin
             fill_state <= FS_BUSY;
           end
         end
@@ -911,6 +984,7 @@ module rcc_slice
     if (take_context || take_refill) begin
       hold_qpn <= head_qpn;
       hold_mshr <= head_mshr;
+      hold_skip <= take_refill ? head_skip : 5'd0;
     end
     if (op1.valid && op1.kind == OP_FILL_READ && fill_state == FS_READ_WAIT) begin
       victim_way <= victim_choice;
@@ -1000,7 +1074,7 @@ module rcc_slice
     end
 
     case (op1.kind)
-      OP_EVENT, OP_REPLAY, OP_REFILL: way_select = hit;
+      OP_EVENT, OP_REPLAY, OP_REFILL, OP_FLUSH: way_select = hit;
       OP_FILL_WRITE: way_select = 4'b0001 << op1.way;
       OP_SWEEP: way_select = (4'b0001 << op1.way) & tag_valid;
       default: way_select = 4'b0000;
@@ -1143,7 +1217,7 @@ module rcc_slice
     end else begin
       op2 <= op1;
       op2.line_valid <= line1;
-      if (op1.kind == OP_EVENT || op1.kind == OP_REPLAY || op1.kind == OP_REFILL) begin
+      if (op1.kind == OP_EVENT || op1.kind == OP_REPLAY || op1.kind == OP_REFILL || op1.kind == OP_FLUSH) begin
         op2.way <= way1;
       end
       if (op1.kind == OP_SWEEP) begin
@@ -1346,8 +1420,41 @@ module rcc_slice
     end
     forward_ctx3 = line_ctx3;
     forward_bnd3 = line_bnd3;
-    may_use3 = (forward_ctx3.spill_count != '0) || (forward_ctx3.bnd_count == 3'd4);
+    // Only a transmit event can spill from a line with an empty ring, and only when the line and the extension
+    // are full.
+    may_use3 = (forward_ctx3.spill_count != '0) || (op3.event_op == EV_TX && (forward_ctx3.bnd_count == 3'd4) && !x_room)
+            || (op3.kind == OP_FLUSH);
   end
+
+  // keep boundaries of one hot line beyond its cached four
+  rcc_slice_extend u_extend (
+    .clk(clk),
+    .rst_n(run_n),
+    .scan_en(scan_en),
+    .ack_point2(op2.has_ack ? op2.ack_psn : op2.psn),
+    .append_psn3(op3.psn),
+    .line_valid3(op3.valid && op3.line_valid),
+    .line_set3(op3.set),
+    .line_way3(op3.way),
+    .mine(x_mine),
+    .room(x_room),
+    .count(x_count),
+    .skip_any(x_skip_any),
+    .window(x_window),
+    .window_valid(x_window_valid),
+    .skip_end(x_skip_end),
+    .tail_entry(x_tail),
+    .take_valid(x_take),
+    .take_retired(x_take_retired),
+    .append(x_append),
+    .append_boundary('{wqe: op3.wqe, end_psn: op3.psn}),
+    .flush(x_flush),
+    .close(x_close),
+    .open(x_open),
+    .owner_valid(x_owner_valid),
+    .owner_set(x_owner_set),
+    .owner_way(x_owner_way)
+  );
 
   rcc_slice_mshr u_mshr (
     .clk(clk),
@@ -1377,7 +1484,7 @@ module rcc_slice
     event3 = (op3.kind == OP_EVENT);
     parked3 = op3.valid && op3.parked;
     apply3 = op3.valid && op3.line_valid && (op3.kind == OP_REPLAY || op3.kind == OP_REFILL || op3.kind == OP_FILL_WRITE
-          || ((op3.kind == OP_EVENT || op3.kind == OP_SWEEP) && !op3.mshr_found));
+          || op3.kind == OP_FLUSH || ((op3.kind == OP_EVENT || op3.kind == OP_SWEEP) && !op3.mshr_found));
     is_ack3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_ACK;
     is_nak3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_NAK;
     is_tx3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TX;
@@ -1393,12 +1500,14 @@ module rcc_slice
     .is_timeout(is_timeout3),
     .is_refill(op3.kind == OP_REFILL),
     .is_install(op3.kind == OP_FILL_WRITE),
+    .is_flush(op3.kind == OP_FLUSH),
     .psn(op3.psn),
     .psn_next(op3.psn + 1'b1),
     .wqe(op3.wqe),
     .has_ack(op3.has_ack),
     .ack_point(op3.ack_psn),
     .refill_count(hold_mshr),
+    .refill_skip(hold_skip),
     .fill_bnd(hold_bnd),
     .fill_ctx(hold_ctx),
     .ctx_in(forward_ctx3),
@@ -1409,6 +1518,14 @@ module rcc_slice
     .mem_reserved((op3.kind == OP_FILL_WRITE) ? 2'd0 : op3.mem_reserved),
     .mem_spare(mem_free >= 4'd3),
     .refill_room(refill_room),
+    .x_mine(x_mine),
+    .x_room(x_room),
+    .x_count(x_count),
+    .x_skip_any(x_skip_any),
+    .x_window(x_window),
+    .x_window_valid(x_window_valid),
+    .x_skip_end(x_skip_end),
+    .x_tail(x_tail),
     .ctx_out(update_ctx),
     .bnd_out(update_bnd),
     .ctx_changed(update_ctx_changed),
@@ -1427,7 +1544,11 @@ module rcc_slice
     .refill_deferred(update_refill_deferred),
     .refill_blocked(update_refill_blocked),
     .rewind_valid(update_rewind),
-    .rewind_refill(update_rewind_refill)
+    .rewind_refill(update_rewind_refill),
+    .x_take(x_take),
+    .x_take_retired(x_take_retired),
+    .x_append(x_append),
+    .x_flush(x_flush)
   );
 
   assign result_armed3 = update_ctx.armed;
@@ -1483,7 +1604,8 @@ module rcc_slice
 
   always_comb begin
     spill_record = {MR_SPILL, op4.qpn, 3'b000, spill_index4, 96'd0, spill_boundary4};
-    refill_record = {MR_REFILL, op4.qpn, 3'b000, result_ctx4.spill_head, 117'd0, 3'(3'd4 - result_ctx4.bnd_count), result_ctx4.spill_count};
+    refill_record = {MR_REFILL, op4.qpn, 3'b000, result_ctx4.spill_head, 80'd0, result_ctx4.snd_una, 13'd0,
+                     3'(3'd4 - result_ctx4.bnd_count), result_ctx4.spill_count};
     rewind_data = '0;
     rewind_data[23:0] = op4.psn;
     rewind_data[27:24] = result_ctx4.retry;
@@ -1492,6 +1614,7 @@ module rcc_slice
     rewind_data[39:32] = result_ctx4.spill_count;
     rewind_data[63:40] = result_ctx4.msg_start;
     rewind_data[87:64] = result_ctx4.snd_nxt;
+    rewind_data[91:88] = rewind_order;
     rewind_record = {MR_REWIND, op4.qpn, 3'b000, result_ctx4.spill_head, rewind_data};
     push_first = 1'b0;
     push_second = 1'b0;
@@ -1552,9 +1675,20 @@ module rcc_slice
     end
   end
 
+  // number the rewind records
+  // A request carries the number of rewind records emitted before it, and a rewind record its own number, so that
+  // the top holds a request only behind the rewinds of its QP that came before it.
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      rewind_order <= '0;
+    end else if (rewind4) begin
+      rewind_order <= rewind_order + 1'b1;
+    end
+  end
+
   // count refill beats still owed by the top
   // Every refill and refilling rewind gets exactly one beat back, empty once the QP's eviction has reached the
-  // top, and the top's refill queue holds REFILLS_OPEN jobs per slice.
+  // top. The top's refill contexts of the slice and its job queue hold REFILLS_OPEN jobs of a slice.
   always_comb begin
     refills_owed = refills_waiting + 3'(refill4 || (rewind4 && rewind_refill4)) - 3'(refill_beat_done);
   end
@@ -1600,9 +1734,7 @@ module rcc_slice
       result_bnd_changed4 <= update_bnd_changed;
       req_valid <= update_req;
       miss_valid <= parked3;
-      if (update_spill_dropped) begin
-        spill_overflow <= 1'b1;
-      end
+      spill_overflow <= update_spill_dropped;
     end
   end
 
@@ -1611,7 +1743,8 @@ module rcc_slice
     result_bnd4 <= update_bnd;
     result_set4 <= op3.set;
     result_way4 <= op3.way;
-    req_data <= {update_req_kind, update_req_retry, 2'b00, op3.qpn, update_req_psn, update_req_wqe, 8'd0, update_req_offset, 8'd0};
+    req_data <= {update_req_kind, update_req_retry, 2'b00, op3.qpn, update_req_psn, update_req_wqe, 4'd0,
+                 rewind_order + 4'(rewind4), update_req_offset, 8'd0};
     miss_first <= op3.mshr_alloc;
     miss_mshr <= op3.mshr_index;
     miss_data <= {op3.event_op, 5'd0, op3.wqe, op3.qpn, op3.psn};

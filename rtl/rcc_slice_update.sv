@@ -10,12 +10,14 @@ module rcc_slice_update
   input  logic is_timeout,
   input  logic is_refill,
   input  logic is_install,
+  input  logic is_flush,
   input  logic [PSN_W-1:0] psn,
   input  logic [PSN_W-1:0] psn_next,
   input  logic [WQE_W-1:0] wqe,
   input  logic has_ack,
   input  logic [PSN_W-1:0] ack_point,
   input  logic [2:0] refill_count,
+  input  logic [4:0] refill_skip,
   input  bnd_line_t fill_bnd,
   input  ctx_line_t fill_ctx,
   input  ctx_line_t ctx_in,
@@ -26,6 +28,16 @@ module rcc_slice_update
   input  logic [1:0] mem_reserved,
   input  logic mem_spare,
   input  logic refill_room,
+
+  // boundary extension of the line, when it holds one
+  input  logic x_mine,
+  input  logic x_room,
+  input  logic [4:0] x_count,
+  input  logic x_skip_any,
+  input  boundary_t x_window [4],
+  input  logic [3:0] x_window_valid,
+  input  logic [PSN_W-1:0] x_skip_end,
+  input  boundary_t x_tail,
 
   output ctx_line_t ctx_out,
   output bnd_line_t bnd_out,
@@ -45,7 +57,11 @@ module rcc_slice_update
   output logic refill_deferred,
   output logic refill_blocked,
   output logic rewind_valid,
-  output logic rewind_refill
+  output logic rewind_refill,
+  output logic x_take,
+  output logic [4:0] x_take_retired,
+  output logic x_append,
+  output logic x_flush
 );
 
   localparam logic [RETRY_W-1:0] RETRY_TOP = '1;
@@ -89,6 +105,15 @@ module rcc_slice_update
   logic [3:0] in_count;
   logic spill_empty;
   logic spill_full;
+
+  // boundary extension
+  logic x_used;
+  logic [3:0] x_after_valid;
+  logic [8:0] len_is;
+  logic x_add;
+  logic flush_valid;
+  logic [PSN_W-1:0] x_start;
+  logic [15:0] x_offset;
 
   // acknowledgement
   logic ack_enable;
@@ -139,6 +164,7 @@ module rcc_slice_update
   logic [3:0] bnd_choice [5];
   logic [PSN_W-1:0] start_refill;
   logic [7:0] spill_left;
+  logic [5:0] refill_used;
   logic want_refill;
   logic refill_credit;
 
@@ -180,7 +206,29 @@ module rcc_slice_update
       in_count[i] = (3'(i) < ctx_in.bnd_count);
     end
     spill_empty = (ctx_in.spill_count == '0);
-    spill_full = (ctx_in.spill_count >= 8'(SPILL_RING));
+    // Keep ring room for every boundary of the extension, which a flush prepends to the ring.
+    spill_full = ({1'b0, ctx_in.spill_count} + (x_mine ? {4'd0, x_count} : 9'd0)) >= 9'(SPILL_RING);
+  end
+
+  // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
+  // passes, and it passes some only when it retires all four cached slots, because the extension follows them.
+  always_comb begin
+    x_used = x_mine && (is_ack || is_nak || has_ack || is_tx);
+    for (int j = 0; j < 4; j++) begin
+      x_after_valid[j] = x_used && x_window_valid[j];
+    end
+    x_start = x_skip_any ? x_skip_end + 1'b1 : '0;
+    x_offset = psn[15:0] + ~x_skip_end[15:0];
+    // lengths of the whole sequence, cached slots first
+    for (int m = 0; m <= 8; m++) begin
+      if (m < 4) begin
+        len_is[m] = count_is[m];
+      end else if (m == 4) begin
+        len_is[m] = count_is[4] && !x_used;
+      end else begin
+        len_is[m] = x_used && (x_count == 5'(m - 4));
+      end
+    end
   end
 
   // Retire cached boundaries below the acknowledged PSN. Slots hold increasing end PSNs, so the retired slots are
@@ -200,26 +248,35 @@ module rcc_slice_update
     retired_is[2] = retire[1] && !retire[2];
     retired_is[3] = retire[2] && !retire[3];
     retired_is[4] = retire[3];
-    any_kept = |kept;
-    slots_full = in_count[3] && !(ack_valid && retire[0]);
+    any_kept = (|kept) || x_after_valid[0];
 
-    // shift the kept slots down
+    // shift the kept slots down and fill from the extension
     for (int j = 0; j < 4; j++) begin
       slot_acked[j] = '0;
       for (int k = 0; k < 4; k++) begin
-        if (j + k < 4 && retired_is[k]) begin
-          slot_acked[j] = slot_acked[j] | slot_in[(j+k)%4];
+        if (retired_is[k]) begin
+          if (j + k < 4) begin
+            slot_acked[j] = slot_acked[j] | slot_in[(j+k)%4];
+          end else if (x_after_valid[(j+k)%4]) begin
+            slot_acked[j] = slot_acked[j] | x_window[(j+k)%4];
+          end
         end
+      end
+      if (retired_is[4] && x_after_valid[j]) begin
+        slot_acked[j] = slot_acked[j] | x_window[j];
       end
     end
 
     // first free slot after the shift
     for (int j = 0; j < 4; j++) begin
       free_at[j] = 1'b0;
-      for (int k = 0; k <= 4; k++) begin
-        if (j + k <= 4 && count_is[(j+k)%5] && retired_is[k]) begin
+      for (int k = 0; k < 4; k++) begin
+        if (len_is[j+k] && retired_is[k]) begin
           free_at[j] = 1'b1;
         end
+      end
+      if (retired_is[4] && (j == 0 ? !x_after_valid[0] : (x_after_valid[(j+3)%4] && !x_after_valid[j]))) begin
+        free_at[j] = 1'b1;
       end
     end
     count_acked = 3'd0;
@@ -231,6 +288,7 @@ module rcc_slice_update
     if (!free_at[0] && !free_at[1] && !free_at[2] && !free_at[3]) begin
       count_acked = 3'd4;
     end
+    slots_full = ack_valid ? !(|free_at) : in_count[3];
     count_after_tx = 3'd4;
     for (int j = 0; j < 3; j++) begin
       if (ack_valid ? free_at[j] : count_is[j]) begin
@@ -240,11 +298,15 @@ module rcc_slice_update
 
     start_acked = retired_is[0] ? ctx_in.msg_start : '0;
     offset_acked = retired_is[0] ? offset_kept : '0;
-    for (int k = 1; k <= 4; k++) begin
+    for (int k = 1; k < 4; k++) begin
       if (retired_is[k]) begin
         start_acked = start_acked | start_after[k-1];
         offset_acked = offset_acked | offset_after[k-1];
       end
+    end
+    if (retired_is[4]) begin
+      start_acked = start_acked | ((x_used && x_skip_any) ? x_start : start_after[3]);
+      offset_acked = offset_acked | ((x_used && x_skip_any) ? x_offset : offset_after[3]);
     end
   end
 
@@ -252,8 +314,9 @@ module rcc_slice_update
   always_comb begin
     slot_free = !slots_full && (spill_empty || ring_cleared);
     tx_slot = is_tx && slot_free;
-    tx_spill = is_tx && !slot_free && !spill_full;
-    spill_dropped = apply && is_tx && !slot_free && spill_full;
+    x_add = is_tx && !slot_free && spill_empty && x_room;
+    tx_spill = is_tx && !slot_free && !x_add && !spill_full;
+    spill_dropped = apply && is_tx && !slot_free && !x_add && spill_full;
     retry_kept = (ctx_in.retry == RETRY_TOP) ? RETRY_TOP : ctx_in.retry + 1'b1;
     retry_next = ack_valid ? RETRY_W'(1) : retry_kept;
     retry_over = ack_valid ? (RETRY_W'(1) > cfg_retry_max) : (retry_kept > cfg_retry_max);
@@ -307,7 +370,9 @@ module rcc_slice_update
         start_refill = start_refill | returned_after[(k+3)%4];
       end
     end
-    spill_left = (ctx_in.spill_count > 8'(returned_count)) ? ctx_in.spill_count - 8'(returned_count) : 8'd0;
+    // The top skipped refill_skip boundaries acknowledged before the first one returned.
+    refill_used = 6'(returned_count) + 6'(refill_skip);
+    spill_left = (ctx_in.spill_count > 8'(refill_used)) ? ctx_in.spill_count - 8'(refill_used) : 8'd0;
     refill_applied = is_refill && ctx_in.refill_pending;
     refill_done = refill_applied && una_at_nxt;
   end
@@ -318,8 +383,8 @@ module rcc_slice_update
     if (refill_applied) begin
       want_refill = apply && !refill_done && (bnd_sum < 4'd4) && (spill_left != '0);
     end else begin
-      want_refill = apply && !is_install && !nak_rewind && !tx_slot && !slots_full && !spill_empty && !ring_cleared
-                 && !ctx_in.refill_pending;
+      want_refill = apply && !is_install && !is_flush && !nak_rewind && !tx_slot && !slots_full && !spill_empty
+                 && !ring_cleared && !ctx_in.refill_pending;
     end
     // A transmit event that wants a refill has spilled, unless the ring is full, so count its spill record here
     // from the operation alone.
@@ -327,11 +392,13 @@ module rcc_slice_update
     refill_valid = want_refill && refill_credit && refill_room;
     refill_deferred = want_refill && !refill_credit && refill_room;
     refill_blocked = want_refill && !refill_room;
-    spill_valid = apply && tx_spill;
-    spill_index = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
-    spill_boundary = '{wqe: wqe, end_psn: psn};
+    // A flush puts the newest boundary of the extension in front of the ring.
+    flush_valid = apply && is_flush && x_mine;
+    spill_valid = (apply && tx_spill) || flush_valid;
+    spill_index = is_flush ? ctx_in.spill_head - 1'b1 : ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
+    spill_boundary = is_flush ? x_tail : '{wqe: wqe, end_psn: psn};
     rewind_valid = apply && nak_rewind;
-    rewind_refill = !ctx_in.refill_pending;
+    rewind_refill = !ctx_in.refill_pending && refill_room;
   end
 
   // requests
@@ -404,8 +471,14 @@ module rcc_slice_update
       ctx_out.retry = '0;
     end
 
+    // flush of the extension
+    if (flush_valid) begin
+      ctx_out.spill_head = ctx_in.spill_head - 1'b1;
+      ctx_out.spill_count = ctx_in.spill_count + 1'b1;
+    end
+
     // pending refill
-    if (live && (nak_rewind || refill_valid)) begin
+    if (live && ((nak_rewind && rewind_refill) || refill_valid)) begin
       ctx_out.refill_pending = 1'b1;
     end
 
@@ -415,7 +488,7 @@ module rcc_slice_update
       if (!skipped_is[0] && count_is[0]) begin
         ctx_out.msg_start = start_refill;
       end
-      ctx_out.spill_head = ctx_in.spill_head + SPILL_IDX_W'(returned_count);
+      ctx_out.spill_head = ctx_in.spill_head + SPILL_IDX_W'(refill_used);
       ctx_out.spill_count = spill_left;
       ctx_out.refill_pending = refill_valid;
       if (refill_done) begin
@@ -477,8 +550,19 @@ module rcc_slice_update
 
   // changed lines go to the write buffer
   always_comb begin
-    ctx_changed = apply && (is_install || ack_valid || is_tx || nak_active || timer_fired || refill_applied || want_refill);
+    ctx_changed = apply && (is_install || ack_valid || is_tx || nak_active || timer_fired || refill_applied || want_refill
+               || flush_valid);
     bnd_changed = apply && (is_install || (ack_valid && !retired_is[0]) || tx_slot || (refill_applied && installed != 3'd0));
+  end
+
+  // steer the extension
+  always_comb begin
+    logic live;
+    live = apply && !is_install;
+    x_take = live && ack_valid && x_used;
+    x_take_retired = retired_is;
+    x_append = live && x_add;
+    x_flush = flush_valid;
   end
 
 endmodule

@@ -69,6 +69,8 @@ module rcc_slice_window
 
   logic [DEPTH-1:0] busy_now;
   logic [DEPTH-1:0] merge_hit;
+  logic [DEPTH-1:0] same_wait;
+  logic crowded;
   logic [DEPTH-1:0] issuable;
   logic [DEPTH-1:0] issuable_upper;
   logic merge_found;
@@ -96,7 +98,7 @@ module rcc_slice_window
     nak_index = '0;
     nak_held = 1'b0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (valid[i] && !held[i] && newest[i] && clear[i] && qpn[i] == tx_qpn) begin
+      if (valid[i] && !held[i] && clear[i] && qpn[i] == tx_qpn) begin
         tx_found = 1'b1;
         tx_index = INDEX_W'(i);
       end
@@ -148,11 +150,17 @@ module rcc_slice_window
 
   // Merge only into the newest entry of the QP, and only when S0 cannot take it in this cycle, so the insert
   // does not wait for the grant. Otherwise the ACK takes a free entry, which becomes the newest of its QP.
+  // While entries are free, merge only when both wait for the same transmit events, and keep an older entry that
+  // waits for fewer of them. The transmit event that it waits for then takes it along, which keeps a hot QP at
+  // one operation per cycle. A merge into an entry that waits longer only applies the ACK later.
   always_comb begin
+    crowded = (count >= (INDEX_W + 1)'(DEPTH - 1));
     for (int i = 0; i < DEPTH; i++) begin
       busy_now[i] = (tx_found && tx_index == INDEX_W'(i)) || (cand_valid && cand_index == INDEX_W'(i))
                  || (nak_found && nak_index == INDEX_W'(i));
-      merge_hit[i] = valid[i] && !held[i] && newest[i] && !busy_now[i] && qpn[i] == insert_qpn;
+      same_wait[i] = (ahead_next[i] == insert_ahead) || clear[i];
+      merge_hit[i] = valid[i] && !held[i] && newest[i] && !busy_now[i] && (same_wait[i] || crowded)
+                  && qpn[i] == insert_qpn;
     end
     merge_found = (merge_hit != '0);
     merge_index = '0;
@@ -199,7 +207,7 @@ module rcc_slice_window
         for (int i = 0; i < DEPTH; i++) begin
           if (qpn[i] == insert_qpn) begin
             newest[i] <= 1'b0;
-            if (!held[i] && !busy_now[i] && !psn_before(insert_psn, psn[i])) begin
+            if (!held[i] && !busy_now[i] && same_wait[i] && !psn_before(insert_psn, psn[i])) begin
               valid[i] <= 1'b0;
             end
           end

@@ -131,16 +131,10 @@ module rcc_tb_dma (
       if (!is_ring_word(addr) && mask != 4'b1111) fail($sformatf("write to %h with mask %b", addr, mask));
       if (is_ring_word(addr) && mask == 4'b0000) fail($sformatf("spill ring write to %h with no lane", addr));
     end else if (is_line(addr)) begin
-      if (tag[4] || tag[0] != addr[0]) fail($sformatf("line read of %h with tag %0d", addr, tag));
+      if (tag > 5'd23 || tag[0] != addr[0]) fail($sformatf("line read of %h with tag %0d", addr, tag));
     end else if (is_ring_word(addr)) begin
-      if (tag[4:3] == 2'b10) begin
-        if (tag[2:1] != rcc_pkg::qpn_slice(addr[27:4])) begin
-          fail($sformatf("refill read of %h with tag %0d of another slice", addr, tag));
-        end
-      end else if (tag != 5'd24 && tag != 5'd26) begin
-        fail($sformatf("ring read of %h with tag %0d", addr, tag));
-      end
-    end else if (tag != 5'd25) begin
+      if (tag < 5'd24 || tag == 5'd29 || tag == 5'd31) fail($sformatf("ring read of %h with tag %0d", addr, tag));
+    end else if (tag != 5'd29) begin
       fail($sformatf("overflow ring read of %h with tag %0d", addr, tag));
     end
   endfunction

@@ -1,0 +1,259 @@
+// Boundary extension of one hot line
+
+module rcc_slice_extend
+  import rcc_pkg::*;
+#(
+  parameter int DEPTH = EXTEND_DEPTH,
+  parameter int INDEX_W = $clog2(DEPTH)
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // compares of the operation in S2, and the boundary that S3 may append meanwhile
+  input  logic [PSN_W-1:0] ack_point2,
+  input  logic [PSN_W-1:0] append_psn3,
+
+  // line of the operation in S3
+  input  logic line_valid3,
+  input  logic [SET_W-1:0] line_set3,
+  input  logic [1:0] line_way3,
+
+  // views for S3, all from registers
+  output logic mine,
+  output logic room,
+  output logic [INDEX_W:0] count,
+  output logic skip_any,
+  output boundary_t window [4],
+  output logic [3:0] window_valid,
+  output logic [PSN_W-1:0] skip_end,
+  output boundary_t tail_entry,
+
+  // decisions of S3
+  input  logic take_valid,
+  input  logic [4:0] take_retired,
+  input  logic append,
+  input  boundary_t append_boundary,
+  input  logic flush,
+
+  // owner and eviction
+  input  logic close,
+  input  logic open,
+  output logic owner_valid,
+  output logic [SET_W-1:0] owner_set,
+  output logic [1:0] owner_way
+);
+
+  localparam logic [INDEX_W:0] FULL = (INDEX_W+1)'(DEPTH);
+
+  boundary_t entry [DEPTH];
+  logic [INDEX_W-1:0] head;
+  logic closing;
+  logic [DEPTH-1:0] acked;
+  logic append_last;
+  logic append_acked;
+  logic [INDEX_W-1:0] append_index;
+  logic [DEPTH-1:0] acked_now;
+  logic [DEPTH-1:0] in_count;
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] gone;
+  logic [DEPTH-1:0] left;
+  logic [DEPTH-1:0] head_at;
+  logic [DEPTH-1:0] edge_at;
+  logic [DEPTH-1:0] start_at;
+  logic [DEPTH-1:0] last_at;
+  logic [INDEX_W-1:0] skip_head;
+  logic [INDEX_W:0] left_count;
+  logic [INDEX_W-1:0] tail;
+  logic [INDEX_W-1:0] head_take [5];
+  logic [INDEX_W:0] count_take [5];
+  logic [INDEX_W-1:0] head_next;
+  logic [INDEX_W:0] count_next;
+
+  // index arithmetic modulo DEPTH
+  function automatic logic [INDEX_W-1:0] ring_add(input logic [INDEX_W-1:0] a, input logic [INDEX_W:0] b);
+    logic [INDEX_W+1:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    if (sum >= (INDEX_W+2)'(DEPTH)) begin
+      sum = sum - (INDEX_W+2)'(DEPTH);
+    end
+    return sum[INDEX_W-1:0];
+  endfunction
+
+  // compare every entry with the acknowledged PSN in S2
+  // The entries never move, so the bits stay right while S3 takes or appends. The one boundary that S3 appends
+  // in this cycle is compared from the operation register instead.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      acked[i] <= psn_before(entry[i].end_psn, ack_point2);
+    end
+    append_acked <= psn_before(append_psn3, ack_point2);
+    append_index <= tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      append_last <= 1'b0;
+    end else begin
+      append_last <= append;
+    end
+  end
+
+  // view of the line in S3
+  assign tail = ring_add(head, count);
+  assign owner_valid = (count != '0);
+  assign mine = owner_valid && line_valid3 && (owner_set == line_set3) && (owner_way == line_way3);
+  assign room = !closing && (!owner_valid || mine) && (count < FULL);
+
+  // find the entries in use and the first one left after the acknowledged ones
+  always_comb begin
+    acked_now = acked;
+    if (append_last) begin
+      acked_now[append_index] = append_acked;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      in_count[i] = (INDEX_W+1)'(i) < count;
+      head_at[i] = (head == INDEX_W'(i));
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      valid[i] = 1'b0;
+      for (int h = 0; h < DEPTH; h++) begin
+        if (head_at[h] && in_count[(i + DEPTH - h) % DEPTH]) begin
+          valid[i] = 1'b1;
+        end
+      end
+    end
+    gone = valid & acked_now;
+    left = valid & ~acked_now;
+    skip_any = (gone != '0);
+    skip_head = head;
+    left_count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      edge_at[i] = gone[(i + DEPTH - 1) % DEPTH] && !gone[i];
+      if (edge_at[i]) begin
+        skip_head = INDEX_W'(i);
+      end
+      left_count = left_count + (INDEX_W+1)'(left[i]);
+    end
+    // when the whole full ring is acknowledged, no entry follows it and the head stays
+    if (gone == valid && count == FULL) begin
+      edge_at = head_at;
+    end
+    start_at = skip_any ? edge_at : head_at;
+  end
+
+  // Give S3 the four entries from the first one left, with their valid bits, and the end of the last one
+  // acknowledged. Without an acknowledged entry the first one left is the head.
+  always_comb begin
+    skip_end = '0;
+    for (int j = 0; j < 4; j++) begin
+      window[j] = '0;
+      window_valid[j] = 1'b0;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      last_at[i] = (ring_add(head, count + FULL - 1'b1) == INDEX_W'(i));
+      if (edge_at[i]) begin
+        skip_end = entry[(i + DEPTH - 1) % DEPTH].end_psn;
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (start_at[i]) begin
+          window[j] = window[j] | entry[(i + j) % DEPTH];
+          window_valid[j] = window_valid[j] | left[(i + j) % DEPTH];
+        end
+      end
+    end
+    tail_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (last_at[i]) begin
+        tail_entry = tail_entry | entry[i];
+      end
+    end
+  end
+
+  // prepare the pointers for every number of cached slots that S3 can retire
+  // Retiring k < 4 slots moves min(k, count) entries into them. Retiring all four first drops the acknowledged
+  // entries and then moves up to four. S3 then only selects by its one-hot count.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (count > (INDEX_W+1)'(k)) begin
+        head_take[k] = ring_add(head, (INDEX_W+1)'(k));
+        count_take[k] = count - (INDEX_W+1)'(k);
+      end else begin
+        head_take[k] = ring_add(head, count);
+        count_take[k] = '0;
+      end
+    end
+    if (skip_any) begin
+      head_take[4] = ring_add(skip_head, (left_count > 4) ? (INDEX_W+1)'(4) : left_count);
+      count_take[4] = (left_count > 4) ? left_count - (INDEX_W+1)'(4) : '0;
+    end else begin
+      head_take[4] = ring_add(head, (count > 4) ? (INDEX_W+1)'(4) : count);
+      count_take[4] = (count > 4) ? count - (INDEX_W+1)'(4) : '0;
+    end
+  end
+
+  // move the pointers
+  always_comb begin
+    head_next = head;
+    count_next = count;
+    if (take_valid) begin
+      head_next = '0;
+      count_next = '0;
+      for (int k = 0; k <= 4; k++) begin
+        if (take_retired[k]) begin
+          head_next = head_next | head_take[k];
+          count_next = count_next | count_take[k];
+        end
+      end
+    end
+    if (append) begin
+      count_next = count_next + 1'b1;
+    end
+    if (flush) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      count <= '0;
+      closing <= 1'b0;
+    end else begin
+      head <= head_next;
+      count <= count_next;
+      if (close) begin
+        closing <= 1'b1;
+      end else if (open) begin
+        closing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      owner_set <= line_set3;
+      owner_way <= line_way3;
+    end
+  end
+
+  // write entries behind clock gates
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic gclk;
+    boundary_t value;
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(append && (tail == INDEX_W'(i))),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= append_boundary;
+    end
+
+    assign entry[i] = value;
+  end
+
+endmodule
