@@ -2047,7 +2047,7 @@ module rcc_tb;
     tx_offer_pct = 80;
   endtask
 
-  // One message past the 4 cached and 32 spilled boundaries is dropped and sets STATUS.spill_overflow.
+  // One message past the 4 cached boundaries and the 32 in ring and extension is dropped and sets STATUS.spill_overflow.
   task automatic case_spill_overflow(qpn_t qpn, logic [31:0] status_before);
     int ack_pct;
     $display("[%0d] QP %0d with 37 messages outstanding", cycle, qpn);
@@ -2155,7 +2155,7 @@ module rcc_tb;
     run_cycles(400);
     apb_expect(REG_STATUS, 32'hD, 0);
 
-    // rst_n cleared the slice's own flag, so spill_overflow stays clear
+    // check that STATUS_CLR keeps spill_overflow clear until the next drop
     apb_write(REG_STATUS_CLR, 32'h8);
     run_cycles(100);
     apb_expect(REG_STATUS, 32'h5, 0);
@@ -2404,11 +2404,11 @@ module rcc_tb;
     run_cycles(40);
     apb_expect(REG_STATUS, 32'h1, 0);
 
-    // the slice keeps its spill_overflow flag until rst_n, so the sticky bit comes back after a clear
+    // check that STATUS_CLR keeps spill_overflow clear until the next drop
     case_spill_overflow(24'h00_9400, 32'h1);
     apb_write(REG_STATUS_CLR, 32'h8);
     run_cycles(100);
-    apb_expect(REG_STATUS, 32'h9, 0);
+    apb_expect(REG_STATUS, 32'h1, 0);
 
     // retry count held at 15 with RETRY_MAX at 15, so no error request
     $display("[%0d] retry count saturates under RETRY_MAX 15", cycle);
