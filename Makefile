@@ -12,6 +12,7 @@ all: ci
 include flow/flow.mk
 include model/model.mk
 include tests/xcheck/xcheck.mk
+include scripts/checks.mk
 
 # function checks at both levels
 bench: bench-slice bench-top

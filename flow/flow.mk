@@ -53,7 +53,8 @@ slice_views = $(foreach corner,$(2),$(call flow_script,rcc_slice,$(1).odb,write_
 	RCC_CORNER=$(corner) RCC_VIEWS=$(FLOW_WORK)/rcc_slice/views) && ) \
 	echo "Slice views from $(1) in $(FLOW_WORK)/rcc_slice/views"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-gds slice-views
+.PHONY: slice-flow slice-abstract slice-image
 .PHONY: check-floorplan check-floorplan-bad
 .PHONY: ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
 
@@ -64,18 +65,74 @@ slice-synth:
 slice-floorplan: slice-synth
 	$(call orfs,rcc_slice,floorplan)
 
-# Place, then repair setup on the legal placement
+# Stage figures in each named mode, written beside the stage's database as
+# STAGE.MODE.txt, and skipped when that file is newer than the database
+SLICE_REPORT_MODES ?= func shift
+
+stage_report = $(foreach mode,$(3),\
+	if [ $(FLOW_WORK)/$(1)/$(2).$(mode).txt -nt $(call results,$(1))/$(2).odb ]; then \
+	  echo "Figures of $(2) in $(mode) are current"; else \
+	  $(call flow_script,$(1),$(2).odb,report_stage.tcl,,RCC_MODE=$(mode) RCC_REPORT=$(FLOW_WORK)/$(1)/$(2).$(mode).txt); fi && ) true
+
+# Clock tree figures, one corner a session
+clock_report = $(foreach corner,slow fast,\
+	$(call flow_script,$(1),$(2).odb,report_clock.tcl,,RCC_CORNER=$(corner) RCC_REPORT=$(FLOW_WORK)/$(1)/$(2).clock.$(corner).txt) && ) true
+
+# Place, then repair setup on the legal placement. The tree step reads
+# 3_place.odb, so the repaired placement takes its place, with its own time
+# so that a later stage is not rebuilt by the copy alone.
 slice-place: slice-floorplan
 	$(call orfs,rcc_slice,place)
 	$(call orfs,rcc_slice,place_repair_timing)
-	$(call flow_script,rcc_slice,3_6_place_repair_timing.odb,report_stage.tcl)
+	cmp -s $(call results,rcc_slice)/3_6_place_repair_timing.odb $(call results,rcc_slice)/3_place.odb || \
+	  cp -p $(call results,rcc_slice)/3_6_place_repair_timing.odb $(call results,rcc_slice)/3_place.odb
+	$(call stage_report,rcc_slice,3_6_place_repair_timing,$(SLICE_REPORT_MODES))
 
-slice-cts: slice-place
-	$(call orfs,rcc_slice,cts)
+# Later stages each restart from the database of the stage before, which
+# must exist, and never rebuild an earlier stage
+slice-cts:
+	$(call orfs,rcc_slice,do-cts)
+	$(call stage_report,rcc_slice,4_cts,$(SLICE_REPORT_MODES))
+	$(call clock_report,rcc_slice,4_cts)
 
-# Slice views for the top, from the repaired placement until the slice is routed
+# Global route alone, to judge overflow and slack before detailed routing.
+# Its repair is skipped. Each move there reroutes nets, and with the tree
+# step's settings it reached 430 of 2,253 endpoints in 20 minutes, with the
+# worst fifth 630 moves in 58 minutes, on nets that congestion had stretched.
+# Slack is judged on the extracted wires after detailed routing.
+SLICE_GRT_REPAIR ?= SKIP_INCREMENTAL_REPAIR=1
+
+slice-grt:
+	$(call orfs,rcc_slice,do-5_1_grt $(SLICE_GRT_REPAIR))
+	$(call stage_report,rcc_slice,5_1_grt,func)
+
+slice-route:
+	$(call orfs,rcc_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Fill, final report with extraction, then the merged GDS
+slice-gds:
+	$(call orfs,rcc_slice,do-finish)
+	$(call orfs,rcc_slice,do-gds)
+	$(call stage_report,rcc_slice,6_final,$(SLICE_REPORT_MODES))
+	$(call clock_report,rcc_slice,6_final)
+
+# Every stage in order, from synthesis to the routed views
+slice-flow:
+	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-place
+	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-cts
+	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-grt
+	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-route
+	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-gds
+	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-views
+
+# Slice views for the top. The routed ones come from the final database
+# with its extracted wires. Until then the abstract of the repaired
+# placement lets the top start.
 SLICE_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
 SLICE_VIEW_CORNERS ?= slow typical fast
+
+slice-views:
+	$(call slice_views,6_final,$(SLICE_VIEW_CORNERS))
 
 slice-abstract: slice-place
 	$(call slice_views,$(SLICE_ABSTRACT_SOURCE),$(SLICE_VIEW_CORNERS))

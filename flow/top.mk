@@ -1,17 +1,57 @@
 # Top level flow
 
-.PHONY: top-synth top-floorplan top-place top-image
+.PHONY: top-slice-views top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final
+.PHONY: top-image top-bumps top-signoff
 
-top-synth: slice-abstract
+# Run one ORFS step of the top. With TOP_RESUME=1 the step starts from the
+# results already in the build folder, without remaking what they depend on,
+# so that a change of the RTL or the slice views during a long run does not
+# start the top again from synthesis.
+top_step = $(call orfs,rcc,$(if $(TOP_RESUME),$(2),$(1)))
+
+# Slice views from the slice's newest database, written without going through
+# the slice flow's make dependencies
+TOP_SLICE_SOURCE ?= $(if $(wildcard $(call results,rcc_slice)/3_6_place_repair_timing.odb),3_6_place_repair_timing,3_place)
+
+top-slice-views:
+	$(call slice_views,$(TOP_SLICE_SOURCE),$(SLICE_VIEW_CORNERS))
+
+top-synth:
 	$(call orfs,rcc,synth)
 
-top-floorplan: top-synth
-	$(call orfs,rcc,floorplan)
+top-floorplan: $(if $(TOP_RESUME),,top-synth)
+	$(call top_step,floorplan,do-floorplan)
 
-top-place: top-floorplan
-	$(call orfs,rcc,place)
+# Place, repair setup on the legal placement by the top's own step, and start
+# the tree from there
+top-place: $(if $(TOP_RESUME),,top-floorplan)
+	$(call top_step,place,do-place)
+	$(MAKE) --no-print-directory top-place-repair
+
+top-place-repair:
+	$(call flow_script,rcc,3_5_place_dp.odb,../flow/rcc/place_repair.tcl,,RESULTS_DIR=$(call results,rcc))
+	cp $(call results,rcc)/3_6_place_repair_timing.odb $(call results,rcc)/3_place.odb
 	$(call flow_script,rcc,3_place.odb,report_stage.tcl)
+
+top-cts: $(if $(TOP_RESUME),,top-place)
+	$(call top_step,cts,do-cts)
+	$(call flow_script,rcc,4_cts.odb,report_stage.tcl,,RCC_CLOCK_TREE_BUILT=1)
+
+top-grt: $(if $(TOP_RESUME),,top-cts)
+	$(call top_step,grt,do-grt)
+
+top-route: $(if $(TOP_RESUME),,top-grt)
+	$(call top_step,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: $(if $(TOP_RESUME),,top-route)
+	$(call top_step,finish,do-finish)
 
 top-image:
 	$(call level_image,rcc)
 
+# Bump feed points for sign-off, from the M9 straps of the floorplan
+top-bumps:
+	$(call flow_script,rcc,2_floorplan.odb,../flow/rcc/bumps.tcl,,RCC_BUMPS=$(RCC_ROOT)/signoff/rcc_bumps.toml)
+
+top-signoff:
+	cd $(RCC_ROOT) && $(SIGNOFF) run signoff/rcc.toml --out build/signoff/rcc -j $(FLOW_CORES)

@@ -16,28 +16,28 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RCC_ODB)
 
-# Read the constraints without a driving cell on the clock port. The timing
-# model counts that cell into every clock tree path, and before the tree is
-# built it drives all the clock pins of the block on one net.
+# Read the constraints without driving cells. The timing model counts a
+# port's driving cell into every arc from that port, so the top would time
+# its own driver twice, and the clock port's into every clock tree path.
 rename ::set_driving_cell ::rcc_sdc_set_driving_cell
-proc ::set_driving_cell {args} {
-  set kept {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ne "clk"} {
-      lappend kept $port
-    }
-  }
-  ::rcc_sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
-}
+proc ::set_driving_cell {args} {}
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(RCC_FLOW_SDC)
 rename ::set_driving_cell {}
 rename ::rcc_sdc_set_driving_cell ::set_driving_cell
 
-# Estimate wires from the placement
+# Annotate the extracted wires of the final database, else estimate them
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-estimate_parasitics -placement
+set spef [file join [file dirname $::env(RCC_ODB)] 6_final.spef]
+if {[string index $stage 0] >= 6 && [file exists $spef]} {
+  puts "Reading [file tail $spef]"
+  read_spef $spef
+} else {
+  if {$::clock_tree_built} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model and the outline

@@ -1,4 +1,4 @@
-include = "signoff/rcc.limits.toml"
+include = ["signoff/rcc.limits.toml", "signoff/rcc_bumps.toml"]
 design = "design.json"
 patience = 6
 

@@ -26,9 +26,10 @@ set buffers 0
 while {[llength $loads] > $fanout} {
   set inputs {}
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+    # name the net apart from its buffer, since a netlist can't hold both under one name
     set name "scan_en_tree${level}_[expr {$first / $fanout}]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach iterm [lrange $loads $first [expr {$first + $fanout - 1}]] {
       $iterm disconnect

@@ -31,8 +31,11 @@ RCC_SLICE_MACROS = fakeram_256x128 fakeram7_128x64
 RCC_MACRO_LIBS = $(foreach macro,$(RCC_MACROS) $(RCC_SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LIBS = $(RCC_MACRO_LIBS) $(RCC_SLICE_VIEWS)/rcc_slice_slow.lib
 
-# The register file ships without a layout.
-export GDS_ALLOW_EMPTY = fake.*
+# The register file ships without a layout. The slice's cell stays empty too
+# until the slice is routed and its GDS exists.
+RCC_SLICE_GDS = $(RCC_ROOT)/build/flow/rcc_slice/results/asap7/rcc_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(RCC_SLICE_GDS))
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|rcc_slice)
 
 # Libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -48,9 +51,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Floorplan from the slice outline, a 4.32 um slice channel and an 80 um spine
-export DIE_AREA = 0 0 469.584 295.11
-export CORE_AREA = 1.08 1.08 468.504 294.03
+# Floorplan from the slice outline and a 4.32 um slice channel, with the
+# height at 3:2 of the width. That gives a spine of 98.28 um, whose extra
+# height over the planned 80 um carries the horizontal wires that overflowed
+# beside the spine macros. The north slices stay on the row grid.
+export DIE_AREA = 0 0 469.584 313.2
+export CORE_AREA = 1.08 1.08 468.504 312.12
 export FOOTPRINT_TCL = $(RCC_FLOW)/rcc/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
@@ -65,9 +71,17 @@ export TAPCELL_TCL = $(RCC_FLOW)/common/tapcell.tcl
 export PDN_TCL = $(RCC_FLOW)/rcc/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.6
-export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
+# Spread the top's cells over the spine, because its routing rather than its
+# area sets what fits
+export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(RCC_FLOW)/rcc/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/rcc/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/common/pre_repair.tcl
+
+# Repair setup by sizing and threshold swaps. Buffering and cloning trials
+# each waited on a full timing update of the top and stalled every repair.
+export SETUP_MOVE_SEQUENCE = unbuffer,vt_swap,sizeup,swap
+export RCC_PLACE_REPAIR_ITERATIONS = 2500
 export RCC_SCAN_CHAINS = 4
 export RCC_SCAN_FIRST = 4
 export RCC_SCAN_OUT_FIRST = 16
@@ -77,9 +91,10 @@ export RCC_SCAN_EXCLUDE_CLOCKS = tck
 # every scan flop stalled the timing-driven repair in global placement.
 export RCC_SCAN_ENABLE_FANOUT = 48
 
-# Clock tree and repair
+# Clock tree and repair, with the spine macros' clock pins off the tree while it is built
+export PRE_CTS_TCL = $(RCC_FLOW)/rcc/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RCC_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(RCC_FLOW)/rcc/post_cts.tcl
 # Leave 10 ps of hold margin, since the kit's times are in ps and flat timing reads worse.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
@@ -88,3 +103,6 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(RCC_FLOW)/rcc/pre_final_report.tcl

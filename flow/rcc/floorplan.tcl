@@ -55,12 +55,15 @@ set missq [find_macro fakeregfile_128x64 *u_missq_ram/*]
 set missq_height [expr {[[$missq getMaster] getHeight] / double($dbu)}]
 place_fixed $missq [expr {$core_left + 0.40 * $width}] [expr {$spine_middle - $missq_height / 2.0}] MY
 
-# Segment buffers back to back, pins outward
+# Segment buffers back to back, pins outward, toward the east end beside the
+# context memory port. They block M2 to M4 over 42 um of the spine's height,
+# and in the middle of the spine, where about 3,000 nets cross, the rest of
+# the height overflowed in global routing. Near the east end about 1,400 cross.
 set segment0 [find_macro fakeram_256x64 *u_seg_buf0/*]
 set segment1 [find_macro fakeram_256x64 *u_seg_buf1/*]
 set segment_width [expr {[[$segment0 getMaster] getWidth] / double($dbu)}]
 set segment_height [expr {[[$segment0 getMaster] getHeight] / double($dbu)}]
-set segment_x [expr {$core_left + 0.58 * $width}]
+set segment_x [expr {$core_left + 0.82 * $width}]
 set segment_y [expr {$spine_middle - $segment_height / 2.0}]
 place_fixed $segment0 $segment_x $segment_y R0
 place_fixed $segment1 [expr {$segment_x + $segment_width}] $segment_y MY

@@ -12,7 +12,11 @@ export DESIGN_NICKNAME = rcc_slice
 
 # Sources and constraints
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(RCC_ROOT)/rtl/rcc_pkg.sv $(filter-out %/rcc_pkg.sv,$(sort $(wildcard $(RCC_ROOT)/rtl/*.sv)))
+# Take the slice's own source list, so that an edit to a top-level module
+# does not make the slice's synthesis out of date
+RCC_SLICE_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(RCC_ROOT)/designs/rcc_slice.json)
+export VERILOG_FILES = $(addprefix $(RCC_ROOT)/,$(RCC_SLICE_FILES))
 export SDC_FILE = $(RCC_FLOW)/rcc_slice/constraints.sdc
 export RCC_FLOW_SDC = $(RCC_FLOW)/sdc/rcc_slice_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
@@ -55,20 +59,29 @@ export RCC_COLLAR_GUIDES = 1
 export TAPCELL_TCL = $(RCC_FLOW)/common/tapcell.tcl
 export PDN_TCL = $(RCC_FLOW)/rcc_slice/pdn.tcl
 
-# Placement
+# Placement. A target density of 0.55 spread the fan-out of the S3
+# forwarding select over the whole slice and lost 340 ps on it, although
+# 0.62 packs the logic beside the inner banks' pins to 90% and more.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/common/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4
 
-# Clock tree and repair
+# Clock tree on one buffer size, macros hung on the register tree afterwards
+export PRE_CTS_TCL = $(RCC_FLOW)/rcc_slice/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RCC_FLOW)/common/post_cts.tcl
-# Leave 10 ps of hold margin, since the kit's times are in ps and flat timing reads worse.
+export POST_CTS_TCL = $(RCC_FLOW)/rcc_slice/post_cts.tcl
+
+# Repair margins in ps. Flat timing reads hold inside the slice 4 to 6 ps
+# worse than the slice alone, and the extracted routes differ from the
+# estimate by a few ps more, so hold keeps 10 ps.
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc_slice/pre_global_route.tcl
 export OR_SEED = 7
