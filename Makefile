@@ -14,14 +14,16 @@ include model/model.mk
 include tests/xcheck/xcheck.mk
 include scripts/checks.mk
 
-# function checks at both levels
+# function checks at both levels, with coverage and mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 bench: bench-slice bench-top
 
 bench-slice:
-	$(SIGNOFF) run signoff/rcc_slice.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/bench-rcc_slice
+	$(SIGNOFF) run signoff/rcc_slice.toml --only $(BENCH_CHECKS) -j $(JOBS) --out $(OUT)/signoff/bench-rcc_slice
 
 bench-top:
-	$(SIGNOFF) run signoff/rcc.toml --only lock,design,bench -j $(JOBS) --out $(OUT)/signoff/bench-rcc
+	$(SIGNOFF) run signoff/rcc.toml --only $(BENCH_CHECKS) -j $(JOBS) --out $(OUT)/signoff/bench-rcc
 
 mutants:
 	$(SIGNOFF) run signoff/rcc_slice.toml --only mutants -j $(JOBS) --out $(OUT)/signoff/mutants-rcc_slice

@@ -1,7 +1,7 @@
 RCC integration
 ===============
 
-The RCC is a hard block of 460.944 x 295.11 um in ASAP7 that keeps the
+The RCC is a hard block of 469.584 x 313.2 um in ASAP7 that keeps the
 send-side retransmission contexts of one transport pipeline. A NIC carries
 two, one per pipeline, and each one also carries that pipeline's 512-bit
 receive bus from its west edge to its east edge through two register stages.
@@ -94,9 +94,9 @@ on M8 and M9), so chip routing must go around it.
 
    * - Side
      - Ports
-   * - west, within the central 80.19 um of the edge
+   * - west, within the central 98.28 um of the edge
      - ``ack_*``, ``tx_*``, ``rtx_*``, ``rxbus_in_*``, ``clk``, ``rst_n``
-   * - east, within the central 80.19 um of the edge
+   * - east, within the central 98.28 um of the edge
      - ``rxbus_out_*``, ``cm_*``
    * - north
      - ``pclk``, ``presetn``, ``apb_*``
@@ -189,3 +189,103 @@ Hold ``test_mode`` at 0, run ``clk`` at 800 MHz and drive the TAP at up to
 Traffic stops while any controller runs, and cached contexts are lost, so
 software must set the QPs up again afterwards. The two RCCs of a NIC can be
 chained from ``tdo`` to ``tdi``, each adding 4 bits to the instruction path.
+
+Scan chains and memory test
+---------------------------
+
+The RCC has full scan with 20 chains. Each slice has four chains, whose inputs
+are broadcast from ``scan_in[3:0]`` to all four slices and whose outputs stay
+separate, so that a failing copy can be identified. The top has four chains of
+its own on ``scan_in[7:4]`` and ``scan_out[19:16]``. The TAP domain and the
+reset synchronizers are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan in
+     - Scan out
+     - Flops per chain
+     - Clocks
+   * - ``u_slice``\ *k*\ ``/chain``\ *c* (k, c = 0 to 3)
+     - ``scan_in[c]``
+     - ``scan_out[4k+c]``
+     - 2,248
+     - ``clk``
+   * - ``chain4`` to ``chain7``
+     - ``scan_in[4]`` to ``scan_in[7]``
+     - ``scan_out[16]`` to ``scan_out[19]``
+     - 4,197 or 4,198
+     - ``clk``, and ``pclk`` in ``chain5`` and ``chain6``
+
+The lengths above were traced from the placed databases (slice after clock
+tree synthesis, top after detailed placement), not from routed ones. The definitions of record are generated from the database, not
+kept in the repository, because they list every flop. Run ``make
+scan-definitions`` and take ``build/checks/rcc/scan_chains.txt``. For each
+chain it gives the chain name, scan-in and scan-out ports, length, clocks and
+inversion, and then every cell in shift order from scan in, with its cell
+type, its clock port and whether it is a flop or a lockup latch.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1, ``rst_n`` and ``presetn``
+at 1 and ``trst_n`` at 0, and drive ``clk``, ``pclk`` and ``tck`` in phase at
+up to 100 MHz. The clock gates are held open by ``scan_en``. Every chain ends
+on a ``DLLx*`` lockup latch, which passes the last flop's value while the
+clock is low, so you should strobe ``scan_out`` late in the cycle, before the
+next rising edge. A bit driven on ``scan_in`` before a rising edge appears on
+``scan_out`` before the rising edge that follows *length* clocks later. The
+scan flops (``SDFH``) have only an inverted output, so a chain with an odd
+count of flops inverts the data. The definitions give this as ``inverting 1``.
+Lockup latches add no shift cycle.
+
+MBIST is run through the TAP with the sequence given in the RCC interface
+document (Test access, Running MBIST). A flat simulation of placed netlists
+(slice after clock tree synthesis, top after placement, both from the RTL
+before the boundary extension was added) read pass for all 23 macros 7,521
+core cycles after the TAP reset, against a limit of 50,000. The figure rests
+on the macros' behavioural models, and the routed netlists have not been
+simulated yet.
+
+Project checks
+~~~~~~~~~~~~~~
+
+The ``signoff`` command does not measure the items below, so the project
+checks them itself with ``make checks``. Each target reads the routed
+databases by default and fails when an input is missing. ``make checks-bad``
+runs each check on a bad input from ``tests/cases/``, and every one of those
+runs must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Limit
+   * - ``check-scan-shift``
+     - a random pattern through every chain of the flat netlist, slices as
+       instantiated in the top (Verilator, cells modelled from the kit's
+       Liberty)
+     - every bit after exactly the chain's length
+   * - ``check-scan-chains``
+     - every scan flop on a chain, balance, lockup latches, chain ends, the
+       slice chains' ports at the top
+     - within 5% per level, a lockup latch at each slice chain's end and at
+       each clock change, no chain ending on a synchronizer's first stage
+   * - ``check-cell-mix``
+     - SLVT share of cells and hold cell share of cell area, per level
+     - at most 32% and under 10%
+   * - ``check-cell-count``
+     - cells as placed, per level and for the top's own cells with four
+       slices
+     - each level within 10% of its size limit (48,000 per slice, 32,000
+       for the top), and the total within 10% of 112,000
+   * - ``check-ir-drop``
+     - static drop of each level from its sign-off run, and of both
+       levels together
+     - slice 0.5%, top 1.9%, together 2.4%
+   * - ``check-flat-timing``
+     - setup and hold across the hierarchy, every mode at every corner,
+       from both levels' final netlists and parasitics
+     - no negative slack
+   * - ``check-mbist``
+     - MBIST of every macro from the TAP on the flat netlist
+     - all 23 pass within 50,000 core cycles
