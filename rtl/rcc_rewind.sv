@@ -402,7 +402,11 @@ module rcc_rewind import rcc_pkg::*; (
         end
       end
       FILL_CHECK: begin
-        fill_line[step[1:0] * 32 +: 32] <= scan_word[31:0];
+        for (int l = 0; l < 4; l++) begin
+          if (step[1:0] == 2'(l)) begin
+            fill_line[l * 32 +: 32] <= scan_word[31:0];
+          end
+        end
         step <= step + 6'd1;
       end
       default: begin

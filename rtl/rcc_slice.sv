@@ -990,8 +990,11 @@ module rcc_slice
       victim_way <= victim_choice;
       victim_valid <= tag_valid[victim_choice];
       victim_qpn <= qpn_join(slice_index, op1.set, tag_value[victim_choice]);
-      hold_tag_word <= tag_rdata;
-      hold_tag_word[16*victim_choice +: 16] <= {1'b1, op1.tag};
+      // Select each way's field by a constant base. A part-select write with a variable base is read by Yosys
+      // as a shift with a negative index, which Verilator's model of that netlist gets wrong.
+      for (int w = 0; w < 4; w++) begin
+        hold_tag_word[16*w +: 16] <= (victim_choice == w) ? {1'b1, op1.tag} : tag_rdata[16*w +: 16];
+      end
     end
   end
 

@@ -4,8 +4,8 @@ Runs
 Each row is one flow run that decided something. Its record, with the tool's
 own lines, the diagnosis and the fix that followed, is the file named in the
 first column. Figures that rest on the macros' typical-only views or on an
-early slice abstract are estimates. No run has reached routing yet, so global
-routing overflow and DRC counts do not exist.
+early slice abstract are estimates. No run has finished detailed routing yet, so DRC
+counts do not exist.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,33 @@ routing overflow and DRC counts do not exist.
      - not routed
      - not routed
      - not recorded
+   * - rcc_slice-place-3
+     - slice
+     - detailed placement and repair
+     - -0.008
+     - -0.092
+     - +0.009
+     - not routed
+     - not routed
+     - 7,457
+   * - rcc_slice-cts
+     - slice
+     - clock tree and repair
+     - -0.018
+     - -1.957
+     - +0.009 (propagated clocks)
+     - none after the first global route; detailed route not finished
+     - not routed
+     - 8,155
+   * - rcc-synth
+     - top
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not routed
+     - 11,133 (own cells)
 
 Cell counts
 -----------
@@ -83,13 +110,17 @@ Cell counts
      - 52,711
      - 50,491 (placed; repair stopped)
      - rcc_slice-place-2
+   * - slice, third placement (RTL of commit 5a686ff)
+     - 52,711
+     - 52,100 (placed and repaired), 57,700 after the clock tree
+     - rcc_slice-place-3, rcc_slice-cts
    * - top, own logic
-     - 109,327, then 80,669 after the size changes
-     - not placed
-     - rcc-floorplan, rcc-place
+     - 109,327, then 80,669 after the size changes, 80,497 on the RTL before the boundary extension
+     - 85,774 at detailed placement (``make check-cell-count``)
+     - rcc-floorplan, rcc-place, rcc-synth
 
 The total of four slices and the top's own logic is about 280,000 cells at
 synthesis, against the plan's 112,000. The specification corrects the planned
 size and explains why ``COALESCE_DEPTH`` cannot bring the total near the
-plan's figure. The hold-repair share is not known yet, because no run has
-built the clock tree.
+plan's figure. The clock tree of the slice added 3,677 HB delay cells for hold, 4.6% of its
+cell area and about 10% of its cell count.

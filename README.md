@@ -9,65 +9,66 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Placed slice, estimated routing congestion](runs/rcc_slice-place-2.png)
+![Slice after clock tree synthesis](runs/rcc_slice-cts.png)
 
-The design is **not signed off**. It has not been routed, and the open items
-are listed below and in `signoff/pending`.
+The design is **not signed off**. Neither level has been routed to the end or
+run through the whole sign-off yet, and the open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures from the bench come from `make bench` on commit bfb9e84. Figures from
-the flow name their record in `runs/`; the second slice placement and the
-top's attempt ran on the RTL as it stood between commits 80ba986 and 7982b34.
-Flow figures rest on the macros' typical-only views and are estimates.
+Bench figures come from `make bench` on the commit that carries this README.
+Flow figures name their record in `runs/`; the slice's third placement and
+its clock tree ran on the RTL of commit 5a686ff, and the top's synthesis and
+placement on RTL from before the boundary extension. Flow figures rest on the
+macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| ACK events per 1,000 cycles, workload at most 95% hits | at least 1,000 | 975 | bench `+test=workload` | no |
-| Transmit events per 1,000 cycles, same run | at least 1,000 | 999 | bench `+test=workload` | no |
+| ACK events per 1,000 cycles, workload at most 95% hits | at least 1,000 | 1,000 | bench `+test=workload` | yes |
+| Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 9 | bench `+test=nak_latency` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,540, every macro reads pass | bench `+test=mbist` | yes |
-| Bench runs passing | 11 of 11 | 9 of 11 (hot_qp and spill fail) | `make bench` | no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice WNS -0.526 ns after detailed placement; top not placed | runs/rcc_slice-place-2.rst | no |
-| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 52,711 | runs/rcc_slice-place-2.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 80,669 | runs/rcc-place.rst | no |
-| Slice utilization at the start | 53% | 53.5% (core 229.4 x 104.2 um) | CI floorplan check | yes |
-| Slice-to-slice channel | at most 10 um | 4.32 um | runs/rcc-floorplan.rst | yes |
-| SLVT share of cells | at most 32% | 17.1% (slice) | runs/rcc_slice-place-2.rst | yes |
-| Scan chains per level balanced | within 5% | slice 4 x 2,248, 0% | runs/rcc_slice-place-2.rst | yes |
-| Hold buffers | under 10% of area | not measured (no clock tree yet) | | open |
-| Static IR drop per rail | slice 0.5%, top 1.9% | not measured (not routed) | | open |
-| Murphi models | no error within 5 minutes each | pass (146 s and 94 s of checking) | `make model` | yes |
+| Bench runs passing, both levels | 11 of 11 | 11 of 11 | `make bench` | yes |
+| Line and branch coverage | at least 90% each | top 99.2% and 97.8% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 23 of 30 and 13 of 20; top 17 of 30 and its control bar met | `signoff run --only mutants` | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice WNS -0.018 ns in func after the clock tree, wires estimated; top -0.466 ns at placement before repair | runs/rcc_slice-cts.rst, top placement log | no |
+| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 52,711; 57,700 after the clock tree | runs/rcc_slice-cts.rst | yes |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 80,497 | runs/rcc-synth.rst | no |
+| Cells as placed in total | about 112,000 | about 316,000 (4 x 57,700 and the top's 85,774 at placement) | `make check-cell-count` on the slice's tree and the top's placement | no |
+| Slice utilization at the start | 53% | 53.3% (core 229.4 x 104.2 um) | runs/rcc_slice-place-3.rst | yes |
+| Slice-to-slice channel | at most 10 um | 4.32 um | flow/rcc/config.mk | yes |
+| SLVT share of cells | at most 32% | slice 15.8%, top 17.9% | `make check-cell-mix` (slice tree, top placement) | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.6% (3,677 HB cells) | runs/rcc_slice-cts.rst | yes |
+| Scan chains per level balanced | within 5% | slice 4 x 2,248 (0%), top 4,197 to 4,198 (0.02%) | `make check-scan-chains` | yes |
+| Static IR drop per rail | slice 0.5%, top 1.9% | not measured (no whole sign-off run) | | open |
+| Murphi models | no error within 5 minutes each | pass | `make model` | yes |
 
 ## What is closed and what is open
 
 Built: the whole RTL of slice and top at full size, two Murphi models (run by
 `make model`, outside CI), a self-checking top-level testbench with a per-QP
 reference model and a context memory model, constraints of both levels in the
-`func`, `shift` and `mbist` modes, and the flow of both levels on ORFS with
-scan swap and placement-ordered chains. The slice is placed; the top is
-synthesized and floorplanned against views of the placed slice.
+`func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
+swap and placement-ordered chains, and the slice flow's clock tree, routing,
+GDS and view targets. Every bench run passes at both levels, and the workload
+meets its throughput goals.
 
 Open, each with its figure in `signoff/pending`:
 
-- `hot_qp`: one QP at one ACK and one transmit event per cycle stalls both
-  ports (R4), because every new boundary of such a QP spills through the
-  top. A spill buffer in each slice was tried and fixed this phase of the run,
-  but it lengthened the slice's S3 path from about 45 to 77 gate levels and
-  was not merged.
-- `spill`: 921 transmit events per 1,000 cycles while 100 cold QPs are filled,
-  against a floor of 950; with other seeds some requests after a rewind name
-  a wrong WQE index or offset.
-- Throughput of the workload just under one event per cycle (975 and 999).
-- Timing: the slice misses 800 MHz by 0.526 ns after placement, on wide
-  fan-out of the S3 forwarding select into the replacement state. The top has
-  not been placed.
-- Size: the top's own logic is about 1.7 times the specification's size.
-- Not run yet: clock trees, routing, GDS and the hand-off views, the whole
-  sign-off run in every mode, coverage, mutants (they need every bench run to
-  pass), gate-level simulation, the scan shift simulation, flat timing and IR
-  drop.
+- Timing: the slice has a clock tree and misses 800 MHz by 18 ps with
+  estimated wires; its detailed routing has not finished. The top misses by
+  about 0.47 ns at placement, on the rewind engine's beat registers, and has
+  no clock tree yet.
+- Size: the top's own logic is about 1.7 times the specification's size
+  bound, and the total as placed is near three times the planned 112,000
+  cells (runs/rcc-synth.rst lists the count by unit).
+- Not run yet: the routed views, the whole sign-off run in every mode, flat
+  timing, the routed-netlist MBIST simulation and scan shift simulation on
+  routed netlists, and IR drop. Their make targets exist (`make checks`) and
+  fail plainly while their inputs are missing.
+- The RTL is not frozen.
 
 The four-state reset check (`make xcheck`) simulates a netlist that Yosys
 converts from the RTL, because Icarus cannot parse the RTL's SystemVerilog; it
@@ -77,8 +78,9 @@ finds no unknown control output after reset.
 
 The test command is `make ci`. It runs, from a clean checkout:
 
-- `signoff run --only lock,design,bench` at both levels (the slice is tested
-  where it stands in the top's bench, as `dut.u_slice0` and its copies),
+- `signoff run --only lock,design,bench,coverage,mutants` at both levels (the
+  slice is tested where it stands in the top's bench, as `dut.u_slice0` and
+  its copies),
 - the slice flow through global placement with a gate that fails on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply (`ci-slice-gpl`),
@@ -89,12 +91,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`).
 
-A clean run of `bash .ci/run` took 29 minutes on commit bfb9e84 with an empty
-build folder and an empty HOME: about 5 minutes for the bench and the reset
-check, 10 for the slice through global placement, 8 for the top's synthesis
-and 5 for the early checks. The bench verdicts are SIGNOFF PARTIAL with the two
-failing runs open in `signoff/pending`, which is how CI passes while they are
-listed.
+CI_TIME_SENTENCE
 
 Other targets:
 
@@ -102,8 +99,14 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models (about 6 minutes, outside CI) |
 | `make model-variants` | the eight model variants, each of which must fail with its counterexample |
-| `make slice-place`, `make top-place` | the full flow of a level through placement |
-| `make mutants` | `signoff run --only mutants` at both levels (not yet meaningful, see below) |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `make slice-flow` runs them all |
+| `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage; `top-bumps` writes the bump feed points for sign-off |
+| `make checks`, `make checks-bad` | the project's own checks on the routed databases (scan shift and chains, cell mix, placed count, IR drop shares, flat timing, MBIST from the TAP), and each on its bad input |
+| `make scan-definitions` | the scan chain definitions for hand-off, traced from the databases into `build/checks/` |
+| `make mutants` | `signoff run --only mutants` at both levels |
+
+`make signoff` and `make views`, which are to rebuild every level to GDS and
+run the whole sign-off and the hand-off views, do not exist yet.
 
 ## Tools
 
