@@ -104,5 +104,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export OR_SEED = 7
 
+# Skip the stock metrics at each stage. Its minimum-period search over the
+# top's 91,000 cells ran for over ten minutes after the clock tree, and the
+# project's own stage report gives the figures.
+export SKIP_REPORT_METRICS = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(RCC_FLOW)/rcc/pre_final_report.tcl

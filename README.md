@@ -33,7 +33,7 @@ macros' typical-only views and are estimates.
 | Bench runs passing, both levels | 11 of 11 | 11 of 11 | `make bench` | yes |
 | Line and branch coverage | at least 90% each | top 99.2% and 97.8% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 23 of 30 and 13 of 20; top 17 of 30 and its control bar met | `signoff run --only mutants` | no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice WNS -0.018 ns in func after the clock tree, wires estimated; top -0.466 ns at placement before repair | runs/rcc_slice-cts.rst, top placement log | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice WNS -0.018 ns in func after the clock tree, wires estimated; top -0.082 ns after placement and repair, against the slice's placed abstract | runs/rcc_slice-cts.rst, runs/rcc-place-2.rst | no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 52,711; 57,700 after the clock tree | runs/rcc_slice-cts.rst | yes |
 | Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 80,497 | runs/rcc-synth.rst | no |
 | Cells as placed in total | about 112,000 | about 316,000 (4 x 57,700 and the top's 85,774 at placement) | `make check-cell-count` on the slice's tree and the top's placement | no |
@@ -59,8 +59,9 @@ Open, each with its figure in `signoff/pending`:
 
 - Timing: the slice has a clock tree and misses 800 MHz by 18 ps with
   estimated wires; its detailed routing has not finished. The top misses by
-  about 0.47 ns at placement, on the rewind engine's beat registers, and has
-  no clock tree yet.
+  82 ps after placement and repair (the slices' scan outputs, then a
+  37-level cone from the fill and evict engine into the rewind engine, which
+  needs a pipeline stage), and has no clock tree yet.
 - Size: the top's own logic is about 1.7 times the specification's size
   bound, and the total as placed is near three times the planned 112,000
   cells (runs/rcc-synth.rst lists the count by unit).
