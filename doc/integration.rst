@@ -1,7 +1,7 @@
 RCC integration
 ===============
 
-The RCC is a hard block of 469.584 x 313.2 um in ASAP7 that keeps the
+The RCC is a hard block of 504.144 x 336.15 um in ASAP7 that keeps the
 send-side retransmission contexts of one transport pipeline. A NIC carries
 two, one per pipeline, and each one also carries that pipeline's 512-bit
 receive bus from its west edge to its east edge through two register stages.
@@ -94,9 +94,9 @@ on M8 and M9), so chip routing must go around it.
 
    * - Side
      - Ports
-   * - west, within the central 98.28 um of the edge
+   * - west, within the central 121.23 um of the edge
      - ``ack_*``, ``tx_*``, ``rtx_*``, ``rxbus_in_*``, ``clk``, ``rst_n``
-   * - east, within the central 98.28 um of the edge
+   * - east, within the central 121.23 um of the edge
      - ``rxbus_out_*``, ``cm_*``
    * - north
      - ``pclk``, ``presetn``, ``apb_*``
@@ -113,7 +113,7 @@ Supply and bumps
 ----------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and is fed only from the
-bumps above it. Bumps of each rail sit at a 50 um pitch, which gives about 9 x 5
+bumps above it. Bumps of each rail sit at a 50 um pitch, which gives about 10 x 7
 bumps per rail over the die. Each bump has a 16 um pad on M9 and lands on the
 M9 straps under it. The block's static IR drop is signed off at 1.9% of the
 supply for the top and 0.5% for each slice, at 1.0 times the larger of the

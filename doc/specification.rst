@@ -1115,15 +1115,15 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice outline is derived from its first synthesis (run
-``rcc_slice-place``). The 49,872 cells cover 6,416 um\ :sup:`2`, and the five
-macros cover 4 x 16.72 x 84 + 16.72 x 21.6 = 5,979 um\ :sup:`2` by their LEF
-outlines. At 53% utilization (cells and macros over the core) the core must
-hold (6,416 + 5,979) / 0.53 = 23,390 um\ :sup:`2`. The macro columns (below)
-and the 84 um height of a bank macro set the shape, and the core is
-225.072 x 104.220 um (23,457 um\ :sup:`2`, 52.8%). With a core margin of
-1.08 um on each side the slice is 227.232 x 106.38 um, in place of the
-196 x 92 um of the first plan.
+The slice outline is derived from the synthesis of the slice with its
+boundary extension, as the CI floorplan check measures it. The synthesized
+cells and the five macros cover 13,600 um\ :sup:`2`, of which the macros take
+4 x 16.72 x 84 + 16.72 x 21.6 = 5,979 um\ :sup:`2` by their LEF outlines. At
+53% utilization (cells and macros over the core) the core must hold
+13,600 / 0.53 = 25,660 um\ :sup:`2`. The macro columns (below) and the 84 um
+height of a bank macro set the shape, and the core is 246.672 x 104.220 um
+(25,708 um\ :sup:`2`, 52.9%). With a core margin of 1.08 um on each side the
+slice is 248.832 x 106.38 um, in place of the 196 x 92 um of the first plan.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -1150,8 +1150,8 @@ a macro are blocked, so the channel must be wider than that.
      - 16.72
    * - column
      - 48.44
-   * - logic between the columns: 225.072 - 2 x 48.44
-     - 128.19
+   * - logic between the columns: 246.672 - 2 x 48.44
+     - 149.79
 
 The tag macro is flush with the north edge in the middle, above the lookup
 logic. Below the bank macros a strip of about 20 um runs the full width. In
@@ -1167,11 +1167,13 @@ they cover 1,685 um\ :sup:`2`.
 Die
 ~~~
 
-Two slices and a channel of 4.32 um make a row 2 x 227.232 + 4.32 =
-458.784 um wide, within the 10 um limit for the channel. Two rows and the
-spine make 2 x 106.38 + 80.19 = 292.95 um. With a core margin of 1.08 um the
-die is 460.944 x 295.11 um (136,030 um\ :sup:`2`), a ratio of 1.56, close to
-3:2 (run ``rcc-floorplan``).
+Two slices and a channel of 4.32 um make a row 2 x 248.832 + 4.32 =
+501.984 um wide, within the 10 um limit for the channel. Two rows and the
+spine make 2 x 106.38 + 121.23 = 333.99 um, which keeps the outline at 3:2
+and the north slices on the row grid. With a core margin of 1.08 um the die
+is 504.144 x 336.15 um (169,468 um\ :sup:`2`). The top has not been
+floorplanned on this outline yet; its placement runs used the earlier
+469.584 x 313.2 um (run ``rcc-place-2``).
 
 ``u_slice0`` (north-west) and ``u_slice1`` (north-east) are placed R0, and
 ``u_slice2`` (south-west) and ``u_slice3`` (south-east) are placed MX, so that
@@ -1180,8 +1182,9 @@ the pin edge of each slice faces the spine.
 Spine
 ~~~~~
 
-The spine is 80.19 um high, set by the wires that run along it rather than by
-area. Across its middle run the receive bus between its two stages (521
+The spine is 121.23 um high. The wires that run along it need about 76 um,
+and the rest carries the crossings that overflowed beside the spine macros
+at 80 um (run ``rcc-place-2``). Across its middle run the receive bus between its two stages (521
 wires), the steered events to the two east slices (2 x 132), the requests
 from the east slices (2 x 98), the fill beats and memory records of the two
 west slices (2 x 324) and the configuration broadcast (37), about 1,670 wires
@@ -1227,7 +1230,7 @@ Routing and power
 Slices route on M1 to M6 and have their supply pins on M6. The top routes on
 M1 to M7. M8 and M9 carry only power. Bumps sit at a 50 um pitch on each
 rail, and sign-off feeds each bump as points on the M9 straps under its 16 um
-pad. Over the 460.944 x 295.11 um die that is about 9 x 5 bumps per rail.
+pad. Over the 504.144 x 336.15 um die that is about 10 x 7 bumps per rail.
 
 Budgets
 -------

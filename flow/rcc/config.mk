@@ -52,11 +52,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan from the slice outline and a 4.32 um slice channel, with the
-# height at 3:2 of the width. That gives a spine of 98.28 um, whose extra
+# height at 3:2 of the width. That gives a spine of 121.23 um, whose extra
 # height over the planned 80 um carries the horizontal wires that overflowed
 # beside the spine macros. The north slices stay on the row grid.
-export DIE_AREA = 0 0 469.584 313.2
-export CORE_AREA = 1.08 1.08 468.504 312.12
+export DIE_AREA = 0 0 504.144 336.15
+export CORE_AREA = 1.08 1.08 503.064 335.07
 export FOOTPRINT_TCL = $(RCC_FLOW)/rcc/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
@@ -93,6 +93,10 @@ export RCC_SCAN_ENABLE_FANOUT = 48
 
 # Clock tree and repair, with the spine macros' clock pins off the tree while it is built
 export PRE_CTS_TCL = $(RCC_FLOW)/rcc/pre_cts.tcl
+# Balance the levels below the 337 clock gates against the free branches.
+# Without it the tree builder inserted 1,342 delay buffers, and 11,524
+# endpoints failed setup after the tree against 1,100 before it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCC_FLOW)/rcc/post_cts.tcl
 # Leave 10 ps of hold margin, since the kit's times are in ps and flat timing reads worse.

@@ -69,6 +69,12 @@ Open, each with its figure in `signoff/pending`:
   timing, the routed-netlist MBIST simulation and scan shift simulation on
   routed netlists, and IR drop. Their make targets exist (`make checks`) and
   fail plainly while their inputs are missing.
+- The slice was widened to 248.832 um and the top to 504.144 x 336.15 um for
+  the netlist with the boundary extension. No flow run has used this outline
+  beyond the CI's global placement, and the bump feed points in
+  `signoff/rcc_bumps.toml` still come from the earlier 469.584 x 313.2 um
+  floorplan, so `make top-bumps` must write them again before a top sign-off
+  run.
 - The RTL is not frozen.
 
 The four-state reset check (`make xcheck`) simulates a netlist that Yosys
