@@ -37,7 +37,7 @@ macros' typical-only views and are estimates.
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 52,711; 57,700 after the clock tree | runs/rcc_slice-cts.rst | yes |
 | Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 80,497 | runs/rcc-synth.rst | no |
 | Cells as placed in total | about 112,000 | about 316,000 (4 x 57,700 and the top's 85,774 at placement) | `make check-cell-count` on the slice's tree and the top's placement | no |
-| Slice utilization at the start | 53% | 53.3% (core 229.4 x 104.2 um) | runs/rcc_slice-place-3.rst | yes |
+| Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check on commit b910387 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um | flow/rcc/config.mk | yes |
 | SLVT share of cells | at most 32% | slice 15.8%, top 17.9% | `make check-cell-mix` (slice tree, top placement) | yes |
 | Hold buffers and delay cells | under 10% of area | slice 4.6% (3,677 HB cells) | runs/rcc_slice-cts.rst | yes |
@@ -98,7 +98,13 @@ The test command is `make ci`. It runs, from a clean checkout:
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`).
 
-CI_TIME_SENTENCE
+On commit b910387 a clean run of `bash .ci/run` with an empty build folder and
+an empty HOME, on a machine that was also running flow jobs, took about 10
+minutes for the bench, coverage and mutants of each level, 4 for the reset
+check, 20 for the slice through global placement with its checks, and more
+than 20 for the top's synthesis, which has grown with the boundary
+extension. The function verdicts are SIGNOFF PARTIAL with the mutant bars
+open in `signoff/pending`, which is how CI passes while they are listed.
 
 Other targets:
 
