@@ -58,9 +58,9 @@ module rcc_refill import rcc_pkg::*; (
   logic [PSN_W-1:0] una [CONTEXTS];
   logic [2:0] wanted [CONTEXTS];
   logic [3:0] step [CONTEXTS];
-  logic [3:0] snap_mask [CONTEXTS];
-  logic [127:0] snap_data [CONTEXTS];
-  logic [127:0] kept [CONTEXTS];
+  logic [CONTEXTS-1:0][3:0] snap_mask;
+  logic [CONTEXTS-1:0][127:0] snap_data;
+  logic [CONTEXTS-1:0][127:0] kept;
   logic [2:0] kept_count [CONTEXTS];
   logic [4:0] kept_skip [CONTEXTS];
   logic [CONTEXTS-1:0] stale;
