@@ -321,6 +321,7 @@ module rcc_slice
   boundary_t x_window [4];
   logic [3:0] x_window_valid;
   logic [PSN_W-1:0] x_skip_end;
+  logic [PSN_W-1:0] x_skip_start;
   boundary_t x_tail;
   logic x_take;
   logic [4:0] x_take_retired;
@@ -1446,6 +1447,7 @@ module rcc_slice
     .window(x_window),
     .window_valid(x_window_valid),
     .skip_end(x_skip_end),
+    .skip_start(x_skip_start),
     .tail_entry(x_tail),
     .take_valid(x_take),
     .take_retired(x_take_retired),
@@ -1528,6 +1530,7 @@ module rcc_slice
     .x_window(x_window),
     .x_window_valid(x_window_valid),
     .x_skip_end(x_skip_end),
+    .x_skip_start(x_skip_start),
     .x_tail(x_tail),
     .ctx_out(update_ctx),
     .bnd_out(update_bnd),

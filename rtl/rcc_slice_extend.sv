@@ -27,6 +27,7 @@ module rcc_slice_extend
   output boundary_t window [4],
   output logic [3:0] window_valid,
   output logic [PSN_W-1:0] skip_end,
+  output logic [PSN_W-1:0] skip_start,
   output boundary_t tail_entry,
 
   // decisions of S3
@@ -54,8 +55,9 @@ module rcc_slice_extend
   logic append_acked;
   logic [INDEX_W-1:0] append_index;
   logic [DEPTH-1:0] acked_now;
-  logic [DEPTH-1:0] in_count;
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] valid_take [5];
+  logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] gone;
   logic [DEPTH-1:0] left;
   logic [DEPTH-1:0] head_at;
@@ -69,6 +71,7 @@ module rcc_slice_extend
   logic [INDEX_W:0] count_take [5];
   logic [INDEX_W-1:0] head_next;
   logic [INDEX_W:0] count_next;
+  logic [PSN_W-1:0] entry_next [DEPTH];
 
   // index arithmetic modulo DEPTH
   function automatic logic [INDEX_W-1:0] ring_add(input logic [INDEX_W-1:0] a, input logic [INDEX_W:0] b);
@@ -78,6 +81,20 @@ module rcc_slice_extend
       sum = sum - (INDEX_W+2)'(DEPTH);
     end
     return sum[INDEX_W-1:0];
+  endfunction
+
+  // the entries in use for a head and a count
+  function automatic logic [DEPTH-1:0] ring_mask(input logic [INDEX_W-1:0] first, input logic [INDEX_W:0] number);
+    logic [DEPTH-1:0] mask;
+    for (int i = 0; i < DEPTH; i++) begin
+      mask[i] = 1'b0;
+      for (int h = 0; h < DEPTH; h++) begin
+        if ((first == INDEX_W'(h)) && ((INDEX_W+1)'((i + DEPTH - h) % DEPTH) < number)) begin
+          mask[i] = 1'b1;
+        end
+      end
+    end
+    return mask;
   endfunction
 
   // compare every entry with the acknowledged PSN in S2
@@ -105,23 +122,15 @@ module rcc_slice_extend
   assign mine = owner_valid && line_valid3 && (owner_set == line_set3) && (owner_way == line_way3);
   assign room = !closing && (!owner_valid || mine) && (count < FULL);
 
-  // find the entries in use and the first one left after the acknowledged ones
+  // find the first entry left after the acknowledged ones
+  // The entries in use are kept as a mask in flops, so that S3 starts from them rather than from the head and count.
   always_comb begin
     acked_now = acked;
     if (append_last) begin
       acked_now[append_index] = append_acked;
     end
     for (int i = 0; i < DEPTH; i++) begin
-      in_count[i] = (INDEX_W+1)'(i) < count;
       head_at[i] = (head == INDEX_W'(i));
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      valid[i] = 1'b0;
-      for (int h = 0; h < DEPTH; h++) begin
-        if (head_at[h] && in_count[(i + DEPTH - h) % DEPTH]) begin
-          valid[i] = 1'b1;
-        end
-      end
     end
     gone = valid & acked_now;
     left = valid & ~acked_now;
@@ -133,7 +142,15 @@ module rcc_slice_extend
       if (edge_at[i]) begin
         skip_head = INDEX_W'(i);
       end
-      left_count = left_count + (INDEX_W+1)'(left[i]);
+    end
+    // count the entries left as a sum of groups of four, to keep the adder tree shallow
+    for (int g = 0; g < DEPTH; g += 4) begin
+      logic [2:0] group;
+      group = '0;
+      for (int i = g; i < g + 4 && i < DEPTH; i++) begin
+        group = group + 3'(left[i]);
+      end
+      left_count = left_count + (INDEX_W+1)'(group);
     end
     // when the whole full ring is acknowledged, no entry follows it and the head stays
     if (gone == valid && count == FULL) begin
@@ -142,25 +159,36 @@ module rcc_slice_extend
     start_at = skip_any ? edge_at : head_at;
   end
 
+  // the start of the message after each entry, from the registers, so that S3 selects it rather than adding
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_next[i] = entry[i].end_psn + 1'b1;
+    end
+  end
+
   // Give S3 the four entries from the first one left, with their valid bits, and the end of the last one
-  // acknowledged. Without an acknowledged entry the first one left is the head.
+  // acknowledged and the start of the message after it. Without an acknowledged entry the first one left is the
+  // head.
   always_comb begin
     skip_end = '0;
+    skip_start = '0;
     for (int j = 0; j < 4; j++) begin
       window[j] = '0;
       window_valid[j] = 1'b0;
     end
     for (int i = 0; i < DEPTH; i++) begin
       last_at[i] = (ring_add(head, count + FULL - 1'b1) == INDEX_W'(i));
-      if (edge_at[i]) begin
-        skip_end = entry[(i + DEPTH - 1) % DEPTH].end_psn;
-      end
+      skip_end = skip_end | ({PSN_W{edge_at[i]}} & entry[(i + DEPTH - 1) % DEPTH].end_psn);
+      skip_start = skip_start | ({PSN_W{edge_at[i]}} & entry_next[(i + DEPTH - 1) % DEPTH]);
       for (int j = 0; j < 4; j++) begin
         if (start_at[i]) begin
           window[j] = window[j] | entry[(i + j) % DEPTH];
-          window_valid[j] = window_valid[j] | left[(i + j) % DEPTH];
         end
       end
+    end
+    // The acknowledged entries are the oldest ones, so the entries left follow the window's start without a gap.
+    for (int j = 0; j < 4; j++) begin
+      window_valid[j] = left_count > (INDEX_W+1)'(j);
     end
     tail_entry = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -192,6 +220,28 @@ module rcc_slice_extend
     end
   end
 
+  // the mask of entries in use after each number of retired slots, selected by S3's one-hot count
+  always_comb begin
+    for (int k = 0; k <= 4; k++) begin
+      valid_take[k] = ring_mask(head_take[k], count_take[k]);
+    end
+    valid_next = valid;
+    if (take_valid) begin
+      valid_next = '0;
+      for (int k = 0; k <= 4; k++) begin
+        if (take_retired[k]) begin
+          valid_next = valid_next | valid_take[k];
+        end
+      end
+    end
+    if (append) begin
+      valid_next[tail] = 1'b1;
+    end
+    if (flush) begin
+      valid_next = valid & ~last_at;
+    end
+  end
+
   // move the pointers
   always_comb begin
     head_next = head;
@@ -218,10 +268,12 @@ module rcc_slice_extend
     if (!rst_n) begin
       head <= '0;
       count <= '0;
+      valid <= '0;
       closing <= 1'b0;
     end else begin
       head <= head_next;
       count <= count_next;
+      valid <= valid_next;
       if (close) begin
         closing <= 1'b1;
       end else if (open) begin

@@ -37,6 +37,7 @@ module rcc_slice_update
   input  boundary_t x_window [4],
   input  logic [3:0] x_window_valid,
   input  logic [PSN_W-1:0] x_skip_end,
+  input  logic [PSN_W-1:0] x_skip_start,
   input  boundary_t x_tail,
 
   output ctx_line_t ctx_out,
@@ -217,7 +218,7 @@ module rcc_slice_update
     for (int j = 0; j < 4; j++) begin
       x_after_valid[j] = x_used && x_window_valid[j];
     end
-    x_start = x_skip_any ? x_skip_end + 1'b1 : '0;
+    x_start = x_skip_any ? x_skip_start : '0;
     x_offset = psn[15:0] + ~x_skip_end[15:0];
     // lengths of the whole sequence, cached slots first
     for (int m = 0; m <= 8; m++) begin
