@@ -78,12 +78,16 @@ stage_report = $(foreach mode,$(3),\
 clock_report = $(foreach corner,slow fast,\
 	$(call flow_script,$(1),$(2).odb,report_clock.tcl,,RCC_CORNER=$(corner) RCC_REPORT=$(FLOW_WORK)/$(1)/$(2).clock.$(corner).txt) && ) true
 
-# Place, then repair setup on the legal placement. The tree step reads
+# Place, then repair setup on the legal placement. The slice's hook sizes
+# over every failing endpoint first, and the stock repair, which buffers and
+# clones as well, then takes the worst fifth. The tree step reads
 # 3_place.odb, so the repaired placement takes its place, with its own time
 # so that a later stage is not rebuilt by the copy alone.
+SLICE_PLACE_REPAIR ?= TNS_END_PERCENT=20
+
 slice-place: slice-floorplan
 	$(call orfs,rcc_slice,place)
-	$(call orfs,rcc_slice,place_repair_timing)
+	$(call orfs,rcc_slice,place_repair_timing $(SLICE_PLACE_REPAIR))
 	cmp -s $(call results,rcc_slice)/3_6_place_repair_timing.odb $(call results,rcc_slice)/3_place.odb || \
 	  cp -p $(call results,rcc_slice)/3_6_place_repair_timing.odb $(call results,rcc_slice)/3_place.odb
 	$(call stage_report,rcc_slice,3_6_place_repair_timing,$(SLICE_REPORT_MODES))
@@ -96,10 +100,10 @@ slice-cts:
 	$(call clock_report,rcc_slice,4_cts)
 
 # Global route alone, to judge overflow and slack before detailed routing.
-# Its repair is skipped. Each move there reroutes nets, and with the tree
-# step's settings it reached 430 of 2,253 endpoints in 20 minutes, with the
-# worst fifth 630 moves in 58 minutes, on nets that congestion had stretched.
-# Slack is judged on the extracted wires after detailed routing.
+# The stock repair is skipped. Each move there reroutes nets, and with the
+# tree step's settings it reached 430 of 2,253 endpoints in 20 minutes, with
+# the worst fifth 630 moves in 58 minutes, on nets that congestion had
+# stretched. The slice's own hook repairs slew and hold instead.
 SLICE_GRT_REPAIR ?= SKIP_INCREMENTAL_REPAIR=1
 
 slice-grt:

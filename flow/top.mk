@@ -13,8 +13,12 @@ top_step = $(call orfs,rcc,$(if $(TOP_RESUME),$(2),$(1)))
 # the slice flow's make dependencies
 TOP_SLICE_SOURCE ?= $(if $(wildcard $(call results,rcc_slice)/3_6_place_repair_timing.odb),3_6_place_repair_timing,3_place)
 
+# A view from before the slice's clock tree gets the tree's root load on its
+# clock pin, as it gets no insertion delay
 top-slice-views:
 	$(call slice_views,$(TOP_SLICE_SOURCE),$(SLICE_VIEW_CORNERS))
+	$(if $(filter 2_% 3_%,$(TOP_SLICE_SOURCE)),PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  tclsh $(FLOW_ROOT)/rcc/slice_clock_pin.tcl $(FLOW_WORK)/rcc_slice/views)
 
 top-synth:
 	$(call orfs,rcc,synth)

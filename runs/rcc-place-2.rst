@@ -38,8 +38,7 @@ for every trial move. The same repair restricted to sizing and threshold swaps
 (``SETUP_MOVE_SEQUENCE = unbuffer,vt_swap,sizeup,swap``) made 280 moves in
 3 minutes. The top now repairs in a step of its own
 (``flow/rcc/place_repair.tcl``), bounded at 2,500 moves, since past about one
-move an endpoint the gain was a few ps. The same sequence is used by the
-repairs after the clock tree and global routing.
+move an endpoint the gain was a few ps.
 
 Paths
 -----

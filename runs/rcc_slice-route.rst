@@ -85,3 +85,34 @@ The picture shows the estimated congestion (RUDY) over the slice after the
 clock tree, on its own colour scale. The hot spots are the window's logic in
 the south-west above the ACK and transmit pins and the update logic right of
 the tag macro.
+
+Detailed routing, first attempt
+-------------------------------
+
+Detailed routing of that global route (``make slice-route``) spent 13 minutes
+on pin access and 60 minutes on its first pass, which ended with 100,461
+violations, most of them end-of-line keep-outs and shorts on M2 to M4, and
+took 20 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 100461.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0   2994      0   1840      0    261      0
+   EOL                  0   3721      0   3100      0   1780      0    497      0     39
+   Metal Spacing       49   2561      0   6795      0   1761      0    565      0    150
+   Short                0   9908    763   7603    206   4010    178   1471     56    286
+   eolKeepOut           0  17352      0   9640      0  10399      0   2731      0    246
+   [INFO DRT-0267] cpu time = 06:10:56, elapsed time = 01:00:24, memory = 19949.32 (MB), peak = 21600.48 (MB)
+
+The second pass stood at 92,503 violations after 25 minutes, when the run
+ended on signal 15 (1 hour 43 minutes in all). By then the slice had been
+widened to 248.832 um for the netlist with the boundary extension, so the
+database was of the earlier RTL and outline in any case, and routing was
+started again from synthesis.
+
+The densest rows after the tree were the strips in front of the inner banks
+and the tag macro, to which the collars are guided during global placement.
+At 5 um wide they held 87% to 100% of their row area in collars and the
+delay cells added at the macro inputs, and the window's logic above the ACK
+and transmit pins reached 93% to 99%. The strips are now 10 um wide.

@@ -99,6 +99,7 @@ export PRE_CTS_TCL = $(RCC_FLOW)/rcc/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCC_FLOW)/rcc/post_cts.tcl
+export RCC_CTS_REPAIR_ITERATIONS = 0
 # Leave 10 ps of hold margin, since the kit's times are in ps and flat timing reads worse.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
@@ -106,6 +107,11 @@ export TNS_END_PERCENT = 100
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Skip the setup and hold repair after global routing, which on this netlist
+# makes about ten moves a minute against failures that sizing does not close
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc/post_global_route.tcl
 export OR_SEED = 7
 
 # Skip the stock metrics at each stage. Its minimum-period search over the

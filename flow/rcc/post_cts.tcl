@@ -2,7 +2,9 @@
 
 set block [ord::get_db_block]
 
-# Return the leaf nets of the tree below a net, through its clock buffers
+# Return the nets of the tree below a net that clock flops, through its
+# clock buffers. Nets that only clock gates or slices are left out, since
+# the tree clocks those ahead of the flops.
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
@@ -19,7 +21,7 @@ proc leaf_nets {net} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } else {
+      } elseif {[string match {*DF*} [[$inst getMaster] getName]]} {
         set is_leaf 1
       }
     }
@@ -68,5 +70,32 @@ set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 puts "Delay cells allowed for hold repair: [llength $delay_cells]"
 
-# Repair setup and hold with the tree built
-source $::env(RCC_ROOT)/flow/common/post_cts.tcl
+# Keep the tree before repair for timing analysis outside the flow
+write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+
+# Reload the constraints with the tree built, so that port budgets count from
+# the propagated clock rather than the ideal one. Clear the exceptions from
+# the test ports first, because read_sdc adds to the constraints that the
+# stage loaded, and a changed exception would otherwise stand twice.
+# The shell has no reset_path command, so the timer's own call is used.
+set ::clock_tree_built 1
+array set reset_keys [list -from [get_ports {scan_en test_mode}]]
+set reset_error 0
+sta::reset_path_cmd [sta::parse_from_arg reset_keys reset_error] {} NULL all
+read_sdc $::env(RCC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup in a bounded number of moves, then hold. With propagated
+# clocks a move took about 5 seconds, and 160 moves gained 1 ns of 320 ns of
+# TNS, because what fails is the clock gates' enables, which the tree clocks
+# 400 ps ahead of the flops, and the logic depth of the fill and evict cone.
+if {$::env(RCC_CTS_REPAIR_ITERATIONS) > 0} {
+  repair_timing -setup -sequence $::env(SETUP_MOVE_SEQUENCE) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(RCC_CTS_REPAIR_ITERATIONS) -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize the repair
+detailed_placement
+estimate_parasitics -placement

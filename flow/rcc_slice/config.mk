@@ -66,7 +66,7 @@ export PDN_TCL = $(RCC_FLOW)/rcc_slice/pdn.tcl
 # 0.62 packs the logic beside the inner banks' pins to 90% and more.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/common/pre_repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/rcc_slice/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4
 
 # Clock tree on one buffer size, macros hung on the register tree afterwards
@@ -86,4 +86,5 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc_slice/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc_slice/post_global_route.tcl
 export OR_SEED = 7

@@ -89,10 +89,12 @@ proc guide_collar {macro left right} {
 
 # Guide the collars when asked, outer banks into their channels. The placer
 # keeps every other cell out of a region, so the strips in front of the inner
-# macros stay narrow to leave the centre its area.
+# macros stay narrow to leave the centre its area. At 5 um they packed the
+# collars, and the delay cells added after the tree, to 90% and more of the
+# row area at the pins, so they are 10 um.
 if {$::env(RCC_COLLAR_GUIDES)} {
   set halo [expr {int(round($::env(MACRO_ROWS_HALO_X) * $dbu))}]
-  set strip [expr {int(round(5.0 * $dbu))}]
+  set strip [expr {int(round(10.0 * $dbu))}]
   set west_outer [find_macro $bank_master *bnd_bank0/*]
   set west_inner [find_macro $bank_master *ctx_bank0/*]
   set east_outer [find_macro $bank_master *bnd_bank1/*]
