@@ -818,6 +818,12 @@ them. The install sends the two lines as ``FB_INSTALL_CTX`` and
 and tag write, and the parked events follow as ``FB_REPLAY`` beats in the
 order parked. Replays keep flowing while an install is held.
 
+Each slice's fill beats pass a queue of two entries. An install waits until
+both are free. A replay reserves its entry when the miss queue chooses it,
+two cycles before its event is read, and it yields to every install, refill
+or rewind beat that waits for the same queue. A beat of those three is
+therefore never refused because a replay was chosen in the same cycle.
+
 Evict records are written to context memory. When the evicted context is
 armed, its QPN and deadline go into the evicted-armed table of 16 entries,
 which keeps the earliest deadlines. An entry that does not fit, because the
@@ -923,6 +929,13 @@ it. The requests of a QP therefore leave in the order of its events. Fewer
 than eight rewind records of a slice are open at a time, so the numbers never
 wrap into each other.
 
+The arbiter looks a request up by QPN only once it has stored it. A request
+that arrives while a rewind record of its slice with an earlier number has
+not reached the top, waits in the inbox or is in the rewind engine before its
+request is granted is stored whatever its QP, and is offered from the next
+cycle with the lookup above. When no rewind of its own QP is open, this
+costs the request one cycle.
+
 Context memory port
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1005,7 +1018,9 @@ holds the NAK.
 The worst case is 9 cycles for ``u_slice1`` and ``u_slice3`` against the
 limit of 11, and the ``nak_latency`` run of the testbench measures 9. No
 stage may be added on this path. A NAK whose QP has a waiting ACK takes one
-cycle more, because that ACK issues just ahead of it. A NAK into a spilled
+cycle more, because that ACK issues just ahead of it. So does a NAK whose
+request arrives at the arbiter while a rewind of its slice is open (see
+Rewind). A NAK into a spilled
 message goes through the rewind engine and is bounded by a context memory
 round trip instead.
 

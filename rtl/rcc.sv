@@ -210,6 +210,9 @@ module rcc import rcc_pkg::*; (
   logic [3:0] head_order [NUM_SLICES];
   logic [NUM_SLICES-1:0] head_fenced;
   logic [NUM_SLICES-1:0] inbox_fence;
+  logic [3:0] arriving_order [NUM_SLICES];
+  logic [NUM_SLICES-1:0] arriving_fenced;
+  logic [NUM_SLICES-1:0] arriving_inbox_fence;
   logic rewind_pending;
   logic [1:0] rewind_pending_slice;
   logic [QPN_W-1:0] rewind_pending_qpn;
@@ -674,6 +677,8 @@ module rcc import rcc_pkg::*; (
     .head_qpn(head_qpn),
     .head_order(head_order),
     .head_fenced(head_fenced),
+    .arriving_order(arriving_order),
+    .arriving_fenced(arriving_fenced),
     .rewind_valid(rewind_request_valid),
     .rewind_ready(rewind_request_ready),
     .rewind_data(rewind_request_data),
@@ -805,7 +810,9 @@ module rcc import rcc_pkg::*; (
     .check_hazard(check_hazard),
     .fence_qpn(head_qpn),
     .fence_order(head_order),
-    .fence(inbox_fence)
+    .fence(inbox_fence),
+    .arriving_order(arriving_order),
+    .arriving_fence(arriving_inbox_fence)
   );
 
   // note evictions as they arrive
@@ -816,10 +823,10 @@ module rcc import rcc_pkg::*; (
   end
 
   // fence requests behind rewinds of their QP
-
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fence
     assign head_fenced[k] = inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k))
                          && (rewind_pending_qpn == head_qpn[k]) && order_before(rewind_pending_order, head_order[k]));
+    assign arriving_fenced[k] = arriving_inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k)));
   end
 
   // fetch fills and write victims

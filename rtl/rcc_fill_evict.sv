@@ -74,6 +74,9 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic send_bnd;
   logic ready_found;
   logic [SLOT_W-1:0] ready_slot;
+  logic offer_valid;
+  logic [SLOT_W-1:0] offer_slot;
+  logic [1:0] offer_slice;
   logic install_done;
   logic [SET_W-1:0] list_set [NUM_SLICES*MSHR_DEPTH];
   logic [SET_W-1:0] slot_set [SLOTS];
@@ -83,7 +86,6 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic [SET_W-1:0] new_set;
   logic [1:0] install_slice;
   logic [NUM_SLICES-1:0] holdoff;
-  logic [NUM_SLICES-1:0] holdoff_late;
   ctx_line_t victim_ctx;
 
   // queue fill starts
@@ -136,6 +138,8 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic [SLOTS-1:0] slot_older [SLOTS];
   logic [SLOTS-1:0] send_mask;
   logic [SLOTS-1:0] ready_mask;
+  logic [SLOTS-1:0] ctx_arrive;
+  logic [SLOTS-1:0] bnd_arrive;
 
   always_comb begin
     free_found = 1'b0;
@@ -147,7 +151,8 @@ module rcc_fill_evict import rcc_pkg::*; (
     ready_slot = '0;
     for (int i = 0; i < SLOTS; i++) begin
       send_mask[i] = slot_busy[i] && !(slot_ctx_sent[i] && slot_bnd_sent[i]);
-      ready_mask[i] = slot_busy[i] && slot_ctx_back[i] && slot_bnd_back[i] && !slot_blocked[i] && !holdoff[slot_list[i][4:3]];
+      ready_mask[i] = slot_busy[i] && (slot_ctx_back[i] || ctx_arrive[i]) && (slot_bnd_back[i] || bnd_arrive[i])
+                   && !slot_blocked[i] && !holdoff[slot_list[i][4:3]] && !(install_done && (slot_list[i][4:3] == offer_slice));
     end
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (!slot_busy[i]) begin
@@ -192,7 +197,7 @@ module rcc_fill_evict import rcc_pkg::*; (
   // The slice takes both beats of an install before it finds that all four ways are locked, and then holds every
   // later beat, including the replays that would unlock a way. An install therefore waits while four lists of its
   // slice and set hold their lock. The lock view lags an install by two cycles, so the next install to that slice
-  // waits as long.
+  // waits as long. The offer register takes one of those cycles and the hold below the other.
   // Keep for every slot a mask of the lists of its slice that share its set, updated as lists start.
   assign new_list = start_fifo_list[start_read];
   assign new_set = qpn_set(start_fifo_qpn[start_read]);
@@ -213,27 +218,25 @@ module rcc_fill_evict import rcc_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       logic [2:0] locked;
       locked = 3'd0;
       for (int m = 0; m < MSHR_DEPTH; m++) begin
         locked = locked + 3'(slot_peers[i][m] && list_lock[{slot_list[i][4:3], 3'(m)}]);
       end
-      slot_blocked[i] <= locked >= 3'd4;
+      slot_blocked[i] = locked >= 3'd4;
     end
   end
 
-  assign install_slice = slot_list[ready_slot][4:3];
+  assign install_slice = offer_slice;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holdoff <= '0;
-      holdoff_late <= '0;
     end else begin
       for (int k = 0; k < NUM_SLICES; k++) begin
-        holdoff_late[k] <= install_done && (install_slice == 2'(k));
-        holdoff[k] <= (install_done && (install_slice == 2'(k))) || holdoff_late[k];
+        holdoff[k] <= install_done && (install_slice == 2'(k));
       end
     end
   end
@@ -243,18 +246,33 @@ module rcc_fill_evict import rcc_pkg::*; (
   assign read_addr = send_bnd ? cm_bnd_addr(slot_qpn[send_slot]) : cm_ctx_addr(slot_qpn[send_slot]);
   assign read_tag = {send_slot, send_bnd};
 
-  // hand complete fills to the slice
-  always_comb begin
-    install_valid = '0;
-    if (ready_found && !stall_install) begin
-      install_valid[slot_list[ready_slot][4:3]] = 1'b1;
+  // offer the oldest complete fill from a register
+  // The choice is made one cycle ahead and counts a line that arrives in this cycle as back. A choice made in the
+  // cycle of an install leaves out the slots of the installed slice, whose hold starts only in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      offer_slot <= '0;
+      offer_slice <= 2'd0;
+    end else begin
+      offer_valid <= ready_found;
+      offer_slot <= ready_slot;
+      offer_slice <= slot_list[ready_slot][4:3];
     end
   end
 
-  assign install_mshr = slot_list[ready_slot][2:0];
-  assign install_qpn = slot_qpn[ready_slot];
-  assign install_ctx = slot_ctx[ready_slot];
-  assign install_bnd = slot_bnd[ready_slot];
+  // hand complete fills to the slice
+  always_comb begin
+    install_valid = '0;
+    if (offer_valid && !stall_install) begin
+      install_valid[offer_slice] = 1'b1;
+    end
+  end
+
+  assign install_mshr = slot_list[offer_slot][2:0];
+  assign install_qpn = slot_qpn[offer_slot];
+  assign install_ctx = slot_ctx[offer_slot];
+  assign install_bnd = slot_bnd[offer_slot];
   assign install_done = |(install_valid & install_grant);
 
   // track slots
@@ -290,10 +308,10 @@ module rcc_fill_evict import rcc_pkg::*; (
         end
       end
       if (install_done) begin
-        slot_busy[ready_slot] <= 1'b0;
+        slot_busy[offer_slot] <= 1'b0;
       end
     end
-    installed_list <= slot_list[ready_slot];
+    installed_list <= slot_list[offer_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -308,16 +326,19 @@ module rcc_fill_evict import rcc_pkg::*; (
     logic ctx_clk;
     logic bnd_clk;
 
+    assign ctx_arrive[i] = rsp_valid && (rsp_tag < FILL_TAGS) && (rsp_tag[4:1] == SLOT_W'(i)) && !rsp_tag[0];
+    assign bnd_arrive[i] = rsp_valid && (rsp_tag < FILL_TAGS) && (rsp_tag[4:1] == SLOT_W'(i)) && rsp_tag[0];
+
     rcc_clock_gate u_ctx_gate (
       .clk(clk),
-      .enable(rsp_valid && (rsp_tag < FILL_TAGS) && (rsp_tag[4:1] == SLOT_W'(i)) && !rsp_tag[0]),
+      .enable(ctx_arrive[i]),
       .test_enable(scan_en),
       .gclk(ctx_clk)
     );
 
     rcc_clock_gate u_bnd_gate (
       .clk(clk),
-      .enable(rsp_valid && (rsp_tag < FILL_TAGS) && (rsp_tag[4:1] == SLOT_W'(i)) && rsp_tag[0]),
+      .enable(bnd_arrive[i]),
       .test_enable(scan_en),
       .gclk(bnd_clk)
     );

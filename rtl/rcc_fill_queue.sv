@@ -53,15 +53,18 @@ module rcc_fill_queue import rcc_pkg::*; (
   logic [2:0] count;
   logic [2:0] reserved;
   logic [2:0] space;
+  logic main_waiting;
   logic pop;
   logic [2:0] base;
   logic [2:0] main_base;
   logic [2:0] main_beats;
 
   // Keep replay slots out of the space offered to the other sources, since replay data arrives two cycles later.
-  // Replays yield to a waiting install, which needs both slots at once.
-  assign space = 3'(DEPTH) - count - reserved - 3'(replay_reserve);
-  assign replay_room = ((count + reserved) < 3'(DEPTH)) && !install_valid;
+  // Replays yield to every waiting install, refill and rewind beat, so a reservation in this cycle never takes the
+  // slot that one of them is granted, and their grants need no view of the replay choice.
+  assign main_waiting = install_valid || refill_valid || rewind_valid;
+  assign space = 3'(DEPTH) - count - reserved;
+  assign replay_room = ((count + reserved + 3'(main_waiting)) < 3'(DEPTH)) && !install_valid;
 
   // grant one other source
   assign install_grant = install_valid && (space >= 3'd2);

@@ -44,7 +44,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
   output logic check_hazard,
   input  logic [QPN_W-1:0] fence_qpn [NUM_SLICES],
   input  logic [3:0] fence_order [NUM_SLICES],
-  output logic [NUM_SLICES-1:0] fence
+  output logic [NUM_SLICES-1:0] fence,
+  input  logic [3:0] arriving_order [NUM_SLICES],
+  output logic [NUM_SLICES-1:0] arriving_fence
 );
 
   localparam int ENTRIES = MEM_CREDITS;
@@ -384,7 +386,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
 
   // find waiting rewinds of a request's QP that came before it
   // A rewind that the slice emitted before the request but that has not arrived yet also holds it, whatever its
-  // QP, because it cannot be looked up.
+  // QP, because it cannot be looked up. Records arrive in the order of their numbers, so one that arrives in this
+  // cycle is still counted as missing.
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -399,16 +402,19 @@ module rcc_mem_inbox import rcc_pkg::*; (
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       fence[s] = order_before(arrived[s], fence_order[s]);
-      if (mem_valid[s] && (mem_kind[s] == MR_REWIND) && (mem_qpn[s] == fence_qpn[s])
-          && order_before(mem_data[s][91:88], fence_order[s])) begin
-        fence[s] = 1'b1;
-      end
       for (int e = 0; e < ENTRIES; e++) begin
         if (valid[s][e] && (store[s][e].kind == MR_REWIND) && (store[s][e].qpn == fence_qpn[s])
             && order_before(store[s][e].data[91:88], fence_order[s])) begin
           fence[s] = 1'b1;
         end
       end
+    end
+  end
+
+  // hold an arriving request while any earlier rewind of its slice is missing or waiting
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      arriving_fence[s] = order_before(arrived[s], arriving_order[s]) || ((valid[s] & refill_class[s]) != '0);
     end
   end
 

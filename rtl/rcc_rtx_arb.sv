@@ -10,6 +10,8 @@ module rcc_rtx_arb import rcc_pkg::*; (
   output logic [QPN_W-1:0] head_qpn [NUM_SLICES],
   output logic [3:0] head_order [NUM_SLICES],
   input  logic [NUM_SLICES-1:0] head_fenced,
+  output logic [3:0] arriving_order [NUM_SLICES],
+  input  logic [NUM_SLICES-1:0] arriving_fenced,
   input  logic rewind_valid,
   output logic rewind_ready,
   input  logic [95:0] rewind_data,
@@ -55,14 +57,21 @@ module rcc_rtx_arb import rcc_pkg::*; (
   // offer buffer head or bypass
   // Hold a slice's request while a rewind of its QP that the slice emitted before it is still ahead of it, to keep
   // the QP's requests in the order of its events. The slice carries the rewind number in the reserved bits, which
-  // leave the RCC as 0.
+  // leave the RCC as 0. Only a stored request is looked up by QPN. An arriving request bypasses only when no
+  // earlier rewind of its slice is open at all, and is otherwise stored and looked up in the next cycle, which
+  // keeps the QPN compare off the path from the slice's pins.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       arriving[s] = shorten(req_data[s]);
+      arriving_order[s] = arriving[s].order;
       candidate[s] = (held[s] != 2'd0) ? store[s][read_pointer[s]] : arriving[s];
-      head_qpn[s] = candidate[s].qpn;
-      head_order[s] = candidate[s].order;
-      candidate_valid[s] = ((held[s] != 2'd0) || req_valid[s]) && !head_fenced[s];
+      head_qpn[s] = store[s][read_pointer[s]].qpn;
+      head_order[s] = store[s][read_pointer[s]].order;
+      if (held[s] != 2'd0) begin
+        candidate_valid[s] = !head_fenced[s];
+      end else begin
+        candidate_valid[s] = req_valid[s] && !arriving_fenced[s];
+      end
     end
     candidate[NUM_SLICES] = shorten(rewind_data);
     candidate_valid[NUM_SLICES] = rewind_valid;
