@@ -533,3 +533,15 @@ was worked through in the same way, with its failing case.
        snapshot of the collector lanes.
      - ``+test=hot_qp`` (second phase), no dropped boundary with seeds 1
        to 8
+   * - L17
+     - high
+     - A fill evicted the owner of a slice's boundary extension while the
+       owner's entries wrapped past entry 11. The flush took the index of
+       the last entry as the head plus the count plus 11, which wraps twice,
+       so it read entries 12 to 15 and wrote the two newest boundaries of
+       the ring as zero. NAKs into those messages then produced no request
+       (QP 4457, psn 5 to 8, in ``+test=spill``).
+     - The last entry is taken one step back from the tail, so each index
+       sum wraps at most once.
+     - ``+test=spill``, ``case_extension_evict`` (owner evicted and its ring
+       words compared with the reference model)

@@ -177,7 +177,8 @@ module rcc_slice_extend
       window_valid[j] = 1'b0;
     end
     for (int i = 0; i < DEPTH; i++) begin
-      last_at[i] = (ring_add(head, count + FULL - 1'b1) == INDEX_W'(i));
+      // Step back from the tail rather than forward from the head, since ring_add wraps only once.
+      last_at[i] = (ring_add(tail, FULL - 1'b1) == INDEX_W'(i));
       skip_end = skip_end | ({PSN_W{edge_at[i]}} & entry[(i + DEPTH - 1) % DEPTH].end_psn);
       skip_start = skip_start | ({PSN_W{edge_at[i]}} & entry_next[(i + DEPTH - 1) % DEPTH]);
       for (int j = 0; j < 4; j++) begin
