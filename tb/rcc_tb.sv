@@ -1463,6 +1463,61 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // A full ACK waits in the window behind two older ACKs of its QP while every MSHR of the slice is busy. The
+  // later entries do not merge, because the window candidate is busy, and the full ACK must still be applied.
+  task automatic case_window_order();
+    qpn_t target [4];
+    qpn_t prime [4];
+    qpn_t cold [32];
+    qp_state qp;
+    $display("[%0d] full ACK in the window beside older ACKs of its QP", cycle);
+    for (int slice = 0; slice < 4; slice++) begin
+      target[slice] = in_slice(slice, 1600 + slice);
+      prime[slice] = in_slice(slice, 1610 + slice);
+      push_tx(target[slice], 2);
+      push_tx(target[slice], 3);
+      push_tx(prime[slice], 1);
+    end
+    wait_directed(500);
+    run_cycles(200);
+
+    // leave the round-robin pointer of every window just past its first entry
+    for (int slice = 0; slice < 4; slice++) push_ack(0, prime[slice], model.get(prime[slice]).snd_nxt);
+    wait_directed(500);
+    run_cycles(50);
+
+    // park one miss on every MSHR
+    for (int index = 0; index < 8; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        cold[4 * index + slice] = in_slice(slice, 1620 + 4 * index + slice);
+        dma.hold(cm_ctx_addr(cold[4 * index + slice]));
+        dma.hold(cm_bnd_addr(cold[4 * index + slice]));
+        push_tx(cold[4 * index + slice], 1);
+      end
+    end
+    wait_directed(500);
+    run_cycles(100);
+
+    // full ACK, then the start of the second message, then the oldest PSN
+    for (int slice = 0; slice < 4; slice++) begin
+      qp = model.get(target[slice]);
+      push_ack(0, target[slice], qp.snd_nxt);
+      push_ack(0, target[slice], qp.messages[1].start_psn);
+      push_ack(0, target[slice], qp.snd_una);
+    end
+    wait_directed(500);
+    run_cycles(50);
+    dma.release_all();
+    run_cycles(300);
+
+    // a NAK before snd_una only counts a retry
+    for (int slice = 0; slice < 4; slice++) push_ack(1, target[slice], model.get(target[slice]).snd_nxt - 1'b1);
+    foreach (cold[index]) push_ack(0, cold[index], model.get(cold[index]).snd_nxt);
+    wait_directed(500);
+    run_cycles(200);
+    drain(5000);
+  endtask
+
   task automatic test_order();
     qpn_t qpn;
     qpn_t victims [4];
@@ -1471,6 +1526,7 @@ module rcc_tb;
 
     // run the directed cases with timers far away
     set_timeout(400);
+    case_window_order();
     case_ack_behind_tx();
     case_stale_nak();
     case_victim_race();
@@ -1666,6 +1722,329 @@ module rcc_tb;
     drain(8000);
   endtask
 
+  // QP of a slice, set and way, set up by software at a PSN with bit 23 set
+  function qpn_t set_up_high(int slice, int set, int way);
+    qpn_t qpn;
+    qpn = same_set(slice, set, way);
+    set_up_qp(qpn, 24'hC0_0000 + psn_t'(set * 4096 + way * 256));
+    return qpn;
+  endfunction
+
+  // check the lines written back for a QP with nothing in flight
+  function void check_written_back(qpn_t qpn, longint since);
+    ctx_line_t line;
+    bnd_line_t slots;
+    boundary_t slot;
+    qp_state qp;
+    qp = model.get(qpn);
+    if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
+      fail($sformatf("context of QP %0d was not written back", qpn));
+      return;
+    end
+    line = memory_context(qpn);
+    slots = bnd_line_t'(dma.read_word(cm_bnd_addr(qpn)));
+    if (line.snd_una != qp.snd_una || line.snd_nxt != qp.snd_nxt || line.armed != qp.armed ||
+        line.bnd_count > 4 || int'(line.bnd_count) > qp.messages.size()) begin
+      fail($sformatf("context of QP %0d written back with snd_una %h snd_nxt %h armed %b bnd_count %0d, expected %h %h %b",
+                     qpn, line.snd_una, line.snd_nxt, line.armed, line.bnd_count, qp.snd_una, qp.snd_nxt, qp.armed));
+      return;
+    end
+    for (int index = 0; index < int'(line.bnd_count); index++) begin
+      slot = slots[32 * index +: 32];
+      if (slot.wqe != qp.messages[index].wqe || slot.end_psn != qp.messages[index].end_psn) begin
+        fail($sformatf("boundary slot %0d of QP %0d written back as wqe %0d end %h, expected wqe %0d end %h", index,
+                       qpn, slot.wqe, slot.end_psn, qp.messages[index].wqe, qp.messages[index].end_psn));
+      end
+    end
+  endfunction
+
+  // check that a fill evicted exactly the expected QP of its set
+  function void check_victim(qpn_t ways [7], int victim, int installed, longint since);
+    check_written_back(ways[victim], since);
+    for (int way = 0; way < installed; way++) begin
+      if (way != victim && first_access(cm_ctx_addr(ways[way]), ACCESS_WRITE, since) >= 0) begin
+        fail($sformatf("QP %0d evicted, expected the least recently used QP %0d", ways[way], ways[victim]));
+      end
+    end
+  endfunction
+
+  // The extension of every slice is walked through all its entries and passes to another QP of the set. Then a
+  // fill evicts its owner while rewind records wait in the inbox, and later fills of the set take their victims
+  // in the order of use.
+  task automatic case_extension_evict();
+    qpn_t first_owner [4];
+    qpn_t next_owner [4];
+    qpn_t ways [4][7];
+    qpn_t rewinds [4][3];
+    longint mark;
+    $display("[%0d] boundary extension through ACKs, NAKs and the eviction of its owner", cycle);
+    dma.logging = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      first_owner[slice] = set_up_high(slice, 34, 1);
+      next_owner[slice] = set_up_high(slice, 34, 0);
+      for (int way = 0; way < 7; way++) ways[slice][way] = set_up_high(slice, 30, way);
+      for (int index = 0; index < 3; index++) rewinds[slice][index] = set_up_high(slice, 36 + index, 0);
+    end
+
+    // Walk the extension of every slice through all its entries. A round leaves two or three boundaries in it,
+    // ACKs past the cached four and all of them but the last, and NAKs into the last, which starts at 3 modulo 4.
+    for (int round = 0; round < 12; round++) begin
+      int count;
+      count = (round == 6) ? 7 : 6;
+      for (int slice = 0; slice < 4; slice++) begin
+        psn_t next;
+        int length;
+        next = model.get(first_owner[slice]).snd_nxt;
+        for (int message = 0; message < count; message++) begin
+          length = (message == count - 1) ? 3 : 1 + message % 2;
+          if (message == count - 2) begin
+            length = int'(2'(2'd3 - next[1:0]));
+            if (length == 0) length = 4;
+          end
+          push_tx(first_owner[slice], length);
+          next = next + psn_t'(length);
+        end
+      end
+      wait_directed(500);
+      run_cycles(round == 0 ? 200 : 60);
+      for (int slice = 0; slice < 4; slice++) begin
+        push_ack(0, first_owner[slice], model.get(first_owner[slice]).messages[count - 1].start_psn);
+      end
+      wait_directed(500);
+      run_cycles(30);
+      for (int slice = 0; slice < 4; slice++) begin
+        push_ack(1, first_owner[slice], model.get(first_owner[slice]).messages[0].start_psn + 1);
+      end
+      wait_directed(500);
+      run_cycles(40);
+      for (int slice = 0; slice < 4; slice++) push_ack(0, first_owner[slice], model.get(first_owner[slice]).snd_nxt);
+      wait_directed(500);
+      run_cycles(30);
+    end
+    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after ACKs into the extension",
+                                                  model.expected_count));
+
+    // another QP of the same set takes the free extension
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int message = 0; message < 6; message++) push_tx(next_owner[slice], 1);
+    end
+    wait_directed(500);
+    run_cycles(200);
+    for (int slice = 0; slice < 4; slice++) begin
+      push_ack(0, next_owner[slice], model.get(next_owner[slice]).messages[1].start_psn);
+    end
+    wait_directed(500);
+    run_cycles(40);
+    for (int slice = 0; slice < 4; slice++) begin
+      push_ack(1, next_owner[slice], model.get(next_owner[slice]).messages[3].start_psn);
+    end
+    wait_directed(500);
+    run_cycles(60);
+    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after the extension changed owner",
+                                                  model.expected_count));
+    for (int slice = 0; slice < 4; slice++) push_ack(0, next_owner[slice], model.get(next_owner[slice]).snd_nxt);
+    wait_directed(500);
+    run_cycles(40);
+
+    // QP A takes the extension, the rewind QPs spill behind it
+    for (int message = 0; message < 10; message++) begin
+      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1);
+    end
+    wait_directed(500);
+    run_cycles(200);
+    for (int message = 0; message < 6; message++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        foreach (rewinds[slice][index]) push_tx(rewinds[slice][index], 1);
+      end
+    end
+    wait_directed(500);
+    run_cycles(200);
+
+    // ACK A's first message, then NAK its fifth, which the extension moved into the cached slots
+    for (int slice = 0; slice < 4; slice++) begin
+      push_ack(0, ways[slice][0], model.get(ways[slice][0]).messages[1].start_psn);
+    end
+    wait_directed(500);
+    run_cycles(100);
+    for (int slice = 0; slice < 4; slice++) begin
+      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[3].start_psn);
+    end
+    wait_directed(500);
+    run_cycles(100);
+    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing for the fifth message",
+                                                  model.expected_count));
+
+    // add six boundaries to the extension, then fill the set with B, C and D in turn
+    for (int message = 0; message < 6; message++) begin
+      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1);
+    end
+    wait_directed(500);
+    run_cycles(100);
+    for (int way = 1; way < 4; way++) begin
+      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][way], 1);
+      wait_directed(500);
+      run_cycles(150);
+    end
+
+    // NAK into the spilled sixth message of each rewind QP and bring in E right behind them
+    mark = cycle;
+    for (int index = 0; index < 3; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        push_ack(1, rewinds[slice][index], model.get(rewinds[slice][index]).messages[5].start_psn);
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][4], 1);
+    wait_directed(500);
+    run_cycles(400);
+    for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], 0, 5, mark);
+
+    // F and G evict B and C
+    for (int way = 5; way < 7; way++) begin
+      mark = cycle;
+      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][way], 1);
+      wait_directed(500);
+      run_cycles(200);
+      for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], way - 4, way + 1, mark);
+    end
+
+    // NAK into A's tenth and twelfth messages, which the flush of the extension put in the ring, and find D evicted
+    mark = cycle;
+    for (int slice = 0; slice < 4; slice++) begin
+      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[5].start_psn);
+    end
+    wait_directed(500);
+    run_cycles(300);
+    for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], 3, 7, mark);
+    for (int slice = 0; slice < 4; slice++) begin
+      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[2].start_psn);
+    end
+    wait_directed(500);
+    run_cycles(300);
+    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after the eviction of the extension's owner",
+                                                  model.expected_count));
+    dma.logging = 0;
+    dma.accesses.delete();
+    drain(5000);
+  endtask
+
+  // Refill beats meet the replays of a parked QP on the fill channel of every slice.
+  task automatic case_refill_under_replay();
+    qpn_t owner [4];
+    qpn_t spilled [4][4];
+    qpn_t parked [4];
+    qp_state qp;
+    $display("[%0d] refill beats beside a stream of replays", cycle);
+
+    // one QP per slice owns the extension, so the others spill
+    for (int slice = 0; slice < 4; slice++) begin
+      owner[slice] = in_slice(slice, 1700 + slice);
+      for (int message = 0; message < 6; message++) push_tx(owner[slice], 1);
+    end
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 10; message++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int index = 0; index < 4; index++) begin
+          spilled[slice][index] = in_slice(slice, 1710 + 4 * index + slice);
+          push_tx(spilled[slice][index], 1);
+        end
+      end
+    end
+    wait_directed(1000);
+    run_cycles(200);
+
+    // park twelve events of a new QP, then free two slots of each spilling QP around its release
+    for (int round = 0; round < 3; round++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        parked[slice] = in_slice(slice, 1730 + 4 * round + slice);
+        dma.hold(cm_ctx_addr(parked[slice]));
+        dma.hold(cm_bnd_addr(parked[slice]));
+      end
+      for (int message = 0; message < 12; message++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(parked[slice], 1);
+      end
+      wait_directed(1000);
+      run_cycles(60);
+      for (int index = 0; index < 4; index++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          qp = model.get(spilled[slice][index]);
+          push_ack(0, spilled[slice][index], qp.messages[2].start_psn);
+        end
+        run_cycles(4 + 6 * round);
+        if (index == 1) dma.release_all();
+      end
+      wait_directed(500);
+      run_cycles(300);
+
+      // NAK into the oldest message of every QP involved
+      for (int slice = 0; slice < 4; slice++) begin
+        push_ack(1, parked[slice], model.get(parked[slice]).messages[11].start_psn);
+        foreach (spilled[slice][index]) begin
+          push_ack(1, spilled[slice][index], model.get(spilled[slice][index]).messages[0].start_psn);
+        end
+      end
+      wait_directed(500);
+      run_cycles(200);
+      if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after refills beside replays",
+                                                    model.expected_count));
+      for (int slice = 0; slice < 4; slice++) push_ack(0, parked[slice], model.get(parked[slice]).snd_nxt);
+    end
+    drain(5000);
+  endtask
+
+  // Ten QPs of slice 0 ask for refills while the ring reads are held, so six stay open and four wait in the
+  // slice's list. Once the six beats are back, the listed lines get their refills, and a NAK into each hits well
+  // before a sweep pass could have found the line.
+  task automatic case_refill_list();
+    qpn_t owner;
+    qpn_t waiting [10];
+    int order [10] = '{6, 7, 8, 9, 0, 1, 2, 3, 4, 5};
+    int worst;
+    $display("[%0d] ten refills of a slice with the ring reads held", cycle);
+    owner = in_slice(0, 1750);
+    for (int message = 0; message < 6; message++) push_tx(owner, 1);
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 6; message++) begin
+      for (int index = 0; index < 10; index++) begin
+        waiting[index] = in_slice(0, 1760 + index);
+        push_tx(waiting[index], 1);
+      end
+    end
+    wait_directed(1000);
+    run_cycles(200);
+
+    // ACK the four cached messages of each QP with its two spilled ones still outstanding
+    foreach (waiting[index]) begin
+      dma.hold(cm_spill_addr(waiting[index], 3'd0));
+      dma.hold(cm_spill_addr(waiting[index], 3'd1));
+    end
+    foreach (waiting[index]) begin
+      push_ack(0, waiting[index], model.get(waiting[index]).messages[4].start_psn);
+      wait_directed(200);
+      run_cycles(12);
+    end
+    run_cycles(100);
+    dma.release_all();
+    run_cycles(120);
+
+    // NAK into the oldest message of each QP, the listed ones first
+    worst = 0;
+    foreach (order[index]) begin
+      max_nak_latency = 0;
+      push_ack(1, waiting[order[index]], model.get(waiting[order[index]]).snd_una);
+      wait_directed(200);
+      run_cycles(16);
+      if (model.expected_count != 0 || max_nak_latency > 11) begin
+        fail($sformatf("NAK into the refilled boundary of QP %0d: %0d requests missing, latency %0d cycles",
+                       waiting[order[index]], model.expected_count, max_nak_latency));
+      end
+      if (max_nak_latency > worst) worst = max_nak_latency;
+    end
+    $display("[%0d] refill list: worst NAK latency %0d cycles", cycle, worst);
+    drain(5000);
+  endtask
+
   // ACK of the first message and NAK of the fifth while the fifth sits in the spill collector
   task automatic case_collector_nak();
     qpn_t qpn;
@@ -1836,6 +2215,9 @@ module rcc_tb;
 
     // run the directed cases with timers far away
     set_timeout(400);
+    case_extension_evict();
+    case_refill_under_replay();
+    case_refill_list();
     case_collector_nak();
     case_ack_past_cached();
     case_refill_evict();
