@@ -53,7 +53,7 @@ slice_views = $(foreach corner,$(2),$(call flow_script,rcc_slice,$(1).odb,write_
 	RCC_CORNER=$(corner) RCC_VIEWS=$(FLOW_WORK)/rcc_slice/views) && ) \
 	echo "Slice views from $(1) in $(FLOW_WORK)/rcc_slice/views"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-gds slice-views
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-gds slice-views
 .PHONY: slice-flow slice-abstract slice-image
 .PHONY: check-floorplan check-floorplan-bad
 .PHONY: ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
@@ -67,7 +67,7 @@ slice-floorplan: slice-synth
 
 # Stage figures in each named mode, written beside the stage's database as
 # STAGE.MODE.txt, and skipped when that file is newer than the database
-SLICE_REPORT_MODES ?= func shift
+SLICE_REPORT_MODES ?= func shift mbist
 
 stage_report = $(foreach mode,$(3),\
 	if [ $(FLOW_WORK)/$(1)/$(2).$(mode).txt -nt $(call results,$(1))/$(2).odb ]; then \
@@ -113,6 +113,16 @@ slice-grt:
 slice-route:
 	$(call orfs,rcc_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Timing ECO on the routed slice, from the filled route to the database that
+# the final stage reads. Threshold swaps keep the wires, sizing and hold
+# cells are legalized and their nets routed again.
+SLICE_ECO_SETTINGS ?= RCC_ECO_SETUP_MARGIN=5 RCC_ECO_HOLD_MARGIN=5 RCC_ECO_ITERATIONS=1500
+
+slice-eco:
+	set -o pipefail; $(call flow_script,rcc_slice,5_3_fillcell.odb,../flow/common/eco.tcl,,\
+	  RCC_ECO_ODB=$(call results,rcc_slice)/5_route.odb $(SLICE_ECO_SETTINGS)) 2>&1 | tee $(FLOW_WORK)/rcc_slice/eco.log
+	grep '^ECO ' $(FLOW_WORK)/rcc_slice/eco.log
+
 # Fill, final report with extraction, then the merged GDS
 slice-gds:
 	$(call orfs,rcc_slice,do-finish)
@@ -126,6 +136,7 @@ slice-flow:
 	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-cts
 	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-grt
 	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-route
+	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-eco
 	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-gds
 	$(MAKE) -C $(RCC_ROOT) --no-print-directory slice-views
 
@@ -199,3 +210,4 @@ ci-early: ci-slice-gpl ci-top-synth
 	  -j $(FLOW_CORES) --out build/signoff/early-rcc
 
 include $(FLOW_ROOT)/top.mk
+include $(FLOW_ROOT)/release.mk

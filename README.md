@@ -112,14 +112,21 @@ Other targets:
 |---|---|
 | `make model` | both Murphi models (about 6 minutes, outside CI) |
 | `make model-variants` | the eight model variants, each of which must fail with its counterexample |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `make slice-flow` runs them all |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `slice-eco` repairs timing on the routed slice by threshold swaps, then sizing and hold cells with their nets routed again; `make slice-flow` runs them all |
 | `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage; `top-bumps` writes the bump feed points for sign-off |
 | `make checks`, `make checks-bad` | the project's own checks on the routed databases (scan shift and chains, cell mix, placed count, IR drop shares, flat timing, MBIST from the TAP), and each on its bad input |
 | `make scan-definitions` | the scan chain definitions for hand-off, traced from the databases into `build/checks/` |
 | `make mutants` | `signoff run --only mutants` at both levels |
 
-`make signoff` and `make views`, which are to rebuild every level to GDS and
-run the whole sign-off and the hand-off views, do not exist yet.
+`make signoff` rebuilds both levels from synthesis to GDS (`slice-flow`, then
+`top-final`), runs `signoff run` whole on `signoff/rcc_slice.toml` and
+`signoff/rcc.toml`, and then `make checks`. Every part runs even when one
+before it misses, and the target fails if any did. `make views` writes the
+hand-off views of `rcc` into `build/views/`: the GDS, the abstract LEF, a
+Liberty view for each corner (each written in an OpenROAD session of its
+own, from constraints without driving cells), the routed netlist, its SPEF
+and a plain SDC for each mode. Neither target has run to the end yet,
+because the top has not been routed, so their run times are not known.
 
 ## Tools
 
