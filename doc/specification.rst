@@ -710,9 +710,9 @@ The spine holds these units, from west to east.
        register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
-     - round robin over the four slices and the rewind engine, with two
-       stored requests per slice, the rewind fence, and the ``rtx`` skid
-       register
+     - an input register for each east slice, round robin over the four
+       slices and the rewind engine, with two stored requests per slice, the
+       rewind fence, and the ``rtx`` skid register
    * - Receive bus stage 1
      - 521 flops near the west pins, loaded when ``valid`` is 1
    * - Miss queue
@@ -810,10 +810,12 @@ slots, because a slot holds its two read tags for the read latency and the
 first fills of many cold QPs are bound by the number of slots. A slot sends its
 reads and installs its lines in the order in which the slots were started, so
 the fills of one set take their victims in the order of their misses. It reads the context and boundary lines of the QP only when no evict
-record of that QP waits in the memory record inbox. Victim writes have the
-highest priority at the context memory port and are sent in the cycle in
-which the inbox passes their records on, so the fill read always follows
-them. The install sends the two lines as ``FB_INSTALL_CTX`` and
+record of that QP waits in the memory record inbox. The inbox passes an
+evict record to a victim register, and its write leaves from there from the
+next cycle. Victim writes have the highest priority at the context memory
+port, and no fill read is sent while the register holds a write, so the fill
+read always follows them. The register takes the next evict record in the
+cycle in which its write is sent. The install sends the two lines as ``FB_INSTALL_CTX`` and
 ``FB_INSTALL_BND`` beats, subject to the install hold described under Fill
 and tag write, and the parked events follow as ``FB_REPLAY`` beats in the
 order parked. Replays keep flowing while an install is held.
@@ -888,8 +890,11 @@ The refill engine has five contexts per slice, each working on one job.
 A context reads the ring from the word of its newest boundary back toward
 ``spill_head``, one read at a time and only while no spill waits in the
 collector. The reads of all contexts share four tags, and a table keeps the
-context of each tag in flight; a read waits while all four are lent. When a read is accepted, the context takes a snapshot of the
-collector's lanes for that word, and those lanes override the memory data.
+context of each tag in flight; a read waits while all four are lent. The
+context of the next read is chosen a cycle ahead, lowest first, and keeps its
+turn until its read is accepted, so a context reads at the earliest in the
+cycle after it becomes ready to read. When a read is accepted, the context
+takes a snapshot of the collector's lanes for that word, and those lanes override the memory data.
 In each word it looks for the last boundary acknowledged when the record was
 made (end PSN before the record's ``snd_una``). Acknowledged boundaries are
 the older ones, so this usually takes one read. Once it finds one, the beat
@@ -932,9 +937,12 @@ wrap into each other.
 The arbiter looks a request up by QPN only once it has stored it. A request
 that arrives while a rewind record of its slice with an earlier number has
 not reached the top, waits in the inbox or is in the rewind engine before its
-request is granted is stored whatever its QP, and is offered from the next
-cycle with the lookup above. When no rewind of its own QP is open, this
-costs the request one cycle.
+request is granted is stored whatever its QP. The lookup of a stored request
+is registered, so the request at the head of a slice's store is offered from
+its second cycle at the head. A head found clear stays clear, because the
+rewinds ahead of it only move on toward their own requests. When no rewind of
+its own QP is open, storing costs the request two cycles, and the second
+stored request of a slice waits one cycle after the first is granted.
 
 Context memory port
 ~~~~~~~~~~~~~~~~~~~
@@ -1011,16 +1019,21 @@ holds the NAK.
    * - S4 (request register)
      - 7
      - 8
+   * - arbiter input register
+     - none
+     - 9
    * - ``rtx`` output
      - 8
-     - 9
+     - 10
 
-The worst case is 9 cycles for ``u_slice1`` and ``u_slice3`` against the
-limit of 11, and the ``nak_latency`` run of the testbench measures 9. No
-stage may be added on this path. A NAK whose QP has a waiting ACK takes one
-cycle more, because that ACK issues just ahead of it. So does a NAK whose
-request arrives at the arbiter while a rewind of its slice is open (see
-Rewind). A NAK into a spilled
+The worst case is 10 cycles for ``u_slice1`` and ``u_slice3`` against the
+limit of 11, and the ``nak_latency`` run of the testbench measures 10. The
+arbiter's input register for an east slice takes the request straight from
+the slice's pins, because the wire to the arbiter leaves no time for logic.
+At most one more stage may be added on this path. A NAK whose QP has a
+waiting ACK takes one cycle more, because that ACK issues just ahead of it.
+A NAK whose request arrives at the arbiter while a rewind of its slice is
+open takes two cycles more (see Rewind). A NAK into a spilled
 message goes through the rewind engine and is bounded by a context memory
 round trip instead.
 

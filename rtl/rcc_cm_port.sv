@@ -42,6 +42,8 @@ module rcc_cm_port import rcc_pkg::*; #(
   logic ack_pin;
   logic credit_pin;
   logic [3:0] credits;
+  logic [3:0] credits_next;
+  logic credits_left;
   logic can_issue;
   logic issue;
   logic [$clog2(CLIENTS)-1:0] chosen;
@@ -99,7 +101,7 @@ module rcc_cm_port import rcc_pkg::*; #(
   assign restarting = state != RUNNING;
 
   // choose request by priority
-  assign can_issue = !restarting && (credits != 4'd0);
+  assign can_issue = !restarting && credits_left;
 
   for (genvar i = 0; i < CLIENTS; i++) begin : g_ready
     if (i == 0) begin : g_first
@@ -121,11 +123,17 @@ module rcc_cm_port import rcc_pkg::*; #(
   assign issue = can_issue && (client_valid != '0);
 
   // count request credits
+  // Keep the nonzero test of the count in a flop of its own, because every client's ready and the inbox's take
+  // follow from it.
+  assign credits_next = credits - 4'(issue) + 4'(credit_pin);
+
   always_ff @(posedge clk) begin
     if (!rst_n || restarting) begin
       credits <= 4'(CM_REQ_CREDITS);
+      credits_left <= 1'b1;
     end else begin
-      credits <= credits - 4'(issue) + 4'(credit_pin);
+      credits <= credits_next;
+      credits_left <= credits_next != 4'd0;
     end
   end
 

@@ -358,12 +358,45 @@ module rcc_fill_evict import rcc_pkg::*; (
     assign slot_bnd[i] = bnd_line;
   end
 
-  // write victims back
+  // write victims back from a register
+  // The write leaves in the cycle after the inbox passes its record on, so the inbox's choice stays off every
+  // client's ready at the port. A fill read still follows the victim write of its QP, because the record is in the
+  // inbox or in this register until the write is sent, and victim writes go first at the port.
+  logic victim_valid;
+  logic victim_bnd;
+  logic [QPN_W-1:0] victim_qpn;
+  logic [127:0] victim_data;
+  logic victim_clk;
+
   assign victim_ctx = ctx_line_t'(evict_data);
-  assign evict_ready = write_ready && armed_ready;
-  assign write_valid = evict_take;
-  assign write_addr = (evict_kind == MR_EVICT_BND) ? cm_bnd_addr(evict_qpn) : cm_ctx_addr(evict_qpn);
-  assign write_data = evict_data;
+  assign evict_ready = armed_ready && (!victim_valid || write_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_valid <= 1'b0;
+    end else if (evict_take) begin
+      victim_valid <= 1'b1;
+    end else if (write_ready) begin
+      victim_valid <= 1'b0;
+    end
+  end
+
+  rcc_clock_gate u_victim_gate (
+    .clk(clk),
+    .enable(evict_take),
+    .test_enable(scan_en),
+    .gclk(victim_clk)
+  );
+
+  always_ff @(posedge victim_clk) begin
+    victim_bnd <= evict_kind == MR_EVICT_BND;
+    victim_qpn <= evict_qpn;
+    victim_data <= evict_data;
+  end
+
+  assign write_valid = victim_valid;
+  assign write_addr = victim_bnd ? cm_bnd_addr(victim_qpn) : cm_ctx_addr(victim_qpn);
+  assign write_data = victim_data;
   assign armed_valid = evict_take && (evict_kind == MR_EVICT_CTX) && victim_ctx.armed;
   assign armed_qpn = evict_qpn;
   assign armed_deadline = victim_ctx.deadline;

@@ -52,6 +52,9 @@ module rcc_refill import rcc_pkg::*; (
   } state_t;
 
   state_t state [CONTEXTS];
+  state_t state_next [CONTEXTS];
+  logic [NUM_SLICES-1:0] idle_found;
+  logic [NUM_SLICES-1:0] send_found;
   logic [QPN_W-1:0] qpn [CONTEXTS];
   logic [SPILL_IDX_W-1:0] head [CONTEXTS];
   logic [5:0] spilled [CONTEXTS];
@@ -70,8 +73,11 @@ module rcc_refill import rcc_pkg::*; (
   logic [2:0] take_wanted [NUM_SLICES];
   logic [3:0] take_last [NUM_SLICES];
   logic [CONTEXTS-1:0] want_read;
+  logic pick_found;
+  logic [CONTEXT_W-1:0] pick_context;
   logic read_found;
   logic [CONTEXT_W-1:0] read_context;
+  logic [QPN_W-1:0] read_qpn;
   logic accept;
   logic [2:0] read_word;
   logic [CONTEXT_W-1:0] rsp_context;
@@ -99,31 +105,48 @@ module rcc_refill import rcc_pkg::*; (
   end
 
   // start a job in a free context of its slice
+  assign ready = idle_found;
+
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       logic taken;
       taken = 1'b0;
-      ready[s] = 1'b0;
       for (int i = 0; i < PER_SLICE; i++) begin
-        ready[s] = ready[s] || (state[PER_SLICE * s + i] == IDLE);
         start[PER_SLICE * s + i] = take[s] && !taken && (state[PER_SLICE * s + i] == IDLE);
         taken = taken || (state[PER_SLICE * s + i] == IDLE);
       end
     end
   end
 
-  // pick one word read at a time
-  // Read only while no spill waits in the collector, because the snapshot taken with the read must hold every
-  // earlier spill.
+  // pick the next word read a cycle ahead
+  // The pick stays until its read is accepted, and the context just accepted is passed over, because its state
+  // moves to WAIT only at the next edge. A context in READ leaves it only through its own read, so the registered
+  // pick stays valid.
   always_comb begin
-    read_found = 1'b0;
-    read_context = '0;
+    pick_found = 1'b0;
+    pick_context = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      want_read[c] = (state[c] == READ) && (waiting[c] == '0);
+      want_read[c] = (state[c] == READ) && (waiting[c] == '0) && !(read_found && (read_context == CONTEXT_W'(c)));
       if (want_read[c]) begin
-        read_found = 1'b1;
-        read_context = CONTEXT_W'(c);
+        pick_found = 1'b1;
+        pick_context = CONTEXT_W'(c);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_found <= 1'b0;
+    end else if (!read_found || accept) begin
+      read_found <= pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_found || accept) begin
+      read_context <= pick_context;
+      read_qpn <= qpn[pick_context];
+      read_word <= head[pick_context][4:2] + step[pick_context][2:0];
     end
   end
 
@@ -138,11 +161,12 @@ module rcc_refill import rcc_pkg::*; (
     end
   end
 
-  assign read_word = head[read_context][4:2] + step[read_context][2:0];
-  assign lookup_qpn = qpn[read_context];
+  // Read only while no spill waits in the collector, because the snapshot taken with the read must hold every
+  // earlier spill.
+  assign lookup_qpn = read_qpn;
   assign lookup_word = read_word;
   assign read_valid = read_found && tag_found && !collector_busy;
-  assign read_addr = cm_spill_addr(qpn[read_context], read_word);
+  assign read_addr = cm_spill_addr(read_qpn, read_word);
   assign read_tag = TAG_BASE + CM_TAG_W'(tag_free);
   assign accept = read_valid && read_ready;
 
@@ -256,12 +280,35 @@ module rcc_refill import rcc_pkg::*; (
           pick = PER_SLICE * s + i;
         end
       end
-      beat_valid[s] = found;
+      beat_valid[s] = send_found[s];
       sending[pick] = beat_grant[s];
       beat_qpn[s] = qpn[pick];
       beat_data[s] = kept[pick];
       beat_count[s] = stale[pick] ? EMPTY_BEAT : kept_count[pick];
       beat_skip[s] = stale[pick] ? 5'd0 : kept_skip[pick];
+    end
+  end
+
+  // note free and sending contexts a cycle ahead
+  // The ready toward the inbox and the beat valid toward the fill queue come straight from flops, so the
+  // context states stay off the paths through the inbox take and the fill queue grants.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_found <= '1;
+      send_found <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        idle_found[s] <= 1'b0;
+        send_found[s] <= 1'b0;
+        for (int i = 0; i < PER_SLICE; i++) begin
+          if (state_next[PER_SLICE * s + i] == IDLE) begin
+            idle_found[s] <= 1'b1;
+          end
+          if (state_next[PER_SLICE * s + i] == SEND) begin
+            send_found[s] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -272,32 +319,37 @@ module rcc_refill import rcc_pkg::*; (
 
     assign back = rsp_mine && (rsp_context == CONTEXT_W'(c)) && (state[c] == WAIT);
 
+    always_comb begin
+      state_next[c] = state[c];
+      case (state[c])
+        IDLE: begin
+          if (start[c]) begin
+            state_next[c] = (take_stale[S] || (take_wanted[S] == 3'd0) || (take_spilled[S] == 8'd0)) ? SEND : READ;
+          end
+        end
+        READ: begin
+          if (accept && (read_context == CONTEXT_W'(c))) begin
+            state_next[c] = WAIT;
+          end
+        end
+        WAIT: begin
+          if (back) begin
+            state_next[c] = scan_done ? SEND : READ;
+          end
+        end
+        default: begin
+          if (sending[c]) begin
+            state_next[c] = IDLE;
+          end
+        end
+      endcase
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[c] <= IDLE;
       end else begin
-        case (state[c])
-          IDLE: begin
-            if (start[c]) begin
-              state[c] <= (take_stale[S] || (take_wanted[S] == 3'd0) || (take_spilled[S] == 8'd0)) ? SEND : READ;
-            end
-          end
-          READ: begin
-            if (accept && (read_context == CONTEXT_W'(c))) begin
-              state[c] <= WAIT;
-            end
-          end
-          WAIT: begin
-            if (back) begin
-              state[c] <= scan_done ? SEND : READ;
-            end
-          end
-          default: begin
-            if (sending[c]) begin
-              state[c] <= IDLE;
-            end
-          end
-        endcase
+        state[c] <= state_next[c];
       end
     end
 

@@ -72,6 +72,7 @@ module rcc_rewind import rcc_pkg::*; (
   } state_t;
 
   state_t state;
+  logic idle;
   logic bank;
   logic [1:0] slice;
   logic [QPN_W-1:0] qpn;
@@ -83,6 +84,7 @@ module rcc_rewind import rcc_pkg::*; (
   logic refill_wanted;
   logic stale;
   logic [PSN_W-1:0] previous_end;
+  logic start_taken;
   logic [3:0] words;
   logic [3:0] fill_words;
   logic [3:0] issued;
@@ -122,7 +124,7 @@ module rcc_rewind import rcc_pkg::*; (
   logic [2:0] take_fill;
   request_t request;
 
-  assign ready = state == IDLE;
+  assign ready = idle;
 
   // report the rewind until its request is out
   assign pending_valid = (state == LOAD) || (state == LOAD_WRITE) || (state == REQUEST);
@@ -301,6 +303,44 @@ module rcc_rewind import rcc_pkg::*; (
   // finish once every issued word is scanned
   assign done = (word_step == issued) && (found ? (word_step >= fill_words) : (word_step == words));
 
+  // step the first message start back to the end before it
+  // The record's start PSN is taken as it is and turned into the previous end in the first cycle of LOAD, which
+  // keeps the decrement off the path from the inbox's take. No word can be scanned in that cycle, since the first
+  // read is issued in it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_taken <= 1'b0;
+    end else begin
+      start_taken <= (state == IDLE) && take;
+    end
+  end
+
+  // keep the idle state in a flop of its own
+  // Every rewind record in the inbox looks at the ready, so it comes straight from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      case (state)
+        IDLE: begin
+          idle <= !take;
+        end
+        REQUEST: begin
+          idle <= request_ready && !refill_wanted;
+        end
+        HANDOFF: begin
+          idle <= handoff_ready;
+        end
+        SEND: begin
+          idle <= park;
+        end
+        default: begin
+          idle <= 1'b0;
+        end
+      endcase
+    end
+  end
+
   // step through load, scan and refill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,7 +415,7 @@ module rcc_rewind import rcc_pkg::*; (
           retry <= take_data[27:24];
           refill_wanted <= take_data[28];
           fill_count <= take_fill;
-          previous_end <= take_data[63:40] - 1'b1;
+          previous_end <= take_data[63:40];
           issued <= 4'd0;
           word_step <= 4'd0;
           lane <= 2'd0;
@@ -387,7 +427,9 @@ module rcc_rewind import rcc_pkg::*; (
         end
       end
       LOAD: begin
-        if (!done && loaded_valid[word_step[0]] && (word_step != issued) && !found) begin
+        if (start_taken) begin
+          previous_end <= previous_end - 1'b1;
+        end else if (!done && loaded_valid[word_step[0]] && (word_step != issued) && !found) begin
           found <= word_found;
           found_wqe <= word_wqe;
           found_offset <= word_offset;

@@ -34,9 +34,11 @@ module rcc_rtx_arb import rcc_pkg::*; (
   } short_t;
 
   short_t arriving [NUM_SLICES];
+  logic [NUM_SLICES-1:0] arriving_valid;
   short_t store [NUM_SLICES][REQ_CREDITS];
   logic [1:0] held [NUM_SLICES];
   logic [NUM_SLICES-1:0] read_pointer;
+  logic [NUM_SLICES-1:0] head_clear;
   logic [NUM_SLICES-1:0] write_pointer;
   logic [SOURCES-1:0] candidate_valid;
   short_t candidate [SOURCES];
@@ -54,6 +56,40 @@ module rcc_rtx_arb import rcc_pkg::*; (
              offset: request.offset, order: data[27:24]};
   endfunction
 
+  // register requests from the east slices
+  // Requests of u_slice1 and u_slice3 cross about 280 um of the spine, so they are registered before any logic
+  // here. Their requests take one cycle more than those of the west slices.
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_input
+    if (s % 2 == 1) begin : g_east
+      logic gclk;
+      short_t value;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          arriving_valid[s] <= 1'b0;
+        end else begin
+          arriving_valid[s] <= req_valid[s];
+        end
+      end
+
+      rcc_clock_gate u_gate (
+        .clk(clk),
+        .enable(req_valid[s]),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        value <= shorten(req_data[s]);
+      end
+
+      assign arriving[s] = value;
+    end else begin : g_west
+      assign arriving_valid[s] = req_valid[s];
+      assign arriving[s] = shorten(req_data[s]);
+    end
+  end
+
   // offer buffer head or bypass
   // Hold a slice's request while a rewind of its QP that the slice emitted before it is still ahead of it, to keep
   // the QP's requests in the order of its events. The slice carries the rewind number in the reserved bits, which
@@ -62,15 +98,14 @@ module rcc_rtx_arb import rcc_pkg::*; (
   // keeps the QPN compare off the path from the slice's pins.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      arriving[s] = shorten(req_data[s]);
       arriving_order[s] = arriving[s].order;
       candidate[s] = (held[s] != 2'd0) ? store[s][read_pointer[s]] : arriving[s];
       head_qpn[s] = store[s][read_pointer[s]].qpn;
       head_order[s] = store[s][read_pointer[s]].order;
       if (held[s] != 2'd0) begin
-        candidate_valid[s] = !head_fenced[s];
+        candidate_valid[s] = head_clear[s];
       end else begin
-        candidate_valid[s] = req_valid[s] && !arriving_fenced[s];
+        candidate_valid[s] = arriving_valid[s] && !arriving_fenced[s];
       end
     end
     candidate[NUM_SLICES] = shorten(rewind_data);
@@ -114,7 +149,19 @@ module rcc_rtx_arb import rcc_pkg::*; (
     logic keep;
 
     assign bypass = grant[s] && (held[s] == 2'd0);
-    assign keep = req_valid[s] && !bypass;
+    assign keep = arriving_valid[s] && !bypass;
+
+    // offer a stored head once its fence has been looked up
+    // The fence of a stored head is registered, so a head is offered from its second cycle as head. A head that
+    // is clear stays clear, because the rewinds ahead of it only move from missing to the inbox, then to the
+    // rewind engine and out, so the registered value is never too permissive.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_clear[s] <= 1'b0;
+      end else begin
+        head_clear[s] <= (held[s] != 2'd0) && !(grant[s] && !bypass) && !head_fenced[s];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
