@@ -47,13 +47,16 @@ place_fixed [find_macro rcc_slice u_slice1] $east_x $north_y R0
 place_fixed [find_macro rcc_slice u_slice2] $core_left $core_bottom MX
 place_fixed [find_macro rcc_slice u_slice3] $east_x $core_bottom MX
 
-# Spine macros between the miss queue and rewind logic, centred in the spine
+# Miss queue toward the west end, beside its logic and pins facing east. It
+# blocks M2 and M4 over 33.6 um of the spine's height, and at 40% of the width,
+# where about 3,000 nets cross the spine, global routing overflowed beside it.
+# About 1,500 cross at 15%.
 set spine_bottom [expr {$core_bottom + $slice_height}]
 set spine_middle [expr {($spine_bottom + $north_y) / 2.0}]
 set width [expr {$core_right - $core_left}]
 set missq [find_macro fakeregfile_128x64 *u_missq_ram/*]
 set missq_height [expr {[[$missq getMaster] getHeight] / double($dbu)}]
-place_fixed $missq [expr {$core_left + 0.40 * $width}] [expr {$spine_middle - $missq_height / 2.0}] MY
+place_fixed $missq [expr {$core_left + 0.15 * $width}] [expr {$spine_middle - $missq_height / 2.0}] MY
 
 # Segment buffers back to back, pins outward, toward the east end beside the
 # context memory port. They block M2 to M4 over 42 um of the spine's height,

@@ -34,13 +34,13 @@ macros' typical-only views and are estimates.
 | Line and branch coverage | at least 90% each | top 99.2% and 97.8% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 23 of 30 and 13 of 20; top 17 of 30 and its control bar met | `signoff run --only mutants` | no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice WNS -0.018 ns in func after the clock tree, wires estimated; top -0.082 ns after placement and repair, against the slice's placed abstract | runs/rcc_slice-cts.rst, runs/rcc-place-2.rst | no |
-| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 52,711; 57,700 after the clock tree | runs/rcc_slice-cts.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 80,497 | runs/rcc-synth.rst | no |
-| Cells as placed in total | about 112,000 | about 316,000 (4 x 57,700 and the top's 85,774 at placement) | `make check-cell-count` on the slice's tree and the top's placement | no |
+| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 60,493; 66,403 after the clock tree | runs/rcc_slice-flow-4.rst | yes |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 139,790 on the RTL of commit 213061e | flow synthesis (`make top-synth`), runs/rcc-synth.rst for the count by unit | no |
+| Cells as placed in total | about 112,000 | about 410,000 (4 x 66,700 after the slice's tree, and the top's own logic at synthesis) | runs/rcc_slice-flow-4.rst and the top's synthesis | no |
 | Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check on commit b910387 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um | flow/rcc/config.mk | yes |
-| SLVT share of cells | at most 32% | slice 15.8%, top 17.9% | `make check-cell-mix` (slice tree, top placement) | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.6% (3,677 HB cells) | runs/rcc_slice-cts.rst | yes |
+| SLVT share of cells | at most 32% | slice 17.3% after its tree; top 18.4% at detailed placement before repair | runs/rcc_slice-flow-4.rst, the top's placement | yes |
+| Hold buffers and delay cells | under 10% of area | slice 5.1% (4,616 cells) after global routing | runs/rcc_slice-flow-4.rst | yes |
 | Scan chains per level balanced | within 5% | slice 4 x 2,248 (0%), top 4,197 to 4,198 (0.02%) | `make check-scan-chains` | yes |
 | Static IR drop per rail | slice 0.5%, top 1.9% | not measured (no whole sign-off run) | | open |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
