@@ -543,5 +543,9 @@ was worked through in the same way, with its failing case.
        (QP 4457, psn 5 to 8, in ``+test=spill``).
      - The last entry is taken one step back from the tail, so each index
        sum wraps at most once.
-     - ``+test=spill``, ``case_extension_evict`` (owner evicted and its ring
-       words compared with the reference model)
+     - Open. ``+test=spill`` reached the fault only while
+       ``case_refill_under_replay`` was left out of it, and with that case
+       in place ``case_extension_evict`` passes on the faulty RTL too. A
+       directed case that evicts an owner whose entries wrap, in every
+       slice, failed on the faulty RTL and passed on the fixed one, but it
+       is not in this bench.

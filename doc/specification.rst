@@ -1187,10 +1187,12 @@ global placement each wrapper's cells are guided into a region in front of
 its macro's pins, the channel for an outer bank and a 5 um strip for the
 others, and the regions are released before detailed placement.
 
-The top's macros are placed in the middle of the spine: the miss queue
-(8.36 x 33.6 um) at 40% of the core width and the two segment buffers
-(16.72 x 42 um each) back to back at 58%, beside the rewind engine. Together
-they cover 1,685 um\ :sup:`2`.
+The top's macros are placed in the middle of the spine's height: the miss
+queue (8.36 x 33.6 um) at 15% of the core width, beside its logic, and the two
+segment buffers (16.72 x 42 um each) back to back at 82%, beside the context
+memory port. Together they cover 1,685 um\ :sup:`2`. Each blocks M2 to M4 over
+its height, so they stand where the fewest nets cross the spine (about 1,450
+at 15% of the width, against 3,000 at 40%).
 
 Die
 ~~~
@@ -1245,8 +1247,10 @@ Pins
      - 35
 
 The west and east pins fit in 80 um at 0.106 um and 0.097 um per pin, which
-is two M4 tracks per pin with M6 to spare. APB crosses the north slices and
-the test pins cross the south slices on M7.
+is two M4 tracks per pin with M6 to spare. The north and south pins sit at the
+mouth of the 4.32 um channel between the two slices of a row, 0.5 um clear of
+the slices, on M3, M5 and M7, and their wires run down the channel to the
+spine. M7 alone has room for 33 pins there.
 
 A slice has 690 signal pins on its south edge (before mirroring), between the
 macro columns with 2 um kept clear at each end. In 124 um that is 0.18 um per

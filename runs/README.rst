@@ -91,6 +91,33 @@ counts do not exist.
      - not routed
      - not routed
      - 11,133 (own cells)
+   * - rcc_slice-flow-4
+     - slice
+     - global route; detailed route not finished
+     - -0.109 (global route estimate)
+     - -28.8
+     - +0.010 (propagated clocks)
+     - none after global route; 33,600 violations after the first detailed pass
+     - not finished
+     - 9,303
+   * - rcc-place-3 (run A)
+     - top
+     - detailed placement, repair stopped
+     - -0.931 (RTL of commit fdc973c)
+     - -4,215
+     - +0.001 (ideal clocks)
+     - 7,015 in a global route outside the flow
+     - not routed
+     - 22,028
+   * - rcc-place-3 (run D)
+     - top
+     - detailed placement, no repair
+     - -0.471 (RTL of commit 001bbb4)
+     - -824
+     - +0.001 (ideal clocks)
+     - 166 in a global route outside the flow
+     - not routed
+     - 22,208
 
 Cell counts
 -----------
@@ -114,13 +141,22 @@ Cell counts
      - 52,711
      - 52,100 (placed and repaired), 57,700 after the clock tree
      - rcc_slice-place-3, rcc_slice-cts
+   * - slice, widened outline (RTL of commit 0fc4197)
+     - 60,493
+     - 59,883 (placed and repaired), 66,403 after the clock tree, 66,712 after global routing
+     - rcc_slice-flow-4
    * - top, own logic
      - 109,327, then 80,669 after the size changes, 80,497 on the RTL before the boundary extension
      - 85,774 at detailed placement (``make check-cell-count``)
      - rcc-floorplan, rcc-place, rcc-synth
+   * - top, own logic, with the boundary extension
+     - 135,342 (commit fdc973c), 139,790 (commit 213061e), 141,225 (commit 001bbb4)
+     - 143,633 at detailed placement of commit fdc973c, 145,387 of commit 001bbb4
+     - rcc-place-3
 
-The total of four slices and the top's own logic is about 280,000 cells at
-synthesis, against the plan's 112,000. The specification corrects the planned
+The total of four slices and the top's own logic is about 382,000 cells at
+synthesis with the boundary extension (4 x 60,493 and 139,790), against the
+plan's 112,000. The specification corrects the planned
 size and explains why ``COALESCE_DEPTH`` cannot bring the total near the
 plan's figure. The clock tree of the slice added 3,677 HB delay cells for hold, 4.6% of its
 cell area and about 10% of its cell count.

@@ -17,25 +17,26 @@ run through the whole sign-off yet, and the open items are listed below and in
 
 ## Targets and results
 
-Bench figures come from `make bench` on the commit that carries this README.
-Flow figures name their record in `runs/`; the slice's third placement and
-its clock tree ran on the RTL of commit 5a686ff, and the top's synthesis and
-placement on RTL from before the boundary extension. Flow figures rest on the
-macros' typical-only views and are estimates.
+Bench, coverage and mutant figures come from a clean run of `bash .ci/run` on
+commit b3b6676. Flow figures name their record in `runs/`; the slice's flow
+on the widened outline ran on the RTL of commit 0fc4197, one slice fix behind
+the sources, and the top's placements on the RTL of commits fdc973c, 213061e and
+001bbb4 (this commit's top RTL). Flow figures rest on the macros'
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
-| NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 9 | bench `+test=nak_latency` | yes |
+| Hit rate of the workload | at most 95% | 94% | bench `+test=workload` | yes |
+| NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 (east slices; 9 from the west ones) | bench `+test=nak_latency` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,540, every macro reads pass | bench `+test=mbist` | yes |
 | Bench runs passing, both levels | 11 of 11 | 11 of 11 | `make bench` | yes |
-| Line and branch coverage | at least 90% each | top 99.2% and 97.8% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 23 of 30 and 13 of 20; top 17 of 30 and its control bar met | `signoff run --only mutants` | no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice WNS -0.018 ns in func after the clock tree, wires estimated; top -0.082 ns after placement and repair, against the slice's placed abstract | runs/rcc_slice-cts.rst, runs/rcc-place-2.rst | no |
+| Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.2% and 97.7% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 25 of 30, its control bar met; top 21 of 30 (one more proved equivalent), its control bar met | `signoff run --only mutants` | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice +0.001 ns after its tree and -0.109 ns on its global routes, in func; top -0.471 ns after placement on this commit's RTL, before repair (-0.486 ns, and -0.338 ns after 340 repair moves, on the RTL of commit 213061e) | runs/rcc_slice-flow-4.rst, runs/rcc-place-3.rst | no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 60,493; 66,403 after the clock tree | runs/rcc_slice-flow-4.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 139,790 on the RTL of commit 213061e | flow synthesis (`make top-synth`), runs/rcc-synth.rst for the count by unit | no |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 139,790 on the RTL of commit 213061e, 141,225 on this commit's | runs/rcc-place-3.rst, with the count by unit | no |
 | Cells as placed in total | about 112,000 | about 410,000 (4 x 66,700 after the slice's tree, and the top's own logic at synthesis) | runs/rcc_slice-flow-4.rst and the top's synthesis | no |
 | Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check on commit b910387 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um | flow/rcc/config.mk | yes |
@@ -57,25 +58,55 @@ meets its throughput goals.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing: the slice has a clock tree and misses 800 MHz by 18 ps with
-  estimated wires; its detailed routing has not finished. The top misses by
-  82 ps after placement and repair (the slices' scan outputs, then a
-  37-level cone from the fill and evict engine into the rewind engine, which
-  needs a pipeline stage), and has no clock tree yet.
-- Size: the top's own logic is about 1.7 times the specification's size
-  bound, and the total as placed is near three times the planned 112,000
-  cells (runs/rcc-synth.rst lists the count by unit).
+- Timing: on the widened outline the slice met setup and hold after its
+  clock tree and reads -109 ps on its global routes; its detailed routing
+  has not finished. The top missed by 931 ps after placement on cones 30 to
+  47 cells deep, by 486 ps after a first round of pipelining, and by 471 ps
+  after a second round that clears every failing endpoint of the top's own
+  logic in synthesis without wires (worst +0.102 ns). The worst cone placed
+  runs from the context memory port's state through the fill and evict
+  engine and the record inbox into the rewind engine, 29 to 34 cells deep
+  with 11 to 16% of it in wire, and needs another register stage. The top
+  has no clock tree on views of the slice after its tree.
+- Size: the top's own logic is about 2.9 times the specification's size
+  bound, most of it in the refill engine, the record inbox and the fill and
+  evict engine of the boundary extension, and the total is near 3.4 times
+  the planned 112,000 cells (runs/rcc-place-3.rst lists the count by unit).
 - Not run yet: the routed views, the whole sign-off run in every mode, flat
   timing, the routed-netlist MBIST simulation and scan shift simulation on
   routed netlists, and IR drop. Their make targets exist (`make checks`) and
   fail plainly while their inputs are missing.
-- The slice was widened to 248.832 um and the top to 504.144 x 336.15 um for
-  the netlist with the boundary extension. No flow run has used this outline
-  beyond the CI's global placement, and the bump feed points in
-  `signoff/rcc_bumps.toml` still come from the earlier 469.584 x 313.2 um
-  floorplan, so `make top-bumps` must write them again before a top sign-off
-  run.
-- The RTL is not frozen.
+- Top floorplan: the macro placer moves each slice onto the track grid by
+  0.072 um, so `u_slice1` ends at 503.136 um, past the core's edge at
+  503.064 um. In the flow's own mode with propagated clocks, hold repair
+  takes the `pclk` to `clk` crossings as paths to fix (about 850 ps of `clk`
+  tree against a short `pclk` tree); the flow mode needs an exception with
+  its reason there, or the trees must be balanced. The top sets no clock
+  buffer list, unlike the slice.
+- The RTL is not frozen, because the top still needs its pipelining placed
+  and checked, and the size is open.
+
+Known weaknesses of the bench and the RTL, found by reading or by runs that
+are not part of this commit:
+
+- A request stored at the request arbiter while `rtx_ready` is low can leave
+  after the request of a later rewind of the same QP. This was found by
+  reading the arbiter; no bench run reaches it.
+- The fault in the boundary extension's last-entry index (review row L17) was
+  found by the spill run with one of its cases left out. The bench of this
+  commit passes on the faulty RTL as well, since no case of it evicts an
+  extension owner whose entries wrap.
+- Timeouts re-armed by a timeout are not checked for being early, and in
+  random traffic a timeout may come up to 5,000 cycles after its deadline
+  without a failure, against the 4,096-cycle sweep pass.
+- The return of the configuration to its register values after `rst_n` is
+  tested with values that the timer windows cannot tell apart.
+- The clearing of MBIST fail bits at a new start, and the rule that a start
+  bit counts only when its segment was open, are not tested.
+- The bench's runs take 35 to 39 s together on a loaded machine, close to
+  their 40 s bound.
+- The slice's layout in `runs/rcc_slice-flow-4.rst` is of the RTL before the
+  L17 fix.
 
 The four-state reset check (`make xcheck`) simulates a netlist that Yosys
 converts from the RTL, because Icarus cannot parse the RTL's SystemVerilog; it
