@@ -97,7 +97,7 @@ counts do not exist.
      - -0.109 (global route estimate)
      - -28.8
      - +0.010 (propagated clocks)
-     - none after global route; 33,600 violations after the first detailed pass
+     - none after global route; 6,363 violations after the third detailed pass, then stopped
      - not finished
      - 9,303
    * - rcc-place-3 (run A)

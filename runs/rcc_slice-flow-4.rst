@@ -83,7 +83,25 @@ Detailed routing
 ----------------
 
 The first pass ended with 33,600 violations after 51 minutes, against
-100,461 on the last outline after 60 minutes, at 21 GB.
+100,461 on the last outline after 60 minutes, at 21 GB. The count then fell
+slowly, mostly end-of-line keep-outs on M2 and metal spacing on M3, while
+the machine also ran CI and the top's placements:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33600.    pass 0, 51 min
+   [INFO DRT-0199]   Number of violations = 7774.     pass 1
+   [INFO DRT-0199]   Number of violations = 6363.     pass 2, 40 min
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0    420      0    107      0     69      0      2      0      0
+   Metal Spacing      124    107      0   1505      0     92      0      7      0      0
+   Short                0    274      8    320      1    123      0      1      0      1
+   eolKeepOut           0   1986      0    351      0    314      0      9      0      0
+
+The run was stopped at the start of its fourth pass, 3 hours after it began,
+because it could not end before the session had to. No routed database,
+GDS, views or sign-off run exist for this slice. The timing ECO
+(``make slice-eco``) was therefore not run on a routed database.
 
 Results
 -------
