@@ -131,10 +131,10 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 On commit b3b6676 a clean run of `bash .ci/run` with an empty build folder and
 an empty HOME took 78 minutes on a machine that was also running a detailed
-route and other flow jobs: about 20 minutes for the bench, coverage and
-mutants of the slice, 25 for those of the top, 4 for the reset check, 20 for
-the slice through global placement with its checks, and 15 for the top's
-synthesis and the early checks. The function verdicts are SIGNOFF PARTIAL
+route and other flow jobs: about 40 minutes for the bench, coverage and
+mutants of both levels, 4 for the reset check and its bad case, and about 35
+for the slice through global placement with its checks, the top's synthesis
+and the early checks. The function verdicts are SIGNOFF PARTIAL
 with the mutant bars open in `signoff/pending`, which is how CI passes while
 they are listed.
 
