@@ -909,10 +909,11 @@ Rewind
 ~~~~~~
 
 A rewind record carries the NAK's PSN and the context fields that the search
-needs. The engine reads ring words from ``spill_head`` with two reads in
-flight, merges each word with its collector snapshot, stores the boundaries
-in one of the two segment buffers and scans them in ring order for the
-message that holds the PSN. It stops reading once that message and the words
+needs. The engine sizes the search in the cycle after it takes the record
+and then reads ring words from ``spill_head`` with two reads in flight,
+merges each word with its collector snapshot, stores the boundaries in one
+of the two segment buffers and scans them in ring order for the message that
+holds the PSN. It stops reading once that message and the words
 of its refill are in. The request goes to the request arbiter with that
 message's WQE index and offset. When the record asks for a refill, the engine
 then returns an ``FB_REFILL`` beat from ``spill_head``, which the slice
@@ -930,9 +931,12 @@ earlier number is arriving, waits in the inbox, or is in the rewind engine
 before its request is granted. It also holds it while a rewind record with an
 earlier number has not reached the top yet, whatever its QP, because it
 cannot be looked up there. A rewind that came after the request never holds
-it. The requests of a QP therefore leave in the order of its events. Fewer
-than eight rewind records of a slice are open at a time, so the numbers never
-wrap into each other.
+it. In turn, the rewind engine's request is held while a request of its slice
+and QP that counts no more rewind records than the rewind's number waits in
+the arbiter's store, since the slice emitted that request first. The requests
+of a QP therefore leave in the order of its events. Fewer than eight rewind
+records of a slice are open at a time, so the numbers never wrap into each
+other.
 
 The arbiter looks a request up by QPN only once it has stored it. A request
 that arrives while a rewind record of its slice with an earlier number has

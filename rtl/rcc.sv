@@ -682,6 +682,8 @@ module rcc import rcc_pkg::*; (
     .rewind_valid(rewind_request_valid),
     .rewind_ready(rewind_request_ready),
     .rewind_data(rewind_request_data),
+    .rewind_slice(rewind_pending_slice),
+    .rewind_order(rewind_pending_order),
     .rtx_valid(rtx_valid),
     .rtx_ready(rtx_ready),
     .rtx_data(rtx_data)

@@ -64,6 +64,7 @@ module rcc_armed_table import rcc_pkg::*; (
   logic [11:0] ring_head;
   logic [11:0] ring_tail;
   logic [12:0] ring_count;
+  logic [12:0] ring_count_next;
   logic read_open;
   logic read_pending;
   logic [1:0] queue_slot;
@@ -226,18 +227,22 @@ module rcc_armed_table import rcc_pkg::*; (
   assign write_valid = ring_busy;
   assign write_addr = {RING_REGION, 16'd0, ring_tail};
   assign write_data = {{(128 - QPN_W - TIME_W){1'b0}}, ring_entry.deadline, ring_entry.qpn};
-  assign ring_full = ring_count >= 13'(RING - 1);
 
   // read ring back as entries free
   assign read_open = !back_valid && !rsp_valid;
   assign read_valid = (ring_count != 13'd0) && (free_total >= 5'd2) && read_open && !read_pending;
   assign read_addr = {RING_REGION, 16'd0, ring_head};
 
+  // count ring entries
+  // The full test is kept in a flop, because every install waits on it.
+  assign ring_count_next = ring_count + 13'(write_valid && write_ready) - 13'(read_valid && read_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_head <= 12'd0;
       ring_tail <= 12'd0;
       ring_count <= 13'd0;
+      ring_full <= 1'b0;
       read_pending <= 1'b0;
     end else begin
       if (write_valid && write_ready) begin
@@ -249,7 +254,8 @@ module rcc_armed_table import rcc_pkg::*; (
       end else if (rsp_valid) begin
         read_pending <= 1'b0;
       end
-      ring_count <= ring_count + 13'(write_valid && write_ready) - 13'(read_valid && read_ready);
+      ring_count <= ring_count_next;
+      ring_full <= ring_count_next >= 13'(RING - 1);
     end
   end
 

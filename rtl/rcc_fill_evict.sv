@@ -56,6 +56,7 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic [2:0] start_write;
   logic [3:0] start_count;
   logic start_pop;
+  logic [2:0] start_read_next;
   logic clear_checked;
 
   logic [SLOTS-1:0] slot_busy;
@@ -90,8 +91,19 @@ module rcc_fill_evict import rcc_pkg::*; (
 
   // queue fill starts
   // Room is registered and leaves three entries for starts already in the miss queue's two list stages.
-  assign check_slice = start_fifo_list[start_read][4:3];
-  assign check_qpn = start_fifo_qpn[start_read];
+  assign start_read_next = start_read + 3'(start_pop);
+
+  // keep a copy of the head for the victim write check
+  // The head is copied as it will be after this cycle's pop and push, so the inbox compare starts from flops.
+  always_ff @(posedge clk) begin
+    if (start_valid && (start_write == start_read_next)) begin
+      check_slice <= start_list[4:3];
+      check_qpn <= start_qpn;
+    end else begin
+      check_slice <= start_fifo_list[start_read_next][4:3];
+      check_qpn <= start_fifo_qpn[start_read_next];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

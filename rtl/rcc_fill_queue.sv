@@ -53,6 +53,8 @@ module rcc_fill_queue import rcc_pkg::*; (
   logic [2:0] count;
   logic [2:0] reserved;
   logic [2:0] space;
+  logic room_one;
+  logic room_two;
   logic main_waiting;
   logic pop;
   logic [2:0] base;
@@ -62,9 +64,12 @@ module rcc_fill_queue import rcc_pkg::*; (
   // Keep replay slots out of the space offered to the other sources, since replay data arrives two cycles later.
   // Replays yield to every waiting install, refill and rewind beat, so a reservation in this cycle never takes the
   // slot that one of them is granted, and their grants need no view of the replay choice.
+  // The room tests come from the count registers alone, and the waiting beats only choose between them.
   assign main_waiting = install_valid || refill_valid || rewind_valid;
   assign space = 3'(DEPTH) - count - reserved;
-  assign replay_room = ((count + reserved + 3'(main_waiting)) < 3'(DEPTH)) && !install_valid;
+  assign room_one = (count + reserved) < 3'(DEPTH);
+  assign room_two = (count + reserved) < 3'(DEPTH - 1);
+  assign replay_room = !install_valid && (main_waiting ? room_two : room_one);
 
   // grant one other source
   assign install_grant = install_valid && (space >= 3'd2);

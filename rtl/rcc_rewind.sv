@@ -119,9 +119,9 @@ module rcc_rewind import rcc_pkg::*; (
   logic [63:0] buffer_wdata;
   logic [63:0] buffer_rdata [2];
   logic [63:0] scan_word;
-  logic [5:0] take_count;
-  logic [6:0] take_span;
-  logic [2:0] take_fill;
+  logic [7:0] spilled_raw;
+  logic [2:0] free_raw;
+  logic [6:0] span;
   request_t request;
 
   assign ready = idle;
@@ -136,7 +136,7 @@ module rcc_rewind import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale <= 1'b0;
-    end else if ((state == IDLE) && take) begin
+    end else if (state == IDLE) begin
       stale <= take_stale;
     end else if (evict_arrive[slice] && (evict_qpn[slice] == qpn) && (state != IDLE)) begin
       stale <= 1'b1;
@@ -145,11 +145,10 @@ module rcc_rewind import rcc_pkg::*; (
 
   // size the work from the record
   always_comb begin
-    take_count = (take_data[39:32] > 8'(SPILL_RING)) ? 6'(SPILL_RING) : take_data[37:32];
-    take_span = 7'(take_index[1:0]) + 7'(take_count) + 7'd3;
-    take_fill = (take_data[31:29] > 3'd4) ? 3'd4 : take_data[31:29];
-    if (6'(take_fill) > take_count) begin
-      take_fill = take_count[2:0];
+    count = (spilled_raw > 8'(SPILL_RING)) ? 6'(SPILL_RING) : spilled_raw[5:0];
+    fill_count = (free_raw > 3'd4) ? 3'd4 : free_raw;
+    if (6'(fill_count) > count) begin
+      fill_count = count[2:0];
     end
   end
 
@@ -159,7 +158,7 @@ module rcc_rewind import rcc_pkg::*; (
   assign may_issue = (issued != words) && ((issued - word_step) < 4'd2) && (!found || (issued < fill_words));
   assign lookup_qpn = qpn;
   assign lookup_word = head[4:2] + issued[2:0];
-  assign read_valid = ((state == LOAD) || (state == LOAD_WRITE)) && may_issue && !collector_busy;
+  assign read_valid = ((state == LOAD) || (state == LOAD_WRITE)) && !start_taken && may_issue && !collector_busy;
   assign read_addr = cm_spill_addr(qpn, head[4:2] + issued[2:0]);
   assign read_tag = issued[0] ? TAG_ODD : TAG_EVEN;
   assign issue = read_valid && read_ready;
@@ -303,10 +302,12 @@ module rcc_rewind import rcc_pkg::*; (
   // finish once every issued word is scanned
   assign done = (word_step == issued) && (found ? (word_step >= fill_words) : (word_step == words));
 
-  // step the first message start back to the end before it
-  // The record's start PSN is taken as it is and turned into the previous end in the first cycle of LOAD, which
-  // keeps the decrement off the path from the inbox's take. No word can be scanned in that cycle, since the first
-  // read is issued in it.
+  // finish the record's fields in the first cycle of LOAD
+  // The start PSN is turned into the previous end and the word counts are sized one cycle after the take, which
+  // keeps that arithmetic off the path from the inbox's take. No read is issued and no word is scanned in that
+  // cycle.
+  assign span = 7'(head[1:0]) + 7'(count) + 7'd3;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_taken <= 1'b0;
@@ -350,11 +351,11 @@ module rcc_rewind import rcc_pkg::*; (
       case (state)
         IDLE: begin
           if (take) begin
-            state <= (take_count == 6'd0) ? REQUEST : LOAD;
+            state <= (take_data[39:32] == 8'd0) ? REQUEST : LOAD;
           end
         end
         LOAD: begin
-          if (done) begin
+          if (done && !start_taken) begin
             state <= REQUEST;
           end else if (loaded_valid[word_step[0]] && (word_step != issued)) begin
             state <= LOAD_WRITE;
@@ -397,38 +398,39 @@ module rcc_rewind import rcc_pkg::*; (
     end
   end
 
+  // follow the inbox's offer while idle
+  // The record's fields are loaded in every idle cycle, so that only the state and the first-cycle flag wait for
+  // the take. The engine leaves IDLE only through a take, which keeps the fields of the record taken.
   always_ff @(posedge clk) begin
     if (issue) begin
       issued <= issued + 4'd1;
     end
     case (state)
       IDLE: begin
-        if (take) begin
-          slice <= take_slice;
-          qpn <= take_qpn;
-          head <= take_index[SPILL_IDX_W-1:0];
-          count <= take_count;
-          words <= (take_span[6:2] > 5'd8) ? 4'd8 : take_span[5:2];
-          fill_words <= (take_fill == 3'd0) ? 4'd0 : 4'((5'(take_index[1:0]) + 5'(take_fill) + 5'd3) >> 2);
-          psn <= take_data[23:0];
-          order <= take_data[91:88];
-          retry <= take_data[27:24];
-          refill_wanted <= take_data[28];
-          fill_count <= take_fill;
-          previous_end <= take_data[63:40];
-          issued <= 4'd0;
-          word_step <= 4'd0;
-          lane <= 2'd0;
-          step <= 6'd0;
-          found <= 1'b0;
-          found_wqe <= '0;
-          found_offset <= 16'd0;
-          fill_line <= '0;
-        end
+        slice <= take_slice;
+        qpn <= take_qpn;
+        head <= take_index[SPILL_IDX_W-1:0];
+        spilled_raw <= take_data[39:32];
+        psn <= take_data[23:0];
+        order <= take_data[91:88];
+        retry <= take_data[27:24];
+        refill_wanted <= take_data[28];
+        free_raw <= take_data[31:29];
+        previous_end <= take_data[63:40];
+        issued <= 4'd0;
+        word_step <= 4'd0;
+        lane <= 2'd0;
+        step <= 6'd0;
+        found <= 1'b0;
+        found_wqe <= '0;
+        found_offset <= 16'd0;
+        fill_line <= '0;
       end
       LOAD: begin
         if (start_taken) begin
           previous_end <= previous_end - 1'b1;
+          words <= (span[6:2] > 5'd8) ? 4'd8 : span[5:2];
+          fill_words <= (fill_count == 3'd0) ? 4'd0 : 4'((5'(head[1:0]) + 5'(fill_count) + 5'd3) >> 2);
         end else if (!done && loaded_valid[word_step[0]] && (word_step != issued) && !found) begin
           found <= word_found;
           found_wqe <= word_wqe;
@@ -478,13 +480,16 @@ module rcc_rewind import rcc_pkg::*; (
   assign parked_free = !parked_valid || (|(beat_valid & beat_grant));
   assign park = (state == SEND) && parked_free;
 
+  // Keep the beat's valid one-hot by slice in flops, because each fill queue's grants follow from it.
+  assign parked_valid = |beat_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked_valid <= 1'b0;
+      beat_valid <= '0;
     end else if (park) begin
-      parked_valid <= 1'b1;
+      beat_valid <= NUM_SLICES'(1) << slice;
     end else if (|(beat_valid & beat_grant)) begin
-      parked_valid <= 1'b0;
+      beat_valid <= '0;
     end
     if (park) begin
       parked_slice <= slice;
@@ -496,11 +501,6 @@ module rcc_rewind import rcc_pkg::*; (
     end else if (parked_valid && evict_arrive[parked_slice] && (evict_qpn[parked_slice] == parked_qpn)) begin
       parked_count <= EMPTY_BEAT;
     end
-  end
-
-  always_comb begin
-    beat_valid = '0;
-    beat_valid[parked_slice] = parked_valid;
   end
 
   // hand the refill over

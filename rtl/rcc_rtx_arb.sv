@@ -15,6 +15,8 @@ module rcc_rtx_arb import rcc_pkg::*; (
   input  logic rewind_valid,
   output logic rewind_ready,
   input  logic [95:0] rewind_data,
+  input  logic [1:0] rewind_slice,
+  input  logic [3:0] rewind_order,
   output logic rtx_valid,
   input  logic rtx_ready,
   output logic [95:0] rtx_data
@@ -39,6 +41,7 @@ module rcc_rtx_arb import rcc_pkg::*; (
   logic [1:0] held [NUM_SLICES];
   logic [NUM_SLICES-1:0] read_pointer;
   logic [NUM_SLICES-1:0] head_clear;
+  logic rewind_behind;
   logic [NUM_SLICES-1:0] write_pointer;
   logic [SOURCES-1:0] candidate_valid;
   short_t candidate [SOURCES];
@@ -109,7 +112,22 @@ module rcc_rtx_arb import rcc_pkg::*; (
       end
     end
     candidate[NUM_SLICES] = shorten(rewind_data);
-    candidate_valid[NUM_SLICES] = rewind_valid;
+    candidate_valid[NUM_SLICES] = rewind_valid && !rewind_behind;
+  end
+
+  // keep rewind requests behind older ones
+  // A request that its slice emitted before a rewind of the same QP counts no more rewinds than that rewind's
+  // number. It can still wait in the store when the rewind's request is ready, while rtx_ready is low or its fence
+  // is being looked up, so the rewind's request is held until it has left.
+  always_comb begin
+    rewind_behind = 1'b0;
+    for (int e = 0; e < REQ_CREDITS; e++) begin
+      if ((held[rewind_slice] == 2'd2 || (held[rewind_slice] == 2'd1 && read_pointer[rewind_slice] == 1'(e)))
+          && (store[rewind_slice][e].qpn == candidate[NUM_SLICES].qpn)
+          && !order_before(rewind_order, store[rewind_slice][e].order)) begin
+        rewind_behind = 1'b1;
+      end
+    end
   end
 
   // pick round robin into the output buffer
