@@ -710,8 +710,8 @@ The spine holds these units, from west to east.
        register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
-     - an input register for each east slice, round robin over the four
-       slices and the rewind engine, with two stored requests per slice, the
+     - an input register for each slice, round robin over the four slices
+       and the rewind engine, with two stored requests per slice, the
        rewind fence, and the ``rtx`` skid register
    * - Receive bus stage 1
      - 521 flops near the west pins, loaded when ``valid`` is 1
@@ -1024,16 +1024,16 @@ holds the NAK.
      - 7
      - 8
    * - arbiter input register
-     - none
+     - 8
      - 9
    * - ``rtx`` output
-     - 8
+     - 9
      - 10
 
 The worst case is 10 cycles for ``u_slice1`` and ``u_slice3`` against the
 limit of 11, and the ``nak_latency`` run of the testbench measures 10. The
-arbiter's input register for an east slice takes the request straight from
-the slice's pins, because the wire to the arbiter leaves no time for logic.
+arbiter's input register for each slice takes the request straight from the
+slice's pins, because the wire to the arbiter leaves no time for logic.
 At most one more stage may be added on this path. A NAK whose QP has a
 waiting ACK takes one cycle more, because that ACK issues just ahead of it.
 A NAK whose request arrives at the arbiter while a rewind of its slice is

@@ -59,38 +59,33 @@ module rcc_rtx_arb import rcc_pkg::*; (
              offset: request.offset, order: data[27:24]};
   endfunction
 
-  // register requests from the east slices
-  // Requests of u_slice1 and u_slice3 cross about 280 um of the spine, so they are registered before any logic
-  // here. Their requests take one cycle more than those of the west slices.
+  // register requests from the slices
+  // Requests enter a register before any logic here, because the wires from the slices, about 280 um for the east
+  // ones, leave no time for it.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_input
-    if (s % 2 == 1) begin : g_east
-      logic gclk;
-      short_t value;
+    logic gclk;
+    short_t value;
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          arriving_valid[s] <= 1'b0;
-        end else begin
-          arriving_valid[s] <= req_valid[s];
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arriving_valid[s] <= 1'b0;
+      end else begin
+        arriving_valid[s] <= req_valid[s];
       end
-
-      rcc_clock_gate u_gate (
-        .clk(clk),
-        .enable(req_valid[s]),
-        .test_enable(scan_en),
-        .gclk(gclk)
-      );
-
-      always_ff @(posedge gclk) begin
-        value <= shorten(req_data[s]);
-      end
-
-      assign arriving[s] = value;
-    end else begin : g_west
-      assign arriving_valid[s] = req_valid[s];
-      assign arriving[s] = shorten(req_data[s]);
     end
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(req_valid[s]),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= shorten(req_data[s]);
+    end
+
+    assign arriving[s] = value;
   end
 
   // offer buffer head or bypass
