@@ -710,8 +710,8 @@ The spine holds these units, from west to east.
        register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
-     - an input register for each east slice, round robin over the four
-       slices and the rewind engine, with two stored requests per slice, the
+     - an input register for each slice, round robin over the four slices
+       and the rewind engine, with two stored requests per slice, the
        rewind fence, and the ``rtx`` skid register
    * - Receive bus stage 1
      - 521 flops near the west pins, loaded when ``valid`` is 1
@@ -909,10 +909,11 @@ Rewind
 ~~~~~~
 
 A rewind record carries the NAK's PSN and the context fields that the search
-needs. The engine reads ring words from ``spill_head`` with two reads in
-flight, merges each word with its collector snapshot, stores the boundaries
-in one of the two segment buffers and scans them in ring order for the
-message that holds the PSN. It stops reading once that message and the words
+needs. The engine sizes the search in the cycle after it takes the record
+and then reads ring words from ``spill_head`` with two reads in flight,
+merges each word with its collector snapshot, stores the boundaries in one
+of the two segment buffers and scans them in ring order for the message that
+holds the PSN. It stops reading once that message and the words
 of its refill are in. The request goes to the request arbiter with that
 message's WQE index and offset. When the record asks for a refill, the engine
 then returns an ``FB_REFILL`` beat from ``spill_head``, which the slice
@@ -930,9 +931,12 @@ earlier number is arriving, waits in the inbox, or is in the rewind engine
 before its request is granted. It also holds it while a rewind record with an
 earlier number has not reached the top yet, whatever its QP, because it
 cannot be looked up there. A rewind that came after the request never holds
-it. The requests of a QP therefore leave in the order of its events. Fewer
-than eight rewind records of a slice are open at a time, so the numbers never
-wrap into each other.
+it. In turn, the rewind engine's request is held while a request of its slice
+and QP that counts no more rewind records than the rewind's number waits in
+the arbiter's store, since the slice emitted that request first. The requests
+of a QP therefore leave in the order of its events. Fewer than eight rewind
+records of a slice are open at a time, so the numbers never wrap into each
+other.
 
 The arbiter looks a request up by QPN only once it has stored it. A request
 that arrives while a rewind record of its slice with an earlier number has
@@ -1020,16 +1024,16 @@ holds the NAK.
      - 7
      - 8
    * - arbiter input register
-     - none
+     - 8
      - 9
    * - ``rtx`` output
-     - 8
+     - 9
      - 10
 
 The worst case is 10 cycles for ``u_slice1`` and ``u_slice3`` against the
 limit of 11, and the ``nak_latency`` run of the testbench measures 10. The
-arbiter's input register for an east slice takes the request straight from
-the slice's pins, because the wire to the arbiter leaves no time for logic.
+arbiter's input register for each slice takes the request straight from the
+slice's pins, because the wire to the arbiter leaves no time for logic.
 At most one more stage may be added on this path. A NAK whose QP has a
 waiting ACK takes one cycle more, because that ACK issues just ahead of it.
 A NAK whose request arrives at the arbiter while a rewind of its slice is
