@@ -1,7 +1,7 @@
 # Project checks on the built databases
 
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECK_BUILD := $(CHECK_ROOT)/build/checks
+CHECK_BUILD ?= $(CHECK_ROOT)/build/checks
 CHECK_SCRIPTS := $(CHECK_ROOT)/scripts
 CHECK_CASES := $(CHECK_ROOT)/tests/cases
 CHECK_THREADS ?= 3
@@ -12,7 +12,8 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_STAGE ?= 6_final
 CHECK_SLICE_STAGE ?= $(CHECK_STAGE)
 CHECK_TOP_STAGE ?= $(CHECK_STAGE)
-check_db = $(CHECK_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/$(2).odb
+CHECK_FLOW ?= $(CHECK_ROOT)/build/flow
+check_db = $(CHECK_FLOW)/$(1)/results/asap7/$(1)/base/$(2).odb
 SLICE_DB = $(call check_db,rcc_slice,$(CHECK_SLICE_STAGE))
 TOP_DB = $(call check_db,rcc,$(CHECK_TOP_STAGE))
 
@@ -39,7 +40,7 @@ checks-bad: check-scan-chains-bad check-scan-shift-bad check-cell-mix-bad check-
   check-flat-timing-bad check-mbist-bad
 
 # A database that is not built stops the check that needs it
-$(CHECK_ROOT)/build/flow/%.odb:
+$(CHECK_FLOW)/%.odb:
 	@echo "FAIL  missing database $@"
 	@exit 1
 

@@ -2,10 +2,14 @@ include = ["signoff/rcc.limits.toml", "signoff/rcc_bumps.toml"]
 design = "design.json"
 patience = 6
 
+# Flow work folder, changed with -D flow=... to judge another run of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/rcc/results/asap7/rcc/base/1_2_yosys.v"
-odb = "build/flow/rcc/results/asap7/rcc/base/6_final.odb"
-gds = "build/flow/rcc/results/asap7/rcc/base/6_final.gds"
+synth = "$flow/rcc/results/asap7/rcc/base/1_2_yosys.v"
+odb = "$flow/rcc/results/asap7/rcc/base/6_final.odb"
+gds = "$flow/rcc/results/asap7/rcc/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ sdc = ["flow/sdc/rcc_mbist.sdc"]
 
 [[macro]]
 name = "rcc_slice"
-lef = "build/flow/rcc_slice/views/rcc_slice.lef"
-gds = "build/flow/rcc_slice/results/asap7/rcc_slice/base/6_final.gds"
-lib = { slow = "build/flow/rcc_slice/views/rcc_slice_slow.lib", typical = "build/flow/rcc_slice/views/rcc_slice_typical.lib", fast = "build/flow/rcc_slice/views/rcc_slice_fast.lib" }
+lef = "$flow/rcc_slice/views/rcc_slice.lef"
+gds = "$flow/rcc_slice/results/asap7/rcc_slice/base/6_final.gds"
+lib = { slow = "$flow/rcc_slice/views/rcc_slice_slow.lib", typical = "$flow/rcc_slice/views/rcc_slice_typical.lib", fast = "$flow/rcc_slice/views/rcc_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -2,10 +2,14 @@ include = "signoff/rcc_slice.limits.toml"
 design = "designs/rcc_slice.json"
 patience = 4
 
+# Flow work folder, changed with -D flow=... to judge another run of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/rcc_slice/results/asap7/rcc_slice/base/1_2_yosys.v"
-odb = "build/flow/rcc_slice/results/asap7/rcc_slice/base/6_final.odb"
-gds = "build/flow/rcc_slice/results/asap7/rcc_slice/base/6_final.gds"
+synth = "$flow/rcc_slice/results/asap7/rcc_slice/base/1_2_yosys.v"
+odb = "$flow/rcc_slice/results/asap7/rcc_slice/base/6_final.odb"
+gds = "$flow/rcc_slice/results/asap7/rcc_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

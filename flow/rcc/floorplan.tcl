@@ -24,9 +24,26 @@ proc find_macro {master_name pattern} {
 
 # Place and fix one macro
 proc place_fixed {inst x y orientation} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+  # Step back inside the core. place_macro rounds the origin up onto its
+  # grid, which put u_slice1 0.072 um past the core's east edge.
   set box [$inst getBBox]
+  set over_x [expr {max(0, [$box xMax] - [$core xMax])}]
+  set over_y [expr {max(0, [$box yMax] - [$core yMax])}]
+  if {$over_x > 0 || $over_y > 0} {
+    $inst setPlacementStatus UNPLACED
+    set x [expr {([$box xMin] - 2 * $over_x) / double($dbu)}]
+    set y [expr {([$box yMin] - 2 * $over_y) / double($dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    if {[$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 914 "[$inst getName] ends outside the core."
+    }
+  }
   puts [format "Placed %-28s %-3s at %.3f %.3f" [$inst getName] $orientation \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   $inst setPlacementStatus FIRM
