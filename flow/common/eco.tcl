@@ -92,8 +92,15 @@ dict for {name net} $nets {
 }
 puts "ECO touched [llength $touched] instances, rerouting $rerouted nets"
 global_route -end_incremental
+
+# Bound the router's passes as the route stage was bounded, since it also
+# works on the violations that the route stage left
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1 {*}$route_args
 
 # Fill and connect supplies again
 filler_placement $::env(FILL_CELLS)
