@@ -61,22 +61,65 @@ module rcc_slice_window
   logic [DEPTH-1:0] newest;
   logic [QPN_W-1:0] qpn [DEPTH];
   logic [PSN_W-1:0] psn [DEPTH];
-  logic [INDEX_W-1:0] rr_pointer;
+  logic [DEPTH-1:0] rr_upper;
   logic [3:0] ahead [DEPTH];
   logic [3:0] ahead_next [DEPTH];
   logic [3:0] ahead_write [DEPTH];
   logic [DEPTH-1:0] clear;
 
-  logic [DEPTH-1:0] busy_now;
-  logic [DEPTH-1:0] merge_hit;
-  logic [DEPTH-1:0] same_wait;
-  logic crowded;
+  logic [DEPTH-1:0] tx_match;
+  logic [DEPTH-1:0] tx_first;
+  logic [DEPTH-1:0] nak_match;
+  logic [DEPTH-1:0] nak_first;
   logic [DEPTH-1:0] issuable;
   logic [DEPTH-1:0] issuable_upper;
+  logic [DEPTH-1:0] cand_first;
+  logic [DEPTH-1:0] cand_after;
+  logic [DEPTH-1:0] busy_now;
+  logic [DEPTH-1:0] merge_open;
+  logic [DEPTH-1:0] merge_hit;
+  logic [DEPTH-1:0] same_wait;
+  logic [DEPTH-1:0] free_first;
+  logic [PSN_W-1:0] insert_distance [DEPTH];
+  logic [DEPTH-1:0] insert_later;
+  logic [DEPTH-1:0] insert_covers;
+  logic crowded;
   logic merge_found;
-  logic [INDEX_W-1:0] merge_index;
   logic free_found;
-  logic [INDEX_W-1:0] free_index;
+
+  // bits after the lowest set bit of a vector, and that bit alone
+  function automatic logic [DEPTH-1:0] after_of(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] after;
+    after[0] = 1'b0;
+    for (int i = 1; i < DEPTH; i++) begin
+      after[i] = after[i-1] | bits[i-1];
+    end
+    return after;
+  endfunction
+
+  function automatic logic [DEPTH-1:0] first_of(input logic [DEPTH-1:0] bits);
+    return bits & ~after_of(bits);
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] index_of(input logic [DEPTH-1:0] one_hot);
+    logic [INDEX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (one_hot[i]) begin
+        index = index | INDEX_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [PSN_W-1:0] psn_of(input logic [DEPTH-1:0] one_hot, input logic [PSN_W-1:0] values [DEPTH]);
+    logic [PSN_W-1:0] value;
+    value = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      value = value | ({PSN_W{one_hot[i]}} & values[i]);
+    end
+    return value;
+  endfunction
 
   // An entry holds an ACK that must wait while a transmit event accepted before it is still in the TX FIFO.
   // Count those events down as they issue, and let the entry go only at zero. The zero flag is kept in a flop, to
@@ -90,28 +133,26 @@ module rcc_slice_window
     end
   end
 
-  // lookups
+  // lookups, the lowest matching entry as one-hot
   always_comb begin
-    tx_found = 1'b0;
-    tx_index = '0;
-    nak_found = 1'b0;
-    nak_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      tx_match[i] = valid[i] && !held[i] && clear[i] && qpn[i] == tx_qpn;
+      nak_match[i] = valid[i] && !held[i] && qpn[i] == nak_qpn;
+    end
+    tx_first = first_of(tx_match);
+    nak_first = first_of(nak_match);
+    tx_found = (tx_match != '0);
+    tx_index = index_of(tx_first);
+    tx_psn = psn_of(tx_first, psn);
+    nak_found = (nak_match != '0);
+    nak_index = index_of(nak_first);
+    nak_psn = psn_of(nak_first, psn);
     nak_held = 1'b0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (valid[i] && !held[i] && clear[i] && qpn[i] == tx_qpn) begin
-        tx_found = 1'b1;
-        tx_index = INDEX_W'(i);
-      end
-      if (valid[i] && !held[i] && qpn[i] == nak_qpn) begin
-        nak_found = 1'b1;
-        nak_index = INDEX_W'(i);
-      end
+    for (int i = 0; i < DEPTH; i++) begin
       if (valid[i] && held[i] && qpn[i] == nak_qpn) begin
         nak_held = 1'b1;
       end
     end
-    tx_psn = psn[tx_index];
-    nak_psn = psn[nak_index];
   end
 
   // find waiting ACKs of a timeout's QP
@@ -124,28 +165,30 @@ module rcc_slice_window
     end
   end
 
-  // round-robin issue candidate
+  // Pick the round-robin candidate as one-hot. The entries at or after the pointer are kept as a mask in flops,
+  // so the choice needs no compare with a pointer.
   always_comb begin
     issuable = valid & ~held & clear;
-    for (int i = 0; i < DEPTH; i++) begin
-      issuable_upper[i] = issuable[i] && (INDEX_W'(i) >= rr_pointer);
-    end
+    issuable_upper = issuable & rr_upper;
     cand_valid = (issuable != '0);
-    cand_index = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (issuable[i]) begin
-        cand_index = INDEX_W'(i);
-      end
+    cand_first = (issuable_upper != '0) ? first_of(issuable_upper) : first_of(issuable);
+    cand_index = index_of(cand_first);
+    cand_qpn = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      cand_qpn = cand_qpn | ({QPN_W{cand_first[i]}} & qpn[i]);
     end
-    if (issuable_upper != '0) begin
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (issuable_upper[i]) begin
-          cand_index = INDEX_W'(i);
-        end
-      end
+    cand_psn = psn_of(cand_first, psn);
+    cand_after = after_of(cand_first);
+  end
+
+  // Order the insert's PSN against every entry in both directions from one difference, to avoid a second
+  // subtractor per entry. This gives the same result as psn_before, including at zero and at half the PSN space.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      insert_distance[i] = psn[i] - insert_psn;
+      insert_later[i] = insert_distance[i][PSN_W-1];
+      insert_covers[i] = (insert_distance[i] == '0) || (insert_distance[i][PSN_W-1] && insert_distance[i][PSN_W-2:0] != '0);
     end
-    cand_qpn = qpn[cand_index];
-    cand_psn = psn[cand_index];
   end
 
   // Merge only into the newest entry of the QP, and only when S0 cannot take it in this cycle, so the insert
@@ -153,28 +196,18 @@ module rcc_slice_window
   // While entries are free, merge only when both wait for the same transmit events, and keep an older entry that
   // waits for fewer of them. The transmit event that it waits for then takes it along, which keeps a hot QP at
   // one operation per cycle. A merge into an entry that waits longer only applies the ACK later.
+  // A QP has one newest valid entry at most, so merge_hit is one-hot and selects the entry directly.
   always_comb begin
     crowded = (count >= (INDEX_W + 1)'(DEPTH - 1));
     for (int i = 0; i < DEPTH; i++) begin
-      busy_now[i] = (tx_found && tx_index == INDEX_W'(i)) || (cand_valid && cand_index == INDEX_W'(i))
-                 || (nak_found && nak_index == INDEX_W'(i));
+      busy_now[i] = tx_first[i] || cand_first[i] || nak_first[i];
       same_wait[i] = (ahead_next[i] == insert_ahead) || clear[i];
-      merge_hit[i] = valid[i] && !held[i] && newest[i] && !busy_now[i] && (same_wait[i] || crowded)
-                  && qpn[i] == insert_qpn;
+      merge_open[i] = valid[i] && !held[i] && newest[i] && (same_wait[i] || crowded) && qpn[i] == insert_qpn;
     end
+    merge_hit = merge_open & ~busy_now;
     merge_found = (merge_hit != '0);
-    merge_index = '0;
-    free_found = 1'b0;
-    free_index = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (merge_hit[i]) begin
-        merge_index = INDEX_W'(i);
-      end
-      if (!valid[i]) begin
-        free_found = 1'b1;
-        free_index = INDEX_W'(i);
-      end
-    end
+    free_first = first_of(~valid);
+    free_found = (valid != '1);
     insert_accept = insert_valid && (merge_found || free_found);
   end
 
@@ -184,37 +217,41 @@ module rcc_slice_window
       valid <= '0;
       held <= '0;
       newest <= '0;
-      rr_pointer <= '0;
+      rr_upper <= '1;
     end else begin
       if (grant) begin
-        valid[cand_index] <= 1'b0;
-        rr_pointer <= cand_index + 1'b1;
+        rr_upper <= cand_after;
       end
-      if (remove_valid) begin
-        valid[remove_index] <= 1'b0;
-      end
-      if (take_valid) begin
-        held[take_index] <= 1'b1;
-      end
-      if (done_valid) begin
-        held[done_index] <= 1'b0;
-        if (done_consume) begin
-          valid[done_index] <= 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (grant && cand_first[i]) begin
+          valid[i] <= 1'b0;
         end
-      end
-      if (insert_accept && !merge_found) begin
+        if (remove_valid && remove_index == INDEX_W'(i)) begin
+          valid[i] <= 1'b0;
+        end
+        if (take_valid && take_index == INDEX_W'(i)) begin
+          held[i] <= 1'b1;
+        end
+        if (done_valid && done_index == INDEX_W'(i)) begin
+          held[i] <= 1'b0;
+          if (done_consume) begin
+            valid[i] <= 1'b0;
+          end
+        end
         // the new cumulative ACK supersedes older waiting ACKs of the QP that S0 cannot take now
-        for (int i = 0; i < DEPTH; i++) begin
+        if (insert_accept && !merge_found) begin
           if (qpn[i] == insert_qpn) begin
             newest[i] <= 1'b0;
-            if (!held[i] && !busy_now[i] && same_wait[i] && !psn_before(insert_psn, psn[i])) begin
+            if (!held[i] && !busy_now[i] && same_wait[i] && insert_covers[i]) begin
               valid[i] <= 1'b0;
             end
           end
+          if (free_first[i]) begin
+            valid[i] <= 1'b1;
+            held[i] <= 1'b0;
+            newest[i] <= 1'b1;
+          end
         end
-        valid[free_index] <= 1'b1;
-        held[free_index] <= 1'b0;
-        newest[free_index] <= 1'b1;
       end
     end
   end
@@ -223,7 +260,7 @@ module rcc_slice_window
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       ahead_write[i] = ahead_next[i];
-      if (insert_accept && INDEX_W'(i) == (merge_found ? merge_index : free_index)) begin
+      if (insert_valid && (merge_found ? merge_hit[i] : free_first[i])) begin
         ahead_write[i] = insert_ahead;
       end
     end
@@ -233,15 +270,12 @@ module rcc_slice_window
     for (int i = 0; i < DEPTH; i++) begin
       ahead[i] <= ahead_write[i];
       clear[i] <= (ahead_write[i] == '0) || (ahead_write[i] == 4'd1 && tx_leaving);
-    end
-    if (insert_accept) begin
-      if (merge_found) begin
-        if (psn_before(psn[merge_index], insert_psn)) begin
-          psn[merge_index] <= insert_psn;
-        end
-      end else begin
-        qpn[free_index] <= insert_qpn;
-        psn[free_index] <= insert_psn;
+      if (insert_valid && merge_hit[i] && insert_later[i]) begin
+        psn[i] <= insert_psn;
+      end
+      if (insert_valid && !merge_found && free_first[i]) begin
+        qpn[i] <= insert_qpn;
+        psn[i] <= insert_psn;
       end
     end
   end
