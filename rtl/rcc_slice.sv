@@ -233,6 +233,7 @@ module rcc_slice
   logic kick_ready;
   logic kick_push;
   logic sweep_armed;
+  logic sweep_step;
   logic [2:0] window_wait;
   logic [2:0] sweep_wait;
   logic force_window;
@@ -786,10 +787,12 @@ module rcc_slice
   assign force_sweep = (sweep_wait >= 3'd6);
 
   // step the sweep, skipping lines without an armed timer
+  assign sweep_step = ready && cfg_sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready));
+
   always_ff @(posedge clk) begin
     if (!run_n) begin
       sweep_pointer <= '0;
-    end else if (ready && cfg_sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready))) begin
+    end else if (sweep_step) begin
       sweep_pointer <= sweep_pointer + 1'b1;
     end
   end
@@ -1118,6 +1121,7 @@ module rcc_slice
     .armed_way(op3.way),
     .armed_value(result_armed3),
     .sweep_line(sweep_pointer),
+    .sweep_step(sweep_step),
     .sweep_armed(sweep_armed),
     .victim_set(op1.set),
     .valid_ways(tag_valid),

@@ -17,6 +17,7 @@ module rcc_slice_replace
   input  logic [1:0] armed_way,
   input  logic armed_value,
   input  logic [8:0] sweep_line,
+  input  logic sweep_step,
   output logic sweep_armed,
 
   // victim of a fill
@@ -37,8 +38,10 @@ module rcc_slice_replace
   logic [3:0] open_ways;
   logic pick_right;
   logic pick_upper;
+  logic [8:0] sweep_following;
+  logic armed_here;
+  logic armed_following;
 
-  assign sweep_armed = armed[sweep_line[8:2]][sweep_line[1:0]];
   assign tree_now = tree[victim_set];
   assign armed_now = armed[victim_set];
 
@@ -66,6 +69,28 @@ module rcc_slice_replace
     end else begin
       pick_upper = (tree_now[1] && candidates[1]) || !candidates[0];
       victim_way = {1'b0, pick_upper};
+    end
+  end
+
+  // Keep the armed bit of the sweep line in a flop, to keep the 512-line select off the choice path. It is
+  // loaded for the line that the sweep holds or steps to, and takes an armed write to that line in this cycle.
+  always_comb begin
+    sweep_following = sweep_line + 1'b1;
+    armed_here = sweep_armed;
+    if (armed_write && {armed_set, armed_way} == sweep_line) begin
+      armed_here = armed_value;
+    end
+    armed_following = armed[sweep_following[8:2]][sweep_following[1:0]];
+    if (armed_write && {armed_set, armed_way} == sweep_following) begin
+      armed_following = armed_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_armed <= 1'b0;
+    end else begin
+      sweep_armed <= sweep_step ? armed_following : armed_here;
     end
   end
 
