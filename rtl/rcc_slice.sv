@@ -254,6 +254,8 @@ module rcc_slice
   logic [1:0] req_back;
   logic [1:0] req_late_back;
   logic [1:0] miss_back;
+  logic [1:0] miss_late_back;
+  logic miss_ready;
   logic [1:0] mem_late_back;
   logic mem_late_extra;
   logic [1:0] mem_unused;
@@ -573,8 +575,9 @@ module rcc_slice
     mshr_room = ({1'b0, mshr_free} > {2'b00, allocs_in_flight});
   end
 
-  // Count the credits that S3 returns in this cycle as free. A hot QP needs them to issue every cycle.
+  // Count returned credits as free before their counters add them. A hot QP needs them to issue every cycle.
   always_comb begin
+    miss_ready = (miss_count != '0) || (miss_late_back != '0);
     mem_free = mem_count + {2'b00, mem_unused_late} - {3'b000, mem_late_extra};
     mem_ready[0] = 1'b1;
     mem_ready[1] = (mem_free != '0) || (mem_unused != 2'd0);
@@ -695,7 +698,7 @@ module rcc_slice
       cand[c].valid = cand[c].valid && ready;
       eligible[c] = cand[c].valid
                  && ({3'b000, cand[c].req_reserved} <= req_count)
-                 && ({3'b000, cand[c].miss_reserved} <= miss_count)
+                 && (!cand[c].miss_reserved || miss_ready)
                  && mem_ready[cand[c].mem_reserved]
                  && !(fill_starved && c > C_FILL && cand[c].mem_reserved != 2'd0)
                  && (cand[c].kind != OP_EVENT || mshr_room)
@@ -849,8 +852,8 @@ module rcc_slice
     .clk(clk),
     .rst_n(run_n),
     .take({1'b0, grant_op.miss_reserved}),
-    .give_back(miss_back),
-    .late_give_back(2'd0),
+    .give_back(2'd0),
+    .late_give_back(miss_late_back),
     .late_take(1'b0),
     .credit_in(miss_credit),
     .count(miss_count)
@@ -1673,14 +1676,16 @@ module rcc_slice
     mem_late_extra = mem_counted4 && spare_used4;
   end
 
-  // Count unused credits of S3 as free at once, but add them to the counter a cycle later, to keep the forwarded
-  // line off the counter's adder.
+  // Add the unused credits of S2 and S3 to the counters a cycle later, to keep the MSHR lookup and the forwarded
+  // line off the counters' adders. The choice counts the miss and memory credits among them as free at once.
   always_ff @(posedge clk) begin
     if (!run_n) begin
       req_late_back <= '0;
+      miss_late_back <= '0;
       mem_unused_late <= '0;
     end else begin
       req_late_back <= req_back;
+      miss_late_back <= miss_back;
       mem_unused_late <= mem_unused;
     end
   end
