@@ -1456,6 +1456,7 @@ module rcc_slice
     .skip_end(x_skip_end),
     .skip_start(x_skip_start),
     .tail_entry(x_tail),
+    .append_open(op3.valid && is_tx3),
     .take_valid(x_take),
     .take_retired(x_take_retired),
     .append(x_append),

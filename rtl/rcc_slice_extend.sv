@@ -30,7 +30,8 @@ module rcc_slice_extend
   output logic [PSN_W-1:0] skip_start,
   output boundary_t tail_entry,
 
-  // decisions of S3
+  // decisions of S3, and a transmit event in S3 that may append
+  input  logic append_open,
   input  logic take_valid,
   input  logic [4:0] take_retired,
   input  logic append,
@@ -51,10 +52,8 @@ module rcc_slice_extend
   logic [INDEX_W-1:0] head;
   logic closing;
   logic [DEPTH-1:0] acked;
-  logic append_last;
+  logic [DEPTH-1:0] write_at;
   logic append_acked;
-  logic [INDEX_W-1:0] append_index;
-  logic [DEPTH-1:0] acked_now;
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] valid_take [5];
   logic [DEPTH-1:0] valid_next;
@@ -98,21 +97,18 @@ module rcc_slice_extend
   endfunction
 
   // compare every entry with the acknowledged PSN in S2
-  // The entries never move, so the bits stay right while S3 takes or appends. The one boundary that S3 appends
-  // in this cycle is compared from the operation register instead.
-  always_ff @(posedge clk) begin
+  // The entries never move, so the bits stay right while S3 takes or appends. The entry that S3 writes in this
+  // cycle is compared from the operation register instead.
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      acked[i] <= psn_before(entry[i].end_psn, ack_point2);
+      write_at[i] = append_open && room && (tail == INDEX_W'(i));
     end
-    append_acked <= psn_before(append_psn3, ack_point2);
-    append_index <= tail;
+    append_acked = psn_before(append_psn3, ack_point2);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      append_last <= 1'b0;
-    end else begin
-      append_last <= append;
+    for (int i = 0; i < DEPTH; i++) begin
+      acked[i] <= write_at[i] ? append_acked : psn_before(entry[i].end_psn, ack_point2);
     end
   end
 
@@ -125,15 +121,11 @@ module rcc_slice_extend
   // find the first entry left after the acknowledged ones
   // The entries in use are kept as a mask in flops, so that S3 starts from them rather than from the head and count.
   always_comb begin
-    acked_now = acked;
-    if (append_last) begin
-      acked_now[append_index] = append_acked;
-    end
     for (int i = 0; i < DEPTH; i++) begin
       head_at[i] = (head == INDEX_W'(i));
     end
-    gone = valid & acked_now;
-    left = valid & ~acked_now;
+    gone = valid & acked;
+    left = valid & ~acked;
     skip_any = (gone != '0);
     skip_head = head;
     left_count = '0;
@@ -290,14 +282,15 @@ module rcc_slice_extend
     end
   end
 
-  // write entries behind clock gates
+  // Write the tail entry behind its clock gate for every transmit event in S3 that finds room, whether it
+  // appends or not. The tail entry is not in use then, and the enable stays off the update logic.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic gclk;
     boundary_t value;
 
     rcc_clock_gate u_gate (
       .clk(clk),
-      .enable(append && (tail == INDEX_W'(i))),
+      .enable(write_at[i]),
       .test_enable(scan_en),
       .gclk(gclk)
     );
