@@ -234,6 +234,7 @@ module rcc_slice
   logic kick_push;
   logic sweep_armed;
   logic sweep_step;
+  logic sweep_enable;
   logic [2:0] window_wait;
   logic [2:0] sweep_wait;
   logic force_window;
@@ -594,9 +595,9 @@ module rcc_slice
     replay_valid = fill_head_valid && (head_kind == FB_REPLAY) && replay_ready;
     fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || ((fill_state == FS_WRITE) && !victim_extended)
                  || (fill_state == FS_REFILL) || ((fill_state == FS_FLUSH) && (x_count != '0));
-    kick_ready = cfg_sweep_enable && (kick_count != '0) && refill_room;
+    kick_ready = sweep_enable && (kick_count != '0) && refill_room;
     sweep_line = kick_ready ? kick_line[0] : sweep_pointer;
-    sweep_valid = kick_ready || (cfg_sweep_enable && sweep_armed);
+    sweep_valid = kick_ready || (sweep_enable && sweep_armed);
 
     for (int c = 0; c < 6; c++) begin
       cand[c] = '0;
@@ -789,8 +790,17 @@ module rcc_slice
   end
   assign force_sweep = (sweep_wait >= 3'd6);
 
+  // Register the sweep enable at the port, to keep the top's wires off the choice.
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      sweep_enable <= 1'b0;
+    end else begin
+      sweep_enable <= cfg_sweep_enable;
+    end
+  end
+
   // step the sweep, skipping lines without an armed timer
-  assign sweep_step = ready && cfg_sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready));
+  assign sweep_step = ready && sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready));
 
   always_ff @(posedge clk) begin
     if (!run_n) begin
