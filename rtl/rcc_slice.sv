@@ -58,14 +58,6 @@ module rcc_slice
 );
 
   localparam int WIN_W = $clog2(COALESCE_DEPTH);
-
-  function automatic logic line_has_ring(input ctx_line_t line);
-    return line.spill_count != '0;
-  endfunction
-
-  function automatic logic line_full(input ctx_line_t line);
-    return line.bnd_count == 3'd4;
-  endfunction
   localparam int MSHR_W = $clog2(MSHR_DEPTH);
   localparam int FILL_W = 2 + 3 + 5 + QPN_W + 128;
   localparam int MEM_W = 3 + QPN_W + 8 + 128;
@@ -1449,29 +1441,10 @@ module rcc_slice
     end
     forward_ctx3 = line_ctx3;
     forward_bnd3 = line_bnd3;
-  end
-
-  // Decide whether the line can emit a memory record from flags of every source, selected like the line, to keep
-  // the credit return short. Only a transmit event can spill from a line with an empty ring, and only when the
-  // line and the extension are full.
-  always_comb begin
-    logic ring3;
-    logic full3;
-    ring3 = forward3.bank && line_has_ring(bank_ctx3);
-    full3 = forward3.bank && line_full(bank_ctx3);
-    ring3 = ring3 || (forward3.result4 && line_has_ring(result_ctx4)) || (forward3.result5 && line_has_ring(result_ctx5))
-         || (forward3.result6 && line_has_ring(result_ctx6));
-    full3 = full3 || (forward3.result4 && line_full(result_ctx4)) || (forward3.result5 && line_full(result_ctx5))
-         || (forward3.result6 && line_full(result_ctx6));
-    for (int e = 0; e < 4; e++) begin
-      ring3 = ring3 || (forward3.buffer0[e] && line_has_ring(entry_ctx[0][e])) || (forward3.buffer1[e] && line_has_ring(entry_ctx[1][e]));
-      full3 = full3 || (forward3.buffer0[e] && line_full(entry_ctx[0][e])) || (forward3.buffer1[e] && line_full(entry_ctx[1][e]));
-    end
-    for (int k = 0; k < 2; k++) begin
-      ring3 = ring3 || (forward3.drained0[k] && line_has_ring(drained_ctx[0][k])) || (forward3.drained1[k] && line_has_ring(drained_ctx[1][k]));
-      full3 = full3 || (forward3.drained0[k] && line_full(drained_ctx[0][k])) || (forward3.drained1[k] && line_full(drained_ctx[1][k]));
-    end
-    may_use3 = ring3 || (op3.event_op == EV_TX && full3 && !x_room) || (op3.kind == OP_FLUSH);
+    // Only a transmit event can spill from a line with an empty ring, and only when the line and the extension
+    // are full.
+    may_use3 = (forward_ctx3.spill_count != '0) || (op3.event_op == EV_TX && (forward_ctx3.bnd_count == 3'd4) && !x_room)
+            || (op3.kind == OP_FLUSH);
   end
 
   // keep boundaries of one hot line beyond its cached four
