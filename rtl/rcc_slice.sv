@@ -233,6 +233,8 @@ module rcc_slice
   logic kick_ready;
   logic kick_push;
   logic sweep_armed;
+  logic sweep_step;
+  logic sweep_enable;
   logic [2:0] window_wait;
   logic [2:0] sweep_wait;
   logic force_window;
@@ -253,6 +255,8 @@ module rcc_slice
   logic [1:0] req_back;
   logic [1:0] req_late_back;
   logic [1:0] miss_back;
+  logic [1:0] miss_late_back;
+  logic miss_ready;
   logic [1:0] mem_late_back;
   logic mem_late_extra;
   logic [1:0] mem_unused;
@@ -572,8 +576,9 @@ module rcc_slice
     mshr_room = ({1'b0, mshr_free} > {2'b00, allocs_in_flight});
   end
 
-  // Count the credits that S3 returns in this cycle as free. A hot QP needs them to issue every cycle.
+  // Count returned credits as free before their counters add them. A hot QP needs them to issue every cycle.
   always_comb begin
+    miss_ready = (miss_count != '0) || (miss_late_back != '0);
     mem_free = mem_count + {2'b00, mem_unused_late} - {3'b000, mem_late_extra};
     mem_ready[0] = 1'b1;
     mem_ready[1] = (mem_free != '0) || (mem_unused != 2'd0);
@@ -590,9 +595,9 @@ module rcc_slice
     replay_valid = fill_head_valid && (head_kind == FB_REPLAY) && replay_ready;
     fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || ((fill_state == FS_WRITE) && !victim_extended)
                  || (fill_state == FS_REFILL) || ((fill_state == FS_FLUSH) && (x_count != '0));
-    kick_ready = cfg_sweep_enable && (kick_count != '0) && refill_room;
+    kick_ready = sweep_enable && (kick_count != '0) && refill_room;
     sweep_line = kick_ready ? kick_line[0] : sweep_pointer;
-    sweep_valid = kick_ready || (cfg_sweep_enable && sweep_armed);
+    sweep_valid = kick_ready || (sweep_enable && sweep_armed);
 
     for (int c = 0; c < 6; c++) begin
       cand[c] = '0;
@@ -694,7 +699,7 @@ module rcc_slice
       cand[c].valid = cand[c].valid && ready;
       eligible[c] = cand[c].valid
                  && ({3'b000, cand[c].req_reserved} <= req_count)
-                 && ({3'b000, cand[c].miss_reserved} <= miss_count)
+                 && (!cand[c].miss_reserved || miss_ready)
                  && mem_ready[cand[c].mem_reserved]
                  && !(fill_starved && c > C_FILL && cand[c].mem_reserved != 2'd0)
                  && (cand[c].kind != OP_EVENT || mshr_room)
@@ -785,11 +790,22 @@ module rcc_slice
   end
   assign force_sweep = (sweep_wait >= 3'd6);
 
+  // Register the sweep enable at the port, to keep the top's wires off the choice.
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      sweep_enable <= 1'b0;
+    end else begin
+      sweep_enable <= cfg_sweep_enable;
+    end
+  end
+
   // step the sweep, skipping lines without an armed timer
+  assign sweep_step = ready && sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready));
+
   always_ff @(posedge clk) begin
     if (!run_n) begin
       sweep_pointer <= '0;
-    end else if (ready && cfg_sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready))) begin
+    end else if (sweep_step) begin
       sweep_pointer <= sweep_pointer + 1'b1;
     end
   end
@@ -846,8 +862,8 @@ module rcc_slice
     .clk(clk),
     .rst_n(run_n),
     .take({1'b0, grant_op.miss_reserved}),
-    .give_back(miss_back),
-    .late_give_back(2'd0),
+    .give_back(2'd0),
+    .late_give_back(miss_late_back),
     .late_take(1'b0),
     .credit_in(miss_credit),
     .count(miss_count)
@@ -1118,6 +1134,7 @@ module rcc_slice
     .armed_way(op3.way),
     .armed_value(result_armed3),
     .sweep_line(sweep_pointer),
+    .sweep_step(sweep_step),
     .sweep_armed(sweep_armed),
     .victim_set(op1.set),
     .valid_ways(tag_valid),
@@ -1449,6 +1466,7 @@ module rcc_slice
     .skip_end(x_skip_end),
     .skip_start(x_skip_start),
     .tail_entry(x_tail),
+    .append_open(op3.valid && is_tx3),
     .take_valid(x_take),
     .take_retired(x_take_retired),
     .append(x_append),
@@ -1669,14 +1687,16 @@ module rcc_slice
     mem_late_extra = mem_counted4 && spare_used4;
   end
 
-  // Count unused credits of S3 as free at once, but add them to the counter a cycle later, to keep the forwarded
-  // line off the counter's adder.
+  // Add the unused credits of S2 and S3 to the counters a cycle later, to keep the MSHR lookup and the forwarded
+  // line off the counters' adders. The choice counts the miss and memory credits among them as free at once.
   always_ff @(posedge clk) begin
     if (!run_n) begin
       req_late_back <= '0;
+      miss_late_back <= '0;
       mem_unused_late <= '0;
     end else begin
       req_late_back <= req_back;
+      miss_late_back <= miss_back;
       mem_unused_late <= mem_unused;
     end
   end
