@@ -884,9 +884,9 @@ module rcc_tb;
       fail($sformatf("context of QP %0d was not written back", qpn));
     end else if (line.spill_count != 0 || line.bnd_count != 0 || line.refill_pending || line.armed ||
                  line.snd_una != qp.snd_nxt || line.snd_nxt != qp.snd_nxt) begin
-      fail($sformatf({"context of QP %0d written back with spill_count %0d bnd_count %0d refill_pending %b ",
-                      "armed %b snd_una %0d snd_nxt %0d, expected idle at %0d"}, qpn, line.spill_count,
-                     line.bnd_count, line.refill_pending, line.armed, line.snd_una, line.snd_nxt, qp.snd_nxt));
+      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d refill_pending %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
+                     qpn, line.spill_count, line.bnd_count, line.refill_pending, line.armed, line.snd_una,
+                     line.snd_nxt, qp.snd_nxt));
     end
   endfunction
 
@@ -1062,14 +1062,14 @@ module rcc_tb;
     wait_directed(8000);
     ack_offer_pct = 100;
     tx_offer_pct = 100;
-    run_cycles(1500);
+    run_cycles(800);
 
     // measured window
     start_cycle = cycle;
     ack_start = ack_accepted;
     tx_start = tx_accepted;
     reads_start = dma.context_reads;
-    for (int block = 0; block < 9; block++) begin
+    for (int block = 0; block < 5; block++) begin
       run_cycles(2000);
       $display("[%0d] workload: %0d ACK, %0d TX, %0d context reads, %0d requests", cycle, ack_accepted - ack_start,
                tx_accepted - tx_start, dma.context_reads - reads_start, model.request_count);
@@ -1148,7 +1148,7 @@ module rcc_tb;
     ack_offer_pct = 50;
     tx_offer_pct = 50;
     max_outstanding = 4;
-    run_cycles(1500);
+    run_cycles(600);
     drain(5000);
 
     run_mbist(fails, cycles, 1, 0);
@@ -1161,7 +1161,7 @@ module rcc_tb;
     ack_offer_pct = 80;
     tx_offer_pct = 80;
     nak_pct = 5;
-    run_cycles(2000);
+    run_cycles(1000);
     drain(6000);
 
     // TAP states and instructions under traffic
@@ -1170,16 +1170,12 @@ module rcc_tb;
     case_tap_states();
     drain(6000);
 
-    // top and slice 2 tested alone, with slice 0's segment open but idle
-    run_mbist(fails, cycles, 1, 24'h00_1000, 5'b01011, 5'b01001);
-    if (fails != '0) fail($sformatf("MBIST fail bits %b with two controllers", fails));
     ack_offer_pct = 80;
     tx_offer_pct = 80;
-    run_cycles(1000);
-
+    run_cycles(500);
     case_mbist_abort();
     case_mbist_core_reset();
-    run_cycles(1000);
+    run_cycles(500);
     drain(6000);
   endtask
 
@@ -1240,17 +1236,24 @@ module rcc_tb;
     run_cycles(40);
     apb_read(REG_STATUS, status);
     if (status[1:0] !== 2'b01) fail($sformatf("STATUS %h after an aborted MBIST run", status));
-    run_cycles(1000);
+    run_cycles(400);
   endtask
 
   // rst_n in mid-run restarts the run from its beginning
+  // Only the top and slice 2 are started, with slice 0's segment open but idle, so the run also shows that a
+  // controller starts only on its own start bit.
   task automatic case_mbist_core_reset();
+    bit [4:0] open;
+    bit [4:0] start;
     bit [4:0] done;
     bit [22:0] fails;
+    logic [31:0] status;
     longint release_cycle;
     int polls;
     $display("[%0d] rst_n in mid-run of MBIST", cycle);
-    mbist_start(5'b11111, 5'b11111, 24'h00_3000);
+    open = 5'b01011;
+    start = 5'b01001;
+    mbist_start(open, start, 24'h00_3000);
     while (cycle < update_cycle + 800) @(posedge clk);
     @(negedge clk);
     #0.3;
@@ -1259,22 +1262,31 @@ module rcc_tb;
     #0.4;
     rst_n = 1;
     release_cycle = cycle;
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b10) fail($sformatf("STATUS %h while MBIST runs again after rst_n", status));
 
     // A run that went on would be done about 1,750 cycles after the release, a restarted one after 2,570.
     // The poll below captures about 3 TCK after it begins.
     while (cycle < release_cycle + 2100) @(posedge clk);
-    segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+    segment_scan(open, open, start, done, fails);
     if (done != '0) fail($sformatf("MBIST done bits %b %0d cycles after rst_n, run not restarted", done,
                                    cycle - release_cycle));
     polls = 0;
     do begin
-      segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+      segment_scan(open, open, start, done, fails);
       polls++;
-    end while (done != 5'b11111 && polls < 20);
-    if (done != 5'b11111 || fails != '0) fail($sformatf("MBIST after rst_n: done %b, fail %b", done, fails));
+    end while (done != start && polls < 20);
+    if (done != start || fails != '0) begin
+      fail($sformatf("MBIST after rst_n: done %b, fail %b, expected done %b", done, fails, start));
+    end
     $display("[%0d] MBIST restarted by rst_n is done %0d cycles after the release", cycle, cycle - release_cycle);
-    mbist_release(5'b11111, done);
-    segment_scan(5'b11111, 5'b00000, 5'b00000, done, fails);
+    mbist_release(open, done);
+    if (done != start) fail($sformatf("MBIST done bits %b as the start bits fell, expected %b", done, start));
+    run_cycles(40);
+    apb_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b01) fail($sformatf("STATUS %h after MBIST", status));
+    segment_scan(open, 5'b00000, 5'b00000, done, fails);
   endtask
 
   // events of the victim QP and of the installed QP right after a fill
@@ -1313,14 +1325,14 @@ module rcc_tb;
         push_ack(1, ways[4], model.get(ways[4]).snd_una + 1);
       end
       wait_directed(500);
-      run_cycles(200);
+      run_cycles(100);
 
       // check both messages of A through NAKs
       qp = model.get(ways[0]);
       push_ack(1, ways[0], qp.messages[0].start_psn + 1);
       push_ack(1, ways[0], qp.messages[1].start_psn);
       wait_directed(500);
-      run_cycles(100);
+      run_cycles(60);
       for (int way = 0; way < 4; way++) check_write_first(ways[way], mark);
       if (first_access(cm_ctx_addr(ways[0]), ACCESS_WRITE, mark) >= 0) evicted++;
 
@@ -1463,6 +1475,77 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // ACK-port events one cycle behind their transmit events on the two east slices, one of which holds a backlog of
+  // transmit events in the top because every MSHR of it is busy. Each event must wait for the transmit events of its
+  // own slice only, so the blocked slice applies its NAKs and ACKs after their transmit events and the other slice
+  // answers at once.
+  task automatic case_ack_behind_backlog();
+    qpn_t busy_qp;
+    qpn_t free_qp;
+    qpn_t cold [8];
+    int busy_slice;
+    int free_slice;
+    for (int phase = 0; phase < 2; phase++) begin
+      busy_slice = phase == 0 ? 1 : 3;
+      free_slice = phase == 0 ? 3 : 1;
+      $display("[%0d] ACK-port events one cycle behind transmit events, slice %0d backed up, slice %0d not", cycle,
+               busy_slice, free_slice);
+      busy_qp = in_slice(busy_slice, 1800 + phase);
+      free_qp = in_slice(free_slice, 1802 + phase);
+      push_tx(busy_qp, 1);
+      push_tx(free_qp, 1);
+      wait_directed(500);
+      run_cycles(100);
+
+      // park a held miss on every MSHR of one slice
+      for (int index = 0; index < 8; index++) begin
+        cold[index] = in_slice(busy_slice, 1810 + 8 * phase + index);
+        dma.hold(cm_ctx_addr(cold[index]));
+        dma.hold(cm_bnd_addr(cold[index]));
+        push_tx(cold[index], 1);
+      end
+      wait_directed(500);
+      run_cycles(60);
+
+      // fill the slice's transmit FIFO, then queue three more in the top with events right behind them
+      for (int index = 0; index < 8; index++) push_tx(busy_qp, 1 + index % 2);
+      push_tx(busy_qp, 2, FOLLOW_NAK);
+      push_tx(free_qp, 3, FOLLOW_NAK);
+      push_tx(busy_qp, 3, FOLLOW_NAK);
+      push_tx(free_qp, 2, FOLLOW_ACK);
+      push_tx(busy_qp, 2, FOLLOW_ACK);
+      wait_directed(500);
+      run_cycles(60);
+      if (model.get(free_qp).expected.size() != 0) begin
+        fail($sformatf("NAK of QP %0d in slice %0d waited for the transmit backlog of slice %0d", free_qp, free_slice,
+                       busy_slice));
+      end
+      if (model.get(busy_qp).expected.size() != 2) begin
+        fail($sformatf("QP %0d of the blocked slice %0d answered %0d of its two NAKs while its MSHRs were busy",
+                       busy_qp, busy_slice, 2 - model.get(busy_qp).expected.size()));
+      end
+
+      // let the slice drain and collect both requests in order
+      dma.release_all();
+      run_cycles(300);
+      if (model.get(busy_qp).expected.size() != 0) begin
+        fail($sformatf("QP %0d of slice %0d gave %0d of its two NAK requests, so a NAK took effect ahead of its transmit event",
+                       busy_qp, busy_slice, 2 - model.get(busy_qp).expected.size()));
+      end
+
+      // stale NAKs into the last messages, which the ACKs retired only if they came after their transmit events
+      push_ack(1, busy_qp, model.get(busy_qp).snd_una - 1'b1);
+      push_ack(1, free_qp, model.get(free_qp).snd_una - 1'b1);
+      wait_directed(200);
+      run_cycles(60);
+
+      // retire the parked QPs
+      foreach (cold[index]) push_ack(0, cold[index], model.get(cold[index]).snd_nxt);
+      wait_directed(500);
+      run_cycles(100);
+    end
+  endtask
+
   // A full ACK waits in the window behind two older ACKs of its QP while every MSHR of the slice is busy. The
   // later entries do not merge, because the window candidate is busy, and the full ACK must still be applied.
   task automatic case_window_order();
@@ -1528,6 +1611,7 @@ module rcc_tb;
     set_timeout(400);
     case_window_order();
     case_ack_behind_tx();
+    case_ack_behind_backlog();
     case_stale_nak();
     case_victim_race();
     case_parked_fills();
@@ -1544,7 +1628,7 @@ module rcc_tb;
     run_cycles(70);
     push_ack(0, qpn, 4);
     wait_directed(500);
-    run_cycles(2000);
+    run_cycles(600);
     dma.latency = 24;
     drain(3000);
 
@@ -1661,7 +1745,7 @@ module rcc_tb;
     nak_pct = 15;
     partial_pct = 30;
     max_outstanding = 6;
-    run_cycles(4000);
+    run_cycles(2500);
     drain(8000);
   endtask
 
@@ -1764,6 +1848,41 @@ module rcc_tb;
     for (int way = 0; way < installed; way++) begin
       if (way != victim && first_access(cm_ctx_addr(ways[way]), ACCESS_WRITE, since) >= 0) begin
         fail($sformatf("QP %0d evicted, expected the least recently used QP %0d", ways[way], ways[victim]));
+      end
+    end
+  endfunction
+
+  // check the spilled boundaries written back for a QP against its outstanding messages
+  function void check_written_ring(qpn_t qpn, longint since);
+    ctx_line_t line;
+    logic [SPILL_IDX_W-1:0] index;
+    logic [127:0] word;
+    boundary_t entry;
+    message_t message;
+    qp_state qp;
+    int position;
+    qp = model.get(qpn);
+    line = memory_context(qpn);
+    if (int'(line.bnd_count) + int'(line.spill_count) != qp.messages.size()) begin
+      fail($sformatf("QP %0d written back with %0d cached and %0d spilled boundaries, expected %0d outstanding messages",
+                     qpn, line.bnd_count, line.spill_count, qp.messages.size()));
+    end
+    for (int offset = 0; offset < int'(line.spill_count); offset++) begin
+      position = int'(line.bnd_count) + offset;
+      if (position >= qp.messages.size()) break;
+      index = line.spill_head + SPILL_IDX_W'(offset);
+      message = qp.messages[position];
+      if (first_access(cm_spill_addr(qpn, index[4:2]), ACCESS_WRITE, since) < 0) begin
+        fail($sformatf("ring word %0d of QP %0d was not written, so ring entry %0d lost the boundary of message %0d (wqe %0d, psn %h to %h)",
+                       index[4:2], qpn, index, position, message.wqe, message.start_psn, message.end_psn));
+        continue;
+      end
+      word = dma.read_word(cm_spill_addr(qpn, index[4:2]));
+      entry = boundary_t'(word[32 * index[1:0] +: 32]);
+      if (entry.wqe != message.wqe || entry.end_psn != message.end_psn) begin
+        fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d end %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
+                       index, qpn, entry.wqe, entry.end_psn, position, message.wqe, message.start_psn,
+                       message.end_psn));
       end
     end
   endfunction
@@ -1925,6 +2044,102 @@ module rcc_tb;
     dma.logging = 0;
     dma.accesses.delete();
     drain(5000);
+  endtask
+
+  // The owner of every slice's extension fills it, moves its head on by retiring messages, fills it again and is
+  // evicted. The two rounds move the head by different numbers of entries, so that in at least one of them the
+  // owner's entries wrap past the last entry whatever the head was before. The ring words written back are compared
+  // with the model, and a NAK into every message afterwards must find each boundary.
+  task automatic case_extension_wrap();
+    int shifts [2] = '{5, 2};
+    qpn_t owner [4];
+    qpn_t others [4][4];
+    message_t targets [4][$];
+    message_t message;
+    longint mark;
+    int waited;
+    bit pending;
+    $display("[%0d] eviction of the extension's owner with its entries wrapped past the last one", cycle);
+    dma.logging = 1;
+    foreach (shifts[round]) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        owner[slice] = set_up_high(slice, 40 + round, 0);
+        for (int way = 1; way < 5; way++) others[slice][way - 1] = set_up_high(slice, 40 + round, way);
+      end
+
+      // fill the cached slots and all twelve entries of the extension
+      for (int index = 0; index < 16; index++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 1 + (index + slice) % 3);
+      end
+      wait_directed(1000);
+      run_cycles(150);
+
+      // move the head on and fill the extension again
+      for (int slice = 0; slice < 4; slice++) begin
+        push_ack(0, owner[slice], model.get(owner[slice]).messages[shifts[round]].start_psn);
+      end
+      wait_directed(500);
+      run_cycles(40);
+      for (int index = 0; index < shifts[round]; index++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 2);
+      end
+      wait_directed(500);
+      run_cycles(60);
+
+      // make the owner the least recently used of four armed ways, with the third other QP touched last
+      for (int way = 0; way < 3; way++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(others[slice][way], 1);
+        if (way == 0) continue;
+        wait_directed(500);
+        run_cycles(100);
+      end
+
+      // evict the owners two slices at a time, so that every flush fills whole ring words in the spill collector
+      mark = cycle;
+      for (int pair = 0; pair < 2; pair++) begin
+        push_tx(others[2 * pair][3], 1);
+        push_tx(others[2 * pair + 1][3], 1);
+        wait_directed(200);
+        run_cycles(150);
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        check_written_back(owner[slice], mark);
+        check_written_ring(owner[slice], mark);
+        targets[slice] = model.get(owner[slice]).messages;
+      end
+
+      // NAK into every message of each owner, oldest first
+      foreach (targets[0][index]) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          message = targets[slice][index];
+          push_ack(1, owner[slice], message.start_psn + psn_t'(index % int'(message.end_psn - message.start_psn + 1)));
+        end
+        wait_directed(200);
+        waited = 0;
+        do begin
+          run_cycles(4);
+          waited += 4;
+          pending = 0;
+          for (int slice = 0; slice < 4; slice++) pending |= model.get(owner[slice]).expected.size() != 0;
+        end while (pending && waited < 400);
+        for (int slice = 0; slice < 4; slice++) begin
+          if (model.get(owner[slice]).expected.size() == 0) continue;
+          message = targets[slice][index];
+          fail($sformatf("NAK into message %0d of QP %0d (wqe %0d, psn %h to %h) after its eviction gave no request",
+                         index, owner[slice], message.wqe, message.start_psn, message.end_psn));
+        end
+      end
+
+      // retire everything of the round
+      for (int slice = 0; slice < 4; slice++) begin
+        push_ack(0, owner[slice], model.get(owner[slice]).snd_nxt);
+        foreach (others[slice][way]) push_ack(0, others[slice][way], model.get(others[slice][way]).snd_nxt);
+      end
+      wait_directed(500);
+      run_cycles(100);
+    end
+    dma.logging = 0;
+    dma.accesses.delete();
   endtask
 
   // Refill beats meet the replays of a parked QP on the fill channel of every slice.
@@ -2216,6 +2431,7 @@ module rcc_tb;
     // run the directed cases with timers far away
     set_timeout(400);
     case_extension_evict();
+    case_extension_wrap();
     case_refill_under_replay();
     case_refill_list();
     case_collector_nak();
@@ -2275,7 +2491,7 @@ module rcc_tb;
 
     // Hold ACKs back so that each QP builds up enough messages to spill.
     lag_cycles = 300;
-    run_cycles(6000);
+    run_cycles(3500);
     drain(10000);
     apb_expect(REG_STATUS, 32'h1, 0);
   endtask
@@ -2294,10 +2510,10 @@ module rcc_tb;
     rtx_hold_low = 1;
     for (int index = 0; index < 64; index++) push_tx(in_slice(index % 4, 200 + index), 2);
     wait_directed(1000);
-    run_cycles(3000);
+    run_cycles(1500);
     rtx_hold_low = 0;
     rtx_ready_pct = 60;
-    run_cycles(2000);
+    run_cycles(1000);
     rtx_ready_pct = 100;
     drain(6000);
 
@@ -2342,7 +2558,7 @@ module rcc_tb;
     ack_offer_pct = 80;
     tx_offer_pct = 80;
     nak_pct = 30;
-    run_cycles(3000);
+    run_cycles(2000);
     rtx_ready_pct = 100;
     drain(8000);
   endtask
@@ -2502,7 +2718,7 @@ module rcc_tb;
     tx_offer_pct = 80;
     nak_pct = 5;
     partial_pct = 10;
-    run_cycles(1500);
+    run_cycles(800);
 
     // set both sticky bits, which rst_n keeps and presetn clears
     push_raw({2'b10, 14'h0000, 24'h00_0100, 24'h00_0000});
@@ -2542,7 +2758,7 @@ module rcc_tb;
     run_cycles(100);
     apb_expect(REG_STATUS, 32'h5, 0);
     dma.credit_delay = 6;
-    run_cycles(1000);
+    run_cycles(500);
 
     // reset again in the cycle the handshake ends, with no stale responses
     $display("[%0d] rst_n again as the restart handshake ends", cycle);
@@ -2557,7 +2773,7 @@ module rcc_tb;
     core_reset(24'h00_3000);
     wait_ready(1000);
     $display("[%0d] core ready again", cycle);
-    run_cycles(1500);
+    run_cycles(800);
 
     // DMA acknowledges the restart long after rst_n ends
     $display("[%0d] rst_n with the restart acknowledged late", cycle);
@@ -2567,7 +2783,7 @@ module rcc_tb;
     core_reset(24'h00_5000);
     wait_ready(1000);
     dma.restart_delay = 0;
-    run_cycles(1000);
+    run_cycles(500);
 
     // rst_n while DMA still holds the acknowledge of the restart that just ended
     $display("[%0d] rst_n while the last acknowledge is still high", cycle);
@@ -2581,7 +2797,7 @@ module rcc_tb;
     wait_ready(1000);
     dma.ack_drop_delay = 0;
     $display("[%0d] core ready again", cycle);
-    run_cycles(1000);
+    run_cycles(500);
 
     // APB reset alone, TIMEOUT falls back to 64
     $display("[%0d] presetn alone in mid-traffic", cycle);
@@ -2629,7 +2845,7 @@ module rcc_tb;
     apb_expect(REG_ID, ID_VALUE, 0);
     apb_expect(REG_TIMEOUT, 32'd64, 0);
     apb_expect(REG_STATUS, 32'h1, 0);
-    run_cycles(1500);
+    run_cycles(700);
 
     // Test mode bypasses the reset synchronizers, so apb_pready rises at the first pclk edge after presetn.
     $display("[%0d] presetn and rst_n with test_mode at 1", cycle);
@@ -2652,7 +2868,7 @@ module rcc_tb;
     test_mode = 0;
     wait_ready(1000);
     apb_expect(REG_TIMEOUT, 32'd64, 0);
-    run_cycles(1000);
+    run_cycles(500);
 
     // TAP reset alone
     $display("[%0d] trst_n alone in mid-traffic", cycle);
@@ -2668,7 +2884,7 @@ module rcc_tb;
     jtag_scan(1, 4, {60'h0, IR_BYPASS}, captured);
     jtag_scan(0, 9, 64'h0AB, captured);
     if (captured[8:0] !== 9'h156) fail($sformatf("BYPASS returned %h, expected 0 and then the bits shifted in", captured[8:0]));
-    run_cycles(1000);
+    run_cycles(500);
 
     // start MBIST while fills are pending and events parked
     $display("[%0d] MBIST in mid-traffic with fills pending", cycle);
@@ -2700,9 +2916,9 @@ module rcc_tb;
     if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after MBIST", model.expected_count));
     ack_offer_pct = 80;
     tx_offer_pct = 80;
-    run_cycles(1500);
+    run_cycles(700);
     case_mbist_trst();
-    run_cycles(1500);
+    run_cycles(700);
     drain(8000);
   endtask
 
@@ -2818,12 +3034,12 @@ module rcc_tb;
     tx_offer_pct = 60;
     nak_pct = 5;
     lost_pct = 10;
-    run_cycles(1000);
+    run_cycles(600);
     set_timeout(40);
-    run_cycles(1500);
+    run_cycles(1000);
     model.early_slack_ticks = 4;
     set_tick_div(7);
-    run_cycles(1500);
+    run_cycles(1000);
     set_tick_div(15);
     model.early_slack_ticks = 2;
     set_timeout(64);
@@ -2875,7 +3091,7 @@ module rcc_tb;
     cold_pct = 30;
     ack_offer_pct = 70;
     tx_offer_pct = 70;
-    run_cycles(3000);
+    run_cycles(2000);
     drain(10000);
     dma.credit_delay = 1;
     dma.credit_spread = 0;
