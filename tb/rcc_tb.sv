@@ -696,6 +696,7 @@ module rcc_tb;
 
   // segment chain from TDI: insertion bit, then its register with fail bits first and start last
   bit [4:0] sib_captured;
+  bit [4:0] start_captured;
 
   task automatic segment_scan(input bit [4:0] open, input bit [4:0] insert, input bit [4:0] start,
                               output bit [4:0] done, output bit [22:0] fails);
@@ -726,8 +727,10 @@ module rcc_tb;
     done = '0;
     fails = '0;
     sib_captured = '0;
+    start_captured = '0;
     foreach (bits[position]) begin
       if (owner[position] < 0) sib_captured[field[position]] = captured[length - 1 - position];
+      if (owner[position] >= 0 && field[position] == 0) start_captured[owner[position]] = captured[length - 1 - position];
       if (owner[position] < 0 || field[position] == 0) continue;
       if (field[position] == 1) done[owner[position]] = captured[length - 1 - position];
       else if (owner[position] == 0) fails[field[position] - 2] = captured[length - 1 - position];
@@ -1154,7 +1157,10 @@ module rcc_tb;
     run_mbist(fails, cycles, 1, 0);
     $display("FIGURE mbist_cycles %0d", cycles);
     if (fails != want) fail($sformatf("MBIST fail bits %b, expected %b", fails, want));
-    if (faulty) return;
+    if (faulty) begin
+      case_mbist_restart();
+      return;
+    end
 
     // traffic after MBIST
     random_profile(256, 24'h00_3000);
@@ -1177,6 +1183,55 @@ module rcc_tb;
     case_mbist_core_reset();
     run_cycles(500);
     drain(6000);
+  endtask
+
+  // A new start clears the fail bits that the last run left, and after Test-Logic-Reset a scan that opens the
+  // segments writes no start bit, although each register still holds the 1 shifted in before.
+  task automatic case_mbist_restart();
+    bit [4:0] done;
+    bit [22:0] fails;
+    bit out;
+    logic [63:0] captured;
+    logic [31:0] status;
+    $display("[%0d] MBIST started again over the fail bits of the last run", cycle);
+
+    // open the segments, and find the fail bits of the last run as the controllers start again
+    segment_scan(5'b00000, 5'b11111, 5'b00000, done, fails);
+    stop_on_update = 1;
+    segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+    stop_on_update = 0;
+    mbist_quiet = 1;
+    software_restart(24'h00_6000);
+    core_stopping = 0;
+
+    // About 110 cycles into the new run, its first reads are still 150 cycles away.
+    jtag_step(0, 0, out);
+    segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
+    if (fails != '0 || done != '0) begin
+      fail($sformatf("fail bits %b and done bits %b early in a new run, expected all 0", fails, done));
+    end
+
+    // abort the run through Test-Logic-Reset
+    $display("[%0d] Test-Logic-Reset in mid-run, then a scan that opens every segment", cycle);
+    repeat (3) jtag_step(1, 0, out);
+    update_cycle = cycle;
+    mbist_quiet = 0;
+    quiet_until = cycle + 128;
+    jtag_step(1, 0, out);
+    jtag_step(0, 0, out);
+    jtag_scan(1, 4, {60'h0, IR_SEGSEL}, captured);
+    segment_scan(5'b00000, 5'b11111, 5'b00000, done, fails);
+    wait_ready(3000);
+    bus_paused = 0;
+    run_cycles(200);
+
+    // check that no controller started
+    apb_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b01) fail($sformatf("STATUS %h after the segments opened", status));
+    segment_scan(5'b11111, 5'b11111, 5'b00000, done, fails);
+    if (start_captured != '0 || done != '0) begin
+      fail($sformatf("start bits %b and done bits %b after a scan that opened the segments", start_captured, done));
+    end
   endtask
 
   // pauses, shifts of no bits and instruction codes that select BYPASS
@@ -1546,6 +1601,63 @@ module rcc_tb;
     end
   endtask
 
+  // With rtx_ready low, a NAK request of a QP waits in the arbiter's store of each slice, behind two requests that
+  // fill the rtx register. A NAK of the same QP into a spilled message follows, which only the rewind engine can
+  // answer. The slice emitted the stored request first, so it must leave rtx_data first.
+  task automatic case_rewind_behind_store();
+    qpn_t owner [4];
+    qpn_t target [4];
+    qpn_t filler [2];
+    psn_t spilled [4];
+    $display("[%0d] rewind request of a QP behind its stored request", cycle);
+    foreach (owner[slice]) begin
+      owner[slice] = in_slice(slice, 1700 + slice);
+      target[slice] = in_slice(slice, 1710 + slice);
+    end
+    filler[0] = in_slice(2, 1720);
+    filler[1] = in_slice(3, 1721);
+
+    // let another QP take each slice's extension, so that the target spills its fifth to eighth boundaries
+    for (int message = 0; message < 6; message++) begin
+      foreach (owner[slice]) push_tx(owner[slice], 1);
+    end
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 8; message++) begin
+      foreach (target[slice]) push_tx(target[slice], 1 + message % 2);
+    end
+    foreach (filler[index]) push_tx(filler[index], 2);
+    wait_directed(500);
+    run_cycles(200);
+    foreach (target[slice]) spilled[slice] = model.get(target[slice]).messages[5].start_psn + 1'b1;
+
+    // fill the rtx register, then store a request of every target
+    rtx_hold_low = 1;
+    foreach (filler[index]) push_ack(1, filler[index], model.get(filler[index]).snd_una + 1'b1);
+    wait_directed(200);
+    run_cycles(30);
+    foreach (target[slice]) push_ack(1, target[slice], model.get(target[slice]).messages[1].start_psn);
+    wait_directed(200);
+    run_cycles(30);
+
+    // NAK into the sixth message, which retires the cached ones and leaves the rest in the ring
+    foreach (target[slice]) push_ack(1, target[slice], spilled[slice]);
+    wait_directed(200);
+    run_cycles(400);
+    rtx_hold_low = 0;
+    run_cycles(200);
+    if (model.expected_count != 0) fail($sformatf("%0d requests missing after the rewinds", model.expected_count));
+
+    // retire everything
+    foreach (owner[slice]) begin
+      push_ack(0, owner[slice], model.get(owner[slice]).snd_nxt);
+      push_ack(0, target[slice], model.get(target[slice]).snd_nxt);
+    end
+    foreach (filler[index]) push_ack(0, filler[index], model.get(filler[index]).snd_nxt);
+    wait_directed(500);
+    run_cycles(100);
+  endtask
+
   // A full ACK waits in the window behind two older ACKs of its QP while every MSHR of the slice is busy. The
   // later entries do not merge, because the window candidate is busy, and the full ACK must still be applied.
   task automatic case_window_order();
@@ -1612,6 +1724,7 @@ module rcc_tb;
     case_window_order();
     case_ack_behind_tx();
     case_ack_behind_backlog();
+    case_rewind_behind_store();
     case_stale_nak();
     case_victim_race();
     case_parked_fills();
@@ -1801,7 +1914,6 @@ module rcc_tb;
     filler_acks = 1;
     ack_offer_pct = 100;
     tx_offer_pct = 100;
-    model.late_window_cycles = 4800;
     run_cycles(7000);
     drain(8000);
   endtask
@@ -2491,7 +2603,7 @@ module rcc_tb;
 
     // Hold ACKs back so that each QP builds up enough messages to spill.
     lag_cycles = 300;
-    run_cycles(3500);
+    run_cycles(2500);
     drain(10000);
     apb_expect(REG_STATUS, 32'h1, 0);
   endtask
@@ -2590,6 +2702,9 @@ module rcc_tb;
       for (int way = 0; way < 6; way++) push_tx(same_set(set % 4, 60 + set, way), 1);
     end
     wait_directed(3000);
+
+    // An evicted QP's timeout passes the table sweep, the overflow ring, ingress and a fill, for which no pass
+    // time is specified, so it gets more than a slice's sweep pass.
     model.late_window_cycles = 8000;
 
     // keep evicting armed QPs while the first entries expire
@@ -2624,6 +2739,64 @@ module rcc_tb;
     dma.logging = 0;
     dma.accesses.delete();
     drain(20000);
+  endtask
+
+  // Timers and the retry limit after rst_n follow the configuration written before it. The lost messages of one QP
+  // per slice must time out no earlier than the configured window, and the QP of the directed NAKs must give its
+  // error request at the configured limit.
+  task automatic case_config_after_reset();
+    qpn_t lost [4];
+    qpn_t qpn;
+    int tx_pct;
+    int lost_before;
+    int limit;
+    int waited;
+    bit pending;
+    $display("[%0d] configuration after rst_n: TICK_DIV %0d, TIMEOUT %0d, RETRY_MAX %0d", cycle, tick_div,
+             model.timeout_ticks, model.retry_max);
+
+    // send messages that are never acknowledged
+    tx_pct = tx_offer_pct;
+    lost_before = lost_pct;
+    tx_offer_pct = 0;
+    lost_pct = 100;
+    qpn = 24'h00_B200;
+    foreach (lost[slice]) begin
+      lost[slice] = in_slice(slice, 1600 + slice);
+      push_tx(lost[slice], 2);
+    end
+    push_tx(qpn, 3);
+    wait_directed(500);
+    lost_pct = lost_before;
+    tx_offer_pct = tx_pct;
+    run_cycles(60);
+
+    // NAK the first message one time more than the retry limit allows
+    for (int step = 0; step <= model.retry_max; step++) push_ack(1, qpn, model.get(qpn).snd_una);
+    wait_directed(500);
+    waited = 0;
+    while (model.get(qpn).expected.size() != 0 && waited < 400) begin
+      run_cycles(20);
+      waited += 20;
+    end
+    if (!model.get(qpn).failed) fail($sformatf("QP %0d gave no error after %0d NAKs", qpn, model.retry_max + 1));
+    if (model.get(qpn).expected.size() != 0) begin
+      fail($sformatf("%0d requests of QP %0d missing after the NAKs", model.get(qpn).expected.size(), qpn));
+    end
+
+    // wait for the timeouts of the lost messages
+    limit = (model.timeout_ticks + 2) * (tick_div + 1) + SWEEP_PASS_CYCLES + 200;
+    waited = 0;
+    do begin
+      run_cycles(64);
+      waited += 64;
+      pending = 0;
+      foreach (lost[slice]) pending |= !model.get(lost[slice]).armed_by_timeout;
+    end while (pending && waited < limit);
+    if (pending) fail($sformatf("lost messages gave no timeout in %0d cycles", limit));
+    $display("[%0d] lost messages timed out within %0d cycles", cycle, waited);
+    foreach (lost[slice]) push_ack(0, lost[slice], model.get(lost[slice]).snd_nxt);
+    wait_directed(500);
   endtask
 
   // core reset alone, with both ports offering when it ends
@@ -2712,7 +2885,12 @@ module rcc_tb;
     logic [63:0] captured;
     qpn_t qpn;
     qp_state qp;
-    set_timeout(48);
+
+    // Set a configuration that the timer windows and the retry limit tell apart from the reset values, whichever
+    // of them a reset would bring back.
+    set_tick_div(23);
+    set_timeout(80);
+    set_retry_max(3);
     random_profile(256, 24'h00_8000);
     ack_offer_pct = 80;
     tx_offer_pct = 80;
@@ -2759,6 +2937,7 @@ module rcc_tb;
     apb_expect(REG_STATUS, 32'h5, 0);
     dma.credit_delay = 6;
     run_cycles(500);
+    case_config_after_reset();
 
     // reset again in the cycle the handshake ends, with no stale responses
     $display("[%0d] rst_n again as the restart handshake ends", cycle);
@@ -2797,6 +2976,13 @@ module rcc_tb;
     wait_ready(1000);
     dma.ack_drop_delay = 0;
     $display("[%0d] core ready again", cycle);
+    run_cycles(500);
+
+    // go back to the reset values but for TIMEOUT, so that the APB reset changes only TIMEOUT
+    model.early_slack_ticks = 4;
+    set_tick_div(15);
+    set_retry_max(7);
+    set_timeout(48);
     run_cycles(500);
 
     // APB reset alone, TIMEOUT falls back to 64
@@ -2848,6 +3034,7 @@ module rcc_tb;
     run_cycles(700);
 
     // Test mode bypasses the reset synchronizers, so apb_pready rises at the first pclk edge after presetn.
+    model.early_slack_ticks = 2;
     $display("[%0d] presetn and rst_n with test_mode at 1", cycle);
     ack_offer_pct = 0;
     tx_offer_pct = 0;
@@ -3052,11 +3239,17 @@ module rcc_tb;
     apb_write(REG_CTRL, 32'h0);
     run_cycles(20);
     sweep_quiet = 1;
-    foreach (model.armed_set[qpn]) model.qps[qpn].arm_tick = model.tick + 60;
+    foreach (model.armed_set[qpn]) begin
+      model.qps[qpn].arm_tick = model.tick + 60;
+      model.qps[qpn].floor_tick = model.tick + 60;
+    end
     run_cycles(1800);
     sweep_quiet = 0;
     apb_write(REG_CTRL, 32'h1);
-    foreach (model.armed_set[qpn]) model.qps[qpn].arm_tick = model.tick - 70;
+    foreach (model.armed_set[qpn]) begin
+      model.qps[qpn].arm_tick = model.tick - 70;
+      model.qps[qpn].floor_tick = model.tick - 70;
+    end
     drain(8000);
 
     // An idle slice sweeps its lines in at most 512 cycles, so a timeout comes that soon after its deadline.

@@ -10,6 +10,7 @@ package rcc_tb_pkg;
   localparam int ACCESS_RESPONSE = 2;
 
   localparam int RETRY_LIMIT = (1 << RETRY_W) - 1;
+  localparam int SWEEP_PASS_CYCLES = 4096;
 
   typedef logic [PSN_W-1:0] psn_t;
   typedef logic [QPN_W-1:0] qpn_t;
@@ -31,6 +32,7 @@ package rcc_tb_pkg;
     bit armed;
     bit armed_by_timeout;
     longint arm_tick;
+    longint floor_tick;
     int timeout_min;
     int timeout_max;
     bit late_started;
@@ -66,11 +68,11 @@ package rcc_tb_pkg;
     longint open_cycles;
 
     // Timeout requests are accepted from two ticks before the deadline until late_window_cycles after it,
-    // counted only while rtx_ready is high, because a loaded slice sweeps its 512 lines in up to about 4,100
-    // cycles. Events stay away from a QP from guard_ticks before its deadline until its timeout is seen, so
-    // the order of timer and event inside the core never matters.
+    // counted only while rtx_ready is high. A sweep pass takes at most 4,096 cycles under full load, and 64 more
+    // cover the time base broadcast and the request path. Events stay away from a QP from guard_ticks before its
+    // deadline until its timeout is seen, so the order of timer and event inside the core never matters.
     int guard_ticks = 32;
-    int late_window_cycles = 5000;
+    int late_window_cycles = SWEEP_PASS_CYCLES + 64;
     int early_slack_ticks = 2;
 
     function qp_state get(qpn_t qpn);
@@ -106,7 +108,11 @@ package rcc_tb_pkg;
     endfunction
 
     // arm and disarm
+    // A timeout re-arms the timer when the sweep applies it, which is at the earliest at the deadline before, so
+    // that deadline is the floor for the next one. The tick at which the request is taken bounds it from above.
     function void arm(qp_state qp, bit by_timeout);
+      if (by_timeout) qp.floor_tick = early_base(qp) + qp.timeout_min;
+      else qp.floor_tick = tick;
       qp.armed = 1;
       qp.armed_by_timeout = by_timeout;
       qp.arm_tick = tick;
@@ -126,18 +132,23 @@ package rcc_tb_pkg;
       if (armed_set.exists(qp.qpn)) armed_set.delete(qp.qpn);
     endfunction
 
-    function longint early_tick(qp_state qp);
-      return qp.arm_tick + qp.timeout_min - early_slack_ticks;
+    function longint early_base(qp_state qp);
+      return qp.armed_by_timeout ? qp.floor_tick : qp.arm_tick;
     endfunction
 
-    // events may go to a QP only well before its timer can fire
+    function longint early_tick(qp_state qp);
+      return early_base(qp) + qp.timeout_min - early_slack_ticks;
+    endfunction
+
+    // Events may go to a QP only well before its timer can fire. A timer re-armed by a timeout is judged from the
+    // tick at which its request was taken, which lies within a few cycles of the re-arm while requests flow.
     function bit eligible(qpn_t qpn);
       qp_state qp;
       if (!qps.exists(qpn)) return 1;
       qp = qps[qpn];
       if (qp.failed) return 0;
       if (!qp.armed) return 1;
-      return tick + guard_ticks < early_tick(qp);
+      return tick + guard_ticks < qp.arm_tick + qp.timeout_min - early_slack_ticks;
     endfunction
 
     function int outstanding(qpn_t qpn);
@@ -277,9 +288,10 @@ package rcc_tb_pkg;
         explain(got);
         return;
       end
-      if (!qp.armed_by_timeout && tick < early_tick(qp)) begin
-        fail($sformatf("QP %0d timeout at tick %0d, armed at tick %0d for %0d ticks",
-                       got.qpn, tick, qp.arm_tick, qp.timeout_min));
+      if (tick < early_tick(qp)) begin
+        fail($sformatf("QP %0d timeout at tick %0d, armed %s at tick %0d for %0d ticks", got.qpn, tick,
+                       qp.armed_by_timeout ? "by a timeout at the earliest" : "by an event", early_base(qp),
+                       qp.timeout_min));
       end
       timeout_count++;
       count_retry(qp);
