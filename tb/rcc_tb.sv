@@ -300,11 +300,12 @@ module rcc_tb;
       return 1;
     end
 
-    // repeat an old ACK so the port stays busy
+    // Repeat an old ACK so the port stays busy. It may name a PSN up to three before snd_una, so that the window
+    // holds ACKs of a QP out of PSN order.
     if (filler_acks && pool.size() > 0) begin
       qp = model.get(pick_qpn());
       if (model.eligible(qp.qpn)) begin
-        data = ack_event(0, qp.qpn, qp.snd_una);
+        data = ack_event(0, qp.qpn, qp.snd_una - psn_t'($urandom_range(3)));
         return 1;
       end
     end
@@ -1061,7 +1062,12 @@ module rcc_tb;
     lost_pct = 1;
     max_outstanding = 6;
     filler_acks = 1;
-    foreach (pool[index]) push_ack(0, pool[index], 0);
+
+    // start the pool QPs at PSNs spread over the whole space, and bring them into the cache
+    foreach (pool[index]) begin
+      set_up_qp(pool[index], psn_t'(index * 24'h02_9A5F));
+      push_ack(0, pool[index], model.get(pool[index]).snd_una);
+    end
     wait_directed(8000);
     ack_offer_pct = 100;
     tx_offer_pct = 100;
@@ -1072,7 +1078,7 @@ module rcc_tb;
     ack_start = ack_accepted;
     tx_start = tx_accepted;
     reads_start = dma.context_reads;
-    for (int block = 0; block < 5; block++) begin
+    for (int block = 0; block < 9; block++) begin
       run_cycles(2000);
       $display("[%0d] workload: %0d ACK, %0d TX, %0d context reads, %0d requests", cycle, ack_accepted - ack_start,
                tx_accepted - tx_start, dma.context_reads - reads_start, model.request_count);
@@ -1658,6 +1664,49 @@ module rcc_tb;
     run_cycles(100);
   endtask
 
+  // ACKs of one QP out of PSN order in the window. A transmit event of another QP of the slice is accepted in
+  // every cycle, so each ACK waits for a different count. The first ACK, which acknowledges most, waits until its
+  // count is zero while a later, lower ACK of the QP waits longer, and more lower ACKs follow. Each of them takes
+  // an entry of its own, and none may drop the first one, so a NAK just below its PSN must then be stale.
+  task automatic case_window_stale();
+    qpn_t target;
+    qpn_t others [4];
+    qp_state qp;
+    psn_t high;
+    psn_t low;
+    for (int slice = 0; slice < 4; slice += 3) begin
+      $display("[%0d] ACKs below a waiting ACK of their QP in slice %0d", cycle, slice);
+      target = in_slice(slice, 1740 + slice);
+      foreach (others[index]) begin
+        others[index] = in_slice(slice, 1750 + 4 * slice + index);
+        push_tx(others[index], 1);
+      end
+      for (int message = 0; message < 4; message++) push_tx(target, 2);
+      wait_directed(500);
+      run_cycles(150);
+      qp = model.get(target);
+      high = qp.messages[3].start_psn;
+      low = qp.messages[1].start_psn;
+
+      // transmit events of the other QPs in every cycle, and the ACKs of the target beside them
+      for (int step = 0; step < 16; step++) push_tx(others[step % 4], 1);
+      run_cycles(2);
+      push_ack(0, target, high);
+      for (int step = 0; step < 6; step++) push_ack(0, target, low + psn_t'(step % 2));
+      wait_directed(500);
+      run_cycles(60);
+
+      // a NAK below the highest ACK is stale and sends nothing
+      push_ack(1, target, high - 1'b1);
+      wait_directed(200);
+      run_cycles(60);
+      push_ack(0, target, model.get(target).snd_nxt);
+      foreach (others[index]) push_ack(0, others[index], model.get(others[index]).snd_nxt);
+      wait_directed(500);
+      run_cycles(60);
+    end
+  endtask
+
   // A full ACK waits in the window behind two older ACKs of its QP while every MSHR of the slice is busy. The
   // later entries do not merge, because the window candidate is busy, and the full ACK must still be applied.
   task automatic case_window_order();
@@ -1722,6 +1771,7 @@ module rcc_tb;
     // run the directed cases with timers far away
     set_timeout(400);
     case_window_order();
+    case_window_stale();
     case_ack_behind_tx();
     case_ack_behind_backlog();
     case_rewind_behind_store();
@@ -1869,6 +1919,7 @@ module rcc_tb;
     longint stalls;
     longint tx_stalls;
     hot = in_slice(2, 33);
+    set_up_qp(hot, 24'h7E_FF00);
     lag_cycles = 12;
     guard_cycles = 320;
 
