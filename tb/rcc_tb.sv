@@ -731,7 +731,9 @@ module rcc_tb;
     start_captured = '0;
     foreach (bits[position]) begin
       if (owner[position] < 0) sib_captured[field[position]] = captured[length - 1 - position];
-      if (owner[position] >= 0 && field[position] == 0) start_captured[owner[position]] = captured[length - 1 - position];
+      if (owner[position] >= 0 && field[position] == 0) begin
+        start_captured[owner[position]] = captured[length - 1 - position];
+      end
       if (owner[position] < 0 || field[position] == 0) continue;
       if (field[position] == 1) done[owner[position]] = captured[length - 1 - position];
       else if (owner[position] == 0) fails[field[position] - 2] = captured[length - 1 - position];
@@ -1164,7 +1166,7 @@ module rcc_tb;
     $display("FIGURE mbist_cycles %0d", cycles);
     if (fails != want) fail($sformatf("MBIST fail bits %b, expected %b", fails, want));
     if (faulty) begin
-      case_mbist_restart();
+      case_mbist_restart(want);
       return;
     end
 
@@ -1191,9 +1193,9 @@ module rcc_tb;
     drain(6000);
   endtask
 
-  // A new start clears the fail bits that the last run left, and after Test-Logic-Reset a scan that opens the
-  // segments writes no start bit, although each register still holds the 1 shifted in before.
-  task automatic case_mbist_restart();
+  // The fail bits of the last run stay until a new start clears them, and after Test-Logic-Reset a scan that
+  // opens the segments writes no start bit, although each register still holds the 1 shifted in before.
+  task automatic case_mbist_restart(bit [22:0] sticky);
     bit [4:0] done;
     bit [22:0] fails;
     bit out;
@@ -1201,7 +1203,8 @@ module rcc_tb;
     logic [31:0] status;
     $display("[%0d] MBIST started again over the fail bits of the last run", cycle);
 
-    // open the segments, and find the fail bits of the last run as the controllers start again
+    // open the segments and start the controllers again
+    // The scan that starts them captures their fail bits first, so these must still be those of the last run.
     segment_scan(5'b00000, 5'b11111, 5'b00000, done, fails);
     stop_on_update = 1;
     segment_scan(5'b11111, 5'b11111, 5'b11111, done, fails);
@@ -1209,6 +1212,8 @@ module rcc_tb;
     mbist_quiet = 1;
     software_restart(24'h00_6000);
     core_stopping = 0;
+    if (fails != sticky) fail($sformatf("fail bits %b as the controllers start again, expected %b from the last run",
+                                        fails, sticky));
 
     // About 110 cycles into the new run, its first reads are still 150 cycles away.
     jtag_step(0, 0, out);
