@@ -65,6 +65,12 @@ export PDN_TCL = $(RCC_FLOW)/rcc_slice/pdn.tcl
 # forwarding select over the whole slice and lost 340 ps on it, although
 # 0.62 packs the logic beside the inner banks' pins to 90% and more.
 export PLACE_DENSITY = 0.62
+
+# Global placement without its routability mode. Its congestion estimate
+# stays above 3 on this slice, so the mode reverts its inflation every time,
+# and on the netlist of commit f4c1336 its loops diverged (GPL-0323) and left
+# a placement at 25% overflow that read -523 ps after detailed placement.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/rcc_slice/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4
