@@ -543,9 +543,17 @@ was worked through in the same way, with its failing case.
        (QP 4457, psn 5 to 8, in ``+test=spill``).
      - The last entry is taken one step back from the tail, so each index
        sum wraps at most once.
-     - Open. ``+test=spill`` reached the fault only while
-       ``case_refill_under_replay`` was left out of it, and with that case
-       in place ``case_extension_evict`` passes on the faulty RTL too. A
-       directed case that evicts an owner whose entries wrap, in every
-       slice, failed on the faulty RTL and passed on the fixed one, but it
-       is not in this bench.
+     - ``+test=spill`` (``case_extension_wrap`` evicts such an owner in
+       every slice; with the old index it fails with 16 errors, the first
+       "ring entry 30 of QP 4268 written back as wqe 0 end 000000")
+   * - L18
+     - medium
+     - A slice's MBIST fail bits read 0 through the TAP as soon as its start
+       bit was written back to 0. The top holds a slice in reset while
+       another controller runs and for a cycle after its own start level
+       falls, and that reset clears the slice's controller.
+     - The top keeps a copy of each slice's fail bits that follows the
+       slice while its start level is high and holds its last value until
+       the next start, and the TAP reads the copy.
+     - ``+test=mbist_fault`` (fail bits read again after the start bits
+       are written back to 0)

@@ -82,6 +82,7 @@ module rcc import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] slice_hold_n;
   logic [NUM_SLICES-1:0] slice_rst_n;
   logic [4:0] slice_mbist_fail [NUM_SLICES];
+  logic [4:0] slice_fail_held [NUM_SLICES];
 
   logic mbist_en;
   logic mbist_ce;
@@ -274,10 +275,10 @@ module rcc import rcc_pkg::*; (
     .mbist_start(mbist_start),
     .mbist_done(mbist_done),
     .mbist_fail_top(top_mbist_fail),
-    .mbist_fail_slice0(slice_mbist_fail[0]),
-    .mbist_fail_slice1(slice_mbist_fail[1]),
-    .mbist_fail_slice2(slice_mbist_fail[2]),
-    .mbist_fail_slice3(slice_mbist_fail[3])
+    .mbist_fail_slice0(slice_fail_held[0]),
+    .mbist_fail_slice1(slice_fail_held[1]),
+    .mbist_fail_slice2(slice_fail_held[2]),
+    .mbist_fail_slice3(slice_fail_held[3])
   );
 
   // bring start levels into clk
@@ -337,6 +338,23 @@ module rcc import rcc_pkg::*; (
 
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_slice_reset
     assign slice_rst_n[k] = rst_n && (test_mode || slice_hold_n[k]);
+  end
+
+  // keep slice fail bits until the next start
+  // A slice's controller loses its fail bits to the hold above once its start level falls, so the TAP reads a copy
+  // that follows the slice while its start level is high and keeps the last value after.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        slice_fail_held[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        if (start_sync[k + 1]) begin
+          slice_fail_held[k] <= slice_mbist_fail[k];
+        end
+      end
+    end
   end
 
   // gate event ports until ready
