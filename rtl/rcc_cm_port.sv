@@ -43,7 +43,8 @@ module rcc_cm_port import rcc_pkg::*; #(
   logic credit_pin;
   logic [3:0] credits;
   logic [3:0] credits_next;
-  logic credits_left;
+  logic running;
+  logic running_next;
   logic can_issue;
   logic issue;
   logic [$clog2(CLIENTS)-1:0] chosen;
@@ -98,10 +99,24 @@ module rcc_cm_port import rcc_pkg::*; #(
     end
   end
 
-  assign restarting = state != RUNNING;
+  // keep the handshake's end in a flop of its own
+  always_comb begin
+    case (state)
+      WAIT_LOW: running_next = 1'b0;
+      WAIT_HIGH: running_next = ack_pin;
+      default: running_next = 1'b1;
+    endcase
+  end
 
-  // choose request by priority
-  assign can_issue = !restarting && credits_left;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= running_next;
+    end
+  end
+
+  assign restarting = !running;
 
   for (genvar i = 0; i < CLIENTS; i++) begin : g_ready
     if (i == 0) begin : g_first
@@ -123,17 +138,23 @@ module rcc_cm_port import rcc_pkg::*; #(
   assign issue = can_issue && (client_valid != '0);
 
   // count request credits
-  // Keep the nonzero test of the count in a flop of its own, because every client's ready and the inbox's take
-  // follow from it.
+  // Keep the permission to issue in a flop of its own, because every client's ready and the inbox's take follow
+  // from it.
   assign credits_next = credits - 4'(issue) + 4'(credit_pin);
 
   always_ff @(posedge clk) begin
     if (!rst_n || restarting) begin
       credits <= 4'(CM_REQ_CREDITS);
-      credits_left <= 1'b1;
     end else begin
       credits <= credits_next;
-      credits_left <= credits_next != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      can_issue <= 1'b0;
+    end else begin
+      can_issue <= running_next && (restarting || (credits_next != 4'd0));
     end
   end
 
