@@ -710,9 +710,10 @@ The spine holds these units, from west to east.
        register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
-     - an input register for each slice, round robin over the four slices
-       and the rewind engine, with two stored requests per slice, the
-       rewind fence, and the ``rtx`` skid register
+     - an input register for each slice and one for the rewind engine,
+       round robin over the four slices and the rewind engine, with two
+       stored requests per slice, the rewind fence, and the ``rtx`` skid
+       register
    * - Receive bus stage 1
      - 521 flops near the west pins, loaded when ``valid`` is 1
    * - Miss queue
@@ -915,7 +916,9 @@ merges each word with its collector snapshot, stores the boundaries in one
 of the two segment buffers and scans them in ring order for the message that
 holds the PSN. It stops reading once that message and the words
 of its refill are in. The request goes to the request arbiter with that
-message's WQE index and offset. When the record asks for a refill, the engine
+message's WQE index and offset, into a register beside the arbiter that holds
+one request. The engine hands over its next request only once that register
+is empty. When the record asks for a refill, the engine
 then returns an ``FB_REFILL`` beat from ``spill_head``, which the slice
 applies by the refill rules. The beat waits in a holding register, so the
 engine can take the next rewind while the slice is busy. When the register is
@@ -927,8 +930,9 @@ the free slots.
 A slice numbers its rewind records modulo 16, and each request carries the
 number of rewind records that the slice emitted before it. The arbiter holds
 a slice's request for a QP while a rewind record of that QP and slice with an
-earlier number is arriving, waits in the inbox, or is in the rewind engine
-before its request is granted. It also holds it while a rewind record with an
+earlier number is arriving, waits in the inbox, or is in the rewind engine or
+its request register before its request is granted. It also holds it while a
+rewind record with an
 earlier number has not reached the top yet, whatever its QP, because it
 cannot be looked up there. A rewind that came after the request never holds
 it. In turn, the rewind engine's request is held while a request of its slice
@@ -940,8 +944,8 @@ other.
 
 The arbiter looks a request up by QPN only once it has stored it. A request
 that arrives while a rewind record of its slice with an earlier number has
-not reached the top, waits in the inbox or is in the rewind engine before its
-request is granted is stored whatever its QP. The lookup of a stored request
+not reached the top, waits in the inbox or is in the rewind engine or its
+request register before its request is granted is stored whatever its QP. The lookup of a stored request
 is registered, so the request at the head of a slice's store is offered from
 its second cycle at the head. A head found clear stays clear, because the
 rewinds ahead of it only move on toward their own requests. When no rewind of

@@ -127,7 +127,17 @@ module rcc_rewind import rcc_pkg::*; (
   assign ready = idle;
 
   // report the rewind until its request is out
-  assign pending_valid = (state == LOAD) || (state == LOAD_WRITE) || (state == REQUEST);
+  // Keep the report in a flop of its own, because it fences the arbiter's requests at the other end of the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if ((state == IDLE) && take) begin
+      pending_valid <= 1'b1;
+    end else if ((state == REQUEST) && request_ready) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
   assign pending_slice = slice;
   assign pending_qpn = qpn;
   assign pending_order = order;

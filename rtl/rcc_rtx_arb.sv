@@ -42,6 +42,10 @@ module rcc_rtx_arb import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] read_pointer;
   logic [NUM_SLICES-1:0] head_clear;
   logic rewind_behind;
+  logic rewind_held;
+  logic [1:0] rewind_held_slice;
+  short_t rewind_request;
+  logic [NUM_SLICES-1:0] rewind_fence;
   logic [NUM_SLICES-1:0] write_pointer;
   logic [SOURCES-1:0] candidate_valid;
   short_t candidate [SOURCES];
@@ -103,11 +107,42 @@ module rcc_rtx_arb import rcc_pkg::*; (
       if (held[s] != 2'd0) begin
         candidate_valid[s] = head_clear[s];
       end else begin
-        candidate_valid[s] = arriving_valid[s] && !arriving_fenced[s];
+        candidate_valid[s] = arriving_valid[s] && !arriving_fenced[s] && !(rewind_held && (rewind_held_slice == 2'(s)));
       end
     end
-    candidate[NUM_SLICES] = shorten(rewind_data);
-    candidate_valid[NUM_SLICES] = rewind_valid && !rewind_behind;
+    candidate[NUM_SLICES] = rewind_request;
+    candidate_valid[NUM_SLICES] = rewind_held && !rewind_behind;
+  end
+
+  // register the rewind engine's request
+  // The request enters a register here before it is arbitrated, because the rewind engine sits at the far end of the
+  // spine and its grant would otherwise cross the spine twice in one cycle. The register fences the requests of its
+  // slice as the engine did until its grant.
+  assign rewind_ready = !rewind_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewind_held <= 1'b0;
+    end else if (rewind_valid && !rewind_held) begin
+      rewind_held <= 1'b1;
+    end else if (grant[NUM_SLICES]) begin
+      rewind_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewind_valid && !rewind_held) begin
+      rewind_request <= shorten(rewind_data);
+      rewind_request.order <= rewind_order;
+      rewind_held_slice <= rewind_slice;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      rewind_fence[s] = rewind_held && (rewind_held_slice == 2'(s)) && (rewind_request.qpn == head_qpn[s])
+                     && order_before(rewind_request.order, head_order[s]);
+    end
   end
 
   // keep rewind requests behind older ones
@@ -117,9 +152,9 @@ module rcc_rtx_arb import rcc_pkg::*; (
   always_comb begin
     rewind_behind = 1'b0;
     for (int e = 0; e < REQ_CREDITS; e++) begin
-      if ((held[rewind_slice] == 2'd2 || (held[rewind_slice] == 2'd1 && read_pointer[rewind_slice] == 1'(e)))
-          && (store[rewind_slice][e].qpn == candidate[NUM_SLICES].qpn)
-          && !order_before(rewind_order, store[rewind_slice][e].order)) begin
+      if ((held[rewind_held_slice] == 2'd2 || (held[rewind_held_slice] == 2'd1 && read_pointer[rewind_held_slice] == 1'(e)))
+          && (store[rewind_held_slice][e].qpn == rewind_request.qpn)
+          && !order_before(rewind_request.order, store[rewind_held_slice][e].order)) begin
         rewind_behind = 1'b1;
       end
     end
@@ -141,8 +176,6 @@ module rcc_rtx_arb import rcc_pkg::*; (
       end
     end
   end
-
-  assign rewind_ready = grant[NUM_SLICES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,7 +205,7 @@ module rcc_rtx_arb import rcc_pkg::*; (
       if (!rst_n) begin
         head_clear[s] <= 1'b0;
       end else begin
-        head_clear[s] <= (held[s] != 2'd0) && !(grant[s] && !bypass) && !head_fenced[s];
+        head_clear[s] <= (held[s] != 2'd0) && !(grant[s] && !bypass) && !head_fenced[s] && !rewind_fence[s];
       end
     end
 
