@@ -894,8 +894,11 @@ collector. The reads of all contexts share four tags, and a table keeps the
 context of each tag in flight; a read waits while all four are lent. The
 context of the next read is chosen a cycle ahead, lowest first, and keeps its
 turn until its read is accepted, so a context reads at the earliest in the
-cycle after it becomes ready to read. When a read is accepted, the context
-takes a snapshot of the collector's lanes for that word, and those lanes override the memory data.
+cycle after it becomes ready to read. When a read is accepted, a snapshot of
+the collector's lanes for that word is kept with its tag, and those lanes
+override the memory data. A response of a refill tag is registered in the
+engine and scanned in the next cycle, and its tag is lent again only after
+that scan.
 In each word it looks for the last boundary acknowledged when the record was
 made (end PSN before the record's ``snd_una``). Acknowledged boundaries are
 the older ones, so this usually takes one read. Once it finds one, the beat

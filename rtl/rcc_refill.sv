@@ -61,8 +61,8 @@ module rcc_refill import rcc_pkg::*; (
   logic [PSN_W-1:0] una [CONTEXTS];
   logic [2:0] wanted [CONTEXTS];
   logic [3:0] step [CONTEXTS];
-  logic [CONTEXTS-1:0][3:0] snap_mask;
-  logic [CONTEXTS-1:0][127:0] snap_data;
+  logic [TAGS-1:0][3:0] snap_mask;
+  logic [TAGS-1:0][127:0] snap_data;
   logic [CONTEXTS-1:0][127:0] kept;
   logic [2:0] kept_count [CONTEXTS];
   logic [4:0] kept_skip [CONTEXTS];
@@ -87,6 +87,8 @@ module rcc_refill import rcc_pkg::*; (
   logic tag_found;
   logic [1:0] tag_free;
   logic [1:0] rsp_slot;
+  logic arrive_mine;
+  logic [127:0] rsp_word;
 
   // results of scanning the word that comes back
   logic scan_done;
@@ -170,7 +172,7 @@ module rcc_refill import rcc_pkg::*; (
   assign read_tag = TAG_BASE + CM_TAG_W'(tag_free);
   assign accept = read_valid && read_ready;
 
-  // lend a tag to each read and take it back with the response
+  // lend a tag to each read and take it back once its response is scanned
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_busy <= '0;
@@ -191,15 +193,60 @@ module rcc_refill import rcc_pkg::*; (
     end
   end
 
+  // hold the collector's lanes of each word in flight by its tag, behind clock gates
+  for (genvar t = 0; t < TAGS; t++) begin : g_tag
+    logic snap_clk;
+
+    rcc_clock_gate u_snap_gate (
+      .clk(clk),
+      .enable(accept && (tag_free == 2'(t))),
+      .test_enable(scan_en),
+      .gclk(snap_clk)
+    );
+
+    always_ff @(posedge snap_clk) begin
+      snap_mask[t] <= lookup_mask;
+      snap_data[t] <= lookup_data;
+    end
+  end
+
   // scan the ring from its newest word back
   // Boundaries acknowledged when the slice asked are usually the older ones, so reading from the newest word finds
   // the last of them in one or two reads. That boundary goes first in the beat, so that the slice skips it and
   // learns where the next message starts, and the ones before it are counted in beat_skip. The word read before,
   // which is the next one in ring order, is kept for the boundaries after it. Only one context takes a response
   // in a cycle, so the scan is shared.
-  assign rsp_slot = rsp_tag[1:0];
-  assign rsp_context = tag_owner[rsp_slot];
-  assign rsp_mine = rsp_valid && (rsp_tag >= TAG_BASE) && (rsp_tag < TAG_BASE + CM_TAG_W'(TAGS));
+  // Register each response of a refill tag here before the scan, because the port's pin register is at the east
+  // edge and the scan is deep. The tag and its snapshot stay lent until the scan.
+  assign arrive_mine = rsp_valid && (rsp_tag >= TAG_BASE) && (rsp_tag < TAG_BASE + CM_TAG_W'(TAGS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_mine <= 1'b0;
+    end else begin
+      rsp_mine <= arrive_mine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_mine) begin
+      rsp_slot <= rsp_tag[1:0];
+      rsp_context <= tag_owner[rsp_tag[1:0]];
+    end
+  end
+
+  logic rsp_clk;
+
+  rcc_clock_gate u_rsp_gate (
+    .clk(clk),
+    .enable(arrive_mine),
+    .test_enable(scan_en),
+    .gclk(rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_word <= rsp_data;
+  end
 
   always_comb begin
     boundary_t lane [8];
@@ -213,7 +260,7 @@ module rcc_refill import rcc_pkg::*; (
     // lanes 0 to 3 of this word, then 4 to 7 of the word after it
     for (int l = 0; l < 8; l++) begin
       if (l < 4) begin
-        lane[l] = snap_mask[rsp_context][l] ? snap_data[rsp_context][l * 32 +: 32] : rsp_data[l * 32 +: 32];
+        lane[l] = snap_mask[rsp_slot][l] ? snap_data[rsp_slot][l * 32 +: 32] : rsp_word[l * 32 +: 32];
       end else begin
         lane[l] = kept[rsp_context][(l - 4) * 32 +: 32];
       end
@@ -395,16 +442,8 @@ module rcc_refill import rcc_pkg::*; (
       end
     end
 
-    // hold the collector's lanes of the word read, and the word after it, behind clock gates
-    logic snap_clk;
+    // hold the word after the one read, then the beat, behind a clock gate
     logic kept_clk;
-
-    rcc_clock_gate u_snap_gate (
-      .clk(clk),
-      .enable(accept && (read_context == CONTEXT_W'(c))),
-      .test_enable(scan_en),
-      .gclk(snap_clk)
-    );
 
     rcc_clock_gate u_kept_gate (
       .clk(clk),
@@ -412,11 +451,6 @@ module rcc_refill import rcc_pkg::*; (
       .test_enable(scan_en),
       .gclk(kept_clk)
     );
-
-    always_ff @(posedge snap_clk) begin
-      snap_mask[c] <= lookup_mask;
-      snap_data[c] <= lookup_data;
-    end
 
     // keep the merged word until the scan is done, then the beat
     always_ff @(posedge kept_clk) begin
@@ -426,7 +460,7 @@ module rcc_refill import rcc_pkg::*; (
         kept[c] <= scan_data;
       end else begin
         for (int l = 0; l < 4; l++) begin
-          kept[c][l * 32 +: 32] <= snap_mask[c][l] ? snap_data[c][l * 32 +: 32] : rsp_data[l * 32 +: 32];
+          kept[c][l * 32 +: 32] <= snap_mask[rsp_slot][l] ? snap_data[rsp_slot][l * 32 +: 32] : rsp_word[l * 32 +: 32];
         end
       end
     end
