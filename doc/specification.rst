@@ -726,7 +726,8 @@ The spine holds these units, from west to east.
      - 16 entries swept against the time base, overflow ring in context
        memory
    * - Memory record inbox
-     - 6 entries per slice, in the order rules below
+     - 6 entries per slice, in the order rules below, and an output
+       register
    * - Spill collector
      - four entries that gather spilled boundaries into masked ring writes
    * - Refill engine
@@ -810,13 +811,14 @@ queue, which pushes back on the miss queue when full. The engine holds 12 fill
 slots, because a slot holds its two read tags for the read latency and the
 first fills of many cold QPs are bound by the number of slots. A slot sends its
 reads and installs its lines in the order in which the slots were started, so
-the fills of one set take their victims in the order of their misses. It reads the context and boundary lines of the QP only when no evict
-record of that QP waits in the memory record inbox. The inbox passes an
-evict record to a victim register, and its write leaves from there from the
-next cycle. Victim writes have the highest priority at the context memory
-port, and no fill read is sent while the register holds a write, so the fill
-read always follows them. The register takes the next evict record in the
-cycle in which its write is sent. The install sends the two lines as ``FB_INSTALL_CTX`` and
+the fills of one set take their victims in the order of their misses. The
+engine reads the context and boundary lines of the QP only
+when no evict
+record of that QP waits in the memory record inbox or its output register.
+The inbox passes an evict record to a victim queue of two entries, and its
+write leaves from there from the next cycle. Victim writes have the highest
+priority at the context memory port, and no fill read is sent while the
+queue holds a write, so the fill read always follows them. The install sends the two lines as ``FB_INSTALL_CTX`` and
 ``FB_INSTALL_BND`` beats, subject to the install hold described under Fill
 and tag write, and the parked events follow as ``FB_REPLAY`` beats in the
 order parked. Replays keep flowing while an install is held.
@@ -872,6 +874,16 @@ refill jobs of that QP stale, and so does an evict record that arrives while
 the refill or rewind engine works on the QP. A stale refill returns an empty
 beat. A stale rewind still sends its request and
 returns an empty beat if it was to return one.
+
+A record taken out of the inbox reaches its unit in the next cycle from an
+output register, because those units sit toward the east end of the spine.
+The inbox takes a record only when its unit will still have room for it
+behind the record in the output register. Those places are the victim queue
+and the evicted-armed table's insert queue of two entries each, the spill
+collector's two skid entries, and the rewind engine while it is idle. Until
+it is delivered, a record in the output register still counts as waiting for
+the fill's victim check, the request fences and the refill jobs, and an
+arriving evict record still marks it stale.
 
 The top returns a memory credit to the slice when it takes an evict, spill or
 rewind record out of the inbox, and for a refill record when it arrives.

@@ -220,15 +220,15 @@ module rcc import rcc_pkg::*; (
   logic [QPN_W-1:0] take_qpn;
   logic [7:0] take_index;
   logic [127:0] take_data;
-  logic evict_ready;
-  logic spill_ready;
+  logic [1:0] victim_space;
+  logic [1:0] spill_space;
   logic [NUM_SLICES-1:0] refill_ready;
-  logic rewind_ready;
+  logic rewind_idle;
   logic [1:0] check_slice;
   logic [QPN_W-1:0] check_qpn;
   logic check_hazard;
   logic armed_valid;
-  logic armed_ready;
+  logic [1:0] armed_space;
   logic [QPN_W-1:0] armed_qpn;
   logic [TIME_W-1:0] armed_deadline;
   logic ring_full;
@@ -778,8 +778,9 @@ module rcc import rcc_pkg::*; (
     .mem_index(mem_index),
     .mem_data(mem_data),
     .mem_credit(mem_credit),
-    .evict_ready(evict_ready),
-    .spill_ready(spill_ready),
+    .victim_space(victim_space),
+    .armed_space(armed_space),
+    .spill_space(spill_space),
     .refill_ready(refill_ready),
     .refill_take(refill_take),
     .refill_qpn(refill_job_qpn),
@@ -799,7 +800,7 @@ module rcc import rcc_pkg::*; (
     .handoff_free(handoff_free),
     .handoff_una(handoff_una),
     .handoff_stale(handoff_stale),
-    .rewind_ready(rewind_ready),
+    .rewind_idle(rewind_idle),
     .take(take),
     .take_slice(take_slice),
     .take_kind(take_kind),
@@ -864,15 +865,14 @@ module rcc import rcc_pkg::*; (
     .evict_kind(take_kind),
     .evict_qpn(take_qpn),
     .evict_data(take_data),
-    .evict_ready(evict_ready),
+    .victim_space(victim_space),
     .write_valid(client_valid[CM_EVICT]),
     .write_addr(client_addr[CM_EVICT]),
     .write_data(client_data[CM_EVICT]),
     .write_ready(client_ready[CM_EVICT]),
     .armed_valid(armed_valid),
     .armed_qpn(armed_qpn),
-    .armed_deadline(armed_deadline),
-    .armed_ready(armed_ready)
+    .armed_deadline(armed_deadline)
   );
 
   // track evicted armed QPs
@@ -883,7 +883,7 @@ module rcc import rcc_pkg::*; (
     .time_now(time_now),
     .sweep_enable(cfg_sweep_enable && init_done),
     .insert_valid(armed_valid),
-    .insert_ready(armed_ready),
+    .insert_space(armed_space),
     .insert_qpn(armed_qpn),
     .insert_deadline(armed_deadline),
     .timeout_valid(timeout_valid),
@@ -912,7 +912,7 @@ module rcc import rcc_pkg::*; (
     .rst_n(func_rst_n),
     .scan_en(scan_en),
     .spill_valid(take && (take_kind == MR_SPILL)),
-    .spill_ready(spill_ready),
+    .spill_space(spill_space),
     .spill_qpn(take_qpn),
     .spill_index(take_index[SPILL_IDX_W-1:0]),
     .spill_data(take_data[31:0]),
@@ -976,7 +976,7 @@ module rcc import rcc_pkg::*; (
     .take_index(take_index),
     .take_data(take_data),
     .take_stale(take_stale),
-    .ready(rewind_ready),
+    .ready(rewind_idle),
     .evict_arrive(evict_arrive),
     .evict_qpn(mem_qpn),
     .pending_valid(rewind_pending),

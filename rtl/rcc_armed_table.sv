@@ -7,7 +7,7 @@ module rcc_armed_table import rcc_pkg::*; (
   input  logic [TIME_W-1:0] time_now,
   input  logic sweep_enable,
   input  logic insert_valid,
-  output logic insert_ready,
+  output logic [1:0] insert_space,
   input  logic [QPN_W-1:0] insert_qpn,
   input  logic [TIME_W-1:0] insert_deadline,
   output logic timeout_valid,
@@ -72,7 +72,8 @@ module rcc_armed_table import rcc_pkg::*; (
   logic [TIME_W-1:0] latest_gap;
 
   // accept inserts into a short queue
-  assign insert_ready = queue_count != 2'd2;
+  // The inbox counts an insert on its way against the free places reported here, so every insert finds a place.
+  assign insert_space = 2'd2 - queue_count;
 
   // prefer entries read back from the ring
   assign from_back = back_valid;
@@ -112,7 +113,7 @@ module rcc_armed_table import rcc_pkg::*; (
       back_valid <= 1'b0;
       ring_busy <= 1'b0;
     end else begin
-      queue_count <= queue_count + 2'(insert_valid && insert_ready) - 2'(candidate_done && !from_back);
+      queue_count <= queue_count + 2'(insert_valid) - 2'(candidate_done && !from_back);
       if (candidate_done && from_back) begin
         back_valid <= 1'b0;
       end else if (rsp_valid) begin
@@ -138,7 +139,7 @@ module rcc_armed_table import rcc_pkg::*; (
     if (candidate_done && !from_back) begin
       queue[0] <= queue[1];
     end
-    if (insert_valid && insert_ready) begin
+    if (insert_valid) begin
       queue[queue_slot[0]] <= '{qpn: insert_qpn, deadline: insert_deadline};
     end
     if (rsp_valid) begin

@@ -32,15 +32,14 @@ module rcc_fill_evict import rcc_pkg::*; (
   input  mem_kind_t evict_kind,
   input  logic [QPN_W-1:0] evict_qpn,
   input  logic [127:0] evict_data,
-  output logic evict_ready,
+  output logic [1:0] victim_space,
   output logic write_valid,
   output logic [CM_ADDR_W-1:0] write_addr,
   output logic [127:0] write_data,
   input  logic write_ready,
   output logic armed_valid,
   output logic [QPN_W-1:0] armed_qpn,
-  output logic [TIME_W-1:0] armed_deadline,
-  input  logic armed_ready
+  output logic [TIME_W-1:0] armed_deadline
 );
 
   localparam int STARTS = 8;
@@ -370,45 +369,73 @@ module rcc_fill_evict import rcc_pkg::*; (
     assign slot_bnd[i] = bnd_line;
   end
 
-  // write victims back from a register
-  // The write leaves in the cycle after the inbox passes its record on, so the inbox's choice stays off every
-  // client's ready at the port. A fill read still follows the victim write of its QP, because the record is in the
-  // inbox or in this register until the write is sent, and victim writes go first at the port.
-  logic victim_valid;
-  logic victim_bnd;
-  logic [QPN_W-1:0] victim_qpn;
-  logic [127:0] victim_data;
-  logic victim_clk;
+  // write victims back from a queue of two
+  // The inbox delivers an evict record from its output register and counts it against the free places reported
+  // here, which include the place that the write leaving in this cycle frees, so a delivered record always finds a
+  // place. A fill read still follows the victim write of its QP,
+  // because the record is in the inbox or in this queue until the write is sent, and victim writes go first at the
+  // port.
+  localparam int VICTIMS = 2;
+
+  logic [1:0] victim_count;
+  logic victim_pop;
+  logic [1:0] victim_base;
+  logic victim_bnd [VICTIMS];
+  logic [QPN_W-1:0] victim_qpn [VICTIMS];
+  logic [127:0] victim_data [VICTIMS];
 
   assign victim_ctx = ctx_line_t'(evict_data);
-  assign evict_ready = armed_ready && (!victim_valid || write_ready);
+  assign victim_pop = (victim_count != 2'd0) && write_ready;
+  assign victim_base = victim_count - 2'(victim_pop);
+  assign victim_space = 2'(VICTIMS) - victim_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      victim_valid <= 1'b0;
-    end else if (evict_take) begin
-      victim_valid <= 1'b1;
-    end else if (write_ready) begin
-      victim_valid <= 1'b0;
+      victim_count <= 2'd0;
+    end else begin
+      victim_count <= victim_base + 2'(evict_take);
     end
   end
 
-  rcc_clock_gate u_victim_gate (
-    .clk(clk),
-    .enable(evict_take),
-    .test_enable(scan_en),
-    .gclk(victim_clk)
-  );
+  for (genvar i = 0; i < VICTIMS; i++) begin : g_victim
+    logic append;
+    logic shift;
+    logic gclk;
 
-  always_ff @(posedge victim_clk) begin
-    victim_bnd <= evict_kind == MR_EVICT_BND;
-    victim_qpn <= evict_qpn;
-    victim_data <= evict_data;
+    assign append = evict_take && (victim_base == 2'(i));
+    assign shift = victim_pop && (i + 1 < VICTIMS);
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(append || shift),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    logic bnd;
+    logic [QPN_W-1:0] qpn;
+    logic [127:0] data;
+
+    always_ff @(posedge gclk) begin
+      if (append) begin
+        bnd <= evict_kind == MR_EVICT_BND;
+        qpn <= evict_qpn;
+        data <= evict_data;
+      end else begin
+        bnd <= victim_bnd[i + 1 < VICTIMS ? i + 1 : i];
+        qpn <= victim_qpn[i + 1 < VICTIMS ? i + 1 : i];
+        data <= victim_data[i + 1 < VICTIMS ? i + 1 : i];
+      end
+    end
+
+    assign victim_bnd[i] = bnd;
+    assign victim_qpn[i] = qpn;
+    assign victim_data[i] = data;
   end
 
-  assign write_valid = victim_valid;
-  assign write_addr = victim_bnd ? cm_bnd_addr(victim_qpn) : cm_ctx_addr(victim_qpn);
-  assign write_data = victim_data;
+  assign write_valid = victim_count != 2'd0;
+  assign write_addr = victim_bnd[0] ? cm_bnd_addr(victim_qpn[0]) : cm_ctx_addr(victim_qpn[0]);
+  assign write_data = victim_data[0];
   assign armed_valid = evict_take && (evict_kind == MR_EVICT_CTX) && victim_ctx.armed;
   assign armed_qpn = evict_qpn;
   assign armed_deadline = victim_ctx.deadline;

@@ -10,8 +10,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic [7:0] mem_index [NUM_SLICES],
   input  logic [127:0] mem_data [NUM_SLICES],
   output logic [NUM_SLICES-1:0] mem_credit,
-  input  logic evict_ready,
-  input  logic spill_ready,
+  input  logic [1:0] victim_space,
+  input  logic [1:0] armed_space,
+  input  logic [1:0] spill_space,
   input  logic [NUM_SLICES-1:0] refill_ready,
   output logic [NUM_SLICES-1:0] refill_take,
   output logic [QPN_W-1:0] refill_qpn [NUM_SLICES],
@@ -31,7 +32,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic [2:0] handoff_free,
   input  logic [PSN_W-1:0] handoff_una,
   input  logic handoff_stale,
-  input  logic rewind_ready,
+  input  logic rewind_idle,
   output logic take,
   output logic [1:0] take_slice,
   output mem_kind_t take_kind,
@@ -96,7 +97,35 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic [1:0] pair_slice;
   record_t offered [NUM_SLICES];
   logic [3:0] arrived [NUM_SLICES];
+  logic grant_any;
+  logic [1:0] grant_slice;
   record_t chosen;
+  logic chosen_stale;
+  logic out_valid;
+  logic [1:0] out_slice;
+  record_t out_record;
+  logic out_stale;
+  logic out_evict;
+  logic out_armed;
+  logic out_spill;
+  logic out_rewind;
+  logic evict_room;
+  logic armed_room;
+  logic spill_room;
+  logic rewind_room;
+  logic [ENTRIES-1:0] delivered [NUM_SLICES];
+
+  // find room behind the output register
+  // A record taken now reaches its unit in the next cycle, which must then accept it. Each unit reports its free
+  // places from flops, and the record in the output register is counted against them here.
+  assign out_evict = out_valid && ((out_record.kind == MR_EVICT_CTX) || (out_record.kind == MR_EVICT_BND));
+  assign out_armed = out_valid && (out_record.kind == MR_EVICT_CTX) && out_record.data[127];
+  assign out_spill = out_valid && (out_record.kind == MR_SPILL);
+  assign out_rewind = out_valid && (out_record.kind == MR_REWIND);
+  assign evict_room = victim_space > 2'(out_evict);
+  assign armed_room = armed_space > 2'(out_armed);
+  assign spill_room = spill_space > 2'(out_spill);
+  assign rewind_room = rewind_idle && !out_rewind;
 
   // classify entries
   always_comb begin
@@ -105,10 +134,10 @@ module rcc_mem_inbox import rcc_pkg::*; (
         refill_class[s][e] = store[s][e].kind == MR_REWIND;
         evict_class[s][e] = (store[s][e].kind == MR_EVICT_CTX) || (store[s][e].kind == MR_EVICT_BND);
         case (store[s][e].kind)
-          MR_EVICT_CTX: entry_ready[s][e] = evict_ready;
-          MR_EVICT_BND: entry_ready[s][e] = evict_ready;
-          MR_SPILL: entry_ready[s][e] = spill_ready;
-          MR_REWIND: entry_ready[s][e] = rewind_ready;
+          MR_EVICT_CTX: entry_ready[s][e] = evict_room && armed_room;
+          MR_EVICT_BND: entry_ready[s][e] = evict_room;
+          MR_SPILL: entry_ready[s][e] = spill_room;
+          MR_REWIND: entry_ready[s][e] = rewind_room;
           default: entry_ready[s][e] = 1'b1;
         endcase
       end
@@ -162,20 +191,41 @@ module rcc_mem_inbox import rcc_pkg::*; (
   end
 
   always_comb begin
-    take = |grant;
-    take_slice = 2'd0;
+    grant_any = |grant;
+    grant_slice = 2'd0;
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (grant[s]) begin
-        take_slice = 2'(s);
+        grant_slice = 2'(s);
       end
     end
-    chosen = offered[take_slice];
-    take_kind = chosen.kind;
-    take_stale = stale[take_slice][pick[take_slice]];
-    take_qpn = chosen.qpn;
-    take_index = 8'(chosen.index);
-    take_data = chosen.data;
+    chosen = offered[grant_slice];
+    chosen_stale = stale[grant_slice][pick[grant_slice]]
+                || (evict_arrives[grant_slice] && (mem_qpn[grant_slice] == chosen.qpn));
   end
+
+  // pass the taken record on from a register
+  // The units that take records sit toward the east end of the spine, so the record leaves from flops. It keeps
+  // counting as waiting in the inbox for the victim check and the request fences until it has been delivered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= grant_any;
+    end
+    if (grant_any) begin
+      out_slice <= grant_slice;
+      out_record <= chosen;
+      out_stale <= chosen_stale;
+    end
+  end
+
+  assign take = out_valid;
+  assign take_slice = out_slice;
+  assign take_kind = out_record.kind;
+  assign take_stale = out_stale || (evict_arrives[out_slice] && (mem_qpn[out_slice] == out_record.qpn));
+  assign take_qpn = out_record.qpn;
+  assign take_index = 8'(out_record.index);
+  assign take_data = out_record.data;
 
   // note arriving evictions and refill records
   always_comb begin
@@ -275,8 +325,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // queue refill jobs per slice
   // The refill engine takes a job as soon as its slice's context is free, so the queue holds one job less than the
   // slice may keep open. A job carries the evictions and spills that arrived before it, and the engine reads the
-  // ring only after they are taken. A rewind hands over its refill when its own beat register is taken, and that
-  // job has nothing to wait for.
+  // ring only after they have been delivered. A rewind hands over its refill when its own beat register is taken,
+  // and that job has nothing to wait for.
   assign handoff_ready = !refill_arrives[handoff_slice];
 
   always_comb begin
@@ -290,8 +340,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
                       una: handoff_una};
       end
       refill_take[s] = (job_count[s] != '0) && refill_ready[s];
-      main_taken[s] = '0;
-      main_taken[s][pick[s]] = grant[s];
+      main_taken[s] = delivered[s];
       refill_wait[s] = job_wait[s][0] & ~main_taken[s];
       refill_qpn[s] = job[s][0].qpn;
       refill_head[s] = job[s][0].head;
@@ -321,7 +370,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
       logic [ENTRIES-1:0] wait_kept;
       logic stale_kept;
 
-      // drop waits on entries taken in this cycle and mark jobs of an arriving eviction
+      // drop waits on entries delivered in this cycle and mark jobs of an arriving eviction
       always_comb begin
         if (refill_take[s] && (j + 1 < QUEUE)) begin
           wait_kept = job_wait[s][j + 1 < QUEUE ? j + 1 : j];
@@ -330,9 +379,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
           wait_kept = job_wait[s][j];
           stale_kept = job_stale[s][j];
         end
-        if (grant[s]) begin
-          wait_kept[pick[s]] = 1'b0;
-        end
+        wait_kept = wait_kept & ~delivered[s];
         if (evict_arrives[s] && (mem_qpn[s] == job[s][(refill_take[s] && (j + 1 < QUEUE)) ? j + 1 : j].qpn)) begin
           stale_kept = 1'b1;
         end
@@ -343,9 +390,6 @@ module rcc_mem_inbox import rcc_pkg::*; (
           job[s][j] <= job_in[s];
           job_wait[s][j] <= refill_arrives[s] ? (valid[s] & ~refill_class[s]) : '0;
           job_stale[s][j] <= !refill_arrives[s] && (handoff_stale || (evict_arrives[s] && (mem_qpn[s] == handoff_qpn)));
-          if (grant[s] && refill_arrives[s]) begin
-            job_wait[s][j][pick[s]] <= 1'b0;
-          end
         end else begin
           if (refill_take[s] && (j + 1 < QUEUE)) begin
             job[s][j] <= job[s][j + 1 < QUEUE ? j + 1 : j];
@@ -363,20 +407,34 @@ module rcc_mem_inbox import rcc_pkg::*; (
       last_grant <= 2'd0;
       pair_open <= 1'b0;
       pair_slice <= 2'd0;
-    end else if (take) begin
-      last_grant <= take_slice;
-      if (take_kind == MR_EVICT_CTX) begin
+    end else if (grant_any) begin
+      last_grant <= grant_slice;
+      if (chosen.kind == MR_EVICT_CTX) begin
         pair_open <= 1'b1;
-        pair_slice <= take_slice;
-      end else if (take_kind == MR_EVICT_BND) begin
+        pair_slice <= grant_slice;
+      end else if (chosen.kind == MR_EVICT_BND) begin
         pair_open <= 1'b0;
+      end
+    end
+  end
+
+  // clear the refill jobs' waits once the record has been delivered
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!rst_n) begin
+        delivered[s] <= '0;
+      end else begin
+        delivered[s] <= '0;
+        if (grant[s]) begin
+          delivered[s][pick[s]] <= 1'b1;
+        end
       end
     end
   end
 
   // find queued victim writes of a QP
   always_comb begin
-    check_hazard = 1'b0;
+    check_hazard = out_evict && (out_slice == check_slice) && (out_record.qpn == check_qpn);
     for (int e = 0; e < ENTRIES; e++) begin
       if (valid[check_slice][e] && evict_class[check_slice][e] && (store[check_slice][e].qpn == check_qpn)) begin
         check_hazard = 1'b1;
@@ -401,7 +459,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      fence[s] = order_before(arrived[s], fence_order[s]);
+      fence[s] = order_before(arrived[s], fence_order[s])
+              || (out_rewind && (out_slice == 2'(s)) && (out_record.qpn == fence_qpn[s])
+                  && order_before(out_record.data[91:88], fence_order[s]));
       for (int e = 0; e < ENTRIES; e++) begin
         if (valid[s][e] && (store[s][e].kind == MR_REWIND) && (store[s][e].qpn == fence_qpn[s])
             && order_before(store[s][e].data[91:88], fence_order[s])) begin
@@ -414,7 +474,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // hold an arriving request while any earlier rewind of its slice is missing or waiting
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      arriving_fence[s] = order_before(arrived[s], arriving_order[s]) || ((valid[s] & refill_class[s]) != '0);
+      arriving_fence[s] = order_before(arrived[s], arriving_order[s]) || ((valid[s] & refill_class[s]) != '0)
+                       || (out_rewind && (out_slice == 2'(s)));
     end
   end
 

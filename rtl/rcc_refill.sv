@@ -204,10 +204,16 @@ module rcc_refill import rcc_pkg::*; (
       .gclk(snap_clk)
     );
 
+    logic [3:0] mask;
+    logic [127:0] data;
+
     always_ff @(posedge snap_clk) begin
-      snap_mask[t] <= lookup_mask;
-      snap_data[t] <= lookup_data;
+      mask <= lookup_mask;
+      data <= lookup_data;
     end
+
+    assign snap_mask[t] = mask;
+    assign snap_data[t] = data;
   end
 
   // scan the ring from its newest word back

@@ -5,7 +5,7 @@ module rcc_spill_collect import rcc_pkg::*; (
   input  logic rst_n,
   input  logic scan_en,
   input  logic spill_valid,
-  output logic spill_ready,
+  output logic [1:0] spill_space,
   input  logic [QPN_W-1:0] spill_qpn,
   input  logic [SPILL_IDX_W-1:0] spill_index,
   input  logic [31:0] spill_data,
@@ -34,12 +34,14 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic [QPN_W-1:0] pending_qpn;
   logic [SPILL_IDX_W-1:0] pending_index;
   logic [31:0] pending_data;
-  logic skid_valid;
-  logic [QPN_W-1:0] skid_qpn;
-  logic [SPILL_IDX_W-1:0] skid_index;
-  logic [31:0] skid_data;
+  logic [1:0] skid_count;
+  logic [1:0] skid_base;
+  logic [QPN_W-1:0] skid_qpn [2];
+  logic [SPILL_IDX_W-1:0] skid_index [2];
+  logic [31:0] skid_data [2];
   logic accept;
   logic advance;
+  logic skid_pop;
   logic [ENTRIES-1:0] match;
   logic match_found;
   logic [1:0] match_index;
@@ -58,11 +60,13 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic [1:0] used_index;
   logic [3:0] lane;
 
-  // Hold one spill and keep a skid entry behind it, so that ready comes from a flop. A ready that depended on
-  // this cycle's use would close a combinational loop through the inbox take and the port's grant.
-  assign spill_ready = !skid_valid;
-  assign accept = spill_valid && spill_ready;
+  // Hold one spill and keep two skid entries behind it. The inbox counts a spill on its way against the free skid
+  // entries reported here, so every delivered spill finds a place.
+  assign spill_space = 2'd2 - skid_count;
+  assign accept = spill_valid;
   assign advance = !pending || used;
+  assign skid_pop = advance && (skid_count != 2'd0);
+  assign skid_base = skid_count - 2'(skid_pop);
   assign busy = pending;
 
   // look up pending spill
@@ -114,7 +118,7 @@ module rcc_spill_collect import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= 2'd0;
       entry_valid <= '0;
       entry_flush <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
@@ -122,11 +126,9 @@ module rcc_spill_collect import rcc_pkg::*; (
       end
     end else begin
       if (advance) begin
-        pending <= skid_valid || accept;
-        skid_valid <= 1'b0;
-      end else if (accept) begin
-        skid_valid <= 1'b1;
+        pending <= (skid_count != 2'd0) || accept;
       end
+      skid_count <= skid_base + 2'(accept && !(advance && (skid_count == 2'd0)));
       if (written) begin
         entry_valid[write_index] <= 1'b0;
         entry_flush[write_index] <= 1'b0;
@@ -154,19 +156,25 @@ module rcc_spill_collect import rcc_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (advance && skid_valid) begin
-      pending_qpn <= skid_qpn;
-      pending_index <= skid_index;
-      pending_data <= skid_data;
+    if (skid_pop) begin
+      pending_qpn <= skid_qpn[0];
+      pending_index <= skid_index[0];
+      pending_data <= skid_data[0];
     end else if (advance && accept) begin
       pending_qpn <= spill_qpn;
       pending_index <= spill_index;
       pending_data <= spill_data;
     end
-    if (!advance && accept) begin
-      skid_qpn <= spill_qpn;
-      skid_index <= spill_index;
-      skid_data <= spill_data;
+    for (int i = 0; i < 2; i++) begin
+      if (accept && !(advance && (skid_count == 2'd0)) && (skid_base == 2'(i))) begin
+        skid_qpn[i] <= spill_qpn;
+        skid_index[i] <= spill_index;
+        skid_data[i] <= spill_data;
+      end else if (skid_pop && (i == 0)) begin
+        skid_qpn[i] <= skid_qpn[1];
+        skid_index[i] <= skid_index[1];
+        skid_data[i] <= skid_data[1];
+      end
     end
     for (int i = 0; i < ENTRIES; i++) begin
       if (used && (used_index == 2'(i))) begin
