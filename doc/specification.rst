@@ -811,8 +811,9 @@ queue, which pushes back on the miss queue when full. The engine holds 12 fill
 slots, because a slot holds its two read tags for the read latency and the
 first fills of many cold QPs are bound by the number of slots. A slot sends its
 reads and installs its lines in the order in which the slots were started, so
-the fills of one set take their victims in the order of their misses. The
-engine reads the context and boundary lines of the QP only
+the fills of one set take their victims in the order of their misses. Each
+read is chosen a cycle ahead and offered from a register until the port
+accepts it. The engine reads the context and boundary lines of the QP only
 when no evict
 record of that QP waits in the memory record inbox or its output register.
 The inbox passes an evict record to a victim queue of two entries, and its

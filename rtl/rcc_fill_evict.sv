@@ -72,6 +72,9 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic send_found;
   logic [SLOT_W-1:0] send_slot;
   logic send_bnd;
+  logic [SLOT_W-1:0] read_slot;
+  logic read_bnd;
+  logic read_accept;
   logic ready_found;
   logic [SLOT_W-1:0] ready_slot;
   logic offer_valid;
@@ -148,6 +151,11 @@ module rcc_fill_evict import rcc_pkg::*; (
   // Send and install the oldest slot first, so that fills of one set take their victims in the order of their misses.
   logic [SLOTS-1:0] slot_older [SLOTS];
   logic [SLOTS-1:0] send_mask;
+  logic [SLOTS-1:0] ctx_done;
+  logic [SLOTS-1:0] bnd_done;
+  logic [SLOTS-1:0] fresh;
+  logic [SLOTS-1:0] send_older [SLOTS];
+  logic [QPN_W-1:0] send_qpn;
   logic [SLOTS-1:0] ready_mask;
   logic [SLOTS-1:0] ctx_arrive;
   logic [SLOTS-1:0] bnd_arrive;
@@ -155,25 +163,35 @@ module rcc_fill_evict import rcc_pkg::*; (
   always_comb begin
     free_found = 1'b0;
     free_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_busy[i]) begin
+        free_found = 1'b1;
+        free_slot = SLOT_W'(i);
+      end
+    end
+  end
+
+  // count the slot started in this cycle as the youngest, so that its first read can be offered in the next cycle
+  always_comb begin
     send_found = 1'b0;
     send_slot = '0;
     send_bnd = 1'b0;
     ready_found = 1'b0;
     ready_slot = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      send_mask[i] = slot_busy[i] && !(slot_ctx_sent[i] && slot_bnd_sent[i]);
+      fresh[i] = start_pop && (free_slot == SLOT_W'(i));
+      ctx_done[i] = !fresh[i] && (slot_ctx_sent[i] || (read_valid && (read_slot == SLOT_W'(i)) && !read_bnd));
+      bnd_done[i] = !fresh[i] && (slot_bnd_sent[i] || (read_valid && (read_slot == SLOT_W'(i)) && read_bnd));
+      send_mask[i] = (slot_busy[i] || fresh[i]) && !(ctx_done[i] && bnd_done[i]);
+      send_older[i] = fresh[i] ? slot_busy : (slot_older[i] & ~fresh);
       ready_mask[i] = slot_busy[i] && (slot_ctx_back[i] || ctx_arrive[i]) && (slot_bnd_back[i] || bnd_arrive[i])
                    && !slot_blocked[i] && !holdoff[slot_list[i][4:3]] && !(install_done && (slot_list[i][4:3] == offer_slice));
     end
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (!slot_busy[i]) begin
-        free_found = 1'b1;
-        free_slot = SLOT_W'(i);
-      end
-      if (send_mask[i] && ((send_mask & slot_older[i]) == '0)) begin
+      if (send_mask[i] && ((send_mask & send_older[i]) == '0)) begin
         send_found = 1'b1;
         send_slot = SLOT_W'(i);
-        send_bnd = slot_ctx_sent[i];
+        send_bnd = ctx_done[i];
       end
       if (ready_mask[i] && ((ready_mask & slot_older[i]) == '0)) begin
         ready_found = 1'b1;
@@ -252,10 +270,29 @@ module rcc_fill_evict import rcc_pkg::*; (
     end
   end
 
-  // issue line reads
-  assign read_valid = send_found;
-  assign read_addr = send_bnd ? cm_bnd_addr(slot_qpn[send_slot]) : cm_ctx_addr(slot_qpn[send_slot]);
-  assign read_tag = {send_slot, send_bnd};
+  // issue line reads from a register
+  // The next read is chosen a cycle ahead, counting the read on offer as sent, and stays on offer until the port
+  // accepts it. Unsent reads never become older than the one on offer, so the order of the slots is kept.
+  assign read_accept = read_valid && read_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (!read_valid || read_accept) begin
+      read_valid <= send_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_valid || read_accept) begin
+      read_slot <= send_slot;
+      read_bnd <= send_bnd;
+      read_addr <= send_bnd ? cm_bnd_addr(send_qpn) : cm_ctx_addr(send_qpn);
+    end
+  end
+
+  assign send_qpn = fresh[send_slot] ? start_fifo_qpn[start_read] : slot_qpn[send_slot];
+  assign read_tag = {read_slot, read_bnd};
 
   // offer the oldest complete fill from a register
   // The choice is made one cycle ahead and counts a line that arrives in this cycle as back. A choice made in the
@@ -304,11 +341,11 @@ module rcc_fill_evict import rcc_pkg::*; (
         slot_ctx_back[free_slot] <= 1'b0;
         slot_bnd_back[free_slot] <= 1'b0;
       end
-      if (read_valid && read_ready) begin
-        if (send_bnd) begin
-          slot_bnd_sent[send_slot] <= 1'b1;
+      if (read_accept) begin
+        if (read_bnd) begin
+          slot_bnd_sent[read_slot] <= 1'b1;
         end else begin
-          slot_ctx_sent[send_slot] <= 1'b1;
+          slot_ctx_sent[read_slot] <= 1'b1;
         end
       end
       if (rsp_valid && (rsp_tag < FILL_TAGS)) begin
