@@ -230,7 +230,7 @@ module rcc_armed_table import rcc_pkg::*; (
   assign write_data = {{(128 - QPN_W - TIME_W){1'b0}}, ring_entry.deadline, ring_entry.qpn};
 
   // read ring back as entries free
-  assign read_open = !back_valid && !rsp_valid;
+  assign read_open = !back_valid;
   assign read_valid = (ring_count != 13'd0) && (free_total >= 5'd2) && read_open && !read_pending;
   assign read_addr = {RING_REGION, 16'd0, ring_head};
 

@@ -88,6 +88,7 @@ module rcc_rewind import rcc_pkg::*; (
   logic [3:0] words;
   logic [3:0] fill_words;
   logic [3:0] issued;
+  logic [2:0] read_word;
   logic [3:0] word_step;
   logic [1:0] lane;
   logic [5:0] step;
@@ -167,9 +168,9 @@ module rcc_rewind import rcc_pkg::*; (
   // ahead of the word being scanned.
   assign may_issue = (issued != words) && ((issued - word_step) < 4'd2) && (!found || (issued < fill_words));
   assign lookup_qpn = qpn;
-  assign lookup_word = head[4:2] + issued[2:0];
+  assign lookup_word = read_word;
   assign read_valid = ((state == LOAD) || (state == LOAD_WRITE)) && !start_taken && may_issue && !collector_busy;
-  assign read_addr = cm_spill_addr(qpn, head[4:2] + issued[2:0]);
+  assign read_addr = cm_spill_addr(qpn, read_word);
   assign read_tag = issued[0] ? TAG_ODD : TAG_EVEN;
   assign issue = read_valid && read_ready;
 
@@ -414,12 +415,14 @@ module rcc_rewind import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (issue) begin
       issued <= issued + 4'd1;
+      read_word <= read_word + 3'd1;
     end
     case (state)
       IDLE: begin
         slice <= take_slice;
         qpn <= take_qpn;
         head <= take_index[SPILL_IDX_W-1:0];
+        read_word <= take_index[SPILL_IDX_W-1:2];
         spilled_raw <= take_data[39:32];
         psn <= take_data[23:0];
         order <= take_data[91:88];
