@@ -814,12 +814,12 @@ reads and installs its lines in the order in which the slots were started, so
 the fills of one set take their victims in the order of their misses. Each
 read is chosen a cycle ahead and offered from a register until the port
 accepts it. The engine reads the context and boundary lines of the QP only
-when no evict
-record of that QP waits in the memory record inbox or its output register.
-The inbox passes an evict record to a victim queue of two entries, and its
-write leaves from there from the next cycle. Victim writes have the highest
-priority at the context memory port, and no fill read is sent while the
-queue holds a write, so the fill read always follows them. The install sends the two lines as ``FB_INSTALL_CTX`` and
+when no evict record of that QP waits in the memory record inbox or its
+output register. The inbox passes an evict record to a victim queue of two
+entries, and its write leaves from there from the next cycle. Victim writes
+have the highest priority at the context memory port, and no fill read is
+sent while the queue holds a write, so the fill read always follows them.
+The install sends the two lines as ``FB_INSTALL_CTX`` and
 ``FB_INSTALL_BND`` beats, subject to the install hold described under Fill
 and tag write, and the parked events follow as ``FB_REPLAY`` beats in the
 order parked. Replays keep flowing while an install is held.
@@ -911,9 +911,9 @@ cycle after it becomes ready to read. When a read is accepted, a snapshot of
 the collector's lanes for that word is kept with its tag, and those lanes
 override the memory data. A response of a refill tag is registered in the
 engine and scanned in the next cycle, and its tag is lent again only after
-that scan.
-In each word it looks for the last boundary acknowledged when the record was
-made (end PSN before the record's ``snd_una``). Acknowledged boundaries are
+that scan. In each word the context looks for the last boundary
+acknowledged when the record was made (end PSN before the record's
+``snd_una``). Acknowledged boundaries are
 the older ones, so this usually takes one read. Once it finds one, the beat
 holds that boundary in slot 0, the boundaries after it from that word and
 the word read before, and ``fill_skip`` counts the ring entries before it.
@@ -948,9 +948,8 @@ number of rewind records that the slice emitted before it. The arbiter holds
 a slice's request for a QP while a rewind record of that QP and slice with an
 earlier number is arriving, waits in the inbox, or is in the rewind engine or
 its request register before its request is granted. It also holds it while a
-rewind record with an
-earlier number has not reached the top yet, whatever its QP, because it
-cannot be looked up there. A rewind that came after the request never holds
+rewind record with an earlier number has not reached the top yet, whatever
+its QP, because it cannot be looked up there. A rewind that came after the request never holds
 it. In turn, the rewind engine's request is held while a request of its slice
 and QP that counts no more rewind records than the rewind's number waits in
 the arbiter's store, since the slice emitted that request first. The requests
@@ -961,8 +960,8 @@ other.
 The arbiter looks a request up by QPN only once it has stored it. A request
 that arrives while a rewind record of its slice with an earlier number has
 not reached the top, waits in the inbox or is in the rewind engine or its
-request register before its request is granted is stored whatever its QP. The lookup of a stored request
-is registered, so the request at the head of a slice's store is offered from
+request register before its request is granted is stored whatever its QP.
+The lookup of a stored request is registered, so the request at the head of a slice's store is offered from
 its second cycle at the head. A head found clear stays clear, because the
 rewinds ahead of it only move on toward their own requests. When no rewind of
 its own QP is open, storing costs the request two cycles, and the second
