@@ -142,9 +142,8 @@ module rcc import rcc_pkg::*; (
   logic start_room;
   logic installed_valid;
   logic [4:0] installed_list;
-  logic [NUM_SLICES-1:0] replay_room;
-  logic [NUM_SLICES-1:0] replay_reserve;
-  logic [NUM_SLICES-1:0] replay_cancel;
+  logic [1:0] replay_space [NUM_SLICES];
+  logic [NUM_SLICES-1:0] replay_chosen;
   logic replay_valid;
   logic [1:0] replay_slice;
   logic [2:0] replay_mshr;
@@ -231,7 +230,7 @@ module rcc import rcc_pkg::*; (
   logic [1:0] armed_space;
   logic [QPN_W-1:0] armed_qpn;
   logic [TIME_W-1:0] armed_deadline;
-  logic ring_full;
+  logic ring_full_next;
   logic collector_busy;
   logic [QPN_W-1:0] refill_lookup_qpn;
   logic [2:0] refill_lookup_word;
@@ -705,9 +704,8 @@ module rcc import rcc_pkg::*; (
     .start_room(start_room),
     .installed_valid(installed_valid),
     .installed_list(installed_list),
-    .replay_room(replay_room),
-    .replay_reserve(replay_reserve),
-    .replay_cancel(replay_cancel),
+    .replay_space(replay_space),
+    .replay_chosen(replay_chosen),
     .replay_valid(replay_valid),
     .replay_slice(replay_slice),
     .replay_mshr(replay_mshr),
@@ -734,9 +732,8 @@ module rcc import rcc_pkg::*; (
       .clk(clk),
       .rst_n(func_rst_n),
       .scan_en(scan_en),
-      .replay_reserve(replay_reserve[k]),
-      .replay_cancel(replay_cancel[k]),
-      .replay_room(replay_room[k]),
+      .replay_chosen(replay_chosen[k]),
+      .replay_space(replay_space[k]),
       .replay_valid(replay_valid && (replay_slice == 2'(k))),
       .replay_mshr(replay_mshr),
       .replay_event(replay_event),
@@ -851,7 +848,7 @@ module rcc import rcc_pkg::*; (
     .rsp_valid(rsp_valid),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
-    .stall_install(ring_full),
+    .stall_install_next(ring_full_next),
     .install_valid(install_valid),
     .install_grant(install_grant),
     .install_mshr(install_mshr),
@@ -898,7 +895,7 @@ module rcc import rcc_pkg::*; (
     .read_ready(client_ready[CM_RING_READ]),
     .rsp_valid(rsp_valid && (rsp_tag == RING_TAG)),
     .rsp_data(rsp_data),
-    .ring_full(ring_full)
+    .ring_full_next(ring_full_next)
   );
 
   // collect spills

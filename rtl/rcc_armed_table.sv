@@ -22,7 +22,7 @@ module rcc_armed_table import rcc_pkg::*; (
   input  logic read_ready,
   input  logic rsp_valid,
   input  logic [127:0] rsp_data,
-  output logic ring_full
+  output logic ring_full_next
 );
 
   localparam int ENTRIES = 16;
@@ -67,6 +67,7 @@ module rcc_armed_table import rcc_pkg::*; (
   logic [12:0] ring_count_next;
   logic read_open;
   logic read_pending;
+  logic ring_full;
   logic [1:0] queue_slot;
   logic [TIME_W-1:0] run_gap;
   logic [TIME_W-1:0] latest_gap;
@@ -237,6 +238,7 @@ module rcc_armed_table import rcc_pkg::*; (
   // count ring entries
   // The full test is kept in a flop, because every install waits on it.
   assign ring_count_next = ring_count + 13'(write_valid && write_ready) - 13'(read_valid && read_ready);
+  assign ring_full_next = ring_count_next >= 13'(RING - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,7 +258,7 @@ module rcc_armed_table import rcc_pkg::*; (
         read_pending <= 1'b0;
       end
       ring_count <= ring_count_next;
-      ring_full <= ring_count_next >= 13'(RING - 1);
+      ring_full <= ring_full_next;
     end
   end
 

@@ -18,7 +18,7 @@ module rcc_fill_evict import rcc_pkg::*; (
   input  logic rsp_valid,
   input  logic [CM_TAG_W-1:0] rsp_tag,
   input  logic [127:0] rsp_data,
-  input  logic stall_install,
+  input  logic stall_install_next,
   output logic [NUM_SLICES-1:0] install_valid,
   input  logic [NUM_SLICES-1:0] install_grant,
   output logic [2:0] install_mshr,
@@ -77,7 +77,6 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic read_accept;
   logic ready_found;
   logic [SLOT_W-1:0] ready_slot;
-  logic offer_valid;
   logic [SLOT_W-1:0] offer_slot;
   logic [1:0] offer_slice;
   logic install_done;
@@ -296,24 +295,20 @@ module rcc_fill_evict import rcc_pkg::*; (
 
   // offer the oldest complete fill from a register
   // The choice is made one cycle ahead and counts a line that arrives in this cycle as back. A choice made in the
-  // cycle of an install leaves out the slots of the installed slice, whose hold starts only in the next cycle.
+  // cycle of an install leaves out the slots of the installed slice, whose hold starts only in the next cycle. The
+  // offer to each slice's fill queue is a flop of its own, and takes the full overflow ring from the armed table's
+  // next state, so that it stalls in the same cycle as the table's flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_valid <= 1'b0;
+      install_valid <= '0;
       offer_slot <= '0;
       offer_slice <= 2'd0;
     end else begin
-      offer_valid <= ready_found;
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        install_valid[k] <= ready_found && !stall_install_next && (slot_list[ready_slot][4:3] == 2'(k));
+      end
       offer_slot <= ready_slot;
       offer_slice <= slot_list[ready_slot][4:3];
-    end
-  end
-
-  // hand complete fills to the slice
-  always_comb begin
-    install_valid = '0;
-    if (offer_valid && !stall_install) begin
-      install_valid[offer_slice] = 1'b1;
     end
   end
 
