@@ -142,8 +142,9 @@ module rcc import rcc_pkg::*; (
   logic start_room;
   logic installed_valid;
   logic [4:0] installed_list;
-  logic [1:0] replay_space [NUM_SLICES];
-  logic [NUM_SLICES-1:0] replay_chosen;
+  logic [NUM_SLICES-1:0] replay_room;
+  logic [NUM_SLICES-1:0] replay_reserve;
+  logic [NUM_SLICES-1:0] replay_cancel;
   logic replay_valid;
   logic [1:0] replay_slice;
   logic [2:0] replay_mshr;
@@ -704,8 +705,9 @@ module rcc import rcc_pkg::*; (
     .start_room(start_room),
     .installed_valid(installed_valid),
     .installed_list(installed_list),
-    .replay_space(replay_space),
-    .replay_chosen(replay_chosen),
+    .replay_room(replay_room),
+    .replay_reserve(replay_reserve),
+    .replay_cancel(replay_cancel),
     .replay_valid(replay_valid),
     .replay_slice(replay_slice),
     .replay_mshr(replay_mshr),
@@ -732,8 +734,9 @@ module rcc import rcc_pkg::*; (
       .clk(clk),
       .rst_n(func_rst_n),
       .scan_en(scan_en),
-      .replay_chosen(replay_chosen[k]),
-      .replay_space(replay_space[k]),
+      .replay_reserve(replay_reserve[k]),
+      .replay_cancel(replay_cancel[k]),
+      .replay_room(replay_room[k]),
       .replay_valid(replay_valid && (replay_slice == 2'(k))),
       .replay_mshr(replay_mshr),
       .replay_event(replay_event),

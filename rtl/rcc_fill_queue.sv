@@ -4,8 +4,9 @@ module rcc_fill_queue import rcc_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic replay_chosen,
-  output logic [1:0] replay_space,
+  input  logic replay_reserve,
+  input  logic replay_cancel,
+  output logic replay_room,
   input  logic replay_valid,
   input  logic [2:0] replay_mshr,
   input  logic [63:0] replay_event,
@@ -52,7 +53,8 @@ module rcc_fill_queue import rcc_pkg::*; (
   logic [2:0] count;
   logic [2:0] reserved;
   logic [2:0] space;
-  logic [2:0] replay_free;
+  logic room_one;
+  logic room_two;
   logic main_waiting;
   logic pop;
   logic [2:0] base;
@@ -60,16 +62,14 @@ module rcc_fill_queue import rcc_pkg::*; (
   logic [2:0] main_beats;
 
   // Keep replay slots out of the space offered to the other sources, since replay data arrives two cycles later.
-  // A replay holds its slot from the cycle after the miss queue chooses it, while it is in the miss queue's select
-  // and read stages, so those two stages are the reservation. Replays yield to every waiting install, refill and
-  // rewind beat, so a replay chosen in this cycle never takes the slot that one of them is granted, and their grants
-  // need no view of the replay choice. The miss queue counts its own stages against the space offered here, which
-  // keeps its choice off the wires to this queue and back.
+  // Replays yield to every waiting install, refill and rewind beat, so a reservation in this cycle never takes the
+  // slot that one of them is granted, and their grants need no view of the replay choice.
+  // The room tests come from the count registers alone, and the waiting beats only choose between them.
   assign main_waiting = install_valid || refill_valid || rewind_valid;
-  assign reserved = 3'(replay_chosen) + 3'(replay_valid);
   assign space = 3'(DEPTH) - count - reserved;
-  assign replay_free = 3'(DEPTH) - count - 3'(main_waiting);
-  assign replay_space = (install_valid || (count + 3'(main_waiting) >= 3'(DEPTH))) ? 2'd0 : replay_free[1:0];
+  assign room_one = (count + reserved) < 3'(DEPTH);
+  assign room_two = (count + reserved) < 3'(DEPTH - 1);
+  assign replay_room = !install_valid && (main_waiting ? room_two : room_one);
 
   // grant one other source
   assign install_grant = install_valid && (space >= 3'd2);
@@ -136,8 +136,10 @@ module rcc_fill_queue import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
+      reserved <= 3'd0;
     end else begin
       count <= base + 3'(replay_valid) + main_beats;
+      reserved <= reserved + 3'(replay_reserve) - 3'(replay_valid) - 3'(replay_cancel);
     end
   end
 

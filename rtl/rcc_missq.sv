@@ -15,8 +15,9 @@ module rcc_missq import rcc_pkg::*; (
   input  logic start_room,
   input  logic installed_valid,
   input  logic [4:0] installed_list,
-  input  logic [1:0] replay_space [NUM_SLICES],
-  output logic [NUM_SLICES-1:0] replay_chosen,
+  input  logic [NUM_SLICES-1:0] replay_room,
+  output logic [NUM_SLICES-1:0] replay_reserve,
+  output logic [NUM_SLICES-1:0] replay_cancel,
   output logic replay_valid,
   output logic [1:0] replay_slice,
   output logic [2:0] replay_mshr,
@@ -85,7 +86,6 @@ module rcc_missq import rcc_pkg::*; (
   logic [1:0] slice_turn;
   logic [2:0] mshr_turn [NUM_SLICES];
   logic [NUM_SLICES-1:0] slice_eligible;
-  logic [1:0] replay_stages [NUM_SLICES];
   logic pick_valid;
   logic [1:0] pick_slice;
   logic [2:0] pick_mshr;
@@ -202,7 +202,7 @@ module rcc_missq import rcc_pkg::*; (
       eligible[l] = list_installed[l] && list_busy[l];
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_eligible[s] = (replay_space[s] > replay_stages[s]) && (eligible[s * 8 +: 8] != 8'd0);
+      slice_eligible[s] = replay_room[s] && (eligible[s * 8 +: 8] != 8'd0);
     end
   end
 
@@ -247,20 +247,23 @@ module rcc_missq import rcc_pkg::*; (
     select_list <= {pick_slice, pick_mshr};
   end
 
-  // report the replays chosen and read toward each fill queue
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      replay_chosen[s] = select_valid && (select_list[4:3] == 2'(s));
-      replay_stages[s] = 2'(replay_chosen[s]) + 2'(read_valid && (read_list[4:3] == 2'(s)));
+      replay_reserve[s] = pick_valid && (pick_slice == 2'(s));
     end
   end
 
   // pop list head, second replay stage
-  // Drop the second of two back-to-back picks when its list has emptied meanwhile. Its slot in the fill queue is
-  // then free again in the next cycle.
+  // Drop the second of two back-to-back picks when its list has emptied meanwhile, and return the reserved slot.
   assign replay_pop = select_valid && list_busy[select_list];
   assign replay_entry = list_head[select_list];
   assign single = list_head[select_list] == list_tail[select_list];
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      replay_cancel[s] = select_valid && !list_busy[select_list] && (select_list[4:3] == 2'(s));
+    end
+  end
 
   // update lists
   // A list that the replay empties in this cycle takes the new record as a fresh head.
