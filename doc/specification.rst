@@ -705,7 +705,7 @@ The spine holds these units, from west to east.
    * - Unit
      - Work
    * - Ingress and steering
-     - an 8-entry ACK skid buffer and a 2-entry transmit skid buffer per
+     - a 10-entry ACK skid buffer and a 2-entry transmit skid buffer per
        slice at the pins, a second
        register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
@@ -750,7 +750,7 @@ Ingress
 ~~~~~~~
 
 Each port feeds one skid buffer per slice, chosen by the QPN of the beat, of
-8 entries for the ACK port and 2 for the transmit port. Because the slice of
+10 entries for the ACK port and 2 for the transmit port. Because the slice of
 the next beat is not known, ``ack_ready`` and ``tx_ready`` are each the AND of
 the ready flops of their four skids, so one slice that falls behind stops the
 port for all. The deep ACK skids absorb a burst of ACK-port events into one

@@ -30,8 +30,9 @@ module rcc_ingress import rcc_pkg::*; (
   localparam int LAG_MARGIN = 12;
   localparam int SKID_DEPTH = 2;
   // The ACK port is ready only while every slice's ACK skid has room, so a burst of ACK-port events into one slice
-  // would stop the port for all. Eight entries per slice absorb such a burst at one event per cycle.
-  localparam int ACK_SKID_DEPTH = 8;
+  // would stop the port for all. Ten entries per slice absorb such a burst at one event per cycle, with the cycle
+  // that the inbox output register adds to the record path.
+  localparam int ACK_SKID_DEPTH = 10;
   localparam int ACK_CNT_W = $clog2(ACK_SKID_DEPTH + 1);
   localparam int ACK_PATH_W = $clog2(ACK_SKID_DEPTH + 2);
 
