@@ -705,14 +705,15 @@ The spine holds these units, from west to east.
    * - Unit
      - Work
    * - Ingress and steering
-     - an 8-entry ACK skid buffer and a 2-entry transmit skid buffer per
+     - a 10-entry ACK skid buffer and a 2-entry transmit skid buffer per
        slice at the pins, a second
        register stage toward the east slices, timeout injection, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
-     - an input register for each slice, round robin over the four slices
-       and the rewind engine, with two stored requests per slice, the
-       rewind fence, and the ``rtx`` skid register
+     - an input register for each slice and one for the rewind engine,
+       round robin over the four slices and the rewind engine, with two
+       stored requests per slice, the rewind fence, and the ``rtx`` skid
+       register
    * - Receive bus stage 1
      - 521 flops near the west pins, loaded when ``valid`` is 1
    * - Miss queue
@@ -725,7 +726,8 @@ The spine holds these units, from west to east.
      - 16 entries swept against the time base, overflow ring in context
        memory
    * - Memory record inbox
-     - 6 entries per slice, in the order rules below
+     - 6 entries per slice, in the order rules below, and an output
+       register
    * - Spill collector
      - four entries that gather spilled boundaries into masked ring writes
    * - Refill engine
@@ -748,7 +750,7 @@ Ingress
 ~~~~~~~
 
 Each port feeds one skid buffer per slice, chosen by the QPN of the beat, of
-8 entries for the ACK port and 2 for the transmit port. Because the slice of
+10 entries for the ACK port and 2 for the transmit port. Because the slice of
 the next beat is not known, ``ack_ready`` and ``tx_ready`` are each the AND of
 the ready flops of their four skids, so one slice that falls behind stops the
 port for all. The deep ACK skids absorb a burst of ACK-port events into one
@@ -809,13 +811,15 @@ queue, which pushes back on the miss queue when full. The engine holds 12 fill
 slots, because a slot holds its two read tags for the read latency and the
 first fills of many cold QPs are bound by the number of slots. A slot sends its
 reads and installs its lines in the order in which the slots were started, so
-the fills of one set take their victims in the order of their misses. It reads the context and boundary lines of the QP only when no evict
-record of that QP waits in the memory record inbox. The inbox passes an
-evict record to a victim register, and its write leaves from there from the
-next cycle. Victim writes have the highest priority at the context memory
-port, and no fill read is sent while the register holds a write, so the fill
-read always follows them. The register takes the next evict record in the
-cycle in which its write is sent. The install sends the two lines as ``FB_INSTALL_CTX`` and
+the fills of one set take their victims in the order of their misses. Each
+read is chosen a cycle ahead and offered from a register until the port
+accepts it. The engine reads the context and boundary lines of the QP only
+when no evict record of that QP waits in the memory record inbox or its
+output register. The inbox passes an evict record to a victim queue of two
+entries, and its write leaves from there from the next cycle. Victim writes
+have the highest priority at the context memory port, and no fill read is
+sent while the queue holds a write, so the fill read always follows them.
+The install sends the two lines as ``FB_INSTALL_CTX`` and
 ``FB_INSTALL_BND`` beats, subject to the install hold described under Fill
 and tag write, and the parked events follow as ``FB_REPLAY`` beats in the
 order parked. Replays keep flowing while an install is held.
@@ -872,6 +876,16 @@ the refill or rewind engine works on the QP. A stale refill returns an empty
 beat. A stale rewind still sends its request and
 returns an empty beat if it was to return one.
 
+A record taken out of the inbox reaches its unit in the next cycle from an
+output register, because those units sit toward the east end of the spine.
+The inbox takes a record only when its unit will still have room for it
+behind the record in the output register. Those places are the victim queue
+and the evicted-armed table's insert queue of two entries each, the spill
+collector's two skid entries, and the rewind engine while it is idle. Until
+it is delivered, a record in the output register still counts as waiting for
+the fill's victim check, the request fences and the refill jobs, and an
+arriving evict record still marks it stale.
+
 The top returns a memory credit to the slice when it takes an evict, spill or
 rewind record out of the inbox, and for a refill record when it arrives.
 
@@ -893,10 +907,13 @@ collector. The reads of all contexts share four tags, and a table keeps the
 context of each tag in flight; a read waits while all four are lent. The
 context of the next read is chosen a cycle ahead, lowest first, and keeps its
 turn until its read is accepted, so a context reads at the earliest in the
-cycle after it becomes ready to read. When a read is accepted, the context
-takes a snapshot of the collector's lanes for that word, and those lanes override the memory data.
-In each word it looks for the last boundary acknowledged when the record was
-made (end PSN before the record's ``snd_una``). Acknowledged boundaries are
+cycle after it becomes ready to read. When a read is accepted, a snapshot of
+the collector's lanes for that word is kept with its tag, and those lanes
+override the memory data. A response of a refill tag is registered in the
+engine and scanned in the next cycle, and its tag is lent again only after
+that scan. In each word the context looks for the last boundary
+acknowledged when the record was made (end PSN before the record's
+``snd_una``). Acknowledged boundaries are
 the older ones, so this usually takes one read. Once it finds one, the beat
 holds that boundary in slot 0, the boundaries after it from that word and
 the word read before, and ``fill_skip`` counts the ring entries before it.
@@ -915,7 +932,9 @@ merges each word with its collector snapshot, stores the boundaries in one
 of the two segment buffers and scans them in ring order for the message that
 holds the PSN. It stops reading once that message and the words
 of its refill are in. The request goes to the request arbiter with that
-message's WQE index and offset. When the record asks for a refill, the engine
+message's WQE index and offset, into a register beside the arbiter that holds
+one request. The engine hands over its next request only once that register
+is empty. When the record asks for a refill, the engine
 then returns an ``FB_REFILL`` beat from ``spill_head``, which the slice
 applies by the refill rules. The beat waits in a holding register, so the
 engine can take the next rewind while the slice is busy. When the register is
@@ -927,10 +946,10 @@ the free slots.
 A slice numbers its rewind records modulo 16, and each request carries the
 number of rewind records that the slice emitted before it. The arbiter holds
 a slice's request for a QP while a rewind record of that QP and slice with an
-earlier number is arriving, waits in the inbox, or is in the rewind engine
-before its request is granted. It also holds it while a rewind record with an
-earlier number has not reached the top yet, whatever its QP, because it
-cannot be looked up there. A rewind that came after the request never holds
+earlier number is arriving, waits in the inbox, or is in the rewind engine or
+its request register before its request is granted. It also holds it while a
+rewind record with an earlier number has not reached the top yet, whatever
+its QP, because it cannot be looked up there. A rewind that came after the request never holds
 it. In turn, the rewind engine's request is held while a request of its slice
 and QP that counts no more rewind records than the rewind's number waits in
 the arbiter's store, since the slice emitted that request first. The requests
@@ -940,9 +959,9 @@ other.
 
 The arbiter looks a request up by QPN only once it has stored it. A request
 that arrives while a rewind record of its slice with an earlier number has
-not reached the top, waits in the inbox or is in the rewind engine before its
-request is granted is stored whatever its QP. The lookup of a stored request
-is registered, so the request at the head of a slice's store is offered from
+not reached the top, waits in the inbox or is in the rewind engine or its
+request register before its request is granted is stored whatever its QP.
+The lookup of a stored request is registered, so the request at the head of a slice's store is offered from
 its second cycle at the head. A head found clear stays clear, because the
 rewinds ahead of it only move on toward their own requests. When no rewind of
 its own QP is open, storing costs the request two cycles, and the second

@@ -221,18 +221,18 @@ module rcc import rcc_pkg::*; (
   logic [QPN_W-1:0] take_qpn;
   logic [7:0] take_index;
   logic [127:0] take_data;
-  logic evict_ready;
-  logic spill_ready;
+  logic [1:0] victim_space;
+  logic [1:0] spill_space;
   logic [NUM_SLICES-1:0] refill_ready;
-  logic rewind_ready;
+  logic rewind_idle;
   logic [1:0] check_slice;
   logic [QPN_W-1:0] check_qpn;
   logic check_hazard;
   logic armed_valid;
-  logic armed_ready;
+  logic [1:0] armed_space;
   logic [QPN_W-1:0] armed_qpn;
   logic [TIME_W-1:0] armed_deadline;
-  logic ring_full;
+  logic ring_full_next;
   logic collector_busy;
   logic [QPN_W-1:0] refill_lookup_qpn;
   logic [2:0] refill_lookup_word;
@@ -796,8 +796,9 @@ module rcc import rcc_pkg::*; (
     .mem_index(mem_index),
     .mem_data(mem_data),
     .mem_credit(mem_credit),
-    .evict_ready(evict_ready),
-    .spill_ready(spill_ready),
+    .victim_space(victim_space),
+    .armed_space(armed_space),
+    .spill_space(spill_space),
     .refill_ready(refill_ready),
     .refill_take(refill_take),
     .refill_qpn(refill_job_qpn),
@@ -817,7 +818,7 @@ module rcc import rcc_pkg::*; (
     .handoff_free(handoff_free),
     .handoff_una(handoff_una),
     .handoff_stale(handoff_stale),
-    .rewind_ready(rewind_ready),
+    .rewind_idle(rewind_idle),
     .take(take),
     .take_slice(take_slice),
     .take_kind(take_kind),
@@ -868,7 +869,7 @@ module rcc import rcc_pkg::*; (
     .rsp_valid(rsp_valid),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
-    .stall_install(ring_full),
+    .stall_install_next(ring_full_next),
     .install_valid(install_valid),
     .install_grant(install_grant),
     .install_mshr(install_mshr),
@@ -882,15 +883,14 @@ module rcc import rcc_pkg::*; (
     .evict_kind(take_kind),
     .evict_qpn(take_qpn),
     .evict_data(take_data),
-    .evict_ready(evict_ready),
+    .victim_space(victim_space),
     .write_valid(client_valid[CM_EVICT]),
     .write_addr(client_addr[CM_EVICT]),
     .write_data(client_data[CM_EVICT]),
     .write_ready(client_ready[CM_EVICT]),
     .armed_valid(armed_valid),
     .armed_qpn(armed_qpn),
-    .armed_deadline(armed_deadline),
-    .armed_ready(armed_ready)
+    .armed_deadline(armed_deadline)
   );
 
   // track evicted armed QPs
@@ -901,7 +901,7 @@ module rcc import rcc_pkg::*; (
     .time_now(time_now),
     .sweep_enable(cfg_sweep_enable && init_done),
     .insert_valid(armed_valid),
-    .insert_ready(armed_ready),
+    .insert_space(armed_space),
     .insert_qpn(armed_qpn),
     .insert_deadline(armed_deadline),
     .timeout_valid(timeout_valid),
@@ -916,7 +916,7 @@ module rcc import rcc_pkg::*; (
     .read_ready(client_ready[CM_RING_READ]),
     .rsp_valid(rsp_valid && (rsp_tag == RING_TAG)),
     .rsp_data(rsp_data),
-    .ring_full(ring_full)
+    .ring_full_next(ring_full_next)
   );
 
   // collect spills
@@ -930,7 +930,7 @@ module rcc import rcc_pkg::*; (
     .rst_n(func_rst_n),
     .scan_en(scan_en),
     .spill_valid(take && (take_kind == MR_SPILL)),
-    .spill_ready(spill_ready),
+    .spill_space(spill_space),
     .spill_qpn(take_qpn),
     .spill_index(take_index[SPILL_IDX_W-1:0]),
     .spill_data(take_data[31:0]),
@@ -994,7 +994,7 @@ module rcc import rcc_pkg::*; (
     .take_index(take_index),
     .take_data(take_data),
     .take_stale(take_stale),
-    .ready(rewind_ready),
+    .ready(rewind_idle),
     .evict_arrive(evict_arrive),
     .evict_qpn(mem_qpn),
     .pending_valid(rewind_pending),

@@ -7,7 +7,7 @@ module rcc_armed_table import rcc_pkg::*; (
   input  logic [TIME_W-1:0] time_now,
   input  logic sweep_enable,
   input  logic insert_valid,
-  output logic insert_ready,
+  output logic [1:0] insert_space,
   input  logic [QPN_W-1:0] insert_qpn,
   input  logic [TIME_W-1:0] insert_deadline,
   output logic timeout_valid,
@@ -22,7 +22,7 @@ module rcc_armed_table import rcc_pkg::*; (
   input  logic read_ready,
   input  logic rsp_valid,
   input  logic [127:0] rsp_data,
-  output logic ring_full
+  output logic ring_full_next
 );
 
   localparam int ENTRIES = 16;
@@ -67,12 +67,14 @@ module rcc_armed_table import rcc_pkg::*; (
   logic [12:0] ring_count_next;
   logic read_open;
   logic read_pending;
+  logic ring_full;
   logic [1:0] queue_slot;
   logic [TIME_W-1:0] run_gap;
   logic [TIME_W-1:0] latest_gap;
 
   // accept inserts into a short queue
-  assign insert_ready = queue_count != 2'd2;
+  // The inbox counts an insert on its way against the free places reported here, so every insert finds a place.
+  assign insert_space = 2'd2 - queue_count;
 
   // prefer entries read back from the ring
   assign from_back = back_valid;
@@ -112,7 +114,7 @@ module rcc_armed_table import rcc_pkg::*; (
       back_valid <= 1'b0;
       ring_busy <= 1'b0;
     end else begin
-      queue_count <= queue_count + 2'(insert_valid && insert_ready) - 2'(candidate_done && !from_back);
+      queue_count <= queue_count + 2'(insert_valid) - 2'(candidate_done && !from_back);
       if (candidate_done && from_back) begin
         back_valid <= 1'b0;
       end else if (rsp_valid) begin
@@ -138,7 +140,7 @@ module rcc_armed_table import rcc_pkg::*; (
     if (candidate_done && !from_back) begin
       queue[0] <= queue[1];
     end
-    if (insert_valid && insert_ready) begin
+    if (insert_valid) begin
       queue[queue_slot[0]] <= '{qpn: insert_qpn, deadline: insert_deadline};
     end
     if (rsp_valid) begin
@@ -229,13 +231,14 @@ module rcc_armed_table import rcc_pkg::*; (
   assign write_data = {{(128 - QPN_W - TIME_W){1'b0}}, ring_entry.deadline, ring_entry.qpn};
 
   // read ring back as entries free
-  assign read_open = !back_valid && !rsp_valid;
+  assign read_open = !back_valid;
   assign read_valid = (ring_count != 13'd0) && (free_total >= 5'd2) && read_open && !read_pending;
   assign read_addr = {RING_REGION, 16'd0, ring_head};
 
   // count ring entries
   // The full test is kept in a flop, because every install waits on it.
   assign ring_count_next = ring_count + 13'(write_valid && write_ready) - 13'(read_valid && read_ready);
+  assign ring_full_next = ring_count_next >= 13'(RING - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,7 +258,7 @@ module rcc_armed_table import rcc_pkg::*; (
         read_pending <= 1'b0;
       end
       ring_count <= ring_count_next;
-      ring_full <= ring_count_next >= 13'(RING - 1);
+      ring_full <= ring_full_next;
     end
   end
 

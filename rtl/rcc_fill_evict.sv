@@ -18,7 +18,7 @@ module rcc_fill_evict import rcc_pkg::*; (
   input  logic rsp_valid,
   input  logic [CM_TAG_W-1:0] rsp_tag,
   input  logic [127:0] rsp_data,
-  input  logic stall_install,
+  input  logic stall_install_next,
   output logic [NUM_SLICES-1:0] install_valid,
   input  logic [NUM_SLICES-1:0] install_grant,
   output logic [2:0] install_mshr,
@@ -32,15 +32,14 @@ module rcc_fill_evict import rcc_pkg::*; (
   input  mem_kind_t evict_kind,
   input  logic [QPN_W-1:0] evict_qpn,
   input  logic [127:0] evict_data,
-  output logic evict_ready,
+  output logic [1:0] victim_space,
   output logic write_valid,
   output logic [CM_ADDR_W-1:0] write_addr,
   output logic [127:0] write_data,
   input  logic write_ready,
   output logic armed_valid,
   output logic [QPN_W-1:0] armed_qpn,
-  output logic [TIME_W-1:0] armed_deadline,
-  input  logic armed_ready
+  output logic [TIME_W-1:0] armed_deadline
 );
 
   localparam int STARTS = 8;
@@ -73,9 +72,11 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic send_found;
   logic [SLOT_W-1:0] send_slot;
   logic send_bnd;
+  logic [SLOT_W-1:0] read_slot;
+  logic read_bnd;
+  logic read_accept;
   logic ready_found;
   logic [SLOT_W-1:0] ready_slot;
-  logic offer_valid;
   logic [SLOT_W-1:0] offer_slot;
   logic [1:0] offer_slice;
   logic install_done;
@@ -149,6 +150,11 @@ module rcc_fill_evict import rcc_pkg::*; (
   // Send and install the oldest slot first, so that fills of one set take their victims in the order of their misses.
   logic [SLOTS-1:0] slot_older [SLOTS];
   logic [SLOTS-1:0] send_mask;
+  logic [SLOTS-1:0] ctx_done;
+  logic [SLOTS-1:0] bnd_done;
+  logic [SLOTS-1:0] fresh;
+  logic [SLOTS-1:0] send_older [SLOTS];
+  logic [QPN_W-1:0] send_qpn;
   logic [SLOTS-1:0] ready_mask;
   logic [SLOTS-1:0] ctx_arrive;
   logic [SLOTS-1:0] bnd_arrive;
@@ -156,25 +162,35 @@ module rcc_fill_evict import rcc_pkg::*; (
   always_comb begin
     free_found = 1'b0;
     free_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_busy[i]) begin
+        free_found = 1'b1;
+        free_slot = SLOT_W'(i);
+      end
+    end
+  end
+
+  // count the slot started in this cycle as the youngest, so that its first read can be offered in the next cycle
+  always_comb begin
     send_found = 1'b0;
     send_slot = '0;
     send_bnd = 1'b0;
     ready_found = 1'b0;
     ready_slot = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      send_mask[i] = slot_busy[i] && !(slot_ctx_sent[i] && slot_bnd_sent[i]);
+      fresh[i] = start_pop && (free_slot == SLOT_W'(i));
+      ctx_done[i] = !fresh[i] && (slot_ctx_sent[i] || (read_valid && (read_slot == SLOT_W'(i)) && !read_bnd));
+      bnd_done[i] = !fresh[i] && (slot_bnd_sent[i] || (read_valid && (read_slot == SLOT_W'(i)) && read_bnd));
+      send_mask[i] = (slot_busy[i] || fresh[i]) && !(ctx_done[i] && bnd_done[i]);
+      send_older[i] = fresh[i] ? slot_busy : (slot_older[i] & ~fresh);
       ready_mask[i] = slot_busy[i] && (slot_ctx_back[i] || ctx_arrive[i]) && (slot_bnd_back[i] || bnd_arrive[i])
                    && !slot_blocked[i] && !holdoff[slot_list[i][4:3]] && !(install_done && (slot_list[i][4:3] == offer_slice));
     end
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (!slot_busy[i]) begin
-        free_found = 1'b1;
-        free_slot = SLOT_W'(i);
-      end
-      if (send_mask[i] && ((send_mask & slot_older[i]) == '0)) begin
+      if (send_mask[i] && ((send_mask & send_older[i]) == '0)) begin
         send_found = 1'b1;
         send_slot = SLOT_W'(i);
-        send_bnd = slot_ctx_sent[i];
+        send_bnd = ctx_done[i];
       end
       if (ready_mask[i] && ((ready_mask & slot_older[i]) == '0)) begin
         ready_found = 1'b1;
@@ -253,31 +269,46 @@ module rcc_fill_evict import rcc_pkg::*; (
     end
   end
 
-  // issue line reads
-  assign read_valid = send_found;
-  assign read_addr = send_bnd ? cm_bnd_addr(slot_qpn[send_slot]) : cm_ctx_addr(slot_qpn[send_slot]);
-  assign read_tag = {send_slot, send_bnd};
+  // issue line reads from a register
+  // The next read is chosen a cycle ahead, counting the read on offer as sent, and stays on offer until the port
+  // accepts it. Unsent reads never become older than the one on offer, so the order of the slots is kept.
+  assign read_accept = read_valid && read_ready;
 
-  // offer the oldest complete fill from a register
-  // The choice is made one cycle ahead and counts a line that arrives in this cycle as back. A choice made in the
-  // cycle of an install leaves out the slots of the installed slice, whose hold starts only in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_valid <= 1'b0;
-      offer_slot <= '0;
-      offer_slice <= 2'd0;
-    end else begin
-      offer_valid <= ready_found;
-      offer_slot <= ready_slot;
-      offer_slice <= slot_list[ready_slot][4:3];
+      read_valid <= 1'b0;
+    end else if (!read_valid || read_accept) begin
+      read_valid <= send_found;
     end
   end
 
-  // hand complete fills to the slice
-  always_comb begin
-    install_valid = '0;
-    if (offer_valid && !stall_install) begin
-      install_valid[offer_slice] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!read_valid || read_accept) begin
+      read_slot <= send_slot;
+      read_bnd <= send_bnd;
+      read_addr <= send_bnd ? cm_bnd_addr(send_qpn) : cm_ctx_addr(send_qpn);
+    end
+  end
+
+  assign send_qpn = fresh[send_slot] ? start_fifo_qpn[start_read] : slot_qpn[send_slot];
+  assign read_tag = {read_slot, read_bnd};
+
+  // offer the oldest complete fill from a register
+  // The choice is made one cycle ahead and counts a line that arrives in this cycle as back. A choice made in the
+  // cycle of an install leaves out the slots of the installed slice, whose hold starts only in the next cycle. The
+  // offer to each slice's fill queue is a flop of its own, and takes the full overflow ring from the armed table's
+  // next state, so that it stalls in the same cycle as the table's flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_valid <= '0;
+      offer_slot <= '0;
+      offer_slice <= 2'd0;
+    end else begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        install_valid[k] <= ready_found && !stall_install_next && (slot_list[ready_slot][4:3] == 2'(k));
+      end
+      offer_slot <= ready_slot;
+      offer_slice <= slot_list[ready_slot][4:3];
     end
   end
 
@@ -305,11 +336,11 @@ module rcc_fill_evict import rcc_pkg::*; (
         slot_ctx_back[free_slot] <= 1'b0;
         slot_bnd_back[free_slot] <= 1'b0;
       end
-      if (read_valid && read_ready) begin
-        if (send_bnd) begin
-          slot_bnd_sent[send_slot] <= 1'b1;
+      if (read_accept) begin
+        if (read_bnd) begin
+          slot_bnd_sent[read_slot] <= 1'b1;
         end else begin
-          slot_ctx_sent[send_slot] <= 1'b1;
+          slot_ctx_sent[read_slot] <= 1'b1;
         end
       end
       if (rsp_valid && (rsp_tag < FILL_TAGS)) begin
@@ -370,45 +401,73 @@ module rcc_fill_evict import rcc_pkg::*; (
     assign slot_bnd[i] = bnd_line;
   end
 
-  // write victims back from a register
-  // The write leaves in the cycle after the inbox passes its record on, so the inbox's choice stays off every
-  // client's ready at the port. A fill read still follows the victim write of its QP, because the record is in the
-  // inbox or in this register until the write is sent, and victim writes go first at the port.
-  logic victim_valid;
-  logic victim_bnd;
-  logic [QPN_W-1:0] victim_qpn;
-  logic [127:0] victim_data;
-  logic victim_clk;
+  // write victims back from a queue of two
+  // The inbox delivers an evict record from its output register and counts it against the free places reported
+  // here, which include the place that the write leaving in this cycle frees, so a delivered record always finds a
+  // place. A fill read still follows the victim write of its QP,
+  // because the record is in the inbox or in this queue until the write is sent, and victim writes go first at the
+  // port.
+  localparam int VICTIMS = 2;
+
+  logic [1:0] victim_count;
+  logic victim_pop;
+  logic [1:0] victim_base;
+  logic victim_bnd [VICTIMS];
+  logic [QPN_W-1:0] victim_qpn [VICTIMS];
+  logic [127:0] victim_data [VICTIMS];
 
   assign victim_ctx = ctx_line_t'(evict_data);
-  assign evict_ready = armed_ready && (!victim_valid || write_ready);
+  assign victim_pop = (victim_count != 2'd0) && write_ready;
+  assign victim_base = victim_count - 2'(victim_pop);
+  assign victim_space = 2'(VICTIMS) - victim_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      victim_valid <= 1'b0;
-    end else if (evict_take) begin
-      victim_valid <= 1'b1;
-    end else if (write_ready) begin
-      victim_valid <= 1'b0;
+      victim_count <= 2'd0;
+    end else begin
+      victim_count <= victim_base + 2'(evict_take);
     end
   end
 
-  rcc_clock_gate u_victim_gate (
-    .clk(clk),
-    .enable(evict_take),
-    .test_enable(scan_en),
-    .gclk(victim_clk)
-  );
+  for (genvar i = 0; i < VICTIMS; i++) begin : g_victim
+    logic append;
+    logic shift;
+    logic gclk;
 
-  always_ff @(posedge victim_clk) begin
-    victim_bnd <= evict_kind == MR_EVICT_BND;
-    victim_qpn <= evict_qpn;
-    victim_data <= evict_data;
+    assign append = evict_take && (victim_base == 2'(i));
+    assign shift = victim_pop && (i + 1 < VICTIMS);
+
+    rcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(append || shift),
+      .test_enable(scan_en),
+      .gclk(gclk)
+    );
+
+    logic bnd;
+    logic [QPN_W-1:0] qpn;
+    logic [127:0] data;
+
+    always_ff @(posedge gclk) begin
+      if (append) begin
+        bnd <= evict_kind == MR_EVICT_BND;
+        qpn <= evict_qpn;
+        data <= evict_data;
+      end else begin
+        bnd <= victim_bnd[i + 1 < VICTIMS ? i + 1 : i];
+        qpn <= victim_qpn[i + 1 < VICTIMS ? i + 1 : i];
+        data <= victim_data[i + 1 < VICTIMS ? i + 1 : i];
+      end
+    end
+
+    assign victim_bnd[i] = bnd;
+    assign victim_qpn[i] = qpn;
+    assign victim_data[i] = data;
   end
 
-  assign write_valid = victim_valid;
-  assign write_addr = victim_bnd ? cm_bnd_addr(victim_qpn) : cm_ctx_addr(victim_qpn);
-  assign write_data = victim_data;
+  assign write_valid = victim_count != 2'd0;
+  assign write_addr = victim_bnd[0] ? cm_bnd_addr(victim_qpn[0]) : cm_ctx_addr(victim_qpn[0]);
+  assign write_data = victim_data[0];
   assign armed_valid = evict_take && (evict_kind == MR_EVICT_CTX) && victim_ctx.armed;
   assign armed_qpn = evict_qpn;
   assign armed_deadline = victim_ctx.deadline;
