@@ -118,6 +118,24 @@ counts do not exist.
      - 166 in a global route outside the flow
      - not routed
      - 22,208
+   * - rcc-place-4 (run E)
+     - top
+     - detailed placement, no repair
+     - -0.373 (RTL of commit b4d63b8)
+     - -945.7
+     - +0.002 (ideal clocks)
+     - not measured
+     - not routed
+     - 22,293
+   * - rcc-place-4 (run F)
+     - top
+     - detailed placement, no repair
+     - -0.253 (RTL of commit 7ec0136; -0.198 in the top's own logic)
+     - -13.8
+     - +0.002 (ideal clocks)
+     - not measured
+     - not routed
+     - 20,475
 
 Cell counts
 -----------
@@ -153,6 +171,10 @@ Cell counts
      - 135,342 (commit fdc973c), 139,790 (commit 213061e), 141,225 (commit 001bbb4)
      - 143,633 at detailed placement of commit fdc973c, 145,387 of commit 001bbb4
      - rcc-place-3
+   * - top, own logic, third round of pipelining
+     - 141,619 (commit b4d63b8), 130,448 (commit 7ec0136)
+     - 145,358 and 133,928 at detailed placement
+     - rcc-place-4
 
 The total of four slices and the top's own logic is about 382,000 cells at
 synthesis with the boundary extension (4 x 60,493 and 139,790), against the
