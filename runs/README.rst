@@ -4,8 +4,8 @@ Runs
 Each row is one flow run that decided something. Its record, with the tool's
 own lines, the diagnosis and the fix that followed, is the file named in the
 first column. Figures that rest on the macros' typical-only views or on an
-early slice abstract are estimates. No run has finished detailed routing yet, so DRC
-counts do not exist.
+early slice abstract are estimates. The DRC column gives the router's count
+of violations at the end of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,24 @@ counts do not exist.
      - 166 in a global route outside the flow
      - not routed
      - 22,208
+   * - rcc_slice-flow-5 (route of the flow-4 tree, RTL of commit 0fc4197)
+     - slice
+     - routed, GDS; ECO not run
+     - -0.076 (extracted)
+     - -15.8
+     - +0.002 (propagated clocks)
+     - none
+     - 0
+     - 9,307
+   * - rcc_slice-flow-5 (fifth placement, RTL of commit f4c1336)
+     - slice
+     - clock tree
+     - +0.013
+     - 0
+     - +0.010 (propagated clocks)
+     - not routed
+     - not routed
+     - 9,199
    * - rcc-place-4 (run E)
      - top
      - detailed placement, no repair
@@ -163,6 +181,10 @@ Cell counts
      - 60,493
      - 59,883 (placed and repaired), 66,403 after the clock tree, 66,712 after global routing
      - rcc_slice-flow-4
+   * - slice, fifth placement (RTL of commit f4c1336)
+     - 60,523
+     - 59,125 (placed and repaired), 65,613 after the clock tree
+     - rcc_slice-flow-5
    * - top, own logic
      - 109,327, then 80,669 after the size changes, 80,497 on the RTL before the boundary extension
      - 85,774 at detailed placement (``make check-cell-count``)
@@ -176,8 +198,8 @@ Cell counts
      - 145,358 and 133,928 at detailed placement
      - rcc-place-4
 
-The total of four slices and the top's own logic is about 382,000 cells at
-synthesis with the boundary extension (4 x 60,493 and 139,790), against the
+The total of four slices and the top's own logic is about 376,000 cells at
+synthesis on the RTL of commit 3cdf589 (4 x 60,523 and 133,934), against the
 plan's 112,000. The specification corrects the planned
 size and explains why ``COALESCE_DEPTH`` cannot bring the total near the
 plan's figure. The clock tree of the slice added 3,677 HB delay cells for hold, 4.6% of its

@@ -114,6 +114,6 @@ Open
 
 - The RTL on main (commit 3451702 and later) has not been placed. Its top
   timing is known only without wires.
-- The top's own logic is still about 2.7 times the specification's bound of
+- The top's own logic is still about 2.7 times (run F) the specification's bound of
   48,000 cells.
 - The ``scan_out`` ports' budget in ``func`` and ``mbist``.

@@ -9,41 +9,44 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice after clock tree synthesis](runs/rcc_slice-cts.png)
+![Slice routed (RTL of commit 0fc4197)](runs/rcc_slice-route-5.png)
 
-The design is **not signed off**. Neither level has been routed to the end or
-run through the whole sign-off yet, and the open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. The slice has been routed without
+violations, but on an RTL one fix and one round of pipelining behind the
+sources, and the top has not been routed. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from a clean run of `bash .ci/run` on
-commit b3b6676. Flow figures name their record in `runs/`; the slice's flow
-on the widened outline ran on the RTL of commit 0fc4197, one slice fix behind
-the sources, and the top's placements on the RTL of commits fdc973c, 213061e and
-001bbb4 (this commit's top RTL). Flow figures rest on the macros'
+commit 3cdf589, whose RTL is this commit's. Flow figures name their record in
+`runs/`. The slice was routed on the RTL of commit 0fc4197
+(runs/rcc_slice-flow-5.rst), and this commit's slice RTL has been placed and
+taken through its clock tree. The top was last placed on the RTL of commit
+7ec0136 (runs/rcc-place-4.rst, run F), two commits of pipelining and the ACK
+skid and MBIST changes behind this commit's. Flow figures rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Hit rate of the workload | at most 95% | 94% | bench `+test=workload` | yes |
-| NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 (east slices; 9 from the west ones) | bench `+test=nak_latency` | yes |
-| MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,540, every macro reads pass | bench `+test=mbist` | yes |
+| Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
+| NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 | bench `+test=nak_latency` | yes |
+| MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550, every macro reads pass | bench `+test=mbist` | yes |
 | Bench runs passing, both levels | 11 of 11 | 11 of 11 | `make bench` | yes |
-| Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.2% and 97.7% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 25 of 30, its control bar met; top 21 of 30 (one more proved equivalent), its control bar met | `signoff run --only mutants` | no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice +0.001 ns after its tree and -0.109 ns on its global routes, in func; top -0.471 ns after placement on this commit's RTL, before repair (-0.486 ns, and -0.338 ns after 340 repair moves, on the RTL of commit 213061e) | runs/rcc_slice-flow-4.rst, runs/rcc-place-3.rst | no |
-| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 60,493; 66,403 after the clock tree | runs/rcc_slice-flow-4.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 139,790 on the RTL of commit 213061e, 141,225 on this commit's | runs/rcc-place-3.rst, with the count by unit | no |
-| Cells as placed in total | about 112,000 | about 410,000 (4 x 66,700 after the slice's tree, and the top's own logic at synthesis) | runs/rcc_slice-flow-4.rst and the top's synthesis | no |
-| Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check on commit b910387 | yes |
-| Slice-to-slice channel | at most 10 um | 4.32 um | flow/rcc/config.mk | yes |
-| SLVT share of cells | at most 32% | slice 17.3% after its tree; top 18.4% at detailed placement before repair | runs/rcc_slice-flow-4.rst, the top's placement | yes |
-| Hold buffers and delay cells | under 10% of area | slice 5.1% (4,616 cells) after global routing | runs/rcc_slice-flow-4.rst | yes |
-| Scan chains per level balanced | within 5% | slice 4 x 2,248 (0%), top 4,197 to 4,198 (0.02%) | `make check-scan-chains` | yes |
-| Static IR drop per rail | slice 0.5%, top 1.9% | not measured (no whole sign-off run) | | open |
+| Line and branch coverage | at least 90% each | slice 99.5% and 99.1%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 25 of 30, control 18 of 20; top 21 of 30 (two set aside by rule and redrawn), control 17 of 20 | `signoff run --only mutants` | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed (RTL 0fc4197) -0.076 ns in func, extracted, no ECO run; slice of this commit's RTL +0.001 ns after placement and repair; top -0.253 ns after placement of the RTL of commit 7ec0136, before repair (-0.198 ns in the top's own logic) | runs/rcc_slice-flow-5.rst, runs/rcc-place-4.rst | no |
+| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 60,523 (this commit's RTL); 66,756 routed on the RTL of commit 0fc4197 | runs/rcc_slice-flow-5.rst | yes |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,934 on this commit's RTL (CI's synthesis), 130,448 on the RTL of commit 7ec0136 | runs/rcc-place-4.rst, with the counts by unit in runs/rcc-place-3.rst | no |
+| Cells as placed in total | about 112,000 | about 400,000 (4 x 66,756 routed slices, and the top's 133,928 placed on the RTL of commit 7ec0136) | runs/rcc_slice-flow-5.rst, runs/rcc-place-4.rst | no |
+| Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check | yes |
+| Slice-to-slice channel | at most 10 um | 4.176 um, from the floorplan script with the snap correction tried on the floorplan of run D | flow/rcc/floorplan.tcl | yes |
+| SLVT share of cells | at most 32% | slice 17.2% routed, 18.3% placed on this commit's RTL; top 17.5% at detailed placement | runs/rcc_slice-flow-5.rst, runs/rcc-place-4.rst | yes |
+| Hold buffers and delay cells | under 10% of area | slice 5.1% (4,664 cells) routed | runs/rcc_slice-flow-5.rst | yes |
+| Scan chains per level balanced | within 5% | slice 4 x 2,248 (0%), top 4,197 to 4,198 (0.02%) | `make check-scan-chains` on earlier databases | yes |
+| Static IR drop per rail | slice 0.5%, top 1.9% | not yet read: the slice's whole sign-off run on its routed database had not reached its IR check when this was written; the top is not routed | | open |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
 
 ## What is closed and what is open
@@ -53,60 +56,53 @@ Built: the whole RTL of slice and top at full size, two Murphi models (run by
 reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow's clock tree, routing,
-GDS and view targets. Every bench run passes at both levels, and the workload
-meets its throughput goals.
+ECO, GDS and view targets. Every bench run passes at both levels, and the
+workload meets its throughput goals.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing: on the widened outline the slice met setup and hold after its
-  clock tree and reads -109 ps on its global routes; its detailed routing
-  has not finished. The top missed by 931 ps after placement on cones 30 to
-  47 cells deep, by 486 ps after a first round of pipelining, and by 471 ps
-  after a second round that clears every failing endpoint of the top's own
-  logic in synthesis without wires (worst +0.102 ns). The worst cone placed
-  runs from the context memory port's state through the fill and evict
-  engine and the record inbox into the rewind engine, 29 to 34 cells deep
-  with 11 to 16% of it in wire, and needs another register stage. The top
-  has no clock tree on views of the slice after its tree.
-- Size: the top's own logic is about 2.9 times the specification's size
+- Timing: the slice of the RTL of commit 0fc4197 routed without violations
+  and reads -76 ps in func after extraction, on the S3 forwarding select
+  into the S3 results and the extension (22 to 26 cells deep). The routed
+  ECO (`make slice-eco`) has not been run on it. This commit's slice RTL
+  cuts the window and sweep cones and meets setup after placement and
+  repair; it has not been routed. The top misses by 0.253 ns after
+  placement of the RTL of commit 7ec0136: by 0.198 ns in its own logic on
+  the armed table's ring-full flag, which the next two commits take out of
+  the install offer without wires, and by 0.253 ns on the slices'
+  `scan_out` wires in func, where the top keeps 0.25 ns outside for ports
+  that carry no test data in that mode. The top has no clock tree on views
+  of the routed slice.
+- Size: the top's own logic is about 2.8 times the specification's size
   bound, most of it in the refill engine, the record inbox and the fill and
-  evict engine of the boundary extension, and the total is near 3.4 times
-  the planned 112,000 cells (runs/rcc-place-3.rst lists the count by unit).
-- Not run yet: the routed views, the whole sign-off run in every mode, flat
-  timing, the routed-netlist MBIST simulation and scan shift simulation on
-  routed netlists, and IR drop. Their make targets exist (`make checks`) and
-  fail plainly while their inputs are missing.
-- Top floorplan: the macro placer moves each slice onto the track grid by
-  0.072 um, so `u_slice1` ends at 503.136 um, past the core's edge at
-  503.064 um. In the flow's own mode with propagated clocks, hold repair
-  takes the `pclk` to `clk` crossings as paths to fix (about 850 ps of `clk`
-  tree against a short `pclk` tree); the flow mode needs an exception with
-  its reason there, or the trees must be balanced. The top sets no clock
-  buffer list, unlike the slice.
-- The RTL is not frozen, because the top still needs its pipelining placed
-  and checked, and the size is open.
+  evict engine of the boundary extension, and the total is about 3.6 times
+  the planned 112,000 cells.
+- Sign-off: `signoff run signoff/rcc_slice.toml -D flow=build/flow-0fc4197b`
+  runs the whole slice sign-off on the routed slice (runs/rcc_slice-flow-5.rst
+  gives what it found). The top has no whole run, and flat timing, the
+  routed MBIST simulation, IR drop and the hand-off views of the top are not
+  run. The scan shift simulation on the routed slice's netlist passes
+  (`make check-scan-shift-slice` with `CHECK_FLOW` set to that run's
+  folder: 4 chains shift through).
+- The RTL is not frozen, because the top's timing and size are open.
 
-Known weaknesses of the bench and the RTL, found by reading or by runs that
-are not part of this commit:
+Known weaknesses of the bench and the RTL, found by reading, by mutants or by
+runs that are not part of this commit:
 
-- A request stored at the request arbiter while `rtx_ready` is low can leave
-  after the request of a later rewind of the same QP. This was found by
-  reading the arbiter; no bench run reaches it.
-- The fault in the boundary extension's last-entry index (review row L17) was
-  found by the spill run with one of its cases left out. The bench of this
-  commit passes on the faulty RTL as well, since no case of it evicts an
-  extension owner whose entries wrap.
-- Timeouts re-armed by a timeout are not checked for being early, and in
-  random traffic a timeout may come up to 5,000 cycles after its deadline
-  without a failure, against the 4,096-cycle sweep pass.
-- The return of the configuration to its register values after `rst_n` is
-  tested with values that the timer windows cannot tell apart.
-- The clearing of MBIST fail bits at a new start, and the rule that a start
-  bit counts only when its segment was open, are not tested.
-- The bench's runs take 35 to 39 s together on a loaded machine, close to
-  their 40 s bound.
-- The slice's layout in `runs/rcc_slice-flow-4.rst` is of the RTL before the
-  L17 fix.
+- Two slice mutants change what the ports show and survive: the PSN bit 17 of
+  the window's drop compare, and a half-0 operation forwarded from half 1's
+  write-buffer entry. The stale-ACK case aims at the first and does not
+  reach it, and a directed bank-half pattern did not reach the second.
+- Of the top's survivors, only the window's PSN compare in slice 0 and a
+  rewind beat that overwrites a parked refill beat change what the ports
+  show, and no case reaches them. The others change only timing or state
+  that is rewritten before it is read, so the top's bar of 26 cannot be
+  reached on this draw by checks of specified behaviour alone.
+- The bench's runs took 41 s together in the sign-off runs on a loaded
+  machine, over their 40 s bound (sign-off notes that this slows its gate
+  simulation and mutants).
+- The slice's routed layout in `runs/rcc_slice-flow-5.rst` is of the RTL of
+  commit 0fc4197, before the L17 fix and the slice's last pipelining.
 
 The four-state reset check (`make xcheck`) simulates a netlist that Yosys
 converts from the RTL, because Icarus cannot parse the RTL's SystemVerilog; it
