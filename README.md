@@ -125,14 +125,14 @@ The test command is `make ci`. It runs, from a clean checkout:
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`).
 
-On commit b3b6676 a clean run of `bash .ci/run` with an empty build folder and
-an empty HOME took 78 minutes on a machine that was also running a detailed
-route and other flow jobs: about 40 minutes for the bench, coverage and
-mutants of both levels, 4 for the reset check and its bad case, and about 35
-for the slice through global placement with its checks, the top's synthesis
-and the early checks. The function verdicts are SIGNOFF PARTIAL
-with the mutant bars open in `signoff/pending`, which is how CI passes while
-they are listed.
+On commit 3cdf589 a clean run of `bash .ci/run` with an empty build folder and
+an empty HOME took 72 minutes on a machine that was also running a detailed
+route, a clock tree and a global route of the slice: about 32 minutes for the
+bench, coverage and mutants of both levels (the top's mutants alone 22), and
+the rest for the reset check and its bad case, the slice through global
+placement with its checks, the top's synthesis and the early checks. The
+function verdicts are SIGNOFF PARTIAL with the mutant bars open in
+`signoff/pending`, which is how CI passes while they are listed.
 
 Other targets:
 
