@@ -127,6 +127,80 @@ than three hours for three passes of the old setting:
    Total wire length = 531241 um.
    Total number of vias = 761532.
 
+Sign-off of the routed slice
+----------------------------
+
+``make slice-gds`` (26 minutes, 6 threads) wrote the GDS and the final
+report. Extracted, the slice misses setup by 76 ps in ``func`` and ``mbist``
+on the S3 forwarding select, and meets hold and ``shift``:
+
+.. code-block:: text
+
+   setup_wns_ns     -0.076 (slow)
+   setup_tns_ns     -15.842 (slow)
+   hold_wns_ns      0.002 (fast, clocks propagated)
+   setup_failing    1019 endpoints (slow)
+   -0.076   50   -1.888   24   43   14%  forward3[*] -> result_bnd4[*]
+   -0.075   56   -1.812   22   17    6%  result_ctx4[*] -> result_bnd4[*]
+
+The whole sign-off then ran on it with ``signoff run signoff/rcc_slice.toml
+-D flow=build/flow-0fc4197b -j 6``. Its bench is this commit's, while the
+netlist is of commit 0fc4197. The checks that had ended when this record was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, placement, size, grid, design, equiv, lvs, crossings,
+       parasitics, corners, macros, power, routing, bench, ir (0.22% on
+       each rail, static, an estimate because the macros' power comes from
+       their Liberty only), coverage, exceptions, constrained, sdc
+   * - not applicable
+     - rebuilt, frozen (nothing listed), antenna (the kit has no antenna
+       rules)
+   * - open (pending)
+     - slack: setup -0.076 ns in ``func`` and ``mbist`` at SS, 1,019 of
+       20,213 endpoints
+   * - fail
+     - structure: 19 constant outputs (reserved bits of ``miss_data`` and
+       other records) and 19 unread inputs (reserved bits of
+       ``ack_in_data`` and others) not listed under ``[[allow]]``
+   * - fail
+     - electrical: 153 pins over the 0.32 ns slew limit at SS (worst 0.403
+       ns in ``u_update``), and the four ``scan_out`` ports meet the lockup
+       latches without a buffer
+   * - fail
+     - clocks: clock slew 108 ps at TT against 60 ps at 19 of 9,785 clock
+       pins
+   * - fail
+     - gatesim: every run fails on the synthesized and on the final netlist
+       alike, from every start
+
+The gate runs fail the same way on both netlists, so the layout did not
+cause them. The spill run fails on the L17 fault, which this netlist still
+has. The others fail first on timeouts that never come or come with the
+wrong PSN:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 5504: QP 20480 armed at tick 15 for 64 ticks gave no timeout by tick 344
+   BENCH FAIL cycle 4103: QP 4332514 request TIMEOUT{retry 1 qpn 4332514 psn 0 wqe 47 offset 0},
+     expected TIMEOUT{retry 1 qpn 4332514 psn 12937398 wqe 0 offset 0}
+
+The same bench passes in RTL simulation with the slice RTL of commit 0fc4197
+put back into this commit's sources, except the spill run on L17 (``signoff
+run --only bench`` in a scratch copy). ``signoff run --only gatesim`` on this
+commit's synthesized slice (the fifth placement's netlist) fails the same
+way, early timeouts among them (``QP 33013 timeout at tick 46, armed by an
+event at tick 40 for 64 ticks``). So the slice's netlist behaves unlike its
+RTL in the timer and timeout path, from random and all-ones starts alike.
+The cause has not been found. The netlist's equivalence to the final one
+holds, so the difference arises in synthesis or in a register that the RTL
+simulation starts at a value that the gate runs do not.
+
 Fifth placement
 ---------------
 

@@ -51,6 +51,12 @@ proc snapshot {} {
 extract_routes
 report_slack "as routed"
 
+# Open an incremental global route before any repair. The resizer marks the
+# nets that it changes in the global router, and without one open the first
+# threshold swap stopped with a segmentation fault in addDirtyNet.
+remove_fillers
+global_route -start_incremental
+
 # Swap thresholds first, which keeps every wire in place
 set before [snapshot]
 repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $::env(RCC_ECO_SETUP_MARGIN) -verbose
@@ -58,8 +64,6 @@ report_slack "after threshold swaps"
 
 # Size up and repair hold where swaps were not enough. These cells change
 # footprint or are new, so they are legalized and their nets routed again.
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -sequence sizeup,swap,vt_swap -repair_tns 100 \
   -setup_margin $::env(RCC_ECO_SETUP_MARGIN) -max_iterations $::env(RCC_ECO_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(RCC_ECO_HOLD_MARGIN) -verbose

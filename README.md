@@ -46,7 +46,7 @@ typical-only views and are estimates.
 | SLVT share of cells | at most 32% | slice 17.2% routed, 18.3% placed on this commit's RTL; top 17.5% at detailed placement | runs/rcc_slice-flow-5.rst, runs/rcc-place-4.rst | yes |
 | Hold buffers and delay cells | under 10% of area | slice 5.1% (4,664 cells) routed | runs/rcc_slice-flow-5.rst | yes |
 | Scan chains per level balanced | within 5% | slice 4 x 2,248 (0%), top 4,197 to 4,198 (0.02%) | `make check-scan-chains` on earlier databases | yes |
-| Static IR drop per rail | slice 0.5%, top 1.9% | not yet read: the slice's whole sign-off run on its routed database had not reached its IR check when this was written; the top is not routed | | open |
+| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.22% on each rail (static, estimate: the macros' power comes from their Liberty only), on the routed slice of commit 0fc4197; top not routed | signoff run on the routed slice (runs/rcc_slice-flow-5.rst) | slice yes, top open |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
 
 ## What is closed and what is open
@@ -89,6 +89,11 @@ Open, each with its figure in `signoff/pending`:
 Known weaknesses of the bench and the RTL, found by reading, by mutants or by
 runs that are not part of this commit:
 
+- The slice's gate-level runs fail. Sign-off's gate simulation of the
+  synthesized slice, on this commit's RTL and on that of commit 0fc4197 (and
+  its final netlist), fails every bench run from every start, first on
+  timeouts that come early, never, or with PSN 0, while the same bench
+  passes on the RTL. The cause is not found yet (runs/rcc_slice-flow-5.rst).
 - Two slice mutants change what the ports show and survive: the PSN bit 17 of
   the window's drop compare, and a half-0 operation forwarded from half 1's
   write-buffer entry. The stale-ACK case aims at the first and does not
