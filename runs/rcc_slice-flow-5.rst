@@ -145,8 +145,7 @@ on the S3 forwarding select, and meets hold and ``shift``:
 
 The whole sign-off then ran on it with ``signoff run signoff/rcc_slice.toml
 -D flow=build/flow-0fc4197b -j 6``. Its bench is this commit's, while the
-netlist is of commit 0fc4197. The checks that had ended when this record was
-written:
+netlist is of commit 0fc4197. It took 57 minutes and ended SIGNOFF FAIL:
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +156,23 @@ written:
      - lock, placement, size, grid, design, equiv, lvs, crossings,
        parasitics, corners, macros, power, routing, bench, ir (0.22% on
        each rail, static, an estimate because the macros' power comes from
-       their Liberty only), coverage, exceptions, constrained, sdc
+       their Liberty only), coverage, exceptions, constrained, sdc, drc (the
+       deck ran on 55 of the die's 275 windows)
    * - not applicable
      - rebuilt, frozen (nothing listed), antenna (the kit has no antenna
-       rules)
+       rules), levels, goals, faults
    * - open (pending)
      - slack: setup -0.076 ns in ``func`` and ``mbist`` at SS, 1,019 of
-       20,213 endpoints
+       20,213 endpoints; mutants: 25 of 30
+   * - fail
+     - rtl: 24 of 347 outputs and 2,125 of 9,179 registers' next states
+       differ from the RTL. The netlist is of commit 0fc4197 and the RTL is
+       this commit's, whose slice changed in the window, the sweep, the
+       extension and the credit counters since, so the differences were
+       not read item by item
+   * - fail
+     - record: no row in ``runs/signoff.csv``, since the run was not made
+       with ``--record`` on a layout of older RTL
    * - fail
      - structure: 19 constant outputs (reserved bits of ``miss_data`` and
        other records) and 19 unread inputs (reserved bits of
@@ -276,8 +285,16 @@ starts.
 Not run
 -------
 
-- The routed ECO (``make slice-eco``) was not run on the routed slice, so its
-  slew and setup misses stand as routed.
+- The routed ECO (``make slice-eco``, in a copy of the routed slice) first
+  stopped with a segmentation fault in ``GlobalRouter::addDirtyNet`` at its
+  first threshold swap, because no incremental global route was open. With
+  one opened first, the threshold swaps took setup from -76.3 ps and 1,021
+  failing endpoints to -9.7 ps and one (hold -3.2 ps), and sizing and hold
+  repair touched 72 instances. Its detailed route then stopped on a
+  deprecated argument (``DRT-0509``); the script now sets the layers with
+  ``set_routing_layers``, but that was not run again, so there is no routed
+  database after the ECO and the sign-off figures above are those before
+  it.
 - This commit's slice RTL has not been routed.
 - The hand-off views of the routed slice were written after the record, and
   the top has not used them.

@@ -37,7 +37,7 @@ typical-only views and are estimates.
 | Bench runs passing, both levels | 11 of 11 | 11 of 11 | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.1%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 25 of 30, control 18 of 20; top 21 of 30 (two set aside by rule and redrawn), control 17 of 20 | `signoff run --only mutants` | no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed (RTL 0fc4197) -0.076 ns in func, extracted, no ECO run; slice of this commit's RTL +0.001 ns after placement and repair; top -0.253 ns after placement of the RTL of commit 7ec0136, before repair (-0.198 ns in the top's own logic) | runs/rcc_slice-flow-5.rst, runs/rcc-place-4.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed (RTL 0fc4197) -0.076 ns in func, extracted, before the ECO; slice of this commit's RTL +0.001 ns after placement and repair; top -0.253 ns after placement of the RTL of commit 7ec0136, before repair (-0.198 ns in the top's own logic) | runs/rcc_slice-flow-5.rst, runs/rcc-place-4.rst | no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 60,523 (this commit's RTL); 66,756 routed on the RTL of commit 0fc4197 | runs/rcc_slice-flow-5.rst | yes |
 | Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,934 on this commit's RTL (CI's synthesis), 130,448 on the RTL of commit 7ec0136 | runs/rcc-place-4.rst, with the counts by unit in runs/rcc-place-3.rst | no |
 | Cells as placed in total | about 112,000 | about 400,000 (4 x 66,756 routed slices, and the top's 133,928 placed on the RTL of commit 7ec0136) | runs/rcc_slice-flow-5.rst, runs/rcc-place-4.rst | no |
@@ -64,7 +64,9 @@ Open, each with its figure in `signoff/pending`:
 - Timing: the slice of the RTL of commit 0fc4197 routed without violations
   and reads -76 ps in func after extraction, on the S3 forwarding select
   into the S3 results and the extension (22 to 26 cells deep). The routed
-  ECO (`make slice-eco`) has not been run on it. This commit's slice RTL
+  ECO's threshold swaps took it to -9.7 ps with one endpoint failing, but
+  its reroute stopped on a deprecated router argument (now changed, not
+  run again), so no routed database after the ECO exists. This commit's slice RTL
   cuts the window and sweep cones and meets setup after placement and
   repair; it has not been routed. The top misses by 0.253 ns after
   placement of the RTL of commit 7ec0136: by 0.198 ns in its own logic on
