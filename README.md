@@ -79,13 +79,17 @@ Open, each with its figure in `signoff/pending`:
   bound, most of it in the refill engine, the record inbox and the fill and
   evict engine of the boundary extension, and the total is about 3.6 times
   the planned 112,000 cells.
-- Sign-off: `signoff run signoff/rcc_slice.toml -D flow=build/flow-0fc4197b`
-  runs the whole slice sign-off on the routed slice (runs/rcc_slice-flow-5.rst
-  gives what it found). The top has no whole run, and flat timing, the
-  routed MBIST simulation, IR drop and the hand-off views of the top are not
-  run. The scan shift simulation on the routed slice's netlist passes
-  (`make check-scan-shift-slice` with `CHECK_FLOW` set to that run's
-  folder: 4 chains shift through).
+- Sign-off: the whole slice sign-off ran once, on the routed slice of
+  commit 0fc4197 kept in a flow folder of its own (`signoff run
+  signoff/rcc_slice.toml -D flow=build/flow-0fc4197b`; `make` rebuilds only
+  this commit's slice). It ended SIGNOFF FAIL: gate simulation, structure,
+  electrical and clock slew fail, the comparison with the RTL fails on the
+  older netlist, and no record row exists (runs/rcc_slice-flow-5.rst gives
+  every check). The top has no whole run, and flat timing, the routed MBIST
+  simulation, the top's IR drop and the top's hand-off views are not run.
+  The scan shift simulation on the routed slice's netlist passes (`make
+  check-scan-shift-slice` with `CHECK_FLOW` set to that folder: 4 chains
+  shift through).
 - The RTL is not frozen, because the top's timing and size are open.
 
 Known weaknesses of the bench and the RTL, found by reading, by mutants or by
