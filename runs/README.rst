@@ -120,7 +120,7 @@ of violations at the end of detailed routing.
      - 22,208
    * - rcc_slice-flow-5 (route of the flow-4 tree, RTL of commit 0fc4197)
      - slice
-     - routed, GDS; ECO not run
+     - routed, GDS, whole sign-off run; ECO stopped at its reroute
      - -0.076 (extracted)
      - -15.8
      - +0.002 (propagated clocks)
