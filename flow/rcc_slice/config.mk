@@ -72,6 +72,13 @@ export PLACE_DENSITY = 0.62
 # and on the netlist of commit f4c1336 its loops diverged (GPL-0323) and left
 # a placement at 25% overflow that read -523 ps after detailed placement.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Global placement without its timing-driven mode either. With the arrays
+# mapped to flops after reading, that mode diverged too (GPL-0999, fallback
+# at 24.7% overflow, the middle of the slice packed to 84%) in run
+# rcc_slice-flow-8, and without it run 8b converged at 10% overflow with the
+# middle as dense as in run 7. Placement repair then recovers the timing.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/rcc_slice/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4
