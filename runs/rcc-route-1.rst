@@ -142,12 +142,21 @@ The second pass stood at 89,064 violations at 30% after 19 minutes, with
 35.8 GB in use. At that rate the route would have needed about three hours
 in all, which did not fit in this session, so it was stopped there, 1 hour
 17 minutes after it started. The router writes nothing before its end, so
-no routed database of the top exists. The spine holds the top's 171,646
-cells at 78.5% utilization (cells, taps and macros over the core), against
-58.5% in the routed slice, and the first pass's faults sit where the cells
-are packed, on the lowest layers. The next route of the top needs a less
-crowded spine, from fewer cells or a lower density, judged at global route
-by its congestion map before the detailed route starts.
+no routed database of the top exists.
+
+Correction (written after this run): the 78.5% utilization of the stage
+report counts the four slices among the macros over the whole core, and
+is no measure of the spine. From the same report's figures, the spine's
+cells and taps (about 24,040 um2) and its three memories (1,686 um2) fill
+about 42% of the 61,775 um2 of core outside the slices. The routed slice's
+cells and taps fill about 46% of the core outside its memories, so the
+spine is not denser than the slice. What sets the top's route apart is its
+size: 3.8 times the slice's global-route wire length (2,404,248 um against
+638,966 um) and 4.8 times its violations after the first pass, with a
+usage of M2 in global routing (51.0%) like the slice's (50.9%). The
+statement first written here, that the next route needs a less crowded
+spine, does not follow from these figures; the detailed route's time
+follows from the top's cell count (``rcc:size`` in ``signoff/pending``).
 
 While the route ran, it left too little memory for any other large job:
 the ``rtl`` check and a rerun of the top's mutants were stopped to keep it
