@@ -1617,6 +1617,72 @@ module rcc_tb;
     run_cycles(100);
   endtask
 
+  // The window of a stopped slice is full, one entry per QP, so the merging QP's newest entry is also its only one.
+  // ACKs of that QP wait for one more transmit event than the entry. With no entry free they must merge whatever
+  // the counts, so ack_ready must stay high while the slice is stopped.
+  task automatic test_crowded_merge();
+    qpn_t sender;
+    qpn_t merging;
+    qpn_t waiting [7];
+    qpn_t cold [8];
+    longint stalls;
+    $display("[%0d] ACKs into a full window whose entry of their QP is its only one", cycle);
+    sender = in_slice(0, 1930);
+    merging = in_slice(0, 1931);
+    foreach (waiting[index]) waiting[index] = in_slice(0, 1932 + index);
+
+    // cache every QP of the case
+    push_tx(sender, 1);
+    push_tx(merging, 1);
+    foreach (waiting[index]) push_tx(waiting[index], 1);
+    wait_directed(500);
+    run_cycles(150);
+    push_ack(0, sender, model.get(sender).snd_nxt);
+    push_ack(0, merging, model.get(merging).snd_nxt);
+    foreach (waiting[index]) push_ack(0, waiting[index], model.get(waiting[index]).snd_nxt);
+    wait_directed(500);
+    run_cycles(60);
+
+    // hold a miss on every MSHR of slice 0
+    foreach (cold[index]) begin
+      cold[index] = in_slice(0, 1940 + index);
+      dma.hold(cm_ctx_addr(cold[index]));
+      dma.hold(cm_bnd_addr(cold[index]));
+      push_tx(cold[index], 1);
+    end
+    wait_directed(500);
+    run_cycles(60);
+
+    // fill the window with eight QPs behind one transmit event
+    push_tx(sender, 1);
+    wait_directed(100);
+    run_cycles(8);
+    push_ack(0, merging, model.get(merging).snd_una);
+    foreach (waiting[index]) push_ack(0, waiting[index], model.get(waiting[index]).snd_una);
+    wait_directed(200);
+    run_cycles(8);
+
+    // stream ACKs of the merging QP behind a second transmit event
+    push_tx(sender, 1);
+    wait_directed(100);
+    run_cycles(8);
+    stalls = ack_stall_cycles;
+    for (int index = 0; index < 16; index++) push_ack(0, merging, model.get(merging).snd_una);
+    run_cycles(200);
+    stalls = ack_stall_cycles - stalls;
+    $display("[%0d] ack_ready low for %0d of 200 cycles with the slice stopped", cycle, stalls);
+    if (stalls != 0) fail($sformatf("a full window refused ACKs of a QP with a newest entry for %0d cycles", stalls));
+
+    // let the slice go
+    dma.release_all();
+    wait_directed(1000);
+    run_cycles(300);
+    push_ack(0, sender, model.get(sender).snd_nxt);
+    foreach (cold[index]) push_ack(0, cold[index], model.get(cold[index]).snd_nxt);
+    wait_directed(500);
+    drain(5000);
+  endtask
+
   // stale NAKs count retries until an error request
   task automatic case_stale_nak();
     qpn_t qpn;
@@ -3606,6 +3672,7 @@ module rcc_tb;
       "evict_armed": test_evict_armed();
       "resets": test_resets();
       "apb_credits": test_apb_credits();
+      "crowded_merge": test_crowded_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
