@@ -1,0 +1,17 @@
+# Bench cases that fail on the frozen RTL
+
+BENCH_MISSES_RUN := sh tests/bench_misses/run_bench_misses.sh
+
+.PHONY: bench-misses bench-misses-bad bench-misses-build
+
+bench-misses-build:
+	$(BENCH_MISSES_RUN) build
+
+# Each listed case must still fail, with its review row
+bench-misses: bench-misses-build
+	$(BENCH_MISSES_RUN) run crowded_merge L19
+
+# A case that passes must be reported as out of the listing.
+bench-misses-bad: bench-misses-build
+	@$(BENCH_MISSES_RUN) run apb_credits L19 >build/bench-misses/bad.log 2>&1; \
+	  $(call expect_failure,build/bench-misses/bad.log,'^BENCH PASS' 'passes. listing out of date')
