@@ -8,9 +8,11 @@ testbench run (``+test=...``), Murphi model (``make model``) or flow check
 that covers it, and says which of them does not pass yet. A check marked as
 not written or not run does not exist yet and covers nothing.
 
-All eleven testbench runs pass: ``workload``, ``nak_latency``, ``mbist``,
-``mbist_fault``, ``order``, ``hot_qp``, ``spill``, ``backpressure``,
-``evict_armed``, ``resets`` and ``apb_credits``. The workload reaches the
+The eleven testbench runs of sign-off's bench list pass: ``workload``,
+``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
+``spill``, ``backpressure``, ``evict_armed``, ``resets`` and
+``apb_credits``. A twelfth case, ``crowded_merge``, fails on the current RTL
+and runs as a listed miss (row L19). The workload reaches the
 goals of 1,000 ACK and 1,000 transmit events per 1,000 cycles with the
 bench's seed; with other seeds a burst into one slice can still cost a few
 cycles (figures of 996 to 1,000). The ``mbist_fault`` run passes on the RTL
@@ -568,14 +570,23 @@ was worked through in the same way, with its failing case.
        are written back to 0)
    * - L19
      - medium
-     - A slice is stopped by held misses and its window fills with waiting
-       ACKs. The specification merges an ACK into its QP's newest entry
-       whatever the transmit counts once at most one entry is free, but the
-       RTL's merge lookup follows the QP at the head of the ACK FIFO, and in
-       a crowded case written for it ``ack_ready`` stayed low for 517
-       cycles on the unchanged RTL.
-     - open: the specification or the RTL must change. The crowded case is
-       not in the testbench, because it fails on the current RTL; the
-       committed ``+test=order`` case streams ACKs of one QP into a full
-       window and passes.
-     - not covered
+     - A slice is stopped by misses held on all eight MSHRs, and its window
+       is full with one entry per QP, so the newest entry of the QP whose
+       ACKs arrive is also its only one. The specification merges an ACK
+       into its QP's newest entry whatever the transmit counts once at most
+       one entry is free. In the RTL the NAK lookup takes its QPN from the
+       head of the ACK FIFO even when the head is an ACK, and its match
+       (``nak_first``) goes into ``busy_now``. The QP's first entry then
+       counts as taken, so no ACK merges when the newest entry is also the
+       first. In ``+test=crowded_merge`` ``ack_ready`` stays low for 187 of
+       the 200 cycles in which the slice is stopped (BENCH FAIL at cycle
+       778).
+     - open: the RTL must change, and it is frozen. A trial copy of the RTL
+       with this lookup changed passed all twelve runs. It is not
+       committed.
+     - ``+test=crowded_merge`` fails. ``make bench-misses`` runs it in CI as
+       a listed miss. The target passes while the case fails with BENCH
+       FAIL, and fails once the case passes. The case is not in the plusarg lists of
+       ``design.json`` and ``designs/rcc_slice.json`` yet, because sign-off's
+       coverage and mutant checks stop with an error and no figures when a
+       listed run fails without a mutant.

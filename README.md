@@ -63,8 +63,9 @@ Built: the whole RTL of slice and top at full size, two Murphi models (run by
 reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
-its routed ECO, GDS and views. Every bench run passes at both levels, and the
-workload meets its throughput goals.
+its routed ECO, GDS and views. Every run of sign-off's bench list passes at
+both levels, and the workload meets its throughput goals. The testbench's
+twelfth case, `crowded_merge`, fails as described under review row L19.
 
 The slice (runs/rcc_slice-flow-7.rst) was routed without violations in 1 hour
 8 minutes. Extracted, it read -74 ps in func with 388 endpoints failing. The
@@ -156,9 +157,15 @@ Known weaknesses of the bench and the RTL, found by reading, by mutants or by
 runs that are not part of this commit:
 
 - A crowded ACK window merges differently in the RTL than the specification
-  states (review row L19). A probe case held `ack_ready` low for 517 cycles;
-  the case is not in the bench, and the specification or the RTL must
-  change.
+  states (review row L19). In the bench case `+test=crowded_merge`,
+  `ack_ready` stays low for 187 of the 200 cycles in which slice 0 is stopped
+  by held misses. The window's NAK lookup takes its QPN from the head of the
+  ACK FIFO even when that head is an ACK, and marks the QP's first entry as
+  taken, so ACKs do not merge into an entry that is both their QP's newest
+  and its first. The RTL is frozen, so `make bench-misses` runs the case as a
+  listed miss. It is not in sign-off's bench lists, because sign-off's
+  coverage and mutant checks stop with an error and no figures while a
+  listed run fails.
 - The slice's gate-level runs failed in earlier sessions because the bench's
   reference model started unstarted QPs at an unknown PSN, which the RTL
   masked. The model now starts them at 0, and gate simulation passes on the
@@ -183,8 +190,8 @@ The RTL is frozen at the RTL of commit f552f22, the last commit to change
 `rtl/`. The top of run K and the slices of runs rcc_slice-flow-7 and
 rcc_slice-flow-8 were built from it. From here on, an RTL change needs a
 reason from a report, a review or a failing test. One is expected: review
-row L19 (the crowded ACK window's merge rule, below), which the
-specification or the RTL must settle.
+row L19 (the crowded ACK window's merge rule, below), where the RTL does not
+merge as the specification states.
 
 The specification's 53% start utilization of the slice gives this outline,
 which both levels' floorplans use:
@@ -220,7 +227,13 @@ The test command is `make ci`. It runs, from a clean checkout:
 - synthesis of the top against an abstract of that slice, and
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
-  `xcheck-bad`).
+  `xcheck-bad`),
+- the bench case `crowded_merge` as a listed miss, which must fail with BENCH
+  FAIL, and `apb_credits` through the same judging, which must be reported
+  as passing with the listing out of date (`bench-misses`,
+  `bench-misses-bad`). Both build the testbench with Verilator at one thread
+  into `build/bench-misses`, which took 1 minute 31 seconds, and the two
+  runs took 0.6 s and 6.6 s.
 
 A clean clone of commit b51e817 ran `make ci JOBS=3 FLOW_CORES=3` with an
 empty build folder and an empty HOME in 63 minutes, on a machine that was
