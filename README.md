@@ -231,9 +231,11 @@ The test command is `make ci`. It runs, from a clean checkout:
 - the bench case `crowded_merge` as a listed miss, which must fail with BENCH
   FAIL, and `apb_credits` through the same judging, which must be reported
   as passing with the listing out of date (`bench-misses`,
-  `bench-misses-bad`). Both build the testbench with Verilator at one thread
-  into `build/bench-misses`, which took 1 minute 31 seconds, and the two
-  runs took 0.6 s and 6.6 s.
+  `bench-misses-bad`). Both use one build of the testbench, made with
+  Verilator at one thread in `build/bench-misses`. On commit 96354da, from
+  an empty folder on a loaded machine, `make -j 1 bench-misses
+  bench-misses-bad` took 1 minute 45 seconds: 97 s to build, and runs of
+  0.6 s and 6.2 s.
 
 A clean clone of commit b51e817 ran `make ci JOBS=3 FLOW_CORES=3` with an
 empty build folder and an empty HOME in 63 minutes, on a machine that was
