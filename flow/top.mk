@@ -1,7 +1,7 @@
 # Top level flow
 
 .PHONY: top-slice-views top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final
-.PHONY: top-final-reports top-image top-bumps top-signoff
+.PHONY: top-finish top-final-reports top-image top-bumps top-signoff
 
 # Run one ORFS step of the top. With TOP_RESUME=1 the step starts from the
 # results already in the build folder, without remaking what they depend on,
@@ -57,9 +57,11 @@ top-route: $(if $(TOP_RESUME),,top-grt)
 	$(call top_step,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Fill, final report with extraction, then the GDS merged with the slices'
-top-final: $(if $(TOP_RESUME),,top-route)
-	$(call top_step,finish,do-finish do-gds)
+top-final: top-finish
 	$(MAKE) --no-print-directory top-final-reports
+
+top-finish: $(if $(TOP_RESUME),,top-route)
+	$(call top_step,finish,do-finish do-gds)
 
 top-final-reports:
 	$(call stage_report,rcc,6_final,$(TOP_REPORT_MODES))
