@@ -60,8 +60,13 @@ top-route: $(if $(TOP_RESUME),,top-grt)
 top-final: top-finish
 	$(MAKE) --no-print-directory top-final-reports
 
+# The GDS merge reads only the final DEF, which the final report writes
+# before its extraction, so RCC_FINISH_STEPS=do-gds can run beside
+# RCC_FINISH_STEPS=do-finish once that is written
+RCC_FINISH_STEPS ?= do-finish do-gds
+
 top-finish: $(if $(TOP_RESUME),,top-route)
-	$(call top_step,finish,do-finish do-gds)
+	$(call top_step,finish,$(RCC_FINISH_STEPS))
 
 top-final-reports:
 	$(call stage_report,rcc,6_final,$(TOP_REPORT_MODES))
