@@ -53,33 +53,41 @@ not be taken from an earlier build. The block is not signed off.
    * - Item
      - Status
    * - RTL
-     - complete for both levels
+     - complete for both levels and frozen (see the README's RTL freeze
+       section); the crowded ACK window merges otherwise than the
+       specification states (design review row L19)
    * - Testbench
-     - eleven runs, of which ``hot_qp`` and ``spill`` still fail, as listed
-       in the design review. The four-state reset check passes
+     - eleven runs pass at both levels; the twelfth, ``crowded_merge``,
+       fails as listed under review row L19. The four-state reset check
+       passes
    * - SDC (``func``, ``shift``, ``mbist``)
-     - written for both levels, not yet checked on a routed layout
+     - written for both levels; the slice's ran in its whole sign-off runs
+       (runs/rcc_slice-flow-7.rst); the top's have not run on a routed top
    * - Physical flow
-     - the slice is synthesized, floorplanned and placed with its scan
-       chains stitched. The top is synthesized and placed, without timing
-       repair, against views written from the slice's clock tree
+     - the slice runs from synthesis to its routed ECO, GDS and views
+       (``make slice-flow``). The top was routed once in detail (run L,
+       runs/rcc-route-2.rst) and ended with 34 routing violations; that
+       run's databases are lost, and the top must be built again
    * - Clock tree, routing, ECO
-     - not run
+     - slice: done; top: tree and route done once (run L), with no ECO
    * - GDS
-     - not produced
+     - slice: ``make slice-gds``; top: written once in run L, not
+       signed off
    * - LEF
-     - not produced
+     - slice: ``make slice-views``; top: ``make top-views``, not run on a
+       routed top
    * - Liberty (SS, TT, FF)
-     - not produced
+     - as for LEF, one corner per OpenROAD session
    * - Netlist
-     - only synthesized and placed netlists exist, no routed one
+     - slice: routed netlist of ``make slice-gds``; top: not produced
    * - SPEF
-     - not produced
+     - slice: from ``make slice-gds``; top: not produced
    * - Scan chain definitions
-     - not produced. The placed slice has four chains of 2,135 and 2,136
-       flops
+     - ``make scan-definitions`` writes them from the built databases. The
+       routed slice of run rcc_slice-flow-7 has four chains of 2,445 and
+       2,446 flops, the top's placement of run K four of 6,670 and 6,671
    * - Sign-off verdict
-     - not signed off
+     - not signed off; the open items are listed in ``signoff/pending``
 
 Placement and pins
 ------------------

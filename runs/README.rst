@@ -244,6 +244,15 @@ of violations at the end of detailed routing.
      - none
      - 113,399 after the first pass (stopped)
      - 23,907 (global route)
+   * - rcc-route-2 (run L, detailed route of run K's global route)
+     - top
+     - routed in nine passes, filled, final database and GDS; databases lost before sign-off
+     - not measured after the route
+     - not measured
+     - not measured
+     - none
+     - 34
+     - not measured
 
 Cell counts
 -----------
