@@ -235,6 +235,15 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 8,659 (placement)
+   * - rcc_slice-flow-9 (arrays mapped, global placement without its timing-driven mode)
+     - slice
+     - routed, routed ECO, GDS, views, whole sign-off run
+     - -0.126 (extracted, after the ECO)
+     - -47.8
+     - +0.005 (propagated clocks)
+     - none
+     - 0
+     - 9,334
    * - rcc-route-1 (run K, RTL of commit f552f22)
      - top
      - global route; detailed route stopped in its second pass

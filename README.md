@@ -114,6 +114,15 @@ middle like run 7 and was repaired to -23 ps; its tree stage was stopped
 in its repair at the end of this session. The slice's views and GDS remain those
 of run 7.
 
+Run 9 (runs/rcc_slice-flow-9.rst) built that netlist from an empty
+folder with `make slice-flow`: routed without violations, ECO from
+-191 ps to -126 ps, GDS and views. Its whole sign-off run passes `rtl`,
+so the array packing is gone, and fails `structure` (the four `scan_out`
+nets, cause not read), `slack` (-0.126 ns, 1,410 endpoints, from the
+placement without its timing-driven mode) and `electrical` (4 pins).
+The build folder's slice views are now run 9's; run 7's, on which the
+top's run K was built, are gone with the previous machine.
+
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
 - Top route: run K (runs/rcc-route-1.rst), built on the routed slice's
@@ -122,13 +131,17 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   The raw resets now count from the ideal clock edge, and hold is padded
   again on the global routes. The worst paths end at clock gates, which the
   tree clocks about 350 ps ahead of their flops, and in the refill engine,
-  whose hold padding took setup room. The first detailed route ended its
-  first pass with 113,399 violations, most of them on M2 and M3 in the
-  spine, which holds the top's cells at 78.5% utilization, and was stopped
-  in its second pass, which at that rate needed about three hours in all.
-  The top therefore has no GDS, no whole sign-off run and no hand-off views,
-  and flat timing, the MBIST simulation on a routed netlist and the top's
-  IR drop have not run.
+  whose hold padding took setup room. Its first detailed route was stopped
+  in its second pass. Run L (runs/rcc-route-2.rst) routed the same global
+  route in nine passes, 4 hours 57 minutes at 14 threads, down to 34
+  violations on M2 to M4, nearly all in one spot of the refill engine, and
+  wrote the final database and the merged GDS. The machine that held them
+  was replaced before the top's whole sign-off run ended, so the top has no
+  sign-off figures for a routed layout and no hand-off views, and flat
+  timing, the MBIST simulation on a routed netlist and the top's IR drop
+  have not run. The spine is not crowded: its cells, taps and memories
+  fill about 42% of the core outside the slices, against about 46% in the
+  slice; the route's time follows from the top's size.
 - Top logic checks: on run K's global-route netlist, structure, crossings
   and equiv pass, the first two with the reserved port bits and the
   crossings into the slices now listed in `signoff/rcc.toml`. The `rtl`
@@ -201,10 +214,9 @@ which both levels' floorplans use:
 | `rcc_slice` | 248.832 x 106.380 | 26,470.7 | 246.672 x 104.220 | 25,708.2 |
 | `rcc` | 504.144 x 336.150 | 169,468.0 | 501.984 x 333.990 | 167,657.6 |
 
-The top's outline may still have to grow: its spine holds its cells at
-78.5% utilization, and the first detailed route of the top (run K) had not
-converged when it was stopped. A taller spine would change the top's die
-area above; the slice's does not depend on it.
+The top's outline holds: its spine's cells, taps and memories fill about
+42% of the core outside the slices (runs/rcc-route-1.rst, correction), and
+run L routed it to 34 violations (runs/rcc-route-2.rst).
 
 The slice's die area is the figure `die_area_um2` of its whole sign-off run
 (`runs/signoff.csv`, run rcc_slice-flow-7); the top's comes from its
