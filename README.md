@@ -11,18 +11,17 @@ scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
 ![Slice routed, RTL of this commit (run rcc_slice-flow-7)](runs/rcc_slice-route-7.png)
 
-The design is **not signed off**. The slice of this commit's RTL is routed,
-repaired by a threshold ECO, streamed to GDS and ran the whole sign-off:
-SIGNOFF FAIL on three of its 27 applicable checks, each listed in
-`signoff/pending`: one input port path misses setup by 0.5 ps, 56 load pins
-are over the 0.32 ns slew limit, and the comparison with the RTL leaves
-registers unproved. The top (run K) reached global route on the routed
-slice's views without overflow, at -0.306 ns setup and -0.045 ns hold, and
-on its netlist the structure, crossings and equivalence checks pass. Its
-first detailed route was stopped in its second pass at 89,064 violations,
-since it would not have ended within this session, so the top has no GDS
-and no whole sign-off run. The RTL is
-frozen. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The slice, built from an empty folder by
+`make slice-flow` (run 9, runs/rcc_slice-flow-9.rst), is routed without
+violations, repaired by a threshold ECO, streamed to GDS and ran the whole
+sign-off: SIGNOFF FAIL with 23 checks passed, `rtl` among them, and misses
+in structure, slack (-0.126 ns) and electrical, each listed in
+`signoff/pending`. The top was routed in detail once (run L,
+runs/rcc-route-2.rst) to 34 violations and streamed to GDS, but that run's
+databases were lost with the machine before its whole sign-off run ended,
+so the top has no sign-off figures for a routed layout. The RTL is frozen.
+The open items are listed below and in `signoff/pending`. The table below
+still gives the slice figures of run 7 where run 9 has not replaced them.
 
 ## Targets and results
 
