@@ -98,7 +98,8 @@
       "+test=backpressure",
       "+test=evict_armed",
       "+test=resets",
-      "+test=apb_credits"
+      "+test=apb_credits",
+      "+test=crowded_merge"
     ]
   },
   "spec": "doc/specification.rst",

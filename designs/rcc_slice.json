@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=evict_armed",
       "+test=resets",
-      "+test=apb_credits"
+      "+test=apb_credits",
+      "+test=crowded_merge"
     ],
     "instance": "dut.u_slice0"
   },

@@ -8,11 +8,10 @@ testbench run (``+test=...``), Murphi model (``make model``) or flow check
 that covers it, and says which of them does not pass yet. A check marked as
 not written or not run does not exist yet and covers nothing.
 
-The eleven testbench runs of sign-off's bench list pass: ``workload``,
+The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
-``spill``, ``backpressure``, ``evict_armed``, ``resets`` and
-``apb_credits``. A twelfth case, ``crowded_merge``, fails on the current RTL
-and runs as a listed miss (row L19). The workload reaches the
+``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
+and ``crowded_merge``, the last since the RTL change for row L19. The workload reaches the
 goals of 1,000 ACK and 1,000 transmit events per 1,000 cycles with the
 bench's seed; with other seeds a burst into one slice can still cost a few
 cycles (figures of 996 to 1,000). The ``mbist_fault`` run passes on the RTL
@@ -581,12 +580,9 @@ was worked through in the same way, with its failing case.
        first. In ``+test=crowded_merge`` ``ack_ready`` stays low for 187 of
        the 200 cycles in which the slice is stopped (BENCH FAIL at cycle
        778).
-     - open: the RTL must change, and it is frozen. A trial copy of the RTL
-       with this lookup changed passed all twelve runs. It is not
-       committed.
-     - ``+test=crowded_merge`` fails. ``make bench-misses`` runs it in CI as
-       a listed miss. The target passes while the case fails with BENCH
-       FAIL, and fails once the case passes. The case is not in the plusarg lists of
-       ``design.json`` and ``designs/rcc_slice.json`` yet, because sign-off's
-       coverage and mutant checks stop with an error and no figures when a
-       listed run fails without a mutant.
+     - The NAK lookup's match counts as taken only while the head of the
+       ACK FIFO is a NAK (``nak_lookup`` of the window), since only a NAK
+       takes its QP's first entry along. This change was made after the
+       RTL freeze, for this failing case.
+     - ``+test=crowded_merge``, in the bench lists of ``design.json`` and
+       ``designs/rcc_slice.json``

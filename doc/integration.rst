@@ -54,11 +54,11 @@ not be taken from an earlier build. The block is not signed off.
      - Status
    * - RTL
      - complete for both levels and frozen (see the README's RTL freeze
-       section); the crowded ACK window merges otherwise than the
-       specification states (design review row L19)
+       section), with one change after the freeze for the crowded ACK
+       window's merge rule (design review row L19)
    * - Testbench
-     - eleven runs pass at both levels; the twelfth, ``crowded_merge``,
-       fails as listed under review row L19. The four-state reset check
+     - twelve runs pass at both levels, ``crowded_merge`` among them
+       since the change for review row L19. The four-state reset check
        passes
    * - SDC (``func``, ``shift``, ``mbist``)
      - written for both levels; the slice's ran in its whole sign-off runs

@@ -497,6 +497,7 @@ module rcc_slice
     .tx_index(window_tx_index),
     .tx_psn(window_tx_psn),
     .nak_qpn(ack_head.qpn),
+    .nak_lookup(ack_head_valid && ack_head.op == EV_NAK),
     .nak_found(window_nak_found),
     .nak_index(window_nak_index),
     .nak_psn(window_nak_psn),

@@ -20,12 +20,14 @@ module rcc_slice_window
   input  logic tx_leaving,
   input  logic tx_issued,
 
-  // lookups for a TX head and a NAK head
+  // lookups for a TX head and a NAK head; nak_lookup says that the ACK FIFO head is a NAK, which may take
+  // its QP's first entry along, so that only then the entry counts as taken for a merge
   input  logic [QPN_W-1:0] tx_qpn,
   output logic tx_found,
   output logic [INDEX_W-1:0] tx_index,
   output logic [PSN_W-1:0] tx_psn,
   input  logic [QPN_W-1:0] nak_qpn,
+  input  logic nak_lookup,
   output logic nak_found,
   output logic [INDEX_W-1:0] nak_index,
   output logic [PSN_W-1:0] nak_psn,
@@ -200,7 +202,7 @@ module rcc_slice_window
   always_comb begin
     crowded = (count >= (INDEX_W + 1)'(DEPTH - 1));
     for (int i = 0; i < DEPTH; i++) begin
-      busy_now[i] = tx_first[i] || cand_first[i] || nak_first[i];
+      busy_now[i] = tx_first[i] || cand_first[i] || (nak_lookup && nak_first[i]);
       same_wait[i] = (ahead_next[i] == insert_ahead) || clear[i];
       merge_open[i] = valid[i] && !held[i] && newest[i] && (same_wait[i] || crowded) && qpn[i] == insert_qpn;
     end

@@ -7,9 +7,14 @@ BENCH_MISSES_RUN := sh tests/bench_misses/run_bench_misses.sh
 bench-misses-build:
 	$(BENCH_MISSES_RUN) build
 
-# Each listed case must still fail, with its review row
+# Each listed case must still fail, with its review row. The list is empty:
+# crowded_merge (review row L19) passes since the window's merge rule was
+# fixed and runs in the bench lists of design.json and designs/rcc_slice.json.
+BENCH_MISSES :=
+
 bench-misses: bench-misses-build
-	$(BENCH_MISSES_RUN) run crowded_merge L19
+	@$(if $(BENCH_MISSES),$(foreach miss,$(BENCH_MISSES),$(BENCH_MISSES_RUN) run $(subst :, ,$(miss)) && ) true,\
+	  echo "bench-misses: no bench case is listed as a miss")
 
 # A case that passes must be reported as out of the listing.
 bench-misses-bad: bench-misses-build

@@ -40,7 +40,7 @@ and are estimates.
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 | bench `+test=nak_latency` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550, every macro reads pass | bench `+test=mbist` | yes |
-| Bench runs passing, both levels | 11 of 11 | 11 of 11, 39.8 s together | `make bench` | yes |
+| Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: sign-off reads -0.0005 ns in func and mbist on one input port path (the flow's own timing +0.017 ns; -0.074 ns before the ECO), hold +0.000 ns; top -0.306 ns at global route, hold -0.045 ns | whole sign-off run of the slice, runs/rcc_slice-flow-7.rst, runs/rcc-route-1.rst | no |
@@ -63,8 +63,9 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list passes at
-both levels, and the workload meets its throughput goals. The testbench's
-twelfth case, `crowded_merge`, fails as described under review row L19.
+both levels, and the workload meets its throughput goals. The twelfth case,
+`crowded_merge`, passes since the RTL change for review row L19 and is in
+the bench lists.
 
 The slice (runs/rcc_slice-flow-7.rst) was routed without violations in 1 hour
 8 minutes. Extracted, it read -74 ps in func with 388 endpoints failing. The
@@ -168,16 +169,6 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 Known weaknesses of the bench and the RTL, found by reading, by mutants or by
 runs that are not part of this commit:
 
-- A crowded ACK window merges differently in the RTL than the specification
-  states (review row L19). In the bench case `+test=crowded_merge`,
-  `ack_ready` stays low for 187 of the 200 cycles in which slice 0 is stopped
-  by held misses. The window's NAK lookup takes its QPN from the head of the
-  ACK FIFO even when that head is an ACK, and marks the QP's first entry as
-  taken, so ACKs do not merge into an entry that is both their QP's newest
-  and its first. The RTL is frozen, so `make bench-misses` runs the case as a
-  listed miss. It is not in sign-off's bench lists, because sign-off's
-  coverage and mutant checks stop with an error and no figures while a
-  listed run fails.
 - The slice's gate-level runs failed in earlier sessions because the bench's
   reference model started unstarted QPs at an unknown PSN, which the RTL
   masked. The model now starts them at 0, and gate simulation passes on the
@@ -198,12 +189,16 @@ finds no unknown control output after reset.
 
 ## RTL freeze and outline
 
-The RTL is frozen at the RTL of commit f552f22, the last commit to change
-`rtl/`. The top of run K and the slices of runs rcc_slice-flow-7 and
-rcc_slice-flow-8 were built from it. From here on, an RTL change needs a
-reason from a report, a review or a failing test. One is expected: review
-row L19 (the crowded ACK window's merge rule, below), where the RTL does not
-merge as the specification states.
+The RTL was frozen at the RTL of commit f552f22. The top of run K and the
+slices of runs rcc_slice-flow-7 to rcc_slice-flow-9 were built from it. From
+there on, an RTL change needs a reason from a report, a review or a failing
+test. One change followed, for the failing bench case `crowded_merge`
+(review row L19): the window's NAK lookup marks its QP's first entry as
+taken only while the head of the ACK FIFO is a NAK, so that a crowded window
+merges ACKs as the specification states. It touches `rcc_slice_window.sv`
+and the window's port in `rcc_slice.sv`, and the slice is built again from
+synthesis on it (run rcc_slice-flow-10). The RTL stays frozen at that
+change.
 
 The specification's 53% start utilization of the slice gives this outline,
 which both levels' floorplans use:
@@ -239,14 +234,12 @@ The test command is `make ci`. It runs, from a clean checkout:
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`),
-- the bench case `crowded_merge` as a listed miss, which must fail with BENCH
-  FAIL, and `apb_credits` through the same judging, which must be reported
-  as passing with the listing out of date (`bench-misses`,
-  `bench-misses-bad`). Both use one build of the testbench, made with
-  Verilator at one thread in `build/bench-misses`. On commit 96354da, from
-  an empty folder on a loaded machine, `make -j 1 bench-misses
-  bench-misses-bad` took 1 minute 45 seconds: 97 s to build, and runs of
-  0.6 s and 6.2 s.
+- the listed bench misses, of which there is none since `crowded_merge`
+  passes (`bench-misses` prints so), and `apb_credits` judged as a listed
+  miss, which must be reported as passing with the listing out of date
+  (`bench-misses-bad`). Both use one build of the testbench, made with
+  Verilator at one thread in `build/bench-misses`, which took 94 s in this
+  commit's session.
 
 A clean clone of commit b51e817 ran `make ci JOBS=3 FLOW_CORES=3` with an
 empty build folder and an empty HOME in 63 minutes, on a machine that was
