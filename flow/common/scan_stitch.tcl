@@ -69,12 +69,33 @@ proc free_port {bterm} {
     return
   }
   $bterm disconnect
-  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
+  remove_dead_drivers $net
+}
+
+# Remove the cells that drove only a freed port: a tie cell, or a buffer or
+# inverter behind one, and their nets. A net left behind with the port's own
+# name (scan_out[0]) reads as a second driver of the port in a netlist
+# written from the database, as the routed slice of run rcc_slice-flow-9
+# showed, where synthesis had put a buffer between the tie cell and the port.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    if {![$iterm isOutputSignal]} {
+      return
     }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      set next "NULL"
+    } elseif {[regexp {^(BUF|INV)x} $master]} {
+      set next [[$driver findITerm A] getNet]
+    } else {
+      return
+    }
+    puts "Scan stitch: removed [$driver getName] ($master), which drove only [$net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
   }
 }
 

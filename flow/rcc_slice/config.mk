@@ -73,12 +73,15 @@ export PLACE_DENSITY = 0.62
 # a placement at 25% overflow that read -523 ps after detailed placement.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Global placement without its timing-driven mode either. With the arrays
-# mapped to flops after reading, that mode diverged too (GPL-0999, fallback
-# at 24.7% overflow, the middle of the slice packed to 84%) in run
-# rcc_slice-flow-8, and without it run 8b converged at 10% overflow with the
-# middle as dense as in run 7. Placement repair then recovers the timing.
-export GPL_TIMING_DRIVEN = 0
+# Global placement in its timing-driven mode. With the arrays mapped to flops
+# after reading, that mode diverged in run rcc_slice-flow-8 (GPL-0999, fallback
+# at 24.7% overflow, the middle of the slice packed to 84%), and run 9 placed
+# without it: its repair started from -340 ps, and the routed slice missed
+# setup by 126 ps with a fifth of the worst path's delay in wire. On the RTL
+# with the window's merge fix it converged at iteration 335 in run
+# rcc_slice-flow-10, whose placement repair started from -37 ps and ended
+# with positive slack. A divergence still stops the flow (gpl_diverged).
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/rcc_slice/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4
