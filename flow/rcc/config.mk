@@ -78,6 +78,24 @@ export PDN_TCL = $(RCC_FLOW)/rcc/pdn.tcl
 # Spread the top's cells over the spine, because its routing rather than its
 # area sets what fits
 export PLACE_DENSITY = 0.45
+# Global placement without its routability mode, as in the slice. On the
+# netlist with the arrays mapped after reading, the mode could not reach its
+# congestion target (top 5% at 1.03), reverted its inflation fourteen times,
+# and the placement then diverged (GPL-0324, fallback to iteration 1830 at
+# 18.9% overflow), which stopped the flow.
+export GPL_ROUTABILITY_DRIVEN = 0
+# And without its timing-driven mode. Without the routability mode the
+# placement still diverged (GPL-0324, fallback to iteration 405 at 18.7%
+# overflow), ten iterations after the timing-driven mode's second net
+# reweighting at 19.4% overflow, as the slice's had in run rcc_slice-flow-8.
+# The top's own repair after placement then works from the plain placement.
+export GPL_TIMING_DRIVEN = 0
+# The placement diverged a third time without either mode, ten iterations
+# after 19.2% overflow. The placer's remedy for a divergence is a smaller
+# step of its density penalty: with a largest step coefficient of 1.03
+# instead of 1.05 it converged to 10% overflow at iteration 768, while the
+# timing-driven mode with the same step diverged again at 17.6% overflow.
+export MAX_PLACE_STEP_COEF = 1.03
 export PRE_GLOBAL_PLACE_TCL = $(RCC_FLOW)/rcc/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/rcc/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/common/pre_repair.tcl
