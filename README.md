@@ -9,33 +9,36 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, RTL of this commit (run rcc_slice-flow-7)](runs/rcc_slice-route-7.png)
+![Slice routed, RTL of this commit (run rcc_slice-flow-10)](runs/rcc_slice-route-10.png)
 
-The design is **not signed off**. The slice, built from an empty folder by
-`make slice-flow` (run 9, runs/rcc_slice-flow-9.rst), is routed without
-violations, repaired by a threshold ECO, streamed to GDS and ran the whole
-sign-off: SIGNOFF FAIL with 23 checks passed, `rtl` among them, and misses
-in structure, slack (-0.126 ns) and electrical, each listed in
-`signoff/pending`. The top was routed in detail once (run L,
-runs/rcc-route-2.rst) to 34 violations and streamed to GDS, but that run's
-databases were lost with the machine before its whole sign-off run ended,
-so the top has no sign-off figures for a routed layout. The RTL is frozen.
-The open items are listed below and in `signoff/pending`. The table below
-still gives the slice figures of run 7 where run 9 has not replaced them.
+The design is **not signed off**. The slice is: built from synthesis on
+this RTL (run 10, runs/rcc_slice-flow-10.rst), routed without violations,
+repaired by a threshold ECO to +18 ps, streamed to GDS, and its whole
+sign-off run (`signoff run signoff/rcc_slice.toml --record`) ends
+SLICE_VERDICT. The top is not: it was routed in detail once on the
+previous RTL (run L, runs/rcc-route-2.rst) to 34 violations and streamed
+to GDS, but that run's databases were lost with the machine before its
+whole sign-off run ended. On this RTL it was placed and its tree built on
+the slice's views after the tree, and its global route is recorded in
+runs/rcc-grt-3.rst; its detailed route (about five hours at the last
+try), GDS and whole sign-off run have not run on this RTL. The RTL is
+frozen, with one change after the freeze for a failing bench case (see
+RTL freeze). The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from a clean clone of commit b51e817,
-whose RTL is this commit's, run with `make ci JOBS=3 FLOW_CORES=3` (the
-command that `.ci/run` gives, at lower parallelism) with an empty HOME and an
-empty build folder. Slice flow figures come from run rcc_slice-flow-7 and its
-whole sign-off run (`runs/signoff.csv`), top figures from run K
+Bench, coverage and mutant figures come from `make bench JOBS=6` on this
+commit's RTL and from the whole sign-off run of the slice's run 10; the
+workload's ACK figure is sign-off's, whose simulation runs with seed 1.
+Slice flow figures come from run rcc_slice-flow-10 and its whole sign-off
+run (`runs/signoff.csv`), top figures from the top's placement, tree and
+global route on this RTL (runs/rcc-grt-3.rst) and, where named, from run K
 (runs/rcc-route-1.rst). Flow figures rest on the macros' typical-only views
 and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| ACK events per 1,000 cycles, workload at most 95% hits | at least 1,000 | 1,000 | bench `+test=workload` | yes |
+| ACK events per 1,000 cycles, workload at most 95% hits | at least 1,000 | 998 in sign-off's simulation (seed 1) since the window's merge fix, 1,000 before it | bench `+test=workload`, sign-off's `goals` at the top | no |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 | bench `+test=nak_latency` | yes |
@@ -43,16 +46,16 @@ and are estimates.
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: sign-off reads -0.0005 ns in func and mbist on one input port path (the flow's own timing +0.017 ns; -0.074 ns before the ECO), hold +0.000 ns; top -0.306 ns at global route, hold -0.045 ns | whole sign-off run of the slice, runs/rcc_slice-flow-7.rst, runs/rcc-route-1.rst | no |
-| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 60,523; 64,010 routed | runs/rcc_slice-flow-7.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis (RTL of commit f552f22, this commit's top RTL); sign-off's size check reads about 119,250 without buffers and ties | runs/rcc-route-1.rst, with the counts by unit in runs/rcc-place-3.rst | no |
-| Cells as placed in total | about 112,000 | about 390,000 (4 x 64,010 routed slices, and the top's 134,432 placed and repaired; 171,646 at its global route) | runs/rcc_slice-flow-7.rst, runs/rcc-route-1.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.359 ns (6,704 endpoints) after its tree on the slice views of the tree stage | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-3.rst | slice yes, top no |
+| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis on the RTL of commit f552f22, whose top RTL is this commit's; 140,478 placed and repaired on this commit (with buffers and ties) | runs/rcc-route-1.rst, runs/rcc-grt-3.rst | no |
+| Cells as placed in total | about 112,000 | about 393,000 (4 x 63,134 routed slices and the top's 140,478 placed and repaired) | runs/rcc_slice-flow-10.rst, runs/rcc-grt-3.rst | no |
 | Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.176 um, from the floorplan script with the snap correction tried on the floorplan of run D | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | slice 17.3% routed after the ECO; top 13.8% at its global route | runs/rcc_slice-flow-7.rst, runs/rcc-route-1.rst | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,110 cells) routed; top 8.9% at its global route | runs/rcc_slice-flow-7.rst, runs/rcc-route-1.rst | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%); top 6,670 to 6,671 (0.01%) on run K's placement | `make check-scan-chains` on run rcc_slice-flow-7's final database and run K's placement | yes |
-| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.223% on VDD and 0.229% on VSS (static, estimate: the macros' power comes from their Liberty only); top not routed | whole sign-off run of the slice (`runs/signoff.csv`) | slice yes, top open |
+| SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-3.rst | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 5.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-3.rst | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%), all four shifting through on the routed netlist (`make check-scan-shift-slice`); top 6,664 to 6,665 (0.02%) as stitched on its placement | scan stitch of runs rcc_slice-flow-10 and rcc-grt-3 | yes |
+| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV, static, estimate: the macros' power comes from their Liberty only); top not routed | whole sign-off run of run rcc_slice-flow-10 (`runs/signoff.csv`) | slice yes, top open |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
 
 ## What is closed and what is open
@@ -63,65 +66,24 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list passes at
-both levels, and the workload meets its throughput goals. The twelfth case,
-`crowded_merge`, passes since the RTL change for review row L19 and is in
-the bench lists.
+both levels. The twelfth case, `crowded_merge`, passes since the RTL change
+for review row L19 and is in the bench lists. Since that change the
+workload accepts 998 ACK events per 1,000 cycles in sign-off's simulation
+(1,000 before), which misses the top's throughput goal (`rcc:goals`).
 
-The slice (runs/rcc_slice-flow-7.rst) was routed without violations in 1 hour
-8 minutes. Extracted, it read -74 ps in func with 388 endpoints failing. The
-routed ECO (`make slice-eco`) moved 1,300 cells to a faster threshold,
-keeping every wire, and the final database reads +17 ps in the flow's own
-timing. Fixes made before the route cleared most of the electrical and clock
-misses of the earlier routed slices: a buffer at each `scan_out` port, a
-300 ps slew bound at every pin from the tree on, a buffer of its own for
-each macro's clock pin, and leaf clusters within 30 um. The first ECO wrote
-its database after extracting the wires, which drops the router's patch
-wires, and the whole sign-off run on it failed routing, DRC and LVS for that
-reason. The ECO now applies its swaps to the
-routed database in a session of its own.
-
-The second whole sign-off run of the slice (`signoff run
-signoff/rcc_slice.toml --record`, 22 minutes at 12 jobs) passed 24 checks,
-among them gatesim, structure, grid, equiv, crossings, lvs, routing, drc
-(55 of 275 windows), clocks (54.8 ps worst clock-pin slew at TT), ir, power,
-coverage and mutants, and failed three, now listed in `signoff/pending`:
-
-- slack: -0.5 ps at SS in func and mbist on one of 20,217 endpoints
-  (`time_now[7]` to `req_data[45]`). The ECO's own timing reads +25 ps
-  there; sign-off gives no clock reconvergence credit from the input
-  delay's reference pin, which is the likely difference.
-- electrical: 56 load pins over the 0.32 ns slew limit at SS, worst
-  0.341 ns. The ECO's slew pass left 11 drivers over 290 ps, all at the
-  fastest threshold already, so these nets need buffers before the route.
-- rtl: 24 of 347 outputs and 1,036 register next states are not shown
-  equal to the RTL, with 563 registers of the RTL and 546 of the netlist
-  unpaired. The cause is synthesis, which packed entries of three small
-  arrays into wide memory words and gave their flops the names of other
-  entries (runs/rcc_slice-rtl.rst). The flow now maps the arrays to flops
-  right after reading, and the check then passes on the synthesized
-  netlist.
-
-The slice was built again with the arrays mapped, a 250 ps slew bound on
-the global routes and a 30 ps setup margin in the routed ECO
-(runs/rcc_slice-flow-8.rst). Its timing after the tree was 70 ps worse than
-run 7's, and its global route did not converge, with overflow growing in
-the middle of the slice after 101 passes, where its placement had packed
-cells at 84% of the area against run 7's 63%. It was stopped and not
-routed. Its timing-driven global placement had diverged (`GPL-0323`) and
-passed on a placement at 24.7% overflow, which the flow now refuses. Placed
-again with that mode off (run 8b), the same netlist converged, packed the
-middle like run 7 and was repaired to -23 ps; its tree stage was stopped
-in its repair at the end of this session. The slice's views and GDS remain those
-of run 7.
-
-Run 9 (runs/rcc_slice-flow-9.rst) built that netlist from an empty
-folder with `make slice-flow`: routed without violations, ECO from
--191 ps to -126 ps, GDS and views. Its whole sign-off run passes `rtl`,
-so the array packing is gone, and fails `structure` (the four `scan_out`
-nets, cause not read), `slack` (-0.126 ns, 1,410 endpoints, from the
-placement without its timing-driven mode) and `electrical` (4 pins).
-The build folder's slice views are now run 9's; run 7's, on which the
-top's run K was built, are gone with the previous machine.
+Signed off: the slice. Run 10 (runs/rcc_slice-flow-10.rst) built it from
+synthesis on this RTL with timing-driven global placement, routed it clean
+in 56 minutes, and its ECO took it from -103 ps as extracted to +18 ps by
+threshold swaps alone. Its whole sign-off run (`signoff run
+signoff/rcc_slice.toml -j 6 --record`, 27 minutes) ended SIGNOFF PASS
+with 27 checks passed, among them structure, slack, electrical, rtl,
+equiv, gatesim, lvs, routing, drc (55 of 275 windows), ir, clocks,
+coverage and mutants; `frozen`, `antenna`, `rebuilt`, `levels`, `goals`,
+`faults` and `record` had nothing to judge at this level. The three misses
+of run 9 are gone: the structure miss came from a buffer between a scan
+output's removed tie cell and the port, which the scan stitch now removes,
+and slack and electrical from the placement without its timing-driven mode.
+The earlier slice runs and their diagnoses are in `runs/` (run 7 to run 9).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
@@ -163,7 +125,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   specification allows, and one (the rewind engine's parked-beat release)
   would delay a NAK past its bound but no case reaches it.
 - `make signoff` and `make views` have not run to their end, because the top
-  is not routed. Their run times are estimated below from the stages that
+  is not routed on this RTL. Their run times are estimated below from the stages that
   ran.
 
 Known weaknesses of the bench and the RTL, found by reading, by mutants or by
@@ -177,11 +139,21 @@ runs that are not part of this commit:
 - Three slice mutants survive, one in the write buffer's merge and two in
   the S2 forwarding from the write buffers and the drained writes, and no
   case reaches them.
-- The bench's runs took 39.8 s together on a loaded machine, close to their
-  40 s bound.
+- The bench's runs took 32.8 s together in the slice's whole sign-off run
+  of run 10 (`rtl_simulation_s`), against their 40 s bound; on a loaded
+  machine they came to 39.8 s in an earlier session.
 - The routed ECO swaps thresholds only. A miss that needs a buffer, a
   larger cell or a hold cell must be fixed before the route, since a
   detailed route in a fresh session on the routed slice rerouted every net.
+- Global placement diverges on these netlists in some settings: the
+  slice's timing-driven placement did in run 8 and converged in run 10 on
+  a netlist that differs by the merge fix, and the top's diverged three
+  times near 18% overflow before a smaller density step made it converge
+  (runs/rcc-grt-3.rst). The flow stops on a divergence, so a future
+  netlist change can stop it there again.
+- The slice's views for the top's tree and global route on this RTL came
+  from the slice's tree stage; the routed slice's views replace them for
+  the top's later stages and its sign-off.
 
 The four-state reset check (`make xcheck`) simulates a netlist that Yosys
 converts from the RTL, because Icarus cannot parse the RTL's SystemVerilog; it
@@ -197,8 +169,8 @@ test. One change followed, for the failing bench case `crowded_merge`
 taken only while the head of the ACK FIFO is a NAK, so that a crowded window
 merges ACKs as the specification states. It touches `rcc_slice_window.sv`
 and the window's port in `rcc_slice.sv`, and the slice is built again from
-synthesis on it (run rcc_slice-flow-10). The RTL stays frozen at that
-change.
+synthesis on it (run rcc_slice-flow-10, signed off). The RTL stays frozen
+at that change, in commit 2de78c2.
 
 The specification's 53% start utilization of the slice gives this outline,
 which both levels' floorplans use:
@@ -213,7 +185,7 @@ The top's outline holds: its spine's cells, taps and memories fill about
 run L routed it to 34 violations (runs/rcc-route-2.rst).
 
 The slice's die area is the figure `die_area_um2` of its whole sign-off run
-(`runs/signoff.csv`, run rcc_slice-flow-7); the top's comes from its
+(`runs/signoff.csv`, run rcc_slice-flow-10: 26,470.7 um2); the top's comes from its
 floorplan settings (`flow/rcc/config.mk`): the four slice outlines,
 slice channels of 4.32 um and a spine of 121.23 um between the north and
 south slices.
