@@ -44,7 +44,8 @@ Status
 ~~~~~~
 
 Update this table as views are produced. A view marked as not produced must
-not be taken from an earlier build. The block is not signed off.
+not be taken from an earlier build. The block is not signed off; its slice
+partition is (run rcc_slice-flow-10).
 
 .. list-table::
    :header-rows: 1
@@ -61,18 +62,21 @@ not be taken from an earlier build. The block is not signed off.
        since the change for review row L19. The four-state reset check
        passes
    * - SDC (``func``, ``shift``, ``mbist``)
-     - written for both levels; the slice's ran in its whole sign-off runs
-       (runs/rcc_slice-flow-7.rst); the top's have not run on a routed top
+     - written for both levels; the slice's pass in its whole sign-off run
+       (runs/rcc_slice-flow-10.rst); the top's have not run on a routed top
    * - Physical flow
      - the slice runs from synthesis to its routed ECO, GDS and views
-       (``make slice-flow``). The top was routed once in detail (run L,
+       (``make slice-flow``) and is signed off (run rcc_slice-flow-10).
+       The top was routed once in detail on the previous RTL (run L,
        runs/rcc-route-2.rst) and ended with 34 routing violations; that
-       run's databases are lost, and the top must be built again
+       run's databases are lost. On this RTL the top is placed, its tree
+       built and its global route recorded (runs/rcc-grt-m.rst)
    * - Clock tree, routing, ECO
-     - slice: done; top: tree and route done once (run L), with no ECO
+     - slice: done and signed off; top: tree and global route on this
+       RTL, no detailed route or ECO
    * - GDS
-     - slice: ``make slice-gds``; top: written once in run L, not
-       signed off
+     - slice: ``make slice-gds``, signed off; top: not produced on this
+       RTL
    * - LEF
      - slice: ``make slice-views``; top: ``make top-views``, not run on a
        routed top
@@ -84,10 +88,12 @@ not be taken from an earlier build. The block is not signed off.
      - slice: from ``make slice-gds``; top: not produced
    * - Scan chain definitions
      - ``make scan-definitions`` writes them from the built databases. The
-       routed slice of run rcc_slice-flow-7 has four chains of 2,445 and
-       2,446 flops, the top's placement of run K four of 6,670 and 6,671
+       routed slice of run rcc_slice-flow-10 has four chains of 2,445 and
+       2,446 flops, the top's placement on this RTL four of 6,664 and
+       6,665 as stitched
    * - Sign-off verdict
-     - not signed off; the open items are listed in ``signoff/pending``
+     - slice: SIGNOFF PASS (run rcc_slice-flow-10); top: not signed off,
+       the open items are listed in ``signoff/pending``
 
 Placement and pins
 ------------------

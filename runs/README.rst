@@ -262,6 +262,24 @@ of violations at the end of detailed routing.
      - none
      - 34
      - not measured
+   * - rcc_slice-flow-10 (merge-fix RTL, timing-driven global placement)
+     - slice
+     - routed, routed ECO, GDS, views, whole sign-off run: SIGNOFF PASS
+     - +0.018 (extracted, after the ECO)
+     - 0.0
+     - +0.003 (propagated clocks)
+     - none
+     - 0
+     - 8,975
+   * - rcc-grt-m (run M, merge-fix RTL, on the slice's views of its tree stage)
+     - top
+     - global route not converged (80 gcells over after 20 rounds with M2 at 0.4)
+     - -0.359 (clock tree)
+     - -356.3
+     - -0.007 (propagated clocks)
+     - 80 after 20 rounds, still falling
+     - not routed
+     - 24,391 (clock tree)
 
 Cell counts
 -----------
@@ -336,11 +354,13 @@ cell area and about 10% of its cell count.
 RTL freeze
 ----------
 
-The RTL is frozen at the RTL of commit f552f22, on which runs
-rcc_slice-flow-7, rcc_slice-flow-8 and rcc-route-1 (run K) were built. Later
-runs change only the flow, the constraints and the sign-off configuration,
-unless a report, a review or a failing test gives a reason for an RTL change,
-which its record then names. The outline that the slice's 53% start
+The RTL was frozen at the RTL of commit f552f22, on which runs
+rcc_slice-flow-7 to rcc_slice-flow-9 and rcc-route-1 (run K) were built.
+Later runs change only the flow, the constraints and the sign-off
+configuration, unless a report, a review or a failing test gives a reason
+for an RTL change, which its record then names. One such change followed,
+in commit 2de78c2, for the failing bench case ``crowded_merge`` (design
+review row L19); runs rcc_slice-flow-10 and rcc-grt-m were built on it. The outline that the slice's 53% start
 utilization gives is 26,470.7 um2 for the slice's die (248.832 x 106.380 um)
 and 169,468.0 um2 for the top's (504.144 x 336.150 um); the README gives the
 cores and the caveat on the top's spine.

@@ -1,11 +1,24 @@
 # Top global routing setup
 
-# Derate M2 for pin access and the layers above it less than the platform's
-# 0.25 on every layer. With 0.25 everywhere, a global route of the placement
-# overflowed by 5,439 on M2, M4 and M6 beside the refill engine after two
-# rounds, and by 411 with these.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.15
+# Keep M2 and M3 lighter for the detailed router than the platform does. With
+# 0.25 on M2 and 0.15 on M3, the first detailed routing pass of run K ended
+# with 113,399 violations, most of them end-of-line keep-outs (26,874) and
+# shorts (10,210) on M2 and metal spacing on M3 (9,899), and the route of
+# run L took nine passes and 4 hours 57 minutes. The slice's route with
+# those values stood at 6,363 violations, mostly the same kinds, after
+# three passes and three hours; with 0.6 and 0.5 it routed clean in 1 hour
+# 8 minutes (run rcc_slice-flow-7). At the top (run rcc-grt-m) the overflow
+# that M2's adjustment leaves is horizontal, in the middle of the spine
+# (x 225 to 275 um, y 100 to 225 um), and almost none is vertical, so M3
+# keeps 0.5 and M2 keeps more of its tracks: with 0.6 on M2 the router's
+# rounds against overflow stood at 10,620 after ten, with 0.5 at 1,852
+# after fifteen and levelling off, and with 0.4 at 138 after fifteen and 80
+# after twenty, still falling but not yet cleared. The
+# layers above keep the adjustment with which an earlier placement beside
+# the refill engine routed without overflow (0.25 everywhere overflowed by
+# 5,439 on M2, M4 and M6 after two rounds).
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10

@@ -20,8 +20,12 @@ previous RTL (run L, runs/rcc-route-2.rst) to 34 violations and streamed
 to GDS, but that run's databases were lost with the machine before its
 whole sign-off run ended. On this RTL it was placed and its tree built on
 the slice's views after the tree, and its global route is recorded in
-runs/rcc-grt-3.rst; its detailed route (about five hours at the last
-try), GDS and whole sign-off run have not run on this RTL. The RTL is
+runs/rcc-grt-m.rst. Its global route with the lighter M2 and M3 meant to
+shorten the detailed route (about five hours at the last try) had not
+cleared its overflow (80 gcells after 20 rounds, in the middle of the
+spine), and after its tree it misses setup by 0.359 ns at clock-gate
+enables; its detailed route, GDS and whole sign-off run have not run on
+this RTL. The RTL is
 frozen, with one change after the freeze for a failing bench case (see
 RTL freeze). The open items are listed below and in `signoff/pending`.
 
@@ -32,7 +36,7 @@ commit's RTL and from the whole sign-off run of the slice's run 10; the
 workload's ACK figure is sign-off's, whose simulation runs with seed 1.
 Slice flow figures come from run rcc_slice-flow-10 and its whole sign-off
 run (`runs/signoff.csv`), top figures from the top's placement, tree and
-global route on this RTL (runs/rcc-grt-3.rst) and, where named, from run K
+global route on this RTL (runs/rcc-grt-m.rst) and, where named, from run K
 (runs/rcc-route-1.rst). Flow figures rest on the macros' typical-only views
 and are estimates.
 
@@ -46,14 +50,14 @@ and are estimates.
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.359 ns (6,704 endpoints) after its tree on the slice views of the tree stage | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-3.rst | slice yes, top no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.359 ns (6,704 endpoints) after its tree on the slice views of the tree stage | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst | slice yes, top no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis on the RTL of commit f552f22, whose top RTL is this commit's; 140,478 placed and repaired on this commit (with buffers and ties) | runs/rcc-route-1.rst, runs/rcc-grt-3.rst | no |
-| Cells as placed in total | about 112,000 | about 393,000 (4 x 63,134 routed slices and the top's 140,478 placed and repaired) | runs/rcc_slice-flow-10.rst, runs/rcc-grt-3.rst | no |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis on the RTL of commit f552f22, whose top RTL is this commit's; 140,478 placed and repaired on this commit (with buffers and ties) | runs/rcc-route-1.rst, runs/rcc-grt-m.rst | no |
+| Cells as placed in total | about 112,000 | about 393,000 (4 x 63,134 routed slices and the top's 140,478 placed and repaired) | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | no |
 | Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.176 um, from the floorplan script with the snap correction tried on the floorplan of run D | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-3.rst | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 5.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-3.rst | yes |
+| SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 5.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | yes |
 | Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%), all four shifting through on the routed netlist (`make check-scan-shift-slice`); top 6,664 to 6,665 (0.02%) as stitched on its placement | scan stitch of runs rcc_slice-flow-10 and rcc-grt-3 | yes |
 | Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV, static, estimate: the macros' power comes from their Liberty only); top not routed | whole sign-off run of run rcc_slice-flow-10 (`runs/signoff.csv`) | slice yes, top open |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
@@ -87,7 +91,13 @@ The earlier slice runs and their diagnoses are in `runs/` (run 7 to run 9).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Top route: run K (runs/rcc-route-1.rst), built on the routed slice's
+- Top on this RTL (runs/rcc-grt-m.rst): placed (only without the
+  routability and timing-driven modes and with a smaller density step, after
+  three divergences), tree built at -0.359 ns setup with register clock
+  arrivals spread over 531 ps, global route not converged with M2 at 0.4
+  and M3 at 0.5 (80 gcells over after 20 rounds). The tree's spread and
+  the clock-gate enables are the next fix before a detailed route.
+- Top route on the previous RTL: run K (runs/rcc-route-1.rst), built on the routed slice's
   views, reached global route without overflow at -0.306 ns setup (7,011
   endpoints) and -0.045 ns hold, against -0.444 ns and -0.148 ns in run J.
   The raw resets now count from the ideal clock edge, and hold is padded
@@ -149,7 +159,7 @@ runs that are not part of this commit:
   slice's timing-driven placement did in run 8 and converged in run 10 on
   a netlist that differs by the merge fix, and the top's diverged three
   times near 18% overflow before a smaller density step made it converge
-  (runs/rcc-grt-3.rst). The flow stops on a divergence, so a future
+  (runs/rcc-grt-m.rst). The flow stops on a divergence, so a future
   netlist change can stop it there again.
 - The slice's views for the top's tree and global route on this RTL came
   from the slice's tree stage; the routed slice's views replace them for
@@ -213,9 +223,10 @@ The test command is `make ci`. It runs, from a clean checkout:
   Verilator at one thread in `build/bench-misses`, which took 94 s in this
   commit's session.
 
-A clean clone of commit b51e817 ran `make ci JOBS=3 FLOW_CORES=3` with an
-empty build folder and an empty HOME in 63 minutes, on a machine that was
-also running the slice's flow and the top's checks. The function
+A clean clone of commit 736877e, whose RTL, flow and checks are this
+commit's, ran `make ci JOBS=3 FLOW_CORES=3` with an empty build folder and
+an empty HOME in 65 minutes, on a machine that was also running the slice's
+sign-off and the top's global route. The function
 verdicts are SIGNOFF PARTIAL with the top's mutant bar open in
 `signoff/pending`, which is how CI passes while it is listed.
 
@@ -241,13 +252,14 @@ own, from constraints without driving cells), the routed netlist, its SPEF
 and a plain SDC for each mode. On a built tree, `make top-views` writes the
 views without remaking the top. Neither target has run to the end yet,
 because the top has not been routed. From the stages that ran, `make
-signoff` needs about 3 hours for the slice at 8 to 10 threads (run
-rcc_slice-flow-7: placement 23 minutes, tree 24, global route 22, detailed
-route 72, ECO 15, GDS 8) and at least 4 hours for the top at 5 threads up to
+signoff` needs about 1.5 hours for the slice at 8 threads (run
+rcc_slice-flow-10: synthesis and floorplan about 6 minutes, placement 7 at
+five threads, tree 9, global route 9, detailed route 56, ECO, final stage,
+GDS and views about 20) and at least 4 hours for the top at 5 threads up to
 global route and 12 in the detailed route (run K: synthesis 6 minutes,
 placement 21, tree 5, global route 28, and about three hours of detailed route by the rate of
 its first pass, which took 50 minutes). The slice's whole sign-off run
-takes 22 minutes at 12 jobs; the top's has not run whole. `make top-views` took 5 minutes at 2 threads on a stand-in
+takes 27 minutes at 6 jobs (run 10); the top's has not run whole. `make top-views` took 5 minutes at 2 threads on a stand-in
 database.
 
 ## Tools
