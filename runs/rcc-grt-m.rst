@@ -177,8 +177,9 @@ The third try ran in a work folder of its own from the same tree database
 (``make top-grt TOP_RESUME=1 FLOW_CORES=4`` with ``FLOW_WORK`` and
 ``PRE_GLOBAL_ROUTE_TCL`` pointed at a copy of the setup with 0.4 on M2,
 the settings that ``flow/rcc/pre_global_route.tcl`` now holds). Its
-rounds took about three minutes each, and it was still in them, at round
-21 of the router's 30, when this record was written; the router stops
+rounds took about three minutes each at first and about nine by round 24
+of the router's 30, where it still was when this record was written and
+the run ended with the session; the router stops
 with an error if overflow remains after round 30. So no global route of
 the top on this RTL exists yet, and the stage's timing, wire length and
 hold padding have no figures here. A detailed route needs a converged
