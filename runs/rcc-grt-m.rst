@@ -171,21 +171,74 @@ overflow is horizontal (1,612 of 1,613 gcells after 15 rounds):
      - 1,153
      - 551
      - 138; 80 after 20
-     - still in its rounds when this record was written (see below)
+     - ended with the session in its 24th round (see below)
+   * - 0.4, 0.5, with M4 and M6 at 0 (from 0.15 and 0.10)
+     - clear after 4 rounds
+     -
+     -
+     - converged in 21.6 minutes
+   * - 0.4, 0.5, with M4 and M6 at 0.05
+     - 214
+     -
+     -
+     - stopped in its 12th round once the try above had converged
 
 The third try ran in a work folder of its own from the same tree database
 (``make top-grt TOP_RESUME=1 FLOW_CORES=4`` with ``FLOW_WORK`` and
-``PRE_GLOBAL_ROUTE_TCL`` pointed at a copy of the setup with 0.4 on M2,
-the settings that ``flow/rcc/pre_global_route.tcl`` now holds). Its
-rounds took about three minutes each at first and about nine by round 24
-of the router's 30, where it still was when this record was written and
-the run ended with the session; the router stops
-with an error if overflow remains after round 30. So no global route of
-the top on this RTL exists yet, and the stage's timing, wire length and
-hold padding have no figures here. A detailed route needs a converged
-global route first.
+``PRE_GLOBAL_ROUTE_TCL`` pointed at a copy of the setup). Its rounds took
+about three minutes each at first and about nine by round 24 of the
+router's 30, where the run ended with the session.
+
+The overflow is horizontal only, and M4 and M6 had kept 15% and 10% of
+their tracks back. The fourth and fifth tries gave that room back to the
+router in two work folders side by side (four threads each). With M4 and
+M6 at 0 the route was clear after four rounds, which
+``flow/rcc/pre_global_route.tcl`` now holds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1226441        592916           48.34%             0 /  0 /  0
+   M3             1380912        670195           48.53%             0 /  0 /  0
+   M4             2192152       1069004           48.77%             0 /  0 /  0
+   M5             1731255        459785           26.56%             0 /  0 /  0
+   M6             1342613        677653           50.47%             0 /  0 /  0
+   M7             2202320        108811            4.94%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2368559 um
 
 The figures are the sums of the overflow that the router's congestion
 reports (``congestion-5.rpt`` and so on) list. A report lists at most
 10,000 gcells of one direction, so the figure for 0.6 after five rounds
 (10,009 gcells listed) is a lower bound.
+
+Timing at global route
+----------------------
+
+On the global routes the top misses setup by more than after its tree,
+and hold at the fast corner by 18 ps (``5_1_grt.func.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func)
+     - Clock tree
+     - Global route
+   * - Cells
+     - 165,589
+     - 168,519
+   * - Setup WNS at SS (ns)
+     - -0.359
+     - -0.428
+   * - Setup TNS at SS (ns)
+     - -356.330
+     - -694.823
+   * - Endpoints failing setup
+     - 6,704
+     - 7,497
+   * - Hold WNS at FF (ns)
+     - -0.007
+     - -0.018
+
+The worst groups are those of the tree stage, joined by the spill
+collector's ``busy`` flag into the rewind and refill snapshot words (256
+and 512 endpoints at -0.315 and -0.262 ns).

@@ -13,15 +13,16 @@
 # keeps 0.5 and M2 keeps more of its tracks: with 0.6 on M2 the router's
 # rounds against overflow stood at 10,620 after ten, with 0.5 at 1,852
 # after fifteen and levelling off, and with 0.4 at 138 after fifteen and 80
-# after twenty, still falling but not yet cleared. The
-# layers above keep the adjustment with which an earlier placement beside
-# the refill engine routed without overflow (0.25 everywhere overflowed by
-# 5,439 on M2, M4 and M6 after two rounds).
+# after twenty, still falling but not yet cleared. The horizontal room that
+# M2 gives up comes back on M4 and M6, which take no adjustment: with 0.4 on
+# M2 the route was clear after four rounds (21 minutes), and M4 and M6 stood
+# at 49% and 50% of their tracks. With 0.05 on both it still had 214 gcells
+# over after five rounds. The vertical layers above M3 keep 0.10.
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 
 # Let global routing use M7 over the slices. With M7 as its top layer and M6
