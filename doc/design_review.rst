@@ -11,10 +11,21 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, the last since the RTL change for row L19. The workload reaches the
-goals of 1,000 ACK and 1,000 transmit events per 1,000 cycles with the
-bench's seed; with other seeds a burst into one slice can still cost a few
-cycles (figures of 996 to 1,000). The ``mbist_fault`` run passes on the RTL
+and ``crowded_merge``, the last since the RTL change for row L19. The workload gives
+1,000 transmit events per 1,000 cycles with the bench's seed, but 998 ACK
+events since the RTL change for row L19 (1,000 before), which is listed as
+a miss. The 21 lost cycles (6,802 to 6,848 of seed 1) fall in a burst of
+misses into slice 1. Its MSHRs are all taken in up to 14 of 20 cycles, so
+its window takes an ACK only three to six times in 20 cycles, its ACK FIFO
+and the top's skid fill, and ``ack_ready`` falls for every slice, as the
+specification's ingress rule says. No ACK merges during the burst, so the
+merge rule decides nothing there. Given the same input, recorded from the
+new run and replayed, the RTL before the change loses 20 cycles in the same
+burst. It read 1,000 because its different decisions in the warm-up (from
+cycle 2,827, the row L19 case) changed the traffic that the testbench
+offered later. Across seeds 1 to 20, each RTL on its own traffic, the figure
+falls below 1,000 on six seeds with the change and on five without it.
+The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
 ``tests/cases/stuck_macro_wrong_path.args``, whose path names no macro, no RAM
@@ -583,6 +594,9 @@ was worked through in the same way, with its failing case.
      - The NAK lookup's match counts as taken only while the head of the
        ACK FIFO is a NAK (``nak_lookup`` of the window), since only a NAK
        takes its QP's first entry along. This change was made after the
-       RTL freeze, for this failing case.
+       RTL freeze, for this failing case. The term can never decide, since
+       ``busy_now`` is read only while the head is an ACK: a copy without
+       it gave the same workload logs for seeds 1 to 5 and 7, and passed
+       the twelve bench runs. The signed-off slice keeps it.
      - ``+test=crowded_merge``, in the bench lists of ``design.json`` and
        ``designs/rcc_slice.json``
