@@ -93,7 +93,9 @@ set buffers 0
 set buffer_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match delaybuf* $name]
+      || [string match clkbal_* $name] || [string match clkskew_* $name]} {
     set master [$inst getMaster]
     incr buffers
     set buffer_area [expr {$buffer_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

@@ -115,13 +115,22 @@ export RCC_SCAN_ENABLE_FANOUT = 48
 
 # Clock tree and repair, with the spine macros' clock pins off the tree while it is built
 export PRE_CTS_TCL = $(RCC_FLOW)/rcc/pre_cts.tcl
+# Hang the slices on the tree after it is built, balance the clock gates and
+# clock the gates of failing enables later (runs/rcc-cts-m.rst)
+export RCC_CTS_SLICE_TAP ?= 1
+export RCC_CTS_BALANCE ?= 1
+export RCC_CTS_GATE_SKEW ?= 1
 # Build the tree from BUFx12, as in the slice. The tree builder's own choice,
 # BUFx24 alone, took 2,126 um2 on run A's placement for flops at 700 to
 # 1,000 ps (SS), and BUFx12 took 1,153 um2 on run H's for 850 to 1,100 ps.
 # The arguments replace CTS_BUF_LIST, so the list is passed here.
 # -balance_levels is left out, because the tree builder ignores it (CTS-0132).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
+RCC_CTS_MACRO_CLUSTER_SIZE ?=
+RCC_CTS_MACRO_CLUSTER_DIAMETER ?=
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  $(if $(RCC_CTS_MACRO_CLUSTER_SIZE),-macro_clustering_size $(RCC_CTS_MACRO_CLUSTER_SIZE)) \
+  $(if $(RCC_CTS_MACRO_CLUSTER_DIAMETER),-macro_clustering_max_diameter $(RCC_CTS_MACRO_CLUSTER_DIAMETER))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCC_FLOW)/rcc/post_cts.tcl
 export RCC_CTS_REPAIR_ITERATIONS = 0

@@ -32,6 +32,122 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Hang each slice's clock pin on the tree net whose arrival, plus the wire to
+# the pin and the slice's own latency from its view, comes closest to the
+# registers' mean arrival. The slices stay off the tree while it is built,
+# because balancing their 0.3 ns of internal latency put delay chains on
+# every register branch instead of on the shared trunk.
+source $::env(RCC_ROOT)/flow/rcc/clock_balance.tcl
+if {[llength $::rcc_slice_clocks] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  proc rcc_clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      return ""
+    }
+    return [expr {[$path arrival] * 1e12}]
+  }
+
+  # Take the registers' mean arrival from every tenth register
+  set total 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[incr index] % 10 != 0} {
+      continue
+    }
+    set arrival [rcc_clock_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set register_mean [expr {$total / $count}]
+
+  # Read the slice's latency from its slow view, as the mean of its early and late rise
+  set channel [open $::env(RCC_SLICE_VIEWS)/rcc_slice_slow.lib]
+  set view [read $channel]
+  close $channel
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> early]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> late]} {
+    utl::error FLW 960 "No clock tree path in the slice's slow view."
+  }
+  set slice_latency [expr {($early + $late) / 2.0}]
+  set target [expr {$register_mean - $slice_latency}]
+  puts [format "Slice clock pins aimed at %.1f ps: registers' mean %.1f ps, slice latency %.1f ps" \
+    $target $register_mean $slice_latency]
+
+  # Collect the nets of the core clock's tree above its gates, with their
+  # driver's arrival and place
+  set candidates {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend pending $output
+      set arrival [rcc_clock_arrival [sta::find_pin [$inst getName]/Y]]
+      if {$arrival ne ""} {
+        lassign [$inst getLocation] x y
+        lappend candidates [list $output $arrival $x $y]
+      }
+    }
+  }
+
+  # Estimate the wire and its repeaters at 1 ps a micron (run M's taps came
+  # 53 to 152 ps after their drivers, 57 to 132 um away), and add 0.05 ps a
+  # micron to keep the tap near
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $::rcc_slice_clocks {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_cost 0
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set cost [expr {abs($arrival + $distance - $target) + 0.05 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    lassign $best net arrival x y
+    $iterm connect $net
+    puts [format "Clock pin %s/%s on %s, driver at %.1f ps and %.1f um away" $inst_name $pin_name [$net getName] \
+      $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  }
+
+  # Buffer the long taps, then delay any slice that still comes early. On
+  # run M's placement the two western taps came 80 ps early, as the
+  # repeaters made the long wires faster than estimated.
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $::rcc_slice_clocks {
+    lassign $entry inst_name pin_name net_name
+    set arrival [rcc_clock_arrival [sta::find_pin $inst_name/$pin_name]]
+    set stages [expr {int(round(($target - $arrival) / 30.0))}]
+    if {$stages > 0} {
+      rcc_clock_delay_chain [[$block findInst $inst_name] findITerm $pin_name] $stages clkbal
+    }
+    puts [format "Clock pin %s/%s at %.1f ps, %d buffers added" $inst_name $pin_name $arrival [expr {max($stages, 0)}]]
+  }
+}
+
 # Hang each spine macro's clock pin on the nearest leaf of its register tree
 foreach entry $::rcc_macro_clocks {
   lassign $entry inst_name pin_name net_name
@@ -60,6 +176,17 @@ foreach entry $::rcc_macro_clocks {
   } else {
     puts [format "Clock pin %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# Balance the clock gates' subtrees
+if {$::env(RCC_CTS_BALANCE)} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  rcc_balance_clock_gates 25
+  if {$::env(RCC_CTS_GATE_SKEW)} {
+    estimate_parasitics -placement
+    rcc_skew_clock_gates 20
   }
 }
 

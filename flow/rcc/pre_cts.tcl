@@ -7,12 +7,23 @@ set_wire_rc -clock -layer M5
 # Detach the spine macros' clock pins. The tree builder would give them a
 # macro tree of their own, clocked well ahead of the flops that feed them, and
 # hold repair would pay for the gap. They rejoin the register tree after it is
-# built. The slices stay on the tree, which balances them by their views.
+# built. The slices come off too, unless RCC_CTS_SLICE_TAP is 0, and the
+# caller's post-tree step hangs them where their views' latency balances them.
 set block [ord::get_db_block]
 set ::rcc_macro_clocks {}
+set ::rcc_slice_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq "rcc_slice"} {
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "rcc_slice"} {
+    if {!$::env(RCC_CTS_SLICE_TAP)} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend ::rcc_slice_clocks [list [$inst getName] clk [[$iterm getNet] getName]]
+    $iterm disconnect
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -29,4 +40,4 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "Detached [llength $::rcc_macro_clocks] macro clock pins before the tree"
+puts "Detached [llength $::rcc_macro_clocks] macro clock pins and [llength $::rcc_slice_clocks] slice clock pins before the tree"
