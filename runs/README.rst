@@ -271,15 +271,24 @@ of violations at the end of detailed routing.
      - none
      - 0
      - 8,975
-   * - rcc-grt-m (run M, merge-fix RTL, on the slice's views of its tree stage)
+   * - rcc-grt-m (run M, merge-fix RTL, tree on the slice's views of its tree stage)
      - top
-     - global route not converged (80 gcells over after 20 rounds with M2 at 0.4)
-     - -0.359 (clock tree)
-     - -356.3
-     - -0.007 (propagated clocks)
-     - 80 after 20 rounds, still falling
+     - global route, clear after four rounds with M4 and M6 at 0
+     - -0.428 (global route; -0.359 at the tree)
+     - -694.8
+     - -0.018 (propagated clocks)
+     - none (80 after 20 rounds with M4 and M6 at 0.15 and 0.10)
      - not routed
-     - 24,391 (clock tree)
+     - 24,566 (global route)
+   * - rcc-cts-m (trial e, tree rebuilt on run M's placement)
+     - top
+     - clock tree
+     - -0.242
+     - -115.5
+     - -0.003 (propagated clocks)
+     - not routed
+     - not routed
+     - 24,671
 
 Cell counts
 -----------
