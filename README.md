@@ -14,18 +14,16 @@ scan, MBIST on every macro and an IEEE 1149.1 TAP.
 The design is **not signed off**. The slice is: built from synthesis on
 this RTL (run 10, runs/rcc_slice-flow-10.rst), routed without violations,
 repaired by a threshold ECO to +18 ps, streamed to GDS, and its whole
-sign-off run (`signoff run signoff/rcc_slice.toml --record`) ends
-SLICE_VERDICT. The top is not: it was routed in detail once on the
-previous RTL (run L, runs/rcc-route-2.rst) to 34 violations and streamed
-to GDS, but that run's databases were lost with the machine before its
-whole sign-off run ended. On this RTL it was placed and its tree built on
-the slice's views after the tree, and its global route is recorded in
-runs/rcc-grt-m.rst. Its global route with the lighter M2 and M3 meant to
-shorten the detailed route (about five hours at the last try) had not
-cleared its overflow (80 gcells after 20 rounds, in the middle of the
-spine), and after its tree it misses setup by 0.359 ns at clock-gate
-enables; its detailed route, GDS and whole sign-off run have not run on
-this RTL. The RTL is
+sign-off run (`signoff run signoff/rcc_slice.toml --record`) ends SIGNOFF
+PASS with 27 checks passed. The top is not: it was routed in detail once on
+the previous RTL (run L, runs/rcc-route-2.rst) to 34 violations and
+streamed to GDS, but that run's databases were lost with the machine before
+its whole sign-off run ended. On this RTL (run M) it was placed, its tree
+built and its global route cleared without overflow once M4 and M6 took
+no adjustment (runs/rcc-grt-m.rst), at -0.428 ns setup. A rebuilt tree on
+the same placement, now the flow's default, reaches -0.242 ns
+(runs/rcc-cts-m.rst) and has not been routed. The top's detailed route,
+GDS and whole sign-off run have not completed on this RTL. The RTL is
 frozen, with one change after the freeze for a failing bench case (see
 RTL freeze). The open items are listed below and in `signoff/pending`.
 
@@ -50,14 +48,14 @@ and are estimates.
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.359 ns (6,704 endpoints) after its tree on the slice views of the tree stage | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst | slice yes, top no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.428 ns (7,497 endpoints) at run M's global route, -0.242 ns (1,906) after the rebuilt tree of runs/rcc-cts-m.rst, not routed | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | slice yes, top no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
 | Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis on the RTL of commit f552f22, whose top RTL is this commit's; 140,478 placed and repaired on this commit (with buffers and ties) | runs/rcc-route-1.rst, runs/rcc-grt-m.rst | no |
 | Cells as placed in total | about 112,000 | about 393,000 (4 x 63,134 routed slices and the top's 140,478 placed and repaired) | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | no |
 | Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.176 um, from the floorplan script with the snap correction tried on the floorplan of run D | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 5.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 6.1% at run M's global route, 6.2% after the rebuilt tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | yes |
 | Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%), all four shifting through on the routed netlist (`make check-scan-shift-slice`); top 6,664 to 6,665 (0.02%) as stitched on its placement | scan stitch of runs rcc_slice-flow-10 and rcc-grt-3 | yes |
 | Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV, static, estimate: the macros' power comes from their Liberty only); top not routed | whole sign-off run of run rcc_slice-flow-10 (`runs/signoff.csv`) | slice yes, top open |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
@@ -93,10 +91,16 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 
 - Top on this RTL (runs/rcc-grt-m.rst): placed (only without the
   routability and timing-driven modes and with a smaller density step, after
-  three divergences), tree built at -0.359 ns setup with register clock
-  arrivals spread over 531 ps, global route not converged with M2 at 0.4
-  and M3 at 0.5 (80 gcells over after 20 rounds). The tree's spread and
-  the clock-gate enables are the next fix before a detailed route.
+  three divergences), tree built at -0.359 ns setup, global route without
+  overflow in four rounds once M4 and M6 took no adjustment (M2 at 0.4, M3
+  at 0.5), at -0.428 ns setup and -0.018 ns hold. The tree clocked the
+  clock gates 95 to 185 ps ahead of their flops and spread the gated flops
+  over 805 to 990 ps. A tree with the slices hung on after it, the gates
+  balanced and the gates of failing enables clocked later reaches -0.242 ns
+  on the same placement (runs/rcc-cts-m.rst), and is now the flow's
+  default; it has not been routed. Its worst paths are the transmit port's
+  slice choice, 10 to 14 levels ahead of its skid registers, and the
+  retransmit skid's 25-level enable.
 - Top route on the previous RTL: run K (runs/rcc-route-1.rst), built on the routed slice's
   views, reached global route without overflow at -0.306 ns setup (7,011
   endpoints) and -0.045 ns hold, against -0.444 ns and -0.148 ns in run J.
