@@ -169,9 +169,10 @@ the transmit ports' skids and the retransmit skid:
    -0.170   1         -0.170    7      2       25%  rxbus_in_valid -> u_rxbus_west/u_gate/u_icg
    -0.169   112       -15.758   14     34      19%  tx_data[*] -> u_ingress/g_skid[*].u_tx_skid/out_data[*]
 
-The transmit data ports pass 10 to 14 levels of logic before their skid's
-registers, where the specification registers every budgeted port at its
-edge. That is the next cause to read, in the ingress RTL.
+On the transmit port the beat's QPN chooses the slice's skid and its entry,
+as the specification's ingress steering has it, and that choice takes 10 to
+14 levels of logic ahead of the skid's registers and clock gates. It is the
+next cause to read, in the ingress RTL.
 
 In trial d, 145 clock gates were clocked later with 372 buffers, among
 them all twenty kept-context gates of the refill engine (enables -20 to
