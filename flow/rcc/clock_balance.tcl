@@ -2,14 +2,15 @@
 
 # The tree builder places each clock gate's pin by an estimate of the tree
 # below it, and on the top that estimate runs long for gates with hundreds
-# of flops and short for gates with a few. On run M's tree the gated flops
-# arrived 666 to 876 ps against 737 to 768 for the ungated ones. Each gate
+# of flops and short for gates with a few. On run M's placement, with the
+# slices off the tree, the gated flops arrived 666 to 876 ps against 737 to
+# 768 for the ungated ones. Each gate
 # is moved toward the registers' median here: an early gate gets clock
 # buffers in front of its clock pin, and a late one takes its clock from a
 # net higher up the tree. Hold padding follows in the caller.
 
-proc rcc_balance_arrival {pin_name} {
-  set pin [sta::find_pin $pin_name]
+# Return the late rising clock arrival at a pin in ps, or nothing
+proc rcc_clock_arrival {pin} {
   if {$pin eq "NULL" || $pin eq ""} {
     return ""
   }
@@ -80,9 +81,9 @@ proc rcc_balance_clock_gates {tolerance} {
   # Find the registers' median arrival
   set arrivals {}
   foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path ne "NULL" && $path ne ""} {
-      lappend arrivals [expr {[$path arrival] * 1e12}]
+    set arrival [rcc_clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
     }
   }
   set arrivals [lsort -real $arrivals]
@@ -103,13 +104,13 @@ proc rcc_balance_clock_gates {tolerance} {
     set total 0.0
     set count 0
     foreach pin [rcc_balance_flops $gclk] {
-      set arrival [rcc_balance_arrival $pin]
+      set arrival [rcc_clock_arrival [sta::find_pin $pin]]
       if {$arrival ne ""} {
         set total [expr {$total + $arrival}]
         incr count
       }
     }
-    set gate_arrival [rcc_balance_arrival "[$inst getName]/CLK"]
+    set gate_arrival [rcc_clock_arrival [sta::find_pin [$inst getName]/CLK]]
     if {$count == 0 || $gate_arrival eq ""} {
       continue
     }
@@ -162,7 +163,7 @@ proc rcc_balance_clock_gates {tolerance} {
       if {$upper eq "NULL"} {
         break
       }
-      set upper_arrival [rcc_balance_arrival "[[$upper getInst] getName]/[[$upper getMTerm] getName]"]
+      set upper_arrival [rcc_clock_arrival [sta::find_pin [[$upper getInst] getName]/[[$upper getMTerm] getName]]]
       if {$upper_arrival eq ""} {
         break
       }

@@ -42,13 +42,6 @@ if {[llength $::rcc_slice_clocks] > 0} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  proc rcc_clock_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} {
-      return ""
-    }
-    return [expr {[$path arrival] * 1e12}]
-  }
 
   # Take the registers' mean arrival from every tenth register
   set total 0.0
