@@ -192,11 +192,59 @@ its value flops to ``out_data`` fail as well. Those 25 levels fail even
 with the two clocks at the same time, so the arbiter's logic, not the tree,
 sets the worst path now.
 
+Global route on the default tree
+--------------------------------
+
+The tree of trial e, rebuilt with the flow's defaults in a work folder of
+its own (the same figures as trial e), was routed globally with the setup
+of ``flow/rcc/pre_global_route.tcl`` (``make top-grt TOP_RESUME=1
+FLOW_CORES=3``). It cleared its overflow in four rounds (28 minutes, three
+threads, beside the detailed route of run M), with 2,374,916 um of wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func)
+     - Run M's tree, global route
+     - Default tree, global route
+   * - Setup WNS at SS (ns)
+     - -0.428
+     - -0.326
+   * - Setup TNS at SS (ns)
+     - -694.8
+     - -285.0
+   * - Endpoints failing setup
+     - 7,497
+     - 3,330
+   * - Hold WNS at FF (ns)
+     - -0.018
+     - -0.015
+   * - Hold cells, share of cell area
+     - 6.1%
+     - 6.9%
+
+The routes cost the tree's figures about 85 ps. Besides the retransmit
+skid's enable, the worst groups now start at the spill collector's ``busy``
+flag, which reaches 512 snapshot flops of the refill engine and 264 of the
+rewind engine through 17 levels, most of them buffers of fanout 10:
+
+.. code-block:: text
+
+   slack_ns failing   tns_ns    levels fanout wire  start -> end
+   -0.326   2         -0.418    25     10      12%  u_rtx_arb/arriving_order[*] -> u_rtx_arb/u_rtx_skid/g_entry[*].u_gate/u_icg
+   -0.303   512       -108.748  17     10      14%  u_spill_collect/busy -> u_refill/g_tag[*].data[*]
+   -0.269   16        -3.397    17     10      12%  u_spill_collect/busy -> u_refill/g_tag[*].mask[*]
+   -0.268   256       -52.480   17     10      12%  u_spill_collect/busy -> u_rewind/g_word[*].snap_value[*]
+   -0.258   8         -1.274    11     34      22%  tx_data[*] -> u_ingress/g_skid[*].u_tx_skid/g_entry[*].u_gate/u_icg
+
+The top's repairs do not buffer (``SETUP_MOVE_SEQUENCE`` in
+``flow/rcc/config.mk``), so nothing after placement reshapes that tree.
+
 Not done
 --------
 
-None of these trees has been routed. The top's detailed route of this
-session runs on run M's tree, started before these trials. The settings
+None of these trees has been routed in detail. The top's detailed route of
+this session runs on run M's tree, started before these trials. The settings
 are the flow's defaults from this record on, so ``make top-cts`` builds
 the tree of trial e; run M's tree is rebuilt with
 ``FLOW_SETTINGS="RCC_CTS_SLICE_TAP=0 RCC_CTS_BALANCE=0 RCC_CTS_GATE_SKEW=0"``.
