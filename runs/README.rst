@@ -280,15 +280,15 @@ of violations at the end of detailed routing.
      - none (80 after 20 rounds with M4 and M6 at 0.15 and 0.10)
      - not routed
      - 24,566 (global route)
-   * - rcc-cts-m (trial e, tree rebuilt on run M's placement)
+   * - rcc-cts-m (trial e, tree rebuilt on run M's placement, then its global route)
      - top
-     - clock tree
-     - -0.242
-     - -115.5
-     - -0.003 (propagated clocks)
+     - global route
+     - -0.326 (global route; -0.242 at the tree)
+     - -285.0
+     - -0.015 (propagated clocks)
+     - none
      - not routed
-     - not routed
-     - 24,671
+     - 24,864 (global route)
 
 Cell counts
 -----------

@@ -21,8 +21,8 @@ streamed to GDS, but that run's databases were lost with the machine before
 its whole sign-off run ended. On this RTL (run M) it was placed, its tree
 built and its global route cleared without overflow once M4 and M6 took
 no adjustment (runs/rcc-grt-m.rst), at -0.428 ns setup. A rebuilt tree on
-the same placement, now the flow's default, reaches -0.242 ns
-(runs/rcc-cts-m.rst) and has not been routed. The top's detailed route,
+the same placement, now the flow's default, reaches -0.242 ns and -0.326 ns
+at its global route (runs/rcc-cts-m.rst), and has not been routed in detail. The top's detailed route,
 GDS and whole sign-off run have not completed on this RTL. The RTL is
 frozen, with one change after the freeze for a failing bench case (see
 RTL freeze). The open items are listed below and in `signoff/pending`.
@@ -48,7 +48,7 @@ and are estimates.
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.428 ns (7,497 endpoints) at run M's global route, -0.242 ns (1,906) after the rebuilt tree of runs/rcc-cts-m.rst, not routed | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | slice yes, top no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.428 ns (7,497 endpoints) at run M's global route, -0.242 ns (1,906) after the rebuilt tree of runs/rcc-cts-m.rst and -0.326 ns (3,330) at its global route | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | slice yes, top no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
 | Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis on the RTL of commit f552f22, whose top RTL is this commit's; 140,478 placed and repaired on this commit (with buffers and ties) | runs/rcc-route-1.rst, runs/rcc-grt-m.rst | no |
 | Cells as placed in total | about 112,000 | about 393,000 (4 x 63,134 routed slices and the top's 140,478 placed and repaired) | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | no |
