@@ -280,6 +280,15 @@ of violations at the end of detailed routing.
      - none (80 after 20 rounds with M4 and M6 at 0.15 and 0.10)
      - not routed
      - 24,566 (global route)
+   * - rcc-route-m (run M, routed in detail on its own tree)
+     - top
+     - routed, filled, GDS
+     - -0.428 (global route; not read after the route)
+     - -694.8 (global route)
+     - -0.018 (global route)
+     - none
+     - 0 at pass 16
+     - 24,566 (global route)
    * - rcc-cts-m (trial e, tree rebuilt on run M's placement, then its global route)
      - top
      - global route

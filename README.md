@@ -22,8 +22,11 @@ its whole sign-off run ended. On this RTL (run M) it was placed, its tree
 built and its global route cleared without overflow once M4 and M6 took
 no adjustment (runs/rcc-grt-m.rst), at -0.428 ns setup. A rebuilt tree on
 the same placement, now the flow's default, reaches -0.242 ns and -0.326 ns
-at its global route (runs/rcc-cts-m.rst), and has not been routed in detail. The top's detailed route,
-GDS and whole sign-off run have not completed on this RTL. The RTL is
+at its global route (runs/rcc-cts-m.rst), and has not been routed in detail. Run M's own tree was
+routed in detail without a violation (4 hours 12 minutes, 12 threads),
+filled and streamed to GDS (runs/rcc-route-m.rst); its database keeps the
+slice cell of the early views, which sign-off's macro check finds, and the
+top's whole sign-off run has not run on it. The RTL is
 frozen, with one change after the freeze for a failing bench case (see
 RTL freeze). The open items are listed below and in `signoff/pending`.
 
@@ -98,9 +101,16 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   over 805 to 990 ps. A tree with the slices hung on after it, the gates
   balanced and the gates of failing enables clocked later reaches -0.242 ns
   on the same placement (runs/rcc-cts-m.rst), and is now the flow's
-  default; it has not been routed. Its worst paths are the transmit port's
-  slice choice, 10 to 14 levels ahead of its skid registers, and the
-  retransmit skid's 25-level enable.
+  default; it has not been routed in detail. Its worst paths are the
+  retransmit skid's 25-level enable, the spill collector's `busy` flag
+  into 768 snapshot flops, and the transmit port's slice choice ahead of
+  its skid registers. Run M's own tree was routed in detail to no
+  violation in 17 passes and streamed to GDS (runs/rcc-route-m.rst). On
+  that database sign-off's structure, grid and placement checks pass and
+  its macro check fails: the top keeps the slice cell of the views it was
+  floorplanned on, whose obstructions end 342 nm short of the routed
+  slice's LEF. The top must be built again from its floorplan on the routed
+  slice's views, with the default tree.
 - Top route on the previous RTL: run K (runs/rcc-route-1.rst), built on the routed slice's
   views, reached global route without overflow at -0.306 ns setup (7,011
   endpoints) and -0.045 ns hold, against -0.444 ns and -0.148 ns in run J.
