@@ -283,9 +283,9 @@ of violations at the end of detailed routing.
    * - rcc-route-m (run M, routed in detail on its own tree)
      - top
      - routed, filled, GDS
-     - -0.428 (global route; not read after the route)
-     - -694.8 (global route)
-     - -0.018 (global route)
+     - -0.491 (sign-off, extracted)
+     - -877.9 (sign-off)
+     - -0.026 (sign-off, propagated clocks)
      - none
      - 0 at pass 16
      - 24,566 (global route)

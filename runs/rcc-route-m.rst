@@ -120,10 +120,33 @@ slice's LEF, the one sign-off compares, has them end at 105.665 um. The
 little, but the top must be built again from its floorplan on the routed
 slice's LEF before it can pass.
 
-The routing check of the same group, and the groups of ``slack``,
-``clocks`` and ``electrical``, of ``drc`` and of ``lvs``, were still running
-when this record was written, and ended with the session, so they have no
-result here.
+The group of ``slack``, ``clocks`` and ``electrical`` ended in 23 minutes,
+on sign-off's own extraction, in every mode:
+
+.. code-block:: text
+
+   FAIL  electrical   1 of 19 items passed, 1395 s
+           fail slew/func/SS: 6616 pins over; worst clone_1_u_armed_table_g_entry[10].u_gate_u_icg/SE 0.8615 ns (at most 0.32), clone_1_u_armed_table_g_entry[10].u_gate_u_icg/ENA 0.8098 ns (at most 0.32)
+           fail capacitance/func/SS: 7 pins over; worst u_armed_table/_8755_/Y 64.05 fF (at most 46.08), u_refill/_39714_/Y 26.6 fF (at most 23.04)
+   OPEN  slack        50 of 63 items passed, 1398 s
+           fail setup/func/SS: -0.49107 ns (at least 0), u_rtx_arb/arriving_order[8]$_DFF_P_/QN to u_rtx_arb/u_rtx_skid/g_entry[0].u_gate/u_icg/ENA; 6925 of 55391 endpoints miss, by 877.9 ns in all
+           fail hold/func/FF: -0.025859 ns (at least 0), u_missq/start_qpn[21]$_DFF_P_/QN to u_fill_evict/g_start[4].qpn_entry[21]$_DFF_P_/D; 445 of 55350 endpoints miss, by 3.856 ns in all
+           fail hold/shift/SS: -0.56836 ns (at least 0), u_cfg_sync/snapshot[17]$_SDFFE_PN1P_/QN to u_cfg_sync/cfg_retry_max[1]$_SDFFE_PN1P_/D; 128 of 55380 endpoints miss, by 23.85 ns in all
+
+The clock check's result was not printed by the time the group's output
+was read. Setup misses at SS in every mode by 0.491 ns, at TT by 0.049 ns.
+Hold misses by 26 to 31 ps in func and mbist, and by up to 0.568 ns in
+shift, where the configuration snapshot and the TAP's MBIST start bits feed
+their synchronizers with no padding for the shift timing. The slew misses
+(6,616 pins at SS, 711 at FF) sit on the scan enable and clock gate enable
+pins and on the fill and evict engine's scan enables; the top's repairs do
+not buffer, and no design repair runs after the tree. The project's final
+stage report (``6_final.func.txt``, extracted wires) agrees on setup:
+-0.491 ns, 8,317 endpoints, TNS -1,148.3 ns, hold at FF -0.029 ns.
+
+The routing check of the first group and the groups of ``drc`` and ``lvs``
+were still running when this record was written, and ended with the
+session, so they have no result here.
 
 Not done
 --------

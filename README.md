@@ -51,7 +51,7 @@ and are estimates.
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.428 ns (7,497 endpoints) at run M's global route, -0.242 ns (1,906) after the rebuilt tree of runs/rcc-cts-m.rst and -0.326 ns (3,330) at its global route | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | slice yes, top no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.491 ns (6,925 endpoints) in sign-off of run M's routed top, -0.242 ns (1,906) after the rebuilt tree of runs/rcc-cts-m.rst and -0.326 ns (3,330) at its global route | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | slice yes, top no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
 | Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis on the RTL of commit f552f22, whose top RTL is this commit's; 140,478 placed and repaired on this commit (with buffers and ties) | runs/rcc-route-1.rst, runs/rcc-grt-m.rst | no |
 | Cells as placed in total | about 112,000 | about 393,000 (4 x 63,134 routed slices and the top's 140,478 placed and repaired) | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | no |
@@ -106,8 +106,9 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   into 768 snapshot flops, and the transmit port's slice choice ahead of
   its skid registers. Run M's own tree was routed in detail to no
   violation in 17 passes and streamed to GDS (runs/rcc-route-m.rst). On
-  that database sign-off's structure, grid and placement checks pass and
-  its macro check fails: the top keeps the slice cell of the views it was
+  that database sign-off's structure, grid and placement checks pass,
+  slack misses setup by 0.491 ns at SS and hold by up to 0.568 ns in shift,
+  electrical finds 6,616 pins over the slew limit, and its macro check fails: the top keeps the slice cell of the views it was
   floorplanned on, whose obstructions end 342 nm short of the routed
   slice's LEF. The top must be built again from its floorplan on the routed
   slice's views, with the default tree.
