@@ -144,9 +144,15 @@ not buffer, and no design repair runs after the tree. The project's final
 stage report (``6_final.func.txt``, extracted wires) agrees on setup:
 -0.491 ns, 8,317 endpoints, TNS -1,148.3 ns, hold at FF -0.029 ns.
 
-The routing check of the first group and the groups of ``drc`` and ``lvs``
-were still running when this record was written, and ended with the
-session, so they have no result here.
+The routing check of the first group passed after 30 minutes:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1771 s
+   figures: die_area_um2=1.6947e+05 core_area_um2=1.6766e+05 cell_area_um2=24566 wire_length_um=2.0929e+06
+
+The groups of ``drc`` and ``lvs`` were still running when this record was
+written, and ended with the session, so they have no result here.
 
 Not done
 --------

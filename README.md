@@ -106,7 +106,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   into 768 snapshot flops, and the transmit port's slice choice ahead of
   its skid registers. Run M's own tree was routed in detail to no
   violation in 17 passes and streamed to GDS (runs/rcc-route-m.rst). On
-  that database sign-off's structure, grid and placement checks pass,
+  that database sign-off's structure, grid, placement and routing checks pass,
   slack misses setup by 0.491 ns at SS and hold by up to 0.568 ns in shift,
   electrical finds 6,616 pins over the slew limit, and its macro check fails: the top keeps the slice cell of the views it was
   floorplanned on, whose obstructions end 342 nm short of the routed
