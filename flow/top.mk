@@ -1,7 +1,7 @@
 # Top level flow
 
 .PHONY: top-slice-views top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final
-.PHONY: top-finish top-final-reports top-image top-bumps top-signoff
+.PHONY: top-finish top-slice-cell top-final-reports top-image top-bumps top-signoff
 
 # Run one ORFS step of the top. With TOP_RESUME=1 the step starts from the
 # results already in the build folder, without remaking what they depend on,
@@ -67,6 +67,16 @@ RCC_FINISH_STEPS ?= do-finish do-gds
 
 top-finish: $(if $(TOP_RESUME),,top-route)
 	$(call top_step,finish,$(RCC_FINISH_STEPS))
+
+# A top floorplanned on an earlier slice stage's views keeps that stage's
+# slice cell; read the final database again from its DEF on the routed LEF
+# where only the cell's obstructions differ (flow/rcc/slice_cell.tcl)
+top-slice-cell:
+	rm -f $(call results,rcc)/6_final.slice.odb
+	$(call flow_script,rcc,6_final.odb,../flow/rcc/slice_cell.tcl,,\
+	  RCC_DEF=$(call results,rcc)/6_final.def RCC_OUT_ODB=$(call results,rcc)/6_final.slice.odb)
+	if [ -f $(call results,rcc)/6_final.slice.odb ]; then \
+	  mv $(call results,rcc)/6_final.slice.odb $(call results,rcc)/6_final.odb; fi
 
 top-final-reports:
 	$(call stage_report,rcc,6_final,$(TOP_REPORT_MODES))
