@@ -58,6 +58,7 @@ top-route: $(if $(TOP_RESUME),,top-grt)
 
 # Fill, final report with extraction, then the GDS merged with the slices'
 top-final: top-finish
+	$(MAKE) --no-print-directory top-slice-cell
 	$(MAKE) --no-print-directory top-final-reports
 
 # The GDS merge reads only the final DEF, which the final report writes
@@ -69,12 +70,13 @@ top-finish: $(if $(TOP_RESUME),,top-route)
 	$(call top_step,finish,$(RCC_FINISH_STEPS))
 
 # A top floorplanned on an earlier slice stage's views keeps that stage's
-# slice cell; read the final database again from its DEF on the routed LEF
-# where only the cell's obstructions differ (flow/rcc/slice_cell.tcl)
+# slice cell; move the slices to the routed LEF's cell where only the cell's
+# obstructions differ (flow/rcc/slice_cell.tcl)
 top-slice-cell:
 	rm -f $(call results,rcc)/6_final.slice.odb
-	$(call flow_script,rcc,6_final.odb,../flow/rcc/slice_cell.tcl,,\
-	  RCC_DEF=$(call results,rcc)/6_final.def RCC_OUT_ODB=$(call results,rcc)/6_final.slice.odb)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCC_ODB=$(call results,rcc)/6_final.odb \
+	  RCC_SLICE_LEF=$(FLOW_WORK)/rcc_slice/views/rcc_slice.lef RCC_WORK=$(FLOW_WORK)/rcc/slice_cell \
+	  RCC_OUT_ODB=$(call results,rcc)/6_final.slice.odb openroad -no_init -exit $(FLOW_ROOT)/rcc/slice_cell.tcl
 	if [ -f $(call results,rcc)/6_final.slice.odb ]; then \
 	  mv $(call results,rcc)/6_final.slice.odb $(call results,rcc)/6_final.odb; fi
 

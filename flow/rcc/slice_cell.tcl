@@ -2,40 +2,37 @@
 #
 # A top floorplanned on the views of an earlier slice stage keeps that
 # stage's cell in its database. When the routed LEF differs from that cell
-# only in its obstructions, the top's placement and wires stand, and the
-# database is read again from the stage's DEF on the routed LEF. The
-# database's own cell can't shed its obstructions (a master's boxes are
-# frozen once read), hence the DEF. Any other difference (size, class,
-# pins or pin shapes) stops the script: then the top must be built again.
+# only in its obstructions, the top's placement, wires and hierarchy stand,
+# and the slices move to a cell read from the routed LEF. A master's boxes
+# are frozen once read, so the cell is replaced rather than edited: the
+# slices move to a copy of the routed cell under another name, the old cell
+# is dropped, the routed LEF is read again under the slice's own name, and
+# the slices move to it. Any other difference (size, class, pins or pin
+# shapes) stops the script: then the top must be built again.
 #
-# RCC_ODB        the top's database, whose cell is compared
-# RCC_DEF        the same stage's DEF, written with that database
-# RCC_OUT_ODB    database to write, only where the cell differs
+# RCC_ODB          the top's database
+# RCC_SLICE_LEF    the slice's routed LEF
+# RCC_WORK         folder for the renamed copies of the LEF
+# RCC_OUT_ODB      database to write, only where the cell differs
 
-foreach settings $::env(RCC_SETTINGS) {
-  source $settings
-}
 set slice_name rcc_slice
-
-# The old database, read on a side
-set old_db [odb::dbDatabase_create]
-odb::read_db $old_db $::env(RCC_ODB)
-set old_master [$old_db findMaster $slice_name]
-set old_block [[$old_db getChip] getBlock]
+read_db $::env(RCC_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set old_master [$db findMaster $slice_name]
 if {$old_master eq "NULL"} {
   error "slice cell: no master $slice_name in $::env(RCC_ODB)"
 }
 
-# The libraries of the flow's settings, the routed slice's LEF among them
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
+# The LEF's cell, read on a side
+set lef_db [odb::dbDatabase_create]
+odb::read_lef $lef_db $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+if {[odb::read_lef $lef_db $::env(RCC_SLICE_LEF)] eq "NULL"} {
+  error "slice cell: $::env(RCC_SLICE_LEF) could not be read"
 }
-set db [ord::get_db]
-set master [$db findMaster $slice_name]
-if {$master eq "NULL"} {
-  error "slice cell: no macro $slice_name in the settings' LEFs"
+set lef_master [$lef_db findMaster $slice_name]
+if {$lef_master eq "NULL"} {
+  error "slice cell: no macro $slice_name in $::env(RCC_SLICE_LEF)"
 }
 
 proc box_text {box} {
@@ -63,25 +60,24 @@ proc obstructions {cell} {
 }
 
 foreach {what old new} [list \
-    size "[$old_master getWidth] [$old_master getHeight]" "[$master getWidth] [$master getHeight]" \
-    class [$old_master getType] [$master getType] \
-    origin [$old_master getOrigin] [$master getOrigin] \
-    pins [pin_shapes $old_master] [pin_shapes $master]] {
+    size "[$old_master getWidth] [$old_master getHeight]" "[$lef_master getWidth] [$lef_master getHeight]" \
+    class [$old_master getType] [$lef_master getType] \
+    origin [$old_master getOrigin] [$lef_master getOrigin] \
+    pins [pin_shapes $old_master] [pin_shapes $lef_master]] {
   if {$old ne $new} {
     error "slice cell: the LEF's $what differs from the database's cell, so the top must be built again"
   }
 }
 
 # A pin's use is not drawn; the LEF's stands and the change is listed
-foreach old [pin_uses $old_master] new [pin_uses $master] {
+set changed 0
+foreach old [pin_uses $old_master] new [pin_uses $lef_master] {
   if {$old ne $new} {
     puts "Slice cell: [lindex $old 0] is used as [lindex $new 1] in the LEF, as [lindex $old 1] in the database's cell"
+    incr changed
   }
 }
-set old_obs [obstructions $old_master]
-set new_obs [obstructions $master]
-set changed [expr {[pin_uses $old_master] ne [pin_uses $master]}]
-foreach old $old_obs new $new_obs {
+foreach old [obstructions $old_master] new [obstructions $lef_master] {
   if {$old ne $new} {
     puts "Slice cell: obstruction $old is now $new"
     incr changed
@@ -93,19 +89,16 @@ if {$changed == 0} {
   exit
 }
 
-# The design from the DEF, on these libraries
-read_def $::env(RCC_DEF)
-set block [ord::get_db_block]
-
-# The DEF must give the same design: instances with their masters and
-# places, nets with their pins, and wires on as many nets
+# The design as it stands: instances with their masters, places and
+# orientations, nets with their pins and wires, and the hierarchy
 proc design_summary {block} {
   set insts 0
   set place 0
   foreach inst [$block getInsts] {
     incr insts
     lassign [$inst getLocation] x y
-    set place [expr {($place + $x * 7 + $y * 13 + [string length [[$inst getMaster] getName]]) % 1000000007}]
+    set place [expr {($place + $x * 7 + $y * 13 + [string length [[$inst getMaster] getName]] \
+      + [string length [$inst getOrient]]) % 1000000007}]
   }
   set nets 0
   set iterms 0
@@ -117,14 +110,58 @@ proc design_summary {block} {
       incr wired
     }
   }
-  return "$insts instances (place sum $place), $nets nets, $iterms pins on nets, $wired nets with wires"
+  return "$insts instances (place sum $place), $nets nets, $iterms pins on nets, $wired nets with wires,\
+    [llength [$block getModInsts]] module instances"
 }
-set old_summary [design_summary $old_block]
-set new_summary [design_summary $block]
-puts "Slice cell: database $old_summary"
-puts "Slice cell: DEF      $new_summary"
-if {$old_summary ne $new_summary} {
-  error "slice cell: the DEF does not give the database's design"
+set before [design_summary $block]
+
+# Move the slices to a renamed copy of the routed cell, drop the old cell,
+# read the routed cell under its own name and move the slices to it. Each
+# LEF is read from a file of its own name, since a library takes the name of
+# its file and the old cell's library keeps its name.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $old_master} {
+    lappend slices $inst
+  }
 }
+file mkdir $::env(RCC_WORK)
+set in [open $::env(RCC_SLICE_LEF)]
+set text [read $in]
+close $in
+set swap_lef [file join $::env(RCC_WORK) rcc_slice_swap.lef]
+set out [open $swap_lef w]
+puts -nonewline $out [regsub -all "\\m${slice_name}\\M" $text ${slice_name}_swap]
+close $out
+set routed_lef [file join $::env(RCC_WORK) rcc_slice_routed.lef]
+file copy -force $::env(RCC_SLICE_LEF) $routed_lef
+
+read_lef $swap_lef
+set swap_master [$db findMaster ${slice_name}_swap]
+foreach inst $slices {
+  if {![$inst swapMaster $swap_master]} {
+    error "slice cell: [$inst getName] could not move to the renamed cell"
+  }
+}
+odb::dbMaster_destroy $old_master
+read_lef $routed_lef
+set master [$db findMaster $slice_name]
+if {$master eq "NULL" || [obstructions $master] ne [obstructions $lef_master]} {
+  error "slice cell: the routed cell was not read under its own name"
+}
+foreach inst $slices {
+  if {![$inst swapMaster $master]} {
+    error "slice cell: [$inst getName] could not move to the routed cell"
+  }
+}
+odb::dbMaster_destroy $swap_master
+
+set after [design_summary $block]
+puts "Slice cell: before $before"
+puts "Slice cell: after  $after"
+if {$before ne $after} {
+  error "slice cell: the design changed with the cell"
+}
+puts "Slice cell: [llength $slices] slices on the routed cell"
 write_db $::env(RCC_OUT_ODB)
 puts "Slice cell: wrote $::env(RCC_OUT_ODB)"
