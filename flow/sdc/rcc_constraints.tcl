@@ -152,6 +152,31 @@ if {$rcc_sdc_mode in {func mbist flow}} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }
 
+# Crossings in shift. scan_en holds every scan flop on its scan input there,
+# so a crossing's functional path into a flop's D pin is never loaded in
+# shift; in function these crossings are asynchronous and func cuts their
+# hold above. Sign-off of the routed top of run M found 43 of shift's 128
+# hold misses at SS on such paths (pclk and tck into clk, up to 0.568 ns,
+# from the clk tree's insertion against the short pclk and tck trees). Their
+# hold is cut here at the D pins of the receiving clock's registers only,
+# so the chains' own crossings, which pass lockup latches into scan inputs,
+# keep their hold checks, and setup across the clocks stays timed.
+if {$rcc_sdc_mode eq "shift"} {
+  proc rcc_functional_data_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+  # Hold of the functional paths from the APB and TAP clocks into the core clock's flops' D pins, which shift never loads.
+  set_false_path -hold -from [get_clocks {pclk tck}] -to [rcc_functional_data_pins clk]
+  # Hold of the functional paths from the core clock into the APB and TAP clocks' flops' D pins, which shift never loads.
+  set_false_path -hold -from [get_clocks clk] -to [concat [rcc_functional_data_pins pclk] [rcc_functional_data_pins tck]]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
