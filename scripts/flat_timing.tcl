@@ -11,9 +11,11 @@ proc progress {text} {
 }
 progress "Flat timing of rcc, mode $mode, corner $corner"
 
-# Check every input first, so that a missing one stops the run plainly
+# Check every input first, so that a missing one stops the run plainly.
+# Sign-off names each corner's extraction after the kit's corner.
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set inputs [list $top_run/layout/final.v $slice_run/layout/final.v \
-  $top_run/parasitics/$corner.spef $slice_run/parasitics/$corner.spef $::env(RCC_SDC)]
+  $top_run/parasitics/$kit_corner.spef $slice_run/parasitics/$kit_corner.spef $::env(RCC_SDC)]
 foreach input $inputs {
   if {![file readable $input]} {
     puts "FAIL  missing input $input"
@@ -22,11 +24,17 @@ foreach input $inputs {
 }
 
 # Read the kit's cells at the corner and the macros' typical views
-set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The releases the flow reads; the kit also ships a later SIMPLE release at FF.
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib*]
+  foreach {group release} $releases {
+    set lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${release}.lib*]
+    if {[llength $lib] != 1} {
+      puts "FAIL  found [llength $lib] Liberty files for $group $vt $kit_corner release $release"
+      exit 1
+    }
+    read_liberty $lib
   }
 }
 foreach macro {fakeram_256x128 fakeram7_128x64 fakeram_256x64 fakeregfile_128x64} {
@@ -41,9 +49,9 @@ link_design rcc
 
 # Read the parasitics, the slice's once for each instance
 progress "Reading the parasitics"
-read_spef $top_run/parasitics/$corner.spef
+read_spef $top_run/parasitics/$kit_corner.spef
 foreach slice $slices {
-  read_spef -path $slice $slice_run/parasitics/$corner.spef
+  read_spef -path $slice $slice_run/parasitics/$kit_corner.spef
 }
 report_parasitic_annotation
 
