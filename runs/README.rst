@@ -289,6 +289,15 @@ of violations at the end of detailed routing.
      - none
      - 0 at pass 16
      - 24,566 (global route)
+   * - rcc-signoff-m (whole sign-off run of run M's routed top)
+     - top
+     - sign-off, every mode and corner: SIGNOFF FAIL, 20 groups passed, macros, ir and clocks failed, six open
+     - -0.491 (sign-off, extracted)
+     - -877.9 (sign-off)
+     - -0.026 (sign-off, propagated clocks; -0.031 at SS)
+     - none
+     - 0 (sign-off's routing and DRC checks)
+     - 24,566
    * - rcc-cts-m (trial e, tree rebuilt on run M's placement, then its global route)
      - top
      - global route
