@@ -11,22 +11,25 @@ scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
 ![Slice routed, RTL of this commit (run rcc_slice-flow-10)](runs/rcc_slice-route-10.png)
 
+![Top routed, RTL of this commit (run M)](runs/rcc-route-m.png)
+
 The design is **not signed off**. The slice is: built from synthesis on
 this RTL (run 10, runs/rcc_slice-flow-10.rst), routed without violations,
 repaired by a threshold ECO to +18 ps, streamed to GDS, and its whole
 sign-off run (`signoff run signoff/rcc_slice.toml --record`) ends SIGNOFF
-PASS with 27 checks passed. The top is not: it was routed in detail once on
-the previous RTL (run L, runs/rcc-route-2.rst) to 34 violations and
-streamed to GDS, but that run's databases were lost with the machine before
-its whole sign-off run ended. On this RTL (run M) it was placed, its tree
-built and its global route cleared without overflow once M4 and M6 took
-no adjustment (runs/rcc-grt-m.rst), at -0.428 ns setup. A rebuilt tree on
-the same placement, now the flow's default, reaches -0.242 ns and -0.326 ns
-at its global route (runs/rcc-cts-m.rst), and has not been routed in detail. Run M's own tree was
-routed in detail without a violation (4 hours 12 minutes, 12 threads),
-filled and streamed to GDS (runs/rcc-route-m.rst); its database keeps the
-slice cell of the early views, which sign-off's macro check finds, and the
-top's whole sign-off run has not run on it. The RTL is
+PASS with 27 checks passed. The top is not. On this RTL (run M) it was placed, its tree built, its
+global route cleared without overflow (runs/rcc-grt-m.rst), routed in
+detail without a violation (4 hours 12 minutes, 12 threads), filled and
+streamed to GDS (runs/rcc-route-m.rst). Its whole sign-off run in every
+mode (runs/rcc-signoff-m.rst, 146 minutes) ends SIGNOFF FAIL: 20 groups
+pass, among them drc, lvs, routing, power, gatesim, equiv, crossings and
+exceptions; setup misses by 0.491 ns at SS and hold by 31 ps; 6,616 pins
+exceed the slew limit; VSS drops by 9.33% on the spine's first row, which
+no M5 strap reaches; the tree's port registers spread past their bound.
+Every miss is now listed in `signoff/pending`. Run M's tree predates the
+tree rework that reaches -0.242 ns on the same placement and -0.326 ns at
+its global route (runs/rcc-cts-m.rst), which has not been routed in
+detail. The RTL is
 frozen, with one change after the freeze for a failing bench case (see
 RTL freeze). The open items are listed below and in `signoff/pending`.
 
@@ -36,10 +39,10 @@ Bench, coverage and mutant figures come from `make bench JOBS=6` on this
 commit's RTL and from the whole sign-off run of the slice's run 10; the
 workload's ACK figure is sign-off's, whose simulation runs with seed 1.
 Slice flow figures come from run rcc_slice-flow-10 and its whole sign-off
-run (`runs/signoff.csv`), top figures from the top's placement, tree and
-global route on this RTL (runs/rcc-grt-m.rst) and, where named, from run K
-(runs/rcc-route-1.rst). Flow figures rest on the macros' typical-only views
-and are estimates.
+run (`runs/signoff.csv`), top figures from the whole sign-off run of run
+M's routed top and the project's checks on it (runs/rcc-signoff-m.rst) and,
+where named, from the tree trials of runs/rcc-cts-m.rst. Flow figures rest
+on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
@@ -47,20 +50,20 @@ and are estimates.
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 | bench `+test=nak_latency` | yes |
-| MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550, every macro reads pass | bench `+test=mbist` | yes |
+| MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top -0.491 ns (6,925 endpoints) in sign-off of run M's routed top, -0.242 ns (1,906) after the rebuilt tree of runs/rcc-cts-m.rst and -0.326 ns (3,330) at its global route | whole sign-off run of run rcc_slice-flow-10; runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | slice yes, top no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top routed (run M): -0.491 ns setup (6,925 endpoints) and -0.031 ns hold in sign-off, -0.520 ns and -0.059 ns in flat timing; the rebuilt tree of runs/rcc-cts-m.rst reaches -0.242 ns (1,906) on the same placement and -0.326 ns (3,330) at its global route, not routed | whole sign-off runs of rcc_slice-flow-10 and of run M (runs/rcc-signoff-m.rst); runs/rcc-cts-m.rst | slice yes, top no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 133,206 at synthesis on the RTL of commit f552f22, whose top RTL is this commit's; 140,478 placed and repaired on this commit (with buffers and ties) | runs/rcc-route-1.rst, runs/rcc-grt-m.rst | no |
-| Cells as placed in total | about 112,000 | about 393,000 (4 x 63,134 routed slices and the top's 140,478 placed and repaired) | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | no |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 130,820 at synthesis, 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-signoff-m.rst | no |
+| Cells as placed in total | about 112,000 | 421,055 (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.176 um, from the floorplan script with the snap correction tried on the floorplan of run D | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.4% after its tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 6.1% at run M's global route, 6.2% after the rebuilt tree | runs/rcc_slice-flow-10.rst, runs/rcc-grt-m.rst, runs/rcc-cts-m.rst | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%), all four shifting through on the routed netlist (`make check-scan-shift-slice`); top 6,664 to 6,665 (0.02%) as stitched on its placement | scan stitch of runs rcc_slice-flow-10 and rcc-grt-3 | yes |
-| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV, static, estimate: the macros' power comes from their Liberty only); top not routed | whole sign-off run of run rcc_slice-flow-10 (`runs/signoff.csv`) | slice yes, top open |
+| SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.0% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 6.05% (21,662 cells) routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%); top 4 chains of 6,664 to 6,665 (0.02%) on the routed top; all 20 chains shift through on the routed flat netlists (`make check-scan-shift`) | `make check-scan-chains`, runs/rcc-signoff-m.rst | yes |
+| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV); top 9.33% on VSS (65.3 mV, the spine's first row, which no M5 strap reaches), 1.08% on VDD; static, estimates: the macros' power comes from their Liberty only | whole sign-off runs of rcc_slice-flow-10 and of run M (`make check-ir-drop`) | slice yes, top no |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
 
 ## What is closed and what is open
@@ -92,55 +95,53 @@ The earlier slice runs and their diagnoses are in `runs/` (run 7 to run 9).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Top on this RTL (runs/rcc-grt-m.rst): placed (only without the
-  routability and timing-driven modes and with a smaller density step, after
-  three divergences), tree built at -0.359 ns setup, global route without
-  overflow in four rounds once M4 and M6 took no adjustment (M2 at 0.4, M3
-  at 0.5), at -0.428 ns setup and -0.018 ns hold. The tree clocked the
-  clock gates 95 to 185 ps ahead of their flops and spread the gated flops
-  over 805 to 990 ps. A tree with the slices hung on after it, the gates
-  balanced and the gates of failing enables clocked later reaches -0.242 ns
-  on the same placement (runs/rcc-cts-m.rst), and is now the flow's
-  default; it has not been routed in detail. Its worst paths are the
-  retransmit skid's 25-level enable, the spill collector's `busy` flag
-  into 768 snapshot flops, and the transmit port's slice choice ahead of
-  its skid registers. Run M's own tree was routed in detail to no
-  violation in 17 passes and streamed to GDS (runs/rcc-route-m.rst). On
-  that database sign-off's structure, grid, placement and routing checks pass,
-  slack misses setup by 0.491 ns at SS and hold by up to 0.568 ns in shift,
-  electrical finds 6,616 pins over the slew limit, and its macro check fails: the top keeps the slice cell of the views it was
-  floorplanned on, whose obstructions end 342 nm short of the routed
-  slice's LEF. The top must be built again from its floorplan on the routed
-  slice's views, with the default tree.
-- Top route on the previous RTL: run K (runs/rcc-route-1.rst), built on the routed slice's
-  views, reached global route without overflow at -0.306 ns setup (7,011
-  endpoints) and -0.045 ns hold, against -0.444 ns and -0.148 ns in run J.
-  The raw resets now count from the ideal clock edge, and hold is padded
-  again on the global routes. The worst paths end at clock gates, which the
-  tree clocks about 350 ps ahead of their flops, and in the refill engine,
-  whose hold padding took setup room. Its first detailed route was stopped
-  in its second pass. Run L (runs/rcc-route-2.rst) routed the same global
-  route in nine passes, 4 hours 57 minutes at 14 threads, down to 34
-  violations on M2 to M4, nearly all in one spot of the refill engine, and
-  wrote the final database and the merged GDS. The machine that held them
-  was replaced before the top's whole sign-off run ended, so the top has no
-  sign-off figures for a routed layout and no hand-off views, and flat
-  timing, the MBIST simulation on a routed netlist and the top's IR drop
-  have not run. The spine is not crowded: its cells, taps and memories
-  fill about 42% of the core outside the slices, against about 46% in the
-  slice; the route's time follows from the top's size.
-- Top logic checks: on run K's global-route netlist, structure, crossings
-  and equiv pass, the first two with the reserved port bits and the
-  crossings into the slices now listed in `signoff/rcc.toml`. The `rtl`
-  check fails (9,665 registers), from the same packing of arrays as in the
-  slice, which the flow now avoids for the top too; run K predates that.
-  Gate simulation failed `mbist_fault` on both netlists because the macro
-  models did not arm the fault in the flattened top's slice instance
-  (`u_u_slice2`); the models are mended, and gate simulation then passes 22
-  of 22. The project's scan chain, cell mix, scan shift (all 20 chains) and
-  MBIST simulation (all 23 macros pass, 7,521 core cycles from TAP reset)
-  checks pass on that netlist, and the placed count fails as listed under
-  size.
+- Top on this RTL, run M: placed (only without the routability and
+  timing-driven modes and with a smaller density step, after three
+  divergences), tree built, global route without overflow in four rounds
+  once M4 and M6 took no adjustment (runs/rcc-grt-m.rst), routed in detail
+  to no violation in 17 passes and streamed to GDS (runs/rcc-route-m.rst).
+  Its database kept the slice cell of the views it was floorplanned on,
+  whose obstructions ended 342 nm short of the routed slice's LEF;
+  `make top-slice-cell` moved the slices to the routed LEF's cell, and the
+  macro check passes. Its whole sign-off run (runs/rcc-signoff-m.rst)
+  fails in five groups, each listed:
+  - slack (`rcc:slack`): setup -0.491 ns at SS (6,925 endpoints), -0.049
+    ns at TT; hold -31 ps at SS, -25 ps at TT, -26 ps at FF, alike in
+    every mode. Run M's tree clocked the clock gates 95 to 185 ps ahead of
+    their flops. The reworked tree, now the flow's default, reaches -0.242
+    ns on the same placement and -0.326 ns at its global route
+    (runs/rcc-cts-m.rst), not routed in detail; its worst paths are the
+    retransmit skid's 25-level enable, the spill collector's `busy` flag
+    into 768 snapshot flops, and the transmit port's slice choice ahead of
+    its skid registers. Shift now cuts the hold of its functional
+    crossings, which shift never loads; 43 of its 128 hold misses were
+    those (up to 0.568 ns).
+  - electrical (`rcc:electrical`): 6,616 pins over the slew limit at SS,
+    4,238 of them scan enable pins behind 153 of the 576 scan enable
+    buffers, the rest on 784 functional nets whose routed wires outgrew
+    the placement's repair; no design repair runs after the tree or the
+    global route.
+  - clocks (`rcc:clocks`): registers on port paths spread by up to 0.167
+    ns from their mean at SS (bound 62.5 ps), and 31 clock pins over 60
+    ps of slew at TT on five tree nets.
+  - ir (`rcc:ir`): VSS drops by 9.33% on the spine's first row above the
+    south slices, whose rail no M5 strap reaches (the straps start 0.517
+    um above it); VDD drops by 1.08%.
+  - rtl (`rcc:rtl`): one register, `u_mbist.mbist_en`, recoded by
+    synthesis.
+  The top must be floorplanned again (grid reaching that row), its scan
+  enable tree built by placement, a design repair added after the tree
+  and the global route, and routed on the default tree.
+- The project's checks on run M's routed top (runs/rcc-signoff-m.rst):
+  scan chains, scan shift (all 20 chains through the flat routed
+  netlists), MBIST from the TAP (all 23 macros, 7,521 core cycles) and cell
+  mix pass; placed count fails (size); IR drop fails (top VSS); flat
+  timing fails in every mode (setup -0.520 ns at SS in func and mbist,
+  hold -0.059 ns at SS, -0.019 to -0.039 ns at FF).
+- Top route on the previous RTL: run K (runs/rcc-route-1.rst) reached
+  global route without overflow at -0.306 ns setup, and run L
+  (runs/rcc-route-2.rst) routed it in nine passes to 34 violations; the
+  machine that held them was replaced before their sign-off run ended.
 - Size: the top's own logic is about 2.8 times the specification's size
   bound, most of it in the refill engine, the record inbox and the fill and
   evict engine of the boundary extension, and the total is about 3.5 times
@@ -149,13 +150,23 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   change nothing that the ports show, two only shift timing within what the
   specification allows, and one (the rewind engine's parked-beat release)
   would delay a NAK past its bound but no case reaches it.
-- `make signoff` and `make views` have not run to their end, because the top
-  is not routed on this RTL. Their run times are estimated below from the stages that
-  ran.
+- `make signoff` has not run from a clean checkout to its end; its parts
+  ran on their own (the slice's flow in run rcc_slice-flow-10, the top's in
+  run M and `make top-slice-cell`, each level's whole sign-off run, and the
+  project's checks). `make top-views` wrote the top's hand-off views from
+  run M's database.
 
 Known weaknesses of the bench and the RTL, found by reading, by mutants or by
 runs that are not part of this commit:
 
+- One of the top's lockup latches sits 330.4 um from the flop before it on
+  run M (`make check-scan-chains` reports the distance and sets no bound on
+  it); its hold in shift passes in sign-off, but the stitch places it by
+  chain order, not next to that flop.
+- Flat timing reads the top worse than sign-off, which times the slices by
+  their Liberty views: on run M, setup -0.520 against -0.491 ns and hold
+  -0.059 against -0.031 ns at SS, so the slices' views leave about 30 ps
+  of the top's paths out.
 - The slice's gate-level runs failed in earlier sessions because the bench's
   reference model started unstarted QPs at an unknown PSN, which the RTL
   masked. The model now starts them at 0, and gate simulation passes on the
@@ -252,7 +263,7 @@ Other targets:
 | `make model` | both Murphi models (about 6 minutes, outside CI) |
 | `make model-variants` | the eight model variants, each of which must fail with its counterexample |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `slice-eco` repairs setup and slew on the routed slice by threshold swaps alone and applies them to the routed database in a session of its own, which keeps every wire and patch; `make slice-flow` runs them all |
-| `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage (add `TOP_RESUME=1` to start a stage from the database already built instead of remaking the stages before it); `top-final-reports` gives the final stage's figures alone; `top-bumps` writes the bump feed points for sign-off |
+| `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage (add `TOP_RESUME=1` to start a stage from the database already built instead of remaking the stages before it); `top-final-reports` gives the final stage's figures alone; `top-slice-cell` moves the routed top's slices to the routed slice's LEF cell where only the cell's obstructions differ (`top-final` runs it); `top-bumps` writes the bump feed points for sign-off |
 | `make checks`, `make checks-bad` | the project's own checks on the routed databases (scan shift and chains, cell mix, placed count, IR drop shares, flat timing, MBIST from the TAP), and each on its bad input |
 | `make scan-definitions` | the scan chain definitions for hand-off, traced from the databases into `build/checks/` |
 | `make mutants` | `signoff run --only mutants` at both levels |
@@ -265,17 +276,20 @@ hand-off views of `rcc` into `build/views/`: the GDS, the abstract LEF, a
 Liberty view for each corner (each written in an OpenROAD session of its
 own, from constraints without driving cells), the routed netlist, its SPEF
 and a plain SDC for each mode. On a built tree, `make top-views` writes the
-views without remaking the top. Neither target has run to the end yet,
-because the top has not been routed. From the stages that ran, `make
-signoff` needs about 1.5 hours for the slice at 8 threads (run
-rcc_slice-flow-10: synthesis and floorplan about 6 minutes, placement 7 at
-five threads, tree 9, global route 9, detailed route 56, ECO, final stage,
-GDS and views about 20) and at least 4 hours for the top at 5 threads up to
-global route and 12 in the detailed route (run K: synthesis 6 minutes,
-placement 21, tree 5, global route 28, and about three hours of detailed route by the rate of
-its first pass, which took 50 minutes). The slice's whole sign-off run
-takes 27 minutes at 6 jobs (run 10); the top's has not run whole. `make top-views` took 5 minutes at 2 threads on a stand-in
-database.
+views without remaking the top. `make signoff` has not run from a clean
+checkout to its end; `make top-views` ran on run M's routed database (11
+minutes at 2 threads). From the stages that ran, `make signoff` needs
+about 1.5 hours for the slice at 8 threads (run rcc_slice-flow-10:
+synthesis and floorplan about 6 minutes, placement 7 at five threads, tree
+9, global route 9, detailed route 56, ECO, final stage, GDS and views about
+20) and about 6 hours for the top (run M, by its result files' times:
+synthesis and floorplan under 30 minutes, placement with its repair 41,
+tree 17, global route 22, detailed route 4 hours 19 minutes at 12 threads,
+fill, final report and GDS 14). The slice's whole
+sign-off run takes 27 minutes at 6 jobs (run 10), the top's 146 minutes at
+10 jobs (run M, on a machine also running the project's checks), and the
+project's checks about an hour (flat timing's nine sessions about 45
+minutes at two at a time).
 
 ## Tools
 
