@@ -165,8 +165,9 @@ runs that are not part of this commit:
   chain order, not next to that flop.
 - Flat timing reads the top worse than sign-off, which times the slices by
   their Liberty views: on run M, setup -0.520 against -0.491 ns and hold
-  -0.059 against -0.031 ns at SS, so the slices' views leave about 30 ps
-  of the top's paths out.
+  -0.059 against -0.031 ns at SS. The difference has not been traced; the
+  slices' views and the register Liberty, which sign-off reads from copies
+  of its own, differ between the two.
 - The slice's gate-level runs failed in earlier sessions because the bench's
   reference model started unstarted QPs at an unknown PSN, which the RTL
   masked. The model now starts them at 0, and gate simulation passes on the
