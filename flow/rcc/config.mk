@@ -100,6 +100,14 @@ export PRE_GLOBAL_PLACE_TCL = $(RCC_FLOW)/rcc/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/rcc/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/common/pre_repair.tcl
 
+# Repair slew and capacitance after placement to 20% inside the limits. The
+# flow repairs neither after the tree nor on the global routes, and on run
+# M's routed top 2,389 pins of functional nets exceeded the slew limit that
+# the placement's repair had met on estimated wires, by 12% at the median
+# and under 20% for 1,559 of them (runs/rcc-signoff-m.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Repair setup by sizing and threshold swaps. Buffering and cloning trials
 # each waited on a full timing update of the top and stalled every repair.
 export SETUP_MOVE_SEQUENCE = unbuffer,vt_swap,sizeup,swap

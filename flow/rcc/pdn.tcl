@@ -30,8 +30,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the slices' M6 supply pins from the M7 straps
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells rcc_slice -halo {0.5 0.5 0.5 0.5}
+# Join the slices' M6 supply pins from the M7 straps. The core grid keeps
+# 0.5 um off the slices' sides and 0.3 um off their tops and bottoms. With
+# 0.5 um all round, the M5 straps started above the spine's first row over
+# the south slices (VSS at y = 108.517 um, its rail at 108.0 um) and ended
+# below its last row under the north ones (VDD at 227.633 um, its rail at
+# 228.15 um), so each of those rails had one via stack to the grid, and
+# sign-off of run M's routed top read 65.3 mV (9.33%) on the first row's
+# VSS. With 0.3 um each of the two rails takes 186 via stacks, as every
+# other rail does (floorplan of run N).
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rcc_slice -halo {0.5 0.3 0.5 0.3}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # Reach the spine macros' M4 supply bars

@@ -10,6 +10,12 @@ foreach inst [$block getInsts] {
 }
 [[$block findBTerm scan_en] getNet] setDoNotTouch 0
 
+# Regroup the scan enable tree by place (flow/common/scan_enable_regroup.tcl).
+# On run M's global placement the leaf nets' half-perimeter fell from
+# 43,117 um to 10,297 um in all, and the longest from 464.8 um to 54.1 um.
+source $::env(RCC_ROOT)/flow/common/scan_enable_regroup.tcl
+rcc_scan_enable_regroup
+
 # Stitch the scan chains
 source $::env(RCC_ROOT)/flow/common/post_global_place.tcl
 
