@@ -289,6 +289,15 @@ of violations at the end of detailed routing.
      - none
      - 0 at pass 16
      - 24,566 (global route)
+   * - rcc-grt-n (run N, floorplan to global route with the grid, scan enable and margin fixes)
+     - top
+     - global route, no overflow
+     - -0.315 (global route; -0.281 at the tree)
+     - -171.1
+     - -0.034 (propagated clocks)
+     - none
+     - not routed
+     - 24,804 (global route)
    * - rcc-signoff-m (whole sign-off run of run M's routed top)
      - top
      - sign-off, every mode and corner: SIGNOFF FAIL, 20 groups passed, macros, ir and clocks failed, six open

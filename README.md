@@ -129,9 +129,14 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
     um above it); VDD drops by 1.08%.
   - rtl (`rcc:rtl`): one register, `u_mbist.mbist_en`, recoded by
     synthesis.
-  The top must be floorplanned again (grid reaching that row), its scan
-  enable tree built by placement, a design repair added after the tree
-  and the global route, and routed on the default tree.
+  Run N (runs/rcc-grt-n.rst) carries the fixes for the next route: the
+  grid now reaches the spine's first and last rails (186 via stacks each
+  instead of one), the scan enable tree is regrouped by place after
+  global placement, and slew and capacitance are repaired 20% inside
+  their limits. It reached global route without overflow at -0.315 ns
+  setup (TNS -171.1 ns, 3,218 endpoints) and -0.034 ns hold, with 310
+  pins over the slew limit on the global routes against run M's 6,437;
+  it has not been routed in detail.
 - The project's checks on run M's routed top (runs/rcc-signoff-m.rst):
   scan chains, scan shift (all 20 chains through the flat routed
   netlists), MBIST from the TAP (all 23 macros, 7,521 core cycles) and cell
