@@ -32,9 +32,9 @@ Fixes in this run
   have 186 via stacks (read from the floorplan database). The IR drop
   that this gives has not been measured; that needs a routed top.
 - Scan enable tree (``flow/common/scan_enable_regroup.tcl``, called after
-  global placement): each level's loads are grouped by place. On this
-  placement, which is run M's (the same netlist and settings give the
-  same global placement), the 564 leaf nets' half-perimeter fell from
+  global placement): each level's loads are grouped by place. In run N,
+  as in a trial of the script on run M's global placement (which gave the
+  same figures to the um), the 564 leaf nets' half-perimeter fell from
   43,117 um to 10,297 um in all and the longest from 464.8 um to 54.1 um;
   the 12 nets above them from 3,321 um to 1,619 um, the longest from
   515.8 um to 163.7 um.
