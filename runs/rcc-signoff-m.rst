@@ -291,6 +291,11 @@ then. The mutant check was running at the time; its result (23 of 30, the
 same survivors) matches the earlier runs', and no check of this run
 reports a crash.
 
+With the rows for ``ir`` and ``clocks`` added and the macro row removed, a
+run of those three groups alone (``signoff run signoff/rcc.toml --only
+macros,ir,clocks -j 10``) ended SIGNOFF PARTIAL: macros PASS (15 of 15),
+ir and clocks OPEN, each miss on its row.
+
 The project's own checks on the routed top
 ------------------------------------------
 
