@@ -31,10 +31,12 @@ proc rcc_hold_pad {prefix} {
     }
     set need [expr {$margin + 5 - $slack}]
     set setup [get_property $pin slack_max]
-    set room [expr {[string is double -strict $setup] ? ($setup - $margin) / 2.0 : 1e9}]
+    set room [expr {[string is double -strict $setup] ? ($setup - $margin) / 3.0 : 1e9}]
 
-    # Fill the need with the longest cells first, within half the setup room,
-    # since a delay cell is about twice as slow at the slow corner
+    # Fill the need with the longest cells first, within a third of the setup
+    # room. A delay cell is 2.6 to 2.8 times as slow at the slow corner (HB4
+    # 107 ps, HB1 36 ps on run N's global routes), and with half the room
+    # 567 of run N's 3,218 setup misses had a pad chain at the pin.
     set chain {}
     set total 0
     foreach {master delay} $pad_cells {
