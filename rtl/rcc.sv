@@ -236,6 +236,7 @@ module rcc import rcc_pkg::*; (
   logic collector_busy;
   logic [QPN_W-1:0] refill_lookup_qpn;
   logic [2:0] refill_lookup_word;
+  logic refill_read_request;
   logic [QPN_W-1:0] rewind_lookup_qpn;
   logic [2:0] rewind_lookup_word;
   logic [QPN_W-1:0] lookup_qpn;
@@ -924,8 +925,8 @@ module rcc import rcc_pkg::*; (
   // collect spills
   // Share one collector lookup between refill and rewind. The key follows the cm port's priority, which takes the
   // refill read first, and the snapshot therefore belongs to the read that is accepted.
-  assign lookup_qpn = client_valid[CM_REFILL] ? refill_lookup_qpn : rewind_lookup_qpn;
-  assign lookup_word = client_valid[CM_REFILL] ? refill_lookup_word : rewind_lookup_word;
+  assign lookup_qpn = refill_read_request ? refill_lookup_qpn : rewind_lookup_qpn;
+  assign lookup_word = refill_read_request ? refill_lookup_word : rewind_lookup_word;
 
   rcc_spill_collect u_spill_collect (
     .clk(clk),
@@ -968,6 +969,7 @@ module rcc import rcc_pkg::*; (
     .lookup_word(refill_lookup_word),
     .lookup_mask(lookup_mask),
     .lookup_data(lookup_data),
+    .read_request(refill_read_request),
     .read_valid(client_valid[CM_REFILL]),
     .read_addr(client_addr[CM_REFILL]),
     .read_tag(client_tag[CM_REFILL]),

@@ -77,18 +77,23 @@ module rcc_fill_queue import rcc_pkg::*; (
   assign rewind_grant = rewind_valid && !install_valid && !refill_valid && (space >= 3'd1);
 
   // form beats
+  // The first beat is chosen by the valids alone, in the grant order, so the space test stays off the data.
   always_comb begin
     replay_beat = '{kind: FB_REPLAY, mshr: replay_mshr, skip: 5'd0, qpn: replay_event[47:24], data: {64'd0, replay_event}};
     first_beat = '{kind: FB_INSTALL_CTX, mshr: install_mshr, skip: 5'd0, qpn: install_qpn, data: install_ctx};
     second_beat = '{kind: FB_INSTALL_BND, mshr: install_mshr, skip: 5'd0, qpn: install_qpn, data: install_bnd};
+    if (!install_valid && refill_valid) begin
+      first_beat = '{kind: FB_REFILL, mshr: refill_count, skip: refill_skip, qpn: refill_qpn, data: refill_data};
+    end else if (!install_valid && rewind_valid) begin
+      first_beat = '{kind: FB_REFILL, mshr: rewind_count, skip: 5'd0, qpn: rewind_qpn, data: rewind_data};
+    end
+  end
+
+  always_comb begin
     main_beats = 3'd0;
     if (install_grant) begin
       main_beats = 3'd2;
-    end else if (refill_grant) begin
-      first_beat = '{kind: FB_REFILL, mshr: refill_count, skip: refill_skip, qpn: refill_qpn, data: refill_data};
-      main_beats = 3'd1;
-    end else if (rewind_grant) begin
-      first_beat = '{kind: FB_REFILL, mshr: rewind_count, skip: 5'd0, qpn: rewind_qpn, data: rewind_data};
+    end else if (refill_grant || rewind_grant) begin
       main_beats = 3'd1;
     end
   end

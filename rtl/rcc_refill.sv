@@ -19,6 +19,7 @@ module rcc_refill import rcc_pkg::*; (
   output logic [2:0] lookup_word,
   input  logic [3:0] lookup_mask,
   input  logic [127:0] lookup_data,
+  output logic read_request,
   output logic read_valid,
   output logic [CM_ADDR_W-1:0] read_addr,
   output logic [CM_TAG_W-1:0] read_tag,
@@ -55,6 +56,8 @@ module rcc_refill import rcc_pkg::*; (
   state_t state_next [CONTEXTS];
   logic [NUM_SLICES-1:0] idle_found;
   logic [NUM_SLICES-1:0] send_found;
+  logic [CONTEXTS-1:0] send_pick;
+  logic [CONTEXTS-1:0] send_pick_next;
   logic [QPN_W-1:0] qpn [CONTEXTS];
   logic [SPILL_IDX_W-1:0] head [CONTEXTS];
   logic [5:0] spilled [CONTEXTS];
@@ -63,6 +66,15 @@ module rcc_refill import rcc_pkg::*; (
   logic [3:0] step [CONTEXTS];
   logic [TAGS-1:0][3:0] snap_mask;
   logic [TAGS-1:0][127:0] snap_data;
+  logic [TAGS-1:0][7:0] snap_ring;
+  logic [TAGS-1:0] snap_oldest;
+  logic [TAGS-1:0][PSN_W-1:0] snap_una;
+  logic [TAGS-1:0][2:0] snap_wanted;
+  logic [TAGS-1:0][4:0] snap_skip;
+  logic [TAGS-1:0][3:0] snap_acked;
+  logic check_valid;
+  logic [1:0] check_slot;
+  logic [3:0] check_acked;
   logic [CONTEXTS-1:0][127:0] kept;
   logic [2:0] kept_count [CONTEXTS];
   logic [4:0] kept_skip [CONTEXTS];
@@ -76,17 +88,22 @@ module rcc_refill import rcc_pkg::*; (
   logic pick_found;
   logic [CONTEXT_W-1:0] pick_context;
   logic read_found;
+  logic read_found_next;
   logic [CONTEXT_W-1:0] read_context;
   logic [QPN_W-1:0] read_qpn;
   logic accept;
   logic [2:0] read_word;
-  logic [CONTEXT_W-1:0] rsp_context;
+  logic [7:0] read_ring;
+  logic [4:0] read_skip;
+  logic [CONTEXTS-1:0] rsp_owner;
+  logic [127:0] owner_kept;
   logic rsp_mine;
   logic [TAGS-1:0] tag_busy;
+  logic [TAGS-1:0] tag_busy_next;
   logic [CONTEXT_W-1:0] tag_owner [TAGS];
-  logic tag_found;
   logic [1:0] tag_free;
   logic [1:0] rsp_slot;
+  logic [PSN_W-1:0] rsp_una;
   logic arrive_mine;
   logic [127:0] rsp_word;
 
@@ -136,11 +153,13 @@ module rcc_refill import rcc_pkg::*; (
     end
   end
 
+  assign read_found_next = (!read_found || accept) ? pick_found : read_found;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_found <= 1'b0;
-    end else if (!read_found || accept) begin
-      read_found <= pick_found;
+    end else begin
+      read_found <= read_found_next;
     end
   end
 
@@ -153,11 +172,9 @@ module rcc_refill import rcc_pkg::*; (
   end
 
   always_comb begin
-    tag_found = 1'b0;
     tag_free = 2'd0;
     for (int t = TAGS - 1; t >= 0; t--) begin
       if (!tag_busy[t]) begin
-        tag_found = 1'b1;
         tag_free = 2'(t);
       end
     end
@@ -165,25 +182,34 @@ module rcc_refill import rcc_pkg::*; (
 
   // Read only while no spill waits in the collector, because the snapshot taken with the read must hold every
   // earlier spill.
+  // The request without the busy term comes from a flop and selects the collector lookup at the top. This is safe
+  // because neither engine has a read accepted while the collector is busy.
   assign lookup_qpn = read_qpn;
   assign lookup_word = read_word;
-  assign read_valid = read_found && tag_found && !collector_busy;
+  assign read_valid = read_request && !collector_busy;
   assign read_addr = cm_spill_addr(read_qpn, read_word);
   assign read_tag = TAG_BASE + CM_TAG_W'(tag_free);
   assign accept = read_valid && read_ready;
 
   // lend a tag to each read and take it back once its response is scanned
+  always_comb begin
+    tag_busy_next = tag_busy;
+    for (int t = 0; t < TAGS; t++) begin
+      if (accept && (tag_free == 2'(t))) begin
+        tag_busy_next[t] = 1'b1;
+      end else if (rsp_mine && (rsp_slot == 2'(t))) begin
+        tag_busy_next[t] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_busy <= '0;
+      read_request <= 1'b0;
     end else begin
-      for (int t = 0; t < TAGS; t++) begin
-        if (accept && (tag_free == 2'(t))) begin
-          tag_busy[t] <= 1'b1;
-        end else if (rsp_mine && (rsp_slot == 2'(t))) begin
-          tag_busy[t] <= 1'b0;
-        end
-      end
+      tag_busy <= tag_busy_next;
+      read_request <= read_found_next && !(&tag_busy_next);
     end
   end
 
@@ -193,7 +219,20 @@ module rcc_refill import rcc_pkg::*; (
     end
   end
 
+  // place the lanes of the word read and the one after it in the ring
+  always_comb begin
+    logic [6:0] position;
+    for (int l = 0; l < 8; l++) begin
+      position = {1'b0, step[read_context], 2'(l % 4)} + ((l < 4) ? 7'd0 : 7'd4) - 7'(head[read_context][1:0]);
+      read_ring[l] = !position[6] && (position[5:0] < spilled[read_context]);
+    end
+    position = {1'b0, step[read_context], 2'b00} - 7'(head[read_context][1:0]);
+    read_skip = position[4:0];
+  end
+
   // hold the collector's lanes of each word in flight by its tag, behind clock gates
+  // The reading context's fields are copied with the snapshot, so that the scan selects them by tag rather than
+  // by context. They stay fixed while the context waits for its word.
   for (genvar t = 0; t < TAGS; t++) begin : g_tag
     logic snap_clk;
 
@@ -206,14 +245,59 @@ module rcc_refill import rcc_pkg::*; (
 
     logic [3:0] mask;
     logic [127:0] data;
+    logic [7:0] ring;
+    logic oldest;
+    logic [PSN_W-1:0] context_una;
+    logic [2:0] context_wanted;
+    logic [4:0] skip;
+    logic [3:0] acked;
 
     always_ff @(posedge snap_clk) begin
       mask <= lookup_mask;
       data <= lookup_data;
+      ring <= read_ring;
+      oldest <= (step[read_context] == 4'd0);
+      context_una <= una[read_context];
+      context_wanted <= wanted[read_context];
+      skip <= read_skip;
+    end
+
+    always_ff @(posedge clk) begin
+      if (check_valid && (check_slot == 2'(t))) begin
+        acked <= check_acked;
+      end
     end
 
     assign snap_mask[t] = mask;
     assign snap_data[t] = data;
+    assign snap_ring[t] = ring;
+    assign snap_oldest[t] = oldest;
+    assign snap_una[t] = context_una;
+    assign snap_wanted[t] = context_wanted;
+    assign snap_skip[t] = skip;
+    assign snap_acked[t] = acked;
+  end
+
+  // compare the snapshot lanes with the context's una in the cycle after the read
+  // A response reaches the scan three cycles after its read at the earliest, so the flags are always in place.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      check_slot <= tag_free;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      check_acked[l] = psn_before(snap_data[check_slot][l * 32 +: PSN_W], snap_una[check_slot]);
+    end
   end
 
   // scan the ring from its newest word back
@@ -223,7 +307,8 @@ module rcc_refill import rcc_pkg::*; (
   // which is the next one in ring order, is kept for the boundaries after it. Only one context takes a response
   // in a cycle, so the scan is shared.
   // Register each response of a refill tag here before the scan, because the port's pin register is at the east
-  // edge and the scan is deep. The tag and its snapshot stay lent until the scan.
+  // edge and the scan is deep. The tag and its snapshot stay lent until the scan. The owning context is decoded
+  // one-hot here, so that the scan and the context updates take no decode.
   assign arrive_mine = rsp_valid && (rsp_tag >= TAG_BASE) && (rsp_tag < TAG_BASE + CM_TAG_W'(TAGS));
 
   always_ff @(posedge clk) begin
@@ -237,7 +322,10 @@ module rcc_refill import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (arrive_mine) begin
       rsp_slot <= rsp_tag[1:0];
-      rsp_context <= tag_owner[rsp_tag[1:0]];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        rsp_owner[c] <= (tag_owner[rsp_tag[1:0]] == CONTEXT_W'(c));
+      end
+      rsp_una <= snap_una[rsp_tag[1:0]];
     end
   end
 
@@ -254,25 +342,37 @@ module rcc_refill import rcc_pkg::*; (
     rsp_word <= rsp_data;
   end
 
+  // select the kept word of the owner
+  always_comb begin
+    owner_kept = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (rsp_owner[c]) begin
+        owner_kept = owner_kept | kept[c];
+      end
+    end
+  end
+
   always_comb begin
     boundary_t lane [8];
     logic [7:0] in_ring;
-    logic [7:0] acked;
+    logic [3:0] acked;
     logic found;
     logic [2:0] last;
     logic [2:0] first;
     logic [2:0] limit;
-    logic [6:0] position;
     // lanes 0 to 3 of this word, then 4 to 7 of the word after it
     for (int l = 0; l < 8; l++) begin
+      in_ring[l] = snap_ring[rsp_slot][l];
       if (l < 4) begin
         lane[l] = snap_mask[rsp_slot][l] ? snap_data[rsp_slot][l * 32 +: 32] : rsp_word[l * 32 +: 32];
+        if (snap_mask[rsp_slot][l]) begin
+          acked[l] = in_ring[l] && snap_acked[rsp_slot][l];
+        end else begin
+          acked[l] = in_ring[l] && psn_before(rsp_word[l * 32 +: PSN_W], rsp_una);
+        end
       end else begin
-        lane[l] = kept[rsp_context][(l - 4) * 32 +: 32];
+        lane[l] = owner_kept[(l - 4) * 32 +: 32];
       end
-      position = {1'b0, step[rsp_context], 2'(l % 4)} + ((l < 4) ? 7'd0 : 7'd4) - 7'(head[rsp_context][1:0]);
-      in_ring[l] = !position[6] && (position[5:0] < spilled[rsp_context]);
-      acked[l] = in_ring[l] && psn_before(lane[l].end_psn, una[rsp_context]);
     end
 
     // last acknowledged boundary of this word, and the first boundary of the ring
@@ -291,13 +391,13 @@ module rcc_refill import rcc_pkg::*; (
       end
     end
 
-    scan_done = found || (step[rsp_context] == 4'd0);
+    scan_done = found || snap_oldest[rsp_slot];
     scan_data = '0;
     scan_count = 3'd0;
     scan_skip = 5'd0;
     if (found) begin
       // the acknowledged one first, then up to three after it
-      limit = (wanted[rsp_context] == 3'd4) ? 3'd3 : wanted[rsp_context];
+      limit = (snap_wanted[rsp_slot] == 3'd4) ? 3'd3 : snap_wanted[rsp_slot];
       scan_data[31:0] = lane[last];
       scan_count = 3'd1;
       for (int j = 1; j < 4; j++) begin
@@ -306,12 +406,11 @@ module rcc_refill import rcc_pkg::*; (
           scan_count = scan_count + 3'd1;
         end
       end
-      position = {1'b0, step[rsp_context], last[1:0]} - 7'(head[rsp_context][1:0]);
-      scan_skip = position[4:0];
+      scan_skip = snap_skip[rsp_slot] + 5'(last);
     end else begin
       // nothing acknowledged, so the first ones of the ring
       for (int j = 0; j < 4; j++) begin
-        if ((3'(j) < wanted[rsp_context]) && (5'(first) + 5'(j) < 5'd8) && in_ring[(first + j) % 8]) begin
+        if ((3'(j) < snap_wanted[rsp_slot]) && (5'(first) + 5'(j) < 5'd8) && in_ring[(first + j) % 8]) begin
           scan_data[j * 32 +: 32] = lane[(first + j) % 8];
           scan_count = scan_count + 3'd1;
         end
@@ -322,34 +421,47 @@ module rcc_refill import rcc_pkg::*; (
   // send one beat per slice at a time, the first context first
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      int pick;
-      logic found;
-      pick = PER_SLICE * s;
-      found = 1'b0;
+      beat_valid[s] = send_found[s];
+      beat_qpn[s] = '0;
+      beat_data[s] = '0;
+      beat_count[s] = 3'd0;
+      beat_skip[s] = 5'd0;
       for (int i = 0; i < PER_SLICE; i++) begin
-        sending[PER_SLICE * s + i] = 1'b0;
-        if (!found && (state[PER_SLICE * s + i] == SEND)) begin
-          found = 1'b1;
-          pick = PER_SLICE * s + i;
+        int c;
+        c = PER_SLICE * s + i;
+        sending[c] = send_pick[c] && beat_grant[s];
+        if (send_pick[c]) begin
+          beat_qpn[s] = beat_qpn[s] | qpn[c];
+          beat_data[s] = beat_data[s] | kept[c];
+          beat_count[s] = beat_count[s] | (stale[c] ? EMPTY_BEAT : kept_count[c]);
+          beat_skip[s] = beat_skip[s] | (stale[c] ? 5'd0 : kept_skip[c]);
         end
       end
-      beat_valid[s] = send_found[s];
-      sending[pick] = beat_grant[s];
-      beat_qpn[s] = qpn[pick];
-      beat_data[s] = kept[pick];
-      beat_count[s] = stale[pick] ? EMPTY_BEAT : kept_count[pick];
-      beat_skip[s] = stale[pick] ? 5'd0 : kept_skip[pick];
     end
   end
 
   // note free and sending contexts a cycle ahead
   // The ready toward the inbox and the beat valid toward the fill queue come straight from flops, so the
-  // context states stay off the paths through the inbox take and the fill queue grants.
+  // context states stay off the paths through the inbox take and the fill queue grants. The first sending
+  // context of each slice is kept one-hot beside them, so that the beat fields need no state decode.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int i = 0; i < PER_SLICE; i++) begin
+        send_pick_next[PER_SLICE * s + i] = !taken && (state_next[PER_SLICE * s + i] == SEND);
+        taken = taken || (state_next[PER_SLICE * s + i] == SEND);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_found <= '1;
       send_found <= '0;
+      send_pick <= '0;
     end else begin
+      send_pick <= send_pick_next;
       for (int s = 0; s < NUM_SLICES; s++) begin
         idle_found[s] <= 1'b0;
         send_found[s] <= 1'b0;
@@ -370,7 +482,7 @@ module rcc_refill import rcc_pkg::*; (
     localparam int S = c / PER_SLICE;
     logic back;
 
-    assign back = rsp_mine && (rsp_context == CONTEXT_W'(c)) && (state[c] == WAIT);
+    assign back = rsp_mine && rsp_owner[c] && (state[c] == WAIT);
 
     always_comb begin
       state_next[c] = state[c];
