@@ -114,6 +114,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic spill_room;
   logic rewind_room;
   logic [ENTRIES-1:0] delivered [NUM_SLICES];
+  logic [NUM_SLICES-1:0] rewind_open;
 
   // find room behind the output register
   // A record taken now reaches its unit in the next cycle, which must then accept it. Each unit reports its free
@@ -471,11 +472,24 @@ module rcc_mem_inbox import rcc_pkg::*; (
     end
   end
 
+  // note rewind records waiting or in the output register
+  // The flag is set from this cycle's entries and arrivals, so it equals the waiting entries and the output
+  // register of the next cycle exactly, because a granted rewind only moves into the output register. It keeps the
+  // entry compare off the arbiter's grant.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!rst_n) begin
+        rewind_open[s] <= 1'b0;
+      end else begin
+        rewind_open[s] <= ((valid[s] & refill_class[s]) != '0) || (mem_valid[s] && (mem_kind[s] == MR_REWIND));
+      end
+    end
+  end
+
   // hold an arriving request while any earlier rewind of its slice is missing or waiting
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      arriving_fence[s] = order_before(arrived[s], arriving_order[s]) || ((valid[s] & refill_class[s]) != '0)
-                       || (out_rewind && (out_slice == 2'(s)));
+      arriving_fence[s] = order_before(arrived[s], arriving_order[s]) || rewind_open[s];
     end
   end
 

@@ -46,9 +46,20 @@ module rcc_rtx_arb import rcc_pkg::*; (
   logic [1:0] rewind_held_slice;
   short_t rewind_request;
   logic [NUM_SLICES-1:0] rewind_fence;
+  request_t rewind_incoming;
+  logic [1:0] upcoming_slice;
+  logic [QPN_W-1:0] upcoming_qpn;
+  logic [3:0] upcoming_order;
+  logic arriving_after;
+  logic [REQ_CREDITS-1:0] after_next;
+  logic [REQ_CREDITS-1:0] after_rewind;
+  logic [REQ_CREDITS-1:0] write_entry [NUM_SLICES];
   logic [NUM_SLICES-1:0] write_pointer;
   logic [SOURCES-1:0] candidate_valid;
   short_t candidate [SOURCES];
+  int rank [SOURCES];
+  logic [SOURCES-1:0] ahead [SOURCES];
+  logic [SOURCES-1:0] pick;
   logic [SOURCES-1:0] grant;
   logic [2:0] last_grant;
   logic out_ready;
@@ -148,32 +159,67 @@ module rcc_rtx_arb import rcc_pkg::*; (
   // keep rewind requests behind older ones
   // A request that its slice emitted before a rewind of the same QP counts no more rewinds than that rewind's
   // number. It can still wait in the store when the rewind's request is ready, while rtx_ready is low or its fence
-  // is being looked up, so the rewind's request is held until it has left.
+  // is being looked up, so the rewind's request is held until it has left. Each store entry of the rewind's slice
+  // is compared a cycle ahead, against the entry and the request as they will be, to keep the QPN compare off the
+  // grant. Only the entry's write enable arrives late, and it selects between two finished compares.
+  assign rewind_incoming = request_t'(rewind_data);
+
+  always_comb begin
+    if (rewind_held) begin
+      upcoming_slice = rewind_held_slice;
+      upcoming_qpn = rewind_request.qpn;
+      upcoming_order = rewind_request.order;
+    end else begin
+      upcoming_slice = rewind_slice;
+      upcoming_qpn = rewind_incoming.qpn;
+      upcoming_order = rewind_order;
+    end
+    arriving_after = (arriving[upcoming_slice].qpn == upcoming_qpn)
+                  && !order_before(upcoming_order, arriving[upcoming_slice].order);
+    for (int e = 0; e < REQ_CREDITS; e++) begin
+      if (write_entry[upcoming_slice][e]) begin
+        after_next[e] = arriving_after;
+      end else begin
+        after_next[e] = (store[upcoming_slice][e].qpn == upcoming_qpn)
+                     && !order_before(upcoming_order, store[upcoming_slice][e].order);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    after_rewind <= after_next;
+  end
+
   always_comb begin
     rewind_behind = 1'b0;
     for (int e = 0; e < REQ_CREDITS; e++) begin
       if ((held[rewind_held_slice] == 2'd2 || (held[rewind_held_slice] == 2'd1 && read_pointer[rewind_held_slice] == 1'(e)))
-          && (store[rewind_held_slice][e].qpn == rewind_request.qpn)
-          && !order_before(rewind_request.order, store[rewind_held_slice][e].order)) begin
+          && after_rewind[e]) begin
         rewind_behind = 1'b1;
       end
     end
   end
 
-  // pick round robin into the output buffer
+  // rank the sources after the last grant
   always_comb begin
-    logic found;
-    int index;
-    grant = '0;
-    found = 1'b0;
-    granted = candidate[0];
-    for (int i = 1; i <= SOURCES; i++) begin
-      index = (int'(last_grant) + i) % SOURCES;
-      if (!found && out_ready && candidate_valid[index]) begin
-        grant[index] = 1'b1;
-        granted = candidate[index];
-        found = 1'b1;
+    for (int i = 0; i < SOURCES; i++) begin
+      rank[i] = (i + 2 * SOURCES - 1 - int'(last_grant)) % SOURCES;
+    end
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        ahead[i][j] = rank[j] < rank[i];
       end
+    end
+  end
+
+  // pick round robin into the output buffer
+  // The ranking comes from flops only, so a source's late valid passes one compare and the data select.
+  always_comb begin
+    granted = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      pick[i] = candidate_valid[i] && ((candidate_valid & ahead[i]) == '0);
+      grant[i] = out_ready && pick[i];
+      granted = short_t'(granted | (pick[i] ? candidate[i] : '0));
     end
   end
 
@@ -231,9 +277,11 @@ module rcc_rtx_arb import rcc_pkg::*; (
       logic gclk;
       short_t entry;
 
+      assign write_entry[s][e] = keep && (write_pointer[s] == 1'(e));
+
       rcc_clock_gate u_gate (
         .clk(clk),
-        .enable(keep && (write_pointer[s] == 1'(e))),
+        .enable(write_entry[s][e]),
         .test_enable(scan_en),
         .gclk(gclk)
       );
@@ -252,7 +300,7 @@ module rcc_rtx_arb import rcc_pkg::*; (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .allow(1'b1),
-    .in_valid(|grant),
+    .in_valid(out_ready && (candidate_valid != '0)),
     .in_ready(out_ready),
     .in_data(granted),
     .out_valid(rtx_valid),
