@@ -53,6 +53,10 @@ module rcc_missq import rcc_pkg::*; (
   logic [1:0] inbox_read [NUM_SLICES];
   logic [1:0] inbox_write [NUM_SLICES];
   logic [2:0] inbox_held [NUM_SLICES];
+  logic [2:0] inbox_held_next [NUM_SLICES];
+  logic [1:0] inbox_turn_next;
+  logic pop_found_next;
+  logic [1:0] pop_slice_next;
   logic [4:0] inbox_total;
   logic [1:0] inbox_turn;
   logic [1:0] pop_slice;
@@ -102,16 +106,32 @@ module rcc_missq import rcc_pkg::*; (
   logic [63:0] ram_data;
 
   // pick a slice to drain
+  // Choose from the next state of the inbox counts and turn, one cycle ahead, to keep the round robin off the
+  // list and link updates that the pop drives. The choice is the same as one made from the current state.
   always_comb begin
     int index;
-    pop_found = 1'b0;
-    pop_slice = inbox_turn;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      inbox_held_next[s] = inbox_held[s] + 3'(miss_valid[s]) - 3'(pop && (pop_slice == 2'(s)));
+    end
+    inbox_turn_next = pop ? pop_slice : inbox_turn;
+    pop_found_next = 1'b0;
+    pop_slice_next = inbox_turn_next;
     for (int i = 1; i <= NUM_SLICES; i++) begin
-      index = (int'(inbox_turn) + i) % NUM_SLICES;
-      if (!pop_found && (inbox_held[index] != 3'd0)) begin
-        pop_slice = 2'(index);
-        pop_found = 1'b1;
+      index = (int'(inbox_turn_next) + i) % NUM_SLICES;
+      if (!pop_found_next && (inbox_held_next[index] != 3'd0)) begin
+        pop_slice_next = 2'(index);
+        pop_found_next = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_found <= 1'b0;
+      pop_slice <= 2'd0;
+    end else begin
+      pop_found <= pop_found_next;
+      pop_slice <= pop_slice_next;
     end
   end
 
@@ -140,7 +160,7 @@ module rcc_missq import rcc_pkg::*; (
         if (pop && (pop_slice == 2'(s))) begin
           inbox_read[s] <= inbox_read[s] + 2'd1;
         end
-        inbox_held[s] <= inbox_held[s] + 3'(miss_valid[s]) - 3'(pop && (pop_slice == 2'(s)));
+        inbox_held[s] <= inbox_held_next[s];
         miss_credit[s] <= pop && (pop_slice == 2'(s));
       end
     end
@@ -170,8 +190,8 @@ module rcc_missq import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inbox_turn <= 2'd0;
-    end else if (pop) begin
-      inbox_turn <= pop_slice;
+    end else begin
+      inbox_turn <= inbox_turn_next;
     end
   end
 
