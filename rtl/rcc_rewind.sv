@@ -87,9 +87,15 @@ module rcc_rewind import rcc_pkg::*; (
   logic start_taken;
   logic [3:0] words;
   logic [3:0] fill_words;
+  logic [3:0] words_sized;
+  logic [3:0] fill_words_sized;
+  logic words_open;
+  logic fill_open;
   logic [3:0] issued;
   logic [2:0] read_word;
   logic [3:0] word_step;
+  logic [1:0] ahead;
+  logic word_written;
   logic [1:0] lane;
   logic [5:0] step;
   logic [127:0] loaded [2];
@@ -99,6 +105,11 @@ module rcc_rewind import rcc_pkg::*; (
   logic [WQE_W-1:0] found_wqe;
   logic [15:0] found_offset;
   logic word_found;
+  logic [3:0] lane_inside;
+  logic [3:0] lane_reached;
+  logic scanned;
+  logic [3:0] scan_hit;
+  logic [3:0] scan_passed;
   logic [WQE_W-1:0] word_wqe;
   logic [15:0] word_offset;
   logic [PSN_W-1:0] word_end;
@@ -165,8 +176,10 @@ module rcc_rewind import rcc_pkg::*; (
 
   // read ring words with collector snapshot
   // Stop issuing once the PSN is found and the words of the refill are read, and never run more than one word
-  // ahead of the word being scanned.
-  assign may_issue = (issued != words) && ((issued - word_step) < 4'd2) && (!found || (issued < fill_words));
+  // ahead of the word being scanned. The terms come from flops updated with each issue, because the read's valid
+  // reaches the port's issue permission in the same cycle.
+  assign word_written = (state == LOAD_WRITE) && (lane == 2'd3);
+  assign may_issue = words_open && !ahead[1] && (!found || fill_open);
   assign lookup_qpn = qpn;
   assign lookup_word = read_word;
   assign read_valid = ((state == LOAD) || (state == LOAD_WRITE)) && !start_taken && may_issue && !collector_busy;
@@ -229,26 +242,40 @@ module rcc_rewind import rcc_pkg::*; (
   // scan the boundaries of the next word in ring order
   assign current = loaded[word_step[0]];
 
+  // compare each lane with the PSN
   always_comb begin
     logic [6:0] entry;
     boundary_t candidate;
-    word_found = 1'b0;
-    word_wqe = '0;
-    word_offset = 16'd0;
-    word_end = previous_end;
     for (int i = 0; i < 4; i++) begin
       entry = {1'b0, word_step, 2'(i)} - 7'(head[1:0]);
       candidate = boundary_t'(current[i * 32 +: 32]);
-      if (!entry[6] && (entry[5:0] < count) && !word_found) begin
-        if (!psn_before(candidate.end_psn, psn)) begin
-          word_found = 1'b1;
-          word_wqe = candidate.wqe;
-          word_offset = 16'(psn - word_end - 1'b1);
-        end else begin
-          word_end = candidate.end_psn;
-        end
+      lane_inside[i] = !entry[6] && (entry[5:0] < count);
+      lane_reached[i] = !psn_before(candidate.end_psn, psn);
+    end
+  end
+
+  assign word_found = |(lane_inside & lane_reached);
+
+  // pick the message from the registered compare
+  // The WQE index, offset and previous end are taken in the first LOAD_WRITE cycle after the scan, which keeps the
+  // lane priority and the offset subtraction off the compare. The word stays in its load register until its last
+  // lane is written, and these fields are next read by the following scan or by the request.
+  always_comb begin
+    boundary_t candidate;
+    logic hit_seen;
+    hit_seen = 1'b0;
+    word_wqe = '0;
+    word_end = previous_end;
+    for (int i = 0; i < 4; i++) begin
+      candidate = boundary_t'(current[i * 32 +: 32]);
+      if (!hit_seen && scan_hit[i]) begin
+        hit_seen = 1'b1;
+        word_wqe = candidate.wqe;
+      end else if (!hit_seen && scan_passed[i]) begin
+        word_end = candidate.end_psn;
       end
     end
+    word_offset = 16'(psn - word_end - 1'b1);
   end
 
   // drive segment buffer
@@ -311,19 +338,23 @@ module rcc_rewind import rcc_pkg::*; (
   );
 
   // finish once every issued word is scanned
-  assign done = (word_step == issued) && (found ? (word_step >= fill_words) : (word_step == words));
+  assign done = (ahead == 2'd0) && (found ? (word_step >= fill_words) : (word_step == words));
 
   // finish the record's fields in the first cycle of LOAD
   // The start PSN is turned into the previous end and the word counts are sized one cycle after the take, which
   // keeps that arithmetic off the path from the inbox's take. No read is issued and no word is scanned in that
   // cycle.
   assign span = 7'(head[1:0]) + 7'(count) + 7'd3;
+  assign words_sized = (span[6:2] > 5'd8) ? 4'd8 : span[5:2];
+  assign fill_words_sized = (fill_count == 3'd0) ? 4'd0 : 4'((5'(head[1:0]) + 5'(fill_count) + 5'd3) >> 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_taken <= 1'b0;
+      scanned <= 1'b0;
     end else begin
       start_taken <= (state == IDLE) && take;
+      scanned <= (state == LOAD) && !start_taken && !done && loaded_valid[word_step[0]] && (ahead != 2'd0) && !found;
     end
   end
 
@@ -368,7 +399,7 @@ module rcc_rewind import rcc_pkg::*; (
         LOAD: begin
           if (done && !start_taken) begin
             state <= REQUEST;
-          end else if (loaded_valid[word_step[0]] && (word_step != issued)) begin
+          end else if (loaded_valid[word_step[0]] && (ahead != 2'd0)) begin
             state <= LOAD_WRITE;
           end
         end
@@ -416,7 +447,10 @@ module rcc_rewind import rcc_pkg::*; (
     if (issue) begin
       issued <= issued + 4'd1;
       read_word <= read_word + 3'd1;
+      words_open <= (issued + 4'd1) != words;
+      fill_open <= (issued + 4'd1) < fill_words;
     end
+    ahead <= ahead + 2'(issue) - 2'(word_written);
     case (state)
       IDLE: begin
         slice <= take_slice;
@@ -431,7 +465,10 @@ module rcc_rewind import rcc_pkg::*; (
         free_raw <= take_data[31:29];
         previous_end <= take_data[63:40];
         issued <= 4'd0;
+        words_open <= 1'b0;
+        fill_open <= 1'b0;
         word_step <= 4'd0;
+        ahead <= 2'd0;
         lane <= 2'd0;
         step <= 6'd0;
         found <= 1'b0;
@@ -442,17 +479,25 @@ module rcc_rewind import rcc_pkg::*; (
       LOAD: begin
         if (start_taken) begin
           previous_end <= previous_end - 1'b1;
-          words <= (span[6:2] > 5'd8) ? 4'd8 : span[5:2];
-          fill_words <= (fill_count == 3'd0) ? 4'd0 : 4'((5'(head[1:0]) + 5'(fill_count) + 5'd3) >> 2);
-        end else if (!done && loaded_valid[word_step[0]] && (word_step != issued) && !found) begin
+          words <= words_sized;
+          fill_words <= fill_words_sized;
+          words_open <= words_sized != 4'd0;
+          fill_open <= fill_words_sized != 4'd0;
+        end else if (!done && loaded_valid[word_step[0]] && (ahead != 2'd0) && !found) begin
           found <= word_found;
-          found_wqe <= word_wqe;
-          found_offset <= word_offset;
-          previous_end <= word_end;
+          scan_hit <= lane_inside & lane_reached;
+          scan_passed <= lane_inside & ~lane_reached;
         end
         lane <= 2'd0;
       end
       LOAD_WRITE: begin
+        if (scanned && (scan_hit != 4'd0)) begin
+          found_wqe <= word_wqe;
+          found_offset <= word_offset;
+        end
+        if (scanned) begin
+          previous_end <= word_end;
+        end
         lane <= lane + 2'd1;
         if (lane == 2'd3) begin
           word_step <= word_step + 4'd1;
@@ -491,7 +536,10 @@ module rcc_rewind import rcc_pkg::*; (
   // waits for a fill channel. The next rewind's request may be what lets the slice drain its fill channel, since
   // requests of its QP wait for it.
   assign parked_free = !parked_valid || (|(beat_valid & beat_grant));
-  assign park = (state == SEND) && parked_free;
+
+  // The register is always empty in SEND, because REQUEST moves on toward SEND only when it is free or being
+  // emptied. The beat is therefore parked without waiting on the fill queues' grants.
+  assign park = state == SEND;
 
   // Keep the beat's valid one-hot by slice in flops, because each fill queue's grants follow from it.
   assign parked_valid = |beat_valid;
@@ -501,8 +549,8 @@ module rcc_rewind import rcc_pkg::*; (
       beat_valid <= '0;
     end else if (park) begin
       beat_valid <= NUM_SLICES'(1) << slice;
-    end else if (|(beat_valid & beat_grant)) begin
-      beat_valid <= '0;
+    end else begin
+      beat_valid <= beat_valid & ~beat_grant;
     end
     if (park) begin
       parked_slice <= slice;
