@@ -414,6 +414,8 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic victim_pop;
   logic [1:0] victim_base;
   logic [1:0] victim_next;
+  logic [1:0] victim_free;
+  logic [1:0] victim_free_leaving;
   logic victim_bnd [VICTIMS];
   logic [QPN_W-1:0] victim_qpn [VICTIMS];
   logic [127:0] victim_data [VICTIMS];
@@ -422,18 +424,21 @@ module rcc_fill_evict import rcc_pkg::*; (
   assign victim_pop = (victim_count != 2'd0) && write_ready;
   assign victim_base = victim_count - 2'(victim_pop);
   assign victim_next = victim_base + 2'(evict_take);
+  assign victim_free = 2'(VICTIMS) - victim_next;
+  assign victim_free_leaving = victim_free + 2'(victim_next != 2'd0);
 
   // report free places from a flop
   // The victim write is the port's first client, so it is ready exactly when the port may issue, and the port
   // decides that a cycle ahead. The space is therefore known a cycle ahead too, and it leaves from a flop, because
-  // the inbox's choice of record waits on it.
+  // the inbox's choice of record waits on it. The port's decision comes late in the cycle, so it only selects
+  // between the two counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_count <= 2'd0;
       victim_space <= 2'(VICTIMS);
     end else begin
       victim_count <= victim_next;
-      victim_space <= 2'(VICTIMS) - victim_next + 2'((victim_next != 2'd0) && write_ready_next);
+      victim_space <= write_ready_next ? victim_free_leaving : victim_free;
     end
   end
 
