@@ -36,6 +36,7 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic [31:0] pending_data;
   logic [1:0] skid_count;
   logic [1:0] skid_base;
+  logic [1:0] skid_next;
   logic [QPN_W-1:0] skid_qpn [2];
   logic [SPILL_IDX_W-1:0] skid_index [2];
   logic [31:0] skid_data [2];
@@ -62,11 +63,11 @@ module rcc_spill_collect import rcc_pkg::*; (
 
   // Hold one spill and keep two skid entries behind it. The inbox counts a spill on its way against the free skid
   // entries reported here, so every delivered spill finds a place.
-  assign spill_space = 2'd2 - skid_count;
   assign accept = spill_valid;
   assign advance = !pending || used;
   assign skid_pop = advance && (skid_count != 2'd0);
   assign skid_base = skid_count - 2'(skid_pop);
+  assign skid_next = skid_base + 2'(accept && !(advance && (skid_count == 2'd0)));
   assign busy = pending;
 
   // look up pending spill
@@ -119,6 +120,7 @@ module rcc_spill_collect import rcc_pkg::*; (
     if (!rst_n) begin
       pending <= 1'b0;
       skid_count <= 2'd0;
+      spill_space <= 2'd2;
       entry_valid <= '0;
       entry_flush <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
@@ -128,7 +130,10 @@ module rcc_spill_collect import rcc_pkg::*; (
       if (advance) begin
         pending <= (skid_count != 2'd0) || accept;
       end
-      skid_count <= skid_base + 2'(accept && !(advance && (skid_count == 2'd0)));
+      skid_count <= skid_next;
+      // Report the free skid entries from a flop of their own, taken from the next count, because the inbox's
+      // choice of record waits on them.
+      spill_space <= 2'd2 - skid_next;
       if (written) begin
         entry_valid[write_index] <= 1'b0;
         entry_flush[write_index] <= 1'b0;
