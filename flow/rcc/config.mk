@@ -158,6 +158,8 @@ export POST_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc/post_global_route.tcl
 # Stock hold repair moves after the one-pass padding on the global routes,
 # none, since each move there reroutes nets
 export RCC_GRT_HOLD_ITERATIONS = 0
+# Size up drivers over this output slew on failing paths after global routing
+export RCC_GRT_RESIZE_SLEW_PS = 150
 export OR_SEED = 7
 
 # Skip the stock metrics at each stage. Its minimum-period search over the

@@ -3,7 +3,8 @@
 # Pad hold on the global routes. Run J read hold at -0.148 ns on 5,309
 # endpoints at global route against -0.005 ns after the tree, because the
 # routes of the tree's delay buffer nets load them two to three times as much
-# as the placement estimate. Slew and setup are not repaired here: on run K
+# as the placement estimate. Drivers of slow nets on failing paths are sized
+# up first (flow/rcc/grt_resize.tcl). The stock repair does not run here: on run K
 # the design repair on the global routes took a minute for every 1,000 of
 # 170,000 instances. The M8 blockage still stands, so the changed nets keep
 # their guides on M7 and below.
@@ -13,6 +14,8 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 source $::env(RCC_ROOT)/flow/rcc/hold_pad.tcl
 global_route -start_incremental
+source $::env(RCC_ROOT)/flow/rcc/grt_resize.tcl
+estimate_parasitics -global_routing
 rcc_hold_pad grt_hold_pad
 
 # Legalize the new cells and route the nets that changed
