@@ -214,8 +214,8 @@ module rcc import rcc_pkg::*; (
   logic [3:0] arriving_order [NUM_SLICES];
   logic [NUM_SLICES-1:0] arriving_fenced;
   logic [NUM_SLICES-1:0] arriving_inbox_fence;
-  logic rewind_pending;
   logic [1:0] rewind_pending_slice;
+  logic [NUM_SLICES-1:0] rewind_pending_slices;
   logic [QPN_W-1:0] rewind_pending_qpn;
   logic [3:0] rewind_pending_order;
   logic [QPN_W-1:0] take_qpn;
@@ -847,9 +847,9 @@ module rcc import rcc_pkg::*; (
 
   // fence requests behind rewinds of their QP
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fence
-    assign head_fenced[k] = inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k))
+    assign head_fenced[k] = inbox_fence[k] || (rewind_pending_slices[k]
                          && (rewind_pending_qpn == head_qpn[k]) && order_before(rewind_pending_order, head_order[k]));
-    assign arriving_fenced[k] = arriving_inbox_fence[k] || (rewind_pending && (rewind_pending_slice == 2'(k)));
+    assign arriving_fenced[k] = arriving_inbox_fence[k] || rewind_pending_slices[k];
   end
 
   // fetch fills and write victims
@@ -1001,8 +1001,8 @@ module rcc import rcc_pkg::*; (
     .ready(rewind_idle),
     .evict_arrive(evict_arrive),
     .evict_qpn(mem_qpn),
-    .pending_valid(rewind_pending),
     .pending_slice(rewind_pending_slice),
+    .pending_slices(rewind_pending_slices),
     .pending_qpn(rewind_pending_qpn),
     .pending_order(rewind_pending_order),
     .collector_busy(collector_busy),

@@ -13,8 +13,8 @@ module rcc_rewind import rcc_pkg::*; (
   output logic ready,
   input  logic [NUM_SLICES-1:0] evict_arrive,
   input  logic [QPN_W-1:0] evict_qpn [NUM_SLICES],
-  output logic pending_valid,
   output logic [1:0] pending_slice,
+  output logic [NUM_SLICES-1:0] pending_slices,
   output logic [QPN_W-1:0] pending_qpn,
   output logic [3:0] pending_order,
   input  logic collector_busy,
@@ -135,18 +135,40 @@ module rcc_rewind import rcc_pkg::*; (
   logic [2:0] free_raw;
   logic [6:0] span;
   request_t request;
+  logic pending_valid;
+  logic pending_next;
 
   assign ready = idle;
 
   // report the rewind until its request is out
   // Keep the report in a flop of its own, because it fences the arbiter's requests at the other end of the spine.
+  always_comb begin
+    pending_next = pending_valid;
+    if ((state == IDLE) && take) begin
+      pending_next = 1'b1;
+    end else if ((state == REQUEST) && request_ready) begin
+      pending_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-    end else if ((state == IDLE) && take) begin
-      pending_valid <= 1'b1;
-    end else if ((state == REQUEST) && request_ready) begin
-      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= pending_next;
+    end
+  end
+
+  // decode the pending rewind's slice a cycle ahead
+  // The one-hot copy equals pending_valid with the slice compared, so the arbiter's fence takes no compare after
+  // the flops. The slice register loads take_slice in every IDLE cycle, hence the same select here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_slices <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        pending_slices[s] <= pending_next && ((state == IDLE) ? (take_slice == 2'(s)) : (slice == 2'(s)));
+      end
     end
   end
 
