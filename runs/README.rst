@@ -298,6 +298,42 @@ of violations at the end of detailed routing.
      - none
      - not routed
      - 24,804 (global route)
+   * - rcc-grt-p (trial N2, run N's tree and global route again with hold padding in a third of the setup room)
+     - top
+     - global route, no overflow
+     - -0.324 (global route)
+     - -157.5
+     - -0.030 (propagated clocks)
+     - none
+     - not routed
+     - 24,768 (global route)
+   * - rcc-grt-p (run P, RTL changes for run N's setup misses, synthesis to global route)
+     - top
+     - global route, no overflow
+     - -0.190 (global route; -0.192 at the tree)
+     - -189.7
+     - -0.018 (propagated clocks)
+     - none
+     - not routed
+     - 24,163 (global route)
+   * - rcc-grt-p (trial P2, run P's tree with driver sizing on the global routes)
+     - top
+     - global route
+     - -0.190 (global route)
+     - -55.8
+     - -0.018 (propagated clocks)
+     - none
+     - not routed
+     - 24,181 (global route)
+   * - rcc-grt-p (run Q, the rewind engine's one-hot pending slice, synthesis to global route with the committed flow)
+     - top
+     - global route, no overflow
+     - -0.184 (global route; -0.189 at the tree)
+     - -33.6
+     - -0.018 (propagated clocks)
+     - none
+     - not routed
+     - 24,158 (global route)
    * - rcc-signoff-m (whole sign-off run of run M's routed top)
      - top
      - sign-off, every mode and corner: SIGNOFF FAIL, 20 groups passed, macros, ir and clocks failed, six open

@@ -11,7 +11,7 @@ scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
 ![Slice routed, RTL of this commit (run rcc_slice-flow-10)](runs/rcc_slice-route-10.png)
 
-![Top routed, RTL of this commit (run M)](runs/rcc-route-m.png)
+![Top routed, run M, on the top's RTL before the setup changes of runs/rcc-grt-p.rst](runs/rcc-route-m.png)
 
 The design is **not signed off**. The slice is: built from synthesis on
 this RTL (run 10, runs/rcc_slice-flow-10.rst), routed without violations,
@@ -29,9 +29,14 @@ no M5 strap reaches; the tree's port registers spread past their bound.
 Every miss is now listed in `signoff/pending`. Run M's tree predates the
 tree rework that reaches -0.242 ns on the same placement and -0.326 ns at
 its global route (runs/rcc-cts-m.rst), which has not been routed in
-detail. The RTL is
-frozen, with one change after the freeze for a failing bench case (see
-RTL freeze). The open items are listed below and in `signoff/pending`.
+detail. Run M is built from the top's RTL before the setup changes of
+runs/rcc-grt-p.rst. On this commit's RTL, with driver sizing on the
+global routes, the top reaches -0.184 ns (640 endpoints, TNS -33.6 ns)
+at its global route (run Q), against -0.315 ns (3,218, -171.1 ns) for
+run N on the earlier RTL; run Q has not been routed in detail. The RTL is
+frozen, with changes after the freeze for a failing bench case and for
+the top's setup misses (see RTL freeze). The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -54,9 +59,9 @@ on the macros' typical-only views and are estimates.
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top routed (run M): -0.491 ns setup (6,925 endpoints) and -0.031 ns hold in sign-off, -0.520 ns and -0.059 ns in flat timing; the rebuilt tree of runs/rcc-cts-m.rst reaches -0.242 ns (1,906) on the same placement and -0.326 ns (3,330) at its global route, not routed | whole sign-off runs of rcc_slice-flow-10 and of run M (runs/rcc-signoff-m.rst); runs/rcc-cts-m.rst | slice yes, top no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top routed (run M): -0.491 ns setup (6,925 endpoints) and -0.031 ns hold in sign-off, -0.520 ns and -0.059 ns in flat timing; the rebuilt tree of runs/rcc-cts-m.rst reaches -0.242 ns (1,906) on the same placement and -0.326 ns (3,330) at its global route, not routed; on this commit's RTL (run Q) -0.184 ns (640) at global route, not routed | whole sign-off runs of rcc_slice-flow-10 and of run M (runs/rcc-signoff-m.rst); runs/rcc-cts-m.rst; runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 130,820 at synthesis, 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-signoff-m.rst | no |
+| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 130,820 at synthesis, 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top, both on the RTL before the setup changes | runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.176 um, from the floorplan script with the snap correction tried on the floorplan of run D | flow/rcc/floorplan.tcl | yes |
@@ -115,7 +120,11 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
     into 768 snapshot flops, and the transmit port's slice choice ahead of
     its skid registers. Shift now cuts the hold of its functional
     crossings, which shift never loads; 43 of its 128 hold misses were
-    those (up to 0.568 ns).
+    those (up to 0.568 ns). After the RTL changes for those paths and
+    driver sizing on the global routes, run Q reaches -0.184 ns (640
+    endpoints) at global route, its worst the transmit port's steering
+    into its skids; almost every remaining miss between registers is
+    clock skew (runs/rcc-grt-p.rst). Run Q is not routed in detail.
   - electrical (`rcc:electrical`): 6,616 pins over the slew limit at SS,
     4,238 of them scan enable pins behind 153 of the 576 scan enable
     buffers, the rest on 784 functional nets whose routed wires outgrew
@@ -211,8 +220,22 @@ test. One change followed, for the failing bench case `crowded_merge`
 taken only while the head of the ACK FIFO is a NAK, so that a crowded window
 merges ACKs as the specification states. It touches `rcc_slice_window.sv`
 and the window's port in `rcc_slice.sv`, and the slice is built again from
-synthesis on it (run rcc_slice-flow-10, signed off). The RTL stays frozen
-at that change, in commit 2de78c2.
+synthesis on it (run rcc_slice-flow-10, signed off). The RTL stayed frozen
+at that change, in commit 2de78c2, through run M.
+
+A second set of changes followed for the top's setup misses, each for a
+group of failing paths in run N's global-route timing report
+(runs/rcc-grt-p.rst): the record inbox's arriving fence and the
+retransmit arbiter's grant (-0.315 ns), the refill engine's lookup key,
+snapshot scan and beat selection (-0.212 ns, 1,700 endpoints), the rewind
+engine's beat park, word scan and read valid, the fill and evict engine's
+victim space, the spill collector's `spill_space`, the miss queue's pop
+choice, and, from run P's report, the rewind engine's pending slice,
+reported one-hot. They touch only the top's RTL, change no transfer's
+cycle at the ports, and pass the bench, coverage and the four-state check
+with the same figures. A change of the transmit port that registered
+`tx_data` before its steering was left out, because the workload's
+transmit events fell to 999 per 1,000 cycles with it.
 
 The specification's 53% start utilization of the slice gives this outline,
 which both levels' floorplans use:
