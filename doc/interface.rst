@@ -349,7 +349,8 @@ Responses may come back in any order.
        tag while its read is in flight
    * - 28, 30
      - fixed
-     - rewind, even and odd ring words, so two reads can be in flight
+     - rewind, alternating per read with 28 first, so two reads can be in
+       flight
    * - 29
      - fixed
      - overflow ring entry of the evicted-armed table

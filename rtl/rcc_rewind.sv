@@ -56,7 +56,7 @@ module rcc_rewind import rcc_pkg::*; (
   output logic [1:0] mbist_fail
 );
 
-  // Even ring words use tag 28 and odd ones tag 30, so two reads are in flight.
+  // Reads alternate between tag 28 and tag 30, the first read of a rewind taking 28, so two can be in flight.
   localparam logic [CM_TAG_W-1:0] TAG_EVEN = 5'd28;
   localparam logic [CM_TAG_W-1:0] TAG_ODD = 5'd30;
 
