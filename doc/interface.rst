@@ -203,8 +203,12 @@ The receive bus cannot be stalled. A beat presented with
 ``rxbus_in_valid`` = 1 appears on the ``rxbus_out_*`` ports two cycles later.
 ``sop``, ``eop``, ``mty`` and ``data`` are loaded only when ``valid`` is 1
 and hold their last value otherwise. The valid flops share the functional
-reset, so ``rxbus_out_valid`` is 0 during ``rst_n`` and while any MBIST
-controller runs. The bus has no other tie to the cache logic.
+reset. ``rxbus_out_valid`` falls at the second rising ``clk`` edge after
+``rst_n`` is asserted, as ``cm_restart_req`` rises, and it is 0 while any
+MBIST start bit is 1. After the release of ``rst_n``, a beat is passed
+when it is sampled at the fourth rising ``clk`` edge or a later one, counting
+the first edge that samples ``rst_n`` at 1, and beats offered earlier are
+dropped. The bus has no other tie to the cache logic.
 
 Context memory port
 -------------------
@@ -837,7 +841,8 @@ which the ready output has returned to 1.
    * - ``rst_n``
      - The ``clk``-domain registers of the top and the slices are reset and
        the events inside the RCC are lost. ``rtx_valid`` and
-       ``rxbus_out_valid`` fall. ``cm_restart_req`` rises and the restart
+       ``rxbus_out_valid`` fall at the second rising ``clk`` edge after
+       ``rst_n`` is asserted, as ``cm_restart_req`` rises, and the restart
        handshake runs. ``ack_ready`` and ``tx_ready`` fall in the cycle in
        which ``rst_n`` is asserted. After release, the tag clear runs and
        ``ack_ready`` and ``tx_ready`` stay 0 until it and the handshake
