@@ -852,9 +852,12 @@ which the ready output has returned to 1.
        affected, and an MBIST run in progress is aborted and starts again
        after release if its start bit is still 1.
    * - ``presetn``
-     - The configuration registers return to their reset values and the
-       ``clk`` copy follows within a few cycles, so traffic continues with
-       the reset configuration. ``apb_pready`` is 0 until the third rising
+     - The configuration registers return to their reset values. The
+       ``clk`` copy takes them at the latest within a few cycles of the
+       release of ``presetn``, and, depending on the phase of the
+       configuration handshake, can already take them while ``presetn`` is
+       held. Traffic continues with the reset configuration.
+       ``apb_pready`` is 0 until the third rising
        ``pclk`` edge after ``presetn`` rises, so a transfer offered meanwhile
        waits. The STATUS sticky bits are cleared, and events from before
        the reset do not set them again. Functional traffic is not
