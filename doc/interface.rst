@@ -739,8 +739,10 @@ either order.
    * - Case
      - Outcome
    * - Events of one QP on one port
-     - Applied in arrival order. ACKs waiting in the window merge, and the
-       later cumulative PSN wins.
+     - Applied in arrival order, except that ACKs of a QP waiting in the
+       window may be applied in any order among themselves, which leaves the
+       same ``snd_una``. ACKs waiting in the window merge, and the later
+       cumulative PSN wins.
    * - ACK or NAK after a transmit event of its QP accepted in an earlier
        cycle
      - The transmit event is applied first. The ACK-port event waits in the
