@@ -481,9 +481,9 @@ Test access
 TAP instructions
 ~~~~~~~~~~~~~~~~
 
-The instruction register is 4 bits long and captures ``0001``. After reset,
-and in Test-Logic-Reset, it holds IDCODE. The TAP has no boundary-scan
-register.
+The instruction register is 4 bits long and captures ``0001``.
+Test-Logic-Reset, reached by ``trst_n`` or by TMS, selects IDCODE, closes
+every SIB and clears every start bit. The TAP has no boundary-scan register.
 
 .. list-table::
    :header-rows: 1
@@ -523,14 +523,15 @@ from ``tdi`` through SIB 0, segment 0, SIB 1, segment 1 and so on to segment
      - Length
    * - 0
      - top
-     - fail[2:0], done, start
+     - fail[2], fail[1], fail[0], done, start
      - 5
    * - 1 to 4
      - ``u_slice0`` to ``u_slice3``
-     - fail[4:0], done, start
+     - fail[4], fail[3], fail[2], fail[1], fail[0], done, start
      - 7
 
 A SIB captures its current state and takes the shifted value at Update-DR.
+The start bit captures its current value.
 A test data register is shifted only while its SIB is open, and its start bit
 is written at Update-DR only if the SIB was already open during that scan.
 Done and fail are captured from synchronized controller levels and ignore
@@ -550,8 +551,8 @@ bits back to 0. A controller starts when its start bit is 1, runs March C-
 once, and raises done, which stays until the start bit returns to 0. Clearing
 a start bit during a run aborts that run. A pass is done at 1 with all fail
 bits at 0. The expected sequence length is derived in the RCC specification.
-Functional traffic stops for the whole time that any controller runs, as
-described under Collisions.
+Traffic stays stopped from the start until every start bit is back at 0,
+also after done, as described under Collisions.
 
 Slice partition ports
 ---------------------
@@ -865,7 +866,6 @@ which the ready output has returned to 1.
        the reset do not set them again. Functional traffic is not
        affected.
    * - ``trst_n``
-     - The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE, and
-       all SIBs and start bits are cleared. Without an MBIST run, traffic is
-       not affected. A run in progress is aborted and the outcome is that of
-       the end of an MBIST run above.
+     - The TAP goes to Test-Logic-Reset (see TAP instructions). Without an
+       MBIST run, traffic is not affected. A run in progress is aborted and
+       the outcome is that of the end of an MBIST run above.
