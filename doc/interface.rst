@@ -178,7 +178,9 @@ Retransmit requests
    * - 87:64
      - QPN
    * - 63:40
-     - PSN to resend from (NAK PSN, or ``snd_una`` for a timeout)
+     - PSN to resend from (NAK PSN, or ``snd_una`` for a timeout). An error
+       request carries the NAK's PSN, or ``snd_una`` when a timeout caused
+       it.
    * - 39:32
      - WQE index of the message holding that PSN
    * - 31:24
@@ -757,7 +759,8 @@ either order.
    * - NAK while an ACK of its QP waits in the window
      - The ACK issues as an operation of its own just ahead of the NAK. A
        NAK whose PSN is then before ``snd_una`` increments the retry count
-       and issues no request.
+       and issues no request, unless the count then exceeds RETRY_MAX, in
+       which case it issues only the error request.
    * - NAK while a transmit event in flight holds its QP's waiting ACK
      - The NAK waits until the transmit event and that ACK have been applied
        or the ACK has returned to the window.

@@ -462,8 +462,10 @@ saturates at 15.
      - The ACK part for ``p`` is applied first, as above. A NAK with ``p``
        at ``snd_nxt`` or after it changes nothing more. Otherwise ``retry`` is
        incremented (to 1 when the ACK part moved ``snd_una``). If ``retry``
-       now exceeds RETRY_MAX, an ``RQ_ERROR`` request is issued, ``error`` is
-       set and the timer is disarmed. A stale NAK (``p`` before
+       now exceeds RETRY_MAX, an ``RQ_ERROR`` request is issued for ``p``,
+       ``error`` is set and the timer is disarmed. A NAK that takes retry
+       past RETRY_MAX issues only the ``RQ_ERROR`` request, also when its
+       PSN is before ``snd_una``. Else a stale NAK (``p`` before
        ``snd_una``) stops here and sends nothing. Else, if a boundary is
        cached, an ``RQ_NAK`` request is issued for ``p`` with slot 0's WQE
        index and its offset from the first PSN of that message. Else a
@@ -474,9 +476,10 @@ saturates at 15.
      - Only an armed line whose deadline is reached, and whose oldest
        boundary is cached, is changed. ``retry`` is incremented and
        ``deadline`` = now + TIMEOUT. If ``retry`` exceeds RETRY_MAX, an
-       ``RQ_ERROR`` request is issued, ``error`` is set and the timer is
-       disarmed. Else an ``RQ_TIMEOUT`` request is issued for ``snd_una``
-       with slot 0's WQE index and offset ``snd_una - msg_start``.
+       ``RQ_ERROR`` request is issued for ``snd_una``, ``error`` is set and
+       the timer is disarmed. Else an ``RQ_TIMEOUT`` request is issued for
+       ``snd_una`` with slot 0's WQE index and offset
+       ``snd_una - msg_start``.
 
 A timeout is held while the oldest outstanding boundary is spilled
 (``bnd_count`` = 0 with ``spill_count`` not 0), because the request needs
