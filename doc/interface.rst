@@ -145,7 +145,9 @@ Transmit events
 ~~~~~~~~~~~~~~~
 
 A transmit event reports one whole message as sent. The messages of a QP must
-arrive in PSN order, the first one starting at the QP's ``snd_nxt``.
+arrive in PSN order, the first one starting at the QP's ``snd_nxt``. A
+message spans at most 65,536 PSNs, because a request gives the offset within
+its message in 16 bits.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +195,11 @@ Retransmit requests
 The retry count saturates at 15. An error request reports that the retry
 count exceeded RETRY_MAX, and its WQE index and offset fields are 0. The RCC
 does not block a QP after its error request, so software must stop the QP
-and set its context up again before it sends further events. The rules that
+and set its context up again before it sends further events. Software cannot
+write a cached context, and the evict write of a cached line overwrites what
+software wrote to context memory. A QPN whose context may still be cached,
+after an error or when the QPN is used again, can therefore be set up again
+only after ``rst_n`` or an MBIST run. The rules that
 decide each field are given under Context updates in the RCC specification.
 Requests are issued at most one per cycle, and while ``rtx_ready`` is low
 none is lost. The requests of one QP leave in the order of its events.
