@@ -8,8 +8,11 @@ The retransmission context cache (RCC) keeps the send-side retransmission
 state of the queue pairs (QPs) of one transport pipeline of an 800 Gb/s RDMA
 NIC. The NIC carries two RCCs, one per pipeline. In each cycle the RCC can take
 one ACK/NAK event and one transmit event, update the context of the QP that
-each one names, and issue retransmit requests. Contexts that are not cached
-live in context memory, which is reached through a credit-based port to DMA.
+each one names, and issue retransmit requests. The testbench's workload
+measures that rate at a hit rate of at most 95%, with context memory
+answering every read in request order, 25 cycles after the cycle in which
+the read is on ``cm_req_valid``. Contexts that are not cached live in context
+memory, which is reached through a credit-based port to DMA.
 
 The block is built in ASAP7 at 800 MHz. The top level ``rcc`` holds four
 copies of one hardened partition, ``rcc_slice``, and a spine of its own logic

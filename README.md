@@ -51,7 +51,7 @@ on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| ACK events per 1,000 cycles, workload at most 95% hits | at least 1,000 | 998 in sign-off's simulation (seed 1) since the window's merge fix, 1,000 before it | bench `+test=workload`, sign-off's `goals` at the top | no |
+| ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 998 in sign-off's simulation (seed 1) since the window's merge fix, 1,000 before it | bench `+test=workload`, sign-off's `goals` at the top | no |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 | bench `+test=nak_latency` | yes |
