@@ -559,8 +559,8 @@ bits back to 0. A controller starts when its start bit is 1, runs March C-
 once, and raises done, which stays until the start bit returns to 0. Clearing
 a start bit during a run aborts that run. A pass is done at 1 with all fail
 bits at 0. The expected sequence length is derived in the RCC specification.
-Traffic stays stopped from the start until every start bit is back at 0,
-also after done, as described under Collisions.
+Traffic stays stopped from the start of a run until every start bit is back
+at 0, also after done, as described under Collisions.
 
 Slice partition ports
 ---------------------
