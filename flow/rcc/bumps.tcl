@@ -10,14 +10,15 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# Bump map: each rail on a 50 um grid, the two rails alternating every 25 um
-# along a row, with 16 um pads
+# Size the array: all bumps on one 50 um grid, whatever their rail, with 16 um pads
 set bump_pitch 50.0
 set pad 16.0
-set columns [expr {2 * int((($die_width - $pad) / ($bump_pitch / 2.0) + 1) / 2)}]
+set columns [expr {int(($die_width - $pad) / $bump_pitch) + 1}]
 set rows [expr {int(($die_height - $pad) / $bump_pitch) + 1}]
+puts [format "Bump array: %d by %d at %.1f um on the %.3f x %.3f um die" \
+  $columns $rows $bump_pitch $die_width $die_height]
 
-# Collect the M9 strap centres of each rail
+# Collect the M9 straps of each rail
 set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -25,18 +26,21 @@ foreach net_name {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      dict lappend straps $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      dict lappend straps $net_name [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
-  dict set straps $net_name [lsort -real -unique [dict get $straps $net_name]]
+  puts [format "  %s: %d M9 straps" $net_name [llength [dict get $straps $net_name]]]
 }
 
-# Centre the first VDD pad on the VSS strap nearest the map's west end, so
-# that every pad sits on the other rail's strap between two of its own
-set map_width [expr {($columns - 1) * $bump_pitch / 2.0}]
-set first_x [expr {($die_width - $map_width) / 2.0}]
+# Centre the columns on the VDD straps nearest a centred array. The rails
+# are in a checkerboard, so both share every column, and the M9 pairs repeat
+# every 10 um, a fifth of the bump pitch. Every VDD pad then sits on its own
+# strap, and every VSS pad covers the two VSS straps 5 um to either side.
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set best ""
-foreach x [dict get $straps VSS] {
+foreach strap [dict get $straps VDD] {
+  set x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2.0}]
   if {$best eq "" || abs($x - $first_x) < abs($best - $first_x)} {
     set best $x
   }
@@ -44,36 +48,69 @@ foreach x [dict get $straps VSS] {
 set first_x $best
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
-# Feed each pad at points along its own rail's straps under it
+# Feed each bump at points along every strap of its rail that lies wholly
+# under its pad
+set feed_offsets {-6.0 -3.0 0.0 3.0 6.0}
 set sources {VDD {} VSS {}}
-set pads {VDD 0 VSS 0}
+set bumps {}
+set strap_counts {VDD {} VSS {}}
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {$first_y + $row * $bump_pitch}]
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$first_x + $column * $bump_pitch / 2.0}]
-    if {$x + $pad / 2.0 > $die_width} {
-      break
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    if {$x - $pad / 2.0 < 0 || $x + $pad / 2.0 > $die_width || $y - $pad / 2.0 < 0 || $y + $pad / 2.0 > $die_height} {
+      utl::error FLW 932 [format "The %s pad at %.3f %.3f leaves the die." $net_name $x $y]
     }
-    set net_name [expr {$column % 2 ? "VSS" : "VDD"}]
     set points {}
+    set covered 0
     foreach strap [dict get $straps $net_name] {
-      if {abs($strap - $x) < $pad / 2.0 - 0.8} {
-        foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
-        }
+      lassign $strap x_min y_min x_max y_max
+      if {$x_min < $x - $pad / 2.0 || $x_max > $x + $pad / 2.0} {
+        continue
+      }
+      if {$y_min > $y + [lindex $feed_offsets 0] || $y_max < $y + [lindex $feed_offsets end]} {
+        continue
+      }
+      incr covered
+      foreach offset $feed_offsets {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {($x_min + $x_max) / 2.0}] [expr {$y + $offset}]]
       }
     }
-    if {[llength $points] == 0} {
-      utl::error FLW 931 [format "No %s strap under the pad at %.1f %.1f." $net_name $x $y]
+    if {$covered == 0} {
+      utl::error FLW 931 [format "No %s strap under the pad at %.3f %.3f." $net_name $x $y]
     }
     dict lappend sources $net_name [join $points ", "]
-    dict incr pads $net_name
+    dict lappend strap_counts $net_name $covered
+    lappend bumps [list $net_name $x $y]
   }
 }
+
+# Report the rails, the straps under each pad and the nearest neighbours
+foreach net_name {VDD VSS} {
+  set counts [lsort -integer [dict get $strap_counts $net_name]]
+  puts [format "  %s: %d bumps, %d to %d of its own M9 straps under each pad" \
+    $net_name [llength $counts] [lindex $counts 0] [lindex $counts end]]
+}
+set nearest ""
+foreach bump $bumps {
+  foreach other $bumps {
+    if {$other eq $bump} {
+      continue
+    }
+    set distance [expr {hypot([lindex $bump 1] - [lindex $other 1], [lindex $bump 2] - [lindex $other 2])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+}
+puts [format "  nearest bumps %.3f um apart" $nearest]
 
 # Write the sign-off table
 set channel [open $::env(RCC_BUMPS) w]
 puts $channel "# Bump feed points, generated by flow/rcc/bumps.tcl (make top-bumps) from the floorplan's M9 straps"
+puts $channel [format "# %d bumps, %d by %d at a %.0f um pitch with the rails in a checkerboard, the first VDD bump at %.3f %.3f" \
+  [llength $bumps] $columns $rows $bump_pitch $first_x $first_y]
 puts $channel ""
 puts $channel "\[power\]"
 foreach net_name {VDD VSS} {
@@ -82,5 +119,6 @@ foreach net_name {VDD VSS} {
   puts $channel "\]"
 }
 close $channel
-puts [format "Bumps: %d VDD and %d VSS pads, %d by %d, first VDD pad at %.3f %.3f, written to %s" \
-  [dict get $pads VDD] [dict get $pads VSS] $columns $rows $first_x $first_y $::env(RCC_BUMPS)]
+puts [format "Bumps: %d VDD and %d VSS, %d by %d, first VDD bump at %.3f %.3f, written to %s" \
+  [llength [dict get $strap_counts VDD]] [llength [dict get $strap_counts VSS]] $columns $rows \
+  $first_x $first_y $::env(RCC_BUMPS)]

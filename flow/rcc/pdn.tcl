@@ -14,9 +14,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
-# Lay M8 and M9 at half the 10 um pitch, so that a 16 um bump pad centred on
-# one net's M9 strap covers two straps of its own net. The deck wants 1 um
-# between long M8 and M9 edges, and 2 um at most across.
+# Lay M8 and M9 in pairs at a 10 um pitch, so that a 16 um bump pad covers a
+# whole M9 strap of each net wherever it sits, because the bump checkerboard
+# puts pads of both nets in every column. The deck wants 1 um between long M8
+# and M9 edges, and 2 um at most across.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
