@@ -20,8 +20,8 @@ Deliverables
    * - GDS
      - layout of ``rcc`` with the four slices and all 23 macros merged
    * - LEF
-     - abstract with pins, M9 supply pins at the bump sites, and blockages
-       on all layers up to M9
+     - abstract with pins, the M9 supply straps as supply pins, and
+       blockages on all layers up to M9
    * - Liberty
      - timing model of ``rcc`` for each corner (SS 0.63 V 100 C, TT, FF)
    * - Netlist
@@ -137,15 +137,35 @@ Supply and bumps
 ----------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and is fed only from the
-bumps above it. Bumps of each rail sit at a 50 um pitch, which gives about 10 x 7
-bumps per rail over the die. Each bump has a 16 um pad on M9 and lands on the
-M9 straps under it. The block's static IR drop is signed off at 1.9% of the
-supply for the top and 0.5% for each slice, at 1.0 times the larger of the
-functional load and all MBIST running. The chip's own drop up to the bumps
-comes on top of that, within the specification's 3% at 1.25 times that load.
+bumps above it. The bumps form one array at a 50 um pitch between
+neighbouring bumps, whatever their rail, with the two rails in a
+checkerboard. That is 70 bumps over the die, 35 on each rail:
 
-The bump sites are given as supply pins in the LEF. You must place a bump of
-the right rail on each site.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Array
+     - 10 columns by 7 rows
+   * - First bump, from the die's lower left corner
+     - ``VDD`` at x = 28.08 um, y = 18.075 um
+   * - Rail of a bump
+     - ``VDD`` where its column and row numbers (from 0) add to an even
+       number, ``VSS`` elsewhere
+   * - Pad
+     - 16 um on M9
+
+The LEF gives the M9 straps as the supply pins. They run north to south in
+``VDD`` and ``VSS`` pairs at a 10 um pitch, so each pad covers at least one
+whole strap of its own rail. You must place a bump of the right rail on each
+site of the table and connect it to the straps of that rail alone.
+
+The block's static IR drop is signed off at 1.9% of the supply for the top
+and 0.5% for each slice, at 1.0 times the larger of the functional load and
+all MBIST running. The chip's own drop up to the bumps comes on top of that,
+within the specification's 3% at 1.25 times that load.
 
 Clocks and resets
 -----------------

@@ -1286,9 +1286,37 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Slices route on M1 to M6 and have their supply pins on M6. The top routes on
-M1 to M7. M8 and M9 carry only power. Bumps sit at a 50 um pitch on each
-rail, and sign-off feeds each bump as points on the M9 straps under its 16 um
-pad. Over the 504.144 x 336.15 um die that is about 10 x 7 bumps per rail.
+M1 to M7. M8 and M9 carry only power, in ``VDD`` and ``VSS`` pairs at a 10 um
+pitch, with the M9 straps running north to south.
+
+The bumps form one array at a 50 um pitch, measured between neighbouring
+bumps whatever their rail, with ``VDD`` and ``VSS`` in a checkerboard. With
+every 16 um pad inside the 504.144 x 336.15 um die, 10 columns and 7 rows fit,
+which is 70 bumps, 35 on each rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Array
+     - 10 columns by 7 rows
+   * - First bump, from the die's lower left corner
+     - ``VDD`` at x = 28.08 um, y = 18.075 um
+   * - Rail of a bump
+     - ``VDD`` where its column and row numbers (from 0) add to an even
+       number, ``VSS`` elsewhere
+   * - Pad
+     - 16 um on M9
+
+The rows are centred on the die. Both rails share every column, so a pad
+cannot always be centred on a strap of its own rail. The columns are placed
+on the ``VDD`` straps nearest to a centred array, 1 um east of it. Because
+the straps repeat every 10 um, a fifth of the bump pitch, each ``VDD`` pad
+then sits on one ``VDD`` strap and each ``VSS`` pad covers the two ``VSS``
+straps 5 um to either side of its centre. Sign-off feeds each bump as points
+along the M9 straps of its rail that lie wholly under its pad.
 
 Budgets
 -------

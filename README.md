@@ -68,7 +68,7 @@ on the macros' typical-only views and are estimates.
 | SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.0% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 6.05% (21,662 cells) routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%); top 4 chains of 6,664 to 6,665 (0.02%) on the routed top; all 20 chains shift through on the routed flat netlists (`make check-scan-shift`) | `make check-scan-chains`, runs/rcc-signoff-m.rst | yes |
-| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV); top 9.33% on VSS (65.3 mV, the spine's first row, which no M5 strap reaches), 1.08% on VDD; static, estimates: the macros' power comes from their Liberty only | whole sign-off runs of rcc_slice-flow-10 and of run M (`make check-ir-drop`) | slice yes, top no |
+| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV); top 9.33% on VSS (65.3 mV, the spine's first row, which no M5 strap reaches), 1.08% on VDD, both fed from run M's 140 bumps 25 um apart, and not yet run on the 70 bumps at 50 um; static, estimates: the macros' power comes from their Liberty only | whole sign-off runs of rcc_slice-flow-10 and of run M (`make check-ir-drop`) | slice yes, top no |
 | Murphi models | no error within 5 minutes each | pass | `make model` | yes |
 
 ## What is closed and what is open
