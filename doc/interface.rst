@@ -850,9 +850,11 @@ which the ready output has returned to 1.
        ``clk`` copy follows within a few cycles, so traffic continues with
        the reset configuration. ``apb_pready`` is 0 until the third rising
        ``pclk`` edge after ``presetn`` rises, so a transfer offered meanwhile
-       waits. The STATUS sticky bits are cleared, and events from before
-       the reset do not set them again. Functional traffic is not
-       affected.
+       waits. The STATUS sticky bits are cleared. A reserved-kind event
+       taken or a boundary dropped before ``presetn`` rises never sets
+       them. One from the third rising ``pclk`` edge after ``presetn``
+       rises on sets its bit as usual, and whether one in between sets it
+       is free. Functional traffic is not affected.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE, and
        all SIBs and start bits are cleared. Without an MBIST run, traffic is

@@ -220,9 +220,13 @@ completed transfer starts the next, so the ``clk`` copy follows the ``pclk``
 registers within a few cycles after any write and after either reset. The
 same handshake carries the ``bad_event`` and ``spill_overflow`` events back
 to the sticky STATUS bits in ``pclk``, because a two-flop synchronizer would
-lose a one-cycle pulse. MBIST start levels cross from ``tck`` to ``clk``, and
-MBIST status, ``init_done`` and ``mbist_active`` cross back, as held levels
-through two-flop synchronizers.
+lose a one-cycle pulse. The ``clk`` side takes the synchronized ``presetn``
+through a two-flop synchronizer of its own and clears the events it holds
+while the ``pclk`` side is in reset. That reset lasts at least one ``pclk``
+period (eight ``clk`` cycles), so the clearing always happens, and no event
+from before the reset reaches the sticky bits after it. MBIST start levels
+cross from ``tck`` to ``clk``, and MBIST status, ``init_done`` and
+``mbist_active`` cross back, as held levels through two-flop synchronizers.
 
 The APB slave drives ``apb_pready`` low while ``presetn`` is low and raises
 it one ``pclk`` edge after its reset synchronizer releases, which is the

@@ -30,8 +30,8 @@ module rcc_cfg_sync (
   logic request_clk;
   logic acknowledge_pclk;
   logic transfer_done;
-  logic first_transfer;
   logic load;
+  logic presetn_clk;
   logic [1:0] events;
   logic [1:0] events_pending;
   logic [1:0] events_sent;
@@ -92,8 +92,17 @@ module rcc_cfg_sync (
   // Return events on the acknowledge of each transfer. A two-flop synchronizer would lose a single-cycle pulse.
   assign events = {spill_overflow, bad_event};
 
+  // Clear the events held in clk while the pclk side is in reset, so that no event from before the reset reaches
+  // the sticky bits after it. That reset lasts at least one pclk period, which the clk side always sees.
+  rcc_sync_2ff u_presetn_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(presetn_sync),
+    .q(presetn_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !presetn_clk) begin
       events_pending <= 2'b00;
       events_sent <= 2'b00;
     end else if (load) begin
@@ -105,14 +114,11 @@ module rcc_cfg_sync (
   end
 
   // keep sticky bits in pclk
-  // Skip the first transfer after a pclk reset, because its events were already counted before the reset.
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
-      first_transfer <= 1'b1;
       sticky <= 2'b00;
     end else if (transfer_done) begin
-      first_transfer <= 1'b0;
-      sticky <= (sticky & ~status_clear) | (first_transfer ? 2'b00 : events_sent);
+      sticky <= (sticky & ~status_clear) | events_sent;
     end else begin
       sticky <= sticky & ~status_clear;
     end

@@ -160,6 +160,11 @@ reason = "returned sticky events, held in clk between transfers and taken in pcl
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_apb_cfg.u_reset_sync.sync"]
+reason = "synchronized APB reset, a held level of at least one pclk period, taken into clk by a two-flop synchronizer that clears the events held there while the pclk side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["init_done", "mbist_active"]
 reason = "status levels read through APB STATUS, taken into pclk by two-flop synchronizers"
 
