@@ -543,8 +543,10 @@ To test all macros, you load SEGSEL, open all five SIBs, set all start
 bits, wait in Run-Test/Idle and then scan out done and fail, writing the start
 bits back to 0. A controller starts when its start bit is 1, runs March C-
 once, and raises done, which stays until the start bit returns to 0. Clearing
-a start bit during a run aborts that run. A pass is done at 1 with all fail
-bits at 0. The expected sequence length is derived in the RCC specification.
+a start bit during a run aborts that run. Done reaches the TAP only after
+every fail bit of the run is final there, so a capture that reads done at 1
+also reads the final fail bits of that segment. A pass is done at 1 with all
+fail bits at 0. The expected sequence length is derived in the RCC specification.
 Functional traffic stops for the whole time that any controller runs, as
 described under Collisions.
 

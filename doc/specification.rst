@@ -228,6 +228,18 @@ from before the reset reaches the sticky bits after it. MBIST start levels
 cross from ``tck`` to ``clk``, and MBIST status, ``init_done`` and
 ``mbist_active`` cross back, as held levels through two-flop synchronizers.
 
+Done and each fail bit of an MBIST controller have synchronizers of their
+own, so their order at the TAP is set by their order at the synchronizer
+inputs. A controller raises done 64 ``clk`` cycles after its last fail update,
+and the top's copy of a slice's fail bits lags the slice by one cycle, so
+every fail bit is final at least 63 cycles (78.75 ns) before its done rises.
+The skew between those bits at the synchronizer inputs is at most the 1.25 ns
+bound plus the difference in ``clk`` insertion delay, well under one ``tck``
+period of 40 ns. Every fail synchronizer has therefore taken its final value
+at least one ``tck`` edge before the first edge at which the done
+synchronizer can take 1, and a Capture-DR that reads done at 1 reads the
+final fail bits.
+
 The APB slave drives ``apb_pready`` low while ``presetn`` is low and raises
 it one ``pclk`` edge after its reset synchronizer releases, which is the
 third rising edge of ``pclk`` after ``presetn`` rises.
@@ -1111,7 +1123,8 @@ physical implementation), section 4.4. A controller runs March C- on all its
 macros at once over 256 addresses, skipping addresses 128 to 255 of the
 128-word macros, and keeps a sticky fail bit per macro. March C- has 10
 operations per address, one per cycle, so a run takes 2,560 cycles plus a
-3-cycle flush.
+67-cycle flush. The last read is checked in the third cycle of the flush,
+and done rises 64 cycles later, for the reason given under Modes.
 
 A controller starts on its synchronized start level and stops when the level
 falls. While any controller runs, all functional ``clk`` state of the top is
@@ -1152,15 +1165,15 @@ the chain is 5 + 5 + 4 x 7 = 38 bits.
      - 10
    * - set all start bits (38 bits)
      - 43
-   * - wait for the controllers: (2,560 + 3 + about 6 for synchronizers) /
+   * - wait for the controllers: (2,560 + 67 + about 6 for synchronizers) /
        32, plus 2 for the status synchronizers
-     - 83
+     - 85
    * - read done and fail, clear the start bits (38 bits)
      - 43
    * - total
-     - 195
+     - 197
 
-The expected length is 195 x 32 = 6,240 core cycles, and about 6,400 with
+The expected length is 197 x 32 = 6,304 core cycles, and about 6,460 with
 the tag clear that follows. Each extra poll of the done bits costs 43 TCK
 (1,376 core cycles), so even ten extra polls give about 20,200 core cycles,
 well inside the limit. The ``mbist`` run of the testbench, which polls the

@@ -28,14 +28,19 @@ module rcc_mbist_ctrl #(
 
   // march elements in order: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
-  localparam logic [1:0] FLUSH_CYCLES = 2'd3;
+
+  // Raise done 64 cycles after the last check updates fail, two tck periods with clk at 800 MHz. Done and every fail
+  // bit cross to tck through synchronizers of their own, so the fail bits must have settled there before done rises.
+  localparam logic [6:0] CHECK_CYCLES = 7'd3;
+  localparam logic [6:0] SETTLE_CYCLES = 7'd64;
+  localparam logic [6:0] FLUSH_CYCLES = CHECK_CYCLES + SETTLE_CYCLES;
 
   state_t state;
   state_t state_next;
   logic [2:0] element;
   logic [7:0] address;
   logic phase;
-  logic [1:0] flush_count;
+  logic [6:0] flush_count;
   logic read_write_element;
   logic down_element;
   logic write_op;
@@ -74,7 +79,7 @@ module rcc_mbist_ctrl #(
       FLUSH: begin
         if (!start) begin
           state_next = IDLE;
-        end else if (flush_count == FLUSH_CYCLES - 2'd1) begin
+        end else if (flush_count == FLUSH_CYCLES - 7'd1) begin
           state_next = DONE;
         end
       end
@@ -96,7 +101,7 @@ module rcc_mbist_ctrl #(
       element <= 3'd0;
       address <= 8'd0;
       phase <= 1'b0;
-      flush_count <= 2'd0;
+      flush_count <= 7'd0;
     end else begin
       state <= state_next;
       if (state != RUN) begin
@@ -117,9 +122,9 @@ module rcc_mbist_ctrl #(
         end
       end
       if (state == FLUSH) begin
-        flush_count <= flush_count + 2'd1;
+        flush_count <= flush_count + 7'd1;
       end else begin
-        flush_count <= 2'd0;
+        flush_count <= 7'd0;
       end
     end
   end
@@ -168,7 +173,16 @@ module rcc_mbist_ctrl #(
     end
   end
 
+  // Take done from a flop of its own, because a decode of the state could glitch on the step from RUN to FLUSH and
+  // the tck synchronizer would catch it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= state_next == DONE;
+    end
+  end
+
   assign running = (state == RUN) || (state == FLUSH);
-  assign done = state == DONE;
 
 endmodule

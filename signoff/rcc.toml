@@ -141,7 +141,7 @@ reason = "MBIST start levels from the TAP, held for the whole run and taken into
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.*", "u_slice*.mbist_done", "slice_fail_held"]
-reason = "MBIST done and sticky fail levels (the slices' fail bits held in clk until their next start), taken into tck by two-flop synchronizers and read only after done"
+reason = "MBIST done and sticky fail levels (the slices' fail bits held in clk until their next start), taken into tck by two-flop synchronizers. A controller raises done 64 clk cycles after its last fail update and the top's copy of slice fail bits lags by one, so every fail bit is final at its synchronizer input at least 63 clk cycles (78.75 ns at 800 MHz) before done rises at its own. That exceeds one 40 ns tck period plus the skew between the bits (the 1.25 ns bound and the clk insertion difference), so each fail synchronizer takes its final value at least one tck edge before done's can take 1, and a Capture-DR that reads done 1 reads the final fail bits"
 
 [[crossing]]
 scheme = "synchroniser"
