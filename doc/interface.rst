@@ -557,10 +557,12 @@ To test all macros, you load SEGSEL, open all five SIBs, set all start
 bits, wait in Run-Test/Idle and then scan out done and fail, writing the start
 bits back to 0. A controller starts when its start bit is 1, runs March C-
 once, and raises done, which stays until the start bit returns to 0. Clearing
-a start bit during a run aborts that run. A pass is done at 1 with all fail
-bits at 0. The expected sequence length is derived in the RCC specification.
-Traffic stays stopped from the start of a run until every start bit is back
-at 0, also after done, as described under Collisions.
+a start bit during a run aborts that run. Done reaches the TAP only after
+every fail bit of the run is final there, so a capture that reads done at 1
+also reads the final fail bits of that segment. A pass is done at 1 with all
+fail bits at 0. The expected sequence length is derived in the RCC
+specification. Traffic stays stopped from the start of a run until every
+start bit is back at 0, also after done, as described under Collisions.
 
 Slice partition ports
 ---------------------
@@ -871,9 +873,11 @@ which the ready output has returned to 1.
        held. Traffic continues with the reset configuration.
        ``apb_pready`` is 0 until the third rising
        ``pclk`` edge after ``presetn`` rises, so a transfer offered meanwhile
-       waits. The STATUS sticky bits are cleared, and events from before
-       the reset do not set them again. Functional traffic is not
-       affected.
+       waits. The STATUS sticky bits are cleared. A reserved-kind event
+       taken or a boundary dropped before ``presetn`` rises never sets
+       them. One from the third rising ``pclk`` edge after ``presetn``
+       rises on sets its bit as usual, and whether one in between sets it
+       is free. Functional traffic is not affected.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset (see TAP instructions). Without an
        MBIST run, traffic is not affected. A run in progress is aborted and
