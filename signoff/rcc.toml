@@ -45,6 +45,19 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Bench cases beyond the twelve runs of the design's bench list, from the same testbench
+[[extra_bench]]
+top = "rcc_tb"
+files = [
+  "tb/rcc_tb_pkg.sv",
+  "tb/rcc_tb_dma.sv",
+  "tb/rcc_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=ack_merge_late",
+]
+
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).
 [[timing.port]]
 name = "scan_in*"

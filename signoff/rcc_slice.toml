@@ -40,6 +40,40 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Bench cases beyond the twelve runs of the design's bench list, from the same testbench
+[[extra_bench]]
+top = "rcc_tb"
+files = [
+  "rtl/rcc.sv",
+  "rtl/rcc_apb_cfg.sv",
+  "rtl/rcc_armed_table.sv",
+  "rtl/rcc_cfg_sync.sv",
+  "rtl/rcc_cm_port.sv",
+  "rtl/rcc_fill_evict.sv",
+  "rtl/rcc_fill_queue.sv",
+  "rtl/rcc_ingress.sv",
+  "rtl/rcc_mem_inbox.sv",
+  "rtl/rcc_missq.sv",
+  "rtl/rcc_refill.sv",
+  "rtl/rcc_rewind.sv",
+  "rtl/rcc_rtx_arb.sv",
+  "rtl/rcc_rxbus_stage.sv",
+  "rtl/rcc_skid.sv",
+  "rtl/rcc_spill_collect.sv",
+  "rtl/rcc_sram_256x64.sv",
+  "rtl/rcc_sram_rf_128x64.sv",
+  "rtl/rcc_tap.sv",
+  "rtl/rcc_test_access.sv",
+  "rtl/rcc_timebase.sv",
+  "tb/rcc_tb_pkg.sv",
+  "tb/rcc_tb_dma.sv",
+  "tb/rcc_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=ack_merge_late",
+]
+
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the
 # top's broadcast wiring; a chain ends on a lockup latch, which launches scan_out on the falling edge.
 [[timing.port]]

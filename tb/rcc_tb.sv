@@ -3459,6 +3459,65 @@ module rcc_tb;
     drain(8000);
   endtask
 
+  // Two ACKs of one QP wait in the window behind transmit events of its slice. The first acknowledges everything
+  // and the second names a PSN after snd_nxt, so only the first may act. A timeout of the QP in the next 5,000
+  // cycles is a request while its timer is off.
+  task automatic test_ack_merge_late();
+    qpn_t qpn;
+    qpn_t cold [12];
+    longint accepted;
+    longint first_taken;
+    set_timeout(200);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    qpn = in_slice(2, 40);
+    set_up_qp(qpn, 24'h24_5FE5);
+    push_tx(qpn, 4);
+    wait_directed(500);
+    run_cycles(200);
+    $display("[%0d] QP %0d at snd_una %h snd_nxt %h, armed", cycle, qpn, model.get(qpn).snd_una,
+             model.get(qpn).snd_nxt);
+
+    // hold the slice's MSHRs for a long memory round trip
+    dma.latency = 400;
+    foreach (cold[index]) begin
+      cold[index] = in_slice(2, 500 + index);
+      push_tx(cold[index], 1);
+    end
+    wait_directed(500);
+    run_cycles(10);
+
+    // acknowledge everything, then a PSN of the next message in the next cycle
+    accepted = ack_accepted;
+    push_ack(0, qpn, 24'h24_5FE9);
+    push_ack(0, qpn, 24'h24_5FEA);
+    while (ack_accepted == accepted) @(posedge clk);
+    first_taken = ack_taken_cycle;
+    wait_directed(100);
+    if (ack_taken_cycle != first_taken + 1) begin
+      fail($sformatf("ACKs of QP %0d taken at cycles %0d and %0d, not in consecutive cycles", qpn, first_taken,
+                     ack_taken_cycle));
+    end
+    $display("[%0d] ACKs 245fe9 and 245fea of QP %0d taken at cycles %0d and %0d", cycle, qpn, first_taken,
+             ack_taken_cycle);
+    dma.latency = 24;
+
+    // answer the slice's other QPs once their fills are back
+    run_cycles(1000);
+    foreach (cold[index]) push_ack(0, cold[index], model.get(cold[index]).snd_nxt);
+    wait_directed(500);
+
+    // wait past the deadline of the first message
+    run_cycles(4000);
+    $display("[%0d] QP %0d idle for 5,000 cycles after its ACKs", cycle, qpn);
+    push_tx(qpn, 3);
+    wait_directed(500);
+    run_cycles(300);
+    if (model.get(qpn).snd_una != 24'h24_5FE9) fail("reference model lost the first ACK");
+    drain(6000);
+  endtask
+
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
@@ -3673,6 +3732,7 @@ module rcc_tb;
       "resets": test_resets();
       "apb_credits": test_apb_credits();
       "crowded_merge": test_crowded_merge();
+      "ack_merge_late": test_ack_merge_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
