@@ -56,6 +56,7 @@ files = [
 timescale = "1ns/1ps"
 plusargs = [
   "+test=ack_merge_late",
+  "+test=hot_qp_miss",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

@@ -72,6 +72,7 @@ files = [
 timescale = "1ns/1ps"
 plusargs = [
   "+test=ack_merge_late",
+  "+test=hot_qp_miss",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

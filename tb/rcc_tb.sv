@@ -3518,6 +3518,54 @@ module rcc_tb;
     drain(6000);
   endtask
 
+  // one QP that misses once, then takes an ACK and a transmit event in every cycle
+  task automatic test_hot_qp_miss();
+    qpn_t hot;
+    longint start_cycle;
+    longint ack_start;
+    longint tx_start;
+    longint ack_rate;
+    longint tx_rate;
+    logic [31:0] status;
+    set_timeout(3000);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    hot = in_slice(1, 77);
+    set_up_qp(hot, 24'h9D_3D00);
+    $display("[%0d] QP %0d, not cached, at one ACK and one TX per cycle", cycle, hot);
+    pool.delete();
+    pool.push_back(hot);
+    lag_cycles = 12;
+    max_outstanding = 30;
+    max_length = 1;
+    filler_acks = 1;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    run_cycles(1000);
+
+    // measure after the warm-up
+    start_cycle = cycle;
+    ack_start = ack_accepted;
+    tx_start = tx_accepted;
+    run_cycles(2000);
+    ack_rate = (ack_accepted - ack_start) * 1000 / (cycle - start_cycle);
+    tx_rate = (tx_accepted - tx_start) * 1000 / (cycle - start_cycle);
+    $display("[%0d] hot QP after a miss: %0d ACK and %0d TX in %0d cycles, %0d and %0d per 1000 cycles, %0d outstanding",
+             cycle, ack_accepted - ack_start, tx_accepted - tx_start, cycle - start_cycle, ack_rate, tx_rate,
+             model.outstanding(hot));
+    if (ack_rate < 1000) fail($sformatf("hot QP after a miss took %0d ACK per 1000 cycles", ack_rate));
+    if (tx_rate < 1000) fail($sformatf("hot QP after a miss took %0d TX per 1000 cycles", tx_rate));
+
+    // no boundary may be dropped with at most 30 messages outstanding
+    stop_traffic();
+    wait_directed(500);
+    run_cycles(200);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set by a QP with at most 30 messages outstanding", status));
+    drain(5000);
+  endtask
+
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
@@ -3733,6 +3781,7 @@ module rcc_tb;
       "apb_credits": test_apb_credits();
       "crowded_merge": test_crowded_merge();
       "ack_merge_late": test_ack_merge_late();
+      "hot_qp_miss": test_hot_qp_miss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
