@@ -57,6 +57,7 @@ timescale = "1ns/1ps"
 plusargs = [
   "+test=ack_merge_late",
   "+test=hot_qp_miss",
+  "+test=nak_latency_sweep",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

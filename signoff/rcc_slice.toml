@@ -73,6 +73,7 @@ timescale = "1ns/1ps"
 plusargs = [
   "+test=ack_merge_late",
   "+test=hot_qp_miss",
+  "+test=nak_latency_sweep",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

@@ -3566,6 +3566,84 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // NAK latency of a cached boundary while the sweep visits many armed lines
+  // The armed lines fill 16 adjacent sets of every slice, so that the sweep meets them back to back.
+  task automatic test_nak_latency_sweep();
+    qpn_t targets [4];
+    qp_state qp;
+    psn_t psn;
+    int worst [4];
+    int limit;
+    int waited;
+    set_timeout(30000);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    dma.latency = 24;
+    rtx_ready_pct = 100;
+
+    // The fills of one set follow each other, so go round the slices and sets.
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 16; set++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(same_set(slice, 20 + set, way), 1);
+      end
+    end
+    foreach (targets[slice]) begin
+      targets[slice] = in_slice(slice, 90);
+      push_tx(targets[slice], 5);
+    end
+    wait_directed(3000);
+    run_cycles(300);
+    foreach (targets[slice]) push_ack(0, targets[slice], model.get(targets[slice]).snd_nxt);
+    wait_directed(200);
+    run_cycles(100);
+    $display("[%0d] %0d armed lines per slice, NAKs into a second message of 5 PSNs", cycle,
+             model.armed_set.size() / 4);
+
+    // two messages per target, then a NAK into the second one 60 to 100 cycles later
+    worst = '{0, 0, 0, 0};
+    for (int round = 0; round < 40; round++) begin
+      foreach (targets[slice]) begin
+        push_tx(targets[slice], 5);
+        push_tx(targets[slice], 5);
+      end
+      wait_directed(200);
+      run_cycles(60 + $urandom_range(40));
+      foreach (targets[slice]) begin
+        qp = model.get(targets[slice]);
+        psn = qp.messages[1].start_psn + psn_t'($urandom_range(4));
+        max_nak_latency = 0;
+        push_ack(1, targets[slice], psn);
+        wait_directed(100);
+        waited = 0;
+        while (model.get(targets[slice]).expected.size() > 0 && waited < 60) begin
+          run_cycles(1);
+          waited++;
+        end
+        if (model.get(targets[slice]).expected.size() > 0) begin
+          fail($sformatf("NAK request for QP %0d missing", targets[slice]));
+        end
+        if (max_nak_latency > worst[slice]) worst[slice] = max_nak_latency;
+        run_cycles($urandom_range(7));
+      end
+      foreach (targets[slice]) push_ack(0, targets[slice], model.get(targets[slice]).snd_nxt);
+      wait_directed(200);
+      run_cycles(20);
+    end
+
+    // 9 cycles west, 10 east
+    foreach (targets[slice]) begin
+      limit = slice % 2 == 0 ? 9 : 10;
+      $display("[%0d] slice %0d: worst NAK latency %0d cycles over 40 NAKs, limit %0d", cycle, slice, worst[slice],
+               limit);
+      if (worst[slice] > limit) begin
+        fail($sformatf("NAK to a cached boundary of slice %0d took %0d cycles with only the sweep running, more than %0d",
+                       slice, worst[slice], limit));
+      end
+    end
+    drain(5000);
+  endtask
+
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
@@ -3782,6 +3860,7 @@ module rcc_tb;
       "crowded_merge": test_crowded_merge();
       "ack_merge_late": test_ack_merge_late();
       "hot_qp_miss": test_hot_qp_miss();
+      "nak_latency_sweep": test_nak_latency_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
