@@ -11,8 +11,8 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
   logic stuck;
+  logic coupled;
   string name;
-  string target;
 
   function automatic bit ends_with(string text, string tail);
     if (text.len() < tail.len()) begin
@@ -21,29 +21,42 @@ module fakeram_256x128 (
     return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
-  // arm stuck-at fault
-  // A plusarg +stuck_macro=PATH forces read bit 0 to 1 in the instance whose name ends in PATH.u_macro. A
-  // flattened netlist joins the path below its module into one instance name with a u_ prefix
-  // (u_slice2.u_u_bnd_bank1.u_macro, or u_u_slice2.u_bnd_bank1.u_macro in the flattened top), so PATH
-  // split at each of its dots, the leading one too, is tried in that form.
-  initial begin
-    stuck = 1'b0;
-    name = {".", $sformatf("%m")};
-    if ($value$plusargs("stuck_macro=%s", target)) begin
-      target = {".", target};
-      if (ends_with(name, {target, ".u_macro"})) begin
-        stuck = 1'b1;
+  // match an instance path given by a plusarg
+  // PATH matches the instance whose name ends in PATH.u_macro. A flattened netlist joins the path below its module
+  // into one instance name with a u_ prefix (u_slice2.u_u_bnd_bank1.u_macro, or u_u_slice2.u_bnd_bank1.u_macro in
+  // the flattened top), so PATH split at each of its dots, the leading one too, is tried in that form.
+  function automatic bit selected(string plusarg);
+    string path;
+    bit found;
+    found = 1'b0;
+    if ($value$plusargs({plusarg, "=%s"}, path)) begin
+      path = {".", path};
+      if (ends_with(name, {path, ".u_macro"})) begin
+        found = 1'b1;
       end
-      for (int split = 0; split < target.len(); split++) begin
-        if (target[split] == ".") begin
-          if (ends_with(name, {target.substr(0, split), "u_", target.substr(split + 1, target.len() - 1), ".u_macro"})) begin
-            stuck = 1'b1;
+      for (int split = 0; split < path.len(); split++) begin
+        if (path[split] == ".") begin
+          if (ends_with(name, {path.substr(0, split), "u_", path.substr(split + 1, path.len() - 1), ".u_macro"})) begin
+            found = 1'b1;
           end
         end
       end
-      if (stuck) begin
-        $display("%m: read data bit 0 stuck at 1");
-      end
+    end
+    return found;
+  endfunction
+
+  // arm faults
+  // +stuck_macro=PATH forces read bit 0 to 1. +coupled_macro=PATH adds a coupling fault in which a write that takes
+  // bit 0 of address 0 from 1 to 0 sets bit 0 of address 255, which March C- finds only with its last read.
+  initial begin
+    name = {".", $sformatf("%m")};
+    stuck = selected("stuck_macro");
+    coupled = selected("coupled_macro");
+    if (stuck) begin
+      $display("%m: read data bit 0 stuck at 1");
+    end
+    if (coupled) begin
+      $display("%m: bit 0 of address 255 set by a falling bit 0 at address 0");
     end
   end
 
@@ -52,6 +65,9 @@ module fakeram_256x128 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (coupled && (addr_in == 8'd0) && mem[0][0] && !wd_in[0]) begin
+          mem[255][0] <= 1'b1;
+        end
       end
       rd_out <= mem[addr_in] | {{(128 - 1){1'b0}}, stuck};
     end

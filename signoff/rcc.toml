@@ -58,6 +58,7 @@ plusargs = [
   "+test=ack_merge_late",
   "+test=hot_qp_miss",
   "+test=nak_latency_sweep",
+  "+test=mbist_done_order +coupled_macro=u_slice2.u_bnd_bank1",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

@@ -208,10 +208,19 @@ module rcc_tb;
     forever #5 pclk = ~pclk;
   end
 
+  // A test may hold tck low for longer, which IEEE 1149.1 allows, to move its edges against clk.
+  realtime tck_hold_ns = 0.0;
+
   initial begin
     tck = 0;
     #7.3;
-    forever #20 tck = ~tck;
+    forever begin
+      #20 tck = ~tck;
+      if (!tck && tck_hold_ns > 0.0) begin
+        #(tck_hold_ns);
+        tck_hold_ns = 0.0;
+      end
+    end
   end
 
   // time base and timers
@@ -3644,6 +3653,112 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // one MBIST run of one slice, read by a single capture a chosen number of clk cycles after the start
+  // The scan that starts the run updates on a falling tck edge and ends on the next rising one, and the capture is
+  // the third rising edge of the next scan, so the delay is 112 cycles plus whole tck periods in Run-Test/Idle plus
+  // a tck low phase stretched by whole clk periods. Every tck edge then keeps its offset within the clk period.
+  task automatic mbist_probe(int slice, int delay, output bit done, output bit [4:0] fails);
+    bit [4:0] open;
+    bit [4:0] done_bits;
+    bit [22:0] fail_bits;
+    bit out;
+    open = 5'b00001 << (slice + 1);
+
+    // start the controller
+    stop_on_update = 1;
+    segment_scan(open, open, open, done_bits, fail_bits);
+    stop_on_update = 0;
+    mbist_quiet = 1;
+    software_restart(24'h00_1000);
+    core_stopping = 0;
+
+    // wait, then capture and clear the start bit in one scan
+    repeat ((delay - 112) / 32) jtag_step(0, 0, out);
+    tck_hold_ns = ((delay - 112) % 32) * period_ns;
+    release_on_update = 1;
+    segment_scan(open, open, 5'b00000, done_bits, fail_bits);
+    release_on_update = 0;
+    done = done_bits[slice + 1];
+    fails = fail_bits[3 + 5 * slice +: 5];
+    wait_ready(3000);
+    bus_paused = 0;
+  endtask
+
+  // The coupling fault of +coupled_macro is found only by the last read of March C-, whose check updates the slice's
+  // fail bit as done rises. A capture at any clk cycle after the start that reads done 1 must read that fail bit 1.
+  task automatic test_mbist_done_order();
+    string target;
+    string macro;
+    int slice;
+    int index;
+    int low;
+    int high;
+    int middle;
+    int probes;
+    bit low_probed;
+    bit high_probed;
+    bit done;
+    bit [4:0] fails;
+    bit [4:0] done_bits;
+    bit [22:0] fail_bits;
+    logic [63:0] captured;
+    if (!$value$plusargs("coupled_macro=%s", target) || target.len() < 10 || target.substr(0, 6) != "u_slice") begin
+      fail("+coupled_macro=u_sliceK.MACRO missing");
+      return;
+    end
+    slice = target.substr(7, 7).atoi();
+    macro = target.substr(9, target.len() - 1);
+    index = macro == "u_ctx_bank0" ? 1 : macro == "u_ctx_bank1" ? 2 : macro == "u_bnd_bank0" ? 3 :
+            macro == "u_bnd_bank1" ? 4 : -1;
+    if (index < 0) begin
+      fail($sformatf("%s is not a 256-word macro of a slice", target));
+      return;
+    end
+    if (period_ns != 1.25) begin
+      fail($sformatf("the probe delays need 32 clk periods per tck period, not %.3f ns clk", period_ns));
+      return;
+    end
+
+    // open the slice's segment alone, which makes each scan 12 bits
+    $display("[%0d] MBIST of slice %0d, %s read by one capture per run", cycle, slice, target);
+    jtag_reset();
+    jtag_scan(1, 4, {60'h0, IR_SEGSEL}, captured);
+    segment_scan(5'b00000, 5'b00001 << (slice + 1), 5'b00000, done_bits, fail_bits);
+
+    // search the first capture that reads done 1, taking 2,592 to read 0 and 2,720 to read 1 until probed
+    low = 2592;
+    high = 2720;
+    low_probed = 0;
+    high_probed = 0;
+    probes = 0;
+    while (errors == 0 && (high - low > 1 || !low_probed || !high_probed)) begin
+      if (high - low > 1) middle = (low + high) / 2;
+      else if (!high_probed) middle = high;
+      else middle = low;
+      mbist_probe(slice, middle, done, fails);
+      probes++;
+      $display("[%0d] capture %0d cycles after the start: done %b fail %b", cycle, middle, done, fails);
+      if (!done && fails[index]) begin
+        fail($sformatf("fail bit of %s set before done, so its fault is found before the last read", target));
+      end
+      if (done && !fails[index]) begin
+        fail($sformatf("MBIST done read 1 at the TAP %0d cycles after the start with the fail bit of %s still 0",
+                       middle, target));
+      end
+      if (done && middle <= 2592) fail($sformatf("MBIST done read %0d cycles after the start", middle));
+      if (!done && middle >= 2720) fail($sformatf("MBIST done still 0 at the TAP %0d cycles after the start", middle));
+      if (done) begin
+        high = middle;
+        high_probed = 1;
+      end else begin
+        low = middle;
+        low_probed = 1;
+      end
+    end
+    $display("[%0d] done first read %0d cycles after the start, %0d runs", cycle, high, probes);
+    jtag_reset();
+  endtask
+
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
@@ -3861,6 +3976,7 @@ module rcc_tb;
       "ack_merge_late": test_ack_merge_late();
       "hot_qp_miss": test_hot_qp_miss();
       "nak_latency_sweep": test_nak_latency_sweep();
+      "mbist_done_order": test_mbist_done_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
