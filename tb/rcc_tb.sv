@@ -3759,6 +3759,45 @@ module rcc_tb;
     jtag_reset();
   endtask
 
+  // Reserved-kind events taken 0 to 6 cycles before presetn falls must not set STATUS.bad_event after it.
+  task automatic test_presetn_bad_event();
+    longint sent;
+    longint taken;
+    int lead;
+    int hold;
+    int set_count;
+    logic [31:0] status;
+    set_count = 0;
+    for (int trial = 0; trial < 21; trial++) begin
+      lead = trial % 7;
+      hold = 20 + $urandom_range(100);
+
+      // take the event at a random point of the handshake loop, then assert presetn
+      run_cycles($urandom_range(63));
+      sent = bad_events_sent;
+      push_raw({2'b10, 14'h0000, in_slice(trial % 4, 300 + trial), 24'h00_0000});
+      while (bad_events_sent == sent) @(posedge clk);
+      taken = ack_taken_cycle;
+      while (cycle < taken + lead) @(posedge clk);
+      @(negedge clk);
+      #($urandom_range(500) / 1000.0);
+      presetn = 0;
+      repeat (hold) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1;
+
+      // read STATUS well after the release
+      run_cycles(400);
+      apb_read(REG_STATUS, status);
+      if (status !== 32'h1) begin
+        set_count++;
+        fail($sformatf("STATUS %h after presetn of %0d pclk cycles, the reserved event taken %0d cycles before it",
+                       status, hold, lead));
+      end
+    end
+    $display("[%0d] %0d of 21 presetn cases left a sticky bit set", cycle, set_count);
+  endtask
+
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
@@ -3977,6 +4016,7 @@ module rcc_tb;
       "hot_qp_miss": test_hot_qp_miss();
       "nak_latency_sweep": test_nak_latency_sweep();
       "mbist_done_order": test_mbist_done_order();
+      "presetn_bad_event": test_presetn_bad_event();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
