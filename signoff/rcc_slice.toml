@@ -76,6 +76,7 @@ plusargs = [
   "+test=nak_latency_sweep",
   "+test=mbist_done_order +coupled_macro=u_slice2.u_bnd_bank1",
   "+test=presetn_bad_event",
+  "+test=workload_95",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

@@ -3798,6 +3798,66 @@ module rcc_tb;
     $display("[%0d] %0d of 21 presetn cases left a sticky bit set", cycle, set_count);
   endtask
 
+  // Requirement 2 near 95% hits: 1,000 hot QPs, 12,000 cold ones, both ports offered in every cycle
+  task automatic test_workload_95();
+    longint start_cycle;
+    longint ack_start;
+    longint tx_start;
+    longint reads_start;
+    longint window;
+    longint events;
+    longint ack_rate;
+    longint tx_rate;
+    longint hit_permille;
+    dma.latency = 24;
+    dma.jitter = 0;
+    rx_valid_pct = 95;
+    random_profile(1000, 24'h01_0000);
+    cold_base = 24'h40_0000;
+    cold_span = 12000;
+    max_outstanding = 3;
+    max_length = 4;
+    filler_acks = 1;
+
+    // bring the hot QPs into the cache
+    foreach (pool[index]) begin
+      set_up_qp(pool[index], psn_t'(index * 24'h03_1F45));
+      push_ack(0, pool[index], model.get(pool[index]).snd_una);
+    end
+    wait_directed(8000);
+    dma.latency = 30;
+    dma.jitter = 50;
+    cold_pct = 12;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    run_cycles(3000);
+
+    // measured window
+    start_cycle = cycle;
+    ack_start = ack_accepted;
+    tx_start = tx_accepted;
+    reads_start = dma.context_reads;
+    for (int block = 0; block < 4; block++) begin
+      run_cycles(2000);
+      $display("[%0d] workload_95: %0d ACK, %0d TX, %0d context reads", cycle, ack_accepted - ack_start,
+               tx_accepted - tx_start, dma.context_reads - reads_start);
+    end
+    window = cycle - start_cycle;
+    events = (ack_accepted - ack_start) + (tx_accepted - tx_start);
+    ack_rate = (ack_accepted - ack_start) * 1000 / window;
+    tx_rate = (tx_accepted - tx_start) * 1000 / window;
+    hit_permille = 1000 - ((dma.context_reads - reads_start) * 1000 + events / 2) / events;
+    $display("[%0d] workload_95: %0d ACK and %0d TX per 1000 cycles at %0d.%0d%% hits over %0d cycles", cycle, ack_rate,
+             tx_rate, hit_permille / 10, hit_permille % 10, window);
+    if (hit_permille > 950) begin
+      fail($sformatf("workload_95 ran at %0d.%0d%% hits, above the 95%% of requirement 2", hit_permille / 10,
+                     hit_permille % 10));
+    end
+    if (ack_rate < 1000) fail($sformatf("workload_95 took %0d ACK per 1000 cycles", ack_rate));
+    if (tx_rate < 1000) fail($sformatf("workload_95 took %0d TX per 1000 cycles", tx_rate));
+    drain(20000);
+  endtask
+
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
@@ -4017,6 +4077,7 @@ module rcc_tb;
       "nak_latency_sweep": test_nak_latency_sweep();
       "mbist_done_order": test_mbist_done_order();
       "presetn_bad_event": test_presetn_bad_event();
+      "workload_95": test_workload_95();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
