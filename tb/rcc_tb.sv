@@ -2760,34 +2760,75 @@ module rcc_tb;
   task automatic case_spill_traffic();
     qpn_t qpns [100];
     qp_state qp;
+    int next;
+    longint limit;
+    longint seen;
     longint start_cycle;
     longint start_count;
+    longint start_acks;
     longint start_stalls;
+    longint start_ack_stalls;
     longint start_writes;
     longint start_reads;
+    longint end_cycle;
+    longint end_count;
+    longint end_acks;
+    longint window;
     longint rate;
-    $display("[%0d] 100 QPs with 16 messages each at one TX per cycle", cycle);
+    longint ack_rate;
+    $display("[%0d] 100 QPs with 16 messages each at one TX and one ACK per cycle", cycle);
     foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1100 + index);
     for (int message = 0; message < 16; message++) begin
       foreach (qpns[index]) push_tx(qpns[index], 1);
     end
 
-    // measure after the first round, whose QPs miss
+    // Offer an ACK of each QP in turn in every cycle. Each repeats the QP's snd_una and changes nothing, so the
+    // messages stay outstanding and spill. The rates are measured from the end of the first round, whose QPs miss,
+    // to the last transmit event.
+    next = 0;
+    limit = cycle + 12000;
+    seen = tx_accepted;
     start_count = tx_accepted + 100;
-    start_cycle = cycle;
-    while (tx_accepted < start_count && cycle - start_cycle < 4000) @(posedge clk);
-    start_cycle = cycle;
-    start_count = tx_accepted;
-    start_stalls = tx_stall_cycles;
-    start_writes = dma.writes;
-    start_reads = dma.reads;
-    wait_directed(8000);
-    rate = (tx_accepted - start_count) * 1000 / (cycle - start_cycle);
-    $display("[%0d] spill traffic: %0d TX in %0d cycles, %0d per 1000 cycles, tx_ready low for %0d cycles",
-             cycle, tx_accepted - start_count, cycle - start_cycle, rate, tx_stall_cycles - start_stalls);
-    $display("[%0d] spill traffic: %0d context memory writes and %0d reads", cycle, dma.writes - start_writes,
+    start_cycle = -1;
+    end_cycle = -1;
+    while ((directed_tx.size() > 0 || tx_valid) && cycle < limit) begin
+      if (directed_ack.size() < 2) begin
+        push_ack(0, qpns[next], model.get(qpns[next]).snd_una);
+        next = (next + 1) % 100;
+      end
+      @(posedge clk);
+      if (start_cycle < 0 && tx_accepted >= start_count) begin
+        start_cycle = cycle;
+        start_count = tx_accepted;
+        start_acks = ack_accepted;
+        start_stalls = tx_stall_cycles;
+        start_ack_stalls = ack_stall_cycles;
+        start_writes = dma.writes;
+        start_reads = dma.reads;
+      end
+      if (tx_accepted != seen) begin
+        seen = tx_accepted;
+        end_cycle = cycle;
+        end_count = tx_accepted;
+        end_acks = ack_accepted;
+      end
+    end
+    wait_directed(500);
+    if (start_cycle < 0 || end_cycle <= start_cycle) begin
+      fail("spill traffic: the transmit events after the first round were not taken");
+      drain(10000);
+      return;
+    end
+    window = end_cycle - start_cycle;
+    rate = (end_count - start_count) * 1000 / window;
+    ack_rate = (end_acks - start_acks) * 1000 / window;
+    $display("[%0d] spill traffic: %0d TX and %0d ACK in %0d cycles, %0d TX and %0d ACK per 1000 cycles", cycle,
+             end_count - start_count, end_acks - start_acks, window, rate, ack_rate);
+    $display("[%0d] spill traffic: tx_ready low for %0d and ack_ready for %0d cycles, %0d context memory writes and %0d reads",
+             cycle, tx_stall_cycles - start_stalls, ack_stall_cycles - start_ack_stalls, dma.writes - start_writes,
              dma.reads - start_reads);
-    if (rate < 950) fail($sformatf("spill traffic ran at %0d TX per 1000 cycles", rate));
+    if (rate < 1000) fail($sformatf("spill traffic ran at %0d TX per 1000 cycles", rate));
+    if (ack_rate < 1000) fail($sformatf("spill traffic ran at %0d ACK per 1000 cycles", ack_rate));
     run_cycles(300);
 
     // send NAKs into cached and spilled messages
