@@ -3607,7 +3607,7 @@ module rcc_tb;
     if (ack_rate < 1000) fail($sformatf("hot QP after a miss took %0d ACK per 1000 cycles", ack_rate));
     if (tx_rate < 1000) fail($sformatf("hot QP after a miss took %0d TX per 1000 cycles", tx_rate));
 
-    // no boundary may be dropped with at most 30 messages outstanding
+    // check that no boundary was dropped with at most 30 messages outstanding
     stop_traffic();
     wait_directed(500);
     run_cycles(200);
@@ -3650,7 +3650,7 @@ module rcc_tb;
     $display("[%0d] %0d armed lines per slice, NAKs into a second message of 5 PSNs", cycle,
              model.armed_set.size() / 4);
 
-    // two messages per target, then a NAK into the second one 60 to 100 cycles later
+    // send two messages per target, then a NAK into the second one 60 to 100 cycles later
     worst = '{0, 0, 0, 0};
     for (int round = 0; round < 40; round++) begin
       foreach (targets[slice]) begin
@@ -3681,7 +3681,7 @@ module rcc_tb;
       run_cycles(20);
     end
 
-    // 9 cycles west, 10 east
+    // check 9 cycles west and 10 east
     foreach (targets[slice]) begin
       limit = slice % 2 == 0 ? 9 : 10;
       $display("[%0d] slice %0d: worst NAK latency %0d cycles over 40 NAKs, limit %0d", cycle, slice, worst[slice],
