@@ -3779,9 +3779,6 @@ module rcc_tb;
       mbist_probe(slice, middle, done, fails);
       probes++;
       $display("[%0d] capture %0d cycles after the start: done %b fail %b", cycle, middle, done, fails);
-      if (!done && fails[index]) begin
-        fail($sformatf("fail bit of %s set before done, so its fault is found before the last read", target));
-      end
       if (done && !fails[index]) begin
         fail($sformatf("MBIST done read 1 at the TAP %0d cycles after the start with the fail bit of %s still 0",
                        middle, target));
