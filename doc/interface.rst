@@ -622,9 +622,10 @@ Internal event format
 ``event_t`` holds the operation in bits 63:61 (0 ACK, 1 NAK, 2 transmit, 3
 timeout), reserved bits 60:56, the WQE index in 55:48, the QPN in 47:24 and
 the PSN in 23:0. A timeout event carries only its QPN. On ``ack_in_data``,
-bits 57:56 of an ACK or NAK carry the number of transmit events of the slice
-accepted at the pins before it and not yet on ``tx_in_data``. The slice
-waits for them as for those already in its transmit FIFO.
+bits 57:56 of an ACK, NAK or timeout carry the number of transmit events of
+the slice ordered before it (see Ingress in the RCC specification) and not
+yet on ``tx_in_data``. The slice waits for them as for those already in its
+transmit FIFO.
 
 Record credits
 ~~~~~~~~~~~~~~
@@ -794,6 +795,12 @@ either order.
        slice's ACK FIFO, window, S0 or S1
      - The timeout is skipped. The event re-arms the timer or leaves the line
        for a later sweep.
+   * - Timeout from the evicted-armed table and a transmit event of its QP
+     - Both are applied. The timeout is ordered as though it had been
+       accepted on the ACK port together with the oldest ACK-port event
+       still waiting in the top for its slice, or in the cycle before it is
+       taken when none waits. A transmit event accepted in an earlier cycle
+       than that is applied first. The order against a later one is free.
    * - Timer expiry while the QP's oldest outstanding boundary is spilled
      - No request yet. A refill is asked for, and the timeout is issued by a
        later sweep once the boundary is cached.

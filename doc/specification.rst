@@ -268,13 +268,13 @@ timeouts issue from the FIFO head.
 
 Every event taken on the ACK input carries the number of transmit events
 still in the transmit FIFO at that moment, plus the number that the top
-still holds for the slice and that were accepted at the pins before the
-event (bits 57:56 of the event, see the RCC interface document). The count
-falls as each of them issues. A window entry, a NAK or a timeout issues only
-when its count is zero. An event accepted on the ACK port therefore takes
-effect after every transmit event of its slice accepted in an earlier cycle,
-for all QPs of the slice. The order of events accepted in the same cycle is
-free.
+still holds for the slice and that are ordered before the event (bits 57:56
+of the event, see the RCC interface document, and Ingress for the order of a
+timeout). The count falls as each of them issues. A window entry, a NAK or a
+timeout issues only when its count is zero. An event accepted on the ACK
+port therefore takes effect after every transmit event of its slice accepted
+in an earlier cycle, for all QPs of the slice. The order of events accepted
+in the same cycle is free.
 
 The window merges ACKs of one QP. An ACK merges only into the newest waiting
 entry of its QP, only when that entry is not being taken in the same cycle,
@@ -771,6 +771,18 @@ east register) when it is accepted, counts them down as they are handed to
 the slice, and carries the rest in bits 57:56 into the slice, which adds them
 to its own count. Only older transmit events are counted, so a beat never
 waits for one that waits behind it.
+
+A timeout goes ahead of the ACK-port beats that wait in its slice's skid, so
+it is ordered as though it had been accepted together with the oldest of
+them, and it carries that beat's count. With no beat waiting, it is ordered
+as though it had been accepted on the ACK port in the cycle before it is
+taken. Each event on a slice's ACK path therefore waits for every transmit
+event that the events ahead of it wait for, and the event at the head of the
+ACK FIFO never waits for a transmit event that is held behind a later event.
+A transmit event of the timeout's QP that comes earlier in this order is
+applied before the timeout. One that comes later waits for the timeout when
+it finds it in the slice's ACK FIFO (see Inputs), but can pass a timeout
+that still waits in the east register, so the order of the two is free.
 
 A transmit event that finds a NAK of its QP in its slice's ACK skid or east
 register leaves its skid only after the ACK-port events on the path have

@@ -190,6 +190,9 @@ module rcc_ingress import rcc_pkg::*; (
   // the transmit events already in its FIFO, so the beat takes effect after every transmit event accepted before
   // it without waiting in the top. Younger transmit events are never counted, because one that waits behind an
   // older NAK would otherwise wait for that NAK's own count.
+  // The head count of an empty skid follows the path, as for a beat accepted in the cycle before. A timeout goes
+  // ahead of the skid's head and carries that count, so the slice holds a transmit event behind a timeout only
+  // when the transmit event came later, and never while an event ahead of the timeout waits for that transmit event.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       tx_leave[s] = slice_tx_valid[s] && slice_tx_ready[s];
@@ -202,13 +205,13 @@ module rcc_ingress import rcc_pkg::*; (
           ack_kept[s][i] = ack_ahead[s][i + 1 < ACK_SKID_DEPTH ? i + 1 : i];
         end
         ack_ahead_next[s][i] = ack_kept[s][i] - 2'((ack_kept[s][i] != 2'd0) && tx_leave[s]);
-        if (ack_take[s] && (ACK_CNT_W'(ack_count[s]) - ACK_CNT_W'(ack_give[s]) == ACK_CNT_W'(i))) begin
+        if ((ack_take[s] || (i == 0)) && (ACK_CNT_W'(ack_count[s]) - ACK_CNT_W'(ack_give[s]) == ACK_CNT_W'(i))) begin
           ack_ahead_next[s][i] = tx_path[s];
         end
       end
       east_ahead_next[s] = east_ack_ahead[s] - 2'((east_ack_ahead[s] != 2'd0) && tx_leave[s]);
       if (ack_out_valid[s] && ack_drain[s]) begin
-        east_ahead_next[s] = timeout_wins[s] ? 2'd0 : (ack_ahead[s][0] - 2'((ack_ahead[s][0] != 2'd0) && tx_leave[s]));
+        east_ahead_next[s] = ack_ahead[s][0] - 2'((ack_ahead[s][0] != 2'd0) && tx_leave[s]);
       end
     end
   end
@@ -337,8 +340,7 @@ module rcc_ingress import rcc_pkg::*; (
         slice_tx_data[s] = {EV_TX, 5'd0, east_tx_data[s]};
       end else begin
         slice_ack_valid[s] = ack_out_valid[s];
-        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 3'd0, timeout_wins[s] ? 2'd0 : ack_ahead[s][0], 8'd0,
-                             ack_out_data[s][47:0]};
+        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 3'd0, ack_ahead[s][0], 8'd0, ack_out_data[s][47:0]};
         slice_tx_valid[s] = tx_head_go[s];
         slice_tx_data[s] = {EV_TX, 5'd0, tx_head[s]};
       end
