@@ -227,8 +227,9 @@ faults.
        fill, and fills wait for the table, so the cache deadlocks.
      - The table keeps the 16 earliest deadlines and moves the others to an
        overflow ring in context memory, read back as the table frees. Fills
-       do not wait for the table. A full ring of 4,096 entries still stalls
-       installs, and this residual limit is stated.
+       and installs do not wait for the table or the ring. The event ports
+       close while the ring holds 3,584 entries or more, which leaves room
+       for every eviction that the events already admitted can cause.
      - ``+test=evict_armed``
    * - S3
      - medium

@@ -810,8 +810,9 @@ either order.
        slice's request waits while a rewind of the same QP that the slice
        emitted before it is still in the top.
    * - Evicted armed QPs beyond the 16 table entries
-     - Kept in the overflow ring and read back as entries free. A full ring
-       of 4,096 entries stalls every install until it drains.
+     - Kept in the overflow ring and read back as entries free. While the
+       ring holds 3,584 of its 4,096 entries or more, ``ack_ready`` and
+       ``tx_ready`` are 0. No install waits for the ring.
    * - APB write against configuration in use
      - The new set takes effect within a few cycles. Which operations near
        the write see the old or new value is free, but each sees one

@@ -849,9 +849,24 @@ table is full and its deadline is later than all entries or because an
 earlier deadline displaced it, is appended to an overflow ring of 4,096
 entries in context memory. The top reads one entry at a time back from the
 ring, and only while at least two table entries are free, so the entry read
-back always finds a free one. Evicted armed QPs therefore never block a fill.
-Only a full overflow ring stalls installs, and then every install. This
-residual limit needs more than 4,111 evicted armed QPs at once.
+back always finds a free one. Evicted armed QPs never block a fill, and no
+install waits for the table or the ring.
+
+The ring drains only as table entries expire, and the timeouts of evicted
+QPs need fills and installs, so the ring must never stall an install. The
+top therefore keeps ``ack_ready`` and ``tx_ready`` low while the ring holds
+3,584 entries or more, which is 512 below full. An event admitted at the
+ports causes at most one fill, and a fill at most one armed eviction. At
+most 284 events are ever inside the RCC (52 in the top's skids and east
+registers, 22 in each slice, 16 in the miss record inboxes and 128 in the
+miss queue), at most 26 evict records are on their way to the table (6
+memory credits per slice and the table's queue of two), and the ports close
+three cycles after the ring reaches 3,584 entries. The ring therefore grows
+by at most about 320 entries beyond that point, or about 350 with
+``COALESCE_DEPTH`` at 16. The entry of a timeout is removed before its fill
+can evict, so timeouts never raise the number of entries held. The ports
+open again once the ring holds fewer than 3,584 entries. With the sweep off the ring does not drain, and
+they stay closed until the sweep is enabled.
 
 The table is swept against the time base. An expired entry is removed and the
 top injects an ``EV_TIMEOUT`` event for its QP through ingress steering. The
@@ -1003,8 +1018,7 @@ These rules hold at all times:
   that QP updates its line.
 * No slice ever waits for the miss queue.
 * A fill read for a QP is never issued ahead of that QP's victim write.
-* Evicted armed QPs never block a fill, except when the overflow ring is
-  full.
+* Evicted armed QPs never block a fill or an install.
 * A refill or rewind never installs an acknowledged boundary, and events of
   the QP that arrive meanwhile are applied in order around it.
 * A refill beat for a QP whose evict record reached the top first comes back

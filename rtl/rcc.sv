@@ -232,7 +232,7 @@ module rcc import rcc_pkg::*; (
   logic [1:0] armed_space;
   logic [QPN_W-1:0] armed_qpn;
   logic [TIME_W-1:0] armed_deadline;
-  logic ring_full_next;
+  logic ring_crowded;
   logic collector_busy;
   logic [QPN_W-1:0] refill_lookup_qpn;
   logic [2:0] refill_lookup_word;
@@ -360,13 +360,14 @@ module rcc import rcc_pkg::*; (
   end
 
   // gate event ports until ready
+  // Close them too while the overflow ring is crowded, so that an install always finds room for its armed victim.
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
       init_done <= 1'b0;
       port_allow <= 1'b0;
     end else begin
       init_done <= (&slice_init_done) && !cm_restarting && cfg_valid;
-      port_allow <= (&slice_init_done) && !cm_restarting && cfg_valid && !mbist_active;
+      port_allow <= (&slice_init_done) && !cm_restarting && cfg_valid && !mbist_active && !ring_crowded;
     end
   end
 
@@ -871,7 +872,6 @@ module rcc import rcc_pkg::*; (
     .rsp_valid(rsp_valid),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data),
-    .stall_install_next(ring_full_next),
     .install_valid(install_valid),
     .install_grant(install_grant),
     .install_mshr(install_mshr),
@@ -919,7 +919,7 @@ module rcc import rcc_pkg::*; (
     .read_ready(client_ready[CM_RING_READ]),
     .rsp_valid(rsp_valid && (rsp_tag == RING_TAG)),
     .rsp_data(rsp_data),
-    .ring_full_next(ring_full_next)
+    .ring_crowded(ring_crowded)
   );
 
   // collect spills

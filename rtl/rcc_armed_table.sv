@@ -22,11 +22,14 @@ module rcc_armed_table import rcc_pkg::*; (
   input  logic read_ready,
   input  logic rsp_valid,
   input  logic [127:0] rsp_data,
-  output logic ring_full_next
+  output logic ring_crowded
 );
 
   localparam int ENTRIES = 16;
   localparam int RING = 4096;
+  // Close the event ports this far below a full ring. The events already admitted and the evict records on their
+  // way can add at most about 350 entries after that, so an insert always finds room and no install waits.
+  localparam int RESERVE = 512;
   localparam logic [3:0] RING_REGION = 4'b0001;
 
   typedef struct packed {
@@ -67,7 +70,6 @@ module rcc_armed_table import rcc_pkg::*; (
   logic [12:0] ring_count_next;
   logic read_open;
   logic read_pending;
-  logic ring_full;
   logic [1:0] queue_slot;
   logic [TIME_W-1:0] run_gap;
   logic [TIME_W-1:0] latest_gap;
@@ -102,7 +104,7 @@ module rcc_armed_table import rcc_pkg::*; (
   assign latest_gap = candidate.deadline - latest_deadline;
   assign sweep_hold = timeout_valid && !timeout_ready;
   assign expire = !sweep_hold && sweep_enable && entry_valid[sweep] && time_reached(time_now, entry[sweep].deadline);
-  assign ring_open = !ring_busy && !ring_full;
+  assign ring_open = !ring_busy;
   assign displace = candidate_valid && !free_found && latest_valid && latest_gap[TIME_W-1] && ring_open && (sweep != latest_index);
   assign spill = candidate_valid && !free_found && !displace && ring_open;
   assign candidate_done = candidate_valid && (free_found || displace || spill);
@@ -236,16 +238,14 @@ module rcc_armed_table import rcc_pkg::*; (
   assign read_addr = {RING_REGION, 16'd0, ring_head};
 
   // count ring entries
-  // The full test is kept in a flop, because every install waits on it.
   assign ring_count_next = ring_count + 13'(write_valid && write_ready) - 13'(read_valid && read_ready);
-  assign ring_full_next = ring_count_next >= 13'(RING - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_head <= 12'd0;
       ring_tail <= 12'd0;
       ring_count <= 13'd0;
-      ring_full <= 1'b0;
+      ring_crowded <= 1'b0;
       read_pending <= 1'b0;
     end else begin
       if (write_valid && write_ready) begin
@@ -258,7 +258,7 @@ module rcc_armed_table import rcc_pkg::*; (
         read_pending <= 1'b0;
       end
       ring_count <= ring_count_next;
-      ring_full <= ring_full_next;
+      ring_crowded <= ring_count >= 13'(RING - RESERVE);
     end
   end
 

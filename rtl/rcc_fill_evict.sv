@@ -18,7 +18,6 @@ module rcc_fill_evict import rcc_pkg::*; (
   input  logic rsp_valid,
   input  logic [CM_TAG_W-1:0] rsp_tag,
   input  logic [127:0] rsp_data,
-  input  logic stall_install_next,
   output logic [NUM_SLICES-1:0] install_valid,
   input  logic [NUM_SLICES-1:0] install_grant,
   output logic [2:0] install_mshr,
@@ -297,8 +296,7 @@ module rcc_fill_evict import rcc_pkg::*; (
   // offer the oldest complete fill from a register
   // The choice is made one cycle ahead and counts a line that arrives in this cycle as back. A choice made in the
   // cycle of an install leaves out the slots of the installed slice, whose hold starts only in the next cycle. The
-  // offer to each slice's fill queue is a flop of its own, and takes the full overflow ring from the armed table's
-  // next state, so that it stalls in the same cycle as the table's flag.
+  // offer to each slice's fill queue is a flop of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       install_valid <= '0;
@@ -306,7 +304,7 @@ module rcc_fill_evict import rcc_pkg::*; (
       offer_slice <= 2'd0;
     end else begin
       for (int k = 0; k < NUM_SLICES; k++) begin
-        install_valid[k] <= ready_found && !stall_install_next && (slot_list[ready_slot][4:3] == 2'(k));
+        install_valid[k] <= ready_found && (slot_list[ready_slot][4:3] == 2'(k));
       end
       offer_slot <= ready_slot;
       offer_slice <= slot_list[ready_slot][4:3];
