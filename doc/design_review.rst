@@ -328,8 +328,9 @@ rule in another way than the model, the fix column says how.
    * - ``messages_no_readback_slot``
      - While an overflow read-back is in flight, a new evicted armed QP
        takes the free table entry and the read-back finds the table full.
-     - The top reads the ring back only while at least two table entries
-       are free, one read at a time.
+     - While the ring holds entries or a read-back is in flight, a new
+       evicted armed QP takes no free table entry, and the ring is read
+       back one entry at a time.
      - ``+test=evict_armed``
    * - ``messages_no_drain``
      - Credit pulses in flight when ``cm_restart_ack`` rises raise a credit

@@ -847,10 +847,14 @@ armed, its QPN and deadline go into the evicted-armed table of 16 entries,
 which keeps the earliest deadlines. An entry that does not fit, because the
 table is full and its deadline is later than all entries or because an
 earlier deadline displaced it, is appended to an overflow ring of 4,096
-entries in context memory. The top reads one entry at a time back from the
-ring, and only while at least two table entries are free, so the entry read
-back always finds a free one. Evicted armed QPs never block a fill, and no
-install waits for the table or the ring.
+entries in context memory. While the ring holds entries or an entry read
+back from it is on its way, a new entry takes no free table entry. It
+displaces the latest deadline when its own is earlier, and otherwise goes to
+the ring. The top reads one entry at a time back from the ring whenever a
+table entry is free, so the entry read back always finds one, and a table
+entry that expires makes room for the oldest ring entry rather than for a
+newer eviction. Evicted armed QPs never block a fill, and no install waits
+for the table or the ring.
 
 The ring drains only as table entries expire, and the timeouts of evicted
 QPs need fills and installs, so the ring must never stall an install. The

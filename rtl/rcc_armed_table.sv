@@ -49,7 +49,7 @@ module rcc_armed_table import rcc_pkg::*; (
   logic from_back;
   logic free_found;
   logic [3:0] free_index;
-  logic [4:0] free_total;
+  logic place_free;
   logic latest_valid;
   logic [3:0] latest_index;
   logic [TIME_W-1:0] latest_deadline;
@@ -87,27 +87,26 @@ module rcc_armed_table import rcc_pkg::*; (
   always_comb begin
     free_found = 1'b0;
     free_index = 4'd0;
-    free_total = 5'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (!entry_valid[i]) begin
         free_found = 1'b1;
         free_index = 4'(i);
       end
     end
-    for (int i = 0; i < ENTRIES; i++) begin
-      free_total = free_total + 5'(!entry_valid[i]);
-    end
   end
 
   // place candidate
+  // Keep free entries for the ring while it holds entries or a read-back is on its way, so that an expiry makes room
+  // for the oldest ring entry and not for a newer insert, and the entry read back always finds a place.
   // Displace only when the sweep is elsewhere, to avoid expiring and overwriting one entry in the same cycle.
+  assign place_free = free_found && (from_back || ((ring_count == 13'd0) && !read_pending));
   assign latest_gap = candidate.deadline - latest_deadline;
   assign sweep_hold = timeout_valid && !timeout_ready;
   assign expire = !sweep_hold && sweep_enable && entry_valid[sweep] && time_reached(time_now, entry[sweep].deadline);
   assign ring_open = !ring_busy;
-  assign displace = candidate_valid && !free_found && latest_valid && latest_gap[TIME_W-1] && ring_open && (sweep != latest_index);
-  assign spill = candidate_valid && !free_found && !displace && ring_open;
-  assign candidate_done = candidate_valid && (free_found || displace || spill);
+  assign displace = candidate_valid && !place_free && latest_valid && latest_gap[TIME_W-1] && ring_open && (sweep != latest_index);
+  assign spill = candidate_valid && !place_free && !displace && ring_open;
+  assign candidate_done = candidate_valid && (place_free || displace || spill);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,7 +124,7 @@ module rcc_armed_table import rcc_pkg::*; (
       if (expire) begin
         entry_valid[sweep] <= 1'b0;
       end
-      if (candidate_done && free_found) begin
+      if (candidate_done && place_free) begin
         entry_valid[free_index] <= 1'b1;
       end
       if (displace || spill) begin
@@ -163,7 +162,7 @@ module rcc_armed_table import rcc_pkg::*; (
 
     rcc_clock_gate u_gate (
       .clk(clk),
-      .enable((candidate_done && free_found && (free_index == 4'(i))) || (displace && (latest_index == 4'(i)))),
+      .enable((candidate_done && place_free && (free_index == 4'(i))) || (displace && (latest_index == 4'(i)))),
       .test_enable(scan_en),
       .gclk(gclk)
     );
@@ -234,7 +233,7 @@ module rcc_armed_table import rcc_pkg::*; (
 
   // read ring back as entries free
   assign read_open = !back_valid;
-  assign read_valid = (ring_count != 13'd0) && (free_total >= 5'd2) && read_open && !read_pending;
+  assign read_valid = (ring_count != 13'd0) && free_found && read_open && !read_pending;
   assign read_addr = {RING_REGION, 16'd0, ring_head};
 
   // count ring entries
