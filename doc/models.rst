@@ -141,6 +141,11 @@ What it leaves out
   step. Both lines use the same ordering rule.
 * Deadlines are not modelled. Any entry of the armed table can expire at any time, and a full table can place the
   new entry or the old one in the overflow ring.
+* Port admission is not modelled. The model holds an armed evict record while its table entry and its ring entry
+  are taken, where the RTL closes the event ports before the ring fills and no install waits for the ring. The
+  model keeps one free table entry for a read-back in flight, where the RTL gives a new entry no free table
+  entry at all while the ring holds entries. That no install waits for the ring rests on the bound in the
+  specification and on the testbench.
 * The request arbiter, the coalescing window and ingress priorities are not modelled. Events enter the slice in
   any interleaving of the QPs.
 * The spill ring overflow (``spill_overflow``) is not reached, because at most three transmit events are sent
