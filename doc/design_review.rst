@@ -227,8 +227,9 @@ faults.
        fill, and fills wait for the table, so the cache deadlocks.
      - The table keeps the 16 earliest deadlines and moves the others to an
        overflow ring in context memory, read back as the table frees. Fills
-       do not wait for the table. A full ring of 4,096 entries still stalls
-       installs, and this residual limit is stated.
+       and installs do not wait for the table or the ring. The event ports
+       close while the ring holds 3,584 entries or more, which leaves room
+       for every eviction that the events already admitted can cause.
      - ``+test=evict_armed``
    * - S3
      - medium
@@ -327,8 +328,9 @@ rule in another way than the model, the fix column says how.
    * - ``messages_no_readback_slot``
      - While an overflow read-back is in flight, a new evicted armed QP
        takes the free table entry and the read-back finds the table full.
-     - The top reads the ring back only while at least two table entries
-       are free, one read at a time.
+     - While the ring holds entries or a read-back is in flight, a new
+       evicted armed QP takes no free table entry, and the ring is read
+       back one entry at a time.
      - ``+test=evict_armed``
    * - ``messages_no_drain``
      - Credit pulses in flight when ``cm_restart_ack`` rises raise a credit

@@ -287,13 +287,13 @@ timeouts issue from the FIFO head.
 
 Every event taken on the ACK input carries the number of transmit events
 still in the transmit FIFO at that moment, plus the number that the top
-still holds for the slice and that were accepted at the pins before the
-event (bits 57:56 of the event, see the RCC interface document). The count
-falls as each of them issues. A window entry, a NAK or a timeout issues only
-when its count is zero. An event accepted on the ACK port therefore takes
-effect after every transmit event of its slice accepted in an earlier cycle,
-for all QPs of the slice. The order of events accepted in the same cycle is
-free.
+still holds for the slice and that are ordered before the event (bits 57:56
+of the event, see the RCC interface document, and Ingress for the order of a
+timeout). The count falls as each of them issues. A window entry, a NAK or a
+timeout issues only when its count is zero. An event accepted on the ACK
+port therefore takes effect after every transmit event of its slice accepted
+in an earlier cycle, for all QPs of the slice. The order of events accepted
+in the same cycle is free.
 
 The window merges ACKs of one QP. An ACK merges only into the newest waiting
 entry of its QP, only when that entry is not being taken in the same cycle,
@@ -794,6 +794,18 @@ the slice, and carries the rest in bits 57:56 into the slice, which adds them
 to its own count. Only older transmit events are counted, so a beat never
 waits for one that waits behind it.
 
+A timeout goes ahead of the ACK-port beats that wait in its slice's skid, so
+it is ordered as though it had been accepted together with the oldest of
+them, and it carries that beat's count. With no beat waiting, it is ordered
+as though it had been accepted on the ACK port in the cycle before it is
+taken. Each event on a slice's ACK path therefore waits for every transmit
+event that the events ahead of it wait for, and the event at the head of the
+ACK FIFO never waits for a transmit event that is held behind a later event.
+A transmit event of the timeout's QP that comes earlier in this order is
+applied before the timeout. One that comes later waits for the timeout when
+it finds it in the slice's ACK FIFO (see Inputs), but can pass a timeout
+that still waits in the east register, so the order of the two is free.
+
 A transmit event that finds a NAK of its QP in its slice's ACK skid or east
 register leaves its skid only after the ACK-port events on the path have
 been handed to the slice, so a NAK that reached the pins before a transmit
@@ -857,11 +869,30 @@ armed, its QPN and deadline go into the evicted-armed table of 16 entries,
 which keeps the earliest deadlines. An entry that does not fit, because the
 table is full and its deadline is later than all entries or because an
 earlier deadline displaced it, is appended to an overflow ring of 4,096
-entries in context memory. The top reads one entry at a time back from the
-ring, and only while at least two table entries are free, so the entry read
-back always finds a free one. Evicted armed QPs therefore never block a fill.
-Only a full overflow ring stalls installs, and then every install. This
-residual limit needs more than 4,111 evicted armed QPs at once.
+entries in context memory. While the ring holds entries or an entry read
+back from it is on its way, a new entry takes no free table entry. It
+displaces the latest deadline when its own is earlier, and otherwise goes to
+the ring. The top reads one entry at a time back from the ring whenever a
+table entry is free, so the entry read back always finds one, and a table
+entry that expires makes room for the oldest ring entry rather than for a
+newer eviction. Evicted armed QPs never block a fill, and no install waits
+for the table or the ring.
+
+The ring drains only as table entries expire, and the timeouts of evicted
+QPs need fills and installs, so the ring must never stall an install. The
+top therefore keeps ``ack_ready`` and ``tx_ready`` low while the ring holds
+3,584 entries or more, which is 512 below full. An event admitted at the
+ports causes at most one fill, and a fill at most one armed eviction. At
+most 284 events are ever inside the RCC (52 in the top's skids and east
+registers, 22 in each slice, 16 in the miss record inboxes and 128 in the
+miss queue), at most 26 evict records are on their way to the table (6
+memory credits per slice and the table's queue of two), and the ports close
+three cycles after the ring reaches 3,584 entries. The ring therefore grows
+by at most about 320 entries beyond that point, or about 350 with
+``COALESCE_DEPTH`` at 16. The entry of a timeout is removed before its fill
+can evict, so timeouts never raise the number of entries held. The ports
+open again once the ring holds fewer than 3,584 entries. With the sweep off the ring does not drain, and
+they stay closed until the sweep is enabled.
 
 The table is swept against the time base. An expired entry is removed and the
 top injects an ``EV_TIMEOUT`` event for its QP through ingress steering. The
@@ -1022,8 +1053,7 @@ These rules hold at all times:
   that QP updates its line.
 * No slice ever waits for the miss queue.
 * A fill read for a QP is never issued ahead of that QP's victim write.
-* Evicted armed QPs never block a fill, except when the overflow ring is
-  full.
+* Evicted armed QPs never block a fill or an install.
 * A refill or rewind never installs an acknowledged boundary, and events of
   the QP that arrive meanwhile are applied in order around it.
 * A refill beat for a QP whose evict record reached the top first comes back
