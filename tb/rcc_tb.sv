@@ -3088,6 +3088,70 @@ module rcc_tb;
     drain(20000);
   endtask
 
+  // A NAK into a spilled message of QP X while a refill of X is open emits a rewind record, which waits in the
+  // top behind a rewind of QP Y whose ring read is held. Meanwhile the refill comes back and X spills 25 new
+  // boundaries, the last of them to the ring index that was spill_head when the NAK was applied. The request
+  // must still name the NAK's own message.
+  task automatic test_nak_spill_wrap();
+    qpn_t owner [2];
+    qpn_t blocker;
+    qpn_t qpn;
+    message_t sent [$];
+    qp_state qp;
+    set_timeout(2000);
+    run_cycles(400);
+    $display("[%0d] NAK into a spilled message while the ring wraps", cycle);
+    owner[0] = in_slice(0, 1940);
+    owner[1] = in_slice(1, 1941);
+    blocker = in_slice(0, 1942);
+    qpn = in_slice(1, 1943);
+
+    // let another QP take each slice's extension, so that Y and X spill
+    for (int message = 0; message < 6; message++) begin
+      foreach (owner[index]) push_tx(owner[index], 1);
+    end
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 8; message++) push_tx(blocker, 1);
+    for (int message = 0; message < 12; message++) push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(300);
+    qp = model.get(qpn);
+    foreach (qp.messages[index]) sent.push_back(qp.messages[index]);
+
+    // hold the rewind engine on a ring read of Y
+    dma.hold(cm_spill_addr(blocker, 3'd0));
+    push_ack(1, blocker, model.get(blocker).messages[5].start_psn);
+    wait_directed(200);
+    run_cycles(100);
+
+    // open a refill of X with its ring reads held, then NAK the ninth message, which is spilled
+    dma.hold(cm_spill_addr(qpn, 3'd0));
+    dma.hold(cm_spill_addr(qpn, 3'd1));
+    push_ack(0, qpn, sent[6].start_psn);
+    wait_directed(200);
+    run_cycles(60);
+    push_ack(1, qpn, sent[8].start_psn);
+    wait_directed(200);
+    run_cycles(60);
+
+    // let the refill return, then spill past the end of the ring
+    dma.held.delete(cm_spill_addr(qpn, 3'd0));
+    dma.held.delete(cm_spill_addr(qpn, 3'd1));
+    run_cycles(400);
+    for (int message = 0; message < 25; message++) push_tx(qpn, 1 + message % 3);
+    wait_directed(500);
+    run_cycles(300);
+    if (model.get(qpn).expected.size() == 0) $display("[%0d] the NAK request of X came before Y's rewind", cycle);
+
+    // free the rewind engine
+    dma.release_all();
+    run_cycles(800);
+    if (model.expected_count != 0) fail($sformatf("%0d requests missing after the rewinds", model.expected_count));
+    expect_no_drop("NAK into a spilled message while the ring wraps");
+    drain(3000);
+  endtask
+
   // STATUS.spill_overflow must stay clear while no QP has more than 36 messages outstanding
   task automatic expect_no_drop(string where);
     logic [31:0] status;
@@ -3193,6 +3257,7 @@ module rcc_tb;
   task automatic test_spill_acked();
     string variant;
     set_timeout(2000);
+    run_cycles(400);
     if (!$value$plusargs("variant=%s", variant)) variant = "all";
     if (variant == "all" || variant == "a") begin
       case_steady_acks();
@@ -3793,6 +3858,7 @@ module rcc_tb;
       "resets": test_resets();
       "apb_credits": test_apb_credits();
       "crowded_merge": test_crowded_merge();
+      "nak_spill_wrap": test_nak_spill_wrap();
       "spill_acked": test_spill_acked();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
