@@ -3152,6 +3152,65 @@ module rcc_tb;
     drain(3000);
   endtask
 
+  // overflow ring traffic seen at the context memory port
+  longint overflow_writes = 0;
+  longint overflow_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && cm_req_valid && cm_req_addr[31:28] == 4'b0001) begin
+      if (cm_req_write) overflow_writes++;
+      else overflow_reads++;
+    end
+  end
+
+  // More evicted armed QPs than the table and its 4,096-entry overflow ring hold. Each QP is armed by one transmit
+  // event and gets exactly one request, an error at RETRY_MAX 0. The QPs use 16 sets of each slice, so that almost
+  // every fill evicts an armed QP. Installs stall while the ring is full, and the ring must drain again.
+  task automatic test_armed_ring_full();
+    longint last_progress;
+    longint last_requests;
+    longint last_tx;
+    bit stuck;
+    set_retry_max(0);
+    set_timeout(1250);
+    run_cycles(400);
+
+    // An entry of the overflow ring may wait long for its turn, so only the progress check below bounds it.
+    model.late_window_cycles = 1000000;
+    $display("[%0d] 4,480 QPs armed by one message each, in 16 sets per slice, TIMEOUT 1,250 ticks", cycle);
+    for (int way = 0; way < 70; way++) begin
+      for (int set = 0; set < 16; set++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(same_set(slice, 8 * set, way), 1);
+      end
+    end
+
+    // Every QP must get its request. Requests or accepted events must keep coming while any QP waits for one.
+    last_progress = cycle;
+    last_requests = model.request_count;
+    last_tx = tx_accepted;
+    stuck = 0;
+    while ((directed_tx.size() > 0 || tx_valid || model.armed_set.size() > 0) && !stuck) begin
+      run_cycles(500);
+      if (model.request_count != last_requests || tx_accepted != last_tx) last_progress = cycle;
+      last_requests = model.request_count;
+      last_tx = tx_accepted;
+      if (cycle % 2000 < 500) begin
+        $display("[%0d] %0d events sent, %0d waiting, %0d requests, %0d QPs armed, overflow ring %0d written %0d read",
+                 cycle, tx_accepted, directed_tx.size(), model.request_count, model.armed_set.size(),
+                 overflow_writes, overflow_reads);
+      end
+      if (cycle - last_progress > 4000) begin
+        fail($sformatf("no request and no accepted event for %0d cycles with %0d QPs armed and %0d events waiting (ack_ready %b tx_ready %b, overflow ring %0d written %0d read)",
+                       cycle - last_progress, model.armed_set.size(), directed_tx.size(), ack_ready, tx_ready,
+                       overflow_writes, overflow_reads));
+        stuck = 1;
+      end
+    end
+    if (!stuck) $display("[%0d] every QP got its request: %0d errors, overflow ring %0d written %0d read", cycle,
+                         model.error_request_count, overflow_writes, overflow_reads);
+    if (overflow_writes < 4000) fail($sformatf("only %0d evicted armed QPs reached the overflow ring", overflow_writes));
+  endtask
+
   // STATUS.spill_overflow must stay clear while no QP has more than 36 messages outstanding
   task automatic expect_no_drop(string where);
     logic [31:0] status;
@@ -3860,6 +3919,7 @@ module rcc_tb;
       "crowded_merge": test_crowded_merge();
       "nak_spill_wrap": test_nak_spill_wrap();
       "spill_acked": test_spill_acked();
+      "armed_ring_full": test_armed_ring_full();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
