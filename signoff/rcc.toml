@@ -207,4 +207,4 @@ reason = "fill_state is reset to FS_IDLE and only ever assigned the nine named s
 top = "rcc_tb"
 files = ["tb/rcc_tb_pkg.sv", "tb/rcc_tb_dma.sv", "tb/rcc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=nak_spill_wrap", "+test=spill_acked", "+test=armed_ring_full"]
+plusargs = ["+test=nak_spill_wrap", "+test=spill_acked", "+test=armed_ring_full", "+test=timeout_tx_order"]

@@ -153,4 +153,4 @@ files = [
   "tb/rcc_tb.sv",
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=nak_spill_wrap", "+test=spill_acked", "+test=armed_ring_full"]
+plusargs = ["+test=nak_spill_wrap", "+test=spill_acked", "+test=armed_ring_full", "+test=timeout_tx_order"]

@@ -3211,6 +3211,109 @@ module rcc_tb;
     if (overflow_writes < 4000) fail($sformatf("only %0d evicted armed QPs reached the overflow ring", overflow_writes));
   endtask
 
+  // QP Q of slice 0 is evicted while armed, so that its table entry expires into an EV_TIMEOUT at a known tick.
+  // Before that, eight held fills take every MSHR of the slice and eight more transmit events fill its transmit
+  // FIFO. A transmit event of Q then waits in the top, and a NAK of QP P follows it, so the NAK waits for that
+  // transmit event. The EV_TIMEOUT of Q comes behind the NAK. Once the fills are answered, all three must be
+  // applied and the ports must take events again.
+  task automatic test_timeout_tx_order();
+    qpn_t target;
+    qpn_t ways [3];
+    qpn_t newcomers [4];
+    qpn_t nak_qpn;
+    qpn_t probe;
+    qpn_t cold [8];
+    longint expiry_tick;
+    longint mark;
+    int waited;
+    bit stuck;
+    set_timeout(200);
+    run_cycles(400);
+    dma.logging = 1;
+    mark = cycle;
+    target = same_set(0, 40, 0);
+    foreach (ways[index]) ways[index] = same_set(0, 40, index + 1);
+    foreach (newcomers[index]) newcomers[index] = same_set(0, 40, index + 4);
+    nak_qpn = same_set(0, 41, 0);
+    probe = same_set(0, 50, 0);
+    foreach (cold[index]) cold[index] = same_set(0, 42 + index, 0);
+    $display("[%0d] EV_TIMEOUT of a QP behind a NAK that waits for the QP's transmit event", cycle);
+
+    // arm the four ways of a set at different ticks, then evict all of them
+    push_tx(target, 2);
+    wait_directed(200);
+    run_cycles(100);
+    foreach (ways[index]) begin
+      push_tx(ways[index], 1);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    foreach (newcomers[index]) push_tx(newcomers[index], 1);
+    wait_directed(200);
+    run_cycles(200);
+    if (first_access(cm_ctx_addr(target), ACCESS_WRITE, mark) < 0) fail($sformatf("QP Q (%0d) was not evicted", target));
+    foreach (newcomers[index]) push_ack(0, newcomers[index], model.get(newcomers[index]).snd_nxt);
+    wait_directed(200);
+    dma.logging = 0;
+    dma.accesses.delete();
+
+    // keep every other timer away
+    set_timeout(2000);
+    run_cycles(400);
+    push_tx(nak_qpn, 3);
+    wait_directed(200);
+    run_cycles(100);
+
+    // take every MSHR of the slice with held fills, then fill its transmit FIFO
+    foreach (cold[index]) begin
+      dma.hold(cm_ctx_addr(cold[index]));
+      dma.hold(cm_bnd_addr(cold[index]));
+      push_tx(cold[index], 1);
+    end
+    wait_directed(200);
+    run_cycles(100);
+    foreach (cold[index]) push_tx(cold[index], 1);
+    wait_directed(200);
+    run_cycles(30);
+
+    // a transmit event of Q, then a NAK of P that waits for it
+    push_tx(target, 1);
+    wait_directed(200);
+    run_cycles(30);
+    push_ack(1, nak_qpn, model.get(nak_qpn).snd_una + 1'b1);
+    wait_directed(200);
+
+    // wait for Q's table entry to expire, then answer the fills
+    expiry_tick = model.get(target).arm_tick + 200 + 8;
+    while (model.tick < expiry_tick) run_cycles(16);
+    run_cycles(100);
+    $display("[%0d] releasing the held fills", cycle);
+    dma.release_all();
+
+    // every event taken must be applied, and the ports must take events again
+    waited = 0;
+    while ((model.expected_count != 0 || model.get(target).timeouts == 0) && waited < 1500) begin
+      run_cycles(50);
+      waited += 50;
+    end
+    stuck = model.expected_count != 0 || model.get(target).timeouts == 0;
+    if (stuck) begin
+      fail($sformatf("%0d cycles after the fills were answered, P's NAK request %s and Q's timeout request %s",
+                     waited, model.expected_count != 0 ? "is missing" : "came",
+                     model.get(target).timeouts == 0 ? "is missing" : "came"));
+    end
+    push_tx(probe, 2);
+    wait_directed(200);
+    run_cycles(lag_cycles + 2);
+    push_ack(1, probe, model.get(probe).snd_una + 1'b1);
+    wait_directed(200);
+    run_cycles(400);
+    if (model.get(probe).expected.size() != 0) fail("a NAK taken after the fills were answered got no request");
+
+    // A stopped slice would only run the drain into its limit.
+    if (!stuck) drain(3000);
+  endtask
+
   // STATUS.spill_overflow must stay clear while no QP has more than 36 messages outstanding
   task automatic expect_no_drop(string where);
     logic [31:0] status;
@@ -3920,6 +4023,7 @@ module rcc_tb;
       "nak_spill_wrap": test_nak_spill_wrap();
       "spill_acked": test_spill_acked();
       "armed_ring_full": test_armed_ring_full();
+      "timeout_tx_order": test_timeout_tx_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
