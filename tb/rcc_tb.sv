@@ -3088,6 +3088,17 @@ module rcc_tb;
     drain(20000);
   endtask
 
+  // STATUS.spill_overflow must stay clear while no QP has more than 36 messages outstanding
+  task automatic expect_no_drop(string where);
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (status[3]) begin
+      fail($sformatf("%s: STATUS.spill_overflow set, so a boundary was dropped with at most 36 messages outstanding",
+                     where));
+      apb_write(REG_STATUS_CLR, 32'h8);
+    end
+  endtask
+
   // A NAK into a spilled message of QP X while a refill of X is open emits a rewind record, which waits in the
   // top behind a rewind of QP Y whose ring read is held. Meanwhile the refill comes back and X spills 25 new
   // boundaries, the last of them to the ring index that was spill_head when the NAK was applied. The request
@@ -3150,6 +3161,116 @@ module rcc_tb;
     if (model.expected_count != 0) fail($sformatf("%0d requests missing after the rewinds", model.expected_count));
     expect_no_drop("NAK into a spilled message while the ring wraps");
     drain(3000);
+  endtask
+
+  // A QP with 4 cached and 32 spilled boundaries gets an ACK of its oldest message and, one cycle later, a new
+  // message, which makes 36 outstanding again.
+  task automatic case_full_ring_ack();
+    qpn_t owner;
+    qpn_t qpn;
+    $display("[%0d] ACK of the oldest of 36 messages, then a new message", cycle);
+    owner = in_slice(2, 1900);
+    qpn = in_slice(2, 1901);
+    for (int message = 0; message < 6; message++) push_tx(owner, 1);
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 36; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(200);
+    expect_no_drop("36 messages outstanding");
+    push_ack(0, qpn, model.get(qpn).messages[1].start_psn);
+    @(posedge clk);
+    push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(400);
+    expect_no_drop("ACK of the oldest of 36 messages, then a new one");
+    push_ack(1, qpn, model.get(qpn).messages[35].start_psn);
+    wait_directed(500);
+    run_cycles(600);
+    if (model.expected_count != 0) fail($sformatf("%0d requests missing after a NAK into the newest message",
+                                                  model.expected_count));
+    push_ack(0, qpn, model.get(qpn).snd_nxt);
+    push_ack(0, owner, model.get(owner).snd_nxt);
+    wait_directed(500);
+    run_cycles(200);
+  endtask
+
+  // One QP against slow context memory, in rounds of six messages, an ACK of all but the newest and a full ACK.
+  // The next round starts as soon as the ACKs are offered, so at most twelve messages are outstanding.
+  task automatic case_slow_rounds();
+    qpn_t qpn;
+    int latency;
+    int jitter;
+    $display("[%0d] rounds of six messages against context memory latency 300 to 600", cycle);
+    latency = dma.latency;
+    jitter = dma.jitter;
+    dma.latency = 300;
+    dma.jitter = 300;
+    qpn = in_slice(1, 1910);
+    for (int round = 0; round < 40; round++) begin
+      for (int message = 0; message < 6; message++) push_tx(qpn, 1);
+      wait_directed(2000);
+      push_ack(0, qpn, model.get(qpn).messages[5].start_psn);
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+    end
+    wait_directed(500);
+    run_cycles(1500);
+    expect_no_drop("40 rounds of six messages");
+    dma.latency = latency;
+    dma.jitter = jitter;
+  endtask
+
+  // Twenty QPs over the four slices with 16 messages outstanding each, then in every cycle a new message and an
+  // ACK of the oldest one of a QP, the QPs in turn, so that each QP keeps 16 or 17 outstanding.
+  task automatic case_steady_acks();
+    qpn_t qpns [20];
+    int latency;
+    int jitter;
+    qp_state qp;
+    $display("[%0d] 20 QPs with 16 messages each, then one message and one ACK per cycle", cycle);
+    latency = dma.latency;
+    jitter = dma.jitter;
+    dma.latency = 20;
+    dma.jitter = 20;
+    foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1920 + index);
+    for (int message = 0; message < 16; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 1);
+    end
+    wait_directed(8000);
+    run_cycles(300);
+
+    // offer one pair per cycle, each computed from the model when it is queued
+    for (int turn = 0; turn < 1500; turn++) begin
+      qp = model.get(qpns[turn % 20]);
+      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      push_tx(qp.qpn, 1);
+      @(posedge clk);
+      while (directed_ack.size() > 1 || directed_tx.size() > 1) @(posedge clk);
+    end
+    wait_directed(500);
+    run_cycles(500);
+    expect_no_drop("20 QPs with 16 or 17 messages outstanding");
+    dma.latency = latency;
+    dma.jitter = jitter;
+  endtask
+
+  task automatic test_spill_acked();
+    string variant;
+    set_timeout(2000);
+    run_cycles(400);
+    if (!$value$plusargs("variant=%s", variant)) variant = "all";
+    if (variant == "all" || variant == "a") begin
+      case_steady_acks();
+      drain(5000);
+    end
+    if (variant == "all" || variant == "b") begin
+      case_slow_rounds();
+      drain(5000);
+    end
+    if (variant == "all" || variant == "c") begin
+      case_full_ring_ack();
+      drain(5000);
+    end
   endtask
 
   // overflow ring traffic seen at the context memory port
@@ -3312,127 +3433,6 @@ module rcc_tb;
 
     // A stopped slice would only run the drain into its limit.
     if (!stuck) drain(3000);
-  endtask
-
-  // STATUS.spill_overflow must stay clear while no QP has more than 36 messages outstanding
-  task automatic expect_no_drop(string where);
-    logic [31:0] status;
-    apb_read(REG_STATUS, status);
-    if (status[3]) begin
-      fail($sformatf("%s: STATUS.spill_overflow set, so a boundary was dropped with at most 36 messages outstanding",
-                     where));
-      apb_write(REG_STATUS_CLR, 32'h8);
-    end
-  endtask
-
-  // A QP with 4 cached and 32 spilled boundaries gets an ACK of its oldest message and, one cycle later, a new
-  // message, which makes 36 outstanding again.
-  task automatic case_full_ring_ack();
-    qpn_t owner;
-    qpn_t qpn;
-    $display("[%0d] ACK of the oldest of 36 messages, then a new message", cycle);
-    owner = in_slice(2, 1900);
-    qpn = in_slice(2, 1901);
-    for (int message = 0; message < 6; message++) push_tx(owner, 1);
-    wait_directed(500);
-    run_cycles(150);
-    for (int message = 0; message < 36; message++) push_tx(qpn, 1);
-    wait_directed(1000);
-    run_cycles(200);
-    expect_no_drop("36 messages outstanding");
-    push_ack(0, qpn, model.get(qpn).messages[1].start_psn);
-    @(posedge clk);
-    push_tx(qpn, 1);
-    wait_directed(500);
-    run_cycles(400);
-    expect_no_drop("ACK of the oldest of 36 messages, then a new one");
-    push_ack(1, qpn, model.get(qpn).messages[35].start_psn);
-    wait_directed(500);
-    run_cycles(600);
-    if (model.expected_count != 0) fail($sformatf("%0d requests missing after a NAK into the newest message",
-                                                  model.expected_count));
-    push_ack(0, qpn, model.get(qpn).snd_nxt);
-    push_ack(0, owner, model.get(owner).snd_nxt);
-    wait_directed(500);
-    run_cycles(200);
-  endtask
-
-  // One QP against slow context memory, in rounds of six messages, an ACK of all but the newest and a full ACK.
-  // The next round starts as soon as the ACKs are offered, so at most twelve messages are outstanding.
-  task automatic case_slow_rounds();
-    qpn_t qpn;
-    int latency;
-    int jitter;
-    $display("[%0d] rounds of six messages against context memory latency 300 to 600", cycle);
-    latency = dma.latency;
-    jitter = dma.jitter;
-    dma.latency = 300;
-    dma.jitter = 300;
-    qpn = in_slice(1, 1910);
-    for (int round = 0; round < 40; round++) begin
-      for (int message = 0; message < 6; message++) push_tx(qpn, 1);
-      wait_directed(2000);
-      push_ack(0, qpn, model.get(qpn).messages[5].start_psn);
-      push_ack(0, qpn, model.get(qpn).snd_nxt);
-    end
-    wait_directed(500);
-    run_cycles(1500);
-    expect_no_drop("40 rounds of six messages");
-    dma.latency = latency;
-    dma.jitter = jitter;
-  endtask
-
-  // Twenty QPs over the four slices with 16 messages outstanding each, then in every cycle a new message and an
-  // ACK of the oldest one of a QP, the QPs in turn, so that each QP keeps 16 or 17 outstanding.
-  task automatic case_steady_acks();
-    qpn_t qpns [20];
-    int latency;
-    int jitter;
-    qp_state qp;
-    $display("[%0d] 20 QPs with 16 messages each, then one message and one ACK per cycle", cycle);
-    latency = dma.latency;
-    jitter = dma.jitter;
-    dma.latency = 20;
-    dma.jitter = 20;
-    foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1920 + index);
-    for (int message = 0; message < 16; message++) begin
-      foreach (qpns[index]) push_tx(qpns[index], 1);
-    end
-    wait_directed(8000);
-    run_cycles(300);
-
-    // offer one pair per cycle, each computed from the model when it is queued
-    for (int turn = 0; turn < 1500; turn++) begin
-      qp = model.get(qpns[turn % 20]);
-      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
-      push_tx(qp.qpn, 1);
-      @(posedge clk);
-      while (directed_ack.size() > 1 || directed_tx.size() > 1) @(posedge clk);
-    end
-    wait_directed(500);
-    run_cycles(500);
-    expect_no_drop("20 QPs with 16 or 17 messages outstanding");
-    dma.latency = latency;
-    dma.jitter = jitter;
-  endtask
-
-  task automatic test_spill_acked();
-    string variant;
-    set_timeout(2000);
-    run_cycles(400);
-    if (!$value$plusargs("variant=%s", variant)) variant = "all";
-    if (variant == "all" || variant == "a") begin
-      case_steady_acks();
-      drain(5000);
-    end
-    if (variant == "all" || variant == "b") begin
-      case_slow_rounds();
-      drain(5000);
-    end
-    if (variant == "all" || variant == "c") begin
-      case_full_ring_ack();
-      drain(5000);
-    end
   endtask
 
   // Timers and the retry limit after rst_n follow the configuration written before it. The lost messages of one QP
