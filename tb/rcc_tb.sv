@@ -3291,28 +3291,39 @@ module rcc_tb;
     longint last_progress;
     longint last_requests;
     longint last_tx;
+    bit overdue;
     bit stuck;
     set_retry_max(0);
-    set_timeout(1250);
+    set_timeout(800);
     run_cycles(400);
 
     // An entry of the overflow ring may wait long for its turn, so only the progress check below bounds it.
     model.late_window_cycles = 1000000;
-    $display("[%0d] 4,480 QPs armed by one message each, in 16 sets per slice, TIMEOUT 1,250 ticks", cycle);
+    $display("[%0d] 4,480 QPs armed by one message each, in 16 sets per slice, TIMEOUT 800 ticks", cycle);
     for (int way = 0; way < 70; way++) begin
       for (int set = 0; set < 16; set++) begin
         for (int slice = 0; slice < 4; slice++) push_tx(same_set(slice, 8 * set, way), 1);
       end
     end
 
-    // Every QP must get its request. Requests or accepted events must keep coming while any QP waits for one.
+    // Every QP must get its request. No bound is given for an entry of the overflow ring, but once every armed
+    // QP's deadline and a sweep pass are over, the table can hold only expired entries, so requests or accepted
+    // events must keep coming from then on.
     last_progress = cycle;
     last_requests = model.request_count;
     last_tx = tx_accepted;
     stuck = 0;
     while ((directed_tx.size() > 0 || tx_valid || model.armed_set.size() > 0) && !stuck) begin
+      longint latest;
       run_cycles(500);
-      if (model.request_count != last_requests || tx_accepted != last_tx) last_progress = cycle;
+      latest = 0;
+      foreach (model.armed_set[qpn]) begin
+        if (model.qps[qpn].arm_tick + model.qps[qpn].timeout_max > latest) begin
+          latest = model.qps[qpn].arm_tick + model.qps[qpn].timeout_max;
+        end
+      end
+      overdue = model.tick > latest + (SWEEP_PASS_CYCLES + 64) / (tick_div + 1);
+      if (model.request_count != last_requests || tx_accepted != last_tx || !overdue) last_progress = cycle;
       last_requests = model.request_count;
       last_tx = tx_accepted;
       if (cycle % 2000 < 500) begin
@@ -3320,8 +3331,8 @@ module rcc_tb;
                  cycle, tx_accepted, directed_tx.size(), model.request_count, model.armed_set.size(),
                  overflow_writes, overflow_reads);
       end
-      if (cycle - last_progress > 4000) begin
-        fail($sformatf("no request and no accepted event for %0d cycles with %0d QPs armed and %0d events waiting (ack_ready %b tx_ready %b, overflow ring %0d written %0d read)",
+      if (cycle - last_progress > 2000) begin
+        fail($sformatf("no request and no accepted event for %0d cycles after every deadline, with %0d QPs armed and %0d events waiting (ack_ready %b tx_ready %b, overflow ring %0d written %0d read)",
                        cycle - last_progress, model.armed_set.size(), directed_tx.size(), ack_ready, tx_ready,
                        overflow_writes, overflow_reads));
         stuck = 1;
