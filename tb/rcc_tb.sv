@@ -3293,9 +3293,14 @@ module rcc_tb;
     longint last_tx;
     bit overdue;
     bit stuck;
+    int latency;
     set_retry_max(0);
     set_timeout(800);
     run_cycles(400);
+
+    // Ring entries come back one read at a time, so a short memory latency keeps the drain short.
+    latency = dma.latency;
+    dma.latency = 4;
 
     // An entry of the overflow ring may wait long for its turn, so only the progress check below bounds it.
     model.late_window_cycles = 1000000;
@@ -3341,6 +3346,7 @@ module rcc_tb;
     if (!stuck) $display("[%0d] every QP got its request: %0d errors, overflow ring %0d written %0d read", cycle,
                          model.error_request_count, overflow_writes, overflow_reads);
     if (overflow_writes < 4000) fail($sformatf("only %0d evicted armed QPs reached the overflow ring", overflow_writes));
+    dma.latency = latency;
   endtask
 
   // QP Q of slice 0 is evicted while armed, so that its table entry expires into an EV_TIMEOUT at a known tick.
