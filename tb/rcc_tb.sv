@@ -3138,6 +3138,370 @@ module rcc_tb;
     drain(20000);
   endtask
 
+  // STATUS.spill_overflow must stay clear while no QP has more than 36 messages outstanding
+  task automatic expect_no_drop(string where);
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (status[3]) begin
+      fail($sformatf("%s: STATUS.spill_overflow set, so a boundary was dropped with at most 36 messages outstanding",
+                     where));
+      apb_write(REG_STATUS_CLR, 32'h8);
+    end
+  endtask
+
+  // A NAK into a spilled message of QP X while a refill of X is open emits a rewind record, which waits in the
+  // top behind a rewind of QP Y whose ring read is held. Meanwhile the refill comes back and X spills 25 new
+  // boundaries, the last of them to the ring index that was spill_head when the NAK was applied. The request
+  // must still name the NAK's own message.
+  task automatic test_nak_spill_wrap();
+    qpn_t owner [2];
+    qpn_t blocker;
+    qpn_t qpn;
+    message_t sent [$];
+    qp_state qp;
+    set_timeout(2000);
+    run_cycles(400);
+    $display("[%0d] NAK into a spilled message while the ring wraps", cycle);
+    owner[0] = in_slice(0, 1940);
+    owner[1] = in_slice(1, 1941);
+    blocker = in_slice(0, 1942);
+    qpn = in_slice(1, 1943);
+
+    // let another QP take each slice's extension, so that Y and X spill
+    for (int message = 0; message < 6; message++) begin
+      foreach (owner[index]) push_tx(owner[index], 1);
+    end
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 8; message++) push_tx(blocker, 1);
+    for (int message = 0; message < 12; message++) push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(300);
+    qp = model.get(qpn);
+    foreach (qp.messages[index]) sent.push_back(qp.messages[index]);
+
+    // hold the rewind engine on a ring read of Y
+    dma.hold(cm_spill_addr(blocker, 3'd0));
+    push_ack(1, blocker, model.get(blocker).messages[5].start_psn);
+    wait_directed(200);
+    run_cycles(100);
+
+    // open a refill of X with its ring reads held, then NAK the ninth message, which is spilled
+    dma.hold(cm_spill_addr(qpn, 3'd0));
+    dma.hold(cm_spill_addr(qpn, 3'd1));
+    push_ack(0, qpn, sent[6].start_psn);
+    wait_directed(200);
+    run_cycles(60);
+    push_ack(1, qpn, sent[8].start_psn);
+    wait_directed(200);
+    run_cycles(60);
+
+    // let the refill return, then spill past the end of the ring
+    dma.held.delete(cm_spill_addr(qpn, 3'd0));
+    dma.held.delete(cm_spill_addr(qpn, 3'd1));
+    run_cycles(400);
+    for (int message = 0; message < 25; message++) push_tx(qpn, 1 + message % 3);
+    wait_directed(500);
+    run_cycles(300);
+    if (model.get(qpn).expected.size() == 0) $display("[%0d] the NAK request of X came before Y's rewind", cycle);
+
+    // free the rewind engine
+    dma.release_all();
+    run_cycles(800);
+    if (model.expected_count != 0) fail($sformatf("%0d requests missing after the rewinds", model.expected_count));
+    expect_no_drop("NAK into a spilled message while the ring wraps");
+    drain(3000);
+  endtask
+
+  // A QP with 4 cached and 32 spilled boundaries gets an ACK of its oldest message and, one cycle later, a new
+  // message, which makes 36 outstanding again.
+  task automatic case_full_ring_ack();
+    qpn_t owner;
+    qpn_t qpn;
+    $display("[%0d] ACK of the oldest of 36 messages, then a new message", cycle);
+    owner = in_slice(2, 1900);
+    qpn = in_slice(2, 1901);
+    for (int message = 0; message < 6; message++) push_tx(owner, 1);
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 36; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(200);
+    expect_no_drop("36 messages outstanding");
+    push_ack(0, qpn, model.get(qpn).messages[1].start_psn);
+    @(posedge clk);
+    push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(400);
+    expect_no_drop("ACK of the oldest of 36 messages, then a new one");
+    push_ack(1, qpn, model.get(qpn).messages[35].start_psn);
+    wait_directed(500);
+    run_cycles(600);
+    if (model.expected_count != 0) fail($sformatf("%0d requests missing after a NAK into the newest message",
+                                                  model.expected_count));
+    push_ack(0, qpn, model.get(qpn).snd_nxt);
+    push_ack(0, owner, model.get(owner).snd_nxt);
+    wait_directed(500);
+    run_cycles(200);
+  endtask
+
+  // One QP against slow context memory, in rounds of six messages, an ACK of all but the newest and a full ACK.
+  // The next round starts as soon as the ACKs are offered, so at most twelve messages are outstanding.
+  task automatic case_slow_rounds();
+    qpn_t qpn;
+    int latency;
+    int jitter;
+    $display("[%0d] rounds of six messages against context memory latency 300 to 600", cycle);
+    latency = dma.latency;
+    jitter = dma.jitter;
+    dma.latency = 300;
+    dma.jitter = 300;
+    qpn = in_slice(1, 1910);
+    for (int round = 0; round < 40; round++) begin
+      for (int message = 0; message < 6; message++) push_tx(qpn, 1);
+      wait_directed(2000);
+      push_ack(0, qpn, model.get(qpn).messages[5].start_psn);
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+    end
+    wait_directed(500);
+    run_cycles(1500);
+    expect_no_drop("40 rounds of six messages");
+    dma.latency = latency;
+    dma.jitter = jitter;
+  endtask
+
+  // Twenty QPs over the four slices with 16 messages outstanding each, then in every cycle a new message and an
+  // ACK of the oldest one of a QP, the QPs in turn, so that each QP keeps 16 or 17 outstanding.
+  task automatic case_steady_acks();
+    qpn_t qpns [20];
+    int latency;
+    int jitter;
+    qp_state qp;
+    $display("[%0d] 20 QPs with 16 messages each, then one message and one ACK per cycle", cycle);
+    latency = dma.latency;
+    jitter = dma.jitter;
+    dma.latency = 20;
+    dma.jitter = 20;
+    foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1920 + index);
+    for (int message = 0; message < 16; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 1);
+    end
+    wait_directed(8000);
+    run_cycles(300);
+
+    // offer one pair per cycle, each computed from the model when it is queued
+    for (int turn = 0; turn < 1500; turn++) begin
+      qp = model.get(qpns[turn % 20]);
+      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      push_tx(qp.qpn, 1);
+      @(posedge clk);
+      while (directed_ack.size() > 1 || directed_tx.size() > 1) @(posedge clk);
+    end
+    wait_directed(500);
+    run_cycles(500);
+    expect_no_drop("20 QPs with 16 or 17 messages outstanding");
+    dma.latency = latency;
+    dma.jitter = jitter;
+  endtask
+
+  task automatic test_spill_acked();
+    string variant;
+    set_timeout(2000);
+    run_cycles(400);
+    if (!$value$plusargs("variant=%s", variant)) variant = "all";
+    if (variant == "all" || variant == "a") begin
+      case_steady_acks();
+      drain(5000);
+    end
+    if (variant == "all" || variant == "b") begin
+      case_slow_rounds();
+      drain(5000);
+    end
+    if (variant == "all" || variant == "c") begin
+      case_full_ring_ack();
+      drain(5000);
+    end
+  endtask
+
+  // overflow ring traffic seen at the context memory port
+  longint overflow_writes = 0;
+  longint overflow_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && cm_req_valid && cm_req_addr[31:28] == 4'b0001) begin
+      if (cm_req_write) overflow_writes++;
+      else overflow_reads++;
+    end
+  end
+
+  // More evicted armed QPs than the table and its 4,096-entry overflow ring hold. Each QP is armed by one transmit
+  // event and gets exactly one request, an error at RETRY_MAX 0. The QPs use 16 sets of each slice, so that almost
+  // every fill evicts an armed QP. Installs stall while the ring is full, and the ring must drain again.
+  task automatic test_armed_ring_full();
+    longint last_progress;
+    longint last_requests;
+    longint last_tx;
+    bit overdue;
+    bit stuck;
+    int latency;
+    set_retry_max(0);
+    set_timeout(800);
+    run_cycles(400);
+
+    // Ring entries come back one read at a time, so a short memory latency keeps the drain short.
+    latency = dma.latency;
+    dma.latency = 4;
+
+    // An entry of the overflow ring may wait long for its turn, so only the progress check below bounds it.
+    model.late_window_cycles = 1000000;
+    $display("[%0d] 4,480 QPs armed by one message each, in 16 sets per slice, TIMEOUT 800 ticks", cycle);
+    for (int way = 0; way < 70; way++) begin
+      for (int set = 0; set < 16; set++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(same_set(slice, 8 * set, way), 1);
+      end
+    end
+
+    // Every QP must get its request. No bound is given for an entry of the overflow ring, but once every armed
+    // QP's deadline and a sweep pass are over, the table can hold only expired entries, so requests or accepted
+    // events must keep coming from then on.
+    last_progress = cycle;
+    last_requests = model.request_count;
+    last_tx = tx_accepted;
+    stuck = 0;
+    while ((directed_tx.size() > 0 || tx_valid || model.armed_set.size() > 0) && !stuck) begin
+      longint latest;
+      run_cycles(500);
+      latest = 0;
+      foreach (model.armed_set[qpn]) begin
+        if (model.qps[qpn].arm_tick + model.qps[qpn].timeout_max > latest) begin
+          latest = model.qps[qpn].arm_tick + model.qps[qpn].timeout_max;
+        end
+      end
+      overdue = model.tick > latest + (SWEEP_PASS_CYCLES + 64) / (tick_div + 1);
+      if (model.request_count != last_requests || tx_accepted != last_tx || !overdue) last_progress = cycle;
+      last_requests = model.request_count;
+      last_tx = tx_accepted;
+      if (cycle % 2000 < 500) begin
+        $display("[%0d] %0d events sent, %0d waiting, %0d requests, %0d QPs armed, overflow ring %0d written %0d read",
+                 cycle, tx_accepted, directed_tx.size(), model.request_count, model.armed_set.size(),
+                 overflow_writes, overflow_reads);
+      end
+      if (cycle - last_progress > 2000) begin
+        fail($sformatf("no request and no accepted event for %0d cycles after every deadline, with %0d QPs armed and %0d events waiting (ack_ready %b tx_ready %b, overflow ring %0d written %0d read)",
+                       cycle - last_progress, model.armed_set.size(), directed_tx.size(), ack_ready, tx_ready,
+                       overflow_writes, overflow_reads));
+        stuck = 1;
+      end
+    end
+    if (!stuck) $display("[%0d] every QP got its request: %0d errors, overflow ring %0d written %0d read", cycle,
+                         model.error_request_count, overflow_writes, overflow_reads);
+    if (overflow_writes < 4000) fail($sformatf("only %0d evicted armed QPs reached the overflow ring", overflow_writes));
+    dma.latency = latency;
+  endtask
+
+  // QP Q of slice 0 is evicted while armed, so that its table entry expires into an EV_TIMEOUT at a known tick.
+  // Before that, eight held fills take every MSHR of the slice and eight more transmit events fill its transmit
+  // FIFO. A transmit event of Q then waits in the top, and a NAK of QP P follows it, so the NAK waits for that
+  // transmit event. The EV_TIMEOUT of Q comes behind the NAK. Once the fills are answered, all three must be
+  // applied and the ports must take events again.
+  task automatic test_timeout_tx_order();
+    qpn_t target;
+    qpn_t ways [3];
+    qpn_t newcomers [4];
+    qpn_t nak_qpn;
+    qpn_t probe;
+    qpn_t cold [8];
+    longint expiry_tick;
+    longint mark;
+    int waited;
+    bit stuck;
+    set_timeout(200);
+    run_cycles(400);
+    dma.logging = 1;
+    mark = cycle;
+    target = same_set(0, 40, 0);
+    foreach (ways[index]) ways[index] = same_set(0, 40, index + 1);
+    foreach (newcomers[index]) newcomers[index] = same_set(0, 40, index + 4);
+    nak_qpn = same_set(0, 41, 0);
+    probe = same_set(0, 50, 0);
+    foreach (cold[index]) cold[index] = same_set(0, 42 + index, 0);
+    $display("[%0d] EV_TIMEOUT of a QP behind a NAK that waits for the QP's transmit event", cycle);
+
+    // arm the four ways of a set at different ticks, then evict all of them
+    push_tx(target, 2);
+    wait_directed(200);
+    run_cycles(100);
+    foreach (ways[index]) begin
+      push_tx(ways[index], 1);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    foreach (newcomers[index]) push_tx(newcomers[index], 1);
+    wait_directed(200);
+    run_cycles(200);
+    if (first_access(cm_ctx_addr(target), ACCESS_WRITE, mark) < 0) fail($sformatf("QP Q (%0d) was not evicted", target));
+    foreach (newcomers[index]) push_ack(0, newcomers[index], model.get(newcomers[index]).snd_nxt);
+    wait_directed(200);
+    dma.logging = 0;
+    dma.accesses.delete();
+
+    // keep every other timer away
+    set_timeout(2000);
+    run_cycles(400);
+    push_tx(nak_qpn, 3);
+    wait_directed(200);
+    run_cycles(100);
+
+    // take every MSHR of the slice with held fills, then fill its transmit FIFO
+    foreach (cold[index]) begin
+      dma.hold(cm_ctx_addr(cold[index]));
+      dma.hold(cm_bnd_addr(cold[index]));
+      push_tx(cold[index], 1);
+    end
+    wait_directed(200);
+    run_cycles(100);
+    foreach (cold[index]) push_tx(cold[index], 1);
+    wait_directed(200);
+    run_cycles(30);
+
+    // a transmit event of Q, then a NAK of P that waits for it
+    push_tx(target, 1);
+    wait_directed(200);
+    run_cycles(30);
+    push_ack(1, nak_qpn, model.get(nak_qpn).snd_una + 1'b1);
+    wait_directed(200);
+
+    // wait for Q's table entry to expire, then answer the fills
+    expiry_tick = model.get(target).arm_tick + 200 + 8;
+    while (model.tick < expiry_tick) run_cycles(16);
+    run_cycles(100);
+    $display("[%0d] releasing the held fills", cycle);
+    dma.release_all();
+
+    // every event taken must be applied, and the ports must take events again
+    waited = 0;
+    while ((model.expected_count != 0 || model.get(target).timeouts == 0) && waited < 1500) begin
+      run_cycles(50);
+      waited += 50;
+    end
+    stuck = model.expected_count != 0 || model.get(target).timeouts == 0;
+    if (stuck) begin
+      fail($sformatf("%0d cycles after the fills were answered, P's NAK request %s and Q's timeout request %s",
+                     waited, model.expected_count != 0 ? "is missing" : "came",
+                     model.get(target).timeouts == 0 ? "is missing" : "came"));
+    end
+    push_tx(probe, 2);
+    wait_directed(200);
+    run_cycles(lag_cycles + 2);
+    push_ack(1, probe, model.get(probe).snd_una + 1'b1);
+    wait_directed(200);
+    run_cycles(400);
+    if (model.get(probe).expected.size() != 0) fail("a NAK taken after the fills were answered got no request");
+
+    // A stopped slice would only run the drain into its limit.
+    if (!stuck) drain(3000);
+  endtask
+
   // Timers and the retry limit after rst_n follow the configuration written before it. The lost messages of one QP
   // per slice must time out no earlier than the configured window, and the QP of the directed NAKs must give its
   // error request at the configured limit.
@@ -4116,6 +4480,10 @@ module rcc_tb;
       "mbist_done_order": test_mbist_done_order();
       "presetn_bad_event": test_presetn_bad_event();
       "workload_95": test_workload_95();
+      "nak_spill_wrap": test_nak_spill_wrap();
+      "spill_acked": test_spill_acked();
+      "armed_ring_full": test_armed_ring_full();
+      "timeout_tx_order": test_timeout_tx_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
