@@ -61,6 +61,10 @@ plusargs = [
   "+test=mbist_done_order +coupled_macro=u_slice2.u_bnd_bank1",
   "+test=presetn_bad_event",
   "+test=workload_95",
+  "+test=nak_spill_wrap",
+  "+test=spill_acked",
+  "+test=armed_ring_full",
+  "+test=timeout_tx_order",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).
@@ -224,10 +228,3 @@ reason = "DLLx1 lockup latches where a top chain changes clock, and at the end o
 module = "rcc_slice"
 text = ["default: begin"]
 reason = "fill_state is reset to FS_IDLE and only ever assigned the nine named states, so the arm for the seven unused codes of its four bits is never taken"
-
-# Bench cases of the spill ring, the rewind engine and the evicted-armed table, run by the same bench top
-[[extra_bench]]
-top = "rcc_tb"
-files = ["tb/rcc_tb_pkg.sv", "tb/rcc_tb_dma.sv", "tb/rcc_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=nak_spill_wrap", "+test=spill_acked", "+test=armed_ring_full", "+test=timeout_tx_order"]

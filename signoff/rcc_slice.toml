@@ -77,6 +77,10 @@ plusargs = [
   "+test=mbist_done_order +coupled_macro=u_slice2.u_bnd_bank1",
   "+test=presetn_bad_event",
   "+test=workload_95",
+  "+test=nak_spill_wrap",
+  "+test=spill_acked",
+  "+test=armed_ring_full",
+  "+test=timeout_tx_order",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the
@@ -161,35 +165,3 @@ reason = "an ACK or NAK carries no WQE index (bits 55:48), and bits 60:58 are re
 what = "unread_input"
 names = ["tx_in_data[56]", "tx_in_data[57]", "tx_in_data[58]", "tx_in_data[59]", "tx_in_data[60]", "tx_in_data[61]", "tx_in_data[62]", "tx_in_data[63]"]
 reason = "the transmit FIFO takes only transmit events, so its operation bits 63:61 and the reserved bits 60:56 are not read"
-
-# Bench cases of the spill ring, the rewind engine and the evicted-armed table, run by the same bench top
-[[extra_bench]]
-top = "rcc_tb"
-files = [
-  "rtl/rcc.sv",
-  "rtl/rcc_apb_cfg.sv",
-  "rtl/rcc_armed_table.sv",
-  "rtl/rcc_cfg_sync.sv",
-  "rtl/rcc_cm_port.sv",
-  "rtl/rcc_fill_evict.sv",
-  "rtl/rcc_fill_queue.sv",
-  "rtl/rcc_ingress.sv",
-  "rtl/rcc_mem_inbox.sv",
-  "rtl/rcc_missq.sv",
-  "rtl/rcc_refill.sv",
-  "rtl/rcc_rewind.sv",
-  "rtl/rcc_rtx_arb.sv",
-  "rtl/rcc_rxbus_stage.sv",
-  "rtl/rcc_skid.sv",
-  "rtl/rcc_spill_collect.sv",
-  "rtl/rcc_sram_256x64.sv",
-  "rtl/rcc_sram_rf_128x64.sv",
-  "rtl/rcc_tap.sv",
-  "rtl/rcc_test_access.sv",
-  "rtl/rcc_timebase.sv",
-  "tb/rcc_tb_pkg.sv",
-  "tb/rcc_tb_dma.sv",
-  "tb/rcc_tb.sv",
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=nak_spill_wrap", "+test=spill_acked", "+test=armed_ring_full", "+test=timeout_tx_order"]
