@@ -225,6 +225,9 @@ module rcc import rcc_pkg::*; (
   logic [1:0] spill_space;
   logic [NUM_SLICES-1:0] refill_ready;
   logic rewind_idle;
+  logic [REFILL_CONTEXTS-1:0] refill_context_reading [NUM_SLICES];
+  logic [REFILL_CONTEXTS-1:0] refill_context_start [NUM_SLICES];
+  logic [QPN_W-1:0] refill_context_qpn [NUM_SLICES][REFILL_CONTEXTS];
   logic [1:0] check_slice;
   logic [QPN_W-1:0] check_qpn;
   logic check_hazard;
@@ -821,6 +824,9 @@ module rcc import rcc_pkg::*; (
     .handoff_una(handoff_una),
     .handoff_stale(handoff_stale),
     .rewind_idle(rewind_idle),
+    .refill_reading(refill_context_reading),
+    .refill_start(refill_context_start),
+    .refill_context_qpn(refill_context_qpn),
     .take(take),
     .take_slice(take_slice),
     .take_kind(take_kind),
@@ -964,6 +970,9 @@ module rcc import rcc_pkg::*; (
     .take_wait(refill_job_wait),
     .main_taken(main_taken),
     .ready(refill_ready),
+    .context_reading(refill_context_reading),
+    .context_start(refill_context_start),
+    .context_qpn(refill_context_qpn),
     .collector_busy(collector_busy),
     .lookup_qpn(refill_lookup_qpn),
     .lookup_word(refill_lookup_word),

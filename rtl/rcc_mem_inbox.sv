@@ -33,6 +33,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic [PSN_W-1:0] handoff_una,
   input  logic handoff_stale,
   input  logic rewind_idle,
+  input  logic [REFILL_CONTEXTS-1:0] refill_reading [NUM_SLICES],
+  input  logic [REFILL_CONTEXTS-1:0] refill_start [NUM_SLICES],
+  input  logic [QPN_W-1:0] refill_context_qpn [NUM_SLICES][REFILL_CONTEXTS],
   output logic take,
   output logic [1:0] take_slice,
   output mem_kind_t take_kind,
@@ -116,6 +119,19 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic [ENTRIES-1:0] delivered [NUM_SLICES];
   logic [NUM_SLICES-1:0] rewind_open;
 
+  // ring readers that a spill waits for
+  localparam int READERS = REFILL_CONTEXTS + 1;
+  localparam int QUEUED = REFILL_CONTEXTS;
+  logic [ENTRIES-1:0] arrival_match [NUM_SLICES];
+  logic [ENTRIES-1:0] arrival_conflict [NUM_SLICES];
+  logic [ENTRIES-1:0] conflict [NUM_SLICES][ENTRIES];
+  logic [ENTRIES-1:0] out_conflict [NUM_SLICES];
+  logic [ENTRIES-1:0] engine_conflict [NUM_SLICES];
+  logic [READERS-1:0] reader_wait [NUM_SLICES][ENTRIES];
+  logic [ENTRIES-1:0] awaiting [NUM_SLICES];
+  logic [ENTRIES-1:0] awaited [NUM_SLICES];
+  logic [ENTRIES-1:0] held [NUM_SLICES];
+
   // find room behind the output register
   // A record taken now reaches its unit in the next cycle, which must then accept it. Each unit reports its free
   // places from flops, and the record in the output register is counted against them here.
@@ -137,7 +153,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
         case (store[s][e].kind)
           MR_EVICT_CTX: entry_ready[s][e] = evict_room && armed_room;
           MR_EVICT_BND: entry_ready[s][e] = evict_room;
-          MR_SPILL: entry_ready[s][e] = spill_room;
+          MR_SPILL: entry_ready[s][e] = spill_room && !held[s][e] && !(pair_open && (pair_slice == 2'(s)));
           MR_REWIND: entry_ready[s][e] = rewind_room;
           default: entry_ready[s][e] = 1'b1;
         endcase
@@ -147,7 +163,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
 
   // find the record each slice offers
   // Evictions and spills pass any number of waiting rewind records, which keep their own order. A rewind never
-  // passes an older eviction or spill, so that its ring read sees every boundary spilled before it.
+  // passes an older eviction or spill, so that its ring read sees every boundary spilled before it. Evictions and
+  // spills also pass a spill that waits for a ring reader of its QP, which stays ordered with later spills of its
+  // QP because those wait for the same readers.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       found[s] = 1'b0;
@@ -158,7 +176,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
         oldest = 1'b1;
         clear = 1'b1;
         for (int f = 0; f < ENTRIES; f++) begin
-          if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e])) begin
+          if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e]) && !held[s][f]) begin
             oldest = 1'b0;
           end
           if (valid[s][f] && older[s][e][f] && !refill_class[s][f]) begin
@@ -323,6 +341,115 @@ module rcc_mem_inbox import rcc_pkg::*; (
     end
   end
 
+  // hold spills behind the ring readers of their QP
+  // A rewind or refill reads the ring as it stood when the slice sent its record, while the slice may already
+  // reuse ring places that the reader still needs. A spill into the places that an older rewind record of its QP
+  // and slice searches therefore waits while that record waits here, sits in the output register, or is in the
+  // rewind engine. A spill that the slice marks in bit 32 was written over a place that the QP's pending refill
+  // reads, and waits until the refill job of its QP that was open when it arrived has read the ring. One marked in
+  // bit 33 waits in the same way for the refill record that the slice sends right after it. The compares are made
+  // on arrival and kept in flops, so the choice of record only combines flags.
+  function automatic logic ring_inside(input logic [SPILL_IDX_W-1:0] index, input logic [SPILL_IDX_W-1:0] head,
+                                       input logic [7:0] count);
+    logic [SPILL_IDX_W-1:0] offset;
+    offset = index - head;
+    return {3'd0, offset} < count;
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int f = 0; f < ENTRIES; f++) begin
+        arrival_match[s][f] = store[s][f].qpn == mem_qpn[s];
+        arrival_conflict[s][f] = arrival_match[s][f]
+                              && ring_inside(mem_index[s][SPILL_IDX_W-1:0], store[s][f].index, store[s][f].data[39:32]);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_hold
+    logic out_conflict_now;
+    logic engine_conflict_now;
+    logic queue_match;
+    logic [REFILL_CONTEXTS-1:0] context_match;
+
+    assign out_conflict_now = out_rewind && (out_slice == 2'(s)) && (out_record.qpn == mem_qpn[s])
+                           && ring_inside(mem_index[s][SPILL_IDX_W-1:0], out_record.index, out_record.data[39:32]);
+    assign engine_conflict_now = !rewind_idle && (handoff_slice == 2'(s)) && (handoff_qpn == mem_qpn[s])
+                              && ring_inside(mem_index[s][SPILL_IDX_W-1:0], handoff_head, handoff_spilled);
+    assign queue_match = (job_count[s] != '0) && (job[s][0].qpn == mem_qpn[s]);
+
+    for (genvar c = 0; c < REFILL_CONTEXTS; c++) begin : g_context
+      assign context_match[c] = refill_reading[s][c] && (refill_context_qpn[s][c] == mem_qpn[s]);
+    end
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic spill;
+      logic rewind_ahead;
+      logic [READERS-1:0] wait_now;
+      logic await_now;
+
+      assign spill = store[s][e].kind == MR_SPILL;
+      assign rewind_ahead = (valid[s] & refill_class[s] & older[s][e] & conflict[s][e]) != '0;
+      assign held[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && !rewind_idle)
+                                    || (reader_wait[s][e] != '0) || awaiting[s][e]);
+      assign awaited[s][e] = spill && store[s][e].data[33] && arrival_match[s][e];
+
+      // note the older rewinds whose search an arriving spill writes into
+      always_ff @(posedge clk) begin
+        if (write_entry[s][e]) begin
+          conflict[s][e] <= arrival_conflict[s];
+        end
+      end
+
+      // follow those rewinds into the output register and the engine
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          out_conflict[s][e] <= 1'b0;
+          engine_conflict[s][e] <= 1'b0;
+        end else begin
+          out_conflict[s][e] <= grant[s] && (chosen.kind == MR_REWIND)
+                             && (write_entry[s][e] ? arrival_conflict[s][pick[s]] : conflict[s][e][pick[s]]);
+          if (out_rewind) begin
+            engine_conflict[s][e] <= (out_slice == 2'(s)) && (write_entry[s][e] ? out_conflict_now : out_conflict[s][e]);
+          end else if (write_entry[s][e]) begin
+            engine_conflict[s][e] <= engine_conflict_now;
+          end
+        end
+      end
+
+      // follow the refill job of a marked spill from the queue into its context
+      always_comb begin
+        if (write_entry[s][e]) begin
+          wait_now = '0;
+          await_now = mem_data[s][33];
+          if (mem_data[s][32]) begin
+            wait_now = {queue_match, context_match};
+          end
+        end else begin
+          wait_now = reader_wait[s][e];
+          await_now = awaiting[s][e];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          reader_wait[s][e] <= '0;
+          awaiting[s][e] <= 1'b0;
+        end else begin
+          for (int c = 0; c < REFILL_CONTEXTS; c++) begin
+            reader_wait[s][e][c] <= (wait_now[c] && refill_reading[s][c])
+                                 || (wait_now[QUEUED] && refill_take[s] && refill_start[s][c]);
+          end
+          reader_wait[s][e][QUEUED] <= (wait_now[QUEUED] && !refill_take[s])
+                                    || (await_now && refill_arrives[s] && arrival_match[s][e])
+                                    || (handoff_push[s] && !write_entry[s][e] && valid[s][e] && spill
+                                        && store[s][e].data[32] && engine_conflict[s][e]);
+          awaiting[s][e] <= await_now && !(refill_arrives[s] && arrival_match[s][e]);
+        end
+      end
+    end
+  end
+
   // queue refill jobs per slice
   // The refill engine takes a job as soon as its slice's context is free, so the queue holds one job less than the
   // slice may keep open. A job carries the evictions and spills that arrived before it, and the engine reads the
@@ -389,7 +516,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
       always_ff @(posedge clk) begin
         if (push && (QUEUE_W'(j) == base)) begin
           job[s][j] <= job_in[s];
-          job_wait[s][j] <= refill_arrives[s] ? (valid[s] & ~refill_class[s]) : '0;
+          job_wait[s][j] <= refill_arrives[s] ? (valid[s] & ~refill_class[s] & ~awaited[s]) : '0;
           job_stale[s][j] <= !refill_arrives[s] && (handoff_stale || (evict_arrives[s] && (mem_qpn[s] == handoff_qpn)));
         end else begin
           if (refill_take[s] && (j + 1 < QUEUE)) begin

@@ -14,6 +14,9 @@ module rcc_refill import rcc_pkg::*; (
   input  logic [MEM_CREDITS-1:0] take_wait [NUM_SLICES],
   input  logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
   output logic [NUM_SLICES-1:0] ready,
+  output logic [REFILL_CONTEXTS-1:0] context_reading [NUM_SLICES],
+  output logic [REFILL_CONTEXTS-1:0] context_start [NUM_SLICES],
+  output logic [QPN_W-1:0] context_qpn [NUM_SLICES][REFILL_CONTEXTS],
   input  logic collector_busy,
   output logic [QPN_W-1:0] lookup_qpn,
   output logic [2:0] lookup_word,
@@ -133,6 +136,17 @@ module rcc_refill import rcc_pkg::*; (
       for (int i = 0; i < PER_SLICE; i++) begin
         start[PER_SLICE * s + i] = take[s] && !taken && (state[PER_SLICE * s + i] == IDLE);
         taken = taken || (state[PER_SLICE * s + i] == IDLE);
+      end
+    end
+  end
+
+  // report the contexts that still read the ring, for the spills that wait for them
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < PER_SLICE; i++) begin
+        context_reading[s][i] = (state[PER_SLICE * s + i] == READ) || (state[PER_SLICE * s + i] == WAIT);
+        context_start[s][i] = start[PER_SLICE * s + i];
+        context_qpn[s][i] = qpn[PER_SLICE * s + i];
       end
     end
   end

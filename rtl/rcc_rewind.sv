@@ -366,8 +366,9 @@ module rcc_rewind import rcc_pkg::*; (
   // The start PSN is turned into the previous end and the word counts are sized one cycle after the take, which
   // keeps that arithmetic off the path from the inbox's take. No read is issued and no word is scanned in that
   // cycle.
+  // A full ring that starts inside a word spans nine reads, the last one of the first word again.
   assign span = 7'(head[1:0]) + 7'(count) + 7'd3;
-  assign words_sized = (span[6:2] > 5'd8) ? 4'd8 : span[5:2];
+  assign words_sized = 4'(span[6:2]);
   assign fill_words_sized = (fill_count == 3'd0) ? 4'd0 : 4'((5'(head[1:0]) + 5'(fill_count) + 5'd3) >> 2);
 
   always_ff @(posedge clk) begin

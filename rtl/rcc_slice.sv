@@ -310,6 +310,8 @@ module rcc_slice
   logic rewind_refill4;
   logic [3:0] rewind_order;
   logic [SPILL_IDX_W-1:0] spill_index4;
+  logic spill_over4;
+  logic spill_own4;
   boundary_t spill_boundary4;
   logic [1:0] mem_used4;
   logic spare_used4;
@@ -883,15 +885,14 @@ module rcc_slice
     .count(mem_count)
   );
 
-  // hold a transmit event behind older NAKs and timeouts of its QP
+  // hold a transmit event behind older ACK-port events of its QP
   // An ACK-port event that no longer waits for any transmit event arrived before the transmit event at the
-  // head, so the head waits while it is still in the ACK FIFO. An ACK leaves the same snd_una in either order
-  // and does not hold it.
+  // head, so the head waits while it is still in the ACK FIFO. An ACK holds it too, because applied after the
+  // transmit event it would leave the line one boundary too many for a while, and a full ring would drop it.
   always_comb begin
     tx_behind_ack = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      if ((2'(i) < ack_count) && (ack_held_ahead[i] == '0) && (ack_held[i][63:61] != EV_ACK)
-          && (ack_held[i][47:24] == tx_head.qpn)) begin
+      if ((2'(i) < ack_count) && (ack_held_ahead[i] == '0) && (ack_held[i][47:24] == tx_head.qpn)) begin
         tx_behind_ack = 1'b1;
       end
     end
@@ -1413,6 +1414,8 @@ module rcc_slice
   logic [WQE_W-1:0] update_req_wqe;
   logic [15:0] update_req_offset;
   logic update_spill;
+  logic update_spill_over;
+  logic update_spill_own;
   logic [SPILL_IDX_W-1:0] update_spill_index;
   boundary_t update_spill_boundary;
   logic update_spill_dropped;
@@ -1562,6 +1565,8 @@ module rcc_slice
     .req_wqe(update_req_wqe),
     .req_offset(update_req_offset),
     .spill_valid(update_spill),
+    .spill_over(update_spill_over),
+    .spill_own(update_spill_own),
     .spill_index(update_spill_index),
     .spill_boundary(update_spill_boundary),
     .spill_dropped(update_spill_dropped),
@@ -1585,6 +1590,14 @@ module rcc_slice
     victim_ctx3 = forward_ctx3;
     // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
     victim_ctx3.refill_pending = 1'b0;
+    // keep the 32 newest entries of a ring written over during the refill
+    if (forward_ctx3.spill_count > 8'(SPILL_RING)) begin
+      victim_ctx3.spill_head = forward_ctx3.spill_head + forward_ctx3.spill_count[SPILL_IDX_W-1:0];
+      victim_ctx3.spill_count = 8'(SPILL_RING);
+      if (forward_ctx3.bnd_count == 3'd0) begin
+        victim_ctx3.msg_start = forward_ctx3.snd_una;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1610,6 +1623,8 @@ module rcc_slice
   always_ff @(posedge clk) begin
     rewind_refill4 <= update_rewind_refill;
     spill_index4 <= update_spill_index;
+    spill_over4 <= update_spill_over;
+    spill_own4 <= update_spill_own;
     spill_boundary4 <= update_spill_boundary;
     if (evict3) begin
       victim_ctx4 <= victim_ctx3;
@@ -1626,9 +1641,13 @@ module rcc_slice
   logic [MEM_W-1:0] refill_record;
   logic [MEM_W-1:0] rewind_record;
   logic [127:0] rewind_data;
+  logic [SPILL_IDX_W-1:0] rewind_head4;
+
+  assign rewind_head4 = (result_ctx4.spill_count > 8'(SPILL_RING))
+                      ? result_ctx4.spill_head + result_ctx4.spill_count[SPILL_IDX_W-1:0] : result_ctx4.spill_head;
 
   always_comb begin
-    spill_record = {MR_SPILL, op4.qpn, 3'b000, spill_index4, 96'd0, spill_boundary4};
+    spill_record = {MR_SPILL, op4.qpn, 3'b000, spill_index4, 94'd0, spill_own4, spill_over4, spill_boundary4};
     refill_record = {MR_REFILL, op4.qpn, 3'b000, result_ctx4.spill_head, 80'd0, result_ctx4.snd_una, 13'd0,
                      3'(3'd4 - result_ctx4.bnd_count), result_ctx4.spill_count};
     rewind_data = '0;
@@ -1638,9 +1657,14 @@ module rcc_slice
     rewind_data[31:29] = 3'(3'd4 - result_ctx4.bnd_count);
     rewind_data[39:32] = result_ctx4.spill_count;
     rewind_data[63:40] = result_ctx4.msg_start;
+    // Search only the 32 newest entries of a ring written over during a refill, from snd_una.
+    if (result_ctx4.spill_count > 8'(SPILL_RING)) begin
+      rewind_data[39:32] = 8'(SPILL_RING);
+      rewind_data[63:40] = result_ctx4.snd_una;
+    end
     rewind_data[87:64] = result_ctx4.snd_nxt;
     rewind_data[91:88] = rewind_order;
-    rewind_record = {MR_REWIND, op4.qpn, 3'b000, result_ctx4.spill_head, rewind_data};
+    rewind_record = {MR_REWIND, op4.qpn, 3'b000, rewind_head4, rewind_data};
     push_first = 1'b0;
     push_second = 1'b0;
     first_record = spill_record;

@@ -51,6 +51,8 @@ module rcc_slice_update
   output logic [WQE_W-1:0] req_wqe,
   output logic [15:0] req_offset,
   output logic spill_valid,
+  output logic spill_over,
+  output logic spill_own,
   output logic [SPILL_IDX_W-1:0] spill_index,
   output boundary_t spill_boundary,
   output logic spill_dropped,
@@ -106,6 +108,9 @@ module rcc_slice_update
   logic [3:0] in_count;
   logic spill_empty;
   logic spill_full;
+  logic spill_at_ring;
+  logic spill_at_top;
+  logic spill_beyond;
 
   // boundary extension
   logic x_used;
@@ -139,7 +144,13 @@ module rcc_slice_update
   // transmit, NAK and timer
   logic slot_free;
   logic tx_slot;
+  logic tx_ring;
+  logic ring_room;
+  logic ring_shift;
+  logic ring_takes;
+  logic ring_own;
   logic tx_spill;
+  logic tx_shift;
   logic nak_active;
   logic nak_hit;
   logic nak_rewind;
@@ -209,6 +220,9 @@ module rcc_slice_update
     spill_empty = (ctx_in.spill_count == '0);
     // Keep ring room for every boundary of the extension, which a flush prepends to the ring.
     spill_full = ({1'b0, ctx_in.spill_count} + (x_mine ? {4'd0, x_count} : 9'd0)) >= 9'(SPILL_RING);
+    spill_at_ring = ctx_in.spill_count == 8'(SPILL_RING);
+    spill_at_top = ctx_in.spill_count == 8'hff;
+    spill_beyond = ctx_in.spill_count >= 8'(SPILL_RING);
   end
 
   // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
@@ -316,8 +330,24 @@ module rcc_slice_update
     slot_free = !slots_full && (spill_empty || ring_cleared);
     tx_slot = is_tx && slot_free;
     x_add = is_tx && !slot_free && spill_empty && x_room;
-    tx_spill = is_tx && !slot_free && !x_add && !spill_full;
-    spill_dropped = apply && is_tx && !slot_free && !x_add && spill_full;
+    tx_ring = is_tx && !slot_free && !x_add;
+
+    // Take a full ring place for the new boundary when the QP's limit of 36 outstanding messages says that the
+    // place is free or will be read first. While a refill is pending, or when this operation sends one, the place
+    // is written over and the top holds that spill until the refill has read the ring. With a boundary cached
+    // every ring entry is unacknowledged, so only the one place that the refill moves to a slot is taken. Without
+    // one, the ring can hold boundaries that ACKs passed. With no refill pending its oldest entry is then given up,
+    // because under the limit it is acknowledged.
+    ring_room = any_kept ? !spill_full : !spill_beyond;
+    ring_shift = !ctx_in.refill_pending && !any_kept;
+    ring_own = !ctx_in.refill_pending && any_kept && spill_at_ring && refill_valid;
+    ring_takes = ring_room || ring_shift || ring_own
+              || (ctx_in.refill_pending && (any_kept ? spill_at_ring : !spill_at_top));
+    tx_spill = tx_ring && ring_takes;
+    tx_shift = tx_ring && !ring_room && ring_shift;
+    spill_over = tx_ring && !ring_room && ctx_in.refill_pending;
+    spill_own = tx_ring && !ring_room && ring_own;
+    spill_dropped = apply && tx_ring && !ring_takes;
     retry_kept = (ctx_in.retry == RETRY_TOP) ? RETRY_TOP : ctx_in.retry + 1'b1;
     retry_next = ack_valid ? RETRY_W'(1) : retry_kept;
     retry_over = ack_valid ? (RETRY_W'(1) > cfg_retry_max) : (retry_kept > cfg_retry_max);
@@ -387,9 +417,9 @@ module rcc_slice_update
       want_refill = apply && !is_install && !is_flush && !nak_rewind && !tx_slot && !slots_full && !spill_empty
                  && !ring_cleared && !ctx_in.refill_pending;
     end
-    // A transmit event that wants a refill has spilled, unless the ring is full, so count its spill record here
-    // from the operation alone.
-    refill_credit = mem_spare || (mem_reserved == 2'd2) || (mem_reserved == 2'd1 && !(is_tx && !spill_full));
+    // A transmit event that wants a refill has spilled, unless its boundary was dropped, so count its spill record
+    // here from the operation alone.
+    refill_credit = mem_spare || (mem_reserved == 2'd2) || (mem_reserved == 2'd1 && !is_tx);
     refill_valid = want_refill && refill_credit && refill_room;
     refill_deferred = want_refill && !refill_credit && refill_room;
     refill_blocked = want_refill && !refill_room;
@@ -446,8 +476,15 @@ module rcc_slice_update
       if (tx_slot) begin
         ctx_out.bnd_count = count_after_tx;
       end
-      if (tx_spill) begin
+      if (tx_spill && !tx_shift) begin
         ctx_out.spill_count = ctx_in.spill_count + 1'b1;
+      end
+      // The end PSN of the entry given up is not known here, so the oldest remaining message is taken to start at
+      // snd_una. That is exact unless the message is partly acknowledged, and a later refill that skips an
+      // acknowledged entry sets msg_start from that entry.
+      if (tx_shift) begin
+        ctx_out.spill_head = ctx_in.spill_head + 1'b1;
+        ctx_out.msg_start = ack_valid ? ack_point : ctx_in.snd_una;
       end
     end
 
@@ -491,6 +528,15 @@ module rcc_slice_update
       end
       ctx_out.spill_head = ctx_in.spill_head + SPILL_IDX_W'(refill_used);
       ctx_out.spill_count = spill_left;
+      // Keep the 32 newest entries of a ring written over while the refill was pending. The older ones were
+      // written over, and the refill has installed those still unacknowledged.
+      if (spill_left > 8'(SPILL_RING)) begin
+        ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
+        ctx_out.spill_count = 8'(SPILL_RING);
+        if (bnd_sum == 4'd0) begin
+          ctx_out.msg_start = ctx_in.snd_una;
+        end
+      end
       ctx_out.refill_pending = refill_valid;
       if (refill_done) begin
         ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
