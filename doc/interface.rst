@@ -279,7 +279,8 @@ Context line
      - ring index of the oldest spilled boundary
    * - 23:16
      - ``spill_count``
-     - boundaries in the spill ring
+     - ring entries from ``spill_head``, acknowledged ones included, above
+       32 only while a refill is pending
    * - 15:13
      - ``bnd_count``
      - boundaries cached in the boundary line (0 to 4)
@@ -468,7 +469,8 @@ and STATUS.mbist_active are ``clk``-domain levels read through
 synchronizers, so a read can lag an event by a few cycles. The sticky bits
 are kept in ``pclk`` and are set by events carried back on the configuration
 handshake. STATUS.spill_overflow is set by every boundary dropped because its
-QP's ring was full, and a STATUS_CLR keeps it clear until the next drop.
+QP's ring had no place for it (see Full ring in the RCC specification), and a
+STATUS_CLR keeps it clear until the next drop.
 
 Test access
 -----------
@@ -607,8 +609,8 @@ the input and output delays derived in the RCC specification.
      - tag clear finished and no MBIST run
    * - ``spill_overflow``
      - out
-     - one-cycle pulse for each boundary dropped because its QP's ring and
-       extension held 32
+     - one-cycle pulse for each boundary dropped because its QP's ring had
+       no place for it
    * - ``mbist_start``
      - in
      - start level from the TAP, synchronized in the slice
@@ -654,10 +656,12 @@ Memory records
    * - 1 evict boundary
      - victim's boundary line
    * - 2 spill
-     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary. A
-       boundary beyond a full ring emits no record and pulses the slice's
-       ``spill_overflow``. A flush of the boundary extension writes to
-       ``spill_head`` - 1
+     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary.
+       ``mem_data[32]`` is 1 when the place is written over while the QP's
+       refill is pending, and ``mem_data[33]`` when the refill record that
+       follows reads it first. A dropped boundary emits no record and pulses
+       the slice's ``spill_overflow``. A flush of the boundary extension
+       writes to ``spill_head`` - 1
    * - 3 refill
      - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[7:0]`` =
        ``spill_count``, ``mem_data[10:8]`` = free slots,

@@ -302,9 +302,10 @@ follows in a later cycle. A NAK also waits while a transmit event in flight
 holds its QP's window entry.
 
 A transmit event at the head of the transmit FIFO waits while the ACK FIFO
-holds a NAK or timeout of its QP whose count is zero, because that event
-arrived before it. It never waits for an ACK, because an ACK applied after a
-later transmit event of its QP leaves the same ``snd_una``.
+holds an ACK, NAK or timeout of its QP whose count is zero, because that event
+arrived before it. An ACK applied after a later transmit event of its QP
+leaves the same ``snd_una``, but in between the line holds one boundary more
+than the QP has outstanding, and a full ring would drop it.
 
 Scheduling
 ~~~~~~~~~~
@@ -445,9 +446,8 @@ saturates at 15.
        0 and the boundary extension of the slice is free or holds this line
        and has room, it is appended to the extension. Otherwise the boundary
        is spilled at ring index ``spill_head + spill_count`` (modulo 32) and
-       ``spill_count`` is incremented. When ``spill_count`` plus the
-       boundaries of the line in the extension reach 32, the boundary is
-       dropped and the slice signals ``spill_overflow``. Then ``snd_nxt``
+       ``spill_count`` is incremented, or placed in a full ring as described
+       under Boundaries, spills and refill. Then ``snd_nxt``
        becomes ``e + 1``, ``last_wqe`` becomes ``w``, the timer is armed,
        and an unarmed timer gets ``deadline`` = now + TIMEOUT.
    * - ACK (PSN ``p``)
@@ -555,7 +555,8 @@ The boundary line holds the four oldest outstanding messages, which is where
 a go-back-N NAK points. The boundaries after them are held by the slice's
 boundary extension, for one line at a time, or spilled to the QP's ring in
 context memory (32 entries, from ``spill_head``). ``spill_count`` in the
-context line counts the spilled ones. While it is not zero each new boundary
+context line counts the ring entries from ``spill_head``, including
+acknowledged ones that no beat has skipped yet. While it is not zero each new boundary
 spills too, so the cached four, and then the extension, stay the oldest. A
 QP may have at most 36 messages outstanding, counting those in the
 extension.
@@ -579,9 +580,7 @@ boundary returned and every one counted in ``fill_skip`` it reduces
 held no boundary, ``msg_start`` becomes the last skipped end PSN plus 1. If
 slots are still free and the count is not zero, the same operation emits the
 next refill record. A beat that finds everything acknowledged empties the
-ring as a full ACK does. Because the top skips all acknowledged entries in
-one beat, the ring never fills with boundaries that ACKs passed while the
-cached slots were empty.
+ring as a full ACK does.
 
 Every refill record, and every rewind record that asks for a refill, gets
 exactly one ``FB_REFILL`` beat back. The beat is empty (``fill_mshr`` = 7)
@@ -592,6 +591,63 @@ none pending and fewer than six are open. A refill that cannot be sent
 because six are open is remembered in a list of four lines, and once a beat
 has come back a sweep operation visits each listed line to emit the record. A
 full list drops the line, and the regular sweep finds it later.
+
+Full ring
+~~~~~~~~~
+
+The slice does not see the end PSNs of spilled boundaries, so only a refill
+beat tells it how many ring entries ACKs have passed. While a boundary is
+cached, every ring entry is unacknowledged, because ACKs retire the cached
+slots first and a beat that installs a boundary skips every acknowledged
+entry before it. Without a cached boundary the ring can hold acknowledged
+entries, and they are counted in ``spill_count`` until a beat skips them.
+When a transmit event must spill and ``spill_count`` plus the line's
+boundaries in the extension have reached 32, the slice places the boundary
+by the limit of 36 outstanding messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Line
+     - New boundary
+   * - boundary cached, refill pending or sent by the same operation,
+       ``spill_count`` 32
+     - written over ring index ``spill_head``, ``spill_count`` becomes 33
+   * - boundary cached, otherwise
+     - dropped, ``spill_overflow`` is signalled
+   * - no boundary cached, refill pending
+     - written over ring index ``spill_head + spill_count``, ``spill_count``
+       is incremented, dropped at 255
+   * - no boundary cached, no refill pending
+     - written over the oldest entry, ``spill_head`` is incremented,
+       ``spill_count`` stays 32 and ``msg_start`` becomes ``snd_una``
+
+A ring entry that is written over while a refill is pending, or by the
+operation that sends the refill record, is read by that refill first, because
+the top holds the spill until the refill has read the ring (see Memory record
+inbox). The spill record is marked for this in ``mem_data``. In this way the
+ring place of the boundary that the refill moves into a slot is used again at
+once, and places of acknowledged entries are used again before a beat has
+skipped them.
+
+A line with more than 32 entries keeps the 32 newest. When a beat leaves more
+than 32, ``spill_head`` becomes ``spill_head + spill_count`` (modulo 32) and
+``spill_count`` 32, and ``msg_start`` becomes ``snd_una`` if no boundary is
+cached. An evicted context is written the same way, and a rewind record of
+such a line names the 32 newest entries with ``snd_una`` in place of
+``msg_start``. The first PSN taken as ``snd_una`` is exact unless the oldest
+remaining message is partly acknowledged, and a later beat that skips an
+acknowledged entry sets it again from that entry.
+
+A QP with at most 32 messages outstanding therefore never has a boundary
+dropped. With 33 to 36 outstanding a boundary is still dropped when the line
+has a cached boundary, a free slot and no refill that it can send (six
+refills open or no memory record credit), or when a second new boundary
+arrives before the pending refill's beat. The oldest entry given up without
+a pending refill, and an entry written over beyond the boundaries that the
+beat returns, are lost if they are still unacknowledged, which needs 33 or
+more messages outstanding and no cached boundary.
 
 Boundary extension
 ~~~~~~~~~~~~~~~~~~
@@ -855,18 +911,32 @@ The inbox keeps 6 entries per slice, one per memory credit, with their order of 
 spill and rewind records, and takes one record per cycle, round robin over
 the slices. Within a slice these rules hold:
 
-* Evict and spill records keep their order among themselves, and the two
-  evict records of a fill are taken together.
+* Evict and spill records keep their order among themselves, except that
+  they pass a spill that waits for a ring reader as below. The two evict
+  records of a fill are taken together, and no spill is taken between them.
 * Rewind records keep their order among themselves and are never taken
   while an older evict or spill record of their slice waits, so that the
   ring read of a rewind sees every boundary spilled before it.
 * Evict and spill records can pass any number of waiting rewind records.
+* A spill into the ring places that an older rewind record of its QP
+  searches (``spill_count`` places from its ``spill_head``) waits while that
+  record waits in the inbox, sits in the output register or is in the rewind
+  engine, so that the search sees the ring as it stood when the record was
+  made.
+* A spill marked in ``mem_data`` bit 32 waits until the refill job of its
+  QP that was queued or reading when the spill arrived has read the ring. A
+  rewind that hands its refill to the job queue holds the marked spills that
+  wait for it in the same way. A spill marked in bit 33 waits for the refill
+  record that follows it until that job has read the ring.
+* The later spills of a waiting spill's QP wait for the same readers, so the
+  spills of one QP stay in order.
 
 A refill record does not enter the inbox. It returns its memory credit on
 arrival and becomes a job in its slice's refill queue, which holds one job
 while the refill engine works on five others, the six refills that a slice
-keeps open. A job notes the evict and spill records that arrived before it, and
-the engine reads the ring only after those have been taken. A rewind whose
+keeps open. A job notes the evict and spill records that arrived before it,
+except a bit-33 spill of its QP, and the engine reads the ring only after
+those have been taken. A rewind whose
 beat register is still taken hands its refill to the same queue, so the
 rewind engine never waits for a slice's fill channel.
 
@@ -934,7 +1004,11 @@ and then reads ring words from ``spill_head`` with two reads in flight,
 merges each word with its collector snapshot, stores the boundaries in one
 of the two segment buffers and scans them in ring order for the message that
 holds the PSN. It stops reading once that message and the words
-of its refill are in. The request goes to the request arbiter with that
+of its refill are in. A full ring that starts inside a word takes nine reads.
+Spills of the QP into the places that it searches wait in the inbox until
+the engine is done with the record, so the search sees the ring as it stood
+when the NAK was applied, even after the slice has given those places to
+new boundaries. The request goes to the request arbiter with that
 message's WQE index and offset, into a register beside the arbiter that holds
 one request. The engine hands over its next request only once that register
 is empty. When the record asks for a refill, the engine
