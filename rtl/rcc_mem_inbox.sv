@@ -131,6 +131,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic [ENTRIES-1:0] awaiting [NUM_SLICES];
   logic [ENTRIES-1:0] awaited [NUM_SLICES];
   logic [ENTRIES-1:0] held [NUM_SLICES];
+  logic [ENTRIES-1:0] held_now [NUM_SLICES];
 
   // find room behind the output register
   // A record taken now reaches its unit in the next cycle, which must then accept it. Each unit reports its free
@@ -348,7 +349,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // rewind engine. A spill that the slice marks in bit 32 was written over a place that the QP's pending refill
   // reads, and waits until the refill job of its QP that was open when it arrived has read the ring. One marked in
   // bit 33 waits in the same way for the refill record that the slice sends right after it. The compares are made
-  // on arrival and kept in flops, so the choice of record only combines flags.
+  // on arrival and kept in flops, and the hold itself is a flop set on arrival, so the choice of record takes one
+  // flag per entry. A hold therefore ends a cycle after its reader, while every hold that starts later follows one
+  // already held, so the flop never misses it.
   function automatic logic ring_inside(input logic [SPILL_IDX_W-1:0] index, input logic [SPILL_IDX_W-1:0] head,
                                        input logic [7:0] count);
     logic [SPILL_IDX_W-1:0] offset;
@@ -390,8 +393,22 @@ module rcc_mem_inbox import rcc_pkg::*; (
 
       assign spill = store[s][e].kind == MR_SPILL;
       assign rewind_ahead = (valid[s] & refill_class[s] & older[s][e] & conflict[s][e]) != '0;
-      assign held[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && !rewind_idle)
-                                    || (reader_wait[s][e] != '0) || awaiting[s][e]);
+      assign held_now[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && !rewind_idle)
+                                        || (reader_wait[s][e] != '0) || awaiting[s][e]);
+
+      // hold an arriving spill from the arrival compares
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          held[s][e] <= 1'b0;
+        end else if (write_entry[s][e]) begin
+          held[s][e] <= (mem_kind[s] == MR_SPILL)
+                     && (((valid[s] & refill_class[s] & arrival_conflict[s]) != '0) || out_conflict_now
+                         || engine_conflict_now || mem_data[s][33]
+                         || (mem_data[s][32] && (queue_match || (context_match != '0))));
+        end else begin
+          held[s][e] <= held_now[s][e];
+        end
+      end
       assign awaited[s][e] = spill && store[s][e].data[33] && arrival_match[s][e];
 
       // note the older rewinds whose search an arriving spill writes into
@@ -421,8 +438,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
       always_comb begin
         if (write_entry[s][e]) begin
           wait_now = '0;
-          await_now = mem_data[s][33];
-          if (mem_data[s][32]) begin
+          await_now = (mem_kind[s] == MR_SPILL) && mem_data[s][33];
+          if ((mem_kind[s] == MR_SPILL) && mem_data[s][32]) begin
             wait_now = {queue_match, context_match};
           end
         end else begin
@@ -442,8 +459,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
           end
           reader_wait[s][e][QUEUED] <= (wait_now[QUEUED] && !refill_take[s])
                                     || (await_now && refill_arrives[s] && arrival_match[s][e])
-                                    || (handoff_push[s] && !write_entry[s][e] && valid[s][e] && spill
-                                        && store[s][e].data[32] && engine_conflict[s][e]);
+                                    || (handoff_push[s] && (write_entry[s][e]
+                                        ? ((mem_kind[s] == MR_SPILL) && mem_data[s][32] && engine_conflict_now)
+                                        : (valid[s][e] && spill && store[s][e].data[32] && engine_conflict[s][e])));
           awaiting[s][e] <= await_now && !(refill_arrives[s] && arrival_match[s][e]);
         end
       end
