@@ -641,13 +641,14 @@ remaining message is partly acknowledged, and a later beat that skips an
 acknowledged entry sets it again from that entry.
 
 A QP with at most 32 messages outstanding therefore never has a boundary
-dropped. With 33 to 36 outstanding a boundary is still dropped when the line
-has a cached boundary, a free slot and no refill that it can send (six
-refills open or no memory record credit), or when a second new boundary
-arrives before the pending refill's beat. The oldest entry given up without
-a pending refill, and an entry written over beyond the boundaries that the
-beat returns, are lost if they are still unacknowledged, which needs 33 or
-more messages outstanding and no cached boundary.
+dropped or lost. With 33 to 36 outstanding, a boundary is still dropped when
+the line has a cached boundary, a free slot and no refill that it can send
+(six refills open or no memory record credit), or when a second new boundary
+arrives before the pending refill's beat. Without a cached boundary, an
+unacknowledged entry can be written over. It is lost when it is the oldest
+entry given up without a pending refill or lies beyond the boundaries that
+the beat returns, and a rewind made before the beat does not find it, so a
+NAK into it is answered with the next message.
 
 Boundary extension
 ~~~~~~~~~~~~~~~~~~
