@@ -272,8 +272,9 @@ Context line
      - ``deadline``
      - timer deadline in time-base ticks
    * - 31:29
-     - reserved
-     -
+     - ``refill_reads``
+     - ring entries that the pending refill returns, 0 in an evicted
+       context
    * - 28:24
      - ``spill_head``
      - ring index of the oldest spilled boundary
@@ -714,8 +715,8 @@ Fill beats
        fill_skip + i`` (modulo 32). A beat from a refill record with
        ``fill_skip`` or slot 0 acknowledged before the record's ``snd_una``
        holds the last such entry in slot 0 and at most three more. Other
-       beats have ``fill_skip`` = 0 and n = min(free slots, ``spill_count``,
-       4). Every refill record, and every rewind record that asks for a
+       beats have ``fill_skip`` = 0 and n = min(``spill_count``, 4), which
+       can be more than the free slots. Every refill record, and every rewind record that asks for a
        refill, gets exactly one beat, n = 0 included. The beat is empty,
        with ``fill_mshr`` = 7, when an evict record of its QP reached the
        top first
@@ -775,8 +776,9 @@ either order.
        continue meanwhile.
    * - Refill or rewind against later events of their QP
      - Later events are applied in arrival order around the refill beat. New
-       boundaries spill while ``spill_count`` is not zero. The top skips the
-       boundaries acknowledged before the refill was asked for, and the
+       boundaries spill while ``spill_count`` is not zero, and into a full
+       ring as the RCC specification gives under Full ring. The top skips
+       the boundaries acknowledged before the refill was asked for, and the
        slice those acknowledged meanwhile.
    * - Eviction of a line whose boundaries the extension holds
      - The boundaries move to the ring in front of ``spill_head`` before the
@@ -789,7 +791,9 @@ either order.
    * - Spill write against a refill or rewind read of the same ring word
      - A refill or rewind reads only after the spill records that reached the
        top before it have been taken. Lanes still in the spill collector when
-       the read is accepted override the memory data.
+       the read is accepted override the memory data. A later spill into a
+       ring place that the read still needs waits in the top until the read
+       is done.
    * - Timer expiry against an ACK or NAK of the same QP
      - Applied in pipeline order. A timeout request is issued only if the
        line is still armed and its deadline reached when the sweep or

@@ -563,20 +563,22 @@ extension.
 
 After an update, a line with a free slot, a nonzero ``spill_count`` and no
 refill pending emits a refill record and sets ``refill_pending``, whichever
-operation made it so. The record carries ``snd_una`` and asks for as many
-boundaries as there are free slots. The top skips the ring entries from
+operation made it so. The record carries ``snd_una`` and the number of free
+slots, and the line notes in ``refill_reads`` how many entries the beat will
+return, min(``spill_count``, 4). The top skips the ring entries from
 ``spill_head`` that were already acknowledged when the record was made, and
 answers with an ``FB_REFILL`` beat. When it skipped any, slot 0 of the beat
 holds the last skipped boundary and ``fill_skip`` counts the ones before it.
-The boundaries after it follow, n in all, at most four, and at most as many
-new ones as were asked for. Without an acknowledged entry the beat holds
-n = min(free slots, ``spill_count``, 4) boundaries from ``spill_head``.
+The boundaries after it follow, n in all, at most four. Without an
+acknowledged entry the beat holds n = min(``spill_count``, 4) boundaries
+from ``spill_head``, whatever the number of free slots.
 
 The slice applies a beat only when the QP is cached and its
 ``refill_pending`` is set, and drops it otherwise. It installs the boundaries
-that are not yet acknowledged and skips the acknowledged ones. For every
-boundary returned and every one counted in ``fill_skip`` it reduces
-``spill_count`` and advances ``spill_head``. When it skips into a line that
+that are not yet acknowledged into the free slots and skips the acknowledged
+ones. For every boundary skipped or installed and every one counted in
+``fill_skip`` it reduces ``spill_count`` and advances ``spill_head``, and the
+boundaries that find no free slot stay in the ring. When it skips into a line that
 held no boundary, ``msg_start`` becomes the last skipped end PSN plus 1. If
 slots are still free and the count is not zero, the same operation emits the
 next refill record. A beat that finds everything acknowledged empties the
@@ -611,9 +613,13 @@ by the limit of 36 outstanding messages.
 
    * - Line
      - New boundary
-   * - boundary cached, refill pending or sent by the same operation,
-       ``spill_count`` 32
+   * - boundary cached, refill sent by the same operation, ``spill_count``
+       32
      - written over ring index ``spill_head``, ``spill_count`` becomes 33
+   * - boundary cached, refill pending, ``spill_count`` below 32 plus
+       ``refill_reads`` and below 36 minus ``bnd_count``
+     - written over ring index ``spill_head + spill_count``,
+       ``spill_count`` is incremented
    * - boundary cached, otherwise
      - dropped, ``spill_overflow`` is signalled
    * - no boundary cached, refill pending
@@ -643,8 +649,8 @@ acknowledged entry sets it again from that entry.
 A QP with at most 32 messages outstanding therefore never has a boundary
 dropped or lost. With 33 to 36 outstanding, a boundary is still dropped when
 the line has a cached boundary, a free slot and no refill that it can send
-(six refills open or no memory record credit), or when a second new boundary
-arrives before the pending refill's beat. Without a cached boundary, an
+(six refills open or no memory record credit), or when the pending refill
+returns fewer entries than would be written over. Without a cached boundary, an
 unacknowledged entry can be written over. It is lost when it is the oldest
 entry given up without a pending refill or lies beyond the boundaries that
 the beat returns, and a rewind made before the beat does not find it, so a

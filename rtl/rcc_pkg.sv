@@ -85,7 +85,7 @@ package rcc_pkg;
     logic [PSN_W-1:0] snd_nxt;
     logic [PSN_W-1:0] msg_start;
     logic [TIME_W-1:0] deadline;
-    logic [2:0] reserved1;
+    logic [2:0] refill_reads;
     logic [SPILL_IDX_W-1:0] spill_head;
     logic [7:0] spill_count;
     logic [2:0] bnd_count;

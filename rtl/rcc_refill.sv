@@ -120,7 +120,9 @@ module rcc_refill import rcc_pkg::*; (
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       logic [6:0] span;
-      take_wanted[s] = (take_free[s] > 3'd4) ? 3'd4 : take_free[s];
+      // Return four boundaries whatever the record asked for. The slot count can grow by the beat, and a full ring
+      // may have written over the boundaries that the slots take.
+      take_wanted[s] = (take_free[s] == 3'd0) ? 3'd0 : 3'd4;
       span = 7'(take_head[s][1:0]) + ((take_spilled[s] > 8'(SPILL_RING)) ? 7'(SPILL_RING) : 7'(take_spilled[s])) - 7'd1;
       take_last[s] = span[5:2];
     end

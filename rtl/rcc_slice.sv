@@ -1590,6 +1590,7 @@ module rcc_slice
     victim_ctx3 = forward_ctx3;
     // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
     victim_ctx3.refill_pending = 1'b0;
+    victim_ctx3.refill_reads = 3'd0;
     // keep the 32 newest entries of a ring written over during the refill
     if (forward_ctx3.spill_count > 8'(SPILL_RING)) begin
       victim_ctx3.spill_head = forward_ctx3.spill_head + forward_ctx3.spill_count[SPILL_IDX_W-1:0];

@@ -111,6 +111,10 @@ module rcc_slice_update
   logic spill_at_ring;
   logic spill_at_top;
   logic spill_beyond;
+  logic spill_full_moved;
+  logic spill_refilled;
+  logic spill_in_limit;
+  logic x_moves;
 
   // boundary extension
   logic x_used;
@@ -177,6 +181,8 @@ module rcc_slice_update
   logic [PSN_W-1:0] start_refill;
   logic [7:0] spill_left;
   logic [5:0] refill_used;
+  logic [5:0] used_choice [5];
+  logic [7:0] left_choice [5];
   logic want_refill;
   logic refill_credit;
 
@@ -223,6 +229,15 @@ module rcc_slice_update
     spill_at_ring = ctx_in.spill_count == 8'(SPILL_RING);
     spill_at_top = ctx_in.spill_count == 8'hff;
     spill_beyond = ctx_in.spill_count >= 8'(SPILL_RING);
+    spill_full_moved = ({1'b0, ctx_in.spill_count} + {4'd0, x_count}) > 9'(SPILL_RING);
+    // places that the pending refill returns before they are written over
+    case (ctx_in.spill_count)
+      8'(SPILL_RING): spill_refilled = ctx_in.refill_reads >= 3'd1;
+      8'(SPILL_RING + 1): spill_refilled = ctx_in.refill_reads >= 3'd2;
+      8'(SPILL_RING + 2): spill_refilled = ctx_in.refill_reads >= 3'd3;
+      8'(SPILL_RING + 3): spill_refilled = ctx_in.refill_reads >= 3'd4;
+      default: spill_refilled = 1'b0;
+    endcase
   end
 
   // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
@@ -335,14 +350,19 @@ module rcc_slice_update
     // Take a full ring place for the new boundary when the QP's limit of 36 outstanding messages says that the
     // place is free or will be read first. While a refill is pending, or when this operation sends one, the place
     // is written over and the top holds that spill until the refill has read the ring. With a boundary cached
-    // every ring entry is unacknowledged, so only the one place that the refill moves to a slot is taken. Without
-    // one, the ring can hold boundaries that ACKs passed. With no refill pending its oldest entry is then given up,
-    // because under the limit it is acknowledged.
-    ring_room = any_kept ? !spill_full : !spill_beyond;
+    // every ring entry is unacknowledged, so only the places of the entries that the refill returns are taken.
+    // Without one, the ring can hold boundaries that ACKs passed. With no refill pending its oldest entry is then
+    // given up, because under the limit it is acknowledged unless 32 are outstanding in the ring.
+
+    // An ACK that retires a cached slot moves at least one boundary of the extension into it, so the ring room
+    // kept for the extension shrinks by one in the same operation.
+    x_moves = ack_valid && !retired_is[0] && x_used && (x_count != 5'd0);
+    spill_in_limit = ({1'b0, ctx_in.spill_count} + {6'd0, ack_valid ? count_acked : ctx_in.bnd_count}) < 9'(SPILL_RING + 4);
+    ring_room = any_kept ? !(x_moves ? spill_full_moved : spill_full) : !spill_beyond;
     ring_shift = !ctx_in.refill_pending && !any_kept;
     ring_own = !ctx_in.refill_pending && any_kept && spill_at_ring && refill_valid;
     ring_takes = ring_room || ring_shift || ring_own
-              || (ctx_in.refill_pending && (any_kept ? spill_at_ring : !spill_at_top));
+              || (ctx_in.refill_pending && (any_kept ? (spill_refilled && spill_in_limit) : !spill_at_top));
     tx_spill = tx_ring && ring_takes;
     tx_shift = tx_ring && !ring_room && ring_shift;
     spill_over = tx_ring && !ring_room && ctx_in.refill_pending;
@@ -389,21 +409,28 @@ module rcc_slice_update
       returned_in[j] = (3'(j) < returned_count);
     end
 
-    // Form the count for every possible skip and choose it afterwards, to keep the adder off the compare path.
+    // Form the counts for every possible skip and choose them afterwards, to keep the adders off the compare path.
+    // The top skipped refill_skip boundaries acknowledged before the first one returned. Boundaries returned
+    // beyond the free slots stay in the ring.
     bnd_sum = '0;
     start_refill = '0;
+    refill_used = '0;
+    spill_left = '0;
     for (int k = 0; k <= 4; k++) begin
+      logic [3:0] beyond;
       bnd_choice[k] = {1'b0, ctx_in.bnd_count} + {1'b0, returned_count} - 4'(k);
+      beyond = (bnd_choice[k] > 4'd4) ? bnd_choice[k] - 4'd4 : 4'd0;
+      used_choice[k] = 6'(returned_count) + 6'(refill_skip) - 6'(beyond);
+      left_choice[k] = (ctx_in.spill_count > 8'(used_choice[k])) ? ctx_in.spill_count - 8'(used_choice[k]) : 8'd0;
       if (skipped_is[k]) begin
         bnd_sum = bnd_sum | bnd_choice[k];
+        refill_used = refill_used | used_choice[k];
+        spill_left = spill_left | left_choice[k];
       end
       if (k > 0 && skipped_is[k]) begin
         start_refill = start_refill | returned_after[(k+3)%4];
       end
     end
-    // The top skipped refill_skip boundaries acknowledged before the first one returned.
-    refill_used = 6'(returned_count) + 6'(refill_skip);
-    spill_left = (ctx_in.spill_count > 8'(refill_used)) ? ctx_in.spill_count - 8'(refill_used) : 8'd0;
     refill_applied = is_refill && ctx_in.refill_pending;
     refill_done = refill_applied && una_at_nxt;
   end
@@ -544,6 +571,11 @@ module rcc_slice_update
         ctx_out.bnd_count = '0;
         ctx_out.msg_start = ctx_in.snd_nxt;
       end
+    end
+
+    // note how many ring entries the refill sent returns
+    if (live && ((nak_rewind && rewind_refill) || refill_valid)) begin
+      ctx_out.refill_reads = (ctx_out.spill_count > 8'd4) ? 3'd4 : ctx_out.spill_count[2:0];
     end
   end
 
