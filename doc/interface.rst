@@ -284,14 +284,16 @@ Context line
      - ``deadline``
      - timer deadline in time-base ticks
    * - 31:29
-     - reserved
-     -
+     - ``refill_reads``
+     - ring entries that the pending refill returns, 0 in an evicted
+       context
    * - 28:24
      - ``spill_head``
      - ring index of the oldest spilled boundary
    * - 23:16
      - ``spill_count``
-     - boundaries in the spill ring
+     - ring entries from ``spill_head``, acknowledged ones included, above
+       32 only while a refill is pending
    * - 15:13
      - ``bnd_count``
      - boundaries cached in the boundary line (0 to 4)
@@ -481,7 +483,8 @@ and STATUS.mbist_active are ``clk``-domain levels read through
 synchronizers, so a read can lag an event by a few cycles. The sticky bits
 are kept in ``pclk`` and are set by events carried back on the configuration
 handshake. STATUS.spill_overflow is set by every boundary dropped because its
-QP's ring was full, and a STATUS_CLR keeps it clear until the next drop.
+QP's ring had no place for it (see Full ring in the RCC specification), and a
+STATUS_CLR keeps it clear until the next drop.
 
 Test access
 -----------
@@ -623,8 +626,8 @@ the input and output delays derived in the RCC specification.
      - tag clear finished and no MBIST run
    * - ``spill_overflow``
      - out
-     - one-cycle pulse for each boundary dropped because its QP's ring and
-       extension held 32
+     - one-cycle pulse for each boundary dropped because its QP's ring had
+       no place for it
    * - ``mbist_start``
      - in
      - start level from the TAP, synchronized in the slice
@@ -671,10 +674,12 @@ Memory records
    * - 1 evict boundary
      - victim's boundary line
    * - 2 spill
-     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary. A
-       boundary beyond a full ring emits no record and pulses the slice's
-       ``spill_overflow``. A flush of the boundary extension writes to
-       ``spill_head`` - 1
+     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary.
+       ``mem_data[32]`` is 1 when the place is written over while the QP's
+       refill is pending, and ``mem_data[33]`` when the refill record that
+       follows reads it first. A dropped boundary emits no record and pulses
+       the slice's ``spill_overflow``. A flush of the boundary extension
+       writes to ``spill_head`` - 1
    * - 3 refill
      - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[7:0]`` =
        ``spill_count``, ``mem_data[10:8]`` = free slots,
@@ -727,8 +732,8 @@ Fill beats
        fill_skip + i`` (modulo 32). A beat from a refill record with
        ``fill_skip`` or slot 0 acknowledged before the record's ``snd_una``
        holds the last such entry in slot 0 and at most three more. Other
-       beats have ``fill_skip`` = 0 and n = min(free slots, ``spill_count``,
-       4). Every refill record, and every rewind record that asks for a
+       beats have ``fill_skip`` = 0 and n = min(``spill_count``, 4), which
+       can be more than the free slots. Every refill record, and every rewind record that asks for a
        refill, gets exactly one beat, n = 0 included. The beat is empty,
        with ``fill_mshr`` = 7, when an evict record of its QP reached the
        top first
@@ -791,8 +796,9 @@ either order.
        continue meanwhile.
    * - Refill or rewind against later events of their QP
      - Later events are applied in arrival order around the refill beat. New
-       boundaries spill while ``spill_count`` is not zero. The top skips the
-       boundaries acknowledged before the refill was asked for, and the
+       boundaries spill while ``spill_count`` is not zero, and into a full
+       ring as the RCC specification gives under Full ring. The top skips
+       the boundaries acknowledged before the refill was asked for, and the
        slice those acknowledged meanwhile.
    * - Eviction of a line whose boundaries the extension holds
      - The boundaries move to the ring in front of ``spill_head`` before the
@@ -805,7 +811,9 @@ either order.
    * - Spill write against a refill or rewind read of the same ring word
      - A refill or rewind reads only after the spill records that reached the
        top before it have been taken. Lanes still in the spill collector when
-       the read is accepted override the memory data.
+       the read is accepted override the memory data. A later spill into a
+       ring place that the read still needs waits in the top until the read
+       is done.
    * - Timer expiry against an ACK or NAK of the same QP
      - Applied in pipeline order. A timeout request is issued only if the
        line is still armed and its deadline reached when the sweep or
