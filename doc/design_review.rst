@@ -176,7 +176,7 @@ First review
      - The parameter is set against the placed and repaired count with the
        hold repair share stated, and macro hold is met with delay cells on
        macro clocks hung on the register tree. The synthesized counts came
-       out far above the plan, so the planned size was corrected.
+       out far above the specification's, and both levels miss them.
      - cell counts at synthesis and placement (runs ``rcc_slice-place`` and
        ``rcc-floorplan``). The hold repair share is not measured yet (no
        clock tree).
@@ -239,8 +239,10 @@ faults.
      - A spill collector of four entries merges spills to one ring word and
        writes it once with a lane mask, flushing its oldest entry as soon as
        all four hold words, and refill and rewind read through it.
-     - ``+test=spill`` (100 QPs with 16 spilling messages each, 959
-       transmit events per 1,000 cycles against 950 after case L15)
+     - ``+test=spill`` (100 cached QPs with 16 spilling messages each,
+       1,000 transmit and 1,000 ACK events per 1,000 cycles against 1,000);
+       ``+test=spill_cold``, the same traffic with the fills of its QPs
+       inside the measured rounds, is a listed miss at 957 and 952
    * - S4
      - high
      - A cumulative ACK passes all four cached boundaries into the spilled

@@ -2757,7 +2757,7 @@ module rcc_tb;
   endtask
 
   // many QPs spilling at one transmit event per cycle
-  task automatic case_spill_traffic();
+  task automatic case_spill_traffic(bit cold);
     qpn_t qpns [100];
     qp_state qp;
     int next;
@@ -2776,19 +2776,27 @@ module rcc_tb;
     longint window;
     longint rate;
     longint ack_rate;
-    $display("[%0d] 100 QPs with 16 messages each at one TX and one ACK per cycle", cycle);
+    $display("[%0d] 100 QPs with 16 messages each at one TX and one ACK per cycle, %s", cycle,
+             cold ? "measured from the end of the first round" : "measured once every QP is cached");
     foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1100 + index);
-    for (int message = 0; message < 16; message++) begin
+
+    // Cache every QP with its first message before the measured rounds, unless the fills are to fall inside them.
+    if (!cold) begin
+      foreach (qpns[index]) push_tx(qpns[index], 1);
+      wait_directed(2000);
+      run_cycles(300);
+    end
+    for (int message = cold ? 0 : 1; message < 16; message++) begin
       foreach (qpns[index]) push_tx(qpns[index], 1);
     end
 
     // Offer an ACK of each QP in turn in every cycle. Each repeats the QP's snd_una and changes nothing, so the
-    // messages stay outstanding and spill. The rates are measured from the end of the first round, whose QPs miss,
-    // to the last transmit event.
+    // messages stay outstanding and spill. The rates are measured to the last transmit event, from the end of the
+    // first round, whose QPs miss, or from the first transmit event once every QP is cached.
     next = 0;
     limit = cycle + 12000;
     seen = tx_accepted;
-    start_count = tx_accepted + 100;
+    start_count = tx_accepted + (cold ? 100 : 1);
     start_cycle = -1;
     end_cycle = -1;
     while ((directed_tx.size() > 0 || tx_valid) && cycle < limit) begin
@@ -2857,7 +2865,7 @@ module rcc_tb;
     case_ack_past_cached();
     case_refill_evict();
     drain(5000);
-    case_spill_traffic();
+    case_spill_traffic(0);
     set_timeout(64);
 
     // one QP with many messages outstanding
@@ -2913,6 +2921,13 @@ module rcc_tb;
     run_cycles(2500);
     drain(10000);
     apb_expect(REG_STATUS, 32'h1, 0);
+  endtask
+
+  // The spill run's traffic with the first round's fills inside the measured rounds
+  task automatic test_spill_cold();
+    set_timeout(400);
+    case_spill_traffic(1);
+    drain(10000);
   endtask
 
   task automatic test_backpressure();
@@ -4469,6 +4484,7 @@ module rcc_tb;
       "order": test_order();
       "hot_qp": test_hot_qp();
       "spill": test_spill();
+      "spill_cold": test_spill_cold();
       "backpressure": test_backpressure();
       "evict_armed": test_evict_armed();
       "resets": test_resets();

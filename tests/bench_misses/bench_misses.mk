@@ -7,10 +7,10 @@ BENCH_MISSES_RUN := sh tests/bench_misses/run_bench_misses.sh
 bench-misses-build:
 	$(BENCH_MISSES_RUN) build
 
-# Each listed case must still fail, with its review row. The list is empty:
-# crowded_merge (review row L19) passes since the window's merge rule was
-# fixed and runs in the bench lists of design.json and designs/rcc_slice.json.
-BENCH_MISSES :=
+# Each listed case must still fail, with its review row. spill_cold runs the
+# spill run's traffic with the fills of its 100 QPs inside the measured
+# rounds, below one ACK and one transmit event per cycle.
+BENCH_MISSES := spill_cold:S3
 
 bench-misses: bench-misses-build
 	@$(if $(BENCH_MISSES),$(foreach miss,$(BENCH_MISSES),$(BENCH_MISSES_RUN) run $(subst :, ,$(miss)) && ) true,\
