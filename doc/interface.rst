@@ -735,7 +735,8 @@ either order.
      - Outcome
    * - Events of one QP on one port
      - Applied in arrival order. ACKs waiting in the window merge, and the
-       later cumulative PSN wins.
+       later cumulative PSN wins, except that an ACK which the line takes is
+       never replaced by a later one that lies after ``snd_nxt``.
    * - ACK or NAK after a transmit event of its QP accepted in an earlier
        cycle
      - The transmit event is applied first. The ACK-port event waits in the

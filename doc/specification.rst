@@ -288,6 +288,16 @@ that waits for fewer transmit events lets the transmit event that it waits
 for take it along, so a QP that sends an ACK and a transmit event in every
 cycle keeps to one operation per cycle.
 
+Because an ACK after ``snd_nxt`` changes nothing, a later PSN may replace a
+waiting one only when the line will take it. Each entry therefore keeps a
+lower bound of its line's ``snd_nxt``. Every operation that leaves S3 with a
+line gives that line's ``snd_nxt`` to the entries of its QP, and a new entry
+starts from the value given in the same cycle, else from the bound of the
+QP's newest entry, else with no bound. A merge or a drop takes place only
+when the PSN that is kept is not after the bound, or when both PSNs are
+equal. Otherwise the ACK takes an entry of its own, so each of the two ACKs
+reaches the line and is applied by the rules below.
+
 A transmit event takes a waiting entry of its QP with it when that entry's
 count is zero. That ACK was accepted after every transmit event ahead of this
 one, so the operation applies the ACK first and then the transmit event. The

@@ -516,6 +516,9 @@ module rcc_slice
     .done_valid(window_done),
     .done_index(op3.ack_index),
     .done_consume(window_consume),
+    .known_valid(result_line4),
+    .known_qpn(op4.qpn),
+    .known_next(result_ctx4.snd_nxt),
     .count(window_count)
   );
 

@@ -55,6 +55,11 @@ module rcc_slice_window
   input  logic [INDEX_W-1:0] done_index,
   input  logic done_consume,
 
+  // snd_nxt of a line as it leaves S3
+  input  logic known_valid,
+  input  logic [QPN_W-1:0] known_qpn,
+  input  logic [PSN_W-1:0] known_next,
+
   output logic [INDEX_W:0] count
 );
 
@@ -68,6 +73,9 @@ module rcc_slice_window
   logic [3:0] ahead_next [DEPTH];
   logic [3:0] ahead_write [DEPTH];
   logic [DEPTH-1:0] clear;
+  logic [PSN_W-1:0] bound [DEPTH];
+  logic [DEPTH-1:0] known;
+  logic [DEPTH-1:0] fit;
 
   logic [DEPTH-1:0] tx_match;
   logic [DEPTH-1:0] tx_first;
@@ -85,6 +93,18 @@ module rcc_slice_window
   logic [PSN_W-1:0] insert_distance [DEPTH];
   logic [DEPTH-1:0] insert_later;
   logic [DEPTH-1:0] insert_covers;
+  logic [DEPTH-1:0] insert_same;
+  logic [PSN_W-1:0] insert_margin [DEPTH];
+  logic [DEPTH-1:0] insert_fits;
+  logic [DEPTH-1:0] merge_safe;
+  logic [DEPTH-1:0] own_newest;
+  logic [DEPTH-1:0] learn;
+  logic learn_insert;
+  logic [PSN_W-1:0] learn_margin;
+  logic learn_fits;
+  logic [PSN_W-1:0] inherit_bound;
+  logic inherit_known;
+  logic inherit_fit;
   logic crowded;
   logic merge_found;
   logic free_found;
@@ -188,8 +208,39 @@ module rcc_slice_window
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       insert_distance[i] = psn[i] - insert_psn;
+      insert_same[i] = (insert_distance[i] == '0);
       insert_later[i] = insert_distance[i][PSN_W-1];
-      insert_covers[i] = (insert_distance[i] == '0) || (insert_distance[i][PSN_W-1] && insert_distance[i][PSN_W-2:0] != '0);
+      insert_covers[i] = insert_same[i] || (insert_distance[i][PSN_W-1] && insert_distance[i][PSN_W-2:0] != '0);
+    end
+  end
+
+  // An ACK after snd_nxt changes nothing, so of two waiting ACKs the later one wins only when the line will take
+  // it. Each entry keeps a lower bound of its line's snd_nxt, learnt from the operations of its QP that leave S3,
+  // and an insert merges into it, or replaces it, only when the PSN that is kept is not after that bound. The
+  // fit flag says that the entry's own PSN is not after the bound. A bound learnt in this cycle counts at once,
+  // because a hot QP makes a new entry in almost every cycle.
+  always_comb begin
+    learn_margin = known_next - insert_psn;
+    learn_fits = !learn_margin[PSN_W-1];
+    learn_insert = known_valid && (known_qpn == insert_qpn);
+    for (int i = 0; i < DEPTH; i++) begin
+      insert_margin[i] = bound[i] - insert_psn;
+      learn[i] = known_valid && valid[i] && qpn[i] == known_qpn;
+      insert_fits[i] = (known[i] && !insert_margin[i][PSN_W-1]) || (learn[i] && learn_fits);
+      merge_safe[i] = insert_same[i] || (insert_later[i] ? insert_fits[i] : fit[i]);
+      own_newest[i] = valid[i] && newest[i] && qpn[i] == insert_qpn;
+    end
+  end
+
+  // A new entry takes the bound of the QP's newest entry, or else the one learnt in this cycle.
+  always_comb begin
+    inherit_bound = known_next;
+    inherit_known = learn_insert;
+    inherit_fit = learn_insert && learn_fits;
+    if (own_newest != '0 && !learn_insert) begin
+      inherit_bound = psn_of(own_newest, bound);
+      inherit_known = |(own_newest & known);
+      inherit_fit = |(own_newest & insert_fits);
     end
   end
 
@@ -204,7 +255,7 @@ module rcc_slice_window
     for (int i = 0; i < DEPTH; i++) begin
       busy_now[i] = tx_first[i] || cand_first[i] || (nak_lookup && nak_first[i]);
       same_wait[i] = (ahead_next[i] == insert_ahead) || clear[i];
-      merge_open[i] = valid[i] && !held[i] && newest[i] && (same_wait[i] || crowded) && qpn[i] == insert_qpn;
+      merge_open[i] = own_newest[i] && !held[i] && (same_wait[i] || crowded) && merge_safe[i];
     end
     merge_hit = merge_open & ~busy_now;
     merge_found = (merge_hit != '0);
@@ -244,7 +295,7 @@ module rcc_slice_window
         if (insert_accept && !merge_found) begin
           if (qpn[i] == insert_qpn) begin
             newest[i] <= 1'b0;
-            if (!held[i] && !busy_now[i] && same_wait[i] && insert_covers[i]) begin
+            if (!held[i] && !busy_now[i] && same_wait[i] && insert_covers[i] && (insert_same[i] || insert_fits[i])) begin
               valid[i] <= 1'b0;
             end
           end
@@ -274,10 +325,18 @@ module rcc_slice_window
       clear[i] <= (ahead_write[i] == '0) || (ahead_write[i] == 4'd1 && tx_leaving);
       if (insert_valid && merge_hit[i] && insert_later[i]) begin
         psn[i] <= insert_psn;
+        fit[i] <= 1'b1;
+      end
+      if (learn[i]) begin
+        bound[i] <= known_next;
+        known[i] <= 1'b1;
       end
       if (insert_valid && !merge_found && free_first[i]) begin
         qpn[i] <= insert_qpn;
         psn[i] <= insert_psn;
+        bound[i] <= inherit_bound;
+        known[i] <= inherit_known;
+        fit[i] <= inherit_fit;
       end
     end
   end
