@@ -424,7 +424,8 @@ apply:
   banks of the half in any cycle in which S1 does not claim that half.
 * An operation is chosen only while the entries of its half's buffer plus
   the distinct lines among the operations in S0 to S4 are at most 3, so the
-  new operation can add the fourth.
+  new operation can add the fourth. A sweep operation of the pass never
+  writes, so it neither counts nor waits for room.
 
 As far as the banks are concerned, a hot QP therefore runs at one operation
 per cycle. Distinct lines of one
@@ -600,7 +601,8 @@ A slice keeps at most six refills open (``REFILLS_OPEN``), counted from the
 record to its beat, and a rewind asks for a refill only when the line has
 none pending and fewer than six are open. A refill that cannot be sent
 because six are open is remembered in a list of four lines, and once a beat
-has come back a sweep operation visits each listed line to emit the record. A
+has come back a sweep operation visits each listed line to emit the record.
+The same list takes the lines that the sweep pass finds due (see Timers). A
 full list drops the line, and the regular sweep finds it later.
 
 Boundary extension
@@ -651,9 +653,16 @@ Timers
 The time base counts ``clk`` cycles divided by TICK_DIV + 1 and is broadcast
 to the slices as ``time_now``. Each slice sweeps its 512 lines while
 CTRL.sweep_enable is 1. The sweep pointer steps past lines whose armed copy is
-0 without using a slot, so a sweep slot is spent only on an armed line. A
-sweep operation on an armed line whose deadline is reached applies the
-timeout update above. A pass takes at most 512 cycles when the slice is
+0 without using a slot, so a sweep slot is spent only on an armed line.
+
+A sweep operation of the pass only looks at its line. It reserves no credit
+and no write buffer room and changes nothing, so a NAK never waits for the
+sweep. When it finds the line's deadline reached, or slots free while
+boundaries are spilled and no refill is pending, it puts the line in the
+list of four lines described under boundaries and refill. A second sweep
+operation then visits the line with a request credit, a memory credit when
+one is free and write buffer room, applies the timeout update above and asks
+for the refill. A pass takes at most 512 cycles when the slice is
 otherwise idle and at most 4,096 cycles under full load. Because deadlines
 are compared modulo 2\ :sup:`16`, TIMEOUT plus the pass time in ticks must
 stay below 32,768 ticks.
@@ -676,7 +685,8 @@ A reservation that turns out unused is given back at the point in the table.
      - Unused reservation returned
    * - request
      - 2
-     - NAK, timeout and sweep operations, and replays of NAKs and timeouts
+     - NAK and timeout operations, sweep operations that visit a listed
+       line, and replays of NAKs and timeouts
      - in the cycle after S3
    * - miss
      - 4
@@ -685,16 +695,17 @@ A reservation that turns out unused is given back at the point in the table.
    * - memory
      - 6
      - 1 for an ACK, NAK, transmit, refill or flush operation and for a
-       replay other than a timeout, 1 for a sweep when one is free, 2 for a
-       fill with a valid victim
+       replay other than a timeout, 1 for a sweep that visits a listed line
+       when one is free, 2 for a fill with a valid victim
      - at S3, usable by the choice in the same cycle, and the rest at S4.
        At S3 an operation keeps its credit only when its line has a ring, or
        when it is a transmit event into a full line whose boundary the
        extension cannot take, or a flush.
 
-Memory credits carry three further rules. A refill operation and a sweep take
-a memory credit only when one is free, and otherwise go without, so that a
-refill beat never waits in the slice for a credit. While a fill waits for the
+Memory credits carry three further rules. A refill operation and a sweep
+that visits a listed line take a memory credit only when one is free, and
+otherwise go without, so that a refill beat never waits in the slice for a
+credit. While a fill waits for the
 two credits of its evict records, operations of lower priority that need a
 memory credit are not chosen, so returned credits collect for the fill. A
 refill that finds no spare credit is deferred, and until a refill record goes

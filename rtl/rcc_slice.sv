@@ -305,6 +305,7 @@ module rcc_slice
   logic spill4;
   logic refill4;
   logic refill_blocked4;
+  logic probe_kick4;
   logic refill_deferred4;
   logic rewind4;
   logic rewind_refill4;
@@ -565,7 +566,8 @@ module rcc_slice
           end
         end
       end
-      if (stage[k].valid && stage[k].kind != OP_FILL_READ && !joined) begin
+      if (stage[k].valid && stage[k].kind != OP_FILL_READ && !(stage[k].kind == OP_SWEEP && !stage[k].req_reserved)
+          && !joined) begin
         group_total[stage[k].set[SET_W-1]] = group_total[stage[k].set[SET_W-1]] + 1'b1;
       end
     end
@@ -674,7 +676,10 @@ module rcc_slice
     cand[C_SWEEP].kind = OP_SWEEP;
     cand[C_SWEEP].event_op = EV_TIMEOUT;
     cand[C_SWEEP].way = sweep_line[1:0];
-    cand[C_SWEEP].req_reserved = 1'b1;
+    // A sweep of the regular pass only looks at its line, because most lines that it visits are not due. It
+    // reserves no credit and no write buffer room, so a NAK never waits for it. A line that needs work is listed
+    // and visited again by a sweep that reserves them.
+    cand[C_SWEEP].req_reserved = kick_ready;
 
     // a deferred refill makes the next operations reserve a second record
     for (int c = 0; c < 6; c++) begin
@@ -688,7 +693,7 @@ module rcc_slice
     if (cand[C_FILL].kind == OP_REFILL && !mem_ready[cand[C_FILL].mem_reserved]) begin
       cand[C_FILL].mem_reserved = mem_ready[1] ? 2'd1 : 2'd0;
     end
-    cand[C_SWEEP].mem_reserved = mem_ready[1] ? 2'd1 : 2'd0;
+    cand[C_SWEEP].mem_reserved = (kick_ready && mem_ready[1]) ? 2'd1 : 2'd0;
 
     // keep returned credits for a fill that waits for its eviction records
     fill_starved = cand[C_FILL].valid && cand[C_FILL].mem_reserved != 2'd0 && !mem_ready[cand[C_FILL].mem_reserved];
@@ -707,7 +712,7 @@ module rcc_slice
                  && mem_ready[cand[c].mem_reserved]
                  && !(fill_starved && c > C_FILL && cand[c].mem_reserved != 2'd0)
                  && (cand[c].kind != OP_EVENT || mshr_room)
-                 && (cand[c].kind == OP_FILL_READ || room[cand[c].set[SET_W-1]]);
+                 && (cand[c].kind == OP_FILL_READ || (c == C_SWEEP && !kick_ready) || room[cand[c].set[SET_W-1]]);
     end
   end
 
@@ -814,10 +819,11 @@ module rcc_slice
     end
   end
 
-  // Remember lines whose refill had to wait because the slice already has its open refills, and send a sweep
-  // operation to each of them once one has come back. A full list drops the line, and the sweep finds it later.
+  // Remember lines whose refill had to wait because the slice already has its open refills, and lines that a
+  // sweep of the regular pass found due or short of boundaries, and send a sweep operation to each of them, for a
+  // refill once one has come back. A full list drops the line, and the sweep finds it later.
   always_comb begin
-    kick_push = refill_blocked4 && (kick_count != 3'd4);
+    kick_push = (refill_blocked4 || probe_kick4) && (kick_count != 3'd4);
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < kick_count && kick_line[k] == {op4.set, op4.way}) begin
         kick_push = 1'b0;
@@ -1399,6 +1405,7 @@ module rcc_slice
   ctx_line_t victim_ctx3;
   logic event3;
   logic parked3;
+  logic probe3;
   logic apply3;
   logic is_ack3;
   logic is_nak3;
@@ -1424,6 +1431,7 @@ module rcc_slice
   logic update_refill_blocked;
   logic update_rewind;
   logic update_rewind_refill;
+  logic update_due;
 
   // select the newest copy, one-hot over registered sources
   always_comb begin
@@ -1510,8 +1518,9 @@ module rcc_slice
   always_comb begin
     event3 = (op3.kind == OP_EVENT);
     parked3 = op3.valid && op3.parked;
+    probe3 = op3.kind == OP_SWEEP && !op3.req_reserved;
     apply3 = op3.valid && op3.line_valid && (op3.kind == OP_REPLAY || op3.kind == OP_REFILL || op3.kind == OP_FILL_WRITE
-          || op3.kind == OP_FLUSH || ((op3.kind == OP_EVENT || op3.kind == OP_SWEEP) && !op3.mshr_found));
+          || op3.kind == OP_FLUSH || (op3.kind == OP_EVENT && !op3.mshr_found) || (op3.kind == OP_SWEEP && !probe3 && !op3.mshr_found));
     is_ack3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_ACK;
     is_nak3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_NAK;
     is_tx3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TX;
@@ -1576,7 +1585,8 @@ module rcc_slice
     .x_take(x_take),
     .x_take_retired(x_take_retired),
     .x_append(x_append),
-    .x_flush(x_flush)
+    .x_flush(x_flush),
+    .due(update_due)
   );
 
   assign result_armed3 = update_ctx.armed;
@@ -1596,6 +1606,7 @@ module rcc_slice
       spill4 <= 1'b0;
       refill4 <= 1'b0;
       refill_blocked4 <= 1'b0;
+      probe_kick4 <= 1'b0;
       refill_deferred4 <= 1'b0;
       rewind4 <= 1'b0;
       mem_counted4 <= 1'b0;
@@ -1604,6 +1615,9 @@ module rcc_slice
       spill4 <= update_spill;
       refill4 <= update_refill;
       refill_blocked4 <= op3.valid && update_refill_blocked;
+      probe_kick4 <= op3.valid && op3.line_valid && probe3 && !op3.mshr_found && !timer_hold3
+                  && (update_due || (forward_ctx3.bnd_count != 3'd4 && forward_ctx3.spill_count != '0
+                  && !forward_ctx3.refill_pending));
       refill_deferred4 <= update_refill_deferred;
       rewind4 <= update_rewind;
       mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;

@@ -62,7 +62,8 @@ module rcc_slice_update
   output logic x_take,
   output logic [4:0] x_take_retired,
   output logic x_append,
-  output logic x_flush
+  output logic x_flush,
+  output logic due
 );
 
   localparam logic [RETRY_W-1:0] RETRY_TOP = '1;
@@ -329,6 +330,7 @@ module rcc_slice_update
     // request needs its WQE index. The refill rule below asks for it, and a later sweep fires.
     timer_due = ctx_in.armed && timer_reached && !(count_is[0] && !spill_empty);
     timer_fired = is_timeout && timer_due;
+    due = timer_due;
     error_now = (nak_active || timer_fired) && retry_over;
   end
 
