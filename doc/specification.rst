@@ -299,12 +299,13 @@ equal. Otherwise the ACK takes an entry of its own, so each of the two ACKs
 reaches the line and is applied by the rules below.
 
 A transmit event takes a waiting entry of its QP with it when that entry's
-count is zero. That ACK was accepted after every transmit event ahead of this
+count is zero and its QP holds no MSHR at the choice. That ACK was accepted after every transmit event ahead of this
 one, so the operation applies the ACK first and then the transmit event. The
 entry stays reserved until the operation reaches S3. It is removed when the
 transmit event is applied, and released back to the window when the transmit
 event is parked. A parked transmit event is therefore replayed before that
-ACK, which issues later from the window.
+ACK, which issues later from the window. A transmit event whose QP holds an
+MSHR will park, so it leaves the entry in the window.
 
 A NAK does not take the window entry of its QP. If its QP has a waiting ACK,
 that ACK issues first as an operation of its own at NAK priority, and the NAK
@@ -530,6 +531,15 @@ by its QPN, so the beat's ``fill_mshr`` is not used. The top replays the QP's
 list in order until it is empty, so the parked events of a QP are applied, in
 order, before any later event of that QP. The sweep leaves alone a line whose
 QP holds an MSHR.
+
+While the MSHR is the line's replay lock, a transmit event of its QP at the
+head of the transmit FIFO waits there instead of parking, and the ACK-port
+events behind it wait for it by their counts. Only the events already past
+the choice park, so the list empties after one round of replays and the QP
+then runs at one operation per event, also when it offers an ACK and a
+transmit event in every cycle. Before the install a transmit event of the QP
+parks, because the fill takes a context memory round trip and the head would
+hold the other QPs of the slice for that long.
 
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~

@@ -160,6 +160,8 @@ module rcc_slice
   logic [63:0] ack_held [2];
   logic [3:0] ack_held_ahead [2];
   logic tx_behind_ack;
+  logic tx_head_missing;
+  logic tx_head_locked;
   logic window_timer_waiting;
   logic timer_hold2;
   logic timer_hold3;
@@ -650,14 +652,17 @@ module rcc_slice
     cand[C_NAK].miss_reserved = 1'b1;
     cand[C_NAK].mem_reserved = (ack_head.op == EV_NAK) ? 2'd1 : 2'd0;
 
-    cand[C_TX].valid = tx_head_valid && !tx_behind_ack;
+    // A transmit event waits while its QP's replays run. Parked instead, it would be replayed too, so a QP with
+    // an event in every cycle would keep its list from emptying and spend two operations on every event. Before
+    // the install it parks, and leaves its QP's waiting ACK in the window.
+    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !tx_head_locked;
     cand[C_TX].kind = OP_EVENT;
     cand[C_TX].event_op = EV_TX;
     cand[C_TX].qpn = tx_head.qpn;
     cand[C_TX].psn = tx_head.psn;
     cand[C_TX].wqe = tx_head.wqe;
     cand[C_TX].keyed = 1'b1;
-    cand[C_TX].has_ack = window_tx_found;
+    cand[C_TX].has_ack = window_tx_found && !tx_head_missing;
     cand[C_TX].ack_psn = window_tx_psn;
     cand[C_TX].ack_index = window_tx_index;
     cand[C_TX].miss_reserved = 1'b1;
@@ -751,7 +756,7 @@ module rcc_slice
   end
 
   assign window_grant = grant[C_WINDOW];
-  assign window_take = grant[C_TX] && window_tx_found;
+  assign window_take = grant[C_TX] && window_tx_found && !tx_head_missing;
   assign window_take_index = window_tx_index;
   assign window_remove = grant[C_NAK] && ack_ahead;
   assign tx_pop = grant[C_TX];
@@ -1499,6 +1504,9 @@ module rcc_slice
     .lookup_index(lookup_index),
     .busy(mshr_busy),
     .single(mshr_single),
+    .head_qpn(tx_head.qpn),
+    .head_busy(tx_head_missing),
+    .head_locked(tx_head_locked),
     .park(op3.valid && event3 && op3.mshr_found),
     .allocate(op3.valid && event3 && op3.mshr_alloc),
     .replay(op3.valid && op3.kind == OP_REPLAY && op3.mshr_found),

@@ -16,6 +16,11 @@ module rcc_slice_mshr
   output logic [DEPTH-1:0] busy,
   output logic [DEPTH-1:0] single,
 
+  // choice lookup for the transmit FIFO head
+  input  logic [QPN_W-1:0] head_qpn,
+  output logic head_busy,
+  output logic head_locked,
+
   // S3 actions on the entry chosen at S2
   input  logic park,
   input  logic allocate,
@@ -55,7 +60,13 @@ module rcc_slice_mshr
         lookup_index = INDEX_W'(i);
       end
     end
+    head_busy = 1'b0;
+    head_locked = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
+      if (busy[i] && qpn[i] == head_qpn) begin
+        head_busy = 1'b1;
+        head_locked = locked[i];
+      end
       single[i] = (parked[i] == 8'd1);
       free_count = free_count + (INDEX_W + 1)'(!busy[i]);
       if (locked[i] && line_set[i] == query_set) begin
