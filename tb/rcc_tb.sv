@@ -208,10 +208,19 @@ module rcc_tb;
     forever #5 pclk = ~pclk;
   end
 
+  // A test may hold tck low for longer, which IEEE 1149.1 allows, to move its edges against clk.
+  realtime tck_hold_ns = 0.0;
+
   initial begin
     tck = 0;
     #7.3;
-    forever #20 tck = ~tck;
+    forever begin
+      #20 tck = ~tck;
+      if (!tck && tck_hold_ns > 0.0) begin
+        #(tck_hold_ns);
+        tck_hold_ns = 0.0;
+      end
+    end
   end
 
   // time base and timers
@@ -2751,34 +2760,75 @@ module rcc_tb;
   task automatic case_spill_traffic();
     qpn_t qpns [100];
     qp_state qp;
+    int next;
+    longint limit;
+    longint seen;
     longint start_cycle;
     longint start_count;
+    longint start_acks;
     longint start_stalls;
+    longint start_ack_stalls;
     longint start_writes;
     longint start_reads;
+    longint end_cycle;
+    longint end_count;
+    longint end_acks;
+    longint window;
     longint rate;
-    $display("[%0d] 100 QPs with 16 messages each at one TX per cycle", cycle);
+    longint ack_rate;
+    $display("[%0d] 100 QPs with 16 messages each at one TX and one ACK per cycle", cycle);
     foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1100 + index);
     for (int message = 0; message < 16; message++) begin
       foreach (qpns[index]) push_tx(qpns[index], 1);
     end
 
-    // measure after the first round, whose QPs miss
+    // Offer an ACK of each QP in turn in every cycle. Each repeats the QP's snd_una and changes nothing, so the
+    // messages stay outstanding and spill. The rates are measured from the end of the first round, whose QPs miss,
+    // to the last transmit event.
+    next = 0;
+    limit = cycle + 12000;
+    seen = tx_accepted;
     start_count = tx_accepted + 100;
-    start_cycle = cycle;
-    while (tx_accepted < start_count && cycle - start_cycle < 4000) @(posedge clk);
-    start_cycle = cycle;
-    start_count = tx_accepted;
-    start_stalls = tx_stall_cycles;
-    start_writes = dma.writes;
-    start_reads = dma.reads;
-    wait_directed(8000);
-    rate = (tx_accepted - start_count) * 1000 / (cycle - start_cycle);
-    $display("[%0d] spill traffic: %0d TX in %0d cycles, %0d per 1000 cycles, tx_ready low for %0d cycles",
-             cycle, tx_accepted - start_count, cycle - start_cycle, rate, tx_stall_cycles - start_stalls);
-    $display("[%0d] spill traffic: %0d context memory writes and %0d reads", cycle, dma.writes - start_writes,
+    start_cycle = -1;
+    end_cycle = -1;
+    while ((directed_tx.size() > 0 || tx_valid) && cycle < limit) begin
+      if (directed_ack.size() < 2) begin
+        push_ack(0, qpns[next], model.get(qpns[next]).snd_una);
+        next = (next + 1) % 100;
+      end
+      @(posedge clk);
+      if (start_cycle < 0 && tx_accepted >= start_count) begin
+        start_cycle = cycle;
+        start_count = tx_accepted;
+        start_acks = ack_accepted;
+        start_stalls = tx_stall_cycles;
+        start_ack_stalls = ack_stall_cycles;
+        start_writes = dma.writes;
+        start_reads = dma.reads;
+      end
+      if (tx_accepted != seen) begin
+        seen = tx_accepted;
+        end_cycle = cycle;
+        end_count = tx_accepted;
+        end_acks = ack_accepted;
+      end
+    end
+    wait_directed(500);
+    if (start_cycle < 0 || end_cycle <= start_cycle) begin
+      fail("spill traffic: the transmit events after the first round were not taken");
+      drain(10000);
+      return;
+    end
+    window = end_cycle - start_cycle;
+    rate = (end_count - start_count) * 1000 / window;
+    ack_rate = (end_acks - start_acks) * 1000 / window;
+    $display("[%0d] spill traffic: %0d TX and %0d ACK in %0d cycles, %0d TX and %0d ACK per 1000 cycles", cycle,
+             end_count - start_count, end_acks - start_acks, window, rate, ack_rate);
+    $display("[%0d] spill traffic: tx_ready low for %0d and ack_ready for %0d cycles, %0d context memory writes and %0d reads",
+             cycle, tx_stall_cycles - start_stalls, ack_stall_cycles - start_ack_stalls, dma.writes - start_writes,
              dma.reads - start_reads);
-    if (rate < 950) fail($sformatf("spill traffic ran at %0d TX per 1000 cycles", rate));
+    if (rate < 1000) fail($sformatf("spill traffic ran at %0d TX per 1000 cycles", rate));
+    if (ack_rate < 1000) fail($sformatf("spill traffic ran at %0d ACK per 1000 cycles", ack_rate));
     run_cycles(300);
 
     // send NAKs into cached and spilled messages
@@ -3459,6 +3509,396 @@ module rcc_tb;
     drain(8000);
   endtask
 
+  // Two ACKs of one QP wait in the window behind transmit events of its slice. The first acknowledges everything
+  // and the second names a PSN after snd_nxt, so only the first may act. A timeout of the QP in the next 5,000
+  // cycles is a request while its timer is off.
+  task automatic test_ack_merge_late();
+    qpn_t qpn;
+    qpn_t cold [12];
+    longint accepted;
+    longint first_taken;
+    set_timeout(200);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    qpn = in_slice(2, 40);
+    set_up_qp(qpn, 24'h24_5FE5);
+    push_tx(qpn, 4);
+    wait_directed(500);
+    run_cycles(200);
+    $display("[%0d] QP %0d at snd_una %h snd_nxt %h, armed", cycle, qpn, model.get(qpn).snd_una,
+             model.get(qpn).snd_nxt);
+
+    // hold the slice's MSHRs for a long memory round trip
+    dma.latency = 400;
+    foreach (cold[index]) begin
+      cold[index] = in_slice(2, 500 + index);
+      push_tx(cold[index], 1);
+    end
+    wait_directed(500);
+    run_cycles(10);
+
+    // acknowledge everything, then a PSN of the next message in the next cycle
+    accepted = ack_accepted;
+    push_ack(0, qpn, 24'h24_5FE9);
+    push_ack(0, qpn, 24'h24_5FEA);
+    while (ack_accepted == accepted) @(posedge clk);
+    first_taken = ack_taken_cycle;
+    wait_directed(100);
+    if (ack_taken_cycle != first_taken + 1) begin
+      fail($sformatf("ACKs of QP %0d taken at cycles %0d and %0d, not in consecutive cycles", qpn, first_taken,
+                     ack_taken_cycle));
+    end
+    $display("[%0d] ACKs 245fe9 and 245fea of QP %0d taken at cycles %0d and %0d", cycle, qpn, first_taken,
+             ack_taken_cycle);
+    dma.latency = 24;
+
+    // answer the slice's other QPs once their fills are back
+    run_cycles(1000);
+    foreach (cold[index]) push_ack(0, cold[index], model.get(cold[index]).snd_nxt);
+    wait_directed(500);
+
+    // wait past the deadline of the first message
+    run_cycles(4000);
+    $display("[%0d] QP %0d idle for 5,000 cycles after its ACKs", cycle, qpn);
+    push_tx(qpn, 3);
+    wait_directed(500);
+    run_cycles(300);
+    if (model.get(qpn).snd_una != 24'h24_5FE9) fail("reference model lost the first ACK");
+    drain(6000);
+  endtask
+
+  // one QP that misses once, then takes an ACK and a transmit event in every cycle
+  task automatic test_hot_qp_miss();
+    qpn_t hot;
+    longint start_cycle;
+    longint ack_start;
+    longint tx_start;
+    longint ack_rate;
+    longint tx_rate;
+    logic [31:0] status;
+    set_timeout(3000);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    hot = in_slice(1, 77);
+    set_up_qp(hot, 24'h9D_3D00);
+    $display("[%0d] QP %0d, not cached, at one ACK and one TX per cycle", cycle, hot);
+    pool.delete();
+    pool.push_back(hot);
+    lag_cycles = 12;
+    max_outstanding = 30;
+    max_length = 1;
+    filler_acks = 1;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    run_cycles(1000);
+
+    // measure after the warm-up
+    start_cycle = cycle;
+    ack_start = ack_accepted;
+    tx_start = tx_accepted;
+    run_cycles(2000);
+    ack_rate = (ack_accepted - ack_start) * 1000 / (cycle - start_cycle);
+    tx_rate = (tx_accepted - tx_start) * 1000 / (cycle - start_cycle);
+    $display("[%0d] hot QP after a miss: %0d ACK and %0d TX in %0d cycles, %0d and %0d per 1000 cycles, %0d outstanding",
+             cycle, ack_accepted - ack_start, tx_accepted - tx_start, cycle - start_cycle, ack_rate, tx_rate,
+             model.outstanding(hot));
+    if (ack_rate < 1000) fail($sformatf("hot QP after a miss took %0d ACK per 1000 cycles", ack_rate));
+    if (tx_rate < 1000) fail($sformatf("hot QP after a miss took %0d TX per 1000 cycles", tx_rate));
+
+    // check that no boundary was dropped with at most 30 messages outstanding
+    stop_traffic();
+    wait_directed(500);
+    run_cycles(200);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set by a QP with at most 30 messages outstanding", status));
+    drain(5000);
+  endtask
+
+  // NAK latency of a cached boundary while the sweep visits many armed lines
+  // The armed lines fill 16 adjacent sets of every slice, so that the sweep meets them back to back.
+  task automatic test_nak_latency_sweep();
+    qpn_t targets [4];
+    qp_state qp;
+    psn_t psn;
+    int worst [4];
+    int limit;
+    int waited;
+    set_timeout(30000);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    dma.latency = 24;
+    rtx_ready_pct = 100;
+
+    // The fills of one set follow each other, so go round the slices and sets.
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 16; set++) begin
+        for (int slice = 0; slice < 4; slice++) push_tx(same_set(slice, 20 + set, way), 1);
+      end
+    end
+    foreach (targets[slice]) begin
+      targets[slice] = in_slice(slice, 90);
+      push_tx(targets[slice], 5);
+    end
+    wait_directed(3000);
+    run_cycles(300);
+    foreach (targets[slice]) push_ack(0, targets[slice], model.get(targets[slice]).snd_nxt);
+    wait_directed(200);
+    run_cycles(100);
+    $display("[%0d] %0d armed lines per slice, NAKs into a second message of 5 PSNs", cycle,
+             model.armed_set.size() / 4);
+
+    // send two messages per target, then a NAK into the second one 60 to 100 cycles later
+    worst = '{0, 0, 0, 0};
+    for (int round = 0; round < 40; round++) begin
+      foreach (targets[slice]) begin
+        push_tx(targets[slice], 5);
+        push_tx(targets[slice], 5);
+      end
+      wait_directed(200);
+      run_cycles(60 + $urandom_range(40));
+      foreach (targets[slice]) begin
+        qp = model.get(targets[slice]);
+        psn = qp.messages[1].start_psn + psn_t'($urandom_range(4));
+        max_nak_latency = 0;
+        push_ack(1, targets[slice], psn);
+        wait_directed(100);
+        waited = 0;
+        while (model.get(targets[slice]).expected.size() > 0 && waited < 60) begin
+          run_cycles(1);
+          waited++;
+        end
+        if (model.get(targets[slice]).expected.size() > 0) begin
+          fail($sformatf("NAK request for QP %0d missing", targets[slice]));
+        end
+        if (max_nak_latency > worst[slice]) worst[slice] = max_nak_latency;
+        run_cycles($urandom_range(7));
+      end
+      foreach (targets[slice]) push_ack(0, targets[slice], model.get(targets[slice]).snd_nxt);
+      wait_directed(200);
+      run_cycles(20);
+    end
+
+    // check 9 cycles west and 10 east
+    foreach (targets[slice]) begin
+      limit = slice % 2 == 0 ? 9 : 10;
+      $display("[%0d] slice %0d: worst NAK latency %0d cycles over 40 NAKs, limit %0d", cycle, slice, worst[slice],
+               limit);
+      if (worst[slice] > limit) begin
+        fail($sformatf("NAK to a cached boundary of slice %0d took %0d cycles with only the sweep running, more than %0d",
+                       slice, worst[slice], limit));
+      end
+    end
+    drain(5000);
+  endtask
+
+  // one MBIST run of one slice, read by a single capture a chosen number of clk cycles after the start
+  // The scan that starts the run updates on a falling tck edge and ends on the next rising one, and the capture is
+  // the third rising edge of the next scan, so the delay is 112 cycles plus whole tck periods in Run-Test/Idle plus
+  // a tck low phase stretched by whole clk periods. Every tck edge then keeps its offset within the clk period.
+  task automatic mbist_probe(int slice, int delay, output bit done, output bit [4:0] fails);
+    bit [4:0] open;
+    bit [4:0] done_bits;
+    bit [22:0] fail_bits;
+    bit out;
+    open = 5'b00001 << (slice + 1);
+
+    // start the controller
+    stop_on_update = 1;
+    segment_scan(open, open, open, done_bits, fail_bits);
+    stop_on_update = 0;
+    mbist_quiet = 1;
+    software_restart(24'h00_1000);
+    core_stopping = 0;
+
+    // wait, then capture and clear the start bit in one scan
+    repeat ((delay - 112) / 32) jtag_step(0, 0, out);
+    tck_hold_ns = ((delay - 112) % 32) * period_ns;
+    release_on_update = 1;
+    segment_scan(open, open, 5'b00000, done_bits, fail_bits);
+    release_on_update = 0;
+    done = done_bits[slice + 1];
+    fails = fail_bits[3 + 5 * slice +: 5];
+    wait_ready(3000);
+    bus_paused = 0;
+  endtask
+
+  // The coupling fault of +coupled_macro is found only by the last read of March C-, whose check updates the slice's
+  // fail bit as done rises. A capture at any clk cycle after the start that reads done 1 must read that fail bit 1.
+  task automatic test_mbist_done_order();
+    string target;
+    string macro;
+    int slice;
+    int index;
+    int low;
+    int high;
+    int middle;
+    int probes;
+    bit low_probed;
+    bit high_probed;
+    bit done;
+    bit [4:0] fails;
+    bit [4:0] done_bits;
+    bit [22:0] fail_bits;
+    logic [63:0] captured;
+    if (!$value$plusargs("coupled_macro=%s", target) || target.len() < 10 || target.substr(0, 6) != "u_slice") begin
+      fail("+coupled_macro=u_sliceK.MACRO missing");
+      return;
+    end
+    slice = target.substr(7, 7).atoi();
+    macro = target.substr(9, target.len() - 1);
+    index = macro == "u_ctx_bank0" ? 1 : macro == "u_ctx_bank1" ? 2 : macro == "u_bnd_bank0" ? 3 :
+            macro == "u_bnd_bank1" ? 4 : -1;
+    if (index < 0) begin
+      fail($sformatf("%s is not a 256-word macro of a slice", target));
+      return;
+    end
+    if (period_ns != 1.25) begin
+      fail($sformatf("the probe delays need 32 clk periods per tck period, not %.3f ns clk", period_ns));
+      return;
+    end
+
+    // open the slice's segment alone, which makes each scan 12 bits
+    $display("[%0d] MBIST of slice %0d, %s read by one capture per run", cycle, slice, target);
+    jtag_reset();
+    jtag_scan(1, 4, {60'h0, IR_SEGSEL}, captured);
+    segment_scan(5'b00000, 5'b00001 << (slice + 1), 5'b00000, done_bits, fail_bits);
+
+    // search the first capture that reads done 1, taking 2,592 to read 0 and 2,720 to read 1 until probed
+    low = 2592;
+    high = 2720;
+    low_probed = 0;
+    high_probed = 0;
+    probes = 0;
+    while (errors == 0 && (high - low > 1 || !low_probed || !high_probed)) begin
+      if (high - low > 1) middle = (low + high) / 2;
+      else if (!high_probed) middle = high;
+      else middle = low;
+      mbist_probe(slice, middle, done, fails);
+      probes++;
+      $display("[%0d] capture %0d cycles after the start: done %b fail %b", cycle, middle, done, fails);
+      if (!done && fails[index]) begin
+        fail($sformatf("fail bit of %s set before done, so its fault is found before the last read", target));
+      end
+      if (done && !fails[index]) begin
+        fail($sformatf("MBIST done read 1 at the TAP %0d cycles after the start with the fail bit of %s still 0",
+                       middle, target));
+      end
+      if (done && middle <= 2592) fail($sformatf("MBIST done read %0d cycles after the start", middle));
+      if (!done && middle >= 2720) fail($sformatf("MBIST done still 0 at the TAP %0d cycles after the start", middle));
+      if (done) begin
+        high = middle;
+        high_probed = 1;
+      end else begin
+        low = middle;
+        low_probed = 1;
+      end
+    end
+    $display("[%0d] done first read %0d cycles after the start, %0d runs", cycle, high, probes);
+    jtag_reset();
+  endtask
+
+  // Reserved-kind events taken 0 to 6 cycles before presetn falls must not set STATUS.bad_event after it.
+  task automatic test_presetn_bad_event();
+    longint sent;
+    longint taken;
+    int lead;
+    int hold;
+    int set_count;
+    logic [31:0] status;
+    set_count = 0;
+    for (int trial = 0; trial < 21; trial++) begin
+      lead = trial % 7;
+      hold = 20 + $urandom_range(100);
+
+      // take the event at a random point of the handshake loop, then assert presetn
+      run_cycles($urandom_range(63));
+      sent = bad_events_sent;
+      push_raw({2'b10, 14'h0000, in_slice(trial % 4, 300 + trial), 24'h00_0000});
+      while (bad_events_sent == sent) @(posedge clk);
+      taken = ack_taken_cycle;
+      while (cycle < taken + lead) @(posedge clk);
+      @(negedge clk);
+      #($urandom_range(500) / 1000.0);
+      presetn = 0;
+      repeat (hold) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1;
+
+      // read STATUS well after the release
+      run_cycles(400);
+      apb_read(REG_STATUS, status);
+      if (status !== 32'h1) begin
+        set_count++;
+        fail($sformatf("STATUS %h after presetn of %0d pclk cycles, the reserved event taken %0d cycles before it",
+                       status, hold, lead));
+      end
+    end
+    $display("[%0d] %0d of 21 presetn cases left a sticky bit set", cycle, set_count);
+  endtask
+
+  // Requirement 2 near 95% hits: 1,000 hot QPs, 12,000 cold ones, both ports offered in every cycle
+  task automatic test_workload_95();
+    longint start_cycle;
+    longint ack_start;
+    longint tx_start;
+    longint reads_start;
+    longint window;
+    longint events;
+    longint ack_rate;
+    longint tx_rate;
+    longint hit_permille;
+    dma.latency = 24;
+    dma.jitter = 0;
+    rx_valid_pct = 95;
+    random_profile(1000, 24'h01_0000);
+    cold_base = 24'h40_0000;
+    cold_span = 12000;
+    max_outstanding = 3;
+    max_length = 4;
+    filler_acks = 1;
+
+    // bring the hot QPs into the cache
+    foreach (pool[index]) begin
+      set_up_qp(pool[index], psn_t'(index * 24'h03_1F45));
+      push_ack(0, pool[index], model.get(pool[index]).snd_una);
+    end
+    wait_directed(8000);
+    dma.latency = 30;
+    dma.jitter = 50;
+    cold_pct = 12;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    run_cycles(3000);
+
+    // measured window
+    start_cycle = cycle;
+    ack_start = ack_accepted;
+    tx_start = tx_accepted;
+    reads_start = dma.context_reads;
+    for (int block = 0; block < 4; block++) begin
+      run_cycles(2000);
+      $display("[%0d] workload_95: %0d ACK, %0d TX, %0d context reads", cycle, ack_accepted - ack_start,
+               tx_accepted - tx_start, dma.context_reads - reads_start);
+    end
+    window = cycle - start_cycle;
+    events = (ack_accepted - ack_start) + (tx_accepted - tx_start);
+    ack_rate = (ack_accepted - ack_start) * 1000 / window;
+    tx_rate = (tx_accepted - tx_start) * 1000 / window;
+    hit_permille = 1000 - ((dma.context_reads - reads_start) * 1000 + events / 2) / events;
+    $display("[%0d] workload_95: %0d ACK and %0d TX per 1000 cycles at %0d.%0d%% hits over %0d cycles", cycle, ack_rate,
+             tx_rate, hit_permille / 10, hit_permille % 10, window);
+    if (hit_permille > 950) begin
+      fail($sformatf("workload_95 ran at %0d.%0d%% hits, above the 95%% of requirement 2", hit_permille / 10,
+                     hit_permille % 10));
+    end
+    if (ack_rate < 1000) fail($sformatf("workload_95 took %0d ACK per 1000 cycles", ack_rate));
+    if (tx_rate < 1000) fail($sformatf("workload_95 took %0d TX per 1000 cycles", tx_rate));
+    drain(20000);
+  endtask
+
   task automatic test_apb_credits();
     logic [31:0] rdata;
     logic error;
@@ -3673,6 +4113,12 @@ module rcc_tb;
       "resets": test_resets();
       "apb_credits": test_apb_credits();
       "crowded_merge": test_crowded_merge();
+      "ack_merge_late": test_ack_merge_late();
+      "hot_qp_miss": test_hot_qp_miss();
+      "nak_latency_sweep": test_nak_latency_sweep();
+      "mbist_done_order": test_mbist_done_order();
+      "presetn_bad_event": test_presetn_bad_event();
+      "workload_95": test_workload_95();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
