@@ -535,11 +535,11 @@ QP holds an MSHR.
 While the MSHR is the line's replay lock, a transmit event of its QP at the
 head of the transmit FIFO waits there instead of parking, and the ACK-port
 events behind it wait for it by their counts. Only the events already past
-the choice park, so the list empties after one round of replays and the QP
-then runs at one operation per event, also when it offers an ACK and a
-transmit event in every cycle. Before the install a transmit event of the QP
-parks, because the fill takes a context memory round trip and the head would
-hold the other QPs of the slice for that long.
+the choice park, so the list empties after one round of replays, also when
+the QP offers an ACK and a transmit event in every cycle, and each later
+event of the QP takes one operation. Before the install a transmit event of
+the QP parks, because the fill takes a context memory round trip and the head
+would hold the other QPs of the slice for that long.
 
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~
