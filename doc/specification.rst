@@ -532,14 +532,16 @@ list in order until it is empty, so the parked events of a QP are applied, in
 order, before any later event of that QP. The sweep leaves alone a line whose
 QP holds an MSHR.
 
-While the MSHR is the line's replay lock, a transmit event of its QP at the
-head of the transmit FIFO waits there instead of parking, and the ACK-port
-events behind it wait for it by their counts. Only the events already past
-the choice park, so the list empties after one round of replays, also when
-the QP offers an ACK and a transmit event in every cycle, and each later
-event of the QP takes one operation. Before the install a transmit event of
-the QP parks, because the fill takes a context memory round trip and the head
-would hold the other QPs of the slice for that long.
+While the MSHR is the line's replay lock, a transmit event at the head of
+the transmit FIFO waits there instead of parking when the transmit event
+issued last was of the same QP. The ACK-port events behind it wait for it by
+their counts. Only the events already past the choice park, so the list of a
+QP that offers an ACK and a transmit event in every cycle empties after one
+round of replays, and each later event of the QP takes one operation. Other
+transmit events of a locked QP park as before, because a wait at the head
+would stop the other QPs of the slice until the replays are done, and so do
+transmit events before the install, when the wait would last a context
+memory round trip.
 
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~

@@ -162,6 +162,8 @@ module rcc_slice
   logic tx_behind_ack;
   logic tx_head_missing;
   logic tx_head_locked;
+  logic [QPN_W-1:0] tx_last_qpn;
+  logic tx_streaming;
   logic window_timer_waiting;
   logic timer_hold2;
   logic timer_hold3;
@@ -652,10 +654,12 @@ module rcc_slice
     cand[C_NAK].miss_reserved = 1'b1;
     cand[C_NAK].mem_reserved = (ack_head.op == EV_NAK) ? 2'd1 : 2'd0;
 
-    // A transmit event waits while its QP's replays run. Parked instead, it would be replayed too, so a QP with
-    // an event in every cycle would keep its list from emptying and spend two operations on every event. Before
-    // the install it parks, and leaves its QP's waiting ACK in the window.
-    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !tx_head_locked;
+    // A transmit event of a QP that sends back to back waits while the QP's replays run. Parked instead, it would
+    // be replayed too, so the QP would keep its list from emptying and spend two operations on every event. Any
+    // other transmit event parks, because its wait would stop the FIFO for other QPs until the replays are done.
+    // Before the install it parks as well, and leaves its QP's waiting ACK in the window.
+    tx_streaming = (tx_head.qpn == tx_last_qpn);
+    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !(tx_head_locked && tx_streaming);
     cand[C_TX].kind = OP_EVENT;
     cand[C_TX].event_op = EV_TX;
     cand[C_TX].qpn = tx_head.qpn;
@@ -767,6 +771,12 @@ module rcc_slice
       tx_issued <= 1'b0;
     end else begin
       tx_issued <= grant[C_TX];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant[C_TX]) begin
+      tx_last_qpn <= tx_head.qpn;
     end
   end
   assign ack_pop = ack_head_valid && ((grant[C_NAK] && !ack_ahead) || (window_insert && window_accept)
