@@ -299,12 +299,13 @@ equal. Otherwise the ACK takes an entry of its own, so each of the two ACKs
 reaches the line and is applied by the rules below.
 
 A transmit event takes a waiting entry of its QP with it when that entry's
-count is zero and its QP holds no MSHR at the choice. That ACK was accepted after every transmit event ahead of this
-one, so the operation applies the ACK first and then the transmit event. The
-entry stays reserved until the operation reaches S3. It is removed when the
-transmit event is applied, and released back to the window when the transmit
-event is parked. A parked transmit event is therefore replayed before that
-ACK, which issues later from the window. A transmit event whose QP holds an
+count is zero and its QP holds no MSHR at the choice. That ACK was accepted
+after every transmit event ahead of this one, so the operation applies the
+ACK first and then the transmit event. The entry stays reserved until the
+operation reaches S3. It is removed when the transmit event is applied, and
+released back to the window when the transmit event is parked. A parked
+transmit event is therefore replayed before that ACK, which issues later from
+the window. A transmit event whose QP holds an
 MSHR will park, so it leaves the entry in the window.
 
 A NAK does not take the window entry of its QP. If its QP has a waiting ACK,
@@ -673,8 +674,8 @@ sweep. When it finds the line's deadline reached, or slots free while
 boundaries are spilled and no refill is pending, it puts the line in the
 list of four lines described under boundaries and refill. A second sweep
 operation then visits the line with a request credit, a memory credit when
-one is free and write buffer room, applies the timeout update above and asks
-for the refill. A pass takes at most 512 cycles when the slice is
+one is free and write buffer room, applies the timeout update above if the
+deadline is reached and asks for the refill if one is needed. A pass takes at most 512 cycles when the slice is
 otherwise idle and at most 4,096 cycles under full load. Because deadlines
 are compared modulo 2\ :sup:`16`, TIMEOUT plus the pass time in ticks must
 stay below 32,768 ticks.
