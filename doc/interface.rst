@@ -759,7 +759,8 @@ either order.
      - Applied in arrival order, except that ACKs of a QP waiting in the
        window may be applied in any order among themselves, which leaves the
        same ``snd_una``. ACKs waiting in the window merge, and the later
-       cumulative PSN wins.
+       cumulative PSN wins, except that an ACK which the line takes is never
+       replaced by a later one that lies after ``snd_nxt``.
    * - ACK or NAK after a transmit event of its QP accepted in an earlier
        cycle
      - The transmit event is applied first. The ACK-port event waits in the
@@ -783,7 +784,10 @@ either order.
        of the line through forwarding, changed or not.
    * - Events of a QP behind a miss of that QP
      - Parked in order and applied in that order after the install, before
-       any later event of the QP.
+       any later event of the QP. A transmit event that reaches the head of
+       the slice's transmit FIFO after the install, right behind a transmit
+       event of the same QP, waits there until the parked events have been
+       replayed.
    * - Event of the victim QP right behind a fill
      - Chosen before the fill's tag write, it is applied to the victim's line
        and carried in the evict record. Chosen after it, it misses and is

@@ -307,13 +307,25 @@ that waits for fewer transmit events lets the transmit event that it waits
 for take it along, so a QP that sends an ACK and a transmit event in every
 cycle keeps to one operation per cycle.
 
+Because an ACK after ``snd_nxt`` changes nothing, a later PSN may replace a
+waiting one only when the line will take it. Each entry therefore keeps a
+lower bound of its line's ``snd_nxt``. Every operation that leaves S3 with a
+line gives that line's ``snd_nxt`` to the entries of its QP, and a new entry
+starts from the value given in the same cycle, else from the bound of the
+QP's newest entry, else with no bound. A merge or a drop takes place only
+when the PSN that is kept is not after the bound, or when both PSNs are
+equal. Otherwise the ACK takes an entry of its own, so each of the two ACKs
+reaches the line and is applied by the rules below.
+
 A transmit event takes a waiting entry of its QP with it when that entry's
-count is zero. That ACK was accepted after every transmit event ahead of this
-one, so the operation applies the ACK first and then the transmit event. The
-entry stays reserved until the operation reaches S3. It is removed when the
-transmit event is applied, and released back to the window when the transmit
-event is parked. A parked transmit event is therefore replayed before that
-ACK, which issues later from the window.
+count is zero and its QP holds no MSHR at the choice. That ACK was accepted
+after every transmit event ahead of this one, so the operation applies the
+ACK first and then the transmit event. The entry stays reserved until the
+operation reaches S3. It is removed when the transmit event is applied, and
+released back to the window when the transmit event is parked. A parked
+transmit event is therefore replayed before that ACK, which issues later from
+the window. A transmit event whose QP holds an
+MSHR will park, so it leaves the entry in the window.
 
 A NAK does not take the window entry of its QP. If its QP has a waiting ACK,
 that ACK issues first as an operation of its own at NAK priority, and the NAK
@@ -434,7 +446,8 @@ apply:
   banks of the half in any cycle in which S1 does not claim that half.
 * An operation is chosen only while the entries of its half's buffer plus
   the distinct lines among the operations in S0 to S4 are at most 3, so the
-  new operation can add the fourth.
+  new operation can add the fourth. A sweep operation of the pass never
+  writes, so it neither counts nor waits for room.
 
 As far as the banks are concerned, a hot QP therefore runs at one operation
 per cycle. Distinct lines of one
@@ -542,6 +555,17 @@ list in order until it is empty, so the parked events of a QP are applied, in
 order, before any later event of that QP. The sweep leaves alone a line whose
 QP holds an MSHR.
 
+While the MSHR is the line's replay lock, a transmit event at the head of
+the transmit FIFO waits there instead of parking when the transmit event
+issued last was of the same QP. The ACK-port events behind it wait for it by
+their counts. Only the events already past the choice park, so the list of a
+QP that offers an ACK and a transmit event in every cycle empties after one
+round of replays, and each later event of the QP takes one operation. Other
+transmit events of a locked QP park as before, because a wait at the head
+would stop the other QPs of the slice until the replays are done, and so do
+transmit events before the install, when the wait would last a context
+memory round trip.
+
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~
 
@@ -613,7 +637,8 @@ A slice keeps at most six refills open (``REFILLS_OPEN``), counted from the
 record to its beat, and a rewind asks for a refill only when the line has
 none pending and fewer than six are open. A refill that cannot be sent
 because six are open is remembered in a list of four lines, and once a beat
-has come back a sweep operation visits each listed line to emit the record. A
+has come back a sweep operation visits each listed line to emit the record.
+The same list takes the lines that the sweep pass finds due (see Timers). A
 full list drops the line, and the regular sweep finds it later.
 
 Full ring
@@ -726,9 +751,16 @@ Timers
 The time base counts ``clk`` cycles divided by TICK_DIV + 1 and is broadcast
 to the slices as ``time_now``. Each slice sweeps its 512 lines while
 CTRL.sweep_enable is 1. The sweep pointer steps past lines whose armed copy is
-0 without using a slot, so a sweep slot is spent only on an armed line. A
-sweep operation on an armed line whose deadline is reached applies the
-timeout update above. A pass takes at most 512 cycles when the slice is
+0 without using a slot, so a sweep slot is spent only on an armed line.
+
+A sweep operation of the pass only looks at its line. It reserves no credit
+and no write buffer room and changes nothing, so a NAK never waits for the
+sweep. When it finds the line's deadline reached, or slots free while
+boundaries are spilled and no refill is pending, it puts the line in the
+list of four lines described under boundaries and refill. A second sweep
+operation then visits the line with a request credit, a memory credit when
+one is free and write buffer room, applies the timeout update above if the
+deadline is reached and asks for the refill if one is needed. A pass takes at most 512 cycles when the slice is
 otherwise idle and at most 4,096 cycles under full load. Because deadlines
 are compared modulo 2\ :sup:`16`, TIMEOUT plus the pass time in ticks must
 stay below 32,768 ticks.
@@ -751,7 +783,8 @@ A reservation that turns out unused is given back at the point in the table.
      - Unused reservation returned
    * - request
      - 2
-     - NAK, timeout and sweep operations, and replays of NAKs and timeouts
+     - NAK and timeout operations, sweep operations that visit a listed
+       line, and replays of NAKs and timeouts
      - in the cycle after S3
    * - miss
      - 4
@@ -760,16 +793,17 @@ A reservation that turns out unused is given back at the point in the table.
    * - memory
      - 6
      - 1 for an ACK, NAK, transmit, refill or flush operation and for a
-       replay other than a timeout, 1 for a sweep when one is free, 2 for a
-       fill with a valid victim
+       replay other than a timeout, 1 for a sweep that visits a listed line
+       when one is free, 2 for a fill with a valid victim
      - at S3, usable by the choice in the same cycle, and the rest at S4.
        At S3 an operation keeps its credit only when its line has a ring, or
        when it is a transmit event into a full line whose boundary the
        extension cannot take, or a flush.
 
-Memory credits carry three further rules. A refill operation and a sweep take
-a memory credit only when one is free, and otherwise go without, so that a
-refill beat never waits in the slice for a credit. While a fill waits for the
+Memory credits carry three further rules. A refill operation and a sweep
+that visits a listed line take a memory credit only when one is free, and
+otherwise go without, so that a refill beat never waits in the slice for a
+credit. While a fill waits for the
 two credits of its evict records, operations of lower priority that need a
 memory credit are not chosen, so returned credits collect for the fill. A
 refill that finds no spare credit is deferred, and until a refill record goes
