@@ -11,20 +11,12 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, the last since the RTL change for row L19. The workload gives
-1,000 transmit events per 1,000 cycles with the bench's seed, but 998 ACK
-events since the RTL change for row L19 (1,000 before), which is listed as
-a miss. The 21 lost cycles (6,802 to 6,848 of seed 1) fall in a burst of
-misses into slice 1. Its MSHRs are all taken in up to 14 of 20 cycles, so
-its window takes an ACK only three to six times in 20 cycles, its ACK FIFO
-and the top's skid fill, and ``ack_ready`` falls for every slice, as the
-specification's ingress rule says. No ACK merges during the burst, so the
-merge rule decides nothing there. Given the same input, recorded from the
-new run and replayed, the RTL before the change loses 20 cycles in the same
-burst. It read 1,000 because its different decisions in the warm-up (from
-cycle 2,827, the row L19 case) changed the traffic that the testbench
-offered later. Across seeds 1 to 20, each RTL on its own traffic, the figure
-falls below 1,000 on six seeds with the change and on five without it.
+and ``crowded_merge``, and so do the eight cases of the extra bench list in
+the sign-off configurations. The workload gives 1,000 ACK and 999 transmit
+events per 1,000 cycles with the bench's seed, which is listed as a miss.
+Three cases are listed misses (``make bench-misses``), each below one ACK
+and one transmit event per cycle: ``spill_cold`` (row L15),
+``workload_95`` (row L14) and ``hot_qp_miss`` (row R1).
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -54,7 +46,8 @@ First review
      - Only the slice parks. An event becomes a miss record when its QP
        misses or already holds an MSHR, and records enter the miss queue
        through one FIFO per slice.
-     - message model, ``+test=order``
+     - message model, ``+test=order``; ``+test=hot_qp_miss``, a QP that
+       missed once and then streams both ports, is a listed miss
    * - R2
      - high
      - A fill learns its victim only in S1 and had no slot to write the tag
@@ -242,7 +235,7 @@ faults.
      - ``+test=spill`` (100 cached QPs with 16 spilling messages each,
        1,000 transmit and 1,000 ACK events per 1,000 cycles against 1,000);
        ``+test=spill_cold``, the same traffic with the fills of its QPs
-       inside the measured rounds, is a listed miss at 957 and 952
+       inside the measured rounds, is a listed miss (row L15)
    * - S4
      - high
      - A cumulative ACK passes all four cached boundaries into the spilled
@@ -531,7 +524,9 @@ was worked through in the same way, with its failing case.
        hold 8 entries per slice. A window with at least 7 entries goes ahead
        of transmit events while the transmit FIFO holds at most 3, decided
        from flops of the cycle before, so the choice path does not grow.
-     - ``+test=workload`` (FIGURE ack_per_kcycle, tx_per_kcycle)
+     - ``+test=workload`` (FIGURE ack_per_kcycle, tx_per_kcycle);
+       ``+test=workload_95``, at 94% hits with context memory answering in
+       30 to 80 cycles, is a listed miss
    * - L15
      - medium
      - 100 cold QPs with 16 messages each: the 100 first fills held the
