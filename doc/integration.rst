@@ -1,7 +1,7 @@
 RCC integration
 ===============
 
-The RCC is a hard block of 504.144 x 336.15 um in ASAP7 that keeps the
+The RCC is a hard block of 526.896 x 351.27 um in ASAP7 that keeps the
 send-side retransmission contexts of one transport pipeline. A NIC carries
 two, one per pipeline, and each one also carries that pipeline's 512-bit
 receive bus from its west edge to its east edge through two register stages.
@@ -108,9 +108,9 @@ on M8 and M9), so chip routing must go around it.
 
    * - Side
      - Ports
-   * - west, within the central 121.23 um of the edge
+   * - west, within the central 136.35 um of the edge
      - ``ack_*``, ``tx_*``, ``rtx_*``, ``rxbus_in_*``, ``clk``, ``rst_n``
-   * - east, within the central 121.23 um of the edge
+   * - east, within the central 136.35 um of the edge
      - ``rxbus_out_*``, ``cm_*``
    * - north
      - ``pclk``, ``presetn``, ``apb_*``
@@ -320,7 +320,7 @@ runs must fail.
    * - ``check-cell-count``
      - cells as placed, per level and for the top's own cells with four
        slices
-     - each level within 10% of its size limit (48,000 per slice, 32,000
+     - each level within 10% of its size limit (24,000 per slice, 16,000
        for the top), and the total within 10% of 112,000
    * - ``check-ir-drop``
      - static drop of each level from its sign-off run, and of both

@@ -43,34 +43,25 @@ Levels and size
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells
      - Macros
    * - slice
      - ``rcc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 48,000 each
+     - 24,000 each
      - tag (``fakeram7_128x64``), context banks 0 and 1 and boundary banks
        0 and 1 (``fakeram_256x128``)
    * - top
      - ``rcc``
      - one
-     - 32,000 own
+     - 16,000 own
      - miss queue (``fakeregfile_128x64``), segment buffers 0 and 1
        (``fakeram_256x64``)
 
-The design has 23 macros and is planned at 224,000 cells, counted as placed.
-These planned counts are the specification's cell counts.
-
-The first plan set 24,000 cells per slice and 16,000 for the top, 112,000 in
-all. The first syntheses came out at about twice that. The sizing parameter
-``COALESCE_DEPTH``, the number of ACK coalescing window entries in a slice,
-cannot close a gap of that size. A window entry holds about 56 flops (QPN,
-PSN, order count and flags) with its compare logic, so taking the window from
-8 to 4 entries saves a few thousand cells in the whole design against a gap of
-more than 100,000. The planned size was therefore corrected here, as the
-requirements provide, and ``COALESCE_DEPTH`` stays at 8 (accepted from 4 to
-16). It is a package constant because a hardened partition is instantiated
-without parameter overrides. No logic is added or removed to reach a count.
+The design has 23 macros and is specified at about 112,000 cells as placed.
+Sign-off's size check accepts a synthesized count of up to 1.5 times a
+level's figure, so at most 36,000 cells per slice and 24,000 for the top's
+own logic. Both levels miss these counts.
 
 .. list-table::
    :header-rows: 1
@@ -79,31 +70,31 @@ without parameter overrides. No logic is added or removed to reach a count.
    * - Count
      - Slice
      - Top (own)
-     - Total
-   * - Planned
-     - 48,000
-     - 32,000
-     - 224,000
+     - Total as placed
+   * - Specification
+     - 24,000
+     - 16,000
+     - about 112,000
    * - Synthesis
-     - 49,872 (run ``rcc_slice-place``)
-     - 109,327 (run ``rcc-floorplan``, before the size reduction), about
-       56,000 mapped cells in a stand-alone synthesis after it
-     - about 256,000
-   * - Placed, before timing repair
-     - 51,530, an estimate (run ``rcc_slice-place``)
-     - not placed yet
-     - not known yet
-   * - Hold repair share
-     - not run (no clock tree yet)
-     - not run
-     - not run
+     - @SLICE_SYNTH@
+     - @TOP_SYNTH@
+     - not applicable
+   * - Routed
+     - 63,134 (run ``rcc_slice-flow-10``)
+     - 168,519 with buffers, ties and hold cells, 116,847 own logic cells
+       (run M, on the RTL before the setup changes of its later runs)
+     - 421,055 (four slices of run ``rcc_slice-flow-10`` and run M)
 
-The slice is 4% above its planned count and places 1,658 cells above its
-synthesis, among them 637 port buffers and the scan lockup latches. The
-placed figure is an estimate because the sizing that produced it timed the
-macros through their typical-only views. The top's own logic is still about
-1.75 times its planned count, above the 1.5 times that the size check of
-sign-off accepts, and must shrink further.
+The sizing parameter ``COALESCE_DEPTH``, the number of ACK coalescing window
+entries in a slice, cannot close a gap of this size. A window entry holds
+about 56 flops (QPN, PSN, order count and flags) with its compare logic, so
+taking the window from 8 to 4 entries saves a few thousand cells in the whole
+design against a gap of more than 250,000. ``COALESCE_DEPTH`` stays at 8
+(accepted from 4 to 16). It is a package constant because a hardened
+partition is instantiated without parameter overrides. No logic is added or
+removed to reach a count. Most of the top's own logic is in the refill
+engine, the record inbox and the fill and evict engine of the boundary
+extension.
 
 Hold repair adds cells after the clock tree, mostly at the about 2,800 data,
 address and control inputs of the 23 macros (each needs 50 ps of hold) and on
@@ -1346,15 +1337,15 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice outline is derived from the synthesis of the slice with its
-boundary extension, as the CI floorplan check measures it. The synthesized
-cells and the five macros cover 13,600 um\ :sup:`2`, of which the macros take
-4 x 16.72 x 84 + 16.72 x 21.6 = 5,979 um\ :sup:`2` by their LEF outlines. At
-53% utilization (cells and macros over the core) the core must hold
-13,600 / 0.53 = 25,660 um\ :sup:`2`. The macro columns (below) and the 84 um
-height of a bank macro set the shape, and the core is 246.672 x 104.220 um
-(25,708 um\ :sup:`2`, 52.9%). With a core margin of 1.08 um on each side the
-slice is 248.832 x 106.38 um, in place of the 196 x 92 um of the first plan.
+The slice outline is derived from the synthesis of the slice, as the CI
+floorplan check measures it. The synthesized cells and the five macros of
+the slice cover 14,211 um\ :sup:`2` (``make slice-synth`` on this RTL), of
+which the macros take 4 x 16.72 x 84 + 16.72 x 21.6 = 5,979 um\ :sup:`2` by
+their LEF outlines. At 53% utilization (cells and macros over the core) the
+core must hold 14,211 / 0.53 = 26,813 um\ :sup:`2`. The macro columns
+(below) and the 84 um height of a bank macro set the shape, and the core is
+258.048 x 104.220 um (26,894 um\ :sup:`2`, 52.8%). With a core margin of
+1.08 um on each side the slice is 260.208 x 106.38 um.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -1381,8 +1372,8 @@ a macro are blocked, so the channel must be wider than that.
      - 16.72
    * - column
      - 48.44
-   * - logic between the columns: 246.672 - 2 x 48.44
-     - 149.79
+   * - logic between the columns: 258.048 - 2 x 48.44
+     - 161.17
 
 The tag macro is flush with the north edge in the middle, above the lookup
 logic. Below the bank macros a strip of about 20 um runs the full width. In
@@ -1400,13 +1391,11 @@ at 15% of the width, against 3,000 at 40%).
 Die
 ~~~
 
-Two slices and a channel of 4.32 um make a row 2 x 248.832 + 4.32 =
-501.984 um wide, within the 10 um limit for the channel. Two rows and the
-spine make 2 x 106.38 + 121.23 = 333.99 um, which keeps the outline at 3:2
+Two slices and a channel of 4.32 um make a row 2 x 260.208 + 4.32 =
+524.736 um wide, within the 10 um limit for the channel. Two rows and the
+spine make 2 x 106.38 + 136.35 = 349.11 um, which keeps the outline at 3:2
 and the north slices on the row grid. With a core margin of 1.08 um the die
-is 504.144 x 336.15 um (169,468 um\ :sup:`2`). The top has not been
-floorplanned on this outline yet; its placement runs used the earlier
-469.584 x 313.2 um (run ``rcc-place-2``).
+is 526.896 x 351.27 um (185,083 um\ :sup:`2`).
 
 ``u_slice0`` (north-west) and ``u_slice1`` (north-east) are placed R0, and
 ``u_slice2`` (south-west) and ``u_slice3`` (south-east) are placed MX, so that
@@ -1415,7 +1404,7 @@ the pin edge of each slice faces the spine.
 Spine
 ~~~~~
 
-The spine is 121.23 um high. The wires that run along it need about 76 um,
+The spine is 136.35 um high. The wires that run along it need about 76 um,
 and the rest carries the crossings that overflowed beside the spine macros
 at 80 um (run ``rcc-place-2``). Across its middle run the receive bus between its two stages (521
 wires), the steered events to the two east slices (2 x 132), the requests
