@@ -139,7 +139,8 @@ Supply and bumps
 The block has one supply pair, ``VDD`` and ``VSS``, and is fed only from the
 bumps above it. The bumps form one array at a 50 um pitch between
 neighbouring bumps, whatever their rail, with the two rails in a
-checkerboard. That is 70 bumps over the die, 35 on each rail:
+checkerboard. That is 77 bumps over the die, 39 on ``VDD`` and 38 on
+``VSS``:
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +149,9 @@ checkerboard. That is 70 bumps over the die, 35 on each rail:
    * - Item
      - Value
    * - Array
-     - 10 columns by 7 rows
+     - 11 columns by 7 rows
    * - First bump, from the die's lower left corner
-     - ``VDD`` at x = 28.08 um, y = 18.075 um
+     - ``VDD`` at x = 18.08 um, y = 25.635 um
    * - Rail of a bump
      - ``VDD`` where its column and row numbers (from 0) add to an even
        number, ``VSS`` elsewhere

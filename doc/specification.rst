@@ -1457,8 +1457,8 @@ pitch, with the M9 straps running north to south.
 
 The bumps form one array at a 50 um pitch, measured between neighbouring
 bumps whatever their rail, with ``VDD`` and ``VSS`` in a checkerboard. With
-every 16 um pad inside the 504.144 x 336.15 um die, 10 columns and 7 rows fit,
-which is 70 bumps, 35 on each rail:
+every 16 um pad inside the 526.896 x 351.27 um die, 11 columns and 7 rows fit,
+which is 77 bumps, 39 on ``VDD`` and 38 on ``VSS``:
 
 .. list-table::
    :header-rows: 1
@@ -1467,9 +1467,9 @@ which is 70 bumps, 35 on each rail:
    * - Item
      - Value
    * - Array
-     - 10 columns by 7 rows
+     - 11 columns by 7 rows
    * - First bump, from the die's lower left corner
-     - ``VDD`` at x = 28.08 um, y = 18.075 um
+     - ``VDD`` at x = 18.08 um, y = 25.635 um
    * - Rail of a bump
      - ``VDD`` where its column and row numbers (from 0) add to an even
        number, ``VSS`` elsewhere
@@ -1478,7 +1478,7 @@ which is 70 bumps, 35 on each rail:
 
 The rows are centred on the die. Both rails share every column, so a pad
 cannot always be centred on a strap of its own rail. The columns are placed
-on the ``VDD`` straps nearest to a centred array, 1 um east of it. Because
+on the ``VDD`` straps nearest to a centred array, 4.632 um east of it. Because
 the straps repeat every 10 um, a fifth of the bump pitch, each ``VDD`` pad
 then sits on one ``VDD`` strap and each ``VSS`` pad covers the two ``VSS``
 straps 5 um to either side of its centre. Sign-off feeds each bump as points
