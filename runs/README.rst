@@ -352,6 +352,24 @@ of violations at the end of detailed routing.
      - none
      - not routed
      - 24,864 (global route)
+   * - rcc-repairs (slice trial on an intermediate merge of the design repairs, old outline)
+     - slice
+     - timing-driven global placement, diverged (GPL-0307)
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 9,627 (global placement)
+   * - rcc-repairs (top floorplan and bump map on this RTL)
+     - top
+     - floorplan and power grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
 
 Cell counts
 -----------
@@ -415,12 +433,20 @@ Cell counts
      - 60,180
      - 57,550 (placed and repaired), 60,537 after the clock tree
      - rcc_slice-flow-8
+   * - slice, design repairs (this RTL)
+     - 64,888
+     - not placed on the new outline
+     - rcc-repairs
+   * - top, own logic, design repairs (this RTL)
+     - 133,918
+     - not placed
+     - rcc-repairs
 
-The total of four slices and the top's own logic is about 376,000 cells at
-synthesis on the RTL of commit 3cdf589 (4 x 60,523 and 133,934), against the
-plan's 112,000. The specification corrects the planned
-size and explains why ``COALESCE_DEPTH`` cannot bring the total near the
-plan's figure. The clock tree of the slice added 3,677 HB delay cells for hold, 4.6% of its
+The total of four slices and the top's own logic is about 393,000 cells at
+synthesis on this RTL (4 x 64,888 and 133,918), against the specification's
+112,000. Both levels miss their counts (``signoff/pending``), and
+``COALESCE_DEPTH`` cannot bring the total near them (specification, Levels
+and size). The clock tree of the slice added 3,677 HB delay cells for hold, 4.6% of its
 cell area and about 10% of its cell count.
 
 RTL freeze

@@ -1,0 +1,70 @@
+Runs on the repaired RTL
+========================
+
+The design repairs of the RTL freeze section of the README changed both
+levels. These runs measured what the changes cost before a full layout.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Slice cells
+     - Slice cells and macros (um2)
+   * - before the repairs (run rcc_slice-flow-10)
+     - 59,480
+     - about 13,600
+   * - spill ring and rewind repairs alone
+     - 60,536
+     - 13,659
+   * - window bound of ``snd_nxt`` alone
+     - 62,839
+     - 13,982
+   * - all repairs (``make slice-synth`` on this RTL)
+     - 64,888
+     - 14,211
+
+The window's bound of ``snd_nxt`` costs about 3,400 cells: a 24-bit bound
+with its flags in each of the eight entries, and a subtraction and a QPN
+compare per entry on the insert path. On the old core of 246.672 x 104.220
+um the repaired slice would start at 55.3%, outside the CI floorplan check's
+53% +/- 1.5%. The core was widened to 258.048 um (52.8%), and the top's die
+to 526.896 x 351.27 um. The top's own logic synthesizes to 133,918 cells
+(``make top-synth``).
+
+Slice placement trial
+---------------------
+
+A slice built from an intermediate merge of the repairs (63,652 cells) on the
+old outline stopped in timing-driven global placement:
+
+.. code-block:: text
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   Divergence occured in 1 regions.
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+   increasing relative to minimum,and the HPWL has significantly worsened.
+
+The overflow was 0.74 at iteration 200 and falling when a collar region
+diverged. The run was on the old outline at 54.7% start utilization, so it
+says nothing yet about the new outline; the next slice run must show whether
+timing-driven placement converges there (the flow stops on a divergence).
+
+Top floorplan
+-------------
+
+``make top-floorplan`` and ``make top-bumps`` on this RTL, with slice views
+from the slice's floorplan, placed the slices 4.176 um apart in the north
+row and wrote the bump map:
+
+.. code-block:: text
+
+   Bump array: 11 by 7 at 50.0 um on the 526.896 x 351.270 um die
+     VDD: 39 bumps, 1 to 1 of its own M9 straps under each pad
+     VSS: 38 bumps, 2 to 2 of its own M9 straps under each pad
+     nearest bumps 50.000 um apart
+
+Not run: placement, tree, routing and sign-off of either level on this RTL,
+and the IR check on the 50 um array.
