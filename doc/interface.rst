@@ -644,7 +644,9 @@ the PSN in 23:0. A timeout event carries only its QPN. On ``ack_in_data``,
 bits 57:56 of an ACK, NAK or timeout carry the number of transmit events of
 the slice ordered before it (see Ingress in the RCC specification) and not
 yet on ``tx_in_data``. The slice waits for them as for those already in its
-transmit FIFO.
+transmit FIFO. Bit 58 of an ACK-port event is the sent flag described under
+Inputs in the RCC specification. It is 0 on a timeout, and the slice uses it
+only on an ACK.
 
 Record credits
 ~~~~~~~~~~~~~~

@@ -317,6 +317,14 @@ when the PSN that is kept is not after the bound, or when both PSNs are
 equal. Otherwise the ACK takes an entry of its own, so each of the two ACKs
 reaches the line and is applied by the rules below.
 
+The ingress flags an ACK as sent when the last transmit event taken on the
+transmit port in an earlier cycle belongs to the ACK's QP and the ACK's PSN
+is not after that event's last PSN plus 1. That transmit event is applied
+before the ACK, so a flagged ACK counts as not after the bound whatever the
+entry has learnt. ACKs of a QP that sends in every cycle therefore keep
+merging while the transmit events that they acknowledge still wait in the
+transmit FIFO.
+
 A transmit event takes a waiting entry of its QP with it when that entry's
 count is zero and its QP holds no MSHR at the choice. That ACK was accepted
 after every transmit event ahead of this one, so the operation applies the
@@ -562,9 +570,19 @@ their counts. Only the events already past the choice park, so the list of a
 QP that offers an ACK and a transmit event in every cycle empties after one
 round of replays, and each later event of the QP takes one operation. Other
 transmit events of a locked QP park as before, because a wait at the head
-would stop the other QPs of the slice until the replays are done, and so do
-transmit events before the install, when the wait would last a context
-memory round trip.
+would stop the other QPs of the slice until the replays are done.
+
+Before the install, such a transmit event parks until four events of its QP
+are parked, the first one included, and then waits at the head in the same
+way. The list and the transmit FIFO then hold at most 12 transmit events of
+the QP at the install, which reach the line ahead of the ACKs that trail
+them and which the cached slots and a free boundary extension can take. A
+longer list would
+spill the line, and a line that spills with every transmit event keeps its
+ring filled with acknowledged entries while the QP sends, so its spills wait
+for refills (see Full ring) and the QP falls far below one event per cycle.
+While the transmit event waits, the transmit FIFO fills and the transmit port
+stops until the install.
 
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~
@@ -752,6 +770,11 @@ The time base counts ``clk`` cycles divided by TICK_DIV + 1 and is broadcast
 to the slices as ``time_now``. Each slice sweeps its 512 lines while
 CTRL.sweep_enable is 1. The sweep pointer steps past lines whose armed copy is
 0 without using a slot, so a sweep slot is spent only on an armed line.
+An event operation that holds the pointer's line in S2 also stands for the
+pass's visit. The pointer steps on, and the event puts the line in the list
+of four lines (see below) when it finds the deadline reached. A QP with an
+operation in every cycle therefore loses no slot to the sweep, which its
+full transmit FIFO could not make up.
 
 A sweep operation of the pass only looks at its line. It reserves no credit
 and no write buffer room and changes nothing, so a NAK never waits for the

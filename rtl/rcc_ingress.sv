@@ -36,9 +36,9 @@ module rcc_ingress import rcc_pkg::*; (
   localparam int ACK_CNT_W = $clog2(ACK_SKID_DEPTH + 1);
   localparam int ACK_PATH_W = $clog2(ACK_SKID_DEPTH + 2);
 
-  // Carry only the defined event fields between the pins and the slices: the op's low two bits, QPN and PSN of
-  // ACK-port events, and WQE index, QPN and PSN of transmit events.
-  localparam int ACK_W = 50;
+  // Carry only the defined event fields between the pins and the slices: the sent flag, the op's low two bits, QPN
+  // and PSN of ACK-port events, and WQE index, QPN and PSN of transmit events.
+  localparam int ACK_W = 51;
   localparam int TX_W = 56;
 
   logic space_ok;
@@ -47,6 +47,10 @@ module rcc_ingress import rcc_pkg::*; (
   event_t tx_event;
   event_t timeout_event;
   logic [ACK_W-1:0] ack_short;
+  logic ack_sent;
+  logic tx_last_valid;
+  logic [QPN_W-1:0] tx_last_qpn;
+  logic [PSN_W-1:0] tx_last_next;
   logic [ACK_W-1:0] timeout_short;
   logic [TX_W-1:0] tx_short;
   logic [1:0] ack_slice;
@@ -116,10 +120,30 @@ module rcc_ingress import rcc_pkg::*; (
     timeout_event = '0;
     timeout_event.op = EV_TIMEOUT;
     timeout_event.qpn = timeout_qpn;
-    ack_short = {ack_event.op[1:0], ack_event.qpn, ack_event.psn};
-    timeout_short = {timeout_event.op[1:0], timeout_event.qpn, timeout_event.psn};
+    ack_short = {ack_sent, ack_event.op[1:0], ack_event.qpn, ack_event.psn};
+    timeout_short = {1'b0, timeout_event.op[1:0], timeout_event.qpn, timeout_event.psn};
     tx_short = {tx_event.wqe, tx_event.qpn, tx_event.psn};
   end
+
+  // Keep the QP and the next PSN of the last transmit event taken. An ACK taken in a later cycle is applied after
+  // it, so an ACK of that QP whose PSN is not after the next PSN is flagged as sent, and the slice's window may
+  // keep it whatever it has learnt of the line.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_last_valid <= 1'b0;
+    end else if (tx_valid && tx_ready) begin
+      tx_last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_valid && tx_ready) begin
+      tx_last_qpn <= tx_event.qpn;
+      tx_last_next <= tx_event.psn + 1'b1;
+    end
+  end
+
+  assign ack_sent = tx_last_valid && (tx_last_qpn == ack_event.qpn) && !psn_before(tx_last_next, ack_event.psn);
 
   assign ack_slice = qpn_slice(ack_event.qpn);
   assign tx_slice = qpn_slice(tx_event.qpn);
@@ -335,12 +359,14 @@ module rcc_ingress import rcc_pkg::*; (
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (s % 2 == 1) begin
         slice_ack_valid[s] = east_ack_valid[s];
-        slice_ack_data[s] = {1'b0, east_ack_data[s][49:48], 3'd0, east_ack_ahead[s], 8'd0, east_ack_data[s][47:0]};
+        slice_ack_data[s] = {1'b0, east_ack_data[s][49:48], 2'd0, east_ack_data[s][50], east_ack_ahead[s], 8'd0,
+                             east_ack_data[s][47:0]};
         slice_tx_valid[s] = east_tx_valid[s];
         slice_tx_data[s] = {EV_TX, 5'd0, east_tx_data[s]};
       end else begin
         slice_ack_valid[s] = ack_out_valid[s];
-        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 3'd0, ack_ahead[s][0], 8'd0, ack_out_data[s][47:0]};
+        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 2'd0, ack_out_data[s][50], ack_ahead[s][0], 8'd0,
+                             ack_out_data[s][47:0]};
         slice_tx_valid[s] = tx_head_go[s];
         slice_tx_data[s] = {EV_TX, 5'd0, tx_head[s]};
       end

@@ -162,6 +162,7 @@ module rcc_slice
   logic tx_behind_ack;
   logic tx_head_missing;
   logic tx_head_locked;
+  logic tx_head_backlog;
   logic [QPN_W-1:0] tx_last_qpn;
   logic tx_streaming;
   logic window_timer_waiting;
@@ -238,6 +239,8 @@ module rcc_slice
   logic kick_push;
   logic sweep_armed;
   logic sweep_step;
+  logic sweep_visit2;
+  logic sweep_visit3;
   logic sweep_enable;
   logic [2:0] window_wait;
   logic [2:0] sweep_wait;
@@ -496,6 +499,7 @@ module rcc_slice
     .insert_qpn(ack_head.qpn),
     .insert_psn(ack_head.psn),
     .insert_ahead(ack_head_ahead),
+    .insert_sent(ack_head_data[58]),
     .insert_accept(window_accept),
     .tx_leaving(tx_pop),
     .tx_issued(tx_issued),
@@ -659,9 +663,11 @@ module rcc_slice
     // A transmit event of a QP that sends back to back waits while the QP's replays run. Parked instead, it would
     // be replayed too, so the QP would keep its list from emptying and spend two operations on every event. Any
     // other transmit event parks, because its wait would stop the FIFO for other QPs until the replays are done.
-    // Before the install it parks as well, and leaves its QP's waiting ACK in the window.
+    // Before the install it parks as well, and leaves its QP's waiting ACK in the window, until the QP has a
+    // backlog of parked events. It then waits too, so that the install does not bring more boundaries than the
+    // cached slots and the extension hold, because a line that spills with every event does not empty its ring.
     tx_streaming = (tx_head.qpn == tx_last_qpn);
-    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !(tx_head_locked && tx_streaming);
+    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !((tx_head_locked || tx_head_backlog) && tx_streaming);
     cand[C_TX].kind = OP_EVENT;
     cand[C_TX].event_op = EV_TX;
     cand[C_TX].qpn = tx_head.qpn;
@@ -825,8 +831,14 @@ module rcc_slice
     end
   end
 
+  // Let an event in S2 on the line at the sweep pointer stand for the pass's visit. The pointer steps on, and the
+  // event lists the line at S3 when its deadline is reached. A QP with an operation in every cycle would otherwise
+  // lose a slot to the sweep in every pass, which its full transmit FIFO cannot make up.
+  assign sweep_visit2 = sweep_enable && op2.valid && op2.line_valid && (op2.kind == OP_EVENT || op2.kind == OP_REPLAY)
+                     && ({op2.set, op2.way} == sweep_pointer);
+
   // step the sweep, skipping lines without an armed timer
-  assign sweep_step = ready && sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready));
+  assign sweep_step = ready && sweep_enable && (!sweep_armed || (grant[C_SWEEP] && !kick_ready) || sweep_visit2);
 
   always_ff @(posedge clk) begin
     if (!run_n) begin
@@ -1394,8 +1406,10 @@ module rcc_slice
   always_ff @(posedge clk) begin
     if (!run_n) begin
       timer_hold3 <= 1'b0;
+      sweep_visit3 <= 1'b0;
     end else begin
       timer_hold3 <= timer_hold2;
+      sweep_visit3 <= sweep_visit2 && ready;
     end
   end
 
@@ -1520,6 +1534,7 @@ module rcc_slice
     .head_qpn(tx_head.qpn),
     .head_busy(tx_head_missing),
     .head_locked(tx_head_locked),
+    .head_backlog(tx_head_backlog),
     .park(op3.valid && event3 && op3.mshr_found),
     .allocate(op3.valid && event3 && op3.mshr_alloc),
     .replay(op3.valid && op3.kind == OP_REPLAY && op3.mshr_found),
@@ -1647,9 +1662,9 @@ module rcc_slice
       spill4 <= update_spill;
       refill4 <= update_refill;
       refill_blocked4 <= op3.valid && update_refill_blocked;
-      probe_kick4 <= op3.valid && op3.line_valid && probe3 && !op3.mshr_found && !timer_hold3
-                  && (update_due || (forward_ctx3.bnd_count != 3'd4 && forward_ctx3.spill_count != '0
-                  && !forward_ctx3.refill_pending));
+      probe_kick4 <= op3.valid && op3.line_valid && !op3.mshr_found && !timer_hold3
+                  && ((probe3 && (update_due || (forward_ctx3.bnd_count != 3'd4 && forward_ctx3.spill_count != '0
+                  && !forward_ctx3.refill_pending))) || (sweep_visit3 && update_due));
       refill_deferred4 <= update_refill_deferred;
       rewind4 <= update_rewind;
       mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;

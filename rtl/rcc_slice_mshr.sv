@@ -4,7 +4,8 @@ module rcc_slice_mshr
   import rcc_pkg::*;
 #(
   parameter int DEPTH = MSHR_DEPTH,
-  parameter int INDEX_W = $clog2(DEPTH)
+  parameter int INDEX_W = $clog2(DEPTH),
+  parameter int BACKLOG = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -20,6 +21,7 @@ module rcc_slice_mshr
   input  logic [QPN_W-1:0] head_qpn,
   output logic head_busy,
   output logic head_locked,
+  output logic head_backlog,
 
   // S3 actions on the entry chosen at S2
   input  logic park,
@@ -62,10 +64,12 @@ module rcc_slice_mshr
     end
     head_busy = 1'b0;
     head_locked = 1'b0;
+    head_backlog = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (busy[i] && qpn[i] == head_qpn) begin
         head_busy = 1'b1;
         head_locked = locked[i];
+        head_backlog = (parked[i] >= 8'(BACKLOG));
       end
       single[i] = (parked[i] == 8'd1);
       free_count = free_count + (INDEX_W + 1)'(!busy[i]);

@@ -14,6 +14,7 @@ module rcc_slice_window
   input  logic [QPN_W-1:0] insert_qpn,
   input  logic [PSN_W-1:0] insert_psn,
   input  logic [3:0] insert_ahead,
+  input  logic insert_sent,
   output logic insert_accept,
 
   // a transmit event leaves the TX FIFO in this cycle, and did so in the previous one
@@ -218,7 +219,9 @@ module rcc_slice_window
   // it. Each entry keeps a lower bound of its line's snd_nxt, learnt from the operations of its QP that leave S3,
   // and an insert merges into it, or replaces it, only when the PSN that is kept is not after that bound. The
   // fit flag says that the entry's own PSN is not after the bound. A bound learnt in this cycle counts at once,
-  // because a hot QP makes a new entry in almost every cycle.
+  // because a hot QP makes a new entry in almost every cycle. An insert flagged as sent names a PSN not after the
+  // end of a transmit event that is applied before it, so it fits whatever the bound. This keeps ACKs merging
+  // while the transmit events that they acknowledge still wait in the TX FIFO.
   always_comb begin
     learn_margin = known_next - insert_psn;
     learn_fits = !learn_margin[PSN_W-1];
@@ -226,7 +229,7 @@ module rcc_slice_window
     for (int i = 0; i < DEPTH; i++) begin
       insert_margin[i] = bound[i] - insert_psn;
       learn[i] = known_valid && valid[i] && qpn[i] == known_qpn;
-      insert_fits[i] = (known[i] && !insert_margin[i][PSN_W-1]) || (learn[i] && learn_fits);
+      insert_fits[i] = insert_sent || (known[i] && !insert_margin[i][PSN_W-1]) || (learn[i] && learn_fits);
       merge_safe[i] = insert_same[i] || (insert_later[i] ? insert_fits[i] : fit[i]);
       own_newest[i] = valid[i] && newest[i] && qpn[i] == insert_qpn;
     end
@@ -236,7 +239,7 @@ module rcc_slice_window
   always_comb begin
     inherit_bound = known_next;
     inherit_known = learn_insert;
-    inherit_fit = learn_insert && learn_fits;
+    inherit_fit = insert_sent || (learn_insert && learn_fits);
     if (own_newest != '0 && !learn_insert) begin
       inherit_bound = psn_of(own_newest, bound);
       inherit_known = |(own_newest & known);
