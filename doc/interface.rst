@@ -644,7 +644,9 @@ the PSN in 23:0. A timeout event carries only its QPN. On ``ack_in_data``,
 bits 57:56 of an ACK, NAK or timeout carry the number of transmit events of
 the slice ordered before it (see Ingress in the RCC specification) and not
 yet on ``tx_in_data``. The slice waits for them as for those already in its
-transmit FIFO.
+transmit FIFO. Bit 58 of an ACK-port event is the sent flag described under
+Inputs in the RCC specification. It is 0 on a timeout, and the slice uses it
+only on an ACK.
 
 Record credits
 ~~~~~~~~~~~~~~
@@ -785,9 +787,10 @@ either order.
    * - Events of a QP behind a miss of that QP
      - Parked in order and applied in that order after the install, before
        any later event of the QP. A transmit event that reaches the head of
-       the slice's transmit FIFO after the install, right behind a transmit
-       event of the same QP, waits there until the parked events have been
-       replayed.
+       the slice's transmit FIFO right behind a transmit event of the same
+       QP waits there until the parked events have been replayed, when it
+       comes after the install or when four events of the QP are already
+       parked. A full transmit FIFO then holds ``tx_ready`` at 0.
    * - Event of the victim QP right behind a fill
      - Chosen before the fill's tag write, it is applied to the victim's line
        and carried in the evict record. Chosen after it, it misses and is
