@@ -11,12 +11,11 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the eight cases of the extra bench list in
-the sign-off configurations. The workload gives 1,000 ACK and 999 transmit
-events per 1,000 cycles with the bench's seed, which is listed as a miss.
-Three cases are listed misses (``make bench-misses``), each below one ACK
-and one transmit event per cycle: ``spill_cold`` (row L15),
-``workload_95`` (row L14) and ``hot_qp_miss`` (row R1).
+and ``crowded_merge``, and so do the nine cases of the extra bench list in
+the sign-off configurations. The workload gives 1,000 ACK and 1,000
+transmit events per 1,000 cycles with the bench's seed. Two cases are
+listed misses (``make bench-misses``), each below one ACK and one transmit
+event per cycle: ``spill_cold`` (row L15) and ``workload_95`` (row L14).
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -46,8 +45,9 @@ First review
      - Only the slice parks. An event becomes a miss record when its QP
        misses or already holds an MSHR, and records enter the miss queue
        through one FIFO per slice.
-     - message model, ``+test=order``; ``+test=hot_qp_miss``, a QP that
-       missed once and then streams both ports, is a listed miss
+     - message model, ``+test=order``, ``+test=hot_qp_miss`` (a QP that
+       missed once and then streams both ports, 1,000 of each per 1,000
+       cycles)
    * - R2
      - high
      - A fill learns its victim only in S1 and had no slot to write the tag

@@ -56,6 +56,7 @@ files = [
 timescale = "1ns/1ps"
 plusargs = [
   "+test=ack_merge_late",
+  "+test=hot_qp_miss",
   "+test=nak_latency_sweep",
   "+test=mbist_done_order +coupled_macro=u_slice2.u_bnd_bank1",
   "+test=presetn_bad_event",

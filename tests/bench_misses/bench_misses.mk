@@ -7,13 +7,12 @@ BENCH_MISSES_RUN := sh tests/bench_misses/run_bench_misses.sh
 bench-misses-build:
 	$(BENCH_MISSES_RUN) build
 
-# Each listed case must still fail, with its review row. All three fall
-# below one ACK and one transmit event per cycle: spill_cold runs the spill
-# run's traffic with the fills of its 100 QPs inside the measured rounds,
+# Each listed case must still fail, with its review row. Both fall below
+# one ACK and one transmit event per cycle: spill_cold runs the spill run's
+# traffic with the fills of its 100 QPs inside the measured rounds, and
 # workload_95 offers both ports in every cycle at 94% hits with context
-# memory answering in 30 to 80 cycles, and hot_qp_miss streams one QP that
-# missed once.
-BENCH_MISSES := spill_cold:L15 workload_95:L14 hot_qp_miss:R1
+# memory answering in 30 to 80 cycles.
+BENCH_MISSES := spill_cold:L15 workload_95:L14
 
 bench-misses: bench-misses-build
 	@$(if $(BENCH_MISSES),$(foreach miss,$(BENCH_MISSES),$(BENCH_MISSES_RUN) run $(subst :, ,$(miss)) && ) true,\

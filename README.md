@@ -9,67 +9,61 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, RTL of this commit (run rcc_slice-flow-10)](runs/rcc_slice-route-10.png)
+![Slice routed, run rcc_slice-flow-10, on the RTL before the design repairs](runs/rcc_slice-route-10.png)
 
-![Top routed, run M, on the top's RTL before the setup changes of runs/rcc-grt-p.rst](runs/rcc-route-m.png)
-
-The design is **not signed off**. The slice is: built from synthesis on
-this RTL (run 10, runs/rcc_slice-flow-10.rst), routed without violations,
-repaired by a threshold ECO to +18 ps, streamed to GDS, and its whole
-sign-off run (`signoff run signoff/rcc_slice.toml --record`) ends SIGNOFF
-PASS with 27 checks passed. The top is not. On this RTL (run M) it was placed, its tree built, its
-global route cleared without overflow (runs/rcc-grt-m.rst), routed in
-detail without a violation (4 hours 12 minutes, 12 threads), filled and
-streamed to GDS (runs/rcc-route-m.rst). Its whole sign-off run in every
-mode (runs/rcc-signoff-m.rst, 146 minutes) ends SIGNOFF FAIL: 20 groups
-pass, among them drc, lvs, routing, power, gatesim, equiv, crossings and
-exceptions; setup misses by 0.491 ns at SS and hold by 31 ps; 6,616 pins
-exceed the slew limit; VSS drops by 9.33% on the spine's first row, which
-no M5 strap reaches; the tree's port registers spread past their bound.
-Every miss is now listed in `signoff/pending`. Run M's tree predates the
-tree rework that reaches -0.242 ns on the same placement and -0.326 ns at
-its global route (runs/rcc-cts-m.rst), which has not been routed in
-detail. Run M is built from the top's RTL before the setup changes of
-runs/rcc-grt-p.rst. On this commit's RTL, with driver sizing on the
-global routes, the top reaches -0.184 ns (640 endpoints, TNS -33.6 ns)
-at its global route (run Q), against -0.315 ns (3,218, -171.1 ns) for
-run N on the earlier RTL; run Q has not been routed in detail. The RTL is
-frozen, with changes after the freeze for a failing bench case and for
-the top's setup misses (see RTL freeze). The open items are listed below
-and in `signoff/pending`.
+The design is **not signed off**, and neither level has been laid out on
+this commit's RTL. The RTL carries a set of design repairs (see RTL freeze
+and outline): the spill ring and the rewind engine, the evicted-armed
+table's overflow ring, the order of injected timeouts, the coalescing
+window's merge rule, the hold of a hot QP's transmit events, the sweep's
+request credits, the MBIST done ordering, the clearing of sticky events by
+`presetn` and the 50 um bump pitch. With them the slice synthesizes to
+64,888 cells, so its outline and the top's die grew to keep the slice's
+53% start utilization. The last layouts were built on the RTL before these
+repairs: the slice's run 10 (runs/rcc_slice-flow-10.rst), whose whole
+sign-off run ended SIGNOFF PASS under a size bound of 72,000 cells that
+the specification does not give, and the top's run M, routed and signed
+off with SIGNOFF FAIL (runs/rcc-signoff-m.rst). Against the
+specification's 24,000 cells per slice and 16,000 for the top's own
+logic, both levels miss their size at synthesis, so neither can be signed
+off on size alone. Every miss stands in `signoff/pending` and in the table
+below.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `make bench JOBS=6` on this
-commit's RTL and from the whole sign-off run of the slice's run 10; the
-workload's ACK figure is sign-off's, whose simulation runs with seed 1.
-Slice flow figures come from run rcc_slice-flow-10 and its whole sign-off
-run (`runs/signoff.csv`), top figures from the whole sign-off run of run
-M's routed top and the project's checks on it (runs/rcc-signoff-m.rst) and,
-where named, from the tree trials of runs/rcc-cts-m.rst. Flow figures rest
-on the macros' typical-only views and are estimates.
+Bench figures come from the bench's runs on this commit's RTL (seed 1),
+coverage and mutant figures from `make ci` on this commit (@CIRUN@), and
+synthesis counts from `make slice-synth` and `make top-synth` on this
+commit's RTL. Layout figures come from runs on the RTL before the design
+repairs: the slice's run rcc_slice-flow-10 and its whole sign-off run
+(`runs/signoff.csv`), and the top's run M and its whole sign-off run
+(runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
+views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 998 in sign-off's simulation (seed 1) since the window's merge fix, 1,000 before it | bench `+test=workload`, sign-off's `goals` at the top | no |
+| ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
+| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 993 ACK and 994 TX | listed miss `workload_95` | no |
+| Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
+| Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
-| NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10 | bench `+test=nak_latency` | yes |
+| NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
-| Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top routed (run M): -0.491 ns setup (6,925 endpoints) and -0.031 ns hold in sign-off, -0.520 ns and -0.059 ns in flat timing; the rebuilt tree of runs/rcc-cts-m.rst reaches -0.242 ns (1,906) on the same placement and -0.326 ns (3,330) at its global route, not routed; on this commit's RTL (run Q) -0.184 ns (640) at global route, not routed | whole sign-off runs of rcc_slice-flow-10 and of run M (runs/rcc-signoff-m.rst); runs/rcc-cts-m.rst; runs/rcc-grt-p.rst | slice yes, top no |
-| Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
-| Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 130,820 at synthesis, 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top, both on the RTL before the setup changes | runs/rcc-signoff-m.rst | no |
-| Cells as placed in total | about 112,000 | 421,055 (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.0% (core 246.7 x 104.2 um) | CI floorplan check | yes |
-| Slice-to-slice channel | at most 10 um | 4.176 um, from the floorplan script with the snap correction tried on the floorplan of run D | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | slice 18.8% routed after the ECO; top 19.0% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.7% (4,162 cells) routed; top 6.05% (21,662 cells) routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,445 to 2,446 flops (0.04%); top 4 chains of 6,664 to 6,665 (0.02%) on the routed top; all 20 chains shift through on the routed flat netlists (`make check-scan-shift`) | `make check-scan-chains`, runs/rcc-signoff-m.rst | yes |
-| Static IR drop per rail | slice 0.5%, top 1.9% | slice 0.255% on the worst rail (1.79 mV); top 9.33% on VSS (65.3 mV, the spine's first row, which no M5 strap reaches), 1.08% on VDD, both fed from run M's 140 bumps 25 um apart, and not yet run on the 70 bumps at 50 um; static, estimates: the macros' power comes from their Liberty only | whole sign-off runs of rcc_slice-flow-10 and of run M (`make check-ir-drop`) | slice yes, top no |
-| Murphi models | no error within 5 minutes each | pass | `make model` | yes |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 9 of 9 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Line and branch coverage | at least 90% each | @COV@ | `signoff run --only coverage` | @COVMET@ |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | @MUT@ | `signoff run --only mutants` | @MUTMET@ |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not built on this RTL; before the repairs, slice routed +0.018 ns setup and +0.003 ns hold in sign-off; top routed (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 64,888 on this RTL; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,918 on this RTL; 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
+| Slice utilization at the start | 53% | 52.8% (core 258.048 x 104.220 um, 14,211 um2 of cells and macros) | CI floorplan check | yes |
+| Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
+| SLVT share of cells | at most 32% | before the repairs: slice 18.8% routed after the ECO; top 19.0% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Hold buffers and delay cells | under 10% of area | before the repairs: slice 4.7% routed; top 6.05% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Scan chains per level balanced | within 5% | before the repairs: slice 4 chains of 2,445 to 2,446 flops; top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
+| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | not run on the 50 um array; before, with bumps 25 um apart: slice 0.255%, top 9.33% on VSS and 1.08% on VDD (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-10 and of run M (`make check-ir-drop`) | no |
+| Murphi models | no error within 5 minutes each | pass on the models as they stand; they do not model the design repairs (doc/models.rst) | `make model` | yes |
 
 ## What is closed and what is open
 
@@ -78,133 +72,73 @@ Built: the whole RTL of slice and top at full size, two Murphi models (run by
 reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
-its routed ECO, GDS and views. Every run of sign-off's bench list passes at
-both levels. The twelfth case, `crowded_merge`, passes since the RTL change
-for review row L19 and is in the bench lists. Since that change the
-workload accepts 998 ACK events per 1,000 cycles in sign-off's simulation
-(1,000 before), which misses the top's throughput goal (`rcc:goals`).
-
-Signed off: the slice. Run 10 (runs/rcc_slice-flow-10.rst) built it from
-synthesis on this RTL with timing-driven global placement, routed it clean
-in 56 minutes, and its ECO took it from -103 ps as extracted to +18 ps by
-threshold swaps alone. Its whole sign-off run (`signoff run
-signoff/rcc_slice.toml -j 6 --record`, 27 minutes) ended SIGNOFF PASS
-with 27 checks passed, among them structure, slack, electrical, rtl,
-equiv, gatesim, lvs, routing, drc (55 of 275 windows), ir, clocks,
-coverage and mutants; `frozen`, `antenna`, `rebuilt`, `levels`, `goals`,
-`faults` and `record` had nothing to judge at this level. The three misses
-of run 9 are gone: the structure miss came from a buffer between a scan
-output's removed tie cell and the port, which the scan stitch now removes,
-and slack and electrical from the placement without its timing-driven mode.
-The earlier slice runs and their diagnoses are in `runs/` (run 7 to run 9).
+its routed ECO, GDS and views. Every run of sign-off's bench list and of the
+extra bench list passes at both levels. Two cases are listed misses, each
+below one ACK and one transmit event per cycle (`make bench-misses` checks
+that each still fails): `workload_95`, where bursts of misses into one
+slice take all its MSHRs and event choice stops until one frees, and
+`spill_cold`, where the first round's 100 fills hold the twelve fill slots
+and the MSHRs.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Top on this RTL, run M: placed (only without the routability and
-  timing-driven modes and with a smaller density step, after three
-  divergences), tree built, global route without overflow in four rounds
-  once M4 and M6 took no adjustment (runs/rcc-grt-m.rst), routed in detail
-  to no violation in 17 passes and streamed to GDS (runs/rcc-route-m.rst).
-  Its database kept the slice cell of the views it was floorplanned on,
-  whose obstructions ended 342 nm short of the routed slice's LEF;
-  `make top-slice-cell` moved the slices to the routed LEF's cell, and the
-  macro check passes. Its whole sign-off run (runs/rcc-signoff-m.rst)
-  fails in five groups, each listed:
-  - slack (`rcc:slack`): setup -0.491 ns at SS (6,925 endpoints), -0.049
-    ns at TT; hold -31 ps at SS, -25 ps at TT, -26 ps at FF, alike in
-    every mode. Run M's tree clocked the clock gates 95 to 185 ps ahead of
-    their flops. The reworked tree, now the flow's default, reaches -0.242
-    ns on the same placement and -0.326 ns at its global route
-    (runs/rcc-cts-m.rst), not routed in detail; its worst paths are the
-    retransmit skid's 25-level enable, the spill collector's `busy` flag
-    into 768 snapshot flops, and the transmit port's slice choice ahead of
-    its skid registers. Shift now cuts the hold of its functional
-    crossings, which shift never loads; 43 of its 128 hold misses were
-    those (up to 0.568 ns). After the RTL changes for those paths and
-    driver sizing on the global routes, run Q reaches -0.184 ns (640
-    endpoints) at global route, its worst the transmit port's steering
-    into its skids; almost every remaining miss between registers is
-    clock skew (runs/rcc-grt-p.rst). Run Q is not routed in detail.
-  - electrical (`rcc:electrical`): 6,616 pins over the slew limit at SS,
-    4,238 of them scan enable pins behind 153 of the 576 scan enable
-    buffers, the rest on 784 functional nets whose routed wires outgrew
-    the placement's repair; no design repair runs after the tree or the
-    global route.
-  - clocks (`rcc:clocks`): registers on port paths spread by up to 0.167
-    ns from their mean at SS (bound 62.5 ps), and 31 clock pins over 60
-    ps of slew at TT on five tree nets.
-  - ir (`rcc:ir`): VSS drops by 9.33% on the spine's first row above the
-    south slices, whose rail no M5 strap reaches (the straps start 0.517
-    um above it); VDD drops by 1.08%.
-  - rtl (`rcc:rtl`): one register, `u_mbist.mbist_en`, recoded by
-    synthesis.
-  Run N (runs/rcc-grt-n.rst) carries the fixes for the next route: the
-  grid now reaches the spine's first and last rails (186 via stacks each
-  instead of one), the scan enable tree is regrouped by place after
-  global placement, and slew and capacitance are repaired 20% inside
-  their limits. It reached global route without overflow at -0.315 ns
-  setup (TNS -171.1 ns, 3,218 endpoints) and -0.034 ns hold, with 310
-  pins over the slew limit on the global routes against run M's 6,437;
-  it has not been routed in detail.
-- The project's checks on run M's routed top (runs/rcc-signoff-m.rst):
-  scan chains, scan shift (all 20 chains through the flat routed
-  netlists), MBIST from the TAP (all 23 macros, 7,521 core cycles) and cell
-  mix pass; placed count fails (size); IR drop fails (top VSS); flat
-  timing fails in every mode (setup -0.520 ns at SS in func and mbist,
-  hold -0.059 ns at SS, -0.019 to -0.039 ns at FF).
-- Top route on the previous RTL: run K (runs/rcc-route-1.rst) reached
-  global route without overflow at -0.306 ns setup, and run L
-  (runs/rcc-route-2.rst) routed it in nine passes to 34 violations; the
-  machine that held them was replaced before their sign-off run ended.
-- Size: the top's own logic is about 2.8 times the specification's size
-  bound, most of it in the refill engine, the record inbox and the fill and
-  evict engine of the boundary extension, and the total is about 3.5 times
-  the planned 112,000 cells.
-- Mutants at the top: 23 of 30 against 26. Of the seven survivors, four
-  change nothing that the ports show, two only shift timing within what the
-  specification allows, and one (the rewind engine's parked-beat release)
-  would delay a NAK past its bound but no case reaches it.
-- `make signoff` has not run from a clean checkout to its end; its parts
-  ran on their own (the slice's flow in run rcc_slice-flow-10, the top's in
-  run M and `make top-slice-cell`, each level's whole sign-off run, and the
-  project's checks). `make top-views` wrote the top's hand-off views from
-  run M's database.
+- Layout of both levels on this RTL, with the new outlines and the 50 um
+  bump array, and the whole sign-off run at every level in every mode. The
+  figures of run M's sign-off (slack, electrical, clocks, ir, rtl) stand in
+  `signoff/pending` as the last measured ones. The slice's timing-driven
+  global placement diverged (GPL-0307) on a trial of this RTL with the old
+  outline (runs/README.rst).
+- Size: the slice (64,888 synthesized cells against at most 36,000) and the
+  top's own logic (133,918 against at most 24,000).
+- Throughput: the two listed misses above.
+- Mutants and coverage on this RTL: @MUTOPEN@
+- `make signoff` has not run from a clean checkout to its end.
 
-Known weaknesses of the bench and the RTL, found by reading, by mutants or by
-runs that are not part of this commit:
+Known weaknesses of the bench and the RTL, found by reading, by runs or by
+scratch probes that are not part of this commit:
 
-- One of the top's lockup latches sits 330.4 um from the flop before it on
-  run M (`make check-scan-chains` reports the distance and sets no bound on
-  it); its hold in shift passes in sign-off, but the stitch places it by
-  chain order, not next to that flop.
-- Flat timing reads the top worse than sign-off, which times the slices by
-  their Liberty views: on run M, setup -0.520 against -0.491 ns and hold
-  -0.059 against -0.031 ns at SS. The difference has not been traced; the
-  slices' views and the register Liberty, which sign-off reads from copies
-  of its own, differ between the two.
-- The slice's gate-level runs failed in earlier sessions because the bench's
-  reference model started unstarted QPs at an unknown PSN, which the RTL
-  masked. The model now starts them at 0, and gate simulation passes on the
-  synthesized and the final slice netlist (22 of 22 in the second whole
-  run).
-- Three slice mutants survive, one in the write buffer's merge and two in
-  the S2 forwarding from the write buffers and the drained writes, and no
-  case reaches them.
-- The bench's runs took 32.8 s together in the slice's whole sign-off run
-  of run 10 (`rtl_simulation_s`), against their 40 s bound; on a loaded
-  machine they came to 39.8 s in an earlier session.
-- The routed ECO swaps thresholds only. A miss that needs a buffer, a
-  larger cell or a hold cell must be fixed before the route, since a
-  detailed route in a fresh session on the routed slice rerouted every net.
-- Global placement diverges on these netlists in some settings: the
-  slice's timing-driven placement did in run 8 and converged in run 10 on
-  a netlist that differs by the merge fix, and the top's diverged three
-  times near 18% overflow before a smaller density step made it converge
-  (runs/rcc-grt-m.rst). The flow stops on a divergence, so a future
-  netlist change can stop it there again.
-- The slice's views for the top's tree and global route on this RTL came
-  from the slice's tree stage; the routed slice's views replace them for
-  the top's later stages and its sign-off.
+- A slice's six memory credits can all be held by rewind records that wait
+  for the one rewind engine, when NAKs into spilled messages of all four
+  slices come faster than it serves them (38 to 71 cycles a rewind). The
+  slice then applies no event for hundreds of cycles, and its timer sweep,
+  which needs no credit, can time out a QP whose accepted ACK still waits
+  (QP 20517 of the spill run's random phase with seed 7 got a timeout with
+  the old PSN). The specification sets no bound on how long an accepted
+  event waits. Seed 1 of the spill run passes.
+- With 33 to 36 messages outstanding a boundary can still be lost when no
+  refill can be sent (six open, or no memory credit), and in a line with no
+  cached boundary an unacknowledged ring entry can be written over, so a
+  NAK into it before the refill beat is answered with the next message. The
+  specification (Full ring) lists these cases. Where the oldest entries are
+  given up, `msg_start` is set to `snd_una`, which gives a wrong offset when
+  the oldest remaining message is partly acknowledged.
+- A transmit event waits at the head behind its QP's replays only when the
+  transmit event before it was of the same QP, so two hot QPs that
+  alternate in one slice can still park in turn. `hot_qp_miss` passes with
+  its line at 15 of the 16 boundaries that the cached slots and the
+  extension hold; a longer ACK lag sends such a QP into its spill ring,
+  which a line with no cached boundary that spills on every event cannot
+  empty at one event per cycle against a long memory round trip. A QP that
+  streams into a miss stops the whole transmit port once its events fill
+  the slice's transmit FIFO, until its install.
+- The event ports close while the evicted-armed table's overflow ring holds
+  3,584 entries or more. That 512 entries cover every event already inside
+  the RCC is derived in the specification and not proved by a check.
+- In slices 1 and 3 a later transmit event can pass an injected timeout
+  that waits in the east register; the interface leaves that order free.
+- The rewind engine issues an error request when the NAK's PSN is not in
+  the ring, and that case does not set the context's error bit.
+- The MBIST done ordering is shown at the pins only for a capture one clk
+  cycle apart (`mbist_done_order` holds tck low for whole clk periods); two
+  synchronizers resolving one edge differently cannot be shown in a
+  zero-delay simulation, and the waiver's margin of 63 clk cycles rests on
+  the 1.25 ns bound of the clk-to-tck paths being met in layout.
+- The Murphi models do not model the design repairs: the message model
+  stalls armed evict records on a full table and ring and parks every event
+  on a locked line, and the pipeline model lacks the sweep's pass that holds
+  no credit (doc/models.rst).
+- `armed_ring_full` fills the 4,096-entry overflow ring and runs about
+  35 s in the unoptimized bench build, far longer than the other cases.
 
 The four-state reset check (`make xcheck`) simulates a netlist that Yosys
 converts from the RTL, because Icarus cannot parse the RTL's SystemVerilog; it
@@ -220,7 +154,7 @@ test. One change followed, for the failing bench case `crowded_merge`
 taken only while the head of the ACK FIFO is a NAK, so that a crowded window
 merges ACKs as the specification states. It touches `rcc_slice_window.sv`
 and the window's port in `rcc_slice.sv`, and the slice is built again from
-synthesis on it (run rcc_slice-flow-10, signed off). The RTL stayed frozen
+synthesis on it (run rcc_slice-flow-10). The RTL stayed frozen
 at that change, in commit 2de78c2, through run M.
 
 A second set of changes followed for the top's setup misses, each for a
@@ -237,23 +171,40 @@ with the same figures. A change of the transmit port that registered
 `tx_data` before its steering was left out, because the workload's
 transmit events fell to 999 per 1,000 cycles with it.
 
+A third set of changes repairs faults that cases at the `rcc` ports showed
+against the interface document and the specification. Each has a bench
+case that failed on the RTL before it and passes now, in the extra bench
+list of the sign-off configurations:
+
+| Fault | Change | Case |
+|---|---|---|
+| A NAK into a spilled message named a later message, because later spills reused ring entries that a waiting rewind still had to read | the record inbox holds a spill behind the pending rewind or refill of its QP that reads its place | `nak_spill_wrap` |
+| Acknowledged boundaries filled the spill ring, and boundaries were dropped with few messages outstanding | placement rules for a full ring, refills that return up to four entries, and a transmit event that waits for an older ACK of its QP | `spill_acked` |
+| A full overflow ring stopped the evicted-armed table for good | the event ports close while the ring is crowded, and the table keeps free entries for read-back while the ring holds entries | `armed_ring_full` |
+| An injected timeout deadlocked a slice against a transmit event of its QP | the timeout takes its place in the ACK port's order | `timeout_tx_order` |
+| Two ACKs merged in the window lost the valid one | each window entry keeps a lower bound of its line's `snd_nxt` and merges only within it | `ack_merge_late` |
+| NAK hit latency of 13 and 14 cycles with the timer sweep running | the sweep's regular pass only reads its line and holds no request credit | `nak_latency_sweep` |
+| A hot QP that missed once stayed parked | its transmit event waits at the head behind the QP's replays, and, once four of its events are parked, before the install; a parking transmit event no longer takes the waiting ACK along; an ACK that follows its QP's last transmit event counts as sent in the window; an event on the sweep's line stands for the sweep's visit | `hot_qp_miss` |
+| MBIST done reached the TAP before the last fail bit | done rises 64 cycles after the last fail update, from a flop | `mbist_done_order` |
+| A reserved event taken just before `presetn` set `bad_event` after it | the `clk` side clears its held events while the `pclk` side is in reset | `presetn_bad_event` |
+
+The bump map moved to one array at a 50 um pitch of all bumps, and the
+slice's outline and the top's die grew with the slice's synthesis.
+
 The specification's 53% start utilization of the slice gives this outline,
 which both levels' floorplans use:
 
 | Level | Die (um) | Die area (um2) | Core (um) | Core area (um2) |
 |---|---|---|---|---|
-| `rcc_slice` | 248.832 x 106.380 | 26,470.7 | 246.672 x 104.220 | 25,708.2 |
-| `rcc` | 504.144 x 336.150 | 169,468.0 | 501.984 x 333.990 | 167,657.6 |
+| `rcc_slice` | 260.208 x 106.380 | 27,680.9 | 258.048 x 104.220 | 26,893.8 |
+| `rcc` | 526.896 x 351.270 | 185,082.8 | 524.736 x 349.110 | 183,190.6 |
 
-The top's outline holds: its spine's cells, taps and memories fill about
-42% of the core outside the slices (runs/rcc-route-1.rst, correction), and
-run L routed it to 34 violations (runs/rcc-route-2.rst).
-
-The slice's die area is the figure `die_area_um2` of its whole sign-off run
-(`runs/signoff.csv`, run rcc_slice-flow-10: 26,470.7 um2); the top's comes from its
-floorplan settings (`flow/rcc/config.mk`): the four slice outlines,
-slice channels of 4.32 um and a spine of 121.23 um between the north and
-south slices.
+Both outlines come from the floorplan settings (`flow/rcc_slice/config.mk`,
+`flow/rcc/config.mk`): the slice's core at 53% of its synthesized cells and
+macros on this RTL, and the top's die from the four slice outlines, a slice
+channel of 4.32 um and a spine of 136.35 um between the north and south
+slices. The top's floorplan on this RTL places the north slices 4.176 um
+apart (`make top-floorplan`); it has not been placed or routed.
 
 ## Running it
 
@@ -271,19 +222,14 @@ The test command is `make ci`. It runs, from a clean checkout:
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`),
-- the listed bench misses, of which there is none since `crowded_merge`
-  passes (`bench-misses` prints so), and `apb_credits` judged as a listed
-  miss, which must be reported as passing with the listing out of date
-  (`bench-misses-bad`). Both use one build of the testbench, made with
-  Verilator at one thread in `build/bench-misses`, which took 94 s in this
-  commit's session.
+- the listed bench misses `spill_cold` and `workload_95`, each of which
+  must still fail (`bench-misses`), and `apb_credits` judged
+  as a listed miss, which must be reported as passing with the listing out
+  of date (`bench-misses-bad`). Both use one build of the testbench, made
+  with Verilator at one thread in `build/bench-misses`, which took about
+  two minutes in this commit's session.
 
-A clean clone of commit 736877e, whose RTL, flow and checks are this
-commit's, ran `make ci JOBS=3 FLOW_CORES=3` with an empty build folder and
-an empty HOME in 65 minutes, on a machine that was also running the slice's
-sign-off and the top's global route. The function
-verdicts are SIGNOFF PARTIAL with the top's mutant bar open in
-`signoff/pending`, which is how CI passes while it is listed.
+@CIVERIFY@
 
 Other targets:
 
