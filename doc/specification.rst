@@ -76,18 +76,19 @@ own logic. Both levels miss these counts.
      - 16,000
      - about 112,000
    * - Synthesis
-     - @SLICE_SYNTH@
-     - @TOP_SYNTH@
+     - 64,740 (``make slice-synth`` on this RTL)
+     - 133,929 (``make top-synth`` on this RTL)
      - not applicable
-   * - Routed
+   * - Routed, on the RTL before the design repairs
      - 63,134 (run ``rcc_slice-flow-10``)
      - 168,519 with buffers, ties and hold cells, 116,847 own logic cells
-       (run M, on the RTL before the setup changes of its later runs)
+       (run M)
      - 421,055 (four slices of run ``rcc_slice-flow-10`` and run M)
 
 The sizing parameter ``COALESCE_DEPTH``, the number of ACK coalescing window
 entries in a slice, cannot close a gap of this size. A window entry holds
-about 56 flops (QPN, PSN, order count and flags) with its compare logic, so
+about 82 flops (QPN, PSN, bound of ``snd_nxt``, order count and flags) with
+its compare logic, so
 taking the window from 8 to 4 entries saves a few thousand cells in the whole
 design against a gap of more than 250,000. ``COALESCE_DEPTH`` stays at 8
 (accepted from 4 to 16). It is a package constant because a hardened
@@ -1362,12 +1363,12 @@ Slice outline
 
 The slice outline is derived from the synthesis of the slice, as the CI
 floorplan check measures it. The synthesized cells and the five macros of
-the slice cover 14,211 um\ :sup:`2` (``make slice-synth`` on this RTL), of
+the slice cover 14,180 um\ :sup:`2` (``make slice-synth`` on this RTL), of
 which the macros take 4 x 16.72 x 84 + 16.72 x 21.6 = 5,979 um\ :sup:`2` by
 their LEF outlines. At 53% utilization (cells and macros over the core) the
-core must hold 14,211 / 0.53 = 26,813 um\ :sup:`2`. The macro columns
+core must hold 14,180 / 0.53 = 26,755 um\ :sup:`2`. The macro columns
 (below) and the 84 um height of a bank macro set the shape, and the core is
-258.048 x 104.220 um (26,894 um\ :sup:`2`, 52.8%). With a core margin of
+258.048 x 104.220 um (26,894 um\ :sup:`2`, 52.7%). With a core margin of
 1.08 um on each side the slice is 260.208 x 106.38 um.
 
 Macro columns

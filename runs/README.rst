@@ -434,16 +434,16 @@ Cell counts
      - 57,550 (placed and repaired), 60,537 after the clock tree
      - rcc_slice-flow-8
    * - slice, design repairs (this RTL)
-     - 64,888
+     - 64,740
      - not placed on the new outline
      - rcc-repairs
    * - top, own logic, design repairs (this RTL)
-     - 133,918
+     - 133,929
      - not placed
      - rcc-repairs
 
 The total of four slices and the top's own logic is about 393,000 cells at
-synthesis on this RTL (4 x 64,888 and 133,918), against the specification's
+synthesis on this RTL (4 x 64,740 and 133,929), against the specification's
 112,000. Both levels miss their counts (``signoff/pending``), and
 ``COALESCE_DEPTH`` cannot bring the total near them (specification, Levels
 and size). The clock tree of the slice added 3,677 HB delay cells for hold, 4.6% of its

@@ -22,16 +22,20 @@ Synthesis
    * - window bound of ``snd_nxt`` alone
      - 62,839
      - 13,982
-   * - all repairs (``make slice-synth`` on this RTL)
+   * - all repairs but the hot QP's hold
      - 64,888
      - 14,211
+   * - all repairs (``make slice-synth`` on this RTL)
+     - 64,740
+     - 14,180
 
 The window's bound of ``snd_nxt`` costs about 3,400 cells: a 24-bit bound
 with its flags in each of the eight entries, and a subtraction and a QPN
 compare per entry on the insert path. On the old core of 246.672 x 104.220
 um the repaired slice would start at 55.3%, outside the CI floorplan check's
-53% +/- 1.5%. The core was widened to 258.048 um (52.8%), and the top's die
-to 526.896 x 351.27 um. The top's own logic synthesizes to 133,918 cells
+53% +/- 1.5%. The core was widened to 258.048 um (52.8% for that netlist), and the top's
+die to 526.896 x 351.27 um; on this RTL it starts at 52.7%. The top's own logic
+synthesizes to 133,929 cells
 (``make top-synth``).
 
 Slice placement trial

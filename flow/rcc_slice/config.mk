@@ -44,7 +44,7 @@ export SYNTH_CANONICALIZE_TCL = $(RCC_FLOW)/common/map_arrays.tcl
 
 # Floorplan at 53% of the synthesized cells and macros, macro columns at both ends.
 # The core is 258.048 um wide for a netlist whose synthesized cells and macros
-# fill 14,211 um2.
+# fill 14,180 um2.
 export DIE_AREA = 0 0 260.208 106.38
 export CORE_AREA = 1.08 1.08 259.128 105.30
 export FOOTPRINT_TCL = $(RCC_FLOW)/rcc_slice/pins.tcl

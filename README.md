@@ -18,7 +18,7 @@ table's overflow ring, the order of injected timeouts, the coalescing
 window's merge rule, the hold of a hot QP's transmit events, the sweep's
 request credits, the MBIST done ordering, the clearing of sticky events by
 `presetn` and the 50 um bump pitch. With them the slice synthesizes to
-64,888 cells, so its outline and the top's die grew to keep the slice's
+64,740 cells, so its outline and the top's die grew to keep the slice's
 53% start utilization. The last layouts were built on the RTL before these
 repairs: the slice's run 10 (runs/rcc_slice-flow-10.rst), whose whole
 sign-off run ended SIGNOFF PASS under a size bound of 72,000 cells that
@@ -54,10 +54,10 @@ views and are estimates.
 | Line and branch coverage | at least 90% each | @COV@ | `signoff run --only coverage` | @COVMET@ |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | @MUT@ | `signoff run --only mutants` | @MUTMET@ |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not built on this RTL; before the repairs, slice routed +0.018 ns setup and +0.003 ns hold in sign-off; top routed (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 64,888 on this RTL; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,918 on this RTL; 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 64,740 on this RTL; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 on this RTL; 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 52.8% (core 258.048 x 104.220 um, 14,211 um2 of cells and macros) | CI floorplan check | yes |
+| Slice utilization at the start | 53% | 52.7% (core 258.048 x 104.220 um, 14,180 um2 of cells and macros) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | before the repairs: slice 18.8% routed after the ECO; top 19.0% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Hold buffers and delay cells | under 10% of area | before the repairs: slice 4.7% routed; top 6.05% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
@@ -88,8 +88,8 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   `signoff/pending` as the last measured ones. The slice's timing-driven
   global placement diverged (GPL-0307) on a trial of this RTL with the old
   outline (runs/README.rst).
-- Size: the slice (64,888 synthesized cells against at most 36,000) and the
-  top's own logic (133,918 against at most 24,000).
+- Size: the slice (64,740 synthesized cells against at most 36,000) and the
+  top's own logic (133,929 against at most 24,000).
 - Throughput: the two listed misses above.
 - Mutants and coverage on this RTL: @MUTOPEN@
 - `make signoff` has not run from a clean checkout to its end.
