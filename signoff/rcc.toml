@@ -63,6 +63,7 @@ plusargs = [
   "+test=spill_acked",
   "+test=armed_ring_full",
   "+test=timeout_tx_order",
+  "+test=window_bound",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

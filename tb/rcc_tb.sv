@@ -3517,6 +3517,91 @@ module rcc_tb;
     if (!stuck) drain(3000);
   endtask
 
+  // Slice 0 is stopped by held fills on every MSHR, one of them of QP B with sixteen parked transmit events, and a
+  // transmit event waits in its FIFO. Four ACKs of other QPs take window entries behind it. QP A, whose QPN differs
+  // from B's only in bit 11, has one message of three PSNs outstanding. While B's fill is answered and its events
+  // are replayed, A gets ACKs of its first, second and third PSN and then one after its snd_nxt in consecutive
+  // cycles. B's snd_nxt lies after all of them. The last ACK must not act, so a timeout of A is a request while
+  // its timer is off.
+  task automatic test_window_bound();
+    qpn_t early;
+    qpn_t late;
+    qpn_t sender;
+    qpn_t filler [4];
+    qpn_t cold [7];
+    psn_t acked;
+    early = in_slice(0, 60);
+    late = early | qpn_t'(24'h800);
+    sender = in_slice(0, 61);
+    foreach (filler[index]) filler[index] = in_slice(0, 62 + index);
+    foreach (cold[index]) cold[index] = in_slice(0, 70 + index);
+    $display("[%0d] ACKs of QP %h into the window while QP %h is replayed", cycle, late, early);
+    set_up_qp(late, 24'h00_0100);
+    set_up_qp(early, 24'h00_2000);
+
+    // cache the QPs of the case
+    push_tx(sender, 1);
+    push_tx(late, 1);
+    foreach (filler[index]) push_tx(filler[index], 1);
+    wait_directed(500);
+    run_cycles(150);
+    push_ack(0, sender, model.get(sender).snd_nxt);
+    push_ack(0, late, model.get(late).snd_nxt);
+    foreach (filler[index]) push_ack(0, filler[index], model.get(filler[index]).snd_nxt);
+    wait_directed(500);
+    run_cycles(60);
+
+    // park sixteen transmit events of B behind its held fill
+    dma.hold(cm_ctx_addr(early));
+    dma.hold(cm_bnd_addr(early));
+    for (int message = 0; message < 16; message++) push_tx(early, 1);
+    wait_directed(500);
+    run_cycles(40);
+
+    // arm A, then take the other seven MSHRs
+    push_tx(late, 3);
+    wait_directed(100);
+    run_cycles(20);
+    foreach (cold[index]) begin
+      dma.hold(cm_ctx_addr(cold[index]));
+      dma.hold(cm_bnd_addr(cold[index]));
+      push_tx(cold[index], 1);
+    end
+    wait_directed(500);
+    run_cycles(40);
+
+    // one transmit event waits, and four ACKs take entries behind it
+    push_tx(sender, 1);
+    wait_directed(100);
+    run_cycles(8);
+    foreach (filler[index]) push_ack(0, filler[index], model.get(filler[index]).snd_una);
+    wait_directed(100);
+    run_cycles(8);
+
+    // Answer B's fill and offer A's ACKs while B's events are replayed. The ACKs reach the window during the
+    // replays when they are offered 11 to 41 cycles after the hold is lifted, so they are offered after 26.
+    dma.held.delete(cm_ctx_addr(early));
+    dma.held.delete(cm_bnd_addr(early));
+    run_cycles(26);
+    acked = model.get(late).snd_nxt;
+    for (int step = -2; step <= 1; step++) push_ack(0, late, acked + psn_t'(step));
+    wait_directed(100);
+    run_cycles(100);
+
+    // let the slice go and acknowledge the rest
+    dma.release_all();
+    run_cycles(300);
+    push_ack(0, early, model.get(early).snd_nxt);
+    push_ack(0, sender, model.get(sender).snd_nxt);
+    foreach (cold[index]) push_ack(0, cold[index], model.get(cold[index]).snd_nxt);
+    wait_directed(500);
+    if (model.get(late).snd_una != acked || model.get(late).armed) fail("reference model did not take A's ACK of its snd_nxt");
+
+    // wait past A's deadline
+    run_cycles(2500);
+    drain(3000);
+  endtask
+
   // Timers and the retry limit after rst_n follow the configuration written before it. The lost messages of one QP
   // per slice must time out no earlier than the configured window, and the QP of the directed NAKs must give its
   // error request at the configured limit.
@@ -4500,6 +4585,7 @@ module rcc_tb;
       "spill_acked": test_spill_acked();
       "armed_ring_full": test_armed_ring_full();
       "timeout_tx_order": test_timeout_tx_order();
+      "window_bound": test_window_bound();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
