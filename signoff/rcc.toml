@@ -64,6 +64,7 @@ plusargs = [
   "+test=armed_ring_full",
   "+test=timeout_tx_order",
   "+test=window_bound",
+  "+test=full_ring_clear",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

@@ -80,6 +80,7 @@ plusargs = [
   "+test=armed_ring_full",
   "+test=timeout_tx_order",
   "+test=window_bound",
+  "+test=full_ring_clear",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

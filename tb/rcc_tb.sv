@@ -3602,6 +3602,60 @@ module rcc_tb;
     drain(3000);
   endtask
 
+  // QP Q of slice 0 has 4 cached and 32 spilled boundaries while another QP holds the slice's boundary extension.
+  // An ACK of everything waits in the window while transmit events of that other QP issue, and a transmit event of
+  // Q follows it. The ACK empties the ring, so that spill_head advances by 32 to where it was, and the new message
+  // takes slot 0. Seven more messages fill the slots and spill to ring indices 0 to 3, which is word 0 of the ring.
+  task automatic test_full_ring_clear();
+    qpn_t owner;
+    qpn_t qpn;
+    qp_state qp;
+    logic [127:0] word;
+    logic [31:0] want;
+    psn_t acked;
+    set_timeout(2000);
+    run_cycles(400);
+    owner = in_slice(0, 80);
+    qpn = in_slice(0, 81);
+    $display("[%0d] ACK of 36 messages taken by a transmit event of QP %0d", cycle, qpn);
+    for (int message = 0; message < 6; message++) push_tx(owner, 1);
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 36; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(200);
+    expect_no_drop("36 messages outstanding");
+
+    // acknowledge everything behind one transmit event of the owner and ahead of Q's next message
+    acked = model.get(qpn).snd_nxt;
+    for (int message = 0; message < 3; message++) push_tx(owner, 1);
+    push_tx(qpn, 1);
+    @(posedge clk);
+    push_ack(0, qpn, acked);
+    wait_directed(200);
+    run_cycles(100);
+    qp = model.get(qpn);
+    if (qp.snd_una != acked || qp.messages.size() != 1) fail("reference model did not take the ACK before the message");
+
+    // fill the slots and spill one ring word
+    for (int message = 0; message < 7; message++) push_tx(qpn, 1);
+    wait_directed(200);
+    run_cycles(200);
+    expect_no_drop("ACK of 36 messages, then eight new ones");
+    word = dma.read_word(cm_spill_addr(qpn, 3'd0));
+    for (int lane = 0; lane < 4; lane++) begin
+      want = {qp.messages[4 + lane].wqe, qp.messages[4 + lane].end_psn};
+      if (word[32*lane +: 32] != want) begin
+        fail($sformatf("ring index %0d of QP %0d holds %h, expected the boundary %h of the message spilled there",
+                       lane, qpn, word[32*lane +: 32], want));
+      end
+    end
+    push_ack(0, qpn, model.get(qpn).snd_nxt);
+    push_ack(0, owner, model.get(owner).snd_nxt);
+    wait_directed(500);
+    drain(3000);
+  endtask
+
   // Timers and the retry limit after rst_n follow the configuration written before it. The lost messages of one QP
   // per slice must time out no earlier than the configured window, and the QP of the directed NAKs must give its
   // error request at the configured limit.
@@ -4586,6 +4640,7 @@ module rcc_tb;
       "armed_ring_full": test_armed_ring_full();
       "timeout_tx_order": test_timeout_tx_order();
       "window_bound": test_window_bound();
+      "full_ring_clear": test_full_ring_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
