@@ -58,7 +58,7 @@ on the macros' typical-only views and are estimates.
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing, both levels | 12 of 12 | 12 of 12 at each level, with `crowded_merge` (`make bench JOBS=6` on the RTL of the window's merge fix) | `make bench` | yes |
 | Line and branch coverage | at least 90% each | slice 99.5% and 99.0%; top 99.4% and 98.3% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed: +0.018 ns setup and +0.003 ns hold in sign-off, every mode; top routed (run M): -0.491 ns setup (6,925 endpoints) and -0.031 ns hold in sign-off, -0.520 ns and -0.059 ns in flat timing; the rebuilt tree of runs/rcc-cts-m.rst reaches -0.242 ns (1,906) on the same placement and -0.326 ns (3,330) at its global route, not routed; on this commit's RTL (run Q) -0.184 ns (640) at global route, not routed | whole sign-off runs of rcc_slice-flow-10 and of run M (runs/rcc-signoff-m.rst); runs/rcc-cts-m.rst; runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | at most 72,000 (1.5 x 48,000) | 59,480; 63,134 routed | runs/rcc_slice-flow-10.rst | yes |
 | Top's own cells, synthesized | at most 48,000 (1.5 x 32,000) | 130,820 at synthesis, 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top, both on the RTL before the setup changes | runs/rcc-signoff-m.rst | no |
@@ -187,9 +187,9 @@ runs that are not part of this commit:
   masked. The model now starts them at 0, and gate simulation passes on the
   synthesized and the final slice netlist (22 of 22 in the second whole
   run).
-- Three slice mutants survive, one in the write buffer's merge and two in
-  the S2 forwarding from the write buffers and the drained writes, and no
-  case reaches them.
+- Two slice mutants survive, the write buffer's merge into its fourth
+  entry and the S2 forwarding from a write that drains in the same cycle.
+  Both need a full write buffer, and no case reaches them.
 - The bench's runs took 32.8 s together in the slice's whole sign-off run
   of run 10 (`rtl_simulation_s`), against their 40 s bound; on a loaded
   machine they came to 39.8 s in an earlier session.
