@@ -3551,12 +3551,21 @@ module rcc_tb;
     wait_directed(500);
     run_cycles(60);
 
-    // park sixteen transmit events of B behind its held fill
+    // Park sixteen transmit events of B behind its held fill. Each one follows a transmit event of a filler QP,
+    // because a transmit event right behind one of its own QP waits at the FIFO head once four are parked.
     dma.hold(cm_ctx_addr(early));
     dma.hold(cm_bnd_addr(early));
-    for (int message = 0; message < 16; message++) push_tx(early, 1);
+    for (int message = 0; message < 16; message++) begin
+      push_tx(early, 1);
+      push_tx(filler[message % 4], 1);
+    end
     wait_directed(500);
     run_cycles(40);
+
+    // acknowledge the fillers' messages
+    foreach (filler[index]) push_ack(0, filler[index], model.get(filler[index]).snd_nxt);
+    wait_directed(100);
+    run_cycles(20);
 
     // arm A, then take the other seven MSHRs
     push_tx(late, 3);
