@@ -361,6 +361,15 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 9,627 (global placement)
+   * - rcc-repairs (slice on this RTL and the new outline)
+     - slice
+     - global route, no overflow
+     - -0.162 (global route; -0.034 at the tree, -0.005 placed)
+     - -37.8
+     - +0.004 (propagated clocks)
+     - none
+     - not routed
+     - not read (69,586 cells)
    * - rcc-repairs (top floorplan and bump map on this RTL)
      - top
      - floorplan and power grid

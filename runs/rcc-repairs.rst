@@ -56,6 +56,58 @@ diverged. The run was on the old outline at 54.7% start utilization, so it
 says nothing yet about the new outline; the next slice run must show whether
 timing-driven placement converges there (the flow stops on a divergence).
 
+Slice to global route on this RTL
+----------------------------------
+
+``make slice-place``, ``slice-cts`` and ``slice-grt`` (five threads) on this
+RTL and the new outline. Timing-driven global placement converged at
+iteration 338.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns, SS)
+     - Setup TNS (ns)
+     - Failing endpoints
+     - Hold WNS (ns, FF)
+     - Cells
+   * - placement and repair
+     - -0.005
+     - -0.023
+     - 23
+     - ideal clocks
+     - 64,364
+   * - tree
+     - -0.034
+     - -12.9
+     - 654
+     - +0.006
+     - 68,799
+   * - global route (no overflow)
+     - -0.162
+     - -37.8
+     - 1,167
+     - +0.004
+     - 69,586
+
+Worst groups at global route:
+
+.. code-block:: text
+
+   slack_ns failing   tns_ns    levels fanout wire  start -> end
+   -0.162   80        -6.929    23     51       8%  u_extend/valid[*] -> result_bnd4[*]
+   -0.063   22        -0.887    27     9        2%  g_half[*].u_wbuf/g_entry[*].ctx_q[*] -> result_ctx4[*]
+   -0.060   289       -6.834    23     38       5%  op3[*] -> u_fill_fifo/entry[*][*]
+   -0.059   512       -17.455   22     74      10%  time_now[*] -> u_replace/armed[*][*]
+
+The extension's valid flags reach the S4 boundary result through a fanout
+of 51, a path that the full-ring rules of the repairs lengthened; the timer
+compare into the armed bits and the fill FIFO's load follow. Run 10 on the
+RTL before the repairs reached its ECO at +18 ps from a global route nearer
+zero, so these groups must be shortened before the slice is routed. The run
+was stopped at global route and not routed.
+
 Top floorplan
 -------------
 
@@ -70,5 +122,5 @@ row and wrote the bump map:
      VSS: 38 bumps, 2 to 2 of its own M9 straps under each pad
      nearest bumps 50.000 um apart
 
-Not run: placement, tree, routing and sign-off of either level on this RTL,
-and the IR check on the 50 um array.
+Not run: detailed routing and sign-off of either level on this RTL, the
+top's placement, and the IR check on the 50 um array.

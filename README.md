@@ -32,7 +32,8 @@ below.
 ## Targets and results
 
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
-coverage and mutant figures from `make ci` on this commit (@CIRUN@), and
+coverage and mutant figures from the steps of `make ci` on clean clones of
+this commit's tree (see Running it), and
 synthesis counts from `make slice-synth` and `make top-synth` on this
 commit's RTL. Layout figures come from runs on the RTL before the design
 repairs: the slice's run rcc_slice-flow-10 and its whole sign-off run
@@ -50,9 +51,9 @@ views and are estimates.
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 9 of 9 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | @COV@ | `signoff run --only coverage` | @COVMET@ |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | @MUT@ | `signoff run --only mutants` | @MUTMET@ |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 11 of 11 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Line and branch coverage | at least 90% each | slice 99.4% and 98.9%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 16 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not built on this RTL; before the repairs, slice routed +0.018 ns setup and +0.003 ns hold in sign-off; top routed (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 64,740 on this RTL; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 on this RTL; 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
@@ -85,13 +86,14 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 - Layout of both levels on this RTL, with the new outlines and the 50 um
   bump array, and the whole sign-off run at every level in every mode. The
   figures of run M's sign-off (slack, electrical, clocks, ir, rtl) stand in
-  `signoff/pending` as the last measured ones. The slice's timing-driven
-  global placement diverged (GPL-0307) on a trial of this RTL with the old
-  outline (runs/README.rst).
+  `signoff/pending` as the last measured ones. On this RTL and the new
+  outline the slice reached its global route without overflow at -0.162 ns
+  (1,167 endpoints, worst the extension's valid flags into the S4 boundary
+  result) and was not routed (runs/rcc-repairs.rst).
 - Size: the slice (64,740 synthesized cells against at most 36,000) and the
   top's own logic (133,929 against at most 24,000).
 - Throughput: the two listed misses above.
-- Mutants and coverage on this RTL: @MUTOPEN@
+- Mutants at the top: 23 of 30 against 26 (`rcc:mutants`).
 - `make signoff` has not run from a clean checkout to its end.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
@@ -137,6 +139,11 @@ scratch probes that are not part of this commit:
   stalls armed evict records on a full table and ring and parks every event
   on a locked line, and the pipeline model lacks the sweep's pass that holds
   no credit (doc/models.rst).
+- Two slice mutants survive, one in the write buffer's merge and one in the
+  S2 forwarding from the drained writes; both need a full write buffer in
+  one bank half, which no case reaches. `window_bound` catches the window's
+  QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
+  other QP is answered (it uses 26).
 - `armed_ring_full` fills the 4,096-entry overflow ring and runs about
   35 s in the unoptimized bench build, far longer than the other cases.
 
@@ -229,7 +236,14 @@ The test command is `make ci`. It runs, from a clean checkout:
   with Verilator at one thread in `build/bench-misses`, which took about
   two minutes in this commit's session.
 
-@CIVERIFY@
+A clean clone of commit 084b5d0, whose RTL, flow and checks are this
+commit's but for bench cases, listings and documents added after it, ran
+`make ci JOBS=6 FLOW_CORES=4` with an empty build folder and an empty HOME
+in 62 minutes, on a machine that was also running a slice flow. A clean
+clone of this commit's tree then ran the function checks and the listed
+misses (`make bench bench-misses bench-misses-bad JOBS=8`) in 26
+minutes. The function verdicts are SIGNOFF PARTIAL, with the top's mutant
+bar open in `signoff/pending`, which is how CI passes while it is listed.
 
 Other targets:
 
