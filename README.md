@@ -64,7 +64,7 @@ views and are estimates.
 | Hold buffers and delay cells | under 10% of area | before the repairs: slice 4.7% routed; top 6.05% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | before the repairs: slice 4 chains of 2,445 to 2,446 flops; top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | not run on the 50 um array; before, with bumps 25 um apart: slice 0.255%, top 9.33% on VSS and 1.08% on VDD (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-10 and of run M (`make check-ir-drop`) | no |
-| Murphi models | no error within 5 minutes each | pass on the models as they stand; they do not model the design repairs (doc/models.rst) | `make model` | yes |
+| Murphi models | no error within 5 minutes each | pass in an earlier session; the models are unchanged, were not run on this commit, and do not model the design repairs (doc/models.rst) | `make model` | yes |
 
 ## What is closed and what is open
 
