@@ -238,7 +238,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 A clean clone of commit 084b5d0, whose RTL, flow and checks are this
 commit's but for bench cases, listings and documents added after it, ran
-`make ci JOBS=6 FLOW_CORES=4` with an empty build folder and an empty HOME
+`make -k ci JOBS=6 FLOW_CORES=4` with an empty build folder and an empty HOME
 in 62 minutes, on a machine that was also running a slice flow. A clean
 clone of this commit's tree then ran the function checks and the listed
 misses (`make bench bench-misses bench-misses-bad JOBS=8`) in 26
