@@ -108,4 +108,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc_slice/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCC_FLOW)/rcc_slice/post_global_route.tcl
+
+# Setup margin of the sizing on the global routes, for the extracted wires
+# that read worse than the global routes on run rcc_slice-flow-10
+export RCC_GRT_SETUP_MARGIN = 20
 export OR_SEED = 7
