@@ -159,8 +159,8 @@ reason = "reserved bits of the request word (89:88, 31:28 and 7:0), which are se
 
 [[allow]]
 what = "unread_input"
-names = ["ack_in_data[48]", "ack_in_data[49]", "ack_in_data[50]", "ack_in_data[51]", "ack_in_data[52]", "ack_in_data[53]", "ack_in_data[54]", "ack_in_data[55]", "ack_in_data[58]", "ack_in_data[59]", "ack_in_data[60]"]
-reason = "an ACK or NAK carries no WQE index (bits 55:48), and bits 60:58 are reserved. Bits 57:56 are read."
+names = ["ack_in_data[48]", "ack_in_data[49]", "ack_in_data[50]", "ack_in_data[51]", "ack_in_data[52]", "ack_in_data[53]", "ack_in_data[54]", "ack_in_data[55]", "ack_in_data[59]", "ack_in_data[60]"]
+reason = "an ACK or NAK carries no WQE index (bits 55:48), and bits 60:59 are reserved. Bits 58:56 are read (bit 58 is the sent flag)."
 
 [[allow]]
 what = "unread_input"
