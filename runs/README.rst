@@ -379,6 +379,15 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - not placed
+   * - rcc_slice-flow-11 (this RTL, setup sizing on the global routes)
+     - slice
+     - routed, routed ECO, GDS, views, whole sign-off run
+     - -0.065 (sign-off, extracted; -0.057 at global route)
+     - -16.22 (sign-off)
+     - +0.003 (propagated clocks, flow report)
+     - none
+     - 0
+     - 9,740
 
 Cell counts
 -----------

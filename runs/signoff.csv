@@ -17,21 +17,21 @@ rcc,setup_slack_ns,-0.491067
 rcc,synth_cells,130820
 rcc,timed_endpoints,168763
 rcc,wire_length_um,2.09287e+06
-rcc_slice,bench_ack_per_kcycle,998
+rcc_slice,bench_ack_per_kcycle,1000
 rcc_slice,bench_hit_pct,93
 rcc_slice,bench_mbist_cycles,7550
 rcc_slice,bench_nak_latency_cycles,10
 rcc_slice,bench_tx_per_kcycle,1000
-rcc_slice,cell_area_um2,8974.68
-rcc_slice,core_area_um2,25708.2
-rcc_slice,die_area_um2,26470.7
-rcc_slice,excepted_endpoints,110
+rcc_slice,cell_area_um2,9739.63
+rcc_slice,core_area_um2,26890
+rcc_slice,die_area_um2,27680.9
+rcc_slice,excepted_endpoints,122
 rcc_slice,exceptions,6
-rcc_slice,hold_slack_ns,0.003288
+rcc_slice,hold_slack_ns,0.002888
 rcc_slice,max_delays_ns,1.25
 rcc_slice,period_ns,1.25
-rcc_slice,power_mw,44.6633
-rcc_slice,setup_slack_ns,0.018303
-rcc_slice,synth_cells,59480
-rcc_slice,timed_endpoints,61652
-rcc_slice,wire_length_um,514647
+rcc_slice,power_mw,45.6502
+rcc_slice,setup_slack_ns,-0.065274
+rcc_slice,synth_cells,64735
+rcc_slice,timed_endpoints,63104
+rcc_slice,wire_length_um,572031

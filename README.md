@@ -9,21 +9,22 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-10, on the RTL before the design repairs](runs/rcc_slice-route-10.png)
+![Slice routed, run rcc_slice-flow-11, on this RTL](runs/rcc_slice-route-11.png)
 
-The design is **not signed off**, and neither level has been laid out on
-this commit's RTL. The RTL carries a set of design repairs (see RTL freeze
+The design is **not signed off**. The slice has been laid out on this
+commit's RTL (run rcc_slice-flow-11) and misses setup by 0.065 ns in its
+whole sign-off run; the top has not been laid out on it. The RTL carries a set of design repairs (see RTL freeze
 and outline): the spill ring and the rewind engine, the evicted-armed
 table's overflow ring, the order of injected timeouts, the coalescing
 window's merge rule, the hold of a hot QP's transmit events, the sweep's
 request credits, the MBIST done ordering, the clearing of sticky events by
 `presetn` and the 50 um bump pitch. With them the slice synthesizes to
 64,740 cells, so its outline and the top's die grew to keep the slice's
-53% start utilization. The last layouts were built on the RTL before these
-repairs: the slice's run 10 (runs/rcc_slice-flow-10.rst), whose whole
-sign-off run ended SIGNOFF PASS under a size bound of 72,000 cells that
-the specification does not give, and the top's run M, routed and signed
-off with SIGNOFF FAIL (runs/rcc-signoff-m.rst). Against the
+53% start utilization. The slice's run 11 on this RTL
+(runs/rcc_slice-flow-11.rst) is routed, and its whole sign-off run misses
+slack, slew and size. The top's last layout, run M, was built on the RTL
+before these repairs and signed off with SIGNOFF FAIL
+(runs/rcc-signoff-m.rst). Against the
 specification's 24,000 cells per slice and 16,000 for the top's own
 logic, both levels miss their size at synthesis, so neither can be signed
 off on size alone. Every miss stands in `signoff/pending` and in the table
@@ -35,9 +36,9 @@ Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the steps of `make ci` on clean clones of
 this commit's tree (see Running it), and
 synthesis counts from `make slice-synth` and `make top-synth` on this
-commit's RTL. Layout figures come from runs on the RTL before the design
-repairs: the slice's run rcc_slice-flow-10 and its whole sign-off run
-(`runs/signoff.csv`), and the top's run M and its whole sign-off run
+commit's RTL. Slice layout figures come from run rcc_slice-flow-11 on this RTL and its
+whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
+on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
 views and are estimates.
 
@@ -54,16 +55,16 @@ views and are estimates.
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 11 of 11 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.4% and 98.9%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 16 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not built on this RTL; before the repairs, slice routed +0.018 ns setup and +0.003 ns hold in sign-off; top routed (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met; top not built on this RTL, routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 64,740 on this RTL; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 on this RTL; 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 52.7% (core 258.048 x 104.220 um, 14,180 um2 of cells and macros) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | before the repairs: slice 18.8% routed after the ECO; top 19.0% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Hold buffers and delay cells | under 10% of area | before the repairs: slice 4.7% routed; top 6.05% routed (run M) | runs/rcc_slice-flow-10.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| SLVT share of cells | at most 32% | slice 19.3% routed after the ECO (run rcc_slice-flow-11, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.5% routed (run rcc_slice-flow-11, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | before the repairs: slice 4 chains of 2,445 to 2,446 flops; top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
-| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | not run on the 50 um array; before, with bumps 25 um apart: slice 0.255%, top 9.33% on VSS and 1.08% on VDD (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-10 and of run M (`make check-ir-drop`) | no |
+| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.229% (VSS, 1.6 mV) over its M6 pins (run rcc_slice-flow-11); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-11 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | pass in an earlier session; the models are unchanged, were not run on this commit, and do not model the design repairs (doc/models.rst) | `make model` | yes |
 
 ## What is closed and what is open
@@ -83,13 +84,17 @@ and the MSHRs.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Layout of both levels on this RTL, with the new outlines and the 50 um
-  bump array, and the whole sign-off run at every level in every mode. The
-  figures of run M's sign-off (slack, electrical, clocks, ir, rtl) stand in
-  `signoff/pending` as the last measured ones. On this RTL and the new
-  outline the slice reached its global route without overflow at -0.162 ns
-  (1,167 endpoints, worst the extension's valid flags into the S4 boundary
-  result) and was not routed (runs/rcc-repairs.rst).
+- Slice timing on this RTL: run rcc_slice-flow-11 routed the slice without
+  a violation, and its whole sign-off run misses setup by 0.065 ns at SS
+  (527 endpoints, mostly the timer compare into the evicted-armed copy of
+  every line) and the slew limit on 39 to 51 pins of the extension's window
+  select (`rcc_slice:slack`, `rcc_slice:electrical`). A register stage on
+  the armed write passed the slice bench, but global placement of that
+  netlist diverged (runs/rcc_slice-flow-11.rst).
+- Layout of the top on this RTL, with the new die and the 50 um bump array,
+  on the slice views of run rcc_slice-flow-11, and the top's whole sign-off
+  run in every mode. The figures of run M's sign-off (slack, electrical,
+  clocks, ir, rtl) stand in `signoff/pending` as the last measured ones.
 - Size: the slice (64,740 synthesized cells against at most 36,000) and the
   top's own logic (133,929 against at most 24,000).
 - Throughput: the two listed misses above.
@@ -268,14 +273,15 @@ and a plain SDC for each mode. On a built tree, `make top-views` writes the
 views without remaking the top. `make signoff` has not run from a clean
 checkout to its end; `make top-views` ran on run M's routed database (11
 minutes at 2 threads). From the stages that ran, `make signoff` needs
-about 1.5 hours for the slice at 8 threads (run rcc_slice-flow-10:
-synthesis and floorplan about 6 minutes, placement 7 at five threads, tree
-9, global route 9, detailed route 56, ECO, final stage, GDS and views about
-20) and about 6 hours for the top (run M, by its result files' times:
+about 3.5 hours for the slice (run rcc_slice-flow-11:
+synthesis and floorplan about 6 minutes, placement with its repair 15 at
+six threads, tree 45 at six, global route with its setup and hold repair
+48 at eight, detailed route 55 at twelve, ECO, final stage, GDS and views
+about 40 at twelve) and about 6 hours for the top (run M, by its result files' times:
 synthesis and floorplan under 30 minutes, placement with its repair 41,
 tree 17, global route 22, detailed route 4 hours 19 minutes at 12 threads,
 fill, final report and GDS 14). The slice's whole
-sign-off run takes 27 minutes at 6 jobs (run 10), the top's 146 minutes at
+sign-off run takes about 30 minutes at 8 jobs (run 11), the top's 146 minutes at
 10 jobs (run M, on a machine also running the project's checks), and the
 project's checks about an hour (flat timing's nine sessions about 45
 minutes at two at a time).
