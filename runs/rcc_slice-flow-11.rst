@@ -129,8 +129,12 @@ The structure miss came from the configuration. Bit 58 of an ACK-port
 event, the sent flag of the design repairs, is now read, and the allow list
 still named it as unread. With the entry removed, ``--only structure`` passes.
 The slack and slew misses stand in ``signoff/pending`` (``rcc_slice:slack``,
-``rcc_slice:electrical``). The whole run was not repeated after those rows
-and the allow fix, so no OPEN verdict of the whole run is on record.
+``rcc_slice:electrical``). A second run of only those four checks on the
+same databases (``signoff run signoff/rcc_slice.toml --only
+slack,electrical,structure,size -j 6 --out build/signoff/pending-slice``)
+ended with structure passed and slack, electrical and size open. The whole
+run was not repeated after the fix, so no OPEN verdict of a whole run is on
+record.
 
 .. list-table::
    :header-rows: 1
