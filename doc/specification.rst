@@ -1017,9 +1017,8 @@ There is no bound on how late the timeout of an evicted armed QP fires. The
 sweep visits one table entry per cycle, so an entry held in the table expires
 within 16 cycles once its deadline is reached, plus the cycles in which an
 earlier ``EV_TIMEOUT`` waits for ingress to take it. An entry in the overflow
-ring waits for the entries ahead of it to be read back, and a steady stream
-of evicted armed QPs can keep the table from freeing the two entries that a
-read needs. An entry first swept 32,768 ticks or more after its deadline
+ring waits for the entries ahead of it to be read back, and each read waits
+for a table entry to expire. An entry first swept 32,768 ticks or more after its deadline
 reads as not expired until the time base comes round to the deadline again.
 
 Memory record inbox
