@@ -175,6 +175,7 @@ module rcc import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] rewind_beat_valid;
   logic [NUM_SLICES-1:0] rewind_beat_grant;
   logic [2:0] rewind_beat_count;
+  logic [4:0] rewind_beat_skip;
   logic [QPN_W-1:0] rewind_beat_qpn;
   logic [127:0] rewind_beat_data;
 
@@ -195,6 +196,8 @@ module rcc import rcc_pkg::*; (
   logic [7:0] refill_job_spilled [NUM_SLICES];
   logic [2:0] refill_job_free [NUM_SLICES];
   logic [PSN_W-1:0] refill_job_una [NUM_SLICES];
+  logic [PSN_W-1:0] refill_job_nxt [NUM_SLICES];
+  logic [6:0] refill_job_skip [NUM_SLICES];
   logic [NUM_SLICES-1:0] refill_job_stale;
   logic [MEM_CREDITS-1:0] refill_job_wait [NUM_SLICES];
   logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES];
@@ -206,6 +209,8 @@ module rcc import rcc_pkg::*; (
   logic [7:0] handoff_spilled;
   logic [2:0] handoff_free;
   logic [PSN_W-1:0] handoff_una;
+  logic [PSN_W-1:0] handoff_nxt;
+  logic [6:0] handoff_skip;
   logic handoff_stale;
   logic [QPN_W-1:0] head_qpn [NUM_SLICES];
   logic [3:0] head_order [NUM_SLICES];
@@ -225,9 +230,6 @@ module rcc import rcc_pkg::*; (
   logic [1:0] spill_space;
   logic [NUM_SLICES-1:0] refill_ready;
   logic rewind_idle;
-  logic [REFILL_CONTEXTS-1:0] refill_context_reading [NUM_SLICES];
-  logic [REFILL_CONTEXTS-1:0] refill_context_start [NUM_SLICES];
-  logic [QPN_W-1:0] refill_context_qpn [NUM_SLICES][REFILL_CONTEXTS];
   logic [1:0] check_slice;
   logic [QPN_W-1:0] check_qpn;
   logic check_hazard;
@@ -236,14 +238,13 @@ module rcc import rcc_pkg::*; (
   logic [QPN_W-1:0] armed_qpn;
   logic [TIME_W-1:0] armed_deadline;
   logic ring_crowded;
-  logic collector_busy;
   logic [QPN_W-1:0] refill_lookup_qpn;
-  logic [2:0] refill_lookup_word;
+  logic [SPILL_WORD_W-1:0] refill_lookup_word;
   logic refill_read_request;
   logic [QPN_W-1:0] rewind_lookup_qpn;
-  logic [2:0] rewind_lookup_word;
+  logic [SPILL_WORD_W-1:0] rewind_lookup_word;
   logic [QPN_W-1:0] lookup_qpn;
-  logic [2:0] lookup_word;
+  logic [SPILL_WORD_W-1:0] lookup_word;
   logic [3:0] lookup_mask;
   logic [127:0] lookup_data;
 
@@ -779,6 +780,7 @@ module rcc import rcc_pkg::*; (
       .rewind_valid(rewind_beat_valid[k]),
       .rewind_grant(rewind_beat_grant[k]),
       .rewind_count(rewind_beat_count),
+      .rewind_skip(rewind_beat_skip),
       .rewind_qpn(rewind_beat_qpn),
       .rewind_data(rewind_beat_data),
       .fill_valid(fill_valid[k]),
@@ -812,6 +814,8 @@ module rcc import rcc_pkg::*; (
     .refill_spilled(refill_job_spilled),
     .refill_free(refill_job_free),
     .refill_una(refill_job_una),
+    .refill_nxt(refill_job_nxt),
+    .refill_skip(refill_job_skip),
     .refill_stale(refill_job_stale),
     .refill_wait(refill_job_wait),
     .main_taken(main_taken),
@@ -823,11 +827,10 @@ module rcc import rcc_pkg::*; (
     .handoff_spilled(handoff_spilled),
     .handoff_free(handoff_free),
     .handoff_una(handoff_una),
+    .handoff_nxt(handoff_nxt),
+    .handoff_skip(handoff_skip),
     .handoff_stale(handoff_stale),
     .rewind_idle(rewind_idle),
-    .refill_reading(refill_context_reading),
-    .refill_start(refill_context_start),
-    .refill_context_qpn(refill_context_qpn),
     .take(take),
     .take_slice(take_slice),
     .take_kind(take_kind),
@@ -943,7 +946,6 @@ module rcc import rcc_pkg::*; (
     .spill_qpn(take_qpn),
     .spill_index(take_index[SPILL_IDX_W-1:0]),
     .spill_data(take_data[31:0]),
-    .busy(collector_busy),
     .write_valid(client_valid[CM_SPILL]),
     .write_addr(client_addr[CM_SPILL]),
     .write_mask(client_mask[CM_SPILL]),
@@ -966,14 +968,12 @@ module rcc import rcc_pkg::*; (
     .take_spilled(refill_job_spilled),
     .take_free(refill_job_free),
     .take_una(refill_job_una),
+    .take_nxt(refill_job_nxt),
+    .take_skip(refill_job_skip),
     .take_stale(refill_job_stale),
     .take_wait(refill_job_wait),
     .main_taken(main_taken),
     .ready(refill_ready),
-    .context_reading(refill_context_reading),
-    .context_start(refill_context_start),
-    .context_qpn(refill_context_qpn),
-    .collector_busy(collector_busy),
     .lookup_qpn(refill_lookup_qpn),
     .lookup_word(refill_lookup_word),
     .lookup_mask(lookup_mask),
@@ -1014,7 +1014,6 @@ module rcc import rcc_pkg::*; (
     .pending_slices(rewind_pending_slices),
     .pending_qpn(rewind_pending_qpn),
     .pending_order(rewind_pending_order),
-    .collector_busy(collector_busy),
     .lookup_qpn(rewind_lookup_qpn),
     .lookup_word(rewind_lookup_word),
     .lookup_mask(lookup_mask),
@@ -1037,10 +1036,13 @@ module rcc import rcc_pkg::*; (
     .handoff_spilled(handoff_spilled),
     .handoff_free(handoff_free),
     .handoff_una(handoff_una),
+    .handoff_nxt(handoff_nxt),
+    .handoff_skip(handoff_skip),
     .handoff_stale(handoff_stale),
     .beat_valid(rewind_beat_valid),
     .beat_grant(rewind_beat_grant),
     .beat_count(rewind_beat_count),
+    .beat_skip(rewind_beat_skip),
     .beat_qpn(rewind_beat_qpn),
     .beat_data(rewind_beat_data),
     .mbist_en(mbist_en),
@@ -1071,7 +1073,7 @@ module rcc import rcc_pkg::*; (
   assign client_data[CM_REWIND] = '0;
 
   // drive context memory port
-  rcc_cm_port #(.CLIENTS(CM_CLIENTS)) u_cm_port (
+  rcc_cm_port #(.CLIENTS(CM_CLIENTS), .YIELDING(CM_SPILL)) u_cm_port (
     .clk(clk),
     .rst_n(func_rst_n),
     .scan_en(scan_en),

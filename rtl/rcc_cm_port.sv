@@ -1,7 +1,8 @@
 // Context memory port
 
 module rcc_cm_port import rcc_pkg::*; #(
-  parameter int CLIENTS = 7
+  parameter int CLIENTS = 7,
+  parameter int YIELDING = 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -49,6 +50,9 @@ module rcc_cm_port import rcc_pkg::*; #(
   logic can_issue;
   logic issue;
   logic [$clog2(CLIENTS)-1:0] chosen;
+  logic [CLIENTS-1:0] offered;
+  logic [2:0] later_wait;
+  logic later_turn;
   logic rsp_pin_valid;
   logic [CM_TAG_W-1:0] rsp_pin_tag;
   logic [127:0] rsp_pin_data;
@@ -119,24 +123,48 @@ module rcc_cm_port import rcc_pkg::*; #(
 
   assign restarting = !running;
 
+  // Give the clients after the yielding one a turn once one of them has waited eight cycles. Spill writes of
+  // many QPs can come in every cycle, and would otherwise keep the ring reads out for good.
+  always_comb begin
+    offered = client_valid;
+    offered[YIELDING] = client_valid[YIELDING] && !(later_turn && (client_valid[CLIENTS-1:YIELDING+1] != '0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      later_wait <= '0;
+      later_turn <= 1'b0;
+    end else if ((client_valid[CLIENTS-1:YIELDING+1] == '0) || (issue && (chosen > $clog2(CLIENTS)'(YIELDING)))) begin
+      later_wait <= '0;
+      later_turn <= 1'b0;
+    end else if (later_wait == 3'd7) begin
+      later_turn <= 1'b1;
+    end else begin
+      later_wait <= later_wait + 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < CLIENTS; i++) begin : g_ready
     if (i == 0) begin : g_first
       assign client_ready[i] = can_issue;
+    end else if (i == YIELDING) begin : g_yielding
+      assign client_ready[i] = can_issue && !(later_turn && (client_valid[CLIENTS-1:YIELDING+1] != '0))
+                            && (offered[i-1:0] == '0);
     end else begin : g_later
-      assign client_ready[i] = can_issue && (client_valid[i-1:0] == '0);
+      assign client_ready[i] = can_issue && (offered[i-1:0] == '0);
     end
   end
 
   always_comb begin
     chosen = '0;
     for (int i = CLIENTS - 1; i >= 0; i--) begin
-      if (client_valid[i]) begin
+      if (offered[i]) begin
         chosen = $clog2(CLIENTS)'(i);
       end
     end
   end
 
-  assign issue = can_issue && (client_valid != '0);
+  assign issue = can_issue && (offered != '0);
 
   // count request credits
   // Keep the permission to issue in a flop of its own, because every client's ready and the inbox's take follow

@@ -25,6 +25,7 @@ module rcc_fill_queue import rcc_pkg::*; (
   input  logic rewind_valid,
   output logic rewind_grant,
   input  logic [2:0] rewind_count,
+  input  logic [4:0] rewind_skip,
   input  logic [QPN_W-1:0] rewind_qpn,
   input  logic [127:0] rewind_data,
   output logic fill_valid,
@@ -85,7 +86,7 @@ module rcc_fill_queue import rcc_pkg::*; (
     if (!install_valid && refill_valid) begin
       first_beat = '{kind: FB_REFILL, mshr: refill_count, skip: refill_skip, qpn: refill_qpn, data: refill_data};
     end else if (!install_valid && rewind_valid) begin
-      first_beat = '{kind: FB_REFILL, mshr: rewind_count, skip: 5'd0, qpn: rewind_qpn, data: rewind_data};
+      first_beat = '{kind: FB_REFILL, mshr: rewind_count, skip: rewind_skip, qpn: rewind_qpn, data: rewind_data};
     end
   end
 

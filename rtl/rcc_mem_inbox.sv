@@ -20,6 +20,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
   output logic [7:0] refill_spilled [NUM_SLICES],
   output logic [2:0] refill_free [NUM_SLICES],
   output logic [PSN_W-1:0] refill_una [NUM_SLICES],
+  output logic [PSN_W-1:0] refill_nxt [NUM_SLICES],
+  output logic [6:0] refill_skip [NUM_SLICES],
   output logic [NUM_SLICES-1:0] refill_stale,
   output logic [MEM_CREDITS-1:0] refill_wait [NUM_SLICES],
   output logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
@@ -31,11 +33,10 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic [7:0] handoff_spilled,
   input  logic [2:0] handoff_free,
   input  logic [PSN_W-1:0] handoff_una,
+  input  logic [PSN_W-1:0] handoff_nxt,
+  input  logic [6:0] handoff_skip,
   input  logic handoff_stale,
   input  logic rewind_idle,
-  input  logic [REFILL_CONTEXTS-1:0] refill_reading [NUM_SLICES],
-  input  logic [REFILL_CONTEXTS-1:0] refill_start [NUM_SLICES],
-  input  logic [QPN_W-1:0] refill_context_qpn [NUM_SLICES][REFILL_CONTEXTS],
   output logic take,
   output logic [1:0] take_slice,
   output mem_kind_t take_kind,
@@ -64,6 +65,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
     logic [7:0] spilled;
     logic [2:0] free;
     logic [PSN_W-1:0] una;
+    logic [PSN_W-1:0] nxt;
+    logic [6:0] skip;
   } job_t;
 
   typedef struct packed {
@@ -119,17 +122,11 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic [ENTRIES-1:0] delivered [NUM_SLICES];
   logic [NUM_SLICES-1:0] rewind_open;
 
-  // ring readers that a spill waits for
-  localparam int READERS = REFILL_CONTEXTS + 1;
-  localparam int QUEUED = REFILL_CONTEXTS;
-  logic [ENTRIES-1:0] arrival_match [NUM_SLICES];
+  // rewinds that a spill waits for
   logic [ENTRIES-1:0] arrival_conflict [NUM_SLICES];
   logic [ENTRIES-1:0] conflict [NUM_SLICES][ENTRIES];
   logic [ENTRIES-1:0] out_conflict [NUM_SLICES];
   logic [ENTRIES-1:0] engine_conflict [NUM_SLICES];
-  logic [READERS-1:0] reader_wait [NUM_SLICES][ENTRIES];
-  logic [ENTRIES-1:0] awaiting [NUM_SLICES];
-  logic [ENTRIES-1:0] awaited [NUM_SLICES];
   logic [ENTRIES-1:0] held [NUM_SLICES];
   logic [ENTRIES-1:0] held_now [NUM_SLICES];
 
@@ -165,8 +162,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // find the record each slice offers
   // Evictions and spills pass any number of waiting rewind records, which keep their own order. A rewind never
   // passes an older eviction or spill, so that its ring read sees every boundary spilled before it. Evictions and
-  // spills also pass a spill that waits for a ring reader of its QP, which stays ordered with later spills of its
-  // QP because those wait for the same readers.
+  // spills also pass a spill that waits for a rewind of its QP. A later spill of the QP into the same place waits
+  // for that rewind too, so the writes of one place stay in order.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       found[s] = 1'b0;
@@ -342,28 +339,23 @@ module rcc_mem_inbox import rcc_pkg::*; (
     end
   end
 
-  // hold spills behind the ring readers of their QP
-  // A rewind or refill reads the ring as it stood when the slice sent its record, while the slice may already
-  // reuse ring places that the reader still needs. A spill into the places that an older rewind record of its QP
-  // and slice searches therefore waits while that record waits here, sits in the output register, or is in the
-  // rewind engine. A spill that the slice marks in bit 32 was written over a place that the QP's pending refill
-  // reads, and waits until the refill job of its QP that was open when it arrived has read the ring. One marked in
-  // bit 33 waits in the same way for the refill record that the slice sends right after it. The compares are made
-  // on arrival and kept in flops, and the hold itself is a flop set on arrival, so the choice of record takes one
-  // flag per entry. A hold therefore ends a cycle after its reader, while every hold that starts later follows one
-  // already held, so the flop never misses it.
+  // hold spills behind the rewinds of their QP
+  // A rewind reads the ring as it stood when the slice sent its record, while the slice may already reuse ring
+  // places that the search still needs. A spill into the places that an older rewind record of its QP and slice
+  // searches therefore waits while that record waits here, sits in the output register, or is in the rewind engine.
+  // The compares are made on arrival and kept in flops, and the hold itself is a flop set on arrival, so the choice
+  // of record takes one flag per entry. A hold therefore ends a cycle after its rewind.
   function automatic logic ring_inside(input logic [SPILL_IDX_W-1:0] index, input logic [SPILL_IDX_W-1:0] head,
                                        input logic [7:0] count);
     logic [SPILL_IDX_W-1:0] offset;
     offset = index - head;
-    return {3'd0, offset} < count;
+    return {2'd0, offset} < count;
   endfunction
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int f = 0; f < ENTRIES; f++) begin
-        arrival_match[s][f] = store[s][f].qpn == mem_qpn[s];
-        arrival_conflict[s][f] = arrival_match[s][f]
+        arrival_conflict[s][f] = (store[s][f].qpn == mem_qpn[s])
                               && ring_inside(mem_index[s][SPILL_IDX_W-1:0], store[s][f].index, store[s][f].data[39:32]);
       end
     end
@@ -372,29 +364,19 @@ module rcc_mem_inbox import rcc_pkg::*; (
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_hold
     logic out_conflict_now;
     logic engine_conflict_now;
-    logic queue_match;
-    logic [REFILL_CONTEXTS-1:0] context_match;
 
     assign out_conflict_now = out_rewind && (out_slice == 2'(s)) && (out_record.qpn == mem_qpn[s])
                            && ring_inside(mem_index[s][SPILL_IDX_W-1:0], out_record.index, out_record.data[39:32]);
     assign engine_conflict_now = !rewind_idle && (handoff_slice == 2'(s)) && (handoff_qpn == mem_qpn[s])
                               && ring_inside(mem_index[s][SPILL_IDX_W-1:0], handoff_head, handoff_spilled);
-    assign queue_match = (job_count[s] != '0) && (job[s][0].qpn == mem_qpn[s]);
-
-    for (genvar c = 0; c < REFILL_CONTEXTS; c++) begin : g_context
-      assign context_match[c] = refill_reading[s][c] && (refill_context_qpn[s][c] == mem_qpn[s]);
-    end
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic spill;
       logic rewind_ahead;
-      logic [READERS-1:0] wait_now;
-      logic await_now;
 
       assign spill = store[s][e].kind == MR_SPILL;
       assign rewind_ahead = (valid[s] & refill_class[s] & older[s][e] & conflict[s][e]) != '0;
-      assign held_now[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && !rewind_idle)
-                                        || (reader_wait[s][e] != '0) || awaiting[s][e]);
+      assign held_now[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && !rewind_idle));
 
       // hold an arriving spill from the arrival compares
       always_ff @(posedge clk) begin
@@ -403,13 +385,11 @@ module rcc_mem_inbox import rcc_pkg::*; (
         end else if (write_entry[s][e]) begin
           held[s][e] <= (mem_kind[s] == MR_SPILL)
                      && (((valid[s] & refill_class[s] & arrival_conflict[s]) != '0) || out_conflict_now
-                         || engine_conflict_now || mem_data[s][33]
-                         || (mem_data[s][32] && (queue_match || (context_match != '0))));
+                         || engine_conflict_now);
         end else begin
           held[s][e] <= held_now[s][e];
         end
       end
-      assign awaited[s][e] = spill && store[s][e].data[33] && arrival_match[s][e];
 
       // note the older rewinds whose search an arriving spill writes into
       always_ff @(posedge clk) begin
@@ -433,38 +413,6 @@ module rcc_mem_inbox import rcc_pkg::*; (
           end
         end
       end
-
-      // follow the refill job of a marked spill from the queue into its context
-      always_comb begin
-        if (write_entry[s][e]) begin
-          wait_now = '0;
-          await_now = (mem_kind[s] == MR_SPILL) && mem_data[s][33];
-          if ((mem_kind[s] == MR_SPILL) && mem_data[s][32]) begin
-            wait_now = {queue_match, context_match};
-          end
-        end else begin
-          wait_now = reader_wait[s][e];
-          await_now = awaiting[s][e];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          reader_wait[s][e] <= '0;
-          awaiting[s][e] <= 1'b0;
-        end else begin
-          for (int c = 0; c < REFILL_CONTEXTS; c++) begin
-            reader_wait[s][e][c] <= (wait_now[c] && refill_reading[s][c])
-                                 || (wait_now[QUEUED] && refill_take[s] && refill_start[s][c]);
-          end
-          reader_wait[s][e][QUEUED] <= (wait_now[QUEUED] && !refill_take[s])
-                                    || (await_now && refill_arrives[s] && arrival_match[s][e])
-                                    || (handoff_push[s] && (write_entry[s][e]
-                                        ? ((mem_kind[s] == MR_SPILL) && mem_data[s][32] && engine_conflict_now)
-                                        : (valid[s][e] && spill && store[s][e].data[32] && engine_conflict[s][e])));
-          awaiting[s][e] <= await_now && !(refill_arrives[s] && arrival_match[s][e]);
-        end
-      end
     end
   end
 
@@ -480,10 +428,11 @@ module rcc_mem_inbox import rcc_pkg::*; (
       handoff_push[s] = handoff_valid && handoff_ready && (handoff_slice == 2'(s));
       if (refill_arrives[s]) begin
         job_in[s] = '{qpn: mem_qpn[s], head: mem_index[s][SPILL_IDX_W-1:0], spilled: mem_data[s][7:0],
-                      free: mem_data[s][10:8], una: mem_data[s][47:24]};
+                      free: mem_data[s][10:8], una: mem_data[s][47:24], nxt: mem_data[s][71:48],
+                      skip: mem_data[s][78:72]};
       end else begin
         job_in[s] = '{qpn: handoff_qpn, head: handoff_head, spilled: handoff_spilled, free: handoff_free,
-                      una: handoff_una};
+                      una: handoff_una, nxt: handoff_nxt, skip: handoff_skip};
       end
       refill_take[s] = (job_count[s] != '0) && refill_ready[s];
       main_taken[s] = delivered[s];
@@ -493,6 +442,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
       refill_spilled[s] = job[s][0].spilled;
       refill_free[s] = job[s][0].free;
       refill_una[s] = job[s][0].una;
+      refill_nxt[s] = job[s][0].nxt;
+      refill_skip[s] = job[s][0].skip;
       refill_stale[s] = job_stale[s][0] || (evict_arrives[s] && (mem_qpn[s] == job[s][0].qpn));
     end
   end
@@ -534,7 +485,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
       always_ff @(posedge clk) begin
         if (push && (QUEUE_W'(j) == base)) begin
           job[s][j] <= job_in[s];
-          job_wait[s][j] <= refill_arrives[s] ? (valid[s] & ~refill_class[s] & ~awaited[s]) : '0;
+          job_wait[s][j] <= refill_arrives[s] ? (valid[s] & ~refill_class[s]) : '0;
           job_stale[s][j] <= !refill_arrives[s] && (handoff_stale || (evict_arrives[s] && (mem_qpn[s] == handoff_qpn)));
         end else begin
           if (refill_take[s] && (j + 1 < QUEUE)) begin

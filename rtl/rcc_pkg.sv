@@ -17,9 +17,16 @@ package rcc_pkg;
   localparam int TIME_W = 16;
   localparam int RETRY_W = 4;
 
-  // spill ring of one QP: 8 words of 4 boundaries
-  localparam int SPILL_RING = 32;
-  localparam int SPILL_IDX_W = 5;
+  // spill ring of one QP: 16 words of 4 boundaries
+  // The ring holds more than the 36 messages that a QP may have outstanding, so a full ring count always has two
+  // acknowledged entries at its head and a new boundary may take the oldest place.
+  localparam int SPILL_RING = 64;
+  localparam int SPILL_IDX_W = 6;
+  localparam int SPILL_WORD_W = SPILL_IDX_W - 2;
+
+  // messages a QP may have outstanding; all of them are among the newest entries of its ring, so a ring read starts
+  // at the entry before them
+  localparam int MAX_OUTSTANDING = 36;
 
   // boundaries that one hot line of a slice keeps beyond its cached four
   localparam int EXTEND_DEPTH = 12;
@@ -85,7 +92,7 @@ package rcc_pkg;
     logic [PSN_W-1:0] snd_nxt;
     logic [PSN_W-1:0] msg_start;
     logic [TIME_W-1:0] deadline;
-    logic [2:0] refill_reads;
+    logic [1:0] reserved1;
     logic [SPILL_IDX_W-1:0] spill_head;
     logic [7:0] spill_count;
     logic [2:0] bnd_count;
@@ -139,8 +146,9 @@ package rcc_pkg;
     return {4'b0000, qpn, 4'b0001};
   endfunction
 
-  function automatic logic [CM_ADDR_W-1:0] cm_spill_addr(input logic [QPN_W-1:0] qpn, input logic [2:0] word);
-    return {4'b0000, qpn, 1'b1, word};
+  function automatic logic [CM_ADDR_W-1:0] cm_spill_addr(input logic [QPN_W-1:0] qpn,
+                                                         input logic [SPILL_WORD_W-1:0] word);
+    return {4'b0010, qpn, word};
   endfunction
 
   // slice, set and tag from a QPN, and back

@@ -10,16 +10,14 @@ module rcc_refill import rcc_pkg::*; (
   input  logic [7:0] take_spilled [NUM_SLICES],
   input  logic [2:0] take_free [NUM_SLICES],
   input  logic [PSN_W-1:0] take_una [NUM_SLICES],
+  input  logic [PSN_W-1:0] take_nxt [NUM_SLICES],
+  input  logic [6:0] take_skip [NUM_SLICES],
   input  logic [NUM_SLICES-1:0] take_stale,
   input  logic [MEM_CREDITS-1:0] take_wait [NUM_SLICES],
   input  logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
   output logic [NUM_SLICES-1:0] ready,
-  output logic [REFILL_CONTEXTS-1:0] context_reading [NUM_SLICES],
-  output logic [REFILL_CONTEXTS-1:0] context_start [NUM_SLICES],
-  output logic [QPN_W-1:0] context_qpn [NUM_SLICES][REFILL_CONTEXTS],
-  input  logic collector_busy,
   output logic [QPN_W-1:0] lookup_qpn,
-  output logic [2:0] lookup_word,
+  output logic [SPILL_WORD_W-1:0] lookup_word,
   input  logic [3:0] lookup_mask,
   input  logic [127:0] lookup_data,
   output logic read_request,
@@ -48,6 +46,9 @@ module rcc_refill import rcc_pkg::*; (
   localparam int TAGS = 4;
   localparam logic [CM_TAG_W-1:0] TAG_BASE = 5'd24;
 
+  // beat layout: slot 0 whole with its step from the entry before it, slots 1 to 3 as {wqe, step}
+  localparam int BEAT_W = 120;
+
   typedef enum logic [1:0] {
     IDLE = 2'd0,
     READ = 2'd1,
@@ -63,30 +64,22 @@ module rcc_refill import rcc_pkg::*; (
   logic [CONTEXTS-1:0] send_pick_next;
   logic [QPN_W-1:0] qpn [CONTEXTS];
   logic [SPILL_IDX_W-1:0] head [CONTEXTS];
-  logic [5:0] spilled [CONTEXTS];
+  logic [6:0] span [CONTEXTS];
   logic [PSN_W-1:0] una [CONTEXTS];
+  logic [PSN_W-1:0] nxt [CONTEXTS];
   logic [2:0] wanted [CONTEXTS];
-  logic [3:0] step [CONTEXTS];
-  logic [TAGS-1:0][3:0] snap_mask;
-  logic [TAGS-1:0][127:0] snap_data;
-  logic [TAGS-1:0][7:0] snap_ring;
-  logic [TAGS-1:0] snap_oldest;
-  logic [TAGS-1:0][PSN_W-1:0] snap_una;
-  logic [TAGS-1:0][2:0] snap_wanted;
-  logic [TAGS-1:0][4:0] snap_skip;
-  logic [TAGS-1:0][3:0] snap_acked;
-  logic check_valid;
-  logic [1:0] check_slot;
-  logic [3:0] check_acked;
-  logic [CONTEXTS-1:0][127:0] kept;
+  logic [4:0] step [CONTEXTS];
+  logic [4:0] words [CONTEXTS];
+  logic [CONTEXTS-1:0][BEAT_W-1:0] kept;
   logic [2:0] kept_count [CONTEXTS];
-  logic [4:0] kept_skip [CONTEXTS];
+  logic [6:0] kept_skip [CONTEXTS];
+  logic [15:0] kept_prev [CONTEXTS];
   logic [CONTEXTS-1:0] stale;
   logic [MEM_CREDITS-1:0] waiting [CONTEXTS];
   logic [CONTEXTS-1:0] start;
   logic [CONTEXTS-1:0] sending;
-  logic [2:0] take_wanted [NUM_SLICES];
-  logic [3:0] take_last [NUM_SLICES];
+  logic [6:0] take_span [NUM_SLICES];
+  logic [4:0] take_words [NUM_SLICES];
   logic [CONTEXTS-1:0] want_read;
   logic pick_found;
   logic [CONTEXT_W-1:0] pick_context;
@@ -95,36 +88,44 @@ module rcc_refill import rcc_pkg::*; (
   logic [CONTEXT_W-1:0] read_context;
   logic [QPN_W-1:0] read_qpn;
   logic accept;
-  logic [2:0] read_word;
-  logic [7:0] read_ring;
-  logic [4:0] read_skip;
+  logic [SPILL_WORD_W-1:0] read_word;
+  logic [3:0] read_in_ring;
+  logic [7:0] read_first;
+  logic read_last;
+  logic [TAGS-1:0][3:0] snap_mask;
+  logic [TAGS-1:0][127:0] snap_data;
+  logic [TAGS-1:0][3:0] snap_in_ring;
+  logic [TAGS-1:0][7:0] snap_first;
+  logic [TAGS-1:0] snap_last;
+  logic [TAGS-1:0][PSN_W-1:0] snap_una;
+  logic [TAGS-1:0][PSN_W-1:0] snap_nxt;
+  logic [TAGS-1:0][3:0] snap_passed;
+  logic check_valid;
+  logic [1:0] check_slot;
+  logic [3:0] check_passed;
   logic [CONTEXTS-1:0] rsp_owner;
-  logic [127:0] owner_kept;
   logic rsp_mine;
   logic [TAGS-1:0] tag_busy;
   logic [TAGS-1:0] tag_busy_next;
   logic [CONTEXT_W-1:0] tag_owner [TAGS];
   logic [1:0] tag_free;
   logic [1:0] rsp_slot;
-  logic [PSN_W-1:0] rsp_una;
   logic arrive_mine;
   logic [127:0] rsp_word;
 
   // results of scanning the word that comes back
   logic scan_done;
-  logic [127:0] scan_data;
+  logic [BEAT_W-1:0] scan_beat;
   logic [2:0] scan_count;
-  logic [4:0] scan_skip;
+  logic [6:0] scan_skip;
+  logic [15:0] scan_prev;
 
-  // size each refill and find the word of its newest boundary
+  // size each refill: the positions to look at and the words that hold them, the last one possibly the head's
+  // word again
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      logic [6:0] span;
-      // Return four boundaries whatever the record asked for. The slot count can grow by the beat, and a full ring
-      // may have written over the boundaries that the slots take.
-      take_wanted[s] = (take_free[s] == 3'd0) ? 3'd0 : 3'd4;
-      span = 7'(take_head[s][1:0]) + ((take_spilled[s] > 8'(SPILL_RING)) ? 7'(SPILL_RING) : 7'(take_spilled[s])) - 7'd1;
-      take_last[s] = span[5:2];
+      take_span[s] = (take_spilled[s] > 8'(SPILL_RING)) ? 7'(SPILL_RING) : take_spilled[s][6:0];
+      take_words[s] = 5'((8'(take_head[s][1:0]) + 8'(take_span[s]) + 8'd3) >> 2);
     end
   end
 
@@ -138,17 +139,6 @@ module rcc_refill import rcc_pkg::*; (
       for (int i = 0; i < PER_SLICE; i++) begin
         start[PER_SLICE * s + i] = take[s] && !taken && (state[PER_SLICE * s + i] == IDLE);
         taken = taken || (state[PER_SLICE * s + i] == IDLE);
-      end
-    end
-  end
-
-  // report the contexts that still read the ring, for the spills that wait for them
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      for (int i = 0; i < PER_SLICE; i++) begin
-        context_reading[s][i] = (state[PER_SLICE * s + i] == READ) || (state[PER_SLICE * s + i] == WAIT);
-        context_start[s][i] = start[PER_SLICE * s + i];
-        context_qpn[s][i] = qpn[PER_SLICE * s + i];
       end
     end
   end
@@ -183,7 +173,7 @@ module rcc_refill import rcc_pkg::*; (
     if (!read_found || accept) begin
       read_context <= pick_context;
       read_qpn <= qpn[pick_context];
-      read_word <= head[pick_context][4:2] + step[pick_context][2:0];
+      read_word <= head[pick_context][SPILL_IDX_W-1:2] + step[pick_context][SPILL_WORD_W-1:0];
     end
   end
 
@@ -196,13 +186,10 @@ module rcc_refill import rcc_pkg::*; (
     end
   end
 
-  // Read only while no spill waits in the collector, because the snapshot taken with the read must hold every
-  // earlier spill.
-  // The request without the busy term comes from a flop and selects the collector lookup at the top. This is safe
-  // because neither engine has a read accepted while the collector is busy.
+  // The request comes from a flop and selects the collector lookup at the top.
   assign lookup_qpn = read_qpn;
   assign lookup_word = read_word;
-  assign read_valid = read_request && !collector_busy;
+  assign read_valid = read_request;
   assign read_addr = cm_spill_addr(read_qpn, read_word);
   assign read_tag = TAG_BASE + CM_TAG_W'(tag_free);
   assign accept = read_valid && read_ready;
@@ -235,15 +222,17 @@ module rcc_refill import rcc_pkg::*; (
     end
   end
 
-  // place the lanes of the word read and the one after it in the ring
+  // place the lanes of the word read in the ring
+  // Lane l of the word is position 4 * step + l - head[1:0] from the head. The position after a lane is what the
+  // skip count becomes when the scan skips that lane.
   always_comb begin
-    logic [6:0] position;
-    for (int l = 0; l < 8; l++) begin
-      position = {1'b0, step[read_context], 2'(l % 4)} + ((l < 4) ? 7'd0 : 7'd4) - 7'(head[read_context][1:0]);
-      read_ring[l] = !position[6] && (position[5:0] < spilled[read_context]);
+    logic [7:0] position;
+    read_first = {1'b0, step[read_context], 2'b00} - 8'(head[read_context][1:0]);
+    for (int l = 0; l < 4; l++) begin
+      position = read_first + 8'(l);
+      read_in_ring[l] = !position[7] && (position[6:0] < span[read_context]);
     end
-    position = {1'b0, step[read_context], 2'b00} - 7'(head[read_context][1:0]);
-    read_skip = position[4:0];
+    read_last = (step[read_context] + 5'd1) == words[read_context];
   end
 
   // hold the collector's lanes of each word in flight by its tag, behind clock gates
@@ -261,40 +250,47 @@ module rcc_refill import rcc_pkg::*; (
 
     logic [3:0] mask;
     logic [127:0] data;
-    logic [7:0] ring;
-    logic oldest;
+    logic [3:0] in_ring;
+    logic [7:0] first;
+    logic last;
     logic [PSN_W-1:0] context_una;
-    logic [2:0] context_wanted;
-    logic [4:0] skip;
-    logic [3:0] acked;
+    logic [PSN_W-1:0] context_nxt;
+    logic [3:0] passed;
 
     always_ff @(posedge snap_clk) begin
       mask <= lookup_mask;
       data <= lookup_data;
-      ring <= read_ring;
-      oldest <= (step[read_context] == 4'd0);
+      in_ring <= read_in_ring;
+      first <= read_first;
+      last <= read_last;
       context_una <= una[read_context];
-      context_wanted <= wanted[read_context];
-      skip <= read_skip;
+      context_nxt <= nxt[read_context];
     end
 
     always_ff @(posedge clk) begin
       if (check_valid && (check_slot == 2'(t))) begin
-        acked <= check_acked;
+        passed <= check_passed;
       end
     end
 
     assign snap_mask[t] = mask;
     assign snap_data[t] = data;
-    assign snap_ring[t] = ring;
-    assign snap_oldest[t] = oldest;
+    assign snap_in_ring[t] = in_ring;
+    assign snap_first[t] = first;
+    assign snap_last[t] = last;
     assign snap_una[t] = context_una;
-    assign snap_wanted[t] = context_wanted;
-    assign snap_skip[t] = skip;
-    assign snap_acked[t] = acked;
+    assign snap_nxt[t] = context_nxt;
+    assign snap_passed[t] = passed;
   end
 
-  // compare the snapshot lanes with the context's una in the cycle after the read
+  // A lane is passed when its boundary was acknowledged when the record was made (end before the record's
+  // snd_una), or when a later spill has taken its place (end not before the record's snd_nxt).
+  function automatic logic lane_passed(input logic [PSN_W-1:0] end_psn, input logic [PSN_W-1:0] una_psn,
+                                       input logic [PSN_W-1:0] nxt_psn);
+    return psn_before(end_psn, una_psn) || !psn_before(end_psn, nxt_psn);
+  endfunction
+
+  // compare the snapshot lanes in the cycle after the read
   // A response reaches the scan three cycles after its read at the earliest, so the flags are always in place.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,16 +308,11 @@ module rcc_refill import rcc_pkg::*; (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      check_acked[l] = psn_before(snap_data[check_slot][l * 32 +: PSN_W], snap_una[check_slot]);
+      check_passed[l] = lane_passed(snap_data[check_slot][l * 32 +: PSN_W], snap_una[check_slot],
+                                    snap_nxt[check_slot]);
     end
   end
 
-  // scan the ring from its newest word back
-  // Boundaries acknowledged when the slice asked are usually the older ones, so reading from the newest word finds
-  // the last of them in one or two reads. That boundary goes first in the beat, so that the slice skips it and
-  // learns where the next message starts, and the ones before it are counted in beat_skip. The word read before,
-  // which is the next one in ring order, is kept for the boundaries after it. Only one context takes a response
-  // in a cycle, so the scan is shared.
   // Register each response of a refill tag here before the scan, because the port's pin register is at the east
   // edge and the scan is deep. The tag and its snapshot stay lent until the scan. The owning context is decoded
   // one-hot here, so that the scan and the context updates take no decode.
@@ -341,7 +332,6 @@ module rcc_refill import rcc_pkg::*; (
       for (int c = 0; c < CONTEXTS; c++) begin
         rsp_owner[c] <= (tag_owner[rsp_tag[1:0]] == CONTEXT_W'(c));
       end
-      rsp_una <= snap_una[rsp_tag[1:0]];
     end
   end
 
@@ -358,83 +348,91 @@ module rcc_refill import rcc_pkg::*; (
     rsp_word <= rsp_data;
   end
 
-  // select the kept word of the owner
+  // scan the word in ring order
+  // Every lane passed resets the beat: the skip count moves past it, and the boundaries after it are taken up to
+  // the wanted number. Boundaries acknowledged before the record are the older ones, and a later spill takes only
+  // places whose entry and the next one are acknowledged, so a lane passed after a kept one means that those are
+  // acknowledged too. Only one context takes a response in a cycle, so the scan is shared.
   always_comb begin
-    owner_kept = '0;
+    boundary_t lane [4];
+    logic [15:0] steps [4];
+    logic [3:0] in_ring;
+    logic [3:0] passed;
+    logic [BEAT_W-1:0] owner_beat;
+    logic [2:0] owner_count;
+    logic [6:0] owner_skip;
+    logic [15:0] owner_prev;
+    logic [2:0] owner_wanted;
+    logic skip_found;
+    logic [1:0] skip_lane;
+    logic [2:0] base;
+    logic [2:0] count;
+    logic [2:0] taken;
+    logic [2:0] first;
+
+    owner_beat = '0;
+    owner_count = '0;
+    owner_skip = '0;
+    owner_prev = '0;
+    owner_wanted = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (rsp_owner[c]) begin
-        owner_kept = owner_kept | kept[c];
-      end
-    end
-  end
-
-  always_comb begin
-    boundary_t lane [8];
-    logic [7:0] in_ring;
-    logic [3:0] acked;
-    logic found;
-    logic [2:0] last;
-    logic [2:0] first;
-    logic [2:0] limit;
-    // lanes 0 to 3 of this word, then 4 to 7 of the word after it
-    for (int l = 0; l < 8; l++) begin
-      in_ring[l] = snap_ring[rsp_slot][l];
-      if (l < 4) begin
-        lane[l] = snap_mask[rsp_slot][l] ? snap_data[rsp_slot][l * 32 +: 32] : rsp_word[l * 32 +: 32];
-        if (snap_mask[rsp_slot][l]) begin
-          acked[l] = in_ring[l] && snap_acked[rsp_slot][l];
-        end else begin
-          acked[l] = in_ring[l] && psn_before(rsp_word[l * 32 +: PSN_W], rsp_una);
-        end
-      end else begin
-        lane[l] = owner_kept[(l - 4) * 32 +: 32];
+        owner_beat = owner_beat | kept[c];
+        owner_count = owner_count | kept_count[c];
+        owner_skip = owner_skip | kept_skip[c];
+        owner_prev = owner_prev | kept_prev[c];
+        owner_wanted = owner_wanted | wanted[c];
       end
     end
 
-    // last acknowledged boundary of this word, and the first boundary of the ring
-    found = 1'b0;
-    last = 3'd0;
-    first = 3'd0;
+    // merge the lanes with the snapshot and find the last lane passed
+    in_ring = snap_in_ring[rsp_slot];
+    skip_found = 1'b0;
+    skip_lane = 2'd0;
     for (int l = 0; l < 4; l++) begin
-      if (acked[l]) begin
-        found = 1'b1;
-        last = 3'(l);
-      end
-    end
-    for (int l = 3; l >= 0; l--) begin
-      if (in_ring[l]) begin
-        first = 3'(l);
+      lane[l] = snap_mask[rsp_slot][l] ? snap_data[rsp_slot][l * 32 +: 32] : rsp_word[l * 32 +: 32];
+      passed[l] = snap_mask[rsp_slot][l] ? snap_passed[rsp_slot][l]
+                                         : lane_passed(rsp_word[l * 32 +: PSN_W], snap_una[rsp_slot], snap_nxt[rsp_slot]);
+      steps[l] = lane[l].end_psn[15:0] - ((l == 0) ? owner_prev : lane[(l + 3) % 4].end_psn[15:0]) - 16'd1;
+      if (in_ring[l] && passed[l]) begin
+        skip_found = 1'b1;
+        skip_lane = 2'(l);
       end
     end
 
-    scan_done = found || snap_oldest[rsp_slot];
-    scan_data = '0;
-    scan_count = 3'd0;
-    scan_skip = 5'd0;
-    if (found) begin
-      // the acknowledged one first, then up to three after it
-      limit = (snap_wanted[rsp_slot] == 3'd4) ? 3'd3 : snap_wanted[rsp_slot];
-      scan_data[31:0] = lane[last];
-      scan_count = 3'd1;
-      for (int j = 1; j < 4; j++) begin
-        if ((3'(j) <= limit) && (5'(last) + 5'(j) < 5'd8) && in_ring[(last + j) % 8]) begin
-          scan_data[j * 32 +: 32] = lane[(last + j) % 8];
-          scan_count = scan_count + 3'd1;
+    // take the lanes after it, or all lanes of the word when none is passed
+    base = skip_found ? 3'd0 : owner_count;
+    first = skip_found ? 3'(skip_lane) + 3'd1 : 3'd0;
+    scan_beat = owner_beat;
+    scan_skip = skip_found ? 7'(snap_first[rsp_slot]) + 7'(skip_lane) + 7'd1 : owner_skip;
+    if (skip_found) begin
+      scan_beat[31:0] = {8'd0, lane[skip_lane].end_psn + 1'b1};
+      scan_beat[47:32] = '0;
+    end
+    taken = 3'd0;
+    for (int l = 0; l < 4; l++) begin
+      if (3'(l) >= first && in_ring[l] && (base + taken) < owner_wanted) begin
+        if (base + taken == 3'd0) begin
+          scan_beat[31:0] = lane[l];
+          scan_beat[47:32] = steps[l];
+        end else begin
+          for (int s = 1; s < 4; s++) begin
+            if (base + taken == 3'(s)) begin
+              scan_beat[48 + 24 * (s - 1) +: 24] = {lane[l].wqe, steps[l]};
+            end
+          end
         end
-      end
-      scan_skip = snap_skip[rsp_slot] + 5'(last);
-    end else begin
-      // nothing acknowledged, so the first ones of the ring
-      for (int j = 0; j < 4; j++) begin
-        if ((3'(j) < snap_wanted[rsp_slot]) && (5'(first) + 5'(j) < 5'd8) && in_ring[(first + j) % 8]) begin
-          scan_data[j * 32 +: 32] = lane[(first + j) % 8];
-          scan_count = scan_count + 3'd1;
-        end
+        taken = taken + 3'd1;
       end
     end
+    count = base + taken;
+    scan_count = count;
+    scan_prev = lane[3].end_psn[15:0];
+    scan_done = (count == owner_wanted) || snap_last[rsp_slot];
   end
 
   // send one beat per slice at a time, the first context first
+  // The skip count's bits 4:0 go with the beat and bits 6:5 in its data bits 121:120.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       beat_valid[s] = send_found[s];
@@ -448,9 +446,9 @@ module rcc_refill import rcc_pkg::*; (
         sending[c] = send_pick[c] && beat_grant[s];
         if (send_pick[c]) begin
           beat_qpn[s] = beat_qpn[s] | qpn[c];
-          beat_data[s] = beat_data[s] | kept[c];
+          beat_data[s] = beat_data[s] | {6'd0, kept_skip[c][6:5], kept[c]};
           beat_count[s] = beat_count[s] | (stale[c] ? EMPTY_BEAT : kept_count[c]);
-          beat_skip[s] = beat_skip[s] | (stale[c] ? 5'd0 : kept_skip[c]);
+          beat_skip[s] = beat_skip[s] | kept_skip[c][4:0];
         end
       end
     end
@@ -505,7 +503,7 @@ module rcc_refill import rcc_pkg::*; (
       case (state[c])
         IDLE: begin
           if (start[c]) begin
-            state_next[c] = (take_stale[S] || (take_wanted[S] == 3'd0) || (take_spilled[S] == 8'd0)) ? SEND : READ;
+            state_next[c] = (take_stale[S] || (take_free[S] == 3'd0) || (take_spilled[S] == 8'd0)) ? SEND : READ;
           end
         end
         READ: begin
@@ -560,23 +558,24 @@ module rcc_refill import rcc_pkg::*; (
       if (start[c]) begin
         qpn[c] <= take_qpn[S];
         head[c] <= take_head[S];
-        spilled[c] <= (take_spilled[S] > 8'(SPILL_RING)) ? 6'(SPILL_RING) : take_spilled[S][5:0];
+        span[c] <= take_span[S];
         una[c] <= take_una[S];
-        wanted[c] <= take_wanted[S];
-        step[c] <= take_last[S];
+        nxt[c] <= take_nxt[S];
+        wanted[c] <= (take_free[S] > 3'd4) ? 3'd4 : take_free[S];
+        words[c] <= take_words[S];
+        step[c] <= '0;
         kept_count[c] <= 3'd0;
-        kept_skip[c] <= 5'd0;
+        kept_skip[c] <= take_skip[S];
       end
       if (back) begin
-        step[c] <= step[c] - 4'd1;
-        if (scan_done) begin
-          kept_count[c] <= scan_count;
-          kept_skip[c] <= scan_skip;
-        end
+        step[c] <= step[c] + 5'd1;
+        kept_count[c] <= scan_count;
+        kept_skip[c] <= scan_skip;
+        kept_prev[c] <= scan_prev;
       end
     end
 
-    // hold the word after the one read, then the beat, behind a clock gate
+    // hold the beat behind a clock gate
     logic kept_clk;
 
     rcc_clock_gate u_kept_gate (
@@ -586,16 +585,11 @@ module rcc_refill import rcc_pkg::*; (
       .gclk(kept_clk)
     );
 
-    // keep the merged word until the scan is done, then the beat
     always_ff @(posedge kept_clk) begin
       if (start[c]) begin
         kept[c] <= '0;
-      end else if (scan_done) begin
-        kept[c] <= scan_data;
       end else begin
-        for (int l = 0; l < 4; l++) begin
-          kept[c][l * 32 +: 32] <= snap_mask[rsp_slot][l] ? snap_data[rsp_slot][l * 32 +: 32] : rsp_word[l * 32 +: 32];
-        end
+        kept[c] <= scan_beat;
       end
     end
   end

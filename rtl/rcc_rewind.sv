@@ -17,9 +17,8 @@ module rcc_rewind import rcc_pkg::*; (
   output logic [NUM_SLICES-1:0] pending_slices,
   output logic [QPN_W-1:0] pending_qpn,
   output logic [3:0] pending_order,
-  input  logic collector_busy,
   output logic [QPN_W-1:0] lookup_qpn,
-  output logic [2:0] lookup_word,
+  output logic [SPILL_WORD_W-1:0] lookup_word,
   input  logic [3:0] lookup_mask,
   input  logic [127:0] lookup_data,
   output logic read_valid,
@@ -40,10 +39,13 @@ module rcc_rewind import rcc_pkg::*; (
   output logic [7:0] handoff_spilled,
   output logic [2:0] handoff_free,
   output logic [PSN_W-1:0] handoff_una,
+  output logic [PSN_W-1:0] handoff_nxt,
+  output logic [6:0] handoff_skip,
   output logic handoff_stale,
   output logic [NUM_SLICES-1:0] beat_valid,
   input  logic [NUM_SLICES-1:0] beat_grant,
   output logic [2:0] beat_count,
+  output logic [4:0] beat_skip,
   output logic [QPN_W-1:0] beat_qpn,
   output logic [127:0] beat_data,
   input  logic mbist_en,
@@ -77,23 +79,25 @@ module rcc_rewind import rcc_pkg::*; (
   logic [1:0] slice;
   logic [QPN_W-1:0] qpn;
   logic [SPILL_IDX_W-1:0] head;
-  logic [5:0] count;
+  logic [6:0] count;
   logic [PSN_W-1:0] psn;
+  logic [PSN_W-1:0] nxt;
+  logic [6:0] skipped;
   logic [3:0] order;
   logic [RETRY_W-1:0] retry;
   logic refill_wanted;
   logic stale;
   logic [PSN_W-1:0] previous_end;
   logic start_taken;
-  logic [3:0] words;
-  logic [3:0] fill_words;
-  logic [3:0] words_sized;
-  logic [3:0] fill_words_sized;
+  logic [4:0] words;
+  logic [4:0] fill_words;
+  logic [4:0] words_sized;
+  logic [4:0] fill_words_sized;
   logic words_open;
   logic fill_open;
-  logic [3:0] issued;
-  logic [2:0] read_word;
-  logic [3:0] word_step;
+  logic [4:0] issued;
+  logic [SPILL_WORD_W-1:0] read_word;
+  logic [4:0] word_step;
   logic [1:0] ahead;
   logic word_written;
   logic [1:0] lane;
@@ -118,12 +122,14 @@ module rcc_rewind import rcc_pkg::*; (
   logic done;
   logic [2:0] fill_count;
   logic [127:0] fill_line;
+  logic [15:0] fill_prev;
   logic parked_valid;
   logic parked_free;
   logic [1:0] parked_slice;
   logic [QPN_W-1:0] parked_qpn;
   logic [2:0] parked_count;
   logic [127:0] parked_line;
+  logic [4:0] parked_skip;
   logic park;
   logic buffer_ce;
   logic buffer_we;
@@ -189,9 +195,9 @@ module rcc_rewind import rcc_pkg::*; (
 
   // size the work from the record
   always_comb begin
-    count = (spilled_raw > 8'(SPILL_RING)) ? 6'(SPILL_RING) : spilled_raw[5:0];
+    count = (spilled_raw > 8'(SPILL_RING)) ? 7'(SPILL_RING) : spilled_raw[6:0];
     fill_count = (free_raw > 3'd4) ? 3'd4 : free_raw;
-    if (6'(fill_count) > count) begin
+    if (7'(fill_count) > count) begin
       fill_count = count[2:0];
     end
   end
@@ -204,7 +210,7 @@ module rcc_rewind import rcc_pkg::*; (
   assign may_issue = words_open && !ahead[1] && (!found || fill_open);
   assign lookup_qpn = qpn;
   assign lookup_word = read_word;
-  assign read_valid = ((state == LOAD) || (state == LOAD_WRITE)) && !start_taken && may_issue && !collector_busy;
+  assign read_valid = ((state == LOAD) || (state == LOAD_WRITE)) && !start_taken && may_issue;
   assign read_addr = cm_spill_addr(qpn, read_word);
   assign read_tag = issued[0] ? TAG_ODD : TAG_EVEN;
   assign issue = read_valid && read_ready;
@@ -266,12 +272,12 @@ module rcc_rewind import rcc_pkg::*; (
 
   // compare each lane with the PSN
   always_comb begin
-    logic [6:0] entry;
+    logic [7:0] entry;
     boundary_t candidate;
     for (int i = 0; i < 4; i++) begin
-      entry = {1'b0, word_step, 2'(i)} - 7'(head[1:0]);
+      entry = {1'b0, word_step, 2'(i)} - 8'(head[1:0]);
       candidate = boundary_t'(current[i * 32 +: 32]);
-      lane_inside[i] = !entry[6] && (entry[5:0] < count);
+      lane_inside[i] = !entry[7] && (entry[6:0] < count);
       lane_reached[i] = !psn_before(candidate.end_psn, psn);
     end
   end
@@ -313,11 +319,11 @@ module rcc_rewind import rcc_pkg::*; (
       LOAD_WRITE: begin
         buffer_ce = 1'b1;
         buffer_we = 1'b1;
-        buffer_addr = {3'd0, head[4:2] + word_step[2:0], lane};
+        buffer_addr = {2'd0, head[SPILL_IDX_W-1:2] + word_step[SPILL_WORD_W-1:0], lane};
       end
       FILL_READ: begin
         buffer_ce = 1'b1;
-        buffer_addr = {3'd0, head + step[4:0]};
+        buffer_addr = {2'd0, head + step[SPILL_IDX_W-1:0]};
       end
       default: begin
         buffer_ce = 1'b0;
@@ -366,10 +372,10 @@ module rcc_rewind import rcc_pkg::*; (
   // The start PSN is turned into the previous end and the word counts are sized one cycle after the take, which
   // keeps that arithmetic off the path from the inbox's take. No read is issued and no word is scanned in that
   // cycle.
-  // A full ring that starts inside a word spans nine reads, the last one of the first word again.
-  assign span = 7'(head[1:0]) + 7'(count) + 7'd3;
-  assign words_sized = 4'(span[6:2]);
-  assign fill_words_sized = (fill_count == 3'd0) ? 4'd0 : 4'((5'(head[1:0]) + 5'(fill_count) + 5'd3) >> 2);
+  // A full ring that starts inside a word spans 17 reads, the last one of the first word again.
+  assign span = 7'(head[1:0]) + count + 7'd3;
+  assign words_sized = 5'(span[6:2]);
+  assign fill_words_sized = (fill_count == 3'd0) ? 5'd0 : 5'((5'(head[1:0]) + 5'(fill_count) + 5'd3) >> 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,10 +474,10 @@ module rcc_rewind import rcc_pkg::*; (
   // the take. The engine leaves IDLE only through a take, which keeps the fields of the record taken.
   always_ff @(posedge clk) begin
     if (issue) begin
-      issued <= issued + 4'd1;
-      read_word <= read_word + 3'd1;
-      words_open <= (issued + 4'd1) != words;
-      fill_open <= (issued + 4'd1) < fill_words;
+      issued <= issued + 5'd1;
+      read_word <= read_word + 1'b1;
+      words_open <= (issued + 5'd1) != words;
+      fill_open <= (issued + 5'd1) < fill_words;
     end
     ahead <= ahead + 2'(issue) - 2'(word_written);
     case (state)
@@ -482,15 +488,17 @@ module rcc_rewind import rcc_pkg::*; (
         read_word <= take_index[SPILL_IDX_W-1:2];
         spilled_raw <= take_data[39:32];
         psn <= take_data[23:0];
+        nxt <= take_data[87:64];
+        skipped <= take_data[98:92];
         order <= take_data[91:88];
         retry <= take_data[27:24];
         refill_wanted <= take_data[28];
         free_raw <= take_data[31:29];
         previous_end <= take_data[63:40];
-        issued <= 4'd0;
+        issued <= 5'd0;
         words_open <= 1'b0;
         fill_open <= 1'b0;
-        word_step <= 4'd0;
+        word_step <= 5'd0;
         ahead <= 2'd0;
         lane <= 2'd0;
         step <= 6'd0;
@@ -504,8 +512,8 @@ module rcc_rewind import rcc_pkg::*; (
           previous_end <= previous_end - 1'b1;
           words <= words_sized;
           fill_words <= fill_words_sized;
-          words_open <= words_sized != 4'd0;
-          fill_open <= fill_words_sized != 4'd0;
+          words_open <= words_sized != 5'd0;
+          fill_open <= fill_words_sized != 5'd0;
         end else if (!done && loaded_valid[word_step[0]] && (ahead != 2'd0) && !found) begin
           found <= word_found;
           scan_hit <= lane_inside & lane_reached;
@@ -523,15 +531,21 @@ module rcc_rewind import rcc_pkg::*; (
         end
         lane <= lane + 2'd1;
         if (lane == 2'd3) begin
-          word_step <= word_step + 4'd1;
+          word_step <= word_step + 5'd1;
         end
       end
+      // Keep slot 0 whole and every later slot as {wqe, step from the slot before}, the refill beat's layout.
+      // The beat skips nothing, so the step of slot 0 is not used.
       FILL_CHECK: begin
-        for (int l = 0; l < 4; l++) begin
+        if (step[1:0] == 2'd0) begin
+          fill_line[31:0] <= scan_word[31:0];
+        end
+        for (int l = 1; l < 4; l++) begin
           if (step[1:0] == 2'(l)) begin
-            fill_line[l * 32 +: 32] <= scan_word[31:0];
+            fill_line[48 + 24 * (l - 1) +: 24] <= {scan_word[31:24], scan_word[15:0] - fill_prev - 16'd1};
           end
         end
+        fill_prev <= scan_word[15:0];
         step <= step + 6'd1;
       end
       default: begin
@@ -578,7 +592,8 @@ module rcc_rewind import rcc_pkg::*; (
     if (park) begin
       parked_slice <= slice;
       parked_qpn <= qpn;
-      parked_line <= fill_line;
+      parked_line <= {fill_line[127:122], skipped[6:5], fill_line[119:0]};
+      parked_skip <= skipped[4:0];
     end
     if (park) begin
       parked_count <= (stale || (evict_arrive[slice] && (evict_qpn[slice] == qpn))) ? EMPTY_BEAT : fill_count;
@@ -595,10 +610,13 @@ module rcc_rewind import rcc_pkg::*; (
   assign handoff_spilled = 8'(count);
   assign handoff_free = fill_count;
   assign handoff_una = psn;
+  assign handoff_nxt = nxt;
+  assign handoff_skip = skipped;
   assign handoff_stale = stale;
 
   assign beat_count = parked_count;
   assign beat_qpn = parked_qpn;
   assign beat_data = parked_line;
+  assign beat_skip = parked_skip;
 
 endmodule

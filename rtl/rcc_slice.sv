@@ -212,7 +212,11 @@ module rcc_slice
   logic fill_blocked;
   logic [QPN_W-1:0] hold_qpn;
   logic [2:0] hold_mshr;
-  logic [4:0] hold_skip;
+  logic [6:0] hold_used;
+  logic hold_skipped;
+  logic [PSN_W-1:0] hold_start;
+  bnd_line_t refill_line;
+  logic [PSN_W-1:0] refill_first;
   ctx_line_t hold_ctx;
   bnd_line_t hold_bnd;
   logic [1:0] victim_way;
@@ -318,8 +322,6 @@ module rcc_slice
   logic rewind_refill4;
   logic [3:0] rewind_order;
   logic [SPILL_IDX_W-1:0] spill_index4;
-  logic spill_over4;
-  logic spill_own4;
   boundary_t spill_boundary4;
   logic [1:0] mem_used4;
   logic spare_used4;
@@ -948,6 +950,26 @@ module rcc_slice
     hold_bnd_load = take_boundary || take_refill;
   end
 
+  // decode a refill beat as it is taken
+  // Slot 0 comes whole and every later slot as its step from the slot before, so that the beat has room for the
+  // first PSN after the ring entries that it skipped. A message spans at most 65,536 PSNs, so a step fits 16 bits.
+  always_comb begin
+    logic [17:0] step [4];
+    boundary_t slot [4];
+    step[0] = '0;
+    slot[0] = head_data[31:0];
+    for (int i = 1; i < 4; i++) begin
+      step[i] = step[i-1] + 18'(head_data[48 + 24 * (i - 1) +: 16]) + 18'd1;
+      slot[i].wqe = head_data[64 + 24 * (i - 1) +: 8];
+      slot[i].end_psn = slot[0].end_psn + PSN_W'(step[i]);
+    end
+    refill_line.slot0 = slot[0];
+    refill_line.slot1 = slot[1];
+    refill_line.slot2 = slot[2];
+    refill_line.slot3 = slot[3];
+    refill_first = slot[0].end_psn - PSN_W'(head_data[47:32]);
+  end
+
   // follow the fill through its two S0 slots
   logic [3:0] tag_valid;
   logic [TAG_W-1:0] tag_value [4];
@@ -1039,7 +1061,11 @@ module rcc_slice
     if (take_context || take_refill) begin
       hold_qpn <= head_qpn;
       hold_mshr <= head_mshr;
-      hold_skip <= take_refill ? head_skip : 5'd0;
+    end
+    if (take_refill) begin
+      hold_used <= {head_data[121:120], head_skip} + 7'(head_mshr);
+      hold_skipped <= {head_data[121:120], head_skip} != 7'd0;
+      hold_start <= refill_first;
     end
     if (op1.valid && op1.kind == OP_FILL_READ && fill_state == FS_READ_WAIT) begin
       victim_way <= victim_choice;
@@ -1072,7 +1098,7 @@ module rcc_slice
   end
 
   always_ff @(posedge gclk_hold_bnd) begin
-    hold_bnd <= head_data;
+    hold_bnd <= take_refill ? refill_line : head_data;
   end
 
   // S0 register and tag macro
@@ -1453,8 +1479,6 @@ module rcc_slice
   logic [WQE_W-1:0] update_req_wqe;
   logic [15:0] update_req_offset;
   logic update_spill;
-  logic update_spill_over;
-  logic update_spill_own;
   logic [SPILL_IDX_W-1:0] update_spill_index;
   boundary_t update_spill_boundary;
   logic update_spill_dropped;
@@ -1579,7 +1603,9 @@ module rcc_slice
     .has_ack(op3.has_ack),
     .ack_point(op3.ack_psn),
     .refill_count(hold_mshr),
-    .refill_skip(hold_skip),
+    .refill_used(hold_used),
+    .refill_skipped(hold_skipped),
+    .refill_start(hold_start),
     .fill_bnd(hold_bnd),
     .fill_ctx(hold_ctx),
     .ctx_in(forward_ctx3),
@@ -1610,8 +1636,6 @@ module rcc_slice
     .req_wqe(update_req_wqe),
     .req_offset(update_req_offset),
     .spill_valid(update_spill),
-    .spill_over(update_spill_over),
-    .spill_own(update_spill_own),
     .spill_index(update_spill_index),
     .spill_boundary(update_spill_boundary),
     .spill_dropped(update_spill_dropped),
@@ -1636,14 +1660,11 @@ module rcc_slice
     victim_ctx3 = forward_ctx3;
     // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
     victim_ctx3.refill_pending = 1'b0;
-    victim_ctx3.refill_reads = 3'd0;
-    // keep the 32 newest entries of a ring written over during the refill
+    // Keep the 64 newest ring entries of a line that counts more while its refill is pending. The others were
+    // given up to new boundaries and are acknowledged.
     if (forward_ctx3.spill_count > 8'(SPILL_RING)) begin
       victim_ctx3.spill_head = forward_ctx3.spill_head + forward_ctx3.spill_count[SPILL_IDX_W-1:0];
       victim_ctx3.spill_count = 8'(SPILL_RING);
-      if (forward_ctx3.bnd_count == 3'd0) begin
-        victim_ctx3.msg_start = forward_ctx3.snd_una;
-      end
     end
   end
 
@@ -1674,8 +1695,6 @@ module rcc_slice
   always_ff @(posedge clk) begin
     rewind_refill4 <= update_rewind_refill;
     spill_index4 <= update_spill_index;
-    spill_over4 <= update_spill_over;
-    spill_own4 <= update_spill_own;
     spill_boundary4 <= update_spill_boundary;
     if (evict3) begin
       victim_ctx4 <= victim_ctx3;
@@ -1692,30 +1711,33 @@ module rcc_slice
   logic [MEM_W-1:0] refill_record;
   logic [MEM_W-1:0] rewind_record;
   logic [127:0] rewind_data;
-  logic [SPILL_IDX_W-1:0] rewind_head4;
+  logic [7:0] ring_skip4;
+  logic [SPILL_IDX_W-1:0] ring_head4;
 
-  assign rewind_head4 = (result_ctx4.spill_count > 8'(SPILL_RING))
-                      ? result_ctx4.spill_head + result_ctx4.spill_count[SPILL_IDX_W-1:0] : result_ctx4.spill_head;
+  // Start ring reads at the entry before the newest 36. The messages outstanding are among those, so the entries
+  // before them are acknowledged and the reads skip them unseen.
+  assign ring_skip4 = (result_ctx4.spill_count > 8'(MAX_OUTSTANDING + 1))
+                    ? result_ctx4.spill_count - 8'(MAX_OUTSTANDING + 1) : 8'd0;
+  assign ring_head4 = result_ctx4.spill_head + ring_skip4[SPILL_IDX_W-1:0];
 
   always_comb begin
-    spill_record = {MR_SPILL, op4.qpn, 3'b000, spill_index4, 94'd0, spill_own4, spill_over4, spill_boundary4};
-    refill_record = {MR_REFILL, op4.qpn, 3'b000, result_ctx4.spill_head, 80'd0, result_ctx4.snd_una, 13'd0,
-                     3'(3'd4 - result_ctx4.bnd_count), result_ctx4.spill_count};
+    spill_record = {MR_SPILL, op4.qpn, 2'b00, spill_index4, 96'd0, spill_boundary4};
+    refill_record = {MR_REFILL, op4.qpn, 2'b00, ring_head4, 49'd0, ring_skip4[6:0], result_ctx4.snd_nxt,
+                     result_ctx4.snd_una, 13'd0, 3'(3'd4 - result_ctx4.bnd_count),
+                     result_ctx4.spill_count - ring_skip4};
     rewind_data = '0;
     rewind_data[23:0] = op4.psn;
     rewind_data[27:24] = result_ctx4.retry;
     rewind_data[28] = rewind_refill4;
     rewind_data[31:29] = 3'(3'd4 - result_ctx4.bnd_count);
-    rewind_data[39:32] = result_ctx4.spill_count;
+    // The search starts at msg_start only when it skips nothing. Otherwise its first entry is acknowledged and never
+    // holds the PSN of the NAK.
+    rewind_data[39:32] = result_ctx4.spill_count - ring_skip4;
     rewind_data[63:40] = result_ctx4.msg_start;
-    // Search only the 32 newest entries of a ring written over during a refill, from snd_una.
-    if (result_ctx4.spill_count > 8'(SPILL_RING)) begin
-      rewind_data[39:32] = 8'(SPILL_RING);
-      rewind_data[63:40] = result_ctx4.snd_una;
-    end
     rewind_data[87:64] = result_ctx4.snd_nxt;
     rewind_data[91:88] = rewind_order;
-    rewind_record = {MR_REWIND, op4.qpn, 3'b000, rewind_head4, rewind_data};
+    rewind_data[98:92] = ring_skip4[6:0];
+    rewind_record = {MR_REWIND, op4.qpn, 2'b00, ring_head4, rewind_data};
     push_first = 1'b0;
     push_second = 1'b0;
     first_record = spill_record;

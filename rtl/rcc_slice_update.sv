@@ -17,7 +17,9 @@ module rcc_slice_update
   input  logic has_ack,
   input  logic [PSN_W-1:0] ack_point,
   input  logic [2:0] refill_count,
-  input  logic [4:0] refill_skip,
+  input  logic [6:0] refill_used,
+  input  logic refill_skipped,
+  input  logic [PSN_W-1:0] refill_start,
   input  bnd_line_t fill_bnd,
   input  ctx_line_t fill_ctx,
   input  ctx_line_t ctx_in,
@@ -51,8 +53,6 @@ module rcc_slice_update
   output logic [WQE_W-1:0] req_wqe,
   output logic [15:0] req_offset,
   output logic spill_valid,
-  output logic spill_over,
-  output logic spill_own,
   output logic [SPILL_IDX_W-1:0] spill_index,
   output boundary_t spill_boundary,
   output logic spill_dropped,
@@ -109,13 +109,7 @@ module rcc_slice_update
   logic [3:0] in_count;
   logic spill_empty;
   logic spill_full;
-  logic spill_at_ring;
-  logic spill_at_top;
-  logic spill_beyond;
-  logic spill_full_moved;
-  logic spill_refilled;
-  logic spill_in_limit;
-  logic x_moves;
+  logic spill_cap;
 
   // boundary extension
   logic x_used;
@@ -151,9 +145,6 @@ module rcc_slice_update
   logic tx_slot;
   logic tx_ring;
   logic ring_room;
-  logic ring_shift;
-  logic ring_takes;
-  logic ring_own;
   logic tx_spill;
   logic tx_shift;
   logic nak_active;
@@ -180,10 +171,10 @@ module rcc_slice_update
   logic [3:0] bnd_sum;
   logic [3:0] bnd_choice [5];
   logic [PSN_W-1:0] start_refill;
+  logic [7:0] spill_rest;
+  logic spill_over;
   logic [7:0] spill_left;
-  logic [5:0] refill_used;
-  logic [5:0] used_choice [5];
-  logic [7:0] left_choice [5];
+  logic [7:0] head_step;
   logic want_refill;
   logic refill_credit;
 
@@ -227,18 +218,10 @@ module rcc_slice_update
     spill_empty = (ctx_in.spill_count == '0);
     // Keep ring room for every boundary of the extension, which a flush prepends to the ring.
     spill_full = ({1'b0, ctx_in.spill_count} + (x_mine ? {4'd0, x_count} : 9'd0)) >= 9'(SPILL_RING);
-    spill_at_ring = ctx_in.spill_count == 8'(SPILL_RING);
-    spill_at_top = ctx_in.spill_count == 8'hff;
-    spill_beyond = ctx_in.spill_count >= 8'(SPILL_RING);
-    spill_full_moved = ({1'b0, ctx_in.spill_count} + {4'd0, x_count}) > 9'(SPILL_RING);
-    // places that the pending refill returns before they are written over
-    case (ctx_in.spill_count)
-      8'(SPILL_RING): spill_refilled = ctx_in.refill_reads >= 3'd1;
-      8'(SPILL_RING + 1): spill_refilled = ctx_in.refill_reads >= 3'd2;
-      8'(SPILL_RING + 2): spill_refilled = ctx_in.refill_reads >= 3'd3;
-      8'(SPILL_RING + 3): spill_refilled = ctx_in.refill_reads >= 3'd4;
-      default: spill_refilled = 1'b0;
-    endcase
+    // A line without a cached boundary counts its ring up to 64 entries, or up to 128 while a refill is pending,
+    // because that refill's beat counts from the head that it was asked for.
+    spill_cap = ctx_in.refill_pending ? (ctx_in.spill_count == 8'(2 * SPILL_RING))
+                                      : (ctx_in.spill_count == 8'(SPILL_RING));
   end
 
   // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
@@ -348,27 +331,14 @@ module rcc_slice_update
     x_add = is_tx && !slot_free && spill_empty && x_room;
     tx_ring = is_tx && !slot_free && !x_add;
 
-    // Take a full ring place for the new boundary when the QP's limit of 36 outstanding messages says that the
-    // place is free or will be read first. While a refill is pending, or when this operation sends one, the place
-    // is written over and the top holds that spill until the refill has read the ring. With a boundary cached
-    // every ring entry is unacknowledged, so only the places of the entries that the refill returns are taken.
-    // Without one, the ring can hold boundaries that ACKs passed. With no refill pending its oldest entry is then
-    // given up, because under the limit it is acknowledged unless 32 are outstanding in the ring.
-
-    // An ACK that retires a cached slot moves at least one boundary of the extension into it, so the ring room
-    // kept for the extension shrinks by one in the same operation.
-    x_moves = ack_valid && !retired_is[0] && x_used && (x_count != 5'd0);
-    spill_in_limit = ({1'b0, ctx_in.spill_count} + {6'd0, ack_valid ? count_acked : ctx_in.bnd_count}) < 9'(SPILL_RING + 4);
-    ring_room = any_kept ? !(x_moves ? spill_full_moved : spill_full) : !spill_beyond;
-    ring_shift = !ctx_in.refill_pending && !any_kept;
-    ring_own = !ctx_in.refill_pending && any_kept && spill_at_ring && refill_valid;
-    ring_takes = ring_room || ring_shift || ring_own
-              || (ctx_in.refill_pending && (any_kept ? (spill_refilled && spill_in_limit) : !spill_at_top));
-    tx_spill = tx_ring && ring_takes;
-    tx_shift = tx_ring && !ring_room && ring_shift;
-    spill_over = tx_ring && !ring_room && ctx_in.refill_pending;
-    spill_own = tx_ring && !ring_room && ring_own;
-    spill_dropped = apply && tx_ring && !ring_takes;
+    // The new boundary goes to ring index spill_head + spill_count. With a boundary cached every ring entry is
+    // outstanding, so the ring has room unless the QP is past its limit. Without one, the count also holds entries
+    // that ACKs passed, and at the cap the place of the oldest counted entry is taken again and the head moves on.
+    // Under the limit that entry and the next one are acknowledged.
+    ring_room = !any_kept || !spill_full;
+    tx_spill = tx_ring && ring_room;
+    tx_shift = tx_ring && !any_kept && spill_cap;
+    spill_dropped = apply && tx_ring && !ring_room;
     retry_kept = (ctx_in.retry == RETRY_TOP) ? RETRY_TOP : ctx_in.retry + 1'b1;
     retry_next = ack_valid ? RETRY_W'(1) : retry_kept;
     retry_over = ack_valid ? (RETRY_W'(1) > cfg_retry_max) : (retry_kept > cfg_retry_max);
@@ -411,28 +381,28 @@ module rcc_slice_update
       returned_in[j] = (3'(j) < returned_count);
     end
 
-    // Form the counts for every possible skip and choose them afterwards, to keep the adders off the compare path.
-    // The top skipped refill_skip boundaries acknowledged before the first one returned. Boundaries returned
-    // beyond the free slots stay in the ring.
+    // Form the slot count for every possible skip and choose it afterwards, to keep the adders off the compare
+    // path. The returned boundaries fit the free slots, because a refill returns at most the slots free when it was
+    // asked for. The first message after the skipped ones starts after the last returned boundary skipped here,
+    // or else at the start that the beat gives.
     bnd_sum = '0;
-    start_refill = '0;
-    refill_used = '0;
-    spill_left = '0;
+    start_refill = skipped_is[0] ? refill_start : '0;
     for (int k = 0; k <= 4; k++) begin
-      logic [3:0] beyond;
       bnd_choice[k] = {1'b0, ctx_in.bnd_count} + {1'b0, returned_count} - 4'(k);
-      beyond = (bnd_choice[k] > 4'd4) ? bnd_choice[k] - 4'd4 : 4'd0;
-      used_choice[k] = 6'(returned_count) + 6'(refill_skip) - 6'(beyond);
-      left_choice[k] = (ctx_in.spill_count > 8'(used_choice[k])) ? ctx_in.spill_count - 8'(used_choice[k]) : 8'd0;
       if (skipped_is[k]) begin
         bnd_sum = bnd_sum | bnd_choice[k];
-        refill_used = refill_used | used_choice[k];
-        spill_left = spill_left | left_choice[k];
       end
       if (k > 0 && skipped_is[k]) begin
         start_refill = start_refill | returned_after[(k+3)%4];
       end
     end
+
+    // The beat used refill_used ring entries from the head that it was asked for. Entries given up since then are
+    // counted above 64 with the head unmoved, so at most 64 stay and the head moves past all the others.
+    spill_rest = ctx_in.spill_count - {1'b0, refill_used};
+    spill_over = spill_rest > 8'(SPILL_RING);
+    spill_left = spill_over ? 8'(SPILL_RING) : spill_rest;
+    head_step = spill_over ? ctx_in.spill_count - 8'(SPILL_RING) : {1'b0, refill_used};
     refill_applied = is_refill && ctx_in.refill_pending;
     refill_done = refill_applied && una_at_nxt;
   end
@@ -508,12 +478,9 @@ module rcc_slice_update
       if (tx_spill && !tx_shift) begin
         ctx_out.spill_count = ctx_in.spill_count + 1'b1;
       end
-      // The end PSN of the entry given up is not known here, so the oldest remaining message is taken to start at
-      // snd_una. That is exact unless the message is partly acknowledged, and a later refill that skips an
-      // acknowledged entry sets msg_start from that entry.
+      // The entry at the new head is acknowledged, so msg_start is not used until a refill sets it.
       if (tx_shift) begin
         ctx_out.spill_head = ctx_in.spill_head + 1'b1;
-        ctx_out.msg_start = ack_valid ? ack_point : ctx_in.snd_una;
       end
     end
 
@@ -551,21 +518,12 @@ module rcc_slice_update
 
     // boundaries returned from the spill ring
     if (live && refill_applied) begin
-      ctx_out.bnd_count = (bnd_sum > 4'd4) ? 3'd4 : bnd_sum[2:0];
-      if (!skipped_is[0] && count_is[0]) begin
+      ctx_out.bnd_count = bnd_sum[2:0];
+      if (count_is[0] && (!skipped_is[0] || refill_skipped)) begin
         ctx_out.msg_start = start_refill;
       end
-      ctx_out.spill_head = ctx_in.spill_head + SPILL_IDX_W'(refill_used);
+      ctx_out.spill_head = ctx_in.spill_head + head_step[SPILL_IDX_W-1:0];
       ctx_out.spill_count = spill_left;
-      // Keep the 32 newest entries of a ring written over while the refill was pending. The older ones were
-      // written over, and the refill has installed those still unacknowledged.
-      if (spill_left > 8'(SPILL_RING)) begin
-        ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
-        ctx_out.spill_count = 8'(SPILL_RING);
-        if (bnd_sum == 4'd0) begin
-          ctx_out.msg_start = ctx_in.snd_una;
-        end
-      end
       ctx_out.refill_pending = refill_valid;
       if (refill_done) begin
         ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
@@ -573,11 +531,6 @@ module rcc_slice_update
         ctx_out.bnd_count = '0;
         ctx_out.msg_start = ctx_in.snd_nxt;
       end
-    end
-
-    // note how many ring entries the refill sent returns
-    if (live && ((nak_rewind && rewind_refill) || refill_valid)) begin
-      ctx_out.refill_reads = (ctx_out.spill_count > 8'd4) ? 3'd4 : ctx_out.spill_count[2:0];
     end
   end
 

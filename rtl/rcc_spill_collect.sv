@@ -9,14 +9,13 @@ module rcc_spill_collect import rcc_pkg::*; (
   input  logic [QPN_W-1:0] spill_qpn,
   input  logic [SPILL_IDX_W-1:0] spill_index,
   input  logic [31:0] spill_data,
-  output logic busy,
   output logic write_valid,
   output logic [CM_ADDR_W-1:0] write_addr,
   output logic [3:0] write_mask,
   output logic [127:0] write_data,
   input  logic write_ready,
   input  logic [QPN_W-1:0] lookup_qpn,
-  input  logic [2:0] lookup_word,
+  input  logic [SPILL_WORD_W-1:0] lookup_word,
   output logic [3:0] lookup_mask,
   output logic [127:0] lookup_data
 );
@@ -26,7 +25,7 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_flush;
   logic [QPN_W-1:0] entry_qpn [ENTRIES];
-  logic [2:0] entry_word [ENTRIES];
+  logic [SPILL_WORD_W-1:0] entry_word [ENTRIES];
   logic [3:0] entry_mask [ENTRIES];
   logic [127:0] entry_data [ENTRIES];
   logic [1:0] entry_age [ENTRIES];
@@ -68,7 +67,6 @@ module rcc_spill_collect import rcc_pkg::*; (
   assign skid_pop = advance && (skid_count != 2'd0);
   assign skid_base = skid_count - 2'(skid_pop);
   assign skid_next = skid_base + 2'(accept && !(advance && (skid_count == 2'd0)));
-  assign busy = pending;
 
   // look up pending spill
   assign written = write_valid && write_ready;
@@ -83,7 +81,7 @@ module rcc_spill_collect import rcc_pkg::*; (
     write_found = 1'b0;
     write_index = 2'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      match[i] = entry_valid[i] && (entry_qpn[i] == pending_qpn) && (entry_word[i] == pending_index[4:2]);
+      match[i] = entry_valid[i] && (entry_qpn[i] == pending_qpn) && (entry_word[i] == pending_index[SPILL_IDX_W-1:2]);
       if (match[i]) begin
         match_found = 1'b1;
         match_index = 2'(i);
@@ -184,7 +182,7 @@ module rcc_spill_collect import rcc_pkg::*; (
     for (int i = 0; i < ENTRIES; i++) begin
       if (used && (used_index == 2'(i))) begin
         entry_qpn[i] <= pending_qpn;
-        entry_word[i] <= pending_index[4:2];
+        entry_word[i] <= pending_index[SPILL_IDX_W-1:2];
         entry_mask[i] <= (merge ? entry_mask[i] : 4'd0) | lane;
       end
     end
@@ -218,6 +216,9 @@ module rcc_spill_collect import rcc_pkg::*; (
   assign write_data = entry_data[write_index];
 
   // serve lookup
+  // A ring read takes a snapshot of every spill that the collector holds, the pending one and those in the skid
+  // entries included, so that a read never waits for the collector. A ring place is taken again only after more
+  // spills of its QP than the collector holds, so the lanes found never overlap.
   always_comb begin
     lookup_mask = 4'd0;
     lookup_data = '0;
@@ -225,6 +226,16 @@ module rcc_spill_collect import rcc_pkg::*; (
       if (entry_valid[i] && (entry_qpn[i] == lookup_qpn) && (entry_word[i] == lookup_word)) begin
         lookup_mask = lookup_mask | entry_mask[i];
         lookup_data = lookup_data | entry_data[i];
+      end
+    end
+    if (pending && (pending_qpn == lookup_qpn) && (pending_index[SPILL_IDX_W-1:2] == lookup_word)) begin
+      lookup_mask[pending_index[1:0]] = 1'b1;
+      lookup_data[32 * pending_index[1:0] +: 32] = pending_data;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if ((2'(k) < skid_count) && (skid_qpn[k] == lookup_qpn) && (skid_index[k][SPILL_IDX_W-1:2] == lookup_word)) begin
+        lookup_mask[skid_index[k][1:0]] = 1'b1;
+        lookup_data[32 * skid_index[k][1:0] +: 32] = skid_data[k];
       end
     end
   end

@@ -2250,12 +2250,12 @@ module rcc_tb;
       if (position >= qp.messages.size()) break;
       index = line.spill_head + SPILL_IDX_W'(offset);
       message = qp.messages[position];
-      if (first_access(cm_spill_addr(qpn, index[4:2]), ACCESS_WRITE, since) < 0) begin
+      if (first_access(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]), ACCESS_WRITE, since) < 0) begin
         fail($sformatf("ring word %0d of QP %0d was not written, so ring entry %0d lost the boundary of message %0d (wqe %0d, psn %h to %h)",
-                       index[4:2], qpn, index, position, message.wqe, message.start_psn, message.end_psn));
+                       index[SPILL_IDX_W-1:2], qpn, index, position, message.wqe, message.start_psn, message.end_psn));
         continue;
       end
-      word = dma.read_word(cm_spill_addr(qpn, index[4:2]));
+      word = dma.read_word(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]));
       entry = boundary_t'(word[32 * index[1:0] +: 32]);
       if (entry.wqe != message.wqe || entry.end_psn != message.end_psn) begin
         fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d end %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
@@ -3613,8 +3613,8 @@ module rcc_tb;
 
   // QP Q of slice 0 has 4 cached and 32 spilled boundaries while another QP holds the slice's boundary extension.
   // An ACK of everything waits in the window while transmit events of that other QP issue, and a transmit event of
-  // Q follows it. The ACK empties the ring, so that spill_head advances by 32 to where it was, and the new message
-  // takes slot 0. Seven more messages fill the slots and spill to ring indices 0 to 3, which is word 0 of the ring.
+  // Q follows it. The ACK empties the ring, so that spill_head advances by 32 to index 32, and the new message
+  // takes slot 0. Seven more messages fill the slots and spill to ring indices 32 to 35, which is word 8 of the ring.
   task automatic test_full_ring_clear();
     qpn_t owner;
     qpn_t qpn;
@@ -3651,12 +3651,12 @@ module rcc_tb;
     wait_directed(200);
     run_cycles(200);
     expect_no_drop("ACK of 36 messages, then eight new ones");
-    word = dma.read_word(cm_spill_addr(qpn, 3'd0));
+    word = dma.read_word(cm_spill_addr(qpn, 4'd8));
     for (int lane = 0; lane < 4; lane++) begin
       want = {qp.messages[4 + lane].wqe, qp.messages[4 + lane].end_psn};
       if (word[32*lane +: 32] != want) begin
         fail($sformatf("ring index %0d of QP %0d holds %h, expected the boundary %h of the message spilled there",
-                       lane, qpn, word[32*lane +: 32], want));
+                       32 + lane, qpn, word[32*lane +: 32], want));
       end
     end
     push_ack(0, qpn, model.get(qpn).snd_nxt);
@@ -3745,16 +3745,16 @@ module rcc_tb;
     tx_offer_pct = 80;
   endtask
 
-  // One message past the 4 cached boundaries and the 32 in ring and extension is dropped and sets STATUS.spill_overflow.
+  // One message past the 4 cached boundaries and the 64 in ring and extension is dropped and sets STATUS.spill_overflow.
   task automatic case_spill_overflow(qpn_t qpn, logic [31:0] status_before);
     int ack_pct;
-    $display("[%0d] QP %0d with 37 messages outstanding", cycle, qpn);
+    $display("[%0d] QP %0d with 69 messages outstanding", cycle, qpn);
 
     // keep random ACKs away, because they would name this QP's messages too
     ack_pct = ack_offer_pct;
     ack_offer_pct = 0;
     wait_directed(500);
-    for (int message = 0; message < 36; message++) push_tx(qpn, 1);
+    for (int message = 0; message < 68; message++) push_tx(qpn, 1);
     wait_directed(1000);
     run_cycles(100);
     apb_expect(REG_STATUS, status_before, 0);

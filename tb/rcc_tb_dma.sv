@@ -109,13 +109,13 @@ module rcc_tb_dma (
     memory[addr] = word;
   endfunction
 
-  // context and boundary lines of region 0
+  // context and boundary lines of region 0, spill rings of region 2
   function bit is_line(logic [31:0] addr);
     return addr[31:28] == 4'b0000 && addr[3:1] == 3'b000;
   endfunction
 
   function bit is_ring_word(logic [31:0] addr);
-    return addr[31:28] == 4'b0000 && addr[3] == 1'b1;
+    return addr[31:28] == 4'b0010;
   endfunction
 
   function bit is_overflow_entry(logic [31:0] addr);
