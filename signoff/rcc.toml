@@ -66,6 +66,7 @@ plusargs = [
   "+test=timeout_tx_order",
   "+test=window_bound",
   "+test=full_ring_clear",
+  "+test=locked_set",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

@@ -188,10 +188,12 @@ module rcc_tb;
   bit rtx_was_waiting = 0;
   logic [95:0] rtx_previous;
 
-  function void fail(string text);
+  function void fail(string text, bit own_rule = 0);
     if (finished) return;
     errors++;
-    if (errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors <= 30) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, model == null || own_rule ? text : model.with_rule(text));
+    end
   endfunction
 
   // clocks
@@ -4604,6 +4606,91 @@ module rcc_tb;
     dma.credit_spread = 0;
   endtask
 
+  // stopped ports
+  // With stall_limit set, the run fails once offered events have not been taken for that many cycles while no
+  // request leaves and the context memory port is idle.
+  int stall_limit = 0;
+  bit stalled = 0;
+  longint moved_cycle = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !(ack_valid || tx_valid) || (ack_valid && ack_ready) || (tx_valid && tx_ready) ||
+        (rtx_valid && rtx_ready) || cm_req_valid || cm_rsp_valid) begin
+      moved_cycle = cycle;
+    end else if (stall_limit > 0 && !stalled && cycle - moved_cycle >= stall_limit) begin
+      stalled = 1;
+      fail($sformatf("ports stopped: no offered event taken for %0d cycles (ack_ready %b, tx_ready %b), no request out and the context memory port idle since cycle %0d, against RCC interface, Collisions: an install into a set whose four ways are all locked waits until a lock is released while the replays of the set continue, and every accepted event is applied",
+                     cycle - moved_cycle, ack_ready, tx_ready, moved_cycle), 1);
+    end
+  end
+
+  // Reseed the random stream from +traffic_seed or the case's pinned seed, so that a case keeps its traffic
+  // whatever the simulator's seed.
+  function int reseed(int pinned);
+    int seed;
+    seed = pinned;
+    void'($value$plusargs("traffic_seed=%d", seed));
+    void'($urandom(seed));
+    $display("[%0d] traffic seed %0d", cycle, seed);
+    return seed;
+  endfunction
+
+  // random traffic of every event kind on the QPs of one set
+  task automatic set_traffic(int slice, int set, int count);
+    pool.delete();
+    for (int way = 0; way < count; way++) begin
+      pool.push_back(same_set(slice, set, way));
+      set_up_qp(pool[way], psn_t'($urandom));
+    end
+    max_outstanding = 32;
+    max_length = 4;
+    tx_offer_pct = 70;
+
+    // Nearly every QP is evicted in turn, and the timeout of an evicted armed QP passes the table, a fill and an
+    // install, for which no time is specified, so only the stall check bounds progress.
+    model.late_window_cycles = 1000000;
+
+    // An event offered while its QP is eligible can wait at the port for hundreds of cycles here, so keep events
+    // away from a QP for half of TIMEOUT before its deadline, to avoid a race with its timer.
+    set_timeout(256);
+    model.guard_ticks = 128;
+    lag_cycles = 150;
+    nak_pct = 10;
+    partial_pct = 30;
+    lost_pct = 5;
+    filler_acks = 0;
+    ack_offer_pct = 70;
+  endtask
+
+  // print progress of a random run, and stop it at the first failure to keep it short
+  task automatic run_blocks(string name, int cycles);
+    longint start_cycle;
+    start_cycle = cycle;
+    while (cycle - start_cycle < cycles && !stalled && errors + model.errors + dma.errors == 0) begin
+      run_cycles(1000);
+      $display("[%0d] %s: %0d ACK, %0d TX, %0d requests (%0d timeouts, %0d NAK), %0d context memory reads, %0d writes",
+               cycle, name, ack_accepted, tx_accepted, model.request_count, model.timeout_count,
+               model.nak_request_count, dma.reads, dma.writes);
+    end
+  endtask
+
+  // Random traffic of every event kind on 6 to 15 QPs of one set of slice 2, at most 32 messages outstanding per
+  // QP, so that boundaries spill, refills run, armed QPs are evicted and installs meet ways locked for replay.
+  task automatic test_locked_set();
+    int count;
+    int cycles;
+    void'(reseed(16));
+    count = 6 + $urandom_range(9);
+    cycles = 20000;
+    void'($value$plusargs("traffic_cycles=%d", cycles));
+    $display("[%0d] random traffic on %0d QPs of one set of slice 2 for %0d cycles", cycle, count, cycles);
+    set_traffic(2, 45, count);
+    stall_limit = 3000;
+    run_blocks("locked_set", cycles);
+    if (errors + model.errors == 0) drain(10000);
+    stall_limit = 0;
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -4650,6 +4737,7 @@ module rcc_tb;
       "timeout_tx_order": test_timeout_tx_order();
       "window_bound": test_window_bound();
       "full_ring_clear": test_full_ring_clear();
+      "locked_set": test_locked_set();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;

@@ -65,6 +65,9 @@ package rcc_tb_pkg;
     longint timeout_changed_cycle = -1000000;
     int retry_max = 7;
 
+    // rule that the running case checks, named in every failure
+    string rule = "";
+
     // time base kept by the testbench
     longint tick;
     longint cycle;
@@ -107,7 +110,12 @@ package rcc_tb_pkg;
     function void fail(string text);
       if (errors < 0) return;
       errors++;
-      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+      $display("BENCH FAIL cycle %0d: %s", cycle, with_rule(text));
+    endfunction
+
+    function string with_rule(string text);
+      if (rule == "") return text;
+      return {text, " [rule: ", rule, "]"};
     endfunction
 
     // arm and disarm
