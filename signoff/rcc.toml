@@ -67,6 +67,8 @@ plusargs = [
   "+test=window_bound",
   "+test=full_ring_clear",
   "+test=locked_set",
+  "+test=hot_qp_alone",
+  "+test=hot_qp_pair",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

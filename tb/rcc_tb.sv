@@ -262,11 +262,20 @@ module rcc_tb;
     return {1'b0, negative, 14'((qpn * 24'h9E37) ^ psn ^ (psn >> 11)), qpn, psn};
   endfunction
 
+  // With tx_in_turn set, transmit events go to the pool's QPs in turn.
+  bit tx_in_turn = 0;
+  int tx_turn = 0;
+
   // next transmit event of the random profile
   function bit make_tx(output logic [63:0] data);
     qpn_t qpn;
     for (int attempt = 0; attempt < 4; attempt++) begin
-      qpn = pick_qpn();
+      if (tx_in_turn) begin
+        tx_turn = (tx_turn + 1) % pool.size();
+        qpn = pool[tx_turn];
+      end else begin
+        qpn = pick_qpn();
+      end
       if (!model.eligible(qpn)) continue;
       if (model.outstanding(qpn) >= max_outstanding) continue;
       data = tx_event(qpn, 1 + $urandom_range(max_length - 1));
@@ -4691,6 +4700,102 @@ module rcc_tb;
     stall_limit = 0;
   endtask
 
+  // One or two QPs of slice 1, none cached at the start, take an ACK and a transmit event in every cycle, the
+  // transmit events of two QPs in turn. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles
+  // before or earlier, and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles
+  // after 1,000 of warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that
+  // the line spills and refills run, and transmit events then pause until every message is acknowledged.
+  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag);
+    qpn_t hot [2];
+    longint start_cycle;
+    longint ack_start;
+    longint tx_start;
+    longint acks;
+    longint transmits;
+    longint warm_start;
+    logic [31:0] status;
+    set_timeout(3000);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    hot[0] = in_slice(1, 77);
+    hot[1] = in_slice(1, 13);
+    pool.delete();
+    for (int index = 0; index < count; index++) begin
+      set_up_qp(hot[index], index == 0 ? 24'h9D_3D00 : 24'h5A_0F00);
+      pool.push_back(hot[index]);
+    end
+    $display("[%0d] %s: %0d QP of slice 1, not cached, at one ACK and one TX per cycle", cycle, name, count);
+    tx_in_turn = 1;
+    max_outstanding = 30;
+    max_length = 1;
+    filler_acks = 1;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    warm_start = cycle;
+    lag_cycles = stream_lag;
+
+    // spill, then acknowledge everything
+    if (spill_lag > 0) begin
+      lag_cycles = spill_lag;
+      run_cycles(500);
+      $display("[%0d] %s warm-up: %0d ACK, %0d TX, %0d messages outstanding", cycle, name, ack_accepted, tx_accepted,
+               model.outstanding(hot[0]));
+      tx_offer_pct = 0;
+      while (model.outstanding(hot[0]) != 0 && cycle - warm_start < 800) @(posedge clk);
+      tx_offer_pct = 100;
+      lag_cycles = stream_lag;
+      $display("[%0d] %s warm-up: transmit events paused until %0d messages outstanding", cycle, name,
+               model.outstanding(hot[0]));
+    end
+    run_cycles(int'(warm_start + 1000 - cycle));
+    $display("[%0d] %s warm-up: %0d ACK, %0d TX", cycle, name, ack_accepted, tx_accepted);
+
+    // count both ports after the warm-up
+    start_cycle = cycle;
+    ack_start = ack_accepted;
+    tx_start = tx_accepted;
+    for (int block = 0; block < 4; block++) begin
+      run_cycles(500);
+      $display("[%0d] %s: %0d ACK and %0d TX in %0d cycles, %0d messages outstanding, %0d context memory reads and %0d writes",
+               cycle, name, ack_accepted - ack_start, tx_accepted - tx_start, cycle - start_cycle,
+               model.outstanding(hot[0]) + (count > 1 ? model.outstanding(hot[1]) : 0), dma.reads, dma.writes);
+    end
+    acks = ack_accepted - ack_start;
+    transmits = tx_accepted - tx_start;
+    $display("[%0d] %s: %0d ACK and %0d TX in 2000 cycles, ACK port stalled %0d and transmit port %0d cycles in all", cycle,
+             name, acks, transmits, ack_stall_cycles, tx_stall_cycles);
+
+    // Requirement 2 asks for one of each per cycle, so 2,000 of each. The bound lets ten cycles in 2,000 go for
+    // one-off stalls, such as a refill or a flush of the hot line, while a stall that recurs every few cycles
+    // falls far below it.
+    if (acks < 1990 || transmits < 1990) begin
+      fail($sformatf("%s took %0d ACK and %0d TX in 2000 cycles, expected at least 1990 each, against requirement 2 and specification, Inputs: a QP that sends an ACK and a transmit event in every cycle keeps to one operation per cycle",
+                     name, acks, transmits));
+    end
+
+    // check that no boundary was dropped with at most 30 messages outstanding
+    stop_traffic();
+    tx_in_turn = 0;
+    wait_directed(500);
+    run_cycles(200);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set by a QP with at most 30 messages outstanding", status));
+    drain(5000);
+  endtask
+
+  // a QP alone in its slice
+  task automatic test_hot_qp_alone();
+    void'(reseed(5));
+    hot_stream("hot_qp_alone", 1, 12, 20);
+  endtask
+
+  // two QPs of one slice
+  task automatic test_hot_qp_pair();
+    void'(reseed(1));
+    hot_stream("hot_qp_pair", 2, 4, 0);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -4738,6 +4843,8 @@ module rcc_tb;
       "window_bound": test_window_bound();
       "full_ring_clear": test_full_ring_clear();
       "locked_set": test_locked_set();
+      "hot_qp_alone": test_hot_qp_alone();
+      "hot_qp_pair": test_hot_qp_pair();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
