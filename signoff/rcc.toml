@@ -69,6 +69,8 @@ plusargs = [
   "+test=locked_set",
   "+test=hot_qp_alone",
   "+test=hot_qp_pair",
+  "+test=full_ring_seven",
+  "+test=full_ring_ten",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

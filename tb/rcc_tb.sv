@@ -4796,6 +4796,98 @@ module rcc_tb;
     hot_stream("hot_qp_pair", 2, 4, 0);
   endtask
 
+  // One QP from PSN 0 sends 36 messages of one or two PSNs, WQE 0 to 35 and PSNs 000000 to 000037, while another
+  // QP holds the slice's boundary extension, so that the slots hold WQE 0 to 3 and ring indices 0 to 31 hold WQE 4
+  // to 35. In one cycle an ACK retires the oldest messages and the first of as many new one-PSN messages is offered,
+  // one per cycle, so 36 stay outstanding. The sweep is off until then and context memory answers in 20 to 120
+  // cycles. No boundary may be dropped, the timeout must name the oldest message left, and a walk of NAKs must then
+  // find every boundary.
+  task automatic full_ring_turnover(int retired);
+    qpn_t owner;
+    qpn_t qpn;
+    qp_state qp;
+    int waited;
+    model.rule = "RCC specification, Boundaries, spills and refill: a QP may have 36 messages outstanding and keeps every boundary, and by Context updates a timeout or NAK request names the WQE index of the message holding its PSN and the offset from that message's first PSN";
+    owner = in_slice(3, 60);
+    qpn = in_slice(3, 61);
+    set_up_qp(qpn, 24'h00_0000);
+    next_wqe[qpn] = 8'hFF;
+    dma.latency = 20;
+    dma.jitter = 100;
+    apb_write(REG_CTRL, 32'h0);
+    run_cycles(20);
+
+    // take the extension, then spill 32 boundaries
+    $display("[%0d] QP %0d with 36 messages, sweep off, context memory at 20 to 120 cycles", cycle, qpn);
+    for (int message = 0; message < 6; message++) push_tx(owner, 1);
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 36; message++) begin
+      if (message < 7) push_tx(qpn, message % 3 == 2 ? 1 : 2);
+      else push_tx(qpn, message % 2 == 1 ? 2 : 1);
+    end
+    wait_directed(2000);
+    run_cycles(400);
+    qp = model.get(qpn);
+    if (qp.messages[35].wqe != 35 || qp.messages[35].end_psn != 24'h00_0037 || qp.messages[7].start_psn != 24'h00_000C) begin
+      fail("the 36 messages do not end at WQE 35 and PSN 000037");
+    end
+    expect_no_drop("36 messages outstanding");
+
+    // retire the oldest messages while as many new ones arrive
+    $display("[%0d] ACK of %h, the %0d oldest messages, and %0d new messages from the same cycle on", cycle,
+             qp.messages[retired].start_psn, retired, retired);
+    push_ack(0, qpn, qp.messages[retired].start_psn);
+    for (int message = 0; message < retired; message++) push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(1200);
+    expect_no_drop($sformatf("ACK of the %0d oldest of 36 messages and %0d new ones", retired, retired));
+
+    // turn the sweep on and wait for the timeout
+    $display("[%0d] sweep on, expecting TIMEOUT psn %h wqe %0d offset 0", cycle, qp.snd_una, qp.messages[0].wqe);
+    apb_write(REG_CTRL, 32'h1);
+    waited = 0;
+    while (qp.timeouts == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.timeouts == 0) fail($sformatf("QP %0d gave no timeout in 3000 cycles after the sweep was turned on", qpn));
+
+    // NAK the last PSN of each next message in turn
+    set_timeout(2000);
+    dma.latency = 24;
+    dma.jitter = 0;
+    $display("[%0d] NAKs into each of the %0d outstanding messages in turn", cycle, qp.messages.size());
+    while (qp.messages.size() > 1) begin
+      push_ack(1, qpn, qp.messages[1].end_psn);
+      wait_directed(500);
+      waited = 0;
+      while (qp.expected.size() > 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (qp.expected.size() > 0) break;
+      if (qp.messages.size() % 8 == 0) $display("[%0d] %0d messages left, %0d requests checked", cycle,
+                                                qp.messages.size(), model.request_count);
+    end
+    run_cycles(200);
+    expect_no_drop("NAKs into each message");
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  task automatic test_full_ring_seven();
+    set_timeout(64);
+    run_cycles(400);
+    full_ring_turnover(7);
+  endtask
+
+  task automatic test_full_ring_ten();
+    set_timeout(64);
+    run_cycles(400);
+    full_ring_turnover(10);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -4845,6 +4937,8 @@ module rcc_tb;
       "locked_set": test_locked_set();
       "hot_qp_alone": test_hot_qp_alone();
       "hot_qp_pair": test_hot_qp_pair();
+      "full_ring_seven": test_full_ring_seven();
+      "full_ring_ten": test_full_ring_ten();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
