@@ -71,6 +71,8 @@ plusargs = [
   "+test=hot_qp_pair",
   "+test=full_ring_seven",
   "+test=full_ring_ten",
+  "+test=acked_spill_rate",
+  "+test=acked_spill_rate_16",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

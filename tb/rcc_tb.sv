@@ -4888,6 +4888,108 @@ module rcc_tb;
     full_ring_turnover(10);
   endtask
 
+  // 100 QPs over the four slices, each with the same number of one-PSN messages outstanding, then in every cycle a
+  // new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP gets one of each every
+  // 100 cycles. Every ACK retires a cached boundary, so the next one must come back from the ring. Both ports are
+  // measured over 5,000 cycles after 2,000 of warm-up.
+  task automatic acked_spill_rate(string name, int depth, int latency, int jitter);
+    qpn_t qpns [100];
+    qp_state qp;
+    int next;
+    longint warm_end;
+    longint start_cycle;
+    longint start_count;
+    longint start_acks;
+    longint start_requests;
+    longint end_cycle;
+    longint end_count;
+    longint end_acks;
+    longint end_requests;
+    longint seen;
+    longint window;
+    longint rate;
+    longint ack_rate;
+    longint request_rate;
+    longint next_print;
+    set_timeout(2000);
+    run_cycles(400);
+    dma.latency = latency;
+    dma.jitter = jitter;
+    $display("[%0d] %s: 100 QPs with %0d messages each, context memory at %0d to %0d cycles", cycle, name, depth,
+             latency, latency + jitter);
+    foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1300 + index);
+    for (int message = 0; message < depth; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 1);
+    end
+    wait_directed(10000);
+    run_cycles(500);
+    expect_no_drop($sformatf("100 QPs with %0d messages outstanding", depth));
+
+    // offer one pair per cycle, each computed from the model when it is queued
+    next = 0;
+    warm_end = cycle + 2000;
+    next_print = cycle + 1000;
+    start_cycle = -1;
+    end_cycle = -1;
+    seen = tx_accepted;
+    while (cycle < warm_end + 5000) begin
+      qp = model.get(qpns[next]);
+      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      push_tx(qp.qpn, 1);
+      next = (next + 1) % 100;
+      @(posedge clk);
+      while ((directed_ack.size() > 1 || directed_tx.size() > 1) && cycle < warm_end + 5000) @(posedge clk);
+
+      // measure from the first transmit event after the warm-up to the last one in the window
+      if (tx_accepted != seen && cycle >= warm_end) begin
+        if (start_cycle < 0) begin
+          start_cycle = cycle;
+          start_count = tx_accepted;
+          start_acks = ack_accepted;
+          start_requests = dma.reads + dma.writes;
+        end
+        end_cycle = cycle;
+        end_count = tx_accepted;
+        end_acks = ack_accepted;
+        end_requests = dma.reads + dma.writes;
+      end
+      seen = tx_accepted;
+      if (cycle >= next_print) begin
+        $display("[%0d] %s: %0d ACK, %0d TX, %0d context memory reads, %0d writes", cycle, name, ack_accepted,
+                 tx_accepted, dma.reads, dma.writes);
+        next_print += 1000;
+      end
+    end
+    wait_directed(5000);
+    if (end_cycle <= start_cycle) begin
+      fail($sformatf("%s: no transmit event taken in the measured window", name));
+      drain(10000);
+      return;
+    end
+    window = end_cycle - start_cycle;
+    rate = (end_count - start_count) * 1000 / window;
+    ack_rate = (end_acks - start_acks) * 1000 / window;
+    request_rate = (end_requests - start_requests) * 1000 / window;
+    $display("[%0d] %s: %0d TX and %0d ACK per 1000 cycles over %0d cycles", cycle, name, rate, ack_rate, window);
+    $display("[%0d] %s: context memory port %0d requests per 1000 cycles, %0d per 100 transmit events, against at most 1000 per 1000 cycles",
+             cycle, name, request_rate, (end_requests - start_requests) * 100 / (end_count - start_count));
+    if (rate < 1000 || ack_rate < 1000) begin
+      fail($sformatf("%s ran at %0d TX and %0d ACK per 1000 cycles, with %0d context memory requests per 1000 cycles, against requirement 2: one ACK and one transmit event per cycle",
+                     name, rate, ack_rate, request_rate));
+    end
+    run_cycles(300);
+    expect_no_drop($sformatf("100 QPs with %0d or %0d messages outstanding", depth, depth + 1));
+    drain(10000);
+  endtask
+
+  task automatic test_acked_spill_rate();
+    acked_spill_rate("acked_spill_rate", 5, 24, 0);
+  endtask
+
+  task automatic test_acked_spill_rate_16();
+    acked_spill_rate("acked_spill_rate_16", 16, 20, 20);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -4939,6 +5041,8 @@ module rcc_tb;
       "hot_qp_pair": test_hot_qp_pair();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
+      "acked_spill_rate": test_acked_spill_rate();
+      "acked_spill_rate_16": test_acked_spill_rate_16();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
