@@ -73,6 +73,7 @@ plusargs = [
   "+test=full_ring_ten",
   "+test=acked_spill_rate",
   "+test=acked_spill_rate_16",
+  "+test=set_msg_start",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

@@ -4990,6 +4990,73 @@ module rcc_tb;
     acked_spill_rate("acked_spill_rate_16", 16, 20, 20);
   endtask
 
+  // msg_start of every context line written to context memory
+  // With a boundary cached, msg_start must be the first PSN of the message holding snd_una. Without one, the ring
+  // may still hold acknowledged entries that no beat has skipped, so msg_start may also be the first PSN of an
+  // earlier message, but never a PSN inside a message. Messages are looked up among the QP's recent ones,
+  // acknowledged ones included, because the written line may lag the model.
+  bit check_msg_start = 0;
+  longint written_contexts = 0;
+
+  always @(posedge clk) begin
+    ctx_line_t line;
+    qpn_t qpn;
+    qp_state qp;
+    int holder;
+    bit starts;
+    if (rst_n && check_msg_start && cm_req_valid && cm_req_write && cm_req_addr[31:28] == 4'b0000 &&
+        cm_req_addr[3:0] == 4'b0000) begin
+      line = ctx_line_t'(cm_req_data);
+      qpn = cm_req_addr[27:4];
+      written_contexts++;
+      holder = -1;
+      if (model.qps.exists(qpn) && line.snd_una != line.snd_nxt) begin
+        qp = model.qps[qpn];
+        foreach (qp.sent[index]) begin
+          if (!psn_before(line.snd_una, qp.sent[index].start_psn) && !psn_before(qp.sent[index].end_psn, line.snd_una)) begin
+            holder = index;
+          end
+        end
+      end
+      if (holder >= 0) begin
+        starts = line.msg_start == qp.sent[holder].start_psn;
+        if (line.bnd_count == 0) begin
+          for (int index = 0; index < holder; index++) begin
+            if (line.msg_start == qp.sent[index].start_psn) starts = 1;
+          end
+        end
+        if (!starts) begin
+          fail($sformatf("context of QP %0d written with snd_una %h and msg_start %h (bnd_count %0d, spill_count %0d), expected %h, the first PSN of WQE %0d (PSNs %h to %h)%s",
+                         qpn, line.snd_una, line.msg_start, line.bnd_count, line.spill_count,
+                         qp.sent[holder].start_psn, qp.sent[holder].wqe, qp.sent[holder].start_psn,
+                         qp.sent[holder].end_psn, line.bnd_count == 0 ? " or of an earlier message" : ""));
+        end
+      end
+    end
+  end
+
+  // Random traffic of every event kind on 6 to 15 QPs of one set of slice 2, at most 32 messages outstanding per
+  // QP. Every written context must hold an exact msg_start, and every request an exact WQE index and offset.
+  task automatic test_set_msg_start();
+    int count;
+    int cycles;
+    void'(reseed(2));
+    count = 6 + $urandom_range(9);
+    cycles = 12000;
+    void'($value$plusargs("traffic_cycles=%d", cycles));
+    $display("[%0d] random traffic on %0d QPs of one set of slice 2 for %0d cycles", cycle, count, cycles);
+    model.rule = "RCC interface, Context line: msg_start is the first PSN of the oldest outstanding message, and by Context updates a timeout or NAK request names the WQE index of the message holding its PSN and the offset from that message's first PSN";
+    set_traffic(2, 45, count);
+    check_msg_start = 1;
+    stall_limit = 3000;
+    run_blocks("set_msg_start", cycles);
+    if (errors + model.errors == 0) drain(10000);
+    stall_limit = 0;
+    $display("[%0d] %0d written contexts checked", cycle, written_contexts);
+    check_msg_start = 0;
+    model.rule = "";
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -5043,6 +5110,7 @@ module rcc_tb;
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
       "acked_spill_rate_16": test_acked_spill_rate_16();
+      "set_msg_start": test_set_msg_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;

@@ -30,6 +30,7 @@ package rcc_tb_pkg;
     psn_t snd_una = '0;
     psn_t snd_nxt = '0;
     message_t messages[$];
+    message_t sent[$];
     int retry;
     bit armed;
     bit armed_by_timeout;
@@ -215,6 +216,10 @@ package rcc_tb_pkg;
       message.wqe = wqe;
       message.tx_cycle = cycle;
       qp.messages.push_back(message);
+
+      // keep the recent messages, acknowledged ones too, to judge written contexts
+      qp.sent.push_back(message);
+      if (qp.sent.size() > 64) void'(qp.sent.pop_front());
       qp.snd_nxt = end_psn + 1'b1;
       if (!qp.armed) arm(qp, 0);
     endfunction
