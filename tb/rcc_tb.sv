@@ -188,10 +188,12 @@ module rcc_tb;
   bit rtx_was_waiting = 0;
   logic [95:0] rtx_previous;
 
-  function void fail(string text);
+  function void fail(string text, bit own_rule = 0);
     if (finished) return;
     errors++;
-    if (errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors <= 30) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, model == null || own_rule ? text : model.with_rule(text));
+    end
   endfunction
 
   // clocks
@@ -260,11 +262,20 @@ module rcc_tb;
     return {1'b0, negative, 14'((qpn * 24'h9E37) ^ psn ^ (psn >> 11)), qpn, psn};
   endfunction
 
+  // With tx_in_turn set, transmit events go to the pool's QPs in turn.
+  bit tx_in_turn = 0;
+  int tx_turn = 0;
+
   // next transmit event of the random profile
   function bit make_tx(output logic [63:0] data);
     qpn_t qpn;
     for (int attempt = 0; attempt < 4; attempt++) begin
-      qpn = pick_qpn();
+      if (tx_in_turn) begin
+        tx_turn = (tx_turn + 1) % pool.size();
+        qpn = pool[tx_turn];
+      end else begin
+        qpn = pick_qpn();
+      end
       if (!model.eligible(qpn)) continue;
       if (model.outstanding(qpn) >= max_outstanding) continue;
       data = tx_event(qpn, 1 + $urandom_range(max_length - 1));
@@ -4604,6 +4615,448 @@ module rcc_tb;
     dma.credit_spread = 0;
   endtask
 
+  // stopped ports
+  // With stall_limit set, the run fails once offered events have not been taken for that many cycles while no
+  // request leaves and the context memory port is idle.
+  int stall_limit = 0;
+  bit stalled = 0;
+  longint moved_cycle = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !(ack_valid || tx_valid) || (ack_valid && ack_ready) || (tx_valid && tx_ready) ||
+        (rtx_valid && rtx_ready) || cm_req_valid || cm_rsp_valid) begin
+      moved_cycle = cycle;
+    end else if (stall_limit > 0 && !stalled && cycle - moved_cycle >= stall_limit) begin
+      stalled = 1;
+      fail($sformatf("ports stopped: no offered event taken for %0d cycles (ack_ready %b, tx_ready %b), no request out and the context memory port idle since cycle %0d, against RCC interface, Collisions: an install into a set whose four ways are all locked waits until a lock is released while the replays of the set continue, and every accepted event is applied",
+                     cycle - moved_cycle, ack_ready, tx_ready, moved_cycle), 1);
+    end
+  end
+
+  // Reseed the random stream from +traffic_seed or the case's pinned seed, so that a case keeps its traffic
+  // whatever the simulator's seed.
+  function int reseed(int pinned);
+    int seed;
+    seed = pinned;
+    void'($value$plusargs("traffic_seed=%d", seed));
+    void'($urandom(seed));
+    $display("[%0d] traffic seed %0d", cycle, seed);
+    return seed;
+  endfunction
+
+  // random traffic of every event kind on the QPs of one set
+  task automatic set_traffic(int slice, int set, int count);
+    pool.delete();
+    for (int way = 0; way < count; way++) begin
+      pool.push_back(same_set(slice, set, way));
+      set_up_qp(pool[way], psn_t'($urandom));
+    end
+    max_outstanding = 32;
+    max_length = 4;
+    tx_offer_pct = 70;
+
+    // Nearly every QP is evicted in turn, and the timeout of an evicted armed QP passes the table, a fill and an
+    // install, for which no time is specified, so only the stall check bounds progress.
+    model.late_window_cycles = 1000000;
+
+    // An event offered while its QP is eligible can wait at the port for hundreds of cycles here, so keep events
+    // away from a QP for half of TIMEOUT before its deadline, to avoid a race with its timer.
+    set_timeout(256);
+    model.guard_ticks = 128;
+    lag_cycles = 150;
+    nak_pct = 10;
+    partial_pct = 30;
+    lost_pct = 5;
+    filler_acks = 0;
+    ack_offer_pct = 70;
+  endtask
+
+  // print progress of a random run, and stop it at the first failure to keep it short
+  task automatic run_blocks(string name, int cycles);
+    longint start_cycle;
+    start_cycle = cycle;
+    while (cycle - start_cycle < cycles && !stalled && errors + model.errors + dma.errors == 0) begin
+      run_cycles(1000);
+      $display("[%0d] %s: %0d ACK, %0d TX, %0d requests (%0d timeouts, %0d NAK), %0d context memory reads, %0d writes",
+               cycle, name, ack_accepted, tx_accepted, model.request_count, model.timeout_count,
+               model.nak_request_count, dma.reads, dma.writes);
+    end
+  endtask
+
+  // Random traffic of every event kind on 6 to 15 QPs of one set of slice 2, at most 32 messages outstanding per
+  // QP, so that boundaries spill, refills run, armed QPs are evicted and installs meet ways locked for replay.
+  task automatic test_locked_set();
+    int count;
+    int cycles;
+    void'(reseed(16));
+    count = 6 + $urandom_range(9);
+    cycles = 20000;
+    void'($value$plusargs("traffic_cycles=%d", cycles));
+    $display("[%0d] random traffic on %0d QPs of one set of slice 2 for %0d cycles", cycle, count, cycles);
+    set_traffic(2, 45, count);
+    stall_limit = 3000;
+    run_blocks("locked_set", cycles);
+    if (errors + model.errors == 0) drain(10000);
+    stall_limit = 0;
+  endtask
+
+  // One or two QPs of slice 1, none cached at the start, take an ACK and a transmit event in every cycle, the
+  // transmit events of two QPs in turn. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles
+  // before or earlier, and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles
+  // after 1,000 of warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that
+  // the line spills and refills run, and transmit events then pause until every message is acknowledged.
+  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag);
+    qpn_t hot [2];
+    longint start_cycle;
+    longint ack_start;
+    longint tx_start;
+    longint acks;
+    longint transmits;
+    longint warm_start;
+    logic [31:0] status;
+    set_timeout(3000);
+
+    // arm only once the model no longer allows the old TIMEOUT
+    run_cycles(400);
+    hot[0] = in_slice(1, 77);
+    hot[1] = in_slice(1, 13);
+    pool.delete();
+    for (int index = 0; index < count; index++) begin
+      set_up_qp(hot[index], index == 0 ? 24'h9D_3D00 : 24'h5A_0F00);
+      pool.push_back(hot[index]);
+    end
+    $display("[%0d] %s: %0d QP of slice 1, not cached, at one ACK and one TX per cycle", cycle, name, count);
+    tx_in_turn = 1;
+    max_outstanding = 30;
+    max_length = 1;
+    filler_acks = 1;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    warm_start = cycle;
+    lag_cycles = stream_lag;
+
+    // spill, then acknowledge everything
+    if (spill_lag > 0) begin
+      lag_cycles = spill_lag;
+      run_cycles(500);
+      $display("[%0d] %s warm-up: %0d ACK, %0d TX, %0d messages outstanding", cycle, name, ack_accepted, tx_accepted,
+               model.outstanding(hot[0]));
+      tx_offer_pct = 0;
+      while (model.outstanding(hot[0]) != 0 && cycle - warm_start < 800) @(posedge clk);
+      tx_offer_pct = 100;
+      lag_cycles = stream_lag;
+      $display("[%0d] %s warm-up: transmit events paused until %0d messages outstanding", cycle, name,
+               model.outstanding(hot[0]));
+    end
+    run_cycles(int'(warm_start + 1000 - cycle));
+    $display("[%0d] %s warm-up: %0d ACK, %0d TX", cycle, name, ack_accepted, tx_accepted);
+
+    // count both ports after the warm-up
+    start_cycle = cycle;
+    ack_start = ack_accepted;
+    tx_start = tx_accepted;
+    for (int block = 0; block < 4; block++) begin
+      run_cycles(500);
+      $display("[%0d] %s: %0d ACK and %0d TX in %0d cycles, %0d messages outstanding, %0d context memory reads and %0d writes",
+               cycle, name, ack_accepted - ack_start, tx_accepted - tx_start, cycle - start_cycle,
+               model.outstanding(hot[0]) + (count > 1 ? model.outstanding(hot[1]) : 0), dma.reads, dma.writes);
+    end
+    acks = ack_accepted - ack_start;
+    transmits = tx_accepted - tx_start;
+    $display("[%0d] %s: %0d ACK and %0d TX in 2000 cycles, ACK port stalled %0d and transmit port %0d cycles in all", cycle,
+             name, acks, transmits, ack_stall_cycles, tx_stall_cycles);
+
+    // Requirement 2 asks for one of each per cycle, so 2,000 of each. The bound lets ten cycles in 2,000 go for
+    // one-off stalls, such as a refill or a flush of the hot line, while a stall that recurs every few cycles
+    // falls far below it.
+    if (acks < 1990 || transmits < 1990) begin
+      fail($sformatf("%s took %0d ACK and %0d TX in 2000 cycles, expected at least 1990 each, against requirement 2 and specification, Inputs: a QP that sends an ACK and a transmit event in every cycle keeps to one operation per cycle",
+                     name, acks, transmits));
+    end
+
+    // check that no boundary was dropped with at most 30 messages outstanding
+    stop_traffic();
+    tx_in_turn = 0;
+    wait_directed(500);
+    run_cycles(200);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set by a QP with at most 30 messages outstanding", status));
+    drain(5000);
+  endtask
+
+  // a QP alone in its slice
+  task automatic test_hot_qp_alone();
+    void'(reseed(5));
+    hot_stream("hot_qp_alone", 1, 12, 20);
+  endtask
+
+  // two QPs of one slice
+  task automatic test_hot_qp_pair();
+    void'(reseed(1));
+    hot_stream("hot_qp_pair", 2, 4, 0);
+  endtask
+
+  // One QP from PSN 0 sends 36 messages of one or two PSNs, WQE 0 to 35 and PSNs 000000 to 000037, while another
+  // QP holds the slice's boundary extension, so that the slots hold WQE 0 to 3 and ring indices 0 to 31 hold WQE 4
+  // to 35. In one cycle an ACK retires the oldest messages and the first of as many new one-PSN messages is offered,
+  // one per cycle, so 36 stay outstanding. The sweep is off until then and context memory answers in 20 to 120
+  // cycles. No boundary may be dropped, the timeout must name the oldest message left, and a walk of NAKs must then
+  // find every boundary.
+  task automatic full_ring_turnover(int retired);
+    qpn_t owner;
+    qpn_t qpn;
+    qp_state qp;
+    int waited;
+    model.rule = "RCC specification, Boundaries, spills and refill: a QP may have 36 messages outstanding and keeps every boundary, and by Context updates a timeout or NAK request names the WQE index of the message holding its PSN and the offset from that message's first PSN";
+    owner = in_slice(3, 60);
+    qpn = in_slice(3, 61);
+    set_up_qp(qpn, 24'h00_0000);
+    next_wqe[qpn] = 8'hFF;
+    dma.latency = 20;
+    dma.jitter = 100;
+    apb_write(REG_CTRL, 32'h0);
+    run_cycles(20);
+
+    // take the extension, then spill 32 boundaries
+    $display("[%0d] QP %0d with 36 messages, sweep off, context memory at 20 to 120 cycles", cycle, qpn);
+    for (int message = 0; message < 6; message++) push_tx(owner, 1);
+    wait_directed(500);
+    run_cycles(150);
+    for (int message = 0; message < 36; message++) begin
+      if (message < 7) push_tx(qpn, message % 3 == 2 ? 1 : 2);
+      else push_tx(qpn, message % 2 == 1 ? 2 : 1);
+    end
+    wait_directed(2000);
+    run_cycles(400);
+    qp = model.get(qpn);
+    if (qp.messages[35].wqe != 35 || qp.messages[35].end_psn != 24'h00_0037 || qp.messages[7].start_psn != 24'h00_000C) begin
+      fail("the 36 messages do not end at WQE 35 and PSN 000037");
+    end
+    expect_no_drop("36 messages outstanding");
+
+    // retire the oldest messages while as many new ones arrive
+    $display("[%0d] ACK of %h, the %0d oldest messages, and %0d new messages from the same cycle on", cycle,
+             qp.messages[retired].start_psn, retired, retired);
+    push_ack(0, qpn, qp.messages[retired].start_psn);
+    for (int message = 0; message < retired; message++) push_tx(qpn, 1);
+    wait_directed(500);
+    run_cycles(1200);
+    expect_no_drop($sformatf("ACK of the %0d oldest of 36 messages and %0d new ones", retired, retired));
+
+    // turn the sweep on and wait for the timeout
+    $display("[%0d] sweep on, expecting TIMEOUT psn %h wqe %0d offset 0", cycle, qp.snd_una, qp.messages[0].wqe);
+    apb_write(REG_CTRL, 32'h1);
+    waited = 0;
+    while (qp.timeouts == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.timeouts == 0) fail($sformatf("QP %0d gave no timeout in 3000 cycles after the sweep was turned on", qpn));
+
+    // NAK the last PSN of each next message in turn
+    set_timeout(2000);
+    dma.latency = 24;
+    dma.jitter = 0;
+    $display("[%0d] NAKs into each of the %0d outstanding messages in turn", cycle, qp.messages.size());
+    while (qp.messages.size() > 1) begin
+      push_ack(1, qpn, qp.messages[1].end_psn);
+      wait_directed(500);
+      waited = 0;
+      while (qp.expected.size() > 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (qp.expected.size() > 0) break;
+      if (qp.messages.size() % 8 == 0) $display("[%0d] %0d messages left, %0d requests checked", cycle,
+                                                qp.messages.size(), model.request_count);
+    end
+    run_cycles(200);
+    expect_no_drop("NAKs into each message");
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  task automatic test_full_ring_seven();
+    set_timeout(64);
+    run_cycles(400);
+    full_ring_turnover(7);
+  endtask
+
+  task automatic test_full_ring_ten();
+    set_timeout(64);
+    run_cycles(400);
+    full_ring_turnover(10);
+  endtask
+
+  // 100 QPs over the four slices, each with the same number of one-PSN messages outstanding, then in every cycle a
+  // new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP gets one of each every
+  // 100 cycles. Every ACK retires a cached boundary, so the next one must come back from the ring. Both ports are
+  // measured over 5,000 cycles after 2,000 of warm-up.
+  task automatic acked_spill_rate(string name, int depth, int latency, int jitter);
+    qpn_t qpns [100];
+    qp_state qp;
+    int next;
+    longint warm_end;
+    longint start_cycle;
+    longint start_count;
+    longint start_acks;
+    longint start_requests;
+    longint end_cycle;
+    longint end_count;
+    longint end_acks;
+    longint end_requests;
+    longint seen;
+    longint window;
+    longint rate;
+    longint ack_rate;
+    longint request_rate;
+    longint next_print;
+    set_timeout(2000);
+    run_cycles(400);
+    dma.latency = latency;
+    dma.jitter = jitter;
+    $display("[%0d] %s: 100 QPs with %0d messages each, context memory at %0d to %0d cycles", cycle, name, depth,
+             latency, latency + jitter);
+    foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1300 + index);
+    for (int message = 0; message < depth; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 1);
+    end
+    wait_directed(10000);
+    run_cycles(500);
+    expect_no_drop($sformatf("100 QPs with %0d messages outstanding", depth));
+
+    // offer one pair per cycle, each computed from the model when it is queued
+    next = 0;
+    warm_end = cycle + 2000;
+    next_print = cycle + 1000;
+    start_cycle = -1;
+    end_cycle = -1;
+    seen = tx_accepted;
+    while (cycle < warm_end + 5000) begin
+      qp = model.get(qpns[next]);
+      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      push_tx(qp.qpn, 1);
+      next = (next + 1) % 100;
+      @(posedge clk);
+      while ((directed_ack.size() > 1 || directed_tx.size() > 1) && cycle < warm_end + 5000) @(posedge clk);
+
+      // measure from the first transmit event after the warm-up to the last one in the window
+      if (tx_accepted != seen && cycle >= warm_end) begin
+        if (start_cycle < 0) begin
+          start_cycle = cycle;
+          start_count = tx_accepted;
+          start_acks = ack_accepted;
+          start_requests = dma.reads + dma.writes;
+        end
+        end_cycle = cycle;
+        end_count = tx_accepted;
+        end_acks = ack_accepted;
+        end_requests = dma.reads + dma.writes;
+      end
+      seen = tx_accepted;
+      if (cycle >= next_print) begin
+        $display("[%0d] %s: %0d ACK, %0d TX, %0d context memory reads, %0d writes", cycle, name, ack_accepted,
+                 tx_accepted, dma.reads, dma.writes);
+        next_print += 1000;
+      end
+    end
+    wait_directed(5000);
+    if (end_cycle <= start_cycle) begin
+      fail($sformatf("%s: no transmit event taken in the measured window", name));
+      drain(10000);
+      return;
+    end
+    window = end_cycle - start_cycle;
+    rate = (end_count - start_count) * 1000 / window;
+    ack_rate = (end_acks - start_acks) * 1000 / window;
+    request_rate = (end_requests - start_requests) * 1000 / window;
+    $display("[%0d] %s: %0d TX and %0d ACK per 1000 cycles over %0d cycles", cycle, name, rate, ack_rate, window);
+    $display("[%0d] %s: context memory port %0d requests per 1000 cycles, %0d per 100 transmit events, against at most 1000 per 1000 cycles",
+             cycle, name, request_rate, (end_requests - start_requests) * 100 / (end_count - start_count));
+    if (rate < 1000 || ack_rate < 1000) begin
+      fail($sformatf("%s ran at %0d TX and %0d ACK per 1000 cycles, with %0d context memory requests per 1000 cycles, against requirement 2: one ACK and one transmit event per cycle",
+                     name, rate, ack_rate, request_rate));
+    end
+    run_cycles(300);
+    expect_no_drop($sformatf("100 QPs with %0d or %0d messages outstanding", depth, depth + 1));
+    drain(10000);
+  endtask
+
+  task automatic test_acked_spill_rate();
+    acked_spill_rate("acked_spill_rate", 5, 24, 0);
+  endtask
+
+  task automatic test_acked_spill_rate_16();
+    acked_spill_rate("acked_spill_rate_16", 16, 20, 20);
+  endtask
+
+  // msg_start of every context line written to context memory
+  // With a boundary cached, msg_start must be the first PSN of the message holding snd_una. Without one, the ring
+  // may still hold acknowledged entries that no beat has skipped, so msg_start may also be the first PSN of an
+  // earlier message, but never a PSN inside a message. Messages are looked up among the QP's recent ones,
+  // acknowledged ones included, because the written line may lag the model.
+  bit check_msg_start = 0;
+  longint written_contexts = 0;
+
+  always @(posedge clk) begin
+    ctx_line_t line;
+    qpn_t qpn;
+    qp_state qp;
+    int holder;
+    bit starts;
+    if (rst_n && check_msg_start && cm_req_valid && cm_req_write && cm_req_addr[31:28] == 4'b0000 &&
+        cm_req_addr[3:0] == 4'b0000) begin
+      line = ctx_line_t'(cm_req_data);
+      qpn = cm_req_addr[27:4];
+      written_contexts++;
+      holder = -1;
+      if (model.qps.exists(qpn) && line.snd_una != line.snd_nxt) begin
+        qp = model.qps[qpn];
+        foreach (qp.sent[index]) begin
+          if (!psn_before(line.snd_una, qp.sent[index].start_psn) && !psn_before(qp.sent[index].end_psn, line.snd_una)) begin
+            holder = index;
+          end
+        end
+      end
+      if (holder >= 0) begin
+        starts = line.msg_start == qp.sent[holder].start_psn;
+        if (line.bnd_count == 0) begin
+          for (int index = 0; index < holder; index++) begin
+            if (line.msg_start == qp.sent[index].start_psn) starts = 1;
+          end
+        end
+        if (!starts) begin
+          fail($sformatf("context of QP %0d written with snd_una %h and msg_start %h (bnd_count %0d, spill_count %0d), expected %h, the first PSN of WQE %0d (PSNs %h to %h)%s",
+                         qpn, line.snd_una, line.msg_start, line.bnd_count, line.spill_count,
+                         qp.sent[holder].start_psn, qp.sent[holder].wqe, qp.sent[holder].start_psn,
+                         qp.sent[holder].end_psn, line.bnd_count == 0 ? " or of an earlier message" : ""));
+        end
+      end
+    end
+  end
+
+  // Random traffic of every event kind on 6 to 15 QPs of one set of slice 2, at most 32 messages outstanding per
+  // QP. Every written context must hold an exact msg_start, and every request an exact WQE index and offset.
+  task automatic test_set_msg_start();
+    int count;
+    int cycles;
+    void'(reseed(2));
+    count = 6 + $urandom_range(9);
+    cycles = 12000;
+    void'($value$plusargs("traffic_cycles=%d", cycles));
+    $display("[%0d] random traffic on %0d QPs of one set of slice 2 for %0d cycles", cycle, count, cycles);
+    model.rule = "RCC interface, Context line: msg_start is the first PSN of the oldest outstanding message, and by Context updates a timeout or NAK request names the WQE index of the message holding its PSN and the offset from that message's first PSN";
+    set_traffic(2, 45, count);
+    check_msg_start = 1;
+    stall_limit = 3000;
+    run_blocks("set_msg_start", cycles);
+    if (errors + model.errors == 0) drain(10000);
+    stall_limit = 0;
+    $display("[%0d] %0d written contexts checked", cycle, written_contexts);
+    check_msg_start = 0;
+    model.rule = "";
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -4650,6 +5103,14 @@ module rcc_tb;
       "timeout_tx_order": test_timeout_tx_order();
       "window_bound": test_window_bound();
       "full_ring_clear": test_full_ring_clear();
+      "locked_set": test_locked_set();
+      "hot_qp_alone": test_hot_qp_alone();
+      "hot_qp_pair": test_hot_qp_pair();
+      "full_ring_seven": test_full_ring_seven();
+      "full_ring_ten": test_full_ring_ten();
+      "acked_spill_rate": test_acked_spill_rate();
+      "acked_spill_rate_16": test_acked_spill_rate_16();
+      "set_msg_start": test_set_msg_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
