@@ -1660,12 +1660,6 @@ module rcc_slice
     victim_ctx3 = forward_ctx3;
     // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
     victim_ctx3.refill_pending = 1'b0;
-    // Keep the 64 newest ring entries of a line that counts more while its refill is pending. The others were
-    // given up to new boundaries and are acknowledged.
-    if (forward_ctx3.spill_count > 8'(SPILL_RING)) begin
-      victim_ctx3.spill_head = forward_ctx3.spill_head + forward_ctx3.spill_count[SPILL_IDX_W-1:0];
-      victim_ctx3.spill_count = 8'(SPILL_RING);
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -1736,7 +1730,7 @@ module rcc_slice
     rewind_data[63:40] = result_ctx4.msg_start;
     rewind_data[87:64] = result_ctx4.snd_nxt;
     rewind_data[91:88] = rewind_order;
-    rewind_data[98:92] = ring_skip4[6:0];
+    rewind_data[99:92] = ring_skip4;
     rewind_record = {MR_REWIND, op4.qpn, 2'b00, ring_head4, rewind_data};
     push_first = 1'b0;
     push_second = 1'b0;

@@ -218,10 +218,10 @@ module rcc_slice_update
     spill_empty = (ctx_in.spill_count == '0);
     // Keep ring room for every boundary of the extension, which a flush prepends to the ring.
     spill_full = ({1'b0, ctx_in.spill_count} + (x_mine ? {4'd0, x_count} : 9'd0)) >= 9'(SPILL_RING);
-    // A line without a cached boundary counts its ring up to 64 entries, or up to 128 while a refill is pending,
-    // because that refill's beat counts from the head that it was asked for.
-    spill_cap = ctx_in.refill_pending ? (ctx_in.spill_count == 8'(2 * SPILL_RING))
-                                      : (ctx_in.spill_count == 8'(SPILL_RING));
+    // A line without a cached boundary counts its ring up to 127 entries, or up to 255 while a refill is pending,
+    // so that a refill is asked for with at most 127 and its beat, which counts from that head, gives up at most
+    // the entries beyond the newest 64.
+    spill_cap = ctx_in.refill_pending ? (ctx_in.spill_count == 8'd255) : (ctx_in.spill_count == 8'd127);
   end
 
   // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
