@@ -219,7 +219,7 @@ package rcc_tb_pkg;
 
       // keep the recent messages, acknowledged ones too, to judge written contexts
       qp.sent.push_back(message);
-      if (qp.sent.size() > 64) void'(qp.sent.pop_front());
+      if (qp.sent.size() > 320) void'(qp.sent.pop_front());
       qp.snd_nxt = end_psn + 1'b1;
       if (!qp.armed) arm(qp, 0);
     endfunction
