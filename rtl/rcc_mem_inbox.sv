@@ -163,7 +163,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // Evictions and spills pass any number of waiting rewind records, which keep their own order. A rewind never
   // passes an older eviction or spill, so that its ring read sees every boundary spilled before it. Evictions and
   // spills also pass a spill that waits for a rewind of its QP. A later spill of the QP into the same place waits
-  // for that rewind too, so the writes of one place stay in order.
+  // for that rewind too, so the writes of one place stay in order. The boundary record of an eviction follows its
+  // context record, which may have passed spills that waited then, so it passes every older spill.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       found[s] = 1'b0;
@@ -174,7 +175,8 @@ module rcc_mem_inbox import rcc_pkg::*; (
         oldest = 1'b1;
         clear = 1'b1;
         for (int f = 0; f < ENTRIES; f++) begin
-          if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e]) && !held[s][f]) begin
+          if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e]) && !held[s][f]
+              && !((store[s][e].kind == MR_EVICT_BND) && (store[s][f].kind == MR_SPILL))) begin
             oldest = 1'b0;
           end
           if (valid[s][f] && older[s][e][f] && !refill_class[s][f]) begin

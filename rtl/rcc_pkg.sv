@@ -86,7 +86,7 @@ package rcc_pkg;
     logic armed;
     logic refill_pending;
     logic error;
-    logic reserved0;
+    logic refill_stale;
     logic [RETRY_W-1:0] retry;
     logic [PSN_W-1:0] snd_una;
     logic [PSN_W-1:0] snd_nxt;

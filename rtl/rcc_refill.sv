@@ -70,6 +70,7 @@ module rcc_refill import rcc_pkg::*; (
   logic [2:0] wanted [CONTEXTS];
   logic [4:0] step [CONTEXTS];
   logic [4:0] words [CONTEXTS];
+  logic [6:0] skip_base [CONTEXTS];
   logic [CONTEXTS-1:0][BEAT_W-1:0] kept;
   logic [2:0] kept_count [CONTEXTS];
   logic [6:0] kept_skip [CONTEXTS];
@@ -91,11 +92,12 @@ module rcc_refill import rcc_pkg::*; (
   logic [SPILL_WORD_W-1:0] read_word;
   logic [3:0] read_in_ring;
   logic [7:0] read_first;
+  logic [7:0] read_after;
   logic read_last;
   logic [TAGS-1:0][3:0] snap_mask;
   logic [TAGS-1:0][127:0] snap_data;
   logic [TAGS-1:0][3:0] snap_in_ring;
-  logic [TAGS-1:0][7:0] snap_first;
+  logic [TAGS-1:0][7:0] snap_after;
   logic [TAGS-1:0] snap_last;
   logic [TAGS-1:0][PSN_W-1:0] snap_una;
   logic [TAGS-1:0][PSN_W-1:0] snap_nxt;
@@ -223,11 +225,12 @@ module rcc_refill import rcc_pkg::*; (
   end
 
   // place the lanes of the word read in the ring
-  // Lane l of the word is position 4 * step + l - head[1:0] from the head. The position after a lane is what the
-  // skip count becomes when the scan skips that lane.
+  // Lane l of the word is position 4 * step + l - head[1:0] from where the read starts, which is the record's skip
+  // count after spill_head. The skip count of the beat becomes the position after a lane that the scan skips.
   always_comb begin
     logic [7:0] position;
     read_first = {1'b0, step[read_context], 2'b00} - 8'(head[read_context][1:0]);
+    read_after = read_first + 8'(skip_base[read_context]) + 8'd1;
     for (int l = 0; l < 4; l++) begin
       position = read_first + 8'(l);
       read_in_ring[l] = !position[7] && (position[6:0] < span[read_context]);
@@ -251,7 +254,7 @@ module rcc_refill import rcc_pkg::*; (
     logic [3:0] mask;
     logic [127:0] data;
     logic [3:0] in_ring;
-    logic [7:0] first;
+    logic [7:0] after;
     logic last;
     logic [PSN_W-1:0] context_una;
     logic [PSN_W-1:0] context_nxt;
@@ -261,7 +264,7 @@ module rcc_refill import rcc_pkg::*; (
       mask <= lookup_mask;
       data <= lookup_data;
       in_ring <= read_in_ring;
-      first <= read_first;
+      after <= read_after;
       last <= read_last;
       context_una <= una[read_context];
       context_nxt <= nxt[read_context];
@@ -276,7 +279,7 @@ module rcc_refill import rcc_pkg::*; (
     assign snap_mask[t] = mask;
     assign snap_data[t] = data;
     assign snap_in_ring[t] = in_ring;
-    assign snap_first[t] = first;
+    assign snap_after[t] = after;
     assign snap_last[t] = last;
     assign snap_una[t] = context_una;
     assign snap_nxt[t] = context_nxt;
@@ -404,7 +407,7 @@ module rcc_refill import rcc_pkg::*; (
     base = skip_found ? 3'd0 : owner_count;
     first = skip_found ? 3'(skip_lane) + 3'd1 : 3'd0;
     scan_beat = owner_beat;
-    scan_skip = skip_found ? 7'(snap_first[rsp_slot]) + 7'(skip_lane) + 7'd1 : owner_skip;
+    scan_skip = skip_found ? 7'(snap_after[rsp_slot]) + 7'(skip_lane) : owner_skip;
     if (skip_found) begin
       scan_beat[31:0] = {8'd0, lane[skip_lane].end_psn + 1'b1};
       scan_beat[47:32] = '0;
@@ -566,6 +569,7 @@ module rcc_refill import rcc_pkg::*; (
         step[c] <= '0;
         kept_count[c] <= 3'd0;
         kept_skip[c] <= take_skip[S];
+        skip_base[c] <= take_skip[S];
       end
       if (back) begin
         step[c] <= step[c] + 5'd1;

@@ -1660,6 +1660,7 @@ module rcc_slice
     victim_ctx3 = forward_ctx3;
     // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
     victim_ctx3.refill_pending = 1'b0;
+    victim_ctx3.refill_stale = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -1705,13 +1706,20 @@ module rcc_slice
   logic [MEM_W-1:0] refill_record;
   logic [MEM_W-1:0] rewind_record;
   logic [127:0] rewind_data;
+  logic [PSN_W-1:0] outstanding_psns4;
+  logic [7:0] outstanding_most4;
   logic [7:0] ring_skip4;
   logic [SPILL_IDX_W-1:0] ring_head4;
 
-  // Start ring reads at the entry before the newest 36. The messages outstanding are among those, so the entries
-  // before them are acknowledged and the reads skip them unseen.
-  assign ring_skip4 = (result_ctx4.spill_count > 8'(MAX_OUTSTANDING + 1))
-                    ? result_ctx4.spill_count - 8'(MAX_OUTSTANDING + 1) : 8'd0;
+  // Start ring reads at the entry before the newest ones that can be outstanding. A QP has at most 36 messages
+  // outstanding and each holds at least one PSN from snd_una on, so the entries before them are acknowledged and
+  // the reads skip them unseen.
+  always_comb begin
+    outstanding_psns4 = result_ctx4.snd_nxt - result_ctx4.snd_una;
+    outstanding_most4 = (outstanding_psns4 < PSN_W'(MAX_OUTSTANDING)) ? 8'(outstanding_psns4) : 8'(MAX_OUTSTANDING);
+    ring_skip4 = (result_ctx4.spill_count > outstanding_most4 + 8'd1)
+               ? result_ctx4.spill_count - outstanding_most4 - 8'd1 : 8'd0;
+  end
   assign ring_head4 = result_ctx4.spill_head + ring_skip4[SPILL_IDX_W-1:0];
 
   always_comb begin

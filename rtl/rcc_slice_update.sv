@@ -167,6 +167,7 @@ module rcc_slice_update
   boundary_t refill_slot [4];
   logic [3:0] returned_in;
   logic refill_applied;
+  logic refill_voided;
   logic refill_done;
   logic [3:0] bnd_sum;
   logic [3:0] bnd_choice [5];
@@ -221,7 +222,8 @@ module rcc_slice_update
     // A line without a cached boundary counts its ring up to 127 entries, or up to 255 while a refill is pending,
     // so that a refill is asked for with at most 127 and its beat, which counts from that head, gives up at most
     // the entries beyond the newest 64.
-    spill_cap = ctx_in.refill_pending ? (ctx_in.spill_count == 8'd255) : (ctx_in.spill_count == 8'd127);
+    spill_cap = (ctx_in.refill_pending && !ctx_in.refill_stale) ? (ctx_in.spill_count == 8'd255)
+                                                                 : (ctx_in.spill_count == 8'd127);
   end
 
   // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
@@ -251,7 +253,7 @@ module rcc_slice_update
     ack_enable = is_ack | is_nak | has_ack;
     ack_valid = ack_enable && una_before_ack && !nxt_before_ack;
     all_acked = ack_valid && ack_at_nxt;
-    ring_cleared = all_acked && !ctx_in.refill_pending;
+    ring_cleared = all_acked;
     // Retire as if the ACK were valid, and let ack_valid choose the result afterwards, to keep it off the shift.
     for (int i = 0; i < 4; i++) begin
       retire[i] = ack_enable && in_count[i] && end_before_ack[i];
@@ -403,7 +405,8 @@ module rcc_slice_update
     spill_over = spill_rest > 8'(SPILL_RING);
     spill_left = spill_over ? 8'(SPILL_RING) : spill_rest;
     head_step = spill_over ? ctx_in.spill_count - 8'(SPILL_RING) : {1'b0, refill_used};
-    refill_applied = is_refill && ctx_in.refill_pending;
+    refill_applied = is_refill && ctx_in.refill_pending && !ctx_in.refill_stale;
+    refill_voided = is_refill && ctx_in.refill_pending && ctx_in.refill_stale;
     refill_done = refill_applied && una_at_nxt;
   end
 
@@ -463,7 +466,10 @@ module rcc_slice_update
       ctx_out.bnd_count = count_acked;
       ctx_out.msg_start = ring_cleared ? ack_point : start_acked;
     end
+    // An ACK of everything empties the ring. A refill still pending then counts from a head that is gone, so its
+    // beat only ends the wait, and the line asks for no other refill until then.
     if (live && ring_cleared) begin
+      ctx_out.refill_stale = ctx_in.refill_pending;
       ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
       ctx_out.spill_count = '0;
     end
@@ -514,6 +520,12 @@ module rcc_slice_update
     // pending refill
     if (live && ((nak_rewind && rewind_refill) || refill_valid)) begin
       ctx_out.refill_pending = 1'b1;
+    end
+
+    // the beat of a refill whose ring was emptied
+    if (live && refill_voided) begin
+      ctx_out.refill_pending = 1'b0;
+      ctx_out.refill_stale = 1'b0;
     end
 
     // boundaries returned from the spill ring
@@ -584,7 +596,8 @@ module rcc_slice_update
 
   // changed lines go to the write buffer
   always_comb begin
-    ctx_changed = apply && (is_install || ack_valid || is_tx || nak_active || timer_fired || refill_applied || want_refill
+    ctx_changed = apply && (is_install || ack_valid || is_tx || nak_active || timer_fired || refill_applied
+               || refill_voided || want_refill
                || flush_valid);
     bnd_changed = apply && (is_install || (ack_valid && !retired_is[0]) || tx_slot || (refill_applied && installed != 3'd0));
   end
