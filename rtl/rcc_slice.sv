@@ -1661,6 +1661,11 @@ module rcc_slice
     // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
     victim_ctx3.refill_pending = 1'b0;
     victim_ctx3.refill_stale = 1'b0;
+    // Keep at most 127 entries, as without a refill pending. The ones given up were taken by later boundaries.
+    if (forward_ctx3.spill_count > 8'd127) begin
+      victim_ctx3.spill_head = forward_ctx3.spill_head + SPILL_IDX_W'(forward_ctx3.spill_count - 8'd127);
+      victim_ctx3.spill_count = 8'd127;
+    end
   end
 
   always_ff @(posedge clk) begin

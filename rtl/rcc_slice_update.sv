@@ -223,7 +223,7 @@ module rcc_slice_update
     // so that a refill is asked for with at most 127 and its beat, which counts from that head, gives up at most
     // the entries beyond the newest 64.
     spill_cap = (ctx_in.refill_pending && !ctx_in.refill_stale) ? (ctx_in.spill_count == 8'd255)
-                                                                 : (ctx_in.spill_count == 8'd127);
+                                                                 : (ctx_in.spill_count >= 8'd127);
   end
 
   // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
