@@ -2,7 +2,8 @@ Protocol models
 ===============
 
 The miss, fill, replay and spill protocol of the RCC and the slice pipeline that reads and writes its state were
-checked with two Murphi models before their RTL was written. The models are in ``model/`` and run with Rumur.
+checked with two Murphi models before their RTL was written. A third model checks the rules by which a QP's spill
+ring is counted, its places are taken again and a refill reads it. The models are in ``model/`` and run with Rumur.
 You run them with ``make model``, which needs the ``rumur`` package and a C compiler. The target builds every
 verifier under ``build/model/``, runs it with 4 threads and fails when a model reports an error or gives no result
 within 300 s.
@@ -16,17 +17,19 @@ Results
 
 The run times were measured in one ``make model`` run on the shared project machine with 4 threads. They include
 the liveness pass but not the compilation of the verifier, which takes about 30 s per model, so the whole target
-takes about 6 minutes.
+takes about 5 minutes.
 
 =========================  ==========  ============  ======
 Configuration              States      Rules fired   Time
 =========================  ==========  ============  ======
-messages                   4,271,450   17,690,343    138 s
-messages with ``rst_n``    385,717     1,621,342     11 s
-pipeline                   687,452     6,593,568     95 s
+messages                   4,059,209   16,816,564    101 s
+messages with ``rst_n``    385,321     1,619,767     8 s
+pipeline                   687,452     6,593,568     61 s
+ring                       1,166,450   4,821,399     5 s
 =========================  ==========  ============  ======
 
-No error was found in any of the three configurations.
+No error was found in any of the four configurations, and every variant of ``make model-variants`` failed with its
+own counterexample.
 
 Message model
 -------------
@@ -113,9 +116,12 @@ The model needed these rules, which the specification must state.
 #. Refill and rewind take a snapshot of the collector's lanes when the ring read is issued. A lane that is written
    out after the snapshot goes to context memory ahead of the read, so the read returns it.
 #. A refill beat whose boundary is already acknowledged only lowers the spill count and advances the head.
-#. A refill record carries the acknowledged message count. The top skips the ring lanes acknowledged by then,
-   returns the last of them and counts the ones before it, and the slice drops that many lanes before it applies
-   the beat. Every lane that it drops without seeing it must be acknowledged.
+#. A refill record carries the acknowledged and the sent message counts. The top skips every ring lane
+   acknowledged by then or taken by a later boundary, returns the first other one and counts the ones before it,
+   and the slice drops that many lanes before it applies the beat. Every lane that it drops without seeing it must
+   be acknowledged.
+#. An ACK of everything empties the ring also while a refill is pending, and that refill is then marked stale: its
+   beat only ends the wait. Applied to the emptied ring, it would count lanes that the ring no longer holds.
 #. The rewind engine returns no refill beat while the line has a refill pending. The pending refill loads the
    free slot.
 #. An entry of the armed table is kept free for every read-back of the overflow ring in flight. Without it an
@@ -148,15 +154,16 @@ What it leaves out
   specification and on the testbench.
 * The request arbiter, the coalescing window and ingress priorities are not modelled. Events enter the slice in
   any interleaving of the QPs.
-* The spill ring overflow (``spill_overflow``) is not reached, because at most three transmit events are sent
-  per QP.
+* The spill ring never wraps, because at most three transmit events are sent per QP, and its places are never
+  taken again. A ring read is issued when its record is taken and goes to context memory ahead of every later
+  spill, so a refill never meets a later boundary here. The ring model covers both.
 * The slice's boundary extension, which keeps the boundaries after a line's cached four in the slice for one
   line at a time, is left out. It never leaves the slice except through spill records that a flush writes in
   front of the ring's head before an eviction, which the model's evict path and ring order cover. The RTL
   testbench runs cover the extension itself.
 * The refill engine is one step per record. Its five contexts per slice, the four read tags they share and its
-  scan from the newest ring word are not modelled, and neither is the numbering of rewind records that keeps a
-  slice's requests behind its earlier rewinds.
+  word-by-word scan are not modelled, and neither is the numbering of rewind records that keeps a slice's requests
+  behind its earlier rewinds.
 * The fill engine's slots and the order in which they send reads and install are not modelled; the model's fill
   is one step per miss.
 * Counts of the real design (8 MSHRs, 4 ways, 12 fill slots, 6 memory credits, 16 table entries, 4096 ring
@@ -176,8 +183,8 @@ Variant                        Failure                                     Desig
                                                                            fully reserved
 ``messages_refill_kept``       refill beat for a QP that is not cached     clear refill-pending on evict, drop
                                                                            stale refill beats
-``messages_no_collector``      ring read misses a spilled boundary         collector lanes override memory data
-``messages_no_skip``           cached boundary already acknowledged        refill skips acknowledged boundaries
+``messages_no_collector``      refill skips a boundary not yet             collector lanes override memory data
+                               acknowledged
 ``messages_no_readback_slot``  read-back finds the table full              table entry kept for the read-back
 ``messages_no_drain``          credit overflow after restart               acknowledge after the credit wires drain
 =============================  ==========================================  ========================================
@@ -270,6 +277,79 @@ With S5 and S6 the operation's result is still in S6 in cycle 14.
 ``pipeline_no_tag_bypass`` compares against the tag word read at S0. A fill of QP B issues in cycle 0 and an
 update of B in cycle 1. The update reads the tag word before the fill's tag write and misses B, or, for the
 victim QP, hits a way that now belongs to B.
+
+Ring model
+----------
+
+``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the spill records on their way to
+it and one refill, each step one action: a transmit event, an ACK of any number of messages, a spill write
+reaching memory, the line asking for a refill, the refill engine reading one ring place, its beat, and an
+eviction with the QP fetched again at once. Messages are numbered, and a ring place holds the number of the
+message whose boundary it holds.
+
+What it covers
+~~~~~~~~~~~~~~
+
+* The placement of a new boundary at ``spill_head`` + ``spill_count``, the caps of the count without and with a
+  refill pending, and the head moving at the cap.
+* A refill record that skips any number of entries between the bound the RTL computes from the limit and the
+  exact number of outstanding messages, and a read of each place at any time after the spill records older than
+  the record have reached memory, so that later boundaries can take places before the read.
+* The refill's skip over acknowledged and taken places, the beat applied against the line's count, and the
+  ``msg_start`` that it sets.
+* An ACK of everything while a refill is pending, and the stale beat.
+* An eviction while the refill is open: the beat is lost, and the count is kept to the idle cap.
+
+Sizes
+~~~~~
+
+==================  =====  ==========================================================
+Item                Size   Reason
+==================  =====  ==========================================================
+Cached boundaries   1      stands for the four of a line
+Ring                4      the smallest above the limit plus one, as 64 is above 36
+Limit               3      messages outstanding, counting the cached one
+Messages            10     enough to wrap the ring twice and reach the caps
+Caps                7, 15  127 and 255 scaled to the ring, 2 x 4 - 1 and 4 x 4 - 1
+Spill records       3      on their way to memory at once
+==================  =====  ==========================================================
+
+Properties
+~~~~~~~~~~
+
+* The cached boundary is always the oldest outstanding message.
+* Every outstanding ring entry is at its place, in memory or in a spill record on its way there.
+* A place is only taken again when its entry and the next one are acknowledged, and no boundary is dropped
+  under the limit.
+* A ring read finds at each place either the message that the record counts there, an acknowledged one, or a later
+  one; a beat skips only acknowledged entries and returns the message counted at its position.
+* ``spill_count`` stays within its caps.
+* ``msg_start`` names the message at ``spill_head`` whenever that message is outstanding.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Messages are one PSN each, so the bound of outstanding entries from ``snd_nxt`` - ``snd_una`` is exact here;
+  the skip choice above stands for the looser bound of longer messages.
+* One refill at a time. A stale refill's beat is awaited before the next is asked for, as in the RTL, but the
+  case of a second job of the same QP after an eviction is left out.
+* Rewinds, the collector and the fill and evict engine are in the message model. The eviction here is one step.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+=================  ==============================================  ==============================================
+Variant            Failure                                         Design answer
+=================  ==============================================  ==============================================
+``ring_small``     place of an outstanding boundary taken          a ring larger than the limit plus one
+``ring_no_taken``  ring read finds another message                 a refill skips places that later boundaries
+                                                                   took (end not before the record's snd_nxt)
+``ring_no_cap``    ring counts at most its caps                    the head moves at the cap
+``ring_no_stale``  beat uses more entries than the ring counts     the beat of a refill whose ring an ACK of
+                                                                   everything emptied only ends the wait
+``ring_no_skip``   cached boundary is the oldest outstanding       the slice skips returned boundaries
+                   message                                         acknowledged since the record
+=================  ==============================================  ==============================================
 
 Testbench cases
 ---------------

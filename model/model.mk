@@ -3,6 +3,7 @@
 MODEL_RUN := sh model/run_model.sh
 MESSAGES := model/rcc_messages.m
 PIPELINE := model/rcc_pipeline.m
+RING := model/rcc_ring.m
 
 .PHONY: model model-variants
 
@@ -10,15 +11,20 @@ model:
 	$(MODEL_RUN) messages $(MESSAGES) pass
 	$(MODEL_RUN) messages_restart $(MESSAGES) pass -e 's/^  RESETS: 0;/  RESETS: 1;/' -e 's/^  EVTOTAL: 4;/  EVTOTAL: 3;/'
 	$(MODEL_RUN) pipeline $(PIPELINE) pass
+	$(MODEL_RUN) ring $(RING) pass
 
 # Each variant removes one rule of the design and must fail with its counterexample.
 model-variants:
 	$(MODEL_RUN) messages_two_paths $(MESSAGES) 'fill installs a stale context' -e 's/^  ONE_RECORD_PATH: true;/  ONE_RECORD_PATH: false;/'
 	$(MODEL_RUN) messages_no_install_room $(MESSAGES) 'deadlock' -e 's/^  INSTALL_ROOM: true;/  INSTALL_ROOM: false;/'
 	$(MODEL_RUN) messages_refill_kept $(MESSAGES) 'refill beat for a QP that is not cached' -e 's/^  REFILL_DROP: true;/  REFILL_DROP: false;/'
-	$(MODEL_RUN) messages_no_collector $(MESSAGES) 'ring read misses a spilled boundary' -e 's/^  COLLECTOR_CHECK: true;/  COLLECTOR_CHECK: false;/'
-	$(MODEL_RUN) messages_no_skip $(MESSAGES) 'cached boundary not yet acknowledged' -e 's/^  REFILL_SKIP: true;/  REFILL_SKIP: false;/'
+	$(MODEL_RUN) messages_no_collector $(MESSAGES) 'refill skips a boundary not yet acknowledged' -e 's/^  COLLECTOR_CHECK: true;/  COLLECTOR_CHECK: false;/'
 	$(MODEL_RUN) messages_no_readback_slot $(MESSAGES) 'read-back finds the table full' -e 's/^  READBACK_SLOT: true;/  READBACK_SLOT: false;/'
 	$(MODEL_RUN) messages_no_drain $(MESSAGES) 'credit overflow' -e 's/^  RESETS: 0;/  RESETS: 1;/' -e 's/^  EVTOTAL: 4;/  EVTOTAL: 3;/' -e 's/^  RESTART_DRAIN: true;/  RESTART_DRAIN: false;/'
 	$(MODEL_RUN) pipeline_no_post_stages $(PIPELINE) 'no forwarding source' -e 's/^  POST_STAGES: true;/  POST_STAGES: false;/'
 	$(MODEL_RUN) pipeline_no_tag_bypass $(PIPELINE) 'stale tag word' -e 's/^  TAG_BYPASS: true;/  TAG_BYPASS: false;/'
+	$(MODEL_RUN) ring_no_taken $(RING) 'ring read finds another message' -e 's/^  TAKEN_SKIP: true;/  TAKEN_SKIP: false;/'
+	$(MODEL_RUN) ring_no_cap $(RING) 'ring counts at most its caps' -e 's/^  CAP_WAIT: true;/  CAP_WAIT: false;/'
+	$(MODEL_RUN) ring_no_stale $(RING) 'beat uses more entries than the ring counts' -e 's/^  STALE_MARK: true;/  STALE_MARK: false;/'
+	$(MODEL_RUN) ring_small $(RING) 'place of an outstanding boundary taken' -e 's/^  RING: 4;/  RING: 3;/'
+	$(MODEL_RUN) ring_no_skip $(RING) 'cached boundary is the oldest outstanding message' -e 's/^  REFILL_SKIP: true;/  REFILL_SKIP: false;/'

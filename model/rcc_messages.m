@@ -27,8 +27,6 @@ const
   RESTART_DRAIN: true;
   READBACK_SLOT: true;
   COLLECTOR_CHECK: true;
-  REFILL_SKIP: true;
-  REFILL_BULK: true;
 
 type
   Qp: scalarset(2);
@@ -55,6 +53,7 @@ type
     head: Lane;
     armed: boolean;
     refill: boolean;
+    stale: boolean;
   end;
 
   Lanes: array [Lane] of Msg;
@@ -71,6 +70,7 @@ type
     lane: Lane;
     id: Msg;
     una: Msg;
+    nxt: Msg;
     count: 0..RING;
   end;
 
@@ -82,6 +82,7 @@ type
     event: Event;
     qp: Qp;
     id: Msg;
+    got: boolean;
     skip: 0..RING;
   end;
 
@@ -107,6 +108,7 @@ type
     first: Msg;
     lane: Lane;
     una: Msg;
+    nxt: Msg;
     count: 0..RING;
     snap: Lanes;
     mask: Mask;
@@ -213,6 +215,7 @@ begin
   c.head := 0;
   c.armed := false;
   c.refill := false;
+  c.stale := false;
   return c;
 end;
 
@@ -378,6 +381,7 @@ begin
     r.lane := c.head;
     r.id := c.nxt - c.spilled + 1;
     r.una := c.una;
+    r.nxt := c.nxt;
     r.count := c.spilled;
     PushRecord(r);
     c.refill := true;
@@ -431,6 +435,13 @@ begin
   endswitch;
 
   if c.cached != 0 & c.cached <= c.una then c.cached := 0; endif;
+
+  -- An ACK of everything empties the ring, and a refill still pending counts from a head that is gone.
+  if c.una = c.nxt & c.spilled > 0 then
+    c.head := LaneAt(c.head, c.spilled);
+    c.spilled := 0;
+    c.stale := c.refill;
+  endif;
   c.armed := c.una < c.nxt;
   MaybeRefill(e.qp, c);
   line[w].ctx := c;
@@ -517,6 +528,7 @@ begin
     undefine reads[t].first;
     undefine reads[t].lane;
     undefine reads[t].una;
+    undefine reads[t].nxt;
     undefine reads[t].count;
     undefine reads[t].snap;
     undefine reads[t].mask;
@@ -746,7 +758,10 @@ begin
     r.kind := R_EVICT;
     r.qp := line[v].qp;
     r.ctx := line[v].ctx;
-    if REFILL_DROP then r.ctx.refill := false; endif;
+    if REFILL_DROP then
+      r.ctx.refill := false;
+      r.ctx.stale := false;
+    endif;
     PushRecord(r);
   endif;
 
@@ -802,23 +817,31 @@ begin
     c := line[w].ctx;
     if REFILL_DROP & !c.refill then
       -- a beat that outlived an eviction is dropped
+    elsif c.stale then
+      -- the ring was emptied since the refill was asked for
+      c.refill := false;
+      c.stale := false;
+      line[w].ctx := c;
     else
       assert c.refill "refill beat without a pending refill";
-      assert b.id = c.nxt - c.spilled + 1 + b.skip "refill brings the wrong boundary";
-      assert b.skip = 0 | b.id <= c.una "refill skips a boundary not yet acknowledged";
+      assert b.skip <= c.spilled "refill skips more than the ring holds";
+      assert b.skip = 0 | c.nxt - c.spilled + b.skip <= c.una "refill skips a boundary not yet acknowledged";
       for j: 0..RING-1 do
         if j < b.skip then
           c.spilled := c.spilled - 1;
           c.head := NextLane(c.head);
         endif;
       endfor;
-      if REFILL_SKIP & b.id <= c.una then
-        c.spilled := c.spilled - 1;
-        c.head := NextLane(c.head);
-      elsif c.cached = 0 then
-        c.cached := b.id;
-        c.spilled := c.spilled - 1;
-        c.head := NextLane(c.head);
+      if b.got then
+        assert b.id = c.nxt - c.spilled + 1 "refill brings the wrong boundary";
+        if b.id <= c.una then
+          c.spilled := c.spilled - 1;
+          c.head := NextLane(c.head);
+        elsif c.cached = 0 then
+          c.cached := b.id;
+          c.spilled := c.spilled - 1;
+          c.head := NextLane(c.head);
+        endif;
       endif;
       c.refill := false;
       MaybeRefill(b.qp, c);
@@ -895,6 +918,7 @@ begin
     reads[t].first := r.id;
     if r.kind = R_REFILL then
       reads[t].una := r.una;
+      reads[t].nxt := r.nxt;
       reads[t].count := r.count;
     endif;
     for l: Lane do
@@ -1201,22 +1225,28 @@ ruleset s: 0..CM_RSP_CREDITS-1 do
       for j: Lane do
         if reads[t].mask[j] then lanes[j] := reads[t].snap[j]; else lanes[j] := rsp[s].lanes[j]; endif;
       endfor;
-      assert lanes[l] = reads[t].first "ring read misses a spilled boundary";
-      if reads[t].kind = RD_REFILL then
+      if reads[t].kind = RD_REWIND then
+        assert lanes[l] = reads[t].first "ring read misses a spilled boundary";
+      else
+        -- Skip every lane acknowledged when the slice asked or taken by a later boundary, and return the first
+        -- other one.
         undefine b;
         b.kind := B_REFILL;
         b.qp := reads[t].qp;
-        b.id := lanes[l];
+        b.got := false;
         b.skip := 0;
-        -- Return the last boundary acknowledged when the slice asked, and count the ones before it.
-        if REFILL_BULK then
-          for j: 0..RING-1 do
-            if j < reads[t].count & lanes[LaneAt(l, j)] <= reads[t].una then
+        b.id := 0;
+        for j: 0..RING-1 do
+          if j < reads[t].count & !b.got then
+            if lanes[LaneAt(l, j)] <= reads[t].una | lanes[LaneAt(l, j)] > reads[t].nxt then
+              b.skip := j + 1;
+            else
+              assert lanes[LaneAt(l, j)] = reads[t].first + j "ring read misses a spilled boundary";
               b.id := lanes[LaneAt(l, j)];
-              b.skip := j;
+              b.got := true;
             endif;
-          endfor;
-        endif;
+          endif;
+        endfor;
         PushBeat(b);
       endif;
     case RD_OVF:
@@ -1237,6 +1267,7 @@ ruleset s: 0..CM_RSP_CREDITS-1 do
     undefine reads[t].first;
     undefine reads[t].lane;
     undefine reads[t].una;
+    undefine reads[t].nxt;
     undefine reads[t].count;
     undefine reads[t].snap;
     undefine reads[t].mask;
