@@ -235,7 +235,7 @@ Addresses are in 128-bit words.
      - context line of the QP
    * - ``{4'b0000, qpn, 4'b0001}``
      - boundary line of the QP
-   * - ``{4'b0000, qpn, 1'b1, w[2:0]}``
+   * - ``{4'b0010, qpn, w[3:0]}``
      - spill ring word ``w`` of the QP
    * - ``{4'b0001, 16'h0000, n[11:0]}``
      - overflow ring entry ``n`` of the evicted-armed table
@@ -266,8 +266,9 @@ Context line
      - ``error``
      - retry count exhausted
    * - 124
-     - reserved
-     -
+     - ``refill_stale``
+     - the pending refill counts from a ring that an ACK of everything
+       emptied, and its beat only ends the wait
    * - 123:120
      - ``retry``
      - retries since the last progress
@@ -279,21 +280,23 @@ Context line
      - next PSN to be sent
    * - 71:48
      - ``msg_start``
-     - first PSN of the oldest outstanding message
+     - first PSN of the oldest outstanding message, or, with no boundary
+       cached, of the message at ``spill_head``, which can be acknowledged
    * - 47:32
      - ``deadline``
      - timer deadline in time-base ticks
-   * - 31:29
-     - ``refill_reads``
-     - ring entries that the pending refill returns, 0 in an evicted
-       context
-   * - 28:24
+   * - 31:30
+     - reserved
+     -
+   * - 29:24
      - ``spill_head``
      - ring index of the oldest spilled boundary
    * - 23:16
      - ``spill_count``
      - ring entries from ``spill_head``, acknowledged ones included, above
-       32 only while a refill is pending
+       64 only without a cached boundary (at most 127, or 255 while a
+       refill is pending), the oldest ones beyond the newest 64 then taken
+       by later boundaries
    * - 15:13
      - ``bnd_count``
      - boundaries cached in the boundary line (0 to 4)
@@ -310,8 +313,8 @@ Boundary line and spill ring
 A boundary is 32 bits: the WQE index in bits 31:24 and the message's last
 PSN in bits 23:0. The boundary line holds slot ``i`` in bits
 ``32i+31:32i``, slot 0 being the oldest outstanding message. The spill ring of
-a QP has 32 entries in 8 words. Ring index ``r`` is lane ``r[1:0]`` (bits
-``32*r[1:0]+31 : 32*r[1:0]``) of word ``r[4:2]``. An overflow ring entry holds
+a QP has 64 entries in 16 words. Ring index ``r`` is lane ``r[1:0]`` (bits
+``32*r[1:0]+31 : 32*r[1:0]``) of word ``r[5:2]``. An overflow ring entry holds
 the QPN in bits 23:0 and the deadline in bits 39:24.
 
 Requests
@@ -483,7 +486,8 @@ and STATUS.mbist_active are ``clk``-domain levels read through
 synchronizers, so a read can lag an event by a few cycles. The sticky bits
 are kept in ``pclk`` and are set by events carried back on the configuration
 handshake. STATUS.spill_overflow is set by every boundary dropped because its
-QP's ring had no place for it (see Full ring in the RCC specification), and a
+QP's ring had no place for it, which happens only past the limit of 36
+messages outstanding (see Full ring in the RCC specification), and a
 STATUS_CLR keeps it clear until the next drop.
 
 Test access
@@ -670,25 +674,24 @@ Memory records
    * - ``mem_kind``
      - Content
    * - 0 evict context
-     - victim's context line in ``mem_data`` with ``refill_pending``
-       cleared, victim QPN in ``mem_qpn``. Always followed in the next record
+     - victim's context line in ``mem_data`` with ``refill_pending`` and
+       ``refill_stale`` cleared, victim QPN in ``mem_qpn``. Always followed in the next record
        slot by the boundary line
    * - 1 evict boundary
      - victim's boundary line
    * - 2 spill
-     - ``mem_index[4:0]`` ring index, ``mem_data[31:0]`` boundary.
-       ``mem_data[32]`` is 1 when the place is written over while the QP's
-       refill is pending, and ``mem_data[33]`` when the refill record that
-       follows reads it first. A dropped boundary emits no record and pulses
-       the slice's ``spill_overflow``. A flush of the boundary extension
-       writes to ``spill_head`` - 1
+     - ``mem_index[5:0]`` ring index, ``mem_data[31:0]`` boundary. A dropped
+       boundary emits no record and pulses the slice's ``spill_overflow``. A
+       flush of the boundary extension writes to ``spill_head`` - 1
    * - 3 refill
-     - ``mem_index[4:0]`` = ``spill_head``, ``mem_data[7:0]`` =
-       ``spill_count``, ``mem_data[10:8]`` = free slots,
-       ``mem_data[47:24]`` = ``snd_una``
+     - ``mem_index[5:0]`` = ``spill_head`` + k, ``mem_data[7:0]`` =
+       ``spill_count`` - k, the entries to read, ``mem_data[10:8]`` = free
+       slots, ``mem_data[47:24]`` = ``snd_una``, ``mem_data[71:48]`` =
+       ``snd_nxt``, ``mem_data[78:72]`` = k, the entries skipped unread (see
+       Boundaries, spills and refill in the RCC specification)
    * - 4 rewind
-     - ``mem_index[4:0]`` = ``spill_head``. ``mem_data`` holds the fields in
-       the table below
+     - ``mem_index[5:0]`` = ``spill_head`` + k. ``mem_data`` holds the fields
+       in the table below
 
 The ``mem_data`` bits of a rewind record not listed here are 0.
 
@@ -706,13 +709,16 @@ The ``mem_data`` bits of a rewind record not listed here are 0.
    * - 31:29
      - free slots
    * - 39:32
-     - ``spill_count``
+     - ``spill_count`` - k, the entries to search
    * - 63:40
-     - ``msg_start``, the first PSN of the first spilled message
+     - ``msg_start``, the first PSN of the first spilled message, used only
+       when k is 0
    * - 87:64
      - ``snd_nxt``
    * - 91:88
      - number of the rewind record, counted per slice modulo 16
+   * - 99:92
+     - k, the entries skipped unread, counted as in a refill record
 
 Fill beats
 ~~~~~~~~~~
@@ -729,20 +735,41 @@ Fill beats
    * - 1 install boundary
      - boundary line
    * - 2 refill
-     - n boundaries in the boundary line layout, slots beyond n at 0,
-       ``fill_mshr`` = n. Slot ``i`` holds ring entry ``spill_head +
-       fill_skip + i`` (modulo 32). A beat from a refill record with
-       ``fill_skip`` or slot 0 acknowledged before the record's ``snd_una``
-       holds the last such entry in slot 0 and at most three more. Other
-       beats have ``fill_skip`` = 0 and n = min(``spill_count``, 4), which
-       can be more than the free slots. Every refill record, and every rewind record that asks for a
-       refill, gets exactly one beat, n = 0 included. The beat is empty,
-       with ``fill_mshr`` = 7, when an evict record of its QP reached the
-       top first
+     - n boundaries, at most the free slots of the record, ``fill_mshr`` =
+       n, in the layout of the table below. Slot ``i`` holds ring entry
+       ``spill_head + k + i`` (modulo 64), where the skip count k is
+       ``{fill_data[121:120], fill_skip}``. Every refill record, and every
+       rewind record that asks for a refill, gets exactly one beat, n = 0
+       included. The beat is empty, with ``fill_mshr`` = 7, when an evict
+       record of its QP reached the top first
    * - 3 replay
      - parked event in ``fill_data[63:0]``, beats of a QP in the order
        parked. ``fill_mshr`` carries the list's MSHR, which the slice does
        not use
+
+A refill beat gives slot 0 whole and the later slots as steps from the slot
+before. A message spans at most 65,536 PSNs, so every step fits 16 bits, and
+the beat has room for the first PSN after the skipped entries beside four
+boundaries. Bits of a slot beyond n, and bits 127:122, are not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits of ``fill_data``
+     - Field
+   * - 31:0
+     - slot 0 in the boundary layout. With n = 0, bits 23:0 hold the first
+       PSN after the skipped entries
+   * - 47:32
+     - s0: slot 0's message starts at its end PSN minus s0, 0 with n = 0.
+       Used only when k is not 0
+   * - 71:48, 95:72, 119:96
+     - slots 1, 2 and 3, each as {WQE index in bits 23:16, step in bits
+       15:0}: the slot's end PSN is the end PSN of the slot before plus the
+       step plus 1
+   * - 121:120
+     - bits 6:5 of k
 
 Collisions
 ----------
@@ -803,10 +830,11 @@ either order.
        continue meanwhile.
    * - Refill or rewind against later events of their QP
      - Later events are applied in arrival order around the refill beat. New
-       boundaries spill while ``spill_count`` is not zero, and into a full
-       ring as the RCC specification gives under Full ring. The top skips
-       the boundaries acknowledged before the refill was asked for, and the
-       slice those acknowledged meanwhile.
+       boundaries spill while ``spill_count`` is not zero, and into a ring
+       counted full as the RCC specification gives under Full ring. The top
+       skips the boundaries acknowledged before the refill was asked for and
+       those whose places later boundaries took, and the slice those
+       acknowledged meanwhile.
    * - Eviction of a line whose boundaries the extension holds
      - The boundaries move to the ring in front of ``spill_head`` before the
        tag write, and the evict record carries them. Boundaries of the line
@@ -819,8 +847,10 @@ either order.
      - A refill or rewind reads only after the spill records that reached the
        top before it have been taken. Lanes still in the spill collector when
        the read is accepted override the memory data. A later spill into a
-       ring place that the read still needs waits in the top until the read
-       is done.
+       ring place that a rewind still searches waits in the top until the
+       rewind is done. A refill does not hold spills: a later boundary that
+       takes a place it reads ends after the refill's ``snd_nxt``, and the
+       refill skips it.
    * - Timer expiry against an ACK or NAK of the same QP
      - Applied in pipeline order. A timeout request is issued only if the
        line is still armed and its deadline reached when the sweep or

@@ -336,7 +336,8 @@ A transmit event at the head of the transmit FIFO waits while the ACK FIFO
 holds an ACK, NAK or timeout of its QP whose count is zero, because that event
 arrived before it. An ACK applied after a later transmit event of its QP
 leaves the same ``snd_una``, but in between the line holds one boundary more
-than the QP has outstanding, and a full ring would drop it.
+than the QP has outstanding, beyond the limit that the rules of the spill
+ring count on.
 
 Scheduling
 ~~~~~~~~~~
@@ -477,9 +478,9 @@ saturates at 15.
        ``{w, e}`` is appended as the next slot. Else, if ``spill_count`` is
        0 and the boundary extension of the slice is free or holds this line
        and has room, it is appended to the extension. Otherwise the boundary
-       is spilled at ring index ``spill_head + spill_count`` (modulo 32) and
-       ``spill_count`` is incremented, or placed in a full ring as described
-       under Boundaries, spills and refill. Then ``snd_nxt``
+       is spilled at ring index ``spill_head + spill_count`` (modulo 64) and
+       ``spill_count`` is incremented, or dropped or placed at the cap as
+       described under Full ring. Then ``snd_nxt``
        becomes ``e + 1``, ``last_wqe`` becomes ``w``, the timer is armed,
        and an unarmed timer gets ``deadline`` = now + TIMEOUT.
    * - ACK (PSN ``p``)
@@ -524,9 +525,10 @@ that was accepted before it fired. That event either re-arms the timer or
 leaves the line for a later sweep.
 
 An ACK, or the ACK part of a NAK, that acknowledges everything (``p`` =
-``snd_nxt``) while no refill is pending empties the ring. ``spill_head``
-advances by ``spill_count``, ``spill_count`` becomes 0 and ``msg_start``
-becomes ``snd_nxt``. No refill is then needed for the acknowledged spills.
+``snd_nxt``) empties the ring. ``spill_head`` advances by ``spill_count``,
+``spill_count`` becomes 0 and ``msg_start`` becomes ``snd_nxt``. No refill is
+then needed for the acknowledged spills, and a refill still pending is marked
+stale (see Full ring).
 
 An error request and the ``error`` bit are reports only. The RCC does not
 check ``error`` on later events, so software must stop the QP and set its
@@ -570,9 +572,9 @@ way. The list and the transmit FIFO then hold at most 12 transmit events of
 the QP at the install, which reach the line ahead of the ACKs that trail
 them and which the cached slots and a free boundary extension can take. A
 longer list would
-spill the line, and a line that spills with every transmit event keeps its
-ring filled with acknowledged entries while the QP sends, so its spills wait
-for refills (see Full ring) and the QP falls far below one event per cycle.
+spill the line, and a line that spills with every transmit event needs a
+ring write for each boundary and refill reads for its slots against a context
+memory round trip, so the QP falls far below one event per cycle.
 While the transmit event waits, the transmit FIFO fills and the transmit port
 stops until the install.
 
@@ -610,32 +612,40 @@ Boundaries, spills and refill
 The boundary line holds the four oldest outstanding messages, which is where
 a go-back-N NAK points. The boundaries after them are held by the slice's
 boundary extension, for one line at a time, or spilled to the QP's ring in
-context memory (32 entries, from ``spill_head``). ``spill_count`` in the
+context memory (64 entries, from ``spill_head``). ``spill_count`` in the
 context line counts the ring entries from ``spill_head``, including
-acknowledged ones that no beat has skipped yet. While it is not zero each new boundary
-spills too, so the cached four, and then the extension, stay the oldest. A
-QP may have at most 36 messages outstanding, counting those in the
+acknowledged ones that no beat has skipped yet. While it is not zero each new
+boundary spills too, so the cached four, and then the extension, stay the
+oldest. A QP may have at most 36 messages outstanding, counting those in the
 extension.
 
 After an update, a line with a free slot, a nonzero ``spill_count`` and no
 refill pending emits a refill record and sets ``refill_pending``, whichever
-operation made it so. The record carries ``snd_una`` and the number of free
-slots, and the line notes in ``refill_reads`` how many entries the beat will
-return, min(``spill_count``, 4). The top skips the ring entries from
-``spill_head`` that were already acknowledged when the record was made, and
-answers with an ``FB_REFILL`` beat. When it skipped any, slot 0 of the beat
-holds the last skipped boundary and ``fill_skip`` counts the ones before it.
-The boundaries after it follow, n in all, at most four. Without an
-acknowledged entry the beat holds n = min(``spill_count``, 4) boundaries
-from ``spill_head``, whatever the number of free slots.
+operation made it so. The record carries ``snd_una``, ``snd_nxt`` and the
+number of free slots. A QP has at most 36 messages outstanding and each of
+them holds at least one PSN from ``snd_una`` on, so at most d = min(36,
+``snd_nxt`` - ``snd_una``) ring entries are outstanding, and they are the
+newest. The record therefore names the ring from the entry before them: it
+skips the first ``spill_count`` - d - 1 entries (none when that is not
+positive) and counts them in its skip field.
+
+The refill engine reads the named entries from the first one on and skips
+every entry that ends before the record's ``snd_una`` (acknowledged) or not
+before its ``snd_nxt`` (a later boundary took its place, see Full ring),
+together with every entry before it. It returns the next n entries, at most
+the free slots of the record, in an ``FB_REFILL`` beat, with the skip count k
+of the entries before them counted from ``spill_head`` and the first PSN of
+the first message after the skipped ones. It stops reading once it has n
+entries or has read them all.
 
 The slice applies a beat only when the QP is cached and its
-``refill_pending`` is set, and drops it otherwise. It installs the boundaries
-that are not yet acknowledged into the free slots and skips the acknowledged
-ones. For every boundary skipped or installed and every one counted in
-``fill_skip`` it reduces ``spill_count`` and advances ``spill_head``, and the
-boundaries that find no free slot stay in the ring. When it skips into a line that
-held no boundary, ``msg_start`` becomes the last skipped end PSN plus 1. If
+``refill_pending`` is set, and drops it otherwise. The returned boundaries
+that are acknowledged by now are skipped and the rest go into the free slots,
+which the beat always fits, because free slots are only added until it comes
+back. ``spill_count`` loses k + n, and at most 64 entries are kept, so
+``spill_head`` moves past all the others. Without a cached boundary,
+``msg_start`` becomes the last skipped end PSN plus 1 when a returned
+boundary is skipped, and else the beat's first PSN when k is not zero. If
 slots are still free and the count is not zero, the same operation emits the
 next refill record. A beat that finds everything acknowledged empties the
 ring as a full ACK does.
@@ -649,69 +659,67 @@ none pending and fewer than six are open. A refill that cannot be sent
 because six are open is remembered in a list of four lines, and once a beat
 has come back a sweep operation visits each listed line to emit the record.
 The same list takes the lines that the sweep pass finds due (see Timers). A
-full list drops the line, and the regular sweep finds it later.
+full list drops the line, and the regular sweep finds it later. A refill that
+is sent late only delays the slots, because no spill ever waits for one.
 
 Full ring
 ~~~~~~~~~
 
 The slice does not see the end PSNs of spilled boundaries, so only a refill
 beat tells it how many ring entries ACKs have passed. While a boundary is
-cached, every ring entry is unacknowledged, because ACKs retire the cached
-slots first and a beat that installs a boundary skips every acknowledged
-entry before it. Without a cached boundary the ring can hold acknowledged
-entries, and they are counted in ``spill_count`` until a beat skips them.
-When a transmit event must spill and ``spill_count`` plus the line's
-boundaries in the extension have reached 32, the slice places the boundary
-by the limit of 36 outstanding messages.
+cached, every ring entry is outstanding, because ACKs retire the cached slots
+first and a beat that installs a boundary has skipped every acknowledged
+entry before it. Such a ring holds at most 35 entries when a boundary is
+added, so it never fills under the limit. A transmit event whose boundary
+would make ``spill_count`` and the line's boundaries in the extension reach
+64 is past the limit, and its boundary is dropped and ``spill_overflow`` is
+signalled.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 44 56
+Without a cached boundary the count also holds entries that ACKs passed. A
+new boundary still goes to ring index ``spill_head`` + ``spill_count``
+(modulo 64) and the count grows, up to 127 entries, or 255 while a refill is
+pending. From 64 on, the boundary takes the place of the entry 64 before it.
+Under the limit at most 35 of the counted entries are outstanding when a
+boundary is added, so that entry and the one after it are acknowledged. At
+the cap the count stays and ``spill_head`` moves by one.
 
-   * - Line
-     - New boundary
-   * - boundary cached, refill sent by the same operation, ``spill_count``
-       32
-     - written over ring index ``spill_head``, ``spill_count`` becomes 33
-   * - boundary cached, refill pending, ``spill_count`` below 32 plus
-       ``refill_reads`` and below 36 minus ``bnd_count``
-     - written over ring index ``spill_head + spill_count``,
-       ``spill_count`` is incremented
-   * - boundary cached, otherwise
-     - dropped, ``spill_overflow`` is signalled
-   * - no boundary cached, refill pending
-     - written over ring index ``spill_head + spill_count``, ``spill_count``
-       is incremented, dropped at 255
-   * - no boundary cached, no refill pending
-     - written over the oldest entry, ``spill_head`` is incremented,
-       ``spill_count`` stays 32 and ``msg_start`` becomes ``snd_una``
+These rules keep three facts, which the refill, the rewind and the evict
+rely on:
 
-A ring entry that is written over while a refill is pending, or by the
-operation that sends the refill record, is read by that refill first, because
-the top holds the spill until the refill has read the ring (see Memory record
-inbox). The spill record is marked for this in ``mem_data``. In this way the
-ring place of the boundary that the refill moves into a slot is used again at
-once, and places of acknowledged entries are used again before a beat has
-skipped them.
+* Every outstanding ring entry is at its place in context memory. A place
+  is only taken again when its entry and the next one are acknowledged.
+* The entries whose places were taken are the first ``spill_count`` - 64
+  from ``spill_head``, and a ring read never reaches them, because it starts
+  at the entry before the outstanding ones.
+* ``msg_start`` is the first PSN of the message at ``spill_head``, except
+  after the head moved at the cap. That message is then acknowledged, and the
+  next beat skips it before any request needs the field, because a timeout
+  waits for a cached boundary and a rewind takes ``msg_start`` only when its
+  record skips no entry, which a count of 127 or more never allows.
 
-A line with more than 32 entries keeps the 32 newest. When a beat leaves more
-than 32, ``spill_head`` becomes ``spill_head + spill_count`` (modulo 32) and
-``spill_count`` 32, and ``msg_start`` becomes ``snd_una`` if no boundary is
-cached. An evicted context is written the same way, and a rewind record of
-such a line names the 32 newest entries with ``snd_una`` in place of
-``msg_start``. The first PSN taken as ``snd_una`` is exact unless the oldest
-remaining message is partly acknowledged, and a later beat that skips an
-acknowledged entry sets it again from that entry.
+A refill read can meet a place taken since its record was made. The later
+boundary ends at or after the record's ``snd_nxt``, so the engine skips it
+as passed. When it sees a taken place, that entry and the next were
+acknowledged then, so every entry up to there that it skips is acknowledged
+by the time the beat is applied, and every entry that it returns is the one
+that the record counted. Only the first PSN of its beat can then be wrong,
+when the entry before the first returned one was taken, but that first
+returned boundary is acknowledged then and the slice skips it, so it takes
+``msg_start`` from the returned boundaries instead. A refill pending while
+``spill_count`` is above 64 counts from the ``spill_head`` of its record,
+which stays until the beat, so the count left after k + n is kept to the
+newest 64 entries.
 
-A QP with at most 32 messages outstanding therefore never has a boundary
-dropped or lost. With 33 to 36 outstanding, a boundary is still dropped when
-the line has a cached boundary, a free slot and no refill that it can send
-(six refills open or no memory record credit), or when the pending refill
-returns fewer entries than would be written over. Without a cached boundary, an
-unacknowledged entry can be written over. It is lost when it is the oldest
-entry given up without a pending refill or lies beyond the boundaries that
-the beat returns, and a rewind made before the beat does not find it, so a
-NAK into it is answered with the next message.
+An ACK of everything (``p`` = ``snd_nxt``) empties the ring also while a
+refill is pending. The pending refill then counts from a head that is gone,
+so the line marks it stale (``refill_stale``), its beat only ends the wait,
+and the line asks for no refill until then.
+
+An evicted context is written with ``refill_pending`` and ``refill_stale``
+cleared, and with at most 127 ring entries, the ones beyond given up as at
+the cap. The ring in context memory holds every outstanding entry, so an
+evict with a refill pending loses only the refill's work, and the QP asks
+again after its next install.
 
 Boundary extension
 ~~~~~~~~~~~~~~~~~~
@@ -1029,8 +1037,9 @@ spill and rewind records, and takes one record per cycle, round robin over
 the slices. Within a slice these rules hold:
 
 * Evict and spill records keep their order among themselves, except that
-  they pass a spill that waits for a ring reader as below. The two evict
-  records of a fill are taken together, and no spill is taken between them.
+  they pass a spill that waits for a rewind as below. The two evict records
+  of a fill are taken together, and no spill is taken between them, so the
+  boundary record also passes every spill older than it.
 * Rewind records keep their order among themselves and are never taken
   while an older evict or spill record of their slice waits, so that the
   ring read of a rewind sees every boundary spilled before it.
@@ -1039,21 +1048,16 @@ the slices. Within a slice these rules hold:
   searches (``spill_count`` places from its ``spill_head``) waits while that
   record waits in the inbox, sits in the output register or is in the rewind
   engine, so that the search sees the ring as it stood when the record was
-  made.
-* A spill marked in ``mem_data`` bit 32 waits until the refill job of its
-  QP that was queued or reading when the spill arrived has read the ring. A
-  rewind that hands its refill to the job queue holds the marked spills that
-  wait for it in the same way. A spill marked in bit 33 waits for the refill
-  record that follows it until that job has read the ring.
-* The later spills of a waiting spill's QP wait for the same readers, so the
-  spills of one QP stay in order.
+  made. A later spill of the QP into the same place waits for the same
+  rewind, so the writes of one place stay in order.
+
+No spill waits for a refill, so no memory credit is held for one.
 
 A refill record does not enter the inbox. It returns its memory credit on
 arrival and becomes a job in its slice's refill queue, which holds one job
 while the refill engine works on five others, the six refills that a slice
 keeps open. A job notes the evict and spill records that arrived before it,
-except a bit-33 spill of its QP, and the engine reads the ring only after
-those have been taken. A rewind whose
+and the engine reads the ring only after those have been taken. A rewind whose
 beat register is still taken hands its refill to the same queue, so the
 rewind engine never waits for a slice's fill channel.
 
@@ -1091,37 +1095,40 @@ context memory write per four spilled boundaries rather than one per
 boundary.
 
 The refill engine has five contexts per slice, each working on one job.
-A context reads the ring from the word of its newest boundary back toward
-``spill_head``, one read at a time and only while no spill waits in the
-collector. The reads of all contexts share four tags, and a table keeps the
-context of each tag in flight; a read waits while all four are lent. The
-context of the next read is chosen a cycle ahead, lowest first, and keeps its
-turn until its read is accepted, so a context reads at the earliest in the
-cycle after it becomes ready to read. When a read is accepted, a snapshot of
-the collector's lanes for that word is kept with its tag, and those lanes
-override the memory data. A response of a refill tag is registered in the
-engine and scanned in the next cycle, and its tag is lent again only after
-that scan. In each word the context looks for the last boundary
-acknowledged when the record was made (end PSN before the record's
-``snd_una``). Acknowledged boundaries are
-the older ones, so this usually takes one read. Once it finds one, the beat
-holds that boundary in slot 0, the boundaries after it from that word and
-the word read before, and ``fill_skip`` counts the ring entries before it.
-When the scan reaches ``spill_head`` without one, the beat holds the first
-boundaries from ``spill_head``. Slots beyond n are zero. Every job gets one
-beat, with n = 0 included, and a stale job gets an empty one. A slice's
-contexts send their beats one at a time.
+A context reads the entries that its record names word by word from the
+first one on, one read at a time, at most ten words. The reads of all
+contexts share four tags, and a table keeps the context of each tag in
+flight; a read waits while all four are lent. The context of the next read is
+chosen a cycle ahead, lowest first, and keeps its turn until its read is
+accepted, so a context reads at the earliest in the cycle after it becomes
+ready to read. When a read is accepted, a snapshot of the collector's lanes
+for that word, the pending spill and the spills in the collector's two skid
+entries included, is kept with its tag, and those lanes override the memory
+data. A read therefore never waits for the collector. A ring place is taken
+again only after more spills of its QP than the collector holds, so the lanes
+found never overlap. A response of a refill tag is registered in the engine
+and scanned in the next cycle, and its tag is lent again only after that
+scan. The scan takes the lanes in ring order. A lane that ends before the
+record's ``snd_una`` or not before its ``snd_nxt`` is passed: the beat's skip
+count moves past it and the boundaries kept so far are given up. The other
+lanes are kept up to the free slots. Every job gets one beat, with n = 0
+included, and a stale job gets an empty one. A slice's contexts send their
+beats one at a time.
 
 Rewind
 ~~~~~~
 
 A rewind record carries the NAK's PSN and the context fields that the search
-needs. The engine sizes the search in the cycle after it takes the record
-and then reads ring words from ``spill_head`` with two reads in flight,
-merges each word with its collector snapshot, stores the boundaries in one
-of the two segment buffers and scans them in ring order for the message that
-holds the PSN. It stops reading once that message and the words
-of its refill are in. A full ring that starts inside a word takes nine reads.
+needs. Like a refill record, it names the ring from the entry before the
+ones that can be outstanding, at most 37 entries, and counts the entries that
+it skips. The message of the NAK is outstanding, so it lies in the named
+entries and is never the first of them when some are skipped. The engine
+sizes the search in the cycle after it takes the record and then reads ring
+words from the first named entry with two reads in flight, merges each word
+with its collector snapshot, stores the boundaries in one of the two segment
+buffers and scans them in ring order for the message that holds the PSN. The
+first PSN of the first entry is the record's ``msg_start``. It stops reading
+once that message and the words of its refill are in, at most ten reads.
 Spills of the QP into the places that it searches wait in the inbox until
 the engine is done with the record, so the search sees the ring as it stood
 when the NAK was applied, even after the slice has given those places to
@@ -1129,8 +1136,8 @@ new boundaries. The request goes to the request arbiter with that
 message's WQE index and offset, into a register beside the arbiter that holds
 one request. The engine hands over its next request only once that register
 is empty. When the record asks for a refill, the engine
-then returns an ``FB_REFILL`` beat from ``spill_head``, which the slice
-applies by the refill rules. The beat waits in a holding register, so the
+then returns an ``FB_REFILL`` beat with the first named entries and the
+record's skip count, which the slice applies by the refill rules. The beat waits in a holding register, so the
 engine can take the next rewind while the slice is busy. When the register is
 still taken, the refill goes to the slice's refill queue instead. The record
 does not
@@ -1166,7 +1173,10 @@ Context memory port
 
 The port sends one request per cycle while it holds a request credit, chosen
 by fixed priority in this order: victim writes, fill reads, spill writes,
-overflow ring writes, overflow ring reads, refill reads, rewind reads. Every
+overflow ring writes, overflow ring reads, refill reads, rewind reads. Once a
+request after the spill writes has waited eight cycles, the spill writes
+yield until one of those requests is sent, because spill writes of many QPs
+can come in every cycle and would keep the ring reads out for good. Every
 read owns a fixed tag and the storage for its answer, as given in the RCC
 interface document, so a response goes straight from the pin register to its
 client and its credit is returned in the next cycle. There is no response

@@ -48,6 +48,7 @@ views and are estimates.
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 993 ACK and 994 TX | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
+| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 928 and 928; 913 and 913. The context memory port takes one request per cycle, every transmit event writes one ring word of another QP, and ring reads take a turn after eight cycles of waiting, so these rates stay below 1,000 minus the refill reads (72 and 86 per 1,000 cycles, the port busy in every cycle) | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | no |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
@@ -65,11 +66,11 @@ views and are estimates.
 | Hold buffers and delay cells | under 10% of area | slice 4.5% routed (run rcc_slice-flow-11, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | before the repairs: slice 4 chains of 2,445 to 2,446 flops; top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.229% (VSS, 1.6 mV) over its M6 pins (run rcc_slice-flow-11); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-11 and of run M (`make check-ir-drop`) | no |
-| Murphi models | no error within 5 minutes each | pass in an earlier session; the models are unchanged, were not run on this commit, and do not model the design repairs (doc/models.rst) | `make model` | yes |
+| Murphi models | no error within 5 minutes each | messages 101 s, with `rst_n` 8 s, pipeline 61 s, ring 5 s, no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
 
-Built: the whole RTL of slice and top at full size, two Murphi models (run by
+Built: the whole RTL of slice and top at full size, three Murphi models (run by
 `make model`, outside CI), a self-checking top-level testbench with a per-QP
 reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
@@ -97,7 +98,9 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   clocks, ir, rtl) stand in `signoff/pending` as the last measured ones.
 - Size: the slice (64,740 synthesized cells against at most 36,000) and the
   top's own logic (133,929 against at most 24,000).
-- Throughput: the two listed misses above.
+- Throughput: the two listed misses above, and the rate of spilling QPs
+  whose ACKs retire messages (`acked_spill_rate`, `acked_spill_rate_16`),
+  which the context memory port bounds below 1,000 for that traffic.
 - Mutants at the top: 23 of 30 against 26 (`rcc:mutants`).
 - `make signoff` has not run from a clean checkout to its end.
 
@@ -112,13 +115,6 @@ scratch probes that are not part of this commit:
   (QP 20517 of the spill run's random phase with seed 7 got a timeout with
   the old PSN). The specification sets no bound on how long an accepted
   event waits. Seed 1 of the spill run passes.
-- With 33 to 36 messages outstanding a boundary can still be lost when no
-  refill can be sent (six open, or no memory credit), and in a line with no
-  cached boundary an unacknowledged ring entry can be written over, so a
-  NAK into it before the refill beat is answered with the next message. The
-  specification (Full ring) lists these cases. Where the oldest entries are
-  given up, `msg_start` is set to `snd_una`, which gives a wrong offset when
-  the oldest remaining message is partly acknowledged.
 - A transmit event waits at the head behind its QP's replays only when the
   transmit event before it was of the same QP, so two hot QPs that
   alternate in one slice can still park in turn. `hot_qp_miss` passes with
@@ -199,6 +195,8 @@ list of the sign-off configurations:
 | A hot QP that missed once stayed parked | its transmit event waits at the head behind the QP's replays, and, once four of its events are parked, before the install; a parking transmit event no longer takes the waiting ACK along; an ACK that follows its QP's last transmit event counts as sent in the window; an event on the sweep's line stands for the sweep's visit | `hot_qp_miss` |
 | MBIST done reached the TAP before the last fail bit | done rises 64 cycles after the last fail update, from a flop | `mbist_done_order` |
 | A reserved event taken just before `presetn` set `bad_event` after it | the `clk` side clears its held events while the `pclk` side is in reset | `presetn_bad_event` |
+| A QP with 36 messages outstanding lost boundaries that an ACK left outstanding, and requests named later messages or offsets inside a message | a spill ring of 64 entries whose full count only gives up acknowledged entries; refills skip every acknowledged entry and bring four boundaries with the first PSN after the skipped ones; an ACK of everything empties the ring under a pending refill | `full_ring_seven`, `full_ring_ten`, `set_msg_start` |
+| Spills held in the top for refills took every memory credit of a slice, and the event rate fell to the refill turnaround | no spill waits for a refill; ring reads start after the acknowledged entries, take the collector's pending spills into their snapshot, and get a turn at the context memory port after eight cycles | `acked_spill_rate`, `acked_spill_rate_16` (928 and 913 per 1,000 cycles, below the bound of 1,000, see the targets) |
 
 The bump map moved to one array at a 50 um pitch of all bumps, and the
 slice's outline and the top's die grew with the slice's synthesis.
@@ -254,7 +252,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make model` | both Murphi models (about 6 minutes, outside CI) |
+| `make model` | the three Murphi models (about 5 minutes, outside CI) |
 | `make model-variants` | the eight model variants, each of which must fail with its counterexample |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `slice-eco` repairs setup and slew on the routed slice by threshold swaps alone and applies them to the routed database in a session of its own, which keeps every wire and patch; `make slice-flow` runs them all |
 | `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage (add `TOP_RESUME=1` to start a stage from the database already built instead of remaking the stages before it); `top-final-reports` gives the final stage's figures alone; `top-slice-cell` moves the routed top's slices to the routed slice's LEF cell where only the cell's obstructions differ (`top-final` runs it); `top-bumps` writes the bump feed points for sign-off |
