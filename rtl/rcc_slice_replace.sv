@@ -41,9 +41,33 @@ module rcc_slice_replace
   logic [8:0] sweep_following;
   logic armed_here;
   logic armed_following;
+  logic armed_held;
+  logic [SET_W-1:0] armed_held_set;
+  logic [1:0] armed_held_way;
+  logic armed_held_value;
+
+  // Hold each armed write for a cycle before it reaches the array, to keep the timer compare at S3 off the
+  // 512-bit write decode. The readers take the held write through the forwarding below.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_held <= 1'b0;
+    end else begin
+      armed_held <= armed_write;
+    end
+    armed_held_set <= armed_set;
+    armed_held_way <= armed_way;
+    armed_held_value <= armed_value;
+  end
 
   assign tree_now = tree[victim_set];
-  assign armed_now = armed[victim_set];
+
+  // forward the held write to the victim choice
+  always_comb begin
+    armed_now = armed[victim_set];
+    if (armed_held && armed_held_set == victim_set) begin
+      armed_now[armed_held_way] = armed_held_value;
+    end
+  end
 
   // invalid ways first, then ways without an armed timer, then any unlocked way
   always_comb begin
@@ -81,6 +105,9 @@ module rcc_slice_replace
       armed_here = armed_value;
     end
     armed_following = armed[sweep_following[8:2]][sweep_following[1:0]];
+    if (armed_held && {armed_held_set, armed_held_way} == sweep_following) begin
+      armed_following = armed_held_value;
+    end
     if (armed_write && {armed_set, armed_way} == sweep_following) begin
       armed_following = armed_value;
     end
@@ -110,8 +137,8 @@ module rcc_slice_replace
           tree[touch_set][1] <= !touch_way[0];
         end
       end
-      if (armed_write) begin
-        armed[armed_set][armed_way] <= armed_value;
+      if (armed_held) begin
+        armed[armed_held_set][armed_held_way] <= armed_held_value;
       end
     end
   end
