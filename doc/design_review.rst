@@ -399,10 +399,10 @@ was worked through in the same way, with its failing case.
        lock all four ways, and the slice takes the fifth install, finds no
        unlocked way and holds the fill channel, while the replays that would
        unlock a way wait behind it.
-     - The top holds an install while four replay lists of its slice and
-       set hold their lock, counting a lock for 31 cycles after its last
-       replay beat, and keeps sending replays. The slice's fill waits and
-       retries after a lock is released.
+     - The top holds an install while four MSHRs of its slice and set hold
+       their lock, counting each from its install until the slice reports
+       the MSHR free, and keeps sending replays. A fill in the slice then
+       always finds a way.
      - ``+test=order`` (five pending fills of one set with parked events)
    * - L4
      - medium

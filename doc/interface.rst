@@ -614,6 +614,10 @@ the input and output delays derived in the RCC specification.
        ``miss_data[63:0]``, ``miss_credit``
      - out, out, out, out, in
      - miss records
+   * - ``miss_unlock``, ``miss_unlock_mshr[2:0]``
+     - out
+     - one-cycle pulse in the cycle after the last replayed event of an MSHR
+       frees it and releases its line lock, with the MSHR's index
    * - ``mem_valid``, ``mem_kind[2:0]``, ``mem_qpn[23:0]``,
        ``mem_index[7:0]``, ``mem_data[127:0]``, ``mem_credit``
      - out, out, out, out, out, in

@@ -127,9 +127,10 @@ The model needed these rules, which the specification must state.
    counts were reset raises a count above its start value.
 
 The RTL meets two of these rules in another way, as the RCC specification describes. Instead of the hold at S0 of
-decision 2, the top holds an install while four replay lists of its slice and set hold their lock, and the slice's fill
-waits for a lock to be released. Instead of the third credit of decision 3, a fill reserves two credits for its evict
-records, and the refill that its install can ask for takes a spare credit or is deferred.
+decision 2, the top holds an install while four MSHRs of its slice and set hold their lock, counting each until the
+slice reports it free, so the slice's fill always finds a way. Instead of the third credit of decision 3, a fill
+reserves two credits for its evict records, and the refill that its install can ask for takes a spare credit or is
+deferred.
 
 The MBIST reset takes the same path as ``rst_n`` from the point of view of these messages (functional state
 cleared, tag clear, then the restart handshake), so it is covered by the restart configuration.

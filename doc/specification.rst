@@ -549,7 +549,8 @@ the events in S3 that allocate.
 
 When a fill writes the tag word, its MSHR records the set and way and becomes
 the line's replay lock. Each replayed event decrements the count. At zero the
-MSHR is freed and the line unlocks. The slice finds the MSHR of a replay beat
+MSHR is freed, the line unlocks and the slice reports the MSHR on
+``miss_unlock``. The slice finds the MSHR of a replay beat
 by its QPN, so the beat's ``fill_mshr`` is not used. The top replays the QP's
 list in order until it is empty, so the parked events of a QP are applied, in
 order, before any later event of that QP. The sweep leaves alone a line whose
@@ -595,14 +596,21 @@ after a lock is released. The fill reads its victim's lines through the same
 forwarding as any operation, so the evict records carry all earlier updates.
 The evicted context is written with ``refill_pending`` cleared.
 
-A fill that finds all four ways locked would hold the fill port, and the
-replay beats that unlock a way would wait behind it. The top therefore holds
-an install while four replay lists of the same slice and set hold their lock,
-and keeps sending replays meanwhile. A list counts as holding its lock while
-it has entries, and for 31 cycles after its last replay beat entered the
-slice, a count that stops while a miss record of that slice waits in the miss
-queue's input FIFO. The top's view lags an install by two cycles, so the next
-install to that slice waits as long.
+Install and replay beats share the fill input, so a fill that found all four
+ways locked would hold the fill port, and the replay beats that unlock a way
+would wait behind it. The top therefore holds an install while four MSHRs of
+the same slice and set hold their lock, and keeps sending replays meanwhile.
+It counts an MSHR as locked from the cycle after it hands over the install
+until the slice reports the MSHR free on ``miss_unlock``. The slice sets the
+lock later than that, at the fill's tag write, and clears it before its
+report, so the top never counts fewer locks than the slice holds. The top's
+count lags an install by two cycles, so the next install to that slice waits
+as long.
+
+A fill in the holding register therefore always finds a victim. It then
+waits only for record credits and write buffer room, never for a replay, so
+an install at the head of the fill input is always taken, and the replay
+beats queued behind it reach the slice.
 
 Boundaries, spills and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

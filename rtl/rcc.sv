@@ -150,7 +150,8 @@ module rcc import rcc_pkg::*; (
   logic [1:0] replay_slice;
   logic [2:0] replay_mshr;
   logic [63:0] replay_event;
-  logic [NUM_SLICES-1:0] replay_accept;
+  logic [NUM_SLICES-1:0] miss_unlock;
+  logic [2:0] miss_unlock_mshr [NUM_SLICES];
   logic [NUM_SLICES*MSHR_DEPTH-1:0] list_lock;
 
   logic [NUM_SLICES-1:0] fill_valid;
@@ -535,6 +536,8 @@ module rcc import rcc_pkg::*; (
     .miss_mshr(miss_mshr[0]),
     .miss_data(miss_data[0]),
     .miss_credit(miss_credit[0]),
+    .miss_unlock(miss_unlock[0]),
+    .miss_unlock_mshr(miss_unlock_mshr[0]),
     .mem_valid(mem_valid[0]),
     .mem_kind(mem_kind[0]),
     .mem_qpn(mem_qpn[0]),
@@ -582,6 +585,8 @@ module rcc import rcc_pkg::*; (
     .miss_mshr(miss_mshr[1]),
     .miss_data(miss_data[1]),
     .miss_credit(miss_credit[1]),
+    .miss_unlock(miss_unlock[1]),
+    .miss_unlock_mshr(miss_unlock_mshr[1]),
     .mem_valid(mem_valid[1]),
     .mem_kind(mem_kind[1]),
     .mem_qpn(mem_qpn[1]),
@@ -629,6 +634,8 @@ module rcc import rcc_pkg::*; (
     .miss_mshr(miss_mshr[2]),
     .miss_data(miss_data[2]),
     .miss_credit(miss_credit[2]),
+    .miss_unlock(miss_unlock[2]),
+    .miss_unlock_mshr(miss_unlock_mshr[2]),
     .mem_valid(mem_valid[2]),
     .mem_kind(mem_kind[2]),
     .mem_qpn(mem_qpn[2]),
@@ -676,6 +683,8 @@ module rcc import rcc_pkg::*; (
     .miss_mshr(miss_mshr[3]),
     .miss_data(miss_data[3]),
     .miss_credit(miss_credit[3]),
+    .miss_unlock(miss_unlock[3]),
+    .miss_unlock_mshr(miss_unlock_mshr[3]),
     .mem_valid(mem_valid[3]),
     .mem_kind(mem_kind[3]),
     .mem_qpn(mem_qpn[3]),
@@ -737,8 +746,8 @@ module rcc import rcc_pkg::*; (
     .replay_mshr(replay_mshr),
     .replay_event(replay_event),
     .free_entries(missq_free),
-    .replay_accept(replay_accept),
-    .replay_accept_mshr(fill_mshr),
+    .unlock_valid(miss_unlock),
+    .unlock_mshr(miss_unlock_mshr),
     .list_lock(list_lock),
     .mbist_en(mbist_en),
     .mbist_ce(mbist_ce),
@@ -752,8 +761,6 @@ module rcc import rcc_pkg::*; (
 
   // queue fill beats
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fill
-    assign replay_accept[k] = fill_valid[k] && fill_ready[k] && (fill_kind[k] == FB_REPLAY);
-
     rcc_fill_queue u_queue (
       .clk(clk),
       .rst_n(func_rst_n),

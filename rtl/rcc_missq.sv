@@ -23,8 +23,8 @@ module rcc_missq import rcc_pkg::*; (
   output logic [2:0] replay_mshr,
   output logic [63:0] replay_event,
   output logic [7:0] free_entries,
-  input  logic [NUM_SLICES-1:0] replay_accept,
-  input  logic [2:0] replay_accept_mshr [NUM_SLICES],
+  input  logic [NUM_SLICES-1:0] unlock_valid,
+  input  logic [2:0] unlock_mshr [NUM_SLICES],
   output logic [NUM_SLICES*MSHR_DEPTH-1:0] list_lock,
   input  logic mbist_en,
   input  logic mbist_ce,
@@ -38,7 +38,6 @@ module rcc_missq import rcc_pkg::*; (
 
   localparam int ENTRIES = 128;
   localparam int LISTS = NUM_SLICES * MSHR_DEPTH;
-  localparam int LINGER = 31;
 
   // Leave the event's reserved bits 60:56 out of the entries. The slice drives them as 0, and the queue writes 0
   // in their place.
@@ -88,7 +87,8 @@ module rcc_missq import rcc_pkg::*; (
   logic [LISTS-1:0] list_busy;
   logic [LISTS-1:0] list_installed;
   logic [LISTS-1:0] eligible;
-  logic [4:0] linger [LISTS];
+  logic [NUM_SLICES-1:0] unlock_seen;
+  logic [2:0] unlock_seen_mshr [NUM_SLICES];
 
   logic [1:0] slice_turn;
   logic [2:0] mshr_turn [NUM_SLICES];
@@ -440,24 +440,30 @@ module rcc_missq import rcc_pkg::*; (
   assign replay_mshr = read_list[2:0];
   assign replay_event = ram_data;
 
-  // hold the replay lock view
-  // Count a list as holding its line lock until its last replay beat has been in the slice for LINGER cycles, and
-  // while a miss record of its slice waits here. An event parked behind that beat then reaches the list first.
+  // register the slices' lock releases
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LISTS; l++) begin
-      if (!rst_n) begin
-        linger[l] <= 5'd0;
-      end else if (list_busy[l] || (replay_accept[l / 8] && (replay_accept_mshr[l / 8] == 3'(l % 8)))) begin
-        linger[l] <= 5'(LINGER);
-      end else if ((linger[l] != 5'd0) && (inbox_held[l / 8] == 3'd0)) begin
-        linger[l] <= linger[l] - 5'd1;
-      end
+    if (!rst_n) begin
+      unlock_seen <= '0;
+    end else begin
+      unlock_seen <= unlock_valid;
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      unlock_seen_mshr[s] <= unlock_mshr[s];
     end
   end
 
-  always_comb begin
+  // follow the replay locks
+  // Count a list as locked from its install until its slice reports the MSHR free. The slice sets the lock later
+  // and clears it earlier than this copy, so an install is never offered into a set whose four ways are locked.
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LISTS; l++) begin
-      list_lock[l] = list_installed[l] && (list_busy[l] || (linger[l] != 5'd0));
+      if (!rst_n) begin
+        list_lock[l] <= 1'b0;
+      end else if (installed_valid && (installed_list == 5'(l))) begin
+        list_lock[l] <= 1'b1;
+      end else if (unlock_seen[l / 8] && (unlock_seen_mshr[l / 8] == 3'(l % 8))) begin
+        list_lock[l] <= 1'b0;
+      end
     end
   end
 

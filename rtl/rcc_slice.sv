@@ -40,6 +40,8 @@ module rcc_slice
   output logic [2:0] miss_mshr,
   output logic [63:0] miss_data,
   input  logic miss_credit,
+  output logic miss_unlock,
+  output logic [2:0] miss_unlock_mshr,
 
   output logic mem_valid,
   output logic [2:0] mem_kind,
@@ -1547,8 +1549,11 @@ module rcc_slice
     .query_set(op1.set),
     .locked_ways(locked_ways),
     .free_count(mshr_free),
-    .released(mshr_released)
+    .released(mshr_released),
+    .released_index(miss_unlock_mshr)
   );
+
+  assign miss_unlock = mshr_released;
 
   // park an event whose QP misses or still has parked events
   always_comb begin

@@ -41,7 +41,8 @@ module rcc_slice_mshr
   output logic [3:0] locked_ways,
 
   output logic [INDEX_W:0] free_count,
-  output logic released
+  output logic released,
+  output logic [INDEX_W-1:0] released_index
 );
 
   logic [DEPTH-1:0] locked;
@@ -113,6 +114,7 @@ module rcc_slice_mshr
     end
     if (replay) begin
       parked[action_index] <= parked[action_index] - 1'b1;
+      released_index <= action_index;
     end
     if (lock_valid) begin
       line_set[lock_index] <= lock_set;
