@@ -30,6 +30,7 @@ package rcc_tb_pkg;
     psn_t snd_una = '0;
     psn_t snd_nxt = '0;
     message_t messages[$];
+    message_t sent[$];
     int retry;
     bit armed;
     bit armed_by_timeout;
@@ -64,6 +65,9 @@ package rcc_tb_pkg;
     int timeout_ticks_previous = 64;
     longint timeout_changed_cycle = -1000000;
     int retry_max = 7;
+
+    // rule that the running case checks, named in every failure
+    string rule = "";
 
     // time base kept by the testbench
     longint tick;
@@ -107,7 +111,12 @@ package rcc_tb_pkg;
     function void fail(string text);
       if (errors < 0) return;
       errors++;
-      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+      $display("BENCH FAIL cycle %0d: %s", cycle, with_rule(text));
+    endfunction
+
+    function string with_rule(string text);
+      if (rule == "") return text;
+      return {text, " [rule: ", rule, "]"};
     endfunction
 
     // arm and disarm
@@ -207,6 +216,10 @@ package rcc_tb_pkg;
       message.wqe = wqe;
       message.tx_cycle = cycle;
       qp.messages.push_back(message);
+
+      // keep the recent messages, acknowledged ones too, to judge written contexts
+      qp.sent.push_back(message);
+      if (qp.sent.size() > 64) void'(qp.sent.pop_front());
       qp.snd_nxt = end_psn + 1'b1;
       if (!qp.armed) arm(qp, 0);
     endfunction
