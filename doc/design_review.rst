@@ -145,11 +145,11 @@ First review
        narrower than 14 um beside a macro are blocked, so the collars and
        hold buffers of half the bank macros had no place at their pins.
      - The channel is 15 um with rows and each column 48.44 um wide. Each
-       wrapper's cells are guided to its macro's pins during global
+       bank wrapper's cells are placed at its macro's pins before global
        placement.
      - floorplan check in CI: channels, rows and chains pass on the slice
        (run ``rcc_slice-place``), and collar distance passes with the
-       guides
+       wrappers placed at the pins
    * - R11
      - medium
      - A top chain passes a lockup latch from a ``clk`` flop to a ``pclk``

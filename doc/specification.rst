@@ -1407,10 +1407,12 @@ a macro are blocked, so the channel must be wider than that.
      - 161.17
 
 The tag macro is flush with the north edge in the middle, above the lookup
-logic. Below the bank macros a strip of about 20 um runs the full width. In
-global placement each wrapper's cells are guided into a region in front of
-its macro's pins, the channel for an outer bank and a 5 um strip for the
-others, and the regions are released before detailed placement.
+logic. Below the bank macros a strip of about 20 um runs the full width.
+Before global placement each bank wrapper's cells are placed in front of
+their macro's pins, in the channel for an outer bank and in a 10 um strip for
+an inner one, ordered by the height of the pins that they drive or read. They
+are held there during global placement and legalized with the rest. The tag
+wrapper's cells are placed by their nets alone.
 
 The top's macros are placed in the middle of the spine's height: the miss
 queue (8.36 x 33.6 um) at 15% of the core width, beside its logic, and the two

@@ -19,10 +19,10 @@ FLOW_SETTINGS =
 # Run ORFS targets for one level
 orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(FLOW_ROOT)/$(1)/config.mk \
-	WORK_HOME=$(FLOW_WORK)/$(1) \
+	WORK_HOME=$(abspath $(FLOW_WORK))/$(1) \
 	NUM_CORES=$(FLOW_CORES) \
 	RCC_ROOT=$(RCC_ROOT) \
-	RCC_SLICE_VIEWS=$(FLOW_WORK)/rcc_slice/views \
+	RCC_SLICE_VIEWS=$(abspath $(FLOW_WORK))/rcc_slice/views \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(FLOW_SETTINGS) \
 	$(2)

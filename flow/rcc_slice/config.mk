@@ -82,6 +82,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # rcc_slice-flow-10, whose placement repair started from -37 ps and ended
 # with positive slack. A divergence still stops the flow (gpl_diverged).
 export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RCC_FLOW)/rcc_slice/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RCC_FLOW)/common/post_global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RCC_FLOW)/rcc_slice/pre_repair.tcl
 export RCC_SCAN_CHAINS = 4

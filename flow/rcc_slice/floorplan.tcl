@@ -87,11 +87,16 @@ proc guide_collar {macro left right} {
   puts "Collar region $name holds $members cells"
 }
 
-# Guide the collars when asked, outer banks into their channels. The placer
-# keeps every other cell out of a region, so the strips in front of the inner
-# macros stay narrow to leave the centre its area. At 5 um they packed the
-# collars, and the delay cells added after the tree, to 90% and more of the
-# row area at the pins, so they are 10 um.
+# Guide the bank collars when asked, outer banks into their channels. The
+# placer keeps every other cell out of a region, so the strips in front of the
+# inner macros stay narrow to leave the centre its area. At 5 um they packed
+# the collars, and the delay cells added after the tree, to 90% and more of the
+# row area at the pins, so they are 10 um. The tag collar has no region. In
+# its 10 um strip the timing-driven placer held the collar at 0.55 overflow
+# for 130 iterations and more (runs rcc_slice-flow-11 and rcc_slice-flow-12),
+# and placements diverged there; its nets alone keep it at the pins (run
+# rcc_slice-place). The bank collars are placed in their regions by the
+# slice's pre_global_place.tcl.
 if {$::env(RCC_COLLAR_GUIDES)} {
   set halo [expr {int(round($::env(MACRO_ROWS_HALO_X) * $dbu))}]
   set strip [expr {int(round(10.0 * $dbu))}]
@@ -103,5 +108,4 @@ if {$::env(RCC_COLLAR_GUIDES)} {
   guide_collar $west_inner [expr {[[$west_inner getBBox] xMax] + $halo}] [expr {[[$west_inner getBBox] xMax] + $halo + $strip}]
   guide_collar $east_inner [expr {[[$east_inner getBBox] xMin] - $halo - $strip}] [expr {[[$east_inner getBBox] xMin] - $halo}]
   guide_collar $east_outer [expr {[[$east_inner getBBox] xMax] + $halo}] [expr {[[$east_outer getBBox] xMin] - $halo}]
-  guide_collar $tag [expr {[[$tag getBBox] xMin] - $halo - $strip}] [expr {[[$tag getBBox] xMin] - $halo}]
 }
