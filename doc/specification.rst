@@ -821,8 +821,12 @@ otherwise go without, so that a refill beat never waits in the slice for a
 credit. While a fill waits for the
 two credits of its evict records, operations of lower priority that need a
 memory credit are not chosen, so returned credits collect for the fill. A
-refill that finds no spare credit is deferred, and until a refill record goes
-out every operation that reserves one memory credit reserves two.
+refill that finds no spare credit is deferred, and the slice notes its line.
+Until the next operation applied to that line has left S4, every operation
+that reserves one memory credit reserves two. That operation sends the
+refill record with the second credit, or finds that the line needs no refill
+any more, and either way ends the note. A later deferral moves the note to
+its own line.
 
 Memory records leave through a 4-entry queue. The two evict records of a
 fill take consecutive slots.

@@ -272,6 +272,7 @@ module rcc_slice
   logic [3:0] mem_ready;
   logic [3:0] mem_free;
   logic refill_owed;
+  logic [SET_W+1:0] owed_line;
   logic [2:0] refills_waiting;
   logic [2:0] refills_owed;
   logic refill_beat_done;
@@ -314,6 +315,7 @@ module rcc_slice
   logic refill_blocked4;
   logic probe_kick4;
   logic refill_deferred4;
+  logic applied4;
   logic rewind4;
   logic rewind_refill4;
   logic [3:0] rewind_order;
@@ -1655,6 +1657,7 @@ module rcc_slice
       refill_blocked4 <= 1'b0;
       probe_kick4 <= 1'b0;
       refill_deferred4 <= 1'b0;
+      applied4 <= 1'b0;
       rewind4 <= 1'b0;
       mem_counted4 <= 1'b0;
     end else begin
@@ -1666,6 +1669,7 @@ module rcc_slice
                   && ((probe3 && (update_due || (forward_ctx3.bnd_count != 3'd4 && forward_ctx3.spill_count != '0
                   && !forward_ctx3.refill_pending))) || (sweep_visit3 && update_due));
       refill_deferred4 <= update_refill_deferred;
+      applied4 <= apply3;
       rewind4 <= update_rewind;
       mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;
     end
@@ -1805,14 +1809,22 @@ module rcc_slice
 
   assign refill_room = (refills_waiting + 3'(refill4 || (rewind4 && rewind_refill4))) < 3'(REFILLS_OPEN);
 
-  // remember a refill that found no record credit
+  // remember the line of a refill that found no record credit
+  // The next operation applied to that line decides the refill again, so it ends the owed state whether it sends
+  // the record or finds that none is needed any more.
   always_ff @(posedge clk) begin
     if (!run_n) begin
       refill_owed <= 1'b0;
-    end else if (refill4) begin
-      refill_owed <= 1'b0;
     end else if (refill_deferred4) begin
       refill_owed <= 1'b1;
+    end else if (refill_owed && applied4 && {op4.set, op4.way} == owed_line) begin
+      refill_owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_deferred4) begin
+      owed_line <= {op4.set, op4.way};
     end
   end
 
