@@ -787,10 +787,13 @@ either order.
    * - Events of a QP behind a miss of that QP
      - Parked in order and applied in that order after the install, before
        any later event of the QP. A transmit event that reaches the head of
-       the slice's transmit FIFO right behind a transmit event of the same
-       QP waits there until the parked events have been replayed, when it
-       comes after the install or when four events of the QP are already
-       parked. A full transmit FIFO then holds ``tx_ready`` at 0.
+       the slice's transmit FIFO after the install waits there until the
+       parked events have been replayed, when it comes right behind a
+       transmit event of the same QP or when an event of the QP has parked
+       since the install. Before the install it waits in the same way when
+       it comes right behind a transmit event of the same QP and four events
+       of the QP are already parked. A full transmit FIFO then holds
+       ``tx_ready`` at 0.
    * - Event of the victim QP right behind a fill
      - Chosen before the fill's tag write, it is applied to the victim's line
        and carried in the evict record. Chosen after it, it misses and is

@@ -556,25 +556,37 @@ order, before any later event of that QP. The sweep leaves alone a line whose
 QP holds an MSHR.
 
 While the MSHR is the line's replay lock, a transmit event at the head of
-the transmit FIFO waits there instead of parking when the transmit event
-issued last was of the same QP. The ACK-port events behind it wait for it by
-their counts. Only the events already past the choice park, so the list of a
-QP that offers an ACK and a transmit event in every cycle empties after one
-round of replays, and each later event of the QP takes one operation. Other
-transmit events of a locked QP park as before, because a wait at the head
-would stop the other QPs of the slice until the replays are done.
+the transmit FIFO waits there instead of parking when its QP is hot. A QP is
+hot when the transmit event issued last was of the same QP, or when an event
+of the QP has parked since the install. For the second case each MSHR keeps
+a hot bit, which is set when an event parks on the MSHR while it is a replay
+lock and cleared when the MSHR is allocated. The ACK-port events behind the
+waiting event wait for it by their counts. Only the events already past the
+choice park, so the list of a hot QP empties after one round of replays, and
+each later event of the QP takes one operation. This holds for any number of
+hot QPs in a slice, in any order of their events.
 
-Before the install, such a transmit event parks until four events of its QP
-are parked, the first one included, and then waits at the head in the same
-way. The list and the transmit FIFO then hold at most 12 transmit events of
-the QP at the install, which reach the line ahead of the ACKs that trail
-them and which the cached slots and a free boundary extension can take. A
-longer list would
-spill the line, and a line that spills with every transmit event keeps its
-ring filled with acknowledged entries while the QP sends, so its spills wait
-for refills (see Full ring) and the QP falls far below one event per cycle.
-While the transmit event waits, the transmit FIFO fills and the transmit port
-stops until the install.
+The wait stops the other QPs of the slice only for that round. While a
+transmit event waits, the QP's list no longer grows, because only the
+operations in S0 to S3 and the ACK-port events that wait for no transmit
+event can still park, and replays come first in the slice's priority order.
+Parked instead, every later event of a hot QP would take two operations, one
+to park and one to replay, for as long as the QP sends, and the other QPs of
+the slice would lose those slots. A transmit event of a locked QP that is
+not hot parks, so that a QP with a single event during its replays does not
+stop the slice.
+
+Before the install, a transmit event that follows one of its own QP parks
+until four events of its QP are parked, the first one included, and then
+waits at the head in the same way. The list and the transmit FIFO then hold
+at most 12 transmit events of the QP at the install, which reach the line
+ahead of the ACKs that trail them and which the cached slots and a free
+boundary extension can take. A longer list would spill the line, and a line
+that spills with every transmit event keeps its ring filled with
+acknowledged entries while the QP sends, so its spills wait for refills (see
+Full ring) and the QP falls far below one event per cycle. While the
+transmit event waits, the transmit FIFO fills and the transmit port stops
+until the install.
 
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~

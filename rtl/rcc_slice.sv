@@ -162,6 +162,7 @@ module rcc_slice
   logic tx_behind_ack;
   logic tx_head_missing;
   logic tx_head_locked;
+  logic tx_head_hot;
   logic tx_head_backlog;
   logic [QPN_W-1:0] tx_last_qpn;
   logic tx_streaming;
@@ -662,14 +663,17 @@ module rcc_slice
     cand[C_NAK].miss_reserved = 1'b1;
     cand[C_NAK].mem_reserved = (ack_head.op == EV_NAK) ? 2'd1 : 2'd0;
 
-    // A transmit event of a QP that sends back to back waits while the QP's replays run. Parked instead, it would
-    // be replayed too, so the QP would keep its list from emptying and spend two operations on every event. Any
-    // other transmit event parks, because its wait would stop the FIFO for other QPs until the replays are done.
-    // Before the install it parks as well, and leaves its QP's waiting ACK in the window, until the QP has a
-    // backlog of parked events. It then waits too, so that the install does not bring more boundaries than the
-    // cached slots and the extension hold, because a line that spills with every event does not empty its ring.
+    // A transmit event of a hot QP waits while the QP's replays run. Parked instead, it would be replayed too, so
+    // the QP would keep its list from emptying and spend two operations on every event. A QP is hot when it sends
+    // back to back or when one of its events has parked since the install, which also covers hot QPs whose events
+    // alternate. Any other transmit event parks, so that a single late event does not stop the FIFO for other QPs.
+    // Before the install it parks as well, and leaves its QP's waiting ACK in the window, until a QP that sends
+    // back to back has a backlog of parked events. It then waits too, so that the install does not bring more
+    // boundaries than the cached slots and the extension hold, because a line that spills with every event does
+    // not empty its ring.
     tx_streaming = (tx_head.qpn == tx_last_qpn);
-    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !((tx_head_locked || tx_head_backlog) && tx_streaming);
+    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !(((tx_head_locked || tx_head_backlog) && tx_streaming)
+                    || (tx_head_locked && tx_head_hot));
     cand[C_TX].kind = OP_EVENT;
     cand[C_TX].event_op = EV_TX;
     cand[C_TX].qpn = tx_head.qpn;
@@ -1536,6 +1540,7 @@ module rcc_slice
     .head_qpn(tx_head.qpn),
     .head_busy(tx_head_missing),
     .head_locked(tx_head_locked),
+    .head_hot(tx_head_hot),
     .head_backlog(tx_head_backlog),
     .park(op3.valid && event3 && op3.mshr_found),
     .allocate(op3.valid && event3 && op3.mshr_alloc),

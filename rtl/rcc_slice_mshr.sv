@@ -21,6 +21,7 @@ module rcc_slice_mshr
   input  logic [QPN_W-1:0] head_qpn,
   output logic head_busy,
   output logic head_locked,
+  output logic head_hot,
   output logic head_backlog,
 
   // S3 actions on the entry chosen at S2
@@ -45,6 +46,7 @@ module rcc_slice_mshr
 );
 
   logic [DEPTH-1:0] locked;
+  logic [DEPTH-1:0] hot;
   logic [QPN_W-1:0] qpn [DEPTH];
   logic [7:0] parked [DEPTH];
   logic [SET_W-1:0] line_set [DEPTH];
@@ -64,11 +66,13 @@ module rcc_slice_mshr
     end
     head_busy = 1'b0;
     head_locked = 1'b0;
+    head_hot = 1'b0;
     head_backlog = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (busy[i] && qpn[i] == head_qpn) begin
         head_busy = 1'b1;
         head_locked = locked[i];
+        head_hot = hot[i];
         head_backlog = (parked[i] >= 8'(BACKLOG));
       end
       single[i] = (parked[i] == 8'd1);
@@ -114,6 +118,15 @@ module rcc_slice_mshr
     if (replay) begin
       parked[action_index] <= parked[action_index] - 1'b1;
     end
+
+    // mark a QP whose events still arrive during its replays
+    if (allocate) begin
+      hot[action_index] <= 1'b0;
+    end else if (park && locked[action_index]) begin
+      hot[action_index] <= 1'b1;
+    end
+
+    // note the locked line
     if (lock_valid) begin
       line_set[lock_index] <= lock_set;
       line_way[lock_index] <= lock_way;

@@ -119,15 +119,19 @@ scratch probes that are not part of this commit:
   specification (Full ring) lists these cases. Where the oldest entries are
   given up, `msg_start` is set to `snd_una`, which gives a wrong offset when
   the oldest remaining message is partly acknowledged.
-- A transmit event waits at the head behind its QP's replays only when the
-  transmit event before it was of the same QP, so two hot QPs that
-  alternate in one slice can still park in turn. `hot_qp_miss` passes with
-  its line at 15 of the 16 boundaries that the cached slots and the
-  extension hold; a longer ACK lag sends such a QP into its spill ring,
-  which a line with no cached boundary that spills on every event cannot
-  empty at one event per cycle against a long memory round trip. A QP that
-  streams into a miss stops the whole transmit port once its events fill
-  the slice's transmit FIFO, until its install.
+- Two hot QPs of one slice stay below one ACK and one transmit event per
+  cycle when both lines hold more than four boundaries. The boundary
+  extension serves one line, so the other line spills to its ring, which a
+  line with no cached boundary that spills on every event cannot empty at
+  one event per cycle against a long memory round trip (`hot_qp_pair`: 946
+  ACK and 801 TX in 2,000 cycles; its replay lists do empty). Before the
+  install only a transmit event right behind one of its own QP waits at the
+  head, so hot QPs whose events alternate park longer lists while they miss.
+  `hot_qp_miss` passes with its line at 15 of the 16 boundaries that the
+  cached slots and the extension hold; a longer ACK lag sends such a QP into
+  its spill ring in the same way. A QP that streams into a miss stops the
+  whole transmit port once its events fill the slice's transmit FIFO, until
+  its install.
 - The event ports close while the evicted-armed table's overflow ring holds
   3,584 entries or more. That 512 entries cover every event already inside
   the RCC is derived in the specification and not proved by a check.
