@@ -164,6 +164,7 @@ module rcc_slice
   logic tx_behind_ack;
   logic tx_head_missing;
   logic tx_head_locked;
+  logic tx_head_hot;
   logic tx_head_backlog;
   logic [QPN_W-1:0] tx_last_qpn;
   logic tx_streaming;
@@ -274,6 +275,7 @@ module rcc_slice
   logic [3:0] mem_ready;
   logic [3:0] mem_free;
   logic refill_owed;
+  logic [SET_W+1:0] owed_line;
   logic [2:0] refills_waiting;
   logic [2:0] refills_owed;
   logic refill_beat_done;
@@ -316,6 +318,7 @@ module rcc_slice
   logic refill_blocked4;
   logic probe_kick4;
   logic refill_deferred4;
+  logic applied4;
   logic rewind4;
   logic rewind_refill4;
   logic [3:0] rewind_order;
@@ -662,14 +665,17 @@ module rcc_slice
     cand[C_NAK].miss_reserved = 1'b1;
     cand[C_NAK].mem_reserved = (ack_head.op == EV_NAK) ? 2'd1 : 2'd0;
 
-    // A transmit event of a QP that sends back to back waits while the QP's replays run. Parked instead, it would
-    // be replayed too, so the QP would keep its list from emptying and spend two operations on every event. Any
-    // other transmit event parks, because its wait would stop the FIFO for other QPs until the replays are done.
-    // Before the install it parks as well, and leaves its QP's waiting ACK in the window, until the QP has a
-    // backlog of parked events. It then waits too, so that the install does not bring more boundaries than the
-    // cached slots and the extension hold, because a line that spills with every event does not empty its ring.
+    // A transmit event of a hot QP waits while the QP's replays run. Parked instead, it would be replayed too, so
+    // the QP would keep its list from emptying and spend two operations on every event. A QP is hot when it sends
+    // back to back or when one of its events has parked since the install, which also covers hot QPs whose events
+    // alternate. Any other transmit event parks, so that a single late event does not stop the FIFO for other QPs.
+    // Before the install it parks as well, and leaves its QP's waiting ACK in the window, until a QP that sends
+    // back to back has a backlog of parked events. It then waits too, so that the install does not bring more
+    // boundaries than the cached slots and the extension hold, because a line that spills with every event does
+    // not empty its ring.
     tx_streaming = (tx_head.qpn == tx_last_qpn);
-    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !((tx_head_locked || tx_head_backlog) && tx_streaming);
+    cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !(((tx_head_locked || tx_head_backlog) && tx_streaming)
+                    || (tx_head_locked && tx_head_hot));
     cand[C_TX].kind = OP_EVENT;
     cand[C_TX].event_op = EV_TX;
     cand[C_TX].qpn = tx_head.qpn;
@@ -1536,6 +1542,7 @@ module rcc_slice
     .head_qpn(tx_head.qpn),
     .head_busy(tx_head_missing),
     .head_locked(tx_head_locked),
+    .head_hot(tx_head_hot),
     .head_backlog(tx_head_backlog),
     .park(op3.valid && event3 && op3.mshr_found),
     .allocate(op3.valid && event3 && op3.mshr_alloc),
@@ -1660,6 +1667,7 @@ module rcc_slice
       refill_blocked4 <= 1'b0;
       probe_kick4 <= 1'b0;
       refill_deferred4 <= 1'b0;
+      applied4 <= 1'b0;
       rewind4 <= 1'b0;
       mem_counted4 <= 1'b0;
     end else begin
@@ -1671,6 +1679,7 @@ module rcc_slice
                   && ((probe3 && (update_due || (forward_ctx3.bnd_count != 3'd4 && forward_ctx3.spill_count != '0
                   && !forward_ctx3.refill_pending))) || (sweep_visit3 && update_due));
       refill_deferred4 <= update_refill_deferred;
+      applied4 <= apply3;
       rewind4 <= update_rewind;
       mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;
     end
@@ -1810,14 +1819,22 @@ module rcc_slice
 
   assign refill_room = (refills_waiting + 3'(refill4 || (rewind4 && rewind_refill4))) < 3'(REFILLS_OPEN);
 
-  // remember a refill that found no record credit
+  // remember the line of a refill that found no record credit
+  // The next operation applied to that line decides the refill again, so it ends the owed state whether it sends
+  // the record or finds that none is needed any more.
   always_ff @(posedge clk) begin
     if (!run_n) begin
       refill_owed <= 1'b0;
-    end else if (refill4) begin
-      refill_owed <= 1'b0;
     end else if (refill_deferred4) begin
       refill_owed <= 1'b1;
+    end else if (refill_owed && applied4 && {op4.set, op4.way} == owed_line) begin
+      refill_owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_deferred4) begin
+      owed_line <= {op4.set, op4.way};
     end
   end
 
