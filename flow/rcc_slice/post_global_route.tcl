@@ -9,13 +9,6 @@ estimate_parasitics -global_routing
 # A2 inputs of one select net in u_update and on the scan enables of
 # u_mshr's entries), beyond what threshold swaps of their drivers could take.
 set_max_transition 250 [current_design]
-
-# Split nets of more than 48 loads. Run rcc_slice-flow-11 read up to 350 ps
-# at SS on the loads of one 84-load net in u_extend, a BUFx24 with its loads
-# inside a 22 x 21 um box, which this repair had left under 250 ps. Sign-off's
-# extraction gives that net 11.5 kOhm of wire and vias in all, which the
-# global route estimate does not see. Smaller trees bound that resistance.
-set_max_fanout 48 [current_design]
 repair_design_helper
 
 # Size and swap thresholds on paths that miss setup on the global routes,
