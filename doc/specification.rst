@@ -1038,7 +1038,9 @@ the slices. Within a slice these rules hold:
 
 * Evict and spill records keep their order among themselves, except that
   they pass a spill that waits for a ring reader as below. The two evict
-  records of a fill are taken together, and no spill is taken between them.
+  records of a fill are taken together, and no spill is taken between them,
+  so the second one also passes a spill that the first one passed and whose
+  reader has finished in the meantime.
 * Rewind records keep their order among themselves and are never taken
   while an older evict or spill record of their slice waits, so that the
   ring read of a rewind sees every boundary spilled before it.

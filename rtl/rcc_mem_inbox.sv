@@ -167,17 +167,25 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // passes an older eviction or spill, so that its ring read sees every boundary spilled before it. Evictions and
   // spills also pass a spill that waits for a ring reader of its QP, which stays ordered with later spills of its
   // QP because those wait for the same readers.
+  // The second record of an eviction passes every spill while its pair is open. A spill that the first record
+  // passed can stop waiting in between, and it may not be taken inside the pair, so ordering the second record
+  // behind it would stop the slice's records for good.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
+      logic pair_here;
+      pair_here = pair_open && (pair_slice == 2'(s));
       found[s] = 1'b0;
       pick[s] = '0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
         logic oldest;
         logic clear;
+        logic second;
         oldest = 1'b1;
         clear = 1'b1;
+        second = pair_here && (store[s][e].kind == MR_EVICT_BND);
         for (int f = 0; f < ENTRIES; f++) begin
-          if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e]) && !held[s][f]) begin
+          if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e]) && !held[s][f]
+              && !(second && !evict_class[s][f])) begin
             oldest = 1'b0;
           end
           if (valid[s][f] && older[s][e][f] && !refill_class[s][f]) begin
