@@ -67,6 +67,7 @@ plusargs = [
   "+test=window_bound",
   "+test=full_ring_clear",
   "+test=locked_set",
+  "+test=locked_set +traffic_seed=3",
   "+test=hot_qp_alone",
   "+test=hot_qp_pair",
   "+test=full_ring_seven",
