@@ -11,11 +11,14 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the eleven cases of the extra bench list in
+and ``crowded_merge``, and so do the fourteen runs of the extra bench list in
 the sign-off configurations. The workload gives 1,000 ACK and 1,000
-transmit events per 1,000 cycles with the bench's seed. Two cases are
-listed misses (``make bench-misses``), each below one ACK and one transmit
-event per cycle: ``spill_cold`` (row L15) and ``workload_95`` (row L14).
+transmit events per 1,000 cycles with the bench's seed. Eight cases are
+listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
+``workload_95`` (row L14), each below one ACK and one transmit event per
+cycle, ``hot_qp_pair`` (row L23), ``full_ring_seven``, ``full_ring_ten``
+and ``set_msg_start`` (row L24), and ``acked_spill_rate`` and
+``acked_spill_rate_16`` (row L25).
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -599,3 +602,84 @@ was worked through in the same way, with its failing case.
        the twelve bench runs. The signed-off slice keeps it.
      - ``+test=crowded_merge``, in the bench lists of ``design.json`` and
        ``designs/rcc_slice.json``
+   * - L20
+     - high
+     - The top counted a replay list as locked for 31 cycles after its last
+       replay beat entered the slice. A beat can wait longer there, behind a
+       replayed transmit event that waits for two memory record credits, so
+       the top offered an install into a set whose four ways were locked.
+       The slice took the install and, while its fill waited for a victim,
+       took no replay, so no lock was released and both ports stopped
+       (``+test=locked_set``, BENCH FAIL at cycle 8,479).
+     - The slice reports each MSHR that a replay frees (``miss_unlock``),
+       and the top counts a list as locked from the install until that
+       report. The slice sets a lock later than the top and clears it
+       earlier, so the top never counts fewer locks than the slice holds.
+     - ``+test=locked_set``
+   * - L21
+     - high
+     - The two evict records of a fill leave the record inbox together. The
+       first could pass a spill held for a reader of its ring place, and
+       when that reader finished before the second record was taken, the
+       second waited behind the spill, which may not be taken inside the
+       pair. The slice's inbox took nothing more while its records held
+       five of its six memory credits (``+test=locked_set`` with traffic
+       seeds 3, 8, 16 and 17 after the mend of L20).
+     - While a pair is open, its second record is ordered only behind older
+       evict records, so it passes every spill.
+     - ``+test=locked_set +traffic_seed=3`` (BENCH FAIL at cycle 12,281
+       without the change)
+   * - L22
+     - medium
+     - A refill deferred for want of a memory record credit set
+       ``refill_owed``, which only a refill record cleared. When the line
+       no longer needed a refill, every operation kept reserving two
+       memory credits, so a QP alone in its slice ran at three operations
+       in four cycles (``+test=hot_qp_alone``: 2,000 ACK and 1,500 TX in
+       2,000 cycles).
+     - The slice notes the line whose refill it deferred, and the next
+       operation applied to that line sends the refill or finds none
+       needed, and clears the flag.
+     - ``+test=hot_qp_alone``
+   * - L23
+     - medium
+     - A transmit event waited at the head during its QP's replays only
+       when the transmit event before it was of the same QP, so the events
+       of two hot QPs that alternate parked behind each other's replays and
+       their lists never emptied (``+test=hot_qp_pair``: 1,056 ACK and 788
+       TX in 2,000 cycles, 101 events parked on a locked line).
+     - Each MSHR keeps a hot bit, set when an event parks on it while it is
+       the line's replay lock. A transmit event of a hot QP waits at the
+       head as well.
+     - ``+test=hot_qp_pair`` is a listed miss: its lists now empty (9
+       events parked), but the line without the boundary extension spills
+       to its ring and the pair reaches 946 ACK and 801 TX (L24, L25)
+   * - L24
+     - high
+     - A QP with 36 messages outstanding, of which an ACK retires the seven
+       oldest (four cached, three in the ring), sends seven more. The ring
+       counts 32 entries, acknowledged ones included, and the new
+       boundaries are written over ring places 0 to 6, of which places 3 to
+       6 hold the unacknowledged WQE 7 to 10. A timeout then names WQE 11
+       (``+test=full_ring_seven``, ``+test=full_ring_ten``). When the line
+       keeps its 32 newest entries, ``msg_start`` is set to ``snd_una``,
+       which can lie inside a message (``+test=set_msg_start``).
+     - Not made yet. The three cases are listed misses.
+     - ``+test=full_ring_seven``, ``+test=full_ring_ten``,
+       ``+test=set_msg_start`` (listed misses)
+   * - L25
+     - high
+     - 100 QPs over the four slices with five messages outstanding each,
+       one new message and one ACK of the oldest per cycle: a spill into a
+       ring counted full waits in the inbox for its QP's refill while it
+       holds a memory record credit, all six credits of a slice end up held
+       so, and both ports run at the refill turnaround
+       (``+test=acked_spill_rate``: 316 TX and 317 ACK per 1,000 cycles;
+       ``+test=acked_spill_rate_16``, 16 outstanding: 19 and 19). Every
+       transmit event there spills one boundary to another QP's ring word,
+       one context memory write each, and every retiring ACK needs a
+       boundary back by a refill read, so the port's one request per cycle
+       bounds the rate below 1,000 of each for this traffic.
+     - Not made yet. Both cases are listed misses.
+     - ``+test=acked_spill_rate``, ``+test=acked_spill_rate_16`` (listed
+       misses)

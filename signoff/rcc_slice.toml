@@ -82,6 +82,9 @@ plusargs = [
   "+test=timeout_tx_order",
   "+test=window_bound",
   "+test=full_ring_clear",
+  "+test=locked_set",
+  "+test=locked_set +traffic_seed=3",
+  "+test=hot_qp_alone",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

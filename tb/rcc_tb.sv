@@ -5040,7 +5040,7 @@ module rcc_tb;
   task automatic test_set_msg_start();
     int count;
     int cycles;
-    void'(reseed(2));
+    void'(reseed(6));
     count = 6 + $urandom_range(9);
     cycles = 12000;
     void'($value$plusargs("traffic_cycles=%d", cycles));
