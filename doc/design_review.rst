@@ -674,8 +674,8 @@ was worked through in the same way, with its failing case.
        ring counted full waits in the inbox for its QP's refill while it
        holds a memory record credit, all six credits of a slice end up held
        so, and both ports run at the refill turnaround
-       (``+test=acked_spill_rate``: 316 TX and 317 ACK per 1,000 cycles;
-       ``+test=acked_spill_rate_16``, 16 outstanding: 19 and 19). Every
+       (``+test=acked_spill_rate``: 328 TX and 328 ACK per 1,000 cycles;
+       ``+test=acked_spill_rate_16``, 16 outstanding: 19 TX and 20 ACK). Every
        transmit event there spills one boundary to another QP's ring word,
        one context memory write each, and every retiring ACK needs a
        boundary back by a refill read, so the port's one request per cycle

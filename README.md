@@ -9,20 +9,26 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-11, on this RTL](runs/rcc_slice-route-11.png)
+![Slice routed, run rcc_slice-flow-11, on the RTL before the mends of the fourth set](runs/rcc_slice-route-11.png)
 
-The design is **not signed off**. The slice has been laid out on this
-commit's RTL (run rcc_slice-flow-11) and misses setup by 0.065 ns in its
-whole sign-off run; the top has not been laid out on it. The RTL carries a set of design repairs (see RTL freeze
-and outline): the spill ring and the rewind engine, the evicted-armed
+The design is **not signed off**, and neither level has been laid out on
+this commit's RTL. The slice was last routed in run rcc_slice-flow-11, on
+the RTL before the fourth set of changes (see RTL freeze and outline), and
+missed setup by 0.065 ns in its whole sign-off run. Run rcc_slice-flow-12
+took the slice to global route on an intermediate RTL with the armed copy's
+register stage, at -0.004 ns (runs/rcc_slice-flow-12.rst). The top has not
+been laid out since the design repairs. The RTL carries a set of design
+repairs: the spill ring and the rewind engine, the evicted-armed
 table's overflow ring, the order of injected timeouts, the coalescing
 window's merge rule, the hold of a hot QP's transmit events, the sweep's
 request credits, the MBIST done ordering, the clearing of sticky events by
-`presetn` and the 50 um bump pitch. With them the slice synthesizes to
-64,740 cells, so its outline and the top's die grew to keep the slice's
-53% start utilization. The slice's run 11 on this RTL
-(runs/rcc_slice-flow-11.rst) is routed, and its whole sign-off run misses
-slack, slew and size. The top's last layout, run M, was built on the RTL
+`presetn` and the 50 um bump pitch. A fourth set mends the replay locks,
+the record inbox, the deferred refill and the hot QPs' transmit events, and
+holds the armed copy's write for a cycle. The full spill ring and the event
+rate with spilling lines are still open (listed misses). With the repairs
+the slice synthesizes to 65,125 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
+53% start utilization. The slice's run 11 (runs/rcc_slice-flow-11.rst)
+is routed, and its whole sign-off run misses slack, slew and size. The top's last layout, run M, was built on the RTL
 before these repairs and signed off with SIGNOFF FAIL
 (runs/rcc-signoff-m.rst). Against the
 specification's 24,000 cells per slice and 16,000 for the top's own
@@ -36,8 +42,9 @@ Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the steps of `make ci` on clean clones of
 this commit's tree (see Running it), and
 synthesis counts from `make slice-synth` and `make top-synth` on this
-commit's RTL. Slice layout figures come from run rcc_slice-flow-11 on this RTL and its
-whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
+commit's RTL. Slice layout figures come from run rcc_slice-flow-11, on
+the RTL before the fourth set of changes, and its whole sign-off run
+(`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
 views and are estimates.
@@ -49,15 +56,18 @@ views and are estimates.
 | Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 993 ACK and 994 TX | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
+| Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
+| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 946 ACK and 801 TX | listed miss `hot_qp_pair` | no |
+| Both ports, 100 cached QPs whose ACKs retire spilled messages, context memory at 24 cycles (5 outstanding) and 20 to 40 cycles (16 outstanding) | at least 1,000 each | 328 TX and 328 ACK; 19 TX and 20 ACK | listed misses `acked_spill_rate`, `acked_spill_rate_16` | no |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 11 of 11 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 14 of 14 in the extra list, at each level; 8 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.4% and 98.9%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 16 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met; top not built on this RTL, routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 64,740 on this RTL; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 on this RTL; 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and -0.004 ns at global route of run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,125 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 52.7% (core 258.048 x 104.220 um, 14,180 um2 of cells and macros) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
@@ -75,29 +85,45 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list and of the
-extra bench list passes at both levels. Two cases are listed misses, each
-below one ACK and one transmit event per cycle (`make bench-misses` checks
-that each still fails): `workload_95`, where bursts of misses into one
-slice take all its MSHRs and event choice stops until one frees, and
-`spill_cold`, where the first round's 100 fills hold the twelve fill slots
-and the MSHRs.
+extra bench list passes at both levels. Eight cases are listed misses
+(`make bench-misses` checks that each still fails): `workload_95`, where
+bursts of misses into one slice take all its MSHRs and event choice stops
+until one frees, `spill_cold`, where the first round's 100 fills hold the
+twelve fill slots and the MSHRs, `hot_qp_pair`, `acked_spill_rate` and
+`acked_spill_rate_16`, below one ACK and one transmit event per cycle with
+spilling lines, and `full_ring_seven`, `full_ring_ten` and `set_msg_start`,
+which find ring entries written over or an inexact `msg_start` in a full
+ring.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Slice timing on this RTL: run rcc_slice-flow-11 routed the slice without
-  a violation, and its whole sign-off run misses setup by 0.065 ns at SS
-  (527 endpoints, mostly the timer compare into the evicted-armed copy of
-  every line) and the slew limit on 39 to 51 pins of the extension's window
-  select (`rcc_slice:slack`, `rcc_slice:electrical`). A register stage on
-  the armed write passed the slice bench, but global placement of that
-  netlist diverged (runs/rcc_slice-flow-11.rst).
+- Layout of the slice on this RTL. Run rcc_slice-flow-11, on the RTL
+  before the fourth set of changes, routed the slice without a violation,
+  and its whole sign-off run missed setup by 0.065 ns at SS (527 endpoints,
+  mostly the timer compare into the evicted-armed copy of every line) and
+  the slew limit on 39 to 51 pins of the extension's window select
+  (`rcc_slice:slack`, `rcc_slice:electrical`). With the armed copy's
+  register stage and the bank collars placed before global placement, run
+  rcc_slice-flow-12 reached global route at -0.004 ns over 3 endpoints on
+  an intermediate RTL. The slew on the window select is not mended: a
+  fanout bound in the global route's repair cost 0.2 ns of setup and was
+  taken out (runs/rcc_slice-flow-12.rst).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
-  on the slice views of run rcc_slice-flow-11, and the top's whole sign-off
-  run in every mode. The figures of run M's sign-off (slack, electrical,
-  clocks, ir, rtl) stand in `signoff/pending` as the last measured ones.
-- Size: the slice (64,740 synthesized cells against at most 36,000) and the
-  top's own logic (133,929 against at most 24,000).
-- Throughput: the two listed misses above.
+  and the top's whole sign-off run in every mode. The figures of run M's
+  sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
+  as the last measured ones.
+- Size: the slice (65,125 synthesized cells against at most 36,000) and
+  the top's own logic (133,929 before the fourth set against at most
+  24,000).
+- Throughput: the listed misses above and in review rows L23 and L25. With
+  a new message and an ACK of the oldest per cycle on 100 QPs whose lines
+  spill, every transmit event writes one boundary to another QP's ring word
+  and every retiring ACK needs one read back, so the context memory port's
+  one request per cycle bounds both ports below 1,000 events per 1,000
+  cycles for that traffic even once the collapse is mended.
+- The full spill ring (review row L24): a QP with 33 to 36 messages
+  outstanding can have unacknowledged ring entries written over, and a line
+  that keeps its 32 newest entries sets `msg_start` to `snd_una`.
 - Mutants at the top: 23 of 30 against 26 (`rcc:mutants`).
 - `make signoff` has not run from a clean checkout to its end.
 
@@ -207,6 +233,29 @@ list of the sign-off configurations:
 The bump map moved to one array at a 50 um pitch of all bumps, and the
 slice's outline and the top's die grew with the slice's synthesis.
 
+A fourth set of changes mends faults that later cases at the `rcc` ports
+showed. Each case failed on the RTL before its change and passes now
+(review rows L20 to L23 of doc/design_review.rst):
+
+| Fault | Change | Case |
+|---|---|---|
+| An install entered a set whose four ways were locked, because the top counted a replay lock as held for only 31 cycles after its last beat, and the slice then took no replay | the slice reports each MSHR that a replay frees, and the top counts a lock until then | `locked_set` |
+| The second evict record of a fill waited behind a spill that had been released inside its pair, and the slice's record inbox stopped | the second record passes every spill while its pair is open | `locked_set +traffic_seed=3` |
+| A refill deferred for want of a credit kept every operation reserving two memory credits once the line no longer needed it | the deferral is owed only until the next operation on its line | `hot_qp_alone` |
+| Transmit events of hot QPs that alternate parked behind each other's replays | each MSHR marks a QP whose events park during its replays, and that QP's transmit events wait at the head | `hot_qp_pair`, still a listed miss for its spilling line |
+
+The full ring and the event rate with ACKs that retire spilled messages are
+not mended yet. Their cases, `full_ring_seven`, `full_ring_ten`,
+`set_msg_start`, `acked_spill_rate` and `acked_spill_rate_16`, are listed
+misses (rows L24 and L25).
+
+One change in the set is for timing alone. In run rcc_slice-flow-11 the
+timer compare at S3 drove the write decode of the evicted-armed copy of all
+512 lines and missed setup by 65 ps at sign-off. The copy now takes each
+write a cycle later from a holding register, and the victim choice and the
+sweep's next line read the held write through forwarding, so no read sees a
+different value in any cycle.
+
 The specification's 53% start utilization of the slice gives this outline,
 which both levels' floorplans use:
 
@@ -238,8 +287,8 @@ The test command is `make ci`. It runs, from a clean checkout:
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`),
-- the listed bench misses `spill_cold` and `workload_95`, each of which
-  must still fail (`bench-misses`), and `apb_credits` judged
+- the eight listed bench misses, each of which must still fail
+  (`bench-misses`), and `apb_credits` judged
   as a listed miss, which must be reported as passing with the listing out
   of date (`bench-misses-bad`). Both use one build of the testbench, made
   with Verilator at one thread in `build/bench-misses`, which took about
