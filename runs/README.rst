@@ -390,13 +390,13 @@ of violations at the end of detailed routing.
      - 9,740
    * - rcc_slice-flow-12 (armed copy held a cycle, collars placed before global placement; trial RTL)
      - slice
-     - global route, no overflow
+     - detailed route
      - -0.004 (global route; +0.002 at the tree, -0.005 placed)
-     - -0.010
-     - +0.008 (propagated clocks)
+     - -0.010 (global route)
+     - +0.008 (propagated clocks, global route)
      - none
-     - not routed
-     - 9,607
+     - 0
+     - 9,607 (global route)
 
 Cell counts
 -----------

@@ -123,9 +123,32 @@ The global route database (``make slice-image LEVEL_IMAGE_STAGE=5_1_grt``):
 
 .. image:: rcc_slice-grt-12.png
 
+Detailed route
+--------------
+
+``make slice-route FLOW_CORES=10`` routed the slice with 0 violations
+after five optimization iterations (3,710, 120, 4 and 0 in the last
+three), in 54 minutes at a peak of 27.1 GB, with 544,976 um of wire and
+784,419 vias (run 11: 818,829 vias).
+
+Routed ECO
+----------
+
+``make slice-eco FLOW_CORES=4`` read the routed slice at -22.8 ps over 29
+endpoints (TNS -254.6 ps) in its own extraction at SS, and its threshold
+swaps took it to +24.2 ps with no endpoint failing and hold at +3.9 ps (709
+swaps; run 11: -76.6 to -62.0 ps with 1,699). Its slew pass left 5 drivers
+with pins over its 290 ps bound:
+
+.. code-block:: text
+
+   ECO as routed              setup WNS    -22.8 ps,   29 failing, TNS    -254.6 ps, hold WNS    3.9 ps,    0 failing
+   ECO after setup pass 6     setup WNS     24.2 ps,    0 failing, TNS       0.0 ps, hold WNS    3.9 ps,    0 failing
+   ECO slew pass 2: 5 drivers of pins over 290 ps
+
 Not run
 -------
 
-Detailed routing, the routed ECO, GDS, views and sign-off were not run on
-this RTL, since the RTL changed after it (replay locks, hot QPs, the record
-inbox). The slice is laid out again on the final RTL.
+Views and whole sign-off were not run on this RTL, since the RTL changed
+after it (replay locks, hot QPs, the record inbox). The slice is laid out
+again on the final RTL.

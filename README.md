@@ -63,8 +63,8 @@ views and are estimates.
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 14 of 14 in the extra list, at each level; 8 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | slice 99.4% and 98.9%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 16 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
+| Line and branch coverage | at least 90% each | slice 99.4% and 99.0%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and -0.004 ns at global route of run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,125 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
@@ -174,9 +174,13 @@ scratch probes that are not part of this commit:
   stalls armed evict records on a full table and ring and parks every event
   on a locked line, and the pipeline model lacks the sweep's pass that holds
   no credit (doc/models.rst).
-- Two slice mutants survive, one in the write buffer's merge and one in the
-  S2 forwarding from the drained writes; both need a full write buffer in
-  one bank half, which no case reaches. `window_bound` catches the window's
+- Two slice mutants of the whole draw survive, one in the write buffer's
+  merge and one in the S2 forwarding from the drained writes; both need a
+  full write buffer in one bank half, which no case reaches. Five of the
+  control draw survive on this RTL (15 of 20 caught): the memory record
+  queue's entry select, the MBIST controller's clock enable, the ring room
+  test (`spill_beyond`), the boundary line's change flag and the sweep's
+  kick list push. No case was written for them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
   other QP is answered (it uses 26).
 - `armed_ring_full` fills the 4,096-entry overflow ring and runs about
