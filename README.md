@@ -39,10 +39,10 @@ below.
 ## Targets and results
 
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
-coverage and mutant figures from the steps of `make ci` on clean clones of
-this commit's tree (see Running it), and
-synthesis counts from `make slice-synth` and `make top-synth` on this
-commit's RTL. Slice layout figures come from run rcc_slice-flow-11, on
+coverage and mutant figures from the sign-off steps of `make ci` run on
+this commit's checks in a working tree, not a clean clone, and the slice's
+synthesis count from `make slice-synth` on this commit's RTL. The top was
+not synthesized on it. Slice layout figures come from run rcc_slice-flow-11, on
 the RTL before the fourth set of changes, and its whole sign-off run
 (`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
@@ -69,7 +69,7 @@ views and are estimates.
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,125 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 52.7% (core 258.048 x 104.220 um, 14,180 um2 of cells and macros) | CI floorplan check | yes |
+| Slice utilization at the start | 53% | 53.4% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 19.3% routed after the ECO (run rcc_slice-flow-11, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Hold buffers and delay cells | under 10% of area | slice 4.5% routed (run rcc_slice-flow-11, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
@@ -270,9 +270,10 @@ which both levels' floorplans use:
 
 Both outlines come from the floorplan settings (`flow/rcc_slice/config.mk`,
 `flow/rcc/config.mk`): the slice's core at 53% of its synthesized cells and
-macros on this RTL, and the top's die from the four slice outlines, a slice
+macros before the fourth set of changes (53.4% on this RTL in the CI
+floorplan check), and the top's die from the four slice outlines, a slice
 channel of 4.32 um and a spine of 136.35 um between the north and south
-slices. The top's floorplan on this RTL places the north slices 4.176 um
+slices. The top's floorplan on the RTL before the fourth set places the north slices 4.176 um
 apart (`make top-floorplan`); it has not been placed or routed.
 
 ## Running it
