@@ -390,10 +390,10 @@ of violations at the end of detailed routing.
      - 9,740
    * - rcc_slice-flow-12 (armed copy held a cycle, collars placed before global placement; trial RTL)
      - slice
-     - detailed route
-     - -0.004 (global route; +0.002 at the tree, -0.005 placed)
-     - -0.010 (global route)
-     - +0.008 (propagated clocks, global route)
+     - routed ECO, GDS, sign-off's slack and electrical checks
+     - +0.029 (sign-off, extracted; -0.004 at global route)
+     - 0 (sign-off)
+     - +0.004 (sign-off, extracted)
      - none
      - 0
      - 9,607 (global route)

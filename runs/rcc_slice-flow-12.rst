@@ -146,9 +146,31 @@ with pins over its 290 ps bound:
    ECO after setup pass 6     setup WNS     24.2 ps,    0 failing, TNS       0.0 ps, hold WNS    3.9 ps,    0 failing
    ECO slew pass 2: 5 drivers of pins over 290 ps
 
+Sign-off of slack and slew
+--------------------------
+
+After ``make slice-gds``, a run of only two checks on this run's databases
+(``signoff run signoff/rcc_slice.toml -D flow=build/flow-armed --only
+slack,electrical -j 4``) met setup and hold in every mode and corner, and
+still read slew over the limit on the extension's window select:
+
+.. code-block:: text
+
+   setup/func/SS pass 0.028572 ns (at least 0), forward3[2]$_SDFF_PP0_/QN to result_ctx4[29]$_DFF_P_/D
+   hold/func/FF pass 0.003912 ns (at least 0), g_half[0].u_wbuf/g_entry[1].bnd_q[51]$_DFF_P_/QN to g_half[1].u_wbuf/g_entry[1].ctx_q[69]$_DFF_P_/SI
+   fail slew/func/SS: 16 pins over; worst u_extend/_6128_/B1 0.3393 ns (at most 0.32)
+   fail slew/func/FF: 33 pins over; worst u_extend/_6128_/B1 0.3641 ns (at most 0.32)
+
+Against run 11's whole sign-off run (setup -0.065 ns over 527 endpoints,
+slew 39 pins at SS and 51 at FF, worst 0.350 and 0.390 ns), the armed
+copy's register stage closes setup, and the slew miss shrinks but stays.
+The slack check also failed its pending row ``rcc_slice:slack``, because
+nothing fails under it on this database; the row stands for the RTL of
+this commit, which has not been laid out.
+
 Not run
 -------
 
-Views and whole sign-off were not run on this RTL, since the RTL changed
+Views and the whole sign-off run were not run on this RTL, since the RTL changed
 after it (replay locks, hot QPs, the record inbox). The slice is laid out
 again on the final RTL.

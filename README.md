@@ -15,8 +15,9 @@ The design is **not signed off**, and neither level has been laid out on
 this commit's RTL. The slice was last routed in run rcc_slice-flow-11, on
 the RTL before the fourth set of changes (see RTL freeze and outline), and
 missed setup by 0.065 ns in its whole sign-off run. Run rcc_slice-flow-12
-took the slice to global route on an intermediate RTL with the armed copy's
-register stage, at -0.004 ns (runs/rcc_slice-flow-12.rst). The top has not
+routed the slice on an intermediate RTL with the armed copy's register
+stage, and sign-off's slack check of it met setup and hold
+(runs/rcc_slice-flow-12.rst). The top has not
 been laid out since the design repairs. The RTL carries a set of design
 repairs: the spill ring and the rewind engine, the evicted-armed
 table's overflow ring, the order of injected timeouts, the coalescing
@@ -65,7 +66,7 @@ views and are estimates.
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 14 of 14 in the extra list, at each level; 8 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.4% and 99.0%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and -0.004 ns at global route of run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage met setup (+0.029 ns) and hold (+0.004 ns at FF) in sign-off's slack check of its routed slice; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,125 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
@@ -104,10 +105,12 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   the slew limit on 39 to 51 pins of the extension's window select
   (`rcc_slice:slack`, `rcc_slice:electrical`). With the armed copy's
   register stage and the bank collars placed before global placement, run
-  rcc_slice-flow-12 reached global route at -0.004 ns over 3 endpoints on
-  an intermediate RTL. The slew on the window select is not mended: a
-  fanout bound in the global route's repair cost 0.2 ns of setup and was
-  taken out (runs/rcc_slice-flow-12.rst).
+  rcc_slice-flow-12, on an intermediate RTL with that stage alone, met
+  setup (+0.029 ns at SS) and hold in sign-off's slack check of its routed
+  slice, and read 16 pins over the slew limit at SS and 33 at FF on the
+  window select. The slew is not mended: a fanout bound in the global
+  route's repair cost 0.2 ns of setup and was taken out
+  (runs/rcc_slice-flow-12.rst).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
   and the top's whole sign-off run in every mode. The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
