@@ -12,8 +12,8 @@ scan, MBIST on every macro and an IEEE 1149.1 TAP.
 ![Slice routed, run rcc_slice-flow-11, on the RTL before the mends of the fourth set](runs/rcc_slice-route-11.png)
 
 The design is **not signed off**, and neither level has been laid out on
-this commit's RTL. The slice was last routed in run rcc_slice-flow-11, on
-the RTL before the fourth set of changes (see RTL freeze and outline), and
+this commit's RTL. Run rcc_slice-flow-11 routed the slice on the RTL
+before the fourth set of changes (see RTL freeze and outline), and it
 missed setup by 0.065 ns in its whole sign-off run. Run rcc_slice-flow-12
 routed the slice on an intermediate RTL with the armed copy's register
 stage, and sign-off's slack check of it met setup and hold
