@@ -618,6 +618,10 @@ the input and output delays derived in the RCC specification.
        ``miss_data[63:0]``, ``miss_credit``
      - out, out, out, out, in
      - miss records
+   * - ``miss_unlock``, ``miss_unlock_mshr[2:0]``
+     - out
+     - one-cycle pulse in the cycle after the last replayed event of an MSHR
+       frees it and releases its line lock, with the MSHR's index
    * - ``mem_valid``, ``mem_kind[2:0]``, ``mem_qpn[23:0]``,
        ``mem_index[7:0]``, ``mem_data[127:0]``, ``mem_credit``
      - out, out, out, out, out, in
@@ -814,10 +818,13 @@ either order.
    * - Events of a QP behind a miss of that QP
      - Parked in order and applied in that order after the install, before
        any later event of the QP. A transmit event that reaches the head of
-       the slice's transmit FIFO right behind a transmit event of the same
-       QP waits there until the parked events have been replayed, when it
-       comes after the install or when four events of the QP are already
-       parked. A full transmit FIFO then holds ``tx_ready`` at 0.
+       the slice's transmit FIFO after the install waits there until the
+       parked events have been replayed, when it comes right behind a
+       transmit event of the same QP or when an event of the QP has parked
+       since the install. Before the install it waits in the same way when
+       it comes right behind a transmit event of the same QP and four events
+       of the QP are already parked. A full transmit FIFO then holds
+       ``tx_ready`` at 0.
    * - Event of the victim QP right behind a fill
      - Chosen before the fill's tag write, it is applied to the victim's line
        and carried in the evict record. Chosen after it, it misses and is

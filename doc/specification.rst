@@ -551,32 +551,44 @@ the events in S3 that allocate.
 
 When a fill writes the tag word, its MSHR records the set and way and becomes
 the line's replay lock. Each replayed event decrements the count. At zero the
-MSHR is freed and the line unlocks. The slice finds the MSHR of a replay beat
+MSHR is freed, the line unlocks and the slice reports the MSHR on
+``miss_unlock``. The slice finds the MSHR of a replay beat
 by its QPN, so the beat's ``fill_mshr`` is not used. The top replays the QP's
 list in order until it is empty, so the parked events of a QP are applied, in
 order, before any later event of that QP. The sweep leaves alone a line whose
 QP holds an MSHR.
 
 While the MSHR is the line's replay lock, a transmit event at the head of
-the transmit FIFO waits there instead of parking when the transmit event
-issued last was of the same QP. The ACK-port events behind it wait for it by
-their counts. Only the events already past the choice park, so the list of a
-QP that offers an ACK and a transmit event in every cycle empties after one
-round of replays, and each later event of the QP takes one operation. Other
-transmit events of a locked QP park as before, because a wait at the head
-would stop the other QPs of the slice until the replays are done.
+the transmit FIFO waits there instead of parking when its QP is hot. A QP is
+hot when the transmit event issued last was of the same QP, or when an event
+of the QP has parked since the install. For the second case each MSHR keeps
+a hot bit, which is set when an event parks on the MSHR while it is a replay
+lock and cleared when the MSHR is allocated. The ACK-port events behind the
+waiting event wait for it by their counts. Only the events already past the
+choice park, so the list of a hot QP empties after one round of replays, and
+each later event of the QP takes one operation. This holds for any number of
+hot QPs in a slice, in any order of their events.
 
-Before the install, such a transmit event parks until four events of its QP
-are parked, the first one included, and then waits at the head in the same
-way. The list and the transmit FIFO then hold at most 12 transmit events of
-the QP at the install, which reach the line ahead of the ACKs that trail
-them and which the cached slots and a free boundary extension can take. A
-longer list would
-spill the line, and a line that spills with every transmit event needs a
-ring write for each boundary and refill reads for its slots against a context
-memory round trip, so the QP falls far below one event per cycle.
-While the transmit event waits, the transmit FIFO fills and the transmit port
-stops until the install.
+The wait stops the other QPs of the slice only for that round. While a
+transmit event waits, the QP's list no longer grows, because only the
+operations in S0 to S3 and the ACK-port events that wait for no transmit
+event can still park, and replays come first in the slice's priority order.
+Parked instead, every later event of a hot QP would take two operations, one
+to park and one to replay, for as long as the QP sends, and the other QPs of
+the slice would lose those slots. A transmit event of a locked QP that is
+not hot parks, so that a QP with a single event during its replays does not
+stop the slice.
+
+Before the install, a transmit event that follows one of its own QP parks
+until four events of its QP are parked, the first one included, and then
+waits at the head in the same way. The list and the transmit FIFO then hold
+at most 12 transmit events of the QP at the install, which reach the line
+ahead of the ACKs that trail them and which the cached slots and a free
+boundary extension can take. A longer list would spill the line, and a line
+that spills with every transmit event needs a ring write for each boundary
+and refill reads for its slots against a context memory round trip, so the
+QP falls far below one event per cycle. While the transmit event waits, the
+transmit FIFO fills and the transmit port stops until the install.
 
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~
@@ -597,14 +609,21 @@ after a lock is released. The fill reads its victim's lines through the same
 forwarding as any operation, so the evict records carry all earlier updates.
 The evicted context is written with ``refill_pending`` cleared.
 
-A fill that finds all four ways locked would hold the fill port, and the
-replay beats that unlock a way would wait behind it. The top therefore holds
-an install while four replay lists of the same slice and set hold their lock,
-and keeps sending replays meanwhile. A list counts as holding its lock while
-it has entries, and for 31 cycles after its last replay beat entered the
-slice, a count that stops while a miss record of that slice waits in the miss
-queue's input FIFO. The top's view lags an install by two cycles, so the next
-install to that slice waits as long.
+Install and replay beats share the fill input, so a fill that found all four
+ways locked would hold the fill port, and the replay beats that unlock a way
+would wait behind it. The top therefore holds an install while four MSHRs of
+the same slice and set hold their lock, and keeps sending replays meanwhile.
+It counts an MSHR as locked from the cycle after it hands over the install
+until the slice reports the MSHR free on ``miss_unlock``. The slice sets the
+lock later than that, at the fill's tag write, and clears it before its
+report, so the top never counts fewer locks than the slice holds. The top's
+count lags an install by two cycles, so the next install to that slice waits
+as long.
+
+A fill in the holding register therefore always finds a victim. It then
+waits only for record credits and write buffer room, never for a replay, so
+an install at the head of the fill input is always taken, and the replay
+beats queued behind it reach the slice.
 
 Boundaries, spills and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -829,8 +848,12 @@ otherwise go without, so that a refill beat never waits in the slice for a
 credit. While a fill waits for the
 two credits of its evict records, operations of lower priority that need a
 memory credit are not chosen, so returned credits collect for the fill. A
-refill that finds no spare credit is deferred, and until a refill record goes
-out every operation that reserves one memory credit reserves two.
+refill that finds no spare credit is deferred, and the slice notes its line.
+Until the next operation applied to that line has left S4, every operation
+that reserves one memory credit reserves two. That operation sends the
+refill record with the second credit, or finds that the line needs no refill
+any more, and either way ends the note. A later deferral moves the note to
+its own line.
 
 Memory records leave through a 4-entry queue. The two evict records of a
 fill take consecutive slots.
@@ -1039,7 +1062,8 @@ the slices. Within a slice these rules hold:
 * Evict and spill records keep their order among themselves, except that
   they pass a spill that waits for a rewind as below. The two evict records
   of a fill are taken together, and no spill is taken between them, so the
-  boundary record also passes every spill older than it.
+  second one also passes a spill that the first one passed and whose rewind
+  has finished in the meantime.
 * Rewind records keep their order among themselves and are never taken
   while an older evict or spill record of their slice waits, so that the
   ring read of a rewind sees every boundary spilled before it.
@@ -1409,10 +1433,12 @@ a macro are blocked, so the channel must be wider than that.
      - 161.17
 
 The tag macro is flush with the north edge in the middle, above the lookup
-logic. Below the bank macros a strip of about 20 um runs the full width. In
-global placement each wrapper's cells are guided into a region in front of
-its macro's pins, the channel for an outer bank and a 5 um strip for the
-others, and the regions are released before detailed placement.
+logic. Below the bank macros a strip of about 20 um runs the full width.
+Before global placement each bank wrapper's cells are placed in front of
+their macro's pins, in the channel for an outer bank and in a 10 um strip for
+an inner one, ordered by the height of the pins that they drive or read. They
+are held there during global placement and legalized with the rest. The tag
+wrapper's cells are placed by their nets alone.
 
 The top's macros are placed in the middle of the spine's height: the miss
 queue (8.36 x 33.6 um) at 15% of the core width, beside its logic, and the two

@@ -163,20 +163,26 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // Evictions and spills pass any number of waiting rewind records, which keep their own order. A rewind never
   // passes an older eviction or spill, so that its ring read sees every boundary spilled before it. Evictions and
   // spills also pass a spill that waits for a rewind of its QP. A later spill of the QP into the same place waits
-  // for that rewind too, so the writes of one place stay in order. The boundary record of an eviction follows its
-  // context record, which may have passed spills that waited then, so it passes every older spill.
+  // for that rewind too, so the writes of one place stay in order.
+  // The second record of an eviction passes every spill while its pair is open. A spill that the first record
+  // passed can stop waiting in between, and it may not be taken inside the pair, so ordering the second record
+  // behind it would stop the slice's records for good.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
+      logic pair_here;
+      pair_here = pair_open && (pair_slice == 2'(s));
       found[s] = 1'b0;
       pick[s] = '0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
         logic oldest;
         logic clear;
+        logic second;
         oldest = 1'b1;
         clear = 1'b1;
+        second = pair_here && (store[s][e].kind == MR_EVICT_BND);
         for (int f = 0; f < ENTRIES; f++) begin
           if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e]) && !held[s][f]
-              && !((store[s][e].kind == MR_EVICT_BND) && (store[s][f].kind == MR_SPILL))) begin
+              && !(second && !evict_class[s][f])) begin
             oldest = 1'b0;
           end
           if (valid[s][f] && older[s][e][f] && !refill_class[s][f]) begin

@@ -388,6 +388,15 @@ of violations at the end of detailed routing.
      - none
      - 0
      - 9,740
+   * - rcc_slice-flow-12 (armed copy held a cycle, collars placed before global placement; trial RTL)
+     - slice
+     - routed ECO, GDS, sign-off's slack and electrical checks
+     - +0.029 (sign-off, extracted; -0.004 at global route)
+     - 0 (sign-off)
+     - +0.004 (sign-off, extracted)
+     - none
+     - 0
+     - 9,607 (global route)
 
 Cell counts
 -----------
