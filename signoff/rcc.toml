@@ -69,6 +69,9 @@ plusargs = [
   "+test=locked_set",
   "+test=locked_set +traffic_seed=3",
   "+test=hot_qp_alone",
+  "+test=full_ring_seven",
+  "+test=full_ring_ten",
+  "+test=set_msg_start",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

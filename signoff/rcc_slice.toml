@@ -85,6 +85,9 @@ plusargs = [
   "+test=locked_set",
   "+test=locked_set +traffic_seed=3",
   "+test=hot_qp_alone",
+  "+test=full_ring_seven",
+  "+test=full_ring_ten",
+  "+test=set_msg_start",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

@@ -12,11 +12,8 @@ bench-misses-build:
 # rounds, and workload_95 offers both ports in every cycle at 94% hits with
 # context memory answering in 30 to 80 cycles; both fall below one ACK and
 # one transmit event per cycle. hot_qp_pair, acked_spill_rate and
-# acked_spill_rate_16 fall below it with spilling lines, and full_ring_seven,
-# full_ring_ten and set_msg_start find boundaries written over or an inexact
-# msg_start in a full ring.
-BENCH_MISSES := spill_cold:L15 workload_95:L14 hot_qp_pair:L23 full_ring_seven:L24 full_ring_ten:L24 \
-  set_msg_start:L24 acked_spill_rate:L25 acked_spill_rate_16:L25
+# acked_spill_rate_16 fall below it with spilling lines.
+BENCH_MISSES := spill_cold:L15 workload_95:L14 hot_qp_pair:L23 acked_spill_rate:L25 acked_spill_rate_16:L25
 
 bench-misses: bench-misses-build
 	@$(if $(BENCH_MISSES),$(foreach miss,$(BENCH_MISSES),$(BENCH_MISSES_RUN) run $(subst :, ,$(miss)) && ) true,\
