@@ -11,13 +11,12 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the fourteen runs of the extra bench list in
-the sign-off configurations. The workload gives 1,000 ACK and 1,000
-transmit events per 1,000 cycles with the bench's seed. Eight cases are
+and ``crowded_merge``, and so do the seventeen runs of the extra bench list
+in the sign-off configurations. The workload gives 1,000 ACK and 1,000
+transmit events per 1,000 cycles with the bench's seed. Five cases are
 listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
 ``workload_95`` (row L14), each below one ACK and one transmit event per
-cycle, ``hot_qp_pair`` (row L23), ``full_ring_seven``, ``full_ring_ten``
-and ``set_msg_start`` (row L24), and ``acked_spill_rate`` and
+cycle, ``hot_qp_pair`` (row L23), and ``acked_spill_rate`` and
 ``acked_spill_rate_16`` (row L25).
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
@@ -651,9 +650,9 @@ was worked through in the same way, with its failing case.
      - Each MSHR keeps a hot bit, set when an event parks on it while it is
        the line's replay lock. A transmit event of a hot QP waits at the
        head as well.
-     - ``+test=hot_qp_pair`` is a listed miss: its lists now empty (9
-       events parked), but the line without the boundary extension spills
-       to its ring and the pair reaches 946 ACK and 801 TX (L24, L25)
+     - ``+test=hot_qp_pair`` is a listed miss: its lists now empty, but
+       the line without the boundary extension spills to its ring, and the
+       pair reaches 1,948 ACK and 1,745 TX
    * - L24
      - high
      - A QP with 36 messages outstanding, of which an ACK retires the seven
@@ -664,9 +663,14 @@ was worked through in the same way, with its failing case.
        (``+test=full_ring_seven``, ``+test=full_ring_ten``). When the line
        keeps its 32 newest entries, ``msg_start`` is set to ``snd_una``,
        which can lie inside a message (``+test=set_msg_start``).
-     - Not made yet. The three cases are listed misses.
+     - The ring holds 64 entries in an address region of its own. A refill
+       skips every acknowledged entry by its count, without reading it, and
+       a place is written over only when its entry and the next one are
+       acknowledged (specification, Full ring). ``msg_start`` stays the
+       first PSN of the message at ``spill_head``.
      - ``+test=full_ring_seven``, ``+test=full_ring_ten``,
-       ``+test=set_msg_start`` (listed misses)
+       ``+test=set_msg_start``, ``+test=full_ring_clear``; ``make model``
+       (ring model)
    * - L25
      - high
      - 100 QPs over the four slices with five messages outstanding each,
@@ -680,6 +684,11 @@ was worked through in the same way, with its failing case.
        one context memory write each, and every retiring ACK needs a
        boundary back by a refill read, so the port's one request per cycle
        bounds the rate below 1,000 of each for this traffic.
-     - Not made yet. Both cases are listed misses.
+     - No spill waits for a refill, and a refill skips acknowledged
+       entries without reading them. Both cases stay listed misses at the
+       context memory port's bound: ``acked_spill_rate`` runs at 921 TX and
+       921 ACK per 1,000 cycles with the port at 992 requests,
+       ``acked_spill_rate_16`` at 908 and 908 with 994 requests, of which
+       about 910 are ring writes and 90 refill reads.
      - ``+test=acked_spill_rate``, ``+test=acked_spill_rate_16`` (listed
        misses)
