@@ -115,7 +115,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   and the top's whole sign-off run in every mode. The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
-- Size: the slice (SLICECELLS synthesized cells against at most 36,000) and
+- Size: the slice (65,246 synthesized cells against at most 36,000) and
   the top's own logic (133,929 before the fourth set against at most
   24,000).
 - Throughput: the listed misses above and in review rows L23 and L25. With
@@ -143,7 +143,7 @@ scratch probes that are not part of this commit:
   extension serves one line, so the other line spills to its ring, which a
   line with no cached boundary that spills on every event cannot empty at
   one event per cycle against a long memory round trip (`hot_qp_pair`:
-  HOTPAIR in 2,000 cycles; its replay lists do empty). Before the
+  1,948 ACK and 1,745 TX in 2,000 cycles; its replay lists do empty). Before the
   install only a transmit event right behind one of its own QP waits at the
   head, so hot QPs whose events alternate park longer lists while they miss.
   `hot_qp_miss` passes with its line at 15 of the 16 boundaries that the
@@ -226,15 +226,13 @@ list of the sign-off configurations:
 | A hot QP that missed once stayed parked | its transmit event waits at the head behind the QP's replays, and, once four of its events are parked, before the install; a parking transmit event no longer takes the waiting ACK along; an ACK that follows its QP's last transmit event counts as sent in the window; an event on the sweep's line stands for the sweep's visit | `hot_qp_miss` |
 | MBIST done reached the TAP before the last fail bit | done rises 64 cycles after the last fail update, from a flop | `mbist_done_order` |
 | A reserved event taken just before `presetn` set `bad_event` after it | the `clk` side clears its held events while the `pclk` side is in reset | `presetn_bad_event` |
-| A QP with 36 messages outstanding lost boundaries that an ACK left outstanding, and requests named later messages or offsets inside a message | a spill ring of 64 entries whose full count only gives up acknowledged entries; refills skip every acknowledged entry and bring four boundaries with the first PSN after the skipped ones; an ACK of everything empties the ring under a pending refill | `full_ring_seven`, `full_ring_ten`, `set_msg_start` |
-| Spills held in the top for refills took every memory credit of a slice, and the event rate fell to the refill turnaround | no spill waits for a refill; ring reads start after the acknowledged entries, take the collector's pending spills into their snapshot, and get a turn at the context memory port after eight cycles | `acked_spill_rate`, `acked_spill_rate_16` (928 and 913 per 1,000 cycles, below the bound of 1,000, see the targets) |
 
 The bump map moved to one array at a 50 um pitch of all bumps, and the
 slice's outline and the top's die grew with the slice's synthesis.
 
 A fourth set of changes mends faults that later cases at the `rcc` ports
 showed. Each case failed on the RTL before its change and passes now
-(review rows L20 to L23 of doc/design_review.rst):
+(review rows L20 to L25 of doc/design_review.rst):
 
 | Fault | Change | Case |
 |---|---|---|
@@ -242,11 +240,11 @@ showed. Each case failed on the RTL before its change and passes now
 | The second evict record of a fill waited behind a spill that had been released inside its pair, and the slice's record inbox stopped | the second record passes every spill while its pair is open | `locked_set +traffic_seed=3` |
 | A refill deferred for want of a credit kept every operation reserving two memory credits once the line no longer needed it | the deferral is owed only until the next operation on its line | `hot_qp_alone` |
 | Transmit events of hot QPs that alternate parked behind each other's replays | each MSHR marks a QP whose events park during its replays, and that QP's transmit events wait at the head | `hot_qp_pair`, still a listed miss for its spilling line |
+| A QP with 36 messages outstanding lost boundaries that an ACK left outstanding, and requests named later messages or offsets inside a message | a spill ring of 64 entries whose full count only gives up acknowledged entries; refills skip every acknowledged entry and bring four boundaries with the first PSN after the skipped ones; an ACK of everything empties the ring under a pending refill | `full_ring_seven`, `full_ring_ten`, `set_msg_start` |
+| Spills held in the top for refills took every memory credit of a slice, and the event rate fell to the refill turnaround | no spill waits for a refill; ring reads start after the acknowledged entries, take the collector's pending spills into their snapshot, and get a turn at the context memory port after eight cycles | `acked_spill_rate`, `acked_spill_rate_16` (listed misses at 921 and 908 per 1,000 cycles, at the context memory port's bound, see the targets) |
 
-The full ring and the event rate with ACKs that retire spilled messages are
-not mended yet. Their cases, `full_ring_seven`, `full_ring_ten`,
-`set_msg_start`, `acked_spill_rate` and `acked_spill_rate_16`, are listed
-misses (rows L24 and L25).
+The spill ring's move to an address region of its own changes the context
+memory map of the interface document (Context memory port, Address map).
 
 One change in the set is for timing alone. In run rcc_slice-flow-11 the
 timer compare at S3 drove the write decode of the evicted-armed copy of all
@@ -287,7 +285,7 @@ The test command is `make ci`. It runs, from a clean checkout:
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`),
-- the eight listed bench misses, each of which must still fail
+- the five listed bench misses, each of which must still fail
   (`bench-misses`), and `apb_credits` judged
   as a listed miss, which must be reported as passing with the listing out
   of date (`bench-misses-bad`). Both use one build of the testbench, made
