@@ -3,6 +3,83 @@
 # Repair slew, capacitance, setup and hold on the global routes. The delay
 # cells are freed again, since the stage reads the dont-use list anew.
 estimate_parasitics -global_routing
+
+# Split the loads of wide nets in two halves, each behind a buffer of its own.
+# Sign-off's extraction of run rcc_slice-flow-12 read 1.16 to 1.49 times the
+# global route's slew on nets of more than 60 loads, and 339 ps on the
+# extension's window select, which the global routes put at 238 ps, under the
+# repair's bound below. A net of more than 60 loads above 200 ps here is
+# split, 23 nets in that run, where a fanout bound for every net had cost
+# 0.2 ns of setup.
+# The legalizer places each new buffer, and a first detailed placement sets
+# it up; the placement is legal, so no cell moves.
+global_route -start_incremental
+detailed_placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 60} {
+    continue
+  }
+  set worst 0
+  foreach iterm $loads {
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= 200} {
+    continue
+  }
+
+  # order the loads along the longer side of their box
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y]
+  }
+  set xs [lsort -integer -index 1 $placed]
+  set ys [lsort -integer -index 2 $placed]
+  set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+  set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+  set placed [expr {$width >= $height ? $xs : $ys}]
+
+  # buffer each half from its centre
+  set half [expr {[llength $placed] / 2}]
+  set name [$net getName]
+  incr split_count
+  set side 0
+  foreach group [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lappend pins [get_pins [[lindex $load 0] getName]]
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set count [llength $group]
+    incr side
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $name] -load_pins $pins \
+      -buffer_name split_buf${split_count}_$side -net_name split_net${split_count}_$side \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+  }
+  puts [format "Split %s, %d loads at %.0f ps" $name [llength $loads] $worst]
+}
+puts "Split $split_count wide nets"
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Repair slew to 250 ps rather than the tree stage's 300 ps. Run
 # rcc_slice-flow-7 repaired to 300 ps here, and sign-off's extraction of the
 # routed slice read 56 pins over the 320 ps limit at SS (worst 341 ps, on the
