@@ -56,14 +56,14 @@ views and are estimates.
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 993 ACK and 994 TX | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
-| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 928 and 928; 913 and 913. The context memory port takes one request per cycle, every transmit event writes one ring word of another QP, and ring reads take a turn after eight cycles of waiting, so these rates stay below 1,000 minus the refill reads (72 and 86 per 1,000 cycles, the port busy in every cycle) | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | no |
+| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 921 and 921; 908 and 908. The context memory port takes one request per cycle and was busy in 992 and 994 of every 1,000 cycles, with about 890 and 910 ring writes, since nearly every transmit event there writes a boundary to its QP's ring word, and about 108 and 88 refill reads, so neither case can reach 1,000 on this port | listed misses `acked_spill_rate`, `acked_spill_rate_16` | no |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
 | Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 946 ACK and 801 TX | listed miss `hot_qp_pair` | no |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 14 of 14 in the extra list, at each level; 8 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 17 of 17 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.4% and 99.0%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage met setup (+0.029 ns) and hold (+0.004 ns at FF) in sign-off's slack check of its routed slice; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
@@ -86,15 +86,13 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list and of the
-extra bench list passes at both levels. Eight cases are listed misses
+extra bench list passes at both levels. Five cases are listed misses
 (`make bench-misses` checks that each still fails): `workload_95`, where
 bursts of misses into one slice take all its MSHRs and event choice stops
 until one frees, `spill_cold`, where the first round's 100 fills hold the
-twelve fill slots and the MSHRs, `hot_qp_pair`, `acked_spill_rate` and
+twelve fill slots and the MSHRs, and `hot_qp_pair`, `acked_spill_rate` and
 `acked_spill_rate_16`, below one ACK and one transmit event per cycle with
-spilling lines, and `full_ring_seven`, `full_ring_ten` and `set_msg_start`,
-which find ring entries written over or an inexact `msg_start` in a full
-ring.
+spilling lines.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
