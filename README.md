@@ -64,8 +64,8 @@ views and are estimates.
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 17 of 17 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | slice 99.4% and 99.0%; top 99.4% and 98.7% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 23 of 30, control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
+| Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage met setup (+0.029 ns) and hold (+0.004 ns at FF) in sign-off's slack check of its routed slice; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,125 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
@@ -76,7 +76,7 @@ views and are estimates.
 | Hold buffers and delay cells | under 10% of area | slice 4.5% routed (run rcc_slice-flow-11, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | before the repairs: slice 4 chains of 2,445 to 2,446 flops; top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.229% (VSS, 1.6 mV) over its M6 pins (run rcc_slice-flow-11); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-11 and of run M (`make check-ir-drop`) | no |
-| Murphi models | no error within 5 minutes each | messages 101 s, with `rst_n` 8 s, pipeline 61 s, ring 5 s, no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
+| Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 5 s, no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
 
@@ -122,7 +122,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   and every retiring ACK needs one read back, so the context memory port's
   one request per cycle bounds both ports below 1,000 events per 1,000
   cycles for that traffic.
-- Mutants at the top: 23 of 30 against 26 (`rcc:mutants`).
+- Mutants at the top: 24 of 30 against 26 (`rcc:mutants`).
 - `make signoff` has not run from a clean checkout to its end.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
@@ -167,11 +167,10 @@ scratch probes that are not part of this commit:
   no credit (doc/models.rst).
 - Two slice mutants of the whole draw survive, one in the write buffer's
   merge and one in the S2 forwarding from the drained writes; both need a
-  full write buffer in one bank half, which no case reaches. Five of the
-  control draw survive on this RTL (15 of 20 caught): the memory record
-  queue's entry select, the MBIST controller's clock enable, the ring room
-  test (`spill_beyond`), the boundary line's change flag and the sweep's
-  kick list push. No case was written for them yet. `window_bound` catches the window's
+  full write buffer in one bank half, which no case reaches. Three of the
+  control draw survive on this RTL (17 of 20 caught): the memory record
+  queue's entry select, the MBIST controller's clock enable and the
+  boundary line's change flag. No case was written for them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
   other QP is answered (it uses 26).
 - `armed_ring_full` fills the 4,096-entry overflow ring and runs about
