@@ -27,7 +27,7 @@ request credits, the MBIST done ordering, the clearing of sticky events by
 the record inbox, the deferred refill and the hot QPs' transmit events, and
 holds the armed copy's write for a cycle. The full spill ring and the event
 rate with spilling lines are still open (listed misses). With the repairs
-the slice synthesizes to 65,125 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
+the slice synthesizes to 65,246 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
 53% start utilization. The slice's run 11 (runs/rcc_slice-flow-11.rst)
 is routed, and its whole sign-off run misses slack, slew and size. The top's last layout, run M, was built on the RTL
 before these repairs and signed off with SIGNOFF FAIL
@@ -67,7 +67,7 @@ views and are estimates.
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage met setup (+0.029 ns) and hold (+0.004 ns at FF) in sign-off's slack check of its routed slice; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,125 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 53.4% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | CI floorplan check | yes |
