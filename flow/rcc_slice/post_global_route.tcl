@@ -5,12 +5,12 @@
 estimate_parasitics -global_routing
 
 # Split the loads of wide nets in two halves, each behind a buffer of its own.
-# Sign-off's extraction of run rcc_slice-flow-12 read 1.16 to 1.49 times the
-# global route's slew on nets of more than 60 loads, and 339 ps on the
-# extension's window select, which the global routes put at 238 ps, under the
-# repair's bound below. A net of more than 60 loads above 200 ps here is
-# split, 23 nets in that run, where a fanout bound for every net had cost
-# 0.2 ns of setup.
+# Sign-off's extraction of run rcc_slice-flow-12 read up to 1.49 times the
+# global route's slew on nets of more than 60 loads and up to 1.30 times on
+# nets of 41 to 60, and 339 ps on the extension's window select, which the
+# global routes put at 238 ps, under the repair's bound below. A net of more
+# than 40 loads above 200 ps here is split, where a fanout bound for every
+# net had cost 0.2 ns of setup.
 # The legalizer places each new buffer, and a first detailed placement sets
 # it up; the placement is legal, so no cell moves.
 global_route -start_incremental
@@ -28,7 +28,7 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= 60} {
+  if {[llength $loads] <= 40} {
     continue
   }
   set worst 0
