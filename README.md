@@ -25,8 +25,10 @@ window's merge rule, the hold of a hot QP's transmit events, the sweep's
 request credits, the MBIST done ordering, the clearing of sticky events by
 `presetn` and the 50 um bump pitch. A fourth set mends the replay locks,
 the record inbox, the deferred refill and the hot QPs' transmit events, and
-holds the armed copy's write for a cycle. The full spill ring and the event
-rate with spilling lines are still open (listed misses). With the repairs
+holds the armed copy's write for a cycle, and the spill ring grows to 64
+entries in an address region of its own, whose refills skip every
+acknowledged entry. The event rate with spilling lines is still open
+(listed misses). With the repairs
 the slice synthesizes to 65,246 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
 53% start utilization. The slice's run 11 (runs/rcc_slice-flow-11.rst)
 is routed, and its whole sign-off run misses slack, slew and size. The top's last layout, run M, was built on the RTL
