@@ -72,6 +72,7 @@ plusargs = [
   "+test=full_ring_seven",
   "+test=full_ring_ten",
   "+test=set_msg_start",
+  "+test=presetn_config_hold",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

@@ -88,6 +88,7 @@ plusargs = [
   "+test=full_ring_seven",
   "+test=full_ring_ten",
   "+test=set_msg_start",
+  "+test=presetn_config_hold",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

@@ -4374,6 +4374,90 @@ module rcc_tb;
     $display("[%0d] %0d of 21 presetn cases left a sticky bit set", cycle, set_count);
   endtask
 
+  // count pclk edges for the phase of the configuration handshake
+  longint pclk_edges = 0;
+
+  always @(posedge pclk) pclk_edges++;
+
+  // While presetn is held, the clk copy of the configuration is either the set taken last or the reset values,
+  // depending on the phase of the handshake. TICK_DIV 3 with TIMEOUT 256 and the reset values 15 and 64 both
+  // give a timeout 1,024 cycles after the timer is armed, so only a set mixed from the two (4,096 or 256 cycles)
+  // is out of the window. The hold starts at each of the six pclk edges of one handshake round.
+  task automatic test_presetn_config_hold();
+    qpn_t qpn;
+    longint released;
+    longint since;
+    longint sent_cycle;
+    longint elapsed;
+    int late_limit;
+    model.rule = "RCC interface, APB registers: the configuration reaches the clk domain as one set and each operation uses one consistent set, and by Resets a presetn alone leaves traffic with either the set taken last or the reset configuration";
+    stop_traffic();
+    set_tick_div(3);
+    set_timeout(256);
+    model.early_slack_ticks = 8;
+    late_limit = 65 * 16 + 512 + 40;
+
+    // end a short presetn, so that the handshake starts again from its release
+    @(negedge pclk);
+    presetn = 0;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1;
+    released = pclk_edges;
+
+    for (int phase = 0; phase < 6; phase++) begin
+      qpn = in_slice(phase % 4, 1700 + phase);
+
+      // program the set again once apb_pready is up, and hold presetn from the chosen edge of the round
+      repeat (4) @(posedge pclk);
+      apb_write(REG_TICK_DIV, 3);
+      apb_write(REG_TIMEOUT, 256);
+      while (pclk_edges - released < 24 || (pclk_edges - released) % 6 != phase) @(posedge pclk);
+      since = pclk_edges - released;
+      @(negedge pclk);
+      presetn = 0;
+      run_cycles(100);
+
+      // arm a timer while presetn is low and time its request
+      watched_qpn = qpn;
+      watched_timeouts.delete();
+      push_tx(qpn, 2);
+      wait_directed(200);
+      sent_cycle = model.get(qpn).messages[0].tx_cycle;
+      while (watched_timeouts.size() == 0 && cycle - sent_cycle < late_limit) @(posedge clk);
+      if (watched_timeouts.size() == 0) begin
+        fail($sformatf("no timeout of QP %0d within %0d cycles of its transmit event, presetn held from pclk edge %0d after the last release",
+                       qpn, late_limit, since));
+      end else begin
+        elapsed = watched_timeouts[0] - sent_cycle;
+        $display("[%0d] presetn from pclk edge %0d: timeout %0d cycles after the transmit event", cycle, since, elapsed);
+        if (elapsed < 62 * 16) begin
+          fail($sformatf("timeout of QP %0d only %0d cycles after its transmit event, presetn held from pclk edge %0d after the last release",
+                         qpn, elapsed, since));
+        end
+      end
+      watched_qpn = '1;
+
+      // retire the message and end the hold
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+      wait_directed(200);
+      run_cycles(40);
+      @(negedge pclk);
+      presetn = 1;
+      released = pclk_edges;
+    end
+
+    // keep the model on the reset values that the registers now hold
+    run_cycles(40);
+    apb_expect(REG_TICK_DIV, 32'd15, 0);
+    apb_expect(REG_TIMEOUT, 32'd64, 0);
+    set_tick_div(15);
+    set_timeout(64);
+    model.early_slack_ticks = 2;
+    drain(4000);
+    model.rule = "";
+  endtask
+
   // Requirement 2 near 95% hits: 1,000 hot QPs, 12,000 cold ones, both ports offered in every cycle
   task automatic test_workload_95();
     longint start_cycle;
@@ -5096,6 +5180,7 @@ module rcc_tb;
       "nak_latency_sweep": test_nak_latency_sweep();
       "mbist_done_order": test_mbist_done_order();
       "presetn_bad_event": test_presetn_bad_event();
+      "presetn_config_hold": test_presetn_config_hold();
       "workload_95": test_workload_95();
       "nak_spill_wrap": test_nak_spill_wrap();
       "spill_acked": test_spill_acked();
