@@ -65,9 +65,9 @@ views and are estimates.
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 17 of 17 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 18 of 18 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 25 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage met setup (+0.029 ns) and hold (+0.004 ns at FF) in sign-off's slack check of its routed slice; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
@@ -124,7 +124,11 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   and every retiring ACK needs one read back, so the context memory port's
   one request per cycle bounds both ports below 1,000 events per 1,000
   cycles for that traffic.
-- Mutants at the top: 24 of 30 against 26 (`rcc:mutants`).
+- Mutants at the top: 25 of 30 against 26 (`rcc:mutants`). The case
+  `presetn_config_hold` catches a configuration load stuck at 1, which
+  mixed two register sets in the `clk` copy while `presetn` was held. By
+  reading the RTL, none of the five survivors can be shown at the ports
+  (the pending row gives each reason).
 - `make signoff` has not run from a clean checkout to its end.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
