@@ -379,7 +379,7 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - not placed
-   * - rcc_slice-flow-11 (this RTL, setup sizing on the global routes)
+   * - rcc_slice-flow-11 (RTL before the fourth set, setup sizing on the global routes)
      - slice
      - routed, routed ECO, GDS, views, whole sign-off run
      - -0.065 (sign-off, extracted; -0.057 at global route)
@@ -397,6 +397,15 @@ of violations at the end of detailed routing.
      - none
      - 0
      - 9,607 (global route)
+   * - rcc_slice-flow-13 (this RTL, loads of wide nets split at global route)
+     - slice
+     - routed, routed ECO, GDS, views, whole sign-off run
+     - +0.032 (sign-off, extracted; -0.001 at global route)
+     - 0 (sign-off)
+     - +0.002 (sign-off, extracted)
+     - none
+     - 0
+     - 9,664
 
 Cell counts
 -----------

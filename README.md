@@ -9,16 +9,13 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-11, on the RTL before the mends of the fourth set](runs/rcc_slice-route-11.png)
+![Slice routed, run rcc_slice-flow-13, on this RTL](runs/rcc_slice-route-13.png)
 
-The design is **not signed off**, and neither level has been laid out on
-this commit's RTL. Run rcc_slice-flow-11 routed the slice on the RTL
-before the fourth set of changes (see RTL freeze and outline), and it
-missed setup by 0.065 ns in its whole sign-off run. Run rcc_slice-flow-12
-routed the slice on an intermediate RTL with the armed copy's register
-stage, and sign-off's slack check of it met setup and hold
-(runs/rcc_slice-flow-12.rst). The top has not
-been laid out since the design repairs. The RTL carries a set of design
+The design is **not signed off**. Run rcc_slice-flow-13 routed the slice
+on this commit's RTL, and its whole sign-off run met setup (+0.032 ns at
+SS) and hold in every mode and corner and missed only size and the slew
+limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). The top has
+not been laid out since the design repairs. The RTL carries a set of design
 repairs: the spill ring and the rewind engine, the evicted-armed
 table's overflow ring, the order of injected timeouts, the coalescing
 window's merge rule, the hold of a hot QP's transmit events, the sweep's
@@ -30,8 +27,7 @@ entries in an address region of its own, whose refills skip every
 acknowledged entry. The event rate with spilling lines is still open
 (listed misses). With the repairs
 the slice synthesizes to 65,246 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
-53% start utilization. The slice's run 11 (runs/rcc_slice-flow-11.rst)
-is routed, and its whole sign-off run misses slack, slew and size. The top's last layout, run M, was built on the RTL
+53% start utilization. The top's last layout, run M, was built on the RTL
 before these repairs and signed off with SIGNOFF FAIL
 (runs/rcc-signoff-m.rst). Against the
 specification's 24,000 cells per slice and 16,000 for the top's own
@@ -45,9 +41,8 @@ Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
 this commit's checks in a working tree, not a clean clone, and the slice's
 synthesis count from `make slice-synth` on this commit's RTL. The top was
-not synthesized on it. Slice layout figures come from run rcc_slice-flow-11, on
-the RTL before the fourth set of changes, and its whole sign-off run
-(`runs/signoff.csv`). Top layout figures come from run M
+not synthesized on it. Slice layout figures come from run rcc_slice-flow-13
+on this commit's RTL and its whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
 views and are estimates.
@@ -68,16 +63,16 @@ views and are estimates.
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 18 of 18 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 25 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL; slice routed before the fourth set (run rcc_slice-flow-11) -0.065 ns setup (527 endpoints, worst the timer compare into the evicted-armed copy) in sign-off, hold met, and run rcc_slice-flow-12 on an intermediate RTL with the armed copy's register stage met setup (+0.029 ns) and hold (+0.004 ns at FF) in sign-off's slack check of its routed slice; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-11.rst, runs/rcc_slice-flow-12.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.4% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | CI floorplan check | yes |
+| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | floorplan check of run rcc_slice-flow-13 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | slice 19.3% routed after the ECO (run rcc_slice-flow-11, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.5% routed (run rcc_slice-flow-11, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-11.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Scan chains per level balanced | within 5% | before the repairs: slice 4 chains of 2,445 to 2,446 flops; top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
-| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.229% (VSS, 1.6 mV) over its M6 pins (run rcc_slice-flow-11); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-11 and of run M (`make check-ir-drop`) | no |
+| SLVT share of cells | at most 32% | slice 18.4% routed after the ECO (run rcc_slice-flow-13, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.3% routed (run rcc_slice-flow-13, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on this RTL (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
+| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.287% (2.0 mV) over its M6 pins (run rcc_slice-flow-13); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-13 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 5 s, no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
@@ -98,19 +93,13 @@ spilling lines.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Layout of the slice on this RTL. Run rcc_slice-flow-11, on the RTL
-  before the fourth set of changes, routed the slice without a violation,
-  and its whole sign-off run missed setup by 0.065 ns at SS (527 endpoints,
-  mostly the timer compare into the evicted-armed copy of every line) and
-  the slew limit on 39 to 51 pins of the extension's window select
-  (`rcc_slice:slack`, `rcc_slice:electrical`). With the armed copy's
-  register stage and the bank collars placed before global placement, run
-  rcc_slice-flow-12, on an intermediate RTL with that stage alone, met
-  setup (+0.029 ns at SS) and hold in sign-off's slack check of its routed
-  slice, and read 16 pins over the slew limit at SS and 33 at FF on the
-  window select. The slew is not mended: a fanout bound in the global
-  route's repair cost 0.2 ns of setup and was taken out
-  (runs/rcc_slice-flow-12.rst).
+- Slew in the slice (`rcc_slice:electrical`). Run rcc_slice-flow-13's
+  whole sign-off run read 9 pins over the 0.32 ns limit at SS and 13 at FF
+  (worst 0.324 and 0.338 ns), all loads of one 26-load net in `u_extend`
+  that the global routes put at 240 ps. The split of wide nets at global
+  route, which took run 12's 16 to 33 pins away, covers only nets of more
+  than 40 loads, and the routed ECO swaps thresholds only
+  (runs/rcc_slice-flow-13.rst).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
   and the top's whole sign-off run in every mode. The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
@@ -327,15 +316,15 @@ and a plain SDC for each mode. On a built tree, `make top-views` writes the
 views without remaking the top. `make signoff` has not run from a clean
 checkout to its end; `make top-views` ran on run M's routed database (11
 minutes at 2 threads). From the stages that ran, `make signoff` needs
-about 3.5 hours for the slice (run rcc_slice-flow-11:
-synthesis and floorplan about 6 minutes, placement with its repair 15 at
-six threads, tree 45 at six, global route with its setup and hold repair
-48 at eight, detailed route 55 at twelve, ECO, final stage, GDS and views
-about 40 at twelve) and about 6 hours for the top (run M, by its result files' times:
+about 2.7 hours for the slice (run rcc_slice-flow-13, by its logs' times:
+synthesis about 6 minutes, floorplan and placement with its repair 19 at
+six threads, tree 17 at six, global route with its split, setup and hold
+repair 28 at eight, detailed route 61 at eight, ECO 9 at six, final stage,
+GDS and views about 26 at eight) and about 6 hours for the top (run M, by its result files' times:
 synthesis and floorplan under 30 minutes, placement with its repair 41,
 tree 17, global route 22, detailed route 4 hours 19 minutes at 12 threads,
 fill, final report and GDS 14). The slice's whole
-sign-off run takes about 30 minutes at 8 jobs (run 11), the top's 146 minutes at
+sign-off run takes about 25 minutes at 8 jobs (run 13), the top's 146 minutes at
 10 jobs (run M, on a machine also running the project's checks), and the
 project's checks about an hour (flat timing's nine sessions about 45
 minutes at two at a time).
