@@ -113,7 +113,21 @@ module rcc_refill import rcc_pkg::*; (
   logic [1:0] tag_free;
   logic [1:0] rsp_slot;
   logic arrive_mine;
+  logic [1:0] arrive_slot;
+  logic [CONTEXTS-1:0] arrive_owner;
+  logic [127:0] arrive_word;
+  logic [3:0] arrive_passed;
+  logic [2:0] arrive_count;
+  logic [2:0] arrive_wanted;
+  logic [15:0] arrive_prev;
   logic [127:0] rsp_word;
+  logic [3:0] rsp_passed;
+  logic [3:0] rsp_in_ring;
+  logic [7:0] rsp_after;
+  logic rsp_last;
+  logic [2:0] rsp_count;
+  logic [2:0] rsp_wanted;
+  logic [15:0] rsp_prev;
 
   // results of scanning the word that comes back
   logic scan_done;
@@ -240,13 +254,15 @@ module rcc_refill import rcc_pkg::*; (
 
   // hold the collector's lanes of each word in flight by its tag, behind clock gates
   // The reading context's fields are copied with the snapshot, so that the scan selects them by tag rather than
-  // by context. They stay fixed while the context waits for its word.
+  // by context. They stay fixed while the context waits for its word. The free tag's gate opens on every request,
+  // because the grant comes through the port's arbitration. A tag that is not lent is never read, so a request
+  // that waits only loads it again.
   for (genvar t = 0; t < TAGS; t++) begin : g_tag
     logic snap_clk;
 
     rcc_clock_gate u_snap_gate (
       .clk(clk),
-      .enable(accept && (tag_free == 2'(t))),
+      .enable(read_request && (tag_free == 2'(t))),
       .test_enable(scan_en),
       .gclk(snap_clk)
     );
@@ -294,7 +310,7 @@ module rcc_refill import rcc_pkg::*; (
   endfunction
 
   // compare the snapshot lanes in the cycle after the read
-  // A response reaches the scan three cycles after its read at the earliest, so the flags are always in place.
+  // A response arrives two cycles after its read at the earliest, so the flags are always in place.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -329,12 +345,36 @@ module rcc_refill import rcc_pkg::*; (
     end
   end
 
+  // select the snapshot and the owner's fields on arrival
+  // The tag stays lent and its context waits until the scan, so neither its snapshot nor the context's count,
+  // wanted number and last end can change in between. Taking them here, with the merged lanes and their flags,
+  // starts the scan from flops.
+  always_comb begin
+    arrive_slot = rsp_tag[1:0];
+    arrive_count = '0;
+    arrive_wanted = '0;
+    arrive_prev = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      arrive_owner[c] = tag_owner[arrive_slot] == CONTEXT_W'(c);
+      if (arrive_owner[c]) begin
+        arrive_count = arrive_count | kept_count[c];
+        arrive_wanted = arrive_wanted | wanted[c];
+        arrive_prev = arrive_prev | kept_prev[c];
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      arrive_word[l * 32 +: 32] = snap_mask[arrive_slot][l] ? snap_data[arrive_slot][l * 32 +: 32]
+                                                            : rsp_data[l * 32 +: 32];
+      arrive_passed[l] = snap_mask[arrive_slot][l] ? snap_passed[arrive_slot][l]
+                                                   : lane_passed(rsp_data[l * 32 +: PSN_W], snap_una[arrive_slot],
+                                                                 snap_nxt[arrive_slot]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (arrive_mine) begin
-      rsp_slot <= rsp_tag[1:0];
-      for (int c = 0; c < CONTEXTS; c++) begin
-        rsp_owner[c] <= (tag_owner[rsp_tag[1:0]] == CONTEXT_W'(c));
-      end
+      rsp_slot <= arrive_slot;
+      rsp_owner <= arrive_owner;
     end
   end
 
@@ -348,7 +388,14 @@ module rcc_refill import rcc_pkg::*; (
   );
 
   always_ff @(posedge rsp_clk) begin
-    rsp_word <= rsp_data;
+    rsp_word <= arrive_word;
+    rsp_passed <= arrive_passed;
+    rsp_in_ring <= snap_in_ring[arrive_slot];
+    rsp_after <= snap_after[arrive_slot];
+    rsp_last <= snap_last[arrive_slot];
+    rsp_count <= arrive_count;
+    rsp_wanted <= arrive_wanted;
+    rsp_prev <= arrive_prev;
   end
 
   // scan the word in ring order
@@ -362,10 +409,7 @@ module rcc_refill import rcc_pkg::*; (
     logic [3:0] in_ring;
     logic [3:0] passed;
     logic [BEAT_W-1:0] owner_beat;
-    logic [2:0] owner_count;
     logic [6:0] owner_skip;
-    logic [15:0] owner_prev;
-    logic [2:0] owner_wanted;
     logic skip_found;
     logic [1:0] skip_lane;
     logic [2:0] base;
@@ -374,29 +418,22 @@ module rcc_refill import rcc_pkg::*; (
     logic [2:0] first;
 
     owner_beat = '0;
-    owner_count = '0;
     owner_skip = '0;
-    owner_prev = '0;
-    owner_wanted = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (rsp_owner[c]) begin
         owner_beat = owner_beat | kept[c];
-        owner_count = owner_count | kept_count[c];
         owner_skip = owner_skip | kept_skip[c];
-        owner_prev = owner_prev | kept_prev[c];
-        owner_wanted = owner_wanted | wanted[c];
       end
     end
 
-    // merge the lanes with the snapshot and find the last lane passed
-    in_ring = snap_in_ring[rsp_slot];
+    // find the last lane passed
+    in_ring = rsp_in_ring;
     skip_found = 1'b0;
     skip_lane = 2'd0;
     for (int l = 0; l < 4; l++) begin
-      lane[l] = snap_mask[rsp_slot][l] ? snap_data[rsp_slot][l * 32 +: 32] : rsp_word[l * 32 +: 32];
-      passed[l] = snap_mask[rsp_slot][l] ? snap_passed[rsp_slot][l]
-                                         : lane_passed(rsp_word[l * 32 +: PSN_W], snap_una[rsp_slot], snap_nxt[rsp_slot]);
-      steps[l] = lane[l].end_psn[15:0] - ((l == 0) ? owner_prev : lane[(l + 3) % 4].end_psn[15:0]) - 16'd1;
+      lane[l] = rsp_word[l * 32 +: 32];
+      passed[l] = rsp_passed[l];
+      steps[l] = lane[l].end_psn[15:0] - ((l == 0) ? rsp_prev : lane[(l + 3) % 4].end_psn[15:0]) - 16'd1;
       if (in_ring[l] && passed[l]) begin
         skip_found = 1'b1;
         skip_lane = 2'(l);
@@ -404,17 +441,17 @@ module rcc_refill import rcc_pkg::*; (
     end
 
     // take the lanes after it, or all lanes of the word when none is passed
-    base = skip_found ? 3'd0 : owner_count;
+    base = skip_found ? 3'd0 : rsp_count;
     first = skip_found ? 3'(skip_lane) + 3'd1 : 3'd0;
     scan_beat = owner_beat;
-    scan_skip = skip_found ? 7'(snap_after[rsp_slot]) + 7'(skip_lane) : owner_skip;
+    scan_skip = skip_found ? 7'(rsp_after) + 7'(skip_lane) : owner_skip;
     if (skip_found) begin
       scan_beat[31:0] = {8'd0, lane[skip_lane].end_psn + 1'b1};
       scan_beat[47:32] = '0;
     end
     taken = 3'd0;
     for (int l = 0; l < 4; l++) begin
-      if (3'(l) >= first && in_ring[l] && (base + taken) < owner_wanted) begin
+      if (3'(l) >= first && in_ring[l] && (base + taken) < rsp_wanted) begin
         if (base + taken == 3'd0) begin
           scan_beat[31:0] = lane[l];
           scan_beat[47:32] = steps[l];
@@ -431,7 +468,7 @@ module rcc_refill import rcc_pkg::*; (
     count = base + taken;
     scan_count = count;
     scan_prev = lane[3].end_psn[15:0];
-    scan_done = (count == owner_wanted) || snap_last[rsp_slot];
+    scan_done = (count == rsp_wanted) || rsp_last;
   end
 
   // send one beat per slice at a time, the first context first

@@ -300,6 +300,7 @@ module rcc_rtx_arb import rcc_pkg::*; (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .allow(1'b1),
+    .in_offer(out_ready && (candidate_valid != '0)),
     .in_valid(out_ready && (candidate_valid != '0)),
     .in_ready(out_ready),
     .in_data(granted),

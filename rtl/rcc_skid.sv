@@ -8,6 +8,7 @@ module rcc_skid #(
   input  logic rst_n,
   input  logic scan_en,
   input  logic allow,
+  input  logic in_offer,
   input  logic in_valid,
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -46,18 +47,23 @@ module rcc_skid #(
   end
 
   // shift toward head and append behind clock gates
+  // The gate of the entry at the tail opens on an offer, a superset of in_valid that comes before the steering
+  // of a beat, so the steering stays off the gate's enable. An entry opened without a take lies past the count,
+  // so the value it loads is never read.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic append;
     logic shift;
+    logic load;
     logic gclk;
     logic [WIDTH-1:0] value;
 
     assign append = take && (COUNT_W'(i) == base);
     assign shift = give && (i + 1 < DEPTH);
+    assign load = (in_offer && (COUNT_W'(i) == base)) || shift;
 
     rcc_clock_gate u_gate (
       .clk(clk),
-      .enable(append || shift),
+      .enable(load),
       .test_enable(scan_en),
       .gclk(gclk)
     );
