@@ -397,6 +397,24 @@ of violations at the end of detailed routing.
      - none
      - 0
      - 9,607 (global route)
+   * - rcc-grt-r (run R0, 64-entry ring RTL, abstract views of the placed slice of rcc_slice-flow-13)
+     - top
+     - clock tree; global route stopped in its pin access
+     - -0.181 (tree; -0.059 placed)
+     - -371.5
+     - -0.048 (propagated clocks)
+     - not routed
+     - not routed
+     - 25,666 (tree)
+   * - rcc-grt-r (run R, refill scan from flops and skid gates off the steering, same views)
+     - top
+     - global route, no overflow
+     - -0.219 (global route; -0.223 at the tree, -0.031 placed)
+     - -157.0
+     - -0.016 (propagated clocks)
+     - none
+     - not routed
+     - 25,825 (global route)
 
 Cell counts
 -----------
@@ -464,10 +482,18 @@ Cell counts
      - 64,740
      - not placed on the new outline
      - rcc-repairs
-   * - top, own logic, design repairs (this RTL)
+   * - top, own logic, design repairs (RTL before the 64-entry ring)
      - 133,929
      - not placed
      - rcc-repairs
+   * - top, own logic, 64-entry ring (commit 4a1af9d, run R0)
+     - 138,316
+     - 150,452 placed and repaired, 177,713 after the clock tree
+     - rcc-grt-r
+   * - top, own logic, run R (commit 1c64beb)
+     - 138,263
+     - 150,061 placed and repaired, 178,750 after the clock tree, 179,919 after global routing
+     - rcc-grt-r
 
 The total of four slices and the top's own logic is about 393,000 cells at
 synthesis on this RTL (4 x 64,740 and 133,929), against the specification's
