@@ -415,6 +415,15 @@ of violations at the end of detailed routing.
      - none
      - not routed
      - 25,825 (global route)
+   * - rcc-grt-r (run R2, run R's placement, gate step after the constraints are read again)
+     - top
+     - global route, no overflow
+     - -0.151 (global route; -0.132 at the tree)
+     - -141.5
+     - -0.021 (propagated clocks)
+     - none
+     - not routed
+     - 25,809 (global route)
 
 Cell counts
 -----------

@@ -219,8 +219,11 @@ The gate's clock arrives at 641.3 ps, and the flop that the input delay
 counts from at 831.0 ps.
 
 On run R0's tree the gate step had clocked eleven of the ingress skids'
-gates later by one to three buffers. On run R's tree it moved no ingress
-gate, and the reason has not been traced. The steering that left the
+gates later by one to three buffers, for enables that failed inside the
+top. On run R's tree it moved no ingress gate, because it ran before the
+constraints were read again with the tree built, so the ports' budgets
+still counted from the ideal clock edge and the port-driven enables
+showed about 0.8 ns of slack (run R2 below). The steering that left the
 gates' enables now drives the entries' data select, so the transmit
 port's paths into ``out_data`` fail by up to 0.115 ns over 168 endpoints.
 The refill engine's snapshot registers follow: the read request selects
@@ -278,7 +281,83 @@ Stage times: synthesis 4.5 minutes, floorplan 1.5, placement and its
 repair 16.4, the tree and its report 21.7 at two threads, the global
 route with its hooks and reports 24.5.
 
-``runs/rcc-grt-r.png`` is the top at global route (``make top-image
+The gate step after the reload (run R2)
+---------------------------------------
+
+``flow/rcc/post_cts.tcl`` now reads the constraints again after the gate
+balancing and before the gate step, so that the step judges port-driven
+enables by the budgets that count from the propagated clock. Run R2
+rebuilt the tree and the global route from run R's placement with it
+(``make top-cts top-grt TOP_RESUME=1 FLOW_CORES=4``). The step clocked
+81 gates later with 172 buffers, among them the transmit skids' gates of
+slices 1 and 3 and the west receive bus stage:
+
+.. code-block:: text
+
+   Clock gate u_ingress/g_skid\[3\].u_tx_skid/g_entry\[0\].u_gate/u_icg later by 8 stages: enable -228.5 ps, paths from its flops 865.2 ps
+   Clock gate u_ingress/g_skid\[1\].u_tx_skid/g_entry\[0\].u_gate/u_icg later by 6 stages: enable -176.9 ps, paths from its flops 859.6 ps
+   Clock gate u_rxbus_west/u_gate/u_icg later by 3 stages: enable -99.7 ps, paths from its flops 950.9 ps
+   Clock gates clocked later: 81 with 172 buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func)
+     - Run R tree
+     - Run R2 tree
+     - Run R global route
+     - Run R2 global route
+   * - Setup WNS at SS (ns)
+     - -0.223
+     - -0.132
+     - -0.219
+     - -0.151
+   * - Setup TNS at SS (ns)
+     - -144.646
+     - -131.737
+     - -156.976
+     - -141.525
+   * - Endpoints failing setup
+     - 3,537
+     - 3,316
+     - 3,222
+     - 2,979
+   * - Hold WNS at FF (ns)
+     - -0.009
+     - -0.009
+     - -0.016
+     - -0.021 (-0.032 at SS)
+   * - Hold cells, share of cell area
+     - 5.8%
+     - 5.7%
+     - 6.0%
+     - 6.0%
+   * - Cells
+     - 178,750
+     - 178,109
+     - 179,919
+     - 179,519
+
+The register clock pins of run R2's tree spread over 284.3 ps at SS
+(801.7 to 1,086.0 ps), since the delayed gates take their flops later.
+The global route was again clear of overflow after three extra rounds,
+with 2,457,491 um of wire. The transmit port no longer appears among the
+worst groups at global route (``5_1_grt.func.txt``):
+
+.. code-block:: text
+
+   slack_ns failing   tns_ns    levels fanout wire  start -> end
+   -0.151   96        -11.471   15     10       7%  u_refill/read_context[*] -> u_refill/g_tag[*].context_una[*]
+   -0.149   6         -0.863    19     10       8%  u_slice0 -> u_mem_inbox/held[*][*]
+   -0.144   512       -48.296   22     10      10%  u_refill/read_request -> u_refill/g_tag[*].data[*]
+   -0.110   93        -3.598    18     10      12%  u_cm_port/rsp_tag[*] -> u_refill/rsp_word[*]
+   -0.104   696       -15.889   16     6        5%  ack_data[*] -> u_ingress/g_skid[*].u_ack_skid/g_entry[*].value[*]
+
+The refill engine's snapshot registers now set the worst slack and a
+third of the TNS, and the ACK skids' data paths, which carry the steering
+on their select, follow. Hold at global route is 5 ps worse than run R's.
+
+``runs/rcc-grt-r.png`` is run R's top at global route (``make top-image
 LEVEL_IMAGE_STAGE=5_1_grt LEVEL_HEATMAP="Routing Congestion"``), shrunk
 to 800 pixels and 32 colours. The GUI warned that the map had no data
 (``GUI-0066``) but drew it. The slices read as full, because they block
@@ -295,7 +374,10 @@ Not done
   loaded without a take lies past the count. That takes the steering off
   the data paths too. It was not made, because it needs another bench
   run and another layout.
-- Why the gate step moved no ingress gate on run R's tree is not traced.
+- The refill engine's snapshot registers (the collector's lookup data
+  through 20 to 22 levels, and the reading context's PSNs through a
+  20-way select) are the next cause to read.
+- The ``mbist`` figures of run R2's global route were not read.
 - No detailed route: a detailed route of the top takes about 4 hours 20
   minutes. No sign-off check of the layout ran on run R.
 - The slice views are abstracts of a placed slice, without clock latency

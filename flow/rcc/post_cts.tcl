@@ -177,10 +177,28 @@ if {$::env(RCC_CTS_BALANCE)} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   rcc_balance_clock_gates 25
-  if {$::env(RCC_CTS_GATE_SKEW)} {
-    estimate_parasitics -placement
-    rcc_skew_clock_gates 20
-  }
+}
+
+# Reload the constraints with the tree built, so that port budgets count from
+# the propagated clock rather than the ideal one. Clear the exceptions from
+# the test ports first, because read_sdc adds to the constraints that the
+# stage loaded, and a changed exception would otherwise stand twice.
+# The shell has no reset_path command, so the timer's own call is used.
+# The reload comes before the gates are clocked later, because enables
+# driven from a port showed the ideal clock's slack until then, and on run
+# R's tree the step moved no skid gate while tx_valid missed by 0.223 ns.
+set ::clock_tree_built 1
+array set reset_keys [list -from [get_ports {scan_en test_mode}]]
+set reset_error 0
+sta::reset_path_cmd [sta::parse_from_arg reset_keys reset_error] {} NULL all
+read_sdc $::env(RCC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock the gates of failing enables later
+if {$::env(RCC_CTS_BALANCE) && $::env(RCC_CTS_GATE_SKEW)} {
+  rcc_skew_clock_gates 20
+  estimate_parasitics -placement
 }
 
 # Let hold repair use the delay cells, which the platform's dont-use list
@@ -192,19 +210,6 @@ puts "Delay cells allowed for hold repair: [llength $delay_cells]"
 
 # Keep the tree before repair for timing analysis outside the flow
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
-
-# Reload the constraints with the tree built, so that port budgets count from
-# the propagated clock rather than the ideal one. Clear the exceptions from
-# the test ports first, because read_sdc adds to the constraints that the
-# stage loaded, and a changed exception would otherwise stand twice.
-# The shell has no reset_path command, so the timer's own call is used.
-set ::clock_tree_built 1
-array set reset_keys [list -from [get_ports {scan_en test_mode}]]
-set reset_error 0
-sta::reset_path_cmd [sta::parse_from_arg reset_keys reset_error] {} NULL all
-read_sdc $::env(RCC_FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Repair setup in a bounded number of moves. With propagated clocks a move
 # took about 5 seconds, and 160 moves gained 1 ns of 320 ns of TNS, because
