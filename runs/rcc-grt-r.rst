@@ -342,7 +342,8 @@ The register clock pins of run R2's tree spread over 284.3 ps at SS
 (801.7 to 1,086.0 ps), since the delayed gates take their flops later.
 The global route was again clear of overflow after three extra rounds,
 with 2,457,491 um of wire. The transmit port no longer appears among the
-worst groups at global route (``5_1_grt.func.txt``):
+worst groups at global route (``5_1_grt.func.txt``; ``mbist`` reads the
+same):
 
 .. code-block:: text
 
@@ -377,7 +378,6 @@ Not done
 - The refill engine's snapshot registers (the collector's lookup data
   through 20 to 22 levels, and the reading context's PSNs through a
   20-way select) are the next cause to read.
-- The ``mbist`` figures of run R2's global route were not read.
 - No detailed route: a detailed route of the top takes about 4 hours 20
   minutes. No sign-off check of the layout ran on run R.
 - The slice views are abstracts of a placed slice, without clock latency
