@@ -14,8 +14,11 @@ scan, MBIST on every macro and an IEEE 1149.1 TAP.
 The design is **not signed off**. Run rcc_slice-flow-13 routed the slice
 on this commit's RTL, and its whole sign-off run met setup (+0.032 ns at
 SS) and hold in every mode and corner and missed only size and the slew
-limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). The top has
-not been laid out since the design repairs. The RTL carries a set of design
+limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). Run R
+took the top on this RTL to global route without overflow, on abstract
+views of the placed slice, where it misses setup by 0.151 ns
+(runs/rcc-grt-r.rst). The top has not been routed since the design
+repairs. The RTL carries a set of design
 repairs: the spill ring and the rewind engine, the evicted-armed
 table's overflow ring, the order of injected timeouts, the coalescing
 window's merge rule, the hold of a hot QP's transmit events, the sweep's
@@ -40,8 +43,8 @@ below.
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
 this commit's checks in a working tree, not a clean clone, and the slice's
-synthesis count from `make slice-synth` on this commit's RTL. The top was
-not synthesized on it. Slice layout figures come from run rcc_slice-flow-13
+synthesis counts from `make slice-synth` and `make top-synth` (run R) on
+this commit's RTL. Slice layout figures come from run rcc_slice-flow-13
 on this commit's RTL and its whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
@@ -65,7 +68,7 @@ views and are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 25 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 133,929 before the fourth set (not synthesized on this RTL); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 138,263 on this RTL (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 53.5% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | floorplan check of run rcc_slice-flow-13 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
@@ -101,11 +104,15 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   than 40 loads, and the routed ECO swaps thresholds only
   (runs/rcc_slice-flow-13.rst).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
-  and the top's whole sign-off run in every mode. The figures of run M's
+  and the top's whole sign-off run in every mode. Run R reached global
+  route without overflow at -0.151 ns (TNS -141.5 ns, 2,979 endpoints,
+  worst the refill engine's snapshot registers, its arrival cycle and the
+  skids' data select) and hold -0.021 ns, on abstracts of the placed slice
+  rather than its routed views. The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
 - Size: the slice (65,246 synthesized cells against at most 36,000) and
-  the top's own logic (133,929 before the fourth set against at most
+  the top's own logic (138,263 synthesized cells against at most
   24,000).
 - Throughput: the listed misses above and in review rows L23 and L25. With
   a new message and an ACK of the oldest per cycle on 100 QPs whose lines
