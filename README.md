@@ -65,7 +65,7 @@ views and are estimates.
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 18 of 18 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 25 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 138,263 on this RTL (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
@@ -120,11 +120,13 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   and every retiring ACK needs one read back, so the context memory port's
   one request per cycle bounds both ports below 1,000 events per 1,000
   cycles for that traffic.
-- Mutants at the top: 25 of 30 against 26 (`rcc:mutants`). The case
+- Mutants at the top: 24 of 30 against 26 (`rcc:mutants`). The case
   `presetn_config_hold` catches a configuration load stuck at 1, which
   mixed two register sets in the `clk` copy while `presetn` was held. By
-  reading the RTL, none of the five survivors can be shown at the ports
-  (the pending row gives each reason).
+  reading the RTL, five of the six survivors cannot be shown at the ports
+  (the pending row gives each reason). The sixth, a stuck bit in the refill
+  engine's arrival compare (`arrive_passed`), has no case that catches it
+  and has not been analysed.
 - `make signoff` has not run from a clean checkout to its end.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
