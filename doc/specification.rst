@@ -690,7 +690,7 @@ cached, every ring entry is outstanding, because ACKs retire the cached slots
 first and a beat that installs a boundary has skipped every acknowledged
 entry before it. Such a ring holds at most 35 entries when a boundary is
 added, so it never fills under the limit. A transmit event whose boundary
-would make ``spill_count`` and the line's boundaries in the extension reach
+would make ``spill_count`` and the line's boundaries in the extension exceed
 64 is past the limit, and its boundary is dropped and ``spill_overflow`` is
 signalled.
 
