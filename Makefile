@@ -33,4 +33,20 @@ mutants:
 # what CI runs: function checks at both levels, the listed bench misses, the slice
 # through global placement with its gate and floorplan check, and the early
 # constraint checks
-ci: bench bench-misses bench-misses-bad xcheck xcheck-bad ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
+.PHONY: ci-function ci-flow
+
+ci-function: bench bench-misses bench-misses-bad xcheck xcheck-bad
+
+ci-flow: ci-slice-gpl ci-floorplan ci-floorplan-bad ci-top-synth ci-early
+
+# Run the function checks beside the flow, each in its own make, and print
+# the function log once both are done
+ci:
+	@mkdir -p $(OUT)
+	@echo "ci: function checks in the background, log in $(OUT)/ci-function.log"
+	@$(MAKE) --no-print-directory ci-function >$(OUT)/ci-function.log 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	  wait $$function; checks=$$?; \
+	  cat $(OUT)/ci-function.log; \
+	  echo "ci: flow exit $$flow, function checks exit $$checks"; \
+	  test $$flow -eq 0 && test $$checks -eq 0

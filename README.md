@@ -293,6 +293,11 @@ The test command is `make ci`. It runs, from a clean checkout:
   with Verilator at one thread in `build/bench-misses`, which took about
   two minutes in this commit's session.
 
+The function checks (the first item and the last two, `make ci-function`)
+run in a make of their own beside the flow items (`make ci-flow`), and
+their log is printed once both are done. `.ci/run` gives each seven
+threads (`make ci JOBS=7 FLOW_CORES=7`).
+
 A clean clone of commit 084b5d0, whose RTL, flow and checks are this
 commit's but for bench cases, listings and documents added after it, ran
 `make -k ci JOBS=6 FLOW_CORES=4` with an empty build folder and an empty HOME
