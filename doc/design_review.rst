@@ -13,11 +13,11 @@ The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
 and ``crowded_merge``, and so do the eighteen runs of the extra bench list
 in the sign-off configurations. The workload gives 1,000 ACK and 1,000
-transmit events per 1,000 cycles with the bench's seed. Five cases are
+transmit events per 1,000 cycles with the bench's seed. Seven cases are
 listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
 ``workload_95`` (row L14), each below one ACK and one transmit event per
-cycle, ``hot_qp_pair`` (row L23), and ``acked_spill_rate`` and
-``acked_spill_rate_16`` (row L25).
+cycle, ``hot_qp_pair``, ``hot_qp_lag`` and ``hot_qp_pair_lag`` (row L23),
+and ``acked_spill_rate`` and ``acked_spill_rate_16`` (row L25).
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -652,7 +652,11 @@ was worked through in the same way, with its failing case.
        head as well.
      - ``+test=hot_qp_pair`` is a listed miss: its lists now empty, but
        the line without the boundary extension spills to its ring, and the
-       pair reaches 1,948 ACK and 1,745 TX
+       pair reaches 1,948 ACK and 1,745 TX. ``+test=hot_qp_lag`` (one QP
+       alone in each slice in turn) and ``+test=hot_qp_pair_lag`` (two QPs
+       per slice), whose ACKs stay 0 to 30 messages behind, are listed
+       misses too: their lines keep spilling and refilling, and the rounds
+       reach 1,731 to 1,946 and 1,263 to 1,276 TX in 2,000 cycles
    * - L24
      - high
      - A QP with 36 messages outstanding, of which an ACK retires the seven

@@ -284,6 +284,10 @@ module rcc_tb;
     return 0;
   endfunction
 
+  // With ack_lag_max set, every ACK also leaves 0 to ack_lag_max of its QP's newest messages unacknowledged,
+  // drawn at random for each ACK.
+  int ack_lag_max = 0;
+
   // next ACK or NAK of the random profile
   // An ACK or NAK names only messages whose transmit event was taken at least lag_cycles before it.
   function bit make_ack(output logic [63:0] data);
@@ -292,6 +296,7 @@ module rcc_tb;
     psn_t visible;
     psn_t psn;
     int span;
+    int lag;
     if (lag_override > 0) lag_cycles = lag_override;
     for (int attempt = 0; attempt < 8 && candidates.size() > 0; attempt++) begin
       if (candidates[0].cycle + lag_cycles > cycle + 1) break;
@@ -299,6 +304,13 @@ module rcc_tb;
       qp = model.get(candidate.qpn);
       if (qp.failed) continue;
       visible = model.visible_next(candidate.qpn, lag_cycles);
+      if (ack_lag_max > 0) begin
+        lag = $urandom_range(ack_lag_max);
+        if (lag >= qp.messages.size()) continue;
+        if (lag > 0 && psn_before(qp.messages[qp.messages.size() - lag].start_psn, visible)) begin
+          visible = qp.messages[qp.messages.size() - lag].start_psn;
+        end
+      end
       if (visible == qp.snd_una) continue;
       if (!model.eligible(candidate.qpn)) begin
         candidate.cycle = cycle;
@@ -4784,16 +4796,22 @@ module rcc_tb;
     stall_limit = 0;
   endtask
 
-  // One or two QPs of slice 1, none cached at the start, take an ACK and a transmit event in every cycle, the
+  // One or two QPs of one slice, none cached at the start, take an ACK and a transmit event in every cycle, the
   // transmit events of two QPs in turn. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles
   // before or earlier, and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles
   // after 1,000 of warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that
-  // the line spills and refills run, and transmit events then pause until every message is acknowledged.
-  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag);
+  // the line spills and refills run, and transmit events then pause until every message is acknowledged. With
+  // lag_max set, every ACK also leaves 0 to lag_max of its QP's newest messages unacknowledged, and up to the
+  // specification's 36 messages may be outstanding.
+  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag, int slice = 1, int lag_max = 0);
     qpn_t hot [2];
     longint start_cycle;
     longint ack_start;
     longint tx_start;
+    longint reads_start;
+    longint writes_start;
+    longint ack_stall_start;
+    longint tx_stall_start;
     longint acks;
     longint transmits;
     longint warm_start;
@@ -4802,22 +4820,23 @@ module rcc_tb;
 
     // arm only once the model no longer allows the old TIMEOUT
     run_cycles(400);
-    hot[0] = in_slice(1, 77);
-    hot[1] = in_slice(1, 13);
+    hot[0] = in_slice(slice, 77);
+    hot[1] = in_slice(slice, 13);
     pool.delete();
     for (int index = 0; index < count; index++) begin
       set_up_qp(hot[index], index == 0 ? 24'h9D_3D00 : 24'h5A_0F00);
       pool.push_back(hot[index]);
     end
-    $display("[%0d] %s: %0d QP of slice 1, not cached, at one ACK and one TX per cycle", cycle, name, count);
+    $display("[%0d] %s: %0d QP of slice %0d, not cached, at one ACK and one TX per cycle", cycle, name, count, slice);
     tx_in_turn = 1;
-    max_outstanding = 30;
+    max_outstanding = lag_max > 0 ? 36 : 30;
     max_length = 1;
     filler_acks = 1;
     ack_offer_pct = 100;
     tx_offer_pct = 100;
     warm_start = cycle;
     lag_cycles = stream_lag;
+    ack_lag_max = lag_max;
 
     // spill, then acknowledge everything
     if (spill_lag > 0) begin
@@ -4839,6 +4858,10 @@ module rcc_tb;
     start_cycle = cycle;
     ack_start = ack_accepted;
     tx_start = tx_accepted;
+    reads_start = dma.reads;
+    writes_start = dma.writes;
+    ack_stall_start = ack_stall_cycles;
+    tx_stall_start = tx_stall_cycles;
     for (int block = 0; block < 4; block++) begin
       run_cycles(500);
       $display("[%0d] %s: %0d ACK and %0d TX in %0d cycles, %0d messages outstanding, %0d context memory reads and %0d writes",
@@ -4849,6 +4872,9 @@ module rcc_tb;
     transmits = tx_accepted - tx_start;
     $display("[%0d] %s: %0d ACK and %0d TX in 2000 cycles, ACK port stalled %0d and transmit port %0d cycles in all", cycle,
              name, acks, transmits, ack_stall_cycles, tx_stall_cycles);
+    $display("[%0d] %s: in the 2000 cycles %0d context memory reads and %0d writes, ACK port stalled %0d and transmit port %0d cycles",
+             cycle, name, dma.reads - reads_start, dma.writes - writes_start, ack_stall_cycles - ack_stall_start,
+             tx_stall_cycles - tx_stall_start);
 
     // Requirement 2 asks for one of each per cycle, so 2,000 of each. The bound lets ten cycles in 2,000 go for
     // one-off stalls, such as a refill or a flush of the hot line, while a stall that recurs every few cycles
@@ -4858,13 +4884,17 @@ module rcc_tb;
                      name, acks, transmits));
     end
 
-    // check that no boundary was dropped with at most 30 messages outstanding
+    // check that no boundary was dropped with at most max_outstanding messages outstanding
     stop_traffic();
     tx_in_turn = 0;
+    ack_lag_max = 0;
     wait_directed(500);
     run_cycles(200);
     apb_read(REG_STATUS, status);
-    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set by a QP with at most 30 messages outstanding", status));
+    if (status[3]) begin
+      fail($sformatf("STATUS %h: spill_overflow set by a QP with at most %0d messages outstanding", status,
+                     max_outstanding));
+    end
     drain(5000);
   endtask
 
@@ -4878,6 +4908,24 @@ module rcc_tb;
   task automatic test_hot_qp_pair();
     void'(reseed(1));
     hot_stream("hot_qp_pair", 2, 4, 0);
+  endtask
+
+  // one QP alone in its slice, with ACKs up to 30 messages behind, in each slice in turn
+  task automatic test_hot_qp_lag();
+    void'(reseed(1));
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("[%0d] hot_qp_lag: round %0d of 4", cycle, slice + 1);
+      hot_stream("hot_qp_lag", 1, 1, 0, slice, 30);
+    end
+  endtask
+
+  // two QPs of one slice, in each slice in turn, with ACKs up to 30 messages of their QP behind
+  task automatic test_hot_qp_pair_lag();
+    void'(reseed(1));
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("[%0d] hot_qp_pair_lag: round %0d of 4", cycle, slice + 1);
+      hot_stream("hot_qp_pair_lag", 2, 1, 0, slice, 30);
+    end
   endtask
 
   // One QP from PSN 0 sends 36 messages of one or two PSNs, WQE 0 to 35 and PSNs 000000 to 000037, while another
@@ -5191,6 +5239,8 @@ module rcc_tb;
       "locked_set": test_locked_set();
       "hot_qp_alone": test_hot_qp_alone();
       "hot_qp_pair": test_hot_qp_pair();
+      "hot_qp_lag": test_hot_qp_lag();
+      "hot_qp_pair_lag": test_hot_qp_pair_lag();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();

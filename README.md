@@ -60,10 +60,12 @@ views and are estimates.
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
 | Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 946 ACK and 801 TX | listed miss `hot_qp_pair` | no |
+| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 ACK and 1,731 to 1,946 TX | listed miss `hot_qp_lag` | no |
+| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 1,993 to 1,998 ACK and 1,263 to 1,276 TX | listed miss `hot_qp_pair_lag` | no |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 18 of 18 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 18 of 18 in the extra list, at each level; 7 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
@@ -86,13 +88,13 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list and of the
-extra bench list passes at both levels. Five cases are listed misses
+extra bench list passes at both levels. Seven cases are listed misses
 (`make bench-misses` checks that each still fails): `workload_95`, where
 bursts of misses into one slice take all its MSHRs and event choice stops
 until one frees, `spill_cold`, where the first round's 100 fills hold the
-twelve fill slots and the MSHRs, and `hot_qp_pair`, `acked_spill_rate` and
-`acked_spill_rate_16`, below one ACK and one transmit event per cycle with
-spilling lines.
+twelve fill slots and the MSHRs, and `hot_qp_pair`, `hot_qp_lag`,
+`hot_qp_pair_lag`, `acked_spill_rate` and `acked_spill_rate_16`, below one
+ACK and one transmit event per cycle with spilling lines.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
@@ -150,9 +152,14 @@ scratch probes that are not part of this commit:
   head, so hot QPs whose events alternate park longer lists while they miss.
   `hot_qp_miss` passes with its line at 15 of the 16 boundaries that the
   cached slots and the extension hold; a longer ACK lag sends such a QP into
-  its spill ring in the same way. A QP that streams into a miss stops the
-  whole transmit port once its events fill the slice's transmit FIFO, until
-  its install.
+  its spill ring in the same way. A QP alone in its slice whose ACKs stay 0
+  to 30 messages behind keeps spilling and refilling after its line first
+  spills (21 to 112 context memory writes and 6 to 24 reads in 2,000
+  cycles), and its transmit port takes 1,731 to 1,946 events in 2,000
+  cycles (`hot_qp_lag`). Two such QPs of one slice take 1,263 to 1,276
+  (`hot_qp_pair_lag`, about 316 writes and 110 reads). A QP that streams
+  into a miss stops the whole transmit port once its events fill the
+  slice's transmit FIFO, until its install.
 - The event ports close while the evicted-armed table's overflow ring holds
   3,584 entries or more. That 512 entries cover every event already inside
   the RCC is derived in the specification and not proved by a check.
