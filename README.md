@@ -59,7 +59,7 @@ views and are estimates.
 | Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 921 and 921; 908 and 908. The context memory port takes one request per cycle and was busy in 992 and 994 of every 1,000 cycles, with about 890 and 910 ring writes, since nearly every transmit event there writes a boundary to its QP's ring word, and about 108 and 88 refill reads, so neither case can reach 1,000 on this port | listed misses `acked_spill_rate`, `acked_spill_rate_16` | no |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
-| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 946 ACK and 801 TX | listed miss `hot_qp_pair` | no |
+| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 1,948 ACK and 1,745 TX | listed miss `hot_qp_pair` | no |
 | Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 ACK and 1,731 to 1,946 TX | listed miss `hot_qp_lag` | no |
 | Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 1,993 to 1,998 ACK and 1,263 to 1,276 TX | listed miss `hot_qp_pair_lag` | no |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
