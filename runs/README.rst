@@ -406,6 +406,15 @@ of violations at the end of detailed routing.
      - none
      - 0
      - 9,664
+   * - rcc_slice-grt-13s (run 13's tree, nets of 21 to 40 loads above 225 ps split too)
+     - slice
+     - global route, no overflow
+     - -0.001 (global route)
+     - -0.001
+     - +0.007 (global route)
+     - none
+     - not routed
+     - 9,666 (global route)
    * - rcc-grt-r (run R0, 64-entry ring RTL, abstract views of the placed slice of rcc_slice-flow-13)
      - top
      - clock tree; global route stopped in its pin access

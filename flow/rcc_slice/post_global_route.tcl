@@ -8,9 +8,12 @@ estimate_parasitics -global_routing
 # Sign-off's extraction of run rcc_slice-flow-12 read up to 1.49 times the
 # global route's slew on nets of more than 60 loads and up to 1.30 times on
 # nets of 41 to 60, and 339 ps on the extension's window select, which the
-# global routes put at 238 ps, under the repair's bound below. A net of more
-# than 40 loads above 200 ps here is split, where a fanout bound for every
-# net had cost 0.2 ns of setup.
+# global routes put at 238 ps, under the repair's bound below. Run
+# rcc_slice-flow-13 split the nets of more than 40 loads above 200 ps, and
+# its extraction still read 324 ps on a net of 26 loads that the global
+# routes put at 240 ps (1.35 times). A net of more than 40 loads above 200 ps
+# is split, and one of more than 20 loads above 225 ps, where a fanout bound
+# for every net had cost 0.2 ns of setup.
 # The legalizer places each new buffer, and a first detailed placement sets
 # it up; the placement is legal, so no cell moves.
 global_route -start_incremental
@@ -28,7 +31,7 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= 40} {
+  if {[llength $loads] <= 20} {
     continue
   }
   set worst 0
@@ -38,7 +41,7 @@ foreach net [$block getNets] {
       set worst $slew
     }
   }
-  if {$worst <= 200} {
+  if {$worst <= ([llength $loads] > 40 ? 200 : 225)} {
     continue
   }
 
