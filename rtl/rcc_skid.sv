@@ -48,8 +48,8 @@ module rcc_skid #(
 
   // shift toward head and append behind clock gates
   // The gate of the entry at the tail opens on an offer, a superset of in_valid that comes before the steering
-  // of a beat, so the steering stays off the gate's enable. An entry opened without a take lies past the count,
-  // so the value it loads is never read.
+  // of a beat, and the tail takes in_data by its position alone, so the steering stays off the gate's enable and
+  // the data select. An entry loaded without a take lies past the count, so the value it loads is never read.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic append;
     logic shift;
@@ -57,7 +57,7 @@ module rcc_skid #(
     logic gclk;
     logic [WIDTH-1:0] value;
 
-    assign append = take && (COUNT_W'(i) == base);
+    assign append = COUNT_W'(i) == base;
     assign shift = give && (i + 1 < DEPTH);
     assign load = (in_offer && (COUNT_W'(i) == base)) || shift;
 
