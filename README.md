@@ -302,8 +302,14 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 The function checks (the first item and the last two, `make ci-function`)
 run in a make of their own beside the flow items (`make ci-flow`), and
-their log is printed once both are done. `.ci/run` gives each seven
-threads (`make ci JOBS=7 FLOW_CORES=7`).
+their log is printed once both are done. `.ci/run` runs four sign-off
+jobs and eight flow threads (`make ci JOBS=4 FLOW_CORES=8`). With seven
+sign-off jobs beside the flow, a clean clone's first sign-off run of the
+slice failed twice in its first minute, each time in the C++ compile of a
+bench model (an invalid precompiled header, then an undefined symbol at
+the link), and passed when run again; each job compiles with four
+threads, so seven jobs started up to 28 compilers of the large bench
+model at once.
 
 A clean clone of commit 084b5d0, whose RTL, flow and checks are this
 commit's but for bench cases, listings and documents added after it, ran
