@@ -317,6 +317,12 @@ a QP has 64 entries in 16 words. Ring index ``r`` is lane ``r[1:0]`` (bits
 ``32*r[1:0]+31 : 32*r[1:0]``) of word ``r[5:2]``. An overflow ring entry holds
 the QPN in bits 23:0 and the deadline in bits 39:24.
 
+The RCC keeps spilled boundaries in its spill collector until their ring word
+is complete or the entry is needed for another word, with no bound in time, so
+a ring word in context memory can lack boundaries spilled to it, also after
+the QP's context has been evicted. Only the RCC reads the ring back, and its
+reads take the collector's lanes over the memory data (see Collisions).
+
 Requests
 ~~~~~~~~
 
@@ -896,8 +902,10 @@ either order.
      - While any controller runs, ``ack_ready`` and ``tx_ready`` are 0,
        ``rtx_valid`` and ``rxbus_out_valid`` are 0, and the events inside
        the RCC are lost. Cached contexts are lost, including updates not yet
-       written back, and the restart handshake runs afterwards. Software must
-       set the QPs up again in context memory before it resumes traffic.
+       written back, and so are spilled boundaries that the spill collector
+       has not yet written. The restart handshake runs afterwards. Software
+       must set the QPs up again in context memory before it resumes
+       traffic.
 
 Resets
 ------
@@ -920,11 +928,12 @@ which the ready output has returned to 1.
        handshake runs. ``ack_ready`` and ``tx_ready`` fall in the cycle in
        which ``rst_n`` is asserted. After release, the tag clear runs and
        ``ack_ready`` and ``tx_ready`` stay 0 until it and the handshake
-       complete. Cached contexts are lost, so software must set the QPs up
-       again. The configuration returns to the ``pclk`` register values.
-       STATUS sticky bits that are already set stay set. APB and the TAP are not
-       affected, and an MBIST run in progress is aborted and starts again
-       after release if its start bit is still 1.
+       complete. Cached contexts are lost, and so are spilled boundaries
+       that the spill collector has not yet written, so software must set
+       the QPs up again. The configuration returns to the ``pclk`` register
+       values. STATUS sticky bits that are already set stay set. APB and the
+       TAP are not affected, and an MBIST run in progress is aborted and
+       starts again after release if its start bit is still 1.
    * - ``presetn``
      - The configuration registers return to their reset values. The
        ``clk`` copy takes them at the latest within a few cycles of the

@@ -151,17 +151,17 @@ let shift data reset its domain in the middle of a load.
 Clock gates
 ~~~~~~~~~~~
 
-Wide registers that load rarely are clocked through ``rcc_clock_gate``, whose
-enable is the register's load condition and whose test enable is
-``scan_en``. In shift every gate is therefore open. A slice has 24 gates: the
-two fill holding registers, the 12 entries of the boundary extension and, in
-each bank half, the four write buffer entries and the pair of drained writes.
-In the top the gates cover the skid and queue entries, the miss queue
-pointers, the fill slots, the memory record inbox, the words held by the
-refill contexts, the spill collector lanes, the armed table, the request
-store of the arbiter, the request register of the context memory port, the
-rewind buffers and the two receive bus stages. The receive bus stages are
-gated by ``valid``.
+Wide registers that load rarely are clocked through ``rcc_clock_gate``,
+whose enable is the register's load condition and whose test enable is
+``scan_en``. In shift every gate is therefore open. A slice has 24 gates:
+the two fill holding registers, the 12 entries of the boundary extension
+and, in each bank half, the four write buffer entries and the pair of
+drained writes. In the top the gates cover the skid and queue entries, the
+miss queue pointers, the fill slots, the memory record inbox, the words held
+by the refill contexts, the spill collector's keys, lanes, choice and write
+register, the armed table, the request store of the arbiter, the request
+register of the context memory port, the rewind buffers and the two receive
+bus stages. The receive bus stages are gated by ``valid``.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -631,12 +631,12 @@ Boundaries, spills and refill
 The boundary line holds the four oldest outstanding messages, which is where
 a go-back-N NAK points. The boundaries after them are held by the slice's
 boundary extension, for one line at a time, or spilled to the QP's ring in
-context memory (64 entries, from ``spill_head``). ``spill_count`` in the
-context line counts the ring entries from ``spill_head``, including
-acknowledged ones that no beat has skipped yet. While it is not zero each new
-boundary spills too, so the cached four, and then the extension, stay the
-oldest. A QP may have at most 36 messages outstanding, counting those in the
-extension.
+context memory (64 entries, from ``spill_head``) through the top's spill
+collector. ``spill_count`` in the context line counts the ring entries from
+``spill_head``, including acknowledged ones that no beat has skipped yet.
+While it is not zero each new boundary spills too, so the cached four, and
+then the extension, stay the oldest. A QP may have at most 36 messages
+outstanding, counting those in the extension.
 
 After an update, a line with a free slot, a nonzero ``spill_count`` and no
 refill pending emits a refill record and sets ``refill_pending``, whichever
@@ -705,8 +705,9 @@ the cap the count stays and ``spill_head`` moves by one.
 These rules keep three facts, which the refill, the rewind and the evict
 rely on:
 
-* Every outstanding ring entry is at its place in context memory. A place
-  is only taken again when its entry and the next one are acknowledged.
+* Every outstanding ring entry is at its place in context memory or in the
+  spill collector. A place is only taken again when its entry and the next
+  one are acknowledged.
 * The entries whose places were taken are the first ``spill_count`` - 64
   from ``spill_head``, and a ring read never reaches them, because it starts
   at the entry before the outstanding ones.
@@ -736,9 +737,9 @@ and the line asks for no refill until then.
 
 An evicted context is written with ``refill_pending`` and ``refill_stale``
 cleared, and with at most 127 ring entries, the ones beyond given up as at
-the cap. The ring in context memory holds every outstanding entry, so an
-evict with a refill pending loses only the refill's work, and the QP asks
-again after its next install.
+the cap. Context memory and the spill collector hold every outstanding ring
+entry, so an evict with a refill pending loses only the refill's work, and
+the QP asks again after its next install.
 
 Boundary extension
 ~~~~~~~~~~~~~~~~~~
@@ -894,7 +895,8 @@ The spine holds these units, from west to east.
      - 6 entries per slice, in the order rules below, and an output
        register
    * - Spill collector
-     - four entries that gather spilled boundaries into masked ring writes
+     - 128 entries that keep spilled ring words open until they are
+       complete, and a write register
    * - Refill engine
      - five refill contexts and a one-job queue per slice, four shared
        read tags
@@ -1110,34 +1112,59 @@ rewind record out of the inbox, and for a refill record when it arrives.
 Spill collector and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Spill records go to a collector of four entries, each holding a QPN, a ring
-word and up to four boundaries with a valid mask. Spills to the same word
-merge. A full word is written as one masked write, and as soon as every
-entry holds a word the least recently used one is written out, so that
-spills of many QPs can arrive one per cycle. A streaming QP then costs one
-context memory write per four spilled boundaries rather than one per
-boundary.
+Spill records go to a collector of 128 entries, each holding a QPN, a ring
+word and up to four boundaries with a valid mask. A spill merges into the
+entry of its word, and a spill to a word without an entry takes the next
+entry in ring order. A word is written as one masked write once a spill has
+merged into its lane 3, because the QP's next spills go to the next word, or
+into its lane 0, where the flush of the boundary extension, which spills
+backward, completes a word. A QP that keeps spilling therefore costs one
+context memory write per four boundaries rather than one per boundary.
 
-The refill engine has five contexts per slice, each working on one job.
-A context reads the entries that its record names word by word from the
-first one on, one read at a time, at most ten words. The reads of all
-contexts share four tags, and a table keeps the context of each tag in
-flight; a read waits while all four are lent. The context of the next read is
-chosen a cycle ahead, lowest first, and keeps its turn until its read is
-accepted, so a context reads at the earliest in the cycle after it becomes
-ready to read. When a read is accepted, a snapshot of the collector's lanes
-for that word, the pending spill and the spills in the collector's two skid
-entries included, is kept with its tag, and those lanes override the memory
-data. A read therefore never waits for the collector. A ring place is taken
-again only after more spills of its QP than the collector holds, so the lanes
-found never overlap. A response of a refill tag is registered in the engine
-and scanned in the next cycle, and its tag is lent again only after that
-scan. The scan takes the lanes in ring order. A lane that ends before the
-record's ``snd_una`` or not before its ``snd_nxt`` is passed: the beat's skip
-count moves past it and the boundaries kept so far are given up. The other
-lanes are kept up to the free slots. Every job gets one beat, with n = 0
-included, and a stale job gets an empty one. A slice's contexts send their
-beats one at a time.
+Because entries are taken in ring order, the entry at the allocation
+pointer is always the oldest. Each time the pointer moves, the entry eight
+places ahead of it is marked for writing too, so that its write is under
+way before the pointer reaches it, and a spill of a new word waits only when
+that write has not yet left. Marked entries are written lowest index first.
+The next one is chosen a cycle ahead and copied to a write register, which
+frees its entry, and the port takes the write from the register. A spill
+into the word chosen next waits until the copy is made, so a word never has
+two entries.
+
+The collector is sized to keep the tail word of every spilling QP open until
+it is complete. With Q QPs in turn and one transmit event per cycle, a QP
+spills one boundary every Q cycles, so a word takes about 4Q cycles to fill.
+The collector takes an entry for every four spills, about one every four
+cycles, and marks an entry 120 entries after taking it, so an entry stays
+open for about 480 cycles. 128 entries therefore keep the words of 100 QPs
+open to their last lane, with a fifth to spare. With many more QPs in turn,
+words are written before they are complete, and a spill costs up to one
+write again.
+
+The refill engine has five contexts per slice, each working on one job. A
+context reads the entries that its record names word by word from the first
+one on, one read at a time, at most ten words. The reads of all contexts
+share four tags, and a table keeps the context of each tag in flight; a read
+waits while all four are lent. The context of the next read is chosen a
+cycle ahead, lowest first, and keeps its turn until its read is accepted, so
+a context reads at the earliest in the cycle after it becomes ready to read.
+When a read is accepted, the collector compares its word with every entry in
+that cycle and gives the lanes that it holds for the word in the next cycle,
+from the write register, the word's entry, the pending spill and the two
+skid entries. Each of these is newer than the ones before it and overrides
+their lanes. The engine keeps that snapshot with the read's tag, and its
+lanes override the memory data. A read therefore never waits for the
+collector. A response reaches the engine three cycles after its read was
+accepted at the earliest, because the port's request and response pin
+registers and DMA's own register lie in between, so the snapshot and its
+compare are in place before it. A response of a refill tag is registered in
+the engine and scanned in the next cycle, and its tag is lent again only
+after that scan. The scan takes the lanes in ring order. A lane that ends
+before the record's ``snd_una`` or not before its ``snd_nxt`` is passed: the
+beat's skip count moves past it and the boundaries kept so far are given up.
+The other lanes are kept up to the free slots. Every job gets one beat, with
+n = 0 included, and a stale job gets an empty one. A slice's contexts send
+their beats one at a time.
 
 Rewind
 ~~~~~~

@@ -246,6 +246,7 @@ module rcc import rcc_pkg::*; (
   logic [SPILL_WORD_W-1:0] rewind_lookup_word;
   logic [QPN_W-1:0] lookup_qpn;
   logic [SPILL_WORD_W-1:0] lookup_word;
+  logic lookup_accept;
   logic [3:0] lookup_mask;
   logic [127:0] lookup_data;
 
@@ -940,9 +941,11 @@ module rcc import rcc_pkg::*; (
 
   // collect spills
   // Share one collector lookup between refill and rewind. The key follows the cm port's priority, which takes the
-  // refill read first, and the snapshot therefore belongs to the read that is accepted.
+  // refill read first, and the lanes that come back in the next cycle therefore belong to the read accepted.
   assign lookup_qpn = refill_read_request ? refill_lookup_qpn : rewind_lookup_qpn;
   assign lookup_word = refill_read_request ? refill_lookup_word : rewind_lookup_word;
+  assign lookup_accept = (client_valid[CM_REFILL] && client_ready[CM_REFILL])
+                      || (client_valid[CM_REWIND] && client_ready[CM_REWIND]);
 
   rcc_spill_collect u_spill_collect (
     .clk(clk),
@@ -960,6 +963,7 @@ module rcc import rcc_pkg::*; (
     .write_ready(client_ready[CM_SPILL]),
     .lookup_qpn(lookup_qpn),
     .lookup_word(lookup_word),
+    .lookup_accept(lookup_accept),
     .lookup_mask(lookup_mask),
     .lookup_data(lookup_data)
   );

@@ -102,6 +102,8 @@ module rcc_refill import rcc_pkg::*; (
   logic [TAGS-1:0][PSN_W-1:0] snap_una;
   logic [TAGS-1:0][PSN_W-1:0] snap_nxt;
   logic [TAGS-1:0][3:0] snap_passed;
+  logic snap_valid;
+  logic [1:0] snap_slot;
   logic check_valid;
   logic [1:0] check_slot;
   logic [3:0] check_passed;
@@ -253,16 +255,38 @@ module rcc_refill import rcc_pkg::*; (
   end
 
   // hold the collector's lanes of each word in flight by its tag, behind clock gates
-  // The reading context's fields are copied with the snapshot, so that the scan selects them by tag rather than
-  // by context. They stay fixed while the context waits for its word. The free tag's gate opens on every request,
+  // The reading context's fields are copied by tag, so that the scan selects them by tag rather than by context.
+  // They stay fixed while the context waits for its word. The free tag's field gate opens on every request,
   // because the grant comes through the port's arbitration. A tag that is not lent is never read, so a request
-  // that waits only loads it again.
+  // that waits only loads it again. The collector gives the lanes of an accepted read in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_valid <= 1'b0;
+    end else begin
+      snap_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      snap_slot <= tag_free;
+    end
+  end
+
   for (genvar t = 0; t < TAGS; t++) begin : g_tag
+    logic field_clk;
     logic snap_clk;
+
+    rcc_clock_gate u_field_gate (
+      .clk(clk),
+      .enable(read_request && (tag_free == 2'(t))),
+      .test_enable(scan_en),
+      .gclk(field_clk)
+    );
 
     rcc_clock_gate u_snap_gate (
       .clk(clk),
-      .enable(read_request && (tag_free == 2'(t))),
+      .enable(snap_valid && (snap_slot == 2'(t))),
       .test_enable(scan_en),
       .gclk(snap_clk)
     );
@@ -279,6 +303,9 @@ module rcc_refill import rcc_pkg::*; (
     always_ff @(posedge snap_clk) begin
       mask <= lookup_mask;
       data <= lookup_data;
+    end
+
+    always_ff @(posedge field_clk) begin
       in_ring <= read_in_ring;
       after <= read_after;
       last <= read_last;
@@ -309,19 +336,20 @@ module rcc_refill import rcc_pkg::*; (
     return psn_before(end_psn, una_psn) || !psn_before(end_psn, nxt_psn);
   endfunction
 
-  // compare the snapshot lanes in the cycle after the read
-  // A response arrives two cycles after its read at the earliest, so the flags are always in place.
+  // compare the snapshot lanes two cycles after the read
+  // A response reaches this engine three cycles after its read is accepted at the earliest, because the request
+  // and response pin registers and DMA's own register lie in between, so the flags are always in place.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= accept;
+      check_valid <= snap_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      check_slot <= tag_free;
+    if (snap_valid) begin
+      check_slot <= snap_slot;
     end
   end
 

@@ -119,6 +119,8 @@ module rcc_rewind import rcc_pkg::*; (
   logic [PSN_W-1:0] word_end;
   logic may_issue;
   logic issue;
+  logic snap_take;
+  logic snap_slot;
   logic done;
   logic [2:0] fill_count;
   logic [127:0] fill_line;
@@ -215,6 +217,21 @@ module rcc_rewind import rcc_pkg::*; (
   assign read_tag = issued[0] ? TAG_ODD : TAG_EVEN;
   assign issue = read_valid && read_ready;
 
+  // take the collector's lanes of an accepted read in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_take <= 1'b0;
+    end else begin
+      snap_take <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      snap_slot <= issued[0];
+    end
+  end
+
   // merge each word with its snapshot on arrival
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,7 +258,7 @@ module rcc_rewind import rcc_pkg::*; (
 
     rcc_clock_gate u_snap_gate (
       .clk(clk),
-      .enable(issue && (issued[0] == 1'(p))),
+      .enable(snap_take && (snap_slot == 1'(p))),
       .test_enable(scan_en),
       .gclk(snap_clk)
     );

@@ -16,11 +16,17 @@ module rcc_spill_collect import rcc_pkg::*; (
   input  logic write_ready,
   input  logic [QPN_W-1:0] lookup_qpn,
   input  logic [SPILL_WORD_W-1:0] lookup_word,
+  input  logic lookup_accept,
   output logic [3:0] lookup_mask,
   output logic [127:0] lookup_data
 );
 
-  localparam int ENTRIES = 4;
+  // Entries are taken in ring order, so the entry at the allocation pointer is always the oldest. Whenever the
+  // pointer moves, the entry AHEAD places past it is marked for writing, so that its write can reach the port
+  // before the pointer gets there.
+  localparam int ENTRIES = 128;
+  localparam int INDEX_W = $clog2(ENTRIES);
+  localparam int AHEAD = 8;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_flush;
@@ -28,7 +34,6 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic [SPILL_WORD_W-1:0] entry_word [ENTRIES];
   logic [3:0] entry_mask [ENTRIES];
   logic [127:0] entry_data [ENTRIES];
-  logic [1:0] entry_age [ENTRIES];
   logic pending;
   logic [QPN_W-1:0] pending_qpn;
   logic [SPILL_IDX_W-1:0] pending_index;
@@ -43,22 +48,40 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic advance;
   logic skid_pop;
   logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] take;
   logic match_found;
-  logic [1:0] match_index;
-  logic free_found;
-  logic [1:0] free_index;
-  logic [1:0] oldest;
-  logic [1:0] second_oldest;
-  logic blocked_match;
-  logic new_word;
-  logic write_found;
-  logic [1:0] write_index;
-  logic written;
   logic merge;
   logic allocate;
   logic used;
-  logic [1:0] used_index;
+  logic complete;
   logic [3:0] lane;
+  logic [INDEX_W-1:0] alloc_index;
+  logic [ENTRIES-1:0] alloc_select;
+  logic [ENTRIES-1:0] ahead_select;
+  logic alloc_free;
+  logic [ENTRIES-1:0] candidates;
+  logic [ENTRIES-1:0] reached;
+  logic [ENTRIES-1:0] pick;
+  logic [ENTRIES-1:0] chosen;
+  logic chosen_valid;
+  logic load;
+  logic written;
+  logic lookup_turn;
+  logic [ENTRIES-1:0] lookup_match;
+  logic [ENTRIES-1:0] lookup_match_next;
+  logic held_match;
+  logic held_match_next;
+  logic [3:0] recent_mask;
+  logic [3:0] recent_mask_next;
+  logic [127:0] recent_data;
+  logic [127:0] recent_data_next;
+  logic [ENTRIES-1:0] select;
+  logic [QPN_W-1:0] select_qpn;
+  logic [SPILL_WORD_W-1:0] select_word;
+  logic [3:0] select_mask;
+  logic [127:0] select_data;
+  logic [QPN_W-1:0] write_qpn;
+  logic [SPILL_WORD_W-1:0] write_word;
 
   // Hold one spill and keep two skid entries behind it. The inbox counts a spill on its way against the free skid
   // entries reported here, so every delivered spill finds a place.
@@ -69,49 +92,27 @@ module rcc_spill_collect import rcc_pkg::*; (
   assign skid_next = skid_base + 2'(accept && !(advance && (skid_count == 2'd0)));
 
   // look up pending spill
-  assign written = write_valid && write_ready;
-
   always_comb begin
-    match_found = 1'b0;
-    match_index = 2'd0;
-    free_found = 1'b0;
-    free_index = 2'd0;
-    oldest = 2'd0;
-    second_oldest = 2'd0;
-    write_found = 1'b0;
-    write_index = 2'd0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       match[i] = entry_valid[i] && (entry_qpn[i] == pending_qpn) && (entry_word[i] == pending_index[SPILL_IDX_W-1:2]);
-      if (match[i]) begin
-        match_found = 1'b1;
-        match_index = 2'(i);
-      end
-      if (!entry_valid[i]) begin
-        free_found = 1'b1;
-        free_index = 2'(i);
-      end
-      if (entry_age[i] == 2'(ENTRIES - 1)) begin
-        oldest = 2'(i);
-      end
-      if (entry_age[i] == 2'(ENTRIES - 2)) begin
-        second_oldest = 2'(i);
-      end
-      if (entry_valid[i] && entry_flush[i]) begin
-        write_found = 1'b1;
-        write_index = 2'(i);
-      end
+      alloc_select[i] = alloc_index == INDEX_W'(i);
+      ahead_select[i] = alloc_index == INDEX_W'(i - AHEAD);
     end
   end
 
-  // Leave an entry alone once it is queued for writing, because its write can be accepted in the same cycle. A new
-  // word may take the entry whose write is accepted in this cycle, since the port register samples its old data.
-  assign merge = pending && match_found && !entry_flush[match_index];
-  assign blocked_match = match_found && !(written && (match_index == write_index));
-  assign new_word = pending && !merge && !blocked_match;
-  assign allocate = new_word && (free_found || written);
+  // Leave the entry chosen for the next write alone, because it can be copied to the write register in this
+  // cycle. A spill into its word waits until the copy has freed it, so that a word never has two entries.
+  assign match_found = |match;
+  assign alloc_free = !(|(entry_valid & alloc_select));
+  assign merge = pending && (|(match & ~chosen));
+  assign allocate = pending && !match_found && alloc_free;
   assign used = merge || allocate;
-  assign used_index = merge ? match_index : (free_found ? free_index : write_index);
   assign lane = 4'b0001 << pending_index[1:0];
+  assign take = (pending ? (match & ~chosen) : '0) | (allocate ? alloc_select : '0);
+
+  // A spill that reaches lane 3 of a word from below, or lane 0 from above as the flush of the boundary extension
+  // does, is the last that the word gets for a while.
+  assign complete = merge && (lane[3] || lane[0]);
 
   // update entries
   always_ff @(posedge clk) begin
@@ -121,9 +122,7 @@ module rcc_spill_collect import rcc_pkg::*; (
       spill_space <= 2'd2;
       entry_valid <= '0;
       entry_flush <= '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_age[i] <= 2'(i);
-      end
+      alloc_index <= '0;
     end else begin
       if (advance) begin
         pending <= (skid_count != 2'd0) || accept;
@@ -132,28 +131,21 @@ module rcc_spill_collect import rcc_pkg::*; (
       // Report the free skid entries from a flop of their own, taken from the next count, because the inbox's
       // choice of record waits on them.
       spill_space <= 2'd2 - skid_next;
-      if (written) begin
-        entry_valid[write_index] <= 1'b0;
-        entry_flush[write_index] <= 1'b0;
+      if (allocate) begin
+        alloc_index <= alloc_index + 1'b1;
       end
-      // Flush the least recently used entry as soon as every entry holds a word, so that a spill of a new word
-      // finds a free entry and spills of many QPs can arrive one per cycle.
-      if ((&entry_valid) && !(|entry_flush)) begin
-        entry_flush[oldest] <= 1'b1;
-      end else if ((&entry_valid) && written && allocate && (entry_flush == (4'b0001 << write_index))) begin
-        entry_flush[second_oldest] <= 1'b1;
-      end else if (pending && !match_found && !free_found) begin
-        entry_flush[oldest] <= 1'b1;
-      end
-      if (used) begin
-        entry_valid[used_index] <= 1'b1;
-        entry_flush[used_index] <= ((merge ? entry_mask[used_index] : 4'd0) | lane) == 4'b1111;
-        for (int i = 0; i < ENTRIES; i++) begin
-          if (entry_age[i] < entry_age[used_index]) begin
-            entry_age[i] <= entry_age[i] + 2'd1;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (allocate && alloc_select[i]) begin
+          entry_valid[i] <= 1'b1;
+          entry_flush[i] <= 1'b0;
+        end else begin
+          if (load && chosen[i]) begin
+            entry_valid[i] <= 1'b0;
+          end
+          if ((take[i] && complete) || (allocate && ahead_select[i])) begin
+            entry_flush[i] <= 1'b1;
           end
         end
-        entry_age[used_index] <= 2'd0;
       end
     end
   end
@@ -180,23 +172,40 @@ module rcc_spill_collect import rcc_pkg::*; (
       end
     end
     for (int i = 0; i < ENTRIES; i++) begin
-      if (used && (used_index == 2'(i))) begin
-        entry_qpn[i] <= pending_qpn;
-        entry_word[i] <= pending_index[SPILL_IDX_W-1:2];
-        entry_mask[i] <= (merge ? entry_mask[i] : 4'd0) | lane;
+      if (take[i]) begin
+        entry_mask[i] <= (allocate ? 4'd0 : entry_mask[i]) | lane;
       end
     end
   end
 
-  // write lanes behind clock gates
+  // write keys and lanes behind clock gates
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic key_clk;
+    logic [QPN_W-1:0] key_qpn;
+    logic [SPILL_WORD_W-1:0] key_word;
+
+    rcc_clock_gate u_key_gate (
+      .clk(clk),
+      .enable(allocate && alloc_select[i]),
+      .test_enable(scan_en),
+      .gclk(key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_qpn <= pending_qpn;
+      key_word <= pending_index[SPILL_IDX_W-1:2];
+    end
+
+    assign entry_qpn[i] = key_qpn;
+    assign entry_word[i] = key_word;
+
     for (genvar l = 0; l < 4; l++) begin : g_lane
       logic gclk;
       logic [31:0] value;
 
       rcc_clock_gate u_gate (
         .clk(clk),
-        .enable(used && (used_index == 2'(i)) && lane[l]),
+        .enable(take[i] && lane[l]),
         .test_enable(scan_en),
         .gclk(gclk)
       );
@@ -209,33 +218,153 @@ module rcc_spill_collect import rcc_pkg::*; (
     end
   end
 
-  // write one flushed word
-  assign write_valid = write_found;
-  assign write_addr = cm_spill_addr(entry_qpn[write_index], entry_word[write_index]);
-  assign write_mask = entry_mask[write_index];
-  assign write_data = entry_data[write_index];
-
-  // serve lookup
-  // A ring read takes a snapshot of every spill that the collector holds, the pending one and those in the skid
-  // entries included, so that a read never waits for the collector. A ring place is taken again only after more
-  // spills of its QP than the collector holds, so the lanes found never overlap.
+  // choose the next word to write a cycle ahead
+  // The prefix OR finds the lowest marked entry in log steps. The choice stays until the write register takes it.
   always_comb begin
-    lookup_mask = 4'd0;
-    lookup_data = '0;
+    candidates = entry_valid & entry_flush & ~chosen;
+    reached = candidates;
+    for (int s = 1; s < ENTRIES; s = s * 2) begin
+      reached = reached | (reached << s);
+    end
+    pick = candidates & ~(reached << 1);
+  end
+
+  assign written = write_valid && write_ready;
+  assign load = !lookup_turn && chosen_valid && (!write_valid || written);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else if (load || !chosen_valid) begin
+      chosen_valid <= reached[ENTRIES-1];
+    end
+  end
+
+  // An empty choice loads in every cycle, which also clears it during reset.
+  logic chosen_clk;
+
+  rcc_clock_gate u_chosen_gate (
+    .clk(clk),
+    .enable(load || !chosen_valid),
+    .test_enable(scan_en),
+    .gclk(chosen_clk)
+  );
+
+  always_ff @(posedge chosen_clk) begin
+    chosen <= pick;
+  end
+
+  // select one entry for a lookup or the write register
+  // A lookup owns the select in the cycle after its read is accepted, and the write register waits for a cycle.
+  assign select = lookup_turn ? lookup_match : chosen;
+
+  always_comb begin
+    select_qpn = '0;
+    select_word = '0;
+    select_mask = '0;
+    select_data = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_valid[i] && (entry_qpn[i] == lookup_qpn) && (entry_word[i] == lookup_word)) begin
-        lookup_mask = lookup_mask | entry_mask[i];
-        lookup_data = lookup_data | entry_data[i];
+      if (select[i]) begin
+        select_qpn = select_qpn | entry_qpn[i];
+        select_word = select_word | entry_word[i];
+        select_mask = select_mask | entry_mask[i];
+        select_data = select_data | entry_data[i];
       end
     end
+  end
+
+  // hold the word being written
+  // The entry is freed when the register takes it, and the register's word stays visible to lookups until the
+  // port accepts it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (load) begin
+      write_valid <= 1'b1;
+    end else if (written) begin
+      write_valid <= 1'b0;
+    end
+  end
+
+  logic write_clk;
+
+  rcc_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_qpn <= select_qpn;
+    write_word <= select_word;
+    write_mask <= select_mask;
+    write_data <= select_data;
+  end
+
+  assign write_addr = cm_spill_addr(write_qpn, write_word);
+
+  // compare the lookup key in the cycle of the read
+  // The spills not yet in an entry are newer than every entry, the skid entries newest, and the write register is
+  // older than every entry, so each layer overrides the ones below it.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      lookup_match_next[i] = entry_valid[i] && (entry_qpn[i] == lookup_qpn) && (entry_word[i] == lookup_word);
+    end
+    held_match_next = write_valid && (write_qpn == lookup_qpn) && (write_word == lookup_word);
+    recent_mask_next = 4'd0;
+    recent_data_next = '0;
     if (pending && (pending_qpn == lookup_qpn) && (pending_index[SPILL_IDX_W-1:2] == lookup_word)) begin
-      lookup_mask[pending_index[1:0]] = 1'b1;
-      lookup_data[32 * pending_index[1:0] +: 32] = pending_data;
+      recent_mask_next[pending_index[1:0]] = 1'b1;
+      recent_data_next[32 * pending_index[1:0] +: 32] = pending_data;
     end
     for (int k = 0; k < 2; k++) begin
       if ((2'(k) < skid_count) && (skid_qpn[k] == lookup_qpn) && (skid_index[k][SPILL_IDX_W-1:2] == lookup_word)) begin
-        lookup_mask[skid_index[k][1:0]] = 1'b1;
-        lookup_data[32 * skid_index[k][1:0] +: 32] = skid_data[k];
+        recent_mask_next[skid_index[k][1:0]] = 1'b1;
+        recent_data_next[32 * skid_index[k][1:0] +: 32] = skid_data[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_turn <= 1'b0;
+      lookup_match <= '0;
+      held_match <= 1'b0;
+      recent_mask <= '0;
+    end else begin
+      lookup_turn <= lookup_accept;
+      lookup_match <= lookup_match_next;
+      held_match <= held_match_next;
+      recent_mask <= recent_mask_next;
+    end
+  end
+
+  logic recent_clk;
+
+  rcc_clock_gate u_recent_gate (
+    .clk(clk),
+    .enable(recent_mask_next != 4'd0),
+    .test_enable(scan_en),
+    .gclk(recent_clk)
+  );
+
+  always_ff @(posedge recent_clk) begin
+    recent_data <= recent_data_next;
+  end
+
+  // serve lookup in the next cycle
+  // Entries matched at the read keep their lanes into this cycle: one taken by the write register is not given out
+  // again before the next edge, and a lane merged at that edge is also among the recent spills.
+  always_comb begin
+    lookup_mask = recent_mask | select_mask | (held_match ? write_mask : 4'd0);
+    for (int l = 0; l < 4; l++) begin
+      if (recent_mask[l]) begin
+        lookup_data[l * 32 +: 32] = recent_data[l * 32 +: 32];
+      end else if (select_mask[l]) begin
+        lookup_data[l * 32 +: 32] = select_data[l * 32 +: 32];
+      end else begin
+        lookup_data[l * 32 +: 32] = write_data[l * 32 +: 32];
       end
     end
   end
