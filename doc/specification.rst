@@ -1146,25 +1146,26 @@ context reads the entries that its record names word by word from the first
 one on, one read at a time, at most ten words. The reads of all contexts
 share four tags, and a table keeps the context of each tag in flight; a read
 waits while all four are lent. The context of the next read is chosen a
-cycle ahead, lowest first, and keeps its turn until its read is accepted, so
-a context reads at the earliest in the cycle after it becomes ready to read.
-When a read is accepted, the collector compares its word with every entry in
-that cycle and gives the lanes that it holds for the word in the next cycle,
-from the write register, the word's entry, the pending spill and the two
-skid entries. Each of these is newer than the ones before it and overrides
-their lanes. The engine keeps that snapshot with the read's tag, and its
-lanes override the memory data. A read therefore never waits for the
-collector. A response reaches the engine three cycles after its read was
-accepted at the earliest, because the port's request and response pin
-registers and DMA's own register lie in between, so the snapshot and its
-compare are in place before it. A response of a refill tag is registered in
-the engine and scanned in the next cycle, and its tag is lent again only
-after that scan. The scan takes the lanes in ring order. A lane that ends
-before the record's ``snd_una`` or not before its ``snd_nxt`` is passed: the
-beat's skip count moves past it and the boundaries kept so far are given up.
-The other lanes are kept up to the free slots. Every job gets one beat, with
-n = 0 included, and a stale job gets an empty one. A slice's contexts send
-their beats one at a time.
+cycle ahead, in turn from the one after the last choice, so that the
+contexts of one slice cannot keep the four tags from the others. It keeps
+its turn until its read is accepted, so a context reads at the earliest in
+the cycle after it becomes ready to read. When a read is accepted, the
+collector compares its word with every entry in that cycle and gives the
+lanes that it holds for the word in the next cycle, from the write register,
+the word's entry, the pending spill and the two skid entries. Each of these
+is newer than the ones before it and overrides their lanes. The engine keeps
+that snapshot with the read's tag, and its lanes override the memory data. A
+read therefore never waits for the collector. A response reaches the engine
+three cycles after its read was accepted at the earliest, because the port's
+request and response pin registers and DMA's own register lie in between, so
+the snapshot and its compare are in place before it. A response of a refill
+tag is registered in the engine and scanned in the next cycle, and its tag
+is lent again only after that scan. The scan takes the lanes in ring order.
+A lane that ends before the record's ``snd_una`` or not before its
+``snd_nxt`` is passed: the beat's skip count moves past it and the
+boundaries kept so far are given up. The other lanes are kept up to the free
+slots. Every job gets one beat, with n = 0 included, and a stale job gets an
+empty one. A slice's contexts send their beats one at a time.
 
 Rewind
 ~~~~~~

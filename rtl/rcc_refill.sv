@@ -84,6 +84,8 @@ module rcc_refill import rcc_pkg::*; (
   logic [CONTEXTS-1:0] want_read;
   logic pick_found;
   logic [CONTEXT_W-1:0] pick_context;
+  logic later_found;
+  logic [CONTEXT_W-1:0] later_context;
   logic read_found;
   logic read_found_next;
   logic [CONTEXT_W-1:0] read_context;
@@ -164,16 +166,26 @@ module rcc_refill import rcc_pkg::*; (
   // pick the next word read a cycle ahead
   // The pick stays until its read is accepted, and the context just accepted is passed over, because its state
   // moves to WAIT only at the next edge. A context in READ leaves it only through its own read, so the registered
-  // pick stays valid.
+  // pick stays valid. Contexts take turns from the one after the last pick, so that busy low contexts cannot keep
+  // all four tags lent while the contexts of other slices wait.
   always_comb begin
     pick_found = 1'b0;
     pick_context = '0;
+    later_found = 1'b0;
+    later_context = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       want_read[c] = (state[c] == READ) && (waiting[c] == '0) && !(read_found && (read_context == CONTEXT_W'(c)));
       if (want_read[c]) begin
         pick_found = 1'b1;
         pick_context = CONTEXT_W'(c);
       end
+      if (want_read[c] && (CONTEXT_W'(c) > read_context)) begin
+        later_found = 1'b1;
+        later_context = CONTEXT_W'(c);
+      end
+    end
+    if (later_found) begin
+      pick_context = later_context;
     end
   end
 
