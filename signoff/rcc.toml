@@ -73,6 +73,8 @@ plusargs = [
   "+test=full_ring_ten",
   "+test=set_msg_start",
   "+test=presetn_config_hold",
+  "+test=acked_spill_rate",
+  "+test=acked_spill_rate_16",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).
