@@ -11,13 +11,12 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the eighteen runs of the extra bench list
+and ``crowded_merge``, and so do the twenty runs of the extra bench list
 in the sign-off configurations. The workload gives 1,000 ACK and 1,000
-transmit events per 1,000 cycles with the bench's seed. Five cases are
-listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
-``workload_95`` (row L14), each below one ACK and one transmit event per
-cycle, ``hot_qp_pair`` (row L23), and ``acked_spill_rate`` and
-``acked_spill_rate_16`` (row L25).
+transmit events per 1,000 cycles with the bench's seed. Three cases are
+listed misses (``make bench-misses``): ``spill_cold`` (row L15),
+``workload_95`` (row L14) and ``hot_qp_pair`` (row L23), each below one ACK
+and one transmit event per cycle.
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -231,9 +230,9 @@ faults.
      - A QP streaming short messages spills one boundary per message, each a
        separate write of a 128-bit word, and the spill writes crowd fills off
        the context memory port.
-     - A spill collector of four entries merges spills to one ring word and
-       writes it once with a lane mask, flushing its oldest entry as soon as
-       all four hold words, and refill and rewind read through it.
+     - A spill collector merges spills to one ring word and writes it once
+       with a lane mask, keeping each word open in one of its 128 entries
+       until its last lane, and refill and rewind read through it.
      - ``+test=spill`` (100 cached QPs with 16 spilling messages each,
        1,000 transmit and 1,000 ACK events per 1,000 cycles against 1,000);
        ``+test=spill_cold``, the same traffic with the fills of its QPs
@@ -679,16 +678,21 @@ was worked through in the same way, with its failing case.
        holds a memory record credit, all six credits of a slice end up held
        so, and both ports run at the refill turnaround
        (``+test=acked_spill_rate``: 328 TX and 328 ACK per 1,000 cycles;
-       ``+test=acked_spill_rate_16``, 16 outstanding: 19 TX and 20 ACK). Every
-       transmit event there spills one boundary to another QP's ring word,
-       one context memory write each, and every retiring ACK needs a
-       boundary back by a refill read, so the port's one request per cycle
-       bounds the rate below 1,000 of each for this traffic.
+       ``+test=acked_spill_rate_16``, 16 outstanding: 19 TX and 20 ACK). With
+       that mended, the spill collector of four entries wrote every spilled
+       boundary as a word of its own, because no two spills of one word came
+       close enough together to merge, so the context memory port carried
+       about 900 writes and 100 refill reads per 1,000 cycles, and both
+       ports ran at 921 and 908. The refill engine's reads also served the
+       lowest contexts first, so the refills of slices 2 and 3 waited for
+       the four read tags for thousands of cycles.
      - No spill waits for a refill, and a refill skips acknowledged
-       entries without reading them. Both cases stay listed misses at the
-       context memory port's bound: ``acked_spill_rate`` runs at 921 TX and
-       921 ACK per 1,000 cycles with the port at 992 requests,
-       ``acked_spill_rate_16`` at 908 and 908 with 994 requests, of which
-       about 910 are ring writes and 90 refill reads.
-     - ``+test=acked_spill_rate``, ``+test=acked_spill_rate_16`` (listed
-       misses)
+       entries without reading them. The spill collector keeps each ring
+       word open in one of 128 entries until its last lane (specification,
+       Spill collector and refill), which takes the ring writes to about one
+       per four spills, and the refill contexts take turns for the read
+       tags.
+     - ``+test=acked_spill_rate``, ``+test=acked_spill_rate_16``: 1,000 TX
+       and 1,000 ACK per 1,000 cycles with seeds 1 to 6, the port at about
+       360 requests per 1,000 cycles (230 to 250 writes, 110 to 130 refill
+       reads)

@@ -76,8 +76,8 @@ own logic. Both levels miss these counts.
      - 16,000
      - about 112,000
    * - Synthesis
-     - 64,740 (``make slice-synth`` on this RTL)
-     - 133,929 (``make top-synth`` on this RTL)
+     - 65,246 (``make slice-synth`` on this RTL)
+     - 189,422 (``make top-synth`` on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs
      - 63,134 (run ``rcc_slice-flow-10``)
@@ -93,9 +93,9 @@ taking the window from 8 to 4 entries saves a few thousand cells in the whole
 design against a gap of more than 250,000. ``COALESCE_DEPTH`` stays at 8
 (accepted from 4 to 16). It is a package constant because a hardened
 partition is instantiated without parameter overrides. No logic is added or
-removed to reach a count. Most of the top's own logic is in the refill
-engine, the record inbox and the fill and evict engine of the boundary
-extension.
+removed to reach a count. Most of the top's own logic is in the spill
+collector, whose 128 entries hold about 21,000 flops, the refill engine, the
+record inbox and the fill and evict engine of the boundary extension.
 
 Hold repair adds cells after the clock tree, mostly at the about 2,800 data,
 address and control inputs of the 23 macros (each needs 50 ps of hold) and on

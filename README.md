@@ -15,7 +15,8 @@ The design is **not signed off**. Run rcc_slice-flow-13 routed the slice
 on this commit's RTL, and its whole sign-off run met setup (+0.032 ns at
 SS) and hold in every mode and corner and missed only size and the slew
 limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). Run R
-took the top on this RTL to global route without overflow, on abstract
+took the top, on the RTL before its 128-entry spill collector, to global
+route without overflow, on abstract
 views of the placed slice, where it misses setup by 0.151 ns
 (runs/rcc-grt-r.rst). The top has not been routed since the design
 repairs. The RTL carries a set of design
@@ -27,8 +28,11 @@ request credits, the MBIST done ordering, the clearing of sticky events by
 the record inbox, the deferred refill and the hot QPs' transmit events, and
 holds the armed copy's write for a cycle, and the spill ring grows to 64
 entries in an address region of its own, whose refills skip every
-acknowledged entry. The event rate with spilling lines is still open
-(listed misses). With the repairs
+acknowledged entry. A spill collector of 128 entries keeps each ring word
+open until it is complete, and the refill contexts take turns for their read
+tags, so 100 QPs with spilling lines run at one ACK and one transmit event
+per cycle. Two hot QPs of one slice still run below that rate (listed
+miss). With the repairs
 the slice synthesizes to 65,246 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
 53% start utilization. The top's last layout, run M, was built on the RTL
 before these repairs and signed off with SIGNOFF FAIL
@@ -43,8 +47,9 @@ below.
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
 this commit's checks in a working tree, not a clean clone, and the slice's
-synthesis counts from `make slice-synth` and `make top-synth` (run R) on
-this commit's RTL. Slice layout figures come from run rcc_slice-flow-13
+synthesis counts from `make slice-synth` and `make top-synth` on this
+commit's RTL, with the top synthesized against views of the synthesized
+slice. Slice layout figures come from run rcc_slice-flow-13
 on this commit's RTL and its whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
@@ -56,19 +61,19 @@ views and are estimates.
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 993 ACK and 994 TX | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
-| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 921 and 921; 908 and 908. The context memory port takes one request per cycle and was busy in 992 and 994 of every 1,000 cycles, with about 890 and 910 ring writes, since nearly every transmit event there writes a boundary to its QP's ring word, and about 108 and 88 refill reads, so neither case can reach 1,000 on this port | listed misses `acked_spill_rate`, `acked_spill_rate_16` | no |
+| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000, with seeds 1 to 6. The context memory port carries 360 and 354 requests per 1,000 cycles (230 and 246 ring writes, 130 and 108 refill reads) | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
 | Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 946 ACK and 801 TX | listed miss `hot_qp_pair` | no |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 18 of 18 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 20 of 20 in the extra list, at each level; 3 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.0% and 98.6% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20, on the RTL before the 128-entry spill collector and not run on this RTL | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 138,263 on this RTL (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 189,422 on this RTL, of which 55,230 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 53.5% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | floorplan check of run rcc_slice-flow-13 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
@@ -86,13 +91,12 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list and of the
-extra bench list passes at both levels. Five cases are listed misses
+extra bench list passes at both levels. Three cases are listed misses
 (`make bench-misses` checks that each still fails): `workload_95`, where
 bursts of misses into one slice take all its MSHRs and event choice stops
 until one frees, `spill_cold`, where the first round's 100 fills hold the
-twelve fill slots and the MSHRs, and `hot_qp_pair`, `acked_spill_rate` and
-`acked_spill_rate_16`, below one ACK and one transmit event per cycle with
-spilling lines.
+twelve fill slots and the MSHRs, and `hot_qp_pair`, below one ACK and one
+transmit event per cycle with two spilling lines in one slice.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
@@ -104,23 +108,23 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   than 40 loads, and the routed ECO swaps thresholds only
   (runs/rcc_slice-flow-13.rst).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
-  and the top's whole sign-off run in every mode. Run R reached global
-  route without overflow at -0.151 ns (TNS -141.5 ns, 2,979 endpoints,
+  and the top's whole sign-off run in every mode. Run R, on the RTL
+  before the 128-entry spill collector, reached global route without
+  overflow at -0.151 ns (TNS -141.5 ns, 2,979 endpoints,
   worst the refill engine's snapshot registers, its arrival cycle and the
   skids' data select) and hold -0.021 ns, on abstracts of the placed slice
   rather than its routed views. The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
 - Size: the slice (65,246 synthesized cells against at most 36,000) and
-  the top's own logic (138,263 synthesized cells against at most
-  24,000).
-- Throughput: the listed misses above and in review rows L23 and L25. With
-  a new message and an ACK of the oldest per cycle on 100 QPs whose lines
-  spill, every transmit event writes one boundary to another QP's ring word
-  and every retiring ACK needs one read back, so the context memory port's
-  one request per cycle bounds both ports below 1,000 events per 1,000
-  cycles for that traffic.
-- Mutants at the top: 24 of 30 against 26 (`rcc:mutants`). The case
+  the top's own logic (189,422 synthesized cells against at most
+  24,000). The spill collector synthesizes to 55,230 cells (21,485 flops)
+  against 4,193 with four entries, about 9,900 um2 more, and the spine has
+  not yet been placed with it.
+- Throughput: the listed misses above and in review row L23.
+- Mutants at the top: 24 of 30 against 26 (`rcc:mutants`), on the RTL
+  before the 128-entry spill collector; the top's mutants have not been
+  drawn and run on this RTL. The case
   `presetn_config_hold` catches a configuration load stuck at 1, which
   mixed two register sets in the `clk` copy while `presetn` was held. By
   reading the RTL, five of the six survivors cannot be shown at the ports
@@ -177,6 +181,11 @@ scratch probes that are not part of this commit:
   boundary line's change flag. No case was written for them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
   other QP is answered (it uses 26).
+- The spill run's check of the ring written back with an evicted line
+  reads context memory, while a ring word may stay in the spill collector
+  until it is complete or its entry is needed. It passes because each
+  flush there ends a whole word at its lane 0, which the collector writes
+  at once.
 - `armed_ring_full` fills the 4,096-entry overflow ring and runs about
   35 s in the unoptimized bench build, far longer than the other cases.
 
@@ -242,7 +251,8 @@ showed. Each case failed on the RTL before its change and passes now
 | A refill deferred for want of a credit kept every operation reserving two memory credits once the line no longer needed it | the deferral is owed only until the next operation on its line | `hot_qp_alone` |
 | Transmit events of hot QPs that alternate parked behind each other's replays | each MSHR marks a QP whose events park during its replays, and that QP's transmit events wait at the head | `hot_qp_pair`, still a listed miss for its spilling line |
 | A QP with 36 messages outstanding lost boundaries that an ACK left outstanding, and requests named later messages or offsets inside a message | a spill ring of 64 entries whose full count only gives up acknowledged entries; refills skip every acknowledged entry and bring four boundaries with the first PSN after the skipped ones; an ACK of everything empties the ring under a pending refill | `full_ring_seven`, `full_ring_ten`, `set_msg_start` |
-| Spills held in the top for refills took every memory credit of a slice, and the event rate fell to the refill turnaround | no spill waits for a refill; ring reads start after the acknowledged entries, take the collector's pending spills into their snapshot, and get a turn at the context memory port after eight cycles | `acked_spill_rate`, `acked_spill_rate_16` (listed misses at 921 and 908 per 1,000 cycles, at the context memory port's bound, see the targets) |
+| Spills held in the top for refills took every memory credit of a slice, and the event rate fell to the refill turnaround | no spill waits for a refill; ring reads start after the acknowledged entries, take the collector's pending spills into their snapshot, and get a turn at the context memory port after eight cycles | `acked_spill_rate`, `acked_spill_rate_16` |
+| With 100 QPs in turn, the spill collector of four entries wrote every spilled boundary as a word of its own, so the context memory port was busy in 992 of 1,000 cycles and both ports ran at 921 and 908 per 1,000 cycles; the refill reads of slices 2 and 3 waited behind the lower contexts for thousands of cycles | a collector of 128 entries keeps each ring word open until its last lane and gives ring reads its lanes a cycle after the read; the refill contexts take turns for the four read tags | `acked_spill_rate`, `acked_spill_rate_16` |
 
 The spill ring's move to an address region of its own changes the context
 memory map of the interface document (Context memory port, Address map).
