@@ -700,3 +700,91 @@ was worked through in the same way, with its failing case.
        and 1,000 ACK per 1,000 cycles with seeds 1 to 6, the port at about
        360 requests per 1,000 cycles (230 to 250 writes, 110 to 130 refill
        reads)
+
+Review of the spill collector
+-----------------------------
+
+The 128-entry spill collector and the refill engine's turns changed the
+architecture, so the plan was reviewed again, from the requirements, the
+specification and the interface document alone, without the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - C1
+     - high
+     - The plan said only that the collector compares a read's word in the
+       cycle of the read and gives the lanes in the next. A spill of ring
+       index 8 that is pending in the cycle of the read enters its entry at
+       that edge, after the compare, so a snapshot taken from the entries
+       alone misses it, the refill returns the older lap's lane, skips it as
+       acknowledged and moves ``spill_head`` past an outstanding boundary.
+     - The RTL takes the lanes of the pending spill and the skid entries in
+       the cycle of the read and lays them over the matched entry's lanes in
+       the next cycle. The specification now states which state each part
+       of the snapshot is taken from.
+     - ``+test=acked_spill_rate`` (one spilled boundary per QP, refilled
+       while its word is open), ``+test=spill``
+   * - C2
+     - high
+     - Legal traffic in which most transmit events spill: with more than
+       about 100 QPs in turn each spilling, the collector writes words
+       before they are complete and every transmit event costs a ring
+       write again; with 200 QPs over the slices and 8 messages outstanding
+       each, spill writes, fills and refill reads ask for more than one
+       request per cycle, and the record inbox takes one record per cycle
+       for spills and evict records together, so one ACK and one transmit
+       event per cycle cannot be held.
+     - None in this design. The specification states the bound (Spill
+       collector and refill); the throughput cases stop at 100 spilling
+       QPs.
+     - Not written: no bench case runs more than 100 spilling QPs in turn
+   * - C3
+     - medium
+     - The sizing said a word takes about 4Q cycles to fill and that 128
+       entries leave a fifth to spare for 100 QPs. A word opened at lane 0
+       is complete after 3Q cycles, but an early write shortens the life of
+       every later entry, so from a cold start about 104 QPs already cost a
+       write per two spills and 120 one per spill.
+     - The specification gives the corrected derivation and the bound.
+       Allocation from free entries, which would reuse a completed word's
+       entry at once, was not made.
+     - ``+test=acked_spill_rate``, ``+test=acked_spill_rate_16`` (100 QPs);
+       not written beyond 100
+   * - C4
+     - medium
+     - The collector adds about 21,000 flops and 55,000 cells to the top's
+       own logic, twice the top's planned 16,000 cells, and no requirement
+       names 128 entries.
+     - None: the entry count follows from the throughput cases with 100
+       spilling QPs. The top's size miss stands in ``signoff/pending``.
+     - ``make top-synth``
+   * - C5
+     - low
+     - Marked entries are written lowest index first, so at the pointer's
+       wrap from 127 to 0 newer entries leave before the older ones that
+       the next allocations need.
+     - None. It costs a spill a wait only while the port is busy.
+     - Not written
+   * - C6
+     - low
+     - The plan's rule that a word is written once a spill reaches its
+       lane 0 read as if every forward word were written as soon as it
+       opened.
+     - The specification says that only a spill that merges into lane 0
+       starts a write, and that a spill that opens an entry never does.
+     - ``+test=acked_spill_rate`` (ring writes per spill)
+   * - C7
+     - low
+     - After ``rst_n`` or an MBIST run, the interface said only that the
+       QPs must be set up again, while the collector also loses lanes of
+       QPs evicted long before.
+     - The interface document says that every QP with messages outstanding
+       must be set up again.
+     - ``+test=resets``

@@ -903,8 +903,9 @@ either order.
        ``rtx_valid`` and ``rxbus_out_valid`` are 0, and the events inside
        the RCC are lost. Cached contexts are lost, including updates not yet
        written back, and so are spilled boundaries that the spill collector
-       has not yet written. The restart handshake runs afterwards. Software
-       must set the QPs up again in context memory before it resumes
+       has not yet written, also those of QPs evicted long before. The
+       restart handshake runs afterwards. Software must set every QP with
+       messages outstanding up again in context memory before it resumes
        traffic.
 
 Resets
@@ -929,8 +930,9 @@ which the ready output has returned to 1.
        which ``rst_n`` is asserted. After release, the tag clear runs and
        ``ack_ready`` and ``tx_ready`` stay 0 until it and the handshake
        complete. Cached contexts are lost, and so are spilled boundaries
-       that the spill collector has not yet written, so software must set
-       the QPs up again. The configuration returns to the ``pclk`` register
+       that the spill collector has not yet written, also those of QPs
+       evicted long before, so software must set every QP with messages
+       outstanding up again. The configuration returns to the ``pclk`` register
        values. STATUS sticky bits that are already set stay set. APB and the
        TAP are not affected, and an MBIST run in progress is aborted and
        starts again after release if its start bit is still 1.

@@ -1118,8 +1118,9 @@ entry of its word, and a spill to a word without an entry takes the next
 entry in ring order. A word is written as one masked write once a spill has
 merged into its lane 3, because the QP's next spills go to the next word, or
 into its lane 0, where the flush of the boundary extension, which spills
-backward, completes a word. A QP that keeps spilling therefore costs one
-context memory write per four boundaries rather than one per boundary.
+backward, completes a word. A spill that opens an entry never starts its
+write. A QP that keeps spilling therefore costs one context memory write per
+four boundaries rather than one per boundary.
 
 Because entries are taken in ring order, the entry at the allocation
 pointer is always the oldest. Each time the pointer moves, the entry eight
@@ -1133,13 +1134,22 @@ two entries.
 
 The collector is sized to keep the tail word of every spilling QP open until
 it is complete. With Q QPs in turn and one transmit event per cycle, a QP
-spills one boundary every Q cycles, so a word takes about 4Q cycles to fill.
-The collector takes an entry for every four spills, about one every four
-cycles, and marks an entry 120 entries after taking it, so an entry stays
-open for about 480 cycles. 128 entries therefore keep the words of 100 QPs
-open to their last lane, with a fifth to spare. With many more QPs in turn,
-words are written before they are complete, and a spill costs up to one
-write again.
+spills one boundary every Q cycles, so a word that opens at lane 0 is
+complete 3Q cycles later. The collector takes an entry for every four
+spills, about one every four cycles, and marks an entry 120 entries after
+taking it, so an entry stays open for about 480 cycles. 128 entries
+therefore keep the words of the 100 QPs of the throughput cases open to
+their last lane. The margin is smaller than 480 against 300 cycles
+suggests, because a word written early leaves its QP's next spill to open a
+new entry, which shortens the life of every entry after it. Worked through
+these rules from a cold start, about 104 QPs in turn already cost one write
+per two spills and 120 or more one write per spill (not run on the RTL).
+The context memory port then carries about one ring write per transmit
+event, and one ACK and one transmit event per cycle cannot both be held
+while that many QPs spill. Because marked entries are written lowest index
+first, the entries just past the pointer's wrap from 127 to 0 are written
+ahead of the older ones before the wrap, which costs spills a wait only
+when the port is busy.
 
 The refill engine has five contexts per slice, each working on one job. A
 context reads the entries that its record names word by word from the first
@@ -1149,11 +1159,16 @@ waits while all four are lent. The context of the next read is chosen a
 cycle ahead, in turn from the one after the last choice, so that the
 contexts of one slice cannot keep the four tags from the others. It keeps
 its turn until its read is accepted, so a context reads at the earliest in
-the cycle after it becomes ready to read. When a read is accepted, the
-collector compares its word with every entry in that cycle and gives the
-lanes that it holds for the word in the next cycle, from the write register,
-the word's entry, the pending spill and the two skid entries. Each of these
-is newer than the ones before it and overrides their lanes. The engine keeps
+the cycle after it becomes ready to read. In the cycle in which a read is
+accepted, the collector compares its word with every entry and the write
+register and takes the lanes of the pending spill and the two skid entries
+for that word. In the next cycle it gives the lanes of the matched entry and
+write register as they stand then, under the spill lanes taken at the
+acceptance. A spill that was pending at the acceptance and enters an entry
+at that edge is therefore among the spill lanes, and an entry copied to the
+write register at that edge keeps its lanes for that cycle. The write
+register is older than every entry and the spills newer, the skid entries
+newest, and each overrides the lanes of the ones before it. The engine keeps
 that snapshot with the read's tag, and its lanes override the memory data. A
 read therefore never waits for the collector. A response reaches the engine
 three cycles after its read was accepted at the earliest, because the port's
