@@ -730,7 +730,9 @@ specification and the interface document alone, without the RTL.
        the next cycle. The specification now states which state each part
        of the snapshot is taken from.
      - ``+test=acked_spill_rate`` (one spilled boundary per QP, refilled
-       while its word is open), ``+test=spill``
+       while its word is open) and ``+test=spill`` pass, but no case is
+       known to put a spill in the pending register in the cycle of a read
+       of its word
    * - C2
      - high
      - Legal traffic in which most transmit events spill: with more than
