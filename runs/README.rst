@@ -442,6 +442,15 @@ of violations at the end of detailed routing.
      - none
      - not routed
      - 25,809 (global route)
+   * - rcc-cts-s (run S, 128-entry spill collector, routed views of rcc_slice-flow-13)
+     - top
+     - clock tree; its last legalization failed after hold padding
+     - -0.061 (placed)
+     - -4.8
+     - -0.067 (placed, ideal clocks)
+     - not routed
+     - not routed
+     - 35,883 (placed)
 
 Cell counts
 -----------
