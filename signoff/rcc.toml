@@ -75,6 +75,8 @@ plusargs = [
   "+test=presetn_config_hold",
   "+test=acked_spill_rate",
   "+test=acked_spill_rate_16",
+  "+test=collector_full",
+  "+test=collector_held_word",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

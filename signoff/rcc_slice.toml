@@ -91,6 +91,8 @@ plusargs = [
   "+test=presetn_config_hold",
   "+test=acked_spill_rate",
   "+test=acked_spill_rate_16",
+  "+test=collector_full",
+  "+test=collector_held_word",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

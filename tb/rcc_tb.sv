@@ -5189,6 +5189,282 @@ module rcc_tb;
     model.rule = "";
   endtask
 
+  // ring words at the context memory port
+  // A ring read counts as ahead of its word's write when a spill write of that word follows within 64 cycles.
+  bit ring_watch = 0;
+  longint ring_reads = 0;
+  longint ring_writes = 0;
+  longint partial_writes = 0;
+  longint reads_ahead = 0;
+  longint ring_open_read [logic [31:0]];
+  longint ring_last_read [logic [31:0]];
+  longint ring_last_write [logic [31:0]];
+  int collector_order [qpn_t];
+  int collector_last = -1;
+
+  always @(posedge clk) begin
+    logic [31:0] addr;
+    qpn_t qpn;
+    if (rst_n && ring_watch && cm_req_valid && cm_req_addr[31:28] == 4'b0010) begin
+      addr = cm_req_addr;
+      qpn = addr[27:4];
+      if (cm_req_write) begin
+        ring_writes++;
+        if (cm_req_mask != 4'b1111) partial_writes++;
+        if (ring_open_read.exists(addr) && cycle - ring_open_read[addr] <= 64) reads_ahead++;
+        ring_open_read.delete(addr);
+        ring_last_write[addr] = cycle;
+        if (collector_order.exists(qpn) && collector_order[qpn] > collector_last) collector_last = collector_order[qpn];
+      end else begin
+        ring_reads++;
+        ring_open_read[addr] = cycle;
+        ring_last_read[addr] = cycle;
+      end
+    end
+  end
+
+  function void clear_ring_watch();
+    ring_reads = 0;
+    ring_writes = 0;
+    partial_writes = 0;
+    reads_ahead = 0;
+    ring_open_read.delete();
+    ring_last_read.delete();
+    ring_last_write.delete();
+    collector_order.delete();
+    collector_last = -1;
+  endfunction
+
+  // wait for every expected request
+  task automatic wait_requests(string where, int limit);
+    longint start_cycle;
+    start_cycle = cycle;
+    while (model.expected_count > 0 && cycle - start_cycle < limit) @(posedge clk);
+    if (model.expected_count > 0) begin
+      fail($sformatf("%s: %0d requests missing after %0d cycles", where, model.expected_count, limit));
+    end
+  endtask
+
+  // give each slice's boundary extension to a QP of its own, so that the other QPs spill
+  task automatic take_extensions(int base);
+    for (int message = 0; message < 6; message++) begin
+      for (int slice = 0; slice < 4; slice++) push_tx(in_slice(slice, base + slice), 2);
+    end
+    wait_directed(1000);
+    run_cycles(150);
+  endtask
+
+  // 160 QPs over the four slices each spill into a ring word of their own while the context memory port takes
+  // one request in five cycles, so the spill collector runs full and spills wait for free entries. ACKs that ask
+  // for refills and NAKs into spilled messages, which rewind, go to the QPs whose words are next to be written, and
+  // a NAK into the newest message of every QP then reads its whole ring.
+  task automatic test_collector_full();
+    qpn_t qpns [160];
+    qp_state qp;
+    longint start_cycle;
+    longint stalls;
+    longint ack_stalls;
+    int aimed;
+    int aimed_last;
+    int target;
+    int refills;
+    int rewinds;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "RCC interface, Collisions: lanes still in the spill collector when a ring read is accepted override the memory data, and by Context updates a NAK request names the WQE index of the message holding its PSN and the offset from that message's first PSN";
+    clear_ring_watch();
+    foreach (qpns[index]) begin
+      qpns[index] = in_slice(index % 4, 2010 + index);
+      collector_order[qpns[index]] = index;
+    end
+    take_extensions(2000);
+
+    // cache every QP with four messages
+    $display("[%0d] collector full: 160 QPs with four cached messages each", cycle);
+    for (int message = 0; message < 4; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 2);
+    end
+    wait_directed(5000);
+    run_cycles(300);
+
+    // spill the fifth message of every QP against a slow port
+    dma.credit_delay = 40;
+    ring_watch = 1;
+    start_cycle = cycle;
+    stalls = tx_stall_cycles;
+    $display("[%0d] collector full: port at 8 credits per 40 cycles, one spill per QP into a word of its own", cycle);
+    foreach (qpns[index]) push_tx(qpns[index], 2);
+    wait_directed(5000);
+    $display("[%0d] collector full: 160 spills taken in %0d cycles, tx_ready low for %0d, %0d ring words written (%0d partly), QP %0d written last",
+             cycle, cycle - start_cycle, tx_stall_cycles - stalls, ring_writes, partial_writes, collector_last);
+
+    // Send the sixth message of every QP, while ACKs and NAKs aim at the words next in line. Every fourth QP gets a
+    // NAK into its sixth message right behind it instead, which rewinds while that spill waits in the top.
+    start_cycle = cycle;
+    stalls = tx_stall_cycles;
+    ack_stalls = ack_stall_cycles;
+    foreach (qpns[index]) push_tx(qpns[index], 2, index % 4 == 3 ? FOLLOW_NAK : FOLLOW_NONE);
+    aimed = 0;
+    aimed_last = -1;
+    target = -1;
+    refills = 0;
+    rewinds = 0;
+    while (aimed < 80 && target < 159 && cycle - start_cycle < 8000) begin
+      if (collector_last + 3 > target && collector_last + 3 < 160) begin
+        target = collector_last + 3;
+        if (target % 4 == 3) target++;
+      end
+      if (target > aimed_last && target < 160) begin
+        aimed_last = target;
+        qp = model.get(qpns[target]);
+        if (aimed % 2 == 0) begin
+          push_ack(0, qp.qpn, qp.messages[1].start_psn);
+          refills++;
+        end else begin
+          push_ack(1, qp.qpn, qp.messages[4].end_psn);
+          rewinds++;
+        end
+        aimed++;
+      end
+      @(posedge clk);
+      if (directed_tx.size() == 0 && !tx_valid && collector_last + 3 >= 160) break;
+    end
+    wait_directed(5000);
+    $display("[%0d] collector full: sixth messages taken in %0d cycles with %0d ACKs for refills and %0d NAKs into spilled messages aimed at words next in line, and %0d NAKs right behind a spill",
+             cycle, cycle - start_cycle, refills, rewinds, follow_total);
+    $display("[%0d] collector full: tx_ready low for %0d and ack_ready for %0d cycles, %0d ring reads, %0d of them ahead of their word's write",
+             cycle, tx_stall_cycles - stalls, ack_stall_cycles - ack_stalls, ring_reads, reads_ahead);
+    wait_requests("collector full, NAKs into spilled messages", 6000);
+    dma.credit_delay = 1;
+    run_cycles(600);
+    $display("[%0d] collector full: %0d ring words written, %0d of them partly", cycle, ring_writes, partial_writes);
+    expect_no_drop("160 QPs with six messages each");
+
+    // NAK into the newest message of every QP
+    $display("[%0d] collector full: NAK into the newest message of every QP", cycle);
+    start_cycle = cycle;
+    foreach (qpns[index]) begin
+      qp = model.get(qpns[index]);
+      push_ack(1, qp.qpn, qp.messages[qp.messages.size() - 1].end_psn);
+    end
+    wait_directed(5000);
+    wait_requests("collector full, NAKs into the newest messages", 20000);
+    $display("[%0d] collector full: %0d requests checked, the last 160 in %0d cycles", cycle, model.request_count,
+             cycle - start_cycle);
+    expect_no_drop("NAKs into the newest messages");
+    ring_watch = 0;
+    model.rule = "";
+    drain(10000);
+  endtask
+
+  // In each slice in turn, eight QPs complete a ring word each while the context memory port gets no credit back
+  // for 400 cycles, so their writes take every credit. QP X then completes its own word, which must wait for the
+  // port, and an ACK of X's oldest message (a refill) or a NAK into a spilled message of X (a rewind) reads that
+  // word. The read has waited more than eight cycles when the credits come back, so it goes ahead of the write and
+  // its lanes must come from the collector. A NAK into each of X's messages in turn then checks every boundary.
+  task automatic test_collector_held_word();
+    qpn_t helpers [8];
+    qpn_t qpn;
+    qp_state qp;
+    logic [31:0] word;
+    longint writes_before;
+    longint mark;
+    int waited;
+    int ahead;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "RCC interface, Collisions: lanes still in the spill collector when a ring read is accepted override the memory data, and by Context updates a NAK request names the WQE index of the message holding its PSN and the offset from that message's first PSN";
+    clear_ring_watch();
+    ring_watch = 1;
+    take_extensions(2290);
+    ahead = 0;
+    for (int round = 0; round < 4; round++) begin
+      qpn = in_slice(round, 2300 + round);
+      set_up_qp(qpn, psn_t'(24'h71_3000 * (round + 1)));
+      foreach (helpers[index]) helpers[index] = in_slice(index % 4, 2310 + 8 * round + index);
+
+      // four cached messages each, and three of X spilled into an open word
+      for (int message = 0; message < 4; message++) begin
+        foreach (helpers[index]) push_tx(helpers[index], 2);
+        push_tx(qpn, 2);
+      end
+      for (int message = 0; message < 3; message++) push_tx(qpn, 2);
+      wait_directed(2000);
+      run_cycles(300);
+
+      // spend every credit on the helpers' words
+      dma.credit_delay = 400;
+      writes_before = dma.writes;
+      for (int message = 0; message < 4; message++) begin
+        foreach (helpers[index]) push_tx(helpers[index], 2);
+      end
+      wait_directed(1000);
+      waited = 0;
+      while (dma.writes - writes_before < 8 && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("[%0d] held word, slice %0d: %0d helper words written, credits back in about 400 cycles", cycle, round,
+               dma.writes - writes_before);
+
+      // complete X's word, then read it
+      word = cm_spill_addr(qpn, 4'd0);
+      push_tx(qpn, 2);
+      wait_directed(200);
+      run_cycles(4);
+      mark = cycle;
+      qp = model.get(qpn);
+      if (round % 2 == 0) begin
+        $display("[%0d] held word, slice %0d: ACK of the oldest of QP %0d's eight messages, which asks for a refill",
+                 cycle, round, qpn);
+        push_ack(0, qpn, qp.messages[1].start_psn);
+      end else begin
+        $display("[%0d] held word, slice %0d: NAK into the sixth of QP %0d's eight messages, which rewinds", cycle, round,
+                 qpn);
+        push_ack(1, qpn, qp.messages[5].end_psn);
+      end
+      wait_directed(200);
+      dma.credit_delay = 1;
+      waited = 0;
+      while (!(ring_last_write.exists(word) && ring_last_write[word] > mark) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      run_cycles(200);
+      if (ring_last_read.exists(word) && ring_last_read[word] > mark && ring_last_write.exists(word) &&
+          ring_last_write[word] > mark) begin
+        $display("[%0d] held word, slice %0d: word 0 of QP %0d read at cycle %0d and written at cycle %0d", cycle,
+                 round, qpn, ring_last_read[word], ring_last_write[word]);
+        if (ring_last_read[word] < ring_last_write[word]) ahead++;
+      end else begin
+        $display("[%0d] held word, slice %0d: word 0 of QP %0d was not both read and written after cycle %0d", cycle,
+                 round, qpn, mark);
+      end
+
+      // NAK into each next message in turn
+      wait_requests("held word, first request", 1000);
+      while (qp.messages.size() > 1) begin
+        push_ack(1, qpn, qp.messages[1].end_psn);
+        wait_directed(500);
+        wait_requests($sformatf("held word, NAK walk of QP %0d", qpn), 1000);
+        if (model.expected_count > 0) break;
+      end
+      $display("[%0d] held word, slice %0d: NAK walk done, %0d requests checked", cycle, round, model.request_count);
+
+      // acknowledge everything
+      push_ack(0, qpn, qp.snd_nxt);
+      foreach (helpers[index]) push_ack(0, helpers[index], model.get(helpers[index]).snd_nxt);
+      wait_directed(1000);
+      run_cycles(200);
+    end
+    $display("[%0d] held word: %0d of 4 reads went ahead of their word's write, %0d ring reads and %0d ring writes",
+             cycle, ahead, ring_reads, ring_writes);
+    expect_no_drop("held word");
+    ring_watch = 0;
+    model.rule = "";
+    drain(5000);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -5246,6 +5522,8 @@ module rcc_tb;
       "acked_spill_rate": test_acked_spill_rate();
       "acked_spill_rate_16": test_acked_spill_rate_16();
       "set_msg_start": test_set_msg_start();
+      "collector_full": test_collector_full();
+      "collector_held_word": test_collector_held_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
