@@ -11,7 +11,7 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the twenty runs of the extra bench list
+and ``crowded_merge``, and so do the twenty-two runs of the extra bench list
 in the sign-off configurations. The workload gives 1,000 ACK and 1,000
 transmit events per 1,000 cycles with the bench's seed. Five cases are
 listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
@@ -730,9 +730,9 @@ specification and the interface document alone, without the RTL.
        the next cycle. The specification now states which state each part
        of the snapshot is taken from.
      - ``+test=acked_spill_rate`` (one spilled boundary per QP, refilled
-       while its word is open) and ``+test=spill`` pass, but no case is
-       known to put a spill in the pending register in the cycle of a read
-       of its word
+       while its word is open), ``+test=spill``, ``+test=collector_full``
+       and ``+test=collector_held_word`` pass, but no case is known to put
+       a spill in the pending register in the cycle of a read of its word
    * - C2
      - high
      - Legal traffic in which most transmit events spill: with more than
