@@ -28,3 +28,4 @@ model-variants:
 	$(MODEL_RUN) ring_no_stale $(RING) 'beat uses more entries than the ring counts' -e 's/^  STALE_MARK: true;/  STALE_MARK: false;/'
 	$(MODEL_RUN) ring_small $(RING) 'place of an outstanding boundary taken' -e 's/^  RING: 4;/  RING: 3;/'
 	$(MODEL_RUN) ring_no_skip $(RING) 'cached boundary is the oldest outstanding message' -e 's/^  REFILL_SKIP: true;/  REFILL_SKIP: false;/'
+	$(MODEL_RUN) ring_end_nxt $(RING) 'ring read finds another message' -e 's/^  RING_END: true;/  RING_END: false;/'

@@ -7,12 +7,15 @@ const
   SPQ: 3;
   CAP_IDLE: 2 * RING - 1;
   CAP_PENDING: 4 * RING - 1;
+  -- boundaries that the extension keeps after the ring, the smallest number at which it gives one to the ring
+  EXT: 1;
 
   -- design choices, each checked false in a variant
   TAKEN_SKIP: true;
   CAP_WAIT: true;
   STALE_MARK: true;
   REFILL_SKIP: true;
+  RING_END: true;
 
 type
   Msg: 0..TXMAX + 1;
@@ -34,6 +37,7 @@ type
     span: Count;
     una: Msg;
     nxt: Msg;
+    last: Msg;
     wait: 0..SPQ;
     pos: Count;
     passed: Count;
@@ -55,6 +59,9 @@ var
   stale: boolean;
   start: Msg;
 
+  -- newest messages kept in the extension after the ring
+  held: 0..EXT;
+
   -- spill records on their way, memory ring, refill job
   spq: array [0..SPQ-1] of Spill;
   spq_size: 0..SPQ;
@@ -71,7 +78,7 @@ end;
 -- message at ring position p of the line
 function IdAt(p: Count): Msg;
 begin
-  return nxt - count + 1 + p;
+  return nxt - held - count + 1 + p;
 end;
 
 -- newest value of a place, from memory or a spill on its way
@@ -96,12 +103,20 @@ begin
   undefine job.span;
   undefine job.una;
   undefine job.nxt;
+  undefine job.last;
   undefine job.wait;
   undefine job.pos;
   undefine job.passed;
   undefine job.kept;
   undefine job.got;
   undefine job.start;
+end;
+
+-- the last message of the ring that a record names, the one before the extension's first
+function RingEnd(): Msg;
+begin
+  if RING_END then return nxt - held; endif;
+  return nxt;
 end;
 
 startstate "idle"
@@ -114,45 +129,60 @@ begin
   pending := false;
   stale := false;
   start := 1;
+  held := 0;
   undefine spq;
   spq_size := 0;
   for l: Place do mem[l] := 0; endfor;
   ClearJob();
 end;
 
--- a transmit event: slot, or ring place spill_head + spill_count, moving the head at the cap
-rule "transmit"
-  nxt < TXMAX & nxt - una < LIMIT & spq_size < SPQ
-==>
-var cap: Count;
+-- put message id at ring place spill_head + spill_count, moving the head at the cap
+procedure SpillMessage(id: Msg);
 var full: boolean;
 begin
-  if cached = 0 & count = 0 then
-    nxt := nxt + 1;
-    cached := nxt;
-    start := nxt;
+  if pending & !stale then
+    full := count = CAP_PENDING;
   else
-    if pending & !stale then
-      full := count = CAP_PENDING;
-    else
-      full := count >= CAP_IDLE;
-    endif;
-    assert cached != 0 -> count < RING "boundary dropped under the limit";
-    -- every place taken again holds an acknowledged entry with an acknowledged successor
-    if count >= RING then
-      assert IdAt(count - RING) <= una & IdAt(count - RING + 1) <= una "place of an outstanding boundary taken";
-    endif;
-    spq[spq_size].place := At(count);
-    spq[spq_size].id := nxt + 1;
-    spq_size := spq_size + 1;
-    if full & CAP_WAIT then
-      head := At(1);
-    else
-      assert count < CAP_PENDING "ring count overflow";
-      count := count + 1;
-    endif;
-    nxt := nxt + 1;
+    full := count >= CAP_IDLE;
   endif;
+  -- every place taken again holds an acknowledged entry with an acknowledged successor
+  if count >= RING then
+    assert IdAt(count - RING) <= una & IdAt(count - RING + 1) <= una "place of an outstanding boundary taken";
+  endif;
+  spq[spq_size].place := At(count);
+  spq[spq_size].id := id;
+  spq_size := spq_size + 1;
+  if full & CAP_WAIT then
+    head := At(1);
+  else
+    assert count < CAP_PENDING "ring count overflow";
+    count := count + 1;
+  endif;
+end;
+
+-- a transmit event: slot, extension after a ring when it is free, or ring place spill_head + spill_count
+-- A full extension gives its oldest message to the ring and keeps the new one.
+ruleset free: boolean do
+  rule "transmit"
+    nxt < TXMAX & nxt - una < LIMIT & spq_size < SPQ
+  ==>
+  begin
+    if cached = 0 & count = 0 & held = 0 then
+      nxt := nxt + 1;
+      cached := nxt;
+      start := nxt;
+    else
+      assert cached != 0 -> count + held < RING "boundary dropped under the limit";
+      if held = EXT then
+        SpillMessage(nxt - held + 1);
+      elsif held > 0 | (free & count > 0) then
+        held := held + 1;
+      else
+        SpillMessage(nxt + 1);
+      endif;
+      nxt := nxt + 1;
+    endif;
+  end;
 end;
 
 -- an ACK of the messages up to n
@@ -165,6 +195,15 @@ ruleset n: Msg do
     if cached != 0 & cached <= una then
       cached := 0;
       start := una + 1;
+    endif;
+    -- passing the ring to the extension's first message empties the ring, and the extension follows the slot
+    if held > 0 & una + held >= nxt then
+      head := At(count);
+      count := 0;
+      if STALE_MARK then stale := pending; endif;
+      if una < nxt then cached := una + 1; endif;
+      start := una + 1;
+      held := 0;
     endif;
     if una = nxt then
       head := At(count);
@@ -195,7 +234,7 @@ end;
 ruleset s: Count do
   rule "refill record"
     cached = 0 & count > 0 & !pending & job.state = J_NONE
-    & (s = 0 | s + (nxt - una) + 1 <= count) & s + LIMIT + 1 >= count
+    & (s = 0 | s + (RingEnd() - una) + 1 <= count) & s + LIMIT + 1 >= count
   ==>
   begin
     assert count <= CAP_IDLE "refill asked for above its count limit";
@@ -207,7 +246,8 @@ ruleset s: Count do
     job.skip := s;
     job.span := count - s;
     job.una := una;
-    job.nxt := nxt;
+    job.nxt := RingEnd();
+    job.last := nxt - held;
     job.wait := spq_size;
     job.pos := s;
     job.passed := s;
@@ -232,7 +272,7 @@ begin
     job.passed := job.pos + 1;
     if taken then job.start := 0; else job.start := v + 1; endif;
   else
-    assert v = job.nxt - (job.skip + job.span) + 1 + job.pos "ring read finds another message";
+    assert v = job.last - (job.skip + job.span) + 1 + job.pos "ring read finds another message";
     job.kept := v;
     job.got := 1;
   endif;
@@ -261,7 +301,7 @@ begin
   else
     used := job.passed + job.got;
     assert count >= used "beat uses more entries than the ring counts";
-    assert job.passed = 0 | job.nxt - (job.skip + job.span) + job.passed <= una "beat skips an outstanding entry";
+    assert job.passed = 0 | job.last - (job.skip + job.span) + job.passed <= una "beat skips an outstanding entry";
     if count - used > RING then left := RING; else left := count - used; endif;
     if job.got = 1 & job.kept <= una & REFILL_SKIP then
       start := job.kept + 1;
@@ -278,9 +318,18 @@ begin
   ClearJob();
 end;
 
+-- flush of the extension before an eviction: its messages go behind the ring, oldest first
+rule "flush"
+  held > 0 & spq_size < SPQ
+==>
+begin
+  SpillMessage(nxt - held + 1);
+  held := held - 1;
+end;
+
 -- eviction and install: the line goes to memory and comes back, the refill's beat is lost
 rule "evict and refetch"
-  true
+  held = 0
 ==>
 begin
   pending := false;
@@ -295,7 +344,10 @@ end;
 -- properties
 
 invariant "cached boundary is the oldest outstanding message"
-  cached = 0 | (cached = una + 1 & count = nxt - cached);
+  cached = 0 | (cached = una + 1 & count = nxt - held - cached);
+
+invariant "the extension after the ring holds no acknowledged message"
+  held = 0 | una + held <= nxt;
 
 invariant "every outstanding ring entry is at its place"
   forall p: 0..CAP_PENDING do

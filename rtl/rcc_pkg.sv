@@ -34,9 +34,12 @@ package rcc_pkg;
   // record credits, slice to top
   localparam int REQ_CREDITS = 2;
   localparam int MISS_CREDITS = 4;
-  // Six memory record credits cover the three that ordinary operations hold between S0 and S3 at one per cycle
-  // and the two of an eviction.
+  // The top's six memory record credits per slice are spent as records leave the slice's record queue. An
+  // operation reserves an entry of the queue at the choice, which is free again in the cycle in which its record
+  // leaves, so a record in every cycle holds an entry for six cycles rather than a credit for the nine of the
+  // top's round trip. The seventh entry covers a refill record beside the spills.
   localparam int MEM_CREDITS = 6;
+  localparam int MEM_QUEUE_DEPTH = 7;
 
   // refills and refilling rewinds a slice keeps open, and the beat count that returns none of their boundaries
   localparam int REFILLS_OPEN = 6;

@@ -226,6 +226,13 @@ module rcc_slice
   logic victim_valid;
   logic victim_extended;
   logic [QPN_W-1:0] victim_qpn;
+  logic evict_hold;
+  logic evict_hold_next;
+  logic [2:0] top_credits;
+  logic [2:0] rewinds_queued;
+  logic [2:0] naks_ahead;
+  logic rewind_room;
+  logic [QPN_W-1:0] evict_qpn;
   logic [63:0] hold_tag_word;
   logic hold_ctx_load;
   logic hold_bnd_load;
@@ -337,6 +344,13 @@ module rcc_slice
   // boundary extension
   logic x_mine;
   logic x_room;
+  logic x_free;
+  logic x_after;
+  logic [PSN_W-1:0] x_base;
+  logic [PSN_W-1:0] x_next;
+  logic ring_after4;
+  logic x_last_place;
+  logic x_ack_view2;
   logic [4:0] x_count;
   logic x_skip_any;
   boundary_t x_window [4];
@@ -347,6 +361,8 @@ module rcc_slice
   logic x_take;
   logic [4:0] x_take_retired;
   logic x_append;
+  logic x_append_after;
+  logic x_drop_head;
   logic x_flush;
   logic x_close;
   logic x_open;
@@ -522,6 +538,8 @@ module rcc_slice
     .nak_held(window_nak_held),
     .timer_qpn(op2.qpn),
     .timer_waiting(window_timer_waiting),
+    .victim_qpn(evict_hold ? evict_qpn : victim_qpn),
+    .victim_hold_next(evict_hold_next),
     .take_valid(window_take),
     .take_index(window_take_index),
     .cand_valid(window_cand),
@@ -563,6 +581,26 @@ module rcc_slice
   localparam int C_WINDOW = 4;
   localparam int C_SWEEP = 5;
 
+  // Let a NAK, which may emit a rewind record, go only while the rewind records of the slice that are not yet in
+  // the top stay within its free top credits. Records that the top holds return their credits only as it takes
+  // them, so the rewinds open from the record to the granted request stay as few as with one credit reserved per
+  // record at the choice, and their numbers modulo 16 never wrap into each other.
+  always_comb begin
+    naks_ahead = 3'(rewind4);
+    for (int k = 0; k < 4; k++) begin
+      op_t ahead;
+      case (k)
+        0: ahead = op0;
+        1: ahead = op1;
+        2: ahead = op2;
+        default: ahead = op3;
+      endcase
+      naks_ahead = naks_ahead + 3'(ahead.valid && (ahead.kind == OP_EVENT || ahead.kind == OP_REPLAY)
+                                  && ahead.event_op == EV_NAK);
+    end
+    rewind_room = ({1'b0, naks_ahead} + {1'b0, rewinds_queued}) < {1'b0, top_credits};
+  end
+
   // count distinct lines still heading for each write buffer
   always_comb begin
     op_t stage [5];
@@ -599,10 +637,11 @@ module rcc_slice
     mshr_room = ({1'b0, mshr_free} > {2'b00, allocs_in_flight});
   end
 
-  // Count returned credits as free before their counters add them. A hot QP needs them to issue every cycle.
+  // Count returned credits as free before their counters add them, and so the entry of a record that leaves the
+  // record queue in this cycle. A hot QP needs them to issue every cycle.
   always_comb begin
     miss_ready = (miss_count != '0) || (miss_late_back != '0);
-    mem_free = mem_count + {2'b00, mem_unused_late} - {3'b000, mem_late_extra};
+    mem_free = mem_count + {2'b00, mem_unused_late} - {3'b000, mem_late_extra} + {3'b000, mem_valid};
     mem_ready[0] = 1'b1;
     mem_ready[1] = (mem_free != '0) || (mem_unused != 2'd0);
     mem_ready[2] = (mem_free >= 4'd2) || (mem_free == 4'd1 && mem_unused != 2'd0) || (mem_unused == 2'd2);
@@ -626,7 +665,7 @@ module rcc_slice
       cand[c] = '0;
     end
 
-    cand[C_REPLAY].valid = replay_valid;
+    cand[C_REPLAY].valid = replay_valid && !(head_event.op == EV_NAK && !rewind_room);
     cand[C_REPLAY].kind = OP_REPLAY;
     cand[C_REPLAY].event_op = head_event.op;
     cand[C_REPLAY].qpn = head_event.qpn;
@@ -647,6 +686,7 @@ module rcc_slice
       cand[C_FILL].keyed = 1'b1;
       cand[C_FILL].mem_reserved = 2'd1;
     end else if (fill_state == FS_WRITE) begin
+      cand[C_FILL].valid = fill_op_valid && !(victim_valid && evict_hold);
       cand[C_FILL].kind = OP_FILL_WRITE;
       cand[C_FILL].keyed = 1'b1;
       cand[C_FILL].mem_reserved = victim_valid ? 2'd2 : 2'd0;
@@ -657,7 +697,8 @@ module rcc_slice
     end
 
     // a waiting ACK of the NAK's QP issues on its own just ahead of the NAK
-    cand[C_NAK].valid = nak_valid;
+    cand[C_NAK].valid = nak_valid && !(evict_hold && ack_head.qpn == evict_qpn)
+                     && !(ack_head.op == EV_NAK && !ack_ahead && !rewind_room);
     cand[C_NAK].kind = OP_EVENT;
     cand[C_NAK].event_op = ack_ahead ? EV_ACK : ack_head.op;
     cand[C_NAK].qpn = ack_head.qpn;
@@ -677,7 +718,7 @@ module rcc_slice
     // not empty its ring.
     tx_streaming = (tx_head.qpn == tx_last_qpn);
     cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !(((tx_head_locked || tx_head_backlog) && tx_streaming)
-                    || (tx_head_locked && tx_head_hot));
+                    || (tx_head_locked && tx_head_hot)) && !(evict_hold && tx_head.qpn == evict_qpn);
     cand[C_TX].kind = OP_EVENT;
     cand[C_TX].event_op = EV_TX;
     cand[C_TX].qpn = tx_head.qpn;
@@ -918,8 +959,9 @@ module rcc_slice
     .count(miss_count)
   );
 
+  // count free entries of the memory record queue
   rcc_slice_credit #(
-    .INIT(MEM_CREDITS)
+    .INIT(MEM_QUEUE_DEPTH)
   ) u_mem_credit (
     .clk(clk),
     .rst_n(run_n),
@@ -927,7 +969,7 @@ module rcc_slice
     .give_back(mem_unused_late),
     .late_give_back(mem_late_back),
     .late_take(mem_late_extra),
-    .credit_in(mem_credit),
+    .credit_in(mem_valid),
     .count(mem_count)
   );
 
@@ -1061,6 +1103,26 @@ module rcc_slice
           fill_state <= FS_IDLE;
         end
       endcase
+    end
+  end
+
+  // Hold the events of an evicted QP from the fill's choice until both evict records have left the record queue,
+  // which may keep records while the top has no credit for them. A miss of such an event starts a fill, whose
+  // read of the context must find the evict record in the top's inbox. The next eviction waits for the hold.
+  assign evict_hold_next = (grant[C_FILL] && cand[C_FILL].kind == OP_FILL_WRITE && victim_valid)
+                        || (evict_hold && !(mem_valid && mem_kind == MR_EVICT_BND));
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      evict_hold <= 1'b0;
+    end else begin
+      evict_hold <= evict_hold_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant[C_FILL] && cand[C_FILL].kind == OP_FILL_WRITE) begin
+      evict_qpn <= victim_qpn;
     end
   end
 
@@ -1517,11 +1579,14 @@ module rcc_slice
     end
     forward_ctx3 = line_ctx3;
     forward_bnd3 = line_bnd3;
-    // Only a transmit event can spill from a line with an empty ring, and only when the line and the extension
-    // are full.
+    // Only a transmit event can spill from a line with an empty ring, when the line and the extension are full or
+    // when the line keeps its newest boundaries in the extension after its ring.
     may_use3 = (forward_ctx3.spill_count != '0) || (op3.event_op == EV_TX && (forward_ctx3.bnd_count == 3'd4) && !x_room)
-            || (op3.kind == OP_FLUSH);
+            || (op3.event_op == EV_TX && x_mine && x_after) || (op3.kind == OP_FLUSH);
   end
+
+  assign x_ack_view2 = (op2.kind == OP_EVENT || op2.kind == OP_REPLAY)
+                    && (op2.event_op == EV_ACK || op2.event_op == EV_NAK || op2.has_ack);
 
   // keep boundaries of one hot line beyond its cached four
   rcc_slice_extend u_extend (
@@ -1529,12 +1594,19 @@ module rcc_slice
     .rst_n(run_n),
     .scan_en(scan_en),
     .ack_point2(op2.has_ack ? op2.ack_psn : op2.psn),
+    .ack_view2(x_ack_view2),
     .append_psn3(op3.psn),
+    .start_psn3(forward_ctx3.snd_nxt),
     .line_valid3(op3.valid && op3.line_valid),
     .line_set3(op3.set),
     .line_way3(op3.way),
     .mine(x_mine),
     .room(x_room),
+    .free(x_free),
+    .after(x_after),
+    .base_psn(x_base),
+    .next_psn(x_next),
+    .last_place(x_last_place),
     .count(x_count),
     .skip_any(x_skip_any),
     .window(x_window),
@@ -1546,6 +1618,8 @@ module rcc_slice
     .take_valid(x_take),
     .take_retired(x_take_retired),
     .append(x_append),
+    .append_after(x_append_after),
+    .drop_head(x_drop_head),
     .append_boundary('{wqe: op3.wqe, end_psn: op3.psn}),
     .flush(x_flush),
     .close(x_close),
@@ -1630,6 +1704,11 @@ module rcc_slice
     .refill_room(refill_room),
     .x_mine(x_mine),
     .x_room(x_room),
+    .x_free(x_free),
+    .x_after(x_after),
+    .x_base(x_base),
+    .x_next(x_next),
+    .x_last_place(x_last_place),
     .x_count(x_count),
     .x_skip_any(x_skip_any),
     .x_window(x_window),
@@ -1659,6 +1738,8 @@ module rcc_slice
     .x_take(x_take),
     .x_take_retired(x_take_retired),
     .x_append(x_append),
+    .x_append_after(x_append_after),
+    .x_drop_head(x_drop_head),
     .x_flush(x_flush),
     .due(update_due)
   );
@@ -1691,6 +1772,7 @@ module rcc_slice
       applied4 <= 1'b0;
       rewind4 <= 1'b0;
       mem_counted4 <= 1'b0;
+      ring_after4 <= 1'b0;
     end else begin
       evict4 <= evict3;
       spill4 <= update_spill;
@@ -1702,6 +1784,7 @@ module rcc_slice
       refill_deferred4 <= update_refill_deferred;
       applied4 <= apply3;
       rewind4 <= update_rewind;
+      ring_after4 <= x_mine && x_after;
       mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;
     end
   end
@@ -1725,6 +1808,7 @@ module rcc_slice
   logic [MEM_W-1:0] refill_record;
   logic [MEM_W-1:0] rewind_record;
   logic [127:0] rewind_data;
+  logic [PSN_W-1:0] ring_end4;
   logic [PSN_W-1:0] outstanding_psns4;
   logic [7:0] outstanding_most4;
   logic [7:0] ring_skip4;
@@ -1733,8 +1817,13 @@ module rcc_slice
   // Start ring reads at the entry before the newest ones that can be outstanding. A QP has at most 36 messages
   // outstanding and each holds at least one PSN from snd_una on, so the entries before them are acknowledged and
   // the reads skip them unseen.
+  // The ring of a line whose newest boundaries are in the extension ends before the extension's first message,
+  // and the records name that PSN as the end. A boundary that the extension gives to the ring after the record,
+  // into a place taken again, then ends at or after it and is passed like a later transmit event.
+  assign ring_end4 = ring_after4 ? x_base : result_ctx4.snd_nxt;
+
   always_comb begin
-    outstanding_psns4 = result_ctx4.snd_nxt - result_ctx4.snd_una;
+    outstanding_psns4 = ring_end4 - result_ctx4.snd_una;
     outstanding_most4 = (outstanding_psns4 < PSN_W'(MAX_OUTSTANDING)) ? 8'(outstanding_psns4) : 8'(MAX_OUTSTANDING);
     ring_skip4 = (result_ctx4.spill_count > outstanding_most4 + 8'd1)
                ? result_ctx4.spill_count - outstanding_most4 - 8'd1 : 8'd0;
@@ -1743,7 +1832,7 @@ module rcc_slice
 
   always_comb begin
     spill_record = {MR_SPILL, op4.qpn, 2'b00, spill_index4, 96'd0, spill_boundary4};
-    refill_record = {MR_REFILL, op4.qpn, 2'b00, ring_head4, 49'd0, ring_skip4[6:0], result_ctx4.snd_nxt,
+    refill_record = {MR_REFILL, op4.qpn, 2'b00, ring_head4, 49'd0, ring_skip4[6:0], ring_end4,
                      result_ctx4.snd_una, 13'd0, 3'(3'd4 - result_ctx4.bnd_count),
                      result_ctx4.spill_count - ring_skip4};
     rewind_data = '0;
@@ -1755,7 +1844,7 @@ module rcc_slice
     // holds the PSN of the NAK.
     rewind_data[39:32] = result_ctx4.spill_count - ring_skip4;
     rewind_data[63:40] = result_ctx4.msg_start;
-    rewind_data[87:64] = result_ctx4.snd_nxt;
+    rewind_data[87:64] = ring_end4;
     rewind_data[91:88] = rewind_order;
     rewind_data[99:92] = ring_skip4;
     rewind_record = {MR_REWIND, op4.qpn, 2'b00, ring_head4, rewind_data};
@@ -1783,12 +1872,16 @@ module rcc_slice
   rcc_slice_memq u_memq (
     .clk(clk),
     .rst_n(run_n),
+    .scan_en(scan_en),
     .push_first(push_first),
     .first_record(first_record),
     .push_second(push_second),
     .second_record(second_record),
+    .credit_in(mem_credit),
     .out_valid(mem_valid),
-    .out_record({mem_kind, mem_qpn, mem_index, mem_data})
+    .out_record({mem_kind, mem_qpn, mem_index, mem_data}),
+    .free_credits(top_credits),
+    .rewinds(rewinds_queued)
   );
 
   // return unused reservations

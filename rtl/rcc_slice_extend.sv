@@ -12,7 +12,11 @@ module rcc_slice_extend
 
   // compares of the operation in S2, and the boundary that S3 may append meanwhile
   input  logic [PSN_W-1:0] ack_point2,
+  input  logic ack_view2,
   input  logic [PSN_W-1:0] append_psn3,
+
+  // start of the next message of the line in S3
+  input  logic [PSN_W-1:0] start_psn3,
 
   // line of the operation in S3
   input  logic line_valid3,
@@ -22,6 +26,11 @@ module rcc_slice_extend
   // views for S3, all from registers
   output logic mine,
   output logic room,
+  output logic free,
+  output logic after,
+  output logic [PSN_W-1:0] base_psn,
+  output logic [PSN_W-1:0] next_psn,
+  output logic last_place,
   output logic [INDEX_W:0] count,
   output logic skip_any,
   output boundary_t window [4],
@@ -35,6 +44,8 @@ module rcc_slice_extend
   input  logic take_valid,
   input  logic [4:0] take_retired,
   input  logic append,
+  input  logic append_after,
+  input  logic drop_head,
   input  boundary_t append_boundary,
   input  logic flush,
 
@@ -51,6 +62,10 @@ module rcc_slice_extend
   boundary_t entry [DEPTH];
   logic [INDEX_W-1:0] head;
   logic closing;
+  logic after_ring;
+  logic [PSN_W-1:0] base;
+  logic [PSN_W-1:0] newest_next;
+  logic pop_head;
   logic [DEPTH-1:0] acked;
   logic [DEPTH-1:0] write_at;
   logic append_acked;
@@ -68,6 +83,12 @@ module rcc_slice_extend
   logic [INDEX_W-1:0] tail;
   logic [INDEX_W-1:0] head_take [5];
   logic [INDEX_W:0] count_take [5];
+  logic [INDEX_W:0] count_take_up [5];
+  logic [INDEX_W:0] count_up;
+  logic [INDEX_W:0] count_down;
+  logic [INDEX_W-1:0] head_up;
+  logic [DEPTH-1:0] tail_at;
+  logic [DEPTH-1:0] valid_kept;
   logic [INDEX_W-1:0] head_next;
   logic [INDEX_W:0] count_next;
   logic [PSN_W-1:0] entry_next [DEPTH];
@@ -106,9 +127,10 @@ module rcc_slice_extend
     append_acked = psn_before(append_psn3, ack_point2);
   end
 
+  // Only an operation that acknowledges compares, so that the view of any other one starts at the head.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      acked[i] <= write_at[i] ? append_acked : psn_before(entry[i].end_psn, ack_point2);
+      acked[i] <= ack_view2 && (write_at[i] ? append_acked : psn_before(entry[i].end_psn, ack_point2));
     end
   end
 
@@ -116,7 +138,17 @@ module rcc_slice_extend
   assign tail = ring_add(head, count);
   assign owner_valid = (count != '0);
   assign mine = owner_valid && line_valid3 && (owner_set == line_set3) && (owner_way == line_way3);
-  assign room = !closing && (!owner_valid || mine) && (count < FULL);
+  // A line whose ring was not empty when it took the extension keeps its newest boundaries here, after the ring.
+  // An acknowledgement from the first of them on has passed the whole ring.
+  assign after = owner_valid && after_ring;
+  assign base_psn = base;
+  assign next_psn = newest_next;
+
+  // Such a line cannot spill instead, so it may still append while a fill has closed the extension. It holds at
+  // most DEPTH - 1 entries, and a flush of it continues until the extension is empty.
+  assign room = (!closing || after) && (!owner_valid || mine) && (count < FULL);
+  assign free = !closing && !owner_valid;
+  assign last_place = (count == FULL - 1'b1);
 
   // find the first entry left after the acknowledged ones
   // The entries in use are kept as a mask in flops, so that S3 starts from them rather than from the head and count.
@@ -164,6 +196,10 @@ module rcc_slice_extend
   always_comb begin
     skip_end = '0;
     skip_start = '0;
+    if (!skip_any) begin
+      skip_end = base - 1'b1;
+      skip_start = base;
+    end
     for (int j = 0; j < 4; j++) begin
       window[j] = '0;
       window_valid[j] = 1'b0;
@@ -213,49 +249,69 @@ module rcc_slice_extend
     end
   end
 
-  // the mask of entries in use after each number of retired slots, selected by S3's one-hot count
+  // Prepare every count and mask from registers, so that the decisions of S3 only select. A take never meets a
+  // pop, because a line after its ring takes only once an acknowledgement has passed the ring.
   always_comb begin
     for (int k = 0; k <= 4; k++) begin
       valid_take[k] = ring_mask(head_take[k], count_take[k]);
+      count_take_up[k] = count_take[k] + 1'b1;
     end
-    valid_next = valid;
-    if (take_valid) begin
-      valid_next = '0;
-      for (int k = 0; k <= 4; k++) begin
-        if (take_retired[k]) begin
-          valid_next = valid_next | valid_take[k];
-        end
-      end
-    end
-    if (append) begin
-      valid_next[tail] = 1'b1;
-    end
-    if (flush) begin
-      valid_next = valid & ~last_at;
+    count_up = count + 1'b1;
+    count_down = count - 1'b1;
+    head_up = ring_add(head, (INDEX_W+1)'(1));
+    for (int i = 0; i < DEPTH; i++) begin
+      tail_at[i] = (tail == INDEX_W'(i));
     end
   end
 
-  // move the pointers
+  // the mask of entries in use after each number of retired slots, selected by S3's one-hot count, with the take
+  // as the last select
   always_comb begin
-    head_next = head;
-    count_next = count;
-    if (take_valid) begin
-      head_next = '0;
-      count_next = '0;
-      for (int k = 0; k <= 4; k++) begin
-        if (take_retired[k]) begin
-          head_next = head_next | head_take[k];
-          count_next = count_next | count_take[k];
-        end
+    logic [DEPTH-1:0] valid_taken;
+    valid_kept = valid;
+    if (pop_head) begin
+      valid_kept = valid & ~head_at;
+    end else if (flush && !after_ring) begin
+      valid_kept = valid & ~last_at;
+    end
+    valid_taken = '0;
+    for (int k = 0; k <= 4; k++) begin
+      if (take_retired[k]) begin
+        valid_taken = valid_taken | valid_take[k];
       end
     end
     if (append) begin
-      count_next = count_next + 1'b1;
+      valid_kept = valid_kept | tail_at;
+      valid_taken = valid_taken | tail_at;
     end
-    if (flush) begin
-      count_next = count - 1'b1;
-    end
+    valid_next = take_valid ? valid_taken : valid_kept;
   end
+
+  // move the pointers, with the append as the last select because it is decided last
+  always_comb begin
+    logic [INDEX_W:0] count_appended;
+    logic [INDEX_W:0] count_kept;
+    head_next = pop_head ? head_up : head;
+    count_appended = pop_head ? count : count_up;
+    count_kept = (pop_head || (flush && !after_ring)) ? count_down : count;
+    if (take_valid) begin
+      head_next = '0;
+      count_appended = '0;
+      count_kept = '0;
+      for (int k = 0; k <= 4; k++) begin
+        if (take_retired[k]) begin
+          head_next = head_next | head_take[k];
+          count_appended = count_appended | count_take_up[k];
+          count_kept = count_kept | count_take[k];
+        end
+      end
+    end
+    count_next = append ? count_appended : count_kept;
+  end
+
+  // A line after its ring gives up its oldest boundary of the extension to the ring when it is full, and a flush
+  // takes the oldest one first. Neither acknowledges, so the view then starts at the head.
+  assign pop_head = drop_head || (flush && after_ring);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,10 +319,16 @@ module rcc_slice_extend
       count <= '0;
       valid <= '0;
       closing <= 1'b0;
+      after_ring <= 1'b0;
     end else begin
       head <= head_next;
       count <= count_next;
       valid <= valid_next;
+      if (!owner_valid) begin
+        after_ring <= append_after;
+      end else if (take_valid) begin
+        after_ring <= 1'b0;
+      end
       if (close) begin
         closing <= 1'b1;
       end else if (open) begin
@@ -279,6 +341,25 @@ module rcc_slice_extend
     if (append) begin
       owner_set <= line_set3;
       owner_way <= line_way3;
+    end
+  end
+
+  // PSN after the newest boundary appended, which is the line's snd_nxt while the line keeps its boundaries after
+  // its ring, because each of its transmit events then appends
+  always_ff @(posedge clk) begin
+    if (append) begin
+      newest_next <= append_boundary.end_psn + 1'b1;
+    end
+  end
+
+  // start of the first message held here
+  // While the extension is free it follows the line in S3, so that it holds the start of the first boundary that
+  // is appended.
+  always_ff @(posedge clk) begin
+    if (!owner_valid) begin
+      base <= start_psn3;
+    end else if (pop_head) begin
+      base <= window[0].end_psn + 1'b1;
     end
   end
 

@@ -34,6 +34,11 @@ module rcc_slice_update
   // boundary extension of the line, when it holds one
   input  logic x_mine,
   input  logic x_room,
+  input  logic x_free,
+  input  logic x_after,
+  input  logic [PSN_W-1:0] x_base,
+  input  logic [PSN_W-1:0] x_next,
+  input  logic x_last_place,
   input  logic [4:0] x_count,
   input  logic x_skip_any,
   input  boundary_t x_window [4],
@@ -64,6 +69,8 @@ module rcc_slice_update
   output logic x_take,
   output logic [4:0] x_take_retired,
   output logic x_append,
+  output logic x_append_after,
+  output logic x_drop_head,
   output logic x_flush,
   output logic due
 );
@@ -112,11 +119,21 @@ module rcc_slice_update
   logic spill_cap;
 
   // boundary extension
+  logic x_passed;
+  logic x_in_line;
+  logic x_pass;
+  logic x_hold;
+  logic x_follow;
   logic x_used;
+  logic x_starts;
+  logic x_add_after;
+  logic x_rotate;
   logic [3:0] x_after_valid;
   logic [8:0] len_is;
   logic x_add;
   logic flush_valid;
+  logic flush_front;
+  logic flush_back;
   logic [PSN_W-1:0] x_start;
   logic [15:0] x_offset;
 
@@ -228,12 +245,20 @@ module rcc_slice_update
 
   // Continue the cached slots with the extension. Its window starts after the entries that the acknowledgement
   // passes, and it passes some only when it retires all four cached slots, because the extension follows them.
+  // A line whose ring lies before the extension continues with it only once the acknowledgement passes the ring.
+  // The line's snd_nxt then follows the newest boundary of the extension, and its snd_una is before the base, so
+  // whether the acknowledgement is valid is known from the extension's registers as well.
   always_comb begin
-    x_used = x_mine && (is_ack || is_nak || has_ack || is_tx);
+    x_passed = !psn_older(ack_point, x_base);
+    x_in_line = !psn_older(x_next, ack_point);
+    x_pass = x_mine && x_after && x_passed && x_in_line && (is_ack || is_nak || has_ack);
+    x_follow = x_mine && (!x_after || x_pass);
+    x_used = x_follow && (is_ack || is_nak || has_ack || is_tx);
+    x_starts = x_skip_any || x_after;
     for (int j = 0; j < 4; j++) begin
       x_after_valid[j] = x_used && x_window_valid[j];
     end
-    x_start = x_skip_any ? x_skip_start : '0;
+    x_start = x_starts ? x_skip_start : '0;
     x_offset = psn[15:0] + ~x_skip_end[15:0];
     // lengths of the whole sequence, cached slots first
     for (int m = 0; m <= 8; m++) begin
@@ -253,10 +278,11 @@ module rcc_slice_update
     ack_enable = is_ack | is_nak | has_ack;
     ack_valid = ack_enable && una_before_ack && !nxt_before_ack;
     all_acked = ack_valid && ack_at_nxt;
-    ring_cleared = all_acked;
+    ring_cleared = all_acked || (ack_valid && x_pass);
     // Retire as if the ACK were valid, and let ack_valid choose the result afterwards, to keep it off the shift.
+    // An acknowledgement that passes the ring also passes every cached slot, empty ones included.
     for (int i = 0; i < 4; i++) begin
-      retire[i] = ack_enable && in_count[i] && end_before_ack[i];
+      retire[i] = ack_enable && (in_count[i] ? end_before_ack[i] : x_pass);
       kept[i] = in_count[i] && !(ack_valid && retire[i]);
     end
     retired_is[0] = !retire[0];
@@ -321,17 +347,23 @@ module rcc_slice_update
       end
     end
     if (retired_is[4]) begin
-      start_acked = start_acked | ((x_used && x_skip_any) ? x_start : start_after[3]);
-      offset_acked = offset_acked | ((x_used && x_skip_any) ? x_offset : offset_after[3]);
+      start_acked = start_acked | ((x_used && x_starts) ? x_start : start_after[3]);
+      offset_acked = offset_acked | ((x_used && x_starts) ? x_offset : offset_after[3]);
     end
   end
 
   // transmit, NAK and timer decisions
+  // A line with spilled boundaries takes a free extension instead of spilling, and keeps its newest boundaries
+  // there after the ring until an acknowledgement passes the ring. While it holds all but one entry, each new
+  // boundary moves the oldest one of the extension to the ring.
   always_comb begin
-    slot_free = !slots_full && (spill_empty || ring_cleared);
+    x_hold = x_mine && x_after && !x_pass;
+    slot_free = !slots_full && (spill_empty || ring_cleared) && !x_hold;
     tx_slot = is_tx && slot_free;
-    x_add = is_tx && !slot_free && spill_empty && x_room;
-    tx_ring = is_tx && !slot_free && !x_add;
+    x_add = is_tx && !slot_free && (spill_empty || ring_cleared) && x_room && !x_hold;
+    x_add_after = is_tx && !slot_free && (x_hold ? !x_last_place : (x_free && !spill_empty && !ring_cleared));
+    x_rotate = is_tx && x_hold && x_last_place;
+    tx_ring = is_tx && !slot_free && !x_add && !x_add_after;
 
     // The new boundary goes to ring index spill_head + spill_count. With a boundary cached every ring entry is
     // outstanding, so the ring has room unless the QP is past its limit. Without one, the count also holds entries
@@ -413,23 +445,30 @@ module rcc_slice_update
   // Ask for a refill when slots are free and boundaries are spilled. Each case is decided from the compares
   // directly, not from the updated line, to keep the record decision short.
   always_comb begin
+    // Ask only from an operation without a transmit event. While its QP still sends, a refill would take an
+    // operation slot to bring back boundaries that the next ACKs pass, so the ACKs after the last transmit event
+    // and the sweep ask instead. A line that keeps its newest boundaries after its ring asks only from a sweep,
+    // because its ACKs empty the ring once they reach the extension.
     if (refill_applied) begin
-      want_refill = apply && !refill_done && (bnd_sum < 4'd4) && (spill_left != '0);
+      want_refill = apply && !refill_done && (bnd_sum < 4'd4) && (spill_left != '0) && !(x_mine && x_after);
     end else begin
       want_refill = apply && !is_install && !is_flush && !nak_rewind && !tx_slot && !slots_full && !spill_empty
-                 && !ring_cleared && !ctx_in.refill_pending;
+                 && !ring_cleared && !ctx_in.refill_pending && !is_tx && !(x_mine && x_after && !is_timeout);
     end
-    // A transmit event that wants a refill has spilled, unless its boundary was dropped, so count its spill record
-    // here from the operation alone.
-    refill_credit = mem_spare || (mem_reserved == 2'd2) || (mem_reserved == 2'd1 && !is_tx);
+    // No operation that asks for a refill spills, so a credit that it reserved is free for the record.
+    refill_credit = mem_spare || (mem_reserved != 2'd0);
     refill_valid = want_refill && refill_credit && refill_room;
     refill_deferred = want_refill && !refill_credit && refill_room;
     refill_blocked = want_refill && !refill_room;
-    // A flush puts the newest boundary of the extension in front of the ring.
+    // A flush puts the newest boundary of the extension in front of the ring, or the oldest one behind the ring
+    // when the extension follows the ring. A line after its ring that spills gives the ring the oldest boundary of
+    // the extension.
     flush_valid = apply && is_flush && x_mine;
+    flush_front = flush_valid && !x_after;
+    flush_back = flush_valid && x_after;
     spill_valid = (apply && tx_spill) || flush_valid;
-    spill_index = is_flush ? ctx_in.spill_head - 1'b1 : ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
-    spill_boundary = is_flush ? x_tail : '{wqe: wqe, end_psn: psn};
+    spill_index = flush_front ? ctx_in.spill_head - 1'b1 : ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
+    spill_boundary = is_flush ? (x_after ? x_window[0] : x_tail) : (x_rotate ? x_window[0] : '{wqe: wqe, end_psn: psn});
     rewind_valid = apply && nak_rewind;
     rewind_refill = !ctx_in.refill_pending && refill_room;
   end
@@ -464,7 +503,7 @@ module rcc_slice_update
     if (live && ack_valid) begin
       ctx_out.snd_una = ack_point;
       ctx_out.bnd_count = count_acked;
-      ctx_out.msg_start = ring_cleared ? ack_point : start_acked;
+      ctx_out.msg_start = all_acked ? ack_point : start_acked;
     end
     // An ACK of everything empties the ring. A refill still pending then counts from a head that is gone, so its
     // beat only ends the wait, and the line asks for no other refill until then.
@@ -511,10 +550,17 @@ module rcc_slice_update
       ctx_out.retry = '0;
     end
 
-    // flush of the extension
-    if (flush_valid) begin
+    // flush of the extension, in front of the ring or behind it as a transmit event spills
+    if (flush_front) begin
       ctx_out.spill_head = ctx_in.spill_head - 1'b1;
       ctx_out.spill_count = ctx_in.spill_count + 1'b1;
+    end
+    if (flush_back) begin
+      if (!any_kept && spill_cap) begin
+        ctx_out.spill_head = ctx_in.spill_head + 1'b1;
+      end else begin
+        ctx_out.spill_count = ctx_in.spill_count + 1'b1;
+      end
     end
 
     // pending refill
@@ -608,7 +654,9 @@ module rcc_slice_update
     live = apply && !is_install;
     x_take = live && ack_valid && x_used;
     x_take_retired = retired_is;
-    x_append = live && x_add;
+    x_append = live && (x_add || x_add_after || x_rotate);
+    x_append_after = live && x_add_after && !x_hold;
+    x_drop_head = live && x_rotate;
     x_flush = flush_valid;
   end
 

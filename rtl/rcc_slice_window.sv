@@ -40,6 +40,10 @@ module rcc_slice_window
   input  logic take_valid,
   input  logic [INDEX_W-1:0] take_index,
 
+  // QP whose evict records may still wait in the slice's record queue, and whether they do from the next cycle on
+  input  logic [QPN_W-1:0] victim_qpn,
+  input  logic victim_hold_next,
+
   // own issue candidate
   output logic cand_valid,
   output logic [INDEX_W-1:0] cand_index,
@@ -77,6 +81,7 @@ module rcc_slice_window
   logic [PSN_W-1:0] bound [DEPTH];
   logic [DEPTH-1:0] known;
   logic [DEPTH-1:0] fit;
+  logic [DEPTH-1:0] victim_held;
 
   logic [DEPTH-1:0] tx_match;
   logic [DEPTH-1:0] tx_first;
@@ -191,7 +196,7 @@ module rcc_slice_window
   // Pick the round-robin candidate as one-hot. The entries at or after the pointer are kept as a mask in flops,
   // so the choice needs no compare with a pointer.
   always_comb begin
-    issuable = valid & ~held & clear;
+    issuable = valid & ~held & clear & ~victim_held;
     issuable_upper = issuable & rr_upper;
     cand_valid = (issuable != '0);
     cand_first = (issuable_upper != '0) ? first_of(issuable_upper) : first_of(issuable);
@@ -334,6 +339,9 @@ module rcc_slice_window
         bound[i] <= known_next;
         known[i] <= 1'b1;
       end
+      // Keep the compare with the victim's QPN in a flop, to keep it off the issue path.
+      victim_held[i] <= victim_hold_next && ((insert_valid && !merge_found && free_first[i]) ? (insert_qpn == victim_qpn)
+                                                                                            : (qpn[i] == victim_qpn));
       if (insert_valid && !merge_found && free_first[i]) begin
         qpn[i] <= insert_qpn;
         psn[i] <= insert_psn;

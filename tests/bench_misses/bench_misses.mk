@@ -11,10 +11,9 @@ bench-misses-build:
 # spill run's traffic with the fills of its 100 QPs inside the measured
 # rounds, and workload_95 offers both ports in every cycle at 94% hits with
 # context memory answering in 30 to 80 cycles; both fall below one ACK and
-# one transmit event per cycle. hot_qp_pair, hot_qp_lag, hot_qp_pair_lag,
-# acked_spill_rate and acked_spill_rate_16 fall below it with spilling lines.
-BENCH_MISSES := spill_cold:L15 workload_95:L14 hot_qp_pair:L23 hot_qp_lag:L23 hot_qp_pair_lag:L23 \
-  acked_spill_rate:L25 acked_spill_rate_16:L25
+# one transmit event per cycle. acked_spill_rate and acked_spill_rate_16 fall
+# below it with 100 spilling lines, at the context memory port's bound.
+BENCH_MISSES := spill_cold:L15 workload_95:L14 acked_spill_rate:L25 acked_spill_rate_16:L25
 
 bench-misses: bench-misses-build
 	@$(if $(BENCH_MISSES),$(foreach miss,$(BENCH_MISSES),$(BENCH_MISSES_RUN) run $(subst :, ,$(miss)) && ) true,\
