@@ -11,13 +11,16 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the eighteen runs of the extra bench list
-in the sign-off configurations. The workload gives 1,000 ACK and 1,000
-transmit events per 1,000 cycles with the bench's seed. Seven cases are
-listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
-``workload_95`` (row L14), each below one ACK and one transmit event per
-cycle, ``hot_qp_pair``, ``hot_qp_lag`` and ``hot_qp_pair_lag`` (row L23),
-and ``acked_spill_rate`` and ``acked_spill_rate_16`` (row L25).
+and ``crowded_merge``, and so do sixteen of the eighteen runs of the extra
+bench list in the sign-off configurations. ``full_ring_seven`` and
+``full_ring_ten`` fail at their drain: the QP that holds the boundary
+extension times out 46 cycles after the case raises TIMEOUT, so the reference
+model sends it no ACK before its earliest deadline and the drain's 5,000
+cycles run out (row L24). The workload gives 1,000 ACK and 1,000 transmit
+events per 1,000 cycles with the bench's seed. Four cases are listed misses
+(``make bench-misses``): ``spill_cold`` (row L15) and ``workload_95`` (row
+L14), each below one ACK and one transmit event per cycle, and
+``acked_spill_rate`` and ``acked_spill_rate_16`` (row L25).
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -650,13 +653,8 @@ was worked through in the same way, with its failing case.
      - Each MSHR keeps a hot bit, set when an event parks on it while it is
        the line's replay lock. A transmit event of a hot QP waits at the
        head as well.
-     - ``+test=hot_qp_pair`` is a listed miss: its lists now empty, but
-       the line without the boundary extension spills to its ring, and the
-       pair reaches 1,948 ACK and 1,745 TX. ``+test=hot_qp_lag`` (one QP
-       alone in each slice in turn) and ``+test=hot_qp_pair_lag`` (two QPs
-       per slice), whose ACKs stay 0 to 30 messages behind, are listed
-       misses too: their lines keep spilling and refilling, and the rounds
-       reach 1,731 to 1,946 and 1,263 to 1,276 TX in 2,000 cycles
+     - ``+test=hot_qp_pair`` (2,000 ACK and 2,000 TX in 2,000 cycles with
+       the mend of row L26)
    * - L24
      - high
      - A QP with 36 messages outstanding, of which an ACK retires the seven
@@ -672,9 +670,9 @@ was worked through in the same way, with its failing case.
        a place is written over only when its entry and the next one are
        acknowledged (specification, Full ring). ``msg_start`` stays the
        first PSN of the message at ``spill_head``.
-     - ``+test=full_ring_seven``, ``+test=full_ring_ten``,
-       ``+test=set_msg_start``, ``+test=full_ring_clear``; ``make model``
-       (ring model)
+     - ``+test=full_ring_seven``, ``+test=full_ring_ten`` (both fail at
+       their drain, see above), ``+test=set_msg_start``,
+       ``+test=full_ring_clear``; ``make model`` (ring model)
    * - L25
      - high
      - 100 QPs over the four slices with five messages outstanding each,
@@ -690,9 +688,38 @@ was worked through in the same way, with its failing case.
        bounds the rate below 1,000 of each for this traffic.
      - No spill waits for a refill, and a refill skips acknowledged
        entries without reading them. Both cases stay listed misses at the
-       context memory port's bound: ``acked_spill_rate`` runs at 921 TX and
-       921 ACK per 1,000 cycles with the port at 992 requests,
-       ``acked_spill_rate_16`` at 908 and 908 with 994 requests, of which
-       about 910 are ring writes and 90 refill reads.
+       context memory port's bound: ``acked_spill_rate`` runs at 931 TX and
+       931 ACK per 1,000 cycles and ``acked_spill_rate_16`` at 917 and 917,
+       with the port busy in every cycle, of which about 890 and 910 are
+       ring writes and 108 and 88 refill reads.
      - ``+test=acked_spill_rate``, ``+test=acked_spill_rate_16`` (listed
        misses)
+   * - L26
+     - high
+     - A QP alone in its slice with an ACK and a transmit event in every
+       cycle, each ACK leaving 0 to 30 of its newest messages
+       unacknowledged: once its line spilled, ``spill_count`` never
+       returned to 0, so every transmit event spilled. A spill held its
+       memory record credit for nine cycles, from the choice until the top
+       had taken the record from its inbox and the credit was back, against
+       six credits, so the slice ran at six operations in nine cycles while
+       every event spilled, and every refill beat took an operation slot
+       (``+test=hot_qp_lag``: 1,731 to 1,946 TX in 2,000 cycles). Of two
+       such QPs the line without the extension spilled with every event
+       (``+test=hot_qp_pair_lag``: 1,263 to 1,276 TX).
+     - The extension keeps the newest boundaries of a line whose ring is not
+       empty, after the ring, and an ACK that reaches them empties the ring.
+       A memory record reserves an entry of a seven-entry record queue, free
+       again when the record leaves the slice, and leaves with one of the
+       top's six credits. Operations with a transmit event ask for no
+       refill, and a line after its ring asks only from a sweep. Its refill
+       and rewind records name the extension's first PSN as the end of the
+       ring, since a boundary that the extension gives to the ring after the
+       record can take a place that the refill reads. The slice holds the
+       events of an evicted QP until its evict records have left the queue,
+       and a NAK while its rewind records in the slice and the inbox could
+       exceed six.
+     - ``+test=hot_qp_lag``, ``+test=hot_qp_pair_lag``,
+       ``+test=hot_qp_pair`` (2,000 ACK and 2,000 TX in every round);
+       ``make model`` (ring model) and ``make model-variants``
+       (``ring_end_nxt``), whose counterexample has no bench case yet

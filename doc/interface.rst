@@ -660,8 +660,10 @@ Record credits
 ~~~~~~~~~~~~~~
 
 Each record output is valid-only. The slice starts with 2 request credits, 4
-miss credits and 6 memory credits, reserves them when it chooses an
-operation and gains one per cycle in which the matching credit input is 1.
+miss credits and 6 memory credits and gains one per cycle in which the
+matching credit input is 1. It reserves request and miss credits when it
+chooses an operation, and spends a memory credit when a memory record leaves
+its record queue (see Record credits in the RCC specification).
 The top returns a request credit when the arbiter grants the request, a miss
 credit when the record leaves the slice's miss FIFO, and a memory credit
 when an evict, spill or rewind record leaves the memory record inbox. A
@@ -686,13 +688,17 @@ Memory records
    * - 2 spill
      - ``mem_index[5:0]`` ring index, ``mem_data[31:0]`` boundary. A dropped
        boundary emits no record and pulses the slice's ``spill_overflow``. A
-       flush of the boundary extension writes to ``spill_head`` - 1
+       flush of the boundary extension writes to ``spill_head`` - 1, or to
+       ``spill_head`` + ``spill_count`` when the extension lies after the
+       ring
    * - 3 refill
      - ``mem_index[5:0]`` = ``spill_head`` + k, ``mem_data[7:0]`` =
        ``spill_count`` - k, the entries to read, ``mem_data[10:8]`` = free
-       slots, ``mem_data[47:24]`` = ``snd_una``, ``mem_data[71:48]`` =
-       ``snd_nxt``, ``mem_data[78:72]`` = k, the entries skipped unread (see
-       Boundaries, spills and refill in the RCC specification)
+       slots, ``mem_data[47:24]`` = ``snd_una``, ``mem_data[71:48]`` = the
+       end of the ring (``snd_nxt``, or the first PSN of the boundary
+       extension when the line keeps its newest boundaries there),
+       ``mem_data[78:72]`` = k, the entries skipped unread (see Boundaries,
+       spills and refill in the RCC specification)
    * - 4 rewind
      - ``mem_index[5:0]`` = ``spill_head`` + k. ``mem_data`` holds the fields
        in the table below
@@ -718,7 +724,7 @@ The ``mem_data`` bits of a rewind record not listed here are 0.
      - ``msg_start``, the first PSN of the first spilled message, used only
        when k is 0
    * - 87:64
-     - ``snd_nxt``
+     - end of the ring, as in a refill record
    * - 91:88
      - number of the rewind record, counted per slice modulo 16
    * - 99:92
@@ -838,14 +844,16 @@ either order.
    * - Refill or rewind against later events of their QP
      - Later events are applied in arrival order around the refill beat. New
        boundaries spill while ``spill_count`` is not zero, and into a ring
-       counted full as the RCC specification gives under Full ring. The top
+       counted full as the RCC specification gives under Full ring, unless
+       the boundary extension takes them after the ring. The top
        skips the boundaries acknowledged before the refill was asked for and
        those whose places later boundaries took, and the slice those
        acknowledged meanwhile.
    * - Eviction of a line whose boundaries the extension holds
-     - The boundaries move to the ring in front of ``spill_head`` before the
-       tag write, and the evict record carries them. Boundaries of the line
-       sent meanwhile spill behind them.
+     - The boundaries move to the ring before the tag write, in front of
+       ``spill_head``, or behind the ring when the extension lies after it,
+       and the evict record carries them. Boundaries of the line sent
+       meanwhile go behind them.
    * - Refill beat for a QP evicted since the refill was asked for
      - Returned empty when the evict record reached the top first, else
        dropped by the slice because the QP is not cached or has no refill
@@ -856,8 +864,8 @@ either order.
        the read is accepted override the memory data. A later spill into a
        ring place that a rewind still searches waits in the top until the
        rewind is done. A refill does not hold spills: a later boundary that
-       takes a place it reads ends after the refill's ``snd_nxt``, and the
-       refill skips it.
+       takes a place it reads ends at or after the end of the ring that the
+       refill names, and the refill skips it.
    * - Timer expiry against an ACK or NAK of the same QP
      - Applied in pipeline order. A timeout request is issued only if the
        line is still armed and its deadline reached when the sweep or

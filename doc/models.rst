@@ -25,8 +25,10 @@ Configuration              States      Rules fired   Time
 messages                   4,059,209   16,816,564    101 s
 messages with ``rst_n``    385,321     1,619,767     8 s
 pipeline                   687,452     6,593,568     61 s
-ring                       1,166,450   4,821,399     5 s
+ring                       1,413,707   6,437,108     10 s
 =========================  ==========  ============  ======
+
+The ring model's figures come from a later run with 3 threads, after the extension after the ring was added.
 
 No error was found in any of the four configurations, and every variant of ``make model-variants`` failed with its
 own counterexample.
@@ -132,11 +134,14 @@ The model needed these rules, which the specification must state.
    arrived, and each side ignores credit pulses while ``cm_restart_req`` is high. A pulse that arrives after the
    counts were reset raises a count above its start value.
 
-The RTL meets two of these rules in another way, as the RCC specification describes. Instead of the hold at S0 of
+The RTL meets three of these rules in another way, as the RCC specification describes. The slice's memory
+record queue can hold records while the top has no credit for them, so a miss record of a QP could reach the top
+ahead of that QP's evict record. The slice therefore chooses no event of an evicted QP until its evict records
+have left the slice, which keeps decision 1's order. Instead of the hold at S0 of
 decision 2, the top holds an install while four MSHRs of its slice and set hold their lock, counting each until the
 slice reports it free, so the slice's fill always finds a way. Instead of the third credit of decision 3, a fill
-reserves two credits for its evict records, and the refill that its install can ask for takes a spare credit or is
-deferred.
+reserves two entries of the record queue for its evict records, and the refill that its install can ask for takes
+a spare entry or is deferred.
 
 The MBIST reset takes the same path as ``rst_n`` from the point of view of these messages (functional state
 cleared, tag clear, then the restart handshake), so it is covered by the restart configuration.
@@ -158,17 +163,19 @@ What it leaves out
 * The spill ring never wraps, because at most three transmit events are sent per QP, and its places are never
   taken again. A ring read is issued when its record is taken and goes to context memory ahead of every later
   spill, so a refill never meets a later boundary here. The ring model covers both.
-* The slice's boundary extension, which keeps the boundaries after a line's cached four in the slice for one
-  line at a time, is left out. It never leaves the slice except through spill records that a flush writes in
-  front of the ring's head before an eviction, which the model's evict path and ring order cover. The RTL
-  testbench runs cover the extension itself.
+* The slice's boundary extension, which keeps a line's boundaries beyond its cached four in the slice for one
+  line at a time, is left out. It never leaves the slice except through spill records, which the model's evict
+  path and ring order cover: those that a flush writes in front of the ring's head, or behind the ring when the
+  extension lies after it, and those that a full extension after the ring gives to the ring. The ring model
+  covers the extension after the ring, and the RTL testbench runs cover the extension itself.
 * The refill engine is one step per record. Its five contexts per slice, the four read tags they share and its
   word-by-word scan are not modelled, and neither is the numbering of rewind records that keeps a slice's requests
   behind its earlier rewinds.
 * The fill engine's slots and the order in which they send reads and install are not modelled; the model's fill
   is one step per miss.
-* Counts of the real design (8 MSHRs, 4 ways, 12 fill slots, 6 memory credits, 16 table entries, 4096 ring
-  entries, 8 context memory credits) are far larger. The model shows the order of messages, not the sizing.
+* Counts of the real design (8 MSHRs, 4 ways, 12 fill slots, 6 memory credits and 7 record queue entries, 16 table
+  entries, 4096 ring entries, 8 context memory credits) are far larger. The model shows the order of messages, not
+  the sizing.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -282,9 +289,10 @@ victim QP, hits a way that now belongs to B.
 Ring model
 ----------
 
-``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the spill records on their way to
-it and one refill, each step one action: a transmit event, an ACK of any number of messages, a spill write
-reaching memory, the line asking for a refill, the refill engine reading one ring place, its beat, and an
+``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the boundary extension when it
+holds the line's newest boundaries after the ring, the spill records on their way to the ring and one refill,
+each step one action: a transmit event, an ACK of any number of messages, a spill write reaching memory, the
+line asking for a refill, the refill engine reading one ring place, its beat, a flush of the extension and an
 eviction with the QP fetched again at once. Messages are numbered, and a ring place holds the number of the
 message whose boundary it holds.
 
@@ -300,6 +308,11 @@ What it covers
   ``msg_start`` that it sets.
 * An ACK of everything while a refill is pending, and the stale beat.
 * An eviction while the refill is open: the beat is lost, and the count is kept to the idle cap.
+* The extension after the ring: a transmit event that would spill takes it when it is free (a choice in each
+  step, since another line may hold it), a full extension gives its oldest boundary to the ring as the new one
+  comes in, an ACK that reaches its first message empties the ring and moves that message to the cached slot,
+  and a flush puts its boundaries behind the ring before an eviction. A refill record names the end of the ring
+  before the extension's first message.
 
 Sizes
 ~~~~~
@@ -310,6 +323,7 @@ Item                Size   Reason
 Cached boundaries   1      stands for the four of a line
 Ring                4      the smallest above the limit plus one, as 64 is above 36
 Limit               3      messages outstanding, counting the cached one
+Extension           1      the smallest at which a full extension gives a boundary to the ring
 Messages            10     enough to wrap the ring twice and reach the caps
 Caps                7, 15  127 and 255 scaled to the ring, 2 x 4 - 1 and 4 x 4 - 1
 Spill records       3      on their way to memory at once
@@ -326,6 +340,8 @@ Properties
   one; a beat skips only acknowledged entries and returns the message counted at its position.
 * ``spill_count`` stays within its caps.
 * ``msg_start`` names the message at ``spill_head`` whenever that message is outstanding.
+* No message in the extension after the ring is acknowledged, so an ACK that reaches the extension always empties
+  the ring.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -335,6 +351,8 @@ What it leaves out
 * One refill at a time. A stale refill's beat is awaited before the next is asked for, as in the RTL, but the
   case of a second job of the same QP after an eviction is left out.
 * Rewinds, the collector and the fill and evict engine are in the message model. The eviction here is one step.
+* The extension holds one message, and only after the ring. Following the cached four it only adds cached slots,
+  which the model's one cached slot stands for. After a pass, the message that it held becomes the cached one.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -350,6 +368,9 @@ Variant            Failure                                         Design answer
                                                                    everything emptied only ends the wait
 ``ring_no_skip``   cached boundary is the oldest outstanding       the slice skips returned boundaries
                    message                                         acknowledged since the record
+``ring_end_nxt``   ring read finds another message                 a refill record of a line whose newest
+                                                                   boundaries are in the extension names the
+                                                                   extension's first PSN as the end of the ring
 =================  ==============================================  ==============================================
 
 Testbench cases

@@ -76,7 +76,7 @@ own logic. Both levels miss these counts.
      - 16,000
      - about 112,000
    * - Synthesis
-     - 64,740 (``make slice-synth`` on this RTL)
+     - 66,884 (``make slice-synth`` on this RTL)
      - 133,929 (``make top-synth`` on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs
@@ -353,7 +353,8 @@ burst of ACK-port events into one slice then fills the transmit FIFO's
 slack rather than the ACK skids, whose ready flops stop the whole port.
 
 An operation is eligible only when its credits, its MSHR and its write buffer
-room are available, as the sections below describe.
+room are available and no rule under Record credits holds it, as the sections
+below describe.
 
 Pipeline
 ~~~~~~~~
@@ -473,14 +474,15 @@ saturates at 15.
    * - Event
      - Update
    * - transmit (WQE ``w``, last PSN ``e``)
-     - The message starts at ``snd_nxt``. If a slot is free and
-       ``spill_count`` is 0 (or the same operation empties the ring),
-       ``{w, e}`` is appended as the next slot. Else, if ``spill_count`` is
-       0 and the boundary extension of the slice is free or holds this line
-       and has room, it is appended to the extension. Otherwise the boundary
-       is spilled at ring index ``spill_head + spill_count`` (modulo 64) and
-       ``spill_count`` is incremented, or dropped or placed at the cap as
-       described under Full ring. Then ``snd_nxt``
+     - The message starts at ``snd_nxt``. If a slot is free,
+       ``spill_count`` is 0 (or the same operation empties the ring) and
+       the line keeps no boundary in the extension after its ring,
+       ``{w, e}`` is appended as the next slot. Else, if the boundary
+       extension of the slice takes it (see Boundary extension), it is
+       appended to the extension. Otherwise the boundary is spilled at ring
+       index ``spill_head + spill_count`` (modulo 64) and ``spill_count`` is
+       incremented, or dropped or placed at the cap as described under Full
+       ring. Then ``snd_nxt``
        becomes ``e + 1``, ``last_wqe`` becomes ``w``, the timer is armed,
        and an unarmed timer gets ``deadline`` = now + TIMEOUT.
    * - ACK (PSN ``p``)
@@ -488,9 +490,9 @@ saturates at 15.
        changes nothing. Otherwise ``snd_una`` becomes ``p``, ``retry``
        becomes 0, and the cached boundaries whose end PSN is before ``p`` are
        retired (the rest move down to slot 0, and the extension refills the
-       freed slots). When any is retired, ``msg_start`` becomes the last
-       retired end PSN plus 1. If ``p`` equals ``snd_nxt`` the timer is
-       disarmed, else ``deadline`` = now + TIMEOUT.
+       freed slots when it follows them). When any is retired, ``msg_start``
+       becomes the last retired end PSN plus 1. If ``p`` equals ``snd_nxt``
+       the timer is disarmed, else ``deadline`` = now + TIMEOUT.
    * - NAK (PSN ``p``)
      - The ACK part for ``p`` is applied first, as above. A NAK with ``p``
        at ``snd_nxt`` or after it changes nothing more. Otherwise ``retry`` is
@@ -528,7 +530,10 @@ An ACK, or the ACK part of a NAK, that acknowledges everything (``p`` =
 ``snd_nxt``) empties the ring. ``spill_head`` advances by ``spill_count``,
 ``spill_count`` becomes 0 and ``msg_start`` becomes ``snd_nxt``. No refill is
 then needed for the acknowledged spills, and a refill still pending is marked
-stale (see Full ring).
+stale (see Full ring). An ACK that reaches the first message in the extension
+of a line that keeps its newest boundaries there, after its ring, empties the
+ring in the same way, and ``msg_start`` becomes the first PSN of the first
+message left (see Boundary extension).
 
 An error request and the ``error`` bit are reports only. The RCC does not
 check ``error`` on later events, so software must stop the QP and set its
@@ -629,28 +634,39 @@ Boundaries, spills and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The boundary line holds the four oldest outstanding messages, which is where
-a go-back-N NAK points. The boundaries after them are held by the slice's
-boundary extension, for one line at a time, or spilled to the QP's ring in
-context memory (64 entries, from ``spill_head``). ``spill_count`` in the
-context line counts the ring entries from ``spill_head``, including
-acknowledged ones that no beat has skipped yet. While it is not zero each new
-boundary spills too, so the cached four, and then the extension, stay the
-oldest. A QP may have at most 36 messages outstanding, counting those in the
-extension.
+a go-back-N NAK points. The boundaries after them are spilled to the QP's
+ring in context memory (64 entries, from ``spill_head``) or held by the
+slice's boundary extension, for one line at a time, either between the cached
+four and the ring or after the ring (see Boundary extension). ``spill_count``
+in the context line counts the ring entries from ``spill_head``, including
+acknowledged ones that no beat has skipped yet. While it is not zero a new
+boundary goes to the ring too, unless the extension takes it after the ring,
+so the cached four stay the oldest and the ring stays in order. A QP may have
+at most 36 messages outstanding, counting those in the extension.
 
-After an update, a line with a free slot, a nonzero ``spill_count`` and no
-refill pending emits a refill record and sets ``refill_pending``, whichever
-operation made it so. The record carries ``snd_una``, ``snd_nxt`` and the
-number of free slots. A QP has at most 36 messages outstanding and each of
-them holds at least one PSN from ``snd_una`` on, so at most d = min(36,
-``snd_nxt`` - ``snd_una``) ring entries are outstanding, and they are the
-newest. The record therefore names the ring from the entry before them: it
-skips the first ``spill_count`` - d - 1 entries (none when that is not
-positive) and counts them in its skip field.
+After an update by an operation that carries no transmit event, a line with
+a free slot, a nonzero ``spill_count`` and no refill pending emits a refill
+record and sets ``refill_pending``. An operation with a transmit event asks
+for none: its QP is still sending, so the ACKs that follow pass most of what
+a refill would bring back, and the refill beat would take an operation slot
+from the stream. The ACKs after the QP's last transmit event, the refill
+beats and the sweep ask instead. A line that keeps its newest boundaries in
+the extension after its ring asks only from a sweep, because its ACKs empty
+the ring once they reach the extension.
+
+The record carries ``snd_una``, the end of the ring and the number of free
+slots. The end of the ring is ``snd_nxt``, or the first PSN of the
+extension's first message when the line keeps its newest boundaries there. A
+QP has at most 36 messages outstanding and each of them holds at least one
+PSN from ``snd_una`` on, so at most d = min(36, end - ``snd_una``) ring
+entries are outstanding, and they are the newest of the ring. The record
+therefore names the ring from the entry before them: it skips the first
+``spill_count`` - d - 1 entries (none when that is not positive) and counts
+them in its skip field.
 
 The refill engine reads the named entries from the first one on and skips
 every entry that ends before the record's ``snd_una`` (acknowledged) or not
-before its ``snd_nxt`` (a later boundary took its place, see Full ring),
+before its end of the ring (a later boundary took its place, see Full ring),
 together with every entry before it. It returns the next n entries, at most
 the free slots of the record, in an ``FB_REFILL`` beat, with the skip count k
 of the entries before them counted from ``spill_head`` and the first PSN of
@@ -691,12 +707,15 @@ first and a beat that installs a boundary has skipped every acknowledged
 entry before it. Such a ring holds at most 35 entries when a boundary is
 added, so it never fills under the limit. A transmit event whose boundary
 would make ``spill_count`` and the line's boundaries in the extension exceed
-64 is past the limit, and its boundary is dropped and ``spill_overflow`` is
-signalled.
+64 is past the limit, and the boundary that it would add to the ring is
+dropped and ``spill_overflow`` is signalled. For a line that keeps its newest
+boundaries in the extension after its ring, that is the extension's oldest
+one.
 
 Without a cached boundary the count also holds entries that ACKs passed. A
-new boundary still goes to ring index ``spill_head`` + ``spill_count``
-(modulo 64) and the count grows, up to 127 entries, or 255 while a refill is
+boundary added to the ring, a new one or the oldest one of an extension after
+the ring, still goes to ring index ``spill_head`` + ``spill_count`` (modulo
+64) and the count grows, up to 127 entries, or 255 while a refill is
 pending. From 64 on, the boundary takes the place of the entry 64 before it.
 Under the limit at most 35 of the counted entries are outstanding when a
 boundary is added, so that entry and the one after it are acknowledged. At
@@ -717,22 +736,24 @@ rely on:
   record skips no entry, which a count of 127 or more never allows.
 
 A refill read can meet a place taken since its record was made. The later
-boundary ends at or after the record's ``snd_nxt``, so the engine skips it
-as passed. When it sees a taken place, that entry and the next were
-acknowledged then, so every entry up to there that it skips is acknowledged
-by the time the beat is applied, and every entry that it returns is the one
-that the record counted. Only the first PSN of its beat can then be wrong,
-when the entry before the first returned one was taken, but that first
-returned boundary is acknowledged then and the slice skips it, so it takes
-``msg_start`` from the returned boundaries instead. A refill pending while
-``spill_count`` is above 64 counts from the ``spill_head`` of its record,
-which stays until the beat, so the count left after k + n is kept to the
-newest 64 entries.
+boundary ends at or after the end of the ring that the record names, because
+it is a later transmit event's or one that the extension held after the ring
+when the record was made, so the engine skips it as passed. When it sees a
+taken place, that entry and the next were acknowledged then, so every entry up
+to there that it skips is acknowledged by the time the beat is applied, and
+every entry that it returns is the one that the record counted. Only the first
+PSN of its beat can then be wrong, when the entry before the first returned
+one was taken, but that first returned boundary is acknowledged then and the
+slice skips it, so it takes ``msg_start`` from the returned boundaries
+instead. A refill pending while ``spill_count`` is above 64 counts from the
+``spill_head`` of its record, which stays until the beat, so the count left
+after k + n is kept to the newest 64 entries.
 
-An ACK of everything (``p`` = ``snd_nxt``) empties the ring also while a
-refill is pending. The pending refill then counts from a head that is gone,
-so the line marks it stale (``refill_stale``), its beat only ends the wait,
-and the line asks for no refill until then.
+An ACK of everything (``p`` = ``snd_nxt``), or one that reaches the extension
+after the ring, empties the ring also while a refill is pending. The pending
+refill then counts from a head that is gone, so the line marks it stale
+(``refill_stale``), its beat only ends the wait, and the line asks for no
+refill until then.
 
 An evicted context is written with ``refill_pending`` and ``refill_stale``
 cleared, and with at most 127 ring entries, the ones beyond given up as at
@@ -743,44 +764,72 @@ again after its next install.
 Boundary extension
 ~~~~~~~~~~~~~~~~~~
 
-A QP with more than four messages outstanding and an empty ring keeps the
-next boundaries in the slice's boundary extension instead of spilling them.
-The extension holds 12 boundaries (``EXTEND_DEPTH``) of one line, so a QP that
-sends a message and gets an ACK in every cycle, with about 12 messages
-outstanding, needs neither spill nor refill records and runs at one
-operation per cycle. Other lines spill to their rings as before while the
-extension is taken. It is free again once its line has no boundary left in
-it.
+The slice's boundary extension holds 12 boundaries (``EXTEND_DEPTH``) of one
+line beyond its cached four, so that a hot QP does not spill. It takes a
+line's boundaries in one of two places in the line's order:
 
-The extension is a ring of registers with a head and a count. Its boundaries
-follow the four cached ones. A transmit event appends when the cached slots
-stay full, ``spill_count`` is 0 and the extension has room. When it is full,
-new boundaries of its line spill to the ring, after the extension's. An ACK
-that retires cached slots moves the next boundaries of the extension into the
-freed slots in the same operation. When it retires all four it also drops the
-boundaries of the extension that it acknowledges, and the slots take the ones
-after them. So while the extension holds a line's boundaries, the line's four
-cached slots are full and no refill is pending.
+* after the cached four, when the line's ring is empty, so that a QP that
+  sends a message and gets an ACK in every cycle, with about 12 messages
+  outstanding, needs neither spill nor refill records;
+* after the ring, when the line's ring is not empty, so that a QP whose
+  boundaries spilled stops spilling with every transmit event and its ring
+  empties once its ACKs catch up.
+
+Other lines spill to their rings as before while the extension is taken. It
+is free again once its line has no boundary left in it.
+
+The extension is a ring of registers with a head and a count. Following the
+cached four, a transmit event appends when the cached slots stay full,
+``spill_count`` is 0 and the extension has room. When it is full, new
+boundaries of its line spill to the ring, after the extension's. An ACK that
+retires cached slots moves the next boundaries of the extension into the
+freed slots in the same operation. When it retires all four it also drops
+the boundaries of the extension that it acknowledges, and the slots take the
+ones after them. So while the extension follows a line's cached four, those
+slots are full and no refill is pending.
+
+A transmit event of a line whose boundary would spill to a non-empty ring
+takes a free extension instead. The extension notes the first PSN of that
+message (its base), and from then on every transmit event of the line
+appends to it. While it holds 11 boundaries, a new one moves the oldest
+boundary of the extension to the ring at ``spill_head`` + ``spill_count``,
+which keeps the ring in order, and the base moves to the next message. The
+extension holds at most 11 boundaries there, so that the entry that a
+transmit event writes is never in use. ACKs retire the cached slots as usual
+but take nothing from the extension, and refill beats fill the free slots
+from the ring. An ACK that reaches the base has acknowledged every ring
+entry. It empties the ring as an ACK of everything does, retires every cached
+slot, moves the next boundaries of the extension into the slots, and
+``msg_start`` becomes the first PSN of the first message left. From then on
+the extension follows the cached four. While the line keeps its boundaries
+after the ring its ``snd_una`` stays before the base and its ``snd_nxt``
+follows the newest boundary of the extension, so the slice tells an ACK that
+reaches the base from the extension's registers alone.
 
 S3 only selects among values prepared from registers. Every entry is compared
-with the acknowledged PSN of the operation in S2, and the one boundary that
-the operation in S3 appends in the same cycle is compared from its operation
-register. The entries never move, so the compare bits stay right while S3
-takes or appends. At S3 the four boundaries at the head, the four after the
-last acknowledged one and that one's end PSN are chosen by the registered
-head and compare bits, and the update uses them as the slots after the
-cached four.
+with the acknowledged PSN of an operation in S2 that acknowledges, and the
+one boundary that the operation in S3 appends in the same cycle is compared
+from its operation register. The entries never move, so the compare bits stay
+right while S3 takes or appends. At S3 the four boundaries at the head, the
+four after the last acknowledged one and that one's end PSN are chosen by the
+registered head and compare bits, and the update uses them as the slots after
+the cached four. The compares with the base and with the PSN after the
+newest boundary start from registers in S3.
 
 A line cannot be evicted while the extension holds boundaries of it. The
 fill closes the extension to new boundaries from its victim choice until its
 tag write has reached S3, because an operation of the victim ordered before
-the fill may still append. If the victim then owns the extension, the fill
-flushes it before its tag write. Each flush operation moves the newest
-boundary of the extension to the ring in front of ``spill_head`` through a
-spill record (index ``spill_head`` - 1), decrements ``spill_head`` and
-increments ``spill_count``. The evict record then carries every boundary in
-the line and the ring, in order. The drop rule above keeps room in the ring
-for the whole extension.
+the fill may still append. A line that keeps its boundaries after its ring
+still appends, because it cannot spill instead. If the victim then owns the
+extension, the fill flushes it before its tag write, one flush operation per
+boundary until the extension is empty. A flush of an extension that follows
+the cached four moves its newest boundary to the ring in front of
+``spill_head`` through a spill record (index ``spill_head`` - 1), decrements
+``spill_head`` and increments ``spill_count``. A flush of an extension after
+the ring moves its oldest boundary behind the ring as a transmit event
+spills. The evict record then carries every boundary in the line and the
+ring, in order. The drop rule above keeps room in the ring for the whole
+extension.
 
 Timers
 ~~~~~~
@@ -812,8 +861,10 @@ Record credits
 
 The record paths from a slice to the top (requests, miss records and memory
 records) are credit-based. An operation reserves at choice a credit for each
-record that it can emit, so a slice neither drops a record nor waits at S4.
-A reservation that turns out unused is given back at the point in the table.
+request and miss record that it can emit, and an entry of the slice's memory
+record queue for each memory record, so a slice neither drops a record nor
+waits at S4. A reservation that turns out unused is given back at the point
+in the table.
 
 .. list-table::
    :header-rows: 1
@@ -833,30 +884,56 @@ A reservation that turns out unused is given back at the point in the table.
      - every event operation from an input
      - at S2, when the operation will not park
    * - memory
-     - 6
+     - 7 queue entries
      - 1 for an ACK, NAK, transmit, refill or flush operation and for a
        replay other than a timeout, 1 for a sweep that visits a listed line
        when one is free, 2 for a fill with a valid victim
      - at S3, usable by the choice in the same cycle, and the rest at S4.
-       At S3 an operation keeps its credit only when its line has a ring, or
+       At S3 an operation keeps its entry only when its line has a ring, or
        when it is a transmit event into a full line whose boundary the
-       extension cannot take, or a flush.
+       extension cannot take or of a line that keeps its boundaries in the
+       extension after its ring, or a flush.
 
-Memory credits carry three further rules. A refill operation and a sweep
-that visits a listed line take a memory credit only when one is free, and
-otherwise go without, so that a refill beat never waits in the slice for a
-credit. While a fill waits for the
-two credits of its evict records, operations of lower priority that need a
-memory credit are not chosen, so returned credits collect for the fill. A
-refill that finds no spare credit is deferred, and the slice notes its line.
-Until the next operation applied to that line has left S4, every operation
-that reserves one memory credit reserves two. That operation sends the
-refill record with the second credit, or finds that the line needs no refill
-any more, and either way ends the note. A later deferral moves the note to
-its own line.
+Memory records wait in a queue of 7 entries (``MEM_QUEUE_DEPTH``). A record
+leaves the queue only with one of the slice's 6 memory credits of the top
+(``MEM_CREDITS``), which the top returns as described under Memory record
+inbox, and the first evict record of a fill leaves only with two, so that
+the two evict records leave in consecutive cycles. The queue grants the next
+record its credit a cycle ahead, so ``mem_valid`` comes from a flop. An entry
+is free again in the cycle in which its record leaves, and the choice counts
+it at once. A record in every cycle therefore holds an entry for six cycles,
+from the choice to the cycle in which it leaves the slice. Reserved at the
+choice, a credit of the top would be held for nine cycles, until the top has
+taken the record from the inbox and the credit is back, and a line that
+spills with every transmit event would run at six operations in nine cycles.
 
-Memory records leave through a 4-entry queue. The two evict records of a
-fill take consecutive slots.
+Queue entries carry three further rules. A refill operation and a sweep
+that visits a listed line take an entry only when one is free, and
+otherwise go without, so that a refill beat never waits in the slice for an
+entry. While a fill waits for the two entries of its evict records,
+operations of lower priority that need an entry are not chosen, so returned
+entries collect for the fill. A refill that finds no spare entry is
+deferred, and the slice notes its line. Until the next operation applied to
+that line has left S4, every operation that reserves one entry reserves two.
+That operation sends the refill record with the second entry, or does not ask
+for the refill any more, and either way ends the note. A later deferral moves
+the note to its own line.
+
+A record can wait in the queue while the top holds all 6 credits of the
+slice. Two rules keep the order that the top relies on:
+
+* From the choice of a fill's tag write until both its evict records have
+  left the queue, the slice chooses no event of the victim QP (the head of
+  the transmit FIFO or of the ACK FIFO, or a window entry). A miss of such an
+  event starts a fill, whose read of the context must find the evict record
+  in the top's inbox (see Fill, evict and the evicted-armed table). The next
+  fill's tag write waits for the same.
+* A NAK, which may emit a rewind record, is chosen from the ACK FIFO or as a
+  replay only while the NAK operations in S0 to S4 and the rewind records in
+  the queue are fewer than the slice's free credits of the top. The rewind
+  records of a slice in the slice and in the inbox are then at most 6, as if
+  each held a credit from its choice, so fewer than eight are open and their
+  numbers modulo 16 never wrap into each other (see Rewind).
 
 Top
 ---
@@ -986,20 +1063,22 @@ Fill, evict and the evicted-armed table
 A miss record with ``miss_first`` = 1 starts a fill through an 8-entry start
 queue, which pushes back on the miss queue when full. The engine holds 12 fill
 slots, because a slot holds its two read tags for the read latency and the
-first fills of many cold QPs are bound by the number of slots. A slot sends its
-reads and installs its lines in the order in which the slots were started, so
-the fills of one set take their victims in the order of their misses. Each
+first fills of many cold QPs are bound by the number of slots. A slot sends
+its reads and installs its lines in the order in which the slots were started,
+so the fills of one set take their victims in the order of their misses. Each
 read is chosen a cycle ahead and offered from a register until the port
 accepts it. The engine reads the context and boundary lines of the QP only
-when no evict record of that QP waits in the memory record inbox or its
-output register. The inbox passes an evict record to a victim queue of two
-entries, and its write leaves from there from the next cycle. Victim writes
-have the highest priority at the context memory port, and no fill read is
-sent while the queue holds a write, so the fill read always follows them.
-The install sends the two lines as ``FB_INSTALL_CTX`` and
-``FB_INSTALL_BND`` beats, subject to the install hold described under Fill
-and tag write, and the parked events follow as ``FB_REPLAY`` beats in the
-order parked. Replays keep flowing while an install is held.
+when no evict record of that QP waits in the memory record inbox or its output
+register. The slice chooses no event of the evicted QP until its evict records
+have left the slice (see Record credits), so no miss record of that QP reaches
+the top ahead of them. The inbox passes an evict record to a victim queue of
+two entries, and its write leaves from there from the next cycle. Victim
+writes have the highest priority at the context memory port, and no fill read
+is sent while the queue holds a write, so the fill read always follows them.
+The install sends the two lines as ``FB_INSTALL_CTX`` and ``FB_INSTALL_BND``
+beats, subject to the install hold described under Fill and tag write, and the
+parked events follow as ``FB_REPLAY`` beats in the order parked. Replays keep
+flowing while an install is held.
 
 Each slice's fill beats pass a queue of two entries. An install waits until
 both are free. A replay reserves its entry when the miss queue chooses it,
@@ -1021,21 +1100,21 @@ entry that expires makes room for the oldest ring entry rather than for a
 newer eviction. Evicted armed QPs never block a fill, and no install waits
 for the table or the ring.
 
-The ring drains only as table entries expire, and the timeouts of evicted
-QPs need fills and installs, so the ring must never stall an install. The
-top therefore keeps ``ack_ready`` and ``tx_ready`` low while the ring holds
-3,584 entries or more, which is 512 below full. An event admitted at the
-ports causes at most one fill, and a fill at most one armed eviction. At
-most 284 events are ever inside the RCC (52 in the top's skids and east
-registers, 22 in each slice, 16 in the miss record inboxes and 128 in the
-miss queue), at most 26 evict records are on their way to the table (6
-memory credits per slice and the table's queue of two), and the ports close
-three cycles after the ring reaches 3,584 entries. The ring therefore grows
-by at most about 320 entries beyond that point, or about 350 with
+The ring drains only as table entries expire, and the timeouts of evicted QPs
+need fills and installs, so the ring must never stall an install. The top
+therefore keeps ``ack_ready`` and ``tx_ready`` low while the ring holds 3,584
+entries or more, which is 512 below full. An event admitted at the ports
+causes at most one fill, and a fill at most one armed eviction. At most 284
+events are ever inside the RCC (52 in the top's skids and east registers, 22
+in each slice, 16 in the miss record inboxes and 128 in the miss queue), at
+most 54 evict records are on their way to the table (7 record queue entries
+and 6 memory credits per slice, and the table's queue of two), and the ports
+close three cycles after the ring reaches 3,584 entries. The ring therefore
+grows by at most about 350 entries beyond that point, or about 380 with
 ``COALESCE_DEPTH`` at 16. The entry of a timeout is removed before its fill
-can evict, so timeouts never raise the number of entries held. The ports
-open again once the ring holds fewer than 3,584 entries. With the sweep off the ring does not drain, and
-they stay closed until the sweep is enabled.
+can evict, so timeouts never raise the number of entries held. The ports open
+again once the ring holds fewer than 3,584 entries. With the sweep off the
+ring does not drain, and they stay closed until the sweep is enabled.
 
 The table is swept against the time base. An expired entry is removed and the
 top injects an ``EV_TIMEOUT`` event for its QP through ingress steering. The
@@ -1133,7 +1212,7 @@ again only after more spills of its QP than the collector holds, so the lanes
 found never overlap. A response of a refill tag is registered in the engine
 and scanned in the next cycle, and its tag is lent again only after that
 scan. The scan takes the lanes in ring order. A lane that ends before the
-record's ``snd_una`` or not before its ``snd_nxt`` is passed: the beat's skip
+record's ``snd_una`` or not before its end of the ring is passed: the beat's skip
 count moves past it and the boundaries kept so far are given up. The other
 lanes are kept up to the free slots. Every job gets one beat, with n = 0
 included, and a stale job gets an empty one. A slice's contexts send their
@@ -1143,8 +1222,9 @@ Rewind
 ~~~~~~
 
 A rewind record carries the NAK's PSN and the context fields that the search
-needs. Like a refill record, it names the ring from the entry before the
-ones that can be outstanding, at most 37 entries, and counts the entries that
+needs, with the end of the ring as a refill record gives it. Like a refill
+record, it names the ring from the entry before the ones that can be
+outstanding, at most 37 entries, and counts the entries that
 it skips. The message of the NAK is outstanding, so it lies in the named
 entries and is never the first of them when some are skipped. The engine
 sizes the search in the cycle after it takes the record and then reads ring
@@ -1179,8 +1259,8 @@ it. In turn, the rewind engine's request is held while a request of its slice
 and QP that counts no more rewind records than the rewind's number waits in
 the arbiter's store, since the slice emitted that request first. The requests
 of a QP therefore leave in the order of its events. Fewer than eight rewind
-records of a slice are open at a time, so the numbers never wrap into each
-other.
+records of a slice are open at a time (see Record credits), so the numbers
+never wrap into each other.
 
 The arbiter looks a request up by QPN only once it has stored it. A request
 that arrives while a rewind record of its slice with an earlier number has

@@ -12,7 +12,8 @@ scan, MBIST on every macro and an IEEE 1149.1 TAP.
 ![Slice routed, run rcc_slice-flow-13, on this RTL](runs/rcc_slice-route-13.png)
 
 The design is **not signed off**. Run rcc_slice-flow-13 routed the slice
-on this commit's RTL, and its whole sign-off run met setup (+0.032 ns at
+on the RTL before the mend of the hot lines' event rate, and its whole
+sign-off run met setup (+0.032 ns at
 SS) and hold in every mode and corner and missed only size and the slew
 limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). Run R
 took the top on this RTL to global route without overflow, on abstract
@@ -27,9 +28,14 @@ request credits, the MBIST done ordering, the clearing of sticky events by
 the record inbox, the deferred refill and the hot QPs' transmit events, and
 holds the armed copy's write for a cycle, and the spill ring grows to 64
 entries in an address region of its own, whose refills skip every
-acknowledged entry. The event rate with spilling lines is still open
-(listed misses). With the repairs
-the slice synthesizes to 65,246 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
+acknowledged entry. A fifth change mends the event rate of hot QPs whose
+lines spill: the boundary extension keeps a line's newest boundaries after
+its ring, memory records reserve an entry of the slice's record queue rather
+than a credit of the top, and operations with a transmit event ask for no
+refill. The event rate of 100 QPs whose lines spill is still open at the
+context memory port's bound (listed misses). With the repairs
+the slice synthesizes to 66,884 cells (65,246 before the fifth change and
+64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
 53% start utilization. The top's last layout, run M, was built on the RTL
 before these repairs and signed off with SIGNOFF FAIL
 (runs/rcc-signoff-m.rst). Against the
@@ -42,10 +48,11 @@ below.
 
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
-this commit's checks in a working tree, not a clean clone, and the slice's
-synthesis counts from `make slice-synth` and `make top-synth` (run R) on
-this commit's RTL. Slice layout figures come from run rcc_slice-flow-13
-on this commit's RTL and its whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
+the checks of the RTL before the fifth change in a working tree, not a clean
+clone, and the slice's synthesis counts from `make slice-synth` and `make
+top-synth` (run R) on this commit's RTL. Slice layout figures come from run
+rcc_slice-flow-13 on the RTL before the fifth change and its whole sign-off
+run (`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
 views and are estimates.
@@ -54,22 +61,22 @@ views and are estimates.
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 993 ACK and 994 TX | listed miss `workload_95` | no |
+| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 997 ACK and 997 TX | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
-| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 921 and 921; 908 and 908. The context memory port takes one request per cycle and was busy in 992 and 994 of every 1,000 cycles, with about 890 and 910 ring writes, since nearly every transmit event there writes a boundary to its QP's ring word, and about 108 and 88 refill reads, so neither case can reach 1,000 on this port | listed misses `acked_spill_rate`, `acked_spill_rate_16` | no |
+| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 931 and 931; 917 and 917. The context memory port takes one request per cycle and was busy in every cycle, with about 890 and 910 ring writes, since nearly every transmit event there writes a boundary to its QP's ring word, and about 108 and 88 refill reads, so neither case can reach 1,000 on this port | listed misses `acked_spill_rate`, `acked_spill_rate_16` | no |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
-| Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
-| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 946 ACK and 801 TX | listed miss `hot_qp_pair` | no |
-| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 ACK and 1,731 to 1,946 TX | listed miss `hot_qp_lag` | no |
-| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 1,993 to 1,998 ACK and 1,263 to 1,276 TX | listed miss `hot_qp_pair_lag` | no |
+| Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled, with ACKs 12 messages behind | about 2,000 each in 2,000 cycles | 2,000 and 2,000, no context memory request in the 2,000 cycles | bench `+test=hot_qp_alone` | yes |
+| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 2,000 and 2,000 (250 ring writes, no refill read) | bench `+test=hot_qp_pair` | yes |
+| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round (11 to 20 ring writes, no refill read) | bench `+test=hot_qp_lag` | yes |
+| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round (246 to 300 ring writes, no refill read) | bench `+test=hot_qp_pair_lag` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 18 of 18 in the extra list, at each level; 7 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 16 of 18 in the extra list (`full_ring_seven` and `full_ring_ten` fail at their drain, below); 4 listed misses (above); `hot_qp_pair`, `hot_qp_lag` and `hot_qp_pair_lag` pass and are in no bench list | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL (65,246 before the fifth change, 64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 138,263 on this RTL (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 53.5% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | floorplan check of run rcc_slice-flow-13 | yes |
@@ -78,7 +85,7 @@ views and are estimates.
 | Hold buffers and delay cells | under 10% of area | slice 4.3% routed (run rcc_slice-flow-13, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on this RTL (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.287% (2.0 mV) over its M6 pins (run rcc_slice-flow-13); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-13 and of run M (`make check-ir-drop`) | no |
-| Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 5 s, no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
+| Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 10 s (at 3 threads, with the extension after the ring), no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
 
@@ -87,14 +94,19 @@ Built: the whole RTL of slice and top at full size, three Murphi models (run by
 reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
-its routed ECO, GDS and views. Every run of sign-off's bench list and of the
-extra bench list passes at both levels. Seven cases are listed misses
-(`make bench-misses` checks that each still fails): `workload_95`, where
-bursts of misses into one slice take all its MSHRs and event choice stops
-until one frees, `spill_cold`, where the first round's 100 fills hold the
-twelve fill slots and the MSHRs, and `hot_qp_pair`, `hot_qp_lag`,
-`hot_qp_pair_lag`, `acked_spill_rate` and `acked_spill_rate_16`, below one
-ACK and one transmit event per cycle with spilling lines.
+its routed ECO, GDS and views. Every run of sign-off's bench list passes at
+both levels, and so do all but two runs of the extra bench list:
+`full_ring_seven` and `full_ring_ten` now fail at their drain. The QP that
+holds the boundary extension times out 46 cycles after the case raises
+TIMEOUT to 2,000 ticks, so the reference model allows either value, sends
+that QP no ACK before its earliest deadline and runs out of the drain's
+5,000 cycles; with a drain of 40,000 cycles both pass with every request
+checked. Four cases are listed misses (`make bench-misses` checks that each
+still fails): `workload_95`, where bursts of misses into one slice take all
+its MSHRs and event choice stops until one frees, `spill_cold`, where the
+first round's 100 fills hold the twelve fill slots and the MSHRs, and
+`acked_spill_rate` and `acked_spill_rate_16`, below one ACK and one transmit
+event per cycle with 100 spilling lines at the context memory port's bound.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
@@ -116,7 +128,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 - Size: the slice (65,246 synthesized cells against at most 36,000) and
   the top's own logic (138,263 synthesized cells against at most
   24,000).
-- Throughput: the listed misses above and in review rows L23 and L25. With
+- Throughput: the listed misses above and in review rows L14, L15 and L25. With
   a new message and an ACK of the oldest per cycle on 100 QPs whose lines
   spill, every transmit event writes one boundary to another QP's ring word
   and every retiring ACK needs one read back, so the context memory port's
@@ -142,23 +154,13 @@ scratch probes that are not part of this commit:
   (QP 20517 of the spill run's random phase with seed 7 got a timeout with
   the old PSN). The specification sets no bound on how long an accepted
   event waits. Seed 1 of the spill run passes.
-- Two hot QPs of one slice stay below one ACK and one transmit event per
-  cycle when both lines hold more than four boundaries. The boundary
-  extension serves one line, so the other line spills to its ring, which a
-  line with no cached boundary that spills on every event cannot empty at
-  one event per cycle against a long memory round trip (`hot_qp_pair`:
-  1,948 ACK and 1,745 TX in 2,000 cycles; its replay lists do empty). Before the
-  install only a transmit event right behind one of its own QP waits at the
-  head, so hot QPs whose events alternate park longer lists while they miss.
-  `hot_qp_miss` passes with its line at 15 of the 16 boundaries that the
-  cached slots and the extension hold; a longer ACK lag sends such a QP into
-  its spill ring in the same way. A QP alone in its slice whose ACKs stay 0
-  to 30 messages behind keeps spilling and refilling after its line first
-  spills (21 to 112 context memory writes and 6 to 24 reads in 2,000
-  cycles), and its transmit port takes 1,731 to 1,946 events in 2,000
-  cycles (`hot_qp_lag`). Two such QPs of one slice take 1,263 to 1,276
-  (`hot_qp_pair_lag`, about 316 writes and 110 reads). A QP that streams
-  into a miss stops the whole transmit port once its events fill the
+- Of two hot QPs of one slice, the line without the boundary extension
+  spills with every transmit event while the other line holds it
+  (`hot_qp_pair`: 250 ring writes in 2,000 cycles). That costs a context
+  memory write per four events but no event slot. Before the install only a
+  transmit event right behind one of its own QP waits at the head, so hot
+  QPs whose events alternate park longer lists while they miss. A QP that
+  streams into a miss stops the whole transmit port once its events fill the
   slice's transmit FIFO, until its install.
 - The event ports close while the evicted-armed table's overflow ring holds
   3,584 entries or more. That 512 entries cover every event already inside
@@ -293,7 +295,7 @@ The test command is `make ci`. It runs, from a clean checkout:
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`),
-- the five listed bench misses, each of which must still fail
+- the four listed bench misses, each of which must still fail
   (`bench-misses`), and `apb_credits` judged
   as a listed miss, which must be reported as passing with the listing out
   of date (`bench-misses-bad`). Both use one build of the testbench, made
@@ -314,7 +316,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make model` | the three Murphi models (about 5 minutes, outside CI) |
-| `make model-variants` | the eight model variants, each of which must fail with its counterexample |
+| `make model-variants` | the fourteen model variants, each of which must fail with its counterexample |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `slice-eco` repairs setup and slew on the routed slice by threshold swaps alone and applies them to the routed database in a session of its own, which keeps every wire and patch; `make slice-flow` runs them all |
 | `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage (add `TOP_RESUME=1` to start a stage from the database already built instead of remaking the stages before it); `top-final-reports` gives the final stage's figures alone; `top-slice-cell` moves the routed top's slices to the routed slice's LEF cell where only the cell's obstructions differ (`top-final` runs it); `top-bumps` writes the bump feed points for sign-off |
 | `make checks`, `make checks-bad` | the project's own checks on the routed databases (scan shift and chains, cell mix, placed count, IR drop shares, flat timing, MBIST from the TAP), and each on its bad input |
