@@ -9,14 +9,14 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-13, on this RTL](runs/rcc_slice-route-13.png)
+![Slice routed, run rcc_slice-flow-13, on the RTL before the fifth change](runs/rcc_slice-route-13.png)
 
 The design is **not signed off**. Run rcc_slice-flow-13 routed the slice
 on the RTL before the mend of the hot lines' event rate, and its whole
 sign-off run met setup (+0.032 ns at
 SS) and hold in every mode and corner and missed only size and the slew
 limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). Run R
-took the top on this RTL to global route without overflow, on abstract
+took the top on the RTL before the fifth change to global route without overflow, on abstract
 views of the placed slice, where it misses setup by 0.151 ns
 (runs/rcc-grt-r.rst). The top has not been routed since the design
 repairs. The RTL carries a set of design
@@ -75,15 +75,15 @@ views and are estimates.
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 16 of 18 in the extra list (`full_ring_seven` and `full_ring_ten` fail at their drain, below); 4 listed misses (above); `hot_qp_pair`, `hot_qp_lag` and `hot_qp_pair_lag` pass and are in no bench list | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20 | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on the RTL before the fifth change (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL (65,246 before the fifth change, 64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 138,263 on this RTL (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 138,263 on this RTL's top (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | floorplan check of run rcc_slice-flow-13 | yes |
+| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on the RTL before the fifth change (52.7% before the fourth set of changes); not placed on this RTL | floorplan check of run rcc_slice-flow-13 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 18.4% routed after the ECO (run rcc_slice-flow-13, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Hold buffers and delay cells | under 10% of area | slice 4.3% routed (run rcc_slice-flow-13, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on this RTL (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on the RTL before the fifth change (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.287% (2.0 mV) over its M6 pins (run rcc_slice-flow-13); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-13 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 10 s (at 3 threads, with the extension after the ring), no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
@@ -117,6 +117,11 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   route, which took run 12's 16 to 33 pins away, covers only nets of more
   than 40 loads, and the routed ECO swaps thresholds only
   (runs/rcc_slice-flow-13.rst).
+- Layout of the slice on this RTL. Run rcc_slice-flow-13 predates the fifth
+  change. A timing check of this RTL's synthesized slice with ideal clocks
+  and no wires reads -0.024 ns at SS on the extension's next state after
+  S3's take decision, where the same check of the RTL before read +0.039 ns
+  as its worst (an estimate before placement and repair).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
   and the top's whole sign-off run in every mode. Run R reached global
   route without overflow at -0.151 ns (TNS -141.5 ns, 2,979 endpoints,
@@ -181,7 +186,7 @@ scratch probes that are not part of this commit:
 - Two slice mutants of the whole draw survive, one in the write buffer's
   merge and one in the S2 forwarding from the drained writes; both need a
   full write buffer in one bank half, which no case reaches. Three of the
-  control draw survive on this RTL (17 of 20 caught): the memory record
+  control draw survive on the RTL before the fifth change (17 of 20 caught): the memory record
   queue's entry select, the MBIST controller's clock enable and the
   boundary line's change flag. No case was written for them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
@@ -273,8 +278,8 @@ which both levels' floorplans use:
 
 Both outlines come from the floorplan settings (`flow/rcc_slice/config.mk`,
 `flow/rcc/config.mk`): the slice's core at 53% of its synthesized cells and
-macros before the fourth set of changes (53.4% on this RTL in the CI
-floorplan check), and the top's die from the four slice outlines, a slice
+macros before the fourth set of changes (53.4% on the RTL before the fifth
+change in the CI floorplan check), and the top's die from the four slice outlines, a slice
 channel of 4.32 um and a spine of 136.35 um between the north and south
 slices. The top's floorplan on the RTL before the fourth set places the north slices 4.176 um
 apart (`make top-floorplan`); it has not been placed or routed.
