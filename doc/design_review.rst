@@ -649,13 +649,8 @@ was worked through in the same way, with its failing case.
      - Each MSHR keeps a hot bit, set when an event parks on it while it is
        the line's replay lock. A transmit event of a hot QP waits at the
        head as well.
-     - ``+test=hot_qp_pair`` is a listed miss: its lists now empty, but
-       the line without the boundary extension spills to its ring, and the
-       pair reaches 1,948 ACK and 1,745 TX. ``+test=hot_qp_lag`` (one QP
-       alone in each slice in turn) and ``+test=hot_qp_pair_lag`` (two QPs
-       per slice), whose ACKs stay 0 to 30 messages behind, are listed
-       misses too: their lines keep spilling and refilling, and the rounds
-       reach 1,731 to 1,946 and 1,263 to 1,276 TX in 2,000 cycles
+     - ``+test=hot_qp_pair`` (2,000 ACK and 2,000 TX in 2,000 cycles with
+       the mend of row L26)
    * - L24
      - high
      - A QP with 36 messages outstanding, of which an ACK retires the seven
@@ -671,9 +666,9 @@ was worked through in the same way, with its failing case.
        a place is written over only when its entry and the next one are
        acknowledged (specification, Full ring). ``msg_start`` stays the
        first PSN of the message at ``spill_head``.
-     - ``+test=full_ring_seven``, ``+test=full_ring_ten``,
-       ``+test=set_msg_start``, ``+test=full_ring_clear``; ``make model``
-       (ring model)
+     - ``+test=full_ring_seven``, ``+test=full_ring_ten`` (both fail at
+       their drain, see above), ``+test=set_msg_start``,
+       ``+test=full_ring_clear``; ``make model`` (ring model)
    * - L25
      - high
      - 100 QPs over the four slices with five messages outstanding each,
@@ -700,6 +695,35 @@ was worked through in the same way, with its failing case.
        and 1,000 ACK per 1,000 cycles with seeds 1 to 6, the port at about
        360 requests per 1,000 cycles (230 to 250 writes, 110 to 130 refill
        reads)
+   * - L26
+     - high
+     - A QP alone in its slice with an ACK and a transmit event in every
+       cycle, each ACK leaving 0 to 30 of its newest messages
+       unacknowledged: once its line spilled, ``spill_count`` never
+       returned to 0, so every transmit event spilled. A spill held its
+       memory record credit for nine cycles, from the choice until the top
+       had taken the record from its inbox and the credit was back, against
+       six credits, so the slice ran at six operations in nine cycles while
+       every event spilled, and every refill beat took an operation slot
+       (``+test=hot_qp_lag``: 1,731 to 1,946 TX in 2,000 cycles). Of two
+       such QPs the line without the extension spilled with every event
+       (``+test=hot_qp_pair_lag``: 1,263 to 1,276 TX).
+     - The extension keeps the newest boundaries of a line whose ring is not
+       empty, after the ring, and an ACK that reaches them empties the ring.
+       A memory record reserves an entry of a seven-entry record queue, free
+       again when the record leaves the slice, and leaves with one of the
+       top's six credits. Operations with a transmit event ask for no
+       refill, and a line after its ring asks only from a sweep. Its refill
+       and rewind records name the extension's first PSN as the end of the
+       ring, since a boundary that the extension gives to the ring after the
+       record can take a place that the refill reads. The slice holds the
+       events of an evicted QP until its evict records have left the queue,
+       and a NAK while its rewind records in the slice and the inbox could
+       exceed six.
+     - ``+test=hot_qp_lag``, ``+test=hot_qp_pair_lag``,
+       ``+test=hot_qp_pair`` (2,000 ACK and 2,000 TX in every round);
+       ``make model`` (ring model) and ``make model-variants``
+       (``ring_end_nxt``), whose counterexample has no bench case yet
 
 Review of the spill collector
 -----------------------------

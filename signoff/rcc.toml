@@ -77,6 +77,9 @@ plusargs = [
   "+test=acked_spill_rate_16",
   "+test=collector_full",
   "+test=collector_held_word",
+  "+test=hot_qp_pair",
+  "+test=hot_qp_lag",
+  "+test=hot_qp_pair_lag",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

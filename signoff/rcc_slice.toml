@@ -93,6 +93,9 @@ plusargs = [
   "+test=acked_spill_rate_16",
   "+test=collector_full",
   "+test=collector_held_word",
+  "+test=hot_qp_pair",
+  "+test=hot_qp_lag",
+  "+test=hot_qp_pair_lag",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

@@ -5005,7 +5005,10 @@ module rcc_tb;
     run_cycles(200);
     expect_no_drop("NAKs into each message");
     model.rule = "";
-    drain(5000);
+
+    // Give the drain the TIMEOUT of 2,000 ticks set above, because the QP that holds the extension can be armed
+    // with either value and gets no ACK before its later deadline.
+    drain(40000);
   endtask
 
   task automatic test_full_ring_seven();

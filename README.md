@@ -9,10 +9,11 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-13, on this RTL](runs/rcc_slice-route-13.png)
+![Slice routed, run rcc_slice-flow-13, on the RTL before the fifth change](runs/rcc_slice-route-13.png)
 
 The design is **not signed off**. Run rcc_slice-flow-13 routed the slice
-on this commit's RTL, and its whole sign-off run met setup (+0.032 ns at
+on the RTL before the mend of the hot lines' event rate, and its whole
+sign-off run met setup (+0.032 ns at
 SS) and hold in every mode and corner and missed only size and the slew
 limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). Run R
 took the top, on the RTL before its 128-entry spill collector, to global
@@ -30,10 +31,12 @@ holds the armed copy's write for a cycle, and the spill ring grows to 64
 entries in an address region of its own, whose refills skip every
 acknowledged entry. A spill collector of 128 entries keeps each ring word
 open until it is complete, and the refill contexts take turns for their read
-tags, so 100 QPs with spilling lines run at one ACK and one transmit event
-per cycle. Two hot QPs of one slice still run below that rate (listed
-miss). With the repairs
-the slice synthesizes to 65,246 cells (64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
+tags. The boundary extension keeps a hot line's newest boundaries after its
+ring, memory records reserve an entry of the slice's record queue rather
+than a credit of the top, and operations with a transmit event ask for no
+refill. With the repairs
+the slice synthesizes to 66,884 cells (65,246 before the last change and
+64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
 53% start utilization. The top's last layout, run M, was built on the RTL
 before these repairs and signed off with SIGNOFF FAIL
 (runs/rcc-signoff-m.rst). Against the
@@ -59,7 +62,7 @@ views and are estimates.
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 993 ACK and 994 TX | listed miss `workload_95` | no |
+| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 997 ACK and 997 TX | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
 | Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000, with seeds 1 to 6. The context memory port carries 360 and 354 requests per 1,000 cycles (230 and 246 ring writes, 130 and 108 refill reads) | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
@@ -77,13 +80,13 @@ views and are estimates.
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 189,422 on this RTL, of which 55,230 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | floorplan check of run rcc_slice-flow-13 | yes |
+| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on the RTL before the fifth change (52.7% before the fourth set of changes); not placed on this RTL | floorplan check of run rcc_slice-flow-13 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 18.4% routed after the ECO (run rcc_slice-flow-13, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Hold buffers and delay cells | under 10% of area | slice 4.3% routed (run rcc_slice-flow-13, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on this RTL (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on the RTL before the fifth change (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.287% (2.0 mV) over its M6 pins (run rcc_slice-flow-13); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-13 and of run M (`make check-ir-drop`) | no |
-| Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 5 s, no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
+| Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 10 s (at 3 threads, with the extension after the ring), no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
 
@@ -110,6 +113,11 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   route, which took run 12's 16 to 33 pins away, covers only nets of more
   than 40 loads, and the routed ECO swaps thresholds only
   (runs/rcc_slice-flow-13.rst).
+- Layout of the slice on this RTL. Run rcc_slice-flow-13 predates the fifth
+  change. A timing check of this RTL's synthesized slice with ideal clocks
+  and no wires reads -0.024 ns at SS on the extension's next state after
+  S3's take decision, where the same check of the RTL before read +0.039 ns
+  as its worst (an estimate before placement and repair).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
   and the top's whole sign-off run in every mode. Run R, on the RTL
   before the 128-entry spill collector, reached global route without
@@ -147,23 +155,13 @@ scratch probes that are not part of this commit:
   (QP 20517 of the spill run's random phase with seed 7 got a timeout with
   the old PSN). The specification sets no bound on how long an accepted
   event waits. Seed 1 of the spill run passes.
-- Two hot QPs of one slice stay below one ACK and one transmit event per
-  cycle when both lines hold more than four boundaries. The boundary
-  extension serves one line, so the other line spills to its ring, which a
-  line with no cached boundary that spills on every event cannot empty at
-  one event per cycle against a long memory round trip (`hot_qp_pair`:
-  1,948 ACK and 1,745 TX in 2,000 cycles; its replay lists do empty). Before the
-  install only a transmit event right behind one of its own QP waits at the
-  head, so hot QPs whose events alternate park longer lists while they miss.
-  `hot_qp_miss` passes with its line at 15 of the 16 boundaries that the
-  cached slots and the extension hold; a longer ACK lag sends such a QP into
-  its spill ring in the same way. A QP alone in its slice whose ACKs stay 0
-  to 30 messages behind keeps spilling and refilling after its line first
-  spills (21 to 112 context memory writes and 6 to 24 reads in 2,000
-  cycles), and its transmit port takes 1,731 to 1,946 events in 2,000
-  cycles (`hot_qp_lag`). Two such QPs of one slice take 1,263 to 1,276
-  (`hot_qp_pair_lag`, about 316 writes and 110 reads). A QP that streams
-  into a miss stops the whole transmit port once its events fill the
+- Of two hot QPs of one slice, the line without the boundary extension
+  spills with every transmit event while the other line holds it
+  (`hot_qp_pair`: 250 ring writes in 2,000 cycles). That costs a context
+  memory write per four events but no event slot. Before the install only a
+  transmit event right behind one of its own QP waits at the head, so hot
+  QPs whose events alternate park longer lists while they miss. A QP that
+  streams into a miss stops the whole transmit port once its events fill the
   slice's transmit FIFO, until its install.
 - The event ports close while the evicted-armed table's overflow ring holds
   3,584 entries or more. That 512 entries cover every event already inside
@@ -184,7 +182,7 @@ scratch probes that are not part of this commit:
 - Two slice mutants of the whole draw survive, one in the write buffer's
   merge and one in the S2 forwarding from the drained writes; both need a
   full write buffer in one bank half, which no case reaches. Three of the
-  control draw survive on this RTL (17 of 20 caught): the memory record
+  control draw survive on the RTL before the fifth change (17 of 20 caught): the memory record
   queue's entry select, the MBIST controller's clock enable and the
   boundary line's change flag. No case was written for them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
@@ -282,8 +280,8 @@ which both levels' floorplans use:
 
 Both outlines come from the floorplan settings (`flow/rcc_slice/config.mk`,
 `flow/rcc/config.mk`): the slice's core at 53% of its synthesized cells and
-macros before the fourth set of changes (53.4% on this RTL in the CI
-floorplan check), and the top's die from the four slice outlines, a slice
+macros before the fourth set of changes (53.4% on the RTL before the fifth
+change in the CI floorplan check), and the top's die from the four slice outlines, a slice
 channel of 4.32 um and a spine of 136.35 um between the north and south
 slices. The top's floorplan on the RTL before the fourth set places the north slices 4.176 um
 apart (`make top-floorplan`); it has not been placed or routed.
@@ -304,7 +302,7 @@ The test command is `make ci`. It runs, from a clean checkout:
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`),
-- the five listed bench misses, each of which must still fail
+- the four listed bench misses, each of which must still fail
   (`bench-misses`), and `apb_credits` judged
   as a listed miss, which must be reported as passing with the listing out
   of date (`bench-misses-bad`). Both use one build of the testbench, made
@@ -336,7 +334,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make model` | the three Murphi models (about 5 minutes, outside CI) |
-| `make model-variants` | the eight model variants, each of which must fail with its counterexample |
+| `make model-variants` | the fourteen model variants, each of which must fail with its counterexample |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `slice-eco` repairs setup and slew on the routed slice by threshold swaps alone and applies them to the routed database in a session of its own, which keeps every wire and patch; `make slice-flow` runs them all |
 | `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage (add `TOP_RESUME=1` to start a stage from the database already built instead of remaking the stages before it); `top-final-reports` gives the final stage's figures alone; `top-slice-cell` moves the routed top's slices to the routed slice's LEF cell where only the cell's obstructions differ (`top-final` runs it); `top-bumps` writes the bump feed points for sign-off |
 | `make checks`, `make checks-bad` | the project's own checks on the routed databases (scan shift and chains, cell mix, placed count, IR drop shares, flat timing, MBIST from the TAP), and each on its bad input |
