@@ -77,7 +77,7 @@ own logic. Both levels miss these counts.
      - about 112,000
    * - Synthesis
      - 65,246 (``make slice-synth`` on this RTL)
-     - 189,422 (``make top-synth`` on this RTL)
+     - 192,645 (``make top-synth`` on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs
      - 63,134 (run ``rcc_slice-flow-10``)
@@ -1131,6 +1131,15 @@ The next one is chosen a cycle ahead and copied to a write register, which
 frees its entry, and the port takes the write from the register. A spill
 into the word chosen next waits until the copy is made, so a word never has
 two entries.
+
+A spill is compared with the entries in the cycle before it becomes
+pending, against the entries as they will stand after that edge. An entry
+taken at that edge holds the pending spill's word, and an entry copied to the
+write register at that edge is left out. A spill that stays pending keeps its
+result, less the entry copied. The registered result, its OR and the one-hot
+allocation pointer decide whether the pending spill merges, takes an entry or
+waits, so the enables of the entries' key and lane clock gates come from
+flops through a few gates and never from the 128-way compare.
 
 The collector is sized to keep the tail word of every spilling QP open until
 it is complete. With Q QPs in turn and one transmit event per cycle, a QP

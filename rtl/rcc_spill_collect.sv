@@ -25,7 +25,6 @@ module rcc_spill_collect import rcc_pkg::*; (
   // pointer moves, the entry AHEAD places past it is marked for writing, so that its write can reach the port
   // before the pointer gets there.
   localparam int ENTRIES = 128;
-  localparam int INDEX_W = $clog2(ENTRIES);
   localparam int AHEAD = 8;
 
   logic [ENTRIES-1:0] entry_valid;
@@ -48,17 +47,29 @@ module rcc_spill_collect import rcc_pkg::*; (
   logic advance;
   logic skid_pop;
   logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] match_next;
+  logic [ENTRIES-1:0] match_stay;
+  logic [ENTRIES-1:0] match_arrive;
   logic [ENTRIES-1:0] take;
+  logic [ENTRIES-1:0] kept;
   logic match_found;
+  logic match_found_next;
   logic merge;
   logic allocate;
+  logic allocate_next;
   logic used;
+  logic arrive;
+  logic [QPN_W-1:0] arrive_qpn;
+  logic [SPILL_WORD_W-1:0] arrive_word;
+  logic arrive_same;
+  logic pending_next;
   logic complete;
   logic [3:0] lane;
-  logic [INDEX_W-1:0] alloc_index;
   logic [ENTRIES-1:0] alloc_select;
   logic [ENTRIES-1:0] ahead_select;
+  logic [ENTRIES-1:0] after_select;
   logic alloc_free;
+  logic alloc_free_next;
   logic [ENTRIES-1:0] candidates;
   logic [ENTRIES-1:0] reached;
   logic [ENTRIES-1:0] pick;
@@ -91,24 +102,57 @@ module rcc_spill_collect import rcc_pkg::*; (
   assign skid_base = skid_count - 2'(skid_pop);
   assign skid_next = skid_base + 2'(accept && !(advance && (skid_count == 2'd0)));
 
-  // look up pending spill
+  // rotate allocation pointer
+  // The pointer is kept one-hot, so that the key and lane gate enables need no decoder.
+  assign after_select = {alloc_select[ENTRIES-2:0], alloc_select[ENTRIES-1]};
+  assign ahead_select = {alloc_select[ENTRIES-AHEAD-1:0], alloc_select[ENTRIES-1:ENTRIES-AHEAD]};
+
+  // merge or allocate the pending spill
+  // The compare with every entry is registered a cycle ahead, because merge and allocate drive 640 clock gate
+  // enables. Leave the entry chosen for the next write alone, because it can be copied to the write register in this
+  // cycle. A spill into its word waits until the copy has freed it, so that a word never has two entries.
+  assign merge = |(match & ~chosen);
+  assign used = merge || allocate;
+  assign lane = 4'b0001 << pending_index[1:0];
+  assign take = (match & ~chosen) | (allocate ? alloc_select : '0);
+
+  // pick the spill pending next
+  assign arrive = (skid_count != 2'd0) || accept;
+  assign arrive_qpn = (skid_count != 2'd0) ? skid_qpn[0] : spill_qpn;
+  assign arrive_word = (skid_count != 2'd0) ? skid_index[0][SPILL_IDX_W-1:2] : spill_index[SPILL_IDX_W-1:2];
+  assign arrive_same = (arrive_qpn == pending_qpn) && (arrive_word == pending_index[SPILL_IDX_W-1:2]);
+  assign pending_next = advance ? arrive : pending;
+
+  // compare the next spill with the entries after this edge
+  // An entry taken at this edge holds the pending key, and an entry copied to the write register drops out. A spill
+  // that stays pending keeps its vector less the entry copied.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_valid[i] && (entry_qpn[i] == pending_qpn) && (entry_word[i] == pending_index[SPILL_IDX_W-1:2]);
-      alloc_select[i] = alloc_index == INDEX_W'(i);
-      ahead_select[i] = alloc_index == INDEX_W'(i - AHEAD);
+      kept[i] = entry_valid[i] && !(load && chosen[i]);
+      match_stay[i] = match[i] && !(load && chosen[i]);
+      match_arrive[i] = arrive && ((kept[i] && (entry_qpn[i] == arrive_qpn) && (entry_word[i] == arrive_word))
+                                   || (allocate && alloc_select[i] && arrive_same));
     end
   end
 
-  // Leave the entry chosen for the next write alone, because it can be copied to the write register in this
-  // cycle. A spill into its word waits until the copy has freed it, so that a word never has two entries.
-  assign match_found = |match;
-  assign alloc_free = !(|(entry_valid & alloc_select));
-  assign merge = pending && (|(match & ~chosen));
-  assign allocate = pending && !match_found && alloc_free;
-  assign used = merge || allocate;
-  assign lane = 4'b0001 << pending_index[1:0];
-  assign take = (pending ? (match & ~chosen) : '0) | (allocate ? alloc_select : '0);
+  assign match_next = advance ? match_arrive : match_stay;
+  assign match_found_next = advance ? |match_arrive : |match_stay;
+  assign alloc_free_next = allocate ? !(|(kept & after_select)) : !(|(kept & alloc_select));
+  assign allocate_next = pending_next && !match_found_next && alloc_free_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match <= '0;
+      match_found <= 1'b0;
+      alloc_free <= 1'b1;
+      allocate <= 1'b0;
+    end else begin
+      match <= match_next;
+      match_found <= match_found_next;
+      alloc_free <= alloc_free_next;
+      allocate <= allocate_next;
+    end
+  end
 
   // A spill that reaches lane 3 of a word from below, or lane 0 from above as the flush of the boundary extension
   // does, is the last that the word gets for a while.
@@ -122,26 +166,22 @@ module rcc_spill_collect import rcc_pkg::*; (
       spill_space <= 2'd2;
       entry_valid <= '0;
       entry_flush <= '0;
-      alloc_index <= '0;
+      alloc_select <= ENTRIES'(1);
     end else begin
-      if (advance) begin
-        pending <= (skid_count != 2'd0) || accept;
-      end
+      pending <= pending_next;
       skid_count <= skid_next;
       // Report the free skid entries from a flop of their own, taken from the next count, because the inbox's
       // choice of record waits on them.
       spill_space <= 2'd2 - skid_next;
       if (allocate) begin
-        alloc_index <= alloc_index + 1'b1;
+        alloc_select <= after_select;
       end
       for (int i = 0; i < ENTRIES; i++) begin
         if (allocate && alloc_select[i]) begin
           entry_valid[i] <= 1'b1;
           entry_flush[i] <= 1'b0;
         end else begin
-          if (load && chosen[i]) begin
-            entry_valid[i] <= 1'b0;
-          end
+          entry_valid[i] <= kept[i];
           if ((take[i] && complete) || (allocate && ahead_select[i])) begin
             entry_flush[i] <= 1'b1;
           end
@@ -336,15 +376,17 @@ module rcc_spill_collect import rcc_pkg::*; (
       lookup_turn <= lookup_accept;
       lookup_match <= lookup_match_next;
       held_match <= held_match_next;
-      recent_mask <= recent_mask_next;
+      recent_mask <= lookup_accept ? recent_mask_next : 4'd0;
     end
   end
 
+  // Load the spill lanes at every accepted read rather than at a lane match, to keep the compare with the lookup
+  // key off the gate's enable. The mask is cleared in the other cycles, so it never points at older lanes.
   logic recent_clk;
 
   rcc_clock_gate u_recent_gate (
     .clk(clk),
-    .enable(recent_mask_next != 4'd0),
+    .enable(lookup_accept),
     .test_enable(scan_en),
     .gclk(recent_clk)
   );

@@ -75,7 +75,7 @@ views and are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20, on the RTL before the 128-entry spill collector and not run on this RTL | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 189,422 on this RTL, of which 55,230 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 192,645 on this RTL, of which 58,412 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 53.5% of 26,894 um2 on this RTL (52.7% before the fourth set of changes) | floorplan check of run rcc_slice-flow-13 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
@@ -120,9 +120,9 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
 - Size: the slice (65,246 synthesized cells against at most 36,000) and
-  the top's own logic (189,422 synthesized cells against at most
-  24,000). The spill collector synthesizes to 55,230 cells (21,485 flops)
-  against 4,193 with four entries, about 9,900 um2 more, and the spine has
+  the top's own logic (192,645 synthesized cells against at most
+  24,000). The spill collector synthesizes to 58,412 cells (21,735 flops)
+  against 4,193 with four entries, about 10,300 um2 more, and the spine has
   not yet been placed with it.
 - Throughput: the listed misses above and in review row L23.
 - Mutants at the top: 24 of 30 against 26 (`rcc:mutants`), on the RTL
