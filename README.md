@@ -9,51 +9,47 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-13, on the RTL before the fifth change](runs/rcc_slice-route-13.png)
+![Slice routed, run rcc_slice-flow-13, on the RTL before the extension's place after the ring](runs/rcc_slice-route-13.png)
 
-The design is **not signed off**. Run rcc_slice-flow-13 routed the slice
-on the RTL before the mend of the hot lines' event rate, and its whole
-sign-off run met setup (+0.032 ns at
-SS) and hold in every mode and corner and missed only size and the slew
-limit on 9 to 13 pins of one net (runs/rcc_slice-flow-13.rst). Run R
-took the top, on the RTL before its 128-entry spill collector, to global
-route without overflow, on abstract
-views of the placed slice, where it misses setup by 0.151 ns
-(runs/rcc-grt-r.rst). The top has not been routed since the design
-repairs. The RTL carries a set of design
-repairs: the spill ring and the rewind engine, the evicted-armed
-table's overflow ring, the order of injected timeouts, the coalescing
-window's merge rule, the hold of a hot QP's transmit events, the sweep's
-request credits, the MBIST done ordering, the clearing of sticky events by
-`presetn` and the 50 um bump pitch. A fourth set mends the replay locks,
-the record inbox, the deferred refill and the hot QPs' transmit events, and
-holds the armed copy's write for a cycle, and the spill ring grows to 64
-entries in an address region of its own, whose refills skip every
-acknowledged entry. A spill collector of 128 entries keeps each ring word
-open until it is complete, and the refill contexts take turns for their read
-tags. The boundary extension keeps a hot line's newest boundaries after its
-ring, memory records reserve an entry of the slice's record queue rather
-than a credit of the top, and operations with a transmit event ask for no
-refill. With the repairs
-the slice synthesizes to 66,884 cells (65,246 before the last change and
-64,740 before the fourth set), so its outline and the top's die grew to keep the slice's
-53% start utilization. The top's last layout, run M, was built on the RTL
-before these repairs and signed off with SIGNOFF FAIL
-(runs/rcc-signoff-m.rst). Against the
-specification's 24,000 cells per slice and 16,000 for the top's own
-logic, both levels miss their size at synthesis, so neither can be signed
-off on size alone. Every miss stands in `signoff/pending` and in the table
-below.
+The design is **not signed off**, and neither level has been laid out on
+this commit's RTL. Run rcc_slice-flow-13 routed the slice on the RTL before
+the boundary extension's place after the ring, and its whole sign-off run met
+setup (+0.032 ns at SS) and hold in every mode and corner and missed only
+size and the slew limit on 9 to 13 pins of one net
+(runs/rcc_slice-flow-13.rst). The top on this commit's spill collector
+(run S) placed at -0.061 ns, and its clock tree step failed in
+legalization after hold padding around the collector (runs/rcc-cts-s.rst);
+the collector's gate enables now come from flops, and the top has not been
+placed again. The top's last routed layout, run M, was built on the RTL
+before the design repairs and signed off with SIGNOFF FAIL
+(runs/rcc-signoff-m.rst).
+
+The RTL carries the design repairs of the spill ring and the rewind engine,
+the evicted-armed table's overflow ring, the order of injected timeouts, the
+coalescing window's merge rule, the hold of a hot QP's transmit events, the
+sweep's request credits, the MBIST done ordering, the clearing of sticky
+events by `presetn`, the 50 um bump pitch, the replay locks, the record
+inbox and the deferred refill. The spill ring has 64 entries in an address
+region of its own, and its refills skip every acknowledged entry. A spill
+collector of 128 entries keeps each ring word open until it is complete,
+and the refill contexts take turns for their read tags. The boundary
+extension keeps a hot line's newest boundaries after its ring, memory
+records reserve an entry of the slice's record queue rather than a credit
+of the top, and operations with a transmit event ask for no refill. Against
+the specification's 24,000 cells per slice and 16,000 for the top's own
+logic, both levels miss their size at synthesis (66,884 and 192,645), so
+neither can be signed off on size alone. Every miss stands in
+`signoff/pending` and in the table below.
 
 ## Targets and results
 
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
-this commit's checks in a working tree, not a clean clone, and the slice's
-synthesis counts from `make slice-synth` and `make top-synth` on this
-commit's RTL, with the top synthesized against views of the synthesized
-slice. Slice layout figures come from run rcc_slice-flow-13
-on this commit's RTL and its whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
+this commit's RTL in a clean clone, and the synthesis counts from `make
+slice-synth` and `make top-synth` on this commit's RTL, with the top
+synthesized against views of the synthesized slice. Slice layout figures
+come from run rcc_slice-flow-13 on the RTL before the extension's place
+after the ring and its whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
 views and are estimates.
@@ -64,27 +60,27 @@ views and are estimates.
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 997 ACK and 997 TX | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
-| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000, with seeds 1 to 6. The context memory port carries 360 and 354 requests per 1,000 cycles (230 and 246 ring writes, 130 and 108 refill reads) | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
+| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000. The context memory port carries 360 and 355 requests per 1,000 cycles | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
-| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 1,948 ACK and 1,745 TX | listed miss `hot_qp_pair` | no |
-| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 ACK and 1,731 to 1,946 TX | listed miss `hot_qp_lag` | no |
-| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 1,993 to 1,998 ACK and 1,263 to 1,276 TX | listed miss `hot_qp_pair_lag` | no |
+| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_pair` | yes |
+| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, no refill read | bench `+test=hot_qp_lag` | yes |
+| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, about 300 ring writes and no refill read in each | bench `+test=hot_qp_pair_lag` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 22 of 22 in the extra list, at each level; 5 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 25 of 25 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20, on the RTL before the 128-entry spill collector and not run on this RTL | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 65,246 on this RTL (64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on the RTL before the extension's place after the ring (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL (65,246 before the extension after the ring, 64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 192,645 on this RTL, of which 58,412 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on the RTL before the fifth change (52.7% before the fourth set of changes); not placed on this RTL | floorplan check of run rcc_slice-flow-13 | yes |
+| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on the RTL before the extension's place after the ring (52.7% before the fourth set of changes); not placed on this RTL | floorplan check of run rcc_slice-flow-13 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 18.4% routed after the ECO (run rcc_slice-flow-13, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Hold buffers and delay cells | under 10% of area | slice 4.3% routed (run rcc_slice-flow-13, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on the RTL before the fifth change (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on the RTL before the extension's place after the ring (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.287% (2.0 mV) over its M6 pins (run rcc_slice-flow-13); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-13 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 10 s (at 3 threads, with the extension after the ring), no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
@@ -96,25 +92,23 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list and of the
-extra bench list passes at both levels. Five cases are listed misses
+extra bench list passes at both levels. Two cases are listed misses
 (`make bench-misses` checks that each still fails): `workload_95`, where
 bursts of misses into one slice take all its MSHRs and event choice stops
-until one frees, `spill_cold`, where the first round's 100 fills hold the
-twelve fill slots and the MSHRs, and `hot_qp_pair`, `hot_qp_lag` and
-`hot_qp_pair_lag`, below one ACK and one transmit event per cycle with
-spilling lines in one slice.
+until one frees, and `spill_cold`, where the first round's 100 fills hold
+the twelve fill slots and the MSHRs.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
 - Slew in the slice (`rcc_slice:electrical`). Run rcc_slice-flow-13's
   whole sign-off run read 9 pins over the 0.32 ns limit at SS and 13 at FF
   (worst 0.324 and 0.338 ns), all loads of one 26-load net in `u_extend`
-  that the global routes put at 240 ps. The split of wide nets at global
-  route, which took run 12's 16 to 33 pins away, covers only nets of more
-  than 40 loads, and the routed ECO swaps thresholds only
-  (runs/rcc_slice-flow-13.rst).
-- Layout of the slice on this RTL. Run rcc_slice-flow-13 predates the fifth
-  change. A timing check of this RTL's synthesized slice with ideal clocks
+  that the global routes put at 240 ps. Global route now also splits nets
+  of 21 to 40 loads above 225 ps, which took that net in a repeat of run
+  13's global route (runs/rcc_slice-grt-13s.rst); no route has been run
+  with the rule.
+- Layout of the slice on this RTL. Run rcc_slice-flow-13 predates the
+  extension's place after the ring. A timing check of this RTL's synthesized slice with ideal clocks
   and no wires reads -0.024 ns at SS on the extension's next state after
   S3's take decision, where the same check of the RTL before read +0.039 ns
   as its worst (an estimate before placement and repair).
@@ -124,15 +118,18 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   overflow at -0.151 ns (TNS -141.5 ns, 2,979 endpoints,
   worst the refill engine's snapshot registers, its arrival cycle and the
   skids' data select) and hold -0.021 ns, on abstracts of the placed slice
-  rather than its routed views. The figures of run M's
+  rather than its routed views. Run S, on the 128-entry collector, failed
+  in its clock tree step (runs/rcc-cts-s.rst). The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
-- Size: the slice (65,246 synthesized cells against at most 36,000) and
+- Size: the slice (66,884 synthesized cells against at most 36,000) and
   the top's own logic (192,645 synthesized cells against at most
   24,000). The spill collector synthesizes to 58,412 cells (21,735 flops)
-  against 4,193 with four entries, about 10,300 um2 more, and the spine has
-  not yet been placed with it.
-- Throughput: the listed misses above and in review row L23.
+  against 4,193 with four entries, about 10,300 um2 more.
+- Throughput: the listed misses above (review rows L14 and L15). With more
+  than about 100 QPs spilling in turn, the collector writes words before
+  they are complete and one ACK and one transmit event per cycle cannot be
+  held (review row C2); no bench case runs that traffic.
 - Mutants at the top: 24 of 30 against 26 (`rcc:mutants`), on the RTL
   before the 128-entry spill collector; the top's mutants have not been
   drawn and run on this RTL. The case
@@ -157,7 +154,7 @@ scratch probes that are not part of this commit:
   event waits. Seed 1 of the spill run passes.
 - Of two hot QPs of one slice, the line without the boundary extension
   spills with every transmit event while the other line holds it
-  (`hot_qp_pair`: 250 ring writes in 2,000 cycles). That costs a context
+  (`hot_qp_pair`: 358 context memory writes in 2,000 cycles). That costs a context
   memory write per four events but no event slot. Before the install only a
   transmit event right behind one of its own QP waits at the head, so hot
   QPs whose events alternate park longer lists while they miss. A QP that
@@ -182,7 +179,7 @@ scratch probes that are not part of this commit:
 - Two slice mutants of the whole draw survive, one in the write buffer's
   merge and one in the S2 forwarding from the drained writes; both need a
   full write buffer in one bank half, which no case reaches. Three of the
-  control draw survive on the RTL before the fifth change (17 of 20 caught): the memory record
+  control draw survive on the RTL before the extension's place after the ring (17 of 20 caught): the memory record
   queue's entry select, the MBIST controller's clock enable and the
   boundary line's change flag. No case was written for them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
