@@ -71,7 +71,7 @@ views and are estimates.
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 25 of 25 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 17 of 20; top 24 of 30 (2 others proved equivalent), control 17 of 20, on the RTL before the 128-entry spill collector and not run on this RTL | `signoff run --only mutants` | slice yes, top no |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top: no verdict on this RTL (its run without a mutant fails `collector_full` as Yosys reads the RTL), 24 of 30 and control 17 of 20 before the 128-entry collector | `signoff run --only mutants` | slice yes, top no |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on the RTL before the extension's place after the ring (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL (65,246 before the extension after the ring, 64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 192,645 on this RTL, of which 58,412 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
@@ -130,15 +130,12 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   than about 100 QPs spilling in turn, the collector writes words before
   they are complete and one ACK and one transmit event per cycle cannot be
   held (review row C2); no bench case runs that traffic.
-- Mutants at the top: 24 of 30 against 26 (`rcc:mutants`), on the RTL
-  before the 128-entry spill collector; the top's mutants have not been
-  drawn and run on this RTL. The case
-  `presetn_config_hold` catches a configuration load stuck at 1, which
-  mixed two register sets in the `clk` copy while `presetn` was held. By
-  reading the RTL, five of the six survivors cannot be shown at the ports
-  (the pending row gives each reason). The sixth, a stuck bit in the refill
-  engine's arrival compare (`arrive_passed`), has no case that catches it
-  and has not been analysed.
+- Mutants at the top (`rcc:mutants`): on this RTL sign-off's mutant run
+  drew no verdict, because its run without a mutant fails `collector_full`
+  on the RTL as Yosys reads it (the rewind misses a lane that the spill
+  collector holds), while the case passes on the RTL in the bench. The
+  mismatch has not been analysed. On the RTL before the 128-entry
+  collector the top caught 24 of 30 against 26.
 - `make signoff` has not run from a clean checkout to its end.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
@@ -176,12 +173,14 @@ scratch probes that are not part of this commit:
   stalls armed evict records on a full table and ring and parks every event
   on a locked line, and the pipeline model lacks the sweep's pass that holds
   no credit (doc/models.rst).
-- Two slice mutants of the whole draw survive, one in the write buffer's
-  merge and one in the S2 forwarding from the drained writes; both need a
-  full write buffer in one bank half, which no case reaches. Three of the
-  control draw survive on the RTL before the extension's place after the ring (17 of 20 caught): the memory record
-  queue's entry select, the MBIST controller's clock enable and the
-  boundary line's change flag. No case was written for them yet. `window_bound` catches the window's
+- Two slice mutants of the whole draw survive on this RTL: a merge hit of
+  the write buffer stuck at 0, which needs a full write buffer in one bank
+  half, and the window's victim hold stuck at 1. Five of the control draw
+  survive (15 of 20 caught): the evict QPN's load on a fill write, the
+  MBIST controller's clock enable, the record queue's entry 6 taking a
+  second record, the extension-after-ring term of the refill want inverted,
+  and the boundary line's change flag stuck at 1. No case was written for
+  them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
   other QP is answered (it uses 26).
 - The spill run's check of the ring written back with an evicted line
@@ -310,21 +309,20 @@ The function checks (the first item and the last two, `make ci-function`)
 run in a make of their own beside the flow items (`make ci-flow`), and
 their log is printed once both are done. `.ci/run` runs four sign-off
 jobs and eight flow threads (`make ci JOBS=4 FLOW_CORES=8`). With seven
-sign-off jobs beside the flow, a clean clone's first sign-off run of the
-slice failed twice in its first minute, each time in the C++ compile of a
-bench model (an invalid precompiled header, then an undefined symbol at
-the link), and passed when run again; each job compiles with four
+sign-off jobs beside the flow, one clean clone's sign-off run of the
+slice failed in two C++ compiles of bench models in its first minute (an
+invalid precompiled header, and an undefined symbol at a link), and
+passed when run again; each job compiles with four
 threads, so seven jobs started up to 28 compilers of the large bench
 model at once.
 
-A clean clone of commit 084b5d0, whose RTL, flow and checks are this
-commit's but for bench cases, listings and documents added after it, ran
-`make -k ci JOBS=6 FLOW_CORES=4` with an empty build folder and an empty HOME
-in 62 minutes, on a machine that was also running a slice flow. A clean
-clone of this commit's tree then ran the function checks and the listed
-misses (`make bench bench-misses bench-misses-bad JOBS=8`) in 26
-minutes. The function verdicts are SIGNOFF PARTIAL, with the top's mutant
-bar open in `signoff/pending`, which is how CI passes while it is listed.
+A clean clone of commit 258e83b, whose RTL, checks and bench are this
+commit's, ran `.ci/run` with an empty build folder and an empty HOME in 38
+minutes. The flow part took 18 minutes and the function part 38 (about 22
+for the slice's sign-off steps, of which 21 in mutants, and 12 for the
+top's, whose mutant step stops at its run without a mutant, as above). The
+function verdicts are SIGNOFF PARTIAL, with the top's mutants open in
+`signoff/pending`, which is how CI passes while they are listed.
 
 Other targets:
 
