@@ -11,12 +11,12 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the twenty-two runs of the extra bench list
-in the sign-off configurations. The workload gives 1,000 ACK and 1,000
-transmit events per 1,000 cycles with the bench's seed. Five cases are
+and ``crowded_merge``, and so do the twenty-five runs of the extra bench
+list in the sign-off configurations. The workload gives 1,000 ACK and 1,000
+transmit events per 1,000 cycles with the bench's seed. Two cases are
 listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
 ``workload_95`` (row L14), each below one ACK and one transmit event per
-cycle, and ``hot_qp_pair``, ``hot_qp_lag`` and ``hot_qp_pair_lag`` (row L23).
+cycle.
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -785,7 +785,7 @@ specification and the interface document alone, without the RTL.
        not written beyond 100
    * - C4
      - medium
-     - The collector adds about 21,000 flops and 55,000 cells to the top's
+     - The collector adds about 21,700 flops and 58,000 cells to the top's
        own logic, twice the top's planned 16,000 cells, and no requirement
        names 128 entries.
      - None: the entry count follows from the throughput cases with 100
