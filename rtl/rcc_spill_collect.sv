@@ -354,14 +354,20 @@ module rcc_spill_collect import rcc_pkg::*; (
     held_match_next = write_valid && (write_qpn == lookup_qpn) && (write_word == lookup_word);
     recent_mask_next = 4'd0;
     recent_data_next = '0;
-    if (pending && (pending_qpn == lookup_qpn) && (pending_index[SPILL_IDX_W-1:2] == lookup_word)) begin
-      recent_mask_next[pending_index[1:0]] = 1'b1;
-      recent_data_next[32 * pending_index[1:0] +: 32] = pending_data;
-    end
-    for (int k = 0; k < 2; k++) begin
-      if ((2'(k) < skid_count) && (skid_qpn[k] == lookup_qpn) && (skid_index[k][SPILL_IDX_W-1:2] == lookup_word)) begin
-        recent_mask_next[skid_index[k][1:0]] = 1'b1;
-        recent_data_next[32 * skid_index[k][1:0] +: 32] = skid_data[k];
+    // Each lane is compared with a constant, because Yosys writes a lane placed at a variable offset as a part select
+    // whose base can be negative, which Verilator reads as zero.
+    for (int l = 0; l < 4; l++) begin
+      if (pending && (pending_qpn == lookup_qpn) && (pending_index[SPILL_IDX_W-1:2] == lookup_word)
+          && (pending_index[1:0] == 2'(l))) begin
+        recent_mask_next[l] = 1'b1;
+        recent_data_next[32 * l +: 32] = pending_data;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if ((2'(k) < skid_count) && (skid_qpn[k] == lookup_qpn) && (skid_index[k][SPILL_IDX_W-1:2] == lookup_word)
+            && (skid_index[k][1:0] == 2'(l))) begin
+          recent_mask_next[l] = 1'b1;
+          recent_data_next[32 * l +: 32] = skid_data[k];
+        end
       end
     end
   end
