@@ -158,10 +158,14 @@ the two fill holding registers, the 12 entries of the boundary extension
 and, in each bank half, the four write buffer entries and the pair of
 drained writes. In the top the gates cover the skid and queue entries, the
 miss queue pointers, the fill slots, the memory record inbox, the words held
-by the refill contexts, the spill collector's keys, lanes, choice and write
-register, the armed table, the request store of the arbiter, the request
+by the refill contexts, the spill collector's keys and lanes, the armed
+table, the request store of the arbiter, the request
 register of the context memory port, the rewind buffers and the two receive
-bus stages. The receive bus stages are gated by ``valid``.
+bus stages. The receive bus stages are gated by ``valid``. The spill
+collector's choice of the next word and its write register load by enable
+instead: their load condition follows the context memory port's ready late
+in the cycle, so their gates could not be clocked later to meet it, and
+clocked early they took the skew from the 128-way select into them.
 
 Initialization
 ~~~~~~~~~~~~~~

@@ -280,18 +280,13 @@ module rcc_spill_collect import rcc_pkg::*; (
     end
   end
 
-  // An empty choice loads in every cycle, which also clears it during reset.
-  logic chosen_clk;
-
-  rcc_clock_gate u_chosen_gate (
-    .clk(clk),
-    .enable(load || !chosen_valid),
-    .test_enable(scan_en),
-    .gclk(chosen_clk)
-  );
-
-  always_ff @(posedge chosen_clk) begin
-    chosen <= pick;
+  // An empty choice loads in every cycle, which also clears it during reset. The choice and the write register load
+  // by enable rather than behind a clock gate: their enables follow the port's ready late in the cycle, so a gate
+  // could not be clocked later to meet them, and clocked early its registers would lose the skew on the select.
+  always_ff @(posedge clk) begin
+    if (load || !chosen_valid) begin
+      chosen <= pick;
+    end
   end
 
   // select one entry for a lookup or the write register
@@ -326,20 +321,13 @@ module rcc_spill_collect import rcc_pkg::*; (
     end
   end
 
-  logic write_clk;
-
-  rcc_clock_gate u_write_gate (
-    .clk(clk),
-    .enable(load),
-    .test_enable(scan_en),
-    .gclk(write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_qpn <= select_qpn;
-    write_word <= select_word;
-    write_mask <= select_mask;
-    write_data <= select_data;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      write_qpn <= select_qpn;
+      write_word <= select_word;
+      write_mask <= select_mask;
+      write_data <= select_data;
+    end
   end
 
   assign write_addr = cm_spill_addr(write_qpn, write_word);
