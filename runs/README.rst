@@ -451,6 +451,15 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 35,883 (placed)
+   * - rcc-cts-t (run T, collector gate enables from flops, routed views of rcc_slice-flow-13)
+     - top
+     - clock tree
+     - -0.242
+     - -102.0
+     - -0.017 (clocks propagated)
+     - not routed
+     - not routed
+     - 42,299
 
 Cell counts
 -----------
