@@ -59,7 +59,12 @@ After the tree (``4_cts.func.txt``, ``4_cts.clock.slow.txt``):
 Reading the paths
 -----------------
 
-The failing paths lose most of their slack to skew, not to logic:
+The 675 ps spread counts the four slice clock pins, which the tree taps
+early at 466 to 518 ps for the slices' own insertion. The top's own flops
+arrive at 723 to 1,141 ps; 35,465 of 49,170 lie within 800 to 900 ps. The
+late tail holds the miss queue's link registers (847 flops above 1,000 ps)
+and the skids, behind gates that the balancing clocked later for their
+enables. The failing paths lose most of their slack to skew, not to logic:
 
 - ``chosen[44]`` to ``write_qpn[17]`` misses by 207 ps; the launch clock
   arrives at 883 ps and the capture clock at 640 ps. The write register
@@ -83,6 +88,6 @@ Next
 
 The choice and the write register now load by enable on the free clock
 (main at dc644f5), which takes them onto the register tree's median. The
-register tree's spread of 675 ps, against 204 ps on run R, is the cause
-to work on next, before a global route. No global route was run on this
+spread of the top's own flops, 418 ps, and the gates clocked early or late
+for their enables are the cause to work on next, before a global route. No global route was run on this
 netlist, and no figure of run T is from a routed or extracted layout.
