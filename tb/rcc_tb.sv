@@ -5468,6 +5468,83 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // In each slice in turn, QP X has four cached and 9 to 12 spilled single-PSN messages, and an ACK retires the cached
+  // four and the spilled ones up to lane 0, 1, 2 or 3 of ring word 1, so that the refill starts its read with that
+  // acknowledged boundary and four messages stay outstanding. The refill must pass every acknowledged entry and
+  // bring all four back at once. Once it has read ring word 2, the words are held, so a second refill of X cannot
+  // finish, and a NAK into the fourth outstanding message must still hit within 11 cycles.
+  task automatic test_refill_acked_spills();
+    qpn_t qpn;
+    qp_state qp;
+    logic [31:0] first_word;
+    logic [31:0] last_word;
+    longint mark;
+    longint answered;
+    int waited;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "RCC specification, Boundaries, spills and refill: the refill engine skips every entry that ends before the record's snd_una and returns the next entries up to the free slots, and by NAK latency a NAK into a cached boundary reaches rtx_data within 11 cycles";
+    dma.logging = 1;
+    take_extensions(2400);
+    for (int lane = 0; lane < 4; lane++) begin
+      qpn = in_slice(lane, 2410 + lane);
+      first_word = cm_spill_addr(qpn, 4'd1);
+      last_word = cm_spill_addr(qpn, 4'd2);
+
+      // spill 9 + lane boundaries, so that ring words 0 and 1 are complete and written
+      for (int message = 0; message < 13 + lane; message++) push_tx(qpn, 1);
+      wait_directed(500);
+      run_cycles(300);
+      if (first_access(first_word, ACCESS_WRITE, 0) < 0) begin
+        fail($sformatf("ring word 1 of QP %0d not written after its lane 3 spilled", qpn));
+      end
+
+      // acknowledge up to ring index 4 + lane, leaving four messages outstanding
+      mark = cycle;
+      qp = model.get(qpn);
+      $display("[%0d] refill after acknowledged spills: QP %0d, last acknowledged boundary in lane %0d of ring word 1",
+               cycle, qpn, lane);
+      push_ack(0, qpn, qp.messages[9 + lane].start_psn);
+      wait_directed(200);
+
+      // hold X's ring words once the refill has read word 2
+      waited = 0;
+      while (first_access(last_word, ACCESS_RESPONSE, mark) < 0 && waited < 600) begin
+        @(posedge clk);
+        waited++;
+      end
+      answered = first_access(last_word, ACCESS_RESPONSE, mark);
+      if (answered < 0) fail($sformatf("no refill read of ring word 2 of QP %0d after the ACK", qpn));
+      dma.hold(first_word);
+      dma.hold(last_word);
+      run_cycles(100);
+
+      // NAK into the fourth outstanding message
+      max_nak_latency = 0;
+      push_ack(1, qpn, qp.messages[3].start_psn);
+      wait_directed(200);
+      run_cycles(16);
+      if (model.expected_count != 0 || max_nak_latency > 11) begin
+        fail($sformatf("NAK into the fourth refilled boundary of QP %0d (lane %0d): %0d requests missing, latency %0d cycles",
+                       qpn, lane, model.expected_count, max_nak_latency));
+      end
+      dma.release_all();
+      wait_requests("refill after acknowledged spills", 1000);
+
+      // acknowledge the rest
+      push_ack(0, qpn, qp.snd_nxt);
+      wait_directed(200);
+      run_cycles(200);
+      $display("[%0d] refill after acknowledged spills, lane %0d: NAK request in %0d cycles, ring word 2 answered at cycle %0d",
+               cycle, lane, max_nak_latency, answered);
+    end
+    expect_no_drop("refill after acknowledged spills");
+    dma.logging = 0;
+    dma.accesses.delete();
+    model.rule = "";
+    drain(5000);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -5527,6 +5604,7 @@ module rcc_tb;
       "set_msg_start": test_set_msg_start();
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();
+      "refill_acked_spills": test_refill_acked_spills();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
