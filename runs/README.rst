@@ -397,7 +397,7 @@ of violations at the end of detailed routing.
      - none
      - 0
      - 9,607 (global route)
-   * - rcc_slice-flow-13 (this RTL, loads of wide nets split at global route)
+   * - rcc_slice-flow-13 (RTL before the extension after the ring, loads of wide nets split at global route)
      - slice
      - routed, routed ECO, GDS, views, whole sign-off run
      - +0.032 (sign-off, extracted; -0.001 at global route)
@@ -415,6 +415,15 @@ of violations at the end of detailed routing.
      - none
      - not routed
      - 9,666 (global route)
+   * - rcc_slice-flow-14 (this RTL, extension after the ring and slice record queue)
+     - slice
+     - routed, routed ECO, GDS, views, whole sign-off run
+     - +0.032 (sign-off, extracted; -0.003 at global route)
+     - 0 (sign-off)
+     - +0.005 (sign-off, extracted)
+     - none
+     - 0
+     - 10,024
    * - rcc-grt-r (run R0, 64-entry ring RTL, abstract views of the placed slice of rcc_slice-flow-13)
      - top
      - clock tree; global route stopped in its pin access

@@ -22,16 +22,16 @@ rcc_slice,bench_hit_pct,93
 rcc_slice,bench_mbist_cycles,7550
 rcc_slice,bench_nak_latency_cycles,10
 rcc_slice,bench_tx_per_kcycle,1000
-rcc_slice,cell_area_um2,9663.7
+rcc_slice,cell_area_um2,10024
 rcc_slice,core_area_um2,26890
 rcc_slice,die_area_um2,27680.9
 rcc_slice,excepted_endpoints,122
 rcc_slice,exceptions,6
-rcc_slice,hold_slack_ns,0.001949
+rcc_slice,hold_slack_ns,0.005092
 rcc_slice,max_delays_ns,1.25
 rcc_slice,period_ns,1.25
-rcc_slice,power_mw,45.307
-rcc_slice,setup_slack_ns,0.031772
-rcc_slice,synth_cells,65241
-rcc_slice,timed_endpoints,63476
-rcc_slice,wire_length_um,538434
+rcc_slice,power_mw,45.2754
+rcc_slice,setup_slack_ns,0.031527
+rcc_slice,synth_cells,66879
+rcc_slice,timed_endpoints,65021
+rcc_slice,wire_length_um,561015
