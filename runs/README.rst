@@ -469,6 +469,15 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 42,299
+   * - rcc-cts-u (run U, collector choice and write register on the free clock, routed views of rcc_slice-flow-14)
+     - top
+     - clock tree
+     - -0.333
+     - -307.9
+     - -0.013 (clocks propagated)
+     - not routed
+     - not routed
+     - 41,426
 
 Cell counts
 -----------
