@@ -9,19 +9,16 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-13, on the RTL before the extension's place after the ring](runs/rcc_slice-route-13.png)
+![Slice routed, run rcc_slice-flow-14, on this commit's RTL](runs/rcc_slice-route-14.png)
 
-The design is **not signed off**, and neither level has been laid out on
-this commit's RTL. Run rcc_slice-flow-13 routed the slice on the RTL before
-the boundary extension's place after the ring, and its whole sign-off run met
-setup (+0.032 ns at SS) and hold in every mode and corner and missed only
-size and the slew limit on 9 to 13 pins of one net
-(runs/rcc_slice-flow-13.rst). The top on this commit's spill collector
-(run S) placed at -0.061 ns, and its clock tree step failed in
-legalization after hold padding around the collector (runs/rcc-cts-s.rst);
-the collector's gate enables now come from flops, and the top has not been
-placed again. The top's last routed layout, run M, was built on the RTL
-before the design repairs and signed off with SIGNOFF FAIL
+The design is **not signed off**. Run rcc_slice-flow-14 routed the slice on
+this commit's RTL, and its whole sign-off run met setup (+0.032 ns at SS)
+and hold (+0.005 ns at FF) in every mode, with no slew miss and an IR drop
+of 0.257%. It misses only size (runs/rcc_slice-flow-14.rst). The top on
+this commit's RTL (run U) has been placed and its clock tree built, at
+-0.333 ns setup after the tree, and has not been routed
+(runs/rcc-cts-u.rst). The top's last routed layout, run M, was built on the
+RTL before the design repairs and signed off with SIGNOFF FAIL
 (runs/rcc-signoff-m.rst).
 
 The RTL carries the design repairs of the spill ring and the rewind engine,
@@ -37,7 +34,7 @@ extension keeps a hot line's newest boundaries after its ring, memory
 records reserve an entry of the slice's record queue rather than a credit
 of the top, and operations with a transmit event ask for no refill. Against
 the specification's 24,000 cells per slice and 16,000 for the top's own
-logic, both levels miss their size at synthesis (66,884 and 192,645), so
+logic, both levels miss their size at synthesis (66,884 and 193,340), so
 neither can be signed off on size alone. Every miss stands in
 `signoff/pending` and in the table below.
 
@@ -46,10 +43,10 @@ neither can be signed off on size alone. Every miss stands in
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
 this commit's RTL in a clean clone, and the synthesis counts from `make
-slice-synth` and `make top-synth` on this commit's RTL, with the top
-synthesized against views of the synthesized slice. Slice layout figures
-come from run rcc_slice-flow-13 on the RTL before the extension's place
-after the ring and its whole sign-off run (`runs/signoff.csv`). Top layout figures come from run M
+slice-synth` and from the top's synthesis of run U, both on this commit's
+RTL. Slice layout figures
+come from run rcc_slice-flow-14 on this commit's RTL and its whole sign-off
+run (`runs/signoff.csv`). Top layout figures come from run M
 on the RTL before the design repairs and its whole sign-off run
 (runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
 views and are estimates.
@@ -69,19 +66,19 @@ views and are estimates.
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 25 of 25 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 26 of 26 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top: no verdict on this RTL (its run without a mutant fails `collector_full` as Yosys reads the RTL), 24 of 30 and control 17 of 20 before the 128-entry collector | `signoff run --only mutants` | slice yes, top no |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on the RTL before the extension's place after the ring (run rcc_slice-flow-13): +0.032 ns setup at SS and +0.002 ns hold at FF in sign-off, every mode; top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off, and -0.184 ns at global route of run Q | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst, runs/rcc-grt-p.rst | slice yes, top no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL (65,246 before the extension after the ring, 64,740 before the fourth set); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth` | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 192,645 on this RTL, of which 58,412 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | `make top-synth`; runs/rcc-signoff-m.rst | no |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 17 of 20 | `signoff run --only mutants` | yes |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top on this RTL -0.333 ns after its clock tree (run U, not routed); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | slice yes, top no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL, and 60,517 (buffers and ties aside) in sign-off of its routed layout (run rcc_slice-flow-14); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 193,340 on this RTL (run U's synthesis), of which 59,133 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.5% of 26,894 um2 on the RTL before the extension's place after the ring (52.7% before the fourth set of changes); not placed on this RTL | floorplan check of run rcc_slice-flow-13 | yes |
+| Slice utilization at the start | 53% | 54.2% of 26,894 um2 on this RTL (53.5% before the extension's place after the ring) | floorplan check of run rcc_slice-flow-14 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | slice 18.4% routed after the ECO (run rcc_slice-flow-13, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.3% routed (run rcc_slice-flow-13, stage report); top 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-13.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,520 to 2,521 flops on the RTL before the extension's place after the ring (run rcc_slice-flow-13); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
-| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.287% (2.0 mV) over its M6 pins (run rcc_slice-flow-13); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-13 and of run M (`make check-ir-drop`) | no |
+| SLVT share of cells | at most 32% | slice 17.9% routed after the ECO (run rcc_slice-flow-14, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.9% routed (run rcc_slice-flow-14, stage report); top 7.0% after the clock tree on this RTL (run U), 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,584 to 2,585 flops on this RTL (run rcc_slice-flow-14); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
+| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.257% (1.8 mV) over its M6 pins (run rcc_slice-flow-14); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-14 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 10 s (at 3 threads, with the extension after the ring), no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
@@ -100,42 +97,27 @@ the twelve fill slots and the MSHRs.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Slew in the slice (`rcc_slice:electrical`). Run rcc_slice-flow-13's
-  whole sign-off run read 9 pins over the 0.32 ns limit at SS and 13 at FF
-  (worst 0.324 and 0.338 ns), all loads of one 26-load net in `u_extend`
-  that the global routes put at 240 ps. Global route now also splits nets
-  of 21 to 40 loads above 225 ps, which took that net in a repeat of run
-  13's global route (runs/rcc_slice-grt-13s.rst); no route has been run
-  with the rule.
-- Layout of the slice on this RTL. Run rcc_slice-flow-13 predates the
-  extension's place after the ring. A timing check of this RTL's synthesized slice with ideal clocks
-  and no wires reads -0.024 ns at SS on the extension's next state after
-  S3's take decision, where the same check of the RTL before read +0.039 ns
-  as its worst (an estimate before placement and repair).
 - Layout of the top on this RTL, with the new die and the 50 um bump array,
-  and the top's whole sign-off run in every mode. Run R, on the RTL
-  before the 128-entry spill collector, reached global route without
-  overflow at -0.151 ns (TNS -141.5 ns, 2,979 endpoints,
-  worst the refill engine's snapshot registers, its arrival cycle and the
-  skids' data select) and hold -0.021 ns, on abstracts of the placed slice
-  rather than its routed views. Run S, on the 128-entry collector, failed
-  in its clock tree step (runs/rcc-cts-s.rst). The figures of run M's
+  and the top's whole sign-off run in every mode. Run U placed the top and
+  built its clock tree at -0.333 ns setup (2,554 endpoints) and -0.013 ns
+  hold, with 43,795 hold delay cells, 7.0% of the cell area
+  (runs/rcc-cts-u.rst). Its worst paths are the context memory port's
+  response tag into the refill engine's snapshot select, buffered as a
+  ten-stage chain, and the collector's lookup turn into its 128-way select.
+  Both need registered, duplicated selects before the next placement. Run T,
+  one commit earlier, read -0.242 ns after its tree, mostly from skew
+  around gates whose enables come late (runs/rcc-cts-t.rst). No global
+  route has been run on the 128-entry collector. The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
 - Size: the slice (66,884 synthesized cells against at most 36,000) and
-  the top's own logic (192,645 synthesized cells against at most
-  24,000). The spill collector synthesizes to 58,412 cells (21,735 flops)
-  against 4,193 with four entries, about 10,300 um2 more.
+  the top's own logic (193,340 synthesized cells against at most
+  24,000). The spill collector synthesizes to 59,133 cells (21,735 flops)
+  against 4,193 with four entries, about 10,400 um2 more.
 - Throughput: the listed misses above (review rows L14 and L15). With more
   than about 100 QPs spilling in turn, the collector writes words before
   they are complete and one ACK and one transmit event per cycle cannot be
   held (review row C2); no bench case runs that traffic.
-- Mutants at the top (`rcc:mutants`): on this RTL sign-off's mutant run
-  drew no verdict, because its run without a mutant fails `collector_full`
-  on the RTL as Yosys reads it (the rewind misses a lane that the spill
-  collector holds), while the case passes on the RTL in the bench. The
-  mismatch has not been analysed. On the RTL before the 128-entry
-  collector the top caught 24 of 30 against 26.
 - `make signoff` has not run from a clean checkout to its end.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
@@ -183,6 +165,21 @@ scratch probes that are not part of this commit:
   them yet. `window_bound` catches the window's
   QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
   other QP is answered (it uses 26).
+- Four top mutants of the whole draw survive (26 of 30 caught). By reading
+  the RTL, none can be shown by a legal input at the ports: slice 1's reset
+  synchronizer with its first stage stuck at 1 lets the slice leave reset
+  one edge early, while the ports open only after every slice, the restart
+  handshake and the configuration load are done; the inbox's spill kind
+  compare with bit 0 stuck at 0 only adds the refill kind, which never
+  enters the inbox's entries; entry 1 of a fill queue that also takes a
+  replay meant for entry 0 writes only while entry 1 is empty; and one lane
+  gate of the collector clocked on the falling edge takes the pending spill
+  half a cycle early, which only a lookup of a lane written twice in that
+  very cycle could see. Three of the control draw survive (17 of 20
+  caught): the fill and evict engine's fresh slot with the start pop stuck
+  at 0, a slice's transmit take with its ACK term stuck at 1, and a slice's
+  fill starvation flag with its credit select inverted. No case was written
+  for them yet.
 - The spill run's check of the ring written back with an evicted line
   reads context memory, while a ring word may stay in the spill collector
   until it is complete or its entry is needed. It passes because each
@@ -367,6 +364,12 @@ command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs
 Debian's `rumur` package (`apt-get install rumur`).
+
+Sign-off's mutant step simulates the Verilog that Yosys writes from the RTL.
+Yosys writes a 32-bit lane placed at a variable offset of a wider vector as a
+part select whose base can be negative, and Verilator reads such a select as
+zero, so the spill collector places its recent spills' lanes by constant
+index.
 
 ## Layout of the repository
 
