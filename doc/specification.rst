@@ -77,7 +77,7 @@ own logic. Both levels miss these counts.
      - about 112,000
    * - Synthesis
      - 66,884 (``make slice-synth`` on this RTL)
-     - 192,645 (``make top-synth`` on this RTL)
+     - 193,340 (the top's synthesis of run U on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs
      - 63,134 (run ``rcc_slice-flow-10``)
