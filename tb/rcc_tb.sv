@@ -5545,6 +5545,59 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // In every slice a line with four cached boundaries and four more in the extension gets an ACK after its
+  // snd_nxt, which must change nothing. A NAK into a message that the extension holds then retires the cached four,
+  // the extension moves that message and the ones after it into the slots, and the request must come within the
+  // NAK bound.
+  task automatic test_ack_after_snd_nxt();
+    qpn_t qpn;
+    qp_state qp;
+    psn_t beyond;
+    psn_t target;
+    int message_index;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "RCC specification, Context updates: an ACK after snd_nxt changes nothing, and a NAK into a cached boundary is answered with slot 0's WQE index and the offset in its message, by NAK latency within 11 cycles";
+    for (int slice = 0; slice < 4; slice++) begin
+      qpn = in_slice(slice, 2520 + slice);
+
+      // fill the cached four and four places of the extension
+      for (int message = 0; message < 8; message++) push_tx(qpn, 2);
+      wait_directed(500);
+      run_cycles(100);
+
+      // acknowledge past snd_nxt
+      qp = model.get(qpn);
+      beyond = qp.snd_nxt + psn_t'(1 + 2 * slice);
+      $display("[%0d] ACK after snd_nxt: QP %0d in slice %0d, snd_una %0d, snd_nxt %0d, ACK %0d", cycle, qpn, slice,
+               qp.snd_una, qp.snd_nxt, beyond);
+      push_ack(0, qpn, beyond);
+      wait_directed(200);
+      run_cycles(40);
+
+      // NAK into a message held by the extension
+      message_index = 4 + slice;
+      target = qp.messages[message_index].start_psn + psn_t'(slice % 2);
+      max_nak_latency = 0;
+      push_ack(1, qpn, target);
+      wait_directed(200);
+      wait_requests("NAK after an ACK after snd_nxt", 200);
+      if (max_nak_latency > 11) begin
+        fail($sformatf("NAK into message %0d of QP %0d after an ACK after snd_nxt took %0d cycles", message_index,
+                       qpn, max_nak_latency));
+      end
+      $display("[%0d] ACK after snd_nxt, slice %0d: NAK at PSN %0d answered in %0d cycles", cycle, slice, target,
+               max_nak_latency);
+
+      // acknowledge the rest
+      push_ack(0, qpn, qp.snd_nxt);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    model.rule = "";
+    drain(5000);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -5605,6 +5658,7 @@ module rcc_tb;
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();
       "refill_acked_spills": test_refill_acked_spills();
+      "ack_after_snd_nxt": test_ack_after_snd_nxt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
