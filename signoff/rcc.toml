@@ -81,6 +81,7 @@ plusargs = [
   "+test=hot_qp_lag",
   "+test=hot_qp_pair_lag",
   "+test=refill_acked_spills",
+  "+test=ack_after_snd_nxt",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

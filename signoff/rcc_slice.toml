@@ -97,6 +97,7 @@ plusargs = [
   "+test=hot_qp_lag",
   "+test=hot_qp_pair_lag",
   "+test=refill_acked_spills",
+  "+test=ack_after_snd_nxt",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the
