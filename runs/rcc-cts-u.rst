@@ -1,5 +1,5 @@
 Top run U: the collector's choice and write register on the free clock
-=====================================================================
+======================================================================
 
 Run U builds the top on main at 002369c, where the spill collector's
 choice and write register load by enable on the free clock, with the
