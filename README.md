@@ -67,8 +67,8 @@ views and are estimates.
 | NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 27 of 27 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | slice 99.2% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 17 of 20 | `signoff run --only mutants` | yes |
+| Line and branch coverage | at least 90% each | slice 99.3% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 18 of 20 | `signoff run --only mutants` | yes |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top on this RTL -0.333 ns after its clock tree (run U, not routed); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL, and 60,517 (buffers and ties aside) in sign-off of its routed layout (run rcc_slice-flow-14); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 193,340 on this RTL (run U's synthesis), of which 59,133 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
@@ -175,11 +175,14 @@ scratch probes that are not part of this commit:
   replay meant for entry 0 writes only while entry 1 is empty; and one lane
   gate of the collector clocked on the falling edge takes the pending spill
   half a cycle early, which only a lookup of a lane written twice in that
-  very cycle could see. Three of the control draw survive (17 of 20
-  caught): the fill and evict engine's fresh slot with the start pop stuck
-  at 0, a slice's transmit take with its ACK term stuck at 1, and a slice's
-  fill starvation flag with its credit select inverted. No case was written
-  for them yet.
+  very cycle could see. Two of the control draw survive (18 of 20
+  caught), and by reading the RTL both change only timing: with the fill
+  and evict engine's start pop stuck at 0 in its fresh-slot term, fill slot
+  10 sends its first read a cycle later, and with slice 1's fill
+  starvation select inverted, other operations wait while a fill with a
+  victim waits for write buffer room. The specification bounds neither
+  delay. In the workload run both mutants still reach 1,000 ACK and 1,000
+  transmit events per 1,000 cycles.
 - The spill run's check of the ring written back with an evicted line
   reads context memory, while a ring word may stay in the spill collector
   until it is complete or its entry is needed. It passes because each
