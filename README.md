@@ -316,13 +316,17 @@ passed when run again; each job compiles with four
 threads, so seven jobs started up to 28 compilers of the large bench
 model at once.
 
-A clean clone of commit 258e83b, whose RTL, checks and bench are this
-commit's, ran `.ci/run` with an empty build folder and an empty HOME in 38
-minutes. The flow part took 18 minutes and the function part 38 (about 22
-for the slice's sign-off steps, of which 21 in mutants, and 12 for the
-top's, whose mutant step stops at its run without a mutant, as above). The
-function verdicts are SIGNOFF PARTIAL, with the top's mutants open in
-`signoff/pending`, which is how CI passes while they are listed.
+A clean clone of commit 8490106, whose RTL, checks and bench are this
+commit's, ran `.ci/run` with an empty build folder and an empty HOME. The
+flow part and the slice's sign-off steps passed within 20 minutes (the
+slice's mutant step took 20 of them). The top's sign-off steps then stopped
+at their start, because a run of the same clone's path that had been
+stopped before left files in their output folder. In the same clone, `make
+bench-top bench-misses bench-misses-bad xcheck xcheck-bad JOBS=6` then
+passed in 29 minutes, 25 of them in the top's mutant step. A whole run at
+four jobs is therefore expected to take about 50 minutes, which was not
+measured in one piece. The function verdicts are SIGNOFF PARTIAL, since
+`--only` leaves the layout checks out.
 
 Other targets:
 
