@@ -260,15 +260,14 @@ Context line
      - ``armed``
      - retransmit timer running
    * - 126
-     - ``refill_pending``
-     - a refill or rewind of the QP is in flight
+     - reserved
+     -
    * - 125
      - ``error``
      - retry count exhausted
    * - 124
-     - ``refill_stale``
-     - the pending refill counts from a ring that an ACK of everything
-       emptied, and its beat only ends the wait
+     - reserved
+     -
    * - 123:120
      - ``retry``
      - retries since the last progress
@@ -280,8 +279,8 @@ Context line
      - next PSN to be sent
    * - 71:48
      - ``msg_start``
-     - first PSN of the oldest outstanding message, or, with no boundary
-       cached, of the message at ``spill_head``, which can be acknowledged
+     - first PSN of the message in boundary slot 0, which follows the
+       newest ring entry, or ``snd_nxt`` with no boundary cached
    * - 47:32
      - ``deadline``
      - timer deadline in time-base ticks
@@ -290,13 +289,11 @@ Context line
      -
    * - 29:24
      - ``spill_head``
-     - ring index of the oldest spilled boundary
+     - ring index of the oldest ring entry, a multiple of 4
    * - 23:16
      - ``spill_count``
-     - ring entries from ``spill_head``, acknowledged ones included, above
-       64 only without a cached boundary (at most 127, or 255 while a
-       refill is pending), the oldest ones beyond the newest 64 then taken
-       by later boundaries
+     - ring entries from ``spill_head``, acknowledged ones included, a
+       multiple of 4 from 0 to 64
    * - 15:13
      - ``bnd_count``
      - boundaries cached in the boundary line (0 to 4)
@@ -312,16 +309,36 @@ Boundary line and spill ring
 
 A boundary is 32 bits: the WQE index in bits 31:24 and the message's last
 PSN in bits 23:0. The boundary line holds slot ``i`` in bits
-``32i+31:32i``, slot 0 being the oldest outstanding message. The spill ring of
-a QP has 64 entries in 16 words. Ring index ``r`` is lane ``r[1:0]`` (bits
-``32*r[1:0]+31 : 32*r[1:0]``) of word ``r[5:2]``. An overflow ring entry holds
-the QPN in bits 23:0 and the deadline in bits 39:24.
+``32i+31:32i``, slot 0 being the oldest cached message. The spill ring of a
+QP has 64 entries in 16 words and holds messages older than slot 0. Ring
+index ``r`` is lane ``r[1:0]`` of word ``r[5:2]``, and every word is written
+whole, lane 0 being its oldest message. A message spans at most 65,536
+PSNs, so a word gives lane 0 whole and the later lanes as steps from the
+lane before:
 
-The RCC keeps spilled boundaries in its spill collector until their ring word
-is complete or the entry is needed for another word, with no bound in time, so
-a ring word in context memory can lack boundaries spilled to it, also after
-the QP's context has been evicted. Only the RCC reads the ring back, and its
-reads take the collector's lanes over the memory data (see Collisions).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits of a ring word
+     - Field
+   * - 31:0
+     - lane 0 in the boundary layout
+   * - 47:32
+     - s0: lane 0's message starts at its end PSN minus s0
+   * - 71:48, 95:72, 119:96
+     - lanes 1, 2 and 3, each as {WQE index in bits 23:16, step in bits
+       15:0}: the lane's end PSN is the end PSN of the lane before plus the
+       step plus 1
+   * - 127:120
+     - 0
+
+An overflow ring entry holds the QPN in bits 23:0 and the deadline in bits
+39:24.
+
+A ring word waits in the spill collector until the port takes it. Only the
+RCC reads the ring back, and its reads take a word still in the collector
+over the memory data (see Collisions).
 
 Requests
 ~~~~~~~~
@@ -346,12 +363,12 @@ Requests
      - none
    * - spill ring write
      - 1
-     - lanes written (bit ``i`` enables bits ``32i+31:32i``)
+     - ``1111``
      - 0
      - none
 
-Every read owns a tag from the table below, fixed except for the refill tags,
-which are lent, so reads outstanding at one time have distinct tags.
+Every read owns a fixed tag from the table below, so reads outstanding at one
+time have distinct tags.
 Responses may come back in any order.
 
 .. list-table::
@@ -365,11 +382,6 @@ Responses may come back in any order.
      - ``{slot[3:0], line}``
      - fill slot ``slot`` (0 to 11) of the fill and evict engine, context
        line (``line`` = 0) or boundary line (``line`` = 1)
-   * - 24 to 27
-     - ``24 + t``
-     - ring word read of a refill context, on loan from the refill engine's
-       four read tags ``t``; a table in the engine names the context of each
-       tag while its read is in flight
    * - 28, 30
      - fixed
      - rewind, alternating per read with 28 first, so two reads can be in
@@ -377,7 +389,7 @@ Responses may come back in any order.
    * - 29
      - fixed
      - overflow ring entry of the evicted-armed table
-   * - 31
+   * - 24 to 27, 31
      - none
      - never used
 
@@ -491,10 +503,10 @@ cycles of a write. Each operation uses one consistent set. STATUS.init_done
 and STATUS.mbist_active are ``clk``-domain levels read through
 synchronizers, so a read can lag an event by a few cycles. The sticky bits
 are kept in ``pclk`` and are set by events carried back on the configuration
-handshake. STATUS.spill_overflow is set by every boundary dropped because its
-QP's ring had no place for it, which happens only past the limit of 36
-messages outstanding (see Full ring in the RCC specification), and a
-STATUS_CLR keeps it clear until the next drop.
+handshake. STATUS.spill_overflow would be set by a boundary dropped because
+its QP's ring had no place for it. The ring takes the places of
+acknowledged entries instead (see Full ring in the RCC specification), so no
+boundary is dropped and the bit stays 0.
 
 Test access
 -----------
@@ -615,7 +627,7 @@ the input and output delays derived in the RCC specification.
        ``fill_mshr[2:0]``, ``fill_skip[4:0]``, ``fill_qpn[23:0]``,
        ``fill_data[127:0]``
      - in, out, in
-     - install, refill and replay beats
+     - install and replay beats
    * - ``req_valid``, ``req_data[95:0]``, ``req_credit``
      - out, out, in
      - requests, in the ``rtx_data`` format, with the number of rewind
@@ -640,8 +652,7 @@ the input and output delays derived in the RCC specification.
      - tag clear finished and no MBIST run
    * - ``spill_overflow``
      - out
-     - one-cycle pulse for each boundary dropped because its QP's ring had
-       no place for it
+     - held at 0, because no boundary is ever dropped
    * - ``mbist_start``
      - in
      - start level from the TAP, synchronized in the slice
@@ -672,9 +683,7 @@ chooses an operation, and spends a memory credit when a memory record leaves
 its record queue (see Record credits in the RCC specification).
 The top returns a request credit when the arbiter grants the request, a miss
 credit when the record leaves the slice's miss FIFO, and a memory credit
-when an evict, spill or rewind record leaves the memory record inbox. A
-refill record returns its memory credit on arrival, because it waits in a
-refill queue of its own.
+when an evict, spill or rewind record leaves the memory record inbox.
 
 Memory records
 ~~~~~~~~~~~~~~
@@ -686,28 +695,20 @@ Memory records
    * - ``mem_kind``
      - Content
    * - 0 evict context
-     - victim's context line in ``mem_data`` with ``refill_pending`` and
-       ``refill_stale`` cleared, victim QPN in ``mem_qpn``. Always followed in the next record
+     - victim's context line in ``mem_data``, victim QPN in ``mem_qpn``.
+       Always followed in the next record
        slot by the boundary line
    * - 1 evict boundary
      - victim's boundary line
    * - 2 spill
-     - ``mem_index[5:0]`` ring index, ``mem_data[31:0]`` boundary. A dropped
-       boundary emits no record and pulses the slice's ``spill_overflow``. A
-       flush of the boundary extension writes to ``spill_head`` - 1, or to
-       ``spill_head`` + ``spill_count`` when the extension lies after the
-       ring
-   * - 3 refill
-     - ``mem_index[5:0]`` = ``spill_head`` + k, ``mem_data[7:0]`` =
-       ``spill_count`` - k, the entries to read, ``mem_data[10:8]`` = free
-       slots, ``mem_data[47:24]`` = ``snd_una``, ``mem_data[71:48]`` = the
-       end of the ring (``snd_nxt``, or the first PSN of the boundary
-       extension when the line keeps its newest boundaries there),
-       ``mem_data[78:72]`` = k, the entries skipped unread (see Boundaries,
-       spills and refill in the RCC specification)
+     - ``mem_index[5:0]`` = ``spill_head`` + ``spill_count``, the ring index
+       of the word's lane 0, ``mem_data`` the whole ring word in the layout
+       under Boundary line and spill ring
+   * - 3
+     - never used
    * - 4 rewind
-     - ``mem_index[5:0]`` = ``spill_head`` + k. ``mem_data`` holds the fields
-       in the table below
+     - ``mem_index[5:0]`` = the ring index of the first word to search.
+       ``mem_data`` holds the fields in the table below
 
 The ``mem_data`` bits of a rewind record not listed here are 0.
 
@@ -717,24 +718,16 @@ The ``mem_data`` bits of a rewind record not listed here are 0.
    * - Bits of ``mem_data``
      - Field
    * - 23:0
-     - PSN of the NAK
+     - PSN to search for, the NAK's PSN or ``snd_una`` for a timeout
    * - 27:24
      - retry count for the request
    * - 28
-     - refill wanted (no refill was pending)
-   * - 31:29
-     - free slots
+     - kind of the request: 0 ``RQ_NAK``, 1 ``RQ_TIMEOUT``
    * - 39:32
-     - ``spill_count`` - k, the entries to search
-   * - 63:40
-     - ``msg_start``, the first PSN of the first spilled message, used only
-       when k is 0
-   * - 87:64
-     - end of the ring, as in a refill record
+     - entries to search, four per word, the newest ``min(spill_count,
+       36)`` of the ring
    * - 91:88
      - number of the rewind record, counted per slice modulo 16
-   * - 99:92
-     - k, the entries skipped unread, counted as in a refill record
 
 Fill beats
 ~~~~~~~~~~
@@ -750,42 +743,12 @@ Fill beats
        Always followed by the install boundary beat of the same fill
    * - 1 install boundary
      - boundary line
-   * - 2 refill
-     - n boundaries, at most the free slots of the record, ``fill_mshr`` =
-       n, in the layout of the table below. Slot ``i`` holds ring entry
-       ``spill_head + k + i`` (modulo 64), where the skip count k is
-       ``{fill_data[121:120], fill_skip}``. Every refill record, and every
-       rewind record that asks for a refill, gets exactly one beat, n = 0
-       included. The beat is empty, with ``fill_mshr`` = 7, when an evict
-       record of its QP reached the top first
+   * - 2
+     - never sent
    * - 3 replay
      - parked event in ``fill_data[63:0]``, beats of a QP in the order
        parked. ``fill_mshr`` carries the list's MSHR, which the slice does
        not use
-
-A refill beat gives slot 0 whole and the later slots as steps from the slot
-before. A message spans at most 65,536 PSNs, so every step fits 16 bits, and
-the beat has room for the first PSN after the skipped entries beside four
-boundaries. Bits of a slot beyond n, and bits 127:122, are not used.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Bits of ``fill_data``
-     - Field
-   * - 31:0
-     - slot 0 in the boundary layout. With n = 0, bits 23:0 hold the first
-       PSN after the skipped entries
-   * - 47:32
-     - s0: slot 0's message starts at its end PSN minus s0, 0 with n = 0.
-       Used only when k is not 0
-   * - 71:48, 95:72, 119:96
-     - slots 1, 2 and 3, each as {WQE index in bits 23:16, step in bits
-       15:0}: the slot's end PSN is the end PSN of the slot before plus the
-       step plus 1
-   * - 121:120
-     - bits 6:5 of k
 
 Collisions
 ----------
@@ -847,31 +810,20 @@ either order.
    * - Install into a set whose four ways are all locked
      - The install waits until a lock is released. Replays of the set
        continue meanwhile.
-   * - Refill or rewind against later events of their QP
-     - Later events are applied in arrival order around the refill beat. New
-       boundaries spill while ``spill_count`` is not zero, and into a ring
-       counted full as the RCC specification gives under Full ring, unless
-       the boundary extension takes them after the ring. The top
-       skips the boundaries acknowledged before the refill was asked for and
-       those whose places later boundaries took, and the slice those
-       acknowledged meanwhile.
-   * - Eviction of a line whose boundaries the extension holds
-     - The boundaries move to the ring before the tag write, in front of
-       ``spill_head``, or behind the ring when the extension lies after it,
-       and the evict record carries them. Boundaries of the line sent
-       meanwhile go behind them.
-   * - Refill beat for a QP evicted since the refill was asked for
-     - Returned empty when the evict record reached the top first, else
-       dropped by the slice because the QP is not cached or has no refill
-       pending. The QP asks again after its next install.
-   * - Spill write against a refill or rewind read of the same ring word
-     - A refill or rewind reads only after the spill records that reached the
-       top before it have been taken. Lanes still in the spill collector when
-       the read is accepted override the memory data. A later spill into a
-       ring place that a rewind still searches waits in the top until the
-       rewind is done. A refill does not hold spills: a later boundary that
-       takes a place it reads ends at or after the end of the ring that the
-       refill names, and the refill skips it.
+   * - Rewind against later events of its QP
+     - Later events are applied in arrival order while the rewind is in
+       flight. Its request names the message as it stood when the NAK or
+       timeout was applied. New boundaries of the QP spill in whole words,
+       and a word that takes a place that the rewind searches waits in the
+       top until the rewind is done.
+   * - Eviction of a QP with a rewind in flight
+     - The rewind sends its request. The evicted context keeps its ring
+       fields, and the rewind's search is held against new words of the
+       QP as above.
+   * - Spill write against a rewind read of the same ring word
+     - A rewind reads only after the spill records that reached the top
+       before it have been taken. A word still in the spill collector when
+       the read is accepted replaces the memory data.
    * - Timer expiry against an ACK or NAK of the same QP
      - Applied in pipeline order. A timeout request is issued only if the
        line is still armed and its deadline reached when the sweep or
@@ -886,9 +838,10 @@ either order.
        still waiting in the top for its slice, or in the cycle before it is
        taken when none waits. A transmit event accepted in an earlier cycle
        than that is applied first. The order against a later one is free.
-   * - Timer expiry while the QP's oldest outstanding boundary is spilled
-     - No request yet. A refill is asked for, and the timeout is issued by a
-       later sweep once the boundary is cached.
+   * - Timer expiry while the QP's oldest outstanding message is in its
+       ring
+     - The timeout emits a rewind record, and the rewind engine issues the
+       ``RQ_TIMEOUT`` request with that message's WQE index and offset.
    * - Requests from several slices and the rewind engine
      - Round robin. The order between requests of different QPs is free.
        Requests of one QP leave in the order of its events, because a
@@ -910,8 +863,8 @@ either order.
      - While any controller runs, ``ack_ready`` and ``tx_ready`` are 0,
        ``rtx_valid`` and ``rxbus_out_valid`` are 0, and the events inside
        the RCC are lost. Cached contexts are lost, including updates not yet
-       written back, and so are spilled boundaries that the spill collector
-       has not yet written, also those of QPs evicted long before. The
+       written back, and so are ring words that the spill collector has not
+       yet written. The
        restart handshake runs afterwards. Software must set every QP with
        messages outstanding up again in context memory before it resumes
        traffic.
@@ -937,9 +890,8 @@ which the ready output has returned to 1.
        handshake runs. ``ack_ready`` and ``tx_ready`` fall in the cycle in
        which ``rst_n`` is asserted. After release, the tag clear runs and
        ``ack_ready`` and ``tx_ready`` stay 0 until it and the handshake
-       complete. Cached contexts are lost, and so are spilled boundaries
-       that the spill collector has not yet written, also those of QPs
-       evicted long before, so software must set every QP with messages
+       complete. Cached contexts are lost, and so are ring words that the
+       spill collector has not yet written, so software must set every QP with messages
        outstanding up again. The configuration returns to the ``pclk`` register
        values. STATUS sticky bits that are already set stay set. APB and the
        TAP are not affected, and an MBIST run in progress is aborted and

@@ -25,8 +25,8 @@ A miss leaves the slice as a miss record, is parked in the top's miss queue
 and is replayed into the slice once the fill and evict engine has fetched the
 context through the context memory port at the east edge. Boundaries of
 messages that do not fit in the cached line are spilled to a ring in context
-memory and brought back by refill, or by the rewind engine when a NAK points
-into them. A 512-bit receive bus of the other direction passes through the
+memory, and the rewind engine reads them back when a NAK or a timeout
+points into them. A 512-bit receive bus of the other direction passes through the
 spine from west to east and has no logical tie to the cache.
 
 Port formats, the register map and the outcome of colliding requests are in
@@ -93,9 +93,8 @@ taking the window from 8 to 4 entries saves a few thousand cells in the whole
 design against a gap of more than 250,000. ``COALESCE_DEPTH`` stays at 8
 (accepted from 4 to 16). It is a package constant because a hardened
 partition is instantiated without parameter overrides. No logic is added or
-removed to reach a count. Most of the top's own logic is in the spill
-collector, whose 128 entries hold about 21,000 flops, the refill engine, the
-record inbox and the fill and evict engine of the boundary extension.
+removed to reach a count. Most of the top's own logic is in the fill and
+evict engine, the miss queue's lists and the record inbox.
 
 Hold repair adds cells after the clock tree, mostly at the about 2,800 data,
 address and control inputs of the 23 macros (each needs 50 ps of hold) and on
@@ -153,19 +152,14 @@ Clock gates
 
 Wide registers that load rarely are clocked through ``rcc_clock_gate``,
 whose enable is the register's load condition and whose test enable is
-``scan_en``. In shift every gate is therefore open. A slice has 24 gates:
-the two fill holding registers, the 12 entries of the boundary extension
-and, in each bank half, the four write buffer entries and the pair of
-drained writes. In the top the gates cover the skid and queue entries, the
-miss queue pointers, the fill slots, the memory record inbox, the words held
-by the refill contexts, the spill collector's keys and lanes, the armed
-table, the request store of the arbiter, the request
-register of the context memory port, the rewind buffers and the two receive
-bus stages. The receive bus stages are gated by ``valid``. The spill
-collector's choice of the next word and its write register load by enable
-instead: their load condition follows the context memory port's ready late
-in the cycle, so their gates could not be clocked later to meet it, and
-clocked early they took the skew from the 128-way select into them.
+``scan_en``. In shift every gate is therefore open. A slice has 12 gates:
+the two fill holding registers and, in each bank half, the four write
+buffer entries and the pair of drained writes. In the top the gates cover
+the skid and queue entries, the miss queue pointers, the fill slots, the
+memory record inbox, the spill collector's two words, the armed table, the
+request store of the arbiter, the request register of the context memory
+port, the rewind buffers and the two receive bus stages. The receive bus
+stages are gated by ``valid``.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -380,12 +374,10 @@ Pipeline
        bank addresses through the MBIST collar unless the read is skipped
    * - S2
      - register the bank macro outputs, choose the forwarding source, look up
-       the MSHRs by QPN, compare the boundary extension with the
-       acknowledged PSN
+       the MSHRs by QPN
    * - S3
      - forward the newest copy of both lines, apply the update, decide the
-       request, miss and memory records, act on the MSHR and the boundary
-       extension
+       request, miss and memory records, act on the MSHR
    * - S4
      - register the result, the request and the miss record, form the memory
        records, write changed lines into the write buffer of the half
@@ -467,9 +459,11 @@ Context updates
 
 PSNs are compared modulo 2\ :sup:`24` and times modulo 2\ :sup:`16`. "Before"
 means earlier in that order. A QP has messages outstanding while ``snd_una``
-differs from ``snd_nxt``. The oldest outstanding message is cached boundary
-slot 0, or the first spilled boundary when no boundary is cached. ``retry``
-saturates at 15.
+differs from ``snd_nxt``. The cached boundaries are the QP's newest
+outstanding messages, and its older ones are in its spill ring (see
+Boundaries and spills). While any boundary is cached, ``msg_start`` is the
+first PSN of slot 0's message, which is also the PSN after the newest ring
+entry. ``retry`` saturates at 15.
 
 .. list-table::
    :header-rows: 1
@@ -478,25 +472,22 @@ saturates at 15.
    * - Event
      - Update
    * - transmit (WQE ``w``, last PSN ``e``)
-     - The message starts at ``snd_nxt``. If a slot is free,
-       ``spill_count`` is 0 (or the same operation empties the ring) and
-       the line keeps no boundary in the extension after its ring,
-       ``{w, e}`` is appended as the next slot. Else, if the boundary
-       extension of the slice takes it (see Boundary extension), it is
-       appended to the extension. Otherwise the boundary is spilled at ring
-       index ``spill_head + spill_count`` (modulo 64) and ``spill_count`` is
-       incremented, or dropped or placed at the cap as described under Full
-       ring. Then ``snd_nxt``
-       becomes ``e + 1``, ``last_wqe`` becomes ``w``, the timer is armed,
-       and an unarmed timer gets ``deadline`` = now + TIMEOUT.
+     - The message starts at ``snd_nxt``. If a slot is free, ``{w, e}`` is
+       appended as the next slot. Otherwise the four slots are spilled as
+       one ring word at ring index ``spill_head + spill_count`` (modulo 64)
+       by the rules under Full ring, ``{w, e}`` becomes slot 0 alone and
+       ``msg_start`` becomes ``snd_nxt``. Then ``snd_nxt`` becomes ``e +
+       1``, ``last_wqe`` becomes ``w``, the timer is armed, and an unarmed
+       timer gets ``deadline`` = now + TIMEOUT.
    * - ACK (PSN ``p``)
      - An ACK with ``p`` not after ``snd_una``, or after ``snd_nxt``,
-       changes nothing. Otherwise ``snd_una`` becomes ``p``, ``retry``
-       becomes 0, and the cached boundaries whose end PSN is before ``p`` are
-       retired (the rest move down to slot 0, and the extension refills the
-       freed slots when it follows them). When any is retired, ``msg_start``
-       becomes the last retired end PSN plus 1. If ``p`` equals ``snd_nxt``
-       the timer is disarmed, else ``deadline`` = now + TIMEOUT.
+       changes nothing. Otherwise ``snd_una`` becomes ``p`` and ``retry``
+       becomes 0. If ``p`` is not before ``msg_start``, the ring is
+       emptied. The cached boundaries whose end PSN is before ``p`` are
+       retired and the rest move down to slot 0. When any is retired,
+       ``msg_start`` becomes the last retired end PSN plus 1. If ``p``
+       equals ``snd_nxt`` the timer is disarmed, else ``deadline`` = now +
+       TIMEOUT.
    * - NAK (PSN ``p``)
      - The ACK part for ``p`` is applied first, as above. A NAK with ``p``
        at ``snd_nxt`` or after it changes nothing more. Otherwise ``retry`` is
@@ -505,39 +496,34 @@ saturates at 15.
        ``error`` is set and the timer is disarmed. A NAK that takes retry
        past RETRY_MAX issues only the ``RQ_ERROR`` request, also when its
        PSN is before ``snd_una``. Else a stale NAK (``p`` before
-       ``snd_una``) stops here and sends nothing. Else, if a boundary is
-       cached, an ``RQ_NAK`` request is issued for ``p`` with slot 0's WQE
-       index and its offset from the first PSN of that message. Else a
-       rewind record is emitted, ``refill_pending`` is set, and the rewind
-       engine issues the request. In both cases the timer is armed with
-       ``deadline`` = now + TIMEOUT.
+       ``snd_una``) stops here and sends nothing. Else, if the ring is empty
+       after the ACK part, the message of ``p`` is cached in slot 0, and an
+       ``RQ_NAK`` request is issued for ``p`` with slot 0's WQE index and
+       its offset from ``msg_start``. Else ``p`` is before ``msg_start``,
+       its message is in the ring, and a rewind record is emitted, from
+       which the rewind engine issues the request. In both cases the timer
+       is armed with ``deadline`` = now + TIMEOUT.
    * - timeout (sweep or ``EV_TIMEOUT``)
-     - Only an armed line whose deadline is reached, and whose oldest
-       boundary is cached, is changed. ``retry`` is incremented and
-       ``deadline`` = now + TIMEOUT. If ``retry`` exceeds RETRY_MAX, an
-       ``RQ_ERROR`` request is issued for ``snd_una``, ``error`` is set and
-       the timer is disarmed. Else an ``RQ_TIMEOUT`` request is issued for
-       ``snd_una`` with slot 0's WQE index and offset
-       ``snd_una - msg_start``.
+     - Only an armed line whose deadline is reached is changed. ``retry``
+       is incremented and ``deadline`` = now + TIMEOUT. If ``retry``
+       exceeds RETRY_MAX, an ``RQ_ERROR`` request is issued for
+       ``snd_una``, ``error`` is set and the timer is disarmed. Else, if
+       the ring is empty, an ``RQ_TIMEOUT`` request is issued for
+       ``snd_una`` with slot 0's WQE index and offset ``snd_una -
+       msg_start``. Else the oldest outstanding message is in the ring, and
+       a rewind record of the timeout kind is emitted, from which the rewind
+       engine issues the ``RQ_TIMEOUT`` request.
 
-A timeout is held while the oldest outstanding boundary is spilled
-(``bnd_count`` = 0 with ``spill_count`` not 0), because the request needs
-that message's WQE index. The sweep operation asks for a refill instead, and
-a later sweep of the line fires once the boundary is cached again.
-
-A timeout is also skipped while an accepted ACK or NAK of its QP is still in
+A timeout is skipped while an accepted ACK or NAK of its QP is still in
 the ACK FIFO, the window, S0 or S1. Issued then, it would follow an event
 that was accepted before it fired. That event either re-arms the timer or
 leaves the line for a later sweep.
 
-An ACK, or the ACK part of a NAK, that acknowledges everything (``p`` =
-``snd_nxt``) empties the ring. ``spill_head`` advances by ``spill_count``,
-``spill_count`` becomes 0 and ``msg_start`` becomes ``snd_nxt``. No refill is
-then needed for the acknowledged spills, and a refill still pending is marked
-stale (see Full ring). An ACK that reaches the first message in the extension
-of a line that keeps its newest boundaries there, after its ring, empties the
-ring in the same way, and ``msg_start`` becomes the first PSN of the first
-message left (see Boundary extension).
+An ACK, or the ACK part of a NAK, that is not before ``msg_start`` has
+acknowledged every ring entry, because the ring holds only messages before
+slot 0. It empties the ring: ``spill_head`` advances by ``spill_count`` and
+``spill_count`` becomes 0. An ACK of everything (``p`` = ``snd_nxt``) also
+retires every slot, and ``msg_start`` becomes ``snd_nxt``.
 
 An error request and the ``error`` bit are reports only. The RCC does not
 check ``error`` on later events, so software must stop the QP and set its
@@ -592,12 +578,10 @@ Before the install, a transmit event that follows one of its own QP parks
 until four events of its QP are parked, the first one included, and then
 waits at the head in the same way. The list and the transmit FIFO then hold
 at most 12 transmit events of the QP at the install, which reach the line
-ahead of the ACKs that trail them and which the cached slots and a free
-boundary extension can take. A longer list would spill the line, and a line
-that spills with every transmit event needs a ring write for each boundary
-and refill reads for its slots against a context memory round trip, so the
-QP falls far below one event per cycle. While the transmit event waits, the
-transmit FIFO fills and the transmit port stops until the install.
+ahead of the ACKs that trail them and spill at most two ring words. A
+longer list would make the replays of the QP take every slot of the slice
+for as long as it lasts. While the transmit event waits, the transmit FIFO
+fills and the transmit port stops until the install.
 
 Fill and tag write
 ~~~~~~~~~~~~~~~~~~
@@ -616,7 +600,6 @@ without an armed timer, then among any unlocked ways, by pseudo-LRU within
 the candidates. When every way is locked, the fill waits and tries again
 after a lock is released. The fill reads its victim's lines through the same
 forwarding as any operation, so the evict records carry all earlier updates.
-The evicted context is written with ``refill_pending`` cleared.
 
 Install and replay beats share the fill input, so a fill that found all four
 ways locked would hold the fill port, and the replay beats that unlock a way
@@ -634,208 +617,75 @@ waits only for record credits and write buffer room, never for a replay, so
 an install at the head of the fill input is always taken, and the replay
 beats queued behind it reach the slice.
 
-Boundaries, spills and refill
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Boundaries and spills
+~~~~~~~~~~~~~~~~~~~~~
 
-The boundary line holds the four oldest outstanding messages, which is where
-a go-back-N NAK points. The boundaries after them are spilled to the QP's
-ring in context memory (64 entries, from ``spill_head``) through the top's
-spill collector, or held by the
-slice's boundary extension, for one line at a time, either between the cached
-four and the ring or after the ring (see Boundary extension). ``spill_count``
-in the context line counts the ring entries from ``spill_head``, including
-acknowledged ones that no beat has skipped yet. While it is not zero a new
-boundary goes to the ring too, unless the extension takes it after the ring,
-so the cached four stay the oldest and the ring stays in order. A QP may have
-at most 36 messages outstanding, counting those in the extension.
+The boundary line caches up to four boundaries of a QP, those of its newest
+outstanding messages. Its older outstanding messages lie in the QP's spill
+ring in context memory, 64 entries in 16 words from ``spill_head``, so the
+ring always comes before the cached slots in PSN order. ``spill_count``
+counts the ring entries from ``spill_head``, including acknowledged ones.
+The ring is written only in whole words, so ``spill_head`` and
+``spill_count`` are multiples of 4. A QP may have at most 36 messages
+outstanding.
 
-After an update by an operation that carries no transmit event, a line with
-a free slot, a nonzero ``spill_count`` and no refill pending emits a refill
-record and sets ``refill_pending``. An operation with a transmit event asks
-for none: its QP is still sending, so the ACKs that follow pass most of what
-a refill would bring back, and the refill beat would take an operation slot
-from the stream. The ACKs after the QP's last transmit event, the refill
-beats and the sweep ask instead. A line that keeps its newest boundaries in
-the extension after its ring asks only from a sweep, because its ACKs empty
-the ring once they reach the extension.
+A transmit event that finds the four slots full spills them as one ring
+word. Its spill record carries the whole word and its ring index to the
+spill collector, which writes it to context memory in one request. The new
+boundary takes slot 0. A QP that keeps more than four messages outstanding
+therefore costs one memory record and one context memory write per four
+transmit events, whatever the number of QPs that spill, and the top keeps
+no open word for any QP.
 
-The record carries ``snd_una``, the end of the ring and the number of free
-slots. The end of the ring is ``snd_nxt``, or the first PSN of the
-extension's first message when the line keeps its newest boundaries there. A
-QP has at most 36 messages outstanding and each of them holds at least one
-PSN from ``snd_una`` on, so at most d = min(36, end - ``snd_una``) ring
-entries are outstanding, and they are the newest of the ring. The record
-therefore names the ring from the entry before them: it skips the first
-``spill_count`` - d - 1 entries (none when that is not positive) and counts
-them in its skip field.
+Nothing is brought back from the ring. An ACK before ``msg_start`` only
+moves ``snd_una``, and the ring entries that it passes stay counted until
+an ACK reaches ``msg_start`` and empties the ring. Slots are retired only
+by such an ACK, so a line with a ring always has at least one slot in use.
+A NAK into a ring message, and a timeout whose oldest outstanding message
+is in the ring, emit a rewind record, and the rewind engine reads the ring
+for the request (see Rewind).
 
-The refill engine reads the named entries from the first one on and skips
-every entry that ends before the record's ``snd_una`` (acknowledged) or not
-before its end of the ring (a later boundary took its place, see Full ring),
-together with every entry before it. It returns the next n entries, at most
-the free slots of the record, in an ``FB_REFILL`` beat, with the skip count k
-of the entries before them counted from ``spill_head`` and the first PSN of
-the first message after the skipped ones. It stops reading once it has n
-entries or has read them all.
+A ring word holds its four boundaries in the layout given in the RCC
+interface document: lane 0 whole, the PSNs of lane 0's message before its
+end, and lanes 1 to 3 as steps from the lane before. The slice forms it
+from the four slots and ``msg_start``. A word therefore gives the first PSN
+of every message in it, and the rewind engine needs no PSN from the line
+to find the start of a message in the ring.
 
-The slice applies a beat only when the QP is cached and its
-``refill_pending`` is set, and drops it otherwise. The returned boundaries
-that are acknowledged by now are skipped and the rest go into the free slots,
-which the beat always fits, because free slots are only added until it comes
-back. ``spill_count`` loses k + n, and at most 64 entries are kept, so
-``spill_head`` moves past all the others. Without a cached boundary,
-``msg_start`` becomes the last skipped end PSN plus 1 when a returned
-boundary is skipped, and else the beat's first PSN when k is not zero. If
-slots are still free and the count is not zero, the same operation emits the
-next refill record. A beat that finds everything acknowledged empties the
-ring as a full ACK does.
-
-Every refill record, and every rewind record that asks for a refill, gets
-exactly one ``FB_REFILL`` beat back. The beat is empty (``fill_mshr`` = 7)
-when an evict record of its QP reached the top first, and the slice drops it.
-A slice keeps at most six refills open (``REFILLS_OPEN``), counted from the
-record to its beat, and a rewind asks for a refill only when the line has
-none pending and fewer than six are open. A refill that cannot be sent
-because six are open is remembered in a list of four lines, and once a beat
-has come back a sweep operation visits each listed line to emit the record.
-The same list takes the lines that the sweep pass finds due (see Timers). A
-full list drops the line, and the regular sweep finds it later. A refill that
-is sent late only delays the slots, because no spill ever waits for one.
+The slice keeps no boundaries beyond the four slots. A QP that sends a
+message and gets an ACK in every cycle, with more than four messages
+outstanding, spills one word every four cycles and reads nothing back, which
+the record queue and the context memory port carry at the full rate (see
+Record credits). A store of more boundaries for one line per slice would
+only save some of those writes and keep more NAKs of that one line within
+the latency bound (see NAK latency).
 
 Full ring
 ~~~~~~~~~
 
-The slice does not see the end PSNs of spilled boundaries, so only a refill
-beat tells it how many ring entries ACKs have passed. While a boundary is
-cached, every ring entry is outstanding, because ACKs retire the cached slots
-first and a beat that installs a boundary has skipped every acknowledged
-entry before it. Such a ring holds at most 35 entries when a boundary is
-added, so it never fills under the limit. A transmit event whose boundary
-would make ``spill_count`` and the line's boundaries in the extension exceed
-64 is past the limit, and the boundary that it would add to the ring is
-dropped and ``spill_overflow`` is signalled. For a line that keeps its newest
-boundaries in the extension after its ring, that is the extension's oldest
-one.
+The slice does not see the end PSNs of ring entries, so it cannot tell
+which of them an ACK has passed. It counts the ring up to 64 entries. A word
+spilled while ``spill_count`` is 64 takes the places of the oldest word, at
+``spill_head``, and ``spill_head`` moves on by 4 while the count stays.
+When a word is spilled, the four slots and the new boundary are
+outstanding, so under the limit at most 31 ring entries are, and they are
+the newest 31 of the ring. The oldest word is then acknowledged.
 
-Without a cached boundary the count also holds entries that ACKs passed. A
-boundary added to the ring, a new one or the oldest one of an extension after
-the ring, still goes to ring index ``spill_head`` + ``spill_count`` (modulo
-64) and the count grows, up to 127 entries, or 255 while a refill is
-pending. From 64 on, the boundary takes the place of the entry 64 before it.
-Under the limit at most 35 of the counted entries are outstanding when a
-boundary is added, so that entry and the one after it are acknowledged. At
-the cap the count stays and ``spill_head`` moves by one.
-
-These rules keep three facts, which the refill, the rewind and the evict
-rely on:
+These rules keep two facts, which the rewind and the evict rely on:
 
 * Every outstanding ring entry is at its place in context memory or in the
-  spill collector. A place is only taken again when its entry and the next
-  one are acknowledged.
-* The entries whose places were taken are the first ``spill_count`` - 64
-  from ``spill_head``, and a ring read never reaches them, because it starts
-  at the entry before the outstanding ones.
-* ``msg_start`` is the first PSN of the message at ``spill_head``, except
-  after the head moved at the cap. That message is then acknowledged, and the
-  next beat skips it before any request needs the field, because a timeout
-  waits for a cached boundary and a rewind takes ``msg_start`` only when its
-  record skips no entry, which a count of 127 or more never allows.
+  spill collector. A place is only taken again when its entry is
+  acknowledged.
+* At most 35 ring entries are outstanding, one slot at least being in use,
+  and they are the newest of the ring, so they lie in its newest nine
+  words.
 
-A refill read can meet a place taken since its record was made. The later
-boundary ends at or after the end of the ring that the record names, because
-it is a later transmit event's or one that the extension held after the ring
-when the record was made, so the engine skips it as passed. When it sees a
-taken place, that entry and the next were acknowledged then, so every entry up
-to there that it skips is acknowledged by the time the beat is applied, and
-every entry that it returns is the one that the record counted. Only the first
-PSN of its beat can then be wrong, when the entry before the first returned
-one was taken, but that first returned boundary is acknowledged then and the
-slice skips it, so it takes ``msg_start`` from the returned boundaries
-instead. A refill pending while ``spill_count`` is above 64 counts from the
-``spill_head`` of its record, which stays until the beat, so the count left
-after k + n is kept to the newest 64 entries.
+The slice cannot tell a QP past its limit from one within it, so a QP with
+more than 36 messages outstanding can lose the ring entries of its oldest
+messages without notice. No boundary is ever dropped, and the slice's
+``spill_overflow`` output stays 0.
 
-An ACK of everything (``p`` = ``snd_nxt``), or one that reaches the extension
-after the ring, empties the ring also while a refill is pending. The pending
-refill then counts from a head that is gone, so the line marks it stale
-(``refill_stale``), its beat only ends the wait, and the line asks for no
-refill until then.
-
-An evicted context is written with ``refill_pending`` and ``refill_stale``
-cleared, and with at most 127 ring entries, the ones beyond given up as at
-the cap. Context memory and the spill collector hold every outstanding ring
-entry, so an evict with a refill pending loses only the refill's work, and
-the QP asks again after its next install.
-
-Boundary extension
-~~~~~~~~~~~~~~~~~~
-
-The slice's boundary extension holds 12 boundaries (``EXTEND_DEPTH``) of one
-line beyond its cached four, so that a hot QP does not spill. It takes a
-line's boundaries in one of two places in the line's order:
-
-* after the cached four, when the line's ring is empty, so that a QP that
-  sends a message and gets an ACK in every cycle, with about 12 messages
-  outstanding, needs neither spill nor refill records;
-* after the ring, when the line's ring is not empty, so that a QP whose
-  boundaries spilled stops spilling with every transmit event and its ring
-  empties once its ACKs catch up.
-
-Other lines spill to their rings as before while the extension is taken. It
-is free again once its line has no boundary left in it.
-
-The extension is a ring of registers with a head and a count. Following the
-cached four, a transmit event appends when the cached slots stay full,
-``spill_count`` is 0 and the extension has room. When it is full, new
-boundaries of its line spill to the ring, after the extension's. An ACK that
-retires cached slots moves the next boundaries of the extension into the
-freed slots in the same operation. When it retires all four it also drops
-the boundaries of the extension that it acknowledges, and the slots take the
-ones after them. So while the extension follows a line's cached four, those
-slots are full and no refill is pending.
-
-A transmit event of a line whose boundary would spill to a non-empty ring
-takes a free extension instead. The extension notes the first PSN of that
-message (its base), and from then on every transmit event of the line
-appends to it. While it holds 11 boundaries, a new one moves the oldest
-boundary of the extension to the ring at ``spill_head`` + ``spill_count``,
-which keeps the ring in order, and the base moves to the next message. The
-extension holds at most 11 boundaries there, so that the entry that a
-transmit event writes is never in use. ACKs retire the cached slots as usual
-but take nothing from the extension, and refill beats fill the free slots
-from the ring. An ACK that reaches the base has acknowledged every ring
-entry. It empties the ring as an ACK of everything does, retires every cached
-slot, moves the next boundaries of the extension into the slots, and
-``msg_start`` becomes the first PSN of the first message left. From then on
-the extension follows the cached four. While the line keeps its boundaries
-after the ring its ``snd_una`` stays before the base and its ``snd_nxt``
-follows the newest boundary of the extension, so the slice tells an ACK that
-reaches the base from the extension's registers alone.
-
-S3 only selects among values prepared from registers. Every entry is compared
-with the acknowledged PSN of an operation in S2 that acknowledges, and the
-one boundary that the operation in S3 appends in the same cycle is compared
-from its operation register. The entries never move, so the compare bits stay
-right while S3 takes or appends. At S3 the four boundaries at the head, the
-four after the last acknowledged one and that one's end PSN are chosen by the
-registered head and compare bits, and the update uses them as the slots after
-the cached four. The compares with the base and with the PSN after the
-newest boundary start from registers in S3.
-
-A line cannot be evicted while the extension holds boundaries of it. The
-fill closes the extension to new boundaries from its victim choice until its
-tag write has reached S3, because an operation of the victim ordered before
-the fill may still append. A line that keeps its boundaries after its ring
-still appends, because it cannot spill instead. If the victim then owns the
-extension, the fill flushes it before its tag write, one flush operation per
-boundary until the extension is empty. A flush of an extension that follows
-the cached four moves its newest boundary to the ring in front of
-``spill_head`` through a spill record (index ``spill_head`` - 1), decrements
-``spill_head`` and increments ``spill_count``. A flush of an extension after
-the ring moves its oldest boundary behind the ring as a transmit event
-spills. The evict record then carries every boundary in the line and the
-ring, in order. The drop rule above keeps room in the ring for the whole
-extension.
+An evicted context keeps its ring fields, and an install brings them back.
 
 Timers
 ~~~~~~
@@ -846,21 +696,20 @@ CTRL.sweep_enable is 1. The sweep pointer steps past lines whose armed copy is
 0 without using a slot, so a sweep slot is spent only on an armed line.
 An event operation that holds the pointer's line in S2 also stands for the
 pass's visit. The pointer steps on, and the event puts the line in the list
-of four lines (see below) when it finds the deadline reached. A QP with an
+of four due lines when it finds the deadline reached. A QP with an
 operation in every cycle therefore loses no slot to the sweep, which its
 full transmit FIFO could not make up.
 
 A sweep operation of the pass only looks at its line. It reserves no credit
 and no write buffer room and changes nothing, so a NAK never waits for the
-sweep. When it finds the line's deadline reached, or slots free while
-boundaries are spilled and no refill is pending, it puts the line in the
-list of four lines described under boundaries and refill. A second sweep
-operation then visits the line with a request credit, a memory credit when
-one is free and write buffer room, applies the timeout update above if the
-deadline is reached and asks for the refill if one is needed. A pass takes at most 512 cycles when the slice is
-otherwise idle and at most 4,096 cycles under full load. Because deadlines
-are compared modulo 2\ :sup:`16`, TIMEOUT plus the pass time in ticks must
-stay below 32,768 ticks.
+sweep. When it finds the line's deadline reached, it puts the line in the
+list of four due lines. A full list drops the line, and the next pass finds
+it again. A second sweep operation then visits the listed line with a
+request credit, an entry of the record queue and write buffer room, and
+applies the timeout update above, which may emit a rewind record. A pass
+takes at most 512 cycles when the slice is otherwise idle and at most 4,096
+cycles under full load. Because deadlines are compared modulo 2\ :sup:`16`,
+TIMEOUT plus the pass time in ticks must stay below 32,768 ticks.
 
 Record credits
 ~~~~~~~~~~~~~~
@@ -891,14 +740,13 @@ in the table.
      - at S2, when the operation will not park
    * - memory
      - 7 queue entries
-     - 1 for an ACK, NAK, transmit, refill or flush operation and for a
-       replay other than a timeout, 1 for a sweep that visits a listed line
-       when one is free, 2 for a fill with a valid victim
+     - 1 for a NAK, transmit or timeout operation, for a replay of one and
+       for a sweep that visits a listed line, 2 for a fill with a valid
+       victim. ACKs reserve none
      - at S3, usable by the choice in the same cycle, and the rest at S4.
-       At S3 an operation keeps its entry only when its line has a ring, or
-       when it is a transmit event into a full line whose boundary the
-       extension cannot take or of a line that keeps its boundaries in the
-       extension after its ring, or a flush.
+       At S3 an operation keeps its entry only when it is a transmit event
+       into a line whose four slots are full, or a NAK or timeout of a line
+       whose ring is not empty.
 
 Memory records wait in a queue of 7 entries (``MEM_QUEUE_DEPTH``). A record
 leaves the queue only with one of the slice's 6 memory credits of the top
@@ -910,20 +758,13 @@ is free again in the cycle in which its record leaves, and the choice counts
 it at once. A record in every cycle therefore holds an entry for six cycles,
 from the choice to the cycle in which it leaves the slice. Reserved at the
 choice, a credit of the top would be held for nine cycles, until the top has
-taken the record from the inbox and the credit is back, and a line that
-spills with every transmit event would run at six operations in nine cycles.
+taken the record from the inbox and the credit is back, and a run of
+operations that each emit a record would go at six operations in nine
+cycles.
 
-Queue entries carry three further rules. A refill operation and a sweep
-that visits a listed line take an entry only when one is free, and
-otherwise go without, so that a refill beat never waits in the slice for an
-entry. While a fill waits for the two entries of its evict records,
-operations of lower priority that need an entry are not chosen, so returned
-entries collect for the fill. A refill that finds no spare entry is
-deferred, and the slice notes its line. Until the next operation applied to
-that line has left S4, every operation that reserves one entry reserves two.
-That operation sends the refill record with the second entry, or does not ask
-for the refill any more, and either way ends the note. A later deferral moves
-the note to its own line.
+While a fill waits for the two entries of its evict records, operations of
+lower priority that need an entry are not chosen, so returned entries
+collect for the fill.
 
 A record can wait in the queue while the top holds all 6 credits of the
 slice. Two rules keep the order that the top relies on:
@@ -934,9 +775,10 @@ slice. Two rules keep the order that the top relies on:
   event starts a fill, whose read of the context must find the evict record
   in the top's inbox (see Fill, evict and the evicted-armed table). The next
   fill's tag write waits for the same.
-* A NAK, which may emit a rewind record, is chosen from the ACK FIFO or as a
-  replay only while the NAK operations in S0 to S4 and the rewind records in
-  the queue are fewer than the slice's free credits of the top. The rewind
+* An operation that may emit a rewind record (a NAK or timeout from the ACK
+  FIFO or as a replay, or a sweep that visits a listed line) is chosen only
+  while such operations in S0 to S4 and the rewind records in the queue are
+  fewer than the slice's free credits of the top. The rewind
   records of a slice in the slice and in the inbox are then at most 6, as if
   each held a credit from its choice, so fewer than eight are open and their
   numbers modulo 16 never wrap into each other (see Rewind).
@@ -977,14 +819,10 @@ The spine holds these units, from west to east.
      - 6 entries per slice, in the order rules below, and an output
        register
    * - Spill collector
-     - 128 entries that keep spilled ring words open until they are
-       complete, and a write register
-   * - Refill engine
-     - five refill contexts and a one-job queue per slice, four shared
-       read tags
+     - a queue of two whole ring words toward the context memory port
    * - Rewind engine
      - loads spilled ring words into a segment buffer, finds the message
-       holding the PSN, issues the request, returns a refill beat
+       holding the PSN, issues the request
    * - Context memory port
      - request and response registers at the east pins, request credits,
        restart handshake
@@ -1089,9 +927,9 @@ flowing while an install is held.
 
 Each slice's fill beats pass a queue of two entries. An install waits until
 both are free. A replay reserves its entry when the miss queue chooses it,
-two cycles before its event is read, and it yields to every install, refill
-or rewind beat that waits for the same queue. A beat of those three is
-therefore never refused because a replay was chosen in the same cycle.
+two cycles before its event is read, and it yields to every install beat
+that waits for the same queue. An install beat is therefore never refused
+because a replay was chosen in the same cycle.
 
 Evict records are written to context memory. When the evicted context is
 armed, its QPN and deadline go into the evicted-armed table of 16 entries,
@@ -1141,9 +979,9 @@ reads as not expired until the time base comes round to the deadline again.
 Memory record inbox
 ~~~~~~~~~~~~~~~~~~~
 
-The inbox keeps 6 entries per slice, one per memory credit, with their order of arrival for evict,
-spill and rewind records, and takes one record per cycle, round robin over
-the slices. Within a slice these rules hold:
+The inbox keeps 6 entries per slice, one per memory credit, with their order
+of arrival for evict, spill and rewind records, and takes one record per
+cycle, round robin over the slices. Within a slice these rules hold:
 
 * Evict and spill records keep their order among themselves, except that
   they pass a spill that waits for a rewind as below. The two evict records
@@ -1152,158 +990,80 @@ the slices. Within a slice these rules hold:
   has finished in the meantime.
 * Rewind records keep their order among themselves and are never taken
   while an older evict or spill record of their slice waits, so that the
-  ring read of a rewind sees every boundary spilled before it.
+  ring read of a rewind sees every word spilled before it.
 * Evict and spill records can pass any number of waiting rewind records.
 * A spill into the ring places that an older rewind record of its QP
-  searches (``spill_count`` places from its ``spill_head``) waits while that
-  record waits in the inbox, sits in the output register or is in the rewind
-  engine, so that the search sees the ring as it stood when the record was
-  made. A later spill of the QP into the same place waits for the same
-  rewind, so the writes of one place stay in order.
+  searches waits while that record waits in the inbox, sits in the output
+  register or is in the rewind engine, so that the search sees the ring as
+  it stood when the record was made. A later spill of the QP into the same
+  places waits for the same rewind, so the writes of one word stay in order.
 
-No spill waits for a refill, so no memory credit is held for one.
-
-A refill record does not enter the inbox. It returns its memory credit on
-arrival and becomes a job in its slice's refill queue, which holds one job
-while the refill engine works on five others, the six refills that a slice
-keeps open. A job notes the evict and spill records that arrived before it,
-and the engine reads the ring only after those have been taken. A rewind whose
-beat register is still taken hands its refill to the same queue, so the
-rewind engine never waits for a slice's fill channel.
-
-An evict record that arrives for a QP marks the waiting rewind records and
-refill jobs of that QP stale, and so does an evict record that arrives while
-the refill or rewind engine works on the QP. A stale refill returns an empty
-beat. A stale rewind still sends its request and
-returns an empty beat if it was to return one.
+The last rule is needed under the limit too. A rewind searches the newest
+nine words of the ring, and a QP that keeps sending spills a new word every
+four transmit events, so seven more words, 28 messages, take the oldest of
+the searched places once the ring is full.
 
 A record taken out of the inbox reaches its unit in the next cycle from an
 output register, because those units sit toward the east end of the spine. The
 inbox takes a record only when its unit will still have room for it behind the
 record in the output register. Those places are the victim queue and the
 evicted-armed table's insert queue of two entries each, the spill collector's
-two skid entries, and the rewind engine while it is idle. Each unit reports
+two entries, and the rewind engine while it is idle. Each unit reports
 its free places from flops. The victim queue's count includes the place that
 its write frees in the same cycle, which is known a cycle ahead, because the
 context memory port decides its permission to issue a cycle ahead. Until it is
 delivered, a record in the output register still counts as waiting for the
-fill's victim check, the request fences and the refill jobs, and an arriving
-evict record still marks it stale.
+fill's victim check and the request fences.
 
 The top returns a memory credit to the slice when it takes an evict, spill or
-rewind record out of the inbox, and for a refill record when it arrives.
+rewind record out of the inbox.
 
-Spill collector and refill
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spill collector
+~~~~~~~~~~~~~~~
 
-Spill records go to a collector of 128 entries, each holding a QPN, a ring
-word and up to four boundaries with a valid mask. A spill merges into the
-entry of its word, and a spill to a word without an entry takes the next
-entry in ring order. A word is written as one masked write once a spill has
-merged into its lane 3, because the QP's next spills go to the next word, or
-into its lane 0, where the flush of the boundary extension, which spills
-backward, completes a word. A spill that opens an entry never starts its
-write. A QP that keeps spilling therefore costs one context memory write per
-four boundaries rather than one per boundary.
+Spill records go to the spill collector, a queue of two ring words in
+arrival order. The context memory port takes the word at its head as one
+128-bit write with all four lanes enabled. The collector keeps no word open,
+so its size does not depend on the number of QPs that spill.
 
-Because entries are taken in ring order, the entry at the allocation
-pointer is always the oldest. Each time the pointer moves, the entry eight
-places ahead of it is marked for writing too, so that its write is under
-way before the pointer reaches it, and a spill of a new word waits only when
-that write has not yet left. Marked entries are written lowest index first.
-The next one is chosen a cycle ahead and copied to a write register, which
-frees its entry, and the port takes the write from the register. A spill
-into the word chosen next waits until the copy is made, so a word never has
-two entries.
-
-A spill is compared with the entries in the cycle before it becomes
-pending, against the entries as they will stand after that edge. An entry
-taken at that edge holds the pending spill's word, and an entry copied to the
-write register at that edge is left out. A spill that stays pending keeps its
-result, less the entry copied. The registered result, its OR and the one-hot
-allocation pointer decide whether the pending spill merges, takes an entry or
-waits, so the enables of the entries' key and lane clock gates come from
-flops through a few gates and never from the 128-way compare.
-
-The collector is sized to keep the tail word of every spilling QP open until
-it is complete. With Q QPs in turn and one transmit event per cycle, a QP
-spills one boundary every Q cycles, so a word that opens at lane 0 is
-complete 3Q cycles later. The collector takes an entry for every four
-spills, about one every four cycles, and marks an entry 120 entries after
-taking it, so an entry stays open for about 480 cycles. 128 entries
-therefore keep the words of the 100 QPs of the throughput cases open to
-their last lane. The margin is smaller than 480 against 300 cycles
-suggests, because a word written early leaves its QP's next spill to open a
-new entry, which shortens the life of every entry after it. Worked through
-these rules from a cold start, about 104 QPs in turn already cost one write
-per two spills and 120 or more one write per spill (not run on the RTL).
-The context memory port then carries about one ring write per transmit
-event, and one ACK and one transmit event per cycle cannot both be held
-while that many QPs spill. Because marked entries are written lowest index
-first, the entries just past the pointer's wrap from 127 to 0 are written
-ahead of the older ones before the wrap, which costs spills a wait only
-when the port is busy.
-
-The refill engine has five contexts per slice, each working on one job. A
-context reads the entries that its record names word by word from the first
-one on, one read at a time, at most ten words. The reads of all contexts
-share four tags, and a table keeps the context of each tag in flight; a read
-waits while all four are lent. The context of the next read is chosen a
-cycle ahead, in turn from the one after the last choice, so that the
-contexts of one slice cannot keep the four tags from the others. It keeps
-its turn until its read is accepted, so a context reads at the earliest in
-the cycle after it becomes ready to read. In the cycle in which a read is
-accepted, the collector compares its word with every entry and the write
-register and takes the lanes of the pending spill and the two skid entries
-for that word. In the next cycle it gives the lanes of the matched entry and
-write register as they stand then, under the spill lanes taken at the
-acceptance. A spill that was pending at the acceptance and enters an entry
-at that edge is therefore among the spill lanes, and an entry copied to the
-write register at that edge keeps its lanes for that cycle. The write
-register is older than every entry and the spills newer, the skid entries
-newest, and each overrides the lanes of the ones before it. The engine keeps
-that snapshot with the read's tag, and its lanes override the memory data. A
-read therefore never waits for the collector. A response reaches the engine
-three cycles after its read was accepted at the earliest, because the port's
-request and response pin registers and DMA's own register lie in between, so
-the snapshot and its compare are in place before it. A response of a refill
-tag is registered in the engine and scanned in the next cycle, and its tag
-is lent again only after that scan. The scan takes the lanes in ring order.
-A lane that ends before the record's ``snd_una`` or not before its end of
-the ring is passed: the beat's skip count moves past it and the
-boundaries kept so far are given up. The other lanes are kept up to the free
-slots. Every job gets one beat, with n = 0 included, and a stale job gets an
-empty one. A slice's contexts send their beats one at a time.
+A rewind read can be accepted by the port while a word that it reads still
+waits in the collector, because the port lets other requests pass the spill
+writes after eight cycles (see Context memory port). In the cycle in which
+a rewind read is accepted, the collector therefore compares the read's QPN
+and word with its two entries and with the spill arriving from the inbox's
+output register in that cycle. The newest match is given to the engine in
+the next cycle, and it takes the place of the memory data. A response
+reaches the engine three cycles after its read was accepted at the
+earliest, because the port's request and response pin registers and DMA's
+own register lie in between, so the snapshot is in place before it. A read
+therefore never waits for the collector.
 
 Rewind
 ~~~~~~
 
-A rewind record carries the NAK's PSN and the context fields that the search
-needs, with the end of the ring as a refill record gives it. Like a refill
-record, it names the ring from the entry before the ones that can be
-outstanding, at most 37 entries, and counts the entries that
-it skips. The message of the NAK is outstanding, so it lies in the named
-entries and is never the first of them when some are skipped. The engine
-sizes the search in the cycle after it takes the record and then reads ring
-words from the first named entry with two reads in flight, merges each word
-with its collector snapshot, stores the boundaries in one of the two segment
-buffers and scans them in ring order for the message that holds the PSN. The
-first PSN of the first entry is the record's ``msg_start``. It stops reading
-once that message and the words of its refill are in, at most ten reads.
-Spills of the QP into the places that it searches wait in the inbox until
-the engine is done with the record, so the search sees the ring as it stood
-when the NAK was applied, even after the slice has given those places to
-new boundaries. The request goes to the request arbiter with that
-message's WQE index and offset, into a register beside the arbiter that holds
-one request. The engine hands over its next request only once that register
-is empty. When the record asks for a refill, the engine
-then returns an ``FB_REFILL`` beat with the first named entries and the
-record's skip count, which the slice applies by the refill rules. The beat waits in a holding register, so the
-engine can take the next rewind while the slice is busy. When the register is
-still taken, the refill goes to the slice's refill queue instead. The record
-does not
-ask for a refill when one was already pending, and the pending refill loads
-the free slots.
+A rewind record carries the PSN to search for (the NAK's PSN, or ``snd_una``
+for a timeout), the retry count and kind of the request, and the ring words
+to search. Those are the newest nine words of the ring, or all of them when
+it has fewer, which hold every outstanding ring entry (see Full ring). The
+engine sizes the search in the cycle after it takes the record and then
+reads the words in ring order with two reads in flight, taking each word
+from its collector snapshot when there is one. It decodes the lanes of each
+word in ring order, one lane per cycle, and stores each message's WQE
+index, first PSN and last PSN in one of the two segment buffers. The first
+lane whose last PSN is not before the searched PSN holds the message, and
+the engine stops reading once it has found it, after at most nine reads.
+It then reads that message's entry back from the segment buffer and sends
+the request with its WQE index and the offset of the PSN from its first
+PSN. Spills of the QP into the places that it searches wait in the inbox
+until the engine is done with the record, so the search sees the ring as it
+stood when the record was made, even after the slice has spilled new words
+into those places. The request goes to the request arbiter, into a
+register beside the arbiter that holds one request. The engine takes the
+next rewind record only once that register is empty.
+
+Under the limit the searched PSN is outstanding, so its message is among
+the searched words. A QP past its limit can miss it, and the engine then
+sends an ``RQ_ERROR`` request for the PSN.
 
 A slice numbers its rewind records modulo 16, and each request carries the
 number of rewind records that the slice emitted before it. The arbiter holds
@@ -1319,25 +1079,15 @@ of a QP therefore leave in the order of its events. Fewer than eight rewind
 records of a slice are open at a time (see Record credits), so the numbers
 never wrap into each other.
 
-The arbiter looks a request up by QPN only once it has stored it. A request
-that arrives while a rewind record of its slice with an earlier number has
-not reached the top, waits in the inbox or is in the rewind engine or its
-request register before its request is granted is stored whatever its QP.
-The lookup of a stored request is registered, so the request at the head of a slice's store is offered from
-its second cycle at the head. A head found clear stays clear, because the
-rewinds ahead of it only move on toward their own requests. When no rewind of
-its own QP is open, storing costs the request two cycles, and the second
-stored request of a slice waits one cycle after the first is granted.
-
 Context memory port
 ~~~~~~~~~~~~~~~~~~~
 
 The port sends one request per cycle while it holds a request credit, chosen
 by fixed priority in this order: victim writes, fill reads, spill writes,
-overflow ring writes, overflow ring reads, refill reads, rewind reads. Once a
-request after the spill writes has waited eight cycles, the spill writes
-yield until one of those requests is sent, because spill writes of many QPs
-can come in every cycle and would keep the ring reads out for good. Every
+overflow ring writes, overflow ring reads, rewind reads. Once a request
+after the spill writes has waited eight cycles, the spill writes yield until
+one of those requests is sent, because spill writes of four slices can come
+in every cycle and would keep the ring reads out for good. Every
 read owns a fixed tag and the storage for its answer, as given in the RCC
 interface document, so a response goes straight from the pin register to its
 client and its credit is returned in the next cycle. There is no response
@@ -1354,10 +1104,9 @@ These rules hold at all times:
 * No slice ever waits for the miss queue.
 * A fill read for a QP is never issued ahead of that QP's victim write.
 * Evicted armed QPs never block a fill or an install.
-* A refill or rewind never installs an acknowledged boundary, and events of
-  the QP that arrive meanwhile are applied in order around it.
-* A refill beat for a QP whose evict record reached the top first comes back
-  empty.
+* Every outstanding boundary is cached or at its place in the spill ring,
+  in context memory or in the spill collector, and a rewind finds the
+  message that holds its PSN.
 * The requests of a QP leave ``rtx_data`` in the order of its events.
 * An event accepted on the ACK port takes effect after every transmit event
   of its QP accepted in an earlier cycle.
@@ -1371,7 +1120,11 @@ NAK latency
 -----------
 
 A NAK that hits a cached boundary must reach ``rtx_data`` within 11 cycles
-when nothing contends. Latency is counted from the cycle in which the NAK is
+when nothing contends. That is a NAK of a cached QP whose PSN, after its
+ACK part, lies in a message cached in the boundary line: its PSN is not
+before ``msg_start``, or the QP's ring is empty. Every NAK of a QP with at
+most four messages outstanding is one, and so is every NAK into one of the
+four newest messages of any cached QP. Latency is counted from the cycle in which the NAK is
 taken on ``ack_data`` to the cycle in which its request is presented on
 ``rtx_data``. The table gives the cycle in which each register on the path
 holds the NAK.
@@ -1420,9 +1173,12 @@ slice's pins, because the wire to the arbiter leaves no time for logic.
 At most one more stage may be added on this path. A NAK whose QP has a
 waiting ACK takes one cycle more, because that ACK issues just ahead of it.
 A NAK whose request arrives at the arbiter while a rewind of its slice is
-open takes two cycles more (see Rewind). A NAK into a spilled
-message goes through the rewind engine and is bounded by a context memory
-round trip instead.
+open takes two cycles more (see Rewind). A NAK into a ring message goes
+through the rewind engine and is bounded by a context memory round trip
+instead. Because the cached slots hold the newest messages, that is every
+NAK that points before the four newest messages of its QP, the usual
+go-back-N NAK of a QP with more than four messages outstanding among
+them.
 
 Test
 ----
