@@ -2,8 +2,9 @@ Protocol models
 ===============
 
 The miss, fill, replay and spill protocol of the RCC and the slice pipeline that reads and writes its state were
-checked with two Murphi models before their RTL was written. A third model checks the rules by which a QP's spill
-ring is counted, its places are taken again and a refill reads it. The models are in ``model/`` and run with Rumur.
+checked with two Murphi models before their RTL was written. A third model checks the rules by which a QP's
+cached slots spill whole words to its ring, the ring is counted, its places are taken again and a rewind reads
+it. The models are in ``model/`` and run with Rumur.
 You run them with ``make model``, which needs the ``rumur`` package and a C compiler. The target builds every
 verifier under ``build/model/``, runs it with 4 threads and fails when a model reports an error or gives no result
 within 300 s.
@@ -25,10 +26,11 @@ Configuration              States      Rules fired   Time
 messages                   4,059,209   16,816,564    101 s
 messages with ``rst_n``    385,321     1,619,767     8 s
 pipeline                   687,452     6,593,568     61 s
-ring                       1,413,707   6,437,108     10 s
+ring                       171,810     683,997       1 s
 =========================  ==========  ============  ======
 
-The ring model's figures come from a later run with 3 threads, after the extension after the ring was added.
+The ring model's figures come from a later run of ``sh model/run_model.sh ring model/rcc_ring.m pass`` with 4
+threads, on the model of whole-word spills, and its variants were run the same way.
 
 No error was found in any of the four configurations, and every variant of ``make model-variants`` failed with its
 own counterexample.
@@ -289,30 +291,23 @@ victim QP, hits a way that now belongs to B.
 Ring model
 ----------
 
-``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the boundary extension when it
-holds the line's newest boundaries after the ring, the spill records on their way to the ring and one refill,
-each step one action: a transmit event, an ACK of any number of messages, a spill write reaching memory, the
-line asking for a refill, the refill engine reading one ring place, its beat, a flush of the extension and an
-eviction with the QP fetched again at once. Messages are numbered, and a ring place holds the number of the
-message whose boundary it holds.
+``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the whole words on their way to the
+ring and one rewind, each step one action: a transmit event, an ACK of any number of messages, a NAK into any
+outstanding message, a timeout, a word reaching memory, and the rewind engine reading one ring place. Messages are
+one PSN each and numbered, and a ring place holds the number of the message whose boundary it holds.
 
 What it covers
 ~~~~~~~~~~~~~~
 
-* The placement of a new boundary at ``spill_head`` + ``spill_count``, the caps of the count without and with a
-  refill pending, and the head moving at the cap.
-* A refill record that skips any number of entries between the bound the RTL computes from the limit and the
-  exact number of outstanding messages, and a read of each place at any time after the spill records older than
-  the record have reached memory, so that later boundaries can take places before the read.
-* The refill's skip over acknowledged and taken places, the beat applied against the line's count, and the
-  ``msg_start`` that it sets.
-* An ACK of everything while a refill is pending, and the stale beat.
-* An eviction while the refill is open: the beat is lost, and the count is kept to the idle cap.
-* The extension after the ring: a transmit event that would spill takes it when it is free (a choice in each
-  step, since another line may hold it), a full extension gives its oldest boundary to the ring as the new one
-  comes in, an ACK that reaches its first message empties the ring and moves that message to the cached slot,
-  and a flush puts its boundaries behind the ring before an eviction. A refill record names the end of the ring
-  before the extension's first message.
+* The cached slots holding the newest messages, and a transmit event into full slots spilling them as one word at
+  ``spill_head`` + ``spill_count``, with the new boundary in slot 0.
+* The count at its limit of 64 places, where a new word takes the oldest word's places and the head moves on.
+* An ACK that reaches the slots' first message emptying the ring, and every other ACK only moving ``snd_una``.
+* A NAK, which goes to slot 0 when its ACK part leaves the ring empty and to a rewind otherwise, and a timeout,
+  which goes to slot 0 with an empty ring and to a rewind otherwise.
+* The rewind record naming the newest words of the ring, its reads of each place at any time after the words that
+  were on their way before the record, and the inbox rule that holds a later word into the places that the record
+  names. Later words into other places pass the held ones.
 
 Sizes
 ~~~~~
@@ -320,58 +315,55 @@ Sizes
 ==================  =====  ==========================================================
 Item                Size   Reason
 ==================  =====  ==========================================================
-Cached boundaries   1      stands for the four of a line
-Ring                4      the smallest above the limit plus one, as 64 is above 36
-Limit               3      messages outstanding, counting the cached one
-Extension           1      the smallest at which a full extension gives a boundary to the ring
-Messages            10     enough to wrap the ring twice and reach the caps
-Caps                7, 15  127 and 255 scaled to the ring, 2 x 4 - 1 and 4 x 4 - 1
-Spill records       3      on their way to memory at once
+Word and slots      2      stands for 4: a word is the cached slots spilled at once
+Ring                4      two words, the smallest above the limit less one
+Limit               4      messages outstanding, two words of slots and ring
+Words searched      2      the smallest that holds the limit less one
+Messages            14     enough to wrap the ring several times
+Words on their way  3
 ==================  =====  ==========================================================
+
+The design's figures follow the same rules: 64 places hold the 35 ring entries that can be outstanding with one
+slot in use, and nine words of four hold them.
 
 Properties
 ~~~~~~~~~~
 
-* The cached boundary is always the oldest outstanding message.
-* Every outstanding ring entry is at its place, in memory or in a spill record on its way there.
-* A place is only taken again when its entry and the next one are acknowledged, and no boundary is dropped
-  under the limit.
-* A ring read finds at each place either the message that the record counts there, an acknowledged one, or a later
-  one; a beat skips only acknowledged entries and returns the message counted at its position.
-* ``spill_count`` stays within its caps.
-* ``msg_start`` names the message at ``spill_head`` whenever that message is outstanding.
-* No message in the extension after the ring is acknowledged, so an ACK that reaches the extension always empties
-  the ring.
+* Every outstanding message is cached or at its ring place, in memory or in a word on its way there.
+* A place is only taken again when its entry is acknowledged.
+* A NAK with an empty ring finds its message in slot 0, and a timeout with an empty ring finds the oldest one there.
+* A rewind finds the message that it searches for, and no other.
+* A line with a ring keeps at least one slot, and the ring counts at most its places.
+* No state is stuck: a word that waits for a rewind is written once the rewind has sent its request.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* Messages are one PSN each, so the bound of outstanding entries from ``snd_nxt`` - ``snd_una`` is exact here;
-  the skip choice above stands for the looser bound of longer messages.
-* One refill at a time. A stale refill's beat is awaited before the next is asked for, as in the RTL, but the
-  case of a second job of the same QP after an eviction is left out.
-* Rewinds, the collector and the fill and evict engine are in the message model. The eviction here is one step.
-* The extension holds one message, and only after the ring. Following the cached four it only adds cached slots,
-  which the model's one cached slot stands for. After a pass, the message that it held becomes the cached one.
+* Messages are one PSN each, so the decoding of a word's lengths and steps is not modelled. The RTL testbench's
+  runs with longer messages cover it.
+* One rewind at a time, and the rewind of a QP never waits behind another QP's. The numbering of rewind records
+  and the request fences are not modelled.
+* Eviction is not a step of its own, because the evicted context keeps its ring fields and nothing else of the
+  line changes. The fill and evict engine and the record inbox's order are in the message model, which still
+  models the refill records and lane merging of the design before whole-word spills and has not been updated.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-=================  ==============================================  ==============================================
-Variant            Failure                                         Design answer
-=================  ==============================================  ==============================================
-``ring_small``     place of an outstanding boundary taken          a ring larger than the limit plus one
-``ring_no_taken``  ring read finds another message                 a refill skips places that later boundaries
-                                                                   took (end not before the record's snd_nxt)
-``ring_no_cap``    ring counts at most its caps                    the head moves at the cap
-``ring_no_stale``  beat uses more entries than the ring counts     the beat of a refill whose ring an ACK of
-                                                                   everything emptied only ends the wait
-``ring_no_skip``   cached boundary is the oldest outstanding       the slice skips returned boundaries
-                   message                                         acknowledged since the record
-``ring_end_nxt``   ring read finds another message                 a refill record of a line whose newest
-                                                                   boundaries are in the extension names the
-                                                                   extension's first PSN as the end of the ring
-=================  ==============================================  ==============================================
+=====================  ==========================================  ==============================================
+Variant                Failure                                     Design answer
+=====================  ==========================================  ==============================================
+``ring_small``         place of an outstanding boundary taken      a ring of more places than the limit less one
+``ring_no_cap``        ring counts at most its places              the head moves on when a word is spilled into
+                                                                   a full ring
+``ring_search_short``  rewind finds another message                a rewind searches the newest words that hold
+                                                                   the limit less one
+``ring_no_hold``       rewind finds another message                a word into a place that an open rewind's
+                                                                   record names waits for the rewind
+``ring_empty_late``    rewind misses the message                   an ACK that reaches the slots' first message
+                                                                   empties the ring, so an empty ring tells that
+                                                                   the oldest message is cached
+=====================  ==========================================  ==============================================
 
 Testbench cases
 ---------------

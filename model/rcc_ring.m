@@ -1,72 +1,59 @@
 -- RCC spill ring model
 
 const
+  -- boundaries per ring word and cached slots, 4 in the design
+  WORD: 2;
+  -- ring places, 64 in the design
   RING: 4;
-  LIMIT: 3;
-  TXMAX: 10;
+  -- messages a QP may have outstanding, 36 in the design
+  LIMIT: 4;
+  -- words that a rewind searches, 9 in the design
+  SEARCH: 2;
+  TXMAX: 14;
   SPQ: 3;
-  CAP_IDLE: 2 * RING - 1;
-  CAP_PENDING: 4 * RING - 1;
-  -- boundaries that the extension keeps after the ring, the smallest number at which it gives one to the ring
-  EXT: 1;
 
   -- design choices, each checked false in a variant
-  TAKEN_SKIP: true;
-  CAP_WAIT: true;
-  STALE_MARK: true;
-  REFILL_SKIP: true;
-  RING_END: true;
+  EMPTY_AT_START: true;
+  CAP_MOVE: true;
+  REWIND_HOLD: true;
 
 type
-  Msg: 0..TXMAX + 1;
+  Msg: 0..TXMAX;
   Place: 0..RING-1;
-  Count: 0..CAP_PENDING;
+  Count: 0..2 * RING;
 
+  -- a whole word on its way to context memory
   Spill: record
     place: Place;
-    id: Msg;
+    first: Msg;
+    younger: boolean;
   end;
 
-  -- a refill between its record and its beat
-  JobState: enum { J_NONE, J_READ, J_BEAT };
-  Job: record
-    state: JobState;
-    stale: boolean;
+  -- a rewind between its record and its request
+  Rewind: record
+    open: boolean;
+    target: Msg;
     head: Place;
-    skip: Count;
-    span: Count;
-    una: Msg;
-    nxt: Msg;
-    last: Msg;
-    wait: 0..SPQ;
+    first: Count;
     pos: Count;
-    passed: Count;
-    kept: Msg;
-    got: 0..1;
-    start: Msg;
+    last: Count;
   end;
 
 var
-  -- QP as sent and acknowledged
+  -- QP as sent and acknowledged, message i being PSN i
   una: Msg;
   nxt: Msg;
 
-  -- slice line
-  cached: Msg;
+  -- slice line: cached slots hold the newest messages, the ring the older ones
+  cached: 0..WORD;
   head: Place;
   count: Count;
-  pending: boolean;
-  stale: boolean;
-  start: Msg;
 
-  -- newest messages kept in the extension after the ring
-  held: 0..EXT;
-
-  -- spill records on their way, memory ring, refill job
+  -- spill records on their way, memory ring, rewind engine
   spq: array [0..SPQ-1] of Spill;
   spq_size: 0..SPQ;
   mem: array [Place] of Msg;
-  job: Job;
+  job: Rewind;
 
 -- helpers
 
@@ -75,48 +62,89 @@ begin
   return (head + p) % RING;
 end;
 
--- message at ring position p of the line
+-- message at ring position p of the line, the ring lying right before the slots
 function IdAt(p: Count): Msg;
 begin
-  return nxt - held - count + 1 + p;
+  return nxt - cached - count + 1 + p;
 end;
 
--- newest value of a place, from memory or a spill on its way
+-- value of a place as a ring read sees it: memory, under the words that were on their way before its record
+function Seen(l: Place): Msg;
+var v: Msg;
+begin
+  v := mem[l];
+  for i: 0..SPQ-1 do
+    if i < spq_size then
+      if !spq[i].younger & l >= spq[i].place & l < spq[i].place + WORD then
+        v := spq[i].first + l - spq[i].place;
+      endif;
+    endif;
+  endfor;
+  return v;
+end;
+
+-- newest value of a place, from memory or a word on its way
 function Newest(l: Place): Msg;
 var v: Msg;
 begin
   v := mem[l];
   for i: 0..SPQ-1 do
     if i < spq_size then
-      if spq[i].place = l then v := spq[i].id; endif;
+      if l >= spq[i].place & l < spq[i].place + WORD then
+        v := spq[i].first + l - spq[i].place;
+      endif;
     endif;
   endfor;
   return v;
 end;
 
-procedure ClearJob();
+-- a place that the open rewind's record names
+function Searched(l: Place): boolean;
 begin
-  job.state := J_NONE;
-  job.stale := false;
-  undefine job.head;
-  undefine job.skip;
-  undefine job.span;
-  undefine job.una;
-  undefine job.nxt;
-  undefine job.last;
-  undefine job.wait;
-  undefine job.pos;
-  undefine job.passed;
-  undefine job.kept;
-  undefine job.got;
-  undefine job.start;
+  if !job.open then return false; endif;
+  for p: 0..2 * RING do
+    if p >= job.first & p < job.last & (job.head + p) % RING = l then return true; endif;
+  endfor;
+  return false;
 end;
 
--- the last message of the ring that a record names, the one before the extension's first
-function RingEnd(): Msg;
+procedure ClearJob();
 begin
-  if RING_END then return nxt - held; endif;
-  return nxt;
+  job.open := false;
+  undefine job.target;
+  undefine job.head;
+  undefine job.first;
+  undefine job.pos;
+  undefine job.last;
+end;
+
+-- the request is sent, and the words still on their way count as older for the next rewind
+procedure CloseRewind();
+begin
+  ClearJob();
+  for k: 0..SPQ-1 do
+    if k < spq_size then spq[k].younger := false; endif;
+  endfor;
+end;
+
+-- name the newest SEARCH words of the ring for message t
+procedure OpenRewind(t: Msg);
+var span: Count;
+begin
+  if count > SEARCH * WORD then span := SEARCH * WORD; else span := count; endif;
+  job.open := true;
+  job.target := t;
+  job.head := head;
+  job.first := count - span;
+  job.pos := count - span;
+  job.last := count;
+end;
+
+-- empty the ring
+procedure EmptyRing();
+begin
+  head := At(count);
+  count := 0;
 end;
 
 startstate "idle"
@@ -126,236 +154,156 @@ begin
   cached := 0;
   head := 0;
   count := 0;
-  pending := false;
-  stale := false;
-  start := 1;
-  held := 0;
   undefine spq;
   spq_size := 0;
   for l: Place do mem[l] := 0; endfor;
   ClearJob();
 end;
 
--- put message id at ring place spill_head + spill_count, moving the head at the cap
-procedure SpillMessage(id: Msg);
-var full: boolean;
+-- a transmit event: a free slot, or the full slots spilled as one word at spill_head + spill_count
+rule "transmit"
+  nxt < TXMAX & nxt - una < LIMIT & spq_size < SPQ
+==>
 begin
-  if pending & !stale then
-    full := count = CAP_PENDING;
+  if cached < WORD then
+    cached := cached + 1;
   else
-    full := count >= CAP_IDLE;
-  endif;
-  -- every place taken again holds an acknowledged entry with an acknowledged successor
-  if count >= RING then
-    assert IdAt(count - RING) <= una & IdAt(count - RING + 1) <= una "place of an outstanding boundary taken";
-  endif;
-  spq[spq_size].place := At(count);
-  spq[spq_size].id := id;
-  spq_size := spq_size + 1;
-  if full & CAP_WAIT then
-    head := At(1);
-  else
-    assert count < CAP_PENDING "ring count overflow";
-    count := count + 1;
-  endif;
-end;
-
--- a transmit event: slot, extension after a ring when it is free, or ring place spill_head + spill_count
--- A full extension gives its oldest message to the ring and keeps the new one.
-ruleset free: boolean do
-  rule "transmit"
-    nxt < TXMAX & nxt - una < LIMIT & spq_size < SPQ
-  ==>
-  begin
-    if cached = 0 & count = 0 & held = 0 then
-      nxt := nxt + 1;
-      cached := nxt;
-      start := nxt;
-    else
-      assert cached != 0 -> count + held < RING "boundary dropped under the limit";
-      if held = EXT then
-        SpillMessage(nxt - held + 1);
-      elsif held > 0 | (free & count > 0) then
-        held := held + 1;
-      else
-        SpillMessage(nxt + 1);
-      endif;
-      nxt := nxt + 1;
+    -- every place taken again holds an acknowledged entry
+    if count >= RING then
+      for w: 0..WORD-1 do
+        assert IdAt(count - RING + w) <= una "place of an outstanding boundary taken";
+      endfor;
     endif;
-  end;
+    spq[spq_size].place := At(count);
+    spq[spq_size].first := nxt - WORD + 1;
+    spq[spq_size].younger := job.open;
+    spq_size := spq_size + 1;
+    if count >= RING & CAP_MOVE then
+      head := At(WORD);
+    else
+      count := count + WORD;
+    endif;
+    cached := 1;
+  endif;
+  nxt := nxt + 1;
 end;
 
--- an ACK of the messages up to n
+-- the ACK part of an ACK or NAK up to message n
+procedure Acknowledge(n: Msg);
+begin
+  if n > una & n <= nxt then
+    una := n;
+    -- an ACK from the slots' first message on has passed the whole ring
+    if EMPTY_AT_START then
+      if una >= nxt - cached then EmptyRing(); endif;
+    else
+      if una = nxt then EmptyRing(); endif;
+    endif;
+    -- retire the acknowledged slots
+    if una > nxt - cached then cached := nxt - una; endif;
+  endif;
+end;
+
 ruleset n: Msg do
   rule "acknowledge"
     n > una & n <= nxt
   ==>
   begin
-    una := n;
-    if cached != 0 & cached <= una then
-      cached := 0;
-      start := una + 1;
-    endif;
-    -- passing the ring to the extension's first message empties the ring, and the extension follows the slot
-    if held > 0 & una + held >= nxt then
-      head := At(count);
-      count := 0;
-      if STALE_MARK then stale := pending; endif;
-      if una < nxt then cached := una + 1; endif;
-      start := una + 1;
-      held := 0;
-    endif;
-    if una = nxt then
-      head := At(count);
-      count := 0;
-      start := nxt + 1;
-      if STALE_MARK then stale := pending; endif;
-    endif;
+    Acknowledge(n);
   end;
 end;
 
--- a spill record reaches context memory
-rule "spill written"
-  spq_size > 0
-==>
-begin
-  mem[spq[0].place] := spq[0].id;
-  if job.state = J_READ & job.wait > 0 then job.wait := job.wait - 1; endif;
-  for i: 0..SPQ-2 do
-    if i + 1 < spq_size then spq[i] := spq[i + 1]; endif;
-  endfor;
-  spq_size := spq_size - 1;
-  undefine spq[spq_size];
-end;
-
--- the line asks for a refill and skips entries unread
--- The RTL bounds the outstanding entries by min(36, snd_nxt - snd_una); any skip between the limit's bound and the
--- exact count of outstanding messages stands for it.
-ruleset s: Count do
-  rule "refill record"
-    cached = 0 & count > 0 & !pending & job.state = J_NONE
-    & (s = 0 | s + (RingEnd() - una) + 1 <= count) & s + LIMIT + 1 >= count
+-- a NAK into message m: slot 0 after its ACK part when the ring is empty, else a rewind
+ruleset m: Msg do
+  rule "NAK"
+    m > una & m <= nxt & !job.open
   ==>
   begin
-    assert count <= CAP_IDLE "refill asked for above its count limit";
-    pending := true;
-    stale := false;
-    job.state := J_READ;
-    job.stale := false;
-    job.head := head;
-    job.skip := s;
-    job.span := count - s;
-    job.una := una;
-    job.nxt := RingEnd();
-    job.last := nxt - held;
-    job.wait := spq_size;
-    job.pos := s;
-    job.passed := s;
-    job.kept := 0;
-    job.got := 0;
-    job.start := 0;
+    Acknowledge(m - 1);
+    if count = 0 then
+      assert cached > 0 & nxt - cached + 1 = m "NAK finds its message in slot 0";
+    else
+      OpenRewind(m);
+    endif;
   end;
 end;
 
--- the refill engine reads the next position once older spills are written
-rule "refill reads a place"
-  job.state = J_READ & job.wait = 0 & job.pos < job.skip + job.span & job.got = 0
+-- a timeout: the oldest outstanding message is slot 0 with an empty ring, else in the ring
+rule "timeout"
+  una < nxt & !job.open
+==>
+begin
+  if count = 0 then
+    assert cached > 0 & nxt - cached + 1 = una + 1 "timeout finds the oldest message in slot 0";
+  else
+    OpenRewind(una + 1);
+  endif;
+end;
+
+-- the rewind engine reads the next searched place
+-- Words that were on their way before the record are taken from memory or the collector's snapshot.
+rule "rewind reads a place"
+  job.open & job.pos < job.last
 ==>
 var v: Msg;
-var p: Place;
-var taken: boolean;
 begin
-  p := (job.head + job.pos) % RING;
-  v := Newest(p);
-  taken := TAKEN_SKIP & v > job.nxt;
-  if v <= job.una | taken then
-    job.passed := job.pos + 1;
-    if taken then job.start := 0; else job.start := v + 1; endif;
+  v := Seen((job.head + job.pos) % RING);
+  if v >= job.target then
+    assert v = job.target "rewind finds another message";
+    CloseRewind();
   else
-    assert v = job.last - (job.skip + job.span) + 1 + job.pos "ring read finds another message";
-    job.kept := v;
-    job.got := 1;
+    job.pos := job.pos + 1;
   endif;
-  job.pos := job.pos + 1;
 end;
 
-rule "refill beat sent"
-  job.state = J_READ & job.wait = 0 & (job.got = 1 | job.pos = job.skip + job.span)
+rule "rewind misses"
+  job.open & job.pos = job.last
 ==>
 begin
-  job.state := J_BEAT;
+  error "rewind misses the message";
 end;
 
--- the slice applies the beat
-rule "refill beat applied"
-  job.state = J_BEAT
-==>
-var used: Count;
-var left: Count;
-begin
-  if job.stale | !pending then
-    -- the QP was evicted since
-  elsif stale then
-    pending := false;
-    stale := false;
-  else
-    used := job.passed + job.got;
-    assert count >= used "beat uses more entries than the ring counts";
-    assert job.passed = 0 | job.last - (job.skip + job.span) + job.passed <= una "beat skips an outstanding entry";
-    if count - used > RING then left := RING; else left := count - used; endif;
-    if job.got = 1 & job.kept <= una & REFILL_SKIP then
-      start := job.kept + 1;
-    elsif job.passed > 0 then
-      start := job.start;
-    endif;
-    if job.got = 1 & (job.kept > una | !REFILL_SKIP) then
-      cached := job.kept;
-    endif;
-    head := At(count - left);
-    count := left;
-    pending := false;
-  endif;
-  ClearJob();
+-- the oldest word on its way that may go reaches context memory
+-- A word into a place that the open rewind searches waits for it, and the words behind it pass it.
+ruleset i: 0..SPQ-1 do
+  rule "spill written"
+    i < spq_size
+    & !(REWIND_HOLD & spq[i].younger & Searched(spq[i].place))
+    & forall j: 0..SPQ-1 do
+        j >= i | (REWIND_HOLD & spq[j].younger & Searched(spq[j].place) & spq[j].place != spq[i].place)
+      end
+  ==>
+  begin
+    for w: 0..WORD-1 do
+      mem[spq[i].place + w] := spq[i].first + w;
+    endfor;
+    for k: 0..SPQ-2 do
+      if k >= i & k + 1 < spq_size then spq[k] := spq[k + 1]; endif;
+    endfor;
+    spq_size := spq_size - 1;
+    undefine spq[spq_size];
+  end;
 end;
 
--- flush of the extension before an eviction: its messages go behind the ring, oldest first
-rule "flush"
-  held > 0 & spq_size < SPQ
+-- an eviction writes the line with its ring fields and a fill brings it back; nothing else is waiting
+rule "idle"
+  spq_size = 0 & !job.open
 ==>
 begin
-  SpillMessage(nxt - held + 1);
-  held := held - 1;
-end;
-
--- eviction and install: the line goes to memory and comes back, the refill's beat is lost
-rule "evict and refetch"
-  held = 0
-==>
-begin
-  pending := false;
-  stale := false;
-  if job.state != J_NONE then job.stale := true; endif;
-  if count > CAP_IDLE then
-    head := At(count - CAP_IDLE);
-    count := CAP_IDLE;
-  endif;
 end;
 
 -- properties
 
-invariant "cached boundary is the oldest outstanding message"
-  cached = 0 | (cached = una + 1 & count = nxt - held - cached);
-
-invariant "the extension after the ring holds no acknowledged message"
-  held = 0 | una + held <= nxt;
-
-invariant "every outstanding ring entry is at its place"
-  forall p: 0..CAP_PENDING do
+invariant "every outstanding boundary is cached or at its place"
+  forall p: 0..2 * RING do
     (p < count & IdAt(p) > una) -> Newest(At(p)) = IdAt(p)
   end;
 
-invariant "ring counts at most its caps"
-  count <= CAP_PENDING & (!(pending & !stale) -> count <= CAP_IDLE);
+invariant "a line with a ring keeps a slot"
+  count = 0 | cached > 0;
 
-invariant "msg_start names the message at the head while it is outstanding"
-  cached != 0 | count = 0 | IdAt(0) <= una | start = IdAt(0);
+invariant "ring counts at most its places"
+  count <= RING;
+
+invariant "ring and slots hold every outstanding message"
+  una >= nxt - cached - count;
