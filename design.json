@@ -14,7 +14,6 @@
     "rtl/rcc_mbist_ctrl.sv",
     "rtl/rcc_mem_inbox.sv",
     "rtl/rcc_missq.sv",
-    "rtl/rcc_refill.sv",
     "rtl/rcc_reset_sync.sv",
     "rtl/rcc_rewind.sv",
     "rtl/rcc_rtx_arb.sv",
@@ -23,7 +22,6 @@
     "rtl/rcc_slice.sv",
     "rtl/rcc_slice_ack_fifo.sv",
     "rtl/rcc_slice_credit.sv",
-    "rtl/rcc_slice_extend.sv",
     "rtl/rcc_slice_fifo.sv",
     "rtl/rcc_slice_memq.sv",
     "rtl/rcc_slice_mshr.sv",

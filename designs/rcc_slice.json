@@ -5,7 +5,6 @@
     "rtl/rcc_slice.sv",
     "rtl/rcc_slice_ack_fifo.sv",
     "rtl/rcc_slice_credit.sv",
-    "rtl/rcc_slice_extend.sv",
     "rtl/rcc_slice_fifo.sv",
     "rtl/rcc_slice_memq.sv",
     "rtl/rcc_slice_mshr.sv",
@@ -46,7 +45,6 @@
       "rtl/rcc_ingress.sv",
       "rtl/rcc_mem_inbox.sv",
       "rtl/rcc_missq.sv",
-      "rtl/rcc_refill.sv",
       "rtl/rcc_rewind.sv",
       "rtl/rcc_rtx_arb.sv",
       "rtl/rcc_rxbus_stage.sv",

@@ -62,9 +62,8 @@ module rcc import rcc_pkg::*; (
   localparam int CM_SPILL = 2;
   localparam int CM_RING_WRITE = 3;
   localparam int CM_RING_READ = 4;
-  localparam int CM_REFILL = 5;
-  localparam int CM_REWIND = 6;
-  localparam int CM_CLIENTS = 7;
+  localparam int CM_REWIND = 5;
+  localparam int CM_CLIENTS = 6;
   localparam logic [CM_TAG_W-1:0] RING_TAG = 5'd29;
 
   logic rst_sync_n;
@@ -167,18 +166,6 @@ module rcc import rcc_pkg::*; (
   logic [QPN_W-1:0] install_qpn;
   logic [127:0] install_ctx;
   logic [127:0] install_bnd;
-  logic [NUM_SLICES-1:0] refill_beat_valid;
-  logic [NUM_SLICES-1:0] refill_beat_grant;
-  logic [2:0] refill_beat_count [NUM_SLICES];
-  logic [4:0] refill_beat_skip [NUM_SLICES];
-  logic [QPN_W-1:0] refill_beat_qpn [NUM_SLICES];
-  logic [127:0] refill_beat_data [NUM_SLICES];
-  logic [NUM_SLICES-1:0] rewind_beat_valid;
-  logic [NUM_SLICES-1:0] rewind_beat_grant;
-  logic [2:0] rewind_beat_count;
-  logic [4:0] rewind_beat_skip;
-  logic [QPN_W-1:0] rewind_beat_qpn;
-  logic [127:0] rewind_beat_data;
 
   logic [NUM_SLICES-1:0] mem_valid;
   logic [2:0] mem_kind [NUM_SLICES];
@@ -189,30 +176,8 @@ module rcc import rcc_pkg::*; (
   logic take;
   logic [1:0] take_slice;
   mem_kind_t take_kind;
-  logic take_stale;
-  logic [NUM_SLICES-1:0] evict_arrive;
-  logic [NUM_SLICES-1:0] refill_take;
-  logic [QPN_W-1:0] refill_job_qpn [NUM_SLICES];
-  logic [SPILL_IDX_W-1:0] refill_job_head [NUM_SLICES];
-  logic [7:0] refill_job_spilled [NUM_SLICES];
-  logic [2:0] refill_job_free [NUM_SLICES];
-  logic [PSN_W-1:0] refill_job_una [NUM_SLICES];
-  logic [PSN_W-1:0] refill_job_nxt [NUM_SLICES];
-  logic [6:0] refill_job_skip [NUM_SLICES];
-  logic [NUM_SLICES-1:0] refill_job_stale;
-  logic [MEM_CREDITS-1:0] refill_job_wait [NUM_SLICES];
-  logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES];
-  logic handoff_valid;
-  logic handoff_ready;
-  logic [1:0] handoff_slice;
-  logic [QPN_W-1:0] handoff_qpn;
-  logic [SPILL_IDX_W-1:0] handoff_head;
-  logic [7:0] handoff_spilled;
-  logic [2:0] handoff_free;
-  logic [PSN_W-1:0] handoff_una;
-  logic [PSN_W-1:0] handoff_nxt;
-  logic [6:0] handoff_skip;
-  logic handoff_stale;
+  logic [SPILL_IDX_W-1:0] search_head;
+  logic [7:0] search_count;
   logic [QPN_W-1:0] head_qpn [NUM_SLICES];
   logic [3:0] head_order [NUM_SLICES];
   logic [NUM_SLICES-1:0] head_fenced;
@@ -229,7 +194,6 @@ module rcc import rcc_pkg::*; (
   logic [127:0] take_data;
   logic [1:0] victim_space;
   logic [1:0] spill_space;
-  logic [NUM_SLICES-1:0] refill_ready;
   logic rewind_idle;
   logic [1:0] check_slice;
   logic [QPN_W-1:0] check_qpn;
@@ -239,15 +203,9 @@ module rcc import rcc_pkg::*; (
   logic [QPN_W-1:0] armed_qpn;
   logic [TIME_W-1:0] armed_deadline;
   logic ring_crowded;
-  logic [QPN_W-1:0] refill_lookup_qpn;
-  logic [SPILL_WORD_W-1:0] refill_lookup_word;
-  logic refill_read_request;
-  logic [QPN_W-1:0] rewind_lookup_qpn;
-  logic [SPILL_WORD_W-1:0] rewind_lookup_word;
   logic [QPN_W-1:0] lookup_qpn;
   logic [SPILL_WORD_W-1:0] lookup_word;
-  logic lookup_accept;
-  logic [3:0] lookup_mask;
+  logic lookup_hit;
   logic [127:0] lookup_data;
 
   logic [CM_CLIENTS-1:0] client_valid;
@@ -762,6 +720,7 @@ module rcc import rcc_pkg::*; (
   );
 
   // queue fill beats
+  // No refill or rewind beat is sent any more, so the queue's inputs for them are tied off.
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fill
     rcc_fill_queue u_queue (
       .clk(clk),
@@ -779,18 +738,18 @@ module rcc import rcc_pkg::*; (
       .install_qpn(install_qpn),
       .install_ctx(install_ctx),
       .install_bnd(install_bnd),
-      .refill_valid(refill_beat_valid[k]),
-      .refill_grant(refill_beat_grant[k]),
-      .refill_count(refill_beat_count[k]),
-      .refill_skip(refill_beat_skip[k]),
-      .refill_qpn(refill_beat_qpn[k]),
-      .refill_data(refill_beat_data[k]),
-      .rewind_valid(rewind_beat_valid[k]),
-      .rewind_grant(rewind_beat_grant[k]),
-      .rewind_count(rewind_beat_count),
-      .rewind_skip(rewind_beat_skip),
-      .rewind_qpn(rewind_beat_qpn),
-      .rewind_data(rewind_beat_data),
+      .refill_valid(1'b0),
+      .refill_grant(),
+      .refill_count(3'd0),
+      .refill_skip(5'd0),
+      .refill_qpn('0),
+      .refill_data('0),
+      .rewind_valid(1'b0),
+      .rewind_grant(),
+      .rewind_count(3'd0),
+      .rewind_skip(5'd0),
+      .rewind_qpn('0),
+      .rewind_data('0),
       .fill_valid(fill_valid[k]),
       .fill_ready(fill_ready[k]),
       .fill_kind(fill_kind[k]),
@@ -815,34 +774,14 @@ module rcc import rcc_pkg::*; (
     .victim_space(victim_space),
     .armed_space(armed_space),
     .spill_space(spill_space),
-    .refill_ready(refill_ready),
-    .refill_take(refill_take),
-    .refill_qpn(refill_job_qpn),
-    .refill_head(refill_job_head),
-    .refill_spilled(refill_job_spilled),
-    .refill_free(refill_job_free),
-    .refill_una(refill_job_una),
-    .refill_nxt(refill_job_nxt),
-    .refill_skip(refill_job_skip),
-    .refill_stale(refill_job_stale),
-    .refill_wait(refill_job_wait),
-    .main_taken(main_taken),
-    .handoff_valid(handoff_valid),
-    .handoff_ready(handoff_ready),
-    .handoff_slice(handoff_slice),
-    .handoff_qpn(handoff_qpn),
-    .handoff_head(handoff_head),
-    .handoff_spilled(handoff_spilled),
-    .handoff_free(handoff_free),
-    .handoff_una(handoff_una),
-    .handoff_nxt(handoff_nxt),
-    .handoff_skip(handoff_skip),
-    .handoff_stale(handoff_stale),
+    .search_slice(rewind_pending_slice),
+    .search_qpn(rewind_pending_qpn),
+    .search_head(search_head),
+    .search_count(search_count),
     .rewind_idle(rewind_idle),
     .take(take),
     .take_slice(take_slice),
     .take_kind(take_kind),
-    .take_stale(take_stale),
     .take_qpn(take_qpn),
     .take_index(take_index),
     .take_data(take_data),
@@ -855,13 +794,6 @@ module rcc import rcc_pkg::*; (
     .arriving_order(arriving_order),
     .arriving_fence(arriving_inbox_fence)
   );
-
-  // note evictions as they arrive
-  always_comb begin
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      evict_arrive[k] = mem_valid[k] && (mem_kind[k] == MR_EVICT_CTX);
-    end
-  end
 
   // fence requests behind rewinds of their QP
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_fence
@@ -940,13 +872,6 @@ module rcc import rcc_pkg::*; (
   );
 
   // collect spills
-  // Share one collector lookup between refill and rewind. The key follows the cm port's priority, which takes the
-  // refill read first, and the lanes that come back in the next cycle therefore belong to the read accepted.
-  assign lookup_qpn = refill_read_request ? refill_lookup_qpn : rewind_lookup_qpn;
-  assign lookup_word = refill_read_request ? refill_lookup_word : rewind_lookup_word;
-  assign lookup_accept = (client_valid[CM_REFILL] && client_ready[CM_REFILL])
-                      || (client_valid[CM_REWIND] && client_ready[CM_REWIND]);
-
   rcc_spill_collect u_spill_collect (
     .clk(clk),
     .rst_n(func_rst_n),
@@ -955,56 +880,16 @@ module rcc import rcc_pkg::*; (
     .spill_space(spill_space),
     .spill_qpn(take_qpn),
     .spill_index(take_index[SPILL_IDX_W-1:0]),
-    .spill_data(take_data[31:0]),
+    .spill_data(take_data),
     .write_valid(client_valid[CM_SPILL]),
     .write_addr(client_addr[CM_SPILL]),
-    .write_mask(client_mask[CM_SPILL]),
     .write_data(client_data[CM_SPILL]),
     .write_ready(client_ready[CM_SPILL]),
     .lookup_qpn(lookup_qpn),
     .lookup_word(lookup_word),
-    .lookup_accept(lookup_accept),
-    .lookup_mask(lookup_mask),
+    .lookup_accept(client_valid[CM_REWIND] && client_ready[CM_REWIND]),
+    .lookup_hit(lookup_hit),
     .lookup_data(lookup_data)
-  );
-
-  // refill boundaries
-  rcc_refill u_refill (
-    .clk(clk),
-    .rst_n(func_rst_n),
-    .scan_en(scan_en),
-    .take(refill_take),
-    .take_qpn(refill_job_qpn),
-    .take_head(refill_job_head),
-    .take_spilled(refill_job_spilled),
-    .take_free(refill_job_free),
-    .take_una(refill_job_una),
-    .take_nxt(refill_job_nxt),
-    .take_skip(refill_job_skip),
-    .take_stale(refill_job_stale),
-    .take_wait(refill_job_wait),
-    .main_taken(main_taken),
-    .ready(refill_ready),
-    .lookup_qpn(refill_lookup_qpn),
-    .lookup_word(refill_lookup_word),
-    .lookup_mask(lookup_mask),
-    .lookup_data(lookup_data),
-    .read_request(refill_read_request),
-    .read_valid(client_valid[CM_REFILL]),
-    .read_addr(client_addr[CM_REFILL]),
-    .read_tag(client_tag[CM_REFILL]),
-    .read_ready(client_ready[CM_REFILL]),
-    .rsp_valid(rsp_valid),
-    .rsp_tag(rsp_tag),
-    .rsp_data(rsp_data),
-    .evict_arrive(evict_arrive),
-    .evict_qpn(mem_qpn),
-    .beat_valid(refill_beat_valid),
-    .beat_grant(refill_beat_grant),
-    .beat_count(refill_beat_count),
-    .beat_skip(refill_beat_skip),
-    .beat_qpn(refill_beat_qpn),
-    .beat_data(refill_beat_data)
   );
 
   // rewind to spilled messages
@@ -1017,17 +902,16 @@ module rcc import rcc_pkg::*; (
     .take_qpn(take_qpn),
     .take_index(take_index),
     .take_data(take_data),
-    .take_stale(take_stale),
     .ready(rewind_idle),
-    .evict_arrive(evict_arrive),
-    .evict_qpn(mem_qpn),
     .pending_slice(rewind_pending_slice),
     .pending_slices(rewind_pending_slices),
     .pending_qpn(rewind_pending_qpn),
     .pending_order(rewind_pending_order),
-    .lookup_qpn(rewind_lookup_qpn),
-    .lookup_word(rewind_lookup_word),
-    .lookup_mask(lookup_mask),
+    .search_head(search_head),
+    .search_count(search_count),
+    .lookup_qpn(lookup_qpn),
+    .lookup_word(lookup_word),
+    .lookup_hit(lookup_hit),
     .lookup_data(lookup_data),
     .read_valid(client_valid[CM_REWIND]),
     .read_addr(client_addr[CM_REWIND]),
@@ -1039,23 +923,6 @@ module rcc import rcc_pkg::*; (
     .request_valid(rewind_request_valid),
     .request_ready(rewind_request_ready),
     .request_data(rewind_request_data),
-    .handoff_valid(handoff_valid),
-    .handoff_ready(handoff_ready),
-    .handoff_slice(handoff_slice),
-    .handoff_qpn(handoff_qpn),
-    .handoff_head(handoff_head),
-    .handoff_spilled(handoff_spilled),
-    .handoff_free(handoff_free),
-    .handoff_una(handoff_una),
-    .handoff_nxt(handoff_nxt),
-    .handoff_skip(handoff_skip),
-    .handoff_stale(handoff_stale),
-    .beat_valid(rewind_beat_valid),
-    .beat_grant(rewind_beat_grant),
-    .beat_count(rewind_beat_count),
-    .beat_skip(rewind_beat_skip),
-    .beat_qpn(rewind_beat_qpn),
-    .beat_data(rewind_beat_data),
     .mbist_en(mbist_en),
     .mbist_ce(mbist_ce),
     .mbist_we(mbist_we),
@@ -1067,20 +934,19 @@ module rcc import rcc_pkg::*; (
   );
 
   // tie fixed client fields
-  assign client_write = CM_CLIENTS'(7'b0001101);
+  assign client_write = CM_CLIENTS'(6'b001101);
   assign client_tag[CM_EVICT] = '0;
   assign client_tag[CM_SPILL] = '0;
   assign client_tag[CM_RING_WRITE] = '0;
   assign client_tag[CM_RING_READ] = RING_TAG;
   assign client_mask[CM_EVICT] = 4'b1111;
   assign client_mask[CM_FILL] = 4'b0000;
+  assign client_mask[CM_SPILL] = 4'b1111;
   assign client_mask[CM_RING_WRITE] = 4'b1111;
   assign client_mask[CM_RING_READ] = 4'b0000;
-  assign client_mask[CM_REFILL] = 4'b0000;
   assign client_mask[CM_REWIND] = 4'b0000;
   assign client_data[CM_FILL] = '0;
   assign client_data[CM_RING_READ] = '0;
-  assign client_data[CM_REFILL] = '0;
   assign client_data[CM_REWIND] = '0;
 
   // drive context memory port

@@ -13,34 +13,14 @@ module rcc_mem_inbox import rcc_pkg::*; (
   input  logic [1:0] victim_space,
   input  logic [1:0] armed_space,
   input  logic [1:0] spill_space,
-  input  logic [NUM_SLICES-1:0] refill_ready,
-  output logic [NUM_SLICES-1:0] refill_take,
-  output logic [QPN_W-1:0] refill_qpn [NUM_SLICES],
-  output logic [SPILL_IDX_W-1:0] refill_head [NUM_SLICES],
-  output logic [7:0] refill_spilled [NUM_SLICES],
-  output logic [2:0] refill_free [NUM_SLICES],
-  output logic [PSN_W-1:0] refill_una [NUM_SLICES],
-  output logic [PSN_W-1:0] refill_nxt [NUM_SLICES],
-  output logic [6:0] refill_skip [NUM_SLICES],
-  output logic [NUM_SLICES-1:0] refill_stale,
-  output logic [MEM_CREDITS-1:0] refill_wait [NUM_SLICES],
-  output logic [MEM_CREDITS-1:0] main_taken [NUM_SLICES],
-  input  logic handoff_valid,
-  output logic handoff_ready,
-  input  logic [1:0] handoff_slice,
-  input  logic [QPN_W-1:0] handoff_qpn,
-  input  logic [SPILL_IDX_W-1:0] handoff_head,
-  input  logic [7:0] handoff_spilled,
-  input  logic [2:0] handoff_free,
-  input  logic [PSN_W-1:0] handoff_una,
-  input  logic [PSN_W-1:0] handoff_nxt,
-  input  logic [6:0] handoff_skip,
-  input  logic handoff_stale,
+  input  logic [1:0] search_slice,
+  input  logic [QPN_W-1:0] search_qpn,
+  input  logic [SPILL_IDX_W-1:0] search_head,
+  input  logic [7:0] search_count,
   input  logic rewind_idle,
   output logic take,
   output logic [1:0] take_slice,
   output mem_kind_t take_kind,
-  output logic take_stale,
   output logic [QPN_W-1:0] take_qpn,
   output logic [7:0] take_index,
   output logic [127:0] take_data,
@@ -56,18 +36,6 @@ module rcc_mem_inbox import rcc_pkg::*; (
 
   localparam int ENTRIES = MEM_CREDITS;
   localparam int PICK_W = $clog2(ENTRIES);
-  localparam int QUEUE = REFILLS_OPEN - REFILL_CONTEXTS;
-  localparam int QUEUE_W = $clog2(QUEUE + 1);
-
-  typedef struct packed {
-    logic [QPN_W-1:0] qpn;
-    logic [SPILL_IDX_W-1:0] head;
-    logic [7:0] spilled;
-    logic [2:0] free;
-    logic [PSN_W-1:0] una;
-    logic [PSN_W-1:0] nxt;
-    logic [6:0] skip;
-  } job_t;
 
   typedef struct packed {
     mem_kind_t kind;
@@ -78,20 +46,11 @@ module rcc_mem_inbox import rcc_pkg::*; (
 
   record_t store [NUM_SLICES][ENTRIES];
   logic [ENTRIES-1:0] valid [NUM_SLICES];
-  logic [ENTRIES-1:0] stale [NUM_SLICES];
   logic [ENTRIES-1:0] older [NUM_SLICES][ENTRIES];
-  logic [ENTRIES-1:0] refill_class [NUM_SLICES];
+  logic [ENTRIES-1:0] rewind_class [NUM_SLICES];
   logic [ENTRIES-1:0] evict_class [NUM_SLICES];
-  logic [NUM_SLICES-1:0] evict_arrives;
-  logic [NUM_SLICES-1:0] refill_arrives;
-  logic [NUM_SLICES-1:0] handoff_push;
   logic [2:0] credit_due [NUM_SLICES];
   logic [2:0] credit_sum [NUM_SLICES];
-  job_t job [NUM_SLICES][QUEUE];
-  job_t job_in [NUM_SLICES];
-  logic [QUEUE-1:0] job_stale [NUM_SLICES];
-  logic [ENTRIES-1:0] job_wait [NUM_SLICES][QUEUE];
-  logic [QUEUE_W-1:0] job_count [NUM_SLICES];
   logic [ENTRIES-1:0] entry_ready [NUM_SLICES];
   logic [ENTRIES-1:0] write_entry [NUM_SLICES];
   logic [NUM_SLICES-1:0] found;
@@ -106,11 +65,9 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic grant_any;
   logic [1:0] grant_slice;
   record_t chosen;
-  logic chosen_stale;
   logic out_valid;
   logic [1:0] out_slice;
   record_t out_record;
-  logic out_stale;
   logic out_evict;
   logic out_armed;
   logic out_spill;
@@ -119,7 +76,6 @@ module rcc_mem_inbox import rcc_pkg::*; (
   logic armed_room;
   logic spill_room;
   logic rewind_room;
-  logic [ENTRIES-1:0] delivered [NUM_SLICES];
   logic [NUM_SLICES-1:0] rewind_open;
 
   // rewinds that a spill waits for
@@ -146,7 +102,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        refill_class[s][e] = store[s][e].kind == MR_REWIND;
+        rewind_class[s][e] = store[s][e].kind == MR_REWIND;
         evict_class[s][e] = (store[s][e].kind == MR_EVICT_CTX) || (store[s][e].kind == MR_EVICT_BND);
         case (store[s][e].kind)
           MR_EVICT_CTX: entry_ready[s][e] = evict_room && armed_room;
@@ -181,15 +137,15 @@ module rcc_mem_inbox import rcc_pkg::*; (
         clear = 1'b1;
         second = pair_here && (store[s][e].kind == MR_EVICT_BND);
         for (int f = 0; f < ENTRIES; f++) begin
-          if (valid[s][f] && older[s][e][f] && (refill_class[s][f] == refill_class[s][e]) && !held[s][f]
+          if (valid[s][f] && older[s][e][f] && (rewind_class[s][f] == rewind_class[s][e]) && !held[s][f]
               && !(second && !evict_class[s][f])) begin
             oldest = 1'b0;
           end
-          if (valid[s][f] && older[s][e][f] && !refill_class[s][f]) begin
+          if (valid[s][f] && older[s][e][f] && !rewind_class[s][f]) begin
             clear = 1'b0;
           end
         end
-        if (valid[s][e] && oldest && entry_ready[s][e] && (!refill_class[s][e] || clear)) begin
+        if (valid[s][e] && oldest && entry_ready[s][e] && (!rewind_class[s][e] || clear)) begin
           found[s] = 1'b1;
           pick[s] = PICK_W'(e);
         end
@@ -224,8 +180,6 @@ module rcc_mem_inbox import rcc_pkg::*; (
       end
     end
     chosen = offered[grant_slice];
-    chosen_stale = stale[grant_slice][pick[grant_slice]]
-                || (evict_arrives[grant_slice] && (mem_qpn[grant_slice] == chosen.qpn));
   end
 
   // pass the taken record on from a register
@@ -240,31 +194,23 @@ module rcc_mem_inbox import rcc_pkg::*; (
     if (grant_any) begin
       out_slice <= grant_slice;
       out_record <= chosen;
-      out_stale <= chosen_stale;
     end
   end
 
   assign take = out_valid;
   assign take_slice = out_slice;
   assign take_kind = out_record.kind;
-  assign take_stale = out_stale || (evict_arrives[out_slice] && (mem_qpn[out_slice] == out_record.qpn));
   assign take_qpn = out_record.qpn;
   assign take_index = 8'(out_record.index);
   assign take_data = out_record.data;
 
-  // note arriving evictions and refill records
+  // return a credit for each record taken
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      evict_arrives[s] = mem_valid[s] && (mem_kind[s] == MR_EVICT_CTX);
-      refill_arrives[s] = mem_valid[s] && (mem_kind[s] == MR_REFILL);
-      credit_sum[s] = credit_due[s] + 3'(grant[s]) + 3'(refill_arrives[s]);
+      credit_sum[s] = credit_due[s] + 3'(grant[s]);
     end
   end
 
-  // return credits
-  // A refill record gives its credit back on arrival and waits in its slice's job queue. The slice keeps at most
-  // REFILLS_OPEN refills and refilling rewinds open, so the queue never overflows, and a record that waits for
-  // the slice's fill channel never holds a credit that the slice may need for an eviction.
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (!rst_n) begin
@@ -278,25 +224,18 @@ module rcc_mem_inbox import rcc_pkg::*; (
   end
 
   // track entries per slice
-  // Older is kept as a matrix: older[s][e][f] says that entry f arrived before entry e. An arriving eviction marks
-  // the waiting rewinds of its QP stale, because the slice cleared the QP's refill_pending in the evicted context
-  // and must not get its boundaries.
+  // Older is kept as a matrix: older[s][e][f] says that entry f arrived before entry e.
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (!rst_n) begin
         valid[s] <= '0;
-        stale[s] <= '0;
       end else begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (grant[s] && (pick[s] == PICK_W'(e))) begin
             valid[s][e] <= 1'b0;
           end
-          if (evict_arrives[s] && valid[s][e] && (store[s][e].qpn == mem_qpn[s])) begin
-            stale[s][e] <= 1'b1;
-          end
           if (write_entry[s][e]) begin
             valid[s][e] <= 1'b1;
-            stale[s][e] <= 1'b0;
           end
         end
       end
@@ -321,7 +260,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
       placed = 1'b0;
       write_entry[s] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (mem_valid[s] && !refill_arrives[s] && !valid[s][e] && !placed) begin
+        if (mem_valid[s] && !valid[s][e] && !placed) begin
           write_entry[s][e] = 1'b1;
           placed = 1'b1;
         end
@@ -375,15 +314,15 @@ module rcc_mem_inbox import rcc_pkg::*; (
 
     assign out_conflict_now = out_rewind && (out_slice == 2'(s)) && (out_record.qpn == mem_qpn[s])
                            && ring_inside(mem_index[s][SPILL_IDX_W-1:0], out_record.index, out_record.data[39:32]);
-    assign engine_conflict_now = !rewind_idle && (handoff_slice == 2'(s)) && (handoff_qpn == mem_qpn[s])
-                              && ring_inside(mem_index[s][SPILL_IDX_W-1:0], handoff_head, handoff_spilled);
+    assign engine_conflict_now = !rewind_idle && (search_slice == 2'(s)) && (search_qpn == mem_qpn[s])
+                              && ring_inside(mem_index[s][SPILL_IDX_W-1:0], search_head, search_count);
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic spill;
       logic rewind_ahead;
 
       assign spill = store[s][e].kind == MR_SPILL;
-      assign rewind_ahead = (valid[s] & refill_class[s] & older[s][e] & conflict[s][e]) != '0;
+      assign rewind_ahead = (valid[s] & rewind_class[s] & older[s][e] & conflict[s][e]) != '0;
       assign held_now[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && !rewind_idle));
 
       // hold an arriving spill from the arrival compares
@@ -392,7 +331,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
           held[s][e] <= 1'b0;
         end else if (write_entry[s][e]) begin
           held[s][e] <= (mem_kind[s] == MR_SPILL)
-                     && (((valid[s] & refill_class[s] & arrival_conflict[s]) != '0) || out_conflict_now
+                     && (((valid[s] & rewind_class[s] & arrival_conflict[s]) != '0) || out_conflict_now
                          || engine_conflict_now);
         end else begin
           held[s][e] <= held_now[s][e];
@@ -424,88 +363,6 @@ module rcc_mem_inbox import rcc_pkg::*; (
     end
   end
 
-  // queue refill jobs per slice
-  // The refill engine takes a job as soon as its slice's context is free, so the queue holds one job less than the
-  // slice may keep open. A job carries the evictions and spills that arrived before it, and the engine reads the
-  // ring only after they have been delivered. A rewind hands over its refill when its own beat register is taken,
-  // and that job has nothing to wait for.
-  assign handoff_ready = !refill_arrives[handoff_slice];
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      handoff_push[s] = handoff_valid && handoff_ready && (handoff_slice == 2'(s));
-      if (refill_arrives[s]) begin
-        job_in[s] = '{qpn: mem_qpn[s], head: mem_index[s][SPILL_IDX_W-1:0], spilled: mem_data[s][7:0],
-                      free: mem_data[s][10:8], una: mem_data[s][47:24], nxt: mem_data[s][71:48],
-                      skip: mem_data[s][78:72]};
-      end else begin
-        job_in[s] = '{qpn: handoff_qpn, head: handoff_head, spilled: handoff_spilled, free: handoff_free,
-                      una: handoff_una, nxt: handoff_nxt, skip: handoff_skip};
-      end
-      refill_take[s] = (job_count[s] != '0) && refill_ready[s];
-      main_taken[s] = delivered[s];
-      refill_wait[s] = job_wait[s][0] & ~main_taken[s];
-      refill_qpn[s] = job[s][0].qpn;
-      refill_head[s] = job[s][0].head;
-      refill_spilled[s] = job[s][0].spilled;
-      refill_free[s] = job[s][0].free;
-      refill_una[s] = job[s][0].una;
-      refill_nxt[s] = job[s][0].nxt;
-      refill_skip[s] = job[s][0].skip;
-      refill_stale[s] = job_stale[s][0] || (evict_arrives[s] && (mem_qpn[s] == job[s][0].qpn));
-    end
-  end
-
-  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_job
-    logic push;
-    logic [QUEUE_W-1:0] base;
-
-    assign push = refill_arrives[s] || handoff_push[s];
-    assign base = job_count[s] - QUEUE_W'(refill_take[s]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        job_count[s] <= '0;
-      end else begin
-        job_count[s] <= base + QUEUE_W'(push);
-      end
-    end
-
-    for (genvar j = 0; j < QUEUE; j++) begin : g_slot
-      logic [ENTRIES-1:0] wait_kept;
-      logic stale_kept;
-
-      // drop waits on entries delivered in this cycle and mark jobs of an arriving eviction
-      always_comb begin
-        if (refill_take[s] && (j + 1 < QUEUE)) begin
-          wait_kept = job_wait[s][j + 1 < QUEUE ? j + 1 : j];
-          stale_kept = job_stale[s][j + 1 < QUEUE ? j + 1 : j];
-        end else begin
-          wait_kept = job_wait[s][j];
-          stale_kept = job_stale[s][j];
-        end
-        wait_kept = wait_kept & ~delivered[s];
-        if (evict_arrives[s] && (mem_qpn[s] == job[s][(refill_take[s] && (j + 1 < QUEUE)) ? j + 1 : j].qpn)) begin
-          stale_kept = 1'b1;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (push && (QUEUE_W'(j) == base)) begin
-          job[s][j] <= job_in[s];
-          job_wait[s][j] <= refill_arrives[s] ? (valid[s] & ~refill_class[s]) : '0;
-          job_stale[s][j] <= !refill_arrives[s] && (handoff_stale || (evict_arrives[s] && (mem_qpn[s] == handoff_qpn)));
-        end else begin
-          if (refill_take[s] && (j + 1 < QUEUE)) begin
-            job[s][j] <= job[s][j + 1 < QUEUE ? j + 1 : j];
-          end
-          job_wait[s][j] <= wait_kept;
-          job_stale[s][j] <= stale_kept;
-        end
-      end
-    end
-  end
-
   // track rotation and pairs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -519,20 +376,6 @@ module rcc_mem_inbox import rcc_pkg::*; (
         pair_slice <= grant_slice;
       end else if (chosen.kind == MR_EVICT_BND) begin
         pair_open <= 1'b0;
-      end
-    end
-  end
-
-  // clear the refill jobs' waits once the record has been delivered
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      if (!rst_n) begin
-        delivered[s] <= '0;
-      end else begin
-        delivered[s] <= '0;
-        if (grant[s]) begin
-          delivered[s][pick[s]] <= 1'b1;
-        end
       end
     end
   end
@@ -585,7 +428,7 @@ module rcc_mem_inbox import rcc_pkg::*; (
       if (!rst_n) begin
         rewind_open[s] <= 1'b0;
       end else begin
-        rewind_open[s] <= ((valid[s] & refill_class[s]) != '0) || (mem_valid[s] && (mem_kind[s] == MR_REWIND));
+        rewind_open[s] <= ((valid[s] & rewind_class[s]) != '0) || (mem_valid[s] && (mem_kind[s] == MR_REWIND));
       end
     end
   end

@@ -17,19 +17,16 @@ package rcc_pkg;
   localparam int TIME_W = 16;
   localparam int RETRY_W = 4;
 
-  // spill ring of one QP: 16 words of 4 boundaries
-  // The ring holds more than the 36 messages that a QP may have outstanding, so a full ring count always has two
-  // acknowledged entries at its head and a new boundary may take the oldest place.
+  // spill ring of one QP: 16 words of 4 boundaries, written whole
+  // At most 31 ring entries are outstanding when a word is spilled, so a word spilled into a full ring may take the
+  // oldest word's places.
   localparam int SPILL_RING = 64;
   localparam int SPILL_IDX_W = 6;
   localparam int SPILL_WORD_W = SPILL_IDX_W - 2;
 
-  // messages a QP may have outstanding; all of them are among the newest entries of its ring, so a ring read starts
-  // at the entry before them
+  // messages a QP may have outstanding; the outstanding ring entries are among the newest 36 of the ring, so a
+  // rewind searches nine words
   localparam int MAX_OUTSTANDING = 36;
-
-  // boundaries that one hot line of a slice keeps beyond its cached four
-  localparam int EXTEND_DEPTH = 12;
 
   // record credits, slice to top
   localparam int REQ_CREDITS = 2;
@@ -37,16 +34,9 @@ package rcc_pkg;
   // The top's six memory record credits per slice are spent as records leave the slice's record queue. An
   // operation reserves an entry of the queue at the choice, which is free again in the cycle in which its record
   // leaves, so a record in every cycle holds an entry for six cycles rather than a credit for the nine of the
-  // top's round trip. The seventh entry covers a refill record beside the spills.
+  // top's round trip. The seventh entry covers a fill's second evict record.
   localparam int MEM_CREDITS = 6;
   localparam int MEM_QUEUE_DEPTH = 7;
-
-  // refills and refilling rewinds a slice keeps open, and the beat count that returns none of their boundaries
-  localparam int REFILLS_OPEN = 6;
-  localparam logic [2:0] EMPTY_BEAT = 3'd7;
-
-  // refill contexts of the top per slice, the rest of REFILLS_OPEN waits in the memory inbox's job queue
-  localparam int REFILL_CONTEXTS = 5;
 
   // context memory port
   localparam int CM_ADDR_W = 32;
@@ -87,9 +77,9 @@ package rcc_pkg;
   // context line
   typedef struct packed {
     logic armed;
-    logic refill_pending;
+    logic reserved0;
     logic error;
-    logic refill_stale;
+    logic reserved3;
     logic [RETRY_W-1:0] retry;
     logic [PSN_W-1:0] snd_una;
     logic [PSN_W-1:0] snd_nxt;
@@ -128,7 +118,6 @@ package rcc_pkg;
     MR_EVICT_CTX = 3'd0,
     MR_EVICT_BND = 3'd1,
     MR_SPILL = 3'd2,
-    MR_REFILL = 3'd3,
     MR_REWIND = 3'd4
   } mem_kind_t;
 

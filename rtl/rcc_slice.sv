@@ -69,9 +69,7 @@ module rcc_slice
     OP_REPLAY = 3'd1,
     OP_FILL_READ = 3'd2,
     OP_FILL_WRITE = 3'd3,
-    OP_REFILL = 3'd4,
-    OP_SWEEP = 3'd5,
-    OP_FLUSH = 3'd6
+    OP_SWEEP = 3'd4
   } op_kind_t;
 
   typedef struct packed {
@@ -110,16 +108,13 @@ module rcc_slice
     logic bank;
   } forward_t;
 
-  typedef enum logic [3:0] {
-    FS_IDLE = 4'd0,
-    FS_CONTEXT = 4'd1,
-    FS_READ = 4'd2,
-    FS_READ_WAIT = 4'd3,
-    FS_WRITE = 4'd4,
-    FS_REFILL = 4'd5,
-    FS_BUSY = 4'd6,
-    FS_FLUSH = 4'd7,
-    FS_FLUSH_WAIT = 4'd8
+  typedef enum logic [2:0] {
+    FS_IDLE = 3'd0,
+    FS_CONTEXT = 3'd1,
+    FS_READ = 3'd2,
+    FS_READ_WAIT = 3'd3,
+    FS_WRITE = 3'd4,
+    FS_BUSY = 3'd5
   } fill_state_t;
 
   // reset, MBIST and tag clear
@@ -215,16 +210,10 @@ module rcc_slice
   logic fill_blocked;
   logic [QPN_W-1:0] hold_qpn;
   logic [2:0] hold_mshr;
-  logic [6:0] hold_used;
-  logic hold_skipped;
-  logic [PSN_W-1:0] hold_start;
-  bnd_line_t refill_line;
-  logic [PSN_W-1:0] refill_first;
   ctx_line_t hold_ctx;
   bnd_line_t hold_bnd;
   logic [1:0] victim_way;
   logic victim_valid;
-  logic victim_extended;
   logic [QPN_W-1:0] victim_qpn;
   logic evict_hold;
   logic evict_hold_next;
@@ -240,7 +229,6 @@ module rcc_slice
   logic gclk_hold_bnd;
   logic take_context;
   logic take_boundary;
-  logic take_refill;
   logic drop_beat;
   logic replay_ready;
 
@@ -285,12 +273,6 @@ module rcc_slice
   logic may_use3;
   logic [3:0] mem_ready;
   logic [3:0] mem_free;
-  logic refill_owed;
-  logic [SET_W+1:0] owed_line;
-  logic [2:0] refills_waiting;
-  logic [2:0] refills_owed;
-  logic refill_beat_done;
-  logic refill_room;
 
   // pipeline
   op_t op0;
@@ -325,50 +307,17 @@ module rcc_slice
   logic evict3;
   logic evict4;
   logic spill4;
-  logic refill4;
-  logic refill_blocked4;
   logic probe_kick4;
-  logic refill_deferred4;
-  logic applied4;
   logic rewind4;
-  logic rewind_refill4;
+  logic rewind_timeout4;
   logic [3:0] rewind_order;
   logic [SPILL_IDX_W-1:0] spill_index4;
-  boundary_t spill_boundary4;
+  logic [127:0] spill_word4;
   logic [1:0] mem_used4;
   logic spare_used4;
   logic mem_counted4;
   logic [127:0] victim_ctx4;
   logic [127:0] victim_bnd4;
-
-  // boundary extension
-  logic x_mine;
-  logic x_room;
-  logic x_free;
-  logic x_after;
-  logic [PSN_W-1:0] x_base;
-  logic [PSN_W-1:0] x_next;
-  logic ring_after4;
-  logic x_last_place;
-  logic x_ack_view2;
-  logic [4:0] x_count;
-  logic x_skip_any;
-  boundary_t x_window [4];
-  logic [3:0] x_window_valid;
-  logic [PSN_W-1:0] x_skip_end;
-  logic [PSN_W-1:0] x_skip_start;
-  boundary_t x_tail;
-  logic x_take;
-  logic [4:0] x_take_retired;
-  logic x_append;
-  logic x_append_after;
-  logic x_drop_head;
-  logic x_flush;
-  logic x_close;
-  logic x_open;
-  logic x_owner_valid;
-  logic [SET_W-1:0] x_owner_set;
-  logic [1:0] x_owner_way;
 
   // write buffers
   logic [1:0] buffer_write;
@@ -391,6 +340,9 @@ module rcc_slice
   logic [2:0] buffer_count [2];
 
   assign scan_out = '0;
+
+  // No boundary is ever dropped: a word spilled into a full ring takes the places of an acknowledged word.
+  assign spill_overflow = 1'b0;
 
   // reset and MBIST control
   rcc_reset_sync u_reset_sync (
@@ -581,10 +533,10 @@ module rcc_slice
   localparam int C_WINDOW = 4;
   localparam int C_SWEEP = 5;
 
-  // Let a NAK, which may emit a rewind record, go only while the rewind records of the slice that are not yet in
-  // the top stay within its free top credits. Records that the top holds return their credits only as it takes
-  // them, so the rewinds open from the record to the granted request stay as few as with one credit reserved per
-  // record at the choice, and their numbers modulo 16 never wrap into each other.
+  // Let a NAK or timeout, which may emit a rewind record, go only while the rewind records of the slice that are
+  // not yet in the top stay within its free top credits. Records that the top holds return their credits only as
+  // it takes them, so the rewinds open from the record to the granted request stay as few as with one credit
+  // reserved per record at the choice, and their numbers modulo 16 never wrap into each other.
   always_comb begin
     naks_ahead = 3'(rewind4);
     for (int k = 0; k < 4; k++) begin
@@ -595,8 +547,9 @@ module rcc_slice
         2: ahead = op2;
         default: ahead = op3;
       endcase
-      naks_ahead = naks_ahead + 3'(ahead.valid && (ahead.kind == OP_EVENT || ahead.kind == OP_REPLAY)
-                                  && ahead.event_op == EV_NAK);
+      naks_ahead = naks_ahead + 3'(ahead.valid && (((ahead.kind == OP_EVENT || ahead.kind == OP_REPLAY)
+                                  && (ahead.event_op == EV_NAK || ahead.event_op == EV_TIMEOUT))
+                                  || (ahead.kind == OP_SWEEP && ahead.req_reserved)));
     end
     rewind_room = ({1'b0, naks_ahead} + {1'b0, rewinds_queued}) < {1'b0, top_credits};
   end
@@ -653,11 +606,10 @@ module rcc_slice
     nak_valid = ack_head_valid && (ack_head.op == EV_NAK || ack_head.op == EV_TIMEOUT) && (ack_head_ahead == '0)
              && !(ack_head.op == EV_NAK && window_nak_held);
     ack_ahead = (ack_head.op == EV_NAK) && window_nak_found;
-    replay_ready = (fill_state == FS_IDLE) || (fill_state == FS_REFILL) || (fill_state == FS_BUSY);
+    replay_ready = (fill_state == FS_IDLE) || (fill_state == FS_BUSY);
     replay_valid = fill_head_valid && (head_kind == FB_REPLAY) && replay_ready;
-    fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || ((fill_state == FS_WRITE) && !victim_extended)
-                 || (fill_state == FS_REFILL) || ((fill_state == FS_FLUSH) && (x_count != '0));
-    kick_ready = sweep_enable && (kick_count != '0) && refill_room;
+    fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || (fill_state == FS_WRITE);
+    kick_ready = sweep_enable && (kick_count != '0) && rewind_room;
     sweep_line = kick_ready ? kick_line[0] : sweep_pointer;
     sweep_valid = kick_ready || (sweep_enable && sweep_armed);
 
@@ -665,7 +617,7 @@ module rcc_slice
       cand[c] = '0;
     end
 
-    cand[C_REPLAY].valid = replay_valid && !(head_event.op == EV_NAK && !rewind_room);
+    cand[C_REPLAY].valid = replay_valid && !((head_event.op == EV_NAK || head_event.op == EV_TIMEOUT) && !rewind_room);
     cand[C_REPLAY].kind = OP_REPLAY;
     cand[C_REPLAY].event_op = head_event.op;
     cand[C_REPLAY].qpn = head_event.qpn;
@@ -673,32 +625,22 @@ module rcc_slice
     cand[C_REPLAY].wqe = head_event.wqe;
     cand[C_REPLAY].keyed = 1'b1;
     cand[C_REPLAY].req_reserved = (head_event.op == EV_NAK) || (head_event.op == EV_TIMEOUT);
-    cand[C_REPLAY].mem_reserved = (head_event.op == EV_TIMEOUT) ? 2'd0 : 2'd1;
+    cand[C_REPLAY].mem_reserved = (head_event.op == EV_ACK) ? 2'd0 : 2'd1;
 
     cand[C_FILL].valid = fill_op_valid;
     cand[C_FILL].qpn = hold_qpn;
     cand[C_FILL].way = victim_way;
     if (fill_state == FS_READ) begin
       cand[C_FILL].kind = OP_FILL_READ;
-    end else if (fill_state == FS_FLUSH) begin
-      cand[C_FILL].kind = OP_FLUSH;
-      cand[C_FILL].qpn = victim_qpn;
-      cand[C_FILL].keyed = 1'b1;
-      cand[C_FILL].mem_reserved = 2'd1;
-    end else if (fill_state == FS_WRITE) begin
+    end else begin
       cand[C_FILL].valid = fill_op_valid && !(victim_valid && evict_hold);
       cand[C_FILL].kind = OP_FILL_WRITE;
       cand[C_FILL].keyed = 1'b1;
       cand[C_FILL].mem_reserved = victim_valid ? 2'd2 : 2'd0;
-    end else begin
-      cand[C_FILL].kind = OP_REFILL;
-      cand[C_FILL].keyed = 1'b1;
-      cand[C_FILL].mem_reserved = 2'd1;
     end
 
     // a waiting ACK of the NAK's QP issues on its own just ahead of the NAK
-    cand[C_NAK].valid = nak_valid && !(evict_hold && ack_head.qpn == evict_qpn)
-                     && !(ack_head.op == EV_NAK && !ack_ahead && !rewind_room);
+    cand[C_NAK].valid = nak_valid && !(evict_hold && ack_head.qpn == evict_qpn) && (ack_ahead || rewind_room);
     cand[C_NAK].kind = OP_EVENT;
     cand[C_NAK].event_op = ack_ahead ? EV_ACK : ack_head.op;
     cand[C_NAK].qpn = ack_head.qpn;
@@ -706,16 +648,15 @@ module rcc_slice
     cand[C_NAK].keyed = 1'b1;
     cand[C_NAK].req_reserved = !ack_ahead;
     cand[C_NAK].miss_reserved = 1'b1;
-    cand[C_NAK].mem_reserved = (ack_head.op == EV_NAK) ? 2'd1 : 2'd0;
+    cand[C_NAK].mem_reserved = ack_ahead ? 2'd0 : 2'd1;
 
     // A transmit event of a hot QP waits while the QP's replays run. Parked instead, it would be replayed too, so
     // the QP would keep its list from emptying and spend two operations on every event. A QP is hot when it sends
     // back to back or when one of its events has parked since the install, which also covers hot QPs whose events
     // alternate. Any other transmit event parks, so that a single late event does not stop the FIFO for other QPs.
     // Before the install it parks as well, and leaves its QP's waiting ACK in the window, until a QP that sends
-    // back to back has a backlog of parked events. It then waits too, so that the install does not bring more
-    // boundaries than the cached slots and the extension hold, because a line that spills with every event does
-    // not empty its ring.
+    // back to back has a backlog of parked events. It then waits too, so that the replays of one QP do not take
+    // every slot of the slice for long.
     tx_streaming = (tx_head.qpn == tx_last_qpn);
     cand[C_TX].valid = tx_head_valid && !tx_behind_ack && !(((tx_head_locked || tx_head_backlog) && tx_streaming)
                     || (tx_head_locked && tx_head_hot)) && !(evict_hold && tx_head.qpn == evict_qpn);
@@ -738,30 +679,16 @@ module rcc_slice
     cand[C_WINDOW].psn = window_cand_psn;
     cand[C_WINDOW].keyed = 1'b1;
     cand[C_WINDOW].miss_reserved = 1'b1;
-    cand[C_WINDOW].mem_reserved = 2'd1;
 
     cand[C_SWEEP].valid = sweep_valid;
     cand[C_SWEEP].kind = OP_SWEEP;
     cand[C_SWEEP].event_op = EV_TIMEOUT;
     cand[C_SWEEP].way = sweep_line[1:0];
     // A sweep of the regular pass only looks at its line, because most lines that it visits are not due. It
-    // reserves no credit and no write buffer room, so a NAK never waits for it. A line that needs work is listed
-    // and visited again by a sweep that reserves them.
+    // reserves no credit and no write buffer room, so a NAK never waits for it. A line that is due is listed and
+    // visited again by a sweep that reserves them, and its timeout may emit a rewind record.
     cand[C_SWEEP].req_reserved = kick_ready;
-
-    // a deferred refill makes the next operations reserve a second record
-    for (int c = 0; c < 6; c++) begin
-      if (refill_owed && cand[c].mem_reserved == 2'd1) begin
-        cand[c].mem_reserved = 2'd2;
-      end
-    end
-
-    // A refill beat and the sweep take a record credit only when one is free. A refill that waited for a credit
-    // would hold the fill holder, and the replays behind it in the fill channel, until the top took other records.
-    if (cand[C_FILL].kind == OP_REFILL && !mem_ready[cand[C_FILL].mem_reserved]) begin
-      cand[C_FILL].mem_reserved = mem_ready[1] ? 2'd1 : 2'd0;
-    end
-    cand[C_SWEEP].mem_reserved = (kick_ready && mem_ready[1]) ? 2'd1 : 2'd0;
+    cand[C_SWEEP].mem_reserved = kick_ready ? 2'd1 : 2'd0;
 
     // keep returned credits for a fill that waits for its eviction records
     fill_starved = cand[C_FILL].valid && cand[C_FILL].mem_reserved != 2'd0 && !mem_ready[cand[C_FILL].mem_reserved];
@@ -899,11 +826,10 @@ module rcc_slice
     end
   end
 
-  // Remember lines whose refill had to wait because the slice already has its open refills, and lines that a
-  // sweep of the regular pass found due or short of boundaries, and send a sweep operation to each of them, for a
-  // refill once one has come back. A full list drops the line, and the sweep finds it later.
+  // Remember lines that a sweep of the regular pass found due, and send a sweep operation to each of them. A full
+  // list drops the line, and the sweep finds it later.
   always_comb begin
-    kick_push = (refill_blocked4 || probe_kick4) && (kick_count != 3'd4);
+    kick_push = probe_kick4 && (kick_count != 3'd4);
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < kick_count && kick_line[k] == {op4.set, op4.way}) begin
         kick_push = 1'b0;
@@ -976,7 +902,7 @@ module rcc_slice
   // hold a transmit event behind older ACK-port events of its QP
   // An ACK-port event that no longer waits for any transmit event arrived before the transmit event at the
   // head, so the head waits while it is still in the ACK FIFO. An ACK holds it too, because applied after the
-  // transmit event it would leave the line one boundary too many for a while, and a full ring would drop it.
+  // transmit event it would leave the line one boundary too many for a while.
   always_comb begin
     tx_behind_ack = 1'b0;
     for (int i = 0; i < 2; i++) begin
@@ -991,33 +917,10 @@ module rcc_slice
   always_comb begin
     take_context = fill_head_valid && head_kind == FB_INSTALL_CTX && fill_state == FS_IDLE;
     take_boundary = fill_head_valid && head_kind == FB_INSTALL_BND && fill_state == FS_CONTEXT;
-    take_refill = fill_head_valid && head_kind == FB_REFILL && head_mshr != EMPTY_BEAT && fill_state == FS_IDLE;
-    drop_beat = fill_head_valid && ((head_kind == FB_INSTALL_BND && fill_state == FS_IDLE)
-             || (head_kind == FB_REFILL && head_mshr == EMPTY_BEAT));
-    fill_pop = take_context || take_boundary || take_refill || drop_beat || grant[C_REPLAY];
-    refill_beat_done = fill_head_valid && head_kind == FB_REFILL && (take_refill || drop_beat);
+    drop_beat = fill_head_valid && head_kind == FB_INSTALL_BND && fill_state == FS_IDLE;
+    fill_pop = take_context || take_boundary || drop_beat || grant[C_REPLAY];
     hold_ctx_load = take_context;
-    hold_bnd_load = take_boundary || take_refill;
-  end
-
-  // decode a refill beat as it is taken
-  // Slot 0 comes whole and every later slot as its step from the slot before, so that the beat has room for the
-  // first PSN after the ring entries that it skipped. A message spans at most 65,536 PSNs, so a step fits 16 bits.
-  always_comb begin
-    logic [17:0] step [4];
-    boundary_t slot [4];
-    step[0] = '0;
-    slot[0] = head_data[31:0];
-    for (int i = 1; i < 4; i++) begin
-      step[i] = step[i-1] + 18'(head_data[48 + 24 * (i - 1) +: 16]) + 18'd1;
-      slot[i].wqe = head_data[64 + 24 * (i - 1) +: 8];
-      slot[i].end_psn = slot[0].end_psn + PSN_W'(step[i]);
-    end
-    refill_line.slot0 = slot[0];
-    refill_line.slot1 = slot[1];
-    refill_line.slot2 = slot[2];
-    refill_line.slot3 = slot[3];
-    refill_first = slot[0].end_psn - PSN_W'(head_data[47:32]);
+    hold_bnd_load = take_boundary;
   end
 
   // follow the fill through its two S0 slots
@@ -1025,14 +928,6 @@ module rcc_slice
   logic [TAG_W-1:0] tag_value [4];
   logic victim_found;
   logic [1:0] victim_choice;
-
-  // Flush the extension before its line is evicted, so that the evict record carries all boundaries. Close the
-  // extension to new boundaries from the victim choice until the install has written the tag word, because an
-  // operation of the victim ordered before the fill may still reach S3 in between. The flush is decided in the
-  // write state, one cycle after the last such boundary could have been added.
-  assign victim_extended = x_owner_valid && (x_owner_set == qpn_set(hold_qpn)) && (x_owner_way == victim_way);
-  assign x_close = (fill_state == FS_READ_WAIT) && op1.valid && (op1.kind == OP_FILL_READ) && victim_found;
-  assign x_open = op3.valid && (op3.kind == OP_FILL_WRITE);
 
   always_ff @(posedge clk) begin
     if (!run_n) begin
@@ -1046,8 +941,6 @@ module rcc_slice
         FS_IDLE: begin
           if (take_context) begin
             fill_state <= FS_CONTEXT;
-          end else if (take_refill) begin
-            fill_state <= FS_REFILL;
           end
         end
         FS_CONTEXT: begin
@@ -1070,32 +963,13 @@ module rcc_slice
             end
           end
         end
-        FS_FLUSH: begin
-          if (x_count == '0) begin
-            fill_state <= FS_WRITE;
-          end else if (grant[C_FILL]) begin
-            fill_state <= FS_FLUSH_WAIT;
-          end
-        end
-        FS_FLUSH_WAIT: begin
-          if (op3.valid && op3.kind == OP_FLUSH) begin
-            fill_state <= FS_FLUSH;
-          end
-        end
         FS_WRITE: begin
-          if (victim_extended) begin
-            fill_state <= FS_FLUSH;
-          end else if (grant[C_FILL]) begin
-            fill_state <= FS_BUSY;
-          end
-        end
-        FS_REFILL: begin
           if (grant[C_FILL]) begin
             fill_state <= FS_BUSY;
           end
         end
         FS_BUSY: begin
-          if (op3.valid && (op3.kind == OP_FILL_WRITE || op3.kind == OP_REFILL)) begin
+          if (op3.valid && op3.kind == OP_FILL_WRITE) begin
             fill_state <= FS_IDLE;
           end
         end
@@ -1128,14 +1002,9 @@ module rcc_slice
 
   // choose the victim when the tag read reaches S1
   always_ff @(posedge clk) begin
-    if (take_context || take_refill) begin
+    if (take_context) begin
       hold_qpn <= head_qpn;
       hold_mshr <= head_mshr;
-    end
-    if (take_refill) begin
-      hold_used <= {head_data[121:120], head_skip} + 7'(head_mshr);
-      hold_skipped <= {head_data[121:120], head_skip} != 7'd0;
-      hold_start <= refill_first;
     end
     if (op1.valid && op1.kind == OP_FILL_READ && fill_state == FS_READ_WAIT) begin
       victim_way <= victim_choice;
@@ -1168,7 +1037,7 @@ module rcc_slice
   end
 
   always_ff @(posedge gclk_hold_bnd) begin
-    hold_bnd <= take_refill ? refill_line : head_data;
+    hold_bnd <= head_data;
   end
 
   // S0 register and tag macro
@@ -1228,7 +1097,7 @@ module rcc_slice
     end
 
     case (op1.kind)
-      OP_EVENT, OP_REPLAY, OP_REFILL, OP_FLUSH: way_select = hit;
+      OP_EVENT, OP_REPLAY: way_select = hit;
       OP_FILL_WRITE: way_select = 4'b0001 << op1.way;
       OP_SWEEP: way_select = (4'b0001 << op1.way) & tag_valid;
       default: way_select = 4'b0000;
@@ -1372,7 +1241,7 @@ module rcc_slice
     end else begin
       op2 <= op1;
       op2.line_valid <= line1;
-      if (op1.kind == OP_EVENT || op1.kind == OP_REPLAY || op1.kind == OP_REFILL || op1.kind == OP_FLUSH) begin
+      if (op1.kind == OP_EVENT || op1.kind == OP_REPLAY) begin
         op2.way <= way1;
       end
       if (op1.kind == OP_SWEEP) begin
@@ -1550,13 +1419,9 @@ module rcc_slice
   logic [15:0] update_req_offset;
   logic update_spill;
   logic [SPILL_IDX_W-1:0] update_spill_index;
-  boundary_t update_spill_boundary;
-  logic update_spill_dropped;
-  logic update_refill;
-  logic update_refill_deferred;
-  logic update_refill_blocked;
+  logic [127:0] update_spill_word;
   logic update_rewind;
-  logic update_rewind_refill;
+  logic update_rewind_timeout;
   logic update_due;
 
   // select the newest copy, one-hot over registered sources
@@ -1579,55 +1444,9 @@ module rcc_slice
     end
     forward_ctx3 = line_ctx3;
     forward_bnd3 = line_bnd3;
-    // Only a transmit event can spill from a line with an empty ring, when the line and the extension are full or
-    // when the line keeps its newest boundaries in the extension after its ring.
-    may_use3 = (forward_ctx3.spill_count != '0) || (op3.event_op == EV_TX && (forward_ctx3.bnd_count == 3'd4) && !x_room)
-            || (op3.event_op == EV_TX && x_mine && x_after) || (op3.kind == OP_FLUSH);
+    // A transmit event spills only into four full slots, and a NAK or timeout rewinds only with a ring.
+    may_use3 = (op3.event_op == EV_TX) ? (forward_ctx3.bnd_count == 3'd4) : (forward_ctx3.spill_count != '0);
   end
-
-  assign x_ack_view2 = (op2.kind == OP_EVENT || op2.kind == OP_REPLAY)
-                    && (op2.event_op == EV_ACK || op2.event_op == EV_NAK || op2.has_ack);
-
-  // keep boundaries of one hot line beyond its cached four
-  rcc_slice_extend u_extend (
-    .clk(clk),
-    .rst_n(run_n),
-    .scan_en(scan_en),
-    .ack_point2(op2.has_ack ? op2.ack_psn : op2.psn),
-    .ack_view2(x_ack_view2),
-    .append_psn3(op3.psn),
-    .start_psn3(forward_ctx3.snd_nxt),
-    .line_valid3(op3.valid && op3.line_valid),
-    .line_set3(op3.set),
-    .line_way3(op3.way),
-    .mine(x_mine),
-    .room(x_room),
-    .free(x_free),
-    .after(x_after),
-    .base_psn(x_base),
-    .next_psn(x_next),
-    .last_place(x_last_place),
-    .count(x_count),
-    .skip_any(x_skip_any),
-    .window(x_window),
-    .window_valid(x_window_valid),
-    .skip_end(x_skip_end),
-    .skip_start(x_skip_start),
-    .tail_entry(x_tail),
-    .append_open(op3.valid && is_tx3),
-    .take_valid(x_take),
-    .take_retired(x_take_retired),
-    .append(x_append),
-    .append_after(x_append_after),
-    .drop_head(x_drop_head),
-    .append_boundary('{wqe: op3.wqe, end_psn: op3.psn}),
-    .flush(x_flush),
-    .close(x_close),
-    .open(x_open),
-    .owner_valid(x_owner_valid),
-    .owner_set(x_owner_set),
-    .owner_way(x_owner_way)
-  );
 
   rcc_slice_mshr u_mshr (
     .clk(clk),
@@ -1665,8 +1484,8 @@ module rcc_slice
     event3 = (op3.kind == OP_EVENT);
     parked3 = op3.valid && op3.parked;
     probe3 = op3.kind == OP_SWEEP && !op3.req_reserved;
-    apply3 = op3.valid && op3.line_valid && (op3.kind == OP_REPLAY || op3.kind == OP_REFILL || op3.kind == OP_FILL_WRITE
-          || op3.kind == OP_FLUSH || (op3.kind == OP_EVENT && !op3.mshr_found) || (op3.kind == OP_SWEEP && !probe3 && !op3.mshr_found));
+    apply3 = op3.valid && op3.line_valid && (op3.kind == OP_REPLAY || op3.kind == OP_FILL_WRITE
+          || (op3.kind == OP_EVENT && !op3.mshr_found) || (op3.kind == OP_SWEEP && !probe3 && !op3.mshr_found));
     is_ack3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_ACK;
     is_nak3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_NAK;
     is_tx3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TX;
@@ -1680,18 +1499,12 @@ module rcc_slice
     .is_nak(is_nak3),
     .is_tx(is_tx3),
     .is_timeout(is_timeout3),
-    .is_refill(op3.kind == OP_REFILL),
     .is_install(op3.kind == OP_FILL_WRITE),
-    .is_flush(op3.kind == OP_FLUSH),
     .psn(op3.psn),
     .psn_next(op3.psn + 1'b1),
     .wqe(op3.wqe),
     .has_ack(op3.has_ack),
     .ack_point(op3.ack_psn),
-    .refill_count(hold_mshr),
-    .refill_used(hold_used),
-    .refill_skipped(hold_skipped),
-    .refill_start(hold_start),
     .fill_bnd(hold_bnd),
     .fill_ctx(hold_ctx),
     .ctx_in(forward_ctx3),
@@ -1699,23 +1512,6 @@ module rcc_slice
     .time_now(time_now),
     .cfg_timeout(cfg_timeout),
     .cfg_retry_max(cfg_retry_max),
-    .mem_reserved((op3.kind == OP_FILL_WRITE) ? 2'd0 : op3.mem_reserved),
-    .mem_spare(mem_free >= 4'd3),
-    .refill_room(refill_room),
-    .x_mine(x_mine),
-    .x_room(x_room),
-    .x_free(x_free),
-    .x_after(x_after),
-    .x_base(x_base),
-    .x_next(x_next),
-    .x_last_place(x_last_place),
-    .x_count(x_count),
-    .x_skip_any(x_skip_any),
-    .x_window(x_window),
-    .x_window_valid(x_window_valid),
-    .x_skip_end(x_skip_end),
-    .x_skip_start(x_skip_start),
-    .x_tail(x_tail),
     .ctx_out(update_ctx),
     .bnd_out(update_bnd),
     .ctx_changed(update_ctx_changed),
@@ -1728,19 +1524,9 @@ module rcc_slice
     .req_offset(update_req_offset),
     .spill_valid(update_spill),
     .spill_index(update_spill_index),
-    .spill_boundary(update_spill_boundary),
-    .spill_dropped(update_spill_dropped),
-    .refill_valid(update_refill),
-    .refill_deferred(update_refill_deferred),
-    .refill_blocked(update_refill_blocked),
+    .spill_word(update_spill_word),
     .rewind_valid(update_rewind),
-    .rewind_refill(update_rewind_refill),
-    .x_take(x_take),
-    .x_take_retired(x_take_retired),
-    .x_append(x_append),
-    .x_append_after(x_append_after),
-    .x_drop_head(x_drop_head),
-    .x_flush(x_flush),
+    .rewind_timeout(update_rewind_timeout),
     .due(update_due)
   );
 
@@ -1751,48 +1537,29 @@ module rcc_slice
   always_comb begin
     evict3 = op3.valid && op3.kind == OP_FILL_WRITE && op3.mem_reserved == 2'd2;
     victim_ctx3 = forward_ctx3;
-    // Clear refill_pending in the evicted copy. A refill beat for a QP that is not cached is dropped, so the QP asks again after its next install.
-    victim_ctx3.refill_pending = 1'b0;
-    victim_ctx3.refill_stale = 1'b0;
-    // Keep at most 127 entries, as without a refill pending. The ones given up were taken by later boundaries.
-    if (forward_ctx3.spill_count > 8'd127) begin
-      victim_ctx3.spill_head = forward_ctx3.spill_head + SPILL_IDX_W'(forward_ctx3.spill_count - 8'd127);
-      victim_ctx3.spill_count = 8'd127;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (!run_n) begin
       evict4 <= 1'b0;
       spill4 <= 1'b0;
-      refill4 <= 1'b0;
-      refill_blocked4 <= 1'b0;
       probe_kick4 <= 1'b0;
-      refill_deferred4 <= 1'b0;
-      applied4 <= 1'b0;
       rewind4 <= 1'b0;
       mem_counted4 <= 1'b0;
-      ring_after4 <= 1'b0;
     end else begin
       evict4 <= evict3;
       spill4 <= update_spill;
-      refill4 <= update_refill;
-      refill_blocked4 <= op3.valid && update_refill_blocked;
       probe_kick4 <= op3.valid && op3.line_valid && !op3.mshr_found && !timer_hold3
-                  && ((probe3 && (update_due || (forward_ctx3.bnd_count != 3'd4 && forward_ctx3.spill_count != '0
-                  && !forward_ctx3.refill_pending))) || (sweep_visit3 && update_due));
-      refill_deferred4 <= update_refill_deferred;
-      applied4 <= apply3;
+                  && (probe3 || sweep_visit3) && update_due;
       rewind4 <= update_rewind;
-      ring_after4 <= x_mine && x_after;
       mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    rewind_refill4 <= update_rewind_refill;
+    rewind_timeout4 <= update_rewind_timeout;
     spill_index4 <= update_spill_index;
-    spill_boundary4 <= update_spill_boundary;
+    spill_word4 <= update_spill_word;
     if (evict3) begin
       victim_ctx4 <= victim_ctx3;
       victim_bnd4 <= forward_bnd3;
@@ -1805,64 +1572,36 @@ module rcc_slice
   logic [MEM_W-1:0] first_record;
   logic [MEM_W-1:0] second_record;
   logic [MEM_W-1:0] spill_record;
-  logic [MEM_W-1:0] refill_record;
   logic [MEM_W-1:0] rewind_record;
   logic [127:0] rewind_data;
-  logic [PSN_W-1:0] ring_end4;
-  logic [PSN_W-1:0] outstanding_psns4;
-  logic [7:0] outstanding_most4;
   logic [7:0] ring_skip4;
   logic [SPILL_IDX_W-1:0] ring_head4;
 
-  // Start ring reads at the entry before the newest ones that can be outstanding. A QP has at most 36 messages
-  // outstanding and each holds at least one PSN from snd_una on, so the entries before them are acknowledged and
-  // the reads skip them unseen.
-  // The ring of a line whose newest boundaries are in the extension ends before the extension's first message,
-  // and the records name that PSN as the end. A boundary that the extension gives to the ring after the record,
-  // into a place taken again, then ends at or after it and is passed like a later transmit event.
-  assign ring_end4 = ring_after4 ? x_base : result_ctx4.snd_nxt;
-
-  always_comb begin
-    outstanding_psns4 = ring_end4 - result_ctx4.snd_una;
-    outstanding_most4 = (outstanding_psns4 < PSN_W'(MAX_OUTSTANDING)) ? 8'(outstanding_psns4) : 8'(MAX_OUTSTANDING);
-    ring_skip4 = (result_ctx4.spill_count > outstanding_most4 + 8'd1)
-               ? result_ctx4.spill_count - outstanding_most4 - 8'd1 : 8'd0;
-  end
+  // Search the newest words of the ring only. A QP has at most 36 messages outstanding and one of them is in slot
+  // 0, so the ring entries before the newest 36 are acknowledged.
+  assign ring_skip4 = (result_ctx4.spill_count > 8'(MAX_OUTSTANDING)) ? result_ctx4.spill_count - 8'(MAX_OUTSTANDING)
+                                                                      : 8'd0;
   assign ring_head4 = result_ctx4.spill_head + ring_skip4[SPILL_IDX_W-1:0];
 
   always_comb begin
-    spill_record = {MR_SPILL, op4.qpn, 2'b00, spill_index4, 96'd0, spill_boundary4};
-    refill_record = {MR_REFILL, op4.qpn, 2'b00, ring_head4, 49'd0, ring_skip4[6:0], ring_end4,
-                     result_ctx4.snd_una, 13'd0, 3'(3'd4 - result_ctx4.bnd_count),
-                     result_ctx4.spill_count - ring_skip4};
+    spill_record = {MR_SPILL, op4.qpn, 2'b00, spill_index4, spill_word4};
     rewind_data = '0;
-    rewind_data[23:0] = op4.psn;
+    rewind_data[23:0] = rewind_timeout4 ? result_ctx4.snd_una : op4.psn;
     rewind_data[27:24] = result_ctx4.retry;
-    rewind_data[28] = rewind_refill4;
-    rewind_data[31:29] = 3'(3'd4 - result_ctx4.bnd_count);
-    // The search starts at msg_start only when it skips nothing. Otherwise its first entry is acknowledged and never
-    // holds the PSN of the NAK.
+    rewind_data[28] = rewind_timeout4;
     rewind_data[39:32] = result_ctx4.spill_count - ring_skip4;
-    rewind_data[63:40] = result_ctx4.msg_start;
-    rewind_data[87:64] = ring_end4;
     rewind_data[91:88] = rewind_order;
-    rewind_data[99:92] = ring_skip4;
     rewind_record = {MR_REWIND, op4.qpn, 2'b00, ring_head4, rewind_data};
     push_first = 1'b0;
     push_second = 1'b0;
     first_record = spill_record;
-    second_record = refill_record;
+    second_record = {MR_EVICT_BND, victim_qpn, 8'd0, victim_bnd4};
     if (evict4) begin
       push_first = 1'b1;
       push_second = 1'b1;
       first_record = {MR_EVICT_CTX, victim_qpn, 8'd0, victim_ctx4};
-      second_record = {MR_EVICT_BND, victim_qpn, 8'd0, victim_bnd4};
     end else if (spill4) begin
       push_first = 1'b1;
-      push_second = refill4;
-    end else if (refill4) begin
-      push_first = 1'b1;
-      first_record = refill_record;
     end else if (rewind4) begin
       push_first = 1'b1;
       first_record = rewind_record;
@@ -1893,7 +1632,7 @@ module rcc_slice
 
   // Return the rest of the credits at S4, from registered decisions, to keep the update logic off the counter path.
   always_comb begin
-    mem_used4 = 2'(spill4) + 2'(refill4) + 2'(rewind4);
+    mem_used4 = 2'(spill4) + 2'(rewind4);
     spare_used4 = mem_used4 > op4.mem_reserved;
     mem_late_back = (mem_counted4 && !spare_used4) ? op4.mem_reserved - mem_used4 : 2'd0;
     mem_late_extra = mem_counted4 && spare_used4;
@@ -1924,42 +1663,6 @@ module rcc_slice
     end
   end
 
-  // count refill beats still owed by the top
-  // Every refill and refilling rewind gets exactly one beat back, empty once the QP's eviction has reached the
-  // top. The top's refill contexts of the slice and its job queue hold REFILLS_OPEN jobs of a slice.
-  always_comb begin
-    refills_owed = refills_waiting + 3'(refill4 || (rewind4 && rewind_refill4)) - 3'(refill_beat_done);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!run_n) begin
-      refills_waiting <= '0;
-    end else begin
-      refills_waiting <= refills_owed;
-    end
-  end
-
-  assign refill_room = (refills_waiting + 3'(refill4 || (rewind4 && rewind_refill4))) < 3'(REFILLS_OPEN);
-
-  // remember the line of a refill that found no record credit
-  // The next operation applied to that line decides the refill again, so it ends the owed state whether it sends
-  // the record or finds that none is needed any more.
-  always_ff @(posedge clk) begin
-    if (!run_n) begin
-      refill_owed <= 1'b0;
-    end else if (refill_deferred4) begin
-      refill_owed <= 1'b1;
-    end else if (refill_owed && applied4 && {op4.set, op4.way} == owed_line) begin
-      refill_owed <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (refill_deferred4) begin
-      owed_line <= {op4.set, op4.way};
-    end
-  end
-
   assign window_done = op3.valid && op3.has_ack;
   assign window_consume = apply3;
 
@@ -1972,7 +1675,6 @@ module rcc_slice
       result_bnd_changed4 <= 1'b0;
       req_valid <= 1'b0;
       miss_valid <= 1'b0;
-      spill_overflow <= 1'b0;
     end else begin
       op4 <= op3;
       result_line4 <= op3.valid && op3.line_valid;
@@ -1980,7 +1682,6 @@ module rcc_slice
       result_bnd_changed4 <= update_bnd_changed;
       req_valid <= update_req;
       miss_valid <= parked3;
-      spill_overflow <= update_spill_dropped;
     end
   end
 

@@ -922,10 +922,10 @@ module rcc_tb;
     line = memory_context(qpn);
     if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
       fail($sformatf("context of QP %0d was not written back", qpn));
-    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.refill_pending || line.armed ||
+    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.reserved0 || line.armed ||
                  line.snd_una != qp.snd_nxt || line.snd_nxt != qp.snd_nxt) begin
-      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d refill_pending %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
-                     qpn, line.spill_count, line.bnd_count, line.refill_pending, line.armed, line.snd_una,
+      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d bit 126 %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
+                     qpn, line.spill_count, line.bnd_count, line.reserved0, line.armed, line.snd_una,
                      line.snd_nxt, qp.snd_nxt));
     end
   endfunction
@@ -2220,6 +2220,8 @@ module rcc_tb;
     ctx_line_t line;
     bnd_line_t slots;
     boundary_t slot;
+    message_t message;
+    int first_cached;
     qp_state qp;
     qp = model.get(qpn);
     if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
@@ -2234,11 +2236,14 @@ module rcc_tb;
                      qpn, line.snd_una, line.snd_nxt, line.armed, line.bnd_count, qp.snd_una, qp.snd_nxt, qp.armed));
       return;
     end
+    // the slots hold the newest messages
+    first_cached = qp.messages.size() - int'(line.bnd_count);
     for (int index = 0; index < int'(line.bnd_count); index++) begin
+      message = qp.messages[first_cached + index];
       slot = slots[32 * index +: 32];
-      if (slot.wqe != qp.messages[index].wqe || slot.end_psn != qp.messages[index].end_psn) begin
+      if (slot.wqe != message.wqe || slot.end_psn != message.end_psn) begin
         fail($sformatf("boundary slot %0d of QP %0d written back as wqe %0d end %h, expected wqe %0d end %h", index,
-                       qpn, slot.wqe, slot.end_psn, qp.messages[index].wqe, qp.messages[index].end_psn));
+                       qpn, slot.wqe, slot.end_psn, message.wqe, message.end_psn));
       end
     end
   endfunction
@@ -2254,35 +2259,46 @@ module rcc_tb;
   endfunction
 
   // check the spilled boundaries written back for a QP against its outstanding messages
+  // The ring lies before the cached slots and its newest entries are the outstanding messages older than slot 0.
+  // A word holds lane 0 whole with its message's length, and the later lanes as steps from the lane before.
   function void check_written_ring(qpn_t qpn, longint since);
     ctx_line_t line;
     logic [SPILL_IDX_W-1:0] index;
     logic [127:0] word;
     boundary_t entry;
+    psn_t start_psn;
     message_t message;
     qp_state qp;
-    int position;
+    int in_ring;
     qp = model.get(qpn);
     line = memory_context(qpn);
-    if (int'(line.bnd_count) + int'(line.spill_count) != qp.messages.size()) begin
-      fail($sformatf("QP %0d written back with %0d cached and %0d spilled boundaries, expected %0d outstanding messages",
-                     qpn, line.bnd_count, line.spill_count, qp.messages.size()));
+    in_ring = qp.messages.size() - int'(line.bnd_count);
+    if (in_ring < 0 || int'(line.spill_count) < in_ring || line.spill_count > 64 || line.spill_count[1:0] != 0
+        || line.spill_head[1:0] != 0) begin
+      fail($sformatf("QP %0d written back with %0d cached and %0d ring entries from %0d, expected %0d outstanding messages",
+                     qpn, line.bnd_count, line.spill_count, line.spill_head, qp.messages.size()));
+      return;
     end
-    for (int offset = 0; offset < int'(line.spill_count); offset++) begin
-      position = int'(line.bnd_count) + offset;
-      if (position >= qp.messages.size()) break;
-      index = line.spill_head + SPILL_IDX_W'(offset);
+    for (int position = 0; position < in_ring; position++) begin
+      index = line.spill_head + SPILL_IDX_W'(int'(line.spill_count) - in_ring + position);
       message = qp.messages[position];
-      if (first_access(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]), ACCESS_WRITE, since) < 0) begin
+      // A word is written whole when it is spilled, which can be before the mark.
+      if (first_access(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]), ACCESS_WRITE, 0) < 0) begin
         fail($sformatf("ring word %0d of QP %0d was not written, so ring entry %0d lost the boundary of message %0d (wqe %0d, psn %h to %h)",
                        index[SPILL_IDX_W-1:2], qpn, index, position, message.wqe, message.start_psn, message.end_psn));
         continue;
       end
       word = dma.read_word(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]));
-      entry = boundary_t'(word[32 * index[1:0] +: 32]);
-      if (entry.wqe != message.wqe || entry.end_psn != message.end_psn) begin
-        fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d end %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
-                       index, qpn, entry.wqe, entry.end_psn, position, message.wqe, message.start_psn,
+      entry = boundary_t'(word[31:0]);
+      start_psn = entry.end_psn - psn_t'(word[47:32]);
+      for (int lane = 1; lane <= int'(index[1:0]); lane++) begin
+        start_psn = entry.end_psn + 1'b1;
+        entry.wqe = word[64 + 24 * (lane - 1) +: 8];
+        entry.end_psn = entry.end_psn + psn_t'(word[48 + 24 * (lane - 1) +: 16]) + 1'b1;
+      end
+      if (entry.wqe != message.wqe || entry.end_psn != message.end_psn || start_psn != message.start_psn) begin
+        fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d psn %h to %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
+                       index, qpn, entry.wqe, start_psn, entry.end_psn, position, message.wqe, message.start_psn,
                        message.end_psn));
       end
     end

@@ -153,14 +153,15 @@ package rcc_tb_pkg;
     endfunction
 
     // Events may go to a QP only well before its timer can fire. A timer re-armed by a timeout is judged from the
-    // tick at which its request was taken, which lies within a few cycles of the re-arm while requests flow.
+    // earliest tick at which the timeout can have been applied, because a timeout whose oldest message is in the
+    // ring reaches rtx_data a ring read after the re-arm.
     function bit eligible(qpn_t qpn);
       qp_state qp;
       if (!qps.exists(qpn)) return 1;
       qp = qps[qpn];
       if (qp.failed) return 0;
       if (!qp.armed) return 1;
-      return tick + guard_ticks < qp.arm_tick + qp.timeout_min - early_slack_ticks;
+      return tick + guard_ticks < early_base(qp) + qp.timeout_min - early_slack_ticks;
     endfunction
 
     function int outstanding(qpn_t qpn);
