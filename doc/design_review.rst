@@ -814,3 +814,66 @@ specification and the interface document alone, without the RTL.
      - The interface document says that every QP with messages outstanding
        must be set up again.
      - ``+test=resets``
+
+Review of whole-word spills
+---------------------------
+
+Case C2 left a bound on the number of spilling QPs, so the spill policy was
+changed and reviewed again from the requirements, the specification and the
+interface document. The cached slots now keep a QP's newest boundaries and
+are spilled as one whole ring word when a transmit event finds them full, and
+nothing is read back from the ring except by a rewind. This makes cases C1 and
+C3 to C7 obsolete, together with the refill and boundary extension rows L2,
+L5, L6, L9 to L11, L16, L17, L22, L25 and L26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - W1
+     - high
+     - Case C2: 200 QPs over the four slices, each with five one-PSN
+       messages outstanding, one new message and one ACK of a QP's oldest
+       message per cycle in turn. With a ring tail written one boundary at a
+       time, any fixed collector has a QP bound, and past it every spill
+       costs a write and every freed slot a refill read.
+     - Full slots spill as one aligned word, one record and one write per
+       four transmit events for any number of QPs, and the new boundary
+       takes slot 0. An ACK before ``msg_start`` only moves ``snd_una`` and
+       one that reaches it empties the ring, so no refill read remains. The
+       collector is a two-word queue (specification, Boundaries and spills,
+       Full ring, Spill collector).
+     - ``+test=spill_rate_200`` (written from the specification, not yet on
+       this branch); ``make model`` (ring model) and its five variants
+   * - W2
+     - medium
+     - A go-back-N NAK names the oldest outstanding message, which now lies
+       in the ring whenever a QP has more than four messages outstanding,
+       so such NAKs take a context memory round trip instead of 11 cycles.
+     - None in this design. The specification states which NAKs the
+       11-cycle bound covers (NAK latency): those into a cached message, so
+       every NAK of a QP with at most four messages outstanding.
+     - ``+test=nak_latency``, ``+test=nak_latency_sweep``
+   * - W3
+     - medium
+     - A timeout whose oldest message is in the ring reaches ``rtx_data`` a
+       ring read after the timer was re-armed, so a later event of the QP
+       can see the re-armed timer before the request leaves.
+     - The request is decided when the timeout is applied and keeps the
+       order of the QP's requests through the rewind fence. The testbench
+       judges a timer re-armed by a timeout from its earliest re-arm.
+     - ``+test=spill``, ``+test=locked_set``
+   * - W4
+     - low
+     - The slice cannot tell which ring entries are acknowledged, so a QP
+       with more than 36 messages outstanding can lose the ring entries of
+       its oldest messages without notice.
+     - Under the limit a word spilled into a full ring takes only
+       acknowledged places (Full ring). ``spill_overflow`` is pulsed only in
+       the certain case, a full ring that no ACK has passed since it began.
+     - ``+test=resets``, ``+test=apb_credits`` (69 messages without an ACK)

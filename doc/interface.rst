@@ -260,8 +260,9 @@ Context line
      - ``armed``
      - retransmit timer running
    * - 126
-     - reserved
-     -
+     - ``ring_fresh``
+     - no ACK has moved ``snd_una`` since the last word was spilled into an
+       empty ring
    * - 125
      - ``error``
      - retry count exhausted
@@ -503,10 +504,10 @@ cycles of a write. Each operation uses one consistent set. STATUS.init_done
 and STATUS.mbist_active are ``clk``-domain levels read through
 synchronizers, so a read can lag an event by a few cycles. The sticky bits
 are kept in ``pclk`` and are set by events carried back on the configuration
-handshake. STATUS.spill_overflow would be set by a boundary dropped because
-its QP's ring had no place for it. The ring takes the places of
-acknowledged entries instead (see Full ring in the RCC specification), so no
-boundary is dropped and the bit stays 0.
+handshake. STATUS.spill_overflow is set by every ring word spilled into a
+full ring that no ACK has passed since it began, which happens only past the
+limit of 36 messages outstanding (see Full ring in the RCC specification),
+and a STATUS_CLR keeps it clear until the next such word.
 
 Test access
 -----------
@@ -652,7 +653,8 @@ the input and output delays derived in the RCC specification.
      - tag clear finished and no MBIST run
    * - ``spill_overflow``
      - out
-     - held at 0, because no boundary is ever dropped
+     - one-cycle pulse for each ring word spilled into a full ring that no
+       ACK has passed since it began
    * - ``mbist_start``
      - in
      - start level from the TAP, synchronized in the slice

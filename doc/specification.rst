@@ -680,10 +680,13 @@ These rules keep two facts, which the rewind and the evict rely on:
   and they are the newest of the ring, so they lie in its newest nine
   words.
 
-The slice cannot tell a QP past its limit from one within it, so a QP with
-more than 36 messages outstanding can lose the ring entries of its oldest
-messages without notice. No boundary is ever dropped, and the slice's
-``spill_overflow`` output stays 0.
+The slice cannot tell in general which ring entries an ACK has passed, so a
+QP with more than 36 messages outstanding can lose the ring entries of its
+oldest messages. One case is certain: ``ring_fresh`` in the context line is
+set when a word is spilled into an empty ring and cleared by every ACK that
+moves ``snd_una``, so a word spilled into a full ring while it is set finds
+all 64 entries outstanding. Its QP is past the limit, and the slice pulses
+``spill_overflow``. The word still takes the oldest word's places.
 
 An evicted context keeps its ring fields, and an install brings them back.
 

@@ -77,7 +77,7 @@ package rcc_pkg;
   // context line
   typedef struct packed {
     logic armed;
-    logic reserved0;
+    logic ring_fresh;
     logic error;
     logic reserved3;
     logic [RETRY_W-1:0] retry;

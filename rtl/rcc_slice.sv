@@ -341,9 +341,6 @@ module rcc_slice
 
   assign scan_out = '0;
 
-  // No boundary is ever dropped: a word spilled into a full ring takes the places of an acknowledged word.
-  assign spill_overflow = 1'b0;
-
   // reset and MBIST control
   rcc_reset_sync u_reset_sync (
     .clk(clk),
@@ -1422,6 +1419,7 @@ module rcc_slice
   logic [127:0] update_spill_word;
   logic update_rewind;
   logic update_rewind_timeout;
+  logic update_overflow;
   logic update_due;
 
   // select the newest copy, one-hot over registered sources
@@ -1527,6 +1525,7 @@ module rcc_slice
     .spill_word(update_spill_word),
     .rewind_valid(update_rewind),
     .rewind_timeout(update_rewind_timeout),
+    .overflow(update_overflow),
     .due(update_due)
   );
 
@@ -1675,6 +1674,7 @@ module rcc_slice
       result_bnd_changed4 <= 1'b0;
       req_valid <= 1'b0;
       miss_valid <= 1'b0;
+      spill_overflow <= 1'b0;
     end else begin
       op4 <= op3;
       result_line4 <= op3.valid && op3.line_valid;
@@ -1682,6 +1682,7 @@ module rcc_slice
       result_bnd_changed4 <= update_bnd_changed;
       req_valid <= update_req;
       miss_valid <= parked3;
+      spill_overflow <= update_overflow;
     end
   end
 

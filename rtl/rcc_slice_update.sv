@@ -37,6 +37,7 @@ module rcc_slice_update
   output logic [127:0] spill_word,
   output logic rewind_valid,
   output logic rewind_timeout,
+  output logic overflow,
   output logic due
 );
 
@@ -252,6 +253,8 @@ module rcc_slice_update
     end
     rewind_valid = apply && (nak_rewind || timer_rewind);
     rewind_timeout = timer_rewind;
+    // A full ring that no ACK has passed since it began holds 64 outstanding entries, so its QP is past the limit.
+    overflow = spill_valid && ring_full && !ring_cleared && ctx_in.ring_fresh && !ack_valid;
   end
 
   // requests
@@ -286,6 +289,9 @@ module rcc_slice_update
       ctx_out.bnd_count = count_acked;
       ctx_out.msg_start = all_acked ? ack_point : start_acked;
     end
+    if (live && ack_valid) begin
+      ctx_out.ring_fresh = 1'b0;
+    end
     if (live && ring_cleared) begin
       ctx_out.spill_head = ctx_in.spill_head + ctx_in.spill_count[SPILL_IDX_W-1:0];
       ctx_out.spill_count = '0;
@@ -302,6 +308,9 @@ module rcc_slice_update
       if (tx_spill) begin
         ctx_out.bnd_count = 3'd1;
         ctx_out.msg_start = ctx_in.snd_nxt;
+        if (ring_cleared || ring_empty) begin
+          ctx_out.ring_fresh = 1'b1;
+        end
         if (ring_cleared) begin
           ctx_out.spill_count = 8'd4;
         end else if (ring_full) begin

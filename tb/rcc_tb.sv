@@ -922,10 +922,10 @@ module rcc_tb;
     line = memory_context(qpn);
     if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
       fail($sformatf("context of QP %0d was not written back", qpn));
-    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.reserved0 || line.armed ||
+    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.ring_fresh || line.armed ||
                  line.snd_una != qp.snd_nxt || line.snd_nxt != qp.snd_nxt) begin
-      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d bit 126 %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
-                     qpn, line.spill_count, line.bnd_count, line.reserved0, line.armed, line.snd_una,
+      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d ring_fresh %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
+                     qpn, line.spill_count, line.bnd_count, line.ring_fresh, line.armed, line.snd_una,
                      line.snd_nxt, qp.snd_nxt));
     end
   endfunction
@@ -3660,6 +3660,7 @@ module rcc_tb;
     qp_state qp;
     logic [127:0] word;
     logic [31:0] want;
+    logic [31:0] got;
     psn_t acked;
     set_timeout(2000);
     run_cycles(400);
@@ -3690,12 +3691,18 @@ module rcc_tb;
     wait_directed(200);
     run_cycles(200);
     expect_no_drop("ACK of 36 messages, then eight new ones");
+    // The slots hold the newest messages, so the word holds the four oldest, lane 0 whole and the rest as steps.
     word = dma.read_word(cm_spill_addr(qpn, 4'd8));
+    got = word[31:0];
     for (int lane = 0; lane < 4; lane++) begin
-      want = {qp.messages[4 + lane].wqe, qp.messages[4 + lane].end_psn};
-      if (word[32*lane +: 32] != want) begin
+      if (lane > 0) begin
+        got[31:24] = word[64 + 24 * (lane - 1) +: 8];
+        got[23:0] = got[23:0] + 24'(word[48 + 24 * (lane - 1) +: 16]) + 1'b1;
+      end
+      want = {qp.messages[lane].wqe, qp.messages[lane].end_psn};
+      if (got != want) begin
         fail($sformatf("ring index %0d of QP %0d holds %h, expected the boundary %h of the message spilled there",
-                       32 + lane, qpn, word[32*lane +: 32], want));
+                       32 + lane, qpn, got, want));
       end
     end
     push_ack(0, qpn, model.get(qpn).snd_nxt);
@@ -5154,6 +5161,7 @@ module rcc_tb;
     qpn_t qpn;
     qp_state qp;
     int holder;
+    int cached_first;
     bit starts;
     if (rst_n && check_msg_start && cm_req_valid && cm_req_write && cm_req_addr[31:28] == 4'b0000 &&
         cm_req_addr[3:0] == 4'b0000) begin
@@ -5174,6 +5182,20 @@ module rcc_tb;
         if (line.bnd_count == 0) begin
           for (int index = 0; index < holder; index++) begin
             if (line.msg_start == qp.sent[index].start_psn) starts = 1;
+          end
+        end
+        // With a ring, slot 0 holds the oldest of the line's newest bnd_count messages.
+        if (line.spill_count != 0) begin
+          starts = 0;
+          cached_first = -1;
+          foreach (qp.sent[index]) begin
+            if (qp.sent[index].end_psn + 1'b1 == line.snd_nxt && index + 1 >= int'(line.bnd_count)
+                && line.bnd_count != 0) begin
+              cached_first = index + 1 - int'(line.bnd_count);
+            end
+          end
+          if (cached_first >= 0) begin
+            starts = line.msg_start == qp.sent[cached_first].start_psn;
           end
         end
         if (!starts) begin

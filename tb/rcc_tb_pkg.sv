@@ -153,15 +153,21 @@ package rcc_tb_pkg;
     endfunction
 
     // Events may go to a QP only well before its timer can fire. A timer re-armed by a timeout is judged from the
-    // earliest tick at which the timeout can have been applied, because a timeout whose oldest message is in the
-    // ring reaches rtx_data a ring read after the re-arm.
+    // tick at which its request was taken, less one more guard, because a timeout whose oldest message is in the
+    // ring reaches rtx_data a ring read after the re-arm, which the guard bounds.
     function bit eligible(qpn_t qpn);
       qp_state qp;
+      longint base;
       if (!qps.exists(qpn)) return 1;
       qp = qps[qpn];
       if (qp.failed) return 0;
       if (!qp.armed) return 1;
-      return tick + guard_ticks < early_base(qp) + qp.timeout_min - early_slack_ticks;
+      base = qp.arm_tick;
+      if (qp.armed_by_timeout) begin
+        base = qp.arm_tick - guard_ticks;
+        if (base < qp.floor_tick) base = qp.floor_tick;
+      end
+      return tick + guard_ticks < base + qp.timeout_min - early_slack_ticks;
     endfunction
 
     function int outstanding(qpn_t qpn);
