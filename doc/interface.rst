@@ -726,8 +726,9 @@ The ``mem_data`` bits of a rewind record not listed here are 0.
    * - 28
      - kind of the request: 0 ``RQ_NAK``, 1 ``RQ_TIMEOUT``
    * - 39:32
-     - entries to search, four per word, the newest ``min(spill_count,
-       36)`` of the ring
+     - entries to search, four per word: the newest min(36, ``msg_start``
+       - ``snd_una``) entries of the ring rounded up to whole words, at most
+       ``spill_count``
    * - 91:88
      - number of the rewind record, counted per slice modulo 16
 

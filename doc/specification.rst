@@ -1046,8 +1046,11 @@ Rewind
 
 A rewind record carries the PSN to search for (the NAK's PSN, or ``snd_una``
 for a timeout), the retry count and kind of the request, and the ring words
-to search. Those are the newest nine words of the ring, or all of them when
-it has fewer, which hold every outstanding ring entry (see Full ring). The
+to search. Every outstanding ring entry holds at least one PSN from
+``snd_una`` to ``msg_start``, so at most min(36, ``msg_start`` -
+``snd_una``) of them are outstanding, and they are the newest of the ring
+(see Full ring). The record names that many of the newest entries, taken to
+whole words, at most nine words and never more than the ring holds. The
 engine sizes the search in the cycle after it takes the record and then
 reads the words in ring order with two reads in flight, taking each word
 from its collector snapshot when there is one. It decodes the lanes of each

@@ -1573,13 +1573,22 @@ module rcc_slice
   logic [MEM_W-1:0] spill_record;
   logic [MEM_W-1:0] rewind_record;
   logic [127:0] rewind_data;
+  logic [PSN_W-1:0] ring_psns4;
+  logic [7:0] ring_most4;
+  logic [7:0] ring_search4;
   logic [7:0] ring_skip4;
   logic [SPILL_IDX_W-1:0] ring_head4;
 
-  // Search the newest words of the ring only. A QP has at most 36 messages outstanding and one of them is in slot
-  // 0, so the ring entries before the newest 36 are acknowledged.
-  assign ring_skip4 = (result_ctx4.spill_count > 8'(MAX_OUTSTANDING)) ? result_ctx4.spill_count - 8'(MAX_OUTSTANDING)
-                                                                      : 8'd0;
+  // Search the newest words of the ring that can hold outstanding entries. Each outstanding ring entry holds at
+  // least one PSN from snd_una to msg_start, and a QP has at most 36 messages outstanding, so the entries before the
+  // newest min(36, msg_start - snd_una), taken to whole words, are acknowledged.
+  always_comb begin
+    ring_psns4 = result_ctx4.msg_start - result_ctx4.snd_una;
+    ring_most4 = (ring_psns4 < PSN_W'(MAX_OUTSTANDING)) ? 8'(ring_psns4) : 8'(MAX_OUTSTANDING);
+    ring_most4 = (ring_most4 + 8'd3) & 8'hFC;
+    ring_search4 = (result_ctx4.spill_count > ring_most4) ? ring_most4 : result_ctx4.spill_count;
+    ring_skip4 = result_ctx4.spill_count - ring_search4;
+  end
   assign ring_head4 = result_ctx4.spill_head + ring_skip4[SPILL_IDX_W-1:0];
 
   always_comb begin
@@ -1588,7 +1597,7 @@ module rcc_slice
     rewind_data[23:0] = rewind_timeout4 ? result_ctx4.snd_una : op4.psn;
     rewind_data[27:24] = result_ctx4.retry;
     rewind_data[28] = rewind_timeout4;
-    rewind_data[39:32] = result_ctx4.spill_count - ring_skip4;
+    rewind_data[39:32] = ring_search4;
     rewind_data[91:88] = rewind_order;
     rewind_record = {MR_REWIND, op4.qpn, 2'b00, ring_head4, rewind_data};
     push_first = 1'b0;
