@@ -628,7 +628,7 @@ the input and output delays derived in the RCC specification.
        ``fill_mshr[2:0]``, ``fill_skip[4:0]``, ``fill_qpn[23:0]``,
        ``fill_data[127:0]``
      - in, out, in
-     - install and replay beats
+     - install and replay beats. ``fill_skip`` is not used
    * - ``req_valid``, ``req_data[95:0]``, ``req_credit``
      - out, out, in
      - requests, in the ``rtx_data`` format, with the number of rewind

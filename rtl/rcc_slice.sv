@@ -61,7 +61,7 @@ module rcc_slice
 
   localparam int WIN_W = $clog2(COALESCE_DEPTH);
   localparam int MSHR_W = $clog2(MSHR_DEPTH);
-  localparam int FILL_W = 2 + 3 + 5 + QPN_W + 128;
+  localparam int FILL_W = 2 + 3 + QPN_W + 128;
   localparam int MEM_W = 3 + QPN_W + 8 + 128;
 
   typedef enum logic [2:0] {
@@ -177,7 +177,6 @@ module rcc_slice
   logic [FILL_W-1:0] fill_head_data;
   logic [1:0] head_kind;
   logic [2:0] head_mshr;
-  logic [4:0] head_skip;
   logic [QPN_W-1:0] head_qpn;
   logic [127:0] head_data;
   event_t head_event;
@@ -449,7 +448,7 @@ module rcc_slice
     .enable(ready),
     .in_valid(fill_valid),
     .in_ready(fill_ready),
-    .in_data({fill_kind, fill_mshr, fill_skip, fill_qpn, fill_data}),
+    .in_data({fill_kind, fill_mshr, fill_qpn, fill_data}),
     .out_valid(fill_head_valid),
     .out_data(fill_head_data),
     .out_pop(fill_pop),
@@ -458,7 +457,7 @@ module rcc_slice
 
   assign ack_head = ack_head_data;
   assign tx_head = tx_head_data;
-  assign {head_kind, head_mshr, head_skip, head_qpn, head_data} = fill_head_data;
+  assign {head_kind, head_mshr, head_qpn, head_data} = fill_head_data;
   assign head_event = head_data[63:0];
 
   // coalesce ACKs

@@ -44,6 +44,7 @@ package rcc_tb_pkg;
     int timeouts;
     request_t expected[$];
     longint expected_cycle[$];
+    request_t late[$];
 
     function new(qpn_t number);
       qpn = number;
@@ -246,13 +247,44 @@ package rcc_tb_pkg;
     endfunction
 
     function void ack(qpn_t qpn, psn_t psn);
+      note_late_timeout(get(qpn));
       void'(acknowledge(get(qpn), psn));
+    endfunction
+
+    // A timeout whose oldest message is in the ring leaves through the rewind engine, so its request can reach
+    // rtx_data after later events of the QP were taken, though ahead of their requests. Keep the request that a
+    // timeout due when an event arrives would have made.
+    function void note_late_timeout(qp_state qp);
+      request_t want;
+      int saved;
+      if (!qp.armed || tick < early_tick(qp)) return;
+      saved = qp.retry;
+      count_retry(qp);
+      want = make_request((qp.retry > retry_max) ? RQ_ERROR : RQ_TIMEOUT, qp, qp.snd_una);
+      qp.retry = saved;
+      qp.late.push_back(want);
+      if (qp.late.size() > 8) void'(qp.late.pop_front());
+    endfunction
+
+    // take a request that matches a timeout noted at an earlier event
+    function bit take_late(qp_state qp, request_t got);
+      foreach (qp.late[index]) begin
+        if (same_request(got, qp.late[index])) begin
+          for (int drop = 0; drop <= index; drop++) void'(qp.late.pop_front());
+          timeout_count++;
+          qp.timeouts++;
+          if (got.kind == RQ_ERROR) error_request_count++;
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // A stale NAK, before snd_una, still counts a retry and can end in an error request.
     function void nak(qpn_t qpn, psn_t psn);
       qp_state qp;
       qp = get(qpn);
+      note_late_timeout(qp);
       void'(acknowledge(qp, psn));
       if (!psn_before(psn, qp.snd_nxt)) return;
       count_retry(qp);
@@ -282,8 +314,15 @@ package rcc_tb_pkg;
       end
       qp = qps[got.qpn];
 
+      // a late timeout goes ahead of the requests of the events taken after it
+      if ((got.kind == RQ_TIMEOUT || got.kind == RQ_ERROR)
+          && ((qp.expected.size() > 0 && !same_request(got, qp.expected[0])) || !qp.armed) && take_late(qp, got)) begin
+        return;
+      end
+
       // requests caused by a NAK come out in order
       if (qp.expected.size() > 0) begin
+        qp.late.delete();
         want = qp.expected.pop_front();
         void'(qp.expected_cycle.pop_front());
         expected_count--;
@@ -318,6 +357,7 @@ package rcc_tb_pkg;
       end
       timeout_count++;
       qp.timeouts++;
+      qp.late.delete();
       count_retry(qp);
       if (qp.retry > retry_max) begin
         want = make_request(RQ_ERROR, qp, qp.snd_una);
