@@ -865,9 +865,12 @@ L5, L6, L9 to L11, L16, L17, L22, L25 and L26.
        ring read after the timer was re-armed, so a later event of the QP
        can see the re-armed timer before the request leaves.
      - The request is decided when the timeout is applied and keeps the
-       order of the QP's requests through the rewind fence. The testbench
-       judges a timer re-armed by a timeout from its earliest re-arm.
-     - ``+test=spill``, ``+test=locked_set``
+       order of the QP's requests through the rewind fence. The testbench's
+       reference model takes such a late timeout ahead of the requests of
+       the events taken after it, and judges a timer re-armed by a timeout
+       from its request less one guard.
+     - ``+test=spill`` (twenty outstanding messages), ``+test=order``,
+       ``+test=locked_set``
    * - W4
      - low
      - The slice cannot tell which ring entries are acknowledged, so a QP

@@ -16,21 +16,20 @@ is needed, and each trace is the source of a testbench case.
 Results
 -------
 
-The run times were measured in one ``make model`` run on the shared project machine with 4 threads. They include
-the liveness pass but not the compilation of the verifier, which takes about 30 s per model, so the whole target
-takes about 5 minutes.
+The run times include the liveness pass but not the compilation of the verifier, which takes about 30 s per model,
+so the whole of ``make model`` takes about 5 minutes.
 
 =========================  ==========  ============  ======
 Configuration              States      Rules fired   Time
 =========================  ==========  ============  ======
-messages                   4,059,209   16,816,564    101 s
-messages with ``rst_n``    385,321     1,619,767     8 s
-pipeline                   687,452     6,593,568     61 s
+messages                   3,641,931   15,033,921    107 s
+messages with ``rst_n``    390,025     1,648,080     10 s
+pipeline                   687,452     6,593,568     66 s
 ring                       171,810     683,997       1 s
 =========================  ==========  ============  ======
 
-The ring model's figures come from a later run of ``sh model/run_model.sh ring model/rcc_ring.m pass`` with 4
-threads, on the model of whole-word spills, and its variants were run the same way.
+These figures come from runs of ``model/run_model.sh`` with 3 threads instead of 4, on the models of whole-word
+spills, and every variant of ``make model-variants`` was run the same way.
 
 No error was found in any of the four configurations, and every variant of ``make model-variants`` failed with its
 own counterexample.
@@ -47,15 +46,15 @@ What it covers
 * Slice lookup with hit, miss, MSHR allocation, the parked-event count and the replay lock.
 * The miss queue with a list per pending fill, replayed in order.
 * The fill and evict engine: the context read, the install with its two S0 slots seen as one step, the victim
-  write and the refill and rewind reads.
+  write and the rewind reads.
 * The table of evicted armed QPs with its overflow ring in context memory and the injected ``EV_TIMEOUT``.
-* The spill collector with merging of ring lanes, masked writes, and refill and rewind reads that take the
-  collector's lanes over the memory data.
+* The cached boundary spilled as one whole ring word when a transmit event finds it taken, the spill collector
+  holding one word at a time, and rewind reads that take a word still in the collector over the memory data.
 * Context memory with per-address order, any order between addresses, request and response credits, and the
   ``cm_restart_req``/``cm_restart_ack`` handshake after ``rst_n``.
 
 A context is reduced to a version count (the number of events applied), the acknowledged and sent message counts,
-one cached boundary, the spill count and head, the armed bit and the refill-pending bit. Boundaries are message
+one cached boundary (the newest message), the spill count and head, and the armed bit. Boundaries are message
 numbers, so every ring lane can be checked against the message that it must hold.
 
 Sizes
@@ -68,11 +67,11 @@ QPs                    2      both hash to one set, so every fill evicts the oth
 Ways                   1      one line, the smallest set in which fills collide
 MSHRs                  2      one pending fill per QP
 Events in all          4      at most 4 per QP and 3 transmit events per QP
-Cached boundaries      1      stands for the four of a line
-Spill ring             2      one ring word of two lanes, so lanes merge
-Collector entries      1
+Cached boundaries      1      stands for the four of a line, spilled as one word
+Spill ring             2      two words of one lane each
+Collector entries      1      one whole word
 Input queue            1      events from steering into the slice
-Record path            3      an install needs room for the evict record and a refill
+Record path            3      an install needs room for its evict record
 Fill port              2      beats in flight from the top
 cm requests            2      credits, and two tags for reads
 cm responses           2      credits
@@ -89,8 +88,8 @@ Properties
   any victim write still queued. It always carries every event applied so far.
 * An event is applied exactly once, in the order of its QP, to the newest context (its sequence number must be
   the context's version plus one).
-* A cached boundary is never already acknowledged, and every ring lane that a refill or rewind reads holds the
-  message that the line expects.
+* A cached boundary is never already acknowledged, a line with a ring keeps its cached boundary, and every ring
+  lane that a rewind reads holds the message that the line expects.
 * An evicted QP whose context is armed is always in the armed table, in the overflow ring, in a write or read of
   the ring, in an event on its way, or in a pending fill.
 * No credit count ever exceeds its start value.
@@ -111,23 +110,12 @@ The model needed these rules, which the specification must state.
    installed) equal the number of ways. Without this hold an install beat can find every way of its set locked.
    It then waits at the head of the fill port, and the replay beats that would unlock a way are queued behind it,
    so the slice deadlocks. Events of a QP that already owns an MSHR are never held.
-#. A fill reserves three memory-record credits at S0: two for the evict pair and one for the refill record that
-   the install can emit when the installed context has free slots and a spill count.
-#. An evicted line is written with its refill-pending bit cleared, and a refill beat for a QP that is not cached,
-   or whose line has no refill pending, is dropped. Otherwise the beat of a refill that was outstanding when its
-   line was evicted arrives for a QP that is no longer cached, and the memory copy keeps the pending bit set, so
-   that QP never asks for a refill again.
-#. Refill and rewind take a snapshot of the collector's lanes when the ring read is issued. A lane that is written
-   out after the snapshot goes to context memory ahead of the read, so the read returns it.
-#. A refill beat whose boundary is already acknowledged only lowers the spill count and advances the head.
-#. A refill record carries the acknowledged and the sent message counts. The top skips every ring lane
-   acknowledged by then or taken by a later boundary, returns the first other one and counts the ones before it,
-   and the slice drops that many lanes before it applies the beat. Every lane that it drops without seeing it must
-   be acknowledged.
-#. An ACK of everything empties the ring also while a refill is pending, and that refill is then marked stale: its
-   beat only ends the wait. Applied to the emptied ring, it would count lanes that the ring no longer holds.
-#. The rewind engine returns no refill beat while the line has a refill pending. The pending refill loads the
-   free slot.
+#. A fill reserves a memory-record credit at S0 for its evict record.
+#. A transmit event that finds the cached slot taken spills it as one whole ring word and takes the slot, and an
+   ACK that reaches the cached message empties the ring. A NAK into a spilled message then always names a
+   message in the ring, and the line always keeps its cached boundary while it has a ring.
+#. A rewind takes a snapshot of the collector's word when the ring read is issued. A word that is written out
+   after the snapshot goes to context memory ahead of the read, so the read returns it.
 #. An entry of the armed table is kept free for every read-back of the overflow ring in flight. Without it an
    evicted armed QP takes the entry while the read is outstanding, and the read-back finds the table full.
 #. Stale entries of the armed table (a QP that was fetched again before its entry expired) are not removed. They
@@ -142,8 +130,7 @@ ahead of that QP's evict record. The slice therefore chooses no event of an evic
 have left the slice, which keeps decision 1's order. Instead of the hold at S0 of
 decision 2, the top holds an install while four MSHRs of its slice and set hold their lock, counting each until the
 slice reports it free, so the slice's fill always finds a way. Instead of the third credit of decision 3, a fill
-reserves two entries of the record queue for its evict records, and the refill that its install can ask for takes
-a spare entry or is deferred.
+reserves two entries of the record queue for its two evict records.
 
 The MBIST reset takes the same path as ``rst_n`` from the point of view of these messages (functional state
 cleared, tag clear, then the restart handshake), so it is covered by the restart configuration.
@@ -164,15 +151,13 @@ What it leaves out
   any interleaving of the QPs.
 * The spill ring never wraps, because at most three transmit events are sent per QP, and its places are never
   taken again. A ring read is issued when its record is taken and goes to context memory ahead of every later
-  spill, so a refill never meets a later boundary here. The ring model covers both.
-* The slice's boundary extension, which keeps a line's boundaries beyond its cached four in the slice for one
-  line at a time, is left out. It never leaves the slice except through spill records, which the model's evict
-  path and ring order cover: those that a flush writes in front of the ring's head, or behind the ring when the
-  extension lies after it, and those that a full extension after the ring gives to the ring. The ring model
-  covers the extension after the ring, and the RTL testbench runs cover the extension itself.
-* The refill engine is one step per record. Its five contexts per slice, the four read tags they share and its
-  word-by-word scan are not modelled, and neither is the numbering of rewind records that keeps a slice's requests
-  behind its earlier rewinds.
+  spill. The ring model covers the wrap and the hold of later words behind a rewind.
+* The rewind engine is one read per record. Its search of several words, the lane decode and the numbering of
+  rewind records that keeps a slice's requests behind its earlier rewinds are not modelled.
+* A timeout of an evicted QP (``EV_TIMEOUT``) is applied without the rewind record that it emits in the RCC when
+  the QP's oldest message is spilled. With that record the check took 393 s at 3 threads (12.4 million states),
+  past the limit. It takes the same record, read and collector snapshot as the rewind of a NAK, which is
+  modelled, and the ring model covers the timeout's search.
 * The fill engine's slots and the order in which they send reads and install are not modelled; the model's fill
   is one step per miss.
 * Counts of the real design (8 MSHRs, 4 ways, 12 fill slots, 6 memory credits and 7 record queue entries, 16 table
@@ -191,10 +176,8 @@ Variant                        Failure                                     Desig
                                                                            its QP waits in the input
 ``messages_no_install_room``   deadlock                                    hold new misses at S0 when the set is
                                                                            fully reserved
-``messages_refill_kept``       refill beat for a QP that is not cached     clear refill-pending on evict, drop
-                                                                           stale refill beats
-``messages_no_collector``      refill skips a boundary not yet             collector lanes override memory data
-                               acknowledged
+``messages_no_collector``      ring read misses a spilled boundary         a word still in the collector
+                                                                           overrides the memory data
 ``messages_no_readback_slot``  read-back finds the table full              table entry kept for the read-back
 ``messages_no_drain``          credit overflow after restart               acknowledge after the credit wires drain
 =============================  ==========================================  ========================================
@@ -344,8 +327,7 @@ What it leaves out
 * One rewind at a time, and the rewind of a QP never waits behind another QP's. The numbering of rewind records
   and the request fences are not modelled.
 * Eviction is not a step of its own, because the evicted context keeps its ring fields and nothing else of the
-  line changes. The fill and evict engine and the record inbox's order are in the message model, which still
-  models the refill records and lane merging of the design before whole-word spills and has not been updated.
+  line changes. The fill and evict engine and the record inbox's order are in the message model.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -381,12 +363,14 @@ fifth one evicts. Context memory is served by the testbench's DMA model.
 2   With the DMA holding responses, send two transmit events to each    Every event is applied in order, ``tx_ready``
     of five uncached QPs of one set, so that five fills are pending     returns high and no event is lost.
     while each QP has a parked event.
-3   Send five messages of one QP with no gap (the fifth spills into     The refill installs the fifth boundary, and the
-    the collector), then ACK the first and NAK the fifth at once.       NAK's request names the fifth message.
-4   Send five messages of one QP, ACK the first, and within a few       No boundary older than the ACK is reloaded and
-    cycles send a cumulative ACK past the fifth.                        the line's spill count returns to zero.
-5   Send five messages of QP A, ACK the first, and evict A with         No refill is lost, and a later ACK of A reloads
-    events of four other QPs of the set while the refill read is held.  its spilled boundaries.
+3   Send five messages of one QP with no gap (the first four spill as   The rewind reads the word, from the collector or
+    one word into the collector), then ACK the first and NAK the        memory, and the NAK's request names the second
+    second at once.                                                     message.
+4   Send five messages of one QP, ACK the first, and within a few       The ring is emptied and the line's spill count
+    cycles send a cumulative ACK past the fifth.                        returns to zero.
+5   Send five messages of QP A, ACK the first, and evict A with         The rewind's request names the message, and a
+    events of four other QPs of the set while a rewind read of A is     later NAK of A after its install reads the ring
+    held.                                                               again.
 6   Evict more armed QPs than the armed table holds, and let entries    Every evicted armed QP gets its timeout request.
     expire while others are being evicted.
 7   Assert ``rst_n`` while ``cm_req_credit`` and ``cm_rsp_credit``      Neither credit count exceeds 8 after the

@@ -76,8 +76,8 @@ own logic. Both levels miss these counts.
      - 16,000
      - about 112,000
    * - Synthesis
-     - 66,884 (``make slice-synth`` on this RTL)
-     - 193,340 (the top's synthesis of run U on this RTL)
+     - 58,133 (``make slice-synth`` on this RTL)
+     - 97,113 (``make ci-top-synth`` on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs
      - 63,134 (run ``rcc_slice-flow-10``)
@@ -90,7 +90,7 @@ entries in a slice, cannot close a gap of this size. A window entry holds
 about 82 flops (QPN, PSN, bound of ``snd_nxt``, order count and flags) with
 its compare logic, so
 taking the window from 8 to 4 entries saves a few thousand cells in the whole
-design against a gap of more than 250,000. ``COALESCE_DEPTH`` stays at 8
+design against a gap of more than 100,000. ``COALESCE_DEPTH`` stays at 8
 (accepted from 4 to 16). It is a package constant because a hardened
 partition is instantiated without parameter overrides. No logic is added or
 removed to reach a count. Most of the top's own logic is in the fill and

@@ -17,8 +17,7 @@ model:
 model-variants:
 	$(MODEL_RUN) messages_two_paths $(MESSAGES) 'fill installs a stale context' -e 's/^  ONE_RECORD_PATH: true;/  ONE_RECORD_PATH: false;/'
 	$(MODEL_RUN) messages_no_install_room $(MESSAGES) 'deadlock' -e 's/^  INSTALL_ROOM: true;/  INSTALL_ROOM: false;/'
-	$(MODEL_RUN) messages_refill_kept $(MESSAGES) 'refill beat for a QP that is not cached' -e 's/^  REFILL_DROP: true;/  REFILL_DROP: false;/'
-	$(MODEL_RUN) messages_no_collector $(MESSAGES) 'refill skips a boundary not yet acknowledged' -e 's/^  COLLECTOR_CHECK: true;/  COLLECTOR_CHECK: false;/'
+	$(MODEL_RUN) messages_no_collector $(MESSAGES) 'ring read misses a spilled boundary' -e 's/^  COLLECTOR_CHECK: true;/  COLLECTOR_CHECK: false;/'
 	$(MODEL_RUN) messages_no_readback_slot $(MESSAGES) 'read-back finds the table full' -e 's/^  READBACK_SLOT: true;/  READBACK_SLOT: false;/'
 	$(MODEL_RUN) messages_no_drain $(MESSAGES) 'credit overflow' -e 's/^  RESETS: 0;/  RESETS: 1;/' -e 's/^  EVTOTAL: 4;/  EVTOTAL: 3;/' -e 's/^  RESTART_DRAIN: true;/  RESTART_DRAIN: false;/'
 	$(MODEL_RUN) pipeline_no_post_stages $(PIPELINE) 'no forwarding source' -e 's/^  POST_STAGES: true;/  POST_STAGES: false;/'

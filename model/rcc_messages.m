@@ -23,7 +23,6 @@ const
   -- design choices, each checked false in a variant
   ONE_RECORD_PATH: true;
   INSTALL_ROOM: true;
-  REFILL_DROP: true;
   RESTART_DRAIN: true;
   READBACK_SLOT: true;
   COLLECTOR_CHECK: true;
@@ -52,14 +51,12 @@ type
     spilled: 0..RING;
     head: Lane;
     armed: boolean;
-    refill: boolean;
-    stale: boolean;
   end;
 
   Lanes: array [Lane] of Msg;
   Mask: array [Lane] of boolean;
 
-  RecKind: enum { R_MISS, R_EVICT, R_SPILL, R_REFILL, R_REWIND };
+  RecKind: enum { R_MISS, R_EVICT, R_SPILL, R_REWIND };
   SliceRecord: record
     kind: RecKind;
     first: boolean;
@@ -69,21 +66,14 @@ type
     ctx: Ctx;
     lane: Lane;
     id: Msg;
-    una: Msg;
-    nxt: Msg;
-    count: 0..RING;
   end;
 
-  BeatKind: enum { B_INSTALL, B_REPLAY, B_REFILL };
+  BeatKind: enum { B_INSTALL, B_REPLAY };
   Beat: record
     kind: BeatKind;
     mshr: Mshr;
     ctx: Ctx;
     event: Event;
-    qp: Qp;
-    id: Msg;
-    got: boolean;
-    skip: 0..RING;
   end;
 
   Area: enum { A_CTX, A_RING, A_OVF };
@@ -99,7 +89,7 @@ type
     tag: Tag;
   end;
 
-  ReadKind: enum { RD_FILL, RD_REFILL, RD_REWIND, RD_OVF };
+  ReadKind: enum { RD_FILL, RD_REWIND, RD_OVF };
   Read: record
     busy: boolean;
     kind: ReadKind;
@@ -107,9 +97,6 @@ type
     qp: Qp;
     first: Msg;
     lane: Lane;
-    una: Msg;
-    nxt: Msg;
-    count: 0..RING;
     snap: Lanes;
     mask: Mask;
   end;
@@ -214,8 +201,6 @@ begin
   c.spilled := 0;
   c.head := 0;
   c.armed := false;
-  c.refill := false;
-  c.stale := false;
   return c;
 end;
 
@@ -369,25 +354,6 @@ begin
   undefine dma[dma_size];
 end;
 
--- refill request when a slot is free
-
-procedure MaybeRefill(q: Qp; var c: Ctx);
-var r: SliceRecord;
-begin
-  if c.cached = 0 & c.spilled > 0 & !c.refill then
-    undefine r;
-    r.kind := R_REFILL;
-    r.qp := q;
-    r.lane := c.head;
-    r.id := c.nxt - c.spilled + 1;
-    r.una := c.una;
-    r.nxt := c.nxt;
-    r.count := c.spilled;
-    PushRecord(r);
-    c.refill := true;
-  endif;
-end;
-
 -- apply one event to the cached context
 
 procedure Apply(e: Event; w: Way);
@@ -404,46 +370,46 @@ begin
 
   switch e.kind
   case TX:
+    -- A full slot is spilled as one whole ring word and the new message takes the slot.
     c.nxt := c.nxt + 1;
     c.armed := true;
-    if c.cached = 0 & c.spilled = 0 then
-      c.cached := c.nxt;
-    else
+    if c.cached != 0 then
       assert c.spilled < RING "spill ring overflow";
       undefine r;
       r.kind := R_SPILL;
       r.qp := e.qp;
       r.lane := LaneAt(c.head, c.spilled);
-      r.id := c.nxt;
+      r.id := c.cached;
       PushRecord(r);
       c.spilled := c.spilled + 1;
     endif;
+    c.cached := c.nxt;
   case ACK1:
     if c.una < c.nxt then c.una := c.una + 1; endif;
   case ACKALL:
     c.una := c.nxt;
-  case NAK:
-    if c.una < c.nxt & c.cached != c.una + 1 & c.spilled > 0 then
-      undefine r;
-      r.kind := R_REWIND;
-      r.qp := e.qp;
-      r.lane := c.head;
-      r.id := c.nxt - c.spilled + 1;
-      PushRecord(r);
-    endif;
-  case TMO:
+  case NAK, TMO:
   endswitch;
 
-  if c.cached != 0 & c.cached <= c.una then c.cached := 0; endif;
-
-  -- An ACK of everything empties the ring, and a refill still pending counts from a head that is gone.
-  if c.una = c.nxt & c.spilled > 0 then
+  -- An ACK that reaches the cached message has passed every ring entry, which lie before it.
+  if c.spilled > 0 & c.una + 1 >= c.cached then
     c.head := LaneAt(c.head, c.spilled);
     c.spilled := 0;
-    c.stale := c.refill;
+  endif;
+  if c.cached != 0 & c.cached <= c.una then c.cached := 0; endif;
+
+  -- A NAK into the oldest outstanding message reads the ring when that message is spilled. A timeout takes the
+  -- same path in the RCC, but left out here it keeps the check within its time.
+  if e.kind = NAK & c.una < c.nxt & c.cached != c.una + 1 then
+    assert c.spilled > 0 & c.una + 1 + c.spilled >= c.cached "oldest outstanding message neither cached nor in the ring";
+    undefine r;
+    r.kind := R_REWIND;
+    r.qp := e.qp;
+    r.lane := LaneAt(c.head, c.spilled + c.una + 1 - c.cached);
+    r.id := c.una + 1;
+    PushRecord(r);
   endif;
   c.armed := c.una < c.nxt;
-  MaybeRefill(e.qp, c);
   line[w].ctx := c;
 end;
 
@@ -527,9 +493,6 @@ begin
     undefine reads[t].qp;
     undefine reads[t].first;
     undefine reads[t].lane;
-    undefine reads[t].una;
-    undefine reads[t].nxt;
-    undefine reads[t].count;
     undefine reads[t].snap;
     undefine reads[t].mask;
   endfor;
@@ -737,7 +700,7 @@ end;
 
 -- An install beat stays at the head of the fill port while every way is locked.
 rule "slice install"
-  fb_size > 0 & !restart_req & fb[0].kind = B_INSTALL & RecRoom() >= 3 & Victim() != WAYS
+  fb_size > 0 & !restart_req & fb[0].kind = B_INSTALL & RecRoom() >= 1 & Victim() != WAYS
 ==>
 var b: Beat;
 var v: Way;
@@ -758,10 +721,6 @@ begin
     r.kind := R_EVICT;
     r.qp := line[v].qp;
     r.ctx := line[v].ctx;
-    if REFILL_DROP then
-      r.ctx.refill := false;
-      r.ctx.stale := false;
-    endif;
     PushRecord(r);
   endif;
 
@@ -773,7 +732,6 @@ begin
   line[v].locked := true;
   line[v].mshr := b.mshr;
   mshr[b.mshr].installed := true;
-  MaybeRefill(q, c);
   line[v].ctx := c;
 end;
 
@@ -798,55 +756,6 @@ begin
     mshr[m].installed := false;
     line[w].locked := false;
     undefine line[w].mshr;
-  endif;
-end;
-
-rule "slice refill"
-  fb_size > 0 & !restart_req & fb[0].kind = B_REFILL & RecRoom() >= 1
-==>
-var b: Beat;
-var w: 0..WAYS;
-var c: Ctx;
-begin
-  b := fb[0];
-  PopFb();
-  w := HitWay(b.qp);
-  if w = WAYS then
-    assert REFILL_DROP "refill beat for a QP that is not cached";
-  else
-    c := line[w].ctx;
-    if REFILL_DROP & !c.refill then
-      -- a beat that outlived an eviction is dropped
-    elsif c.stale then
-      -- the ring was emptied since the refill was asked for
-      c.refill := false;
-      c.stale := false;
-      line[w].ctx := c;
-    else
-      assert c.refill "refill beat without a pending refill";
-      assert b.skip <= c.spilled "refill skips more than the ring holds";
-      assert b.skip = 0 | c.nxt - c.spilled + b.skip <= c.una "refill skips a boundary not yet acknowledged";
-      for j: 0..RING-1 do
-        if j < b.skip then
-          c.spilled := c.spilled - 1;
-          c.head := NextLane(c.head);
-        endif;
-      endfor;
-      if b.got then
-        assert b.id = c.nxt - c.spilled + 1 "refill brings the wrong boundary";
-        if b.id <= c.una then
-          c.spilled := c.spilled - 1;
-          c.head := NextLane(c.head);
-        elsif c.cached = 0 then
-          c.cached := b.id;
-          c.spilled := c.spilled - 1;
-          c.head := NextLane(c.head);
-        endif;
-      endif;
-      c.refill := false;
-      MaybeRefill(b.qp, c);
-      line[w].ctx := c;
-    endif;
   endif;
 end;
 
@@ -890,7 +799,8 @@ begin
     c.ctx := r.ctx;
     PushCm(c);
   case R_SPILL:
-    if collector.valid & collector.qp != r.qp then
+    -- The collector holds one whole word, which goes to the port before the next one takes its place.
+    if collector.valid then
       undefine c;
       c.write := true;
       c.area := A_RING;
@@ -900,27 +810,20 @@ begin
       PushCm(c);
       collector.valid := false;
     endif;
-    if !collector.valid then
-      collector.valid := true;
-      collector.qp := r.qp;
-      for l: Lane do
-        collector.lanes[l] := 0;
-        collector.mask[l] := false;
-      endfor;
-    endif;
+    collector.valid := true;
+    collector.qp := r.qp;
+    for l: Lane do
+      collector.lanes[l] := 0;
+      collector.mask[l] := false;
+    endfor;
     collector.lanes[r.lane] := r.id;
     collector.mask[r.lane] := true;
-  case R_REFILL, R_REWIND:
+  case R_REWIND:
     t := FreeTag();
     reads[t].busy := true;
-    if r.kind = R_REFILL then reads[t].kind := RD_REFILL; else reads[t].kind := RD_REWIND; endif;
+    reads[t].kind := RD_REWIND;
     reads[t].qp := r.qp;
     reads[t].first := r.id;
-    if r.kind = R_REFILL then
-      reads[t].una := r.una;
-      reads[t].nxt := r.nxt;
-      reads[t].count := r.count;
-    endif;
     for l: Lane do
       reads[t].snap[l] := 0;
       reads[t].mask[l] := false;
@@ -972,7 +875,7 @@ begin
     return cmq_size + 2 <= CMQ;
   case R_SPILL:
     return cmq_size < CMQ;
-  case R_REFILL, R_REWIND:
+  case R_REWIND:
     return FreeTag() != TAGS & cmq_size < CMQ;
   endswitch;
 end;
@@ -1202,7 +1105,6 @@ ruleset s: 0..CM_RSP_CREDITS-1 do
   rule "response arrives"
     rsp[s].valid & !restart_req
     & (reads[rsp[s].tag].kind = RD_FILL -> fb_size < FBQ)
-    & (reads[rsp[s].tag].kind = RD_REFILL -> fb_size < FBQ)
   ==>
   var t: Tag;
   var b: Beat;
@@ -1220,35 +1122,12 @@ ruleset s: 0..CM_RSP_CREDITS-1 do
       b.ctx := rsp[s].ctx;
       PushBeat(b);
       pend[reads[t].mshr].state := P_REPLAY;
-    case RD_REFILL, RD_REWIND:
+    case RD_REWIND:
       l := reads[t].lane;
       for j: Lane do
         if reads[t].mask[j] then lanes[j] := reads[t].snap[j]; else lanes[j] := rsp[s].lanes[j]; endif;
       endfor;
-      if reads[t].kind = RD_REWIND then
-        assert lanes[l] = reads[t].first "ring read misses a spilled boundary";
-      else
-        -- Skip every lane acknowledged when the slice asked or taken by a later boundary, and return the first
-        -- other one.
-        undefine b;
-        b.kind := B_REFILL;
-        b.qp := reads[t].qp;
-        b.got := false;
-        b.skip := 0;
-        b.id := 0;
-        for j: 0..RING-1 do
-          if j < reads[t].count & !b.got then
-            if lanes[LaneAt(l, j)] <= reads[t].una | lanes[LaneAt(l, j)] > reads[t].nxt then
-              b.skip := j + 1;
-            else
-              assert lanes[LaneAt(l, j)] = reads[t].first + j "ring read misses a spilled boundary";
-              b.id := lanes[LaneAt(l, j)];
-              b.got := true;
-            endif;
-          endif;
-        endfor;
-        PushBeat(b);
-      endif;
+      assert lanes[l] = reads[t].first "ring read misses a spilled boundary";
     case RD_OVF:
       f := TableFree();
       assert f != TABLE "overflow read-back finds the table full";
@@ -1266,9 +1145,6 @@ ruleset s: 0..CM_RSP_CREDITS-1 do
     undefine reads[t].qp;
     undefine reads[t].first;
     undefine reads[t].lane;
-    undefine reads[t].una;
-    undefine reads[t].nxt;
-    undefine reads[t].count;
     undefine reads[t].snap;
     undefine reads[t].mask;
     rsp[s].valid := false;
@@ -1371,6 +1247,11 @@ invariant "evicted armed QP keeps a timer"
 invariant "cached boundary not yet acknowledged"
   forall w: Way do
     line[w].valid -> (line[w].ctx.cached = 0 | line[w].ctx.cached > line[w].ctx.una)
+  end;
+
+invariant "a line with a ring keeps its cached boundary"
+  forall w: Way do
+    (line[w].valid & line[w].ctx.spilled > 0) -> line[w].ctx.cached != 0
   end;
 
 invariant "locked line has its MSHR"
