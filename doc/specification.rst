@@ -639,8 +639,9 @@ no open word for any QP.
 
 Nothing is brought back from the ring. An ACK before ``msg_start`` only
 moves ``snd_una``, and the ring entries that it passes stay counted until
-an ACK reaches ``msg_start`` and empties the ring. Slots are retired only
-by such an ACK, so a line with a ring always has at least one slot in use.
+an ACK reaches ``msg_start`` and empties the ring. While the ring is not
+empty, slots are retired only by such an ACK, so a line with a ring always
+has at least one slot in use.
 A NAK into a ring message, and a timeout whose oldest outstanding message
 is in the ring, emit a rewind record, and the rewind engine reads the ring
 for the request (see Rewind).
