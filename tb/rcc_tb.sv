@@ -4797,13 +4797,15 @@ module rcc_tb;
   endtask
 
   // One or two QPs of one slice, none cached at the start, take an ACK and a transmit event in every cycle, the
-  // transmit events of two QPs in turn. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles
-  // before or earlier, and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles
-  // after 1,000 of warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that
-  // the line spills and refills run, and transmit events then pause until every message is acknowledged. With
-  // lag_max set, every ACK also leaves 0 to lag_max of its QP's newest messages unacknowledged, and up to the
-  // specification's 36 messages may be outstanding.
-  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag, int slice = 1, int lag_max = 0);
+  // transmit events of two QPs in turn, or each to either QP at random with in_turn clear. The QPs sit in sets 77
+  // and 13 unless given. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles before or earlier,
+  // and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles after 1,000 of
+  // warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that the line spills
+  // and refills run, and transmit events then pause until every message is acknowledged. With lag_max set, every
+  // ACK also leaves 0 to lag_max of its QP's newest messages unacknowledged, and up to the specification's 36
+  // messages may be outstanding.
+  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag, int slice = 1, int lag_max = 0,
+                            int first_set = 77, int second_set = 13, bit in_turn = 1);
     qpn_t hot [2];
     longint start_cycle;
     longint ack_start;
@@ -4820,15 +4822,15 @@ module rcc_tb;
 
     // arm only once the model no longer allows the old TIMEOUT
     run_cycles(400);
-    hot[0] = in_slice(slice, 77);
-    hot[1] = in_slice(slice, 13);
+    hot[0] = in_slice(slice, first_set);
+    hot[1] = in_slice(slice, second_set);
     pool.delete();
     for (int index = 0; index < count; index++) begin
       set_up_qp(hot[index], index == 0 ? 24'h9D_3D00 : 24'h5A_0F00);
       pool.push_back(hot[index]);
     end
     $display("[%0d] %s: %0d QP of slice %0d, not cached, at one ACK and one TX per cycle", cycle, name, count, slice);
-    tx_in_turn = 1;
+    tx_in_turn = in_turn;
     max_outstanding = lag_max > 0 ? 36 : 30;
     max_length = 1;
     filler_acks = 1;
@@ -4925,6 +4927,34 @@ module rcc_tb;
     for (int slice = 0; slice < 4; slice++) begin
       $display("[%0d] hot_qp_pair_lag: round %0d of 4", cycle, slice + 1);
       hot_stream("hot_qp_pair_lag", 2, 1, 0, slice, 30);
+    end
+  endtask
+
+  // Two QPs of slice 1 whose sets lie in the same bank half, so that both lines share one pair of context and
+  // boundary banks, for each listed pair of sets in turn. +hot_sets=A,B runs the pair of sets A and B alone, which
+  // may also lie in different halves. The stream and its bound are those of hot_qp_pair, except that each transmit
+  // event goes to either QP at random, so that each QP also sends back to back.
+  task automatic test_hot_qp_pair_half();
+    int first_sets [$] = '{14, 55, 123, 88, 71, 26};
+    int second_sets [$] = '{8, 58, 114, 110, 101, 49};
+    string text;
+    int first_set;
+    int second_set;
+    void'(reseed(1));
+    if ($value$plusargs("hot_sets=%s", text)) begin
+      if ($sscanf(text, "%d,%d", first_set, second_set) != 2 || first_set == second_set ||
+          first_set < 0 || first_set > 127 || second_set < 0 || second_set > 127) begin
+        fail($sformatf("+hot_sets=%s does not name two different sets from 0 to 127", text), 1);
+        return;
+      end
+      first_sets = '{first_set};
+      second_sets = '{second_set};
+    end
+    foreach (first_sets[round]) begin
+      $display("[%0d] hot_qp_pair_half: round %0d of %0d, sets %0d and %0d, bank halves %0d and %0d", cycle, round + 1,
+               first_sets.size(), first_sets[round], second_sets[round], first_sets[round] / 64,
+               second_sets[round] / 64);
+      hot_stream("hot_qp_pair_half", 2, 4, 0, 1, 0, first_sets[round], second_sets[round], 0);
     end
   endtask
 
@@ -5650,6 +5680,7 @@ module rcc_tb;
       "hot_qp_pair": test_hot_qp_pair();
       "hot_qp_lag": test_hot_qp_lag();
       "hot_qp_pair_lag": test_hot_qp_pair_lag();
+      "hot_qp_pair_half": test_hot_qp_pair_half();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
