@@ -5053,12 +5053,18 @@ module rcc_tb;
     full_ring_turnover(10);
   endtask
 
-  // 100 QPs over the four slices, each with the same number of one-PSN messages outstanding, then in every cycle a
-  // new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP gets one of each every
-  // 100 cycles. Every ACK retires a cached boundary, so the next one must come back from the ring. Both ports are
-  // measured over 5,000 cycles after 2,000 of warm-up.
-  task automatic acked_spill_rate(string name, int depth, int latency, int jitter);
-    qpn_t qpns [100];
+  // Some QPs over the four slices (100 unless given), each with the same number of one-PSN messages outstanding,
+  // then in every cycle a new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP
+  // gets one of each once per round of all QPs. Every ACK retires a cached boundary, so the next one must come back
+  // from the ring. Both ports are measured over 5,000 cycles after 2,000 of warm-up. With nak_phase set, NAKs into
+  // spilled messages of some of the QPs follow before the drain.
+  task automatic acked_spill_rate(string name, int depth, int latency, int jitter, int count = 100,
+                                  bit nak_phase = 0);
+    qpn_t qpns [];
+    longint start_reads [4];
+    longint start_writes [4];
+    longint end_reads [4];
+    longint end_writes [4];
     qp_state qp;
     int next;
     longint warm_end;
@@ -5080,15 +5086,16 @@ module rcc_tb;
     run_cycles(400);
     dma.latency = latency;
     dma.jitter = jitter;
-    $display("[%0d] %s: 100 QPs with %0d messages each, context memory at %0d to %0d cycles", cycle, name, depth,
-             latency, latency + jitter);
+    $display("[%0d] %s: %0d QPs with %0d messages each, context memory at %0d to %0d cycles", cycle, name, count,
+             depth, latency, latency + jitter);
+    qpns = new[count];
     foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1300 + index);
     for (int message = 0; message < depth; message++) begin
       foreach (qpns[index]) push_tx(qpns[index], 1);
     end
     wait_directed(10000);
     run_cycles(500);
-    expect_no_drop($sformatf("100 QPs with %0d messages outstanding", depth));
+    expect_no_drop($sformatf("%0d QPs with %0d messages outstanding", count, depth));
 
     // offer one pair per cycle, each computed from the model when it is queued
     next = 0;
@@ -5101,7 +5108,7 @@ module rcc_tb;
       qp = model.get(qpns[next]);
       push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
       push_tx(qp.qpn, 1);
-      next = (next + 1) % 100;
+      next = (next + 1) % count;
       @(posedge clk);
       while ((directed_ack.size() > 1 || directed_tx.size() > 1) && cycle < warm_end + 5000) @(posedge clk);
 
@@ -5112,11 +5119,15 @@ module rcc_tb;
           start_count = tx_accepted;
           start_acks = ack_accepted;
           start_requests = dma.reads + dma.writes;
+          start_reads = dma.kind_reads;
+          start_writes = dma.kind_writes;
         end
         end_cycle = cycle;
         end_count = tx_accepted;
         end_acks = ack_accepted;
         end_requests = dma.reads + dma.writes;
+        end_reads = dma.kind_reads;
+        end_writes = dma.kind_writes;
       end
       seen = tx_accepted;
       if (cycle >= next_print) begin
@@ -5138,12 +5149,19 @@ module rcc_tb;
     $display("[%0d] %s: %0d TX and %0d ACK per 1000 cycles over %0d cycles", cycle, name, rate, ack_rate, window);
     $display("[%0d] %s: context memory port %0d requests per 1000 cycles, %0d per 100 transmit events, against at most 1000 per 1000 cycles",
              cycle, name, request_rate, (end_requests - start_requests) * 100 / (end_count - start_count));
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("[%0d] %s: %0d %s reads and %0d writes, %0d and %0d per 1000 cycles", cycle, name,
+               end_reads[kind] - start_reads[kind], dma.kind_name(kind), end_writes[kind] - start_writes[kind],
+               (end_reads[kind] - start_reads[kind]) * 1000 / window,
+               (end_writes[kind] - start_writes[kind]) * 1000 / window);
+    end
     if (rate < 1000 || ack_rate < 1000) begin
       fail($sformatf("%s ran at %0d TX and %0d ACK per 1000 cycles, with %0d context memory requests per 1000 cycles, against requirement 2: one ACK and one transmit event per cycle",
                      name, rate, ack_rate, request_rate));
     end
     run_cycles(300);
-    expect_no_drop($sformatf("100 QPs with %0d or %0d messages outstanding", depth, depth + 1));
+    expect_no_drop($sformatf("%0d QPs with %0d or %0d messages outstanding", count, depth, depth + 1));
+    if (nak_phase) spilled_naks(name, qpns, depth);
     drain(10000);
   endtask
 
@@ -5153,6 +5171,50 @@ module rcc_tb;
 
   task automatic test_acked_spill_rate_16();
     acked_spill_rate("acked_spill_rate_16", 16, 20, 20);
+  endtask
+
+  // 200 QPs with five messages each, so that each QP gets one ACK and one transmit event every 200 cycles, with
+  // context memory answering in request order
+  task automatic test_spill_rate_200();
+    dma.in_order = 1;
+    acked_spill_rate("spill_rate_200", 5, 24, 0, 200, 1);
+    dma.in_order = 0;
+  endtask
+
+  // NAKs into spilled messages of every fifth QP of a spill rate run, after four messages of three PSNs have been
+  // added to each of them. The line holds four boundaries, so each NAK names a message after the fourth, at an
+  // offset of 0 to 2 in the messages of three PSNs, and the reference model checks every request.
+  task automatic spilled_naks(string name, qpn_t qpns [], int depth);
+    qpn_t chosen [$];
+    qp_state qp;
+    message_t message;
+    longint start_requests;
+    int target;
+    for (int index = 0; index < qpns.size(); index += 5) chosen.push_back(qpns[index]);
+    $display("[%0d] %s: four more messages of three PSNs for each of %0d QPs", cycle, name, chosen.size());
+    for (int added = 0; added < 4; added++) begin
+      foreach (chosen[index]) push_tx(chosen[index], 3);
+    end
+    wait_directed(2000);
+    run_cycles(300);
+    expect_no_drop($sformatf("%s: %0d messages outstanding", name, depth + 4));
+
+    // NAK one spilled message of each chosen QP
+    start_requests = model.nak_request_count;
+    foreach (chosen[index]) begin
+      qp = model.get(chosen[index]);
+      target = 4 + index % (qp.messages.size() - 4);
+      message = qp.messages[target];
+      push_ack(1, qp.qpn, message.start_psn + psn_t'(index % (int'(psn_t'(message.end_psn - message.start_psn)) + 1)));
+    end
+    wait_directed(2000);
+    wait_requests($sformatf("%s: NAKs into spilled messages", name), 4000);
+    $display("[%0d] %s: %0d NAK requests checked after %0d NAKs into spilled messages", cycle, name,
+             model.nak_request_count - start_requests, chosen.size());
+    if (model.nak_request_count - start_requests != chosen.size()) begin
+      fail($sformatf("%s: %0d NAK requests for %0d NAKs into spilled messages", name,
+                     model.nak_request_count - start_requests, chosen.size()));
+    end
   endtask
 
   // msg_start of every context line written to context memory
@@ -5685,6 +5747,7 @@ module rcc_tb;
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
       "acked_spill_rate_16": test_acked_spill_rate_16();
+      "spill_rate_200": test_spill_rate_200();
       "set_msg_start": test_set_msg_start();
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();

@@ -54,6 +54,7 @@ module rcc_tb_dma (
   bit hold_all = 0;
   bit held [logic [31:0]];
   bit logging = 0;
+  bit in_order = 0;
 
   // contents and counters
   logic [127:0] memory [logic [31:0]];
@@ -61,6 +62,8 @@ module rcc_tb_dma (
   longint context_reads = 0;
   longint reads = 0;
   longint writes = 0;
+  longint kind_reads [4];
+  longint kind_writes [4];
   int errors = 0;
   int rcc_credits = 0;
   int rsp_credits = 0;
@@ -120,6 +123,24 @@ module rcc_tb_dma (
 
   function bit is_overflow_entry(logic [31:0] addr);
     return addr[31:28] == 4'b0001 && addr[27:12] == 16'h0000;
+  endfunction
+
+  // request kinds in address map order
+  localparam int KIND_CONTEXT = 0;
+  localparam int KIND_BOUNDARY = 1;
+  localparam int KIND_RING = 2;
+  localparam int KIND_OVERFLOW = 3;
+
+  function int request_kind(logic [31:0] addr);
+    if (is_ring_word(addr)) return KIND_RING;
+    if (is_overflow_entry(addr)) return KIND_OVERFLOW;
+    if (addr[0]) return KIND_BOUNDARY;
+    return KIND_CONTEXT;
+  endfunction
+
+  function string kind_name(int kind);
+    string names[4] = '{"context line", "boundary line", "spill ring word", "overflow ring entry"};
+    return names[kind];
   endfunction
 
   // check a request against the address map, the mask rules and the fixed read tags
@@ -296,6 +317,7 @@ module rcc_tb_dma (
         check_format(cm_req_write, cm_req_addr, cm_req_tag, cm_req_mask);
         if (cm_req_write) begin
           writes++;
+          kind_writes[request_kind(cm_req_addr)]++;
           foreach (pending[i]) begin
             if (pending[i].addr == cm_req_addr && is_line(cm_req_addr)) begin
               fail($sformatf("write to line %h while a read of it is outstanding", cm_req_addr));
@@ -306,6 +328,7 @@ module rcc_tb_dma (
         end else begin
           read_t read;
           reads++;
+          kind_reads[request_kind(cm_req_addr)]++;
           if (cm_req_addr[31:28] == 4'b0000 && cm_req_addr[3:0] == 4'b0000) context_reads++;
           if (tag_busy[cm_req_tag]) fail($sformatf("read tag %0d reused while outstanding", cm_req_tag));
           tag_busy[cm_req_tag] = 1;
@@ -337,13 +360,17 @@ module rcc_tb_dma (
         end
       end
 
-      // send one due response, any tag first
+      // send one due response, any tag first, or the oldest read first with in_order set
       if (rsp_credits > 0) begin
         int chosen;
         chosen = -1;
-        foreach (pending[i]) begin
-          if (pending[i].due <= cycle && !is_held(pending[i].addr) && (chosen < 0 || $urandom_range(1) == 1)) begin
-            chosen = i;
+        if (in_order) begin
+          if (pending.size() > 0 && pending[0].due <= cycle && !is_held(pending[0].addr)) chosen = 0;
+        end else begin
+          foreach (pending[i]) begin
+            if (pending[i].due <= cycle && !is_held(pending[i].addr) && (chosen < 0 || $urandom_range(1) == 1)) begin
+              chosen = i;
+            end
           end
         end
         if (chosen >= 0) begin
