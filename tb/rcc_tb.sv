@@ -4470,8 +4470,16 @@ module rcc_tb;
     model.rule = "";
   endtask
 
-  // Requirement 2 near 95% hits: 1,000 hot QPs, 12,000 cold ones, both ports offered in every cycle
+  // Requirement 2 near 95% hits: 1,000 hot QPs, 12,000 cold ones, both ports offered in every cycle. The traffic
+  // comes from +traffic_seed (1 unless given). Besides the rate over the 8,000 measured cycles, the run prints the
+  // fewest events that each port took in any 1,000 consecutive cycles of them.
   task automatic test_workload_95();
+    longint ack_marks [$];
+    longint tx_marks [$];
+    longint ack_worst;
+    longint tx_worst;
+    longint ack_worst_cycle;
+    longint tx_worst_cycle;
     longint start_cycle;
     longint ack_start;
     longint tx_start;
@@ -4481,6 +4489,7 @@ module rcc_tb;
     longint ack_rate;
     longint tx_rate;
     longint hit_permille;
+    void'(reseed(1));
     dma.latency = 24;
     dma.jitter = 0;
     rx_valid_pct = 95;
@@ -4510,9 +4519,31 @@ module rcc_tb;
     tx_start = tx_accepted;
     reads_start = dma.context_reads;
     for (int block = 0; block < 4; block++) begin
-      run_cycles(2000);
+      repeat (2000) begin
+        ack_marks.push_back(ack_accepted);
+        tx_marks.push_back(tx_accepted);
+        @(posedge clk);
+      end
       $display("[%0d] workload_95: %0d ACK, %0d TX, %0d context reads", cycle, ack_accepted - ack_start,
                tx_accepted - tx_start, dma.context_reads - reads_start);
+    end
+    ack_marks.push_back(ack_accepted);
+    tx_marks.push_back(tx_accepted);
+
+    // find the worst 1,000 cycles of each port
+    ack_worst = 1000;
+    tx_worst = 1000;
+    ack_worst_cycle = start_cycle;
+    tx_worst_cycle = start_cycle;
+    for (int first = 0; first + 1000 < ack_marks.size(); first++) begin
+      if (ack_marks[first + 1000] - ack_marks[first] < ack_worst) begin
+        ack_worst = ack_marks[first + 1000] - ack_marks[first];
+        ack_worst_cycle = start_cycle + first;
+      end
+      if (tx_marks[first + 1000] - tx_marks[first] < tx_worst) begin
+        tx_worst = tx_marks[first + 1000] - tx_marks[first];
+        tx_worst_cycle = start_cycle + first;
+      end
     end
     window = cycle - start_cycle;
     events = (ack_accepted - ack_start) + (tx_accepted - tx_start);
@@ -4521,6 +4552,8 @@ module rcc_tb;
     hit_permille = 1000 - ((dma.context_reads - reads_start) * 1000 + events / 2) / events;
     $display("[%0d] workload_95: %0d ACK and %0d TX per 1000 cycles at %0d.%0d%% hits over %0d cycles", cycle, ack_rate,
              tx_rate, hit_permille / 10, hit_permille % 10, window);
+    $display("[%0d] workload_95: worst 1000 cycles took %0d ACK from cycle %0d and %0d TX from cycle %0d", cycle,
+             ack_worst, ack_worst_cycle, tx_worst, tx_worst_cycle);
     if (hit_permille > 950) begin
       fail($sformatf("workload_95 ran at %0d.%0d%% hits, above the 95%% of requirement 2", hit_permille / 10,
                      hit_permille % 10));
