@@ -5233,6 +5233,7 @@ module rcc_tb;
     expect_no_drop($sformatf("%s: %0d messages outstanding", name, depth + 4));
 
     // NAK one spilled message of each chosen QP
+    model.rule = "RCC specification, Rewind: a NAK into spilled boundaries is answered with the WQE index and offset of the message that holds its PSN, found in the ring as it stood when the NAK was applied";
     start_requests = model.nak_request_count;
     foreach (chosen[index]) begin
       qp = model.get(chosen[index]);
@@ -5248,6 +5249,7 @@ module rcc_tb;
       fail($sformatf("%s: %0d NAK requests for %0d NAKs into spilled messages", name,
                      model.nak_request_count - start_requests, chosen.size()));
     end
+    model.rule = "";
   endtask
 
   // msg_start of every context line written to context memory
