@@ -5222,6 +5222,7 @@ module rcc_tb;
     qp_state qp;
     message_t message;
     longint start_requests;
+    longint start_reads [4];
     int target;
     for (int index = 0; index < qpns.size(); index += 5) chosen.push_back(qpns[index]);
     $display("[%0d] %s: four more messages of three PSNs for each of %0d QPs", cycle, name, chosen.size());
@@ -5235,6 +5236,7 @@ module rcc_tb;
     // NAK one spilled message of each chosen QP
     model.rule = "RCC specification, Rewind: a NAK into spilled boundaries is answered with the WQE index and offset of the message that holds its PSN, found in the ring as it stood when the NAK was applied";
     start_requests = model.nak_request_count;
+    start_reads = dma.kind_reads;
     foreach (chosen[index]) begin
       qp = model.get(chosen[index]);
       target = 4 + index % (qp.messages.size() - 4);
@@ -5245,6 +5247,10 @@ module rcc_tb;
     wait_requests($sformatf("%s: NAKs into spilled messages", name), 4000);
     $display("[%0d] %s: %0d NAK requests checked after %0d NAKs into spilled messages", cycle, name,
              model.nak_request_count - start_requests, chosen.size());
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("[%0d] %s: %0d %s reads since the first NAK", cycle, name, dma.kind_reads[kind] - start_reads[kind],
+               dma.kind_name(kind));
+    end
     if (model.nak_request_count - start_requests != chosen.size()) begin
       fail($sformatf("%s: %0d NAK requests for %0d NAKs into spilled messages", name,
                      model.nak_request_count - start_requests, chosen.size()));
