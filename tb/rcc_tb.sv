@@ -4470,8 +4470,16 @@ module rcc_tb;
     model.rule = "";
   endtask
 
-  // Requirement 2 near 95% hits: 1,000 hot QPs, 12,000 cold ones, both ports offered in every cycle
+  // Requirement 2 near 95% hits: 1,000 hot QPs, 12,000 cold ones, both ports offered in every cycle. The traffic
+  // comes from +traffic_seed (1 unless given). Besides the rate over the 8,000 measured cycles, the run prints the
+  // fewest events that each port took in any 1,000 consecutive cycles of them.
   task automatic test_workload_95();
+    longint ack_marks [$];
+    longint tx_marks [$];
+    longint ack_worst;
+    longint tx_worst;
+    longint ack_worst_cycle;
+    longint tx_worst_cycle;
     longint start_cycle;
     longint ack_start;
     longint tx_start;
@@ -4481,6 +4489,7 @@ module rcc_tb;
     longint ack_rate;
     longint tx_rate;
     longint hit_permille;
+    void'(reseed(1));
     dma.latency = 24;
     dma.jitter = 0;
     rx_valid_pct = 95;
@@ -4510,9 +4519,31 @@ module rcc_tb;
     tx_start = tx_accepted;
     reads_start = dma.context_reads;
     for (int block = 0; block < 4; block++) begin
-      run_cycles(2000);
+      repeat (2000) begin
+        ack_marks.push_back(ack_accepted);
+        tx_marks.push_back(tx_accepted);
+        @(posedge clk);
+      end
       $display("[%0d] workload_95: %0d ACK, %0d TX, %0d context reads", cycle, ack_accepted - ack_start,
                tx_accepted - tx_start, dma.context_reads - reads_start);
+    end
+    ack_marks.push_back(ack_accepted);
+    tx_marks.push_back(tx_accepted);
+
+    // find the worst 1,000 cycles of each port
+    ack_worst = 1000;
+    tx_worst = 1000;
+    ack_worst_cycle = start_cycle;
+    tx_worst_cycle = start_cycle;
+    for (int first = 0; first + 1000 < ack_marks.size(); first++) begin
+      if (ack_marks[first + 1000] - ack_marks[first] < ack_worst) begin
+        ack_worst = ack_marks[first + 1000] - ack_marks[first];
+        ack_worst_cycle = start_cycle + first;
+      end
+      if (tx_marks[first + 1000] - tx_marks[first] < tx_worst) begin
+        tx_worst = tx_marks[first + 1000] - tx_marks[first];
+        tx_worst_cycle = start_cycle + first;
+      end
     end
     window = cycle - start_cycle;
     events = (ack_accepted - ack_start) + (tx_accepted - tx_start);
@@ -4521,6 +4552,8 @@ module rcc_tb;
     hit_permille = 1000 - ((dma.context_reads - reads_start) * 1000 + events / 2) / events;
     $display("[%0d] workload_95: %0d ACK and %0d TX per 1000 cycles at %0d.%0d%% hits over %0d cycles", cycle, ack_rate,
              tx_rate, hit_permille / 10, hit_permille % 10, window);
+    $display("[%0d] workload_95: worst 1000 cycles took %0d ACK from cycle %0d and %0d TX from cycle %0d", cycle,
+             ack_worst, ack_worst_cycle, tx_worst, tx_worst_cycle);
     if (hit_permille > 950) begin
       fail($sformatf("workload_95 ran at %0d.%0d%% hits, above the 95%% of requirement 2", hit_permille / 10,
                      hit_permille % 10));
@@ -4797,13 +4830,15 @@ module rcc_tb;
   endtask
 
   // One or two QPs of one slice, none cached at the start, take an ACK and a transmit event in every cycle, the
-  // transmit events of two QPs in turn. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles
-  // before or earlier, and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles
-  // after 1,000 of warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that
-  // the line spills and refills run, and transmit events then pause until every message is acknowledged. With
-  // lag_max set, every ACK also leaves 0 to lag_max of its QP's newest messages unacknowledged, and up to the
-  // specification's 36 messages may be outstanding.
-  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag, int slice = 1, int lag_max = 0);
+  // transmit events of two QPs in turn, or each to either QP at random with in_turn clear. The QPs sit in sets 77
+  // and 13 unless given. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles before or earlier,
+  // and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles after 1,000 of
+  // warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that the line spills
+  // and refills run, and transmit events then pause until every message is acknowledged. With lag_max set, every
+  // ACK also leaves 0 to lag_max of its QP's newest messages unacknowledged, and up to the specification's 36
+  // messages may be outstanding.
+  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag, int slice = 1, int lag_max = 0,
+                            int first_set = 77, int second_set = 13, bit in_turn = 1);
     qpn_t hot [2];
     longint start_cycle;
     longint ack_start;
@@ -4820,15 +4855,15 @@ module rcc_tb;
 
     // arm only once the model no longer allows the old TIMEOUT
     run_cycles(400);
-    hot[0] = in_slice(slice, 77);
-    hot[1] = in_slice(slice, 13);
+    hot[0] = in_slice(slice, first_set);
+    hot[1] = in_slice(slice, second_set);
     pool.delete();
     for (int index = 0; index < count; index++) begin
       set_up_qp(hot[index], index == 0 ? 24'h9D_3D00 : 24'h5A_0F00);
       pool.push_back(hot[index]);
     end
     $display("[%0d] %s: %0d QP of slice %0d, not cached, at one ACK and one TX per cycle", cycle, name, count, slice);
-    tx_in_turn = 1;
+    tx_in_turn = in_turn;
     max_outstanding = lag_max > 0 ? 36 : 30;
     max_length = 1;
     filler_acks = 1;
@@ -4928,6 +4963,34 @@ module rcc_tb;
     end
   endtask
 
+  // Two QPs of slice 1 whose sets lie in the same bank half, so that both lines share one pair of context and
+  // boundary banks, for each listed pair of sets in turn. +hot_sets=A,B runs the pair of sets A and B alone, which
+  // may also lie in different halves. The stream and its bound are those of hot_qp_pair, except that each transmit
+  // event goes to either QP at random, so that each QP also sends back to back.
+  task automatic test_hot_qp_pair_half();
+    int first_sets [$] = '{14, 55, 123, 88, 71, 26};
+    int second_sets [$] = '{8, 58, 114, 110, 101, 49};
+    string text;
+    int first_set;
+    int second_set;
+    void'(reseed(1));
+    if ($value$plusargs("hot_sets=%s", text)) begin
+      if ($sscanf(text, "%d,%d", first_set, second_set) != 2 || first_set == second_set ||
+          first_set < 0 || first_set > 127 || second_set < 0 || second_set > 127) begin
+        fail($sformatf("+hot_sets=%s does not name two different sets from 0 to 127", text), 1);
+        return;
+      end
+      first_sets = '{first_set};
+      second_sets = '{second_set};
+    end
+    foreach (first_sets[round]) begin
+      $display("[%0d] hot_qp_pair_half: round %0d of %0d, sets %0d and %0d, bank halves %0d and %0d", cycle, round + 1,
+               first_sets.size(), first_sets[round], second_sets[round], first_sets[round] / 64,
+               second_sets[round] / 64);
+      hot_stream("hot_qp_pair_half", 2, 4, 0, 1, 0, first_sets[round], second_sets[round], 0);
+    end
+  endtask
+
   // One QP from PSN 0 sends 36 messages of one or two PSNs, WQE 0 to 35 and PSNs 000000 to 000037, while another
   // QP holds the slice's boundary extension, so that the slots hold WQE 0 to 3 and ring indices 0 to 31 hold WQE 4
   // to 35. In one cycle an ACK retires the oldest messages and the first of as many new one-PSN messages is offered,
@@ -5023,12 +5086,18 @@ module rcc_tb;
     full_ring_turnover(10);
   endtask
 
-  // 100 QPs over the four slices, each with the same number of one-PSN messages outstanding, then in every cycle a
-  // new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP gets one of each every
-  // 100 cycles. Every ACK retires a cached boundary, so the next one must come back from the ring. Both ports are
-  // measured over 5,000 cycles after 2,000 of warm-up.
-  task automatic acked_spill_rate(string name, int depth, int latency, int jitter);
-    qpn_t qpns [100];
+  // Some QPs over the four slices (100 unless given), each with the same number of one-PSN messages outstanding,
+  // then in every cycle a new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP
+  // gets one of each once per round of all QPs. Every ACK retires a cached boundary, so the next one must come back
+  // from the ring. Both ports are measured over 5,000 cycles after 2,000 of warm-up. With nak_phase set, NAKs into
+  // spilled messages of some of the QPs follow before the drain.
+  task automatic acked_spill_rate(string name, int depth, int latency, int jitter, int count = 100,
+                                  bit nak_phase = 0);
+    qpn_t qpns [];
+    longint start_reads [4];
+    longint start_writes [4];
+    longint end_reads [4];
+    longint end_writes [4];
     qp_state qp;
     int next;
     longint warm_end;
@@ -5050,15 +5119,16 @@ module rcc_tb;
     run_cycles(400);
     dma.latency = latency;
     dma.jitter = jitter;
-    $display("[%0d] %s: 100 QPs with %0d messages each, context memory at %0d to %0d cycles", cycle, name, depth,
-             latency, latency + jitter);
+    $display("[%0d] %s: %0d QPs with %0d messages each, context memory at %0d to %0d cycles", cycle, name, count,
+             depth, latency, latency + jitter);
+    qpns = new[count];
     foreach (qpns[index]) qpns[index] = in_slice(index % 4, 1300 + index);
     for (int message = 0; message < depth; message++) begin
       foreach (qpns[index]) push_tx(qpns[index], 1);
     end
     wait_directed(10000);
     run_cycles(500);
-    expect_no_drop($sformatf("100 QPs with %0d messages outstanding", depth));
+    expect_no_drop($sformatf("%0d QPs with %0d messages outstanding", count, depth));
 
     // offer one pair per cycle, each computed from the model when it is queued
     next = 0;
@@ -5071,7 +5141,7 @@ module rcc_tb;
       qp = model.get(qpns[next]);
       push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
       push_tx(qp.qpn, 1);
-      next = (next + 1) % 100;
+      next = (next + 1) % count;
       @(posedge clk);
       while ((directed_ack.size() > 1 || directed_tx.size() > 1) && cycle < warm_end + 5000) @(posedge clk);
 
@@ -5082,11 +5152,15 @@ module rcc_tb;
           start_count = tx_accepted;
           start_acks = ack_accepted;
           start_requests = dma.reads + dma.writes;
+          start_reads = dma.kind_reads;
+          start_writes = dma.kind_writes;
         end
         end_cycle = cycle;
         end_count = tx_accepted;
         end_acks = ack_accepted;
         end_requests = dma.reads + dma.writes;
+        end_reads = dma.kind_reads;
+        end_writes = dma.kind_writes;
       end
       seen = tx_accepted;
       if (cycle >= next_print) begin
@@ -5108,12 +5182,19 @@ module rcc_tb;
     $display("[%0d] %s: %0d TX and %0d ACK per 1000 cycles over %0d cycles", cycle, name, rate, ack_rate, window);
     $display("[%0d] %s: context memory port %0d requests per 1000 cycles, %0d per 100 transmit events, against at most 1000 per 1000 cycles",
              cycle, name, request_rate, (end_requests - start_requests) * 100 / (end_count - start_count));
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("[%0d] %s: %0d %s reads and %0d writes, %0d and %0d per 1000 cycles", cycle, name,
+               end_reads[kind] - start_reads[kind], dma.kind_name(kind), end_writes[kind] - start_writes[kind],
+               (end_reads[kind] - start_reads[kind]) * 1000 / window,
+               (end_writes[kind] - start_writes[kind]) * 1000 / window);
+    end
     if (rate < 1000 || ack_rate < 1000) begin
       fail($sformatf("%s ran at %0d TX and %0d ACK per 1000 cycles, with %0d context memory requests per 1000 cycles, against requirement 2: one ACK and one transmit event per cycle",
                      name, rate, ack_rate, request_rate));
     end
     run_cycles(300);
-    expect_no_drop($sformatf("100 QPs with %0d or %0d messages outstanding", depth, depth + 1));
+    expect_no_drop($sformatf("%0d QPs with %0d or %0d messages outstanding", count, depth, depth + 1));
+    if (nak_phase) spilled_naks(name, qpns, depth);
     drain(10000);
   endtask
 
@@ -5123,6 +5204,58 @@ module rcc_tb;
 
   task automatic test_acked_spill_rate_16();
     acked_spill_rate("acked_spill_rate_16", 16, 20, 20);
+  endtask
+
+  // 200 QPs with five messages each, so that each QP gets one ACK and one transmit event every 200 cycles, with
+  // context memory answering in request order
+  task automatic test_spill_rate_200();
+    dma.in_order = 1;
+    acked_spill_rate("spill_rate_200", 5, 24, 0, 200, 1);
+    dma.in_order = 0;
+  endtask
+
+  // NAKs into spilled messages of every fifth QP of a spill rate run, after four messages of three PSNs have been
+  // added to each of them. The line holds four boundaries, so each NAK names a message after the fourth, at an
+  // offset of 0 to 2 in the messages of three PSNs, and the reference model checks every request.
+  task automatic spilled_naks(string name, qpn_t qpns [], int depth);
+    qpn_t chosen [$];
+    qp_state qp;
+    message_t message;
+    longint start_requests;
+    longint start_reads [4];
+    int target;
+    for (int index = 0; index < qpns.size(); index += 5) chosen.push_back(qpns[index]);
+    $display("[%0d] %s: four more messages of three PSNs for each of %0d QPs", cycle, name, chosen.size());
+    for (int added = 0; added < 4; added++) begin
+      foreach (chosen[index]) push_tx(chosen[index], 3);
+    end
+    wait_directed(2000);
+    run_cycles(300);
+    expect_no_drop($sformatf("%s: %0d messages outstanding", name, depth + 4));
+
+    // NAK one spilled message of each chosen QP
+    model.rule = "RCC specification, Rewind: a NAK into spilled boundaries is answered with the WQE index and offset of the message that holds its PSN, found in the ring as it stood when the NAK was applied";
+    start_requests = model.nak_request_count;
+    start_reads = dma.kind_reads;
+    foreach (chosen[index]) begin
+      qp = model.get(chosen[index]);
+      target = 4 + index % (qp.messages.size() - 4);
+      message = qp.messages[target];
+      push_ack(1, qp.qpn, message.start_psn + psn_t'(index % (int'(psn_t'(message.end_psn - message.start_psn)) + 1)));
+    end
+    wait_directed(2000);
+    wait_requests($sformatf("%s: NAKs into spilled messages", name), 4000);
+    $display("[%0d] %s: %0d NAK requests checked after %0d NAKs into spilled messages", cycle, name,
+             model.nak_request_count - start_requests, chosen.size());
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("[%0d] %s: %0d %s reads since the first NAK", cycle, name, dma.kind_reads[kind] - start_reads[kind],
+               dma.kind_name(kind));
+    end
+    if (model.nak_request_count - start_requests != chosen.size()) begin
+      fail($sformatf("%s: %0d NAK requests for %0d NAKs into spilled messages", name,
+                     model.nak_request_count - start_requests, chosen.size()));
+    end
+    model.rule = "";
   endtask
 
   // msg_start of every context line written to context memory
@@ -5650,10 +5783,12 @@ module rcc_tb;
       "hot_qp_pair": test_hot_qp_pair();
       "hot_qp_lag": test_hot_qp_lag();
       "hot_qp_pair_lag": test_hot_qp_pair_lag();
+      "hot_qp_pair_half": test_hot_qp_pair_half();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
       "acked_spill_rate_16": test_acked_spill_rate_16();
+      "spill_rate_200": test_spill_rate_200();
       "set_msg_start": test_set_msg_start();
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();
