@@ -5282,10 +5282,9 @@ module rcc_tb;
   endtask
 
   // msg_start of every context line written to context memory
-  // With a boundary cached, msg_start must be the first PSN of the message holding snd_una. Without one, the ring
-  // may still hold acknowledged entries that no beat has skipped, so msg_start may also be the first PSN of an
-  // earlier message, but never a PSN inside a message. Messages are looked up among the QP's recent ones,
-  // acknowledged ones included, because the written line may lag the model.
+  // With a boundary cached and no ring, msg_start must be the first PSN of the message holding snd_una. With a
+  // ring, it is the first PSN of slot 0, the oldest of the line's newest bnd_count messages. Messages are looked up
+  // among the QP's recent ones, acknowledged ones included, because the written line may lag the model.
   bit check_msg_start = 0;
   longint written_contexts = 0;
 
