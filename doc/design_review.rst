@@ -848,8 +848,10 @@ L5, L6, L9 to L11, L16, L17, L22, L25 and L26.
        one that reaches it empties the ring, so no refill read remains. The
        collector is a two-word queue (specification, Boundaries and spills,
        Full ring, Spill collector).
-     - ``+test=spill_rate_200`` (written from the specification, not yet on
-       this branch); ``make model`` (ring model) and its five variants
+     - ``+test=spill_rate_200`` (1,000 TX and 1,000 ACK per 1,000 cycles,
+       240 context memory requests per 1,000 cycles, all of them ring word
+       writes, and every NAK into a spilled message answered);
+       ``make model`` (ring model) and its five variants
    * - W2
      - medium
      - A go-back-N NAK names the oldest outstanding message, which now lies
