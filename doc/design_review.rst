@@ -858,8 +858,9 @@ L5, L6, L9 to L11, L16, L17, L22, L25 and L26.
        in the ring whenever a QP has more than four messages outstanding,
        so such NAKs take a context memory round trip instead of 11 cycles.
      - None in this design. The specification states which NAKs the
-       11-cycle bound covers (NAK latency): those into a cached message, so
-       every NAK of a QP with at most four messages outstanding.
+       11-cycle bound covers (NAK latency): those into a cached message,
+       which includes every NAK of a QP that has not had more than four
+       messages outstanding since its ring was last emptied.
      - ``+test=nak_latency``, ``+test=nak_latency_sweep``
    * - W3
      - medium

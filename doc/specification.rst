@@ -1128,10 +1128,11 @@ NAK latency
 
 A NAK that hits a cached boundary must reach ``rtx_data`` within 11 cycles
 when nothing contends. That is a NAK of a cached QP whose PSN, after its
-ACK part, lies in a message cached in the boundary line: its PSN is not
-before ``msg_start``, or the QP's ring is empty. Every NAK of a QP with at
-most four messages outstanding is one, and so is every NAK into one of the
-four newest messages of any cached QP. Latency is counted from the cycle in which the NAK is
+ACK part, lies in a message cached in the boundary line: the QP's ring is
+empty, or the PSN is not before ``msg_start``, in which case the ACK part
+empties the ring. A ring stays empty until a transmit event finds the four
+slots full, so every NAK of a QP that has not had more than four messages
+outstanding since its ring was last emptied is one. Latency is counted from the cycle in which the NAK is
 taken on ``ack_data`` to the cycle in which its request is presented on
 ``rtx_data``. The table gives the cycle in which each register on the path
 holds the NAK.
@@ -1183,9 +1184,8 @@ A NAK whose request arrives at the arbiter while a rewind of its slice is
 open takes two cycles more (see Rewind). A NAK into a ring message goes
 through the rewind engine and is bounded by a context memory round trip
 instead. Because the cached slots hold the newest messages, that is every
-NAK that points before the four newest messages of its QP, the usual
-go-back-N NAK of a QP with more than four messages outstanding among
-them.
+NAK that points before ``msg_start``, which includes the usual go-back-N
+NAK of a QP that keeps more than four messages outstanding.
 
 Test
 ----
