@@ -152,13 +152,14 @@ Clock gates
 
 Wide registers that load rarely are clocked through ``rcc_clock_gate``,
 whose enable is the register's load condition and whose test enable is
-``scan_en``. In shift every gate is therefore open. A slice has 12 gates:
-the two fill holding registers and, in each bank half, the four write
-buffer entries and the pair of drained writes. In the top the gates cover
+``scan_en``. In shift every gate is therefore open. A slice has 19 gates:
+the two fill holding registers, the seven entries of the memory record
+queue and, in each bank half, the four write buffer entries and the pair of
+drained writes. In the top the gates cover
 the skid and queue entries, the miss queue pointers, the fill slots, the
 memory record inbox, the spill collector's two words, the armed table, the
 request store of the arbiter, the request register of the context memory
-port, the rewind buffers and the two receive bus stages. The receive bus
+port, the rewind engine's word registers and the two receive bus stages. The receive bus
 stages are gated by ``valid``.
 
 Initialization
