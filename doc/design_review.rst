@@ -883,3 +883,15 @@ L5, L6, L9 to L11, L16, L17, L22, L25 and L26.
        acknowledged places (Full ring). ``spill_overflow`` is pulsed only in
        the certain case, a full ring that no ACK has passed since it began.
      - ``+test=resets``, ``+test=apb_credits`` (69 messages without an ACK)
+   * - W5
+     - low
+     - The boundary extension of 12 entries kept a hot line from spilling
+       while each spilled boundary cost a write and its refill a read. With
+       whole-word spills a hot QP costs one write per four transmit events
+       and no read, so the extension only saves writes, and its entries,
+       compares and flush before an eviction are cells that no case needs.
+     - The extension is removed. The slots are the only boundaries kept in
+       the slice (specification, Boundaries and spills).
+     - ``+test=hot_qp_alone``, ``+test=hot_qp_pair``, ``+test=hot_qp_lag``,
+       ``+test=hot_qp_pair_lag``: 2,000 ACK and 2,000 TX in 2,000 cycles in
+       every round, no context memory read and 436 to 500 ring writes
