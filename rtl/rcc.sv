@@ -107,6 +107,7 @@ module rcc import rcc_pkg::*; (
   logic bad_event;
   logic spill_overflow;
   logic [NUM_SLICES-1:0] slice_spill_overflow;
+  logic rewind_overflow;
   logic [TIME_W-1:0] time_now;
   logic [TIME_W-1:0] time_slices;
 
@@ -357,7 +358,7 @@ module rcc import rcc_pkg::*; (
     .status(status)
   );
 
-  assign spill_overflow = |slice_spill_overflow;
+  assign spill_overflow = (|slice_spill_overflow) || rewind_overflow;
 
   rcc_cfg_sync u_cfg_sync (
     .pclk(pclk),
@@ -923,6 +924,7 @@ module rcc import rcc_pkg::*; (
     .request_valid(rewind_request_valid),
     .request_ready(rewind_request_ready),
     .request_data(rewind_request_data),
+    .overflow(rewind_overflow),
     .mbist_en(mbist_en),
     .mbist_ce(mbist_ce),
     .mbist_we(mbist_we),

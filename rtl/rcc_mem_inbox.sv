@@ -289,9 +289,12 @@ module rcc_mem_inbox import rcc_pkg::*; (
   // hold spills behind the rewinds of their QP
   // A rewind reads the ring as it stood when the slice sent its record, while the slice may already reuse ring
   // places that the search still needs. A spill into the places that an older rewind record of its QP and slice
-  // searches therefore waits while that record waits here, sits in the output register, or is in the rewind engine.
-  // The compares are made on arrival and kept in flops, and the hold itself is a flop set on arrival, so the choice
-  // of record takes one flag per entry. A hold therefore ends a cycle after its rewind.
+  // searches therefore waits while that record waits here or sits in the output register. In the engine it waits
+  // only until the engine's read of its word has been accepted, or the engine has found the message, because
+  // context memory serves one address in order and the read takes the collector's copy when it is accepted.
+  // The engine reports the words that it has still to read, from flops.
+  // The record compares are made on arrival and kept in flops, and the hold itself is a flop, so the choice of record
+  // takes one flag per entry. A hold therefore ends a cycle after the read or the rewind that released it.
   function automatic logic ring_inside(input logic [SPILL_IDX_W-1:0] index, input logic [SPILL_IDX_W-1:0] head,
                                        input logic [7:0] count);
     logic [SPILL_IDX_W-1:0] offset;
@@ -320,10 +323,12 @@ module rcc_mem_inbox import rcc_pkg::*; (
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic spill;
       logic rewind_ahead;
+      logic engine_unread;
 
       assign spill = store[s][e].kind == MR_SPILL;
+      assign engine_unread = !rewind_idle && ring_inside(store[s][e].index, search_head, search_count);
       assign rewind_ahead = (valid[s] & rewind_class[s] & older[s][e] & conflict[s][e]) != '0;
-      assign held_now[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && !rewind_idle));
+      assign held_now[s][e] = spill && (rewind_ahead || out_conflict[s][e] || (engine_conflict[s][e] && engine_unread));
 
       // hold an arriving spill from the arrival compares
       always_ff @(posedge clk) begin

@@ -30,6 +30,7 @@ module rcc_rewind import rcc_pkg::*; (
   output logic request_valid,
   input  logic request_ready,
   output logic [95:0] request_data,
+  output logic overflow,
   input  logic mbist_en,
   input  logic mbist_ce,
   input  logic mbist_we,
@@ -40,9 +41,24 @@ module rcc_rewind import rcc_pkg::*; (
   output logic [1:0] mbist_fail
 );
 
-  // Reads alternate between tag 28 and tag 30, the first read of a rewind taking 28, so two can be in flight.
-  localparam logic [CM_TAG_W-1:0] TAG_EVEN = 5'd28;
-  localparam logic [CM_TAG_W-1:0] TAG_ODD = 5'd30;
+  // Seven reads can be in flight, each on a tag of its own: 24 to 27, 28, 30 and 31.
+  localparam int SLOTS = 7;
+
+  function automatic logic [CM_TAG_W-1:0] slot_tag(input logic [2:0] slot);
+    case (slot)
+      3'd0: return 5'd24;
+      3'd1: return 5'd25;
+      3'd2: return 5'd26;
+      3'd3: return 5'd27;
+      3'd4: return 5'd28;
+      3'd5: return 5'd30;
+      default: return 5'd31;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] slot_after(input logic [2:0] slot);
+    return (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
 
   typedef enum logic [2:0] {
     IDLE = 3'd0,
@@ -61,6 +77,8 @@ module rcc_rewind import rcc_pkg::*; (
   logic [QPN_W-1:0] qpn;
   logic [SPILL_IDX_W-1:0] head;
   logic [7:0] count;
+  logic [SPILL_IDX_W-1:0] unread_head;
+  logic [7:0] unread_count;
   logic [PSN_W-1:0] psn;
   logic [3:0] order;
   logic [RETRY_W-1:0] retry;
@@ -70,17 +88,23 @@ module rcc_rewind import rcc_pkg::*; (
   logic [4:0] issued;
   logic [SPILL_WORD_W-1:0] read_word;
   logic [4:0] word_step;
-  logic [1:0] ahead;
+  logic [2:0] ahead;
+  logic [2:0] issue_slot;
+  logic [2:0] decode_slot;
+  logic word_start;
   logic word_done;
   logic word_dropped;
   logic [1:0] lane;
-  logic [127:0] loaded [2];
-  logic [1:0] loaded_valid;
+  logic [127:0] loaded [SLOTS];
+  logic [SLOTS-1:0] loaded_valid;
+  logic [SLOTS-1:0] snapped;
   logic [127:0] current;
   logic may_issue;
   logic issue;
   logic snap_take;
-  logic snap_slot;
+  logic [2:0] snap_slot;
+  logic missed;
+  logic refused;
 
   // lane decode and compare
   logic [PSN_W-1:0] previous_end;
@@ -147,18 +171,18 @@ module rcc_rewind import rcc_pkg::*; (
   assign pending_slice = slice;
   assign pending_qpn = qpn;
   assign pending_order = order;
-  assign search_head = head;
-  assign search_count = count;
+  assign search_head = unread_head;
+  assign search_count = unread_count;
 
-  // read the named words in ring order, at most two ahead of the word being decoded
+  // read the named words in ring order, at most seven ahead of the word being decoded
   // The terms come from flops updated with each issue, because the read's valid reaches the port's issue
   // permission in the same cycle.
-  assign may_issue = words_open && !ahead[1] && !found;
+  assign may_issue = words_open && (ahead != 3'(SLOTS)) && !found;
   assign lookup_qpn = qpn;
   assign lookup_word = read_word;
   assign read_valid = ((state == LOAD) || (state == DECODE)) && may_issue;
   assign read_addr = cm_spill_addr(qpn, read_word);
-  assign read_tag = issued[0] ? TAG_ODD : TAG_EVEN;
+  assign read_tag = slot_tag(issue_slot);
   assign issue = read_valid && read_ready;
 
   // take the collector's word of an accepted read in the next cycle
@@ -172,65 +196,72 @@ module rcc_rewind import rcc_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      snap_slot <= issued[0];
+      snap_slot <= issue_slot;
     end
   end
 
-  // A word is done when its last lane is decoded, or at once when the message is already found.
+  // Start decoding a word as it is copied from its slot, and end it at its last lane or at once when the message
+  // is already found.
+  assign word_start = (state == LOAD) && !decoded_valid && !found && (word_step != words) && loaded_valid[decode_slot];
   assign word_done = (state == DECODE) && (lane == 2'd3);
-  assign word_dropped = (state == LOAD) && !decoded_valid && found && (ahead != 2'd0) && loaded_valid[word_step[0]];
+  assign word_dropped = (state == LOAD) && !decoded_valid && found && (ahead != 3'd0) && loaded_valid[decode_slot];
 
-  // keep each word on arrival, the collector's copy over the memory data
+  // keep each word on arrival, unless the collector gave it at the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loaded_valid <= 2'b00;
+      loaded_valid <= '0;
+      snapped <= '0;
     end else begin
-      if (rsp_valid && (rsp_tag == TAG_EVEN)) begin
-        loaded_valid[0] <= 1'b1;
-      end
-      if (rsp_valid && (rsp_tag == TAG_ODD)) begin
-        loaded_valid[1] <= 1'b1;
-      end
-      if (word_done || word_dropped) begin
-        loaded_valid[word_step[0]] <= 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (rsp_valid && (rsp_tag == slot_tag(3'(k)))) begin
+          loaded_valid[k] <= 1'b1;
+        end
+        if ((word_done || word_dropped) && (decode_slot == 3'(k))) begin
+          loaded_valid[k] <= 1'b0;
+        end
+        if (snap_take && (snap_slot == 3'(k))) begin
+          snapped[k] <= lookup_hit;
+        end
       end
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_word
-    logic snap_clk;
-    logic load_clk;
-    logic hit_value;
-    logic [127:0] snap_value;
-    logic [127:0] load_value;
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic slot_clk;
+    logic snap_here;
+    logic answer_here;
+    logic [127:0] slot_value;
 
-    rcc_clock_gate u_snap_gate (
+    assign snap_here = snap_take && (snap_slot == 3'(k)) && lookup_hit;
+    assign answer_here = rsp_valid && (rsp_tag == slot_tag(3'(k))) && !snapped[k];
+
+    rcc_clock_gate u_gate (
       .clk(clk),
-      .enable(snap_take && (snap_slot == 1'(p))),
+      .enable(snap_here || answer_here),
       .test_enable(scan_en),
-      .gclk(snap_clk)
+      .gclk(slot_clk)
     );
 
-    rcc_clock_gate u_load_gate (
-      .clk(clk),
-      .enable(rsp_valid && (rsp_tag == ((p == 1) ? TAG_ODD : TAG_EVEN))),
-      .test_enable(scan_en),
-      .gclk(load_clk)
-    );
-
-    always_ff @(posedge snap_clk) begin
-      hit_value <= lookup_hit;
-      snap_value <= lookup_data;
+    always_ff @(posedge slot_clk) begin
+      slot_value <= snap_here ? lookup_data : rsp_data;
     end
 
-    always_ff @(posedge load_clk) begin
-      load_value <= hit_value ? snap_value : rsp_data;
-    end
-
-    assign loaded[p] = load_value;
+    assign loaded[k] = slot_value;
   end
 
-  assign current = loaded[word_step[0]];
+  // copy the word to decode out of its slot
+  logic current_clk;
+
+  rcc_clock_gate u_current_gate (
+    .clk(clk),
+    .enable(word_start),
+    .test_enable(scan_en),
+    .gclk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= loaded[decode_slot];
+  end
 
   // decode one lane per cycle
   // Lane 0 is whole and gives its message's length, every later lane a step from the lane before.
@@ -356,11 +387,11 @@ module rcc_rewind import rcc_pkg::*; (
         LOAD: begin
           if (decoded_valid) begin
             state <= LOAD;
-          end else if (found && (ahead == 2'd0)) begin
+          end else if (found && (ahead == 3'd0)) begin
             state <= FETCH;
           end else if (!found && (word_step == words)) begin
             state <= REQUEST;
-          end else if (!found && loaded_valid[word_step[0]]) begin
+          end else if (word_start) begin
             state <= DECODE;
           end
         end
@@ -393,14 +424,19 @@ module rcc_rewind import rcc_pkg::*; (
       issued <= issued + 5'd1;
       read_word <= read_word + 1'b1;
       words_open <= (issued + 5'd1) != words;
+      issue_slot <= slot_after(issue_slot);
+      unread_head <= unread_head + SPILL_IDX_W'(4);
+      unread_count <= unread_count - 8'd4;
     end
-    ahead <= ahead + 2'(issue) - 2'(word_done || word_dropped);
+    ahead <= ahead + 3'(issue) - 3'(word_done || word_dropped);
     if (word_done || word_dropped) begin
       word_step <= word_step + 5'd1;
+      decode_slot <= slot_after(decode_slot);
     end
     if (decoded_valid && !found && !psn_before(decoded_end, psn)) begin
       found <= 1'b1;
       found_place <= decoded_place;
+      unread_count <= 8'd0;
     end
     case (state)
       IDLE: begin
@@ -409,6 +445,8 @@ module rcc_rewind import rcc_pkg::*; (
         head <= take_index[SPILL_IDX_W-1:0];
         read_word <= take_index[SPILL_IDX_W-1:2];
         count <= take_data[39:32];
+        unread_head <= take_index[SPILL_IDX_W-1:0];
+        unread_count <= take_data[39:32];
         psn <= take_data[23:0];
         retry <= take_data[27:24];
         timeout <= take_data[28];
@@ -416,11 +454,14 @@ module rcc_rewind import rcc_pkg::*; (
         issued <= 5'd0;
         words_open <= 1'b0;
         word_step <= 5'd0;
-        ahead <= 2'd0;
+        ahead <= 3'd0;
+        issue_slot <= 3'd0;
+        decode_slot <= 3'd0;
         lane <= 2'd0;
         found <= 1'b0;
         found_wqe <= '0;
         found_offset <= 16'd0;
+        missed <= 1'b0;
       end
       SIZE: begin
         words <= 5'(count[7:2]);
@@ -432,6 +473,7 @@ module rcc_rewind import rcc_pkg::*; (
       ANSWER: begin
         found_wqe <= entry_read[55:48];
         found_offset <= 16'(psn - entry_read[47:24]);
+        missed <= psn_before(psn, entry_read[47:24]);
       end
       default: begin
       end
@@ -439,19 +481,30 @@ module rcc_rewind import rcc_pkg::*; (
   end
 
   // send the request
-  // Under the limit the message is always among the searched words. A QP past its limit can miss it, and then gets
-  // an error request.
+  // Under the limit the searched PSN's message is among the searched words. Past it the message may be older than
+  // every searched lane, and the first lane ending at or after the PSN then starts after it. That request becomes an
+  // error request with a pulse on overflow, since the ring can no longer name the message.
+  assign refused = !found || missed;
+
   always_comb begin
     request = '0;
-    request.kind = !found ? RQ_ERROR : (timeout ? RQ_TIMEOUT : RQ_NAK);
+    request.kind = refused ? RQ_ERROR : (timeout ? RQ_TIMEOUT : RQ_NAK);
     request.retry = retry;
     request.qpn = qpn;
     request.psn = psn;
-    request.wqe = found_wqe;
-    request.offset = found_offset;
+    request.wqe = refused ? '0 : found_wqe;
+    request.offset = refused ? 16'd0 : found_offset;
   end
 
   assign request_valid = state == REQUEST;
   assign request_data = request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= (state == REQUEST) && request_ready && refused;
+    end
+  end
 
 endmodule

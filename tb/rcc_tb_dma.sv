@@ -154,7 +154,7 @@ module rcc_tb_dma (
     end else if (is_line(addr)) begin
       if (tag > 5'd23 || tag[0] != addr[0]) fail($sformatf("line read of %h with tag %0d", addr, tag));
     end else if (is_ring_word(addr)) begin
-      if (tag < 5'd24 || tag == 5'd29 || tag == 5'd31) fail($sformatf("ring read of %h with tag %0d", addr, tag));
+      if (tag < 5'd24 || tag == 5'd29) fail($sformatf("ring read of %h with tag %0d", addr, tag));
     end else if (tag != 5'd29) begin
       fail($sformatf("overflow ring read of %h with tag %0d", addr, tag));
     end
