@@ -5114,8 +5114,30 @@ module rcc_tb;
   // gets one of each once per round of all QPs. Every ACK retires a cached boundary, so the next one must come back
   // from the ring. Both ports are measured over 5,000 cycles after 2,000 of warm-up. With nak_phase set, NAKs into
   // spilled messages of some of the QPs follow before the drain.
+  // NAK latency from ack_data to rtx_data, by QP, for the NAK runs of the spill rate cases
+  longint ring_nak_taken [qpn_t];
+  longint ring_nak_worst = 0;
+  longint ring_nak_total = 0;
+  longint ring_nak_count = 0;
+
+  always @(posedge clk) begin
+    qpn_t qpn;
+    if (rst_n && ack_valid && ack_ready && ack_data[63:62] == 2'b01) begin
+      ring_nak_taken[ack_data[47:24]] = cycle;
+    end
+    if (rst_n && rtx_valid && rtx_ready && rtx_data[95:94] == 2'b00) begin
+      qpn = rtx_data[87:64];
+      if (ring_nak_taken.exists(qpn)) begin
+        ring_nak_count++;
+        ring_nak_total += cycle - ring_nak_taken[qpn];
+        if (cycle - ring_nak_taken[qpn] > ring_nak_worst) ring_nak_worst = cycle - ring_nak_taken[qpn];
+        ring_nak_taken.delete(qpn);
+      end
+    end
+  end
+
   task automatic acked_spill_rate(string name, int depth, int latency, int jitter, int count = 100,
-                                  bit nak_phase = 0);
+                                  bit nak_phase = 0, int nak_every = 0);
     qpn_t qpns [];
     longint start_reads [4];
     longint start_writes [4];
@@ -5138,6 +5160,13 @@ module rcc_tb;
     longint ack_rate;
     longint request_rate;
     longint next_print;
+    longint pairs;
+    longint naks_sent;
+    longint start_naks;
+    longint start_tx_stalls;
+    longint start_ack_stalls;
+    longint end_tx_stalls;
+    longint end_ack_stalls;
     set_timeout(2000);
     run_cycles(400);
     dma.latency = latency;
@@ -5160,9 +5189,23 @@ module rcc_tb;
     start_cycle = -1;
     end_cycle = -1;
     seen = tx_accepted;
+    pairs = 0;
+    naks_sent = 0;
+    start_naks = model.nak_request_count;
+    ring_nak_worst = 0;
+    ring_nak_total = 0;
+    ring_nak_count = 0;
     while (cycle < warm_end + 5000) begin
       qp = model.get(qpns[next]);
-      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      // Every nak_every-th pair carries a NAK of the second message in place of the ACK of the first. It moves
+      // snd_una as far, and its message lies in the spill ring.
+      pairs++;
+      if (nak_every != 0 && pairs % nak_every == 0) begin
+        push_ack(1, qp.qpn, qp.messages[0].end_psn + 1'b1);
+        naks_sent++;
+      end else begin
+        push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      end
       push_tx(qp.qpn, 1);
       next = (next + 1) % count;
       @(posedge clk);
@@ -5177,7 +5220,11 @@ module rcc_tb;
           start_requests = dma.reads + dma.writes;
           start_reads = dma.kind_reads;
           start_writes = dma.kind_writes;
+          start_tx_stalls = tx_stall_cycles;
+          start_ack_stalls = ack_stall_cycles;
         end
+        end_tx_stalls = tx_stall_cycles;
+        end_ack_stalls = ack_stall_cycles;
         end_cycle = cycle;
         end_count = tx_accepted;
         end_acks = ack_accepted;
@@ -5216,6 +5263,16 @@ module rcc_tb;
                      name, rate, ack_rate, request_rate));
     end
     run_cycles(300);
+    if (nak_every != 0) begin
+      $display("[%0d] %s: tx_ready low for %0d and ack_ready for %0d cycles of the measured window", cycle, name,
+               end_tx_stalls - start_tx_stalls, end_ack_stalls - start_ack_stalls);
+      $display("[%0d] %s: %0d NAKs into spilled messages, %0d NAK requests, NAK to request %0d cycles at worst and %0d on average",
+               cycle, name, naks_sent, model.nak_request_count - start_naks, ring_nak_worst,
+               (ring_nak_count == 0) ? 0 : ring_nak_total / ring_nak_count);
+      if (model.nak_request_count - start_naks != naks_sent) begin
+        fail($sformatf("%s: %0d NAK requests for %0d NAKs", name, model.nak_request_count - start_naks, naks_sent));
+      end
+    end
     expect_no_drop($sformatf("%0d QPs with %0d or %0d messages outstanding", count, depth, depth + 1));
     if (nak_phase) spilled_naks(name, qpns, depth);
     drain(10000);
@@ -5234,6 +5291,14 @@ module rcc_tb;
   task automatic test_spill_rate_200();
     dma.in_order = 1;
     acked_spill_rate("spill_rate_200", 5, 24, 0, 200, 1);
+    dma.in_order = 0;
+  endtask
+
+  // The same stream with one NAK into the spill ring per 1,000 ACK-port events, each NAK going through the rewind
+  // engine while both ports stay at one event per cycle
+  task automatic test_spill_rate_200_nak();
+    dma.in_order = 1;
+    acked_spill_rate("spill_rate_200_nak", 5, 24, 0, 200, 0, 1000);
     dma.in_order = 0;
   endtask
 
@@ -5826,6 +5891,7 @@ module rcc_tb;
       "acked_spill_rate": test_acked_spill_rate();
       "acked_spill_rate_16": test_acked_spill_rate_16();
       "spill_rate_200": test_spill_rate_200();
+      "spill_rate_200_nak": test_spill_rate_200_nak();
       "set_msg_start": test_set_msg_start();
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();
