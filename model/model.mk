@@ -25,5 +25,8 @@ model-variants:
 	$(MODEL_RUN) ring_small $(RING) 'place of an outstanding boundary taken' -e 's/^  RING: 4;/  RING: 2;/'
 	$(MODEL_RUN) ring_no_cap $(RING) 'ring counts at most its places' -e 's/^  CAP_MOVE: true;/  CAP_MOVE: false;/'
 	$(MODEL_RUN) ring_search_short $(RING) 'rewind finds another message' -e 's/^  SEARCH: 2;/  SEARCH: 1;/'
+	$(MODEL_RUN) ring_bound_part_word $(RING) 'rewind misses the message' -e 's/^  BOUND_WHOLE_WORDS: true;/  BOUND_WHOLE_WORDS: false;/'
 	$(MODEL_RUN) ring_no_hold $(RING) 'rewind finds another message' -e 's/^  REWIND_HOLD: true;/  REWIND_HOLD: false;/'
+	$(MODEL_RUN) ring_hold_at_take $(RING) 'rewind finds another message' -e 's/^  HOLD_UNTIL_READ: true;/  HOLD_UNTIL_READ: false;/'
+	$(MODEL_RUN) ring_no_collector $(RING) 'rewind misses the message' -e 's/^  COLLECTOR_READ: true;/  COLLECTOR_READ: false;/'
 	$(MODEL_RUN) ring_empty_late $(RING) 'rewind misses the message' -e 's/^  EMPTY_AT_START: true;/  EMPTY_AT_START: false;/'

@@ -7,15 +7,20 @@ const
   RING: 4;
   -- messages a QP may have outstanding, 36 in the design
   LIMIT: 4;
-  -- words that a rewind searches, 9 in the design
+  -- words that a rewind searches at most, 9 in the design
   SEARCH: 2;
   TXMAX: 14;
-  SPQ: 3;
+  -- spill records in the inbox and words in the spill collector
+  INBOX: 2;
+  COLLECT: 2;
 
   -- design choices, each checked false in a variant
   EMPTY_AT_START: true;
   CAP_MOVE: true;
   REWIND_HOLD: true;
+  HOLD_UNTIL_READ: true;
+  BOUND_WHOLE_WORDS: true;
+  COLLECTOR_READ: true;
 
 type
   Msg: 0..TXMAX;
@@ -32,9 +37,9 @@ type
   -- a rewind between its record and its request
   Rewind: record
     open: boolean;
+    started: boolean;
     target: Msg;
     head: Place;
-    first: Count;
     pos: Count;
     last: Count;
   end;
@@ -49,9 +54,11 @@ var
   head: Place;
   count: Count;
 
-  -- spill records on their way, memory ring, rewind engine
-  spq: array [0..SPQ-1] of Spill;
-  spq_size: 0..SPQ;
+  -- spill records in the inbox, words in the collector, memory ring, rewind engine
+  inbox: array [0..INBOX-1] of Spill;
+  inbox_size: 0..INBOX;
+  collect: array [0..COLLECT-1] of Spill;
+  collect_size: 0..COLLECT;
   mem: array [Place] of Msg;
   job: Rewind;
 
@@ -68,74 +75,100 @@ begin
   return nxt - cached - count + 1 + p;
 end;
 
--- value of a place as a ring read sees it: memory, under the words that were on their way before its record
+-- value of a place as a ring read sees it when the port accepts it: memory under the collector's words, the
+-- newest last
 function Seen(l: Place): Msg;
 var v: Msg;
 begin
   v := mem[l];
-  for i: 0..SPQ-1 do
-    if i < spq_size then
-      if !spq[i].younger & l >= spq[i].place & l < spq[i].place + WORD then
-        v := spq[i].first + l - spq[i].place;
+  if COLLECTOR_READ then
+    for i: 0..COLLECT-1 do
+      if i < collect_size then
+        if l >= collect[i].place & l < collect[i].place + WORD then
+          v := collect[i].first + l - collect[i].place;
+        endif;
       endif;
-    endif;
-  endfor;
+    endfor;
+  endif;
   return v;
 end;
 
--- newest value of a place, from memory or a word on its way
+-- newest value of a place, from memory, the collector or a record in the inbox
 function Newest(l: Place): Msg;
 var v: Msg;
 begin
   v := mem[l];
-  for i: 0..SPQ-1 do
-    if i < spq_size then
-      if l >= spq[i].place & l < spq[i].place + WORD then
-        v := spq[i].first + l - spq[i].place;
+  for i: 0..COLLECT-1 do
+    if i < collect_size then
+      if l >= collect[i].place & l < collect[i].place + WORD then
+        v := collect[i].first + l - collect[i].place;
+      endif;
+    endif;
+  endfor;
+  for i: 0..INBOX-1 do
+    if i < inbox_size then
+      if l >= inbox[i].place & l < inbox[i].place + WORD then
+        v := inbox[i].first + l - inbox[i].place;
       endif;
     endif;
   endfor;
   return v;
 end;
 
--- a place that the open rewind's record names
-function Searched(l: Place): boolean;
+-- a place that the open rewind names and has not read yet
+function Unread(l: Place): boolean;
 begin
   if !job.open then return false; endif;
+  if job.started & !HOLD_UNTIL_READ then return false; endif;
   for p: 0..2 * RING do
-    if p >= job.first & p < job.last & (job.head + p) % RING = l then return true; endif;
+    if p >= job.pos & p < job.last & (job.head + p) % RING = l then return true; endif;
   endfor;
   return false;
+end;
+
+-- a spill record that waits in the inbox for the open rewind
+function Held(i: 0..INBOX-1): boolean;
+begin
+  return REWIND_HOLD & inbox[i].younger & Unread(inbox[i].place);
 end;
 
 procedure ClearJob();
 begin
   job.open := false;
+  job.started := false;
   undefine job.target;
   undefine job.head;
-  undefine job.first;
   undefine job.pos;
   undefine job.last;
 end;
 
--- the request is sent, and the words still on their way count as older for the next rewind
+-- the request is sent, and the records still in the inbox count as older for the next rewind
 procedure CloseRewind();
 begin
   ClearJob();
-  for k: 0..SPQ-1 do
-    if k < spq_size then spq[k].younger := false; endif;
+  for k: 0..INBOX-1 do
+    if k < inbox_size then inbox[k].younger := false; endif;
   endfor;
 end;
 
--- name the newest SEARCH words of the ring for message t
+-- name the newest ring entries that can hold message t: t's message and every later ring entry hold one PSN
+-- each, so it lies among the newest (slot 0's message - t) entries, taken to whole words
 procedure OpenRewind(t: Msg);
 var span: Count;
+var reach: Count;
 begin
-  if count > SEARCH * WORD then span := SEARCH * WORD; else span := count; endif;
+  reach := nxt - cached + 1 - t;
+  if BOUND_WHOLE_WORDS then
+    span := ((reach + WORD - 1) / WORD) * WORD;
+  else
+    span := (reach / WORD) * WORD;
+  endif;
+  if span > SEARCH * WORD then span := SEARCH * WORD; endif;
+  if span > count then span := count; endif;
   job.open := true;
+  job.started := false;
   job.target := t;
   job.head := head;
-  job.first := count - span;
   job.pos := count - span;
   job.last := count;
 end;
@@ -154,15 +187,17 @@ begin
   cached := 0;
   head := 0;
   count := 0;
-  undefine spq;
-  spq_size := 0;
+  undefine inbox;
+  inbox_size := 0;
+  undefine collect;
+  collect_size := 0;
   for l: Place do mem[l] := 0; endfor;
   ClearJob();
 end;
 
 -- a transmit event: a free slot, or the full slots spilled as one word at spill_head + spill_count
 rule "transmit"
-  nxt < TXMAX & nxt - una < LIMIT & spq_size < SPQ
+  nxt < TXMAX & nxt - una < LIMIT & inbox_size < INBOX
 ==>
 begin
   if cached < WORD then
@@ -174,10 +209,10 @@ begin
         assert IdAt(count - RING + w) <= una "place of an outstanding boundary taken";
       endfor;
     endif;
-    spq[spq_size].place := At(count);
-    spq[spq_size].first := nxt - WORD + 1;
-    spq[spq_size].younger := job.open;
-    spq_size := spq_size + 1;
+    inbox[inbox_size].place := At(count);
+    inbox[inbox_size].first := nxt - WORD + 1;
+    inbox[inbox_size].younger := job.open;
+    inbox_size := inbox_size + 1;
     if count >= RING & CAP_MOVE then
       head := At(WORD);
     else
@@ -240,61 +275,91 @@ begin
   endif;
 end;
 
--- the rewind engine reads the next searched place
--- Words that were on their way before the record are taken from memory or the collector's snapshot.
-rule "rewind reads a place"
-  job.open & job.pos < job.last
+-- the engine takes the record once every spill record that came before it has left the inbox
+rule "rewind taken"
+  job.open & !job.started
+  & forall k: 0..INBOX-1 do k >= inbox_size | inbox[k].younger end
+==>
+begin
+  job.started := true;
+end;
+
+-- the port accepts the engine's read of the next named word, and the lanes are decoded in ring order
+rule "rewind reads a word"
+  job.open & job.started & job.pos < job.last
 ==>
 var v: Msg;
+var done: boolean;
 begin
-  v := Seen((job.head + job.pos) % RING);
-  if v >= job.target then
-    assert v = job.target "rewind finds another message";
+  done := false;
+  for w: 0..WORD-1 do
+    if !done then
+      v := Seen((job.head + job.pos + w) % RING);
+      if v >= job.target then
+        assert v = job.target "rewind finds another message";
+        done := true;
+      endif;
+    endif;
+  endfor;
+  if done then
     CloseRewind();
   else
-    job.pos := job.pos + 1;
+    job.pos := job.pos + WORD;
   endif;
 end;
 
 rule "rewind misses"
-  job.open & job.pos = job.last
+  job.open & job.started & job.pos = job.last
 ==>
 begin
   error "rewind misses the message";
 end;
 
--- the oldest word on its way that may go reaches context memory
--- A word into a place that the open rewind searches waits for it, and the words behind it pass it.
-ruleset i: 0..SPQ-1 do
-  rule "spill written"
-    i < spq_size
-    & !(REWIND_HOLD & spq[i].younger & Searched(spq[i].place))
-    & forall j: 0..SPQ-1 do
-        j >= i | (REWIND_HOLD & spq[j].younger & Searched(spq[j].place) & spq[j].place != spq[i].place)
+-- the oldest spill record that may go moves from the inbox to the collector
+-- A record held by the open rewind waits, and later records into other places pass it.
+ruleset i: 0..INBOX-1 do
+  rule "spill taken"
+    i < inbox_size & collect_size < COLLECT & !Held(i)
+    & forall j: 0..INBOX-1 do
+        j >= i | (Held(j) & inbox[j].place != inbox[i].place)
       end
   ==>
   begin
-    for w: 0..WORD-1 do
-      mem[spq[i].place + w] := spq[i].first + w;
+    collect[collect_size] := inbox[i];
+    collect_size := collect_size + 1;
+    for k: 0..INBOX-2 do
+      if k >= i & k + 1 < inbox_size then inbox[k] := inbox[k + 1]; endif;
     endfor;
-    for k: 0..SPQ-2 do
-      if k >= i & k + 1 < spq_size then spq[k] := spq[k + 1]; endif;
-    endfor;
-    spq_size := spq_size - 1;
-    undefine spq[spq_size];
+    inbox_size := inbox_size - 1;
+    undefine inbox[inbox_size];
   end;
+end;
+
+-- the collector's head word is written to context memory
+rule "spill written"
+  collect_size > 0
+==>
+begin
+  for w: 0..WORD-1 do
+    mem[collect[0].place + w] := collect[0].first + w;
+  endfor;
+  for k: 0..COLLECT-2 do
+    if k + 1 < collect_size then collect[k] := collect[k + 1]; endif;
+  endfor;
+  collect_size := collect_size - 1;
+  undefine collect[collect_size];
 end;
 
 -- an eviction writes the line with its ring fields and a fill brings it back; nothing else is waiting
 rule "idle"
-  spq_size = 0 & !job.open
+  inbox_size = 0 & collect_size = 0 & !job.open
 ==>
 begin
 end;
 
 -- properties
 
-invariant "every outstanding boundary is cached or at its place"
+invariant "every outstanding boundary is cached or at its place, or on its way there"
   forall p: 0..2 * RING do
     (p < count & IdAt(p) > una) -> Newest(At(p)) = IdAt(p)
   end;
