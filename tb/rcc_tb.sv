@@ -5097,6 +5097,66 @@ module rcc_tb;
     drain(40000);
   endtask
 
+  // One QP sends 41 one-PSN messages with no ACK, five past the limit of 36. A NAK of its first message, older
+  // than the newest 36 ring entries, must give an error request with WQE index and offset 0 and set
+  // STATUS.spill_overflow. A NAK of its seventh message then lies within the searched entries and gets its own
+  // request. The sweep is off, so no timeout joins in.
+  task automatic test_ring_past_limit();
+    qpn_t qpn;
+    qp_state qp;
+    logic [31:0] status;
+    int waited;
+    qpn = in_slice(1, 70);
+    set_up_qp(qpn, 24'h00_0000);
+    next_wqe[qpn] = 8'hFF;
+    apb_write(REG_CTRL, 32'h0);
+    run_cycles(400);
+    $display("[%0d] QP %0d with 41 messages outstanding, sweep off", cycle, qpn);
+    for (int message = 0; message < 41; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(200);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set before any NAK", status));
+
+    // NAK the first message, which the ring can no longer name
+    qp = model.get(qpn);
+    $display("[%0d] NAK of PSN %h, expecting an error request", cycle, qp.messages[0].start_psn);
+    model.rule = "RCC interface, Transmit events: past the limit a NAK whose message the ring can no longer name gets an error request with WQE index and offset 0 and sets STATUS.spill_overflow";
+    push_ack(1, qpn, qp.messages[0].start_psn);
+    wait_directed(500);
+    if (qp.expected.size() != 1) begin
+      fail($sformatf("QP %0d: %0d requests expected after the NAK, not 1", qpn, qp.expected.size()));
+    end else begin
+      qp.expected[0] = model.make_request(RQ_ERROR, qp, qp.messages[0].start_psn);
+    end
+    waited = 0;
+    while (qp.expected.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.expected.size() > 0) fail($sformatf("QP %0d: no request within 2000 cycles of the NAK", qpn));
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail($sformatf("STATUS %h: spill_overflow clear after the error request", status));
+    $display("[%0d] error request checked, STATUS %h", cycle, status);
+
+    // NAK the seventh message, within the newest 36 entries
+    model.rule = "RCC specification, Rewind: a NAK into spilled boundaries is answered with the WQE index and offset of the message that holds its PSN";
+    push_ack(1, qpn, qp.messages[6].start_psn);
+    wait_directed(500);
+    waited = 0;
+    while (qp.expected.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.expected.size() > 0) fail($sformatf("QP %0d: no request within 2000 cycles of the second NAK", qpn));
+    $display("[%0d] NAK request of the seventh message checked", cycle);
+    model.rule = "";
+    apb_write(REG_STATUS_CLR, 32'h8);
+    apb_write(REG_CTRL, 32'h1);
+    drain(20000);
+  endtask
+
   task automatic test_full_ring_seven();
     set_timeout(64);
     run_cycles(400);
@@ -5109,16 +5169,12 @@ module rcc_tb;
     full_ring_turnover(10);
   endtask
 
-  // Some QPs over the four slices (100 unless given), each with the same number of one-PSN messages outstanding,
-  // then in every cycle a new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP
-  // gets one of each once per round of all QPs. Every ACK retires a cached boundary, so the next one must come back
-  // from the ring. Both ports are measured over 5,000 cycles after 2,000 of warm-up. With nak_phase set, NAKs into
-  // spilled messages of some of the QPs follow before the drain.
   // NAK latency from ack_data to rtx_data, by QP, for the NAK runs of the spill rate cases
   longint ring_nak_taken [qpn_t];
   longint ring_nak_worst = 0;
   longint ring_nak_total = 0;
   longint ring_nak_count = 0;
+  bit ring_nak_print = 0;
 
   always @(posedge clk) begin
     qpn_t qpn;
@@ -5131,11 +5187,20 @@ module rcc_tb;
         ring_nak_count++;
         ring_nak_total += cycle - ring_nak_taken[qpn];
         if (cycle - ring_nak_taken[qpn] > ring_nak_worst) ring_nak_worst = cycle - ring_nak_taken[qpn];
+        if (ring_nak_print) begin
+          $display("[%0d] NAK of QP %0d (slice %0d) taken at cycle %0d, request after %0d cycles", cycle, qpn,
+                   qpn_slice(qpn), ring_nak_taken[qpn], cycle - ring_nak_taken[qpn]);
+        end
         ring_nak_taken.delete(qpn);
       end
     end
   end
 
+  // Some QPs over the four slices (100 unless given), each with the same number of one-PSN messages outstanding,
+  // then in every cycle a new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP
+  // gets one of each once per round of all QPs. Every ACK retires a cached boundary, so the next one must come back
+  // from the ring. Both ports are measured over 5,000 cycles after 2,000 of warm-up. With nak_phase set, NAKs into
+  // spilled messages of some of the QPs follow before the drain.
   task automatic acked_spill_rate(string name, int depth, int latency, int jitter, int count = 100,
                                   bit nak_phase = 0, int nak_every = 0);
     qpn_t qpns [];
@@ -5195,6 +5260,7 @@ module rcc_tb;
     ring_nak_worst = 0;
     ring_nak_total = 0;
     ring_nak_count = 0;
+    ring_nak_print = nak_every != 0;
     while (cycle < warm_end + 5000) begin
       qp = model.get(qpns[next]);
       // Every nak_every-th pair carries a NAK of the second message in place of the ACK of the first. It moves
@@ -5273,6 +5339,7 @@ module rcc_tb;
         fail($sformatf("%s: %0d NAK requests for %0d NAKs", name, model.nak_request_count - start_naks, naks_sent));
       end
     end
+    ring_nak_print = 0;
     expect_no_drop($sformatf("%0d QPs with %0d or %0d messages outstanding", count, depth, depth + 1));
     if (nak_phase) spilled_naks(name, qpns, depth);
     drain(10000);
@@ -5892,6 +5959,7 @@ module rcc_tb;
       "acked_spill_rate_16": test_acked_spill_rate_16();
       "spill_rate_200": test_spill_rate_200();
       "spill_rate_200_nak": test_spill_rate_200_nak();
+      "ring_past_limit": test_ring_past_limit();
       "set_msg_start": test_set_msg_start();
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();
