@@ -21,14 +21,14 @@ The run times include the liveness pass but not the compilation of the verifier,
 =========================  ==========  ============  ======
 Configuration              States      Rules fired   Time
 =========================  ==========  ============  ======
-messages                   3,641,931   15,033,921    91 s
-messages with ``rst_n``    390,025     1,648,080     9 s
+messages                   3,641,931   15,033,921    93 s
+messages with ``rst_n``    390,025     1,648,080     8 s
 pipeline                   687,452     6,593,568     57 s
-ring                       171,810     683,997       1 s
+ring                       637,875     2,684,577     2 s
 =========================  ==========  ============  ======
 
-These figures come from one ``make model`` run with 4 threads on the models of whole-word spills, which took
-3 min 19 s with the compilations.
+These figures come from one ``make model`` run with 4 threads, on the ring model with the inbox, the collector, the
+bounded search and the hold of spills until their word is read.
 
 No error was found in any of the four configurations, and every variant of ``make model-variants`` failed with its
 own counterexample.
@@ -150,9 +150,10 @@ What it leaves out
   any interleaving of the QPs.
 * The spill ring never wraps, because at most three transmit events are sent per QP, and its places are never
   taken again. A ring read is issued when its record is taken and goes to context memory ahead of every later
-  spill. The ring model covers the wrap and the hold of later words behind a rewind.
-* The rewind engine is one read per record. Its search of several words, the lane decode and the numbering of
-  rewind records that keeps a slice's requests behind its earlier rewinds are not modelled.
+  spill, so the hold of a later spill in the inbox is not modelled here. The ring model covers the wrap, that hold
+  until the spill's word has been read, and the collector's snapshot.
+* The rewind engine is one read per record. Its search of several words with reads in flight, the lane decode and
+  the numbering of rewind records that keeps a slice's requests behind its earlier rewinds are not modelled.
 * A timeout of an evicted QP (``EV_TIMEOUT``) is applied without the rewind record that it emits in the RCC when
   the QP's oldest message is spilled. With that record the check took 393 s at 3 threads (12.4 million states),
   past the limit. It takes the same record, read and collector snapshot as the rewind of a NAK, which is
@@ -273,10 +274,12 @@ victim QP, hits a way that now belongs to B.
 Ring model
 ----------
 
-``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the whole words on their way to the
-ring and one rewind, each step one action: a transmit event, an ACK of any number of messages, a NAK into any
-outstanding message, a timeout, a word reaching memory, and the rewind engine reading one ring place. Messages are
-one PSN each and numbered, and a ring place holds the number of the message whose boundary it holds.
+``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the spill records in the inbox, the
+words in the spill collector and one rewind, each step one action: a transmit event, an ACK of any number of
+messages, a NAK into any outstanding message, a timeout, a spill record moving from the inbox to the collector, the
+collector writing its head word, the rewind engine taking its record, and the port accepting the engine's read of
+one ring word. Messages are one PSN each and numbered, and a ring place holds the number of the message whose
+boundary it holds.
 
 What it covers
 ~~~~~~~~~~~~~~
@@ -287,9 +290,13 @@ What it covers
 * An ACK that reaches the slots' first message emptying the ring, and every other ACK only moving ``snd_una``.
 * A NAK, which goes to slot 0 when its ACK part leaves the ring empty and to a rewind otherwise, and a timeout,
   which goes to slot 0 with an empty ring and to a rewind otherwise.
-* The rewind record naming the newest words of the ring, its reads of each place at any time after the words that
-  were on their way before the record, and the inbox rule that holds a later word into the places that the record
-  names. Later words into other places pass the held ones.
+* The rewind record naming the newest entries that can hold its message, min(``spill_count``, the search limit,
+  ``msg_start`` - PSN taken to whole words), as the slice computes it.
+* The engine taking the record only after every older spill record has left the inbox, and reading the named words
+  in ring order, each read seeing memory under the collector's words, the newest last, as the collector's snapshot
+  gives it.
+* The inbox rule that holds a later spill into a named word until the engine's read of that word has been
+  accepted or the rewind is done, and lets later spills into other places pass the held ones.
 
 Sizes
 ~~~~~
@@ -302,7 +309,8 @@ Ring                4      two words, the smallest above the limit less one
 Limit               4      messages outstanding, two words of slots and ring
 Words searched      2      the smallest that holds the limit less one
 Messages            14     enough to wrap the ring several times
-Words on their way  3
+Inbox records       2      a held record and one that passes it
+Collector words     2      as in the design
 ==================  =====  ==========================================================
 
 The design's figures follow the same rules: 64 places hold the 35 ring entries that can be outstanding with one
@@ -311,40 +319,54 @@ slot in use, and nine words of four hold them.
 Properties
 ~~~~~~~~~~
 
-* Every outstanding message is cached or at its ring place, in memory or in a word on its way there.
+* Every outstanding message is cached or at its ring place, in memory, in the collector or in a spill record in
+  the inbox.
 * A place is only taken again when its entry is acknowledged.
 * A NAK with an empty ring finds its message in slot 0, and a timeout with an empty ring finds the oldest one there.
-* A rewind finds the message that it searches for, and no other.
+* A rewind finds the message that it searches for, and no other, among the entries that its record names.
 * A line with a ring keeps at least one slot, and the ring counts at most its places.
-* No state is stuck: a word that waits for a rewind is written once the rewind has sent its request.
+* No state is stuck: a spill record that waits for a rewind moves on once the rewind has read its word or sent its
+  request.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* Messages are one PSN each, so the decoding of a word's lengths and steps is not modelled. The RTL testbench's
-  runs with longer messages cover it.
-* One rewind at a time, and the rewind of a QP never waits behind another QP's. The numbering of rewind records
-  and the request fences are not modelled.
+* Messages are one PSN each, so the decoding of a word's lengths and steps is not modelled, and the search bound
+  is exact rather than an upper bound. The RTL testbench's runs with longer messages cover both.
+* One rewind at a time, and the rewind of a QP never waits behind another QP's. The numbering of rewind records,
+  the request fences and several rewind records of one QP waiting at once are not modelled.
+* The engine's reads are accepted one word at a time and decoded at once. The RTL keeps up to seven in flight,
+  but each takes its data when it is accepted, which is the step the model checks.
+* A QP past its limit, and the engine's error request for it, are not modelled; the transmit rule keeps the QP
+  within the limit.
 * Eviction is not a step of its own, because the evicted context keeps its ring fields and nothing else of the
   line changes. The fill and evict engine and the record inbox's order are in the message model.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-=====================  ==========================================  ==============================================
-Variant                Failure                                     Design answer
-=====================  ==========================================  ==============================================
-``ring_small``         place of an outstanding boundary taken      a ring of more places than the limit less one
-``ring_no_cap``        ring counts at most its places              the head moves on when a word is spilled into
-                                                                   a full ring
-``ring_search_short``  rewind finds another message                a rewind searches the newest words that hold
-                                                                   the limit less one
-``ring_no_hold``       rewind finds another message                a word into a place that an open rewind's
-                                                                   record names waits for the rewind
-``ring_empty_late``    rewind misses the message                   an ACK that reaches the slots' first message
-                                                                   empties the ring, so an empty ring tells that
-                                                                   the oldest message is cached
-=====================  ==========================================  ==============================================
+========================  ==========================================  ============================================
+Variant                   Failure                                     Design answer
+========================  ==========================================  ============================================
+``ring_small``            place of an outstanding boundary taken      a ring of more places than the limit less
+                                                                      one
+``ring_no_cap``           ring counts at most its places              the head moves on when a word is spilled
+                                                                      into a full ring
+``ring_search_short``     rewind finds another message                a rewind searches up to the newest words
+                                                                      that hold the limit less one
+``ring_bound_part_word``  rewind misses the message                   the bound ``msg_start`` - PSN is rounded up
+                                                                      to whole words
+``ring_no_hold``          rewind finds another message                a spill into a word that an open rewind
+                                                                      still has to read waits
+``ring_hold_at_take``     rewind finds another message                the hold lasts until the word's read is
+                                                                      accepted, not only until the engine takes
+                                                                      the record
+``ring_no_collector``     rewind misses the message                   a word still in the collector replaces the
+                                                                      memory data of a read
+``ring_empty_late``       rewind misses the message                   an ACK that reaches the slots' first message
+                                                                      empties the ring, so an empty ring tells
+                                                                      that the oldest message is cached
+========================  ==========================================  ============================================
 
 Testbench cases
 ---------------
