@@ -8,11 +8,16 @@ testbench run (``+test=...``), Murphi model (``make model``) or flow check
 that covers it, and says which of them does not pass yet. A check marked as
 not written or not run does not exist yet and covers nothing.
 
-The twelve testbench runs of sign-off's bench list pass: ``workload``,
-``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
-``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the twenty-five runs of the extra bench
-list in the sign-off configurations. The workload gives 1,000 ACK and 1,000
+Eleven of the twelve testbench runs of sign-off's bench list pass:
+``workload``, ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``,
+``hot_qp``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
+and ``crowded_merge``. ``spill`` fails in four sub-cases written for the
+removed boundary extension and refill engine, which allow 100 cycles for
+four NAKs into the rings of four slices that the one rewind engine serves
+in turn. Their requests arrive later, and the run's reference model finds
+every request correct. Of the 27 runs of the extra bench list in the
+sign-off configurations 26 pass, and ``refill_acked_spills``, a case of the
+removed refill engine, fails. The workload gives 1,000 ACK and 1,000
 transmit events per 1,000 cycles with the bench's seed. Two cases are
 listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
 ``workload_95`` (row L14), each below one ACK and one transmit event per
@@ -895,3 +900,137 @@ L5, L6, L9 to L11, L16, L17, L22, L25 and L26.
      - ``+test=hot_qp_alone``, ``+test=hot_qp_pair``, ``+test=hot_qp_lag``,
        ``+test=hot_qp_pair_lag``: 2,000 ACK and 2,000 TX in 2,000 cycles in
        every round, no context memory read and 436 to 500 ring writes
+
+Review of the rewind path
+-------------------------
+
+The whole-word spill plan was reviewed again from the requirements, the
+specification and the interface document. The review found the faults
+below and twelve unclear points, which the specification and the interface
+document now settle (rows P10 and P11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - P1
+     - high
+     - 200 QPs with five one-PSN messages outstanding each, an ACK of each
+       QP's oldest message per cycle. After T12 a QP holds slot {12} and
+       ring entries 8 to 11. The usual go-back-N NAK, for PSN 8, lies before
+       ``msg_start`` and goes through the rewind engine, so it misses the
+       11 cycles of requirement 4.
+     - None in the design. Keeping the oldest message cached for any number
+       of spilling QPs needs a ring read per four ACKs of each such QP,
+       about 0.9 context memory requests per cycle at 95% hits, and a
+       refill engine. The specification reads "a NAK that hits" as a NAK
+       into a cached message, states the conditions exactly and derives a
+       NAK into the ring as ``L`` + 27 cycles for a one-word search
+       (NAK latency).
+     - ``+test=nak_latency``, ``+test=nak_latency_sweep`` (11-cycle bound);
+       ``+test=spill_rate_200_nak`` (NAKs into the ring)
+   * - P2
+     - medium
+     - T0 to T3 fill the slots, T4 spills them and takes slot 0, ACK 3
+       leaves two messages outstanding. NAK 3 is one of the four newest
+       messages but lies in the ring, so "every NAK into one of the four
+       newest messages" is false.
+     - The NAK latency section states the exact condition: after the ACK
+       part the ring is empty, that is ``spill_count`` is 0 or the PSN is
+       not before ``msg_start``, and no earlier rewind of the QP is open.
+     - ``+test=nak_latency``
+   * - P3
+     - high
+     - Rewinds of nine words with two reads in flight take about 143
+       cycles each, so more than one NAK into the ring per 143 ACK-port
+       events, a burst of NAKs or a storm of timeouts stops the ACK port.
+     - The slice bounds the search to the newest min(36, ``msg_start`` -
+       ``snd_una``) entries, usually one word, and the engine keeps up to
+       seven reads in flight on tags 24 to 28, 30 and 31. A one-word
+       rewind takes ``L`` + 15 cycles of the engine and a nine-word one
+       ``L`` + 63 (Rewind).
+     - ``+test=spill_rate_200_nak`` (one NAK into the ring per 1,000
+       ACK-port events); ``make model`` (ring model, variant
+       ``ring_bound_part_word``)
+   * - P4
+     - high
+     - A hot QP spills into the oldest searched word of its own open
+       nine-word rewind about 32 cycles after the NAK. Held until the
+       rewind is done, its spills take all six credits of the slice and
+       stop the transmit port for about 80 cycles.
+     - A held spill is released once the engine's read of its word has
+       been accepted or the engine has found the message, which the
+       interface document's same-address order makes safe (Memory record
+       inbox).
+     - ``+test=nak_spill_wrap``, ``+test=collector_held_word``;
+       ``make model`` (ring model, variants ``ring_no_hold`` and
+       ``ring_hold_at_take``)
+   * - P5
+     - medium
+     - A search that stops early leaves a read in flight on a fixed tag,
+       and the next record reuses that tag while the read is outstanding.
+     - The engine leaves a search only once none of its reads is
+       outstanding, dropping the words that arrive after the find, and
+       takes the next record only after that.
+     - ``+test=spill``, ``+test=nak_spill_wrap`` (the testbench's context
+       memory model fails a tag reused while outstanding)
+   * - P6
+     - medium
+     - A QP with 41 one-PSN messages outstanding and no ACK gets a NAK for
+       PSN 0. The newest 36 entries start at PSN 4, and the first lane
+       ending at or after PSN 0 names WQE 4.
+     - The limit of 36 and the outcome past it are in the interface
+       document. The engine checks the found lane's first PSN and sends an
+       ``RQ_ERROR`` request with a pulse on ``spill_overflow`` when it is
+       after the PSN.
+     - ``make model`` (ring model, variant ``ring_search_short``); no
+       testbench run drives a QP past its limit into a rewind
+   * - P7
+     - low
+     - A line installed with one slot in use and 12 transmit events
+       replayed after it spills three words, not two.
+     - The specification gives ceil((12 + ``b`` - 4) / 4). Every spill
+       record reserves its own queue entry, so nothing was sized on two.
+     - ``+test=hot_qp_miss``
+   * - P8
+     - low
+     - A spill held in the inbox carries outstanding boundaries that are
+       neither cached nor at their place, against ordering rule 5.
+     - Rule 5 and the Full ring facts include spill records on their way
+       to the collector. The ring model checks it with the hold, the
+       snapshot and the overwrite.
+     - ``make model`` (ring model)
+   * - P9
+     - low
+     - A timeout starts a nine-word rewind, and a NAK of the same QP that
+       hits the slots 20 cycles later waits for that rewind's request.
+     - Stated in NAK latency as the fourth condition of the bound. The
+       bounded search shortens the wait to one round trip in the usual case.
+     - ``+test=order``, ``+test=locked_set``
+   * - P10
+     - low
+     - Unclear points U1 to U6: the meaning of "a NAK that hits", the
+       rewind record's first index, the count of a spill into a ring that
+       is not full, when the engine is idle, the use of the two segment
+       buffers, and the slice port ``fill_skip``.
+     - Specification: NAK latency, Rewind, Context updates. Interface:
+       Memory records and Slice partition ports. The two segment buffers
+       are required by requirement 1 and alternate per record, each using
+       64 entries.
+     - none needed
+   * - P11
+     - low
+     - Unclear points U7 to U12: the testbench's request credit return,
+       when a NAK keeps its queue entry, the eviction pair in the inbox,
+       the order of the record queue, the reason for the spill writes'
+       yield, and the ring words lost at a reset.
+     - Specification: Record credits, Memory record inbox, Context memory
+       port. Interface: Credits, Collisions and Resets. The testbench's
+       context memory model returns each request credit one cycle after the
+       request, so the port is not limited to 8 requests per round trip.
+     - none needed

@@ -149,6 +149,15 @@ arrive in PSN order, the first one starting at the QP's ``snd_nxt``. A
 message spans at most 65,536 PSNs, because a request gives the offset within
 its message in 16 bits.
 
+A QP may have at most 36 messages outstanding. The RCC keeps the
+boundaries of a QP's four newest messages cached and the older ones in its
+spill ring of 64 entries in context memory, and searches only the newest 36
+ring entries for a NAK or timeout. Past the limit the RCC never sends a
+request that names a wrong message. A NAK or timeout whose message the
+ring can no longer name gets an error request for its PSN instead, with
+WQE index and offset 0, and sets STATUS.spill_overflow. That request does
+not set the QP's ``error`` bit, and software must set the QP up again.
+
 .. list-table::
    :header-rows: 1
 
@@ -193,7 +202,9 @@ Retransmit requests
      - reserved
 
 The retry count saturates at 15. An error request reports that the retry
-count exceeded RETRY_MAX, and its WQE index and offset fields are 0. The RCC
+count exceeded RETRY_MAX, or that a QP past its limit of outstanding
+messages has a NAK or timeout whose message the spill ring can no longer
+name (see Transmit events). Its WQE index and offset fields are 0. The RCC
 does not block a QP after its error request, so software must stop the QP
 and set its context up again before it sends further events. Software cannot
 write a cached context, and the evict write of a cached line overwrites what
@@ -383,16 +394,13 @@ Responses may come back in any order.
      - ``{slot[3:0], line}``
      - fill slot ``slot`` (0 to 11) of the fill and evict engine, context
        line (``line`` = 0) or boundary line (``line`` = 1)
-   * - 28, 30
+   * - 24 to 28, 30, 31
      - fixed
-     - rewind, alternating per read with 28 first, so two reads can be in
-       flight
+     - rewind ring reads, seven read slots used in turn in this order, so
+       up to seven reads can be in flight
    * - 29
      - fixed
      - overflow ring entry of the evicted-armed table
-   * - 24 to 27, 31
-     - none
-     - never used
 
 Credits
 ~~~~~~~
@@ -407,12 +415,21 @@ one-cycle pulse on ``cm_rsp_credit`` two cycles after the response, once the
 response has passed its pin register. Neither side may return more credits
 than it has received.
 
+A request credit returned on ``cm_req_credit`` at most five cycles after
+its request was on ``cm_req_valid`` can be spent on the request eight
+cycles after that one, so the port can send a request in every cycle. DMA that
+returns a request credit only with the response limits the port to 8
+requests per read latency, which is below the throughput figures of the RCC
+specification. The testbench's context memory model returns each credit one
+cycle after its request.
+
 Ordering
 ~~~~~~~~
 
 DMA must serve requests to one address in order, so a read after a write to
-the same address returns the written data. Requests to different addresses
-may complete in any order. The RCC sends a fill read of a QP's lines only
+the same address returns the written data, and a read before a write to the
+same address returns the data from before the write. Requests to different
+addresses may complete in any order. The RCC sends a fill read of a QP's lines only
 after all writes of that QP's lines that it has already decided on.
 
 Restart handshake
@@ -505,9 +522,10 @@ and STATUS.mbist_active are ``clk``-domain levels read through
 synchronizers, so a read can lag an event by a few cycles. The sticky bits
 are kept in ``pclk`` and are set by events carried back on the configuration
 handshake. STATUS.spill_overflow is set by every ring word spilled into a
-full ring that no ACK has passed since it began, which happens only past the
-limit of 36 messages outstanding (see Full ring in the RCC specification),
-and a STATUS_CLR keeps it clear until the next such word.
+full ring that no ACK has passed since it began, and by every error request
+for a NAK or timeout whose message the ring can no longer name. Both happen
+only past the limit of 36 messages outstanding (see Transmit events), and a
+STATUS_CLR keeps the bit clear until the next such event.
 
 Test access
 -----------
@@ -628,7 +646,8 @@ the input and output delays derived in the RCC specification.
        ``fill_mshr[2:0]``, ``fill_skip[4:0]``, ``fill_qpn[23:0]``,
        ``fill_data[127:0]``
      - in, out, in
-     - install and replay beats. ``fill_skip`` is not used
+     - install and replay beats. ``fill_skip`` carries no information
+       since the refill was removed, and the slice leaves it unconnected
    * - ``req_valid``, ``req_data[95:0]``, ``req_credit``
      - out, out, in
      - requests, in the ``rtx_data`` format, with the number of rewind
@@ -709,7 +728,9 @@ Memory records
    * - 3
      - never used
    * - 4 rewind
-     - ``mem_index[5:0]`` = the ring index of the first word to search.
+     - ``mem_index[5:0]`` = ``spill_head`` + ``spill_count`` - ``n``
+       modulo 64, the ring index of the first word to search, where ``n``
+       is the count of entries to search in ``mem_data[39:32]``.
        ``mem_data`` holds the fields in the table below
 
 The ``mem_data`` bits of a rewind record not listed here are 0.
@@ -726,9 +747,9 @@ The ``mem_data`` bits of a rewind record not listed here are 0.
    * - 28
      - kind of the request: 0 ``RQ_NAK``, 1 ``RQ_TIMEOUT``
    * - 39:32
-     - entries to search, four per word: the newest min(36, ``msg_start``
-       - ``snd_una``) entries of the ring rounded up to whole words, at most
-       ``spill_count``
+     - ``n``, the entries to search, four per word: min(``spill_count``, 4
+       x ceil(min(36, ``msg_start`` - ``snd_una``) / 4)), taken on the line
+       after the NAK's ACK part
    * - 91:88
      - number of the rewind record, counted per slice modulo 16
 
@@ -818,7 +839,8 @@ either order.
        flight. Its request names the message as it stood when the NAK or
        timeout was applied. New boundaries of the QP spill in whole words,
        and a word that takes a place that the rewind searches waits in the
-       top until the rewind is done.
+       top until the rewind's read of that word has been accepted, or until
+       the rewind has found its message.
    * - Eviction of a QP with a rewind in flight
      - The rewind sends its request. The evicted context keeps its ring
        fields, and the rewind's search is held against new words of the
@@ -826,7 +848,9 @@ either order.
    * - Spill write against a rewind read of the same ring word
      - A rewind reads only after the spill records that reached the top
        before it have been taken. A word still in the spill collector when
-       the read is accepted replaces the memory data.
+       the read is accepted replaces the memory data. A spill released after
+       the read was accepted is written after the read, which returns the
+       data from before the write.
    * - Timer expiry against an ACK or NAK of the same QP
      - Applied in pipeline order. A timeout request is issued only if the
        line is still armed and its deadline reached when the sweep or
@@ -866,8 +890,9 @@ either order.
      - While any controller runs, ``ack_ready`` and ``tx_ready`` are 0,
        ``rtx_valid`` and ``rxbus_out_valid`` are 0, and the events inside
        the RCC are lost. Cached contexts are lost, including updates not yet
-       written back, and so are ring words that the spill collector has not
-       yet written. The
+       written back, and so are ring words not yet written to context
+       memory, whether in the spill collector or in spill records in the
+       slices' record queues or the inbox, held ones included. The
        restart handshake runs afterwards. Software must set every QP with
        messages outstanding up again in context memory before it resumes
        traffic.
@@ -893,9 +918,11 @@ which the ready output has returned to 1.
        handshake runs. ``ack_ready`` and ``tx_ready`` fall in the cycle in
        which ``rst_n`` is asserted. After release, the tag clear runs and
        ``ack_ready`` and ``tx_ready`` stay 0 until it and the handshake
-       complete. Cached contexts are lost, and so are ring words that the
-       spill collector has not yet written, so software must set every QP with messages
-       outstanding up again. The configuration returns to the ``pclk`` register
+       complete. Cached contexts are lost, and so are ring words not yet
+       written to context memory, whether in the spill collector or in
+       spill records in the slices' record queues or the inbox, held ones
+       included, so software must set every QP with messages outstanding up
+       again. The configuration returns to the ``pclk`` register
        values. STATUS sticky bits that are already set stay set. APB and the
        TAP are not affected, and an MBIST run in progress is aborted and
        starts again after release if its start bit is still 1.

@@ -475,9 +475,12 @@ entry. ``retry`` saturates at 15.
    * - transmit (WQE ``w``, last PSN ``e``)
      - The message starts at ``snd_nxt``. If a slot is free, ``{w, e}`` is
        appended as the next slot. Otherwise the four slots are spilled as
-       one ring word at ring index ``spill_head + spill_count`` (modulo 64)
-       by the rules under Full ring, ``{w, e}`` becomes slot 0 alone and
-       ``msg_start`` becomes ``snd_nxt``. Then ``snd_nxt`` becomes ``e +
+       one ring word at ring index ``spill_head + spill_count`` (modulo 64),
+       ``spill_count`` grows by 4, or ``spill_head`` moves on by 4 when
+       ``spill_count`` is already 64 (see Full ring), ``{w, e}`` becomes
+       slot 0 alone and ``msg_start`` becomes ``snd_nxt``. When the same
+       operation's ACK part empties the ring, the word goes to the new
+       ``spill_head`` and ``spill_count`` becomes 4. Then ``snd_nxt`` becomes ``e +
        1``, ``last_wqe`` becomes ``w``, the timer is armed, and an unarmed
        timer gets ``deadline`` = now + TIMEOUT.
    * - ACK (PSN ``p``)
@@ -579,7 +582,9 @@ Before the install, a transmit event that follows one of its own QP parks
 until four events of its QP are parked, the first one included, and then
 waits at the head in the same way. The list and the transmit FIFO then hold
 at most 12 transmit events of the QP at the install, which reach the line
-ahead of the ACKs that trail them and spill at most two ring words. A
+ahead of the ACKs that trail them and spill at most ceil((12 + ``b`` - 4) /
+4) ring words for a line installed with ``b`` slots in use, so three at
+most. Each spill record reserves its own queue entry at the choice. A
 longer list would make the replays of the QP take every slot of the slice
 for as long as it lasts. While the transmit event waits, the transmit FIFO
 fills and the transmit port stops until the install.
@@ -675,9 +680,11 @@ the newest 31 of the ring. The oldest word is then acknowledged.
 
 These rules keep two facts, which the rewind and the evict rely on:
 
-* Every outstanding ring entry is at its place in context memory or in the
-  spill collector. A place is only taken again when its entry is
-  acknowledged.
+* Every outstanding ring entry is at its place in context memory, in the
+  spill collector, or in a spill record on its way to the collector (in
+  S4, the record queue, the inbox or its output register), which every
+  later rewind of its QP waits for. A place is only taken again when its
+  entry is acknowledged.
 * At most 35 ring entries are outstanding, one slot at least being in use,
   and they are the newest of the ring, so they lie in its newest nine
   words.
@@ -688,7 +695,9 @@ oldest messages. One case is certain: ``ring_fresh`` in the context line is
 set when a word is spilled into an empty ring and cleared by every ACK that
 moves ``snd_una``, so a word spilled into a full ring while it is set finds
 all 64 entries outstanding. Its QP is past the limit, and the slice pulses
-``spill_overflow``. The word still takes the oldest word's places.
+``spill_overflow``. The word still takes the oldest word's places. Past the
+limit the rewind engine also refuses a message that the ring can no longer
+name (see Rewind), so no request names a wrong message.
 
 An evicted context keeps its ring fields, and an install brings them back.
 
@@ -751,13 +760,17 @@ in the table.
      - at S3, usable by the choice in the same cycle, and the rest at S4.
        At S3 an operation keeps its entry only when it is a transmit event
        into a line whose four slots are full, or a NAK or timeout of a line
-       whose ring is not empty.
+       whose ring is not empty, both judged on the line before the update.
+       An entry kept by a NAK whose ACK part empties the ring is returned
+       at S4.
 
 Memory records wait in a queue of 7 entries (``MEM_QUEUE_DEPTH``). A record
 leaves the queue only with one of the slice's 6 memory credits of the top
 (``MEM_CREDITS``), which the top returns as described under Memory record
 inbox, and the first evict record of a fill leaves only with two, so that
-the two evict records leave in consecutive cycles. The queue grants the next
+the two evict records leave in consecutive cycles. The queue is strictly
+first in, first out, so a first evict record that waits for two credits
+also holds the records behind it. The queue grants the next
 record its credit a cycle ahead, so ``mem_valid`` comes from a flop. An entry
 is free again in the cycle in which its record leaves, and the choice counts
 it at once. A record in every cycle therefore holds an entry for six cycles,
@@ -989,24 +1002,36 @@ of arrival for evict, spill and rewind records, and takes one record per
 cycle, round robin over the slices. Within a slice these rules hold:
 
 * Evict and spill records keep their order among themselves, except that
-  they pass a spill that waits for a rewind as below. The two evict records
-  of a fill are taken together, and no spill is taken between them, so the
-  second one also passes a spill that the first one passed and whose rewind
-  has finished in the meantime.
+  they pass a spill that waits for a rewind as below. Once the first evict
+  record of a fill is taken, the inbox takes records of no other slice and
+  no spill until the second one is taken, which waits only for room in the
+  victim queue. The second one therefore also passes a spill that the first
+  one passed and whose hold has ended in the meantime.
 * Rewind records keep their order among themselves and are never taken
   while an older evict or spill record of their slice waits, so that the
   ring read of a rewind sees every word spilled before it.
 * Evict and spill records can pass any number of waiting rewind records.
-* A spill into the ring places that an older rewind record of its QP
-  searches waits while that record waits in the inbox, sits in the output
-  register or is in the rewind engine, so that the search sees the ring as
-  it stood when the record was made. A later spill of the QP into the same
-  places waits for the same rewind, so the writes of one word stay in order.
+* A spill into the ring places that an older rewind record of its QP and
+  slice searches waits while that record waits in the inbox or sits in the
+  output register. Once the rewind engine has the record, the spill waits
+  only until the engine's read of the word that holds those places has been
+  accepted by the context memory port, or until the engine has found the
+  message and reads no more. A later spill of the QP into the same places
+  waits as long, so the writes of one word stay in order.
 
-The last rule is needed under the limit too. A rewind searches the newest
-nine words of the ring, and a QP that keeps sending spills a new word every
-four transmit events, so seven more words, 28 messages, take the oldest of
-the searched places once the ring is full.
+The last rule is needed under the limit too. A rewind searches up to the
+newest nine words of the ring, and a QP that keeps sending spills a new
+word every four transmit events, so seven more words, 28 messages, take the
+oldest of the searched places once the ring is full. The RCC interface
+document states under Ordering that DMA must serve requests to one address
+in order, so a read sent before a write to the same address returns the
+data from before the write. A spill released after the read of its word was
+accepted reaches the spill collector at least three cycles later, after the
+collector's snapshot for that read was taken, and its write goes on
+``cm_req`` after the read, so the read sees the ring as it stood when the
+rewind record was made. In the usual one-word search the hold lasts from
+the record until that one read is accepted, a few cycles, so a spill of the
+QP that comes 28 messages later is not held at all.
 
 A record taken out of the inbox reaches its unit in the next cycle from an
 output register, because those units sit toward the east end of the spine. The
@@ -1046,32 +1071,93 @@ therefore never waits for the collector.
 Rewind
 ~~~~~~
 
-A rewind record carries the PSN to search for (the NAK's PSN, or ``snd_una``
-for a timeout), the retry count and kind of the request, and the ring words
-to search. Every outstanding ring entry holds at least one PSN from
-``snd_una`` to ``msg_start``, so at most min(36, ``msg_start`` -
-``snd_una``) of them are outstanding, and they are the newest of the ring
-(see Full ring). The record names that many of the newest entries, taken to
-whole words, at most nine words and never more than the ring holds. The
-engine sizes the search in the cycle after it takes the record and then
-reads the words in ring order with two reads in flight, taking each word
-from its collector snapshot when there is one. It decodes the lanes of each
-word in ring order, one lane per cycle, and stores each message's WQE
-index, first PSN and last PSN in one of the two segment buffers. The first
-lane whose last PSN is not before the searched PSN holds the message, and
-the engine stops reading once it has found it, after at most nine reads.
-It then reads that message's entry back from the segment buffer and sends
-the request with its WQE index and the offset of the PSN from its first
-PSN. Spills of the QP into the places that it searches wait in the inbox
-until the engine is done with the record, so the search sees the ring as it
-stood when the record was made, even after the slice has spilled new words
-into those places. The request goes to the request arbiter, into a
-register beside the arbiter that holds one request. The engine takes the
-next rewind record only once that register is empty.
+A rewind record carries the PSN to search for (the NAK's PSN, or
+``snd_una`` for a timeout), the retry count and kind of the request, and
+the part of the ring to search as a first ring index and a count of
+entries. Each message spans at least one PSN, so the message that holds a
+PSN ``p`` before ``msg_start`` lies among the newest ``msg_start`` - ``p``
+ring entries. After the ACK part of a NAK, ``p`` is ``snd_una``, so the
+slice computes at S4
 
-Under the limit the searched PSN is outstanding, so its message is among
-the searched words. A QP past its limit can miss it, and the engine then
-sends an ``RQ_ERROR`` request for the PSN.
+* entries to search ``n`` = min(``spill_count``, 4 x ceil(min(36,
+  ``msg_start`` - ``snd_una``) / 4)), with the difference taken modulo
+  2\ :sup:`24`,
+* first index = ``spill_head`` + ``spill_count`` - ``n``, modulo 64.
+
+That is at most nine words, and one word for a NAK into one of the four
+newest ring entries, which is the usual go-back-N NAK of a QP that keeps
+five to eight messages outstanding.
+
+The engine takes one record at a time. It sizes the search in the cycle
+after it takes the record and then issues the reads of the named words in
+ring order, one per cycle, with up to seven in flight on the tags 24 to
+28, 30 and 31 (one tag per read slot, used in turn). Each read slot holds
+the answer of its read, and the word is taken from the spill collector's
+snapshot instead when there is one (see Spill collector). The engine
+decodes the lanes of each word in ring order, one lane per cycle, and
+stores each message's WQE index, first PSN and last PSN at its ring place
+in a segment buffer. The first lane whose last PSN is not before ``p``
+holds the message. The engine then issues no more reads, lets the reads
+still in flight answer and drops their words, reads the message's entry
+back from the segment buffer and sends the request with its WQE index and
+the offset of ``p`` from its first PSN. The two segment buffers alternate
+per record, and a record uses the 64 entries that match the ring places.
+
+The request goes into a register beside the request arbiter, which holds
+one request. The engine is idle, and takes the next record, only once that
+register has taken its request, and it leaves the search only when none of
+its reads is outstanding, so a tag is never reused while its read is in
+flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Engine step, in cycles, with a context memory read latency ``L``
+     - 1 word
+     - 9 words
+   * - take the record and size the search
+     - 2
+     - 2
+   * - first read accepted to its answer in the read slot
+     - ``L`` + 3
+     - ``L`` + 3
+   * - decode, 6 cycles per word, and see the result
+     - 7
+     - 55
+   * - read the segment buffer and load the request register
+     - 3
+     - 3
+   * - engine busy per record
+     - ``L`` + 15
+     - ``L`` + 63
+   * - the same with ``L`` = 25
+     - 40
+     - 88
+
+``L`` counts from the cycle in which the read is on ``cm_req_valid`` to the
+cycle in which its answer is on ``cm_rsp_valid``.
+With seven reads in flight, the answers of a nine-word search arrive
+faster than the lanes are decoded, so decoding sets the pace after the
+first answer. The engine carries one rewind per 40 cycles in the usual
+case of a one-word search with ``L`` = 25, so NAKs and timeouts into the
+ring at up to one per 40 cycles build no backlog, and at up to one per 88
+cycles when every search is nine words. At one NAK into
+the ring per 1,000 ACK-port events, the engine is busy about 4% of the time
+and the ACK port loses no cycle (the ``spill_rate_200_nak`` run). The
+transmit port loses one cycle in that run, to the hold of a transmit event
+behind a NAK of its QP under Ingress, which any NAK can cause. A burst
+of NAKs or timeouts into the ring queues in the inbox and, once a slice's
+rewind records fill its free credits of the top, holds that slice's further
+NAKs and timeouts in its ACK FIFO.
+
+A QP past its limit of 36 messages outstanding can have a searched PSN
+whose message is older than every searched lane. The first lane whose last
+PSN is not before ``p`` then starts after ``p``, so the engine compares
+that lane's first PSN with ``p``. When it is after ``p``, or when no lane
+matches, the engine sends an ``RQ_ERROR`` request for ``p`` with WQE index
+and offset 0 and pulses ``spill_overflow`` to STATUS, because the ring can
+no longer name the message. The context's ``error`` bit is not set.
 
 A slice numbers its rewind records modulo 16, and each request carries the
 number of rewind records that the slice emitted before it. The arbiter holds
@@ -1094,8 +1180,11 @@ The port sends one request per cycle while it holds a request credit, chosen
 by fixed priority in this order: victim writes, fill reads, spill writes,
 overflow ring writes, overflow ring reads, rewind reads. Once a request
 after the spill writes has waited eight cycles, the spill writes yield until
-one of those requests is sent, because spill writes of four slices can come
-in every cycle and would keep the ring reads out for good. Every
+one of those requests is sent. Spill writes average at most one per four
+transmit events, but they come in bursts, for example when the spills held
+behind a rewind are released together, and with the victim writes and fill
+reads above them a burst could otherwise keep the rewind and overflow ring
+reads out for its whole length. Every
 read owns a fixed tag and the storage for its answer, as given in the RCC
 interface document, so a response goes straight from the pin register to its
 client and its credit is returned in the next cycle. There is no response
@@ -1112,31 +1201,52 @@ These rules hold at all times:
 * No slice ever waits for the miss queue.
 * A fill read for a QP is never issued ahead of that QP's victim write.
 * Evicted armed QPs never block a fill or an install.
-* Every outstanding boundary is cached or at its place in the spill ring,
-  in context memory or in the spill collector, and a rewind finds the
-  message that holds its PSN.
+* Every outstanding boundary is cached, or at its place in the spill ring
+  in context memory or in the spill collector, or in a spill record on its
+  way to the collector, which every later rewind of its QP waits for. Under
+  the limit a rewind finds the message that holds its PSN.
 * The requests of a QP leave ``rtx_data`` in the order of its events.
 * An event accepted on the ACK port takes effect after every transmit event
   of its QP accepted in an earlier cycle.
 
 The first five rules, together with the slice pipeline, line forwarding and
 write buffers, were checked by the Murphi models before the RTL of those
-units was written. Their findings and what each model leaves out are given
+units was written. The ring model checks the fifth rule with the hold of
+spills until their word is read, the bounded search, the full-ring
+overwrite and the collector's snapshot. Their findings and what each model leaves out are given
 in the document on the Murphi models.
 
 NAK latency
 -----------
 
-A NAK that hits a cached boundary must reach ``rtx_data`` within 11 cycles
-when nothing contends. That is a NAK of a cached QP whose PSN, after its
-ACK part, lies in a message cached in the boundary line: the QP's ring is
-empty, or the PSN is not before ``msg_start``, in which case the ACK part
-empties the ring. A ring stays empty until a transmit event finds the four
-slots full, so every NAK of a QP that has not had more than four messages
-outstanding since its ring was last emptied is one. Latency is counted from the cycle in which the NAK is
-taken on ``ack_data`` to the cycle in which its request is presented on
+Requirement 4 bounds a NAK that hits at 11 cycles without contention. The
+cached slots hold a QP's newest messages, so this design reads "hits" as
+hitting a cached message, and the bound holds for a NAK exactly when all of
+these are true as it is applied at S3:
+
+* the QP's line is cached and no event of the QP is parked,
+* the NAK takes the retry count past RETRY_MAX, so that the slice issues
+  its error request, or it is not stale (its PSN is not before ``snd_una``
+  and is before ``snd_nxt``) and after its ACK part the ring is empty, that
+  is ``spill_count`` is 0 or the NAK's PSN is not before ``msg_start``,
+* no rewind record of the QP with an earlier number is still open (see
+  Rewind), because the request waits behind that rewind's request.
+
+A ring stays empty until a transmit event finds the four slots full, so
+every NAK of a cached QP that has not had more than four messages
+outstanding since its ring was last emptied meets the second condition. A go-back-N NAK names the QP's oldest outstanding message, because
+its ACK part moves ``snd_una`` to its PSN, and for a QP with a ring that
+message is in the ring. Keeping the oldest message cached instead, for any
+number of spilling QPs, would need a ring read for every four ACKs of each
+spilling QP, in time for the next NAK. At one ACK per cycle and 95% hits
+that is about 0.9 context memory requests per cycle with the spill writes,
+fills and victim writes, and a refill engine beside the rewind engine, so
+the design keeps the newest messages cached (design review, row P1).
+
+Latency is counted from the cycle in which the NAK is taken on
+``ack_data`` to the cycle in which its request is presented on
 ``rtx_data``. The table gives the cycle in which each register on the path
-holds the NAK.
+of a NAK within the bound holds the NAK.
 
 .. list-table::
    :header-rows: 1
@@ -1181,12 +1291,23 @@ arbiter's input register for each slice takes the request straight from the
 slice's pins, because the wire to the arbiter leaves no time for logic.
 At most one more stage may be added on this path. A NAK whose QP has a
 waiting ACK takes one cycle more, because that ACK issues just ahead of it.
-A NAK whose request arrives at the arbiter while a rewind of its slice is
-open takes two cycles more (see Rewind). A NAK into a ring message goes
-through the rewind engine and is bounded by a context memory round trip
-instead. Because the cached slots hold the newest messages, that is every
-NAK that points before ``msg_start``, which includes the usual go-back-N
-NAK of a QP that keeps more than four messages outstanding.
+A NAK whose request arrives at the arbiter while a rewind record of another
+QP of its slice is open takes two cycles more, and one that follows an open
+rewind record of its own QP waits for that rewind's request.
+
+A NAK into the ring takes the same path to S4, and then its rewind record
+leaves the slice at cycle 8 (west) or 9 (east), enters the inbox in the
+next cycle and reaches the rewind engine from the inbox's output register
+one cycle later. With the engine idle and a one-word search, the request is
+in the engine's request register ``L`` + 14 cycles after the take (see
+Rewind), in the arbiter's register one cycle later and on ``rtx_data`` one
+cycle after that. Without contention a NAK into the ring therefore takes
+``L`` + 26 cycles in a west slice and ``L`` + 27 in an east slice, 52 cycles
+for ``L`` = 25, and 48 cycles more for a nine-word search. The
+``spill_rate_200_nak`` run measures 52 cycles for a NAK into the ring of
+``u_slice3`` in five of its seven NAKs, 53 in one, with the testbench's
+context memory. Its seventh NAK found its message in the slots, read no
+ring word and took 41 cycles under the full load of both ports.
 
 Test
 ----

@@ -25,14 +25,14 @@ The RTL carries the design repairs of the spill ring and the rewind engine,
 the evicted-armed table's overflow ring, the order of injected timeouts, the
 coalescing window's merge rule, the hold of a hot QP's transmit events, the
 sweep's request credits, the MBIST done ordering, the clearing of sticky
-events by `presetn`, the 50 um bump pitch, the replay locks, the record
-inbox and the deferred refill. The spill ring has 64 entries in an address
-region of its own, and its refills skip every acknowledged entry. A spill
-collector of 128 entries keeps each ring word open until it is complete,
-and the refill contexts take turns for their read tags. The boundary
-extension keeps a hot line's newest boundaries after its ring, memory
-records reserve an entry of the slice's record queue rather than a credit
-of the top, and operations with a transmit event ask for no refill. Against
+events by `presetn`, the 50 um bump pitch, the replay locks and the record
+inbox. The four cached boundary slots of a QP hold its newest messages and
+spill as one whole word into a spill ring of 64 entries in an address
+region of its own, through a spill collector of two words. Nothing is read
+back from the ring except by the rewind engine, for NAKs and timeouts into
+it, which searches only the words that can hold the PSN with up to seven
+reads in flight. Memory records reserve an entry of the slice's record
+queue rather than a credit of the top. Against
 the specification's 24,000 cells per slice and 16,000 for the top's own
 logic, both levels miss their size at synthesis (66,884 and 193,340), so
 neither can be signed off on size alone. Every miss stands in
@@ -64,9 +64,9 @@ views and are estimates.
 | Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, no refill read | bench `+test=hot_qp_lag` | yes |
 | Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, about 300 ring writes and no refill read in each | bench `+test=hot_qp_pair_lag` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
-| NAK hit, `ack_data` pin to `rtx_data` pin | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running | bench `+test=nak_latency`, `+test=nak_latency_sweep` | yes |
+| NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 50 on average and 53 at worst with context memory at 24 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=spill_rate_200_nak` | yes, for NAKs into cached messages only |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 27 of 27 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 11 of 12 in the design's bench list at each level (`spill` fails) and 26 of 27 in the extra list (`refill_acked_spills` fails); 2 listed misses (above) | `signoff run ... --only lock,design,bench` at each level, the extra list run one by one | no |
 | Line and branch coverage | at least 90% each | slice 99.3% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 18 of 20 | `signoff run --only mutants` | yes |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top on this RTL -0.333 ns after its clock tree (run U, not routed); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | slice yes, top no |
@@ -79,7 +79,7 @@ views and are estimates.
 | Hold buffers and delay cells | under 10% of area | slice 4.9% routed (run rcc_slice-flow-14, stage report); top 7.0% after the clock tree on this RTL (run U), 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | slice 4 chains of 2,584 to 2,585 flops on this RTL (run rcc_slice-flow-14); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.257% (1.8 mV) over its M6 pins (run rcc_slice-flow-14); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-14 and of run M (`make check-ir-drop`) | no |
-| Murphi models | no error within 5 minutes each | messages 110 s, with `rst_n` 10 s, pipeline 64 s, ring 10 s (at 3 threads, with the extension after the ring), no error; every variant fails with its counterexample; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
+| Murphi models | no error within 5 minutes each | messages 93 s, with `rst_n` 8 s, pipeline 57 s, ring 2 s (4 threads), no error; all fifteen variants fail with their counterexamples; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
 
@@ -123,10 +123,17 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
 scratch probes that are not part of this commit:
 
-- A slice's six memory credits can all be held by rewind records that wait
-  for the one rewind engine, when NAKs into spilled messages of all four
-  slices come faster than it serves them (38 to 71 cycles a rewind). The
-  slice then applies no event for hundreds of cycles, and its timer sweep,
+- Requirement 4's 11 cycles are met only for a NAK into a cached message.
+  The slots keep a QP's newest messages, so the usual go-back-N NAK of a QP
+  with more than four messages outstanding goes through the rewind engine
+  and takes the context memory latency plus 27 cycles (specification, NAK
+  latency; design review, row P1).
+- The rewind engine serves one record at a time, 40 cycles for a one-word
+  search and 88 for a nine-word one with context memory at 25 cycles. A
+  slice's six memory credits can all be held by rewind records that wait
+  for it, when NAKs or timeouts into the rings of all four slices come
+  faster than that, for example a timeout of many QPs at once. The
+  slice then applies no event until they drain, and its timer sweep,
   which needs no credit, can time out a QP whose accepted ACK still waits
   (QP 20517 of the spill run's random phase with seed 7 got a timeout with
   the old PSN). The specification sets no bound on how long an accepted
@@ -144,8 +151,23 @@ scratch probes that are not part of this commit:
   the RCC is derived in the specification and not proved by a check.
 - In slices 1 and 3 a later transmit event can pass an injected timeout
   that waits in the east register; the interface leaves that order free.
-- The rewind engine issues an error request when the NAK's PSN is not in
-  the ring, and that case does not set the context's error bit.
+- Past the limit of 36 messages outstanding, the rewind engine sends an
+  error request and sets STATUS.spill_overflow for a NAK or timeout whose
+  message the ring can no longer name, and that case does not set the
+  context's error bit. No bench case drives a QP past its limit into a
+  rewind.
+- A transmit event that finds a NAK of its QP in its slice's skid waits for
+  the ACK-port events on the path, and with the two-entry transmit skids
+  that can cost the transmit port a cycle: `spill_rate_200_nak` takes 999
+  transmit events per 1,000 cycles, `tx_ready` low for one cycle of 5,000
+  with seven NAKs, and fails on it. The ACK port loses no cycle there.
+  In the same run one NAK that found its message in the slots took 41
+  cycles under the full load of both ports; its cause was not analysed.
+- `spill` fails in four sub-cases written for the removed boundary
+  extension and refill engine, which allow 100 cycles for four NAKs into
+  the rings of four slices that the rewind engine serves in turn; the
+  requests arrive later and are correct. `refill_acked_spills` tests the
+  removed refill engine and fails.
 - The MBIST done ordering is shown at the pins only for a capture one clk
   cycle apart (`mbist_done_order` holds tck low for whole clk periods); two
   synchronizers resolving one edge differently cannot be shown in a
