@@ -420,8 +420,7 @@ its request was on ``cm_req_valid`` can be spent on the request eight
 cycles after that one, so the port can send a request in every cycle. DMA that
 returns a request credit only with the response limits the port to 8
 requests per read latency, which is below the throughput figures of the RCC
-specification. The testbench's context memory model returns each credit one
-cycle after its request.
+specification.
 
 Ordering
 ~~~~~~~~

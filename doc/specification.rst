@@ -77,7 +77,7 @@ own logic. Both levels miss these counts.
      - about 112,000
    * - Synthesis
      - 57,673 (``make slice-synth`` on this RTL)
-     - 97,113 (``make ci-top-synth`` on this RTL)
+     - 101,381 (``make top-synth`` on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs
      - 63,134 (run ``rcc_slice-flow-10``)
@@ -1022,16 +1022,16 @@ cycle, round robin over the slices. Within a slice these rules hold:
 The last rule is needed under the limit too. A rewind searches up to the
 newest nine words of the ring, and a QP that keeps sending spills a new
 word every four transmit events, so seven more words, 28 messages, take the
-oldest of the searched places once the ring is full. The RCC interface
-document states under Ordering that DMA must serve requests to one address
-in order, so a read sent before a write to the same address returns the
-data from before the write. A spill released after the read of its word was
-accepted reaches the spill collector at least three cycles later, after the
-collector's snapshot for that read was taken, and its write goes on
-``cm_req`` after the read, so the read sees the ring as it stood when the
-rewind record was made. In the usual one-word search the hold lasts from
-the record until that one read is accepted, a few cycles, so a spill of the
-QP that comes 28 messages later is not held at all.
+oldest of the searched places once the ring is full. The Ordering rules of
+the context memory port in the RCC interface document begin "DMA must serve
+requests to one address in order", so a read sent before a write to the
+same address returns the data from before the write. A spill released
+after the read of its word was accepted reaches the spill collector at
+least three cycles later, after the collector's snapshot for that read was
+taken, and its write goes on ``cm_req`` after the read, so the read sees
+the ring as it stood when the rewind record was made. In the usual
+one-word search the hold ends a few cycles after the engine takes the
+record, long before the QP can spill into the searched word again.
 
 A record taken out of the inbox reaches its unit in the next cycle from an
 output register, because those units sit toward the east end of the spine. The
@@ -1084,9 +1084,9 @@ slice computes at S4
   2\ :sup:`24`,
 * first index = ``spill_head`` + ``spill_count`` - ``n``, modulo 64.
 
-That is at most nine words, and one word for a NAK into one of the four
-newest ring entries, which is the usual go-back-N NAK of a QP that keeps
-five to eight messages outstanding.
+That is at most nine words, and one word when ``p`` lies at most four
+PSNs before ``msg_start``, as for the go-back-N NAK of a QP with five
+one-PSN messages outstanding.
 
 The engine takes one record at a time. It sizes the search in the cycle
 after it takes the record and then issues the reads of the named words in
@@ -1136,8 +1136,7 @@ flight.
      - 88
 
 ``L`` counts from the cycle in which the read is on ``cm_req_valid`` to the
-cycle in which its answer is on ``cm_rsp_valid``.
-With seven reads in flight, the answers of a nine-word search arrive
+cycle in which its answer is on ``cm_rsp_valid``. With seven reads in flight, the answers of a nine-word search arrive
 faster than the lanes are decoded, so decoding sets the pace after the
 first answer. The engine carries one rewind per 40 cycles in the usual
 case of a one-word search with ``L`` = 25, so NAKs and timeouts into the
@@ -1149,7 +1148,9 @@ transmit port loses one cycle in that run, to the hold of a transmit event
 behind a NAK of its QP under Ingress, which any NAK can cause. A burst
 of NAKs or timeouts into the ring queues in the inbox and, once a slice's
 rewind records fill its free credits of the top, holds that slice's further
-NAKs and timeouts in its ACK FIFO.
+NAKs and timeouts in its ACK FIFO. When the 200 QPs of the 200-QP case all
+time out at once, each with a one-word search, the last ``RQ_TIMEOUT``
+leaves about 200 x 40 = 8,000 cycles later.
 
 A QP past its limit of 36 messages outstanding can have a searched PSN
 whose message is older than every searched lane. The first lane whose last

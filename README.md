@@ -34,7 +34,7 @@ it, which searches only the words that can hold the PSN with up to seven
 reads in flight. Memory records reserve an entry of the slice's record
 queue rather than a credit of the top. Against
 the specification's 24,000 cells per slice and 16,000 for the top's own
-logic, both levels miss their size at synthesis (66,884 and 193,340), so
+logic, both levels miss their size at synthesis (57,673 and 101,381), so
 neither can be signed off on size alone. Every miss stands in
 `signoff/pending` and in the table below.
 
@@ -70,8 +70,8 @@ views and are estimates.
 | Line and branch coverage | at least 90% each | slice 99.3% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 18 of 20 | `signoff run --only mutants` | yes |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top on this RTL -0.333 ns after its clock tree (run U, not routed); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | slice yes, top no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 66,884 on this RTL, and 60,517 (buffers and ties aside) in sign-off of its routed layout (run rcc_slice-flow-14); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 193,340 on this RTL (run U's synthesis), of which 59,133 in the spill collector; 138,263 before the 128-entry collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,673 on this RTL, and 60,517 (buffers and ties aside) in sign-off of its routed layout (run rcc_slice-flow-14); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 101,381 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 1,963 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 54.2% of 26,894 um2 on this RTL (53.5% before the extension's place after the ring) | floorplan check of run rcc_slice-flow-14 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
@@ -110,10 +110,10 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   route has been run on the 128-entry collector. The figures of run M's
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
-- Size: the slice (66,884 synthesized cells against at most 36,000) and
-  the top's own logic (193,340 synthesized cells against at most
-  24,000). The spill collector synthesizes to 59,133 cells (21,735 flops)
-  against 4,193 with four entries, about 10,400 um2 more.
+- Size: the slice (57,673 synthesized cells against at most 36,000) and
+  the top's own logic (101,381 synthesized cells against at most
+  24,000). The rewind engine's seven read slots and the inbox's compares
+  for releasing held spills cost about 4,300 of the top's cells.
 - Throughput: the listed misses above (review rows L14 and L15). With more
   than about 100 QPs spilling in turn, the collector writes words before
   they are complete and one ACK and one transmit event per cycle cannot be
