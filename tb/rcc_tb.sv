@@ -5226,6 +5226,7 @@ module rcc_tb;
     longint request_rate;
     longint next_print;
     longint pairs;
+    longint next_nak;
     longint naks_sent;
     longint start_naks;
     longint start_tx_stalls;
@@ -5255,6 +5256,7 @@ module rcc_tb;
     end_cycle = -1;
     seen = tx_accepted;
     pairs = 0;
+    next_nak = nak_every;
     naks_sent = 0;
     start_naks = model.nak_request_count;
     ring_nak_worst = 0;
@@ -5263,10 +5265,12 @@ module rcc_tb;
     ring_nak_print = nak_every != 0;
     while (cycle < warm_end + 5000) begin
       qp = model.get(qpns[next]);
-      // Every nak_every-th pair carries a NAK of the second message in place of the ACK of the first. It moves
-      // snd_una as far, and its message lies in the spill ring.
+      // About every nak_every-th pair carries a NAK of the second message in place of the ACK of the first. It
+      // moves snd_una as far, and its message lies in the spill ring. The NAKs come nak_every + 1 pairs apart, so
+      // that each one goes to the QP after the last one's and the slices take them in turn.
       pairs++;
-      if (nak_every != 0 && pairs % nak_every == 0) begin
+      if (nak_every != 0 && pairs == next_nak) begin
+        next_nak += nak_every + 1;
         push_ack(1, qp.qpn, qp.messages[0].end_psn + 1'b1);
         naks_sent++;
       end else begin
