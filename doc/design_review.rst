@@ -851,8 +851,8 @@ L5, L6, L9 to L11, L16, L17, L22, L25 and L26.
        four transmit events for any number of QPs, and the new boundary
        takes slot 0. An ACK before ``msg_start`` only moves ``snd_una`` and
        one that reaches it empties the ring, so no refill read remains. The
-       collector is a two-word queue (specification, Boundaries and spills,
-       Full ring, Spill collector).
+       collector is a queue of whole words (specification, Boundaries and
+       spills, Full ring, Spill collector).
      - ``+test=spill_rate_200`` (1,000 TX and 1,000 ACK per 1,000 cycles,
        240 context memory requests per 1,000 cycles, all of them ring word
        writes, and every NAK into a spilled message answered);
@@ -907,7 +907,8 @@ Review of the rewind path
 The whole-word spill plan was reviewed again from the requirements, the
 specification and the interface document. The review found the faults
 below and twelve unclear points, which the specification and the interface
-document now settle (rows P10 and P11).
+document now settle (rows P10 and P11). Row P12 was found by a run of the
+fixed design.
 
 .. list-table::
    :header-rows: 1
@@ -1034,3 +1035,15 @@ document now settle (rows P10 and P11).
        context memory model returns each request credit one cycle after the
        request, so the port is not limited to 8 requests per round trip.
      - none needed
+   * - P12
+     - medium
+     - Found in the ``spill_rate_200_nak`` run: the 200 QPs started with the
+       same five messages, so in some rounds every transmit event spills,
+       one spill per cycle. The inbox, the output register and a collector
+       of two words carried two spills in three cycles, the slices' record
+       queues filled with spill records, a NAK into the ring waited 149
+       cycles behind them and ``tx_ready`` fell for 6 cycles.
+     - The collector holds three words, so the inbox takes a spill in every
+       cycle (Spill collector).
+     - ``+test=spill_rate_200_nak``, ``+test=spill_rate_200``,
+       ``+test=collector_full``, ``+test=collector_held_word``

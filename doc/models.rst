@@ -310,7 +310,7 @@ Limit               4      messages outstanding, two words of slots and ring
 Words searched      2      the smallest that holds the limit less one
 Messages            14     enough to wrap the ring several times
 Inbox records       2      a held record and one that passes it
-Collector words     2      as in the design
+Collector words     2      stands for 3: a word can wait behind another
 ==================  =====  ==========================================================
 
 The design's figures follow the same rules: 64 places hold the 35 ring entries that can be outstanding with one

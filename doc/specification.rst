@@ -157,7 +157,7 @@ the two fill holding registers, the seven entries of the memory record
 queue and, in each bank half, the four write buffer entries and the pair of
 drained writes. In the top the gates cover
 the skid and queue entries, the miss queue pointers, the fill slots, the
-memory record inbox, the spill collector's two words, the armed table, the
+memory record inbox, the spill collector's three words, the armed table, the
 request store of the arbiter, the request register of the context memory
 port, the rewind engine's word registers and the two receive bus stages. The receive bus
 stages are gated by ``valid``.
@@ -837,7 +837,7 @@ The spine holds these units, from west to east.
      - 6 entries per slice, in the order rules below, and an output
        register
    * - Spill collector
-     - a queue of two whole ring words toward the context memory port
+     - a queue of three whole ring words toward the context memory port
    * - Rewind engine
      - loads spilled ring words into a segment buffer, finds the message
        holding the PSN, issues the request
@@ -1038,7 +1038,7 @@ output register, because those units sit toward the east end of the spine. The
 inbox takes a record only when its unit will still have room for it behind the
 record in the output register. Those places are the victim queue and the
 evicted-armed table's insert queue of two entries each, the spill collector's
-two entries, and the rewind engine while it is idle. Each unit reports
+three entries, and the rewind engine while it is idle. Each unit reports
 its free places from flops. The victim queue's count includes the place that
 its write frees in the same cycle, which is known a cycle ahead, because the
 context memory port decides its permission to issue a cycle ahead. Until it is
@@ -1051,16 +1051,25 @@ rewind record out of the inbox.
 Spill collector
 ~~~~~~~~~~~~~~~
 
-Spill records go to the spill collector, a queue of two ring words in
+Spill records go to the spill collector, a queue of three ring words in
 arrival order. The context memory port takes the word at its head as one
 128-bit write with all four lanes enabled. The collector keeps no word open,
 so its size does not depend on the number of QPs that spill.
+
+The collector reports its free places from a flop, and the inbox counts the
+spill in its output register against them. In a steady stream one word is
+in the output register and one in the collector while the port writes it,
+so three places let the inbox take a spill in every cycle. With two places
+the path carries two spills in three cycles. That is too few for QPs whose
+spills fall into the same round: QPs that started together with the same
+number of messages outstanding spill in the same round of the transmit
+events, one spill per cycle for as long as the round lasts.
 
 A rewind read can be accepted by the port while a word that it reads still
 waits in the collector, because the port lets other requests pass the spill
 writes after eight cycles (see Context memory port). In the cycle in which
 a rewind read is accepted, the collector therefore compares the read's QPN
-and word with its two entries and with the spill arriving from the inbox's
+and word with its three entries and with the spill arriving from the inbox's
 output register in that cycle. The newest match is given to the engine in
 the next cycle, and it takes the place of the memory data. A response
 reaches the engine three cycles after its read was accepted at the

@@ -28,7 +28,7 @@ sweep's request credits, the MBIST done ordering, the clearing of sticky
 events by `presetn`, the 50 um bump pitch, the replay locks and the record
 inbox. The four cached boundary slots of a QP hold its newest messages and
 spill as one whole word into a spill ring of 64 entries in an address
-region of its own, through a spill collector of two words. Nothing is read
+region of its own, through a spill collector of three words. Nothing is read
 back from the ring except by the rewind engine, for NAKs and timeouts into
 it, which searches only the words that can hold the PSN with up to seven
 reads in flight. Memory records reserve an entry of the slice's record
