@@ -12,10 +12,10 @@ Eleven of the twelve testbench runs of sign-off's bench list pass:
 ``workload``, ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``,
 ``hot_qp``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
 and ``crowded_merge``. ``spill`` fails in four sub-cases written for the
-removed boundary extension and refill engine, which allow 100 cycles for
-four NAKs into the rings of four slices that the one rewind engine serves
-in turn. Their requests arrive later, and the run's reference model finds
-every request correct. Of the 27 runs of the extra bench list in the
+removed boundary extension and refill engine, which allow 100 or 200
+cycles for 4 to 20 NAKs into rings, while the one rewind engine serves them
+in turn at about 40 cycles each. Their requests arrive later, and the run's
+reference model finds every request correct. Of the 27 runs of the extra bench list in the
 sign-off configurations 26 pass, and ``refill_acked_spills``, a case of the
 removed refill engine, fails. The workload gives 1,000 ACK and 1,000
 transmit events per 1,000 cycles with the bench's seed. Two cases are
@@ -955,7 +955,7 @@ fixed design.
        seven reads in flight on tags 24 to 28, 30 and 31. A one-word
        rewind takes ``L`` + 15 cycles of the engine and a nine-word one
        ``L`` + 63 (Rewind).
-     - ``+test=spill_rate_200_nak`` (one NAK into the ring per 1,000
+     - ``+test=spill_rate_200_nak`` (about one NAK into the ring per 1,000
        ACK-port events); ``make model`` (ring model, variant
        ``ring_bound_part_word``)
    * - P4
@@ -989,8 +989,9 @@ fixed design.
        document. The engine checks the found lane's first PSN and sends an
        ``RQ_ERROR`` request with a pulse on ``spill_overflow`` when it is
        after the PSN.
-     - ``make model`` (ring model, variant ``ring_search_short``); no
-       testbench run drives a QP past its limit into a rewind
+     - ``+test=ring_past_limit`` (a NAK past the limit; no run times out a
+       QP past its limit); ``make model`` (ring model, variant
+       ``ring_search_short``)
    * - P7
      - low
      - A line installed with one slot in use and 12 transmit events

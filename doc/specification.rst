@@ -77,7 +77,7 @@ own logic. Both levels miss these counts.
      - about 112,000
    * - Synthesis
      - 57,673 (``make slice-synth`` on this RTL)
-     - 101,381 (``make top-synth`` on this RTL)
+     - 102,730 (``make top-synth`` on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs
      - 63,134 (run ``rcc_slice-flow-10``)
@@ -1152,9 +1152,7 @@ case of a one-word search with ``L`` = 25, so NAKs and timeouts into the
 ring at up to one per 40 cycles build no backlog, and at up to one per 88
 cycles when every search is nine words. At one NAK into
 the ring per 1,000 ACK-port events, the engine is busy about 4% of the time
-and the ACK port loses no cycle (the ``spill_rate_200_nak`` run). The
-transmit port loses one cycle in that run, to the hold of a transmit event
-behind a NAK of its QP under Ingress, which any NAK can cause. A burst
+and neither port loses a cycle (the ``spill_rate_200_nak`` run). A burst
 of NAKs or timeouts into the ring queues in the inbox and, once a slice's
 rewind records fill its free credits of the top, holds that slice's further
 NAKs and timeouts in its ACK FIFO. When the 200 QPs of the 200-QP case all
@@ -1314,10 +1312,9 @@ Rewind), in the arbiter's register one cycle later and on ``rtx_data`` one
 cycle after that. Without contention a NAK into the ring therefore takes
 ``L`` + 26 cycles in a west slice and ``L`` + 27 in an east slice, 52 cycles
 for ``L`` = 25, and 48 cycles more for a nine-word search. The
-``spill_rate_200_nak`` run measures 52 cycles for a NAK into the ring of
-``u_slice3`` in five of its seven NAKs, 53 in one, with the testbench's
-context memory. Its seventh NAK found its message in the slots, read no
-ring word and took 41 cycles under the full load of both ports.
+``spill_rate_200_nak`` run measures 51 cycles for a NAK into the ring of
+``u_slice0`` or ``u_slice2`` and 52 for one of ``u_slice3``, with the
+testbench's context memory, while both ports take an event in every cycle.
 
 Test
 ----

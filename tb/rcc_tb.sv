@@ -5365,8 +5365,8 @@ module rcc_tb;
     dma.in_order = 0;
   endtask
 
-  // The same stream with one NAK into the spill ring per 1,000 ACK-port events, each NAK going through the rewind
-  // engine while both ports stay at one event per cycle
+  // The same stream with about one NAK into the spill ring per 1,000 ACK-port events, each NAK going through the
+  // rewind engine while both ports stay at one event per cycle
   task automatic test_spill_rate_200_nak();
     dma.in_order = 1;
     acked_spill_rate("spill_rate_200_nak", 5, 24, 0, 200, 0, 1000);

@@ -34,7 +34,7 @@ it, which searches only the words that can hold the PSN with up to seven
 reads in flight. Memory records reserve an entry of the slice's record
 queue rather than a credit of the top. Against
 the specification's 24,000 cells per slice and 16,000 for the top's own
-logic, both levels miss their size at synthesis (57,673 and 101,381), so
+logic, both levels miss their size at synthesis (57,673 and 102,730), so
 neither can be signed off on size alone. Every miss stands in
 `signoff/pending` and in the table below.
 
@@ -55,7 +55,7 @@ views and are estimates.
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 997 ACK and 997 TX | listed miss `workload_95` | no |
+| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 975 to 995 ACK and 983 to 996 TX over `+traffic_seed=1` to `8` | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
 | Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000. The context memory port carries 360 and 355 requests per 1,000 cycles | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
@@ -64,14 +64,14 @@ views and are estimates.
 | Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, no refill read | bench `+test=hot_qp_lag` | yes |
 | Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, about 300 ring writes and no refill read in each | bench `+test=hot_qp_pair_lag` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
-| NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 50 on average and 53 at worst with context memory at 24 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=spill_rate_200_nak` | yes, for NAKs into cached messages only |
+| NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one with the testbench's context memory | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=spill_rate_200_nak` | yes, for NAKs into cached messages only |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 11 of 12 in the design's bench list at each level (`spill` fails) and 26 of 27 in the extra list (`refill_acked_spills` fails); 2 listed misses (above) | `signoff run ... --only lock,design,bench` at each level, the extra list run one by one | no |
 | Line and branch coverage | at least 90% each | slice 99.3% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 18 of 20 | `signoff run --only mutants` | yes |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top on this RTL -0.333 ns after its clock tree (run U, not routed); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | slice yes, top no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,673 on this RTL, and 60,517 (buffers and ties aside) in sign-off of its routed layout (run rcc_slice-flow-14); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 101,381 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 1,963 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
 | Slice utilization at the start | 53% | 54.2% of 26,894 um2 on this RTL (53.5% before the extension's place after the ring) | floorplan check of run rcc_slice-flow-14 | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
@@ -111,9 +111,10 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
   as the last measured ones.
 - Size: the slice (57,673 synthesized cells against at most 36,000) and
-  the top's own logic (101,381 synthesized cells against at most
+  the top's own logic (102,730 synthesized cells against at most
   24,000). The rewind engine's seven read slots and the inbox's compares
-  for releasing held spills cost about 4,300 of the top's cells.
+  for releasing held spills cost about 4,300 of the top's cells, and the
+  spill collector's third word about 1,350.
 - Throughput: the listed misses above (review rows L14 and L15). With more
   than about 100 QPs spilling in turn, the collector writes words before
   they are complete and one ACK and one transmit event per cycle cannot be
@@ -154,19 +155,15 @@ scratch probes that are not part of this commit:
 - Past the limit of 36 messages outstanding, the rewind engine sends an
   error request and sets STATUS.spill_overflow for a NAK or timeout whose
   message the ring can no longer name, and that case does not set the
-  context's error bit. No bench case drives a QP past its limit into a
-  rewind.
-- A transmit event that finds a NAK of its QP in its slice's skid waits for
-  the ACK-port events on the path, and with the two-entry transmit skids
-  that can cost the transmit port a cycle: `spill_rate_200_nak` takes 999
-  transmit events per 1,000 cycles, `tx_ready` low for one cycle of 5,000
-  with seven NAKs, and fails on it. The ACK port loses no cycle there.
-  In the same run one NAK that found its message in the slots took 41
-  cycles under the full load of both ports; its cause was not analysed.
+  context's error bit. `ring_past_limit` runs it for a NAK; no bench case
+  runs a timeout past the limit.
+- `hot_qp_pair_half`, two hot QPs of slice 1 whose lines share one bank
+  half, takes 1,958 ACK and 1,836 TX in 2,000 cycles and fails, on this
+  RTL and on the RTL before the rewind changes alike.
 - `spill` fails in four sub-cases written for the removed boundary
-  extension and refill engine, which allow 100 cycles for four NAKs into
-  the rings of four slices that the rewind engine serves in turn; the
-  requests arrive later and are correct. `refill_acked_spills` tests the
+  extension and refill engine, which allow 100 or 200 cycles for 4 to 20
+  NAKs into rings, while the one rewind engine serves them in turn at
+  about 40 cycles each; the requests arrive later and are correct. `refill_acked_spills` tests the
   removed refill engine and fails.
 - The MBIST done ordering is shown at the pins only for a capture one clk
   cycle apart (`mbist_done_order` holds tck low for whole clk periods); two
