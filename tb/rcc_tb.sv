@@ -922,10 +922,10 @@ module rcc_tb;
     line = memory_context(qpn);
     if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
       fail($sformatf("context of QP %0d was not written back", qpn));
-    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.refill_pending || line.armed ||
+    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.ring_fresh || line.armed ||
                  line.snd_una != qp.snd_nxt || line.snd_nxt != qp.snd_nxt) begin
-      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d refill_pending %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
-                     qpn, line.spill_count, line.bnd_count, line.refill_pending, line.armed, line.snd_una,
+      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d ring_fresh %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
+                     qpn, line.spill_count, line.bnd_count, line.ring_fresh, line.armed, line.snd_una,
                      line.snd_nxt, qp.snd_nxt));
     end
   endfunction
@@ -2220,6 +2220,8 @@ module rcc_tb;
     ctx_line_t line;
     bnd_line_t slots;
     boundary_t slot;
+    message_t message;
+    int first_cached;
     qp_state qp;
     qp = model.get(qpn);
     if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
@@ -2234,11 +2236,14 @@ module rcc_tb;
                      qpn, line.snd_una, line.snd_nxt, line.armed, line.bnd_count, qp.snd_una, qp.snd_nxt, qp.armed));
       return;
     end
+    // the slots hold the newest messages
+    first_cached = qp.messages.size() - int'(line.bnd_count);
     for (int index = 0; index < int'(line.bnd_count); index++) begin
+      message = qp.messages[first_cached + index];
       slot = slots[32 * index +: 32];
-      if (slot.wqe != qp.messages[index].wqe || slot.end_psn != qp.messages[index].end_psn) begin
+      if (slot.wqe != message.wqe || slot.end_psn != message.end_psn) begin
         fail($sformatf("boundary slot %0d of QP %0d written back as wqe %0d end %h, expected wqe %0d end %h", index,
-                       qpn, slot.wqe, slot.end_psn, qp.messages[index].wqe, qp.messages[index].end_psn));
+                       qpn, slot.wqe, slot.end_psn, message.wqe, message.end_psn));
       end
     end
   endfunction
@@ -2254,35 +2259,46 @@ module rcc_tb;
   endfunction
 
   // check the spilled boundaries written back for a QP against its outstanding messages
+  // The ring lies before the cached slots and its newest entries are the outstanding messages older than slot 0.
+  // A word holds lane 0 whole with its message's length, and the later lanes as steps from the lane before.
   function void check_written_ring(qpn_t qpn, longint since);
     ctx_line_t line;
     logic [SPILL_IDX_W-1:0] index;
     logic [127:0] word;
     boundary_t entry;
+    psn_t start_psn;
     message_t message;
     qp_state qp;
-    int position;
+    int in_ring;
     qp = model.get(qpn);
     line = memory_context(qpn);
-    if (int'(line.bnd_count) + int'(line.spill_count) != qp.messages.size()) begin
-      fail($sformatf("QP %0d written back with %0d cached and %0d spilled boundaries, expected %0d outstanding messages",
-                     qpn, line.bnd_count, line.spill_count, qp.messages.size()));
+    in_ring = qp.messages.size() - int'(line.bnd_count);
+    if (in_ring < 0 || int'(line.spill_count) < in_ring || line.spill_count > 64 || line.spill_count[1:0] != 0
+        || line.spill_head[1:0] != 0) begin
+      fail($sformatf("QP %0d written back with %0d cached and %0d ring entries from %0d, expected %0d outstanding messages",
+                     qpn, line.bnd_count, line.spill_count, line.spill_head, qp.messages.size()));
+      return;
     end
-    for (int offset = 0; offset < int'(line.spill_count); offset++) begin
-      position = int'(line.bnd_count) + offset;
-      if (position >= qp.messages.size()) break;
-      index = line.spill_head + SPILL_IDX_W'(offset);
+    for (int position = 0; position < in_ring; position++) begin
+      index = line.spill_head + SPILL_IDX_W'(int'(line.spill_count) - in_ring + position);
       message = qp.messages[position];
-      if (first_access(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]), ACCESS_WRITE, since) < 0) begin
+      // A word is written whole when it is spilled, which can be before the mark.
+      if (first_access(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]), ACCESS_WRITE, 0) < 0) begin
         fail($sformatf("ring word %0d of QP %0d was not written, so ring entry %0d lost the boundary of message %0d (wqe %0d, psn %h to %h)",
                        index[SPILL_IDX_W-1:2], qpn, index, position, message.wqe, message.start_psn, message.end_psn));
         continue;
       end
       word = dma.read_word(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]));
-      entry = boundary_t'(word[32 * index[1:0] +: 32]);
-      if (entry.wqe != message.wqe || entry.end_psn != message.end_psn) begin
-        fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d end %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
-                       index, qpn, entry.wqe, entry.end_psn, position, message.wqe, message.start_psn,
+      entry = boundary_t'(word[31:0]);
+      start_psn = entry.end_psn - psn_t'(word[47:32]);
+      for (int lane = 1; lane <= int'(index[1:0]); lane++) begin
+        start_psn = entry.end_psn + 1'b1;
+        entry.wqe = word[64 + 24 * (lane - 1) +: 8];
+        entry.end_psn = entry.end_psn + psn_t'(word[48 + 24 * (lane - 1) +: 16]) + 1'b1;
+      end
+      if (entry.wqe != message.wqe || entry.end_psn != message.end_psn || start_psn != message.start_psn) begin
+        fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d psn %h to %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
+                       index, qpn, entry.wqe, start_psn, entry.end_psn, position, message.wqe, message.start_psn,
                        message.end_psn));
       end
     end
@@ -3644,6 +3660,7 @@ module rcc_tb;
     qp_state qp;
     logic [127:0] word;
     logic [31:0] want;
+    logic [31:0] got;
     psn_t acked;
     set_timeout(2000);
     run_cycles(400);
@@ -3674,12 +3691,18 @@ module rcc_tb;
     wait_directed(200);
     run_cycles(200);
     expect_no_drop("ACK of 36 messages, then eight new ones");
+    // The slots hold the newest messages, so the word holds the four oldest, lane 0 whole and the rest as steps.
     word = dma.read_word(cm_spill_addr(qpn, 4'd8));
+    got = word[31:0];
     for (int lane = 0; lane < 4; lane++) begin
-      want = {qp.messages[4 + lane].wqe, qp.messages[4 + lane].end_psn};
-      if (word[32*lane +: 32] != want) begin
+      if (lane > 0) begin
+        got[31:24] = word[64 + 24 * (lane - 1) +: 8];
+        got[23:0] = got[23:0] + 24'(word[48 + 24 * (lane - 1) +: 16]) + 1'b1;
+      end
+      want = {qp.messages[lane].wqe, qp.messages[lane].end_psn};
+      if (got != want) begin
         fail($sformatf("ring index %0d of QP %0d holds %h, expected the boundary %h of the message spilled there",
-                       32 + lane, qpn, word[32*lane +: 32], want));
+                       32 + lane, qpn, got, want));
       end
     end
     push_ack(0, qpn, model.get(qpn).snd_nxt);
@@ -5074,6 +5097,66 @@ module rcc_tb;
     drain(40000);
   endtask
 
+  // One QP sends 41 one-PSN messages with no ACK, five past the limit of 36. A NAK of its first message, older
+  // than the newest 36 ring entries, must give an error request with WQE index and offset 0 and set
+  // STATUS.spill_overflow. A NAK of its seventh message then lies within the searched entries and gets its own
+  // request. The sweep is off, so no timeout joins in.
+  task automatic test_ring_past_limit();
+    qpn_t qpn;
+    qp_state qp;
+    logic [31:0] status;
+    int waited;
+    qpn = in_slice(1, 70);
+    set_up_qp(qpn, 24'h00_0000);
+    next_wqe[qpn] = 8'hFF;
+    apb_write(REG_CTRL, 32'h0);
+    run_cycles(400);
+    $display("[%0d] QP %0d with 41 messages outstanding, sweep off", cycle, qpn);
+    for (int message = 0; message < 41; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(200);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set before any NAK", status));
+
+    // NAK the first message, which the ring can no longer name
+    qp = model.get(qpn);
+    $display("[%0d] NAK of PSN %h, expecting an error request", cycle, qp.messages[0].start_psn);
+    model.rule = "RCC interface, Transmit events: past the limit a NAK whose message the ring can no longer name gets an error request with WQE index and offset 0 and sets STATUS.spill_overflow";
+    push_ack(1, qpn, qp.messages[0].start_psn);
+    wait_directed(500);
+    if (qp.expected.size() != 1) begin
+      fail($sformatf("QP %0d: %0d requests expected after the NAK, not 1", qpn, qp.expected.size()));
+    end else begin
+      qp.expected[0] = model.make_request(RQ_ERROR, qp, qp.messages[0].start_psn);
+    end
+    waited = 0;
+    while (qp.expected.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.expected.size() > 0) fail($sformatf("QP %0d: no request within 2000 cycles of the NAK", qpn));
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail($sformatf("STATUS %h: spill_overflow clear after the error request", status));
+    $display("[%0d] error request checked, STATUS %h", cycle, status);
+
+    // NAK the seventh message, within the newest 36 entries
+    model.rule = "RCC specification, Rewind: a NAK into spilled boundaries is answered with the WQE index and offset of the message that holds its PSN";
+    push_ack(1, qpn, qp.messages[6].start_psn);
+    wait_directed(500);
+    waited = 0;
+    while (qp.expected.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.expected.size() > 0) fail($sformatf("QP %0d: no request within 2000 cycles of the second NAK", qpn));
+    $display("[%0d] NAK request of the seventh message checked", cycle);
+    model.rule = "";
+    apb_write(REG_STATUS_CLR, 32'h8);
+    apb_write(REG_CTRL, 32'h1);
+    drain(20000);
+  endtask
+
   task automatic test_full_ring_seven();
     set_timeout(64);
     run_cycles(400);
@@ -5086,13 +5169,40 @@ module rcc_tb;
     full_ring_turnover(10);
   endtask
 
+  // NAK latency from ack_data to rtx_data, by QP, for the NAK runs of the spill rate cases
+  longint ring_nak_taken [qpn_t];
+  longint ring_nak_worst = 0;
+  longint ring_nak_total = 0;
+  longint ring_nak_count = 0;
+  bit ring_nak_print = 0;
+
+  always @(posedge clk) begin
+    qpn_t qpn;
+    if (rst_n && ack_valid && ack_ready && ack_data[63:62] == 2'b01) begin
+      ring_nak_taken[ack_data[47:24]] = cycle;
+    end
+    if (rst_n && rtx_valid && rtx_ready && rtx_data[95:94] == 2'b00) begin
+      qpn = rtx_data[87:64];
+      if (ring_nak_taken.exists(qpn)) begin
+        ring_nak_count++;
+        ring_nak_total += cycle - ring_nak_taken[qpn];
+        if (cycle - ring_nak_taken[qpn] > ring_nak_worst) ring_nak_worst = cycle - ring_nak_taken[qpn];
+        if (ring_nak_print) begin
+          $display("[%0d] NAK of QP %0d (slice %0d) taken at cycle %0d, request after %0d cycles", cycle, qpn,
+                   qpn_slice(qpn), ring_nak_taken[qpn], cycle - ring_nak_taken[qpn]);
+        end
+        ring_nak_taken.delete(qpn);
+      end
+    end
+  end
+
   // Some QPs over the four slices (100 unless given), each with the same number of one-PSN messages outstanding,
   // then in every cycle a new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP
   // gets one of each once per round of all QPs. Every ACK retires a cached boundary, so the next one must come back
   // from the ring. Both ports are measured over 5,000 cycles after 2,000 of warm-up. With nak_phase set, NAKs into
   // spilled messages of some of the QPs follow before the drain.
   task automatic acked_spill_rate(string name, int depth, int latency, int jitter, int count = 100,
-                                  bit nak_phase = 0);
+                                  bit nak_phase = 0, int nak_every = 0);
     qpn_t qpns [];
     longint start_reads [4];
     longint start_writes [4];
@@ -5115,6 +5225,14 @@ module rcc_tb;
     longint ack_rate;
     longint request_rate;
     longint next_print;
+    longint pairs;
+    longint next_nak;
+    longint naks_sent;
+    longint start_naks;
+    longint start_tx_stalls;
+    longint start_ack_stalls;
+    longint end_tx_stalls;
+    longint end_ack_stalls;
     set_timeout(2000);
     run_cycles(400);
     dma.latency = latency;
@@ -5137,9 +5255,27 @@ module rcc_tb;
     start_cycle = -1;
     end_cycle = -1;
     seen = tx_accepted;
+    pairs = 0;
+    next_nak = nak_every;
+    naks_sent = 0;
+    start_naks = model.nak_request_count;
+    ring_nak_worst = 0;
+    ring_nak_total = 0;
+    ring_nak_count = 0;
+    ring_nak_print = nak_every != 0;
     while (cycle < warm_end + 5000) begin
       qp = model.get(qpns[next]);
-      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      // About every nak_every-th pair carries a NAK of the second message in place of the ACK of the first. It
+      // moves snd_una as far, and its message lies in the spill ring. The NAKs come nak_every + 1 pairs apart, so
+      // that each one goes to the QP after the last one's and the slices take them in turn.
+      pairs++;
+      if (nak_every != 0 && pairs == next_nak) begin
+        next_nak += nak_every + 1;
+        push_ack(1, qp.qpn, qp.messages[0].end_psn + 1'b1);
+        naks_sent++;
+      end else begin
+        push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      end
       push_tx(qp.qpn, 1);
       next = (next + 1) % count;
       @(posedge clk);
@@ -5154,7 +5290,11 @@ module rcc_tb;
           start_requests = dma.reads + dma.writes;
           start_reads = dma.kind_reads;
           start_writes = dma.kind_writes;
+          start_tx_stalls = tx_stall_cycles;
+          start_ack_stalls = ack_stall_cycles;
         end
+        end_tx_stalls = tx_stall_cycles;
+        end_ack_stalls = ack_stall_cycles;
         end_cycle = cycle;
         end_count = tx_accepted;
         end_acks = ack_accepted;
@@ -5193,6 +5333,17 @@ module rcc_tb;
                      name, rate, ack_rate, request_rate));
     end
     run_cycles(300);
+    if (nak_every != 0) begin
+      $display("[%0d] %s: tx_ready low for %0d and ack_ready for %0d cycles of the measured window", cycle, name,
+               end_tx_stalls - start_tx_stalls, end_ack_stalls - start_ack_stalls);
+      $display("[%0d] %s: %0d NAKs into spilled messages, %0d NAK requests, NAK to request %0d cycles at worst and %0d on average",
+               cycle, name, naks_sent, model.nak_request_count - start_naks, ring_nak_worst,
+               (ring_nak_count == 0) ? 0 : ring_nak_total / ring_nak_count);
+      if (model.nak_request_count - start_naks != naks_sent) begin
+        fail($sformatf("%s: %0d NAK requests for %0d NAKs", name, model.nak_request_count - start_naks, naks_sent));
+      end
+    end
+    ring_nak_print = 0;
     expect_no_drop($sformatf("%0d QPs with %0d or %0d messages outstanding", count, depth, depth + 1));
     if (nak_phase) spilled_naks(name, qpns, depth);
     drain(10000);
@@ -5211,6 +5362,14 @@ module rcc_tb;
   task automatic test_spill_rate_200();
     dma.in_order = 1;
     acked_spill_rate("spill_rate_200", 5, 24, 0, 200, 1);
+    dma.in_order = 0;
+  endtask
+
+  // The same stream with about one NAK into the spill ring per 1,000 ACK-port events, each NAK going through the
+  // rewind engine while both ports stay at one event per cycle
+  task automatic test_spill_rate_200_nak();
+    dma.in_order = 1;
+    acked_spill_rate("spill_rate_200_nak", 5, 24, 0, 200, 0, 1000);
     dma.in_order = 0;
   endtask
 
@@ -5259,10 +5418,9 @@ module rcc_tb;
   endtask
 
   // msg_start of every context line written to context memory
-  // With a boundary cached, msg_start must be the first PSN of the message holding snd_una. Without one, the ring
-  // may still hold acknowledged entries that no beat has skipped, so msg_start may also be the first PSN of an
-  // earlier message, but never a PSN inside a message. Messages are looked up among the QP's recent ones,
-  // acknowledged ones included, because the written line may lag the model.
+  // With a boundary cached and no ring, msg_start must be the first PSN of the message holding snd_una. With a
+  // ring, it is the first PSN of slot 0, the oldest of the line's newest bnd_count messages. Messages are looked up
+  // among the QP's recent ones, acknowledged ones included, because the written line may lag the model.
   bit check_msg_start = 0;
   longint written_contexts = 0;
 
@@ -5271,6 +5429,7 @@ module rcc_tb;
     qpn_t qpn;
     qp_state qp;
     int holder;
+    int cached_first;
     bit starts;
     if (rst_n && check_msg_start && cm_req_valid && cm_req_write && cm_req_addr[31:28] == 4'b0000 &&
         cm_req_addr[3:0] == 4'b0000) begin
@@ -5291,6 +5450,20 @@ module rcc_tb;
         if (line.bnd_count == 0) begin
           for (int index = 0; index < holder; index++) begin
             if (line.msg_start == qp.sent[index].start_psn) starts = 1;
+          end
+        end
+        // With a ring, slot 0 holds the oldest of the line's newest bnd_count messages.
+        if (line.spill_count != 0) begin
+          starts = 0;
+          cached_first = -1;
+          foreach (qp.sent[index]) begin
+            if (qp.sent[index].end_psn + 1'b1 == line.snd_nxt && index + 1 >= int'(line.bnd_count)
+                && line.bnd_count != 0) begin
+              cached_first = index + 1 - int'(line.bnd_count);
+            end
+          end
+          if (cached_first >= 0) begin
+            starts = line.msg_start == qp.sent[cached_first].start_psn;
           end
         end
         if (!starts) begin
@@ -5789,6 +5962,8 @@ module rcc_tb;
       "acked_spill_rate": test_acked_spill_rate();
       "acked_spill_rate_16": test_acked_spill_rate_16();
       "spill_rate_200": test_spill_rate_200();
+      "spill_rate_200_nak": test_spill_rate_200_nak();
+      "ring_past_limit": test_ring_past_limit();
       "set_msg_start": test_set_msg_start();
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();
