@@ -22,6 +22,14 @@ package rcc_tb_pkg;
     longint tx_cycle;
   } message_t;
 
+  // request that a timeout due at an ACK-port event would have made, had it been applied just before that event
+  typedef struct {
+    request_t request;
+    int ahead;
+    int moves;
+    int arms;
+  } late_t;
+
   // visible state of one queue pair
   class qp_state;
     qpn_t qpn;
@@ -44,7 +52,10 @@ package rcc_tb_pkg;
     int timeouts;
     request_t expected[$];
     longint expected_cycle[$];
-    request_t late[$];
+    int expected_moves[$];
+    late_t late[$];
+    int una_moves;
+    int arm_count;
 
     function new(qpn_t number);
       qpn = number;
@@ -136,6 +147,7 @@ package rcc_tb_pkg;
         if (timeout_ticks_previous > qp.timeout_max) qp.timeout_max = timeout_ticks_previous;
       end
       qp.late_started = 0;
+      qp.arm_count++;
       armed_set[qp.qpn] = 1;
     endfunction
 
@@ -192,6 +204,7 @@ package rcc_tb_pkg;
     function void expect_request(qp_state qp, request_t request);
       qp.expected.push_back(request);
       qp.expected_cycle.push_back(cycle);
+      qp.expected_moves.push_back(qp.una_moves);
       expected_count++;
     endfunction
 
@@ -240,6 +253,7 @@ package rcc_tb_pkg;
         void'(qp.messages.pop_front());
       end
       qp.snd_una = psn;
+      qp.una_moves++;
       qp.retry = 0;
       if (qp.messages.size() == 0) disarm(qp);
       else arm(qp, 0);
@@ -251,31 +265,65 @@ package rcc_tb_pkg;
       void'(acknowledge(get(qpn), psn));
     endfunction
 
-    // A timeout whose oldest message is in the ring leaves through the rewind engine, so its request can reach
-    // rtx_data after later events of the QP were taken, though ahead of their requests. Keep the request that a
-    // timeout due when an event arrives would have made.
+    // A timeout is skipped only while an ACK-port event of its QP is in the slice's ACK FIFO, window, S0 or S1, so
+    // it can be applied ahead of an event that the pins took earlier but that still waits in the top. Its request
+    // then leaves ahead of the requests of that event and the later ones, and behind those of the events before.
+    // Note the request that a timeout due at this event would make, with the requests that must leave ahead of it.
     function void note_late_timeout(qp_state qp);
-      request_t want;
+      late_t note;
       int saved;
       if (!qp.armed || tick < early_tick(qp)) return;
       saved = qp.retry;
       count_retry(qp);
-      want = make_request((qp.retry > retry_max) ? RQ_ERROR : RQ_TIMEOUT, qp, qp.snd_una);
+      note.request = make_request((qp.retry > retry_max) ? RQ_ERROR : RQ_TIMEOUT, qp, qp.snd_una);
       qp.retry = saved;
-      qp.late.push_back(want);
+      note.ahead = qp.expected.size();
+      note.moves = qp.una_moves;
+      note.arms = qp.arm_count;
+      qp.late.push_back(note);
       if (qp.late.size() > 8) void'(qp.late.pop_front());
     endfunction
 
-    // take a request that matches a timeout noted at an earlier event
-    function bit take_late(qp_state qp, request_t got);
+    // A request that leaves belongs to an event after every note that has none ahead, so those notes lapse.
+    function void pass_late(qp_state qp);
+      late_t kept[$];
       foreach (qp.late[index]) begin
-        if (same_request(got, qp.late[index])) begin
-          for (int drop = 0; drop <= index; drop++) void'(qp.late.pop_front());
-          timeout_count++;
-          qp.timeouts++;
-          if (got.kind == RQ_ERROR) error_request_count++;
+        if (qp.late[index].ahead == 0) continue;
+        kept.push_back(qp.late[index]);
+        kept[kept.size() - 1].ahead--;
+      end
+      qp.late = kept;
+    endfunction
+
+    // Take a request that matches a noted timeout with no request ahead of it, and apply the timeout as the core
+    // did, before the events that followed the note. Its retry count stays in the requests of those events that
+    // no ACK has passed since, and its re-arm stands when no event re-armed the timer since.
+    function bit take_late(qp_state qp, request_t got);
+      late_t note;
+      foreach (qp.late[index]) begin
+        if (qp.late[index].ahead != 0 || !same_request(got, qp.late[index].request)) continue;
+        note = qp.late[index];
+        for (int drop = 0; drop <= index; drop++) void'(qp.late.pop_front());
+        timeout_count++;
+        qp.timeouts++;
+        if (got.kind == RQ_ERROR) begin
+          error_request_count++;
+          disarm(qp);
+          qp.failed = 1;
           return 1;
         end
+        if (qp.una_moves == note.moves) count_retry(qp);
+        foreach (qp.expected[position]) begin
+          if (qp.expected_moves[position] != note.moves) continue;
+          if (qp.expected[position].retry < RETRY_LIMIT) qp.expected[position].retry++;
+          if (qp.expected[position].kind == RQ_NAK && int'(qp.expected[position].retry) > retry_max) begin
+            qp.expected[position].kind = RQ_ERROR;
+            qp.expected[position].wqe = '0;
+            qp.expected[position].offset = '0;
+          end
+        end
+        if (qp.armed && qp.arm_count == note.arms) arm(qp, 1);
+        return 1;
       end
       return 0;
     endfunction
@@ -306,6 +354,9 @@ package rcc_tb_pkg;
     function void check_request(request_t got);
       qp_state qp;
       request_t want;
+      int want_moves;
+      int saved;
+      bit timely;
       request_count++;
       if (!qps.exists(got.qpn)) begin
         fail($sformatf("request for unknown QP %0d: %s", got.qpn, show(got)));
@@ -315,16 +366,25 @@ package rcc_tb_pkg;
       qp = qps[got.qpn];
 
       // a late timeout goes ahead of the requests of the events taken after it
-      if ((got.kind == RQ_TIMEOUT || got.kind == RQ_ERROR)
-          && ((qp.expected.size() > 0 && !same_request(got, qp.expected[0])) || !qp.armed) && take_late(qp, got)) begin
-        return;
+      if (got.kind == RQ_TIMEOUT || got.kind == RQ_ERROR) begin
+        if (qp.expected.size() > 0) begin
+          timely = same_request(got, qp.expected[0]);
+        end else begin
+          saved = qp.retry;
+          count_retry(qp);
+          want = make_request((qp.retry > retry_max) ? RQ_ERROR : RQ_TIMEOUT, qp, qp.snd_una);
+          qp.retry = saved;
+          timely = qp.armed && tick >= early_tick(qp) && same_request(got, want);
+        end
+        if (!timely && take_late(qp, got)) return;
       end
 
       // requests caused by a NAK come out in order
       if (qp.expected.size() > 0) begin
-        qp.late.delete();
+        pass_late(qp);
         want = qp.expected.pop_front();
         void'(qp.expected_cycle.pop_front());
+        want_moves = qp.expected_moves.pop_front();
         expected_count--;
         if (got.kind == RQ_NAK) nak_request_count++;
         if (got.kind == RQ_ERROR) error_request_count++;
@@ -334,8 +394,10 @@ package rcc_tb_pkg;
               fail($sformatf("QP %0d request %s came ahead of %s", got.qpn, show(got), show(want)));
               qp.expected.delete(index);
               qp.expected_cycle.delete(index);
+              qp.expected_moves.delete(index);
               qp.expected.push_front(want);
               qp.expected_cycle.push_front(cycle);
+              qp.expected_moves.push_front(want_moves);
               return;
             end
           end
@@ -424,6 +486,7 @@ package rcc_tb_pkg;
                          cycle - qp.expected_cycle[0]));
           void'(qp.expected.pop_front());
           void'(qp.expected_cycle.pop_front());
+          void'(qp.expected_moves.pop_front());
           expected_count--;
         end
       end
