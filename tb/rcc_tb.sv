@@ -174,6 +174,7 @@ module rcc_tb;
   longint tx_stall_cycles = 0;
   longint bad_events_sent = 0;
   int max_nak_latency = 0;
+  int last_request_latency = -1;
   qpn_t watched_qpn = '1;
   longint watched_timeouts [$];
   int sweep_quiet = 0;
@@ -378,6 +379,44 @@ module rcc_tb;
     end
   endfunction
 
+  // spill ring of each QP by the rules under Boundaries and spills and Full ring
+  int ring_head [qpn_t];
+  int ring_count [qpn_t];
+  int ring_cached [qpn_t];
+
+  function void ring_forget(qpn_t qpn);
+    ring_head[qpn] = 0;
+    ring_count[qpn] = 0;
+    ring_cached[qpn] = 0;
+  endfunction
+
+  function void ring_follow_tx(qpn_t qpn);
+    if (!ring_head.exists(qpn)) ring_forget(qpn);
+    if (ring_cached[qpn] < 4) begin
+      ring_cached[qpn]++;
+      return;
+    end
+    if (ring_count[qpn] == 64) ring_head[qpn] = (ring_head[qpn] + 4) % 64;
+    else ring_count[qpn] += 4;
+    ring_cached[qpn] = 1;
+  endfunction
+
+  // call ahead of the model's own update
+  function void ring_follow_ack(qpn_t qpn, psn_t psn);
+    qp_state qp;
+    int left;
+    if (!ring_head.exists(qpn)) ring_forget(qpn);
+    qp = model.get(qpn);
+    if (!psn_before(qp.snd_una, psn) || psn_before(qp.snd_nxt, psn)) return;
+    if (ring_count[qpn] != 0 && ring_cached[qpn] != 0 && !psn_before(psn, qp.messages[qp.messages.size() - ring_cached[qpn]].start_psn)) begin
+      ring_head[qpn] = (ring_head[qpn] + ring_count[qpn]) % 64;
+      ring_count[qpn] = 0;
+    end
+    left = 0;
+    foreach (qp.messages[index]) if (!psn_before(qp.messages[index].end_psn, psn)) left++;
+    if (left < ring_cached[qpn]) ring_cached[qpn] = left;
+  endfunction
+
   // accepted events go into the reference model
   function void take_ack(logic [63:0] data);
     qpn_t qpn;
@@ -394,6 +433,7 @@ module rcc_tb;
       follow_due.delete(index);
       break;
     end
+    if (!data[63]) ring_follow_ack(qpn, psn);
     case (data[63:62])
       2'b00: model.ack(qpn, psn);
       2'b01: model.nak(qpn, psn);
@@ -407,6 +447,7 @@ module rcc_tb;
     qpn = data[47:24];
     tx_accepted++;
     if (qpn == traced) $display("[%0d] trace: TX to %0d wqe %0d", cycle, data[23:0], data[55:48]);
+    ring_follow_tx(qpn);
     model.transmit(qpn, data[23:0], data[55:48]);
     if (tx_follow != FOLLOW_NONE) follow_tx(qpn);
     if (lost_pct > 0 && $urandom_range(99) < lost_pct) return;
@@ -447,6 +488,9 @@ module rcc_tb;
       int latency;
       latency = int'(cycle - model.qps[request.qpn].expected_cycle[0]);
       if (latency > max_nak_latency) max_nak_latency = latency;
+    end
+    if (model.qps.exists(request.qpn) && model.qps[request.qpn].expected.size() > 0) begin
+      last_request_latency = int'(cycle - model.qps[request.qpn].expected_cycle[0]);
     end
     if (sweep_quiet > 0 && request.kind != RQ_NAK && model.qps.exists(request.qpn) &&
         model.qps[request.qpn].expected.size() == 0) begin
@@ -862,6 +906,9 @@ module rcc_tb;
   function void software_restart(psn_t start_psn);
     qpn_t qpn;
     model.clear();
+    ring_head.delete();
+    ring_count.delete();
+    ring_cached.delete();
     candidates.delete();
     directed_ack.delete();
     directed_tx.delete();
@@ -885,6 +932,7 @@ module rcc_tb;
     line.msg_start = start_psn;
     dma.write_word(cm_ctx_addr(qpn), line, 4'hF);
     model.start(qpn, start_psn);
+    ring_forget(qpn);
   endfunction
 
   // search the context memory log
@@ -2304,113 +2352,45 @@ module rcc_tb;
     end
   endfunction
 
-  // The extension of every slice is walked through all its entries and passes to another QP of the set. Then a
-  // fill evicts its owner while rewind records wait in the inbox, and later fills of the set take their victims
-  // in the order of use.
-  task automatic case_extension_evict();
-    qpn_t first_owner [4];
-    qpn_t next_owner [4];
+  // In every slice a QP with a ring is evicted while rewind records of other QPs of its slice wait in the inbox,
+  // and later fills of its set take their victims in the order of use. NAKs into its ring after the eviction must
+  // find the ring fields that its evict record kept.
+  task automatic case_ring_evict();
     qpn_t ways [4][7];
     qpn_t rewinds [4][3];
     longint mark;
-    $display("[%0d] boundary extension through ACKs, NAKs and the eviction of its owner", cycle);
+    $display("[%0d] eviction of a QP with a ring while rewinds wait in the inbox", cycle);
     dma.logging = 1;
     for (int slice = 0; slice < 4; slice++) begin
-      first_owner[slice] = set_up_high(slice, 34, 1);
-      next_owner[slice] = set_up_high(slice, 34, 0);
       for (int way = 0; way < 7; way++) ways[slice][way] = set_up_high(slice, 30, way);
       for (int index = 0; index < 3; index++) rewinds[slice][index] = set_up_high(slice, 36 + index, 0);
     end
 
-    // Walk the extension of every slice through all its entries. A round leaves two or three boundaries in it,
-    // ACKs past the cached four and all of them but the last, and NAKs into the last, which starts at 3 modulo 4.
-    for (int round = 0; round < 12; round++) begin
-      int count;
-      count = (round == 6) ? 7 : 6;
-      for (int slice = 0; slice < 4; slice++) begin
-        psn_t next;
-        int length;
-        next = model.get(first_owner[slice]).snd_nxt;
-        for (int message = 0; message < count; message++) begin
-          length = (message == count - 1) ? 3 : 1 + message % 2;
-          if (message == count - 2) begin
-            length = int'(2'(2'd3 - next[1:0]));
-            if (length == 0) length = 4;
-          end
-          push_tx(first_owner[slice], length);
-          next = next + psn_t'(length);
-        end
-      end
-      wait_directed(500);
-      run_cycles(round == 0 ? 200 : 60);
-      for (int slice = 0; slice < 4; slice++) begin
-        push_ack(0, first_owner[slice], model.get(first_owner[slice]).messages[count - 1].start_psn);
-      end
-      wait_directed(500);
-      run_cycles(30);
-      for (int slice = 0; slice < 4; slice++) begin
-        push_ack(1, first_owner[slice], model.get(first_owner[slice]).messages[0].start_psn + 1);
-      end
-      wait_directed(500);
-      run_cycles(40);
-      for (int slice = 0; slice < 4; slice++) push_ack(0, first_owner[slice], model.get(first_owner[slice]).snd_nxt);
-      wait_directed(500);
-      run_cycles(30);
-    end
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after ACKs into the extension",
-                                                  model.expected_count));
-
-    // another QP of the same set takes the free extension
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int message = 0; message < 6; message++) push_tx(next_owner[slice], 1);
-    end
-    wait_directed(500);
-    run_cycles(200);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(0, next_owner[slice], model.get(next_owner[slice]).messages[1].start_psn);
-    end
-    wait_directed(500);
-    run_cycles(40);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, next_owner[slice], model.get(next_owner[slice]).messages[3].start_psn);
-    end
-    wait_directed(500);
-    run_cycles(60);
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after the extension changed owner",
-                                                  model.expected_count));
-    for (int slice = 0; slice < 4; slice++) push_ack(0, next_owner[slice], model.get(next_owner[slice]).snd_nxt);
-    wait_directed(500);
-    run_cycles(40);
-
-    // QP A takes the extension, the rewind QPs spill behind it
+    // A spills two ring words, every rewind QP one
     for (int message = 0; message < 10; message++) begin
-      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1);
+      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1 + message % 3);
     end
     wait_directed(500);
-    run_cycles(200);
+    run_cycles(100);
     for (int message = 0; message < 6; message++) begin
       for (int slice = 0; slice < 4; slice++) begin
-        foreach (rewinds[slice][index]) push_tx(rewinds[slice][index], 1);
+        foreach (rewinds[slice][index]) push_tx(rewinds[slice][index], 1 + message % 2);
       end
     end
     wait_directed(500);
-    run_cycles(200);
+    run_cycles(100);
 
-    // ACK A's first message, then NAK its fifth, which the extension moved into the cached slots
+    // ACK A's first message, then NAK into its third, both in the ring
+    for (int slice = 0; slice < 4; slice++) push_ack(0, ways[slice][0], model.get(ways[slice][0]).messages[1].start_psn);
+    wait_directed(500);
+    run_cycles(40);
     for (int slice = 0; slice < 4; slice++) begin
-      push_ack(0, ways[slice][0], model.get(ways[slice][0]).messages[1].start_psn);
+      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[1].start_psn + 1);
     end
     wait_directed(500);
-    run_cycles(100);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[3].start_psn);
-    end
-    wait_directed(500);
-    run_cycles(100);
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing for the fifth message",
-                                                  model.expected_count));
+    batch_within(ring_batch_bound(4, 2), "NAK into the ring of A");
 
-    // add six boundaries to the extension, then fill the set with B, C and D in turn
+    // six more messages of A, then B, C and D of its set, so that A is the least recently used
     for (int message = 0; message < 6; message++) begin
       for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1);
     end
@@ -2422,17 +2402,19 @@ module rcc_tb;
       run_cycles(150);
     end
 
-    // NAK into the spilled sixth message of each rewind QP and bring in E right behind them
+    // NAK into the oldest message of every rewind QP and bring in E right behind them
     mark = cycle;
     for (int index = 0; index < 3; index++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        push_ack(1, rewinds[slice][index], model.get(rewinds[slice][index]).messages[5].start_psn);
-      end
+      for (int slice = 0; slice < 4; slice++) push_ack(1, rewinds[slice][index], model.get(rewinds[slice][index]).snd_una);
     end
     for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][4], 1);
     wait_directed(500);
-    run_cycles(400);
-    for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], 0, 5, mark);
+    batch_within(ring_batch_bound(12, 1), "NAKs into twelve rings beside the eviction of A");
+    run_cycles(100);
+    for (int slice = 0; slice < 4; slice++) begin
+      check_victim(ways[slice], 0, 5, mark);
+      check_written_ring(ways[slice][0], mark);
+    end
 
     // F and G evict B and C
     for (int way = 5; way < 7; way++) begin
@@ -2443,65 +2425,65 @@ module rcc_tb;
       for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], way - 4, way + 1, mark);
     end
 
-    // NAK into A's tenth and twelfth messages, which the flush of the extension put in the ring, and find D evicted
+    // NAK into A's ring, which fetches A again in place of D, then into its newest ring entry
     mark = cycle;
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[5].start_psn);
-    end
+    for (int slice = 0; slice < 4; slice++) push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[3].start_psn);
     wait_directed(500);
-    run_cycles(300);
+    batch_within(miss_bound() + ring_batch_bound(4, 3), "NAK into the ring of A after its eviction");
+    run_cycles(100);
     for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], 3, 7, mark);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[2].start_psn);
-    end
+    for (int slice = 0; slice < 4; slice++) push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[6].end_psn);
     wait_directed(500);
-    run_cycles(300);
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after the eviction of the extension's owner",
-                                                  model.expected_count));
+    batch_within(ring_batch_bound(4, 3), "NAK into the newest ring entry of A");
     dma.logging = 0;
     dma.accesses.delete();
     drain(5000);
   endtask
 
-  // The owner of every slice's extension fills it, moves its head on by retiring messages, fills it again and is
-  // evicted. The two rounds move the head by different numbers of entries, so that in at least one of them the
-  // owner's entries wrap past the last entry whatever the head was before. The ring words written back are compared
-  // with the model, and a NAK into every message afterwards must find each boundary.
-  task automatic case_extension_wrap();
-    int shifts [2] = '{5, 2};
+  // In every slice an owner QP moves its ring head near the last index by ACKs that empty the ring, then spills
+  // five words past the last index and is evicted. The two rounds leave the head at 52 and 60. The lines and ring
+  // words written back are compared with the model, and a NAK into every message afterwards, oldest first, must find
+  // each boundary.
+  task automatic case_ring_wrap_evict();
+    int first_rounds [2][4] = '{'{20, 20, 20, 8}, '{20, 20, 20, 16}};
     qpn_t owner [4];
     qpn_t others [4][4];
     message_t targets [4][$];
     message_t message;
     longint mark;
-    int waited;
-    bit pending;
-    $display("[%0d] eviction of the extension's owner with its entries wrapped past the last one", cycle);
+    $display("[%0d] eviction of a QP whose ring runs past its last index", cycle);
     dma.logging = 1;
-    foreach (shifts[round]) begin
+    foreach (first_rounds[round]) begin
       for (int slice = 0; slice < 4; slice++) begin
         owner[slice] = set_up_high(slice, 40 + round, 0);
         for (int way = 1; way < 5; way++) others[slice][way - 1] = set_up_high(slice, 40 + round, way);
       end
 
-      // fill the cached slots and all twelve entries of the extension
-      for (int index = 0; index < 16; index++) begin
+      // move the head on, every ACK of everything emptying the ring
+      foreach (first_rounds[round][step]) begin
+        for (int index = 0; index < first_rounds[round][step]; index++) begin
+          for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 1 + (index + slice) % 3);
+        end
+        wait_directed(1000);
+        run_cycles(60);
+        for (int slice = 0; slice < 4; slice++) push_ack(0, owner[slice], model.get(owner[slice]).snd_nxt);
+        wait_directed(500);
+        run_cycles(30);
+      end
+
+      // spill five words past the last index, then ACK into the ring
+      for (int index = 0; index < 24; index++) begin
         for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 1 + (index + slice) % 3);
       end
       wait_directed(1000);
       run_cycles(150);
-
-      // move the head on and fill the extension again
       for (int slice = 0; slice < 4; slice++) begin
-        push_ack(0, owner[slice], model.get(owner[slice]).messages[shifts[round]].start_psn);
+        push_ack(0, owner[slice], model.get(owner[slice]).messages[3].start_psn);
       end
       wait_directed(500);
       run_cycles(40);
-      for (int index = 0; index < shifts[round]; index++) begin
-        for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 2);
-      end
-      wait_directed(500);
-      run_cycles(60);
+      $display("[%0d] ring wrap, round %0d: ring of %0d entries from index %0d, %0d messages outstanding", cycle,
+               round, ring_count[owner[0]], ring_head[owner[0]], model.outstanding(owner[0]));
 
       // make the owner the least recently used of four armed ways, with the third other QP touched last
       for (int way = 0; way < 3; way++) begin
@@ -2511,7 +2493,7 @@ module rcc_tb;
         run_cycles(100);
       end
 
-      // evict the owners two slices at a time, so that every flush fills whole ring words in the spill collector
+      // evict the owners two slices at a time
       mark = cycle;
       for (int pair = 0; pair < 2; pair++) begin
         push_tx(others[2 * pair][3], 1);
@@ -2532,19 +2514,8 @@ module rcc_tb;
           push_ack(1, owner[slice], message.start_psn + psn_t'(index % int'(message.end_psn - message.start_psn + 1)));
         end
         wait_directed(200);
-        waited = 0;
-        do begin
-          run_cycles(4);
-          waited += 4;
-          pending = 0;
-          for (int slice = 0; slice < 4; slice++) pending |= model.get(owner[slice]).expected.size() != 0;
-        end while (pending && waited < 400);
-        for (int slice = 0; slice < 4; slice++) begin
-          if (model.get(owner[slice]).expected.size() == 0) continue;
-          message = targets[slice][index];
-          fail($sformatf("NAK into message %0d of QP %0d (wqe %0d, psn %h to %h) after its eviction gave no request",
-                         index, owner[slice], message.wqe, message.start_psn, message.end_psn));
-        end
+        batch_within((index == 0 ? miss_bound() : 0) + ring_batch_bound(4, 5),
+                     $sformatf("ring wrap, round %0d, NAK into message %0d", round, index));
       end
 
       // retire everything of the round
@@ -2559,21 +2530,13 @@ module rcc_tb;
     dma.accesses.delete();
   endtask
 
-  // Refill beats meet the replays of a parked QP on the fill channel of every slice.
-  task automatic case_refill_under_replay();
-    qpn_t owner [4];
+  // Rewinds of many QPs run while the replays of a parked QP stream into every slice, and the parked QP's own
+  // transmit events spill two ring words as they are replayed.
+  task automatic case_rewind_under_replay();
     qpn_t spilled [4][4];
     qpn_t parked [4];
     qp_state qp;
-    $display("[%0d] refill beats beside a stream of replays", cycle);
-
-    // one QP per slice owns the extension, so the others spill
-    for (int slice = 0; slice < 4; slice++) begin
-      owner[slice] = in_slice(slice, 1700 + slice);
-      for (int message = 0; message < 6; message++) push_tx(owner[slice], 1);
-    end
-    wait_directed(500);
-    run_cycles(150);
+    $display("[%0d] rewinds beside a stream of replays", cycle);
     for (int message = 0; message < 10; message++) begin
       for (int slice = 0; slice < 4; slice++) begin
         for (int index = 0; index < 4; index++) begin
@@ -2585,7 +2548,7 @@ module rcc_tb;
     wait_directed(1000);
     run_cycles(200);
 
-    // park twelve events of a new QP, then free two slots of each spilling QP around its release
+    // park twelve events of a new QP, then ACK into the ring of every spilling QP around its release
     for (int round = 0; round < 3; round++) begin
       for (int slice = 0; slice < 4; slice++) begin
         parked[slice] = in_slice(slice, 1730 + 4 * round + slice);
@@ -2600,7 +2563,7 @@ module rcc_tb;
       for (int index = 0; index < 4; index++) begin
         for (int slice = 0; slice < 4; slice++) begin
           qp = model.get(spilled[slice][index]);
-          push_ack(0, spilled[slice][index], qp.messages[2].start_psn);
+          push_ack(0, spilled[slice][index], qp.messages[1].start_psn);
         end
         run_cycles(4 + 6 * round);
         if (index == 1) dma.release_all();
@@ -2608,31 +2571,27 @@ module rcc_tb;
       wait_directed(500);
       run_cycles(300);
 
-      // NAK into the oldest message of every QP involved
+      // NAK into the oldest message of every QP involved, each in its ring
       for (int slice = 0; slice < 4; slice++) begin
-        push_ack(1, parked[slice], model.get(parked[slice]).messages[11].start_psn);
-        foreach (spilled[slice][index]) begin
-          push_ack(1, spilled[slice][index], model.get(spilled[slice][index]).messages[0].start_psn);
-        end
+        push_ack(1, parked[slice], model.get(parked[slice]).snd_una);
+        foreach (spilled[slice][index]) push_ack(1, spilled[slice][index], model.get(spilled[slice][index]).snd_una);
       end
       wait_directed(500);
-      run_cycles(200);
-      if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after refills beside replays",
-                                                    model.expected_count));
+      batch_within(ring_batch_bound(20, 2), $sformatf("rewinds beside replays, round %0d", round));
       for (int slice = 0; slice < 4; slice++) push_ack(0, parked[slice], model.get(parked[slice]).snd_nxt);
     end
     drain(5000);
   endtask
 
-  // Ten QPs of slice 0 ask for refills while the ring reads are held, so six stay open and four wait in the
-  // slice's list. Once the six beats are back, the listed lines get their refills, and a NAK into each hits well
-  // before a sweep pass could have found the line.
-  task automatic case_refill_list();
+  // Ten QPs of slice 0 each have a ring word and two cached messages, and an ACK of each reaches msg_start while
+  // the ring words are held at the port. The ACK empties the ring without a read, so a NAK at snd_una hits slot 0
+  // within 11 cycles.
+  task automatic case_emptied_rings();
     qpn_t owner;
     qpn_t waiting [10];
     int order [10] = '{6, 7, 8, 9, 0, 1, 2, 3, 4, 5};
     int worst;
-    $display("[%0d] ten refills of a slice with the ring reads held", cycle);
+    $display("[%0d] ten rings of a slice emptied by ACKs with the ring words held", cycle);
     owner = in_slice(0, 1750);
     for (int message = 0; message < 6; message++) push_tx(owner, 1);
     wait_directed(500);
@@ -2668,12 +2627,12 @@ module rcc_tb;
       wait_directed(200);
       run_cycles(16);
       if (model.expected_count != 0 || max_nak_latency > 11) begin
-        fail($sformatf("NAK into the refilled boundary of QP %0d: %0d requests missing, latency %0d cycles",
+        fail($sformatf("NAK at snd_una of QP %0d after its ring was emptied: %0d requests missing, latency %0d cycles",
                        waiting[order[index]], model.expected_count, max_nak_latency));
       end
       if (max_nak_latency > worst) worst = max_nak_latency;
     end
-    $display("[%0d] refill list: worst NAK latency %0d cycles", cycle, worst);
+    $display("[%0d] emptied rings: worst NAK latency %0d cycles", cycle, worst);
     drain(5000);
   endtask
 
@@ -2699,7 +2658,7 @@ module rcc_tb;
     run_cycles(200);
   endtask
 
-  // cumulative ACK past the cached four while a refill is on its way
+  // ACK into the ring, then an ACK of everything, and new messages that must not find an old boundary
   task automatic case_ack_past_cached();
     qpn_t qpn;
     qp_state qp;
@@ -2742,20 +2701,21 @@ module rcc_tb;
     dma.accesses.delete();
   endtask
 
-  // eviction attempted while a refill read is held
-  task automatic case_refill_evict();
+  // A QP with two ring words is evicted while its ring words are held at the port, then NAKed into each
+  // outstanding message in turn and evicted again idle.
+  task automatic case_held_ring_evict();
     qpn_t qpn;
     qp_state qp;
     longint mark;
     int remaining;
-    $display("[%0d] evictions while a refill read is held", cycle);
+    $display("[%0d] evictions of a QP whose ring words are held", cycle);
     dma.logging = 1;
     qpn = same_set(1, 88, 0);
     for (int message = 0; message < 9; message++) push_tx(qpn, 1);
     wait_directed(500);
     run_cycles(150);
 
-    // hold the refill read of the ACK while four QPs of the set arrive
+    // hold the ring words while an ACK into the ring and four QPs of the set arrive
     dma.hold(cm_spill_addr(qpn, 0));
     dma.hold(cm_spill_addr(qpn, 1));
     qp = model.get(qpn);
@@ -2768,7 +2728,7 @@ module rcc_tb;
     dma.release_all();
     run_cycles(300);
 
-    // reload the spilled boundaries through later ACKs, each checked by a NAK
+    // walk the outstanding messages with a NAK and an ACK each
     qp = model.get(qpn);
     push_ack(0, qpn, qp.messages[2].start_psn);
     wait_directed(500);
@@ -2896,13 +2856,13 @@ module rcc_tb;
 
     // run the directed cases with timers far away
     set_timeout(400);
-    case_extension_evict();
-    case_extension_wrap();
-    case_refill_under_replay();
-    case_refill_list();
+    case_ring_evict();
+    case_ring_wrap_evict();
+    case_rewind_under_replay();
+    case_emptied_rings();
     case_collector_nak();
     case_ack_past_cached();
-    case_refill_evict();
+    case_held_ring_evict();
     drain(5000);
     case_spill_traffic(0);
     set_timeout(64);
@@ -5408,6 +5368,104 @@ module rcc_tb;
     collector_last = -1;
   endfunction
 
+  // Latency of a NAK into the ring, ack_data pin to rtx_data pin without contention. The specification gives no
+  // figure, so this sums the stages that it names, one cycle for each register and macro access:
+  //   S4 holds the NAK in cycle 7 west and 8 east (NAK latency)
+  //   mem_valid from a flop (Record credits), the top's input register (Slice port budgets), the inbox, its output
+  //   register and the engine's take (Memory record inbox), the cycle that sizes the search (Rewind)
+  //   the port's choice of the read (Context memory port), then three cycles from acceptance to the engine plus
+  //   DMA's own latency (Spill collector), once for each pair of words, as two reads are in flight, and one cycle
+  //   for the second answer of a pair
+  //   one cycle per lane decoded, four for each word read (Rewind)
+  //   the write into the segment buffer macro, its read-back with the registered output, then as for a slice's
+  //   request (the S4 request register, the arbiter's input register and the rtx skid register in the table
+  //   under NAK latency) the engine's request register, the register beside the arbiter and the rtx skid register
+  function int ring_round_trip();
+    return dma.latency + dma.jitter + 3;
+  endfunction
+
+  function int ring_nak_bound(int reads, bit east = 1);
+    return (east ? 8 : 7) + 7 + ((reads + 1) / 2) * ring_round_trip() + 1 + 4 * reads + 6;
+  endfunction
+
+  // The engine takes one record at a time and the next only once its request register is empty again, so every
+  // rewind queued ahead adds its own search from the take to the grant.
+  function int ring_batch_bound(int count, int reads);
+    return ring_nak_bound(reads) + (count - 1) * (3 + ((reads + 1) / 2) * ring_round_trip() + 1 + 4 * reads + 6);
+  endfunction
+
+  // A NAK of an evicted QP first misses: the miss record, the start queue, the fill's two reads in one round trip,
+  // the two install beats and the install's two S0 slots, then the replay takes the NAK's own path again.
+  function int miss_bound();
+    return 16 + ring_round_trip();
+  endfunction
+
+  // ring words that a rewind reads to find the message of a PSN, from the rules under Rewind
+  // The record names the newest min(36, msg_start - snd_una) entries of the ring, acknowledged words included,
+  // taken to whole words, and the engine reads them in ring order until it meets the message. The PSN is not
+  // before snd_una, and ring_words counts every word of the ring.
+  function int rewind_reads(qpn_t qpn, psn_t psn, int cached, int ring_words);
+    qp_state qp;
+    int in_ring;
+    int named_words;
+    int distance;
+    int target;
+    qp = model.get(qpn);
+    in_ring = qp.messages.size() - cached;
+    distance = int'(psn_t'(qp.messages[in_ring].start_psn - psn));
+    if (distance > 36) distance = 36;
+    named_words = (distance + 3) / 4;
+    if (named_words > ring_words) named_words = ring_words;
+    target = 0;
+    foreach (qp.messages[index]) begin
+      if (!psn_before(qp.messages[index].end_psn, psn)) begin
+        target = index;
+        break;
+      end
+    end
+    // count words back from the newest, whose lane 3 is the newest ring entry
+    return named_words - (in_ring - 1 - target) / 4;
+  endfunction
+
+  // NAK one PSN and wait for its request within a bound
+  task automatic nak_within(qpn_t qpn, psn_t psn, int bound, string where, output int latency);
+    longint start_cycle;
+    push_ack(1, qpn, psn);
+    wait_directed(200);
+    start_cycle = cycle;
+    last_request_latency = -1;
+    while (model.get(qpn).expected.size() > 0 && cycle - start_cycle < bound + 400) @(posedge clk);
+    latency = last_request_latency;
+    if (model.get(qpn).expected.size() > 0) begin
+      fail($sformatf("%s: NAK of QP %0d at PSN %h gave no request in %0d cycles, bound %0d", where, qpn, psn,
+                     cycle - start_cycle, bound));
+    end else if (latency > bound) begin
+      fail($sformatf("%s: NAK of QP %0d at PSN %h answered in %0d cycles, bound %0d", where, qpn, psn, latency,
+                     bound));
+    end
+  endtask
+
+  // wait for a batch of expected requests, each within the bound from its NAK
+  task automatic batch_within(int bound, string where);
+    longint start_cycle;
+    int worst;
+    start_cycle = cycle;
+    worst = 0;
+    while (model.expected_count > 0 && cycle - start_cycle < bound + 400) begin
+      @(posedge clk);
+      foreach (model.qps[qpn]) begin
+        if (model.qps[qpn].expected.size() > 0 && cycle - model.qps[qpn].expected_cycle[0] > worst) begin
+          worst = int'(cycle - model.qps[qpn].expected_cycle[0]);
+        end
+      end
+    end
+    if (model.expected_count > 0 || worst > bound) begin
+      fail($sformatf("%s: %0d requests missing, oldest waited %0d cycles, bound %0d", where, model.expected_count,
+                     worst, bound));
+    end
+    $display("[%0d] %s: every request within %0d cycles of its NAK, bound %0d", cycle, where, worst, bound);
+  endtask
+
   // wait for every expected request
   task automatic wait_requests(string where, int limit);
     longint start_cycle;
@@ -5638,77 +5696,87 @@ module rcc_tb;
     drain(5000);
   endtask
 
-  // In each slice in turn, QP X has four cached and 9 to 12 spilled single-PSN messages, and an ACK retires the cached
-  // four and the spilled ones up to lane 0, 1, 2 or 3 of ring word 1, so that the refill starts its read with that
-  // acknowledged boundary and four messages stay outstanding. The refill must pass every acknowledged entry and
-  // bring all four back at once. Once it has read ring word 2, the words are held, so a second refill of X cannot
-  // finish, and a NAK into the fourth outstanding message must still hit within 11 cycles.
+  // In each slice in turn, QP X has 14 single-PSN messages, three ring words and two cached slots, and an ACK
+  // retires its messages up to lane 0, 1, 2 or 3 of ring word 1. That ACK lies before msg_start, so it only moves
+  // snd_una, and nothing is read from the ring. A stale NAK into the acknowledged entries sends nothing. A NAK at
+  // snd_una, just past them, is answered by the rewind engine, whose search reads no word that the ACK passed
+  // whole. The timer then expires with snd_una still in the ring, and a NAK into a cached message, which empties
+  // the ring, hits within 11 cycles.
   task automatic test_refill_acked_spills();
     qpn_t qpn;
     qp_state qp;
-    logic [31:0] first_word;
-    logic [31:0] last_word;
     longint mark;
-    longint answered;
+    int latency;
+    int timeouts;
     int waited;
     set_timeout(2000);
     run_cycles(400);
-    model.rule = "RCC specification, Boundaries, spills and refill: the refill engine skips every entry that ends before the record's snd_una and returns the next entries up to the free slots, and by NAK latency a NAK into a cached boundary reaches rtx_data within 11 cycles";
+    model.rule = "RCC specification, Boundaries and spills: an ACK before msg_start only moves snd_una and nothing is brought back from the ring; Rewind: a NAK or timeout into the ring is answered from the newest min(36, msg_start - snd_una) entries; NAK latency: a NAK into a cached message reaches rtx_data within 11 cycles";
     dma.logging = 1;
-    take_extensions(2400);
     for (int lane = 0; lane < 4; lane++) begin
       qpn = in_slice(lane, 2410 + lane);
-      first_word = cm_spill_addr(qpn, 4'd1);
-      last_word = cm_spill_addr(qpn, 4'd2);
-
-      // spill 9 + lane boundaries, so that ring words 0 and 1 are complete and written
-      for (int message = 0; message < 13 + lane; message++) push_tx(qpn, 1);
+      for (int message = 0; message < 14; message++) push_tx(qpn, 1);
       wait_directed(500);
       run_cycles(300);
-      if (first_access(first_word, ACCESS_WRITE, 0) < 0) begin
-        fail($sformatf("ring word 1 of QP %0d not written after its lane 3 spilled", qpn));
+      qp = model.get(qpn);
+      if (ring_count[qpn] != 12 || ring_cached[qpn] != 2) begin
+        fail($sformatf("QP %0d: the ring rules give %0d ring entries and %0d slots, expected 12 and 2", qpn,
+                       ring_count[qpn], ring_cached[qpn]));
+      end
+      for (int word = 0; word < 3; word++) begin
+        if (first_access(cm_spill_addr(qpn, 4'(word)), ACCESS_WRITE, 0) < 0) begin
+          fail($sformatf("ring word %0d of QP %0d not written after the slots spilled", word, qpn));
+        end
       end
 
-      // acknowledge up to ring index 4 + lane, leaving four messages outstanding
+      // acknowledge up to ring index 4 + lane
       mark = cycle;
-      qp = model.get(qpn);
-      $display("[%0d] refill after acknowledged spills: QP %0d, last acknowledged boundary in lane %0d of ring word 1",
-               cycle, qpn, lane);
-      push_ack(0, qpn, qp.messages[9 + lane].start_psn);
+      $display("[%0d] acknowledged ring entries: QP %0d, last acknowledged entry in lane %0d of ring word 1", cycle,
+               qpn, lane);
+      push_ack(0, qpn, qp.messages[5 + lane].start_psn);
       wait_directed(200);
+      run_cycles(200);
+      if (first_access(cm_spill_addr(qpn, 4'd0), ACCESS_READ, mark) >= 0 ||
+          first_access(cm_spill_addr(qpn, 4'd1), ACCESS_READ, mark) >= 0 ||
+          first_access(cm_spill_addr(qpn, 4'd2), ACCESS_READ, mark) >= 0) begin
+        fail($sformatf("QP %0d: its ring was read after an ACK before msg_start", qpn));
+      end
 
-      // hold X's ring words once the refill has read word 2
+      // a stale NAK into the acknowledged entries
+      push_ack(1, qpn, qp.snd_una - psn_t'(1 + lane % 2));
+      wait_directed(200);
+      run_cycles(100);
+      if (model.expected_count != 0) fail("a stale NAK was expected to send nothing");
+
+      // NAK at snd_una, just past the acknowledged entries, with a short timeout
+      set_timeout(40);
+      mark = cycle;
+      nak_within(qpn, qp.snd_una, ring_nak_bound(rewind_reads(qpn, qp.snd_una, 2, 3), lane % 2 == 1),
+                 $sformatf("NAK just past the acknowledged entries, lane %0d", lane), latency);
+      $display("[%0d] acknowledged ring entries, lane %0d: NAK at snd_una answered in %0d cycles, bound %0d", cycle,
+               lane, latency, ring_nak_bound(rewind_reads(qpn, qp.snd_una, 2, 3), lane % 2 == 1));
+
+      // the timer expires with snd_una in the ring
+      timeouts = qp.timeouts;
       waited = 0;
-      while (first_access(last_word, ACCESS_RESPONSE, mark) < 0 && waited < 600) begin
+      while (qp.timeouts == timeouts && waited < 4000) begin
         @(posedge clk);
         waited++;
       end
-      answered = first_access(last_word, ACCESS_RESPONSE, mark);
-      if (answered < 0) fail($sformatf("no refill read of ring word 2 of QP %0d after the ACK", qpn));
-      dma.hold(first_word);
-      dma.hold(last_word);
-      run_cycles(100);
-
-      // NAK into the fourth outstanding message
-      max_nak_latency = 0;
-      push_ack(1, qpn, qp.messages[3].start_psn);
-      wait_directed(200);
-      run_cycles(16);
-      if (model.expected_count != 0 || max_nak_latency > 11) begin
-        fail($sformatf("NAK into the fourth refilled boundary of QP %0d (lane %0d): %0d requests missing, latency %0d cycles",
-                       qpn, lane, model.expected_count, max_nak_latency));
+      if (qp.timeouts == timeouts) fail($sformatf("QP %0d: no timeout request with snd_una in the ring", qpn));
+      if (first_access(cm_spill_addr(qpn, 4'd0), ACCESS_READ, mark) >= 0) begin
+        fail($sformatf("QP %0d: a rewind read ring word 0, all of whose entries were acknowledged", qpn));
       end
-      dma.release_all();
-      wait_requests("refill after acknowledged spills", 1000);
 
-      // acknowledge the rest
+      // NAK into a cached message, which empties the ring
+      nak_within(qpn, qp.messages[qp.messages.size() - 1].start_psn, 11, "NAK into a cached message", latency);
+      $display("[%0d] acknowledged ring entries, lane %0d: NAK into a cached message answered in %0d cycles", cycle,
+               lane, latency);
       push_ack(0, qpn, qp.snd_nxt);
       wait_directed(200);
-      run_cycles(200);
-      $display("[%0d] refill after acknowledged spills, lane %0d: NAK request in %0d cycles, ring word 2 answered at cycle %0d",
-               cycle, lane, max_nak_latency, answered);
+      set_timeout(2000);
     end
-    expect_no_drop("refill after acknowledged spills");
+    expect_no_drop("acknowledged ring entries");
     dma.logging = 0;
     dma.accesses.delete();
     model.rule = "";
