@@ -5400,6 +5400,19 @@ module rcc_tb;
     return 16 + ring_round_trip();
   endfunction
 
+  // ring reads and responses of a QP since a cycle, as word and cycles after it
+  function string ring_port_trace(qpn_t qpn, longint since);
+    string text;
+    text = "";
+    foreach (dma.accesses[index]) begin
+      if (dma.accesses[index].cycle < since || dma.accesses[index].addr[31:28] != 4'b0010 ||
+          dma.accesses[index].addr[27:4] != qpn || dma.accesses[index].kind == ACCESS_WRITE) continue;
+      text = {text, $sformatf(" %s%0d@+%0d", dma.accesses[index].kind == ACCESS_READ ? "read" : "answer",
+                              dma.accesses[index].addr[3:0], dma.accesses[index].cycle - since)};
+    end
+    return text;
+  endfunction
+
   // ring words that a rewind reads to find the message of a PSN, from the rules under Rewind
   // The record names the newest min(36, msg_start - snd_una) entries of the ring, acknowledged words included,
   // taken to whole words, and the engine reads them in ring order until it meets the message. The PSN is not
@@ -5836,6 +5849,320 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // In every slice, QPs with 5, 8 and 20 messages outstanding get NAKs into their ring one at a time: at snd_una,
+  // then deeper into older ring words as each NAK moves snd_una on, and last into a cached message, which empties
+  // the ring. Each request is timed from ack_data to rtx_data against the bound of its path.
+  task automatic test_nak_ring_latency();
+    int counts [3] = '{5, 8, 20};
+    int ring_targets [3][$] = '{'{0, 2, 3}, '{0, 1, 3}, '{0, 2, 5, 9, 14, 15}};
+    int cached_target [3] = '{4, 5, 17};
+    qpn_t qpn;
+    qp_state qp;
+    message_t message;
+    psn_t psn;
+    int reads;
+    int bound;
+    int latency;
+    int ring_worst;
+    int ring_worst_bound;
+    int cached_worst;
+    int sent;
+    longint mark;
+    set_timeout(2000);
+    run_cycles(400);
+    dma.latency = 24;
+    dma.jitter = 0;
+    rtx_ready_pct = 100;
+    model.rule = "RCC specification, NAK latency: a NAK into a cached message reaches rtx_data within 11 cycles, and a NAK into the ring goes through the rewind engine (Rewind), which answers with the WQE index and offset of the message holding the PSN";
+    ring_worst = 0;
+    ring_worst_bound = 0;
+    cached_worst = 0;
+    dma.logging = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (counts[row]) begin
+        qpn = in_slice(slice, 2600 + 4 * row + slice);
+        for (int index = 0; index < counts[row]; index++) push_tx(qpn, 1 + index % 3);
+        wait_directed(500);
+        run_cycles(100);
+        qp = model.get(qpn);
+        sent = qp.messages.size();
+
+        // NAKs into the ring, each at a message counted from the first one sent
+        foreach (ring_targets[row][step]) begin
+          message = qp.sent[qp.sent.size() - sent + ring_targets[row][step]];
+          psn = message.start_psn + psn_t'(step == 0 ? 0 : step % int'(message.end_psn - message.start_psn + 1));
+          if (psn_before(psn, qp.snd_una)) psn = qp.snd_una;
+          reads = rewind_reads(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
+          bound = ring_nak_bound(reads, slice % 2 == 1);
+          mark = cycle;
+          nak_within(qpn, psn, bound, $sformatf("NAK into the ring, slice %0d, %0d outstanding", slice,
+                     counts[row]), latency);
+          $display("[%0d] NAK into the ring: QP %0d slice %0d, %0d outstanding, message %0d (wqe %0d) at PSN %h, %0d words read, %0d cycles, bound %0d, ring port%s",
+                   cycle, qpn, slice, counts[row], ring_targets[row][step], message.wqe, psn, reads, latency, bound,
+                   ring_port_trace(qpn, mark));
+          if (latency > ring_worst) begin
+            ring_worst = latency;
+            ring_worst_bound = bound;
+          end
+          run_cycles(20);
+        end
+
+        // NAK into a cached message
+        message = qp.sent[qp.sent.size() - sent + cached_target[row]];
+        nak_within(qpn, message.start_psn + 1'b1, 11, $sformatf("NAK into a cached message, slice %0d, %0d outstanding",
+                   slice, counts[row]), latency);
+        $display("[%0d] NAK into a cached message: QP %0d slice %0d, %0d outstanding, message %0d, %0d cycles", cycle,
+                 qpn, slice, counts[row], cached_target[row], latency);
+        if (latency > cached_worst) cached_worst = latency;
+        push_ack(0, qpn, qp.snd_nxt);
+        wait_directed(200);
+        run_cycles(40);
+      end
+    end
+    dma.logging = 0;
+    dma.accesses.delete();
+    $display("FIGURE nak_ring_latency_cycles %0d (bound %0d)", ring_worst, ring_worst_bound);
+    $display("FIGURE nak_cached_latency_cycles %0d", cached_worst);
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  // Timeouts of QPs whose oldest outstanding message is in the ring. In every slice the sweep finds such a line
+  // and the rewind engine issues its request. At the next expiry, as soon as the rewind reads the ring, a NAK of
+  // the QP is sent, into a cached message in slices 0 and 2 and at snd_una in slices 1 and 3: its request must
+  // leave behind the timeout's. Last, a QP of slice 1 with a ring is evicted while armed, and its EV_TIMEOUT from
+  // the evicted-armed table must give the same request.
+  task automatic test_timeout_ring();
+    qpn_t qpn;
+    qpn_t ways [5];
+    qp_state qp;
+    longint mark;
+    longint expired;
+    int timeouts;
+    int waited;
+    set_timeout(48);
+    run_cycles(400);
+    model.rule = "RCC specification, Context updates: a timeout whose oldest outstanding message is in the ring emits a rewind record, and the rewind engine issues RQ_TIMEOUT for snd_una with that message's WQE index and offset; RCC interface, Collisions: the requests of a QP leave in the order of its events";
+    ring_watch = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      qpn = in_slice(slice, 2700 + slice);
+      qp = model.get(qpn);
+      for (int message = 0; message < 10; message++) push_tx(qpn, 3);
+      wait_directed(500);
+      run_cycles(60);
+      push_ack(0, qpn, qp.messages[3].start_psn + 1'b1);
+      wait_directed(200);
+
+      // the sweep finds the line with snd_una in ring word 0
+      timeouts = qp.timeouts;
+      waited = 0;
+      while (qp.timeouts == timeouts && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (qp.timeouts == timeouts) fail($sformatf("QP %0d: no timeout request with snd_una in the ring", qpn));
+      $display("[%0d] timeout into the ring: QP %0d slice %0d, request %0d cycles after the ACK re-armed the timer",
+               cycle, qpn, slice, waited);
+
+      // at the next expiry, NAK as soon as the rewind reads the ring
+      clear_ring_watch();
+      waited = 0;
+      while (ring_reads == 0 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (ring_reads == 0) fail($sformatf("QP %0d: the second timeout read no ring word", qpn));
+      if (slice % 2 == 0) push_ack(1, qpn, qp.messages[qp.messages.size() - 1].start_psn + 1'b1);
+      else push_ack(1, qpn, qp.snd_una);
+      wait_directed(200);
+      wait_requests($sformatf("timeout and NAK of QP %0d", qpn), 1000);
+      run_cycles(100);
+      $display("[%0d] timeout into the ring: QP %0d, NAK %s behind the timeout, %0d timeouts and %0d requests so far",
+               cycle, qpn, slice % 2 == 0 ? "into a cached message" : "at snd_una", qp.timeouts, model.request_count);
+      push_ack(0, qpn, qp.snd_nxt);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    ring_watch = 0;
+
+    // a QP with a ring, evicted while armed, times out through the evicted-armed table
+    dma.logging = 1;
+    foreach (ways[way]) ways[way] = same_set(1, 60, way);
+    qp = model.get(ways[0]);
+    for (int message = 0; message < 10; message++) push_tx(ways[0], 2);
+    wait_directed(500);
+    run_cycles(60);
+    push_ack(0, ways[0], qp.messages[2].start_psn + 1'b1);
+    wait_directed(200);
+    for (int way = 1; way < 5; way++) begin
+      push_tx(ways[way], 1);
+      wait_directed(200);
+      run_cycles(20);
+    end
+    mark = cycle;
+    run_cycles(100);
+    if (first_access(cm_ctx_addr(ways[0]), ACCESS_WRITE, mark - 200) < 0) begin
+      fail($sformatf("QP %0d was not evicted", ways[0]));
+    end else begin
+      check_written_ring(ways[0], mark - 200);
+    end
+    timeouts = qp.timeouts;
+    waited = 0;
+    while (qp.timeouts == timeouts && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.timeouts == timeouts) fail($sformatf("QP %0d: no timeout request after its eviction", ways[0]));
+    expired = first_access(cm_ctx_addr(ways[0]), ACCESS_READ, mark);
+    $display("[%0d] evicted QP %0d timed out with snd_una in ring word 0, context read again at cycle %0d", cycle,
+             ways[0], expired);
+    foreach (ways[way]) push_ack(0, ways[way], model.get(ways[way]).snd_nxt);
+    wait_directed(500);
+    dma.logging = 0;
+    dma.accesses.delete();
+    model.rule = "";
+    set_timeout(2000);
+    drain(8000);
+  endtask
+
+  // NAK into the ring at the places a wrap could break
+  task automatic nak_wrap(qpn_t qpn, psn_t psn, string where);
+    int reads;
+    int latency;
+    reads = rewind_reads(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
+    nak_within(qpn, psn, ring_nak_bound(reads, qpn_slice(qpn) % 2 == 1), where, latency);
+    $display("[%0d] %s: QP %0d NAK at PSN %h, ring of %0d entries from index %0d, %0d words read, %0d cycles, bound %0d",
+             cycle, where, qpn, psn, ring_count[qpn], ring_head[qpn], reads, latency,
+             ring_nak_bound(reads, qpn_slice(qpn) % 2 == 1));
+  endtask
+
+  // Two QPs keep sending past several wraps of their 64-entry ring with at most 32 messages outstanding. QP A's ACKs
+  // stay before msg_start, so its ring runs full and each new word takes the places of its oldest, and its PSNs
+  // pass 2^24. QP B empties its ring now and then. Whenever a word is spilled to index 0, NAKs go to the message
+  // at the old end of the ring and to the newest ring entry, and A gets one into a ring message that spans the PSN
+  // wrap. Last, QP C sends 69 messages without an ACK, past the limit of 36.
+  task automatic test_ring_wrap_nak();
+    qpn_t qpns [2];
+    qpn_t qpn;
+    qp_state qp;
+    message_t message;
+    int words;
+    int wraps [2];
+    int last_head [2];
+    int index;
+    bit straddle_done;
+    logic [31:0] status;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "RCC specification, Full ring: under the limit a word spilled into a full ring takes only acknowledged places, and Rewind: the request names the message holding the PSN";
+    qpns[0] = in_slice(0, 2800);
+    qpns[1] = in_slice(3, 2801);
+    set_up_qp(qpns[0], 24'hFF_FE80);
+    set_up_qp(qpns[1], 24'h12_3456);
+    straddle_done = 0;
+    foreach (qpns[row]) begin
+      qpn = qpns[row];
+      qp = model.get(qpn);
+      wraps[row] = 0;
+      words = 0;
+      while (wraps[row] < 3 && words < 80) begin
+        // four messages, one ring word once the slots are full
+        for (int message = 0; message < 4; message++) push_tx(qpn, 1 + (words + message) % 4);
+        wait_directed(200);
+        run_cycles(30);
+        words++;
+
+        // NAKs when the newest word went to index 0
+        if (ring_count[qpn] > 4 && (ring_head[qpn] + ring_count[qpn]) % 64 == 4) begin
+          wraps[row]++;
+          index = qp.messages.size() - ring_cached[qpn] - 5;
+          if (index >= 0) nak_wrap(qpn, qp.messages[index].end_psn, $sformatf("wrap %0d, index 60", wraps[row]));
+          index = qp.messages.size() - ring_cached[qpn] - 1;
+          nak_wrap(qpn, qp.messages[index].start_psn, $sformatf("wrap %0d, index 3", wraps[row]));
+        end
+
+        // NAK into a ring message across the PSN wrap
+        if (row == 0 && !straddle_done) begin
+          for (int position = 0; position < qp.messages.size() - ring_cached[qpn]; position++) begin
+            if (qp.messages[position].end_psn < qp.messages[position].start_psn) begin
+              nak_wrap(qpn, qp.messages[position].end_psn, "PSN wrap");
+              straddle_done = 1;
+              break;
+            end
+          end
+        end
+
+        // keep at most 32 outstanding, and empty B's ring every tenth word
+        if (row == 1 && words % 10 == 0) begin
+          push_ack(0, qpn, qp.messages[qp.messages.size() - ring_cached[qpn]].start_psn);
+        end else if (qp.messages.size() > 28) begin
+          push_ack(0, qpn, qp.messages[8].start_psn);
+        end
+        wait_directed(200);
+        run_cycles(20);
+      end
+      $display("[%0d] ring wrap: QP %0d, %0d words spilled, %0d wraps, ring of %0d entries from index %0d", cycle,
+               qpn, words, wraps[row], ring_count[qpn], ring_head[qpn]);
+      if (wraps[row] < 3) fail($sformatf("QP %0d: its ring wrapped only %0d times", qpn, wraps[row]));
+      push_ack(0, qpn, qp.snd_nxt);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    if (!straddle_done) fail("no ring message of QP A spanned the PSN wrap");
+    expect_no_drop("ring wraps under the limit");
+
+    // past the limit: the 17th word goes into a full ring that no ACK has passed
+    model.rule = "RCC interface, STATUS: spill_overflow is set by a ring word spilled into a full ring that no ACK has passed since it began; RCC specification, Rewind: past the limit a rewind that misses its PSN sends RQ_ERROR for it";
+    qpn = in_slice(1, 2802);
+    qp = model.get(qpn);
+    for (int message = 0; message < 68; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail("STATUS.spill_overflow set with 68 messages outstanding, before the ring was full");
+    push_tx(qpn, 1);
+    wait_directed(200);
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail("STATUS.spill_overflow clear after the 17th word went into a full ring");
+    $display("[%0d] past the limit: QP %0d, 69 messages outstanding, ring of %0d entries from index %0d, STATUS %h",
+             cycle, qpn, ring_count[qpn], ring_head[qpn], status);
+
+    // NAKs into the lost word, into a word the search does not reach, and into one it reaches
+    expect_error_at(qpn, qp.messages[0].start_psn, "NAK into the word that the 17th took");
+    expect_error_at(qpn, qp.messages[10].start_psn, "NAK into a word older than the newest nine");
+    nak_wrap(qpn, qp.sent[qp.sent.size() - 69 + 40].start_psn, "past the limit, NAK into the newest nine words");
+    push_ack(0, qpn, qp.snd_nxt);
+    wait_directed(200);
+    run_cycles(100);
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(40);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail("STATUS.spill_overflow still set after STATUS_CLR");
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  // A NAK whose message a QP past its limit has lost is answered by an error request for its PSN.
+  task automatic expect_error_at(qpn_t qpn, psn_t psn, string where);
+    qp_state qp;
+    int last;
+    int latency;
+    qp = model.get(qpn);
+    push_ack(1, qpn, psn);
+    wait_directed(200);
+    last = qp.expected.size() - 1;
+    if (last < 0) begin
+      fail($sformatf("%s: the model expects no request", where));
+      return;
+    end
+    qp.expected[last].kind = RQ_ERROR;
+    qp.expected[last].wqe = '0;
+    qp.expected[last].offset = '0;
+    wait_requests(where, ring_nak_bound(9) + 200);
+    $display("[%0d] %s: QP %0d NAK at PSN %h, %0d requests checked", cycle, where, qpn, psn, model.request_count);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -5899,6 +6226,9 @@ module rcc_tb;
       "collector_held_word": test_collector_held_word();
       "refill_acked_spills": test_refill_acked_spills();
       "ack_after_snd_nxt": test_ack_after_snd_nxt();
+      "nak_ring_latency": test_nak_ring_latency();
+      "timeout_ring": test_timeout_ring();
+      "ring_wrap_nak": test_ring_wrap_nak();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
