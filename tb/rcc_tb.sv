@@ -5500,36 +5500,28 @@ module rcc_tb;
     collector_last = -1;
   endfunction
 
-  // Latency of a NAK into the ring, ack_data pin to rtx_data pin without contention. The specification gives no
-  // figure, so this sums the stages that it names, one cycle for each register and macro access:
-  //   S4 holds the NAK in cycle 7 west and 8 east (NAK latency)
-  //   mem_valid from a flop (Record credits), the top's input register (Slice port budgets), the inbox, its output
-  //   register and the engine's take (Memory record inbox), the cycle that sizes the search (Rewind)
-  //   the port's choice of the read (Context memory port), then three cycles from acceptance to the engine plus
-  //   DMA's own latency (Spill collector), once for each pair of words, as two reads are in flight, and one cycle
-  //   for the second answer of a pair
-  //   one cycle per lane decoded, four for each word read (Rewind)
-  //   the write into the segment buffer macro, its read-back with the registered output, then as for a slice's
-  //   request (the S4 request register, the arbiter's input register and the rtx skid register in the table
-  //   under NAK latency) the engine's request register, the register beside the arbiter and the rtx skid register
-  function int ring_round_trip();
-    return dma.latency + dma.jitter + 3;
+  // Latency of a NAK into the ring, ack_data pin to rtx_data pin without contention, from NAK latency: L + 26
+  // cycles west and L + 27 east for a one-word search, and 6 more for each further word decoded (Rewind), where L
+  // runs from cm_req_valid to cm_rsp_valid. The context memory model drives its answer in the cycle after its
+  // latency, so L is that latency plus one.
+  function int ring_read_latency();
+    return dma.latency + dma.jitter + 1;
   endfunction
 
-  function int ring_nak_bound(int reads, bit east = 1);
-    return (east ? 8 : 7) + 7 + ((reads + 1) / 2) * ring_round_trip() + 1 + 4 * reads + 6;
+  function int ring_nak_bound(int words, bit east = 1);
+    return ring_read_latency() + (east ? 27 : 26) + 6 * (words - 1);
   endfunction
 
-  // The engine takes one record at a time and the next only once its request register is empty again, so every
-  // rewind queued ahead adds its own search from the take to the grant.
-  function int ring_batch_bound(int count, int reads);
-    return ring_nak_bound(reads) + (count - 1) * (3 + ((reads + 1) / 2) * ring_round_trip() + 1 + 4 * reads + 6);
+  // The engine takes one record at a time, so every rewind queued ahead adds the engine's busy time per record,
+  // L + 15 cycles for one word and 6 more for each further word (Rewind).
+  function int ring_batch_bound(int count, int words);
+    return ring_nak_bound(words) + (count - 1) * (ring_read_latency() + 15 + 6 * (words - 1));
   endfunction
 
   // A NAK of an evicted QP first misses: the miss record, the start queue, the fill's two reads in one round trip,
   // the two install beats and the install's two S0 slots, then the replay takes the NAK's own path again.
   function int miss_bound();
-    return 16 + ring_round_trip();
+    return 18 + ring_read_latency();
   endfunction
 
   // ring reads and responses of a QP since a cycle, as word and cycles after it
@@ -6005,7 +5997,7 @@ module rcc_tb;
     dma.latency = 24;
     dma.jitter = 0;
     rtx_ready_pct = 100;
-    model.rule = "RCC specification, NAK latency: a NAK into a cached message reaches rtx_data within 11 cycles, and a NAK into the ring goes through the rewind engine (Rewind), which answers with the WQE index and offset of the message holding the PSN";
+    model.rule = "RCC specification, NAK latency: a NAK into a cached message reaches rtx_data within 11 cycles, and one into the ring within L + 26 cycles west and L + 27 east for a one-word search and 6 more per further word, with the WQE index and offset of the message holding the PSN (Rewind)";
     ring_worst = 0;
     ring_worst_bound = 0;
     cached_worst = 0;
@@ -6172,7 +6164,8 @@ module rcc_tb;
   // stay before msg_start, so its ring runs full and each new word takes the places of its oldest, and its PSNs
   // pass 2^24. QP B empties its ring now and then. Whenever a word is spilled to index 0, NAKs go to the message
   // at the old end of the ring and to the newest ring entry, and A gets one into a ring message that spans the PSN
-  // wrap. Last, QP C sends 69 messages without an ACK, past the limit of 36.
+  // wrap. Last, QP C sends 69 messages without an ACK, past the limit of 36, and gets NAKs and a timeout into
+  // words that its ring can no longer name.
   task automatic test_ring_wrap_nak();
     qpn_t qpns [2];
     qpn_t qpn;
@@ -6244,7 +6237,7 @@ module rcc_tb;
     expect_no_drop("ring wraps under the limit");
 
     // past the limit: the 17th word goes into a full ring that no ACK has passed
-    model.rule = "RCC interface, STATUS: spill_overflow is set by a ring word spilled into a full ring that no ACK has passed since it began; RCC specification, Rewind: past the limit a rewind that misses its PSN sends RQ_ERROR for it";
+    model.rule = "RCC interface, Transmit events and STATUS: past the limit a NAK or timeout whose message the ring can no longer name gets an error request for its PSN with WQE index and offset 0, and spill_overflow is set by it and by a ring word spilled into a full ring that no ACK has passed since it began";
     qpn = in_slice(1, 2802);
     qp = model.get(qpn);
     for (int message = 0; message < 68; message++) push_tx(qpn, 1);
@@ -6260,10 +6253,33 @@ module rcc_tb;
     $display("[%0d] past the limit: QP %0d, 69 messages outstanding, ring of %0d entries from index %0d, STATUS %h",
              cycle, qpn, ring_count[qpn], ring_head[qpn], status);
 
-    // NAKs into the lost word, into a word the search does not reach, and into one it reaches
+    // NAKs into the lost word and into a word the search does not reach, each setting spill_overflow again
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(40);
     expect_error_at(qpn, qp.messages[0].start_psn, "NAK into the word that the 17th took");
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail("STATUS.spill_overflow clear after the error request for a lost word");
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(40);
+    set_timeout(40);
     expect_error_at(qpn, qp.messages[10].start_psn, "NAK into a word older than the newest nine");
-    nak_wrap(qpn, qp.sent[qp.sent.size() - 69 + 40].start_psn, "past the limit, NAK into the newest nine words");
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail("STATUS.spill_overflow clear after the error request for a word older than the newest nine");
+
+    // the timer expires with snd_una in that word
+    model.count_retry(qp);
+    model.expect_request(qp, model.make_request(RQ_ERROR, qp, qp.snd_una));
+    wait_requests("timeout with snd_una older than the newest nine words", 3000);
+    $display("[%0d] past the limit: timeout of QP %0d at snd_una %h answered, %0d requests checked", cycle, qpn,
+             qp.snd_una, model.request_count);
+    push_ack(0, qpn, qp.sent[qp.sent.size() - 69 + 40].start_psn);
+    wait_directed(200);
+    set_timeout(2000);
+
+    // a NAK into the newest nine words names its message
+    nak_wrap(qpn, qp.sent[qp.sent.size() - 69 + 41].start_psn, "past the limit, NAK into the newest nine words");
     push_ack(0, qpn, qp.snd_nxt);
     wait_directed(200);
     run_cycles(100);
