@@ -5537,22 +5537,29 @@ module rcc_tb;
     return text;
   endfunction
 
-  // ring words that a rewind reads to find the message of a PSN, from the rules under Rewind
-  // The record names the newest min(36, msg_start - snd_una) entries of the ring, acknowledged words included,
-  // taken to whole words, and the engine reads them in ring order until it meets the message. The PSN is not
-  // before snd_una, and ring_words counts every word of the ring.
-  function int rewind_reads(qpn_t qpn, psn_t psn, int cached, int ring_words);
+  // ring words that a rewind searches for a PSN, by the rule under Rewind: min(spill_count, 4 x ceil(min(36,
+  // msg_start - p) / 4)) entries, the newest of the ring, acknowledged words included. The PSN is not before
+  // snd_una, and ring_words counts every word of the ring.
+  function int searched_words(qpn_t qpn, psn_t psn, int cached, int ring_words);
+    qp_state qp;
+    int distance;
+    int words;
+    qp = model.get(qpn);
+    distance = int'(psn_t'(qp.messages[qp.messages.size() - cached].start_psn - psn));
+    if (distance > 36) distance = 36;
+    words = (distance + 3) / 4;
+    if (words > ring_words) words = ring_words;
+    return words;
+  endfunction
+
+  // place of the message of a PSN among the searched words, 1 for the oldest, counted back from the newest word,
+  // whose lane 3 is the newest ring entry
+  function int message_word(qpn_t qpn, psn_t psn, int cached, int words);
     qp_state qp;
     int in_ring;
-    int named_words;
-    int distance;
     int target;
     qp = model.get(qpn);
     in_ring = qp.messages.size() - cached;
-    distance = int'(psn_t'(qp.messages[in_ring].start_psn - psn));
-    if (distance > 36) distance = 36;
-    named_words = (distance + 3) / 4;
-    if (named_words > ring_words) named_words = ring_words;
     target = 0;
     foreach (qp.messages[index]) begin
       if (!psn_before(qp.messages[index].end_psn, psn)) begin
@@ -5560,8 +5567,7 @@ module rcc_tb;
         break;
       end
     end
-    // count words back from the newest, whose lane 3 is the newest ring entry
-    return named_words - (in_ring - 1 - target) / 4;
+    return words - (in_ring - 1 - target) / 4;
   endfunction
 
   // NAK one PSN and wait for its request within a bound
@@ -5888,10 +5894,10 @@ module rcc_tb;
       // NAK at snd_una, just past the acknowledged entries, with a short timeout
       set_timeout(40);
       mark = cycle;
-      nak_within(qpn, qp.snd_una, ring_nak_bound(rewind_reads(qpn, qp.snd_una, 2, 3), lane % 2 == 1),
+      nak_within(qpn, qp.snd_una, ring_nak_bound(searched_words(qpn, qp.snd_una, 2, 3), lane % 2 == 1),
                  $sformatf("NAK just past the acknowledged entries, lane %0d", lane), latency);
       $display("[%0d] acknowledged ring entries, lane %0d: NAK at snd_una answered in %0d cycles, bound %0d", cycle,
-               lane, latency, ring_nak_bound(rewind_reads(qpn, qp.snd_una, 2, 3), lane % 2 == 1));
+               lane, latency, ring_nak_bound(searched_words(qpn, qp.snd_una, 2, 3), lane % 2 == 1));
 
       // the timer expires with snd_una in the ring
       timeouts = qp.timeouts;
@@ -5984,7 +5990,8 @@ module rcc_tb;
     qp_state qp;
     message_t message;
     psn_t psn;
-    int reads;
+    int words;
+    int place;
     int bound;
     int latency;
     int ring_worst;
@@ -6016,13 +6023,15 @@ module rcc_tb;
           message = qp.sent[qp.sent.size() - sent + ring_targets[row][step]];
           psn = message.start_psn + psn_t'(step == 0 ? 0 : step % int'(message.end_psn - message.start_psn + 1));
           if (psn_before(psn, qp.snd_una)) psn = qp.snd_una;
-          reads = rewind_reads(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
-          bound = ring_nak_bound(reads, slice % 2 == 1);
+          words = searched_words(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
+          place = message_word(qpn, psn, ring_cached[qpn], words);
+          bound = ring_nak_bound(words, slice % 2 == 1);
           mark = cycle;
           nak_within(qpn, psn, bound, $sformatf("NAK into the ring, slice %0d, %0d outstanding", slice,
                      counts[row]), latency);
-          $display("[%0d] NAK into the ring: QP %0d slice %0d, %0d outstanding, message %0d (wqe %0d) at PSN %h, %0d words read, %0d cycles, bound %0d, ring port%s",
-                   cycle, qpn, slice, counts[row], ring_targets[row][step], message.wqe, psn, reads, latency, bound,
+          $display("[%0d] NAK into the ring: QP %0d slice %0d, %0d outstanding, message %0d (wqe %0d) at PSN %h in word %0d of %0d searched, %0d cycles, bound %0d, ring port%s",
+                   cycle, qpn, slice, counts[row], ring_targets[row][step], message.wqe, psn,
+                   place, words, latency, bound,
                    ring_port_trace(qpn, mark));
           if (latency > ring_worst) begin
             ring_worst = latency;
@@ -6151,13 +6160,18 @@ module rcc_tb;
 
   // NAK into the ring at the places a wrap could break
   task automatic nak_wrap(qpn_t qpn, psn_t psn, string where);
-    int reads;
+    int words;
+    int place;
+    int head;
+    int count;
     int latency;
-    reads = rewind_reads(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
-    nak_within(qpn, psn, ring_nak_bound(reads, qpn_slice(qpn) % 2 == 1), where, latency);
-    $display("[%0d] %s: QP %0d NAK at PSN %h, ring of %0d entries from index %0d, %0d words read, %0d cycles, bound %0d",
-             cycle, where, qpn, psn, ring_count[qpn], ring_head[qpn], reads, latency,
-             ring_nak_bound(reads, qpn_slice(qpn) % 2 == 1));
+    words = searched_words(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
+    place = message_word(qpn, psn, ring_cached[qpn], words);
+    head = ring_head[qpn];
+    count = ring_count[qpn];
+    nak_within(qpn, psn, ring_nak_bound(words, qpn_slice(qpn) % 2 == 1), where, latency);
+    $display("[%0d] %s: QP %0d NAK at PSN %h, ring of %0d entries from index %0d, message in word %0d of %0d searched, %0d cycles, bound %0d",
+             cycle, where, qpn, psn, count, head, place, words, latency, ring_nak_bound(words, qpn_slice(qpn) % 2 == 1));
   endtask
 
   // Two QPs keep sending past several wraps of their 64-entry ring with at most 32 messages outstanding. QP A's ACKs
