@@ -446,17 +446,55 @@ Each bank half has one write buffer of four entries. An entry holds both
 lines of one set and way, with a dirty bit for each line, and these rules
 apply:
 
-* A write to a line that already has an entry merges into that entry.
+* A write to a line that already has an entry merges into that entry, also
+  when the entry drains in the same cycle.
 * Only changed lines are written, and only dirty lines reach the bank.
 * A read wins the bank port. The buffer drains its lowest entry into both
   banks of the half in any cycle in which S1 does not claim that half.
-* An operation is chosen only while the entries of its half's buffer plus
-  the distinct lines among the operations in S0 to S4 are at most 3, so the
-  new operation can add the fourth. A sweep operation of the pass never
-  writes, so it neither counts nor waits for room.
+
+An operation is chosen only while the entries of its half's buffer plus the
+new lines in flight to that half are at most 3, so that the chosen operation
+can take the fourth entry. The new lines in flight are counted over the
+operations in S0 to S4 of the half, leaving out these, whose writes need no
+entry of their own:
+
+* the first slot of a fill and a sweep operation of the pass, which never
+  write,
+* an operation behind an older operation of the same QP in S0 to S4,
+  because both write the same line or the later one writes nothing,
+* an operation in S2 to S4 whose line holds an entry, because its write
+  merges into that entry.
+
+For the last case each operation carries a flag from S2 to S4. The flag is
+set at S1 when the way found by the tag compare has an entry. It is kept
+while that entry stays, set in the cycle in which the write in S4 makes the
+entry of its line, and cleared in the cycle in which its entry drains without
+such a write. The choice reads only these registered flags and the QPN
+compares made at earlier choices. An operation in S0 or S1 does not know its
+way yet, so it counts unless it follows an older operation of its QP, and the
+chosen operation always counts as one. The second slot of a fill counts as a
+line of its own until its flag is set, even when an older operation of the
+victim QP writes the same line.
+
+The rule makes every write find an entry. Take the set of lines of the half
+that hold an entry or that an operation in S0 to S4 has still to write. The
+count at a choice is never below the size of that set, because the oldest
+operation of a QP in flight counts unless its line holds an entry, and every
+later operation of that QP writes the same line or nothing. A choice
+therefore adds a line only while the set holds at most 3. A drain leaves a
+line that an operation still has to write in the set, and the flags of that
+line clear in the cycle in which the buffer count falls, so the sum does not
+change. A write only moves its line into the entries. The set never holds
+more than 4 lines, so a write whose line has no entry finds at most three
+other entries and takes a free entry or the one that drains in the same
+cycle.
 
 As far as the banks are concerned, a hot QP therefore runs at one operation
-per cycle. Distinct lines of one
+per cycle, and so do two hot QPs whose lines lie in one half. Their two lines
+hold entries, or get them back from the write in S4 when they drain. A QP
+whose oldest operation in flight is in S2 to S4 adds exactly one to the sum,
+and one whose oldest operation is in S0 or S1 at most two, so while S2 to S4
+hold only their operations the sum stays at 3 or below. Distinct lines of one
 bank half need a read and a write each, so they run at up to 0.5 operations
 per cycle. Traffic hashed over many QPs brings about 0.5 events per cycle to a
 slice and about 0.25 to 0.3 operations per cycle to each bank half, which the

@@ -389,6 +389,9 @@ module rcc_slice
   logic [127:0] drained_ctx [2][2];
   logic [127:0] drained_bnd [2][2];
   logic [2:0] buffer_count [2];
+  logic [3:0] entry_ways;
+  logic [4:2] line_buffered;
+  logic [4:2] line_buffered_next;
 
   assign scan_out = '0;
 
@@ -601,10 +604,14 @@ module rcc_slice
     rewind_room = ({1'b0, naks_ahead} + {1'b0, rewinds_queued}) < {1'b0, top_credits};
   end
 
-  // count distinct lines still heading for each write buffer
+  // count new lines still heading for each write buffer
+  // A line that holds an entry now is not counted, because its write merges into that entry. If the entry drains
+  // first, the flag of the line clears in the same cycle as the buffer count falls, so the sum never drops below
+  // the entries that the writes ahead will need.
   always_comb begin
     op_t stage [5];
     logic joined;
+    logic [4:0] buffered;
     stage[0] = op0;
     stage[1] = op1;
     stage[2] = op2;
@@ -612,6 +619,7 @@ module rcc_slice
     stage[4] = op4;
     group_total[0] = '0;
     group_total[1] = '0;
+    buffered = {line_buffered, 2'b00};
     for (int k = 0; k < 5; k++) begin
       joined = 1'b0;
       for (int d = 1; d <= 4; d++) begin
@@ -622,7 +630,7 @@ module rcc_slice
         end
       end
       if (stage[k].valid && stage[k].kind != OP_FILL_READ && !(stage[k].kind == OP_SWEEP && !stage[k].req_reserved)
-          && !joined) begin
+          && !joined && !buffered[k]) begin
         group_total[stage[k].set[SET_W-1]] = group_total[stage[k].set[SET_W-1]] + 1'b1;
       end
     end
@@ -1238,14 +1246,16 @@ module rcc_slice
 
     // lines of S2 to S4 and of the buffer, per way, from registers only
     for (int w = 0; w < 4; w++) begin
-      in_flight[w] = (op2.line_valid && op2.set == op1.set && op2.way == 2'(w))
-                  || (op3.line_valid && op3.set == op1.set && op3.way == 2'(w))
-                  || (op4.line_valid && op4.set == op1.set && op4.way == 2'(w));
+      entry_ways[w] = 1'b0;
       for (int e = 0; e < 4; e++) begin
         if (entry_valid[op1.set[SET_W-1]][e] && entry_line[op1.set[SET_W-1]][e] == {op1.set[SET_W-2:0], 2'(w)}) begin
-          in_flight[w] = 1'b1;
+          entry_ways[w] = 1'b1;
         end
       end
+      in_flight[w] = (op2.line_valid && op2.set == op1.set && op2.way == 2'(w))
+                  || (op3.line_valid && op3.set == op1.set && op3.way == 2'(w))
+                  || (op4.line_valid && op4.set == op1.set && op4.way == 2'(w))
+                  || entry_ways[w];
     end
     early_skip = (op1.same_key[1] && op2.line_valid) || (op1.same_key[2] && op3.line_valid) || (op1.same_key[3] && op4.line_valid);
     late_skip = ((way_select & in_flight) != 4'b0000);
@@ -2033,6 +2043,49 @@ module rcc_slice
       .drained_bnd(drained_bnd[h]),
       .count(buffer_count[h])
     );
+  end
+
+  // flag the lines in flight that hold a buffer entry
+  // A line keeps its flag while its entry stays, and gains it when the write in S4 makes the entry. The write
+  // merges into an entry that drains in the same cycle, so the entry stays then.
+  always_comb begin
+    logic [SET_W+1:0] line;
+    logic held;
+    logic valid;
+    logic half;
+    logic keep;
+    logic made;
+    for (int k = 1; k <= 3; k++) begin
+      case (k)
+        1: begin
+          line = {op1.set, way1};
+          held = ((way_select & entry_ways) != 4'b0000);
+          valid = line1;
+        end
+        2: begin
+          line = {op2.set, op2.way};
+          held = line_buffered[2];
+          valid = op2.line_valid;
+        end
+        default: begin
+          line = {op3.set, op3.way};
+          held = line_buffered[3];
+          valid = op3.line_valid;
+        end
+      endcase
+      half = line[SET_W+1];
+      keep = held && !(drain_valid[half] && drain_line[half] == line[SET_W:0]);
+      made = buffer_write[half] && {result_set4, result_way4} == line;
+      line_buffered_next[k+1] = valid && (keep || made);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      line_buffered <= '0;
+    end else begin
+      line_buffered <= line_buffered_next;
+    end
   end
 
   // keep every result as a forwarding source for two more cycles
