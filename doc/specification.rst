@@ -439,17 +439,62 @@ Each bank half has one write buffer of four entries. An entry holds both
 lines of one set and way, with a dirty bit for each line, and these rules
 apply:
 
-* A write to a line that already has an entry merges into that entry.
+* A write to a line that already has an entry merges into that entry, also
+  when the entry drains in the same cycle.
 * Only changed lines are written, and only dirty lines reach the bank.
 * A read wins the bank port. The buffer drains its lowest entry into both
   banks of the half in any cycle in which S1 does not claim that half.
-* An operation is chosen only while the entries of its half's buffer plus
-  the distinct lines among the operations in S0 to S4 are at most 3, so the
-  new operation can add the fourth. A sweep operation of the pass never
-  writes, so it neither counts nor waits for room.
 
-As far as the banks are concerned, a hot QP therefore runs at one operation
-per cycle. Distinct lines of one
+An operation is chosen only while the entries of its half's buffer plus the
+new lines in flight to that half are at most 3, so that the chosen operation
+can take the fourth entry. The new lines in flight are counted over the
+operations in S0 to S4 of the half, leaving out these, whose writes need no
+entry of their own:
+
+* the first slot of a fill and a sweep operation of the pass, which never
+  write,
+* an operation behind an older operation of the same QP in S0 to S4,
+  because both write the same line or the later one writes nothing,
+* an operation whose line holds an entry, because its write merges into
+  that entry.
+
+From S2 to S4 each operation carries a flag for the last case. The flag is
+set at S1 when the way found by the tag compare has an entry. It is kept
+while that entry stays, set in the cycle in which the write in S4 makes the
+entry of its line, and cleared in the cycle in which its entry drains without
+such a write.
+
+An operation in S0 or S1 does not know its way yet, so each entry also keeps
+the tag of the operation that wrote it last, and the entry of an operation in
+S0 is found by its set and tag. S1 takes that result a cycle later as a flag,
+corrected in the same way for the entry that drains and the write that makes
+one. A line passes to another QP only through a fill, whose write in S4
+follows its tag write by four cycles and replaces the entry's tag. An
+operation chosen after that tag write misses, so an operation found by its
+tag writes the entry's line or nothing. The second slot of a fill and the
+sweep are not found by tag. The chosen operation always counts as one,
+because its line is not known at the choice. The choice reads the flags of
+S1 to S4 and compares the set and tag of S0 with the entries, all from
+registers.
+
+The rule makes every write find an entry. Take the set of lines of the half
+that hold an entry or that an operation in S0 to S4 has still to write. The
+count at a choice is never below the size of that set, because the oldest
+operation of a QP in flight counts unless its line holds an entry, and every
+later operation of that QP writes the same line or nothing. A choice
+therefore adds a line only while the set holds at most 3. A drain leaves a
+line that an operation still has to write in the set, and the flags of that
+line clear in the cycle in which the buffer count falls, so the sum does not
+change. A write only moves its line into the entries. The set never holds
+more than 4 lines, so a write whose line has no entry finds at most three
+other entries and takes a free entry or the one that drains in the same
+cycle.
+
+A hot QP adds exactly one to the sum, either its entry or its oldest
+operation in flight. As far as the banks are concerned, up to three hot QPs
+whose lines lie in one half therefore run at one operation per cycle
+together. A fourth fills the buffer, and the chosen operation then waits
+until an entry drains. Distinct lines of one
 bank half need a read and a write each, so they run at up to 0.5 operations
 per cycle. Traffic hashed over many QPs brings about 0.5 events per cycle to a
 slice and about 0.25 to 0.3 operations per cycle to each bank half, which the

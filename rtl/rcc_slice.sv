@@ -337,6 +337,15 @@ module rcc_slice
   logic [127:0] drained_ctx [2][2];
   logic [127:0] drained_bnd [2][2];
   logic [2:0] buffer_count [2];
+  logic [14:0] entry_tag [2][4];
+  logic [1:0] write_index [2];
+  logic [1:0] write_merge;
+  logic [3:0] entry_ways;
+  logic [4:2] line_buffered;
+  logic [4:2] line_buffered_next;
+  logic key_held0;
+  logic key_held1;
+  logic key_held1_next;
 
   assign scan_out = '0;
 
@@ -550,10 +559,48 @@ module rcc_slice
     rewind_room = ({1'b0, naks_ahead} + {1'b0, rewinds_queued}) < {1'b0, top_credits};
   end
 
-  // count distinct lines still heading for each write buffer
+  // flag the operations in S0 and S1 whose QP's line holds a buffer entry
+  // These operations do not know their way yet, so the entry is found by set and tag, which each entry takes from
+  // its last write. A fill rewrites the tag of its line within four cycles, and an operation chosen after the
+  // fill's tag write misses, so a flagged operation writes the entry's line or nothing. The compare reads only
+  // registers. S1 takes the flag of S0 a cycle later, less an entry that drains and plus one that a write of the
+  // same QP makes.
+  always_comb begin
+    logic half;
+    logic [3:0] key_hit;
+    logic [1:0] index;
+    logic stays;
+    half = op0.set[SET_W-1];
+    index = '0;
+    for (int e = 3; e >= 0; e--) begin
+      key_hit[e] = entry_valid[half][e] && entry_line[half][e][7:2] == op0.set[SET_W-2:0]
+                && entry_tag[half][e] == op0.tag;
+      if (key_hit[e]) begin
+        index = 2'(e);
+      end
+    end
+    key_held0 = op0.valid && op0.keyed && op0.kind != OP_FILL_WRITE && (key_hit != 4'b0000);
+    stays = !(drain_valid[half] && drain_index[half] == index)
+         || (buffer_write[half] && write_merge[half] && write_index[half] == index);
+    key_held1_next = (key_held0 && stays) || (op0.same_key[4] && buffer_write[half]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      key_held1 <= 1'b0;
+    end else begin
+      key_held1 <= key_held1_next;
+    end
+  end
+
+  // count new lines still heading for each write buffer
+  // A line that holds an entry now is not counted, because its write merges into that entry. If the entry drains
+  // first, the flag of the line clears in the same cycle as the buffer count falls, so the sum never drops below
+  // the entries that the writes ahead will need.
   always_comb begin
     op_t stage [5];
     logic joined;
+    logic [4:0] buffered;
     stage[0] = op0;
     stage[1] = op1;
     stage[2] = op2;
@@ -561,6 +608,7 @@ module rcc_slice
     stage[4] = op4;
     group_total[0] = '0;
     group_total[1] = '0;
+    buffered = {line_buffered, key_held1, key_held0};
     for (int k = 0; k < 5; k++) begin
       joined = 1'b0;
       for (int d = 1; d <= 4; d++) begin
@@ -571,7 +619,7 @@ module rcc_slice
         end
       end
       if (stage[k].valid && stage[k].kind != OP_FILL_READ && !(stage[k].kind == OP_SWEEP && !stage[k].req_reserved)
-          && !joined) begin
+          && !joined && !buffered[k]) begin
         group_total[stage[k].set[SET_W-1]] = group_total[stage[k].set[SET_W-1]] + 1'b1;
       end
     end
@@ -1103,14 +1151,16 @@ module rcc_slice
 
     // lines of S2 to S4 and of the buffer, per way, from registers only
     for (int w = 0; w < 4; w++) begin
-      in_flight[w] = (op2.line_valid && op2.set == op1.set && op2.way == 2'(w))
-                  || (op3.line_valid && op3.set == op1.set && op3.way == 2'(w))
-                  || (op4.line_valid && op4.set == op1.set && op4.way == 2'(w));
+      entry_ways[w] = 1'b0;
       for (int e = 0; e < 4; e++) begin
         if (entry_valid[op1.set[SET_W-1]][e] && entry_line[op1.set[SET_W-1]][e] == {op1.set[SET_W-2:0], 2'(w)}) begin
-          in_flight[w] = 1'b1;
+          entry_ways[w] = 1'b1;
         end
       end
+      in_flight[w] = (op2.line_valid && op2.set == op1.set && op2.way == 2'(w))
+                  || (op3.line_valid && op3.set == op1.set && op3.way == 2'(w))
+                  || (op4.line_valid && op4.set == op1.set && op4.way == 2'(w))
+                  || entry_ways[w];
     end
     early_skip = (op1.same_key[1] && op2.line_valid) || (op1.same_key[2] && op3.line_valid) || (op1.same_key[3] && op4.line_valid);
     late_skip = ((way_select & in_flight) != 4'b0000);
@@ -1721,10 +1771,13 @@ module rcc_slice
       .scan_en(scan_en),
       .write_valid(buffer_write[h]),
       .write_line({result_set4[SET_W-2:0], result_way4}),
+      .write_tag(qpn_tag(op4.qpn)),
       .write_ctx(result_ctx4),
       .write_bnd(result_bnd4),
       .write_ctx_dirty(result_ctx_changed4),
       .write_bnd_dirty(result_bnd_changed4),
+      .write_index(write_index[h]),
+      .write_merge(write_merge[h]),
       .drain_allowed(drain_allowed[h]),
       .drain_valid(drain_valid[h]),
       .drain_index(drain_index[h]),
@@ -1735,6 +1788,7 @@ module rcc_slice
       .drain_bnd_we(drain_bnd_we[h]),
       .entry_valid(entry_valid[h]),
       .entry_line(entry_line[h]),
+      .entry_tag(entry_tag[h]),
       .entry_ctx(entry_ctx[h]),
       .entry_bnd(entry_bnd[h]),
       .drained_valid(drained_valid[h]),
@@ -1743,6 +1797,49 @@ module rcc_slice
       .drained_bnd(drained_bnd[h]),
       .count(buffer_count[h])
     );
+  end
+
+  // flag the lines in flight that hold a buffer entry
+  // A line keeps its flag while its entry stays, and gains it when the write in S4 makes the entry. The write
+  // merges into an entry that drains in the same cycle, so the entry stays then.
+  always_comb begin
+    logic [SET_W+1:0] line;
+    logic held;
+    logic valid;
+    logic half;
+    logic keep;
+    logic made;
+    for (int k = 1; k <= 3; k++) begin
+      case (k)
+        1: begin
+          line = {op1.set, way1};
+          held = ((way_select & entry_ways) != 4'b0000);
+          valid = line1;
+        end
+        2: begin
+          line = {op2.set, op2.way};
+          held = line_buffered[2];
+          valid = op2.line_valid;
+        end
+        default: begin
+          line = {op3.set, op3.way};
+          held = line_buffered[3];
+          valid = op3.line_valid;
+        end
+      endcase
+      half = line[SET_W+1];
+      keep = held && !(drain_valid[half] && drain_line[half] == line[SET_W:0]);
+      made = buffer_write[half] && {result_set4, result_way4} == line;
+      line_buffered_next[k+1] = valid && (keep || made);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      line_buffered <= '0;
+    end else begin
+      line_buffered <= line_buffered_next;
+    end
   end
 
   // keep every result as a forwarding source for two more cycles
