@@ -453,8 +453,10 @@ entry of their own:
 
 * the first slot of a fill and a sweep operation of the pass, which never
   write,
-* an operation behind an older operation of the same QP in S0 to S4,
-  because both write the same line or the later one writes nothing,
+* an operation behind an older operation of the same QP in S0 to S4 that
+  counts itself, because both write the same line or the later one writes
+  nothing. Behind a first fill slot or a pass sweep, which write nothing,
+  the operation counts its line itself,
 * an operation whose line holds an entry, because its write merges into
   that entry.
 
@@ -480,8 +482,8 @@ registers.
 The rule makes every write find an entry. Take the set of lines of the half
 that hold an entry or that an operation in S0 to S4 has still to write. The
 count at a choice is never below the size of that set, because the oldest
-operation of a QP in flight counts unless its line holds an entry, and every
-later operation of that QP writes the same line or nothing. A choice
+operation of a QP in flight that writes counts unless its line holds an entry,
+and every later operation of that QP writes the same line or nothing. A choice
 therefore adds a line only while the set holds at most 3. A drain leaves a
 line that an operation still has to write in the set, and the flags of that
 line clear in the cycle in which the buffer count falls, so the sum does not
@@ -489,6 +491,12 @@ change. A write only moves its line into the entries. The set never holds
 more than 4 lines, so a write whose line has no entry finds at most three
 other entries and takes a free entry or the one that drains in the same
 cycle.
+
+A sweep operation of the pass needs no room, but its read claims S1, and a
+full buffer drains only in a cycle that S1 leaves to its half. While the
+pointer walks armed lines of one half, pass sweeps would then hold the half
+full for as long as the walk lasts, so a pass sweep is chosen only while its
+half's buffer holds at most three entries.
 
 A hot QP adds exactly one to the sum, either its entry or its oldest
 operation in flight. As far as the banks are concerned, up to three hot QPs

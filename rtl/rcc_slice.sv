@@ -596,7 +596,8 @@ module rcc_slice
   // count new lines still heading for each write buffer
   // A line that holds an entry now is not counted, because its write merges into that entry. If the entry drains
   // first, the flag of the line clears in the same cycle as the buffer count falls, so the sum never drops below
-  // the entries that the writes ahead will need.
+  // the entries that the writes ahead will need. An operation is left to an older one of its line only when that
+  // one counts; a fill read or a pass sweep ahead of it writes nothing and would leave the line uncounted.
   always_comb begin
     op_t stage [5];
     logic joined;
@@ -613,7 +614,8 @@ module rcc_slice
       joined = 1'b0;
       for (int d = 1; d <= 4; d++) begin
         if (k + d <= 4) begin
-          if (stage[k].same_key[d] && stage[(k+d)%5].valid) begin
+          if (stage[k].same_key[d] && stage[(k+d)%5].valid && stage[(k+d)%5].kind != OP_FILL_READ
+              && !(stage[(k+d)%5].kind == OP_SWEEP && !stage[(k+d)%5].req_reserved)) begin
             joined = 1'b1;
           end
         end
@@ -745,13 +747,16 @@ module rcc_slice
         cand[c].tag = qpn_tag(cand[c].qpn);
       end
       cand[c].valid = cand[c].valid && ready;
+      // A pass sweep needs no room, but its read claims S1, and a full buffer drains only in a cycle that S1
+      // leaves to its half, so the sweep waits while its half is full.
       eligible[c] = cand[c].valid
                  && ({3'b000, cand[c].req_reserved} <= req_count)
                  && (!cand[c].miss_reserved || miss_ready)
                  && mem_ready[cand[c].mem_reserved]
                  && !(fill_starved && c > C_FILL && cand[c].mem_reserved != 2'd0)
                  && (cand[c].kind != OP_EVENT || mshr_room)
-                 && (cand[c].kind == OP_FILL_READ || (c == C_SWEEP && !kick_ready) || room[cand[c].set[SET_W-1]]);
+                 && (cand[c].kind == OP_FILL_READ || (c == C_SWEEP && !kick_ready && buffer_count[cand[c].set[SET_W-1]] != 3'd4)
+                     || room[cand[c].set[SET_W-1]]);
     end
   end
 
