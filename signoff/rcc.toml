@@ -82,6 +82,13 @@ plusargs = [
   "+test=hot_qp_pair_lag",
   "+test=refill_acked_spills",
   "+test=ack_after_snd_nxt",
+  "+test=spill_rate_200",
+  "+test=spill_rate_200_nak",
+  "+test=hot_qp_pair_half",
+  "+test=nak_ring_latency",
+  "+test=timeout_ring",
+  "+test=ring_wrap_nak",
+  "+test=ring_past_limit",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

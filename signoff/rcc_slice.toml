@@ -54,7 +54,6 @@ files = [
   "rtl/rcc_ingress.sv",
   "rtl/rcc_mem_inbox.sv",
   "rtl/rcc_missq.sv",
-  "rtl/rcc_refill.sv",
   "rtl/rcc_rewind.sv",
   "rtl/rcc_rtx_arb.sv",
   "rtl/rcc_rxbus_stage.sv",
@@ -98,6 +97,13 @@ plusargs = [
   "+test=hot_qp_pair_lag",
   "+test=refill_acked_spills",
   "+test=ack_after_snd_nxt",
+  "+test=spill_rate_200",
+  "+test=spill_rate_200_nak",
+  "+test=hot_qp_pair_half",
+  "+test=nak_ring_latency",
+  "+test=timeout_ring",
+  "+test=ring_wrap_nak",
+  "+test=ring_past_limit",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the
