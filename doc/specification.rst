@@ -457,27 +457,20 @@ entry of their own:
   counts itself, because both write the same line or the later one writes
   nothing. Behind a first fill slot or a pass sweep, which write nothing,
   the operation counts its line itself,
-* an operation whose line holds an entry, because its write merges into
-  that entry.
+* an operation in S2 to S4 whose line holds an entry, because its write
+  merges into that entry.
 
-From S2 to S4 each operation carries a flag for the last case. The flag is
+For the last case each operation carries a flag from S2 to S4. The flag is
 set at S1 when the way found by the tag compare has an entry. It is kept
 while that entry stays, set in the cycle in which the write in S4 makes the
 entry of its line, and cleared in the cycle in which its entry drains without
-such a write.
-
-An operation in S0 or S1 does not know its way yet, so each entry also keeps
-the tag of the operation that wrote it last, and the entry of an operation in
-S0 is found by its set and tag. S1 takes that result a cycle later as a flag,
-corrected in the same way for the entry that drains and the write that makes
-one. A line passes to another QP only through a fill, whose write in S4
-follows its tag write by four cycles and replaces the entry's tag. An
-operation chosen after that tag write misses, so an operation found by its
-tag writes the entry's line or nothing. The second slot of a fill and the
-sweep are not found by tag. The chosen operation always counts as one,
-because its line is not known at the choice. The choice reads the flags of
-S1 to S4 and compares the set and tag of S0 with the entries, all from
-registers.
+such a write. The choice reads only these registered flags and the QPN
+compares made at earlier choices. An operation in S0 or S1 does not know its
+way yet, so it counts unless it follows an older operation of its QP that
+counts, and the
+chosen operation always counts as one. The second slot of a fill counts as a
+line of its own until its flag is set, even when an older operation of the
+victim QP writes the same line.
 
 The rule makes every write find an entry. Take the set of lines of the half
 that hold an entry or that an operation in S0 to S4 has still to write. The
@@ -492,21 +485,22 @@ more than 4 lines, so a write whose line has no entry finds at most three
 other entries and takes a free entry or the one that drains in the same
 cycle.
 
+As far as the banks are concerned, a hot QP therefore runs at one operation
+per cycle, and so do two hot QPs whose lines lie in one half. Their two lines
+hold entries, or get them back from the write in S4 when they drain. A QP
+whose oldest operation in flight is in S2 to S4 adds exactly one to the sum,
+and one whose oldest operation is in S0 or S1 at most two, so while S2 to S4
+hold only their operations the sum stays at 3 or below. Distinct lines of one
+bank half need a read and a write each, so they run at up to 0.5 operations
+per cycle. Traffic hashed over many QPs brings about 0.5 events per cycle to a
+slice and about 0.25 to 0.3 operations per cycle to each bank half, which the
+port serves with room to drain.
+
 A sweep operation of the pass needs no room, but its read claims S1, and a
 full buffer drains only in a cycle that S1 leaves to its half. While the
 pointer walks armed lines of one half, pass sweeps would then hold the half
 full for as long as the walk lasts, so a pass sweep is chosen only while its
 half's buffer holds at most three entries.
-
-A hot QP adds exactly one to the sum, either its entry or its oldest
-operation in flight. As far as the banks are concerned, up to three hot QPs
-whose lines lie in one half therefore run at one operation per cycle
-together. A fourth fills the buffer, and the chosen operation then waits
-until an entry drains. Distinct lines of one
-bank half need a read and a write each, so they run at up to 0.5 operations
-per cycle. Traffic hashed over many QPs brings about 0.5 events per cycle to a
-slice and about 0.25 to 0.3 operations per cycle to each bank half, which the
-port serves with room to drain.
 
 Context updates
 ~~~~~~~~~~~~~~~

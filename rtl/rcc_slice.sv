@@ -337,15 +337,9 @@ module rcc_slice
   logic [127:0] drained_ctx [2][2];
   logic [127:0] drained_bnd [2][2];
   logic [2:0] buffer_count [2];
-  logic [14:0] entry_tag [2][4];
-  logic [1:0] write_index [2];
-  logic [1:0] write_merge;
   logic [3:0] entry_ways;
   logic [4:2] line_buffered;
   logic [4:2] line_buffered_next;
-  logic key_held0;
-  logic key_held1;
-  logic key_held1_next;
 
   assign scan_out = '0;
 
@@ -559,40 +553,6 @@ module rcc_slice
     rewind_room = ({1'b0, naks_ahead} + {1'b0, rewinds_queued}) < {1'b0, top_credits};
   end
 
-  // flag the operations in S0 and S1 whose QP's line holds a buffer entry
-  // These operations do not know their way yet, so the entry is found by set and tag, which each entry takes from
-  // its last write. A fill rewrites the tag of its line within four cycles, and an operation chosen after the
-  // fill's tag write misses, so a flagged operation writes the entry's line or nothing. The compare reads only
-  // registers. S1 takes the flag of S0 a cycle later, less an entry that drains and plus one that a write of the
-  // same QP makes.
-  always_comb begin
-    logic half;
-    logic [3:0] key_hit;
-    logic [1:0] index;
-    logic stays;
-    half = op0.set[SET_W-1];
-    index = '0;
-    for (int e = 3; e >= 0; e--) begin
-      key_hit[e] = entry_valid[half][e] && entry_line[half][e][7:2] == op0.set[SET_W-2:0]
-                && entry_tag[half][e] == op0.tag;
-      if (key_hit[e]) begin
-        index = 2'(e);
-      end
-    end
-    key_held0 = op0.valid && op0.keyed && op0.kind != OP_FILL_WRITE && (key_hit != 4'b0000);
-    stays = !(drain_valid[half] && drain_index[half] == index)
-         || (buffer_write[half] && write_merge[half] && write_index[half] == index);
-    key_held1_next = (key_held0 && stays) || (op0.same_key[4] && buffer_write[half]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!run_n) begin
-      key_held1 <= 1'b0;
-    end else begin
-      key_held1 <= key_held1_next;
-    end
-  end
-
   // count new lines still heading for each write buffer
   // A line that holds an entry now is not counted, because its write merges into that entry. If the entry drains
   // first, the flag of the line clears in the same cycle as the buffer count falls, so the sum never drops below
@@ -609,7 +569,7 @@ module rcc_slice
     stage[4] = op4;
     group_total[0] = '0;
     group_total[1] = '0;
-    buffered = {line_buffered, key_held1, key_held0};
+    buffered = {line_buffered, 2'b00};
     for (int k = 0; k < 5; k++) begin
       joined = 1'b0;
       for (int d = 1; d <= 4; d++) begin
@@ -1776,13 +1736,10 @@ module rcc_slice
       .scan_en(scan_en),
       .write_valid(buffer_write[h]),
       .write_line({result_set4[SET_W-2:0], result_way4}),
-      .write_tag(qpn_tag(op4.qpn)),
       .write_ctx(result_ctx4),
       .write_bnd(result_bnd4),
       .write_ctx_dirty(result_ctx_changed4),
       .write_bnd_dirty(result_bnd_changed4),
-      .write_index(write_index[h]),
-      .write_merge(write_merge[h]),
       .drain_allowed(drain_allowed[h]),
       .drain_valid(drain_valid[h]),
       .drain_index(drain_index[h]),
@@ -1793,7 +1750,6 @@ module rcc_slice
       .drain_bnd_we(drain_bnd_we[h]),
       .entry_valid(entry_valid[h]),
       .entry_line(entry_line[h]),
-      .entry_tag(entry_tag[h]),
       .entry_ctx(entry_ctx[h]),
       .entry_bnd(entry_bnd[h]),
       .drained_valid(drained_valid[h]),

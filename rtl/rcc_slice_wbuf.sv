@@ -10,15 +10,10 @@ module rcc_slice_wbuf #(
   // changed lines from S4
   input  logic write_valid,
   input  logic [7:0] write_line,
-  input  logic [14:0] write_tag,
   input  logic [127:0] write_ctx,
   input  logic [127:0] write_bnd,
   input  logic write_ctx_dirty,
   input  logic write_bnd_dirty,
-
-  // entry that takes the write
-  output logic [1:0] write_index,
-  output logic write_merge,
 
   // drain into the banks in cycles without a read
   input  logic drain_allowed,
@@ -30,10 +25,9 @@ module rcc_slice_wbuf #(
   output logic drain_ctx_we,
   output logic drain_bnd_we,
 
-  // forwarding sources, and the tag of each entry's last write
+  // forwarding sources
   output logic [DEPTH-1:0] entry_valid,
   output logic [7:0] entry_line [DEPTH],
-  output logic [14:0] entry_tag [DEPTH],
   output logic [127:0] entry_ctx [DEPTH],
   output logic [127:0] entry_bnd [DEPTH],
   output logic [1:0] drained_valid,
@@ -101,8 +95,6 @@ module rcc_slice_wbuf #(
       end
     end
     target = merge_found ? merge_index : free_index;
-    write_index = target;
-    write_merge = merge_found;
     for (int i = 0; i < DEPTH; i++) begin
       load[i] = write_valid && (merge_found || free_found) && (target == 2'(i));
     end
@@ -141,19 +133,16 @@ module rcc_slice_wbuf #(
     );
 
     logic [7:0] line_q;
-    logic [14:0] tag_q;
     logic [127:0] ctx_q;
     logic [127:0] bnd_q;
 
     always_ff @(posedge gclk_entry[i]) begin
       line_q <= write_line;
-      tag_q <= write_tag;
       ctx_q <= write_ctx;
       bnd_q <= write_bnd;
     end
 
     assign entry_line[i] = line_q;
-    assign entry_tag[i] = tag_q;
     assign entry_ctx[i] = ctx_q;
     assign entry_bnd[i] = bnd_q;
   end
