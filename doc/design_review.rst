@@ -8,20 +8,14 @@ testbench run (``+test=...``), Murphi model (``make model``) or flow check
 that covers it, and says which of them does not pass yet. A check marked as
 not written or not run does not exist yet and covers nothing.
 
-Eleven of the twelve testbench runs of sign-off's bench list pass:
-``workload``, ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``,
-``hot_qp``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``. ``spill`` fails in four sub-cases written for the
-removed boundary extension and refill engine, which allow 100 or 200
-cycles for 4 to 20 NAKs into rings, while the one rewind engine serves them
-in turn at about 40 cycles each. Their requests arrive later, and the run's
-reference model finds every request correct. Of the 27 runs of the extra bench list in the
-sign-off configurations 26 pass, and ``refill_acked_spills``, a case of the
-removed refill engine, fails. The workload gives 1,000 ACK and 1,000
-transmit events per 1,000 cycles with the bench's seed. Two cases are
-listed misses (``make bench-misses``): ``spill_cold`` (row L15) and
-``workload_95`` (row L14), each below one ACK and one transmit event per
-cycle.
+The twelve testbench runs of sign-off's bench list pass: ``workload``,
+``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
+``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
+and ``crowded_merge``, and so do the 34 runs of the extra bench list in the
+sign-off configurations. The workload gives 1,000 ACK and 1,000 transmit
+events per 1,000 cycles with the bench's seed. Two cases are listed misses
+(``make bench-misses``): ``spill_cold`` (row L15) and ``workload_95`` (row
+L14), each below one ACK and one transmit event per cycle.
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -1048,3 +1042,47 @@ fixed design.
        cycle (Spill collector).
      - ``+test=spill_rate_200_nak``, ``+test=spill_rate_200``,
        ``+test=collector_full``, ``+test=collector_held_word``
+
+Review of the write buffer room rule
+------------------------------------
+
+The room rule of Bank access and write buffers changed so that a line in
+flight that holds an entry is not counted again, which lets two hot QPs
+whose lines lie in one bank half run at one operation per cycle
+(``+test=hot_qp_pair_half``). The changed rule was reviewed from the
+requirements, the specification and the interface document alone. The
+review worked its cases by hand and in a small model of one bank half,
+which is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - B1
+     - high
+     - A pass sweep of line Z, then a transmit event of QP z two cycles
+       behind it. The event is left out as the later operation of its QP,
+       and the sweep is left out because it never writes, so nobody counts
+       line Z. With events of two more QPs chosen behind them, five lines
+       need the four entries and the last write, nine cycles later, finds
+       no entry. A fill's first slot hides its second slot in the same way.
+     - An operation is left out behind an older one of its QP only when
+       that one counts. Behind a first fill slot or a pass sweep it counts
+       its line itself.
+     - Not written: no bench case puts a pass sweep or a fill's first slot
+       right ahead of an operation of its QP while the half is crowded
+   * - B2
+     - medium
+     - A half's buffer holds four entries and every line is armed. Pass
+       sweeps need no room, their reads claim S1 in every cycle, and the
+       buffer drains only in a cycle that S1 leaves free, so it stays full
+       while the pointer walks the half's armed lines, up to 252 cycles.
+       A NAK into the half waits that long and the transmit port stops.
+     - A pass sweep is chosen only while its half's buffer holds at most
+       three entries.
+     - Not written
