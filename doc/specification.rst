@@ -76,7 +76,7 @@ own logic. Both levels miss these counts.
      - 16,000
      - about 112,000
    * - Synthesis
-     - 57,673 (``make slice-synth`` on this RTL)
+     - 57,850 (``make slice-synth`` on this RTL)
      - 102,730 (``make top-synth`` on this RTL)
      - not applicable
    * - Routed, on the RTL before the design repairs

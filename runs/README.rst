@@ -478,6 +478,24 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 41,426
+   * - rcc-cts-w (run W, slice on the whole-word spill ring of commit ec35cd6)
+     - slice
+     - clock tree
+     - +0.011
+     - 0.000
+     - +0.005 (clocks propagated)
+     - not routed
+     - not routed
+     - 8,652.8
+   * - rcc-cts-w (run W, top on the same RTL, slice views from the slice's placement)
+     - top
+     - clock tree
+     - -0.098
+     - -7.2
+     - +0.006 (clocks propagated)
+     - not routed
+     - not routed
+     - 18,381.3
 
 Cell counts
 -----------

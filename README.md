@@ -9,17 +9,19 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-14, on this commit's RTL](runs/rcc_slice-route-14.png)
+![Slice routed, run rcc_slice-flow-14, on the RTL of commit 2e8fde0](runs/rcc_slice-route-14.png)
 
-The design is **not signed off**. Run rcc_slice-flow-14 routed the slice on
-this commit's RTL, and its whole sign-off run met setup (+0.032 ns at SS)
-and hold (+0.005 ns at FF) in every mode, with no slew miss and an IR drop
-of 0.257%. It misses only size (runs/rcc_slice-flow-14.rst). The top on
-this commit's RTL (run U) has been placed and its clock tree built, at
--0.333 ns setup after the tree, and has not been routed
-(runs/rcc-cts-u.rst). The top's last routed layout, run M, was built on the
-RTL before the design repairs and signed off with SIGNOFF FAIL
-(runs/rcc-signoff-m.rst).
+The design is **not signed off**, and neither level has been laid out on
+this commit's RTL. The last finished layouts are of earlier RTL: the slice
+of run rcc_slice-flow-14 (commit 2e8fde0), routed, whose whole sign-off
+run met setup (+0.032 ns at SS) and hold (+0.005 ns at FF) in every mode
+and missed only size (runs/rcc_slice-flow-14.rst), and the top of run M
+(commit 2de78c2), routed before the design repairs, with SIGNOFF FAIL
+(runs/rcc-signoff-m.rst). On the first form of this commit's spill ring
+(commit ec35cd6), run W placed the slice at +0.005 ns and built its tree at
++0.011 ns, and placed the top at -0.005 ns, with its tree at -0.098 ns on
+the placement estimate (runs/rcc-cts-w.rst). No level of this RTL has been
+routed.
 
 The RTL carries the design repairs of the spill ring and the rewind engine,
 the evicted-armed table's overflow ring, the order of injected timeouts, the
@@ -32,9 +34,11 @@ region of its own, through a spill collector of three words. Nothing is read
 back from the ring except by the rewind engine, for NAKs and timeouts into
 it, which searches only the words that can hold the PSN with up to seven
 reads in flight. Memory records reserve an entry of the slice's record
-queue rather than a credit of the top. Against
+queue rather than a credit of the top. The write buffer room no longer counts
+a line in flight that already holds an entry, so two hot QPs whose lines
+share a bank half run at one operation per cycle. Against
 the specification's 24,000 cells per slice and 16,000 for the top's own
-logic, both levels miss their size at synthesis (57,673 and 102,730), so
+logic, both levels miss their size at synthesis (57,850 and 102,730), so
 neither can be signed off on size alone. Every miss stands in
 `signoff/pending` and in the table below.
 
@@ -43,41 +47,41 @@ neither can be signed off on size alone. Every miss stands in
 Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
 this commit's RTL in a clean clone, and the synthesis counts from `make
-slice-synth` and from the top's synthesis of run U, both on this commit's
-RTL. Slice layout figures
-come from run rcc_slice-flow-14 on this commit's RTL and its whole sign-off
-run (`runs/signoff.csv`). Top layout figures come from run M
-on the RTL before the design repairs and its whole sign-off run
-(runs/rcc-signoff-m.rst). Flow figures rest on the macros' typical-only
-views and are estimates.
+slice-synth` and `make top-synth` on this commit's RTL. Slice layout
+figures come from run rcc_slice-flow-14 on the RTL of commit 2e8fde0 and
+its whole sign-off run (`runs/signoff.csv`), and top layout figures from
+run M on the RTL before the design repairs and its whole sign-off run
+(runs/rcc-signoff-m.rst). Run W's figures are of commit ec35cd6. Flow
+figures rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 1,000 | bench `+test=workload` | yes |
 | Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 975 to 995 ACK and 983 to 996 TX over `+traffic_seed=1` to `8` | listed miss `workload_95` | no |
+| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 969 to 1,000 ACK and 984 to 997 TX over `+traffic_seed=1` to `8` (992 and 990 with seed 1) | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
-| Both ports, 100 cached QPs with 5 messages outstanding each (4 cached, 1 spilled) and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000. The context memory port carries 360 and 355 requests per 1,000 cycles | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
+| Both ports, 100 cached QPs with 5 messages outstanding each and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000. The context memory port carries 243 and 260 requests per 1,000 cycles, all of them whole ring words | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
+| Both ports, the same traffic over 200 QPs in turn, context memory answering in request order | at least 1,000 each | 1,000 and 1,000, 240 ring word writes and no read per 1,000 cycles; with about one NAK into the spill ring per 1,000 ACK-port events, 1,000 and 1,000 and neither port stalled | bench `+test=spill_rate_200`, `+test=spill_rate_200_nak` | yes |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
-| Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, after its line spilled | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
-| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_pair` | yes |
-| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, no refill read | bench `+test=hot_qp_lag` | yes |
-| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, about 300 ring writes and no refill read in each | bench `+test=hot_qp_pair_lag` | yes |
+| Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, 12 messages outstanding | about 2,000 each in 2,000 cycles | 2,000 and 2,000, 500 ring writes and no read | bench `+test=hot_qp_alone` | yes |
+| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles (at least 1,990) | 2,000 and 2,000, 500 ring writes and no read; with the transmit events of the two QPs in random order and both lines in one bank half, 2,000 ACK and 1,996 to 2,000 TX in each of six pairs of sets | bench `+test=hot_qp_pair`, `+test=hot_qp_pair_half` | yes |
+| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 436 to 444 ring writes and no read | bench `+test=hot_qp_lag` | yes |
+| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 499 to 500 ring writes and no read | bench `+test=hot_qp_pair_lag` | yes |
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
-| NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one with the testbench's context memory | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=spill_rate_200_nak` | yes, for NAKs into cached messages only |
+| NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 against the specification's 70 for longer searches, with the bench's context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency` | yes, for NAKs into cached messages only |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 11 of 12 in the design's bench list at each level (`spill` fails) and 26 of 27 in the extra list (`refill_acked_spills` fails); 2 listed misses (above) | `signoff run ... --only lock,design,bench` at each level, the extra list run one by one | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 34 of 34 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.3% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 18 of 20 | `signoff run --only mutants` | yes |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top on this RTL -0.333 ns after its clock tree (run U, not routed); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | slice yes, top no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,673 on this RTL, and 60,517 (buffers and ties aside) in sign-off of its routed layout (run rcc_slice-flow-14); 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL. Slice routed on the RTL of 2e8fde0 (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; on the spill ring of ec35cd6 (run W) the slice's tree at +0.011 ns and the top's at -0.098 ns (placement estimates); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-w.rst, runs/rcc-signoff-m.rst | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL; 55,954 placed in run W on ec35cd6; 60,517 (buffers and ties aside) in sign-off of run rcc_slice-flow-14's routed layout on the RTL of 2e8fde0; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 54.2% of 26,894 um2 on this RTL (53.5% before the extension's place after the ring) | floorplan check of run rcc_slice-flow-14 | yes |
+| Slice utilization at the start | 53% | 52.8% of 26,894 um2 placed in run W (ec35cd6); 54.2% in run rcc_slice-flow-14 (2e8fde0) | floorplan check; runs/rcc-cts-w.rst | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 17.9% routed after the ECO (run rcc_slice-flow-14, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.9% routed (run rcc_slice-flow-14, stage report); top 7.0% after the clock tree on this RTL (run U), 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Scan chains per level balanced | within 5% | slice 4 chains of 2,584 to 2,585 flops on this RTL (run rcc_slice-flow-14); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.9% routed (run rcc_slice-flow-14, stage report); top 5.3% after the clock tree of run W (ec35cd6), 7.0% in run U, 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-cts-w.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Scan chains per level balanced | within 5% | slice 4 chains of 2,584 to 2,585 flops in run rcc_slice-flow-14 (2e8fde0); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.257% (1.8 mV) over its M6 pins (run rcc_slice-flow-14); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-14 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | messages 93 s, with `rst_n` 8 s, pipeline 57 s, ring 2 s (4 threads), no error; all fifteen variants fail with their counterexamples; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
@@ -97,28 +101,25 @@ the twelve fill slots and the MSHRs.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Layout of the top on this RTL, with the new die and the 50 um bump array,
-  and the top's whole sign-off run in every mode. Run U placed the top and
-  built its clock tree at -0.333 ns setup (2,554 endpoints) and -0.013 ns
-  hold, with 43,795 hold delay cells, 7.0% of the cell area
-  (runs/rcc-cts-u.rst). Its worst paths are the context memory port's
-  response tag into the refill engine's snapshot select, buffered as a
-  ten-stage chain, and the collector's lookup turn into its 128-way select.
-  Both need registered, duplicated selects before the next placement. Run T,
-  one commit earlier, read -0.242 ns after its tree, mostly from skew
-  around gates whose enables come late (runs/rcc-cts-t.rst). No global
-  route has been run on the 128-entry collector. The figures of run M's
-  sign-off (slack, electrical, clocks, ir, rtl) stand in `signoff/pending`
-  as the last measured ones.
-- Size: the slice (57,673 synthesized cells against at most 36,000) and
+- Layout of both levels on this RTL, with the top's 50 um bump array, and
+  the whole sign-off run of each in every mode. Run W on the first form of
+  the spill ring placed the slice at +0.005 ns and the top at -0.005 ns,
+  and the top's tree read -0.098 ns over 212 endpoints, all of its worst
+  paths losing most of their slack to a register spread of 216 ps
+  (runs/rcc-cts-w.rst). The figures of run M's sign-off (slack,
+  electrical, clocks, ir, rtl) stand in `signoff/pending` as the last
+  measured ones of the top.
+- Size: the slice (57,850 synthesized cells against at most 36,000) and
   the top's own logic (102,730 synthesized cells against at most
-  24,000). The rewind engine's seven read slots and the inbox's compares
-  for releasing held spills cost about 4,300 of the top's cells, and the
-  spill collector's third word about 1,350.
-- Throughput: the listed misses above (review rows L14 and L15). With more
-  than about 100 QPs spilling in turn, the collector writes words before
-  they are complete and one ACK and one transmit event per cycle cannot be
-  held (review row C2); no bench case runs that traffic.
+  24,000).
+- Throughput at 94% hits with context memory at 30 to 80 cycles
+  (`workload_95`, review row L14) and with the first fills inside the
+  measured rounds (`spill_cold`, row L15). Sixteen MSHRs per slice, a
+  start queue of 16 and a hold of installs behind unfreed lists were tried
+  on a branch and brought four of the eight traffic seeds to 1,000, but a
+  review of those rules found a deadlock between the install hold, the
+  installs' start order and the full start queue, and an install hold that
+  ACK traffic alone can keep up, so they are not in this RTL.
 - `make signoff` has not run from a clean checkout to its end.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
@@ -128,25 +129,25 @@ scratch probes that are not part of this commit:
   The slots keep a QP's newest messages, so the usual go-back-N NAK of a QP
   with more than four messages outstanding goes through the rewind engine
   and takes the context memory latency plus 27 cycles (specification, NAK
-  latency; design review, row P1).
+  latency; design review, row P1). A timeout whose oldest message is in the
+  ring takes the same path.
 - The rewind engine serves one record at a time, 40 cycles for a one-word
   search and 88 for a nine-word one with context memory at 25 cycles. A
   slice's six memory credits can all be held by rewind records that wait
   for it, when NAKs or timeouts into the rings of all four slices come
   faster than that, for example a timeout of many QPs at once. The
   slice then applies no event until they drain, and its timer sweep,
-  which needs no credit, can time out a QP whose accepted ACK still waits
-  (QP 20517 of the spill run's random phase with seed 7 got a timeout with
-  the old PSN). The specification sets no bound on how long an accepted
-  event waits. Seed 1 of the spill run passes.
-- Of two hot QPs of one slice, the line without the boundary extension
-  spills with every transmit event while the other line holds it
-  (`hot_qp_pair`: 358 context memory writes in 2,000 cycles). That costs a context
-  memory write per four events but no event slot. Before the install only a
-  transmit event right behind one of its own QP waits at the head, so hot
-  QPs whose events alternate park longer lists while they miss. A QP that
-  streams into a miss stops the whole transmit port once its events fill the
-  slice's transmit FIFO, until its install.
+  which needs no credit, can time out a QP whose accepted ACK still waits.
+  The specification sets no bound on how long an accepted event waits.
+- Three hot QPs whose lines share one bank half took about 1,600 transmit
+  events in 2,000 cycles and four about 1,200, because an
+  operation in S0 or S1 counts as a new line until its flag is set at S1
+  (a scratch probe on the room rule before the ring change). No bench case
+  runs more than two.
+- Before the install only a transmit event right behind one of its own QP
+  waits at the head, so hot QPs whose events alternate park longer lists
+  while they miss. A QP that streams into a miss stops the whole transmit
+  port once its events fill the slice's transmit FIFO, until its install.
 - The event ports close while the evicted-armed table's overflow ring holds
   3,584 entries or more. That 512 entries cover every event already inside
   the RCC is derived in the specification and not proved by a check.
@@ -155,16 +156,17 @@ scratch probes that are not part of this commit:
 - Past the limit of 36 messages outstanding, the rewind engine sends an
   error request and sets STATUS.spill_overflow for a NAK or timeout whose
   message the ring can no longer name, and that case does not set the
-  context's error bit. `ring_past_limit` runs it for a NAK; no bench case
-  runs a timeout past the limit.
-- `hot_qp_pair_half`, two hot QPs of slice 1 whose lines share one bank
-  half, takes 1,958 ACK and 1,836 TX in 2,000 cycles and fails, on this
-  RTL and on the RTL before the rewind changes alike.
-- `spill` fails in four sub-cases written for the removed boundary
-  extension and refill engine, which allow 100 or 200 cycles for 4 to 20
-  NAKs into rings, while the one rewind engine serves them in turn at
-  about 40 cycles each; the requests arrive later and are correct. `refill_acked_spills` tests the
-  removed refill engine and fails.
+  context's error bit. `ring_past_limit` and `ring_wrap_nak` run it for
+  NAKs and a timeout.
+- Rows B1 and B2 of the design review (a write that found no buffer entry
+  behind a pass sweep or a fill's first slot, and pass sweeps that kept a
+  full buffer from draining) were found by reasoning and are mended in the
+  RTL, but no bench case reaches either situation.
+- Several extra cases (`collector_full`, `collector_held_word`,
+  `nak_spill_wrap`, `ack_after_snd_nxt`) were written for the removed
+  collector, extension and refill engine. They pass on this RTL and still
+  check every request and ring word through the reference model, but their
+  names and comments describe the old rules.
 - The MBIST done ordering is shown at the pins only for a capture one clk
   cycle apart (`mbist_done_order` holds tck low for whole clk periods); two
   synchronizers resolving one edge differently cannot be shown in a
@@ -274,6 +276,21 @@ showed. Each case failed on the RTL before its change and passes now
 | A QP with 36 messages outstanding lost boundaries that an ACK left outstanding, and requests named later messages or offsets inside a message | a spill ring of 64 entries whose full count only gives up acknowledged entries; refills skip every acknowledged entry and bring four boundaries with the first PSN after the skipped ones; an ACK of everything empties the ring under a pending refill | `full_ring_seven`, `full_ring_ten`, `set_msg_start` |
 | Spills held in the top for refills took every memory credit of a slice, and the event rate fell to the refill turnaround | no spill waits for a refill; ring reads start after the acknowledged entries, take the collector's pending spills into their snapshot, and get a turn at the context memory port after eight cycles | `acked_spill_rate`, `acked_spill_rate_16` |
 | With 100 QPs in turn, the spill collector of four entries wrote every spilled boundary as a word of its own, so the context memory port was busy in 992 of 1,000 cycles and both ports ran at 921 and 908 per 1,000 cycles; the refill reads of slices 2 and 3 waited behind the lower contexts for thousands of cycles | a collector of 128 entries keeps each ring word open until its last lane and gives ring reads its lanes a cycle after the read; the refill contexts take turns for the four read tags | `acked_spill_rate`, `acked_spill_rate_16` |
+
+A fifth set of changes mends event rates below requirement 2 that cases at
+the `rcc` ports showed. Each case failed on the RTL before its change and
+passes now (design review, sections Review of whole-word spills, Review of
+the rewind path and Review of the write buffer room rule):
+
+| Fault | Change | Case |
+|---|---|---|
+| With 200 QPs in turn, each with five messages outstanding, the 128-entry collector could not keep ring words open, every spilled boundary cost a context memory write and the refill reads came on top, so both ports ran at 833 to 882 per 1,000 cycles | a QP's four slots keep its newest boundaries and spill as one whole ring word, nothing is read back except by the rewind engine for NAKs and timeouts into the ring, and the refill engine, the boundary extension and the 128-entry collector are gone | `spill_rate_200`, `spill_rate_200_nak` |
+| Rewinds of nine words with two reads in flight would have stopped the ACK port at about one NAK into the ring per 143 ACK-port events | the rewind searches only the words that can hold the PSN, with up to seven reads in flight | `spill_rate_200_nak`, `nak_ring_latency` |
+| A QP past the limit of 36 messages got a request naming a wrong message | an error request and `spill_overflow` where the ring can no longer name the message | `ring_past_limit`, `ring_wrap_nak` |
+| Two hot QPs whose lines share a bank half took 1,801 to 1,857 transmit events in 2,000 cycles, because the room rule counted a line in flight that holds a buffer entry as a new entry | an operation in S2 to S4 whose line holds an entry is not counted again | `hot_qp_pair_half` |
+
+The ring's new order changes the ring word layout, the memory records and
+the NAK latency section of the interface and specification documents.
 
 The spill ring's move to an address region of its own changes the context
 memory map of the interface document (Context memory port, Address map).
@@ -390,12 +407,6 @@ command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs
 Debian's `rumur` package (`apt-get install rumur`).
-
-Sign-off's mutant step simulates the Verilog that Yosys writes from the RTL.
-Yosys writes a 32-bit lane placed at a variable offset of a wider vector as a
-part select whose base can be negative, and Verilator reads such a select as
-zero, so the spill collector places its recent spills' lanes by constant
-index.
 
 ## Layout of the repository
 
