@@ -1,7 +1,7 @@
 RCC integration
 ===============
 
-The RCC is a hard block of 526.896 x 351.27 um in ASAP7 that keeps the
+The RCC is a hard block of 500.688 x 334.53 um in ASAP7 that keeps the
 send-side retransmission contexts of one transport pipeline. A NIC carries
 two, one per pipeline, and each one also carries that pipeline's 512-bit
 receive bus from its west edge to its east edge through two register stages.
@@ -108,9 +108,9 @@ on M8 and M9), so chip routing must go around it.
 
    * - Side
      - Ports
-   * - west, within the central 136.35 um of the edge
+   * - west, within the central 119.61 um of the edge
      - ``ack_*``, ``tx_*``, ``rtx_*``, ``rxbus_in_*``, ``clk``, ``rst_n``
-   * - east, within the central 136.35 um of the edge
+   * - east, within the central 119.61 um of the edge
      - ``rxbus_out_*``, ``cm_*``
    * - north
      - ``pclk``, ``presetn``, ``apb_*``

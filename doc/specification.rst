@@ -1472,13 +1472,13 @@ Slice outline
 
 The slice outline is derived from the synthesis of the slice, as the CI
 floorplan check measures it. The synthesized cells and the five macros of
-the slice cover 14,180 um\ :sup:`2` (``make slice-synth`` on this RTL), of
+the slice cover 13,528 um\ :sup:`2` (CI's synthesis on this RTL), of
 which the macros take 4 x 16.72 x 84 + 16.72 x 21.6 = 5,979 um\ :sup:`2` by
 their LEF outlines. At 53% utilization (cells and macros over the core) the
-core must hold 14,180 / 0.53 = 26,755 um\ :sup:`2`. The macro columns
+core must hold 13,528 / 0.53 = 25,525 um\ :sup:`2`. The macro columns
 (below) and the 84 um height of a bank macro set the shape, and the core is
-258.048 x 104.220 um (26,894 um\ :sup:`2`, 52.7%). With a core margin of
-1.08 um on each side the slice is 260.208 x 106.38 um.
+244.944 x 104.220 um (25,528 um\ :sup:`2`, 53.0%). With a core margin of
+1.08 um on each side the slice is 247.104 x 106.38 um.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -1505,8 +1505,8 @@ a macro are blocked, so the channel must be wider than that.
      - 16.72
    * - column
      - 48.44
-   * - logic between the columns: 258.048 - 2 x 48.44
-     - 161.17
+   * - logic between the columns: 244.944 - 2 x 48.44
+     - 148.06
 
 The tag macro is flush with the north edge in the middle, above the lookup
 logic. Below the bank macros a strip of about 20 um runs the full width.
@@ -1526,11 +1526,11 @@ at 15% of the width, against 3,000 at 40%).
 Die
 ~~~
 
-Two slices and a channel of 4.32 um make a row 2 x 260.208 + 4.32 =
-524.736 um wide, within the 10 um limit for the channel. Two rows and the
-spine make 2 x 106.38 + 136.35 = 349.11 um, which keeps the outline at 3:2
+Two slices and a channel of 4.32 um make a row 2 x 247.104 + 4.32 =
+498.528 um wide, within the 10 um limit for the channel. Two rows and the
+spine make 2 x 106.38 + 119.61 = 332.37 um, which keeps the outline at 3:2
 and the north slices on the row grid. With a core margin of 1.08 um the die
-is 526.896 x 351.27 um (185,083 um\ :sup:`2`).
+is 500.688 x 334.53 um (167,495 um\ :sup:`2`).
 
 ``u_slice0`` (north-west) and ``u_slice1`` (north-east) are placed R0, and
 ``u_slice2`` (south-west) and ``u_slice3`` (south-east) are placed MX, so that
@@ -1539,7 +1539,7 @@ the pin edge of each slice faces the spine.
 Spine
 ~~~~~
 
-The spine is 136.35 um high. The wires that run along it need about 76 um,
+The spine is 119.61 um high. The wires that run along it need about 76 um,
 and the rest carries the crossings that overflowed beside the spine macros
 at 80 um (run ``rcc-place-2``). Across its middle run the receive bus between its two stages (521
 wires), the steered events to the two east slices (2 x 132), the requests
@@ -1580,8 +1580,8 @@ the slices, on M3, M5 and M7, and their wires run down the channel to the
 spine. M7 alone has room for 33 pins there.
 
 A slice has 690 signal pins on its south edge (before mirroring), between the
-macro columns with 2 um kept clear at each end. In 124 um that is 0.18 um per
-pin, nearly four M5 tracks.
+macro columns with 2 um kept clear at each end. In 144 um that is 0.21 um per
+pin, more than four M5 tracks.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -1592,8 +1592,8 @@ pitch, with the M9 straps running north to south.
 
 The bumps form one array at a 50 um pitch, measured between neighbouring
 bumps whatever their rail, with ``VDD`` and ``VSS`` in a checkerboard. With
-every 16 um pad inside the 526.896 x 351.27 um die, 11 columns and 7 rows fit,
-which is 77 bumps, 39 on ``VDD`` and 38 on ``VSS``:
+every 16 um pad inside the 500.688 x 334.53 um die, 10 columns and 7 rows fit,
+which is 70 bumps, 35 on ``VDD`` and 35 on ``VSS``:
 
 .. list-table::
    :header-rows: 1
@@ -1602,9 +1602,9 @@ which is 77 bumps, 39 on ``VDD`` and 38 on ``VSS``:
    * - Item
      - Value
    * - Array
-     - 11 columns by 7 rows
+     - 10 columns by 7 rows
    * - First bump, from the die's lower left corner
-     - ``VDD`` at x = 18.08 um, y = 25.635 um
+     - ``VDD`` at x = 28.08 um, y = 17.265 um
    * - Rail of a bump
      - ``VDD`` where its column and row numbers (from 0) add to an even
        number, ``VSS`` elsewhere
@@ -1613,7 +1613,7 @@ which is 77 bumps, 39 on ``VDD`` and 38 on ``VSS``:
 
 The rows are centred on the die. Both rails share every column, so a pad
 cannot always be centred on a strap of its own rail. The columns are placed
-on the ``VDD`` straps nearest to a centred array, 4.632 um east of it. Because
+on the ``VDD`` straps nearest to a centred array, 2.736 um east of it. Because
 the straps repeat every 10 um, a fifth of the bump pitch, each ``VDD`` pad
 then sits on one ``VDD`` strap and each ``VSS`` pad covers the two ``VSS``
 straps 5 um to either side of its centre. Sign-off feeds each bump as points

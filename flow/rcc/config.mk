@@ -56,11 +56,11 @@ export ABC_AREA = 0
 export SYNTH_CANONICALIZE_TCL = $(RCC_FLOW)/common/map_arrays.tcl
 
 # Floorplan from the slice outline and a 4.32 um slice channel, with the
-# height at 3:2 of the width. That gives a spine of 136.35 um, whose extra
+# height at 3:2 of the width. That gives a spine of 119.61 um, whose extra
 # height over the planned 80 um carries the horizontal wires that overflowed
 # beside the spine macros. The north slices stay on the row grid.
-export DIE_AREA = 0 0 526.896 351.27
-export CORE_AREA = 1.08 1.08 525.816 350.19
+export DIE_AREA = 0 0 500.688 334.53
+export CORE_AREA = 1.08 1.08 499.608 333.45
 export FOOTPRINT_TCL = $(RCC_FLOW)/rcc/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M3 M5 M7

@@ -43,10 +43,10 @@ export ABC_AREA = 0
 export SYNTH_CANONICALIZE_TCL = $(RCC_FLOW)/common/map_arrays.tcl
 
 # Floorplan at 53% of the synthesized cells and macros, macro columns at both ends.
-# The core is 258.048 um wide for a netlist whose synthesized cells and macros
-# fill 14,180 um2.
-export DIE_AREA = 0 0 260.208 106.38
-export CORE_AREA = 1.08 1.08 259.128 105.30
+# The core is 244.944 um wide for a netlist whose synthesized cells and macros
+# fill 13,528 um2.
+export DIE_AREA = 0 0 247.104 106.38
+export CORE_AREA = 1.08 1.08 246.024 105.30
 export FOOTPRINT_TCL = $(RCC_FLOW)/rcc_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5

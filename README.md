@@ -307,16 +307,16 @@ which both levels' floorplans use:
 
 | Level | Die (um) | Die area (um2) | Core (um) | Core area (um2) |
 |---|---|---|---|---|
-| `rcc_slice` | 260.208 x 106.380 | 27,680.9 | 258.048 x 104.220 | 26,893.8 |
-| `rcc` | 526.896 x 351.270 | 185,082.8 | 524.736 x 349.110 | 183,190.6 |
+| `rcc_slice` | 247.104 x 106.380 | 26,286.9 | 244.944 x 104.220 | 25,528.1 |
+| `rcc` | 500.688 x 334.530 | 167,495.2 | 498.528 x 332.370 | 165,695.8 |
 
 Both outlines come from the floorplan settings (`flow/rcc_slice/config.mk`,
-`flow/rcc/config.mk`): the slice's core at 53% of its synthesized cells and
-macros before the fourth set of changes (53.4% on the RTL before the fifth
-change in the CI floorplan check), and the top's die from the four slice outlines, a slice
-channel of 4.32 um and a spine of 136.35 um between the north and south
-slices. The top's floorplan on the RTL before the fourth set places the north slices 4.176 um
-apart (`make top-floorplan`); it has not been placed or routed.
+`flow/rcc/config.mk`): the slice's core at 53% of the synthesized cells and
+macros of this RTL as the CI floorplan check measures them, and the top's
+die from the four slice outlines, a slice channel of 4.32 um and a spine of
+119.61 um between the north and south slices. The outlines shrank with this
+RTL's slice, and no level has been placed on them yet outside CI's
+placement of the slice.
 
 ## Running it
 
@@ -334,7 +334,7 @@ The test command is `make ci`. It runs, from a clean checkout:
   `signoff run --early` on both levels (`ci-top-synth`, `ci-early`),
 - the four-state reset check in Icarus and its bad case (`xcheck`,
   `xcheck-bad`),
-- the four listed bench misses, each of which must still fail
+- the two listed bench misses, each of which must still fail
   (`bench-misses`), and `apb_credits` judged
   as a listed miss, which must be reported as passing with the listing out
   of date (`bench-misses-bad`). Both use one build of the testbench, made
