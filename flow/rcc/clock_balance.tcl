@@ -186,15 +186,110 @@ proc rcc_balance_clock_gates {tolerance} {
   puts "Clock gates delayed: $delayed with $buffers buffers; moved up the tree: $moved; left late: $left"
 }
 
+# Return the sequential instances on port paths, by name: those whose data
+# or enable inputs an input port reaches through logic, and those that drive
+# an output port through logic. Clocks, resets and test ports are left out.
+proc rcc_port_registers {} {
+  set block [ord::get_db_block]
+  set sequential {DFF|SDF|DLL|DHL|ICG}
+  set skipped {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_en|test_mode|scan_in.*)$}
+  set found [dict create]
+
+  # Walk forward from the inputs
+  set visited [dict create]
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && ![regexp $skipped [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp $sequential [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Walk back from the outputs
+  set visited [dict create]
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp $sequential [[$inst getMaster] getName]]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # Clock the gates whose enable misses setup later, by as much as the paths
 # that start at their flops can give up. The tree clocks a gate 95 to 185 ps
 # ahead of its flops, and on the top the enable logic of the refill engine's
 # kept contexts, the retransmit skid and the miss queue's links is deep
 # enough that this gap decides the worst setup paths.
-proc rcc_skew_clock_gates {margin} {
+proc rcc_skew_clock_gates {margin port_bound} {
   set block [ord::get_db_block]
   set stage_delay 30.0
   sta::worst_slack_cmd max
+  set port_registers [rcc_port_registers]
+
+  # Find the registers' mean arrival
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set arrival [rcc_clock_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set register_mean [expr {$total / $count}]
+  puts [format "Registers and clock gates on port paths: %d, held within %.1f ps of the registers' mean %.1f ps" \
+    [dict size $port_registers] $port_bound $register_mean]
 
   # Measure first, then move
   set moves {}
@@ -211,8 +306,15 @@ proc rcc_skew_clock_gates {margin} {
       continue
     }
     set flops {}
+    set latest 0.0
+    set on_port 0
     foreach pin [rcc_balance_flops $gclk] {
-      lappend flops [sta::find_pin $pin]
+      set sta_pin [sta::find_pin $pin]
+      lappend flops $sta_pin
+      set latest [expr {max($latest, [rcc_clock_arrival $sta_pin])}]
+      if {[dict exists $port_registers [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+        set on_port 1
+      }
     }
     if {[llength $flops] == 0} {
       continue
@@ -222,6 +324,12 @@ proc rcc_skew_clock_gates {margin} {
       set out_slack [expr {min($out_slack, [$path_end slack] * 1e12)}]
     }
     set delay [expr {min(-$enable_slack + $margin, $out_slack - $margin)}]
+
+    # Keep the registers on port paths within the bound of the registers'
+    # mean, since sign-off holds their spread to it
+    if {$on_port} {
+      set delay [expr {min($delay, $register_mean + $port_bound - $latest)}]
+    }
     set stages [expr {int(floor($delay / $stage_delay))}]
     if {$stages > 0} {
       lappend moves [list $inst $stages $enable_slack $out_slack]

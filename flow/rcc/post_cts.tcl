@@ -97,9 +97,10 @@ if {[llength $::rcc_slice_clocks] > 0} {
   }
 
   # Estimate the wire and its repeaters at 1 ps a micron (run M's taps came
-  # 53 to 152 ps after their drivers, 57 to 132 um away), and add 0.05 ps a
-  # micron to keep the tap near
+  # 53 to 152 ps after their drivers, 57 to 132 um away) and the tap's own
+  # buffer at 35 ps, and add 0.05 ps a micron to keep the tap near
   set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
   foreach entry $::rcc_slice_clocks {
     lassign $entry inst_name pin_name net_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -111,16 +112,28 @@ if {[llength $::rcc_slice_clocks] > 0} {
     foreach candidate $candidates {
       lassign $candidate net arrival x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set cost [expr {abs($arrival + $distance - $target) + 0.05 * $distance}]
+      set cost [expr {abs($arrival + 35.0 + $distance - $target) + 0.05 * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $candidate
         set best_cost $cost
       }
     }
+    # Drive the pin through a buffer of its own beside the tap's driver, so
+    # that the long wire to the slice loads only that buffer. In run V's
+    # first trial a slice hung straight on a tree net with 133 other loads
+    # came 290 ps late.
     lassign $best net arrival x y
-    $iterm connect $net
-    puts [format "Clock pin %s/%s on %s, driver at %.1f ps and %.1f um away" $inst_name $pin_name [$net getName] \
-      $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+    set name "clktap_[[$block findInst $inst_name] getId]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block "${name}_net"]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+    puts [format "Clock pin %s/%s on %s through %s, driver at %.1f ps and %.1f um away" $inst_name $pin_name \
+      [$net getName] $name $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
   }
 
   # Buffer the long taps, then delay any slice that still comes early. On
@@ -138,6 +151,15 @@ if {[llength $::rcc_slice_clocks] > 0} {
       rcc_clock_delay_chain [[$block findInst $inst_name] findITerm $pin_name] $stages clkbal
     }
     puts [format "Clock pin %s/%s at %.1f ps, %d buffers added" $inst_name $pin_name $arrival [expr {max($stages, 0)}]]
+  }
+
+  # Report where the slices came
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $::rcc_slice_clocks {
+    lassign $entry inst_name pin_name net_name
+    puts [format "Clock pin %s/%s now at %.1f ps" $inst_name $pin_name \
+      [rcc_clock_arrival [sta::find_pin $inst_name/$pin_name]]]
   }
 }
 
@@ -195,9 +217,11 @@ read_sdc $::env(RCC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock the gates of failing enables later
+# Clock the gates of failing enables later. Registers on port paths stay
+# within 40 ps of the registers' mean, leaving a third of sign-off's 62.5 ps
+# for the routed tree.
 if {$::env(RCC_CTS_BALANCE) && $::env(RCC_CTS_GATE_SKEW)} {
-  rcc_skew_clock_gates 20
+  rcc_skew_clock_gates 20 40
   estimate_parasitics -placement
 }
 
