@@ -71,7 +71,7 @@ proc rcc_clock_delay_chain {iterm stages prefix} {
   $iterm connect $net
 }
 
-proc rcc_balance_clock_gates {tolerance} {
+proc rcc_balance_clock_gates {tolerance move_up} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stage_delay 30.0
@@ -139,6 +139,10 @@ proc rcc_balance_clock_gates {tolerance} {
       incr delayed
       continue
     }
+    if {!$move_up} {
+      incr left
+      continue
+    }
 
     # Walk up the tree and take the net whose arrival, plus the wire from its
     # driver, comes closest to the gate's aim
@@ -186,96 +190,16 @@ proc rcc_balance_clock_gates {tolerance} {
   puts "Clock gates delayed: $delayed with $buffers buffers; moved up the tree: $moved; left late: $left"
 }
 
-# Return the sequential instances on port paths, by name: those whose data
-# or enable inputs an input port reaches through logic, and those that drive
-# an output port through logic. Clocks, resets and test ports are left out.
-proc rcc_port_registers {} {
-  set block [ord::get_db_block]
-  set sequential {DFF|SDF|DLL|DHL|ICG}
-  set skipped {^(clk|pclk|tck|rst_n|presetn|trst_n|scan_en|test_mode|scan_in.*)$}
-  set found [dict create]
-
-  # Walk forward from the inputs
-  set visited [dict create]
-  set pending {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && ![regexp $skipped [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend pending [$bterm getNet]
-    }
-  }
-  while {[llength $pending] > 0} {
-    set net [lindex $pending end]
-    set pending [lreplace $pending end end]
-    if {[dict exists $visited [$net getId]]} {
-      continue
-    }
-    dict set visited [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp $sequential [[$inst getMaster] getName]]} {
-        dict set found [$inst getName] 1
-        continue
-      }
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-
-  # Walk back from the outputs
-  set visited [dict create]
-  set pending {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
-      lappend pending [$bterm getNet]
-    }
-  }
-  while {[llength $pending] > 0} {
-    set net [lindex $pending end]
-    set pending [lreplace $pending end end]
-    if {[dict exists $visited [$net getId]]} {
-      continue
-    }
-    dict set visited [$net getId] 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[regexp $sequential [[$inst getMaster] getName]]} {
-      dict set found [$inst getName] 1
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend pending [$input getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# Clock the gates whose enable misses setup later, by as much as the paths
-# that start at their flops can give up. The tree clocks a gate 95 to 185 ps
-# ahead of its flops, and on the top the enable logic of the refill engine's
-# kept contexts, the retransmit skid and the miss queue's links is deep
-# enough that this gap decides the worst setup paths.
-proc rcc_skew_clock_gates {margin port_bound} {
+# Clock the gates whose enable or flops miss setup later, by as much as the
+# paths that start at their flops can give up. The tree clocks a gate 95 to
+# 185 ps ahead of its flops, so an enable from deep logic or from a port
+# loses that gap. Every gate's flops stay within the bound of the registers'
+# mean, since sign-off holds the registers on port paths to 62.5 ps of it
+# and the other registers gain nothing from a wider spread.
+proc rcc_skew_clock_gates {margin bound} {
   set block [ord::get_db_block]
   set stage_delay 30.0
   sta::worst_slack_cmd max
-  set port_registers [rcc_port_registers]
 
   # Find the registers' mean arrival
   set total 0.0
@@ -288,8 +212,7 @@ proc rcc_skew_clock_gates {margin port_bound} {
     }
   }
   set register_mean [expr {$total / $count}]
-  puts [format "Registers and clock gates on port paths: %d, held within %.1f ps of the registers' mean %.1f ps" \
-    [dict size $port_registers] $port_bound $register_mean]
+  puts [format "Clock gates held within %.1f ps after the registers' mean of %.1f ps" $bound $register_mean]
 
   # Measure first, then move
   set moves {}
@@ -297,53 +220,49 @@ proc rcc_skew_clock_gates {margin port_bound} {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set enable_slack [get_property [sta::find_pin [$inst getName]/ENA] slack_max]
-    if {$enable_slack eq "" || $enable_slack == "INF" || $enable_slack >= 0} {
-      continue
-    }
     set gclk [[$inst findITerm GCLK] getNet]
     if {$gclk eq "NULL"} {
       continue
     }
+
+    # Take the worst of the enable and the flops' data inputs
+    set capture_slack [get_property [sta::find_pin [$inst getName]/ENA] slack_max]
+    if {![string is double -strict $capture_slack]} {
+      set capture_slack 1e9
+    }
     set flops {}
     set latest 0.0
-    set on_port 0
     foreach pin [rcc_balance_flops $gclk] {
       set sta_pin [sta::find_pin $pin]
       lappend flops $sta_pin
       set latest [expr {max($latest, [rcc_clock_arrival $sta_pin])}]
-      if {[dict exists $port_registers [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
-        set on_port 1
+      set data_slack [get_property [sta::find_pin "[file dirname $pin]/D"] slack_max]
+      if {[string is double -strict $data_slack]} {
+        set capture_slack [expr {min($capture_slack, $data_slack)}]
       }
     }
-    if {[llength $flops] == 0} {
+    if {[llength $flops] == 0 || $capture_slack >= 0} {
       continue
     }
     set out_slack 1e9
     foreach path_end [find_timing_paths -path_delay max -from $flops -group_path_count 1] {
       set out_slack [expr {min($out_slack, [$path_end slack] * 1e12)}]
     }
-    set delay [expr {min(-$enable_slack + $margin, $out_slack - $margin)}]
-
-    # Keep the registers on port paths within the bound of the registers'
-    # mean, since sign-off holds their spread to it
-    if {$on_port} {
-      set delay [expr {min($delay, $register_mean + $port_bound - $latest)}]
-    }
+    set delay [expr {min(-$capture_slack + $margin, $out_slack - $margin, $register_mean + $bound - $latest)}]
     set stages [expr {int(floor($delay / $stage_delay))}]
     if {$stages > 0} {
-      lappend moves [list $inst $stages $enable_slack $out_slack]
+      lappend moves [list $inst $stages $capture_slack $out_slack]
     }
   }
 
   # Put the buffers in front of each gate's clock pin
   set buffers 0
   foreach move $moves {
-    lassign $move inst stages enable_slack out_slack
+    lassign $move inst stages capture_slack out_slack
     rcc_clock_delay_chain [$inst findITerm CLK] $stages clkskew
     incr buffers $stages
-    puts [format "Clock gate %s later by %d stages: enable %.1f ps, paths from its flops %.1f ps" \
-      [$inst getName] $stages $enable_slack $out_slack]
+    puts [format "Clock gate %s later by %d stages: enable or flops %.1f ps, paths from its flops %.1f ps" \
+      [$inst getName] $stages $capture_slack $out_slack]
   }
   puts "Clock gates clocked later: [llength $moves] with $buffers buffers"
 }

@@ -194,11 +194,17 @@ foreach entry $::rcc_macro_clocks {
   }
 }
 
-# Balance the clock gates' subtrees
+# Balance the clock gates' subtrees. A second pass only delays the gates
+# that the first moved too far up the tree, since one step up can be a
+# buffer of 35 to 75 ps. In run V's second trial the flops of an ACK skid
+# entry went from 798 ps to 720 ps against a median of 771 ps, and a second
+# pass that moved gates as well took another entry from 801 ps to 728 ps.
 if {$::env(RCC_CTS_BALANCE)} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  rcc_balance_clock_gates 25
+  rcc_balance_clock_gates 25 1
+  estimate_parasitics -placement
+  rcc_balance_clock_gates 25 0
 }
 
 # Reload the constraints with the tree built, so that port budgets count from
@@ -217,9 +223,9 @@ read_sdc $::env(RCC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock the gates of failing enables later. Registers on port paths stay
-# within 40 ps of the registers' mean, leaving a third of sign-off's 62.5 ps
-# for the routed tree.
+# Clock the gates of failing enables and flops later. Their flops stay
+# within 40 ps after the registers' mean, leaving a third of sign-off's
+# 62.5 ps for the registers on port paths to the routed tree.
 if {$::env(RCC_CTS_BALANCE) && $::env(RCC_CTS_GATE_SKEW)} {
   rcc_skew_clock_gates 20 40
   estimate_parasitics -placement
