@@ -32,34 +32,36 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Hang each slice's clock pin on the tree net whose arrival, plus the wire to
-# the pin and the slice's own latency from its view, comes closest to the
-# registers' mean arrival. The slices stay off the tree while it is built,
-# because balancing their 0.3 ns of internal latency put delay chains on
-# every register branch instead of on the shared trunk.
+# Hang the slices' and spine macros' clock pins on the tree. Each instance
+# gets a tap buffer of its own on the tree net whose arrival, plus the
+# buffer, the wire to the pins and a slice's own latency from its view,
+# comes closest to the registers' mean arrival. The slices stay off the tree
+# while it is built, because balancing their 0.3 ns of internal latency put
+# delay chains on every register branch instead of on the shared trunk.
 source $::env(RCC_ROOT)/flow/rcc/clock_balance.tcl
-if {[llength $::rcc_slice_clocks] > 0} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
-  # Take the registers' mean arrival from every tenth register
-  set total 0.0
-  set count 0
-  set index 0
-  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {[incr index] % 10 != 0} {
-      continue
-    }
-    set arrival [rcc_clock_arrival $pin]
-    if {$arrival ne ""} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
+# Take the registers' mean arrival from every tenth register
+set total 0.0
+set count 0
+set index 0
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[incr index] % 10 != 0} {
+    continue
   }
-  set register_mean [expr {$total / $count}]
+  set arrival [rcc_clock_arrival $pin]
+  if {$arrival ne ""} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set register_mean [expr {$total / $count}]
 
-  # Read the slice's latency from its slow view, as the mean of its early and late rise
+# Read the slice's latency from its slow view, as the mean of its early and late rise
+set slice_latency 0.0
+if {[llength $::rcc_slice_clocks] > 0} {
   set channel [open $::env(RCC_SLICE_VIEWS)/rcc_slice_slow.lib]
   set view [read $channel]
   close $channel
@@ -68,103 +70,150 @@ if {[llength $::rcc_slice_clocks] > 0} {
     utl::error FLW 960 "No clock tree path in the slice's slow view."
   }
   set slice_latency [expr {($early + $late) / 2.0}]
-  set target [expr {$register_mean - $slice_latency}]
-  puts [format "Slice clock pins aimed at %.1f ps: registers' mean %.1f ps, slice latency %.1f ps" \
-    $target $register_mean $slice_latency]
+}
+puts [format "Slice and macro clock pins aimed at the registers' mean %.1f ps, less the slice latency %.1f ps" \
+  $register_mean $slice_latency]
 
-  # Collect the nets of the core clock's tree above its gates, with their
-  # driver's arrival and place
-  set candidates {}
-  set pending [list [[$block findBTerm clk] getNet]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      lappend pending $output
-      set arrival [rcc_clock_arrival [sta::find_pin [$inst getName]/Y]]
-      if {$arrival ne ""} {
-        lassign [$inst getLocation] x y
-        lappend candidates [list $output $arrival $x $y]
-      }
-    }
+# Group the pins by instance, each with its aim. Macros clocked from
+# another net than the core clock's port go back to the nearest leaf below.
+set port_net [[$block findBTerm clk] getNet]
+set taps [dict create]
+set leaf_pins {}
+foreach entry $::rcc_slice_clocks {
+  lassign $entry inst_name pin_name net_name
+  dict set taps $inst_name [list [list $pin_name] [expr {$register_mean - $slice_latency}]]
+}
+foreach entry $::rcc_macro_clocks {
+  lassign $entry inst_name pin_name net_name
+  if {$net_name ne [$port_net getName]} {
+    lappend leaf_pins $entry
+    continue
   }
-
-  # Estimate the wire and its repeaters at 1 ps a micron (run M's taps came
-  # 53 to 152 ps after their drivers, 57 to 132 um away) and the tap's own
-  # buffer at 35 ps, and add 0.05 ps a micron to keep the tap near
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  foreach entry $::rcc_slice_clocks {
-    lassign $entry inst_name pin_name net_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_cost 0
-    foreach candidate $candidates {
-      lassign $candidate net arrival x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set cost [expr {abs($arrival + 35.0 + $distance - $target) + 0.05 * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
-    }
-    # Drive the pin through a buffer of its own beside the tap's driver, so
-    # that the long wire to the slice loads only that buffer. In run V's
-    # first trial a slice hung straight on a tree net with 133 other loads
-    # came 290 ps late.
-    lassign $best net arrival x y
-    set name "clktap_[[$block findInst $inst_name] getId]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block "${name}_net"]
-    $tap_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $tap_net
-    $iterm connect $tap_net
-    puts [format "Clock pin %s/%s on %s through %s, driver at %.1f ps and %.1f um away" $inst_name $pin_name \
-      [$net getName] $name $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  set pins {}
+  if {[dict exists $taps $inst_name]} {
+    set pins [lindex [dict get $taps $inst_name] 0]
   }
+  dict set taps $inst_name [list [concat $pins $pin_name] $register_mean]
+}
 
-  # Buffer the long taps, then delay any slice that still comes early. On
-  # run M's placement the two western taps came 80 ps early, as the
-  # repeaters made the long wires faster than estimated.
-  estimate_parasitics -placement
-  repair_clock_nets
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  foreach entry $::rcc_slice_clocks {
-    lassign $entry inst_name pin_name net_name
-    set arrival [rcc_clock_arrival [sta::find_pin $inst_name/$pin_name]]
-    set stages [expr {int(round(($target - $arrival) / 30.0))}]
-    if {$stages > 0} {
-      rcc_clock_delay_chain [[$block findInst $inst_name] findITerm $pin_name] $stages clkbal
+# Collect the nets of the core clock's tree above its gates, with their
+# driver's arrival and place
+set candidates {}
+set pending [list $port_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+      continue
     }
-    puts [format "Clock pin %s/%s at %.1f ps, %d buffers added" $inst_name $pin_name $arrival [expr {max($stages, 0)}]]
-  }
-
-  # Report where the slices came
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  foreach entry $::rcc_slice_clocks {
-    lassign $entry inst_name pin_name net_name
-    puts [format "Clock pin %s/%s now at %.1f ps" $inst_name $pin_name \
-      [rcc_clock_arrival [sta::find_pin $inst_name/$pin_name]]]
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend pending $output
+    set arrival [rcc_clock_arrival [sta::find_pin [$inst getName]/Y]]
+    if {$arrival ne ""} {
+      lassign [$inst getLocation] x y
+      lappend candidates [list $output $arrival $x $y]
+    }
   }
 }
 
-# Hang each spine macro's clock pin on the nearest leaf of its register tree
-foreach entry $::rcc_macro_clocks {
+# Estimate the wire and its repeaters at 1 ps a micron (run M's taps came
+# 53 to 152 ps after their drivers, 57 to 132 um away) and each of the
+# tap's own buffers at 35 ps, and add 0.05 ps a micron to keep the tap
+# near. The tap buffer stands beside the chosen net's driver, so that the
+# long wire loads only that buffer. In run V's first trial a slice hung straight on a tree
+# net with 132 other loads came 290 ps late, and in its other trials the
+# miss queue's macro hung 45 um out on a leaf whose 10 flops then exceeded
+# 60 ps of clock slew at TT.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set tap_buffers [dict create]
+dict for {inst_name tap} $taps {
+  lassign $tap pin_names aim
+  set inst [$block findInst $inst_name]
+  set pin_x 0
+  set pin_y 0
+  foreach pin_name $pin_names {
+    set pin_box [[$inst findITerm $pin_name] getBBox]
+    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / [llength $pin_names]}]
+    incr pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / [llength $pin_names]}]
+  }
+  set best ""
+  set best_cost 0
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$arrival + 35.0 + $distance + ($distance > 40.0 ? 35.0 : 0.0)}]
+    set cost [expr {abs($estimate - $aim) + 0.05 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  lassign $best net arrival x y
+  set name "clktap_[$inst getId]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "${name}_net"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $tap_net
+  }
+  dict set tap_buffers $inst_name $buffer
+
+  # Repeat a tap over 40 um long beside its pins, which would otherwise see
+  # the slew of the whole wire (265 ps at TT on the miss queue's macro)
+  if {abs($x - $pin_x) + abs($y - $pin_y) > 40 * $dbu} {
+    set repeater [odb::dbInst_create $block $buffer_master "${name}_end"]
+    $repeater setLocation $pin_x $pin_y
+    $repeater setPlacementStatus PLACED
+    set end_net [odb::dbNet_create $block "${name}_end_net"]
+    $end_net setSigType CLOCK
+    [$repeater findITerm A] connect $tap_net
+    [$repeater findITerm Y] connect $end_net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $end_net
+    }
+  }
+  puts [format "Clock pins of %s on %s through %s, driver at %.1f ps and %.1f um away" $inst_name \
+    [$net getName] $name $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+}
+
+# Buffer the long taps, then delay any instance that still comes early, at
+# its tap buffer. On run M's placement the two western taps came 80 ps
+# early, as the repeaters made the long wires faster than estimated.
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {inst_name tap} $taps {
+  lassign $tap pin_names aim
+  set arrival [rcc_clock_arrival [sta::find_pin $inst_name/[lindex $pin_names 0]]]
+  set stages [expr {int(round(($aim - $arrival) / 30.0))}]
+  if {$stages > 0} {
+    rcc_clock_delay_chain [[dict get $tap_buffers $inst_name] findITerm A] $stages clkbal
+  }
+  puts [format "Clock pins of %s at %.1f ps against %.1f ps, %d buffers added" $inst_name $arrival $aim \
+    [expr {max($stages, 0)}]]
+}
+
+# Report where the taps came
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {inst_name tap} $taps {
+  lassign $tap pin_names aim
+  puts [format "Clock pins of %s now at %.1f ps" $inst_name \
+    [rcc_clock_arrival [sta::find_pin $inst_name/[lindex $pin_names 0]]]]
+}
+
+# Hang any other macro clock pin on the nearest leaf of its own tree
+foreach entry $leaf_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set pin_box [$iterm getBBox]
@@ -193,6 +242,29 @@ foreach entry $::rcc_macro_clocks {
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
+
+# Drive each flop or latch that lies over 80 um from its clock net's driver
+# through a buffer beside it. The tree builder clustered a scan lockup latch
+# of the APB clock 122 um from its leaf buffer, and its clock pin had
+# 109 ps of slew at TT.
+set far 0
+foreach inst [$block getInsts] {
+  if {![regexp {DF|DLL|DHL} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= 80 * $dbu} {
+    continue
+  }
+  rcc_clock_delay_chain $iterm 1 clkfar
+  incr far
+}
+puts "Clock pins over 80 um from their driver, each given a buffer beside it: $far"
 
 # Balance the clock gates' subtrees. A second pass only delays the gates
 # that the first moved too far up the tree, since one step up can be a
