@@ -478,6 +478,24 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 41,426
+   * - rcc-cts-v (run V, spill ring RTL, slice views from the slice's placement, first tree)
+     - top
+     - clock tree
+     - -0.098
+     - -7.2
+     - +0.006 (clocks propagated)
+     - not routed
+     - not routed
+     - 18,381
+   * - rcc-cts-v (run V, tree f: gates held within 40 ps of the mean, slices and macros on tap buffers)
+     - top
+     - clock tree
+     - -0.202
+     - -9.3
+     - +0.006 (clocks propagated)
+     - not routed
+     - not routed
+     - 18,357
 
 Cell counts
 -----------

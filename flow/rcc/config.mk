@@ -124,7 +124,8 @@ export RCC_SCAN_ENABLE_FANOUT = 48
 # Clock tree and repair, with the spine macros' clock pins off the tree while it is built
 export PRE_CTS_TCL = $(RCC_FLOW)/rcc/pre_cts.tcl
 # Hang the slices on the tree after it is built, balance the clock gates and
-# clock the gates of failing enables later (runs/rcc-cts-m.rst)
+# clock the gates of failing enables and flops later (runs/rcc-cts-m.rst,
+# runs/rcc-cts-v.rst)
 export RCC_CTS_SLICE_TAP ?= 1
 export RCC_CTS_BALANCE ?= 1
 export RCC_CTS_GATE_SKEW ?= 1

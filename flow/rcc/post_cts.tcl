@@ -124,10 +124,10 @@ while {[llength $pending] > 0} {
 # 53 to 152 ps after their drivers, 57 to 132 um away) and each of the
 # tap's own buffers at 35 ps, and add 0.05 ps a micron to keep the tap
 # near. The tap buffer stands beside the chosen net's driver, so that the
-# long wire loads only that buffer. In run V's first trial a slice hung straight on a tree
-# net with 132 other loads came 290 ps late, and in its other trials the
-# miss queue's macro hung 45 um out on a leaf whose 10 flops then exceeded
-# 60 ps of clock slew at TT.
+# long wire loads only that buffer. In run V's tree a a slice hung straight
+# on a tree net with 132 other loads came 290 ps late, and in its other
+# trees the miss queue's macro hung 45 um out on a leaf whose 10 flops then
+# exceeded 60 ps of clock slew at TT.
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set tap_buffers [dict create]
@@ -268,9 +268,10 @@ puts "Clock pins over 80 um from their driver, each given a buffer beside it: $f
 
 # Balance the clock gates' subtrees. A second pass only delays the gates
 # that the first moved too far up the tree, since one step up can be a
-# buffer of 35 to 75 ps. In run V's second trial the flops of an ACK skid
-# entry went from 798 ps to 720 ps against a median of 771 ps, and a second
-# pass that moved gates as well took another entry from 801 ps to 728 ps.
+# buffer of 35 to 75 ps. In run V's tree b the flops of an ACK skid
+# entry went from 798 ps to 720 ps against a median of 771 ps, and in tree
+# c a second pass that moved gates as well took another from 801 ps to
+# 728 ps.
 if {$::env(RCC_CTS_BALANCE)} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
