@@ -478,7 +478,6 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 41,426
-<<<<<<< HEAD
    * - rcc-cts-w (run W, slice on the whole-word spill ring of commit ec35cd6)
      - slice
      - clock tree
@@ -488,10 +487,7 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 8,652.8
-   * - rcc-cts-w (run W, top on the same RTL, slice views from the slice's placement)
-=======
-   * - rcc-cts-v (run V, spill ring RTL, slice views from the slice's placement, first tree)
->>>>>>> cts34
+   * - rcc-cts-w (run W, top on the same RTL, slice views from the slice's placement; run V's first tree)
      - top
      - clock tree
      - -0.098
@@ -499,10 +495,7 @@ of violations at the end of detailed routing.
      - +0.006 (clocks propagated)
      - not routed
      - not routed
-<<<<<<< HEAD
      - 18,381.3
-=======
-     - 18,381
    * - rcc-cts-v (run V, tree f: gates held within 40 ps of the mean, slices and macros on tap buffers)
      - top
      - clock tree
@@ -512,7 +505,6 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 18,357
->>>>>>> cts34
 
 Cell counts
 -----------
