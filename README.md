@@ -71,8 +71,8 @@ figures rest on the macros' typical-only views and are estimates.
 | NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 against the specification's 70 for longer searches, with the bench's context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency` | yes, for NAKs into cached messages only |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 34 of 34 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | slice 99.3% and 99.2%; top 99.4% and 98.9% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 15 of 20; top 26 of 30, control 18 of 20 | `signoff run --only mutants` | yes |
+| Line and branch coverage | at least 90% each | slice 99.6% and 99.4%; top 99.7% and 99.6% | `signoff run --only coverage` | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20; top 25 of 30, control 18 of 20 | `signoff run --only mutants` | slice yes, top no (pending) |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL. Slice routed on the RTL of 2e8fde0 (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; on the spill ring of ec35cd6 (run W) the slice's tree at +0.011 ns and the top's at -0.098 ns (placement estimates); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-w.rst, runs/rcc-signoff-m.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL; 55,954 placed in run W on ec35cd6; 60,517 (buffers and ties aside) in sign-off of run rcc_slice-flow-14's routed layout on the RTL of 2e8fde0; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
@@ -176,39 +176,32 @@ scratch probes that are not part of this commit:
   stalls armed evict records on a full table and ring and parks every event
   on a locked line, and the pipeline model lacks the sweep's pass that holds
   no credit (doc/models.rst).
-- Two slice mutants of the whole draw survive on this RTL: a merge hit of
-  the write buffer stuck at 0, which needs a full write buffer in one bank
-  half, and the window's victim hold stuck at 1. Five of the control draw
-  survive (15 of 20 caught): the evict QPN's load on a fill write, the
-  MBIST controller's clock enable, the record queue's entry 6 taking a
-  second record, the extension-after-ring term of the refill want inverted,
-  and the boundary line's change flag stuck at 1. No case was written for
-  them yet. `window_bound` catches the window's
-  QPN mutant only when the ACKs come 11 to 41 cycles after the fill of the
-  other QP is answered (it uses 26).
-- Four top mutants of the whole draw survive (26 of 30 caught). By reading
-  the RTL, none can be shown by a legal input at the ports: slice 1's reset
-  synchronizer with its first stage stuck at 1 lets the slice leave reset
-  one edge early, while the ports open only after every slice, the restart
-  handshake and the configuration load are done; the inbox's spill kind
-  compare with bit 0 stuck at 0 only adds the refill kind, which never
-  enters the inbox's entries; entry 1 of a fill queue that also takes a
-  replay meant for entry 0 writes only while entry 1 is empty; and one lane
-  gate of the collector clocked on the falling edge takes the pending spill
-  half a cycle early, which only a lookup of a lane written twice in that
-  very cycle could see. Two of the control draw survive (18 of 20
-  caught), and by reading the RTL both change only timing: with the fill
-  and evict engine's start pop stuck at 0 in its fresh-slot term, fill slot
-  10 sends its first read a cycle later, and with slice 1's fill
-  starvation select inverted, other operations wait while a fill with a
-  victim waits for write buffer room. The specification bounds neither
-  delay. In the workload run both mutants still reach 1,000 ACK and 1,000
-  transmit events per 1,000 cycles.
-- The spill run's check of the ring written back with an evicted line
-  reads context memory, while a ring word may stay in the spill collector
-  until it is complete or its entry is needed. It passes because each
-  flush there ends a whole word at its lane 0, which the collector writes
-  at once.
+- Four slice mutants of the whole draw survive on this RTL (26 of 30
+  caught): the boundary update's retired flag of slot 0 inverted in the
+  free-slot count, a merge hit of the write buffer stuck at 0, which needs
+  a full write buffer in one bank half, the window's victim hold stuck at 1,
+  and a constant bit of the window's wait count inverted. Four of the
+  control draw survive (16 of 20 caught): two terms of the sweep's kick
+  list, the MBIST controller's clock enable and the record queue's entry 6
+  taking a second record. No case was written for them yet.
+  `window_bound` catches the window's QPN mutant only when the ACKs come 11
+  to 41 cycles after the fill of the other QP is answered (it uses 26).
+- Five top mutants of the whole draw survive (25 of 30 caught, one short
+  of the specification's 26, pending). Three were read before as not
+  visible at the ports: slice 1's reset synchronizer with its first stage
+  stuck at 1 lets the slice leave reset one edge early, while the ports
+  open only after every slice, the restart handshake and the configuration
+  load are done; the inbox's spill kind compare with bit 0 stuck at 0 only
+  adds kinds that never enter the inbox; and entry 1 of a fill queue that
+  also takes a replay meant for entry 0 writes only while entry 1 is empty.
+  Two are new with this RTL and need cases: one node of slice 2's PSN
+  comparison tree for `psn_before_nxt` inverted, which only NAKs at or
+  after `snd_nxt` with particular PSN bits show, and the spill collector's
+  `lookup_hit` reset condition inverted, which only a rewind's ring read
+  that overtakes the spill write of its word shows. Two of the control
+  draw survive (18 of 20 caught), and by reading the RTL both change only
+  timing: the fill and evict engine's start pop stuck at 0 in its
+  fresh-slot term, and the MBIST controller's clock enable.
 - `armed_ring_full` fills the 4,096-entry overflow ring and runs about
   35 s in the unoptimized bench build, far longer than the other cases.
 
@@ -352,17 +345,16 @@ passed when run again; each job compiles with four
 threads, so seven jobs started up to 28 compilers of the large bench
 model at once.
 
-A clean clone of commit 8490106, whose RTL, checks and bench are this
-commit's, ran `.ci/run` with an empty build folder and an empty HOME. The
-flow part and the slice's sign-off steps passed within 20 minutes (the
-slice's mutant step took 20 of them). The top's sign-off steps then stopped
-at their start, because a run of the same clone's path that had been
-stopped before left files in their output folder. In the same clone, `make
-bench-top bench-misses bench-misses-bad xcheck xcheck-bad JOBS=6` then
-passed in 29 minutes, 25 of them in the top's mutant step. A whole run at
-four jobs is therefore expected to take about 50 minutes, which was not
-measured in one piece. The function verdicts are SIGNOFF PARTIAL, since
-`--only` leaves the layout checks out.
+A clean clone of commit d3b762d, whose RTL and bench are this commit's,
+ran `.ci/run` with an empty build folder and an empty HOME in 49 minutes,
+on a machine that was also running two flows. Its flow part failed on the
+slice's start utilization (50.3% in the old outline), which led to this
+commit's smaller outlines, and its function part passed at the slice and
+failed at the top on the mutant count (25 of 30), which now stands in
+`signoff/pending`. The slice's mutant step took 20 minutes and the top's
+29. On this commit, `make ci-flow` and `make bench-misses bench-misses-bad
+xcheck xcheck-bad` were run in a checkout with a built tree and passed. A
+whole `.ci/run` of this commit in one piece has not been timed.
 
 Other targets:
 
