@@ -505,6 +505,24 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 18,357
+   * - rcc-cts-x (run X, slice on this RTL in its 244.944 um core)
+     - slice
+     - clock tree
+     - +0.022
+     - 0.000
+     - +0.010 (clocks propagated)
+     - not routed
+     - not routed
+     - 8,733.0
+   * - rcc-cts-x (run X, top on this RTL in its 500.688 x 334.53 um die, slice views from the slice's placement)
+     - top
+     - clock tree
+     - -0.182
+     - -12.2
+     - +0.008 (clocks propagated)
+     - not routed
+     - not routed
+     - 18,867.5
 
 Cell counts
 -----------

@@ -17,10 +17,10 @@ of run rcc_slice-flow-14 (commit 2e8fde0), routed, whose whole sign-off
 run met setup (+0.032 ns at SS) and hold (+0.005 ns at FF) in every mode
 and missed only size (runs/rcc_slice-flow-14.rst), and the top of run M
 (commit 2de78c2), routed before the design repairs, with SIGNOFF FAIL
-(runs/rcc-signoff-m.rst). On the first form of this commit's spill ring
-(commit ec35cd6), run W placed the slice at +0.005 ns and built its tree at
-+0.011 ns, and placed the top at -0.005 ns, with its tree at -0.098 ns on
-the placement estimate (runs/rcc-cts-w.rst). No level of this RTL has been
+(runs/rcc-signoff-m.rst). On this commit's RTL and outlines, run X placed
+the slice at -0.002 ns and built its tree at +0.022 ns, and placed the top
+at -0.003 ns, with its tree at -0.182 ns over 335 endpoints on the
+placement estimate (runs/rcc-cts-x.rst). No level of this RTL has been
 routed.
 
 The RTL carries the design repairs of the spill ring and the rewind engine,
@@ -51,8 +51,9 @@ slice-synth` and `make top-synth` on this commit's RTL. Slice layout
 figures come from run rcc_slice-flow-14 on the RTL of commit 2e8fde0 and
 its whole sign-off run (`runs/signoff.csv`), and top layout figures from
 run M on the RTL before the design repairs and its whole sign-off run
-(runs/rcc-signoff-m.rst). Run W's figures are of commit ec35cd6. Flow
-figures rest on the macros' typical-only views and are estimates.
+(runs/rcc-signoff-m.rst). Run X's figures are of this commit's RTL, run
+W's and run V's of commit ec35cd6. Flow figures rest on the macros'
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
@@ -73,14 +74,14 @@ figures rest on the macros' typical-only views and are estimates.
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 34 of 34 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.6% and 99.4%; top 99.7% and 99.6% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20; top 25 of 30, control 18 of 20 | `signoff run --only mutants` | slice yes, top no (pending) |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL. Slice routed on the RTL of 2e8fde0 (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; on the spill ring of ec35cd6 (run W) the slice's tree at +0.011 ns and the top's at -0.098 ns (placement estimates); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-w.rst, runs/rcc-signoff-m.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL. Slice routed on the RTL of 2e8fde0 (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; on this RTL (run X) the slice's tree at +0.022 ns and the top's at -0.182 ns (placement estimates); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL; 55,954 placed in run W on ec35cd6; 60,517 (buffers and ties aside) in sign-off of run rcc_slice-flow-14's routed layout on the RTL of 2e8fde0; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 52.8% of 26,894 um2 placed in run W (ec35cd6); 54.2% in run rcc_slice-flow-14 (2e8fde0) | floorplan check; runs/rcc-cts-w.rst | yes |
+| Slice utilization at the start | 53% | 53.0% of 25,528 um2 on this RTL (synthesized cells and macros); 54.2% in run rcc_slice-flow-14 (2e8fde0) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 17.9% routed after the ECO (run rcc_slice-flow-14, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.9% routed (run rcc_slice-flow-14, stage report); top 5.3% after the clock tree of run W (ec35cd6), 7.0% in run U, 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-cts-w.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Hold buffers and delay cells | under 10% of area | slice 4.9% routed (run rcc_slice-flow-14, stage report); on this RTL after the clock tree of run X, slice 4.4% and top 5.0%; top 7.0% in run U, 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-cts-x.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | slice 4 chains of 2,584 to 2,585 flops in run rcc_slice-flow-14 (2e8fde0); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
 | Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.257% (1.8 mV) over its M6 pins (run rcc_slice-flow-14); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-14 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | messages 93 s, with `rst_n` 8 s, pipeline 57 s, ring 2 s (4 threads), no error; all fifteen variants fail with their counterexamples; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
@@ -102,11 +103,12 @@ the twelve fill slots and the MSHRs.
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
 - Layout of both levels on this RTL, with the top's 50 um bump array, and
-  the whole sign-off run of each in every mode. Run W on the first form of
-  the spill ring placed the slice at +0.005 ns and the top at -0.005 ns,
-  and the top's tree read -0.098 ns over 212 endpoints, all of its worst
-  paths losing most of their slack to a register spread of 216 ps
-  (runs/rcc-cts-w.rst). The figures of run M's sign-off (slack,
+  the whole sign-off run of each in every mode. Run X on this RTL and its
+  outlines built the slice's tree at +0.022 ns and the top's at -0.182 ns
+  over 335 endpoints, with the registers spread over 81 ps by the tree
+  scripts of run V (runs/rcc-cts-x.rst, runs/rcc-cts-v.rst). The transmit
+  skids' gate enables from `tx_valid` and the miss queue's list select into
+  its link gates need RTL changes before the next placement. The figures of run M's sign-off (slack,
   electrical, clocks, ir, rtl) stand in `signoff/pending` as the last
   measured ones of the top.
 - Size: the slice (57,850 synthesized cells against at most 36,000) and
