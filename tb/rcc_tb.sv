@@ -6329,6 +6329,147 @@ module rcc_tb;
     $display("[%0d] %s: QP %0d NAK at PSN %h, %0d requests checked", cycle, where, qpn, psn, model.request_count);
   endtask
 
+  // Every slice gets QPs whose snd_nxt lies across the PSN space and its wrap. Each QP takes NAKs after
+  // snd_nxt, which change nothing, a NAK just before it, stale NAKs further back, and NAKs at snd_nxt, and the
+  // model checks every request and its retry count.
+  task automatic test_nak_past_nxt();
+    psn_t starts [16] = '{24'h00_0000, 24'hFF_FFFC, 24'hFF_FFFE, 24'h7F_FFFC, 24'h7F_FFFE, 24'h80_0000, 24'h3F_FFFF,
+                          24'h55_5555, 24'hAA_AAAA, 24'h0F_0F0F, 24'hF0_F0F0, 24'h12_3456, 24'hFE_DCBA, 24'h00_FFFE,
+                          24'hC0_0001, 24'h1F_FFF0};
+    qpn_t qpns [64];
+    psn_t next;
+    longint sent;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "Context updates: a NAK with p at snd_nxt or after it changes nothing more, and one before snd_nxt increments retry";
+    $display("[%0d] NAKs around snd_nxt: 16 QPs per slice, snd_nxt across the PSN space", cycle);
+
+    // set up and send two messages each
+    foreach (qpns[index]) begin
+      qpns[index] = in_slice(index / 16, 2500 + index);
+      set_up_qp(qpns[index], starts[index % 16]);
+    end
+    for (int message = 0; message < 2; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 2);
+    end
+    wait_directed(2000);
+    run_cycles(200);
+
+    foreach (qpns[index]) begin
+      next = model.get(qpns[index]).snd_nxt;
+      sent = model.request_count;
+
+      // after snd_nxt
+      for (int bit_index = 0; bit_index < 23; bit_index++) push_ack(1, qpns[index], next + (psn_t'(1) << bit_index));
+      push_ack(1, qpns[index], next + 24'h7F_FFFF);
+
+      // just before snd_nxt, then stale
+      push_ack(1, qpns[index], next - 24'd1);
+      for (int bit_index = 1; bit_index < 24; bit_index++) push_ack(1, qpns[index], next - (psn_t'(1) << bit_index));
+
+      // at snd_nxt, twice, and after it once more
+      push_ack(1, qpns[index], next);
+      push_ack(1, qpns[index], next);
+      push_ack(1, qpns[index], next + 24'd1);
+      wait_directed(1000);
+      wait_requests($sformatf("NAKs around snd_nxt %h of QP %0d", next, qpns[index]), 1000);
+      run_cycles(20);
+      if (index % 16 == 15) begin
+        $display("[%0d] NAKs around snd_nxt: slice %0d done, %0d requests checked", cycle, index / 16,
+                 model.request_count);
+      end
+    end
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  // In each slice in turn, eight helper QPs spill a word each while the context memory port gets no credit back
+  // for 400 cycles, so their writes take every credit. QP X then spills its first word, which waits in the spill
+  // collector, and a NAK into X's second message rewinds into that word. The ring read waits more than eight
+  // cycles, so it goes ahead of the write when the credits come back, and its lanes must come from the collector.
+  task automatic test_rewind_collector_word();
+    qpn_t helpers [8];
+    qpn_t qpn;
+    qp_state qp;
+    logic [31:0] word;
+    longint writes_before;
+    longint mark;
+    int waited;
+    int ahead;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "Spill collector: a ring read accepted while its word waits in the collector takes the collector's lanes, and by Context updates the NAK request names the WQE index of the message of p and the offset from its first PSN";
+    clear_ring_watch();
+    ring_watch = 1;
+    ahead = 0;
+    for (int round = 0; round < 4; round++) begin
+      qpn = in_slice(round, 2600 + round);
+      set_up_qp(qpn, psn_t'(24'h5C_3A10 + 24'h41_0F07 * round));
+      foreach (helpers[index]) helpers[index] = in_slice(index % 4, 2610 + 8 * round + index);
+
+      // fill the four slots of every QP
+      for (int message = 0; message < 4; message++) begin
+        foreach (helpers[index]) push_tx(helpers[index], 2);
+        push_tx(qpn, 1 + message);
+      end
+      wait_directed(2000);
+      run_cycles(300);
+
+      // spend every credit on the helpers' words
+      dma.credit_delay = 400;
+      writes_before = dma.writes;
+      foreach (helpers[index]) push_tx(helpers[index], 2);
+      wait_directed(1000);
+      waited = 0;
+      while (dma.writes - writes_before < 8 && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("[%0d] collector word, slice %0d: %0d helper words written, credits back in about 400 cycles", cycle,
+               round, dma.writes - writes_before);
+
+      // spill X's first word, then rewind into it
+      word = cm_spill_addr(qpn, 4'd0);
+      push_tx(qpn, 3);
+      wait_directed(200);
+      run_cycles(2);
+      mark = cycle;
+      qp = model.get(qpn);
+      $display("[%0d] collector word, slice %0d: NAK into the second of QP %0d's five messages", cycle, round, qpn);
+      push_ack(1, qpn, qp.messages[1].start_psn + 24'd1);
+      wait_directed(200);
+      dma.credit_delay = 1;
+
+      // see the read go ahead of the write
+      waited = 0;
+      while (!(ring_last_write.exists(word) && ring_last_write[word] > mark) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_requests($sformatf("collector word, slice %0d", round), 1000);
+      if (ring_last_read.exists(word) && ring_last_read[word] > mark && ring_last_write.exists(word) &&
+          ring_last_write[word] > mark && ring_last_read[word] < ring_last_write[word]) begin
+        $display("[%0d] collector word, slice %0d: word 0 of QP %0d read at cycle %0d, written at cycle %0d", cycle,
+                 round, qpn, ring_last_read[word], ring_last_write[word]);
+        ahead++;
+      end else begin
+        fail($sformatf("collector word, slice %0d: the ring read of QP %0d's word 0 did not go ahead of its write",
+                       round, qpn), 1);
+      end
+
+      // acknowledge everything
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+      foreach (helpers[index]) push_ack(0, helpers[index], model.get(helpers[index]).snd_nxt);
+      wait_directed(1000);
+      run_cycles(200);
+    end
+    $display("[%0d] collector word: %0d of 4 ring reads went ahead of their word's write, %0d requests checked",
+             cycle, ahead, model.request_count);
+    ring_watch = 0;
+    model.rule = "";
+    drain(5000);
+  endtask
+
   // watchdog
   initial begin
     int limit_us;
@@ -6397,6 +6538,8 @@ module rcc_tb;
       "nak_ring_latency": test_nak_ring_latency();
       "timeout_ring": test_timeout_ring();
       "ring_wrap_nak": test_ring_wrap_nak();
+      "nak_past_nxt": test_nak_past_nxt();
+      "rewind_collector_word": test_rewind_collector_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
