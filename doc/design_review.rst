@@ -11,7 +11,7 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the 34 runs of the extra bench list in the
+and ``crowded_merge``, and so do the 36 runs of the extra bench list in the
 sign-off configurations. The workload gives 1,000 ACK and 1,000 transmit
 events per 1,000 cycles with the bench's seed. Two cases are listed misses
 (``make bench-misses``): ``spill_cold`` (row L15) and ``workload_95`` (row

@@ -89,6 +89,8 @@ plusargs = [
   "+test=timeout_ring",
   "+test=ring_wrap_nak",
   "+test=ring_past_limit",
+  "+test=nak_past_nxt",
+  "+test=rewind_collector_word",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

@@ -104,6 +104,8 @@ plusargs = [
   "+test=timeout_ring",
   "+test=ring_wrap_nak",
   "+test=ring_past_limit",
+  "+test=nak_past_nxt",
+  "+test=rewind_collector_word",
 ]
 
 # Scan ports: 20% of the clk period of the mode, as at the top pins. The 8 ns that shift leaves covers the

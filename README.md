@@ -71,9 +71,9 @@ typical-only views and are estimates.
 | Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 against the specification's 70 for longer searches, with the bench's context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency` | yes, for NAKs into cached messages only |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 34 of 34 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 36 of 36 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.6% and 99.4%; top 99.7% and 99.6% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20; top 25 of 30, control 18 of 20 | `signoff run --only mutants` | slice yes, top no (pending) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20; top 25 of 30 and control 18 of 20 in the CI run of d3b762d, and `nak_past_nxt` and `rewind_collector_word` since catch two of its survivors (27 of 30 by those runs, the whole step not rerun) | `signoff run --only mutants`; the two cases run on the step's mutant build | yes, the top's by the two runs |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL. Slice routed on the RTL of 2e8fde0 (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; on this RTL (run X) the slice's tree at +0.022 ns and the top's at -0.182 ns (placement estimates); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL; 55,954 placed in run W on ec35cd6; 60,517 (buffers and ties aside) in sign-off of run rcc_slice-flow-14's routed layout on the RTL of 2e8fde0; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
@@ -168,7 +168,10 @@ scratch probes that are not part of this commit:
   `nak_spill_wrap`, `ack_after_snd_nxt`) were written for the removed
   collector, extension and refill engine. They pass on this RTL and still
   check every request and ring word through the reference model, but their
-  names and comments describe the old rules.
+  names and comments describe the old rules. `collector_held_word` no
+  longer reaches what it was written for: its log reports that none of its
+  reads went ahead of its word's write, and it passes anyway.
+  `rewind_collector_word` covers that situation now.
 - The MBIST done ordering is shown at the pins only for a capture one clk
   cycle apart (`mbist_done_order` holds tck low for whole clk periods); two
   synchronizers resolving one edge differently cannot be shown in a
@@ -188,22 +191,23 @@ scratch probes that are not part of this commit:
   taking a second record. No case was written for them yet.
   `window_bound` catches the window's QPN mutant only when the ACKs come 11
   to 41 cycles after the fill of the other QP is answered (it uses 26).
-- Five top mutants of the whole draw survive (25 of 30 caught, one short
-  of the specification's 26, pending). Three were read before as not
-  visible at the ports: slice 1's reset synchronizer with its first stage
-  stuck at 1 lets the slice leave reset one edge early, while the ports
-  open only after every slice, the restart handshake and the configuration
-  load are done; the inbox's spill kind compare with bit 0 stuck at 0 only
-  adds kinds that never enter the inbox; and entry 1 of a fill queue that
-  also takes a replay meant for entry 0 writes only while entry 1 is empty.
-  Two are new with this RTL and need cases: one node of slice 2's PSN
-  comparison tree for `psn_before_nxt` inverted, which only NAKs at or
-  after `snd_nxt` with particular PSN bits show, and the spill collector's
-  `lookup_hit` reset condition inverted, which only a rewind's ring read
-  that overtakes the spill write of its word shows. Two of the control
-  draw survive (18 of 20 caught), and by reading the RTL both change only
-  timing: the fill and evict engine's start pop stuck at 0 in its
-  fresh-slot term, and the MBIST controller's clock enable.
+- Of the top's mutant draw on this RTL, the CI run of d3b762d caught 25 of
+  30. Two of its survivors are caught since by `nak_past_nxt` (one node of
+  slice 2's PSN comparison tree for `psn_before_nxt` inverted, shown by a
+  NAK one PSN after `snd_nxt`) and `rewind_collector_word` (the spill
+  collector's `lookup_hit` reset condition inverted, shown by a rewind's
+  ring read that overtakes the spill write of its word), each run on the
+  step's mutant build; the whole step has not been rerun with them. Three
+  survive, read as not visible at the ports: slice 1's reset synchronizer
+  with its first stage stuck at 1 lets the slice leave reset one edge
+  early, while the ports open only after every slice, the restart handshake
+  and the configuration load are done; the inbox's spill kind compare with
+  bit 0 stuck at 0 only adds kinds that never enter the inbox; and entry 1
+  of a fill queue that also takes a replay meant for entry 0 writes only
+  while entry 1 is empty. Two of the control draw survive (18 of 20
+  caught), and by reading the RTL both change only timing: the fill and
+  evict engine's start pop stuck at 0 in its fresh-slot term, and the MBIST
+  controller's clock enable.
 - `armed_ring_full` fills the 4,096-entry overflow ring and runs about
   35 s in the unoptimized bench build, far longer than the other cases.
 
