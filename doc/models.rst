@@ -2,8 +2,9 @@ Protocol models
 ===============
 
 The miss, fill, replay and spill protocol of the RCC and the slice pipeline that reads and writes its state were
-checked with two Murphi models before their RTL was written. A third model checks the rules by which a QP's spill
-ring is counted, its places are taken again and a refill reads it. The models are in ``model/`` and run with Rumur.
+checked with two Murphi models before their RTL was written. A third model checks the rules by which a QP's
+cached slots spill whole words to its ring, the ring is counted, its places are taken again and a rewind reads
+it. The models are in ``model/`` and run with Rumur.
 You run them with ``make model``, which needs the ``rumur`` package and a C compiler. The target builds every
 verifier under ``build/model/``, runs it with 4 threads and fails when a model reports an error or gives no result
 within 300 s.
@@ -15,20 +16,19 @@ is needed, and each trace is the source of a testbench case.
 Results
 -------
 
-The run times were measured in one ``make model`` run on the shared project machine with 4 threads. They include
-the liveness pass but not the compilation of the verifier, which takes about 30 s per model, so the whole target
-takes about 5 minutes.
+The run times include the liveness pass but not the compilation of the verifier, which takes about 30 s per model.
 
 =========================  ==========  ============  ======
 Configuration              States      Rules fired   Time
 =========================  ==========  ============  ======
-messages                   4,059,209   16,816,564    101 s
-messages with ``rst_n``    385,321     1,619,767     8 s
-pipeline                   687,452     6,593,568     61 s
-ring                       1,413,707   6,437,108     10 s
+messages                   3,641,931   15,033,921    93 s
+messages with ``rst_n``    390,025     1,648,080     8 s
+pipeline                   687,452     6,593,568     57 s
+ring                       637,875     2,684,577     2 s
 =========================  ==========  ============  ======
 
-The ring model's figures come from a later run with 3 threads, after the extension after the ring was added.
+These figures come from one ``make model`` run with 4 threads, on the ring model with the inbox, the collector, the
+bounded search and the hold of spills until their word is read.
 
 No error was found in any of the four configurations, and every variant of ``make model-variants`` failed with its
 own counterexample.
@@ -45,15 +45,15 @@ What it covers
 * Slice lookup with hit, miss, MSHR allocation, the parked-event count and the replay lock.
 * The miss queue with a list per pending fill, replayed in order.
 * The fill and evict engine: the context read, the install with its two S0 slots seen as one step, the victim
-  write and the refill and rewind reads.
+  write and the rewind reads.
 * The table of evicted armed QPs with its overflow ring in context memory and the injected ``EV_TIMEOUT``.
-* The spill collector with merging of ring lanes, masked writes, and refill and rewind reads that take the
-  collector's lanes over the memory data.
+* The cached boundary spilled as one whole ring word when a transmit event finds it taken, the spill collector
+  holding one word at a time, and rewind reads that take a word still in the collector over the memory data.
 * Context memory with per-address order, any order between addresses, request and response credits, and the
   ``cm_restart_req``/``cm_restart_ack`` handshake after ``rst_n``.
 
 A context is reduced to a version count (the number of events applied), the acknowledged and sent message counts,
-one cached boundary, the spill count and head, the armed bit and the refill-pending bit. Boundaries are message
+one cached boundary (the newest message), the spill count and head, and the armed bit. Boundaries are message
 numbers, so every ring lane can be checked against the message that it must hold.
 
 Sizes
@@ -66,11 +66,11 @@ QPs                    2      both hash to one set, so every fill evicts the oth
 Ways                   1      one line, the smallest set in which fills collide
 MSHRs                  2      one pending fill per QP
 Events in all          4      at most 4 per QP and 3 transmit events per QP
-Cached boundaries      1      stands for the four of a line
-Spill ring             2      one ring word of two lanes, so lanes merge
-Collector entries      1
+Cached boundaries      1      stands for the four of a line, spilled as one word
+Spill ring             2      two words of one lane each
+Collector entries      1      one whole word
 Input queue            1      events from steering into the slice
-Record path            3      an install needs room for the evict record and a refill
+Record path            3      an install needs room for its evict record
 Fill port              2      beats in flight from the top
 cm requests            2      credits, and two tags for reads
 cm responses           2      credits
@@ -87,8 +87,8 @@ Properties
   any victim write still queued. It always carries every event applied so far.
 * An event is applied exactly once, in the order of its QP, to the newest context (its sequence number must be
   the context's version plus one).
-* A cached boundary is never already acknowledged, and every ring lane that a refill or rewind reads holds the
-  message that the line expects.
+* A cached boundary is never already acknowledged, a line with a ring keeps its cached boundary, and every ring
+  lane that a rewind reads holds the message that the line expects.
 * An evicted QP whose context is armed is always in the armed table, in the overflow ring, in a write or read of
   the ring, in an event on its way, or in a pending fill.
 * No credit count ever exceeds its start value.
@@ -109,23 +109,12 @@ The model needed these rules, which the specification must state.
    installed) equal the number of ways. Without this hold an install beat can find every way of its set locked.
    It then waits at the head of the fill port, and the replay beats that would unlock a way are queued behind it,
    so the slice deadlocks. Events of a QP that already owns an MSHR are never held.
-#. A fill reserves three memory-record credits at S0: two for the evict pair and one for the refill record that
-   the install can emit when the installed context has free slots and a spill count.
-#. An evicted line is written with its refill-pending bit cleared, and a refill beat for a QP that is not cached,
-   or whose line has no refill pending, is dropped. Otherwise the beat of a refill that was outstanding when its
-   line was evicted arrives for a QP that is no longer cached, and the memory copy keeps the pending bit set, so
-   that QP never asks for a refill again.
-#. Refill and rewind take a snapshot of the collector's lanes when the ring read is issued. A lane that is written
-   out after the snapshot goes to context memory ahead of the read, so the read returns it.
-#. A refill beat whose boundary is already acknowledged only lowers the spill count and advances the head.
-#. A refill record carries the acknowledged and the sent message counts. The top skips every ring lane
-   acknowledged by then or taken by a later boundary, returns the first other one and counts the ones before it,
-   and the slice drops that many lanes before it applies the beat. Every lane that it drops without seeing it must
-   be acknowledged.
-#. An ACK of everything empties the ring also while a refill is pending, and that refill is then marked stale: its
-   beat only ends the wait. Applied to the emptied ring, it would count lanes that the ring no longer holds.
-#. The rewind engine returns no refill beat while the line has a refill pending. The pending refill loads the
-   free slot.
+#. A fill reserves a memory-record credit at S0 for its evict record.
+#. A transmit event that finds the cached slot taken spills it as one whole ring word and takes the slot, and an
+   ACK that reaches the cached message empties the ring. A NAK into a spilled message then always names a
+   message in the ring, and the line always keeps its cached boundary while it has a ring.
+#. A rewind takes a snapshot of the collector's word when the ring read is issued. A word that is written out
+   after the snapshot goes to context memory ahead of the read, so the read returns it.
 #. An entry of the armed table is kept free for every read-back of the overflow ring in flight. Without it an
    evicted armed QP takes the entry while the read is outstanding, and the read-back finds the table full.
 #. Stale entries of the armed table (a QP that was fetched again before its entry expired) are not removed. They
@@ -140,8 +129,7 @@ ahead of that QP's evict record. The slice therefore chooses no event of an evic
 have left the slice, which keeps decision 1's order. Instead of the hold at S0 of
 decision 2, the top holds an install while four MSHRs of its slice and set hold their lock, counting each until the
 slice reports it free, so the slice's fill always finds a way. Instead of the third credit of decision 3, a fill
-reserves two entries of the record queue for its evict records, and the refill that its install can ask for takes
-a spare entry or is deferred.
+reserves two entries of the record queue for its two evict records.
 
 The MBIST reset takes the same path as ``rst_n`` from the point of view of these messages (functional state
 cleared, tag clear, then the restart handshake), so it is covered by the restart configuration.
@@ -162,15 +150,14 @@ What it leaves out
   any interleaving of the QPs.
 * The spill ring never wraps, because at most three transmit events are sent per QP, and its places are never
   taken again. A ring read is issued when its record is taken and goes to context memory ahead of every later
-  spill, so a refill never meets a later boundary here. The ring model covers both.
-* The slice's boundary extension, which keeps a line's boundaries beyond its cached four in the slice for one
-  line at a time, is left out. It never leaves the slice except through spill records, which the model's evict
-  path and ring order cover: those that a flush writes in front of the ring's head, or behind the ring when the
-  extension lies after it, and those that a full extension after the ring gives to the ring. The ring model
-  covers the extension after the ring, and the RTL testbench runs cover the extension itself.
-* The refill engine is one step per record. Its five contexts per slice, the four read tags they share and its
-  word-by-word scan are not modelled, and neither is the numbering of rewind records that keeps a slice's requests
-  behind its earlier rewinds.
+  spill, so the hold of a later spill in the inbox is not modelled here. The ring model covers the wrap, that hold
+  until the spill's word has been read, and the collector's snapshot.
+* The rewind engine is one read per record. Its search of several words with reads in flight, the lane decode and
+  the numbering of rewind records that keeps a slice's requests behind its earlier rewinds are not modelled.
+* A timeout of an evicted QP (``EV_TIMEOUT``) is applied without the rewind record that it emits in the RCC when
+  the QP's oldest message is spilled. With that record the check took 393 s at 3 threads (12.4 million states),
+  past the limit. It takes the same record, read and collector snapshot as the rewind of a NAK, which is
+  modelled, and the ring model covers the timeout's search.
 * The fill engine's slots and the order in which they send reads and install are not modelled; the model's fill
   is one step per miss.
 * Counts of the real design (8 MSHRs, 4 ways, 12 fill slots, 6 memory credits and 7 record queue entries, 16 table
@@ -189,10 +176,8 @@ Variant                        Failure                                     Desig
                                                                            its QP waits in the input
 ``messages_no_install_room``   deadlock                                    hold new misses at S0 when the set is
                                                                            fully reserved
-``messages_refill_kept``       refill beat for a QP that is not cached     clear refill-pending on evict, drop
-                                                                           stale refill beats
-``messages_no_collector``      refill skips a boundary not yet             collector lanes override memory data
-                               acknowledged
+``messages_no_collector``      ring read misses a spilled boundary         a word still in the collector
+                                                                           overrides the memory data
 ``messages_no_readback_slot``  read-back finds the table full              table entry kept for the read-back
 ``messages_no_drain``          credit overflow after restart               acknowledge after the credit wires drain
 =============================  ==========================================  ========================================
@@ -289,30 +274,29 @@ victim QP, hits a way that now belongs to B.
 Ring model
 ----------
 
-``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the boundary extension when it
-holds the line's newest boundaries after the ring, the spill records on their way to the ring and one refill,
-each step one action: a transmit event, an ACK of any number of messages, a spill write reaching memory, the
-line asking for a refill, the refill engine reading one ring place, its beat, a flush of the extension and an
-eviction with the QP fetched again at once. Messages are numbered, and a ring place holds the number of the
-message whose boundary it holds.
+``model/rcc_ring.m`` follows one QP's line, its spill ring in context memory, the spill records in the inbox, the
+words in the spill collector and one rewind, each step one action: a transmit event, an ACK of any number of
+messages, a NAK into any outstanding message, a timeout, a spill record moving from the inbox to the collector, the
+collector writing its head word, the rewind engine taking its record, and the port accepting the engine's read of
+one ring word. Messages are one PSN each and numbered, and a ring place holds the number of the message whose
+boundary it holds.
 
 What it covers
 ~~~~~~~~~~~~~~
 
-* The placement of a new boundary at ``spill_head`` + ``spill_count``, the caps of the count without and with a
-  refill pending, and the head moving at the cap.
-* A refill record that skips any number of entries between the bound the RTL computes from the limit and the
-  exact number of outstanding messages, and a read of each place at any time after the spill records older than
-  the record have reached memory, so that later boundaries can take places before the read.
-* The refill's skip over acknowledged and taken places, the beat applied against the line's count, and the
-  ``msg_start`` that it sets.
-* An ACK of everything while a refill is pending, and the stale beat.
-* An eviction while the refill is open: the beat is lost, and the count is kept to the idle cap.
-* The extension after the ring: a transmit event that would spill takes it when it is free (a choice in each
-  step, since another line may hold it), a full extension gives its oldest boundary to the ring as the new one
-  comes in, an ACK that reaches its first message empties the ring and moves that message to the cached slot,
-  and a flush puts its boundaries behind the ring before an eviction. A refill record names the end of the ring
-  before the extension's first message.
+* The cached slots holding the newest messages, and a transmit event into full slots spilling them as one word at
+  ``spill_head`` + ``spill_count``, with the new boundary in slot 0.
+* The count at its limit of 64 places, where a new word takes the oldest word's places and the head moves on.
+* An ACK that reaches the slots' first message emptying the ring, and every other ACK only moving ``snd_una``.
+* A NAK, which goes to slot 0 when its ACK part leaves the ring empty and to a rewind otherwise, and a timeout,
+  which goes to slot 0 with an empty ring and to a rewind otherwise.
+* The rewind record naming the newest entries that can hold its message, min(``spill_count``, the search limit,
+  ``msg_start`` - PSN taken to whole words), as the slice computes it.
+* The engine taking the record only after every older spill record has left the inbox, and reading the named words
+  in ring order, each read seeing memory under the collector's words, the newest last, as the collector's snapshot
+  gives it.
+* The inbox rule that holds a later spill into a named word until the engine's read of that word has been
+  accepted or the rewind is done, and lets later spills into other places pass the held ones.
 
 Sizes
 ~~~~~
@@ -320,58 +304,69 @@ Sizes
 ==================  =====  ==========================================================
 Item                Size   Reason
 ==================  =====  ==========================================================
-Cached boundaries   1      stands for the four of a line
-Ring                4      the smallest above the limit plus one, as 64 is above 36
-Limit               3      messages outstanding, counting the cached one
-Extension           1      the smallest at which a full extension gives a boundary to the ring
-Messages            10     enough to wrap the ring twice and reach the caps
-Caps                7, 15  127 and 255 scaled to the ring, 2 x 4 - 1 and 4 x 4 - 1
-Spill records       3      on their way to memory at once
+Word and slots      2      stands for 4: a word is the cached slots spilled at once
+Ring                4      two words, the smallest above the limit less one
+Limit               4      messages outstanding, two words of slots and ring
+Words searched      2      the smallest that holds the limit less one
+Messages            14     enough to wrap the ring several times
+Inbox records       2      a held record and one that passes it
+Collector words     2      stands for 3: a word can wait behind another
 ==================  =====  ==========================================================
+
+The design's figures follow the same rules: 64 places hold the 35 ring entries that can be outstanding with one
+slot in use, and nine words of four hold them.
 
 Properties
 ~~~~~~~~~~
 
-* The cached boundary is always the oldest outstanding message.
-* Every outstanding ring entry is at its place, in memory or in a spill record on its way there.
-* A place is only taken again when its entry and the next one are acknowledged, and no boundary is dropped
-  under the limit.
-* A ring read finds at each place either the message that the record counts there, an acknowledged one, or a later
-  one; a beat skips only acknowledged entries and returns the message counted at its position.
-* ``spill_count`` stays within its caps.
-* ``msg_start`` names the message at ``spill_head`` whenever that message is outstanding.
-* No message in the extension after the ring is acknowledged, so an ACK that reaches the extension always empties
-  the ring.
+* Every outstanding message is cached or at its ring place, in memory, in the collector or in a spill record in
+  the inbox.
+* A place is only taken again when its entry is acknowledged.
+* A NAK with an empty ring finds its message in slot 0, and a timeout with an empty ring finds the oldest one there.
+* A rewind finds the message that it searches for, and no other, among the entries that its record names.
+* A line with a ring keeps at least one slot, and the ring counts at most its places.
+* No state is stuck: a spill record that waits for a rewind moves on once the rewind has read its word or sent its
+  request.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* Messages are one PSN each, so the bound of outstanding entries from ``snd_nxt`` - ``snd_una`` is exact here;
-  the skip choice above stands for the looser bound of longer messages.
-* One refill at a time. A stale refill's beat is awaited before the next is asked for, as in the RTL, but the
-  case of a second job of the same QP after an eviction is left out.
-* Rewinds, the collector and the fill and evict engine are in the message model. The eviction here is one step.
-* The extension holds one message, and only after the ring. Following the cached four it only adds cached slots,
-  which the model's one cached slot stands for. After a pass, the message that it held becomes the cached one.
+* Messages are one PSN each, so the decoding of a word's lengths and steps is not modelled, and the search bound
+  is exact rather than an upper bound. The RTL testbench's runs with longer messages cover both.
+* One rewind at a time, and the rewind of a QP never waits behind another QP's. The numbering of rewind records,
+  the request fences and several rewind records of one QP waiting at once are not modelled.
+* The engine's reads are accepted one word at a time and decoded at once. The RTL keeps up to seven in flight,
+  but each takes its data when it is accepted, which is the step the model checks.
+* A QP past its limit, and the engine's error request for it, are not modelled; the transmit rule keeps the QP
+  within the limit.
+* Eviction is not a step of its own, because the evicted context keeps its ring fields and nothing else of the
+  line changes. The fill and evict engine and the record inbox's order are in the message model.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-=================  ==============================================  ==============================================
-Variant            Failure                                         Design answer
-=================  ==============================================  ==============================================
-``ring_small``     place of an outstanding boundary taken          a ring larger than the limit plus one
-``ring_no_taken``  ring read finds another message                 a refill skips places that later boundaries
-                                                                   took (end not before the record's snd_nxt)
-``ring_no_cap``    ring counts at most its caps                    the head moves at the cap
-``ring_no_stale``  beat uses more entries than the ring counts     the beat of a refill whose ring an ACK of
-                                                                   everything emptied only ends the wait
-``ring_no_skip``   cached boundary is the oldest outstanding       the slice skips returned boundaries
-                   message                                         acknowledged since the record
-``ring_end_nxt``   ring read finds another message                 a refill record of a line whose newest
-                                                                   boundaries are in the extension names the
-                                                                   extension's first PSN as the end of the ring
-=================  ==============================================  ==============================================
+========================  ==========================================  ============================================
+Variant                   Failure                                     Design answer
+========================  ==========================================  ============================================
+``ring_small``            place of an outstanding boundary taken      a ring of more places than the limit less
+                                                                      one
+``ring_no_cap``           ring counts at most its places              the head moves on when a word is spilled
+                                                                      into a full ring
+``ring_search_short``     rewind finds another message                a rewind searches up to the newest words
+                                                                      that hold the limit less one
+``ring_bound_part_word``  rewind misses the message                   the bound ``msg_start`` - PSN is rounded up
+                                                                      to whole words
+``ring_no_hold``          rewind finds another message                a spill into a word that an open rewind
+                                                                      still has to read waits
+``ring_hold_at_take``     rewind finds another message                the hold lasts until the word's read is
+                                                                      accepted, not only until the engine takes
+                                                                      the record
+``ring_no_collector``     rewind misses the message                   a word still in the collector replaces the
+                                                                      memory data of a read
+``ring_empty_late``       rewind misses the message                   an ACK that reaches the slots' first message
+                                                                      empties the ring, so an empty ring tells
+                                                                      that the oldest message is cached
+========================  ==========================================  ============================================
 
 Testbench cases
 ---------------
@@ -389,12 +384,14 @@ fifth one evicts. Context memory is served by the testbench's DMA model.
 2   With the DMA holding responses, send two transmit events to each    Every event is applied in order, ``tx_ready``
     of five uncached QPs of one set, so that five fills are pending     returns high and no event is lost.
     while each QP has a parked event.
-3   Send five messages of one QP with no gap (the fifth spills into     The refill installs the fifth boundary, and the
-    the collector), then ACK the first and NAK the fifth at once.       NAK's request names the fifth message.
-4   Send five messages of one QP, ACK the first, and within a few       No boundary older than the ACK is reloaded and
-    cycles send a cumulative ACK past the fifth.                        the line's spill count returns to zero.
-5   Send five messages of QP A, ACK the first, and evict A with         No refill is lost, and a later ACK of A reloads
-    events of four other QPs of the set while the refill read is held.  its spilled boundaries.
+3   Send five messages of one QP with no gap (the first four spill as   The rewind reads the word, from the collector or
+    one word into the collector), then ACK the first and NAK the        memory, and the NAK's request names the second
+    second at once.                                                     message.
+4   Send five messages of one QP, ACK the first, and within a few       The ring is emptied and the line's spill count
+    cycles send a cumulative ACK past the fifth.                        returns to zero.
+5   Send five messages of QP A, ACK the first, and evict A with         The rewind's request names the message, and a
+    events of four other QPs of the set while a rewind read of A is     later NAK of A after its install reads the ring
+    held.                                                               again.
 6   Evict more armed QPs than the armed table holds, and let entries    Every evicted armed QP gets its timeout request.
     expire while others are being evicted.
 7   Assert ``rst_n`` while ``cm_req_credit`` and ``cm_rsp_credit``      Neither credit count exceeds 8 after the

@@ -478,6 +478,51 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 41,426
+   * - rcc-cts-w (run W, slice on the whole-word spill ring of commit ec35cd6)
+     - slice
+     - clock tree
+     - +0.011
+     - 0.000
+     - +0.005 (clocks propagated)
+     - not routed
+     - not routed
+     - 8,652.8
+   * - rcc-cts-w (run W, top on the same RTL, slice views from the slice's placement; run V's first tree)
+     - top
+     - clock tree
+     - -0.098
+     - -7.2
+     - +0.006 (clocks propagated)
+     - not routed
+     - not routed
+     - 18,381.3
+   * - rcc-cts-v (run V, tree f: gates held within 40 ps of the mean, slices and macros on tap buffers)
+     - top
+     - clock tree
+     - -0.202
+     - -9.3
+     - +0.006 (clocks propagated)
+     - not routed
+     - not routed
+     - 18,357
+   * - rcc-cts-x (run X, slice on this RTL in its 244.944 um core)
+     - slice
+     - clock tree
+     - +0.022
+     - 0.000
+     - +0.010 (clocks propagated)
+     - not routed
+     - not routed
+     - 8,733.0
+   * - rcc-cts-x (run X, top on this RTL in its 500.688 x 334.53 um die, slice views from the slice's placement)
+     - top
+     - clock tree
+     - -0.182
+     - -12.2
+     - +0.008 (clocks propagated)
+     - not routed
+     - not routed
+     - 18,867.5
 
 Cell counts
 -----------

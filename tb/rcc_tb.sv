@@ -174,6 +174,7 @@ module rcc_tb;
   longint tx_stall_cycles = 0;
   longint bad_events_sent = 0;
   int max_nak_latency = 0;
+  int last_request_latency = -1;
   qpn_t watched_qpn = '1;
   longint watched_timeouts [$];
   int sweep_quiet = 0;
@@ -378,6 +379,44 @@ module rcc_tb;
     end
   endfunction
 
+  // spill ring of each QP by the rules under Boundaries and spills and Full ring
+  int ring_head [qpn_t];
+  int ring_count [qpn_t];
+  int ring_cached [qpn_t];
+
+  function void ring_forget(qpn_t qpn);
+    ring_head[qpn] = 0;
+    ring_count[qpn] = 0;
+    ring_cached[qpn] = 0;
+  endfunction
+
+  function void ring_follow_tx(qpn_t qpn);
+    if (!ring_head.exists(qpn)) ring_forget(qpn);
+    if (ring_cached[qpn] < 4) begin
+      ring_cached[qpn]++;
+      return;
+    end
+    if (ring_count[qpn] == 64) ring_head[qpn] = (ring_head[qpn] + 4) % 64;
+    else ring_count[qpn] += 4;
+    ring_cached[qpn] = 1;
+  endfunction
+
+  // call ahead of the model's own update
+  function void ring_follow_ack(qpn_t qpn, psn_t psn);
+    qp_state qp;
+    int left;
+    if (!ring_head.exists(qpn)) ring_forget(qpn);
+    qp = model.get(qpn);
+    if (!psn_before(qp.snd_una, psn) || psn_before(qp.snd_nxt, psn)) return;
+    if (ring_count[qpn] != 0 && ring_cached[qpn] != 0 && !psn_before(psn, qp.messages[qp.messages.size() - ring_cached[qpn]].start_psn)) begin
+      ring_head[qpn] = (ring_head[qpn] + ring_count[qpn]) % 64;
+      ring_count[qpn] = 0;
+    end
+    left = 0;
+    foreach (qp.messages[index]) if (!psn_before(qp.messages[index].end_psn, psn)) left++;
+    if (left < ring_cached[qpn]) ring_cached[qpn] = left;
+  endfunction
+
   // accepted events go into the reference model
   function void take_ack(logic [63:0] data);
     qpn_t qpn;
@@ -394,6 +433,7 @@ module rcc_tb;
       follow_due.delete(index);
       break;
     end
+    if (!data[63]) ring_follow_ack(qpn, psn);
     case (data[63:62])
       2'b00: model.ack(qpn, psn);
       2'b01: model.nak(qpn, psn);
@@ -407,6 +447,7 @@ module rcc_tb;
     qpn = data[47:24];
     tx_accepted++;
     if (qpn == traced) $display("[%0d] trace: TX to %0d wqe %0d", cycle, data[23:0], data[55:48]);
+    ring_follow_tx(qpn);
     model.transmit(qpn, data[23:0], data[55:48]);
     if (tx_follow != FOLLOW_NONE) follow_tx(qpn);
     if (lost_pct > 0 && $urandom_range(99) < lost_pct) return;
@@ -447,6 +488,9 @@ module rcc_tb;
       int latency;
       latency = int'(cycle - model.qps[request.qpn].expected_cycle[0]);
       if (latency > max_nak_latency) max_nak_latency = latency;
+    end
+    if (model.qps.exists(request.qpn) && model.qps[request.qpn].expected.size() > 0) begin
+      last_request_latency = int'(cycle - model.qps[request.qpn].expected_cycle[0]);
     end
     if (sweep_quiet > 0 && request.kind != RQ_NAK && model.qps.exists(request.qpn) &&
         model.qps[request.qpn].expected.size() == 0) begin
@@ -862,6 +906,9 @@ module rcc_tb;
   function void software_restart(psn_t start_psn);
     qpn_t qpn;
     model.clear();
+    ring_head.delete();
+    ring_count.delete();
+    ring_cached.delete();
     candidates.delete();
     directed_ack.delete();
     directed_tx.delete();
@@ -885,6 +932,7 @@ module rcc_tb;
     line.msg_start = start_psn;
     dma.write_word(cm_ctx_addr(qpn), line, 4'hF);
     model.start(qpn, start_psn);
+    ring_forget(qpn);
   endfunction
 
   // search the context memory log
@@ -922,10 +970,10 @@ module rcc_tb;
     line = memory_context(qpn);
     if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
       fail($sformatf("context of QP %0d was not written back", qpn));
-    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.refill_pending || line.armed ||
+    end else if (line.spill_count != 0 || line.bnd_count != 0 || line.ring_fresh || line.armed ||
                  line.snd_una != qp.snd_nxt || line.snd_nxt != qp.snd_nxt) begin
-      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d refill_pending %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
-                     qpn, line.spill_count, line.bnd_count, line.refill_pending, line.armed, line.snd_una,
+      fail($sformatf("context of QP %0d written back with spill_count %0d bnd_count %0d ring_fresh %b armed %b snd_una %0d snd_nxt %0d, expected idle at %0d",
+                     qpn, line.spill_count, line.bnd_count, line.ring_fresh, line.armed, line.snd_una,
                      line.snd_nxt, qp.snd_nxt));
     end
   endfunction
@@ -2220,6 +2268,8 @@ module rcc_tb;
     ctx_line_t line;
     bnd_line_t slots;
     boundary_t slot;
+    message_t message;
+    int first_cached;
     qp_state qp;
     qp = model.get(qpn);
     if (first_access(cm_ctx_addr(qpn), ACCESS_WRITE, since) < 0) begin
@@ -2234,11 +2284,14 @@ module rcc_tb;
                      qpn, line.snd_una, line.snd_nxt, line.armed, line.bnd_count, qp.snd_una, qp.snd_nxt, qp.armed));
       return;
     end
+    // the slots hold the newest messages
+    first_cached = qp.messages.size() - int'(line.bnd_count);
     for (int index = 0; index < int'(line.bnd_count); index++) begin
+      message = qp.messages[first_cached + index];
       slot = slots[32 * index +: 32];
-      if (slot.wqe != qp.messages[index].wqe || slot.end_psn != qp.messages[index].end_psn) begin
+      if (slot.wqe != message.wqe || slot.end_psn != message.end_psn) begin
         fail($sformatf("boundary slot %0d of QP %0d written back as wqe %0d end %h, expected wqe %0d end %h", index,
-                       qpn, slot.wqe, slot.end_psn, qp.messages[index].wqe, qp.messages[index].end_psn));
+                       qpn, slot.wqe, slot.end_psn, message.wqe, message.end_psn));
       end
     end
   endfunction
@@ -2254,147 +2307,90 @@ module rcc_tb;
   endfunction
 
   // check the spilled boundaries written back for a QP against its outstanding messages
+  // The ring lies before the cached slots and its newest entries are the outstanding messages older than slot 0.
+  // A word holds lane 0 whole with its message's length, and the later lanes as steps from the lane before.
   function void check_written_ring(qpn_t qpn, longint since);
     ctx_line_t line;
     logic [SPILL_IDX_W-1:0] index;
     logic [127:0] word;
     boundary_t entry;
+    psn_t start_psn;
     message_t message;
     qp_state qp;
-    int position;
+    int in_ring;
     qp = model.get(qpn);
     line = memory_context(qpn);
-    if (int'(line.bnd_count) + int'(line.spill_count) != qp.messages.size()) begin
-      fail($sformatf("QP %0d written back with %0d cached and %0d spilled boundaries, expected %0d outstanding messages",
-                     qpn, line.bnd_count, line.spill_count, qp.messages.size()));
+    in_ring = qp.messages.size() - int'(line.bnd_count);
+    if (in_ring < 0 || int'(line.spill_count) < in_ring || line.spill_count > 64 || line.spill_count[1:0] != 0
+        || line.spill_head[1:0] != 0) begin
+      fail($sformatf("QP %0d written back with %0d cached and %0d ring entries from %0d, expected %0d outstanding messages",
+                     qpn, line.bnd_count, line.spill_count, line.spill_head, qp.messages.size()));
+      return;
     end
-    for (int offset = 0; offset < int'(line.spill_count); offset++) begin
-      position = int'(line.bnd_count) + offset;
-      if (position >= qp.messages.size()) break;
-      index = line.spill_head + SPILL_IDX_W'(offset);
+    for (int position = 0; position < in_ring; position++) begin
+      index = line.spill_head + SPILL_IDX_W'(int'(line.spill_count) - in_ring + position);
       message = qp.messages[position];
-      if (first_access(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]), ACCESS_WRITE, since) < 0) begin
+      // A word is written whole when it is spilled, which can be before the mark.
+      if (first_access(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]), ACCESS_WRITE, 0) < 0) begin
         fail($sformatf("ring word %0d of QP %0d was not written, so ring entry %0d lost the boundary of message %0d (wqe %0d, psn %h to %h)",
                        index[SPILL_IDX_W-1:2], qpn, index, position, message.wqe, message.start_psn, message.end_psn));
         continue;
       end
       word = dma.read_word(cm_spill_addr(qpn, index[SPILL_IDX_W-1:2]));
-      entry = boundary_t'(word[32 * index[1:0] +: 32]);
-      if (entry.wqe != message.wqe || entry.end_psn != message.end_psn) begin
-        fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d end %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
-                       index, qpn, entry.wqe, entry.end_psn, position, message.wqe, message.start_psn,
+      entry = boundary_t'(word[31:0]);
+      start_psn = entry.end_psn - psn_t'(word[47:32]);
+      for (int lane = 1; lane <= int'(index[1:0]); lane++) begin
+        start_psn = entry.end_psn + 1'b1;
+        entry.wqe = word[64 + 24 * (lane - 1) +: 8];
+        entry.end_psn = entry.end_psn + psn_t'(word[48 + 24 * (lane - 1) +: 16]) + 1'b1;
+      end
+      if (entry.wqe != message.wqe || entry.end_psn != message.end_psn || start_psn != message.start_psn) begin
+        fail($sformatf("ring entry %0d of QP %0d written back as wqe %0d psn %h to %h, so the boundary of message %0d (wqe %0d, psn %h to %h) was lost",
+                       index, qpn, entry.wqe, start_psn, entry.end_psn, position, message.wqe, message.start_psn,
                        message.end_psn));
       end
     end
   endfunction
 
-  // The extension of every slice is walked through all its entries and passes to another QP of the set. Then a
-  // fill evicts its owner while rewind records wait in the inbox, and later fills of the set take their victims
-  // in the order of use.
-  task automatic case_extension_evict();
-    qpn_t first_owner [4];
-    qpn_t next_owner [4];
+  // In every slice a QP with a ring is evicted while rewind records of other QPs of its slice wait in the inbox,
+  // and later fills of its set take their victims in the order of use. NAKs into its ring after the eviction must
+  // find the ring fields that its evict record kept.
+  task automatic case_ring_evict();
     qpn_t ways [4][7];
     qpn_t rewinds [4][3];
     longint mark;
-    $display("[%0d] boundary extension through ACKs, NAKs and the eviction of its owner", cycle);
+    $display("[%0d] eviction of a QP with a ring while rewinds wait in the inbox", cycle);
     dma.logging = 1;
     for (int slice = 0; slice < 4; slice++) begin
-      first_owner[slice] = set_up_high(slice, 34, 1);
-      next_owner[slice] = set_up_high(slice, 34, 0);
       for (int way = 0; way < 7; way++) ways[slice][way] = set_up_high(slice, 30, way);
       for (int index = 0; index < 3; index++) rewinds[slice][index] = set_up_high(slice, 36 + index, 0);
     end
 
-    // Walk the extension of every slice through all its entries. A round leaves two or three boundaries in it,
-    // ACKs past the cached four and all of them but the last, and NAKs into the last, which starts at 3 modulo 4.
-    for (int round = 0; round < 12; round++) begin
-      int count;
-      count = (round == 6) ? 7 : 6;
-      for (int slice = 0; slice < 4; slice++) begin
-        psn_t next;
-        int length;
-        next = model.get(first_owner[slice]).snd_nxt;
-        for (int message = 0; message < count; message++) begin
-          length = (message == count - 1) ? 3 : 1 + message % 2;
-          if (message == count - 2) begin
-            length = int'(2'(2'd3 - next[1:0]));
-            if (length == 0) length = 4;
-          end
-          push_tx(first_owner[slice], length);
-          next = next + psn_t'(length);
-        end
-      end
-      wait_directed(500);
-      run_cycles(round == 0 ? 200 : 60);
-      for (int slice = 0; slice < 4; slice++) begin
-        push_ack(0, first_owner[slice], model.get(first_owner[slice]).messages[count - 1].start_psn);
-      end
-      wait_directed(500);
-      run_cycles(30);
-      for (int slice = 0; slice < 4; slice++) begin
-        push_ack(1, first_owner[slice], model.get(first_owner[slice]).messages[0].start_psn + 1);
-      end
-      wait_directed(500);
-      run_cycles(40);
-      for (int slice = 0; slice < 4; slice++) push_ack(0, first_owner[slice], model.get(first_owner[slice]).snd_nxt);
-      wait_directed(500);
-      run_cycles(30);
-    end
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after ACKs into the extension",
-                                                  model.expected_count));
-
-    // another QP of the same set takes the free extension
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int message = 0; message < 6; message++) push_tx(next_owner[slice], 1);
-    end
-    wait_directed(500);
-    run_cycles(200);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(0, next_owner[slice], model.get(next_owner[slice]).messages[1].start_psn);
-    end
-    wait_directed(500);
-    run_cycles(40);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, next_owner[slice], model.get(next_owner[slice]).messages[3].start_psn);
-    end
-    wait_directed(500);
-    run_cycles(60);
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after the extension changed owner",
-                                                  model.expected_count));
-    for (int slice = 0; slice < 4; slice++) push_ack(0, next_owner[slice], model.get(next_owner[slice]).snd_nxt);
-    wait_directed(500);
-    run_cycles(40);
-
-    // QP A takes the extension, the rewind QPs spill behind it
+    // A spills two ring words, every rewind QP one
     for (int message = 0; message < 10; message++) begin
-      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1);
+      for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1 + message % 3);
     end
     wait_directed(500);
-    run_cycles(200);
+    run_cycles(100);
     for (int message = 0; message < 6; message++) begin
       for (int slice = 0; slice < 4; slice++) begin
-        foreach (rewinds[slice][index]) push_tx(rewinds[slice][index], 1);
+        foreach (rewinds[slice][index]) push_tx(rewinds[slice][index], 1 + message % 2);
       end
     end
     wait_directed(500);
-    run_cycles(200);
+    run_cycles(100);
 
-    // ACK A's first message, then NAK its fifth, which the extension moved into the cached slots
+    // ACK A's first message, then NAK into its third, both in the ring
+    for (int slice = 0; slice < 4; slice++) push_ack(0, ways[slice][0], model.get(ways[slice][0]).messages[1].start_psn);
+    wait_directed(500);
+    run_cycles(40);
     for (int slice = 0; slice < 4; slice++) begin
-      push_ack(0, ways[slice][0], model.get(ways[slice][0]).messages[1].start_psn);
+      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[1].start_psn + 1);
     end
     wait_directed(500);
-    run_cycles(100);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[3].start_psn);
-    end
-    wait_directed(500);
-    run_cycles(100);
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing for the fifth message",
-                                                  model.expected_count));
+    batch_within(ring_batch_bound(4, 2), "NAK into the ring of A");
 
-    // add six boundaries to the extension, then fill the set with B, C and D in turn
+    // six more messages of A, then B, C and D of its set, so that A is the least recently used
     for (int message = 0; message < 6; message++) begin
       for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][0], 1);
     end
@@ -2406,17 +2402,19 @@ module rcc_tb;
       run_cycles(150);
     end
 
-    // NAK into the spilled sixth message of each rewind QP and bring in E right behind them
+    // NAK into the oldest message of every rewind QP and bring in E right behind them
     mark = cycle;
     for (int index = 0; index < 3; index++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        push_ack(1, rewinds[slice][index], model.get(rewinds[slice][index]).messages[5].start_psn);
-      end
+      for (int slice = 0; slice < 4; slice++) push_ack(1, rewinds[slice][index], model.get(rewinds[slice][index]).snd_una);
     end
     for (int slice = 0; slice < 4; slice++) push_tx(ways[slice][4], 1);
     wait_directed(500);
-    run_cycles(400);
-    for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], 0, 5, mark);
+    batch_within(ring_batch_bound(12, 1), "NAKs into twelve rings beside the eviction of A");
+    run_cycles(100);
+    for (int slice = 0; slice < 4; slice++) begin
+      check_victim(ways[slice], 0, 5, mark);
+      check_written_ring(ways[slice][0], mark);
+    end
 
     // F and G evict B and C
     for (int way = 5; way < 7; way++) begin
@@ -2427,65 +2425,65 @@ module rcc_tb;
       for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], way - 4, way + 1, mark);
     end
 
-    // NAK into A's tenth and twelfth messages, which the flush of the extension put in the ring, and find D evicted
+    // NAK into A's ring, which fetches A again in place of D, then into its newest ring entry
     mark = cycle;
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[5].start_psn);
-    end
+    for (int slice = 0; slice < 4; slice++) push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[3].start_psn);
     wait_directed(500);
-    run_cycles(300);
+    batch_within(miss_bound() + ring_batch_bound(4, 3), "NAK into the ring of A after its eviction");
+    run_cycles(100);
     for (int slice = 0; slice < 4; slice++) check_victim(ways[slice], 3, 7, mark);
-    for (int slice = 0; slice < 4; slice++) begin
-      push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[2].start_psn);
-    end
+    for (int slice = 0; slice < 4; slice++) push_ack(1, ways[slice][0], model.get(ways[slice][0]).messages[6].end_psn);
     wait_directed(500);
-    run_cycles(300);
-    if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after the eviction of the extension's owner",
-                                                  model.expected_count));
+    batch_within(ring_batch_bound(4, 3), "NAK into the newest ring entry of A");
     dma.logging = 0;
     dma.accesses.delete();
     drain(5000);
   endtask
 
-  // The owner of every slice's extension fills it, moves its head on by retiring messages, fills it again and is
-  // evicted. The two rounds move the head by different numbers of entries, so that in at least one of them the
-  // owner's entries wrap past the last entry whatever the head was before. The ring words written back are compared
-  // with the model, and a NAK into every message afterwards must find each boundary.
-  task automatic case_extension_wrap();
-    int shifts [2] = '{5, 2};
+  // In every slice an owner QP moves its ring head near the last index by ACKs that empty the ring, then spills
+  // five words past the last index and is evicted. The two rounds leave the head at 52 and 60. The lines and ring
+  // words written back are compared with the model, and a NAK into every message afterwards, oldest first, must find
+  // each boundary.
+  task automatic case_ring_wrap_evict();
+    int first_rounds [2][4] = '{'{20, 20, 20, 8}, '{20, 20, 20, 16}};
     qpn_t owner [4];
     qpn_t others [4][4];
     message_t targets [4][$];
     message_t message;
     longint mark;
-    int waited;
-    bit pending;
-    $display("[%0d] eviction of the extension's owner with its entries wrapped past the last one", cycle);
+    $display("[%0d] eviction of a QP whose ring runs past its last index", cycle);
     dma.logging = 1;
-    foreach (shifts[round]) begin
+    foreach (first_rounds[round]) begin
       for (int slice = 0; slice < 4; slice++) begin
         owner[slice] = set_up_high(slice, 40 + round, 0);
         for (int way = 1; way < 5; way++) others[slice][way - 1] = set_up_high(slice, 40 + round, way);
       end
 
-      // fill the cached slots and all twelve entries of the extension
-      for (int index = 0; index < 16; index++) begin
+      // move the head on, every ACK of everything emptying the ring
+      foreach (first_rounds[round][step]) begin
+        for (int index = 0; index < first_rounds[round][step]; index++) begin
+          for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 1 + (index + slice) % 3);
+        end
+        wait_directed(1000);
+        run_cycles(60);
+        for (int slice = 0; slice < 4; slice++) push_ack(0, owner[slice], model.get(owner[slice]).snd_nxt);
+        wait_directed(500);
+        run_cycles(30);
+      end
+
+      // spill five words past the last index, then ACK into the ring
+      for (int index = 0; index < 24; index++) begin
         for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 1 + (index + slice) % 3);
       end
       wait_directed(1000);
       run_cycles(150);
-
-      // move the head on and fill the extension again
       for (int slice = 0; slice < 4; slice++) begin
-        push_ack(0, owner[slice], model.get(owner[slice]).messages[shifts[round]].start_psn);
+        push_ack(0, owner[slice], model.get(owner[slice]).messages[3].start_psn);
       end
       wait_directed(500);
       run_cycles(40);
-      for (int index = 0; index < shifts[round]; index++) begin
-        for (int slice = 0; slice < 4; slice++) push_tx(owner[slice], 2);
-      end
-      wait_directed(500);
-      run_cycles(60);
+      $display("[%0d] ring wrap, round %0d: ring of %0d entries from index %0d, %0d messages outstanding", cycle,
+               round, ring_count[owner[0]], ring_head[owner[0]], model.outstanding(owner[0]));
 
       // make the owner the least recently used of four armed ways, with the third other QP touched last
       for (int way = 0; way < 3; way++) begin
@@ -2495,7 +2493,7 @@ module rcc_tb;
         run_cycles(100);
       end
 
-      // evict the owners two slices at a time, so that every flush fills whole ring words in the spill collector
+      // evict the owners two slices at a time
       mark = cycle;
       for (int pair = 0; pair < 2; pair++) begin
         push_tx(others[2 * pair][3], 1);
@@ -2516,19 +2514,8 @@ module rcc_tb;
           push_ack(1, owner[slice], message.start_psn + psn_t'(index % int'(message.end_psn - message.start_psn + 1)));
         end
         wait_directed(200);
-        waited = 0;
-        do begin
-          run_cycles(4);
-          waited += 4;
-          pending = 0;
-          for (int slice = 0; slice < 4; slice++) pending |= model.get(owner[slice]).expected.size() != 0;
-        end while (pending && waited < 400);
-        for (int slice = 0; slice < 4; slice++) begin
-          if (model.get(owner[slice]).expected.size() == 0) continue;
-          message = targets[slice][index];
-          fail($sformatf("NAK into message %0d of QP %0d (wqe %0d, psn %h to %h) after its eviction gave no request",
-                         index, owner[slice], message.wqe, message.start_psn, message.end_psn));
-        end
+        batch_within((index == 0 ? miss_bound() : 0) + ring_batch_bound(4, 5),
+                     $sformatf("ring wrap, round %0d, NAK into message %0d", round, index));
       end
 
       // retire everything of the round
@@ -2543,21 +2530,13 @@ module rcc_tb;
     dma.accesses.delete();
   endtask
 
-  // Refill beats meet the replays of a parked QP on the fill channel of every slice.
-  task automatic case_refill_under_replay();
-    qpn_t owner [4];
+  // Rewinds of many QPs run while the replays of a parked QP stream into every slice, and the parked QP's own
+  // transmit events spill two ring words as they are replayed.
+  task automatic case_rewind_under_replay();
     qpn_t spilled [4][4];
     qpn_t parked [4];
     qp_state qp;
-    $display("[%0d] refill beats beside a stream of replays", cycle);
-
-    // one QP per slice owns the extension, so the others spill
-    for (int slice = 0; slice < 4; slice++) begin
-      owner[slice] = in_slice(slice, 1700 + slice);
-      for (int message = 0; message < 6; message++) push_tx(owner[slice], 1);
-    end
-    wait_directed(500);
-    run_cycles(150);
+    $display("[%0d] rewinds beside a stream of replays", cycle);
     for (int message = 0; message < 10; message++) begin
       for (int slice = 0; slice < 4; slice++) begin
         for (int index = 0; index < 4; index++) begin
@@ -2569,7 +2548,7 @@ module rcc_tb;
     wait_directed(1000);
     run_cycles(200);
 
-    // park twelve events of a new QP, then free two slots of each spilling QP around its release
+    // park twelve events of a new QP, then ACK into the ring of every spilling QP around its release
     for (int round = 0; round < 3; round++) begin
       for (int slice = 0; slice < 4; slice++) begin
         parked[slice] = in_slice(slice, 1730 + 4 * round + slice);
@@ -2584,7 +2563,7 @@ module rcc_tb;
       for (int index = 0; index < 4; index++) begin
         for (int slice = 0; slice < 4; slice++) begin
           qp = model.get(spilled[slice][index]);
-          push_ack(0, spilled[slice][index], qp.messages[2].start_psn);
+          push_ack(0, spilled[slice][index], qp.messages[1].start_psn);
         end
         run_cycles(4 + 6 * round);
         if (index == 1) dma.release_all();
@@ -2592,31 +2571,27 @@ module rcc_tb;
       wait_directed(500);
       run_cycles(300);
 
-      // NAK into the oldest message of every QP involved
+      // NAK into the oldest message of every QP involved, each in its ring
       for (int slice = 0; slice < 4; slice++) begin
-        push_ack(1, parked[slice], model.get(parked[slice]).messages[11].start_psn);
-        foreach (spilled[slice][index]) begin
-          push_ack(1, spilled[slice][index], model.get(spilled[slice][index]).messages[0].start_psn);
-        end
+        push_ack(1, parked[slice], model.get(parked[slice]).snd_una);
+        foreach (spilled[slice][index]) push_ack(1, spilled[slice][index], model.get(spilled[slice][index]).snd_una);
       end
       wait_directed(500);
-      run_cycles(200);
-      if (model.expected_count != 0) fail($sformatf("%0d NAK requests missing after refills beside replays",
-                                                    model.expected_count));
+      batch_within(ring_batch_bound(20, 2), $sformatf("rewinds beside replays, round %0d", round));
       for (int slice = 0; slice < 4; slice++) push_ack(0, parked[slice], model.get(parked[slice]).snd_nxt);
     end
     drain(5000);
   endtask
 
-  // Ten QPs of slice 0 ask for refills while the ring reads are held, so six stay open and four wait in the
-  // slice's list. Once the six beats are back, the listed lines get their refills, and a NAK into each hits well
-  // before a sweep pass could have found the line.
-  task automatic case_refill_list();
+  // Ten QPs of slice 0 each have a ring word and two cached messages, and an ACK of each reaches msg_start while
+  // the ring words are held at the port. The ACK empties the ring without a read, so a NAK at snd_una hits slot 0
+  // within 11 cycles.
+  task automatic case_emptied_rings();
     qpn_t owner;
     qpn_t waiting [10];
     int order [10] = '{6, 7, 8, 9, 0, 1, 2, 3, 4, 5};
     int worst;
-    $display("[%0d] ten refills of a slice with the ring reads held", cycle);
+    $display("[%0d] ten rings of a slice emptied by ACKs with the ring words held", cycle);
     owner = in_slice(0, 1750);
     for (int message = 0; message < 6; message++) push_tx(owner, 1);
     wait_directed(500);
@@ -2652,12 +2627,12 @@ module rcc_tb;
       wait_directed(200);
       run_cycles(16);
       if (model.expected_count != 0 || max_nak_latency > 11) begin
-        fail($sformatf("NAK into the refilled boundary of QP %0d: %0d requests missing, latency %0d cycles",
+        fail($sformatf("NAK at snd_una of QP %0d after its ring was emptied: %0d requests missing, latency %0d cycles",
                        waiting[order[index]], model.expected_count, max_nak_latency));
       end
       if (max_nak_latency > worst) worst = max_nak_latency;
     end
-    $display("[%0d] refill list: worst NAK latency %0d cycles", cycle, worst);
+    $display("[%0d] emptied rings: worst NAK latency %0d cycles", cycle, worst);
     drain(5000);
   endtask
 
@@ -2683,7 +2658,7 @@ module rcc_tb;
     run_cycles(200);
   endtask
 
-  // cumulative ACK past the cached four while a refill is on its way
+  // ACK into the ring, then an ACK of everything, and new messages that must not find an old boundary
   task automatic case_ack_past_cached();
     qpn_t qpn;
     qp_state qp;
@@ -2726,20 +2701,21 @@ module rcc_tb;
     dma.accesses.delete();
   endtask
 
-  // eviction attempted while a refill read is held
-  task automatic case_refill_evict();
+  // A QP with two ring words is evicted while its ring words are held at the port, then NAKed into each
+  // outstanding message in turn and evicted again idle.
+  task automatic case_held_ring_evict();
     qpn_t qpn;
     qp_state qp;
     longint mark;
     int remaining;
-    $display("[%0d] evictions while a refill read is held", cycle);
+    $display("[%0d] evictions of a QP whose ring words are held", cycle);
     dma.logging = 1;
     qpn = same_set(1, 88, 0);
     for (int message = 0; message < 9; message++) push_tx(qpn, 1);
     wait_directed(500);
     run_cycles(150);
 
-    // hold the refill read of the ACK while four QPs of the set arrive
+    // hold the ring words while an ACK into the ring and four QPs of the set arrive
     dma.hold(cm_spill_addr(qpn, 0));
     dma.hold(cm_spill_addr(qpn, 1));
     qp = model.get(qpn);
@@ -2752,7 +2728,7 @@ module rcc_tb;
     dma.release_all();
     run_cycles(300);
 
-    // reload the spilled boundaries through later ACKs, each checked by a NAK
+    // walk the outstanding messages with a NAK and an ACK each
     qp = model.get(qpn);
     push_ack(0, qpn, qp.messages[2].start_psn);
     wait_directed(500);
@@ -2880,13 +2856,13 @@ module rcc_tb;
 
     // run the directed cases with timers far away
     set_timeout(400);
-    case_extension_evict();
-    case_extension_wrap();
-    case_refill_under_replay();
-    case_refill_list();
+    case_ring_evict();
+    case_ring_wrap_evict();
+    case_rewind_under_replay();
+    case_emptied_rings();
     case_collector_nak();
     case_ack_past_cached();
-    case_refill_evict();
+    case_held_ring_evict();
     drain(5000);
     case_spill_traffic(0);
     set_timeout(64);
@@ -3644,6 +3620,7 @@ module rcc_tb;
     qp_state qp;
     logic [127:0] word;
     logic [31:0] want;
+    logic [31:0] got;
     psn_t acked;
     set_timeout(2000);
     run_cycles(400);
@@ -3674,12 +3651,18 @@ module rcc_tb;
     wait_directed(200);
     run_cycles(200);
     expect_no_drop("ACK of 36 messages, then eight new ones");
+    // The slots hold the newest messages, so the word holds the four oldest, lane 0 whole and the rest as steps.
     word = dma.read_word(cm_spill_addr(qpn, 4'd8));
+    got = word[31:0];
     for (int lane = 0; lane < 4; lane++) begin
-      want = {qp.messages[4 + lane].wqe, qp.messages[4 + lane].end_psn};
-      if (word[32*lane +: 32] != want) begin
+      if (lane > 0) begin
+        got[31:24] = word[64 + 24 * (lane - 1) +: 8];
+        got[23:0] = got[23:0] + 24'(word[48 + 24 * (lane - 1) +: 16]) + 1'b1;
+      end
+      want = {qp.messages[lane].wqe, qp.messages[lane].end_psn};
+      if (got != want) begin
         fail($sformatf("ring index %0d of QP %0d holds %h, expected the boundary %h of the message spilled there",
-                       32 + lane, qpn, word[32*lane +: 32], want));
+                       32 + lane, qpn, got, want));
       end
     end
     push_ack(0, qpn, model.get(qpn).snd_nxt);
@@ -5074,6 +5057,66 @@ module rcc_tb;
     drain(40000);
   endtask
 
+  // One QP sends 41 one-PSN messages with no ACK, five past the limit of 36. A NAK of its first message, older
+  // than the newest 36 ring entries, must give an error request with WQE index and offset 0 and set
+  // STATUS.spill_overflow. A NAK of its seventh message then lies within the searched entries and gets its own
+  // request. The sweep is off, so no timeout joins in.
+  task automatic test_ring_past_limit();
+    qpn_t qpn;
+    qp_state qp;
+    logic [31:0] status;
+    int waited;
+    qpn = in_slice(1, 70);
+    set_up_qp(qpn, 24'h00_0000);
+    next_wqe[qpn] = 8'hFF;
+    apb_write(REG_CTRL, 32'h0);
+    run_cycles(400);
+    $display("[%0d] QP %0d with 41 messages outstanding, sweep off", cycle, qpn);
+    for (int message = 0; message < 41; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(200);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("STATUS %h: spill_overflow set before any NAK", status));
+
+    // NAK the first message, which the ring can no longer name
+    qp = model.get(qpn);
+    $display("[%0d] NAK of PSN %h, expecting an error request", cycle, qp.messages[0].start_psn);
+    model.rule = "RCC interface, Transmit events: past the limit a NAK whose message the ring can no longer name gets an error request with WQE index and offset 0 and sets STATUS.spill_overflow";
+    push_ack(1, qpn, qp.messages[0].start_psn);
+    wait_directed(500);
+    if (qp.expected.size() != 1) begin
+      fail($sformatf("QP %0d: %0d requests expected after the NAK, not 1", qpn, qp.expected.size()));
+    end else begin
+      qp.expected[0] = model.make_request(RQ_ERROR, qp, qp.messages[0].start_psn);
+    end
+    waited = 0;
+    while (qp.expected.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.expected.size() > 0) fail($sformatf("QP %0d: no request within 2000 cycles of the NAK", qpn));
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail($sformatf("STATUS %h: spill_overflow clear after the error request", status));
+    $display("[%0d] error request checked, STATUS %h", cycle, status);
+
+    // NAK the seventh message, within the newest 36 entries
+    model.rule = "RCC specification, Rewind: a NAK into spilled boundaries is answered with the WQE index and offset of the message that holds its PSN";
+    push_ack(1, qpn, qp.messages[6].start_psn);
+    wait_directed(500);
+    waited = 0;
+    while (qp.expected.size() > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.expected.size() > 0) fail($sformatf("QP %0d: no request within 2000 cycles of the second NAK", qpn));
+    $display("[%0d] NAK request of the seventh message checked", cycle);
+    model.rule = "";
+    apb_write(REG_STATUS_CLR, 32'h8);
+    apb_write(REG_CTRL, 32'h1);
+    drain(20000);
+  endtask
+
   task automatic test_full_ring_seven();
     set_timeout(64);
     run_cycles(400);
@@ -5086,13 +5129,40 @@ module rcc_tb;
     full_ring_turnover(10);
   endtask
 
+  // NAK latency from ack_data to rtx_data, by QP, for the NAK runs of the spill rate cases
+  longint ring_nak_taken [qpn_t];
+  longint ring_nak_worst = 0;
+  longint ring_nak_total = 0;
+  longint ring_nak_count = 0;
+  bit ring_nak_print = 0;
+
+  always @(posedge clk) begin
+    qpn_t qpn;
+    if (rst_n && ack_valid && ack_ready && ack_data[63:62] == 2'b01) begin
+      ring_nak_taken[ack_data[47:24]] = cycle;
+    end
+    if (rst_n && rtx_valid && rtx_ready && rtx_data[95:94] == 2'b00) begin
+      qpn = rtx_data[87:64];
+      if (ring_nak_taken.exists(qpn)) begin
+        ring_nak_count++;
+        ring_nak_total += cycle - ring_nak_taken[qpn];
+        if (cycle - ring_nak_taken[qpn] > ring_nak_worst) ring_nak_worst = cycle - ring_nak_taken[qpn];
+        if (ring_nak_print) begin
+          $display("[%0d] NAK of QP %0d (slice %0d) taken at cycle %0d, request after %0d cycles", cycle, qpn,
+                   qpn_slice(qpn), ring_nak_taken[qpn], cycle - ring_nak_taken[qpn]);
+        end
+        ring_nak_taken.delete(qpn);
+      end
+    end
+  end
+
   // Some QPs over the four slices (100 unless given), each with the same number of one-PSN messages outstanding,
   // then in every cycle a new message and an ACK of the oldest message of a QP, the QPs in turn, so that each QP
   // gets one of each once per round of all QPs. Every ACK retires a cached boundary, so the next one must come back
   // from the ring. Both ports are measured over 5,000 cycles after 2,000 of warm-up. With nak_phase set, NAKs into
   // spilled messages of some of the QPs follow before the drain.
   task automatic acked_spill_rate(string name, int depth, int latency, int jitter, int count = 100,
-                                  bit nak_phase = 0);
+                                  bit nak_phase = 0, int nak_every = 0);
     qpn_t qpns [];
     longint start_reads [4];
     longint start_writes [4];
@@ -5115,6 +5185,14 @@ module rcc_tb;
     longint ack_rate;
     longint request_rate;
     longint next_print;
+    longint pairs;
+    longint next_nak;
+    longint naks_sent;
+    longint start_naks;
+    longint start_tx_stalls;
+    longint start_ack_stalls;
+    longint end_tx_stalls;
+    longint end_ack_stalls;
     set_timeout(2000);
     run_cycles(400);
     dma.latency = latency;
@@ -5137,9 +5215,27 @@ module rcc_tb;
     start_cycle = -1;
     end_cycle = -1;
     seen = tx_accepted;
+    pairs = 0;
+    next_nak = nak_every;
+    naks_sent = 0;
+    start_naks = model.nak_request_count;
+    ring_nak_worst = 0;
+    ring_nak_total = 0;
+    ring_nak_count = 0;
+    ring_nak_print = nak_every != 0;
     while (cycle < warm_end + 5000) begin
       qp = model.get(qpns[next]);
-      push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      // About every nak_every-th pair carries a NAK of the second message in place of the ACK of the first. It
+      // moves snd_una as far, and its message lies in the spill ring. The NAKs come nak_every + 1 pairs apart, so
+      // that each one goes to the QP after the last one's and the slices take them in turn.
+      pairs++;
+      if (nak_every != 0 && pairs == next_nak) begin
+        next_nak += nak_every + 1;
+        push_ack(1, qp.qpn, qp.messages[0].end_psn + 1'b1);
+        naks_sent++;
+      end else begin
+        push_ack(0, qp.qpn, qp.messages[0].end_psn + 1'b1);
+      end
       push_tx(qp.qpn, 1);
       next = (next + 1) % count;
       @(posedge clk);
@@ -5154,7 +5250,11 @@ module rcc_tb;
           start_requests = dma.reads + dma.writes;
           start_reads = dma.kind_reads;
           start_writes = dma.kind_writes;
+          start_tx_stalls = tx_stall_cycles;
+          start_ack_stalls = ack_stall_cycles;
         end
+        end_tx_stalls = tx_stall_cycles;
+        end_ack_stalls = ack_stall_cycles;
         end_cycle = cycle;
         end_count = tx_accepted;
         end_acks = ack_accepted;
@@ -5193,6 +5293,17 @@ module rcc_tb;
                      name, rate, ack_rate, request_rate));
     end
     run_cycles(300);
+    if (nak_every != 0) begin
+      $display("[%0d] %s: tx_ready low for %0d and ack_ready for %0d cycles of the measured window", cycle, name,
+               end_tx_stalls - start_tx_stalls, end_ack_stalls - start_ack_stalls);
+      $display("[%0d] %s: %0d NAKs into spilled messages, %0d NAK requests, NAK to request %0d cycles at worst and %0d on average",
+               cycle, name, naks_sent, model.nak_request_count - start_naks, ring_nak_worst,
+               (ring_nak_count == 0) ? 0 : ring_nak_total / ring_nak_count);
+      if (model.nak_request_count - start_naks != naks_sent) begin
+        fail($sformatf("%s: %0d NAK requests for %0d NAKs", name, model.nak_request_count - start_naks, naks_sent));
+      end
+    end
+    ring_nak_print = 0;
     expect_no_drop($sformatf("%0d QPs with %0d or %0d messages outstanding", count, depth, depth + 1));
     if (nak_phase) spilled_naks(name, qpns, depth);
     drain(10000);
@@ -5211,6 +5322,14 @@ module rcc_tb;
   task automatic test_spill_rate_200();
     dma.in_order = 1;
     acked_spill_rate("spill_rate_200", 5, 24, 0, 200, 1);
+    dma.in_order = 0;
+  endtask
+
+  // The same stream with about one NAK into the spill ring per 1,000 ACK-port events, each NAK going through the
+  // rewind engine while both ports stay at one event per cycle
+  task automatic test_spill_rate_200_nak();
+    dma.in_order = 1;
+    acked_spill_rate("spill_rate_200_nak", 5, 24, 0, 200, 0, 1000);
     dma.in_order = 0;
   endtask
 
@@ -5259,10 +5378,9 @@ module rcc_tb;
   endtask
 
   // msg_start of every context line written to context memory
-  // With a boundary cached, msg_start must be the first PSN of the message holding snd_una. Without one, the ring
-  // may still hold acknowledged entries that no beat has skipped, so msg_start may also be the first PSN of an
-  // earlier message, but never a PSN inside a message. Messages are looked up among the QP's recent ones,
-  // acknowledged ones included, because the written line may lag the model.
+  // With a boundary cached and no ring, msg_start must be the first PSN of the message holding snd_una. With a
+  // ring, it is the first PSN of slot 0, the oldest of the line's newest bnd_count messages. Messages are looked up
+  // among the QP's recent ones, acknowledged ones included, because the written line may lag the model.
   bit check_msg_start = 0;
   longint written_contexts = 0;
 
@@ -5271,6 +5389,7 @@ module rcc_tb;
     qpn_t qpn;
     qp_state qp;
     int holder;
+    int cached_first;
     bit starts;
     if (rst_n && check_msg_start && cm_req_valid && cm_req_write && cm_req_addr[31:28] == 4'b0000 &&
         cm_req_addr[3:0] == 4'b0000) begin
@@ -5291,6 +5410,20 @@ module rcc_tb;
         if (line.bnd_count == 0) begin
           for (int index = 0; index < holder; index++) begin
             if (line.msg_start == qp.sent[index].start_psn) starts = 1;
+          end
+        end
+        // With a ring, slot 0 holds the oldest of the line's newest bnd_count messages.
+        if (line.spill_count != 0) begin
+          starts = 0;
+          cached_first = -1;
+          foreach (qp.sent[index]) begin
+            if (qp.sent[index].end_psn + 1'b1 == line.snd_nxt && index + 1 >= int'(line.bnd_count)
+                && line.bnd_count != 0) begin
+              cached_first = index + 1 - int'(line.bnd_count);
+            end
+          end
+          if (cached_first >= 0) begin
+            starts = line.msg_start == qp.sent[cached_first].start_psn;
           end
         end
         if (!starts) begin
@@ -5370,6 +5503,115 @@ module rcc_tb;
     collector_order.delete();
     collector_last = -1;
   endfunction
+
+  // Latency of a NAK into the ring, ack_data pin to rtx_data pin without contention, from NAK latency: L + 26
+  // cycles west and L + 27 east for a one-word search, and 6 more for each further word decoded (Rewind), where L
+  // runs from cm_req_valid to cm_rsp_valid. The context memory model drives its answer in the cycle after its
+  // latency, so L is that latency plus one.
+  function int ring_read_latency();
+    return dma.latency + dma.jitter + 1;
+  endfunction
+
+  function int ring_nak_bound(int words, bit east = 1);
+    return ring_read_latency() + (east ? 27 : 26) + 6 * (words - 1);
+  endfunction
+
+  // The engine takes one record at a time, so every rewind queued ahead adds the engine's busy time per record,
+  // L + 15 cycles for one word and 6 more for each further word (Rewind).
+  function int ring_batch_bound(int count, int words);
+    return ring_nak_bound(words) + (count - 1) * (ring_read_latency() + 15 + 6 * (words - 1));
+  endfunction
+
+  // A NAK of an evicted QP first misses: the miss record, the start queue, the fill's two reads in one round trip,
+  // the two install beats and the install's two S0 slots, then the replay takes the NAK's own path again.
+  function int miss_bound();
+    return 18 + ring_read_latency();
+  endfunction
+
+  // ring reads and responses of a QP since a cycle, as word and cycles after it
+  function string ring_port_trace(qpn_t qpn, longint since);
+    string text;
+    text = "";
+    foreach (dma.accesses[index]) begin
+      if (dma.accesses[index].cycle < since || dma.accesses[index].addr[31:28] != 4'b0010 ||
+          dma.accesses[index].addr[27:4] != qpn || dma.accesses[index].kind == ACCESS_WRITE) continue;
+      text = {text, $sformatf(" %s%0d@+%0d", dma.accesses[index].kind == ACCESS_READ ? "read" : "answer",
+                              dma.accesses[index].addr[3:0], dma.accesses[index].cycle - since)};
+    end
+    return text;
+  endfunction
+
+  // ring words that a rewind searches for a PSN, by the rule under Rewind: min(spill_count, 4 x ceil(min(36,
+  // msg_start - p) / 4)) entries, the newest of the ring, acknowledged words included. The PSN is not before
+  // snd_una, and ring_words counts every word of the ring.
+  function int searched_words(qpn_t qpn, psn_t psn, int cached, int ring_words);
+    qp_state qp;
+    int distance;
+    int words;
+    qp = model.get(qpn);
+    distance = int'(psn_t'(qp.messages[qp.messages.size() - cached].start_psn - psn));
+    if (distance > 36) distance = 36;
+    words = (distance + 3) / 4;
+    if (words > ring_words) words = ring_words;
+    return words;
+  endfunction
+
+  // place of the message of a PSN among the searched words, 1 for the oldest, counted back from the newest word,
+  // whose lane 3 is the newest ring entry
+  function int message_word(qpn_t qpn, psn_t psn, int cached, int words);
+    qp_state qp;
+    int in_ring;
+    int target;
+    qp = model.get(qpn);
+    in_ring = qp.messages.size() - cached;
+    target = 0;
+    foreach (qp.messages[index]) begin
+      if (!psn_before(qp.messages[index].end_psn, psn)) begin
+        target = index;
+        break;
+      end
+    end
+    return words - (in_ring - 1 - target) / 4;
+  endfunction
+
+  // NAK one PSN and wait for its request within a bound
+  task automatic nak_within(qpn_t qpn, psn_t psn, int bound, string where, output int latency);
+    longint start_cycle;
+    push_ack(1, qpn, psn);
+    wait_directed(200);
+    start_cycle = cycle;
+    last_request_latency = -1;
+    while (model.get(qpn).expected.size() > 0 && cycle - start_cycle < bound + 400) @(posedge clk);
+    latency = last_request_latency;
+    if (model.get(qpn).expected.size() > 0) begin
+      fail($sformatf("%s: NAK of QP %0d at PSN %h gave no request in %0d cycles, bound %0d", where, qpn, psn,
+                     cycle - start_cycle, bound));
+    end else if (latency > bound) begin
+      fail($sformatf("%s: NAK of QP %0d at PSN %h answered in %0d cycles, bound %0d", where, qpn, psn, latency,
+                     bound));
+    end
+  endtask
+
+  // wait for a batch of expected requests, each within the bound from its NAK
+  task automatic batch_within(int bound, string where);
+    longint start_cycle;
+    int worst;
+    start_cycle = cycle;
+    worst = 0;
+    while (model.expected_count > 0 && cycle - start_cycle < bound + 400) begin
+      @(posedge clk);
+      foreach (model.qps[qpn]) begin
+        if (model.qps[qpn].expected.size() > 0 && cycle - model.qps[qpn].expected_cycle[0] > worst) begin
+          worst = int'(cycle - model.qps[qpn].expected_cycle[0]);
+        end
+      end
+    end
+    if (model.expected_count > 0 || worst > bound) begin
+      fail($sformatf("%s: %0d requests missing, oldest waited %0d cycles, bound %0d", where, model.expected_count,
+                     worst, bound));
+    end
+    $display("[%0d] %s: every request within %0d cycles of its NAK, bound %0d", cycle, where, worst, bound);
+  endtask
 
   // wait for every expected request
   task automatic wait_requests(string where, int limit);
@@ -5601,77 +5843,87 @@ module rcc_tb;
     drain(5000);
   endtask
 
-  // In each slice in turn, QP X has four cached and 9 to 12 spilled single-PSN messages, and an ACK retires the cached
-  // four and the spilled ones up to lane 0, 1, 2 or 3 of ring word 1, so that the refill starts its read with that
-  // acknowledged boundary and four messages stay outstanding. The refill must pass every acknowledged entry and
-  // bring all four back at once. Once it has read ring word 2, the words are held, so a second refill of X cannot
-  // finish, and a NAK into the fourth outstanding message must still hit within 11 cycles.
+  // In each slice in turn, QP X has 14 single-PSN messages, three ring words and two cached slots, and an ACK
+  // retires its messages up to lane 0, 1, 2 or 3 of ring word 1. That ACK lies before msg_start, so it only moves
+  // snd_una, and nothing is read from the ring. A stale NAK into the acknowledged entries sends nothing. A NAK at
+  // snd_una, just past them, is answered by the rewind engine, whose search reads no word that the ACK passed
+  // whole. The timer then expires with snd_una still in the ring, and a NAK into a cached message, which empties
+  // the ring, hits within 11 cycles.
   task automatic test_refill_acked_spills();
     qpn_t qpn;
     qp_state qp;
-    logic [31:0] first_word;
-    logic [31:0] last_word;
     longint mark;
-    longint answered;
+    int latency;
+    int timeouts;
     int waited;
     set_timeout(2000);
     run_cycles(400);
-    model.rule = "RCC specification, Boundaries, spills and refill: the refill engine skips every entry that ends before the record's snd_una and returns the next entries up to the free slots, and by NAK latency a NAK into a cached boundary reaches rtx_data within 11 cycles";
+    model.rule = "RCC specification, Boundaries and spills: an ACK before msg_start only moves snd_una and nothing is brought back from the ring; Rewind: a NAK or timeout into the ring is answered from the newest min(36, msg_start - snd_una) entries; NAK latency: a NAK into a cached message reaches rtx_data within 11 cycles";
     dma.logging = 1;
-    take_extensions(2400);
     for (int lane = 0; lane < 4; lane++) begin
       qpn = in_slice(lane, 2410 + lane);
-      first_word = cm_spill_addr(qpn, 4'd1);
-      last_word = cm_spill_addr(qpn, 4'd2);
-
-      // spill 9 + lane boundaries, so that ring words 0 and 1 are complete and written
-      for (int message = 0; message < 13 + lane; message++) push_tx(qpn, 1);
+      for (int message = 0; message < 14; message++) push_tx(qpn, 1);
       wait_directed(500);
       run_cycles(300);
-      if (first_access(first_word, ACCESS_WRITE, 0) < 0) begin
-        fail($sformatf("ring word 1 of QP %0d not written after its lane 3 spilled", qpn));
+      qp = model.get(qpn);
+      if (ring_count[qpn] != 12 || ring_cached[qpn] != 2) begin
+        fail($sformatf("QP %0d: the ring rules give %0d ring entries and %0d slots, expected 12 and 2", qpn,
+                       ring_count[qpn], ring_cached[qpn]));
+      end
+      for (int word = 0; word < 3; word++) begin
+        if (first_access(cm_spill_addr(qpn, 4'(word)), ACCESS_WRITE, 0) < 0) begin
+          fail($sformatf("ring word %0d of QP %0d not written after the slots spilled", word, qpn));
+        end
       end
 
-      // acknowledge up to ring index 4 + lane, leaving four messages outstanding
+      // acknowledge up to ring index 4 + lane
       mark = cycle;
-      qp = model.get(qpn);
-      $display("[%0d] refill after acknowledged spills: QP %0d, last acknowledged boundary in lane %0d of ring word 1",
-               cycle, qpn, lane);
-      push_ack(0, qpn, qp.messages[9 + lane].start_psn);
+      $display("[%0d] acknowledged ring entries: QP %0d, last acknowledged entry in lane %0d of ring word 1", cycle,
+               qpn, lane);
+      push_ack(0, qpn, qp.messages[5 + lane].start_psn);
       wait_directed(200);
+      run_cycles(200);
+      if (first_access(cm_spill_addr(qpn, 4'd0), ACCESS_READ, mark) >= 0 ||
+          first_access(cm_spill_addr(qpn, 4'd1), ACCESS_READ, mark) >= 0 ||
+          first_access(cm_spill_addr(qpn, 4'd2), ACCESS_READ, mark) >= 0) begin
+        fail($sformatf("QP %0d: its ring was read after an ACK before msg_start", qpn));
+      end
 
-      // hold X's ring words once the refill has read word 2
+      // a stale NAK into the acknowledged entries
+      push_ack(1, qpn, qp.snd_una - psn_t'(1 + lane % 2));
+      wait_directed(200);
+      run_cycles(100);
+      if (model.expected_count != 0) fail("a stale NAK was expected to send nothing");
+
+      // NAK at snd_una, just past the acknowledged entries, with a short timeout
+      set_timeout(40);
+      mark = cycle;
+      nak_within(qpn, qp.snd_una, ring_nak_bound(searched_words(qpn, qp.snd_una, 2, 3), lane % 2 == 1),
+                 $sformatf("NAK just past the acknowledged entries, lane %0d", lane), latency);
+      $display("[%0d] acknowledged ring entries, lane %0d: NAK at snd_una answered in %0d cycles, bound %0d", cycle,
+               lane, latency, ring_nak_bound(searched_words(qpn, qp.snd_una, 2, 3), lane % 2 == 1));
+
+      // the timer expires with snd_una in the ring
+      timeouts = qp.timeouts;
       waited = 0;
-      while (first_access(last_word, ACCESS_RESPONSE, mark) < 0 && waited < 600) begin
+      while (qp.timeouts == timeouts && waited < 4000) begin
         @(posedge clk);
         waited++;
       end
-      answered = first_access(last_word, ACCESS_RESPONSE, mark);
-      if (answered < 0) fail($sformatf("no refill read of ring word 2 of QP %0d after the ACK", qpn));
-      dma.hold(first_word);
-      dma.hold(last_word);
-      run_cycles(100);
-
-      // NAK into the fourth outstanding message
-      max_nak_latency = 0;
-      push_ack(1, qpn, qp.messages[3].start_psn);
-      wait_directed(200);
-      run_cycles(16);
-      if (model.expected_count != 0 || max_nak_latency > 11) begin
-        fail($sformatf("NAK into the fourth refilled boundary of QP %0d (lane %0d): %0d requests missing, latency %0d cycles",
-                       qpn, lane, model.expected_count, max_nak_latency));
+      if (qp.timeouts == timeouts) fail($sformatf("QP %0d: no timeout request with snd_una in the ring", qpn));
+      if (first_access(cm_spill_addr(qpn, 4'd0), ACCESS_READ, mark) >= 0) begin
+        fail($sformatf("QP %0d: a rewind read ring word 0, all of whose entries were acknowledged", qpn));
       end
-      dma.release_all();
-      wait_requests("refill after acknowledged spills", 1000);
 
-      // acknowledge the rest
+      // NAK into a cached message, which empties the ring
+      nak_within(qpn, qp.messages[qp.messages.size() - 1].start_psn, 11, "NAK into a cached message", latency);
+      $display("[%0d] acknowledged ring entries, lane %0d: NAK into a cached message answered in %0d cycles", cycle,
+               lane, latency);
       push_ack(0, qpn, qp.snd_nxt);
       wait_directed(200);
-      run_cycles(200);
-      $display("[%0d] refill after acknowledged spills, lane %0d: NAK request in %0d cycles, ring word 2 answered at cycle %0d",
-               cycle, lane, max_nak_latency, answered);
+      set_timeout(2000);
     end
-    expect_no_drop("refill after acknowledged spills");
+    expect_no_drop("acknowledged ring entries");
     dma.logging = 0;
     dma.accesses.delete();
     model.rule = "";
@@ -5727,6 +5979,493 @@ module rcc_tb;
       wait_directed(200);
       run_cycles(100);
     end
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  // In every slice, QPs with 5, 8 and 20 messages outstanding get NAKs into their ring one at a time: at snd_una,
+  // then deeper into older ring words as each NAK moves snd_una on, and last into a cached message, which empties
+  // the ring. Each request is timed from ack_data to rtx_data against the bound of its path.
+  task automatic test_nak_ring_latency();
+    int counts [3] = '{5, 8, 20};
+    int ring_targets [3][$] = '{'{0, 2, 3}, '{0, 1, 3}, '{0, 2, 5, 9, 14, 15}};
+    int cached_target [3] = '{4, 5, 17};
+    qpn_t qpn;
+    qp_state qp;
+    message_t message;
+    psn_t psn;
+    int words;
+    int place;
+    int bound;
+    int latency;
+    int ring_worst;
+    int ring_worst_bound;
+    int cached_worst;
+    int sent;
+    longint mark;
+    set_timeout(2000);
+    run_cycles(400);
+    dma.latency = 24;
+    dma.jitter = 0;
+    rtx_ready_pct = 100;
+    model.rule = "RCC specification, NAK latency: a NAK into a cached message reaches rtx_data within 11 cycles, and one into the ring within L + 26 cycles west and L + 27 east for a one-word search and 6 more per further word, with the WQE index and offset of the message holding the PSN (Rewind)";
+    ring_worst = 0;
+    ring_worst_bound = 0;
+    cached_worst = 0;
+    dma.logging = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (counts[row]) begin
+        qpn = in_slice(slice, 2600 + 4 * row + slice);
+        for (int index = 0; index < counts[row]; index++) push_tx(qpn, 1 + index % 3);
+        wait_directed(500);
+        run_cycles(100);
+        qp = model.get(qpn);
+        sent = qp.messages.size();
+
+        // NAKs into the ring, each at a message counted from the first one sent
+        foreach (ring_targets[row][step]) begin
+          message = qp.sent[qp.sent.size() - sent + ring_targets[row][step]];
+          psn = message.start_psn + psn_t'(step == 0 ? 0 : step % int'(message.end_psn - message.start_psn + 1));
+          if (psn_before(psn, qp.snd_una)) psn = qp.snd_una;
+          words = searched_words(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
+          place = message_word(qpn, psn, ring_cached[qpn], words);
+          bound = ring_nak_bound(words, slice % 2 == 1);
+          mark = cycle;
+          nak_within(qpn, psn, bound, $sformatf("NAK into the ring, slice %0d, %0d outstanding", slice,
+                     counts[row]), latency);
+          $display("[%0d] NAK into the ring: QP %0d slice %0d, %0d outstanding, message %0d (wqe %0d) at PSN %h in word %0d of %0d searched, %0d cycles, bound %0d, ring port%s",
+                   cycle, qpn, slice, counts[row], ring_targets[row][step], message.wqe, psn,
+                   place, words, latency, bound,
+                   ring_port_trace(qpn, mark));
+          if (latency > ring_worst) begin
+            ring_worst = latency;
+            ring_worst_bound = bound;
+          end
+          run_cycles(20);
+        end
+
+        // NAK into a cached message
+        message = qp.sent[qp.sent.size() - sent + cached_target[row]];
+        nak_within(qpn, message.start_psn + 1'b1, 11, $sformatf("NAK into a cached message, slice %0d, %0d outstanding",
+                   slice, counts[row]), latency);
+        $display("[%0d] NAK into a cached message: QP %0d slice %0d, %0d outstanding, message %0d, %0d cycles", cycle,
+                 qpn, slice, counts[row], cached_target[row], latency);
+        if (latency > cached_worst) cached_worst = latency;
+        push_ack(0, qpn, qp.snd_nxt);
+        wait_directed(200);
+        run_cycles(40);
+      end
+    end
+    dma.logging = 0;
+    dma.accesses.delete();
+    $display("FIGURE nak_ring_latency_cycles %0d (bound %0d)", ring_worst, ring_worst_bound);
+    $display("FIGURE nak_cached_latency_cycles %0d", cached_worst);
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  // Timeouts of QPs whose oldest outstanding message is in the ring. In every slice the sweep finds such a line
+  // and the rewind engine issues its request. At the next expiry, as soon as the rewind reads the ring, a NAK of
+  // the QP is sent, into a cached message in slices 0 and 2 and at snd_una in slices 1 and 3: its request must
+  // leave behind the timeout's. Last, a QP of slice 1 with a ring is evicted while armed, and its EV_TIMEOUT from
+  // the evicted-armed table must give the same request.
+  task automatic test_timeout_ring();
+    qpn_t qpn;
+    qpn_t ways [5];
+    qp_state qp;
+    longint mark;
+    longint expired;
+    int timeouts;
+    int waited;
+    set_timeout(48);
+    run_cycles(400);
+    model.rule = "RCC specification, Context updates: a timeout whose oldest outstanding message is in the ring emits a rewind record, and the rewind engine issues RQ_TIMEOUT for snd_una with that message's WQE index and offset; RCC interface, Collisions: the requests of a QP leave in the order of its events";
+    ring_watch = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      qpn = in_slice(slice, 2700 + slice);
+      qp = model.get(qpn);
+      for (int message = 0; message < 10; message++) push_tx(qpn, 3);
+      wait_directed(500);
+      run_cycles(60);
+      push_ack(0, qpn, qp.messages[3].start_psn + 1'b1);
+      wait_directed(200);
+
+      // the sweep finds the line with snd_una in ring word 0
+      timeouts = qp.timeouts;
+      waited = 0;
+      while (qp.timeouts == timeouts && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (qp.timeouts == timeouts) fail($sformatf("QP %0d: no timeout request with snd_una in the ring", qpn));
+      $display("[%0d] timeout into the ring: QP %0d slice %0d, request %0d cycles after the ACK re-armed the timer",
+               cycle, qpn, slice, waited);
+
+      // at the next expiry, NAK as soon as the rewind reads the ring
+      clear_ring_watch();
+      waited = 0;
+      while (ring_reads == 0 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (ring_reads == 0) fail($sformatf("QP %0d: the second timeout read no ring word", qpn));
+      if (slice % 2 == 0) push_ack(1, qpn, qp.messages[qp.messages.size() - 1].start_psn + 1'b1);
+      else push_ack(1, qpn, qp.snd_una);
+      wait_directed(200);
+      wait_requests($sformatf("timeout and NAK of QP %0d", qpn), 1000);
+      run_cycles(100);
+      $display("[%0d] timeout into the ring: QP %0d, NAK %s behind the timeout, %0d timeouts and %0d requests so far",
+               cycle, qpn, slice % 2 == 0 ? "into a cached message" : "at snd_una", qp.timeouts, model.request_count);
+      push_ack(0, qpn, qp.snd_nxt);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    ring_watch = 0;
+
+    // a QP with a ring, evicted while armed, times out through the evicted-armed table
+    dma.logging = 1;
+    foreach (ways[way]) ways[way] = same_set(1, 60, way);
+    qp = model.get(ways[0]);
+    for (int message = 0; message < 10; message++) push_tx(ways[0], 2);
+    wait_directed(500);
+    run_cycles(60);
+    push_ack(0, ways[0], qp.messages[2].start_psn + 1'b1);
+    wait_directed(200);
+    for (int way = 1; way < 5; way++) begin
+      push_tx(ways[way], 1);
+      wait_directed(200);
+      run_cycles(20);
+    end
+    mark = cycle;
+    run_cycles(100);
+    if (first_access(cm_ctx_addr(ways[0]), ACCESS_WRITE, mark - 200) < 0) begin
+      fail($sformatf("QP %0d was not evicted", ways[0]));
+    end else begin
+      check_written_ring(ways[0], mark - 200);
+    end
+    timeouts = qp.timeouts;
+    waited = 0;
+    while (qp.timeouts == timeouts && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (qp.timeouts == timeouts) fail($sformatf("QP %0d: no timeout request after its eviction", ways[0]));
+    expired = first_access(cm_ctx_addr(ways[0]), ACCESS_READ, mark);
+    $display("[%0d] evicted QP %0d timed out with snd_una in ring word 0, context read again at cycle %0d", cycle,
+             ways[0], expired);
+    foreach (ways[way]) push_ack(0, ways[way], model.get(ways[way]).snd_nxt);
+    wait_directed(500);
+    dma.logging = 0;
+    dma.accesses.delete();
+    model.rule = "";
+    set_timeout(2000);
+    drain(8000);
+  endtask
+
+  // NAK into the ring at the places a wrap could break
+  task automatic nak_wrap(qpn_t qpn, psn_t psn, string where);
+    int words;
+    int place;
+    int head;
+    int count;
+    int latency;
+    words = searched_words(qpn, psn, ring_cached[qpn], ring_count[qpn] / 4);
+    place = message_word(qpn, psn, ring_cached[qpn], words);
+    head = ring_head[qpn];
+    count = ring_count[qpn];
+    nak_within(qpn, psn, ring_nak_bound(words, qpn_slice(qpn) % 2 == 1), where, latency);
+    $display("[%0d] %s: QP %0d NAK at PSN %h, ring of %0d entries from index %0d, message in word %0d of %0d searched, %0d cycles, bound %0d",
+             cycle, where, qpn, psn, count, head, place, words, latency, ring_nak_bound(words, qpn_slice(qpn) % 2 == 1));
+  endtask
+
+  // Two QPs keep sending past several wraps of their 64-entry ring with at most 32 messages outstanding. QP A's ACKs
+  // stay before msg_start, so its ring runs full and each new word takes the places of its oldest, and its PSNs
+  // pass 2^24. QP B empties its ring now and then. Whenever a word is spilled to index 0, NAKs go to the message
+  // at the old end of the ring and to the newest ring entry, and A gets one into a ring message that spans the PSN
+  // wrap. Last, QP C sends 69 messages without an ACK, past the limit of 36, and gets NAKs and a timeout into
+  // words that its ring can no longer name.
+  task automatic test_ring_wrap_nak();
+    qpn_t qpns [2];
+    qpn_t qpn;
+    qp_state qp;
+    message_t message;
+    int words;
+    int wraps [2];
+    int last_head [2];
+    int index;
+    bit straddle_done;
+    logic [31:0] status;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "RCC specification, Full ring: under the limit a word spilled into a full ring takes only acknowledged places, and Rewind: the request names the message holding the PSN";
+    qpns[0] = in_slice(0, 2800);
+    qpns[1] = in_slice(3, 2801);
+    set_up_qp(qpns[0], 24'hFF_FE80);
+    set_up_qp(qpns[1], 24'h12_3456);
+    straddle_done = 0;
+    foreach (qpns[row]) begin
+      qpn = qpns[row];
+      qp = model.get(qpn);
+      wraps[row] = 0;
+      words = 0;
+      while (wraps[row] < 3 && words < 80) begin
+        // four messages, one ring word once the slots are full
+        for (int message = 0; message < 4; message++) push_tx(qpn, 1 + (words + message) % 4);
+        wait_directed(200);
+        run_cycles(30);
+        words++;
+
+        // NAKs when the newest word went to index 0
+        if (ring_count[qpn] > 4 && (ring_head[qpn] + ring_count[qpn]) % 64 == 4) begin
+          wraps[row]++;
+          index = qp.messages.size() - ring_cached[qpn] - 5;
+          if (index >= 0) nak_wrap(qpn, qp.messages[index].end_psn, $sformatf("wrap %0d, index 60", wraps[row]));
+          index = qp.messages.size() - ring_cached[qpn] - 1;
+          nak_wrap(qpn, qp.messages[index].start_psn, $sformatf("wrap %0d, index 3", wraps[row]));
+        end
+
+        // NAK into a ring message across the PSN wrap
+        if (row == 0 && !straddle_done) begin
+          for (int position = 0; position < qp.messages.size() - ring_cached[qpn]; position++) begin
+            if (qp.messages[position].end_psn < qp.messages[position].start_psn) begin
+              nak_wrap(qpn, qp.messages[position].end_psn, "PSN wrap");
+              straddle_done = 1;
+              break;
+            end
+          end
+        end
+
+        // keep at most 32 outstanding, and empty B's ring every tenth word
+        if (row == 1 && words % 10 == 0) begin
+          push_ack(0, qpn, qp.messages[qp.messages.size() - ring_cached[qpn]].start_psn);
+        end else if (qp.messages.size() > 28) begin
+          push_ack(0, qpn, qp.messages[8].start_psn);
+        end
+        wait_directed(200);
+        run_cycles(20);
+      end
+      $display("[%0d] ring wrap: QP %0d, %0d words spilled, %0d wraps, ring of %0d entries from index %0d", cycle,
+               qpn, words, wraps[row], ring_count[qpn], ring_head[qpn]);
+      if (wraps[row] < 3) fail($sformatf("QP %0d: its ring wrapped only %0d times", qpn, wraps[row]));
+      push_ack(0, qpn, qp.snd_nxt);
+      wait_directed(200);
+      run_cycles(100);
+    end
+    if (!straddle_done) fail("no ring message of QP A spanned the PSN wrap");
+    expect_no_drop("ring wraps under the limit");
+
+    // past the limit: the 17th word goes into a full ring that no ACK has passed
+    model.rule = "RCC interface, Transmit events and STATUS: past the limit a NAK or timeout whose message the ring can no longer name gets an error request for its PSN with WQE index and offset 0, and spill_overflow is set by it and by a ring word spilled into a full ring that no ACK has passed since it began";
+    qpn = in_slice(1, 2802);
+    qp = model.get(qpn);
+    for (int message = 0; message < 68; message++) push_tx(qpn, 1);
+    wait_directed(1000);
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail("STATUS.spill_overflow set with 68 messages outstanding, before the ring was full");
+    push_tx(qpn, 1);
+    wait_directed(200);
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail("STATUS.spill_overflow clear after the 17th word went into a full ring");
+    $display("[%0d] past the limit: QP %0d, 69 messages outstanding, ring of %0d entries from index %0d, STATUS %h",
+             cycle, qpn, ring_count[qpn], ring_head[qpn], status);
+
+    // NAKs into the lost word and into a word the search does not reach, each setting spill_overflow again
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(40);
+    expect_error_at(qpn, qp.messages[0].start_psn, "NAK into the word that the 17th took");
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail("STATUS.spill_overflow clear after the error request for a lost word");
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(40);
+    set_timeout(40);
+    expect_error_at(qpn, qp.messages[10].start_psn, "NAK into a word older than the newest nine");
+    run_cycles(100);
+    apb_read(REG_STATUS, status);
+    if (!status[3]) fail("STATUS.spill_overflow clear after the error request for a word older than the newest nine");
+
+    // the timer expires with snd_una in that word
+    model.count_retry(qp);
+    model.expect_request(qp, model.make_request(RQ_ERROR, qp, qp.snd_una));
+    wait_requests("timeout with snd_una older than the newest nine words", 3000);
+    $display("[%0d] past the limit: timeout of QP %0d at snd_una %h answered, %0d requests checked", cycle, qpn,
+             qp.snd_una, model.request_count);
+    push_ack(0, qpn, qp.sent[qp.sent.size() - 69 + 40].start_psn);
+    wait_directed(200);
+    set_timeout(2000);
+
+    // a NAK into the newest nine words names its message
+    nak_wrap(qpn, qp.sent[qp.sent.size() - 69 + 41].start_psn, "past the limit, NAK into the newest nine words");
+    push_ack(0, qpn, qp.snd_nxt);
+    wait_directed(200);
+    run_cycles(100);
+    apb_write(REG_STATUS_CLR, 32'h8);
+    run_cycles(40);
+    apb_read(REG_STATUS, status);
+    if (status[3]) fail("STATUS.spill_overflow still set after STATUS_CLR");
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  // A NAK whose message a QP past its limit has lost is answered by an error request for its PSN.
+  task automatic expect_error_at(qpn_t qpn, psn_t psn, string where);
+    qp_state qp;
+    int last;
+    int latency;
+    qp = model.get(qpn);
+    push_ack(1, qpn, psn);
+    wait_directed(200);
+    last = qp.expected.size() - 1;
+    if (last < 0) begin
+      fail($sformatf("%s: the model expects no request", where));
+      return;
+    end
+    qp.expected[last].kind = RQ_ERROR;
+    qp.expected[last].wqe = '0;
+    qp.expected[last].offset = '0;
+    wait_requests(where, ring_nak_bound(9) + 200);
+    $display("[%0d] %s: QP %0d NAK at PSN %h, %0d requests checked", cycle, where, qpn, psn, model.request_count);
+  endtask
+
+  // Every slice gets QPs whose snd_nxt lies across the PSN space and its wrap. Each QP takes NAKs after
+  // snd_nxt, which change nothing, a NAK just before it, stale NAKs further back, and NAKs at snd_nxt, and the
+  // model checks every request and its retry count.
+  task automatic test_nak_past_nxt();
+    psn_t starts [16] = '{24'h00_0000, 24'hFF_FFFC, 24'hFF_FFFE, 24'h7F_FFFC, 24'h7F_FFFE, 24'h80_0000, 24'h3F_FFFF,
+                          24'h55_5555, 24'hAA_AAAA, 24'h0F_0F0F, 24'hF0_F0F0, 24'h12_3456, 24'hFE_DCBA, 24'h00_FFFE,
+                          24'hC0_0001, 24'h1F_FFF0};
+    qpn_t qpns [64];
+    psn_t next;
+    longint sent;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "Context updates: a NAK with p at snd_nxt or after it changes nothing more, and one before snd_nxt increments retry";
+    $display("[%0d] NAKs around snd_nxt: 16 QPs per slice, snd_nxt across the PSN space", cycle);
+
+    // set up and send two messages each
+    foreach (qpns[index]) begin
+      qpns[index] = in_slice(index / 16, 2500 + index);
+      set_up_qp(qpns[index], starts[index % 16]);
+    end
+    for (int message = 0; message < 2; message++) begin
+      foreach (qpns[index]) push_tx(qpns[index], 2);
+    end
+    wait_directed(2000);
+    run_cycles(200);
+
+    foreach (qpns[index]) begin
+      next = model.get(qpns[index]).snd_nxt;
+      sent = model.request_count;
+
+      // after snd_nxt
+      for (int bit_index = 0; bit_index < 23; bit_index++) push_ack(1, qpns[index], next + (psn_t'(1) << bit_index));
+      push_ack(1, qpns[index], next + 24'h7F_FFFF);
+
+      // just before snd_nxt, then stale
+      push_ack(1, qpns[index], next - 24'd1);
+      for (int bit_index = 1; bit_index < 24; bit_index++) push_ack(1, qpns[index], next - (psn_t'(1) << bit_index));
+
+      // at snd_nxt, twice, and after it once more
+      push_ack(1, qpns[index], next);
+      push_ack(1, qpns[index], next);
+      push_ack(1, qpns[index], next + 24'd1);
+      wait_directed(1000);
+      wait_requests($sformatf("NAKs around snd_nxt %h of QP %0d", next, qpns[index]), 1000);
+      run_cycles(20);
+      if (index % 16 == 15) begin
+        $display("[%0d] NAKs around snd_nxt: slice %0d done, %0d requests checked", cycle, index / 16,
+                 model.request_count);
+      end
+    end
+    model.rule = "";
+    drain(5000);
+  endtask
+
+  // In each slice in turn, eight helper QPs spill a word each while the context memory port gets no credit back
+  // for 400 cycles, so their writes take every credit. QP X then spills its first word, which waits in the spill
+  // collector, and a NAK into X's second message rewinds into that word. The ring read waits more than eight
+  // cycles, so it goes ahead of the write when the credits come back, and its lanes must come from the collector.
+  task automatic test_rewind_collector_word();
+    qpn_t helpers [8];
+    qpn_t qpn;
+    qp_state qp;
+    logic [31:0] word;
+    longint writes_before;
+    longint mark;
+    int waited;
+    int ahead;
+    set_timeout(2000);
+    run_cycles(400);
+    model.rule = "Spill collector: a ring read accepted while its word waits in the collector takes the collector's lanes, and by Context updates the NAK request names the WQE index of the message of p and the offset from its first PSN";
+    clear_ring_watch();
+    ring_watch = 1;
+    ahead = 0;
+    for (int round = 0; round < 4; round++) begin
+      qpn = in_slice(round, 2600 + round);
+      set_up_qp(qpn, psn_t'(24'h5C_3A10 + 24'h41_0F07 * round));
+      foreach (helpers[index]) helpers[index] = in_slice(index % 4, 2610 + 8 * round + index);
+
+      // fill the four slots of every QP
+      for (int message = 0; message < 4; message++) begin
+        foreach (helpers[index]) push_tx(helpers[index], 2);
+        push_tx(qpn, 1 + message);
+      end
+      wait_directed(2000);
+      run_cycles(300);
+
+      // spend every credit on the helpers' words
+      dma.credit_delay = 400;
+      writes_before = dma.writes;
+      foreach (helpers[index]) push_tx(helpers[index], 2);
+      wait_directed(1000);
+      waited = 0;
+      while (dma.writes - writes_before < 8 && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("[%0d] collector word, slice %0d: %0d helper words written, credits back in about 400 cycles", cycle,
+               round, dma.writes - writes_before);
+
+      // spill X's first word, then rewind into it
+      word = cm_spill_addr(qpn, 4'd0);
+      push_tx(qpn, 3);
+      wait_directed(200);
+      run_cycles(2);
+      mark = cycle;
+      qp = model.get(qpn);
+      $display("[%0d] collector word, slice %0d: NAK into the second of QP %0d's five messages", cycle, round, qpn);
+      push_ack(1, qpn, qp.messages[1].start_psn + 24'd1);
+      wait_directed(200);
+      dma.credit_delay = 1;
+
+      // see the read go ahead of the write
+      waited = 0;
+      while (!(ring_last_write.exists(word) && ring_last_write[word] > mark) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_requests($sformatf("collector word, slice %0d", round), 1000);
+      if (ring_last_read.exists(word) && ring_last_read[word] > mark && ring_last_write.exists(word) &&
+          ring_last_write[word] > mark && ring_last_read[word] < ring_last_write[word]) begin
+        $display("[%0d] collector word, slice %0d: word 0 of QP %0d read at cycle %0d, written at cycle %0d", cycle,
+                 round, qpn, ring_last_read[word], ring_last_write[word]);
+        ahead++;
+      end else begin
+        fail($sformatf("collector word, slice %0d: the ring read of QP %0d's word 0 did not go ahead of its write",
+                       round, qpn), 1);
+      end
+
+      // acknowledge everything
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+      foreach (helpers[index]) push_ack(0, helpers[index], model.get(helpers[index]).snd_nxt);
+      wait_directed(1000);
+      run_cycles(200);
+    end
+    $display("[%0d] collector word: %0d of 4 ring reads went ahead of their word's write, %0d requests checked",
+             cycle, ahead, model.request_count);
+    ring_watch = 0;
     model.rule = "";
     drain(5000);
   endtask
@@ -5789,11 +6528,18 @@ module rcc_tb;
       "acked_spill_rate": test_acked_spill_rate();
       "acked_spill_rate_16": test_acked_spill_rate_16();
       "spill_rate_200": test_spill_rate_200();
+      "spill_rate_200_nak": test_spill_rate_200_nak();
+      "ring_past_limit": test_ring_past_limit();
       "set_msg_start": test_set_msg_start();
       "collector_full": test_collector_full();
       "collector_held_word": test_collector_held_word();
       "refill_acked_spills": test_refill_acked_spills();
       "ack_after_snd_nxt": test_ack_after_snd_nxt();
+      "nak_ring_latency": test_nak_ring_latency();
+      "timeout_ring": test_timeout_ring();
+      "ring_wrap_nak": test_ring_wrap_nak();
+      "nak_past_nxt": test_nak_past_nxt();
+      "rewind_collector_word": test_rewind_collector_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     errors += model.errors + dma.errors;
