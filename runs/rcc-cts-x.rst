@@ -82,6 +82,15 @@ next placement, together with the armed table's and the fill engine's
 groups. The port groups lose most of their slack to the 5% derates on
 about 760 ps of insertion (runs/rcc-cts-v.rst).
 
+Picture
+-------
+
+The top after its tree (``make top-image LEVEL_IMAGE_STAGE=4_cts``), with
+the four slices around the spine, the miss queue macro at the west and the
+two segment buffers at the east. The image leaves the standard cells out.
+
+.. image:: rcc-cts-x.png
+
 What was not run
 ----------------
 
