@@ -73,7 +73,7 @@ typical-only views and are estimates.
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 36 of 36 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.6% and 99.4%; top 99.7% and 99.6% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20; top 25 of 30 and control 18 of 20 in the CI run of d3b762d, and `nak_past_nxt` and `rewind_collector_word` since catch two of its survivors (27 of 30 by those runs, the whole step not rerun) | `signoff run --only mutants`; the two cases run on the step's mutant build | yes, the top's by the two runs |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20 (CI run of d3b762d); top 27 of 30, control 18 of 20 (the step run on d756f6e, whose RTL and bench are this commit's) | `signoff run --only mutants` | yes |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL. Slice routed on the RTL of 2e8fde0 (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; on this RTL (run X) the slice's tree at +0.022 ns and the top's at -0.182 ns (placement estimates); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL; 55,954 placed in run W on ec35cd6; 60,517 (buffers and ties aside) in sign-off of run rcc_slice-flow-14's routed layout on the RTL of 2e8fde0; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
@@ -192,13 +192,12 @@ scratch probes that are not part of this commit:
   `window_bound` catches the window's QPN mutant only when the ACKs come 11
   to 41 cycles after the fill of the other QP is answered (it uses 26).
 - Of the top's mutant draw on this RTL, the CI run of d3b762d caught 25 of
-  30. Two of its survivors are caught since by `nak_past_nxt` (one node of
-  slice 2's PSN comparison tree for `psn_before_nxt` inverted, shown by a
-  NAK one PSN after `snd_nxt`) and `rewind_collector_word` (the spill
-  collector's `lookup_hit` reset condition inverted, shown by a rewind's
-  ring read that overtakes the spill write of its word), each run on the
-  step's mutant build; the whole step has not been rerun with them. Three
-  survive, read as not visible at the ports: slice 1's reset synchronizer
+  30. `nak_past_nxt` (one node of slice 2's PSN comparison tree for
+  `psn_before_nxt` inverted, shown by a NAK one PSN after `snd_nxt`) and
+  `rewind_collector_word` (the spill collector's `lookup_hit` reset
+  condition inverted, shown by a rewind's ring read that overtakes the
+  spill write of its word) catch two of its survivors, and the step run
+  again with them catches 27 of 30. Three survive, read as not visible at the ports: slice 1's reset synchronizer
   with its first stage stuck at 1 lets the slice leave reset one edge
   early, while the ports open only after every slice, the restart handshake
   and the configuration load are done; the inbox's spill kind compare with
