@@ -642,11 +642,9 @@ the input and output delays derived in the RCC specification.
      - in, out, in
      - transmit events (``event_t``)
    * - ``fill_valid``, ``fill_ready``, ``fill_kind[1:0]``,
-       ``fill_mshr[2:0]``, ``fill_skip[4:0]``, ``fill_qpn[23:0]``,
-       ``fill_data[127:0]``
+       ``fill_mshr[2:0]``, ``fill_qpn[23:0]``, ``fill_data[127:0]``
      - in, out, in
-     - install and replay beats. ``fill_skip`` carries no information
-       since the refill was removed, and the slice leaves it unconnected
+     - install and replay beats
    * - ``req_valid``, ``req_data[95:0]``, ``req_credit``
      - out, out, in
      - requests, in the ``rtx_data`` format, with the number of rewind

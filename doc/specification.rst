@@ -1579,7 +1579,7 @@ mouth of the 4.32 um channel between the two slices of a row, 0.5 um clear of
 the slices, on M3, M5 and M7, and their wires run down the channel to the
 spine. M7 alone has room for 33 pins there.
 
-A slice has 690 signal pins on its south edge (before mirroring), between the
+A slice has 694 signal pins on its south edge (before mirroring), between the
 macro columns with 2 um kept clear at each end. In 144 um that is 0.21 um per
 pin, more than four M5 tracks.
 

@@ -158,7 +158,6 @@ module rcc import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] fill_ready;
   logic [1:0] fill_kind [NUM_SLICES];
   logic [2:0] fill_mshr [NUM_SLICES];
-  logic [4:0] fill_skip [NUM_SLICES];
   logic [QPN_W-1:0] fill_qpn [NUM_SLICES];
   logic [127:0] fill_data [NUM_SLICES];
   logic [NUM_SLICES-1:0] install_valid;
@@ -486,7 +485,6 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[0]),
     .fill_kind(fill_kind[0]),
     .fill_mshr(fill_mshr[0]),
-    .fill_skip(fill_skip[0]),
     .fill_qpn(fill_qpn[0]),
     .fill_data(fill_data[0]),
     .req_valid(req_valid[0]),
@@ -535,7 +533,6 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[1]),
     .fill_kind(fill_kind[1]),
     .fill_mshr(fill_mshr[1]),
-    .fill_skip(fill_skip[1]),
     .fill_qpn(fill_qpn[1]),
     .fill_data(fill_data[1]),
     .req_valid(req_valid[1]),
@@ -584,7 +581,6 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[2]),
     .fill_kind(fill_kind[2]),
     .fill_mshr(fill_mshr[2]),
-    .fill_skip(fill_skip[2]),
     .fill_qpn(fill_qpn[2]),
     .fill_data(fill_data[2]),
     .req_valid(req_valid[2]),
@@ -633,7 +629,6 @@ module rcc import rcc_pkg::*; (
     .fill_ready(fill_ready[3]),
     .fill_kind(fill_kind[3]),
     .fill_mshr(fill_mshr[3]),
-    .fill_skip(fill_skip[3]),
     .fill_qpn(fill_qpn[3]),
     .fill_data(fill_data[3]),
     .req_valid(req_valid[3]),
@@ -742,20 +737,17 @@ module rcc import rcc_pkg::*; (
       .refill_valid(1'b0),
       .refill_grant(),
       .refill_count(3'd0),
-      .refill_skip(5'd0),
       .refill_qpn('0),
       .refill_data('0),
       .rewind_valid(1'b0),
       .rewind_grant(),
       .rewind_count(3'd0),
-      .rewind_skip(5'd0),
       .rewind_qpn('0),
       .rewind_data('0),
       .fill_valid(fill_valid[k]),
       .fill_ready(fill_ready[k]),
       .fill_kind(fill_kind[k]),
       .fill_mshr(fill_mshr[k]),
-      .fill_skip(fill_skip[k]),
       .fill_qpn(fill_qpn[k]),
       .fill_data(fill_data[k])
     );

@@ -19,20 +19,17 @@ module rcc_fill_queue import rcc_pkg::*; (
   input  logic refill_valid,
   output logic refill_grant,
   input  logic [2:0] refill_count,
-  input  logic [4:0] refill_skip,
   input  logic [QPN_W-1:0] refill_qpn,
   input  logic [127:0] refill_data,
   input  logic rewind_valid,
   output logic rewind_grant,
   input  logic [2:0] rewind_count,
-  input  logic [4:0] rewind_skip,
   input  logic [QPN_W-1:0] rewind_qpn,
   input  logic [127:0] rewind_data,
   output logic fill_valid,
   input  logic fill_ready,
   output logic [1:0] fill_kind,
   output logic [2:0] fill_mshr,
-  output logic [4:0] fill_skip,
   output logic [QPN_W-1:0] fill_qpn,
   output logic [127:0] fill_data
 );
@@ -42,7 +39,6 @@ module rcc_fill_queue import rcc_pkg::*; (
   typedef struct packed {
     fill_kind_t kind;
     logic [2:0] mshr;
-    logic [4:0] skip;
     logic [QPN_W-1:0] qpn;
     logic [127:0] data;
   } beat_t;
@@ -80,13 +76,13 @@ module rcc_fill_queue import rcc_pkg::*; (
   // form beats
   // The first beat is chosen by the valids alone, in the grant order, so the space test stays off the data.
   always_comb begin
-    replay_beat = '{kind: FB_REPLAY, mshr: replay_mshr, skip: 5'd0, qpn: replay_event[47:24], data: {64'd0, replay_event}};
-    first_beat = '{kind: FB_INSTALL_CTX, mshr: install_mshr, skip: 5'd0, qpn: install_qpn, data: install_ctx};
-    second_beat = '{kind: FB_INSTALL_BND, mshr: install_mshr, skip: 5'd0, qpn: install_qpn, data: install_bnd};
+    replay_beat = '{kind: FB_REPLAY, mshr: replay_mshr, qpn: replay_event[47:24], data: {64'd0, replay_event}};
+    first_beat = '{kind: FB_INSTALL_CTX, mshr: install_mshr, qpn: install_qpn, data: install_ctx};
+    second_beat = '{kind: FB_INSTALL_BND, mshr: install_mshr, qpn: install_qpn, data: install_bnd};
     if (!install_valid && refill_valid) begin
-      first_beat = '{kind: FB_REFILL, mshr: refill_count, skip: refill_skip, qpn: refill_qpn, data: refill_data};
+      first_beat = '{kind: FB_REFILL, mshr: refill_count, qpn: refill_qpn, data: refill_data};
     end else if (!install_valid && rewind_valid) begin
-      first_beat = '{kind: FB_REFILL, mshr: rewind_count, skip: rewind_skip, qpn: rewind_qpn, data: rewind_data};
+      first_beat = '{kind: FB_REFILL, mshr: rewind_count, qpn: rewind_qpn, data: rewind_data};
     end
   end
 
@@ -152,7 +148,6 @@ module rcc_fill_queue import rcc_pkg::*; (
   assign fill_valid = count != 3'd0;
   assign fill_kind = entry[0].kind;
   assign fill_mshr = entry[0].mshr;
-  assign fill_skip = entry[0].skip;
   assign fill_qpn = entry[0].qpn;
   assign fill_data = entry[0].data;
 

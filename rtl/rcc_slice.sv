@@ -27,7 +27,6 @@ module rcc_slice
   output logic fill_ready,
   input  logic [1:0] fill_kind,
   input  logic [2:0] fill_mshr,
-  input  logic [4:0] fill_skip,
   input  logic [23:0] fill_qpn,
   input  logic [127:0] fill_data,
 
