@@ -133,12 +133,20 @@ slice-route:
 # delay's reference pin, the ECO's timer does), and the slew
 # bound of 290 ps the same gap under the 320 ps limit. The swaps are applied
 # in a session of their own, because extraction drops the router's patches.
+# The clock slew pass times the typical corner alone, where sign-off bounds
+# register clock pins by 60 ps, and keeps 5 ps under that bound for the gap
+# between its extraction and sign-off's.
+SLICE_ECO_CLOCK_SETTINGS ?= RCC_ECO_CLOCK_SLEW_PS=55 RCC_ECO_SDC=$(FLOW_ROOT)/sdc/rcc_slice_func.sdc
 SLICE_ECO_SETTINGS ?= RCC_ECO_SETUP_MARGIN=30 RCC_ECO_HOLD_MARGIN=5 RCC_ECO_SLEW_PS=290 \
 	RCC_ECO_SDC=$(FLOW_ROOT)/sdc/rcc_slice_func.sdc
 
 slice-eco:
+	set -o pipefail; $(call flow_script,rcc_slice,5_3_fillcell.odb,../flow/common/eco_clock.tcl,,\
+	  RCC_CORNER=typical RCC_ECO_CLOCK_SWAPS=$(FLOW_WORK)/rcc_slice/eco_clock_swaps.txt $(SLICE_ECO_CLOCK_SETTINGS)) 2>&1 \
+	  | tee $(FLOW_WORK)/rcc_slice/eco.log
 	set -o pipefail; $(call flow_script,rcc_slice,5_3_fillcell.odb,../flow/common/eco.tcl,,\
-	  RCC_ECO_SWAPS=$(FLOW_WORK)/rcc_slice/eco_swaps.txt $(SLICE_ECO_SETTINGS)) 2>&1 | tee $(FLOW_WORK)/rcc_slice/eco.log
+	  RCC_ECO_PRESWAPS=$(FLOW_WORK)/rcc_slice/eco_clock_swaps.txt \
+	  RCC_ECO_SWAPS=$(FLOW_WORK)/rcc_slice/eco_swaps.txt $(SLICE_ECO_SETTINGS)) 2>&1 | tee -a $(FLOW_WORK)/rcc_slice/eco.log
 	set -o pipefail; RCC_ODB=$(call results,rcc_slice)/5_3_fillcell.odb RCC_ECO_ODB=$(call results,rcc_slice)/5_route.odb \
 	  RCC_ECO_SWAPS=$(FLOW_WORK)/rcc_slice/eco_swaps.txt \
 	  openroad -no_init -exit $(FLOW_ROOT)/common/eco_apply.tcl 2>&1 | tee -a $(FLOW_WORK)/rcc_slice/eco.log

@@ -52,9 +52,24 @@ proc masters {} {
   return $state
 }
 
-extract_routes
-report_slack "as routed"
 set before [masters]
+
+# Apply the swaps of the clock slew pass (eco_clock.tcl) first, so that the
+# passes below time the tree as it will be
+if {[info exists ::env(RCC_ECO_PRESWAPS)]} {
+  set in [open $::env(RCC_ECO_PRESWAPS)]
+  set count 0
+  while {[gets $in line] >= 0} {
+    lassign $line name master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    incr count
+  }
+  close $in
+  puts "ECO applied $count clock slew swaps"
+}
+
+extract_routes
+report_slack "at start"
 
 # Swap thresholds by hand rather than by the resizer. With the resizer, whose
 # swaps need an incremental global route open, every net on a swapped cell

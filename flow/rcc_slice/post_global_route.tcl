@@ -13,7 +13,11 @@ estimate_parasitics -global_routing
 # its extraction still read 324 ps on a net of 26 loads that the global
 # routes put at 240 ps (1.35 times). A net of more than 40 loads above 200 ps
 # is split, and one of more than 20 loads above 225 ps, where a fanout bound
-# for every net had cost 0.2 ns of setup.
+# for every net had cost 0.2 ns of setup. A net of more than 40 loads whose
+# loads span more than 100 um (width and height of their box) is split
+# whatever its slew: the global routes put the forwarding select of run
+# rcc_slice-flow-15's first route (44 loads over 128 um) at 48 ps, and its
+# extraction read 334 ps at a far buffer, behind 111 ps of wire.
 # The legalizer places each new buffer, and a first detailed placement sets
 # it up; the placement is legal, so no cell moves.
 global_route -start_incremental
@@ -35,13 +39,21 @@ foreach net [$block getNets] {
     continue
   }
   set worst 0
+  set xs {}
+  set ys {}
   foreach iterm $loads {
     set slew [get_property [get_pins [$iterm getName]] slew_max]
     if {$slew > $worst} {
       set worst $slew
     }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
   }
-  if {$worst <= ([llength $loads] > 40 ? 200 : 225)} {
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set wide [expr {[llength $loads] > 40 && $span > 100.0}]
+  if {!$wide && $worst <= ([llength $loads] > 40 ? 200 : 225)} {
     continue
   }
 
@@ -77,9 +89,49 @@ foreach net [$block getNets] {
       -buffer_name split_buf${split_count}_$side -net_name split_net${split_count}_$side \
       -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
   }
-  puts [format "Split %s, %d loads at %.0f ps" $name [llength $loads] $worst]
+  puts [format "Split %s, %d loads at %.0f ps over %.1f um" $name [llength $loads] $worst $span]
 }
 puts "Split $split_count wide nets"
+
+# Give each scan input that ends a hold path under twice the flow's hold
+# margin a delay cell of its own, ahead of the repairs below, which then time
+# the slice with these cells in place. A scan input fed straight from the
+# chain's previous flop has no logic of its own, so the repair leaves it at the
+# margin, where the clock skew between the two flops alone sets its slack,
+# and the extracted clock wires can take more than the margin from it. The
+# routed ECO's threshold swaps can't delay a path that has no cell. Each
+# delay cell starts as the smallest and grows until the estimate keeps the
+# margin.
+set scan_hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
+set delay_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set scan_hold_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max $scan_hold_margin -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    lappend scan_hold_pins [get_full_name $pin]
+  }
+}
+set scan_hold_count 0
+foreach pin_name $scan_hold_pins {
+  set pin [get_pins $pin_name]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  incr scan_hold_count
+  set buffer [insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins $pin \
+    -buffer_name scan_hold_buf -net_name scan_hold_net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set buffer_name [get_full_name $buffer]
+  foreach master [lrange $delay_masters 1 end] {
+    if {[get_property $pin slack_min] >= $scan_hold_margin} {
+      break
+    }
+    replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$master] 0]
+  }
+  puts [format "Scan hold: %s behind %s, %.1f ps" $pin_name [get_property [get_cells $buffer_name] ref_name] \
+    [get_property $pin slack_min]]
+}
+puts "Scan hold: $scan_hold_count delay cells on scan inputs under $scan_hold_margin ps"
+
 global_route -end_incremental
 estimate_parasitics -global_routing
 
