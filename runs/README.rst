@@ -523,6 +523,24 @@ of violations at the end of detailed routing.
      - not routed
      - not routed
      - 18,867.5
+   * - rcc_slice-flow-16 (run 15, RTL of d1c7fc2, delay cells on scan inputs after the global route's repairs)
+     - slice
+     - routed, routed ECO, GDS; sign-off of slack, clocks and electrical
+     - -0.023 (sign-off, extracted; -0.029 at global route)
+     - -0.160 (sign-off)
+     - +0.001 (sign-off, extracted)
+     - none
+     - 0
+     - 8,932.4
+   * - rcc_slice-flow-16 (run 16, the same tree, wide nets split by span, delay cells before the repairs)
+     - slice
+     - routed, routed ECO, GDS, views, whole sign-off run
+     - +0.027 (sign-off, extracted; +0.019 at global route)
+     - 0 (sign-off)
+     - +0.005 (sign-off, extracted)
+     - none
+     - 0
+     - 8,926.2
 
 Cell counts
 -----------

@@ -9,19 +9,19 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-14, on the RTL of commit 2e8fde0](runs/rcc_slice-route-14.png)
+![Slice routed, run rcc_slice-flow-16, on this commit's RTL](runs/rcc_slice-route-16.png)
 
-The design is **not signed off**, and neither level has been laid out on
-this commit's RTL. The last finished layouts are of earlier RTL: the slice
-of run rcc_slice-flow-14 (commit 2e8fde0), routed, whose whole sign-off
-run met setup (+0.032 ns at SS) and hold (+0.005 ns at FF) in every mode
-and missed only size (runs/rcc_slice-flow-14.rst), and the top of run M
-(commit 2de78c2), routed before the design repairs, with SIGNOFF FAIL
-(runs/rcc-signoff-m.rst). On this commit's RTL and outlines, run X placed
-the slice at -0.002 ns and built its tree at +0.022 ns, and placed the top
-at -0.003 ns, with its tree at -0.182 ns over 335 endpoints on the
-placement estimate (runs/rcc-cts-x.rst). No level of this RTL has been
-routed.
+The design is **not signed off**. The slice is routed on this commit's RTL
+(run rcc_slice-flow-16, every stage at eight threads as `make slice-flow`
+runs it), and its whole sign-off run ends SIGNOFF OPEN with size as its
+only open item: setup +0.027 ns at SS and hold +0.005 ns at FF in every
+mode, clock slew 53.6 ps at TT (runs/rcc_slice-flow-16.rst). The top is not
+laid out on this RTL. Its last routed layout is run M's (commit 2de78c2),
+from before the design repairs, with SIGNOFF FAIL (runs/rcc-signoff-m.rst).
+Run X placed the top at -0.003 ns on the RTL of commit f2707c2, which
+differs from this commit's only by the slice's unread `fill_skip` port,
+and built its tree at -0.182 ns over 335 endpoints on the placement
+estimate (runs/rcc-cts-x.rst).
 
 The RTL carries the design repairs of the spill ring and the rewind engine,
 the evicted-armed table's overflow ring, the order of injected timeouts, the
@@ -48,17 +48,18 @@ Bench figures come from the bench's runs on this commit's RTL (seed 1),
 coverage and mutant figures from the sign-off steps of `make ci` run on
 this commit's RTL in a clean clone, and the synthesis counts from `make
 slice-synth` and `make top-synth` on this commit's RTL. Slice layout
-figures come from run rcc_slice-flow-14 on the RTL of commit 2e8fde0 and
-its whole sign-off run (`runs/signoff.csv`), and top layout figures from
-run M on the RTL before the design repairs and its whole sign-off run
-(runs/rcc-signoff-m.rst). Run X's figures are of this commit's RTL, run
-W's and run V's of commit ec35cd6. Flow figures rest on the macros'
+figures come from run rcc_slice-flow-16 on this commit's RTL and its whole
+sign-off run (`runs/signoff.csv`), and top layout figures from run M on
+the RTL before the design repairs and its whole sign-off run
+(runs/rcc-signoff-m.rst). Run X's figures are of commit f2707c2's RTL,
+which differs from this commit's only by the slice's unread `fill_skip`
+port, run W's and run V's of commit ec35cd6. Flow figures rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 | bench `+test=workload` | yes |
+| Transmit events per 1,000 cycles, same run | at least 1,000 | 999 (17,999 in 18,000 cycles: slice 0's transmit FIFO stood full for four cycles while its bank half 1 had no write buffer room, and `tx_ready` fell once) | bench `+test=workload`; `signoff/pending` | no |
 | Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 969 to 1,000 ACK and 984 to 997 TX over `+traffic_seed=1` to `8` (992 and 990 with seed 1) | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
 | Both ports, 100 cached QPs with 5 messages outstanding each and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000. The context memory port carries 243 and 260 requests per 1,000 cycles, all of them whole ring words | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
@@ -68,22 +69,22 @@ typical-only views and are estimates.
 | Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles (at least 1,990) | 2,000 and 2,000, 500 ring writes and no read; with the transmit events of the two QPs in random order and both lines in one bank half, 2,000 ACK and 1,996 to 2,000 TX in each of six pairs of sets | bench `+test=hot_qp_pair`, `+test=hot_qp_pair_half` | yes |
 | Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 436 to 444 ring writes and no read | bench `+test=hot_qp_lag` | yes |
 | Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 499 to 500 ring writes and no read | bench `+test=hot_qp_pair_lag` | yes |
-| Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
+| Hit rate of the workload | at most 95% | 94% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 against the specification's 70 for longer searches, with the bench's context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency` | yes, for NAKs into cached messages only |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 36 of 36 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
 | Line and branch coverage | at least 90% each | slice 99.6% and 99.4%; top 99.7% and 99.6% | `signoff run --only coverage` | yes |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20 (CI run of d3b762d); top 27 of 30, control 18 of 20 (the step run on d756f6e, whose RTL and bench are this commit's) | `signoff run --only mutants` | yes |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | not laid out on this RTL. Slice routed on the RTL of 2e8fde0 (run rcc_slice-flow-14): +0.032 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; on this RTL (run X) the slice's tree at +0.022 ns and the top's at -0.182 ns (placement estimates); top routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-14.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL; 55,954 placed in run W on ec35cd6; 60,517 (buffers and ties aside) in sign-off of run rcc_slice-flow-14's routed layout on the RTL of 2e8fde0; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-14.rst | no |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-16): +0.027 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top not laid out on this RTL: its tree at -0.182 ns on f2707c2 (run X, placement estimate), and routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-16.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL (57,845 in sign-off's count of run rcc_slice-flow-16's synthesis); 52,623 (buffers and ties aside) in sign-off of that run's routed layout; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-16.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.0% of 25,528 um2 on this RTL (synthesized cells and macros); 54.2% in run rcc_slice-flow-14 (2e8fde0) | CI floorplan check | yes |
+| Slice utilization at the start | 53% | 53.0% of 25,528 um2 on this RTL (synthesized cells and macros) | CI floorplan check | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
-| SLVT share of cells | at most 32% | slice 17.9% routed after the ECO (run rcc_slice-flow-14, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
-| Hold buffers and delay cells | under 10% of area | slice 4.9% routed (run rcc_slice-flow-14, stage report); on this RTL after the clock tree of run X, slice 4.4% and top 5.0%; top 7.0% in run U, 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-14.rst, runs/rcc-cts-x.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| SLVT share of cells | at most 32% | slice 16.9% routed after the ECO (run rcc_slice-flow-16, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-16.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
+| Hold buffers and delay cells | under 10% of area | slice 6.2% routed (run rcc_slice-flow-16, stage report, with 2,201 delay cells on scan inputs); after the clock tree of run X, slice 4.4% and top 5.0%; top 7.0% in run U, 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-16.rst, runs/rcc-cts-x.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Scan chains per level balanced | within 5% | slice 4 chains of 2,584 to 2,585 flops in run rcc_slice-flow-14 (2e8fde0); before the repairs: top 4 chains of 6,664 to 6,665 on the routed top; all 20 chains shift through on the routed flat netlists | `make check-scan-chains`, `make check-scan-shift`, runs/rcc-signoff-m.rst | yes |
-| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.257% (1.8 mV) over its M6 pins (run rcc_slice-flow-14); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-14 and of run M (`make check-ir-drop`) | no |
+| Static IR drop per rail, bumps at 50 um pitch | slice 0.5%, top 1.9% | slice 0.229% (1.6 mV, VSS) over its M6 pins (run rcc_slice-flow-16); top not run on the 50 um array, and with bumps 25 um apart 9.33% on VSS and 1.08% on VDD before the repairs (static, estimates: the macros' power comes from their Liberty only) | whole sign-off runs of rcc_slice-flow-16 and of run M (`make check-ir-drop`) | no |
 | Murphi models | no error within 5 minutes each | messages 93 s, with `rst_n` 8 s, pipeline 57 s, ring 2 s (4 threads), no error; all fifteen variants fail with their counterexamples; the message model does not model the other design repairs (doc/models.rst) | `make model`, `make model-variants` | yes |
 
 ## What is closed and what is open
@@ -102,9 +103,10 @@ the twelve fill slots and the MSHRs.
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-- Layout of both levels on this RTL, with the top's 50 um bump array, and
-  the whole sign-off run of each in every mode. Run X on this RTL and its
-  outlines built the slice's tree at +0.022 ns and the top's at -0.182 ns
+- Layout of the top on this RTL, with its 50 um bump array, and its whole
+  sign-off run in every mode; the top's figures in `runs/signoff.csv` are
+  still run M's (`signoff/pending`, row `rcc:record`). Run X on the RTL of
+  f2707c2 and this commit's outlines built the top's tree at -0.182 ns
   over 335 endpoints, with the registers spread over 81 ps by the tree
   scripts of run V (runs/rcc-cts-x.rst, runs/rcc-cts-v.rst). The transmit
   skids' gate enables from `tx_valid` and the miss queue's list select into
@@ -114,6 +116,10 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 - Size: the slice (57,850 synthesized cells against at most 36,000) and
   the top's own logic (102,730 synthesized cells against at most
   24,000).
+- The transmit rate of the design bench's workload run: 17,999 transmit
+  events in 18,000 cycles, 999 per 1,000 against at least 1,000, where
+  slice 0's bank half 1 had no write buffer room for four cycles. The ACK
+  port takes 1,000.
 - Throughput at 94% hits with context memory at 30 to 80 cycles
   (`workload_95`, review row L14) and with the first fills inside the
   measured rounds (`spill_cold`, row L15). Sixteen MSHRs per slice, a
@@ -122,7 +128,11 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   review of those rules found a deadlock between the install hold, the
   installs' start order and the full start queue, and an install hold that
   ACK traffic alone can keep up, so they are not in this RTL.
-- `make signoff` has not run from a clean checkout to its end.
+- `make signoff` ran from a clean checkout of commit 5ce4068 to its end
+  and did not pass. On this commit its slice part was run stage by stage
+  (run rcc_slice-flow-16, the same targets and thread count) with its whole
+  sign-off run; its top part and `make checks` were not run on this
+  commit.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
 scratch probes that are not part of this commit:
@@ -367,7 +377,7 @@ Other targets:
 |---|---|
 | `make model` | the three Murphi models (about 5 minutes, outside CI) |
 | `make model-variants` | the fourteen model variants, each of which must fail with its counterexample |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `slice-eco` repairs setup and slew on the routed slice by threshold swaps alone and applies them to the routed database in a session of its own, which keeps every wire and patch; `make slice-flow` runs them all |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-gds`, `slice-views` | the slice flow stage by stage, each from the database of the stage before; `slice-eco` first moves the drivers of clock nets with a register clock pin over 55 ps at TT one threshold faster (a session at TT alone), then repairs setup, slew and hold on the routed slice by threshold swaps alone, and applies all swaps to the routed database in a session of its own, which keeps every wire and patch; `make slice-flow` runs them all |
 | `make top-slice-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top flow stage by stage (add `TOP_RESUME=1` to start a stage from the database already built instead of remaking the stages before it); `top-final-reports` gives the final stage's figures alone; `top-slice-cell` moves the routed top's slices to the routed slice's LEF cell where only the cell's obstructions differ (`top-final` runs it); `top-bumps` writes the bump feed points for sign-off |
 | `make checks`, `make checks-bad` | the project's own checks on the routed databases (scan shift and chains, cell mix, placed count, IR drop shares, flat timing, MBIST from the TAP), and each on its bad input |
 | `make scan-definitions` | the scan chain definitions for hand-off, traced from the databases into `build/checks/` |
@@ -381,18 +391,19 @@ hand-off views of `rcc` into `build/views/`: the GDS, the abstract LEF, a
 Liberty view for each corner (each written in an OpenROAD session of its
 own, from constraints without driving cells), the routed netlist, its SPEF
 and a plain SDC for each mode. On a built tree, `make top-views` writes the
-views without remaking the top. `make signoff` has not run from a clean
-checkout to its end; `make top-views` ran on run M's routed database (11
+views without remaking the top. `make signoff` ran from a clean checkout
+of commit 5ce4068 to its end and did not pass; `make top-views` ran on run M's routed database (11
 minutes at 2 threads). From the stages that ran, `make signoff` needs
-about 2.7 hours for the slice (run rcc_slice-flow-13, by its logs' times:
-synthesis about 6 minutes, floorplan and placement with its repair 19 at
-six threads, tree 17 at six, global route with its split, setup and hold
-repair 28 at eight, detailed route 61 at eight, ECO 9 at six, final stage,
-GDS and views about 26 at eight) and about 6 hours for the top (run M, by its result files' times:
+about 2 hours for the slice at eight threads (by the logs' times:
+synthesis through the tree with its stage reports about 25 minutes in run
+rcc_slice-flow-15; in run rcc_slice-flow-16, global route with its split,
+delay cells, setup and hold repair 16, detailed route 54, the two ECO
+sessions about 10, final stage, GDS and views about 20) and about 6 hours for the top (run M, by its result files' times:
 synthesis and floorplan under 30 minutes, placement with its repair 41,
 tree 17, global route 22, detailed route 4 hours 19 minutes at 12 threads,
 fill, final report and GDS 14). The slice's whole
-sign-off run takes about 25 minutes at 8 jobs (run 13), the top's 146 minutes at
+sign-off run took 30 minutes at 8 jobs (run 16, on a machine also running
+a flow), the top's 146 minutes at
 10 jobs (run M, on a machine also running the project's checks), and the
 project's checks about an hour (flat timing's nine sessions about 45
 minutes at two at a time).
