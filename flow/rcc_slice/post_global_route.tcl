@@ -15,9 +15,9 @@ estimate_parasitics -global_routing
 # is split, and one of more than 20 loads above 225 ps, where a fanout bound
 # for every net had cost 0.2 ns of setup. A net of more than 40 loads whose
 # loads span more than 100 um (width and height of their box) is split
-# whatever its slew: the global routes put the forwarding select of run
-# rcc_slice-flow-15's first route (44 loads over 128 um) at 48 ps, and its
-# extraction read 334 ps at a far buffer, behind 111 ps of wire.
+# whatever its slew, because the global routes can put such a net well under
+# the bound while its extracted wires break the slew limit and setup
+# (runs/rcc_slice-flow-16.rst).
 # The legalizer places each new buffer, and a first detailed placement sets
 # it up; the placement is legal, so no cell moves.
 global_route -start_incremental
