@@ -78,10 +78,13 @@ Stages
      - 353.5 to 465.9, 112.4
 
 Run 15's worst paths all started at ``forward3[1]``, whose inverter drove
-the forwarding select, 44 loads over 128 um. Sign-off's extraction read
-110.8 ps of wire from that inverter to a placement buffer 89 um away, and
-352 ps of slew at that buffer's input at SS, where the global routes had put
-the net under the split rule's 200 ps. Run 16's span rule splits that net,
+the forwarding select (net ``_04418_``), 44 loads over 128 um. In an
+OpenSTA session on the final stage's own extraction (``6_final.spef``, SS),
+110.8 ps of wire lay between that inverter and a placement buffer 89 um
+away, with 334.5 ps of slew at that buffer's input, and sign-off read up to
+352 ps at SS on three placement buffers of the same net. The global routes
+had put the net at 186 ps, under the split rule's 200 ps (run 16's split
+line, on the same placement and global route). Run 16's span rule splits that net,
 and its worst paths run from ``forward3[14]`` to the credit counters at
 +0.027 ns.
 
