@@ -289,6 +289,29 @@ module rcc_tb;
   // drawn at random for each ACK.
   int ack_lag_max = 0;
 
+  // With ack_at_random set, each ACK goes to a pool QP drawn at random, whatever QP sent last, so that an ACK
+  // often follows a transmit event of another QP. A third of these ACKs acknowledge every message taken at least
+  // lag_cycles before, and the rest acknowledge the messages up to one drawn among the newest 30 of those still
+  // outstanding. A QP with none of them outstanding gets an ACK at snd_una, which acknowledges nothing.
+  bit ack_at_random = 0;
+
+  function bit make_random_ack(output logic [63:0] data);
+    qp_state qp;
+    psn_t visible;
+    int span;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      qp = model.get(pick_qpn());
+      if (qp.failed || !model.eligible(qp.qpn)) continue;
+      visible = model.visible_next(qp.qpn, lag_cycles);
+      span = int'(psn_t'(visible - qp.snd_una));
+      if (span > 30) span = 30;
+      if (span == 0 || $urandom_range(2) == 0) data = ack_event(0, qp.qpn, visible);
+      else data = ack_event(0, qp.qpn, visible - psn_t'($urandom_range(span - 1)));
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // next ACK or NAK of the random profile
   // An ACK or NAK names only messages whose transmit event was taken at least lag_cycles before it.
   function bit make_ack(output logic [63:0] data);
@@ -299,7 +322,8 @@ module rcc_tb;
     int span;
     int lag;
     if (lag_override > 0) lag_cycles = lag_override;
-    for (int attempt = 0; attempt < 8 && candidates.size() > 0; attempt++) begin
+    if (ack_at_random && make_random_ack(data)) return 1;
+    for (int attempt = 0; attempt < 8 && candidates.size() > 0 && !ack_at_random; attempt++) begin
       if (candidates[0].cycle + lag_cycles > cycle + 1) break;
       candidate = candidates.pop_front();
       qp = model.get(candidate.qpn);
@@ -4812,17 +4836,20 @@ module rcc_tb;
     stall_limit = 0;
   endtask
 
-  // One or two QPs of one slice, none cached at the start, take an ACK and a transmit event in every cycle, the
-  // transmit events of two QPs in turn, or each to either QP at random with in_turn clear. The QPs sit in sets 77
-  // and 13 unless given. Messages are one PSN long, every ACK names a PSN sent stream_lag cycles before or earlier,
-  // and at most 30 messages are outstanding per QP. Both ports are counted over 2,000 cycles after 1,000 of
-  // warm-up. With spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that the line spills
-  // and refills run, and transmit events then pause until every message is acknowledged. With lag_max set, every
-  // ACK also leaves 0 to lag_max of its QP's newest messages unacknowledged, and up to the specification's 36
-  // messages may be outstanding.
-  task automatic hot_stream(string name, int count, int stream_lag, int spill_lag, int slice = 1, int lag_max = 0,
-                            int first_set = 77, int second_set = 13, bit in_turn = 1);
-    qpn_t hot [2];
+  // One to four QPs of one slice, one in each listed set, none cached at the start, take an ACK and a transmit
+  // event in every cycle, the transmit events of the QPs in turn, or each to any QP at random with in_turn clear.
+  // Messages are one PSN long, every ACK names a PSN sent stream_lag cycles before or earlier, and at most 30
+  // messages are outstanding per QP. Both ports are counted over 2,000 cycles after 1,000 of warm-up. With
+  // spill_lag set, the first 500 cycles of the warm-up run at that ACK lag, so that the line spills and refills
+  // run, and transmit events then pause until every message is acknowledged. With lag_max set, every ACK also
+  // leaves 0 to lag_max of its QP's newest messages unacknowledged, and up to the specification's 36 messages may
+  // be outstanding. With random_acks set, each ACK goes to a QP drawn at random (see make_random_ack).
+  task automatic hot_stream(string name, int sets [$], int stream_lag, int spill_lag, int slice = 1, int lag_max = 0,
+                            bit in_turn = 1, bit random_acks = 0);
+    psn_t start_psns [4] = '{24'h9D_3D00, 24'h5A_0F00, 24'h31_C700, 24'hE4_6A00};
+    qpn_t hot [$];
+    int count;
+    int outstanding;
     longint start_cycle;
     longint ack_start;
     longint tx_start;
@@ -4838,15 +4865,16 @@ module rcc_tb;
 
     // arm only once the model no longer allows the old TIMEOUT
     run_cycles(400);
-    hot[0] = in_slice(slice, first_set);
-    hot[1] = in_slice(slice, second_set);
+    count = sets.size();
     pool.delete();
-    for (int index = 0; index < count; index++) begin
-      set_up_qp(hot[index], index == 0 ? 24'h9D_3D00 : 24'h5A_0F00);
+    foreach (sets[index]) begin
+      hot.push_back(in_slice(slice, sets[index]));
+      set_up_qp(hot[index], start_psns[index]);
       pool.push_back(hot[index]);
     end
     $display("[%0d] %s: %0d QP of slice %0d, not cached, at one ACK and one TX per cycle", cycle, name, count, slice);
     tx_in_turn = in_turn;
+    ack_at_random = random_acks;
     max_outstanding = lag_max > 0 ? 36 : 30;
     max_length = 1;
     filler_acks = 1;
@@ -4882,9 +4910,11 @@ module rcc_tb;
     tx_stall_start = tx_stall_cycles;
     for (int block = 0; block < 4; block++) begin
       run_cycles(500);
+      outstanding = 0;
+      foreach (hot[index]) outstanding += model.outstanding(hot[index]);
       $display("[%0d] %s: %0d ACK and %0d TX in %0d cycles, %0d messages outstanding, %0d context memory reads and %0d writes",
-               cycle, name, ack_accepted - ack_start, tx_accepted - tx_start, cycle - start_cycle,
-               model.outstanding(hot[0]) + (count > 1 ? model.outstanding(hot[1]) : 0), dma.reads, dma.writes);
+               cycle, name, ack_accepted - ack_start, tx_accepted - tx_start, cycle - start_cycle, outstanding,
+               dma.reads, dma.writes);
     end
     acks = ack_accepted - ack_start;
     transmits = tx_accepted - tx_start;
@@ -4906,6 +4936,8 @@ module rcc_tb;
     stop_traffic();
     tx_in_turn = 0;
     ack_lag_max = 0;
+    ack_at_random = 0;
+    candidates.delete();
     wait_directed(500);
     run_cycles(200);
     apb_read(REG_STATUS, status);
@@ -4919,13 +4951,13 @@ module rcc_tb;
   // a QP alone in its slice
   task automatic test_hot_qp_alone();
     void'(reseed(5));
-    hot_stream("hot_qp_alone", 1, 12, 20);
+    hot_stream("hot_qp_alone", '{77}, 12, 20);
   endtask
 
   // two QPs of one slice
   task automatic test_hot_qp_pair();
     void'(reseed(1));
-    hot_stream("hot_qp_pair", 2, 4, 0);
+    hot_stream("hot_qp_pair", '{77, 13}, 4, 0);
   endtask
 
   // one QP alone in its slice, with ACKs up to 30 messages behind, in each slice in turn
@@ -4933,7 +4965,7 @@ module rcc_tb;
     void'(reseed(1));
     for (int slice = 0; slice < 4; slice++) begin
       $display("[%0d] hot_qp_lag: round %0d of 4", cycle, slice + 1);
-      hot_stream("hot_qp_lag", 1, 1, 0, slice, 30);
+      hot_stream("hot_qp_lag", '{77}, 1, 0, slice, 30);
     end
   endtask
 
@@ -4942,7 +4974,7 @@ module rcc_tb;
     void'(reseed(1));
     for (int slice = 0; slice < 4; slice++) begin
       $display("[%0d] hot_qp_pair_lag: round %0d of 4", cycle, slice + 1);
-      hot_stream("hot_qp_pair_lag", 2, 1, 0, slice, 30);
+      hot_stream("hot_qp_pair_lag", '{77, 13}, 1, 0, slice, 30);
     end
   endtask
 
@@ -4970,7 +5002,7 @@ module rcc_tb;
       $display("[%0d] hot_qp_pair_half: round %0d of %0d, sets %0d and %0d, bank halves %0d and %0d", cycle, round + 1,
                first_sets.size(), first_sets[round], second_sets[round], first_sets[round] / 64,
                second_sets[round] / 64);
-      hot_stream("hot_qp_pair_half", 2, 4, 0, 1, 0, first_sets[round], second_sets[round], 0);
+      hot_stream("hot_qp_pair_half", '{first_sets[round], second_sets[round]}, 4, 0, 1, 0, 0);
     end
   endtask
 
