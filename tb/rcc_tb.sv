@@ -5006,6 +5006,52 @@ module rcc_tb;
     end
   endtask
 
+  // Hot QPs of slice 1 whose sets all lie in one bank half, three in each listed group, with an ACK and a transmit
+  // event in every cycle, each to a QP drawn at random. Three hot lines hold write buffer entries of the half, and
+  // the next operation of any of them must still find room, because its write merges into its line's entry.
+  task automatic test_hot_qp_three_half();
+    int groups [4][3] = '{'{78, 88, 107}, '{23, 16, 36}, '{109, 113, 124}, '{19, 29, 43}};
+    int sets [$];
+    void'(reseed(1));
+    foreach (groups[round]) begin
+      sets = '{groups[round][0], groups[round][1], groups[round][2]};
+      $display("[%0d] hot_qp_three_half: round %0d of %0d, sets %0d, %0d and %0d, bank half %0d", cycle, round + 1,
+               $size(groups, 1), sets[0], sets[1], sets[2], sets[0] / 64);
+      hot_stream("hot_qp_three_half", sets, 1, 0, 1, 0, 0, 1);
+    end
+  endtask
+
+  // the same with four hot QPs in one bank half
+  task automatic test_hot_qp_four_half();
+    int groups [3][4] = '{'{49, 8, 47, 25}, '{8, 1, 61, 50}, '{113, 74, 118, 86}};
+    int sets [$];
+    void'(reseed(1));
+    foreach (groups[round]) begin
+      sets = '{groups[round][0], groups[round][1], groups[round][2], groups[round][3]};
+      $display("[%0d] hot_qp_four_half: round %0d of %0d, sets %0d, %0d, %0d and %0d, bank half %0d", cycle,
+               round + 1, $size(groups, 1), sets[0], sets[1], sets[2], sets[3], sets[0] / 64);
+      hot_stream("hot_qp_four_half", sets, 1, 0, 1, 0, 0, 1);
+    end
+  endtask
+
+  // Two, three and four hot QPs of one slice with their lines in both bank halves, an ACK and a transmit event in
+  // every cycle, each to a QP drawn at random. An ACK often names messages whose transmit events still wait in the
+  // slice's transmit FIFO while the last transmit event taken belongs to another QP, and the window must still
+  // keep the ACK port at one event per cycle.
+  task automatic test_hot_ack_multi();
+    int groups [3][4] = '{'{77, 13, -1, -1}, '{77, 13, 100, -1}, '{77, 13, 100, 40}};
+    int slices [3] = '{0, 2, 3};
+    int sets [$];
+    void'(reseed(1));
+    foreach (groups[round]) begin
+      sets.delete();
+      foreach (groups[round][index]) if (groups[round][index] >= 0) sets.push_back(groups[round][index]);
+      $display("[%0d] hot_ack_multi: round %0d of %0d, %0d QPs of slice %0d", cycle, round + 1, $size(groups, 1),
+               sets.size(), slices[round]);
+      hot_stream("hot_ack_multi", sets, 1, 0, slices[round], 0, 0, 1);
+    end
+  endtask
+
   // One QP from PSN 0 sends 36 messages of one or two PSNs, WQE 0 to 35 and PSNs 000000 to 000037, while another
   // QP holds the slice's boundary extension, so that the slots hold WQE 0 to 3 and ring indices 0 to 31 hold WQE 4
   // to 35. In one cycle an ACK retires the oldest messages and the first of as many new one-PSN messages is offered,
@@ -6555,6 +6601,9 @@ module rcc_tb;
       "hot_qp_lag": test_hot_qp_lag();
       "hot_qp_pair_lag": test_hot_qp_pair_lag();
       "hot_qp_pair_half": test_hot_qp_pair_half();
+      "hot_qp_three_half": test_hot_qp_three_half();
+      "hot_qp_four_half": test_hot_qp_four_half();
+      "hot_ack_multi": test_hot_ack_multi();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
