@@ -6240,6 +6240,71 @@ module rcc_tb;
     drain(8000);
   endtask
 
+  // In every slice one cached QP, with the sweep off and nothing else in flight, sends 5 to 20 messages of 1 to 3
+  // PSNs, one per cycle, and after 200 quiet cycles gets the go-back-N NAK at snd_una, which acknowledges nothing.
+  // Context memory answers in 8 to 40 cycles. An ACK of everything follows, and four such rounds run per slice.
+  task automatic test_nak_una_latency();
+    qpn_t qpn;
+    qp_state qp;
+    int count;
+    int latency;
+    int worst;
+    int worst_count;
+    int best;
+    int late;
+    void'(reseed(1));
+    set_timeout(2000);
+    run_cycles(400);
+    dma.latency = 8;
+    dma.jitter = 32;
+    rtx_ready_pct = 100;
+    apb_write(REG_CTRL, 32'h0);
+    run_cycles(20);
+    model.rule = "requirement 4: a NAK that hits reaches request-out within 11 cycles without contention, counted from the cycle in which ack_data is taken to the cycle in which rtx_data is presented (specification, NAK latency)";
+    worst = 0;
+    worst_count = 0;
+    best = 1000000;
+    late = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      qpn = in_slice(slice, 2900 + slice);
+
+      // bring the context into the cache
+      push_tx(qpn, 1);
+      wait_directed(200);
+      run_cycles(150);
+      push_ack(0, qpn, model.get(qpn).snd_nxt);
+      wait_directed(200);
+      run_cycles(40);
+
+      for (int round = 0; round < 4; round++) begin
+        count = 5 + $urandom_range(15);
+        for (int message = 0; message < count; message++) push_tx(qpn, 1 + $urandom_range(2));
+        wait_directed(500);
+        run_cycles(200);
+        qp = model.get(qpn);
+        nak_within(qpn, qp.snd_una, 11, $sformatf("go-back-N NAK of a cached QP, slice %0d, %0d messages outstanding",
+                   slice, count), latency);
+        $display("[%0d] nak_una_latency: QP %0d slice %0d, %0d messages outstanding, %0d of them cached, NAK at snd_una %h, %0d cycles",
+                 cycle, qpn, slice, count, ring_cached[qpn], qp.snd_una, latency);
+        if (latency > 11) late++;
+        if (latency < best) best = latency;
+        if (latency > worst) begin
+          worst = latency;
+          worst_count = count;
+        end
+        push_ack(0, qpn, qp.snd_nxt);
+        wait_directed(200);
+        run_cycles(40);
+      end
+    end
+    $display("FIGURE nak_una_latency_cycles %0d (%0d messages outstanding, bound 11)", worst, worst_count);
+    $display("[%0d] nak_una_latency: %0d of 16 NAKs over 11 cycles, %0d to %0d cycles, %0d requests checked", cycle,
+             late, best, worst, model.request_count);
+    model.rule = "";
+    apb_write(REG_CTRL, 32'h1);
+    drain(5000);
+  endtask
+
   // NAK into the ring at the places a wrap could break
   task automatic nak_wrap(qpn_t qpn, psn_t psn, string where);
     int words;
@@ -6604,6 +6669,7 @@ module rcc_tb;
       "hot_qp_three_half": test_hot_qp_three_half();
       "hot_qp_four_half": test_hot_qp_four_half();
       "hot_ack_multi": test_hot_ack_multi();
+      "nak_una_latency": test_nak_una_latency();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
