@@ -6305,6 +6305,137 @@ module rcc_tb;
     drain(5000);
   endtask
 
+  // A QP of slice 2, cached and armed, with one message outstanding, an empty ring and no event pending, reaches
+  // its deadline while the rewind engine has a long backlog. Shortly before, 30 other QPs of the slice, each with
+  // six messages and so one ring word, get a NAK at snd_una at once, with context memory answering in 400 to 420
+  // cycles, so that the rewind records of the slice hold its free credits of the top while the engine serves one
+  // record at a time, each with a ring read. Each QP's ACK of everything follows its NAK request.
+  //
+  // By Timers, a due line is found within one pass, at most 4,096 cycles under full load, and its timeout needs
+  // no rewind. The deadline is counted from the cycle in which the transmit event is taken. One tick of
+  // TICK_DIV + 1 cycles covers the step of the time base, and 64 cycles its broadcast and the request path, as
+  // the reference model allows for every timer.
+  task automatic test_timeout_rewind_backlog();
+    localparam int SLICE = 2;
+    localparam int COUNT = 30;
+    localparam int TIMEOUT_TICKS = 800;
+    qpn_t waiting;
+    qpn_t others [COUNT];
+    bit acknowledged [COUNT];
+    qp_state qp;
+    longint armed_cycle;
+    longint deadline_cycle;
+    longint burst_cycle;
+    longint request_cycle;
+    longint limit;
+    int bound;
+    int left;
+    string state;
+    void'(reseed(1));
+    set_timeout(TIMEOUT_TICKS);
+    run_cycles(400);
+    dma.latency = 24;
+    dma.jitter = 0;
+    rtx_ready_pct = 100;
+    model.rule = "RCC specification, Timers: a line found due is visited by a second sweep operation with a request credit, an entry of the record queue and write buffer room, and a pass takes at most 4,096 cycles under full load";
+    waiting = in_slice(SLICE, 3000);
+    foreach (others[index]) others[index] = in_slice(SLICE, 3001 + index);
+
+    // bring every context into the cache
+    push_tx(waiting, 1);
+    foreach (others[index]) push_tx(others[index], 1);
+    wait_directed(2000);
+    run_cycles(300);
+    push_ack(0, waiting, model.get(waiting).snd_nxt);
+    foreach (others[index]) push_ack(0, others[index], model.get(others[index]).snd_nxt);
+    wait_directed(2000);
+    run_cycles(100);
+
+    // arm the waiting QP with one message of two PSNs
+    watched_timeouts.delete();
+    watched_qpn = waiting;
+    push_tx(waiting, 2);
+    wait_directed(200);
+    qp = model.get(waiting);
+    armed_cycle = qp.messages[0].tx_cycle;
+    deadline_cycle = armed_cycle + longint'(TIMEOUT_TICKS) * (tick_div + 1);
+    bound = SWEEP_PASS_CYCLES + (tick_div + 1) + 64;
+    $display("[%0d] timeout_rewind_backlog: QP %0d of slice %0d armed at cycle %0d for %0d ticks of %0d cycles, deadline at cycle %0d, timeout due by cycle %0d",
+             cycle, waiting, SLICE, armed_cycle, TIMEOUT_TICKS, tick_div + 1, deadline_cycle, deadline_cycle + bound);
+
+    // Judge the waiting QP's timer below, with its figure, rather than in the reference model.
+    model.late_window_cycles = 1000000;
+
+    // Arm the other QPs about 1,000 cycles before that deadline, so that their NAKs and ACKs are applied well
+    // within TIMEOUT and none of them times out.
+    while (cycle < deadline_cycle - 1000) run_cycles(1);
+    for (int message = 0; message < 6; message++) begin
+      foreach (others[index]) push_tx(others[index], 1);
+    end
+    wait_directed(1000);
+    run_cycles(100);
+    expect_no_drop($sformatf("%0d QPs of slice %0d with six messages outstanding", COUNT, SLICE));
+
+    // NAK every other QP at snd_una, in its ring word, with slow context memory
+    dma.latency = 400;
+    dma.jitter = 20;
+    limit = ring_batch_bound(COUNT, 1);
+    request_limit_cycles = int'(limit) + 1000;
+    while (cycle < deadline_cycle - 600) run_cycles(1);
+    burst_cycle = cycle;
+    foreach (others[index]) push_ack(1, others[index], model.get(others[index]).snd_una);
+    $display("[%0d] timeout_rewind_backlog: %0d NAKs into one ring word each, context memory at 400 to 420 cycles, last NAK request due by cycle %0d",
+             cycle, COUNT, burst_cycle + limit);
+
+    // acknowledge each QP once its NAK request is out, and wait for the waiting QP's timeout
+    acknowledged = '{default: 0};
+    left = COUNT;
+    while ((left > 0 || watched_timeouts.size() == 0) && cycle < burst_cycle + limit + 2000) begin
+      run_cycles(1);
+      foreach (others[index]) begin
+        qp = model.get(others[index]);
+        if (acknowledged[index] || qp.retry == 0 || qp.expected.size() > 0) continue;
+        push_ack(0, others[index], model.get(others[index]).snd_nxt);
+        acknowledged[index] = 1;
+        left--;
+      end
+      if (cycle % 1000 == 0) begin
+        state = watched_timeouts.size() > 0 ? "timed out" : "not timed out yet";
+        $display("[%0d] timeout_rewind_backlog: %0d of %0d NAK requests out, %0d ring reads, QP %0d %s", cycle,
+                 COUNT - left, COUNT, dma.kind_reads[2], waiting, state);
+      end
+    end
+    wait_directed(2000);
+    if (left > 0) fail($sformatf("timeout_rewind_backlog: %0d of %0d NAK requests missing", left, COUNT));
+
+    // judge the waiting QP's timeout
+    if (watched_timeouts.size() == 0) begin
+      fail($sformatf("QP %0d armed at cycle %0d, deadline at cycle %0d, gave no timeout by cycle %0d, bound %0d cycles after the deadline",
+                     waiting, armed_cycle, deadline_cycle, cycle, bound));
+      $display("FIGURE timeout_backlog_late_cycles none by %0d (bound %0d)", cycle - deadline_cycle, bound);
+    end else begin
+      request_cycle = watched_timeouts[0];
+      $display("[%0d] timeout_rewind_backlog: QP %0d timed out at cycle %0d, %0d cycles after its deadline, %0d after the NAK burst, bound %0d",
+               cycle, waiting, request_cycle, request_cycle - deadline_cycle, request_cycle - burst_cycle, bound);
+      $display("FIGURE timeout_backlog_late_cycles %0d (bound %0d)", request_cycle - deadline_cycle, bound);
+      if (request_cycle - deadline_cycle > bound) begin
+        fail($sformatf("QP %0d, cached, armed, with an empty ring and no event pending, timed out %0d cycles after its deadline, more than %0d",
+                       waiting, request_cycle - deadline_cycle, bound));
+      end
+    end
+    watched_qpn = '1;
+    push_ack(0, waiting, model.get(waiting).snd_nxt);
+    wait_directed(500);
+    run_cycles(200);
+    model.late_window_cycles = SWEEP_PASS_CYCLES + 64;
+    request_limit_cycles = 4000;
+    dma.latency = 24;
+    dma.jitter = 0;
+    model.rule = "";
+    set_timeout(2000);
+    drain(8000);
+  endtask
+
   // NAK into the ring at the places a wrap could break
   task automatic nak_wrap(qpn_t qpn, psn_t psn, string where);
     int words;
@@ -6670,6 +6801,7 @@ module rcc_tb;
       "hot_qp_four_half": test_hot_qp_four_half();
       "hot_ack_multi": test_hot_ack_multi();
       "nak_una_latency": test_nak_una_latency();
+      "timeout_rewind_backlog": test_timeout_rewind_backlog();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
