@@ -69,7 +69,11 @@ module rcc_missq import rcc_pkg::*; (
   logic [6:0] link_address;
   logic [6:0] link_data;
   logic [6:0] link_read_address;
+  logic [6:0] link_stored;
   logic [6:0] link_read;
+  logic link_pending;
+  logic [6:0] link_pending_address;
+  logic [6:0] link_pending_data;
   logic [7:0] fresh;
   logic fresh_left;
   logic [6:0] free_top;
@@ -92,7 +96,11 @@ module rcc_missq import rcc_pkg::*; (
 
   logic [1:0] slice_turn;
   logic [2:0] mshr_turn [NUM_SLICES];
+  logic [2:0] slice_mshr [NUM_SLICES];
   logic [NUM_SLICES-1:0] slice_eligible;
+  logic [1:0] slice_rank [NUM_SLICES];
+  logic [NUM_SLICES-1:0] slice_ahead [NUM_SLICES];
+  logic [NUM_SLICES-1:0] slice_pick;
   logic pick_valid;
   logic [1:0] pick_slice;
   logic [2:0] pick_mshr;
@@ -221,36 +229,45 @@ module rcc_missq import rcc_pkg::*; (
   end
 
   // choose list to replay
+  // Pick the next MSHR of every slice from the list flags alone, and then the slice. The fill queues' room comes
+  // late in the cycle, so it only takes part in the choice of slice.
   always_comb begin
+    logic found;
+    int index;
     for (int l = 0; l < LISTS; l++) begin
       eligible[l] = list_installed[l] && list_busy[l];
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
+      found = 1'b0;
+      slice_mshr[s] = mshr_turn[s];
+      for (int i = 1; i <= 8; i++) begin
+        index = (int'(mshr_turn[s]) + i) % 8;
+        if (!found && eligible[s * 8 + index]) begin
+          slice_mshr[s] = 3'(index);
+          found = 1'b1;
+        end
+      end
       slice_eligible[s] = replay_room[s] && (eligible[s * 8 +: 8] != 8'd0);
     end
   end
 
+  // pick the first eligible slice after the turn
   always_comb begin
-    logic found;
-    int index;
-    found = 1'b0;
-    pick_slice = slice_turn;
-    for (int i = 1; i <= NUM_SLICES; i++) begin
-      index = (int'(slice_turn) + i) % NUM_SLICES;
-      if (!found && slice_eligible[index]) begin
-        pick_slice = 2'(index);
-        found = 1'b1;
-      end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      slice_rank[s] = 2'(s) - slice_turn - 2'd1;
     end
-    pick_valid = found;
-    found = 1'b0;
-    pick_mshr = mshr_turn[pick_slice];
-    for (int i = 1; i <= 8; i++) begin
-      index = (int'(mshr_turn[pick_slice]) + i) % 8;
-      if (!found && eligible[{pick_slice, 3'(index)}]) begin
-        pick_mshr = 3'(index);
-        found = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < NUM_SLICES; j++) begin
+        slice_ahead[s][j] = slice_rank[j] < slice_rank[s];
       end
+      slice_pick[s] = slice_eligible[s] && ((slice_eligible & slice_ahead[s]) == '0);
+    end
+    pick_valid = slice_eligible != '0;
+    pick_slice = 2'd0;
+    pick_mshr = 3'd0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      pick_slice = pick_slice | (slice_pick[s] ? 2'(s) : 2'd0);
+      pick_mshr = pick_mshr | (slice_pick[s] ? slice_mshr[s] : 3'd0);
     end
   end
 
@@ -265,17 +282,17 @@ module rcc_missq import rcc_pkg::*; (
       select_valid <= pick_valid;
       if (pick_valid) begin
         slice_turn <= pick_slice;
-        mshr_turn[pick_slice] <= pick_mshr;
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (slice_pick[s]) begin
+          mshr_turn[s] <= slice_mshr[s];
+        end
       end
     end
     select_list <= {pick_slice, pick_mshr};
   end
 
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      replay_reserve[s] = pick_valid && (pick_slice == 2'(s));
-    end
-  end
+  assign replay_reserve = slice_pick;
 
   // pop list head, second replay stage
   // Drop the second of two back-to-back picks when its list has emptied meanwhile, and return the reserved slot.
@@ -356,7 +373,21 @@ module rcc_missq import rcc_pkg::*; (
   assign link_address = pop ? list_tail[pop_list] : replay_entry;
   assign link_data = pop ? alloc_entry : free_top;
   assign link_read_address = replay_pop ? replay_entry : free_top;
-  assign link_read = next_entry[link_read_address];
+
+  // Write each pointer in the cycle after it is chosen, so that the 128 entry gates take their enables from flops.
+  // A read of the entry still on its way takes the registered pointer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_pending <= 1'b0;
+    end else begin
+      link_pending <= link_write;
+    end
+    link_pending_address <= link_address;
+    link_pending_data <= link_data;
+  end
+
+  assign link_stored = next_entry[link_read_address];
+  assign link_read = (link_pending && (link_pending_address == link_read_address)) ? link_pending_data : link_stored;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_link
     logic gclk;
@@ -364,13 +395,13 @@ module rcc_missq import rcc_pkg::*; (
 
     rcc_clock_gate u_gate (
       .clk(clk),
-      .enable(link_write && (link_address == 7'(i))),
+      .enable(link_pending && (link_pending_address == 7'(i))),
       .test_enable(scan_en),
       .gclk(gclk)
     );
 
     always_ff @(posedge gclk) begin
-      link <= link_data;
+      link <= link_pending_data;
     end
 
     assign next_entry[i] = link;
