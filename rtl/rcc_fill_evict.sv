@@ -75,8 +75,9 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic [SLOT_W-1:0] read_slot;
   logic read_bnd;
   logic read_accept;
-  logic ready_found;
   logic [SLOT_W-1:0] ready_slot;
+  logic [1:0] ready_slice;
+  logic [NUM_SLICES-1:0] ready_offer;
   logic [SLOT_W-1:0] offer_slot;
   logic [1:0] offer_slice;
   logic install_done;
@@ -156,6 +157,8 @@ module rcc_fill_evict import rcc_pkg::*; (
   logic [SLOTS-1:0] send_older [SLOTS];
   logic [QPN_W-1:0] send_qpn;
   logic [SLOTS-1:0] ready_mask;
+  logic [SLOTS-1:0] offer_peers;
+  logic [SLOTS-1:0] ready_pick;
   logic [SLOTS-1:0] ctx_arrive;
   logic [SLOTS-1:0] bnd_arrive;
 
@@ -175,8 +178,6 @@ module rcc_fill_evict import rcc_pkg::*; (
     send_found = 1'b0;
     send_slot = '0;
     send_bnd = 1'b0;
-    ready_found = 1'b0;
-    ready_slot = '0;
     for (int i = 0; i < SLOTS; i++) begin
       fresh[i] = start_pop && (free_slot == SLOT_W'(i));
       ctx_done[i] = !fresh[i] && (slot_ctx_sent[i] || (read_valid && (read_slot == SLOT_W'(i)) && !read_bnd));
@@ -184,7 +185,8 @@ module rcc_fill_evict import rcc_pkg::*; (
       send_mask[i] = (slot_busy[i] || fresh[i]) && !(ctx_done[i] && bnd_done[i]);
       send_older[i] = fresh[i] ? slot_busy : (slot_older[i] & ~fresh);
       ready_mask[i] = slot_busy[i] && (slot_ctx_back[i] || ctx_arrive[i]) && (slot_bnd_back[i] || bnd_arrive[i])
-                   && !slot_blocked[i] && !holdoff[slot_list[i][4:3]] && !(install_done && (slot_list[i][4:3] == offer_slice));
+                   && !slot_blocked[i] && !holdoff[slot_list[i][4:3]];
+      offer_peers[i] = slot_list[i][4:3] == offer_slice;
     end
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (send_mask[i] && ((send_mask & send_older[i]) == '0)) begin
@@ -192,9 +194,31 @@ module rcc_fill_evict import rcc_pkg::*; (
         send_slot = SLOT_W'(i);
         send_bnd = ctx_done[i];
       end
-      if (ready_mask[i] && ((ready_mask & slot_older[i]) == '0)) begin
-        ready_found = 1'b1;
-        ready_slot = SLOT_W'(i);
+    end
+  end
+
+  // pick the oldest complete slot
+  // Test the older slots of the offered slice apart from the others. An install granted in this cycle takes the
+  // offered slice's slots out of the choice, and its grant, which comes late, then only selects between two tests.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      ready_pick[i] = ready_mask[i] && ((ready_mask & ~offer_peers & slot_older[i]) == '0)
+                   && (install_done ? !offer_peers[i] : ((ready_mask & offer_peers & slot_older[i]) == '0));
+    end
+  end
+
+  // encode the complete slot to offer
+  // The busy slots are strictly ordered by age, so at most one bit of ready_pick is set. Its fields are ORed together
+  // instead of passing a priority chain, to keep the path from the install grant short.
+  always_comb begin
+    ready_slot = '0;
+    ready_slice = 2'd0;
+    ready_offer = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      ready_slot = ready_slot | (ready_pick[i] ? SLOT_W'(i) : '0);
+      ready_slice = ready_slice | (ready_pick[i] ? slot_list[i][4:3] : 2'd0);
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        ready_offer[k] = ready_offer[k] || (ready_pick[i] && (slot_list[i][4:3] == 2'(k)));
       end
     end
   end
@@ -303,11 +327,9 @@ module rcc_fill_evict import rcc_pkg::*; (
       offer_slot <= '0;
       offer_slice <= 2'd0;
     end else begin
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        install_valid[k] <= ready_found && (slot_list[ready_slot][4:3] == 2'(k));
-      end
+      install_valid <= ready_offer;
       offer_slot <= ready_slot;
-      offer_slice <= slot_list[ready_slot][4:3];
+      offer_slice <= ready_slice;
     end
   end
 
