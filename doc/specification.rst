@@ -1028,15 +1028,16 @@ ring does not drain, and they stay closed until the sweep is enabled.
 
 The table is swept against the time base. An expired entry is removed and the
 top injects an ``EV_TIMEOUT`` event for its QP through ingress steering. The
+QP waits for ingress in one of two timeout registers, which are read in the
+order they were written, and the sweep stops only while both are full. The
 slice handles it like a sweep expiry, so a request is issued only if the
-context, fetched again if needed, is still armed and its deadline is
-reached. A stale entry, for a QP fetched again before its entry expired, is
+context, fetched again if needed, is still armed and its deadline is reached. A stale entry, for a QP fetched again before its entry expired, is
 not removed early and expires into an ``EV_TIMEOUT`` that the slice ignores.
 
 There is no bound on how late the timeout of an evicted armed QP fires. The
 sweep visits one table entry per cycle, so an entry held in the table expires
-within 16 cycles once its deadline is reached, plus the cycles in which an
-earlier ``EV_TIMEOUT`` waits for ingress to take it. An entry in the overflow
+within 16 cycles once its deadline is reached, plus the cycles in which two
+earlier ``EV_TIMEOUT`` events wait for ingress. An entry in the overflow
 ring waits for the entries ahead of it to be read back, and each read waits
 for a table entry to expire. An entry first swept 32,768 ticks or more after its deadline
 reads as not expired until the time base comes round to the deadline again.

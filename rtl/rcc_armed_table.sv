@@ -59,6 +59,11 @@ module rcc_armed_table import rcc_pkg::*; (
   logic [3:0] sweep;
   logic sweep_hold;
   logic expire;
+  logic [1:0] timeout_count;
+  logic timeout_taken;
+  logic timeout_write;
+  logic timeout_read;
+  logic [QPN_W-1:0] timeout_slot [2];
   logic displace;
   logic spill;
   logic ring_busy;
@@ -101,7 +106,7 @@ module rcc_armed_table import rcc_pkg::*; (
   // Displace only when the sweep is elsewhere, to avoid expiring and overwriting one entry in the same cycle.
   assign place_free = free_found && (from_back || ((ring_count == 13'd0) && !read_pending));
   assign latest_gap = candidate.deadline - latest_deadline;
-  assign sweep_hold = timeout_valid && !timeout_ready;
+  assign sweep_hold = timeout_count[1];
   assign expire = !sweep_hold && sweep_enable && entry_valid[sweep] && time_reached(time_now, entry[sweep].deadline);
   assign ring_open = !ring_busy;
   assign displace = candidate_valid && !place_free && latest_valid && latest_gap[TIME_W-1] && ring_open && (sweep != latest_index);
@@ -180,16 +185,9 @@ module rcc_armed_table import rcc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep <= 4'd0;
-      timeout_valid <= 1'b0;
       run_valid <= 1'b0;
       latest_valid <= 1'b0;
     end else begin
-      if (timeout_valid && timeout_ready) begin
-        timeout_valid <= 1'b0;
-      end
-      if (expire) begin
-        timeout_valid <= 1'b1;
-      end
       if (!sweep_hold) begin
         sweep <= sweep + 4'd1;
         if (entry_valid[sweep] && !expire && (!run_valid || !run_gap[TIME_W-1])) begin
@@ -208,9 +206,6 @@ module rcc_armed_table import rcc_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (expire) begin
-      timeout_qpn <= entry[sweep].qpn;
-    end
     if (!sweep_hold && entry_valid[sweep] && !expire && (!run_valid || !run_gap[TIME_W-1])) begin
       run_index <= sweep;
       run_deadline <= entry[sweep].deadline;
@@ -225,6 +220,38 @@ module rcc_armed_table import rcc_pkg::*; (
       end
     end
   end
+
+  // hand expired QPs to ingress
+  // Queue expiries in two registers read in turn, and hold the sweep only while both are full. The ingress's late
+  // timeout_ready then moves only the read pointer and the count, and never a QPN register or the sweep.
+  assign timeout_taken = timeout_valid && timeout_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_count <= 2'd0;
+      timeout_write <= 1'b0;
+      timeout_read <= 1'b0;
+    end else begin
+      timeout_count <= timeout_count + 2'(expire) - 2'(timeout_taken);
+      if (expire) begin
+        timeout_write <= !timeout_write;
+      end
+      if (timeout_taken) begin
+        timeout_read <= !timeout_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (expire && (timeout_write == 1'(k))) begin
+        timeout_slot[k] <= entry[sweep].qpn;
+      end
+    end
+  end
+
+  assign timeout_valid = timeout_count != 2'd0;
+  assign timeout_qpn = timeout_slot[timeout_read];
 
   // write overflow ring
   assign write_valid = ring_busy;
