@@ -41,6 +41,7 @@ module rcc_armed_table import rcc_pkg::*; (
   armed_t entry [ENTRIES];
   armed_t queue [2];
   logic [1:0] queue_count;
+  logic [1:0] queue_count_next;
   logic back_valid;
   armed_t back;
   armed_t candidate;
@@ -81,7 +82,16 @@ module rcc_armed_table import rcc_pkg::*; (
 
   // accept inserts into a short queue
   // The inbox counts an insert on its way against the free places reported here, so every insert finds a place.
-  assign insert_space = 2'd2 - queue_count;
+  // The places leave from a flop, loaded with the next count, because the inbox's choice of record waits on them.
+  assign queue_count_next = queue_count + 2'(insert_valid) - 2'(candidate_done && !from_back);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_space <= 2'd2;
+    end else begin
+      insert_space <= 2'd2 - queue_count_next;
+    end
+  end
 
   // prefer entries read back from the ring
   assign from_back = back_valid;
@@ -120,7 +130,7 @@ module rcc_armed_table import rcc_pkg::*; (
       back_valid <= 1'b0;
       ring_busy <= 1'b0;
     end else begin
-      queue_count <= queue_count + 2'(insert_valid) - 2'(candidate_done && !from_back);
+      queue_count <= queue_count_next;
       if (candidate_done && from_back) begin
         back_valid <= 1'b0;
       end else if (rsp_valid) begin
