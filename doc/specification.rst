@@ -764,13 +764,28 @@ full transmit FIFO could not make up.
 A sweep operation of the pass only looks at its line. It reserves no credit
 and no write buffer room and changes nothing, so a NAK never waits for the
 sweep. When it finds the line's deadline reached, it puts the line in the
-list of four due lines. A full list drops the line, and the next pass finds
-it again. A second sweep operation then visits the listed line with a
-request credit, an entry of the record queue and write buffer room, and
-applies the timeout update above, which may emit a rewind record. A pass
-takes at most 512 cycles when the slice is otherwise idle and at most 4,096
-cycles under full load. Because deadlines are compared modulo 2\ :sup:`16`,
-TIMEOUT plus the pass time in ticks must stay below 32,768 ticks.
+list of four due lines and notes whether its timeout needs a rewind, that is
+whether the ring is not empty and retry would not pass RETRY_MAX. A line
+that needs a rewind is listed only while another place stays free, so the
+last place is always left to lines that need none. A full list drops the
+line, and the next pass finds it again.
+
+A second sweep operation then visits a listed line with a request credit and
+write buffer room, and applies the timeout update above. A visit of a line
+that needs a rewind also takes an entry of the record queue and waits for
+rewind room (see Record credits). The first listed line goes when there is
+rewind room, and otherwise the first listed line that needs no rewind, so a
+timeout that needs none never waits for the rewind engine. When a visit that
+took no entry finds at S3 that the timeout now needs a rewind, because a
+transmit event spilled in the meantime, it changes nothing, returns its
+credit and lists the line again as one that needs a rewind.
+
+A pass takes at most 512 cycles when the slice is otherwise idle and at most
+4,096 cycles under full load, so a cached line whose timeout needs no rewind
+times out within one pass of its deadline. Because deadlines are compared
+modulo 2\ :sup:`16`, TIMEOUT plus the pass time in ticks must stay below
+32,768 ticks. A line that waits longer than that for rewind room is no
+longer found due, and times out a turn of the time base later.
 
 Record credits
 ~~~~~~~~~~~~~~
@@ -802,8 +817,8 @@ in the table.
    * - memory
      - 7 queue entries
      - 1 for a NAK, transmit or timeout operation, for a replay of one and
-       for a sweep that visits a listed line, 2 for a fill with a valid
-       victim. ACKs reserve none
+       for a sweep that visits a listed line whose timeout needs a rewind, 2
+       for a fill with a valid victim. ACKs reserve none
      - at S3, usable by the choice in the same cycle, and the rest at S4.
        At S3 an operation keeps its entry only when it is a transmit event
        into a line whose four slots are full, or a NAK or timeout of a line
@@ -841,12 +856,15 @@ slice. Two rules keep the order that the top relies on:
   in the top's inbox (see Fill, evict and the evicted-armed table). The next
   fill's tag write waits for the same.
 * An operation that may emit a rewind record (a NAK or timeout from the ACK
-  FIFO or as a replay, or a sweep that visits a listed line) is chosen only
-  while such operations in S0 to S4 and the rewind records in the queue are
-  fewer than the slice's free credits of the top. The rewind
-  records of a slice in the slice and in the inbox are then at most 6, as if
-  each held a credit from its choice, so fewer than eight are open and their
-  numbers modulo 16 never wrap into each other (see Rewind).
+  FIFO or as a replay, or a sweep that visits a listed line whose timeout
+  needs a rewind) is chosen only while such operations in S0 to S4 and the
+  rewind records in the queue are fewer than the slice's free credits of the
+  top. The rewind records of a slice in the slice and in the inbox are then
+  at most 6, as if each held a credit from its choice, so fewer than eight
+  are open and their numbers modulo 16 never wrap into each other (see
+  Rewind). A NAK or timeout event is judged before its line is read, so it
+  waits for this room even when its ring is empty. A sweep whose listed line
+  needs no rewind emits no memory record and does not wait (see Timers).
 
 Top
 ---

@@ -234,8 +234,14 @@ module rcc_slice
   logic [8:0] sweep_pointer;
   logic [8:0] sweep_line;
   logic [8:0] kick_line [4];
+  logic [3:0] kick_rewind;
   logic [2:0] kick_count;
+  logic kick_free;
+  logic [1:0] kick_free_index;
+  logic [8:0] kick_free_line;
   logic kick_ready;
+  logic [1:0] kick_index;
+  logic kick_take;
   logic kick_push;
   logic sweep_armed;
   logic sweep_step;
@@ -306,6 +312,7 @@ module rcc_slice
   logic evict4;
   logic spill4;
   logic probe_kick4;
+  logic rewind_due4;
   logic rewind4;
   logic rewind_timeout4;
   logic [3:0] rewind_order;
@@ -534,7 +541,8 @@ module rcc_slice
   // Let a NAK or timeout, which may emit a rewind record, go only while the rewind records of the slice that are
   // not yet in the top stay within its free top credits. Records that the top holds return their credits only as
   // it takes them, so the rewinds open from the record to the granted request stay as few as with one credit
-  // reserved per record at the choice, and their numbers modulo 16 never wrap into each other.
+  // reserved per record at the choice, and their numbers modulo 16 never wrap into each other. A sweep counts
+  // only when it visits a listed line whose timeout needs a rewind.
   always_comb begin
     naks_ahead = 3'(rewind4);
     for (int k = 0; k < 4; k++) begin
@@ -547,7 +555,7 @@ module rcc_slice
       endcase
       naks_ahead = naks_ahead + 3'(ahead.valid && (((ahead.kind == OP_EVENT || ahead.kind == OP_REPLAY)
                                   && (ahead.event_op == EV_NAK || ahead.event_op == EV_TIMEOUT))
-                                  || (ahead.kind == OP_SWEEP && ahead.req_reserved)));
+                                  || (ahead.kind == OP_SWEEP && ahead.mem_reserved != 2'd0)));
     end
     rewind_room = ({1'b0, naks_ahead} + {1'b0, rewinds_queued}) < {1'b0, top_credits};
   end
@@ -614,8 +622,16 @@ module rcc_slice
     replay_ready = (fill_state == FS_IDLE) || (fill_state == FS_BUSY);
     replay_valid = fill_head_valid && (head_kind == FB_REPLAY) && replay_ready;
     fill_op_valid = ((fill_state == FS_READ) && !fill_blocked) || (fill_state == FS_WRITE);
-    kick_ready = sweep_enable && (kick_count != '0) && rewind_room;
-    sweep_line = kick_ready ? kick_line[0] : sweep_pointer;
+    // The first listed line goes when a rewind may be emitted, else the first that needs no rewind.
+    kick_ready = sweep_enable && (kick_count != '0) && (rewind_room || kick_free);
+    kick_index = rewind_room ? 2'd0 : kick_free_index;
+    if (sweep_enable && (kick_count != '0) && rewind_room) begin
+      sweep_line = kick_line[0];
+    end else if (sweep_enable && (kick_count != '0) && kick_free) begin
+      sweep_line = kick_free_line;
+    end else begin
+      sweep_line = sweep_pointer;
+    end
     sweep_valid = kick_ready || (sweep_enable && sweep_armed);
 
     for (int c = 0; c < 6; c++) begin
@@ -691,9 +707,9 @@ module rcc_slice
     cand[C_SWEEP].way = sweep_line[1:0];
     // A sweep of the regular pass only looks at its line, because most lines that it visits are not due. It
     // reserves no credit and no write buffer room, so a NAK never waits for it. A line that is due is listed and
-    // visited again by a sweep that reserves them, and its timeout may emit a rewind record.
+    // visited again by a sweep that reserves them, and a queue entry too when its timeout needs a rewind.
     cand[C_SWEEP].req_reserved = kick_ready;
-    cand[C_SWEEP].mem_reserved = kick_ready ? 2'd1 : 2'd0;
+    cand[C_SWEEP].mem_reserved = (kick_ready && rewind_room && kick_rewind[0]) ? 2'd1 : 2'd0;
 
     // keep returned credits for a fill that waits for its eviction records
     fill_starved = cand[C_FILL].valid && cand[C_FILL].mem_reserved != 2'd0 && !mem_ready[cand[C_FILL].mem_reserved];
@@ -835,9 +851,10 @@ module rcc_slice
   end
 
   // Remember lines that a sweep of the regular pass found due, and send a sweep operation to each of them. A full
-  // list drops the line, and the sweep finds it later.
+  // list drops the line, and the sweep finds it later. A line whose timeout needs a rewind is listed only while
+  // another entry stays free, so that lines that need none still find one while the rewind engine is busy.
   always_comb begin
-    kick_push = probe_kick4 && (kick_count != 3'd4);
+    kick_push = probe_kick4 && (kick_count != 3'd4) && !(rewind_due4 && kick_count == 3'd3);
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < kick_count && kick_line[k] == {op4.set, op4.way}) begin
         kick_push = 1'b0;
@@ -845,23 +862,39 @@ module rcc_slice
     end
   end
 
+  // find the first listed line that needs no rewind
+  always_comb begin
+    kick_free = 1'b0;
+    kick_free_index = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (3'(k) < kick_count && !kick_rewind[k]) begin
+        kick_free = 1'b1;
+        kick_free_index = 2'(k);
+      end
+    end
+    kick_free_line = kick_line[kick_free_index];
+  end
+
+  assign kick_take = grant[C_SWEEP] && kick_ready;
+
   always_ff @(posedge clk) begin
     if (!run_n) begin
       kick_count <= '0;
     end else begin
-      kick_count <= kick_count + 3'(kick_push) - 3'(grant[C_SWEEP] && kick_ready);
+      kick_count <= kick_count + 3'(kick_push) - 3'(kick_take);
     end
   end
 
+  // close the gap of the line taken and append the new one
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (grant[C_SWEEP] && kick_ready) begin
-        kick_line[k] <= (k < 3) ? kick_line[(k+1)%4] : kick_line[k];
-        if (kick_push && 3'(k) == kick_count - 3'd1) begin
-          kick_line[k] <= {op4.set, op4.way};
-        end
-      end else if (kick_push && 3'(k) == kick_count) begin
+      if (kick_take && k < 3 && 2'(k) >= kick_index) begin
+        kick_line[k] <= kick_line[(k+1)%4];
+        kick_rewind[k] <= kick_rewind[(k+1)%4];
+      end
+      if (kick_push && 3'(k) == kick_count - 3'(kick_take)) begin
         kick_line[k] <= {op4.set, op4.way};
+        kick_rewind[k] <= rewind_due4;
       end
     end
   end
@@ -1416,6 +1449,7 @@ module rcc_slice
   logic is_nak3;
   logic is_tx3;
   logic is_timeout3;
+  logic kick_short3;
 
   ctx_line_t update_ctx;
   bnd_line_t update_bnd;
@@ -1434,6 +1468,7 @@ module rcc_slice
   logic update_rewind_timeout;
   logic update_overflow;
   logic update_due;
+  logic update_rewind_due;
 
   // select the newest copy, one-hot over registered sources
   always_comb begin
@@ -1502,6 +1537,7 @@ module rcc_slice
     is_tx3 = (op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TX;
     is_timeout3 = (((op3.kind == OP_EVENT || op3.kind == OP_REPLAY) && op3.event_op == EV_TIMEOUT) || op3.kind == OP_SWEEP)
                && !timer_hold3;
+    kick_short3 = op3.kind == OP_SWEEP && op3.req_reserved && op3.mem_reserved == 2'd0;
   end
 
   rcc_slice_update u_update (
@@ -1523,6 +1559,7 @@ module rcc_slice
     .time_now(time_now),
     .cfg_timeout(cfg_timeout),
     .cfg_retry_max(cfg_retry_max),
+    .rewind_open(!kick_short3),
     .ctx_out(update_ctx),
     .bnd_out(update_bnd),
     .ctx_changed(update_ctx_changed),
@@ -1539,7 +1576,8 @@ module rcc_slice
     .rewind_valid(update_rewind),
     .rewind_timeout(update_rewind_timeout),
     .overflow(update_overflow),
-    .due(update_due)
+    .due(update_due),
+    .rewind_due(update_rewind_due)
   );
 
   assign result_armed3 = update_ctx.armed;
@@ -1561,8 +1599,9 @@ module rcc_slice
     end else begin
       evict4 <= evict3;
       spill4 <= update_spill;
+      // A visit that reserved no rewind and finds that the timeout now needs one lists the line again.
       probe_kick4 <= op3.valid && op3.line_valid && !op3.mshr_found && !timer_hold3
-                  && (probe3 || sweep_visit3) && update_due;
+                  && (probe3 || sweep_visit3 || (kick_short3 && update_rewind_due)) && update_due;
       rewind4 <= update_rewind;
       mem_counted4 <= op3.valid && op3.kind != OP_FILL_WRITE && mem_unused == 2'd0;
     end
@@ -1570,6 +1609,7 @@ module rcc_slice
 
   always_ff @(posedge clk) begin
     rewind_timeout4 <= update_rewind_timeout;
+    rewind_due4 <= update_rewind_due;
     spill_index4 <= update_spill_index;
     spill_word4 <= update_spill_word;
     if (evict3) begin

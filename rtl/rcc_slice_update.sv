@@ -21,6 +21,7 @@ module rcc_slice_update
   input  logic [TIME_W-1:0] time_now,
   input  logic [15:0] cfg_timeout,
   input  logic [RETRY_W-1:0] cfg_retry_max,
+  input  logic rewind_open,
 
   output ctx_line_t ctx_out,
   output bnd_line_t bnd_out,
@@ -38,7 +39,8 @@ module rcc_slice_update
   output logic rewind_valid,
   output logic rewind_timeout,
   output logic overflow,
-  output logic due
+  output logic due,
+  output logic rewind_due
 );
 
   localparam logic [RETRY_W-1:0] RETRY_TOP = '1;
@@ -109,6 +111,7 @@ module rcc_slice_update
   logic nak_rewind;
   logic [RETRY_W-1:0] retry_kept;
   logic [RETRY_W-1:0] retry_next;
+  logic timer_over;
   logic retry_over;
   logic timer_due;
   logic timer_fired;
@@ -228,12 +231,16 @@ module rcc_slice_update
     tx_spill = is_tx && slots_full;
     retry_kept = (ctx_in.retry == RETRY_TOP) ? RETRY_TOP : ctx_in.retry + 1'b1;
     retry_next = ack_valid ? RETRY_W'(1) : retry_kept;
-    retry_over = ack_valid ? (RETRY_W'(1) > cfg_retry_max) : (retry_kept > cfg_retry_max);
+    timer_over = retry_kept > cfg_retry_max;
+    retry_over = ack_valid ? (RETRY_W'(1) > cfg_retry_max) : timer_over;
     nak_active = is_nak && psn_before_nxt;
     nak_hit = nak_active && !retry_over && !psn_before_una && !ring_kept && any_kept;
     nak_rewind = nak_active && !retry_over && !psn_before_una && ring_kept;
     timer_due = ctx_in.armed && timer_reached;
-    timer_fired = is_timeout && timer_due;
+    // A timeout that would emit a rewind record fires only when the operation reserved room for one. Otherwise
+    // it leaves the line as it is, still due.
+    rewind_due = !ring_empty && !timer_over;
+    timer_fired = is_timeout && timer_due && (rewind_open || !rewind_due);
     timer_hit = timer_fired && !retry_over && ring_empty;
     timer_rewind = timer_fired && !retry_over && !ring_empty;
     due = timer_due;
