@@ -255,6 +255,9 @@ What it leaves out
 * With two lines and merging the write buffer can hold at most two entries, so its overflow cannot be reached at
   this size, and the S0 room rule is not exercised. A size with three QPs and three lines did not finish within
   the time limit.
+* The room rule of Bank access and write buffers in the RCC specification, which counts only the lines that need
+  a new entry and keeps an entry from draining while a flagged write will merge into it, is not modelled. The model's S0 counts every operation in S1
+  to S4, and its buffer drains its oldest entry.
 * Versions modulo 4 cannot tell a copy from one exactly four updates older.
 
 Counterexamples

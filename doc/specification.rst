@@ -436,71 +436,99 @@ whose read is skipped reaches S3 at most three cycles behind the operation
 that holds its line, which is within reach of S4, S5 and S6.
 
 Each bank half has one write buffer of four entries. An entry holds both
-lines of one set and way, with a dirty bit for each line, and these rules
-apply:
+lines of one set and way, with a dirty bit for each line and the tag of the
+line, and these rules apply:
 
 * A write to a line that already has an entry merges into that entry, also
   when the entry drains in the same cycle.
 * Only changed lines are written, and only dirty lines reach the bank.
-* A read wins the bank port. The buffer drains its lowest entry into both
-  banks of the half in any cycle in which S1 does not claim that half.
+* A read wins the bank port. In any cycle in which S1 does not claim the
+  half, the buffer drains its lowest entry that is not pending into both
+  banks of the half. An entry is pending while a flagged operation (below)
+  will merge into it.
 
-An operation is chosen only while the entries of its half's buffer plus the
-new lines in flight to that half are at most 3, so that the chosen operation
-can take the fourth entry. The new lines in flight are counted over the
-operations in S0 to S4 of the half, leaving out these, whose writes need no
-entry of their own:
+An operation carries a flag, with the index of its entry, when its write
+will merge into an entry. Only operations that write carry one, and it is
+set in these cases:
+
+* at the choice of a transmit event, when its set and tag match the line of
+  an entry that does not drain in that cycle, or its QPN matches that of an
+  operation in S4 whose write makes or keeps the entry of its line in that
+  cycle,
+* at S1, when the way found by the tag compare has an entry that does not
+  drain in that cycle,
+* in any stage, when the write in S4 of an older operation on its line makes
+  or keeps that entry, found by QPN in S0 and by set and way from S1 on.
+
+A pending entry does not drain, so a flag stays set until its operation has
+written. An operation that carries a flag at S1 does not claim the bank
+port, because its line is in the buffer, and the half can drain in that
+cycle.
+
+The new lines in flight to a half are counted over the operations in S0 to
+S4 of the half, leaving out these, whose writes need no entry of their own:
 
 * the first slot of a fill and a sweep operation of the pass, which never
   write,
 * an operation behind an older operation of the same QP in S0 to S4 that
-  counts itself, because both write the same line or the later one writes
-  nothing. Behind a first fill slot or a pass sweep, which write nothing,
-  the operation counts its line itself,
-* an operation in S2 to S4 whose line holds an entry, because its write
-  merges into that entry.
+  writes, because both write the same line or the later one writes nothing,
+* an operation that carries a flag.
 
-For the last case each operation carries a flag from S2 to S4. The flag is
-set at S1 when the way found by the tag compare has an entry. It is kept
-while that entry stays, set in the cycle in which the write in S4 makes the
-entry of its line, and cleared in the cycle in which its entry drains without
-such a write. The choice reads only these registered flags and the QPN
-compares made at earlier choices. An operation in S0 or S1 does not know its
-way yet, so it counts unless it follows an older operation of its QP that
-counts, and the
-chosen operation always counts as one. The second slot of a fill counts as a
-line of its own until its flag is set, even when an older operation of the
-victim QP writes the same line.
+An operation is chosen only while the entries of its half's buffer plus the
+new lines in flight are at most 3, so that it can take the fourth entry. A
+transmit event whose line adds nothing to the half is chosen while that sum
+is at most 4. The choice knows this when the event's set and tag match the
+line of an entry, or its QPN bits above the two that select the slice match
+those of an operation in S0 to S4 that writes. The choice reads only
+registered flags and counts, and these compares of the transmit FIFO's
+head. The window's candidate is picked too late in the cycle for them, so a
+window operation always counts as a new line. The second slot of a fill
+counts as a line of its own until its flag is set at S1, even when an older
+operation of the victim QP writes the same line.
+
+Four lines of a half whose operations follow each other closely can keep a
+write in flight all the time, so their entries never drain and a fifth line
+would never get one. When an operation with a new line has waited six
+cycles for room in its half, transmit events whose line adds nothing also
+wait for a sum of at most 3 there, until the new line is chosen.
 
 The rule makes every write find an entry. Take the set of lines of the half
 that hold an entry or that an operation in S0 to S4 has still to write. The
-count at a choice is never below the size of that set, because the oldest
-operation of a QP in flight that writes counts unless its line holds an entry,
-and every later operation of that QP writes the same line or nothing. A choice
-therefore adds a line only while the set holds at most 3. A drain leaves a
-line that an operation still has to write in the set, and the flags of that
-line clear in the cycle in which the buffer count falls, so the sum does not
-change. A write only moves its line into the entries. The set never holds
-more than 4 lines, so a write whose line has no entry finds at most three
-other entries and takes a free entry or the one that drains in the same
-cycle.
+sum is never below the size of that set. A line of the set either holds an
+entry, which the buffer count covers, or has only unflagged operations
+still to write it. Of those, the oldest counts unless it follows an older
+operation of its QP that writes, and every later operation of that QP
+writes the same line or nothing. A flagged operation's line holds its
+entry until the operation has written, because a pending entry does not
+drain. A drain therefore takes only a line whose writes in flight carry no
+flag, and those writes are counted from then on. The tag of an entry
+changes only when a fill installs a new QP in its way, at the fill's write
+in S4. No event of the victim QP is chosen from the fill's tag write on
+(see Record credits), and the victim's operations chosen before it write
+before it, so a transmit event whose set and tag match an entry at the
+choice writes that entry's line. A choice with a sum of at most 3 adds at
+most one line to the set, and a choice whose line holds an entry or has a
+write in flight adds none, so the set never holds more than 4 lines. A
+write whose line has no entry finds at most three other entries and takes a
+free entry or the one that drains in the same cycle.
 
 As far as the banks are concerned, a hot QP therefore runs at one operation
-per cycle, and so do two hot QPs whose lines lie in one half. Their two lines
-hold entries, or get them back from the write in S4 when they drain. A QP
-whose oldest operation in flight is in S2 to S4 adds exactly one to the sum,
-and one whose oldest operation is in S0 or S1 at most two, so while S2 to S4
-hold only their operations the sum stays at 3 or below. Distinct lines of one
-bank half need a read and a write each, so they run at up to 0.5 operations
-per cycle. Traffic hashed over many QPs brings about 0.5 events per cycle to a
-slice and about 0.25 to 0.3 operations per cycle to each bank half, which the
-port serves with room to drain.
+per cycle, and so do three hot QPs whose lines lie in one half, and four as
+long as their ACKs are taken along by their transmit events. Their lines
+keep their entries while their writes are in flight, a line that drained
+gets its entry back from the next write, and their transmit events are
+known to add no line. A window operation of such a line waits until the half
+has room for a new line. Distinct lines of one bank half need a read and a
+write each, so they run at up to 0.5 operations per cycle. Traffic hashed
+over many QPs brings about 0.5 events per cycle to a slice and about 0.25 to
+0.3 operations per cycle to each bank half, which the port serves with room
+to drain.
 
 A sweep operation of the pass needs no room, but its read claims S1, and a
 full buffer drains only in a cycle that S1 leaves to its half. While the
 pointer walks armed lines of one half, pass sweeps would then hold the half
 full for as long as the walk lasts, so a pass sweep is chosen only while its
-half's buffer holds at most three entries.
+half's buffer holds at most three entries or has no entry that can drain.
 
 Context updates
 ~~~~~~~~~~~~~~~

@@ -343,9 +343,18 @@ module rcc_slice
   logic [127:0] drained_ctx [2][2];
   logic [127:0] drained_bnd [2][2];
   logic [2:0] buffer_count [2];
+  logic [TAG_W-1:0] entry_key [2][4];
+  logic [1:0] write_index [2];
+  logic [3:0] pending [2];
+  logic [1:0] drainable;
   logic [3:0] entry_ways;
-  logic [4:2] line_buffered;
-  logic [4:2] line_buffered_next;
+  logic [1:0] entry_of_way [4];
+  logic [1:0] way_entry;
+  logic [4:0] writer;
+  logic [4:0] line_buffered;
+  logic [4:0] line_buffered_next;
+  logic [1:0] line_entry [5];
+  logic [1:0] line_entry_next [5];
 
   assign scan_out = '0;
 
@@ -523,6 +532,18 @@ module rcc_slice
   logic sweep_valid;
   logic [2:0] group_total [2];
   logic [1:0] room;
+  logic [1:0] room_held;
+  logic tx_held;
+  logic [1:0] tx_entry;
+  logic tx_joined;
+  logic tx_behind4;
+  logic [5:0] cand_ready;
+  logic [1:0] room_wanted;
+  logic [2:0] room_wait [2];
+  logic [1:0] room_starved;
+  logic grant_held;
+  logic [1:0] grant_entry;
+  logic grant_behind4;
   logic [2:0] events_in_flight;
   logic [2:0] allocs_in_flight;
   logic mshr_room;
@@ -561,39 +582,38 @@ module rcc_slice
   end
 
   // count new lines still heading for each write buffer
-  // A line that holds an entry now is not counted, because its write merges into that entry. If the entry drains
-  // first, the flag of the line clears in the same cycle as the buffer count falls, so the sum never drops below
-  // the entries that the writes ahead will need. An operation is left to an older one of its line only when that
-  // one counts; a fill read or a pass sweep ahead of it writes nothing and would leave the line uncounted.
+  // An operation whose line holds an entry is not counted, because its write merges into that entry, which
+  // does not drain before it. An operation is left to an older one of its line only when that one writes; a fill
+  // read or a pass sweep ahead of it writes nothing and would leave the line uncounted.
   always_comb begin
     op_t stage [5];
     logic joined;
-    logic [4:0] buffered;
     stage[0] = op0;
     stage[1] = op1;
     stage[2] = op2;
     stage[3] = op3;
     stage[4] = op4;
+    for (int k = 0; k < 5; k++) begin
+      writer[k] = stage[k].valid && stage[k].kind != OP_FILL_READ && !(stage[k].kind == OP_SWEEP && !stage[k].req_reserved);
+    end
     group_total[0] = '0;
     group_total[1] = '0;
-    buffered = {line_buffered, 2'b00};
     for (int k = 0; k < 5; k++) begin
       joined = 1'b0;
       for (int d = 1; d <= 4; d++) begin
         if (k + d <= 4) begin
-          if (stage[k].same_key[d] && stage[(k+d)%5].valid && stage[(k+d)%5].kind != OP_FILL_READ
-              && !(stage[(k+d)%5].kind == OP_SWEEP && !stage[(k+d)%5].req_reserved)) begin
+          if (stage[k].same_key[d] && writer[(k+d)%5]) begin
             joined = 1'b1;
           end
         end
       end
-      if (stage[k].valid && stage[k].kind != OP_FILL_READ && !(stage[k].kind == OP_SWEEP && !stage[k].req_reserved)
-          && !joined && !buffered[k]) begin
+      if (writer[k] && !joined && !line_buffered[k]) begin
         group_total[stage[k].set[SET_W-1]] = group_total[stage[k].set[SET_W-1]] + 1'b1;
       end
     end
     for (int h = 0; h < 2; h++) begin
       room[h] = ({1'b0, buffer_count[h]} + {1'b0, group_total[h]}) <= 4'd3;
+      room_held[h] = ({1'b0, buffer_count[h]} + {1'b0, group_total[h]}) <= 4'd4;
     end
     events_in_flight = 3'(op0.valid && op0.kind == OP_EVENT) + 3'(op1.valid && op1.kind == OP_EVENT) + 3'(op2.valid && op2.kind == OP_EVENT) + 3'(op3.valid && op3.kind == OP_EVENT);
     // Count only the events that can still take an MSHR. A hit found in S1 and an event in S3 that does not
@@ -601,6 +621,41 @@ module rcc_slice
     allocs_in_flight = 3'(op0.valid && op0.kind == OP_EVENT) + 3'(op1.valid && op1.kind == OP_EVENT)
                      + 3'(op2.valid && op2.kind == OP_EVENT && !op2.line_valid) + 3'(op3.valid && op3.kind == OP_EVENT && op3.mshr_alloc);
     mshr_room = ({1'b0, mshr_free} > {2'b00, allocs_in_flight});
+  end
+
+  // Find out whether the line of the transmit event at the head holds an entry or has a write in flight, so that
+  // it adds no line to its half. The window's candidate is picked too late in the cycle for these compares, and
+  // counts as a new line. The QPN bits above the two that select the slice name a line within the slice.
+  always_comb begin
+    logic [SET_W-1:0] set;
+    set = qpn_set(tx_head.qpn);
+    tx_held = 1'b0;
+    tx_entry = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (set[SET_W-1] == 1'(h) && entry_valid[h][e] && entry_line[h][e][7:2] == set[SET_W-2:0]
+            && entry_key[h][e] == qpn_tag(tx_head.qpn)) begin
+          tx_held = 1'b1;
+          tx_entry = 2'(e);
+        end
+      end
+    end
+    tx_joined = 1'b0;
+    tx_behind4 = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      op_t ahead;
+      case (k)
+        0: ahead = op0;
+        1: ahead = op1;
+        2: ahead = op2;
+        3: ahead = op3;
+        default: ahead = op4;
+      endcase
+      if (writer[k] && ahead.keyed && ahead.qpn[QPN_W-1:2] == tx_head.qpn[QPN_W-1:2]) begin
+        tx_joined = 1'b1;
+        tx_behind4 = (k == 4);
+      end
+    end
   end
 
   // Count returned credits as free before their counters add them, and so the entry of a record that leaves the
@@ -722,18 +777,55 @@ module rcc_slice
         cand[c].tag = qpn_tag(cand[c].qpn);
       end
       cand[c].valid = cand[c].valid && ready;
+
+      cand_ready[c] = cand[c].valid
+                   && ({3'b000, cand[c].req_reserved} <= req_count)
+                   && (!cand[c].miss_reserved || miss_ready)
+                   && mem_ready[cand[c].mem_reserved]
+                   && !(fill_starved && c > C_FILL && cand[c].mem_reserved != 2'd0)
+                   && (cand[c].kind != OP_EVENT || mshr_room);
+
       // A pass sweep needs no room, but its read claims S1, and a full buffer drains only in a cycle that S1
-      // leaves to its half, so the sweep waits while its half is full.
-      eligible[c] = cand[c].valid
-                 && ({3'b000, cand[c].req_reserved} <= req_count)
-                 && (!cand[c].miss_reserved || miss_ready)
-                 && mem_ready[cand[c].mem_reserved]
-                 && !(fill_starved && c > C_FILL && cand[c].mem_reserved != 2'd0)
-                 && (cand[c].kind != OP_EVENT || mshr_room)
-                 && (cand[c].kind == OP_FILL_READ || (c == C_SWEEP && !kick_ready && buffer_count[cand[c].set[SET_W-1]] != 3'd4)
-                     || room[cand[c].set[SET_W-1]]);
+      // leaves to its half, so the sweep waits while its half is full and has an entry to drain. A transmit event
+      // whose line holds an entry or has a write in flight needs room only for the lines counted, unless a
+      // candidate with a new line has waited too long for room.
+      eligible[c] = cand_ready[c]
+                 && (cand[c].kind == OP_FILL_READ
+                     || (c == C_SWEEP && !kick_ready && (buffer_count[cand[c].set[SET_W-1]] != 3'd4 || !drainable[cand[c].set[SET_W-1]]))
+                     || room[cand[c].set[SET_W-1]]
+                     || (c == C_TX && (tx_held || tx_joined) && room_held[cand[c].set[SET_W-1]] && !room_starved[cand[c].set[SET_W-1]]));
+    end
+
+    // note a candidate with a new line that waits only for room
+    room_wanted = '0;
+    for (int c = 0; c < 6; c++) begin
+      if (cand_ready[c] && !room[cand[c].set[SET_W-1]] && !(c == C_TX && (tx_held || tx_joined))
+          && cand[c].kind != OP_FILL_READ && !(c == C_SWEEP && !kick_ready)) begin
+        room_wanted[cand[c].set[SET_W-1]] = 1'b1;
+      end
     end
   end
+
+  // Hold back transmit events whose line is in flight or buffered once a candidate with a new line has waited six
+  // cycles for room in their half. Four lines of the half that always have a write in flight would otherwise keep
+  // their entries, and the new line would never get one.
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
+      room_wait[0] <= '0;
+      room_wait[1] <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (room_wanted[h]) begin
+          room_wait[h] <= (room_wait[h] == 3'd7) ? 3'd7 : room_wait[h] + 1'b1;
+        end else begin
+          room_wait[h] <= '0;
+        end
+      end
+    end
+  end
+
+  assign room_starved[0] = (room_wait[0] >= 3'd6);
+  assign room_starved[1] = (room_wait[1] >= 3'd6);
 
   // grant by fixed priority, a starved or crowded window or a starved sweep first
   always_comb begin
@@ -756,6 +848,9 @@ module rcc_slice
         grant_op = cand[c];
       end
     end
+    grant_held = grant[C_TX] && tx_held;
+    grant_entry = tx_entry;
+    grant_behind4 = grant[C_TX] && tx_behind4;
     for (int d = 1; d <= 4; d++) begin
       op_t ahead;
       case (d)
@@ -1149,9 +1244,11 @@ module rcc_slice
     // lines of S2 to S4 and of the buffer, per way, from registers only
     for (int w = 0; w < 4; w++) begin
       entry_ways[w] = 1'b0;
+      entry_of_way[w] = '0;
       for (int e = 0; e < 4; e++) begin
         if (entry_valid[op1.set[SET_W-1]][e] && entry_line[op1.set[SET_W-1]][e] == {op1.set[SET_W-2:0], 2'(w)}) begin
           entry_ways[w] = 1'b1;
+          entry_of_way[w] = 2'(e);
         end
       end
       in_flight[w] = (op2.line_valid && op2.set == op1.set && op2.way == 2'(w))
@@ -1159,13 +1256,19 @@ module rcc_slice
                   || (op4.line_valid && op4.set == op1.set && op4.way == 2'(w))
                   || entry_ways[w];
     end
-    early_skip = (op1.same_key[1] && op2.line_valid) || (op1.same_key[2] && op3.line_valid) || (op1.same_key[3] && op4.line_valid);
+    // An operation flagged since the choice finds its line in a pending entry, so it leaves the bank to the drain.
+    early_skip = (op1.same_key[1] && op2.line_valid) || (op1.same_key[2] && op3.line_valid) || (op1.same_key[3] && op4.line_valid)
+              || line_buffered[1];
     late_skip = ((way_select & in_flight) != 4'b0000);
     reads_lines = op1.valid && op1.kind != OP_FILL_READ;
     for (int h = 0; h < 2; h++) begin
       may_read[h] = reads_lines && (op1.set[SET_W-1] == 1'(h)) && !early_skip;
     end
     read1 = line1 && !late_skip;
+    way_entry = '0;
+    for (int w = 0; w < 4; w++) begin
+      way_entry = way_entry | (way_select[w] ? entry_of_way[w] : 2'b00);
+    end
   end
 
   // replacement state and victim choice
@@ -1769,17 +1872,22 @@ module rcc_slice
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    rcc_slice_wbuf u_wbuf (
+    rcc_slice_wbuf #(
+      .KEY_W(TAG_W)
+    ) u_wbuf (
       .clk(clk),
       .rst_n(run_n),
       .scan_en(scan_en),
       .write_valid(buffer_write[h]),
       .write_line({result_set4[SET_W-2:0], result_way4}),
+      .write_key(qpn_tag(op4.qpn)),
       .write_ctx(result_ctx4),
       .write_bnd(result_bnd4),
       .write_ctx_dirty(result_ctx_changed4),
       .write_bnd_dirty(result_bnd_changed4),
+      .write_index(write_index[h]),
       .drain_allowed(drain_allowed[h]),
+      .pending(pending[h]),
       .drain_valid(drain_valid[h]),
       .drain_index(drain_index[h]),
       .drain_line(drain_line[h]),
@@ -1789,6 +1897,7 @@ module rcc_slice
       .drain_bnd_we(drain_bnd_we[h]),
       .entry_valid(entry_valid[h]),
       .entry_line(entry_line[h]),
+      .entry_key(entry_key[h]),
       .entry_ctx(entry_ctx[h]),
       .entry_bnd(entry_bnd[h]),
       .drained_valid(drained_valid[h]),
@@ -1799,38 +1908,43 @@ module rcc_slice
     );
   end
 
-  // flag the lines in flight that hold a buffer entry
-  // A line keeps its flag while its entry stays, and gains it when the write in S4 makes the entry. The write
-  // merges into an entry that drains in the same cycle, so the entry stays then.
+  // flag the writes in flight whose line holds a buffer entry
+  // A flag marks its entry as pending, and a pending entry does not drain, so a flag stays set until its write.
+  // The chosen candidate and an operation at S1 take the flag only when their entry does not drain in that cycle.
+  // A write in S4 flags the later operations of its line, because it makes or keeps their entry, also one that
+  // drains in the same cycle.
   always_comb begin
-    logic [SET_W+1:0] line;
-    logic held;
-    logic valid;
     logic half;
-    logic keep;
     logic made;
-    for (int k = 1; k <= 3; k++) begin
-      case (k)
-        1: begin
-          line = {op1.set, way1};
-          held = ((way_select & entry_ways) != 4'b0000);
-          valid = line1;
-        end
-        2: begin
-          line = {op2.set, op2.way};
-          held = line_buffered[2];
-          valid = op2.line_valid;
-        end
-        default: begin
-          line = {op3.set, op3.way};
-          held = line_buffered[3];
-          valid = op3.line_valid;
-        end
-      endcase
-      half = line[SET_W+1];
-      keep = held && !(drain_valid[half] && drain_line[half] == line[SET_W:0]);
-      made = buffer_write[half] && {result_set4, result_way4} == line;
-      line_buffered_next[k+1] = valid && (keep || made);
+    logic held;
+
+    // choice, by the transmit event's QPN
+    half = grant_op.set[SET_W-1];
+    made = grant_behind4 && buffer_write[half];
+    line_buffered_next[0] = (grant_held && !(drain_valid[half] && drain_index[half] == grant_entry)) || made;
+    line_entry_next[0] = made ? write_index[half] : grant_entry;
+
+    // S0, by the QPN of the operation in S4
+    half = op0.set[SET_W-1];
+    made = op0.same_key[4] && buffer_write[half];
+    line_buffered_next[1] = writer[0] && (line_buffered[0] || made);
+    line_entry_next[1] = made ? write_index[half] : line_entry[0];
+
+    // S1, by the way found
+    half = op1.set[SET_W-1];
+    held = ((way_select & entry_ways) != 4'b0000) && !(drain_valid[half] && drain_index[half] == way_entry);
+    made = buffer_write[half] && {result_set4, result_way4} == {op1.set, way1};
+    line_buffered_next[2] = writer[1] && line1 && (held || made);
+    line_entry_next[2] = made ? write_index[half] : way_entry;
+
+    // S2 and S3
+    for (int k = 2; k <= 3; k++) begin
+      op_t stage;
+      stage = (k == 2) ? op2 : op3;
+      half = stage.set[SET_W-1];
+      made = buffer_write[half] && {result_set4, result_way4} == {stage.set, stage.way};
+      line_buffered_next[k+1] = writer[k] && stage.line_valid && (line_buffered[k] || made);
+      line_entry_next[k+1] = made ? write_index[half] : line_entry[k];
     end
   end
 
@@ -1839,6 +1953,31 @@ module rcc_slice
       line_buffered <= '0;
     end else begin
       line_buffered <= line_buffered_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_entry <= line_entry_next;
+  end
+
+  // mark the entries that flagged writes will merge into
+  always_comb begin
+    op_t stage [5];
+    stage[0] = op0;
+    stage[1] = op1;
+    stage[2] = op2;
+    stage[3] = op3;
+    stage[4] = op4;
+    for (int h = 0; h < 2; h++) begin
+      pending[h] = '0;
+      for (int e = 0; e < 4; e++) begin
+        for (int k = 0; k < 5; k++) begin
+          if (line_buffered[k] && stage[k].set[SET_W-1] == 1'(h) && line_entry[k] == 2'(e)) begin
+            pending[h][e] = 1'b1;
+          end
+        end
+      end
+      drainable[h] = (entry_valid[h] & ~pending[h]) != '0;
     end
   end
 

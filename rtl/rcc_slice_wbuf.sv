@@ -1,7 +1,8 @@
 // Bank write buffer
 
 module rcc_slice_wbuf #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int KEY_W = 15
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -10,13 +11,16 @@ module rcc_slice_wbuf #(
   // changed lines from S4
   input  logic write_valid,
   input  logic [7:0] write_line,
+  input  logic [KEY_W-1:0] write_key,
   input  logic [127:0] write_ctx,
   input  logic [127:0] write_bnd,
   input  logic write_ctx_dirty,
   input  logic write_bnd_dirty,
+  output logic [1:0] write_index,
 
-  // drain into the banks in cycles without a read
+  // drain into the banks in cycles without a read, skipping entries that a write in flight will merge into
   input  logic drain_allowed,
+  input  logic [DEPTH-1:0] pending,
   output logic drain_valid,
   output logic [1:0] drain_index,
   output logic [7:0] drain_line,
@@ -28,6 +32,7 @@ module rcc_slice_wbuf #(
   // forwarding sources
   output logic [DEPTH-1:0] entry_valid,
   output logic [7:0] entry_line [DEPTH],
+  output logic [KEY_W-1:0] entry_key [DEPTH],
   output logic [127:0] entry_ctx [DEPTH],
   output logic [127:0] entry_bnd [DEPTH],
   output logic [1:0] drained_valid,
@@ -50,12 +55,12 @@ module rcc_slice_wbuf #(
   logic gclk_entry [DEPTH];
   logic gclk_drained;
 
-  // drain the lowest valid entry
+  // drain the lowest entry that no write in flight waits for
   always_comb begin
-    drain_valid = drain_allowed && (entry_valid != '0);
+    drain_valid = drain_allowed && ((entry_valid & ~pending) != '0);
     drain_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (entry_valid[i]) begin
+      if (entry_valid[i] && !pending[i]) begin
         drain_index = 2'(i);
       end
     end
@@ -95,6 +100,7 @@ module rcc_slice_wbuf #(
       end
     end
     target = merge_found ? merge_index : free_index;
+    write_index = target;
     for (int i = 0; i < DEPTH; i++) begin
       load[i] = write_valid && (merge_found || free_found) && (target == 2'(i));
     end
@@ -133,16 +139,19 @@ module rcc_slice_wbuf #(
     );
 
     logic [7:0] line_q;
+    logic [KEY_W-1:0] key_q;
     logic [127:0] ctx_q;
     logic [127:0] bnd_q;
 
     always_ff @(posedge gclk_entry[i]) begin
       line_q <= write_line;
+      key_q <= write_key;
       ctx_q <= write_ctx;
       bnd_q <= write_bnd;
     end
 
     assign entry_line[i] = line_q;
+    assign entry_key[i] = key_q;
     assign entry_ctx[i] = ctx_q;
     assign entry_bnd[i] = bnd_q;
   end
