@@ -308,13 +308,26 @@ when the PSN that is kept is not after the bound, or when both PSNs are
 equal. Otherwise the ACK takes an entry of its own, so each of the two ACKs
 reaches the line and is applied by the rules below.
 
-The ingress flags an ACK as sent when the last transmit event taken on the
-transmit port in an earlier cycle belongs to the ACK's QP and the ACK's PSN
-is not after that event's last PSN plus 1. That transmit event is applied
-before the ACK, so a flagged ACK counts as not after the bound whatever the
-entry has learnt. ACKs of a QP that sends in every cycle therefore keep
-merging while the transmit events that they acknowledge still wait in the
-transmit FIFO.
+An ACK is flagged as sent when its PSN is not after the last PSN plus 1 of a
+transmit event of its QP that is applied before it. Two records give such
+transmit events:
+
+* The ingress keeps the last transmit event taken on the transmit port and
+  flags an ACK of its QP taken in a later cycle (bit 58 of the ACK-port
+  event).
+* Each slice keeps the newest transmit event of each of the last four QPs
+  that entered its transmit FIFO, written one cycle after the transmit event
+  enters, and flags an ACK of one of those QPs as it enters the ACK FIFO.
+
+A transmit event taken on the port in an earlier cycle, or one that entered
+the transmit FIFO before the ACK entered the ACK FIFO, is applied before the
+ACK by the counts above, and a QP's ``snd_nxt`` never falls, because its
+messages arrive in PSN order and only transmit events move it. A flagged ACK
+therefore counts as not after the bound whatever the entry has learnt. ACKs
+of up to four QPs that send in turn keep merging while the transmit events
+that they acknowledge still wait in the transmit FIFO. The ingress record
+also covers a transmit event that still waits in the top because the
+slice's transmit FIFO is full.
 
 A transmit event takes a waiting entry of its QP with it when that entry's
 count is zero and its QP holds no MSHR at the choice. That ACK was accepted

@@ -183,6 +183,7 @@ module rcc_slice
 
   // window
   logic window_insert;
+  logic window_sent;
   logic window_accept;
   logic window_tx_found;
   logic [WIN_W-1:0] window_tx_index;
@@ -429,7 +430,7 @@ module rcc_slice
     .enable(ready),
     .in_valid(ack_in_valid),
     .in_ready(ack_in_ready),
-    .in_data(ack_in_data),
+    .in_data({ack_in_data[63:59], ack_in_data[58] || window_sent, ack_in_data[57:0]}),
     .in_ahead(tx_count + 4'(ack_in_data[57:56])),
     .tx_issued(tx_issued),
     .out_valid(ack_head_valid),
@@ -484,6 +485,12 @@ module rcc_slice
   rcc_slice_window u_window (
     .clk(clk),
     .rst_n(run_n),
+    .tx_in_taken(tx_in_valid && tx_in_ready),
+    .tx_in_qpn(tx_in_data[47:24]),
+    .tx_in_psn(tx_in_data[23:0]),
+    .ack_in_qpn(ack_in_data[47:24]),
+    .ack_in_psn(ack_in_data[23:0]),
+    .ack_in_sent(window_sent),
     .insert_valid(window_insert),
     .insert_qpn(ack_head.qpn),
     .insert_psn(ack_head.psn),

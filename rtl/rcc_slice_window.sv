@@ -9,6 +9,14 @@ module rcc_slice_window
   input  logic clk,
   input  logic rst_n,
 
+  // events taken on the slice's inputs, and the sent flag of the ACK-port event
+  input  logic tx_in_taken,
+  input  logic [QPN_W-1:0] tx_in_qpn,
+  input  logic [PSN_W-1:0] tx_in_psn,
+  input  logic [QPN_W-1:0] ack_in_qpn,
+  input  logic [PSN_W-1:0] ack_in_psn,
+  output logic ack_in_sent,
+
   // insert from the ACK input
   input  logic insert_valid,
   input  logic [QPN_W-1:0] insert_qpn,
@@ -67,6 +75,20 @@ module rcc_slice_window
 
   output logic [INDEX_W:0] count
 );
+
+  // Four hot QPs of the slice can each send and be acknowledged in turn.
+  localparam int SENT_QPS = 4;
+
+  logic sent_new;
+  logic [QPN_W-1:0] sent_new_qpn;
+  logic [PSN_W-1:0] sent_new_psn;
+  logic [SENT_QPS-1:0] sent_valid;
+  logic [QPN_W-1:2] sent_qpn [SENT_QPS];
+  logic [PSN_W-1:0] sent_next [SENT_QPS];
+  logic [SENT_QPS-1:0] sent_hit;
+  logic [SENT_QPS-1:0] sent_load;
+  logic [SENT_QPS-1:0] sent_match;
+  logic [$clog2(SENT_QPS)-1:0] sent_turn;
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] held;
@@ -148,6 +170,65 @@ module rcc_slice_window
     end
     return value;
   endfunction
+
+  // Keep the next PSN of the newest transmit event of each of the last QPs that sent, from the slice's TX input.
+  // Every transmit event that entered the TX FIFO before an ACK-port event enters the ACK FIFO is applied before
+  // it, so an ACK whose PSN is not after its QP's next PSN here is flagged as sent. The record is written from a
+  // register, to keep its compares off the TX input, so a transmit event counts for the ACK-port events that
+  // enter two cycles or more after it. The two low QPN bits follow from bits 10:9 in a slice and are not kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_new <= 1'b0;
+    end else begin
+      sent_new <= tx_in_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_in_taken) begin
+      sent_new_qpn <= tx_in_qpn;
+      sent_new_psn <= tx_in_psn;
+    end
+  end
+
+  // update the QP's entry, or replace the entries in turn
+  always_comb begin
+    for (int i = 0; i < SENT_QPS; i++) begin
+      sent_hit[i] = sent_valid[i] && (sent_qpn[i] == sent_new_qpn[QPN_W-1:2]);
+    end
+    for (int i = 0; i < SENT_QPS; i++) begin
+      sent_load[i] = sent_new && ((sent_hit != '0) ? sent_hit[i] : (sent_turn == i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= '0;
+      sent_turn <= '0;
+    end else begin
+      sent_valid <= sent_valid | sent_load;
+      if (sent_new && (sent_hit == '0)) begin
+        sent_turn <= sent_turn + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SENT_QPS; i++) begin
+      if (sent_load[i]) begin
+        sent_qpn[i] <= sent_new_qpn[QPN_W-1:2];
+        sent_next[i] <= sent_new_psn + 1'b1;
+      end
+    end
+  end
+
+  // flag the ACK-port event at the input
+  always_comb begin
+    for (int i = 0; i < SENT_QPS; i++) begin
+      sent_match[i] = sent_valid[i] && (sent_qpn[i] == ack_in_qpn[QPN_W-1:2]) && !psn_before(sent_next[i], ack_in_psn);
+    end
+    ack_in_sent = (sent_match != '0);
+  end
 
   // An entry holds an ACK that must wait while a transmit event accepted before it is still in the TX FIFO.
   // Count those events down as they issue, and let the entry go only at zero. The zero flag is kept in a flop, to
