@@ -289,14 +289,17 @@ in the same cycle is free.
 The window merges ACKs of one QP. An ACK merges only into the newest waiting
 entry of its QP, only when that entry is not being taken in the same cycle,
 and only when both wait for the same transmit events or the entry's count is
-already zero. When at most one entry is free, it merges whatever the counts,
-and the merged entry waits for the later count. Otherwise the ACK takes a
-free entry, which becomes the QP's newest, and older waiting entries of the
-QP that wait as long or not at all and whose PSN is not after the new one are
-dropped. On a merge the later cumulative PSN wins. Keeping an older entry
-that waits for fewer transmit events lets the transmit event that it waits
-for take it along, so a QP that sends an ACK and a transmit event in every
-cycle keeps to one operation per cycle.
+already zero. When at most two entries are free, it merges whatever the
+counts, and the merged entry waits for the later count. Otherwise the ACK
+takes a free entry, which becomes the QP's newest, and older waiting entries
+of the QP that wait as long or not at all and whose PSN is not after the new
+one are dropped. On a merge the later cumulative PSN wins. Keeping an older
+entry that waits for fewer transmit events lets the transmit event that it
+waits for take it along, so up to four QPs of a slice that together send an
+ACK and a transmit event in every cycle keep to one operation per cycle.
+Merging whatever the counts while two entries are still free leaves an entry
+for an ACK whose QP has none to merge into, for example because its newest
+entry is being taken.
 
 Because an ACK after ``snd_nxt`` changes nothing, a later PSN may replace a
 waiting one only when the line will take it. Each entry therefore keeps a
@@ -306,7 +309,9 @@ starts from the value given in the same cycle, else from the bound of the
 QP's newest entry, else with no bound. A merge or a drop takes place only
 when the PSN that is kept is not after the bound, or when both PSNs are
 equal. Otherwise the ACK takes an entry of its own, so each of the two ACKs
-reaches the line and is applied by the rules below.
+reaches the line and is applied by the rules below. An entry whose own PSN
+is not after its bound fits. An ACK whose PSN is not after that of a fitting
+entry of its QP, waiting or taken, is accepted and dropped.
 
 An ACK is flagged as sent when its PSN is not after the last PSN plus 1 of a
 transmit event of its QP that is applied before it. Two records give such
@@ -350,6 +355,17 @@ arrived before it. An ACK applied after a later transmit event of its QP
 leaves the same ``snd_una``, but in between the line holds one boundary more
 than the QP has outstanding, beyond the limit that the rules of the spill
 ring count on.
+
+These rules lose no ACK and apply none after a later ACK of its QP. A
+flagged ACK is not after ``snd_nxt`` when it is applied, and neither is an
+entry into which it merges, because that entry waits for the later count. A
+merge, a drop and a dropped ACK each keep a PSN that is not before the one
+that goes, in an entry that fits or with equal PSNs, so the line takes the
+kept PSN when it is applied and ``snd_una`` reaches at least the PSN that
+went. An ACK that goes is never applied itself, so it cannot be applied
+after the later one that kept its place. The counts, the take-along rule
+and the rules for NAKs and timeouts are unchanged, so the orders stated
+here still hold.
 
 Scheduling
 ~~~~~~~~~~

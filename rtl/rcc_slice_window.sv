@@ -125,7 +125,9 @@ module rcc_slice_window
   logic [PSN_W-1:0] insert_margin [DEPTH];
   logic [DEPTH-1:0] insert_fits;
   logic [DEPTH-1:0] merge_safe;
+  logic [DEPTH-1:0] own_entry;
   logic [DEPTH-1:0] own_newest;
+  logic [DEPTH-1:0] own_covers;
   logic [DEPTH-1:0] learn;
   logic learn_insert;
   logic [PSN_W-1:0] learn_margin;
@@ -136,6 +138,8 @@ module rcc_slice_window
   logic crowded;
   logic merge_found;
   logic free_found;
+  logic covered;
+  logic insert_create;
 
   // bits after the lowest set bit of a vector, and that bit alone
   function automatic logic [DEPTH-1:0] after_of(input logic [DEPTH-1:0] bits);
@@ -307,7 +311,9 @@ module rcc_slice_window
   // fit flag says that the entry's own PSN is not after the bound. A bound learnt in this cycle counts at once,
   // because a hot QP makes a new entry in almost every cycle. An insert flagged as sent names a PSN not after the
   // end of a transmit event that is applied before it, so it fits whatever the bound. This keeps ACKs merging
-  // while the transmit events that they acknowledge still wait in the TX FIFO.
+  // while the transmit events that they acknowledge still wait in the TX FIFO. An insert whose PSN is not after
+  // that of a fitting entry of its QP, waiting or taken, is accepted and dropped, because that entry is applied
+  // and leaves nothing for it to do.
   always_comb begin
     learn_margin = known_next - insert_psn;
     learn_fits = !learn_margin[PSN_W-1];
@@ -317,7 +323,9 @@ module rcc_slice_window
       learn[i] = known_valid && valid[i] && qpn[i] == known_qpn;
       insert_fits[i] = insert_sent || (known[i] && !insert_margin[i][PSN_W-1]) || (learn[i] && learn_fits);
       merge_safe[i] = insert_same[i] || (insert_later[i] ? insert_fits[i] : fit[i]);
-      own_newest[i] = valid[i] && newest[i] && qpn[i] == insert_qpn;
+      own_entry[i] = valid[i] && qpn[i] == insert_qpn;
+      own_newest[i] = own_entry[i] && newest[i];
+      own_covers[i] = own_entry[i] && fit[i] && !insert_later[i];
     end
   end
 
@@ -335,12 +343,14 @@ module rcc_slice_window
 
   // Merge only into the newest entry of the QP, and only when S0 cannot take it in this cycle, so the insert
   // does not wait for the grant. Otherwise the ACK takes a free entry, which becomes the newest of its QP.
-  // While entries are free, merge only when both wait for the same transmit events, and keep an older entry that
-  // waits for fewer of them. The transmit event that it waits for then takes it along, which keeps a hot QP at
-  // one operation per cycle. A merge into an entry that waits longer only applies the ACK later.
+  // While more than two entries are free, merge only when both wait for the same transmit events, and keep an
+  // older entry that waits for fewer of them. The transmit event that it waits for then takes it along, which
+  // keeps a hot QP at one operation per cycle. A merge into an entry that waits longer only applies the ACK
+  // later. Merging from two free entries on, rather than one, leaves an entry for an ACK whose QP has none to
+  // merge into, such as one whose newest entry is taken.
   // A QP has one newest valid entry at most, so merge_hit is one-hot and selects the entry directly.
   always_comb begin
-    crowded = (count >= (INDEX_W + 1)'(DEPTH - 1));
+    crowded = (count >= (INDEX_W + 1)'(DEPTH - 2));
     for (int i = 0; i < DEPTH; i++) begin
       busy_now[i] = tx_first[i] || cand_first[i] || (nak_lookup && nak_first[i]);
       same_wait[i] = (ahead_next[i] == insert_ahead) || clear[i];
@@ -350,7 +360,9 @@ module rcc_slice_window
     merge_found = (merge_hit != '0);
     free_first = first_of(~valid);
     free_found = (valid != '1);
-    insert_accept = insert_valid && (merge_found || free_found);
+    covered = (own_covers != '0);
+    insert_accept = insert_valid && (merge_found || covered || free_found);
+    insert_create = insert_valid && !merge_found && !covered && free_found;
   end
 
   // entry state
@@ -381,7 +393,7 @@ module rcc_slice_window
           end
         end
         // the new cumulative ACK supersedes older waiting ACKs of the QP that S0 cannot take now
-        if (insert_accept && !merge_found) begin
+        if (insert_create) begin
           if (qpn[i] == insert_qpn) begin
             newest[i] <= 1'b0;
             if (!held[i] && !busy_now[i] && same_wait[i] && insert_covers[i] && (insert_same[i] || insert_fits[i])) begin
