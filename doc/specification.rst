@@ -372,10 +372,15 @@ Scheduling
 
 The pipeline takes one operation per cycle. Sources are chosen in this
 priority order: replay, fill, NAK or timeout, transmit FIFO, window, timer
-sweep. The window and the sweep each count the cycles in which they wait. A
+sweep. The window and the sweep each count the cycles in which they wait,
+the window only those in which no entry leaves with a transmit event. A
 source that has waited six cycles takes the next slot for which it is
 eligible, ahead of the fixed order, so neither is starved by a steady
-transmit stream. The window also goes first while it holds at least 7 entries
+transmit stream. The window waits ten cycles instead when one of its
+entries has left with a transmit event since its last slot. Its QPs are
+then sending, so a waiting entry most often leaves with the next transmit
+event of its QP, and a slot of the window's own would cost a transmit
+event. The window also goes first while it holds at least 7 entries
 and the transmit FIFO at most 3, both as registered in the cycle before. A
 burst of ACK-port events into one slice then fills the transmit FIFO's
 slack rather than the ACK skids, whose ready flops stop the whole port.

@@ -249,7 +249,8 @@ module rcc_slice
   logic sweep_visit2;
   logic sweep_visit3;
   logic sweep_enable;
-  logic [2:0] window_wait;
+  logic [3:0] window_wait;
+  logic window_taken;
   logic [2:0] sweep_wait;
   logic force_window;
   logic window_pressed;
@@ -898,10 +899,16 @@ module rcc_slice
   always_ff @(posedge clk) begin
     if (!run_n) begin
       window_wait <= '0;
+      window_taken <= 1'b0;
       sweep_wait <= '0;
     end else begin
+      if (window_take) begin
+        window_taken <= 1'b1;
+      end else if (grant[C_WINDOW]) begin
+        window_taken <= 1'b0;
+      end
       if (window_cand && !grant[C_WINDOW] && !window_take) begin
-        window_wait <= (window_wait == 3'd7) ? 3'd7 : window_wait + 1'b1;
+        window_wait <= (window_wait == 4'd15) ? 4'd15 : window_wait + 1'b1;
       end else begin
         window_wait <= '0;
       end
@@ -913,7 +920,7 @@ module rcc_slice
     end
   end
 
-  assign force_window = (window_wait >= 3'd6);
+  assign force_window = (window_wait >= (window_taken ? 4'd10 : 4'd6));
 
   // Let a crowded window go ahead of transmit events while the TX FIFO is at most half full. Both ports then
   // share the slack of both queues when a burst of events reaches one slice. The flag is a flop, one cycle late.
