@@ -66,9 +66,9 @@ typical-only views and are estimates.
 | Both ports, the same traffic over 200 QPs in turn, context memory answering in request order | at least 1,000 each | 1,000 and 1,000, 240 ring word writes and no read per 1,000 cycles; with about one NAK into the spill ring per 1,000 ACK-port events, 1,000 and 1,000 and neither port stalled | bench `+test=spill_rate_200`, `+test=spill_rate_200_nak` | yes |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
 | Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, 12 messages outstanding | about 2,000 each in 2,000 cycles | 2,000 and 2,000, 500 ring writes and no read | bench `+test=hot_qp_alone` | yes |
-| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles (at least 1,990) | 2,000 and 2,000, 500 ring writes and no read; with the transmit events of the two QPs in random order and both lines in one bank half, 2,000 ACK and 1,996 to 2,000 TX in each of six pairs of sets | bench `+test=hot_qp_pair`, `+test=hot_qp_pair_half` | yes |
-| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 436 to 444 ring writes and no read | bench `+test=hot_qp_lag` | yes |
-| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 499 to 500 ring writes and no read | bench `+test=hot_qp_pair_lag` | yes |
+| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles (at least 1,990) | 2,000 and 2,000, 222 ring writes and no read; with the transmit events of the two QPs in random order and both lines in one bank half, 2,000 and 2,000 in each of six pairs of sets | bench `+test=hot_qp_pair`, `+test=hot_qp_pair_half` | yes |
+| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 411 to 415 ring writes and no read | bench `+test=hot_qp_lag` | yes |
+| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 422 to 433 ring writes and no read | bench `+test=hot_qp_pair_lag` | yes |
 | Hit rate of the workload | at most 95% | 94% | bench `+test=workload` | yes |
 | NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 against the specification's 70 for longer searches, with the bench's context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency` | yes, for NAKs into cached messages only |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
