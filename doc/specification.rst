@@ -942,7 +942,8 @@ The spine holds these units, from west to east.
    * - Ingress and steering
      - a 10-entry ACK skid buffer and a 2-entry transmit skid buffer per
        slice at the pins, a second
-       register stage toward the east slices, timeout injection, throttle
+       register stage toward the east slices, timeout injection through a
+       2-entry timeout skid, throttle
        of ``ack_ready`` and ``tx_ready``
    * - Request arbiter
      - an input register for each slice and one for the rewind engine,
@@ -990,8 +991,9 @@ slice: a slice's ACK path holds 2 ACK FIFO entries and 8 window entries, and
 when its window is nearly full the slice lets the window go ahead of transmit
 events (see Inputs), so the transmit FIFO takes part of the burst. Beats
 to ``u_slice1`` and ``u_slice3`` pass a second register stage on their way
-east. A timeout from the evicted-armed table shares its slice's ACK
-path, and when both want it in one cycle they take turns.
+east. A timeout from the evicted-armed table enters a 2-entry timeout skid,
+whose ready is a register, and from there shares its slice's ACK path. When
+a timeout and an ACK-port beat want the path in one cycle they take turns.
 
 An event accepted on the ACK port takes effect after every transmit event
 accepted in an earlier cycle. Events of different QPs touch different
@@ -1038,14 +1040,14 @@ timeout).
 
 With ``COALESCE_DEPTH`` at 8 a slice holds at most 2 ACK FIFO entries, 8
 transmit FIFO entries, 8 window entries and 4 event operations in S0 to S3,
-which is 22. Four slices hold 88, the top's stages at most 45 (8 ACK and 2
-transmit skid entries per slice, the east registers of slices 1 and 3, one
-timeout), and
-with the margin the demand is at most 145 of the 128 entries. The ports can
+which is 22. Four slices hold 88, the top's stages at most 55 (10 ACK and 2
+transmit skid entries per slice, the east registers of slices 1 and 3, two
+timeouts in the timeout skid and one offered to it), and
+with the margin the demand is at most 155 of the 128 entries. The ports can
 therefore be throttled with a nearly empty queue while all four slices and
 all top skids are full, which costs throughput but not correctness; under
 the workload of R1 the throttle does not act. At ``COALESCE_DEPTH`` 16 the
-worst case is 177.
+worst case is 187.
 
 Fill, evict and the evicted-armed table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1109,7 +1111,8 @@ ring does not drain, and they stay closed until the sweep is enabled.
 The table is swept against the time base. An expired entry is removed and the
 top injects an ``EV_TIMEOUT`` event for its QP through ingress steering. The
 QP waits for ingress in one of two timeout registers, which are read in the
-order they were written, and the sweep stops only while both are full. The
+order they were written and stop the sweep only while both are full. It then
+passes the ingress's timeout skid. The
 slice handles it like a sweep expiry, so a request is issued only if the
 context, fetched again if needed, is still armed and its deadline is reached. A stale entry, for a QP fetched again before its entry expired, is
 not removed early and expires into an ``EV_TIMEOUT`` that the slice ignores.

@@ -49,6 +49,7 @@ module rcc_fill_queue import rcc_pkg::*; (
   beat_t second_beat;
   logic [2:0] count;
   logic [2:0] reserved;
+  logic [2:0] reserved_kept;
   logic [2:0] space;
   logic room_one;
   logic room_two;
@@ -95,6 +96,10 @@ module rcc_fill_queue import rcc_pkg::*; (
     end
   end
 
+  // count reservations
+  // The reservation comes late from the miss queue's choice, so it only selects between two sums made ahead.
+  assign reserved_kept = reserved - 3'(replay_valid) - 3'(replay_cancel);
+
   assign pop = fill_valid && fill_ready;
   assign base = count - 3'(pop);
   assign main_base = base + 3'(replay_valid);
@@ -120,12 +125,14 @@ module rcc_fill_queue import rcc_pkg::*; (
       .gclk(gclk)
     );
 
+    // Select the data by position alone and leave the grants to the gate, so install_valid drives only the room,
+    // the grant and the gate enables. A position that the gate does not open for is never loaded.
     always_ff @(posedge gclk) begin
-      if (take_second) begin
+      if (3'(i) == main_base + 3'd1) begin
         beat <= second_beat;
-      end else if (take_first) begin
+      end else if (3'(i) == main_base) begin
         beat <= first_beat;
-      end else if (take_replay) begin
+      end else if (3'(i) == base) begin
         beat <= replay_beat;
       end else begin
         beat <= entry[i + 1 < DEPTH ? i + 1 : i];
@@ -141,7 +148,7 @@ module rcc_fill_queue import rcc_pkg::*; (
       reserved <= 3'd0;
     end else begin
       count <= base + 3'(replay_valid) + main_beats;
-      reserved <= reserved + 3'(replay_reserve) - 3'(replay_valid) - 3'(replay_cancel);
+      reserved <= replay_reserve ? reserved_kept + 3'd1 : reserved_kept;
     end
   end
 

@@ -36,9 +36,9 @@ module rcc_ingress import rcc_pkg::*; (
   localparam int ACK_CNT_W = $clog2(ACK_SKID_DEPTH + 1);
   localparam int ACK_PATH_W = $clog2(ACK_SKID_DEPTH + 2);
 
-  // Carry only the defined event fields between the pins and the slices: the sent flag, the op's low two bits, QPN
-  // and PSN of ACK-port events, and WQE index, QPN and PSN of transmit events.
-  localparam int ACK_W = 51;
+  // Carry only the defined event fields between the pins and the slices: the op's low two bits, QPN and PSN of
+  // ACK-port events, and WQE index, QPN and PSN of transmit events. The sent flag travels beside the ACK skids.
+  localparam int ACK_W = 50;
   localparam int TX_W = 56;
 
   logic space_ok;
@@ -47,7 +47,19 @@ module rcc_ingress import rcc_pkg::*; (
   event_t tx_event;
   event_t timeout_event;
   logic [ACK_W-1:0] ack_short;
-  logic ack_sent;
+  logic sent_qp;
+  logic sent_psn;
+  logic sent_now;
+  logic [NUM_SLICES-1:0] sent_pending;
+  logic [ACK_CNT_W-1:0] sent_index [NUM_SLICES];
+  logic sent_flag [NUM_SLICES][ACK_SKID_DEPTH];
+  logic sent_value [NUM_SLICES][ACK_SKID_DEPTH];
+  logic [NUM_SLICES-1:0] ack_out_sent;
+  logic [NUM_SLICES-1:0] east_ack_sent;
+  logic timeout_head_valid;
+  logic timeout_leave;
+  logic [QPN_W-1:0] timeout_head_qpn;
+  logic [1:0] timeout_count;
   logic tx_last_valid;
   logic [QPN_W-1:0] tx_last_qpn;
   logic [PSN_W-1:0] tx_last_next;
@@ -92,10 +104,12 @@ module rcc_ingress import rcc_pkg::*; (
   logic [NUM_SLICES-1:0] tx_order_ok;
   logic [NUM_SLICES-1:0] tx_head_go;
   logic [NUM_SLICES-1:0] tx_give;
-  logic [NUM_SLICES-1:0] tx_take;
   logic [ACK_PATH_W-1:0] tx_kept [NUM_SLICES][SKID_DEPTH];
   logic [ACK_PATH_W-1:0] tx_ahead [NUM_SLICES][SKID_DEPTH];
   logic [ACK_PATH_W-1:0] tx_ahead_next [NUM_SLICES][SKID_DEPTH];
+  logic tx_same [NUM_SLICES][SKID_DEPTH];
+  logic tx_same_kept [NUM_SLICES][SKID_DEPTH];
+  logic tx_same_next [NUM_SLICES][SKID_DEPTH];
   logic [NUM_SLICES-1:0] ack_give;
   logic [NUM_SLICES-1:0] ack_take;
   logic [1:0] ack_ahead [NUM_SLICES][ACK_SKID_DEPTH];
@@ -119,9 +133,9 @@ module rcc_ingress import rcc_pkg::*; (
     tx_event.psn = tx_data[23:0];
     timeout_event = '0;
     timeout_event.op = EV_TIMEOUT;
-    timeout_event.qpn = timeout_qpn;
-    ack_short = {ack_sent, ack_event.op[1:0], ack_event.qpn, ack_event.psn};
-    timeout_short = {1'b0, timeout_event.op[1:0], timeout_event.qpn, timeout_event.psn};
+    timeout_event.qpn = timeout_head_qpn;
+    ack_short = {ack_event.op[1:0], ack_event.qpn, ack_event.psn};
+    timeout_short = {timeout_event.op[1:0], timeout_event.qpn, timeout_event.psn};
     tx_short = {tx_event.wqe, tx_event.qpn, tx_event.psn};
   end
 
@@ -143,11 +157,18 @@ module rcc_ingress import rcc_pkg::*; (
     end
   end
 
-  assign ack_sent = tx_last_valid && (tx_last_qpn == ack_event.qpn) && !psn_before(tx_last_next, ack_event.psn);
+  // Compare the ACK into two flops of its own and apply the flag to the skid entry in the next cycle. The compares
+  // would otherwise reach every ACK skid entry from the pins.
+  always_ff @(posedge clk) begin
+    sent_qp <= tx_last_valid && (tx_last_qpn == ack_event.qpn);
+    sent_psn <= !psn_before(tx_last_next, ack_event.psn);
+  end
+
+  assign sent_now = sent_qp && sent_psn;
 
   assign ack_slice = qpn_slice(ack_event.qpn);
   assign tx_slice = qpn_slice(tx_event.qpn);
-  assign timeout_slice = qpn_slice(timeout_qpn);
+  assign timeout_slice = qpn_slice(timeout_head_qpn);
 
   // A port is ready only when every slice skid has room, because the slice of the next beat is not known yet.
   assign ack_ready = &ack_skid_ready;
@@ -163,6 +184,7 @@ module rcc_ingress import rcc_pkg::*; (
   end
 
   // steer into slice skids at the pins
+  // The transmit skids' tail gates open on tx_ready alone, to keep tx_valid off the gate enables.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_skid
     rcc_skid #(.WIDTH(ACK_W), .DEPTH(ACK_SKID_DEPTH)) u_ack_skid (
       .clk(clk),
@@ -185,7 +207,7 @@ module rcc_ingress import rcc_pkg::*; (
       .rst_n(rst_n),
       .scan_en(scan_en),
       .allow(port_allow),
-      .in_offer(tx_valid && tx_ready),
+      .in_offer(tx_ready),
       .in_valid(tx_valid && tx_ready && (tx_slice == 2'(s))),
       .in_ready(tx_skid_ready[s]),
       .in_data(tx_short),
@@ -195,6 +217,34 @@ module rcc_ingress import rcc_pkg::*; (
       .held(tx_held[s]),
       .count(tx_count[s])
     );
+  end
+
+  // keep sent flags beside the ACK skids
+  // A flag is written one cycle after its beat, at the position that the beat took, and follows the skid's shifts.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < ACK_SKID_DEPTH; i++) begin
+        sent_value[s][i] = sent_flag[s][i];
+        if (sent_pending[s] && (sent_index[s] == ACK_CNT_W'(i))) begin
+          sent_value[s][i] = sent_now;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!rst_n) begin
+        sent_pending[s] <= 1'b0;
+      end else begin
+        sent_pending[s] <= ack_take[s];
+      end
+      sent_index[s] <= ack_count[s] - ACK_CNT_W'(ack_give[s]);
+      for (int i = 0; i < ACK_SKID_DEPTH; i++) begin
+        sent_flag[s][i] <= (ack_give[s] && (i + 1 < ACK_SKID_DEPTH)) ? sent_value[s][i + 1 < ACK_SKID_DEPTH ? i + 1 : i]
+                                                                     : sent_value[s][i];
+      end
+    end
   end
 
   // find where each slice path drains
@@ -276,18 +326,23 @@ module rcc_ingress import rcc_pkg::*; (
           same_qp_behind[s] = 1'b1;
         end
       end
-      tx_order_ok[s] = tx_ahead[s][0] == '0;
+      tx_order_ok[s] = !tx_same[s][0] || (tx_ahead[s][0] == '0);
       tx_head_go[s] = tx_head_valid[s] && tx_order_ok[s];
       tx_give[s] = tx_head_valid[s] && tx_head_ready[s];
-      tx_take[s] = tx_valid && tx_ready && (tx_slice == 2'(s)) && tx_skid_ready[s];
+      // Write the tail position whether or not a beat is taken, so tx_valid and the steering stay off these flops.
+      // The path count is kept whatever the compare finds, and the same-QP flag alone decides whether it holds.
       for (int i = 0; i < SKID_DEPTH; i++) begin
         tx_kept[s][i] = tx_ahead[s][i];
+        tx_same_kept[s][i] = tx_same[s][i];
         if (tx_give[s] && (i + 1 < SKID_DEPTH)) begin
           tx_kept[s][i] = tx_ahead[s][i + 1 < SKID_DEPTH ? i + 1 : i];
+          tx_same_kept[s][i] = tx_same[s][i + 1 < SKID_DEPTH ? i + 1 : i];
         end
         tx_ahead_next[s][i] = tx_kept[s][i] - ACK_PATH_W'((tx_kept[s][i] != '0) && ack_leave[s]);
-        if (tx_take[s] && (2'(tx_count[s]) - 2'(tx_give[s]) == 2'(i))) begin
-          tx_ahead_next[s][i] = same_qp_behind[s] ? ack_path[s] : '0;
+        tx_same_next[s][i] = tx_same_kept[s][i];
+        if (2'(tx_count[s]) - 2'(tx_give[s]) == 2'(i)) begin
+          tx_ahead_next[s][i] = ack_path[s];
+          tx_same_next[s][i] = same_qp_behind[s];
         end
       end
     end
@@ -298,28 +353,49 @@ module rcc_ingress import rcc_pkg::*; (
       for (int i = 0; i < SKID_DEPTH; i++) begin
         if (!rst_n) begin
           tx_ahead[s][i] <= '0;
+          tx_same[s][i] <= 1'b0;
         end else begin
           tx_ahead[s][i] <= tx_ahead_next[s][i];
+          tx_same[s][i] <= tx_same_next[s][i];
         end
       end
     end
   end
 
+  // take timeouts into a skid
+  // The skid's registered ready keeps the steering of a timeout off the armed table's registers.
+  rcc_skid #(.WIDTH(QPN_W), .DEPTH(SKID_DEPTH)) u_timeout_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .allow(1'b1),
+    .in_offer(timeout_valid),
+    .in_valid(timeout_valid),
+    .in_ready(timeout_ready),
+    .in_data(timeout_qpn),
+    .out_valid(timeout_head_valid),
+    .out_ready(timeout_leave),
+    .out_data(timeout_head_qpn),
+    .held(),
+    .count(timeout_count)
+  );
+
   // share ack path with timeouts
   // Alternate the two sources when both want one slice, to avoid starving timeouts under a steady ACK stream.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      contention[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_head_valid[s];
-      timeout_wins[s] = timeout_valid && (timeout_slice == 2'(s)) && ack_drain[s];
+      contention[s] = timeout_head_valid && (timeout_slice == 2'(s)) && ack_head_valid[s];
+      timeout_wins[s] = timeout_head_valid && (timeout_slice == 2'(s)) && ack_drain[s];
       timeout_wins[s] = timeout_wins[s] && (!ack_head_valid[s] || timeout_first);
       ack_head_ready[s] = ack_drain[s] && !timeout_wins[s];
       ack_out_valid[s] = ack_head_valid[s] || timeout_wins[s];
       ack_out_data[s] = timeout_wins[s] ? timeout_short : ack_head[s];
+      ack_out_sent[s] = !timeout_wins[s] && sent_value[s][0];
       tx_head_ready[s] = tx_drain[s] && tx_order_ok[s];
     end
   end
 
-  assign timeout_ready = |timeout_wins;
+  assign timeout_leave = |timeout_wins;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,6 +425,7 @@ module rcc_ingress import rcc_pkg::*; (
       end
       if (ack_out_valid[s] && ack_drain[s]) begin
         east_ack_data[s] <= ack_out_data[s];
+        east_ack_sent[s] <= ack_out_sent[s];
       end
       if (tx_head_go[s] && tx_drain[s]) begin
         east_tx_data[s] <= tx_head[s];
@@ -361,13 +438,13 @@ module rcc_ingress import rcc_pkg::*; (
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (s % 2 == 1) begin
         slice_ack_valid[s] = east_ack_valid[s];
-        slice_ack_data[s] = {1'b0, east_ack_data[s][49:48], 2'd0, east_ack_data[s][50], east_ack_ahead[s], 8'd0,
+        slice_ack_data[s] = {1'b0, east_ack_data[s][49:48], 2'd0, east_ack_sent[s], east_ack_ahead[s], 8'd0,
                              east_ack_data[s][47:0]};
         slice_tx_valid[s] = east_tx_valid[s];
         slice_tx_data[s] = {EV_TX, 5'd0, east_tx_data[s]};
       end else begin
         slice_ack_valid[s] = ack_out_valid[s];
-        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 2'd0, ack_out_data[s][50], ack_ahead[s][0], 8'd0,
+        slice_ack_data[s] = {1'b0, ack_out_data[s][49:48], 2'd0, ack_out_sent[s], ack_ahead[s][0], 8'd0,
                              ack_out_data[s][47:0]};
         slice_tx_valid[s] = tx_head_go[s];
         slice_tx_data[s] = {EV_TX, 5'd0, tx_head[s]};
@@ -377,7 +454,7 @@ module rcc_ingress import rcc_pkg::*; (
 
   // count events on their way in
   always_comb begin
-    in_flight_next = 6'(timeout_valid);
+    in_flight_next = 6'(timeout_valid) + 6'(timeout_count);
     for (int s = 0; s < NUM_SLICES; s++) begin
       in_flight_next = in_flight_next + 6'(ack_count[s]) + 6'(tx_count[s]);
       in_flight_next = in_flight_next + 6'(east_ack_valid[s]) + 6'(east_tx_valid[s]);
