@@ -187,6 +187,7 @@ module rcc_slice
   logic window_accept;
   logic window_tx_found;
   logic [WIN_W-1:0] window_tx_index;
+  logic window_cand_waiting;
   logic [PSN_W-1:0] window_tx_psn;
   logic window_nak_found;
   logic [WIN_W-1:0] window_nak_index;
@@ -251,6 +252,7 @@ module rcc_slice
   logic sweep_enable;
   logic [3:0] window_wait;
   logic window_taken;
+  logic [7:0] window_age;
   logic [2:0] sweep_wait;
   logic force_window;
   logic window_pressed;
@@ -518,6 +520,7 @@ module rcc_slice
     .take_index(window_take_index),
     .cand_valid(window_cand),
     .cand_index(),
+    .cand_waiting(window_cand_waiting),
     .cand_qpn(window_cand_qpn),
     .cand_psn(window_cand_psn),
     .grant(window_grant),
@@ -900,6 +903,7 @@ module rcc_slice
     if (!run_n) begin
       window_wait <= '0;
       window_taken <= 1'b0;
+      window_age <= '0;
       sweep_wait <= '0;
     end else begin
       if (window_take) begin
@@ -912,6 +916,13 @@ module rcc_slice
       end else begin
         window_wait <= '0;
       end
+      // Age the window also across cycles in which other entries leave with transmit events, or a QP whose
+      // entries are taken along in every cycle would keep an ACK of a QP that does not send waiting for ever.
+      if (window_cand_waiting && !grant[C_WINDOW]) begin
+        window_age <= (window_age == 8'd255) ? 8'd255 : window_age + 1'b1;
+      end else begin
+        window_age <= '0;
+      end
       if (cand[C_SWEEP].valid && !grant[C_SWEEP]) begin
         sweep_wait <= (sweep_wait == 3'd7) ? 3'd7 : sweep_wait + 1'b1;
       end else begin
@@ -920,7 +931,7 @@ module rcc_slice
     end
   end
 
-  assign force_window = (window_wait >= (window_taken ? 4'd10 : 4'd6));
+  assign force_window = (window_wait >= (window_taken ? 4'd10 : 4'd6)) || (window_age == 8'd255);
 
   // Let a crowded window go ahead of transmit events while the TX FIFO is at most half full. Both ports then
   // share the slack of both queues when a burst of events reaches one slice. The flag is a flop, one cycle late.

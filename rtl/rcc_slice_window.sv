@@ -55,6 +55,7 @@ module rcc_slice_window
   // own issue candidate
   output logic cand_valid,
   output logic [INDEX_W-1:0] cand_index,
+  output logic cand_waiting,
   output logic [QPN_W-1:0] cand_qpn,
   output logic [PSN_W-1:0] cand_psn,
   input  logic grant,
@@ -175,7 +176,7 @@ module rcc_slice_window
     return value;
   endfunction
 
-  // Keep the next PSN of the newest transmit event of each of the last QPs that sent, from the slice's TX input.
+  // Keep the next PSN of the newest transmit event of each of four QPs that sent, from the slice's TX input.
   // Every transmit event that entered the TX FIFO before an ACK-port event enters the ACK FIFO is applied before
   // it, so an ACK whose PSN is not after its QP's next PSN here is flagged as sent. The record is written from a
   // register, to keep its compares off the TX input, so a transmit event counts for the ACK-port events that
@@ -284,6 +285,7 @@ module rcc_slice_window
     issuable = valid & ~held & clear & ~victim_held;
     issuable_upper = issuable & rr_upper;
     cand_valid = (issuable != '0);
+    cand_waiting = ((issuable & ~({DEPTH{take_valid}} & (DEPTH'(1) << take_index))) != '0);
     cand_first = (issuable_upper != '0) ? first_of(issuable_upper) : first_of(issuable);
     cand_index = index_of(cand_first);
     cand_qpn = '0;
