@@ -6436,6 +6436,112 @@ module rcc_tb;
     drain(8000);
   endtask
 
+  // QP P of slice 1 sends a message and takes an ACK in every cycle, so that its ACKs leave the window with its
+  // transmit events. QP E of the same slice has three messages out, takes one ACK that leaves two of them
+  // outstanding, and then gets no event. Its timeout is skipped for as long as that ACK waits in the window, so
+  // E must time out within TIMEOUT and one sweep pass of the ACK while P still streams.
+  task automatic test_window_take_starve();
+    localparam int SLICE = 1;
+    localparam int TIMEOUT_TICKS = 64;
+    qpn_t sender;
+    qpn_t idle;
+    psn_t acked;
+    longint ack_cycle;
+    longint request_cycle;
+    longint waited;
+    longint tx_start;
+    longint ack_start;
+    int bound;
+    void'(reseed(1));
+    set_timeout(TIMEOUT_TICKS);
+    run_cycles(400);
+    sender = in_slice(SLICE, 77);
+    idle = in_slice(SLICE, 13);
+    set_up_qp(sender, 24'h9D_3D00);
+    set_up_qp(idle, 24'h5A_0F00);
+    $display("[%0d] window_take_starve: QP P %0d streams and QP E %0d waits in slice %0d, TIMEOUT %0d ticks of %0d cycles",
+             cycle, sender, idle, SLICE, TIMEOUT_TICKS, tick_div + 1);
+
+    // send E's messages, which the random profile must not acknowledge
+    push_tx(idle, 1);
+    push_tx(idle, 2);
+    push_tx(idle, 1);
+    wait_directed(500);
+    candidates.delete();
+
+    // stream P at one ACK and one transmit event per cycle
+    pool.delete();
+    pool.push_back(sender);
+    max_outstanding = 30;
+    max_length = 1;
+    lag_cycles = 1;
+    filler_acks = 1;
+    ack_offer_pct = 100;
+    tx_offer_pct = 100;
+    run_cycles(300);
+    $display("[%0d] window_take_starve: P warmed up, %0d ACK and %0d TX taken", cycle, ack_accepted, tx_accepted);
+
+    // Acknowledge E's first message only. E's timer is judged below, with its figure, rather than in the
+    // reference model.
+    model.late_window_cycles = 1000000;
+    watched_timeouts.delete();
+    watched_qpn = idle;
+    acked = model.get(idle).messages[0].end_psn + 1'b1;
+    push_ack(0, idle, acked);
+    waited = 0;
+    while (model.get(idle).snd_una != acked && waited < 200) begin
+      run_cycles(1);
+      waited++;
+    end
+    if (model.get(idle).snd_una != acked) fail("window_take_starve: E's ACK was not taken in 200 cycles", 1);
+    ack_cycle = cycle;
+
+    // The ACK waits for the transmit events ahead of it and at most ten cycles of the window, which 32 cycles
+    // cover. The last 64 cycles cover the time base broadcast and the request path.
+    bound = TIMEOUT_TICKS * (tick_div + 1) + 32 + SWEEP_PASS_CYCLES + (tick_div + 1) + 64;
+    $display("[%0d] window_take_starve: E's ACK of PSN %0d taken, %0d messages left, timeout due within %0d cycles",
+             cycle, acked, model.outstanding(idle), bound);
+
+    // wait for E's timeout while P streams
+    tx_start = tx_accepted;
+    ack_start = ack_accepted;
+    while (watched_timeouts.size() == 0 && cycle - ack_cycle < bound + 1000) begin
+      run_cycles(1);
+      if ((cycle - ack_cycle) % 1000 == 0) begin
+        $display("[%0d] window_take_starve: %0d cycles after E's ACK, P took %0d ACK and %0d TX, E not timed out yet",
+                 cycle, cycle - ack_cycle, ack_accepted - ack_start, tx_accepted - tx_start);
+      end
+    end
+    $display("[%0d] window_take_starve: P took %0d ACK and %0d TX in the %0d cycles after E's ACK", cycle,
+             ack_accepted - ack_start, tx_accepted - tx_start, cycle - ack_cycle);
+
+    // judge E's timeout
+    if (watched_timeouts.size() == 0) begin
+      $display("FIGURE window_take_starve_timeout_cycles none by %0d (bound %0d)", cycle - ack_cycle, bound);
+      fail($sformatf("QP E %0d gave no timeout in %0d cycles after its ACK was taken, bound %0d, while QP P %0d streamed",
+                     idle, cycle - ack_cycle, bound, sender), 1);
+    end else begin
+      request_cycle = watched_timeouts[0];
+      $display("[%0d] window_take_starve: E timed out at cycle %0d, %0d cycles after its ACK, bound %0d", cycle,
+               request_cycle, request_cycle - ack_cycle, bound);
+      $display("FIGURE window_take_starve_timeout_cycles %0d (bound %0d)", request_cycle - ack_cycle, bound);
+      if (request_cycle - ack_cycle > bound) begin
+        fail($sformatf("QP E %0d timed out %0d cycles after its ACK was taken, more than %0d", idle,
+                       request_cycle - ack_cycle, bound), 1);
+      end
+    end
+    if (tx_accepted - tx_start < (cycle - ack_cycle) * 9 / 10) begin
+      fail($sformatf("window_take_starve: P took only %0d TX in %0d cycles, so its stream did not run", tx_accepted - tx_start,
+                     cycle - ack_cycle), 1);
+    end
+
+    // stop and acknowledge everything
+    stop_traffic();
+    watched_qpn = '1;
+    model.late_window_cycles = SWEEP_PASS_CYCLES + 64;
+    drain(8000);
+  endtask
+
   // NAK into the ring at the places a wrap could break
   task automatic nak_wrap(qpn_t qpn, psn_t psn, string where);
     int words;
@@ -6802,6 +6908,7 @@ module rcc_tb;
       "hot_ack_multi": test_hot_ack_multi();
       "nak_una_latency": test_nak_una_latency();
       "timeout_rewind_backlog": test_timeout_rewind_backlog();
+      "window_take_starve": test_window_take_starve();
       "full_ring_seven": test_full_ring_seven();
       "full_ring_ten": test_full_ring_ten();
       "acked_spill_rate": test_acked_spill_rate();
