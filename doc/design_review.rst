@@ -11,11 +11,12 @@ not written or not run does not exist yet and covers nothing.
 The twelve testbench runs of sign-off's bench list pass: ``workload``,
 ``nak_latency``, ``mbist``, ``mbist_fault``, ``order``, ``hot_qp``,
 ``spill``, ``backpressure``, ``evict_armed``, ``resets``, ``apb_credits``
-and ``crowded_merge``, and so do the 36 runs of the extra bench list in the
+and ``crowded_merge``, and so do the 40 runs of the extra bench list in the
 sign-off configurations. The workload gives 1,000 ACK and 1,000 transmit
-events per 1,000 cycles with the bench's seed. Two cases are listed misses
+events per 1,000 cycles with the bench's seed. Four cases are listed misses
 (``make bench-misses``): ``spill_cold`` (row L15) and ``workload_95`` (row
-L14), each below one ACK and one transmit event per cycle.
+L14), each below one ACK and one transmit event per cycle,
+``nak_una_latency`` (row P1) and ``hot_qp_four_half`` (row T6).
 The ``mbist_fault`` run passes on the RTL
 and on the flattened slice netlist, whose macro instances are named
 ``u_u_bnd_bank1.u_macro`` and so on. With the plusargs in
@@ -135,7 +136,8 @@ First review
        and the sweep.
      - The top keeps and sweeps a table of evicted armed QPs (extended with
        an overflow ring by case S2), and the window and the sweep each take
-       the next slot after waiting six cycles.
+       the next slot after waiting six cycles (the window ten after its
+       entries left with transmit events, see case T1).
      - ``+test=evict_armed``, and ``+test=hot_qp``, which also runs the
        window and sweep case
    * - R10
@@ -1086,3 +1088,100 @@ which is not part of the project.
      - A pass sweep is chosen only while its half's buffer holds at most
        three entries.
      - Not written
+
+Review of the timeout, room and coalescing rules
+------------------------------------------------
+
+Three rules changed together: the due list of Timers notes which lines need
+a rewind, the write buffer room of Bank access and write buffers counts
+only the lines that need a new entry, and the coalescing window of Inputs
+flags ACKs from a record of four QPs, drops ACKs that a fitting entry
+covers and merges whatever the counts from two free entries on. The timeout
+path of the ingress and the evicted-armed table also gained registers. The
+changed rules were reviewed from the requirements, the specification and
+the interface document alone. The review worked its cases by hand and in a
+small cycle model of the window, which is not part of the project. It found
+no fault in the room rule's proof, and the five below elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - T1
+     - high
+     - QP P sends and gets an ACK in every cycle, and its ACKs leave the
+       window with its transmit events. QP E sends nothing and gets one ACK
+       that leaves messages outstanding. The window's wait count was reset
+       in every cycle in which any entry left with a transmit event, so E's
+       ACK waited as long as P streamed, and E's timeouts were skipped
+       meanwhile.
+     - A second count runs while the window holds an entry that could
+       issue and that is neither chosen nor taken along, across the entries
+       that leave, and gives the window the next slot at 255 cycles
+       (Scheduling). Counting those cycles against the six-cycle limit
+       instead cost up to 25 transmit events in 2,000 cycles with two to
+       four hot QPs.
+     - ``+test=window_take_starve``
+   * - T2
+     - high
+     - Six QPs send and get an ACK in turn behind a nearly full transmit
+       FIFO, so every ACK enters with a count of about 7. With two entries
+       free, each ACK merged into its QP's entry whatever the counts, and
+       each entry took a later count before it reached zero, so none of
+       their ACKs was applied while the pattern lasted.
+     - Not mended. Letting an entry take a later count only once brought
+       the ACKs of two to four hot QPs to 1,949 to 1,989 in 2,000 cycles, below
+       the 1,990 of the hot QP targets, so that change is not in the RTL.
+       The fault also stands under the earlier rule of one free entry, with
+       seven or eight QPs.
+     - None. A bench case with six QPs in turn behind a transmit FIFO held
+       at seven entries passed on the RTL before and after: the ACK port
+       then stalled in about a fifth of the cycles, so each QP's entry
+       reached a count of zero between its ACKs.
+   * - T3
+     - medium
+     - About 50 lines of a slice fall due together, none needing a rewind.
+       The list of four fills after a few of them, since each visit needs
+       one of two request credits, and the pass drops the rest, so the
+       last times out many passes after its deadline. Timers claimed one
+       pass.
+     - Not mended in the RTL. The Timers section states the bound as it is:
+       within one pass when the pass finds a place in the list, else in a
+       later pass. Stopping the pass pointer while the list is full would
+       keep every due line.
+     - ``+test=timeout_rewind_backlog`` covers one due line behind a rewind
+       backlog only
+   * - T4
+     - low
+     - The choice of a transmit event at a sum of 4 reads whether its line
+       holds an entry, while whether that entry drains in the same cycle
+       is decided by the S1 claim of that cycle.
+     - The choice uses the match either way, because a drain lowers the
+       buffer count by one as the event starts to count. The flag is set
+       only for an entry that does not drain (Bank access and write
+       buffers).
+     - ``+test=hot_qp_three_half``, ``+test=hot_qp_four_half``
+   * - T5
+     - low
+     - The ingress throttle's count of the top's stages takes three
+       timeouts (two in the ingress's timeout skid, one offered to it),
+       while the evicted-armed table can hold two expired QPs ahead of the
+       skid.
+     - Not settled. The throttle's margin of 12 entries covers a fourth
+       timeout, but the count in Ingress throttle has not been redone.
+     - none
+   * - T6
+     - medium
+     - Four QPs of one slice whose lines share a bank half, each sending and
+       getting ACKs at random in every cycle, take 1,965 to 1,975 transmit
+       events in 2,000 cycles, where three reach the target. Read from the
+       rules, the likely cause is that four hot lines hold the half's four
+       entries while the window's operations, picked too late for the room
+       rule's compares, count as new lines.
+     - Not mended.
+     - ``+test=hot_qp_four_half``, a listed miss

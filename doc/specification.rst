@@ -320,9 +320,11 @@ transmit events:
 * The ingress keeps the last transmit event taken on the transmit port and
   flags an ACK of its QP taken in a later cycle (bit 58 of the ACK-port
   event).
-* Each slice keeps the newest transmit event of each of the last four QPs
-  that entered its transmit FIFO, written one cycle after the transmit event
-  enters, and flags an ACK of one of those QPs as it enters the ACK FIFO.
+* Each slice keeps the newest transmit event of each of four QPs that
+  entered its transmit FIFO. A transmit event of any other QP replaces one
+  of the four, taking them in turn. The record is written one cycle after
+  the transmit event enters, and it flags an ACK of one of those QPs as it
+  enters the ACK FIFO.
 
 A transmit event taken on the port in an earlier cycle, or one that entered
 the transmit FIFO before the ACK entered the ACK FIFO, is applied before the
@@ -380,7 +382,11 @@ transmit stream. The window waits ten cycles instead when one of its
 entries has left with a transmit event since its last slot. Its QPs are
 then sending, so a waiting entry most often leaves with the next transmit
 event of its QP, and a slot of the window's own would cost a transmit
-event. The window also goes first while it holds at least 7 entries
+event. The window also counts the cycles in which it holds an entry that
+could issue and that is neither chosen nor taken along, across entries of
+other QPs that leave, and takes the next slot once that count reaches 255.
+An ACK of a QP that sends nothing therefore issues within about 255 cycles
+while another QP's entries leave with its transmit events in every cycle. The window also goes first while it holds at least 7 entries
 and the transmit FIFO at most 3, both as registered in the cycle before. A
 burst of ACK-port events into one slice then fills the transmit FIFO's
 slack rather than the ACK skids, whose ready flops stop the whole port.
@@ -515,7 +521,9 @@ is at most 4. The choice knows this when the event's set and tag match the
 line of an entry, or its QPN bits above the two that select the slice match
 those of an operation in S0 to S4 that writes. The choice reads only
 registered flags and counts, and these compares of the transmit FIFO's
-head. The window's candidate is picked too late in the cycle for them, so a
+head. A match with an entry that drains in the same cycle still lets the
+event go at a sum of 4, because the drain lowers the buffer count by one
+as the event starts to count as a new line. The window's candidate is picked too late in the cycle for them, so a
 window operation always counts as a new line. The second slot of a fill
 counts as a line of its own until its flag is set at S1, even when an older
 operation of the victim QP writes the same line.
@@ -843,10 +851,14 @@ transmit event spilled in the meantime, it changes nothing, returns its
 credit and lists the line again as one that needs a rewind.
 
 A pass takes at most 512 cycles when the slice is otherwise idle and at most
-4,096 cycles under full load, so a cached line whose timeout needs no rewind
-times out within one pass of its deadline. Because deadlines are compared
-modulo 2\ :sup:`16`, TIMEOUT plus the pass time in ticks must stay below
-32,768 ticks. A line that waits longer than that for rewind room is no
+4,096 cycles under full load. A cached line whose timeout needs no rewind
+times out within one pass of its deadline when the pass finds a place for
+it in the list. The list holds four lines and each visit needs one of the
+slice's two request credits, so when more lines fall due together than the
+visits keep up with, the pass drops some of them and a later pass finds
+them again. Because deadlines are compared modulo 2\ :sup:`16`, TIMEOUT
+plus the time from the deadline to the visit must stay below 32,768 ticks.
+A line that is dropped by passes or waits for rewind room for longer is no
 longer found due, and times out a turn of the time base later.
 
 Record credits

@@ -541,6 +541,15 @@ of violations at the end of detailed routing.
      - none
      - 0
      - 8,926.2
+   * - rcc_slice-flow-17 (RTL of 323f50c, the sixth set of changes before the window's age count)
+     - slice
+     - routed, routed ECO; no GDS and no sign-off run
+     - +0.036 (the flow's extraction after the ECO; +0.004 at global route)
+     - 0 (the flow's extraction)
+     - +0.003 (the flow's extraction after the ECO)
+     - none
+     - 0
+     - 9,396.4 at global route
 
 Cell counts
 -----------

@@ -91,6 +91,10 @@ plusargs = [
   "+test=ring_past_limit",
   "+test=nak_past_nxt",
   "+test=rewind_collector_word",
+  "+test=hot_qp_three_half",
+  "+test=hot_ack_multi",
+  "+test=timeout_rewind_backlog",
+  "+test=window_take_starve",
 ]
 
 # Scan ports: 20% of the clk period of the mode for the tester (2 ns in shift).

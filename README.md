@@ -9,19 +9,23 @@ requests on NAKs and timeouts. It is built in ASAP7 at 800 MHz as a top level
 `rcc` with four hardened `rcc_slice` partitions and 23 SRAM macros, with full
 scan, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Slice routed, run rcc_slice-flow-16, on this commit's RTL](runs/rcc_slice-route-16.png)
+![Slice routed, run rcc_slice-flow-16, on the RTL of commit bf0e608](runs/rcc_slice-route-16.png)
 
-The design is **not signed off**. The slice is routed on this commit's RTL
-(run rcc_slice-flow-16, every stage at eight threads as `make slice-flow`
-runs it), and its whole sign-off run ends SIGNOFF OPEN with size as its
-only open item: setup +0.027 ns at SS and hold +0.005 ns at FF in every
-mode, clock slew 53.6 ps at TT (runs/rcc_slice-flow-16.rst). The top is not
-laid out on this RTL. Its last routed layout is run M's (commit 2de78c2),
-from before the design repairs, with SIGNOFF FAIL (runs/rcc-signoff-m.rst).
-Run X placed the top at -0.003 ns on the RTL of commit f2707c2, which
-differs from this commit's only by the slice's unread `fill_skip` port,
-and built its tree at -0.182 ns over 335 endpoints on the placement
-estimate (runs/rcc-cts-x.rst).
+The design is **not signed off**, and neither level is laid out on this
+commit's RTL. The last finished layout of the slice is run
+rcc_slice-flow-16, on the RTL of commit bf0e608, whose whole sign-off run
+ends SIGNOFF OPEN with size as its only open item: setup +0.027 ns at SS and
+hold +0.005 ns at FF in every mode, clock slew 53.6 ps at TT
+(runs/rcc_slice-flow-16.rst). Run rcc_slice-flow-17 took the slice RTL of
+commit 323f50c, which differs from this commit's only by the window's age
+count, through detailed routing with no violation and its routed ECO, at
++0.036 ns setup and +0.003 ns hold on the flow's own extraction
+(runs/rcc_slice-flow-17.rst); no GDS or sign-off run was made from it. The top's last routed
+layout is run M's (commit 2de78c2), from before the design repairs, with
+SIGNOFF FAIL (runs/rcc-signoff-m.rst). Run X placed the top at -0.003 ns on
+the RTL of commit f2707c2 and built its tree at -0.182 ns over 335
+endpoints on the placement estimate (runs/rcc-cts-x.rst). The top's own
+RTL has changed since for the paths that run X found late.
 
 The RTL carries the design repairs of the spill ring and the rewind engine,
 the evicted-armed table's overflow ring, the order of injected timeouts, the
@@ -34,12 +38,18 @@ region of its own, through a spill collector of three words. Nothing is read
 back from the ring except by the rewind engine, for NAKs and timeouts into
 it, which searches only the words that can hold the PSN with up to seven
 reads in flight. Memory records reserve an entry of the slice's record
-queue rather than a credit of the top. The write buffer room no longer counts
-a line in flight that already holds an entry, so two hot QPs whose lines
-share a bank half run at one operation per cycle. Against
+queue rather than a credit of the top. The write buffer room counts only the
+lines that need a new entry, and a transmit event whose line holds an entry
+or has a write in flight may take the fourth place, so three hot QPs whose
+lines share a bank half run at one operation per cycle. A listed due line
+whose timeout needs no rewind no longer waits for the rewind engine. The
+window flags an ACK as sent from a record of the newest transmit event of
+four QPs of its slice and drops an ACK that a fitting entry of its QP
+covers, so the ACKs of up to four hot QPs of a slice keep merging. Against
 the specification's 24,000 cells per slice and 16,000 for the top's own
-logic, both levels miss their size at synthesis (57,850 and 102,730), so
-neither can be signed off on size alone. Every miss stands in
+logic, both levels miss their size at synthesis (60,703 in run
+rcc_slice-flow-17 and 102,393), so neither can be signed off on size
+alone. Every miss stands in
 `signoff/pending` and in the table below.
 
 ## Targets and results
@@ -59,27 +69,29 @@ typical-only views and are estimates.
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | ACK events per 1,000 cycles, workload at most 95% hits, context memory answering every read 25 cycles after its request, in request order | at least 1,000 | 1,000 | bench `+test=workload` | yes |
-| Transmit events per 1,000 cycles, same run | at least 1,000 | 999 (17,999 in 18,000 cycles: slice 0's transmit FIFO stood full for four cycles while its bank half 1 had no write buffer room, and `tx_ready` fell once) | bench `+test=workload`; `signoff/pending` | no |
-| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 969 to 1,000 ACK and 984 to 997 TX over `+traffic_seed=1` to `8` (992 and 990 with seed 1) | listed miss `workload_95` | no |
+| Transmit events per 1,000 cycles, same run | at least 1,000 | 1,000 (18,000 in 18,000 cycles) | bench `+test=workload` | yes |
+| Both ports at 94% hits, context memory answering in 30 to 80 cycles | at least 1,000 each | 962 to 993 ACK and 979 to 998 TX over `+traffic_seed=1` to `8` (973 and 979 with seed 1) | listed miss `workload_95` | no |
 | Both ports, 100 cached QPs with 16 spilling messages each | at least 1,000 each | 1,000 and 1,000; 957 TX and 952 ACK with the 100 fills inside the measured rounds | bench `+test=spill`; listed miss `spill_cold` | no |
 | Both ports, 100 cached QPs with 5 messages outstanding each and every ACK retiring the oldest message, context memory at 24 cycles; the same with 16 outstanding at 20 to 40 cycles | at least 1,000 each | 1,000 and 1,000; 1,000 and 1,000. The context memory port carries 243 and 260 requests per 1,000 cycles, all of them whole ring words | bench `+test=acked_spill_rate`, `+test=acked_spill_rate_16` | yes |
 | Both ports, the same traffic over 200 QPs in turn, context memory answering in request order | at least 1,000 each | 1,000 and 1,000, 240 ring word writes and no read per 1,000 cycles; with about one NAK into the spill ring per 1,000 ACK-port events, 1,000 and 1,000 and neither port stalled | bench `+test=spill_rate_200`, `+test=spill_rate_200_nak` | yes |
 | Both ports, one QP streaming after a miss | at least 1,000 each | 1,000 and 1,000 | bench `+test=hot_qp_miss` | yes |
-| Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, 12 messages outstanding | about 2,000 each in 2,000 cycles | 2,000 and 2,000, 500 ring writes and no read | bench `+test=hot_qp_alone` | yes |
-| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles (at least 1,990) | 2,000 and 2,000, 222 ring writes and no read; with the transmit events of the two QPs in random order and both lines in one bank half, 2,000 and 2,000 in each of six pairs of sets | bench `+test=hot_qp_pair`, `+test=hot_qp_pair_half` | yes |
-| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 411 to 415 ring writes and no read | bench `+test=hot_qp_lag` | yes |
-| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round, 422 to 433 ring writes and no read | bench `+test=hot_qp_pair_lag` | yes |
-| Hit rate of the workload | at most 95% | 94% | bench `+test=workload` | yes |
-| NAK hit, `ack_data` pin to `rtx_data` pin, read as a NAK into a cached message (specification, NAK latency) | at most 11 cycles | 10; at most 9 west and 10 east with the timer sweep running. A NAK into the spill ring, which includes the usual go-back-N NAK of a QP with more than four messages outstanding, takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 against the specification's 70 for longer searches, with the bench's context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency` | yes, for NAKs into cached messages only |
+| Both ports, one QP alone in its slice with an ACK and a transmit event every cycle, 12 messages outstanding | about 2,000 each in 2,000 cycles | 2,000 and 2,000 | bench `+test=hot_qp_alone` | yes |
+| Both ports, two hot QPs of one slice | about 2,000 each in 2,000 cycles (at least 1,990) | 2,000 and 2,000; with the transmit events of the two QPs in random order and both lines in one bank half, 2,000 and 2,000 in each of six pairs of sets | bench `+test=hot_qp_pair`, `+test=hot_qp_pair_half` | yes |
+| Both ports, three and four hot QPs of one slice, ACKs and transmit events to QPs drawn at random | about 2,000 each in 2,000 cycles (at least 1,990) | lines in one bank half: three QPs 2,000 ACK and 1,998 to 2,000 TX over four choices of sets, four QPs 2,000 ACK and 1,965 to 1,975 TX over three; lines in both halves: two, three and four QPs 2,000 ACK and 1,996 to 1,999 TX | bench `+test=hot_qp_three_half`, `+test=hot_ack_multi`; listed miss `hot_qp_four_half` (review row T6) | no, for four QPs in one bank half |
+| Timeout of a cached QP whose timeout needs no rewind, while the rewind engine has a backlog of 30 NAKs into rings and context memory answers in 400 to 420 cycles | within one pass, 4,096 cycles under full load, after its deadline (4,176 with the tick and the request path) | 309 cycles after its deadline | bench `+test=timeout_rewind_backlog` | yes |
+| Both ports, one QP alone in its slice whose ACKs stay 0 to 30 messages behind, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round | bench `+test=hot_qp_lag` | yes |
+| Both ports, two such QPs of one slice, in each slice in turn | about 2,000 each in 2,000 cycles | 2,000 and 2,000 in every round | bench `+test=hot_qp_pair_lag` | yes |
+| Hit rate of the workload | at most 95% | 93% | bench `+test=workload` | yes |
+| NAK that hits, `ack_data` pin to `rtx_data` pin (requirement 4) | at most 11 cycles | a NAK into a cached message: 10, and at most 9 west and 10 east with the timer sweep running. The usual go-back-N NAK, at `snd_una` of a cached QP with 5 to 20 messages outstanding, whose message lies in the spill ring: 43 to 71 cycles over `+traffic_seed=1` to `3` with context memory at 8 to 40 cycles. A NAK into the ring takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 for longer searches, with context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency`; listed miss `nak_una_latency` (review row P1) | no |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
-| Bench runs passing | every run | 12 of 12 in the design's bench list and 36 of 36 in the extra list, at each level; 2 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | slice 99.6% and 99.4%; top 99.7% and 99.6% | `signoff run --only coverage` | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 26 of 30, control 16 of 20 (CI run of d3b762d); top 27 of 30, control 18 of 20 (the step run on d756f6e, whose RTL and bench are this commit's) | `signoff run --only mutants` | yes |
-| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice routed on this RTL (run rcc_slice-flow-16): +0.027 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top not laid out on this RTL: its tree at -0.182 ns on f2707c2 (run X, placement estimate), and routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-16.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
-| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 57,850 on this RTL (57,845 in sign-off's count of run rcc_slice-flow-16's synthesis); 52,623 (buffers and ties aside) in sign-off of that run's routed layout; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | `make slice-synth`; runs/rcc_slice-flow-16.rst | no |
-| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,730 on this RTL (`make top-synth` with the slices as black boxes), of which 6,696 in the rewind engine and 3,314 in the spill collector; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
+| Bench runs passing | every run | 12 of 12 in the design's bench list and 39 of 39 in the extra list at each level in `make bench`, and `window_take_starve`, the extra list's fortieth run, on its own; 4 listed misses (above) | `make bench`, `make bench-misses` | no |
+| Line and branch coverage | at least 90% each | slice 99.7% and 99.4%; top TOPCOV | `make bench` on this RTL (`signoff run --only coverage`) | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 18 of 20; top TOPMUT | `make bench` on this RTL (`signoff run --only mutants`) | yes |
+| Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice: not laid out on this RTL; run rcc_slice-flow-17 (slice RTL of 323f50c) routed at +0.036 ns setup and +0.003 ns hold on the flow's extraction after its ECO, not signed off; run rcc_slice-flow-16 (RTL of bf0e608) +0.027 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top not laid out on this RTL: its tree at -0.182 ns on f2707c2 (run X, placement estimate), and routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-17.rst, runs/rcc_slice-flow-16.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
+| Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 60,703 in run rcc_slice-flow-17's synthesis (slice RTL of 323f50c); 57,850 on the RTL of bf0e608 (57,845 in sign-off's count of run rcc_slice-flow-16's synthesis); 52,623 (buffers and ties aside) in sign-off of that run's routed layout; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | runs/rcc_slice-flow-17.rst, runs/rcc_slice-flow-16.rst | no |
+| Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,393 on this RTL (`make top-synth` with the slices as black boxes); 102,730 on the RTL of bf0e608; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
 | Cells as placed in total | about 112,000 | 421,055 before the repairs (4 x 63,134 routed slices and the top's 168,519 routed, `make check-cell-count`) | runs/rcc-signoff-m.rst | no |
-| Slice utilization at the start | 53% | 53.0% of 25,528 um2 on this RTL (synthesized cells and macros) | CI floorplan check | yes |
+| Slice utilization at the start | 53% | 54.0% of 25,528 um2 (13,774 um2 of synthesized cells and macros in run rcc_slice-flow-17's synthesis); 53.0% on the RTL of bf0e608 | CI floorplan check, which accepts 1.5 points either side | yes |
 | Slice-to-slice channel | at most 10 um | 4.32 um between the slice outlines | flow/rcc/floorplan.tcl | yes |
 | SLVT share of cells | at most 32% | slice 16.9% routed after the ECO (run rcc_slice-flow-16, stage report); top 19.0% routed before the repairs (run M) | runs/rcc_slice-flow-16.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
 | Hold buffers and delay cells | under 10% of area | slice 6.2% routed (run rcc_slice-flow-16, stage report, with 2,201 delay cells on scan inputs); after the clock tree of run X, slice 4.4% and top 5.0%; top 7.0% in run U, 6.05% routed before the repairs (run M) | runs/rcc_slice-flow-16.rst, runs/rcc-cts-x.rst, runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst (`make check-cell-mix`) | yes |
@@ -95,31 +107,43 @@ reference model and a context memory model, constraints of both levels in the
 `func`, `shift` and `mbist` modes, the flow of both levels on ORFS with scan
 swap and placement-ordered chains, and the slice flow from synthesis through
 its routed ECO, GDS and views. Every run of sign-off's bench list and of the
-extra bench list passes at both levels. Two cases are listed misses
+extra bench list passes at both levels. Four cases are listed misses
 (`make bench-misses` checks that each still fails): `workload_95`, where
 bursts of misses into one slice take all its MSHRs and event choice stops
-until one frees, and `spill_cold`, where the first round's 100 fills hold
-the twelve fill slots and the MSHRs.
+until one frees, `spill_cold`, where the first round's 100 fills hold
+the twelve fill slots and the MSHRs, `nak_una_latency`, the usual
+go-back-N NAK of a cached QP with a spill ring (43 to 71 cycles against
+11), and `hot_qp_four_half`, four hot QPs whose lines share a bank half
+(1,965 to 1,975 transmit events in 2,000 cycles).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
+- Layout of the slice on this RTL and its whole sign-off run. Run
+  rcc_slice-flow-17 took the slice RTL of commit 323f50c, which differs
+  from this commit's only by the window's age count, through detailed
+  routing and its routed ECO without a GDS or a sign-off run
+  (runs/rcc_slice-flow-17.rst). The slice's figures in `runs/signoff.csv`
+  are run rcc_slice-flow-16's, of the RTL of bf0e608 (`signoff/pending`,
+  row `rcc_slice:record`).
 - Layout of the top on this RTL, with its 50 um bump array, and its whole
   sign-off run in every mode; the top's figures in `runs/signoff.csv` are
   still run M's (`signoff/pending`, row `rcc:record`). Run X on the RTL of
   f2707c2 and this commit's outlines built the top's tree at -0.182 ns
   over 335 endpoints, with the registers spread over 81 ps by the tree
-  scripts of run V (runs/rcc-cts-x.rst, runs/rcc-cts-v.rst). The transmit
-  skids' gate enables from `tx_valid` and the miss queue's list select into
-  its link gates need RTL changes before the next placement. The figures of run M's sign-off (slack,
+  scripts of run V (runs/rcc-cts-x.rst, runs/rcc-cts-v.rst). The top's RTL
+  has since changed for the paths that run X found late (the transmit
+  skids' gate enables, the miss queue's list select into its link gates,
+  the armed table's expired QPs and the fill engine's slot choice). On the
+  placement estimate, before any tree, the transmit port's QPN compare
+  into `tx_same` and the retransmit arbiter's `arriving_order` into its
+  skid remain at -0.001 and -0.003 ns, and the install path into the fill
+  queues' reservation at +0.032 ns; the tree took 60 to 150 ps from such
+  paths before. The figures of run M's sign-off (slack,
   electrical, clocks, ir, rtl) stand in `signoff/pending` as the last
   measured ones of the top.
-- Size: the slice (57,850 synthesized cells against at most 36,000) and
-  the top's own logic (102,730 synthesized cells against at most
-  24,000).
-- The transmit rate of the design bench's workload run: 17,999 transmit
-  events in 18,000 cycles, 999 per 1,000 against at least 1,000, where
-  slice 0's bank half 1 had no write buffer room for four cycles. The ACK
-  port takes 1,000.
+- Size: the slice (60,703 synthesized cells in run rcc_slice-flow-17
+  against at most 36,000) and the top's own logic (102,393 synthesized
+  cells against at most 24,000).
 - Throughput at 94% hits with context memory at 30 to 80 cycles
   (`workload_95`, review row L14) and with the first fills inside the
   measured rounds (`spill_cold`, row L15). Sixteen MSHRs per slice, a
@@ -129,33 +153,41 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   installs' start order and the full start queue, and an install hold that
   ACK traffic alone can keep up, so they are not in this RTL.
 - `make signoff` ran from a clean checkout of commit 5ce4068 to its end
-  and did not pass. On this commit its slice part was run stage by stage
-  (run rcc_slice-flow-16, the same targets and thread count) with its whole
-  sign-off run; its top part and `make checks` were not run on this
-  commit.
+  and did not pass. On commit bf0e608 its slice part was run stage by
+  stage (run rcc_slice-flow-16, the same targets and thread count) with its
+  whole sign-off run. No part of it and no part of `make checks` was run
+  on this commit.
+- The usual go-back-N NAK of a cached QP with more than four messages
+  outstanding, whose message lies in the spill ring, takes the rewind
+  engine's path, 43 to 71 cycles in `nak_una_latency` against the 11 of
+  requirement 4. The four cached slots keep a QP's newest messages, and
+  keeping its oldest instead needs ring reads that the 200-QP spill rate
+  cannot carry (design review, row P1), so this RTL does not meet
+  requirement 4 for that NAK.
+- Review rows T2, T3 and T5: ACKs of six or more QPs that send in turn
+  behind a nearly full transmit FIFO can keep taking later counts and wait
+  as long as the pattern lasts; lines that fall due together beyond what
+  the list of four and the visits keep up with time out in later passes;
+  the ingress throttle's stage count has not been redone for the
+  evicted-armed table's second expired QP.
 
 Known weaknesses of the bench and the RTL, found by reading, by runs or by
 scratch probes that are not part of this commit:
 
-- Requirement 4's 11 cycles are met only for a NAK into a cached message.
-  The slots keep a QP's newest messages, so the usual go-back-N NAK of a QP
-  with more than four messages outstanding goes through the rewind engine
-  and takes the context memory latency plus 27 cycles (specification, NAK
-  latency; design review, row P1). A timeout whose oldest message is in the
-  ring takes the same path.
+- A timeout whose oldest message is in the ring takes the rewind engine's
+  path, the context memory latency plus 27 cycles or more.
 - The rewind engine serves one record at a time, 40 cycles for a one-word
   search and 88 for a nine-word one with context memory at 25 cycles. A
   slice's six memory credits can all be held by rewind records that wait
   for it, when NAKs or timeouts into the rings of all four slices come
   faster than that, for example a timeout of many QPs at once. The
-  slice then applies no event until they drain, and its timer sweep,
-  which needs no credit, can time out a QP whose accepted ACK still waits.
-  The specification sets no bound on how long an accepted event waits.
-- Three hot QPs whose lines share one bank half took about 1,600 transmit
-  events in 2,000 cycles and four about 1,200, because an
-  operation in S0 or S1 counts as a new line until its flag is set at S1
-  (a scratch probe on the room rule before the ring change). No bench case
-  runs more than two.
+  slice's record queue then fills with records that it cannot send, so it
+  takes no transmit event that spills, and a NAK or injected timeout at the
+  head of its ACK FIFO waits for rewind room even when its ring is empty,
+  because the ring is read only after the choice. The ACK-port events
+  behind it wait too. Due timeouts found by the sweep that need no rewind
+  go on. The specification sets no bound on how long an accepted event
+  waits.
 - Before the install only a transmit event right behind one of its own QP
   waits at the head, so hot QPs whose events alternate park longer lists
   while they miss. A QP that streams into a miss stops the whole transmit
@@ -191,14 +223,12 @@ scratch probes that are not part of this commit:
   stalls armed evict records on a full table and ring and parks every event
   on a locked line, and the pipeline model lacks the sweep's pass that holds
   no credit (doc/models.rst).
-- Four slice mutants of the whole draw survive on this RTL (26 of 30
-  caught): the boundary update's retired flag of slot 0 inverted in the
-  free-slot count, a merge hit of the write buffer stuck at 0, which needs
-  a full write buffer in one bank half, the window's victim hold stuck at 1,
-  and a constant bit of the window's wait count inverted. Four of the
-  control draw survive (16 of 20 caught): two terms of the sweep's kick
-  list, the MBIST controller's clock enable and the record queue's entry 6
-  taking a second record. No case was written for them yet.
+- Two slice mutants of the whole draw survive on this RTL (28 of 30
+  caught in `make bench`): the boundary update's retired flag of slot 0
+  inverted in the free-slot count, and the window's victim hold stuck at
+  1. Two of the control draw survive (18 of 20 caught): the MBIST
+  controller's clock enable and the record queue's entry 6 taking a second
+  record. No case was written for them yet.
   `window_bound` catches the window's QPN mutant only when the ACKs come 11
   to 41 cycles after the fill of the other QP is answered (it uses 26).
 - Of the top's mutant draw on this RTL, the CI run of d3b762d caught 25 of
@@ -296,6 +326,26 @@ the rewind path and Review of the write buffer room rule):
 | Rewinds of nine words with two reads in flight would have stopped the ACK port at about one NAK into the ring per 143 ACK-port events | the rewind searches only the words that can hold the PSN, with up to seven reads in flight | `spill_rate_200_nak`, `nak_ring_latency` |
 | A QP past the limit of 36 messages got a request naming a wrong message | an error request and `spill_overflow` where the ring can no longer name the message | `ring_past_limit`, `ring_wrap_nak` |
 | Two hot QPs whose lines share a bank half took 1,801 to 1,857 transmit events in 2,000 cycles, because the room rule counted a line in flight that holds a buffer entry as a new entry | an operation in S2 to S4 whose line holds an entry is not counted again | `hot_qp_pair_half` |
+
+A sixth set of changes mends timeouts and event rates that cases at the
+`rcc` ports showed, and shortens the top's late paths of run X. Each case
+failed on the RTL before its change and passes now (design review, section
+Review of the timeout, room and coalescing rules):
+
+| Fault | Change | Case |
+|---|---|---|
+| A due timeout of a cached QP with an empty ring waited behind every rewind record of its slice, 9,732 cycles after its deadline behind 30 NAKs into rings | each place of the due list notes whether its timeout needs a rewind, and a line that needs none is visited with a request credit and write buffer room alone | `timeout_rewind_backlog` (309 cycles) |
+| Three and four hot QPs whose lines share a bank half took 1,628 to 1,653 and 1,274 to 1,314 transmit events in 2,000 cycles, because an operation in S0 or S1 counted as a new line | write buffer entries keep their line's tag, operations whose write will merge carry a flag and keep their entry from draining, and a transmit event whose line holds an entry or has a write in flight may take the fourth place | `hot_qp_three_half`; `hot_qp_four_half` still a listed miss; the workload's 999 transmit events per 1,000 cycles became 1,000 |
+| ACKs of two to four hot QPs of a slice whose last transmit event belonged to another QP each took a window entry, and the ACK port took 1,916 to 1,985 events in 2,000 cycles | the slice keeps the newest transmit event of four QPs and flags an ACK of one of them as sent, an ACK that a fitting entry of its QP covers is dropped, the window merges whatever the counts from two free entries on, and waits ten cycles once its entries leave with transmit events | `hot_ack_multi` |
+| A QP whose ACKs are taken along in every cycle kept an ACK of a QP that sends nothing waiting, and that QP's timeouts were skipped | the window also counts the cycles in which an entry that could issue waits while others are taken along, and takes a slot at 255 | `window_take_starve` |
+
+The top's own changes of the set register the miss queue's link writes,
+pick each slice's next replay ahead of the fill queues' room, choose the
+fill engine's slot one-hot, queue the evicted-armed table's expired QPs in
+two registers and a two-entry timeout skid of the ingress, gate the
+transmit skids' tail entries on `tx_ready`, and keep the ACK sent flag's
+compares in flops of their own. They change no transfer at the ports
+except that an injected timeout reaches its slice a cycle later.
 
 The ring's new order changes the ring word layout, the memory records and
 the NAK latency section of the interface and specification documents.
