@@ -85,8 +85,8 @@ typical-only views and are estimates.
 | NAK that hits, `ack_data` pin to `rtx_data` pin (requirement 4) | at most 11 cycles | a NAK into a cached message: 10, and at most 9 west and 10 east with the timer sweep running. The usual go-back-N NAK, at `snd_una` of a cached QP with 5 to 20 messages outstanding, whose message lies in the spill ring: 43 to 71 cycles over `+traffic_seed=1` to `3` with context memory at 8 to 40 cycles. A NAK into the ring takes 51 cycles in a west slice and 52 in an east one for a one-word search, and at most 65 for longer searches, with context memory at 25 cycles | bench `+test=nak_latency`, `+test=nak_latency_sweep`, `+test=nak_ring_latency`; listed miss `nak_una_latency` (review row P1) | no |
 | MBIST of all 23 macros through the TAP at 25 MHz | at most 50,000 core cycles | 7,550 in the bench, every macro reads pass; 7,521 on the routed flat netlists of run M and rcc_slice-flow-10 | bench `+test=mbist`; `make check-mbist` (runs/rcc-signoff-m.rst) | yes |
 | Bench runs passing | every run | 12 of 12 in the design's bench list and 39 of 39 in the extra list at each level in `make bench`, and `window_take_starve`, the extra list's fortieth run, on its own; 4 listed misses (above) | `make bench`, `make bench-misses` | no |
-| Line and branch coverage | at least 90% each | slice 99.7% and 99.4%; top TOPCOV | `make bench` on this RTL (`signoff run --only coverage`) | yes |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 18 of 20; top TOPMUT | `make bench` on this RTL (`signoff run --only mutants`) | yes |
+| Line and branch coverage | at least 90% each | slice 99.7% and 99.4%; top 99.7% and 99.6% | `make bench` on this RTL (`signoff run --only coverage`) | yes |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 of 30, control 18 of 20; top 26 of 30, control 17 of 20 | `make bench` on this RTL (`signoff run --only mutants`) | yes |
 | Core clock at SS, 0.63 V, 100 C | 800 MHz (WNS 0) | slice: not laid out on this RTL; run rcc_slice-flow-17 (slice RTL of 323f50c) routed at +0.036 ns setup and +0.003 ns hold on the flow's extraction after its ECO, not signed off; run rcc_slice-flow-16 (RTL of bf0e608) +0.027 ns setup at SS and +0.005 ns hold at FF in sign-off, every mode; top not laid out on this RTL: its tree at -0.182 ns on f2707c2 (run X, placement estimate), and routed before the repairs (run M) -0.491 ns setup and -0.031 ns hold in sign-off | runs/rcc_slice-flow-17.rst, runs/rcc_slice-flow-16.rst, runs/rcc-cts-x.rst, runs/rcc-signoff-m.rst | no |
 | Cells per slice, synthesized | 24,000 (sign-off accepts up to 36,000) | 60,703 in run rcc_slice-flow-17's synthesis (slice RTL of 323f50c); 57,850 on the RTL of bf0e608 (57,845 in sign-off's count of run rcc_slice-flow-16's synthesis); 52,623 (buffers and ties aside) in sign-off of that run's routed layout; 59,480 synthesized and 63,134 routed before the repairs (run rcc_slice-flow-10) | runs/rcc_slice-flow-17.rst, runs/rcc_slice-flow-16.rst | no |
 | Top's own cells, synthesized | 16,000 (sign-off accepts up to 24,000) | 102,393 on this RTL (`make top-synth` with the slices as black boxes); 102,730 on the RTL of bf0e608; 193,340 with the 128-entry collector (run U's synthesis); 138,263 before that collector (run R, runs/rcc-grt-r.rst); 116,847 own logic cells (buffers and ties aside) in sign-off of run M's routed top | runs/rcc-cts-u.rst, runs/rcc-signoff-m.rst | no |
@@ -231,22 +231,17 @@ scratch probes that are not part of this commit:
   record. No case was written for them yet.
   `window_bound` catches the window's QPN mutant only when the ACKs come 11
   to 41 cycles after the fill of the other QP is answered (it uses 26).
-- Of the top's mutant draw on this RTL, the CI run of d3b762d caught 25 of
-  30. `nak_past_nxt` (one node of slice 2's PSN comparison tree for
-  `psn_before_nxt` inverted, shown by a NAK one PSN after `snd_nxt`) and
-  `rewind_collector_word` (the spill collector's `lookup_hit` reset
-  condition inverted, shown by a rewind's ring read that overtakes the
-  spill write of its word) catch two of its survivors, and the step run
-  again with them catches 27 of 30. Three survive, read as not visible at the ports: slice 1's reset synchronizer
-  with its first stage stuck at 1 lets the slice leave reset one edge
-  early, while the ports open only after every slice, the restart handshake
-  and the configuration load are done; the inbox's spill kind compare with
-  bit 0 stuck at 0 only adds kinds that never enter the inbox; and entry 1
-  of a fill queue that also takes a replay meant for entry 0 writes only
-  while entry 1 is empty. Two of the control draw survive (18 of 20
-  caught), and by reading the RTL both change only timing: the fill and
-  evict engine's start pop stuck at 0 in its fresh-slot term, and the MBIST
-  controller's clock enable.
+- Of the top's mutant draw, `make bench` on this RTL caught 26 of 30, the
+  least that the specification accepts, and 17 of 20 of the control draw.
+  The survivors are slice 1's reset synchronizer with its first stage stuck
+  at 1 and the inbox's spill kind compare with bit 0 stuck at 0, which
+  survived before and read as not visible at the ports; an ACK skid's reset
+  stuck inactive in the miss queue's inbox write logic and the MBIST start
+  synchronizer's reset stuck inactive, which are new survivors of this draw
+  and were not examined; and, in the control draw, a fill queue entry's
+  second-take compare stuck at 1, the fill and evict engine's start pop
+  stuck at 0 in its fresh-slot term and the MBIST controller's clock
+  enable. No case was written for them yet.
 - `armed_ring_full` fills the 4,096-entry overflow ring and runs about
   35 s in the unoptimized bench build, far longer than the other cases.
 
